@@ -13,7 +13,9 @@ PSD back end: interface
 Every port is active high unless its name ends in ``_n``. A cycle is a
 ``clk_core`` cycle (7.5 ns) unless another clock is named. Multi-bit fields are
 unsigned unless marked signed (two's complement). A register bit that is not
-listed reads 0 and ignores writes.
+listed reads 0 and ignores writes. Register types are RO (read only), RW (read
+and write), WO (write only, reads 0) and RC (counter: reads its value, and a
+write of any value clears it; a read leaves it unchanged).
 
 2 Top-level ports (``psd_top``)
 ===============================
@@ -63,6 +65,11 @@ arrive at most once every 16 cycles, with the four ``adc*_valid`` strobes in the
 same cycle. The frame number is the count of frames received since the time
 base was last loaded, starting at 0. It is kept in 32 bits internally and
 wraps at 2^32.
+
+A frame is taken when its ``adc*_valid`` is high in a cycle that begins at or
+after the second rising edge of ``clk_core`` after ``rst_core_n`` rises. A frame
+in an earlier cycle is ignored by every partition and by the time base alike.
+The first frame taken after a reset is numbered 0.
 
 The reported frame number, which appears in records, is the internal frame
 number plus the time-base offset, modulo 2^32. Records are ordered by the
@@ -197,7 +204,13 @@ and, within a partition, of position.
 
 The APB3 slave decodes byte addresses and ignores ``apb_paddr[1:0]``. Bit 15
 selects a partition window; otherwise the address is a top register. Every
-access is a 32-bit word access.
+access is a 32-bit word access. An unmapped top address completes with OKAY,
+reads 0 and writes nothing.
+
+ID, BUILD and CONTROL are held on the APB side and cleared by ``rst_apb_n``.
+Every other top register and the partition windows are on the core side, are
+cleared by ``rst_core_n`` and are reached through the bridge, so an access to
+them waits for the core side.
 
 7.1 Top registers
 -----------------
@@ -214,12 +227,12 @@ Address  Name                 Type  Reset         Function
 0x0008   CONTROL              RW    0             [0] reserved, reads as written
 0x000C   STATUS               RO    0             [8:0] readout FIFO level in records,
                                                   [19:16] ``fit_clk_en`` of each partition
-0x0010   TIMEBASE_PRESET      RW    0             Write: the reported frame number becomes the
-                                                  value written, by a change of the offset only.
-                                                  Read: the reported frame number
-0x0014   TIMEBASE_LOAD        WO    --            Write: loads the internal frame count and
-                                                  clears the offset
-0x0018   TIMEBASE_INTERNAL    RO    0             Internal frame count
+0x0010   TIMEBASE_PRESET      RW    0             Write: the next frame reports the value
+                                                  written, by a change of the offset only.
+                                                  Read: the number that the next frame reports
+0x0014   TIMEBASE_LOAD        WO    --            Write: the next frame gets the value written
+                                                  as its internal number; the offset is cleared
+0x0018   TIMEBASE_INTERNAL    RO    0             Internal number of the next frame
 0x0020   MERGED0 .. MERGED3   RC    0             Records merged from partition p, at 0x20 + 4p
 =======  ===================  ====  ============  =================================================
 
@@ -250,8 +263,8 @@ cfg_addr         Name                Type  Reset    Function
 0x032            FITS                RC    0        Fits completed
 0x033            RECORDS             RC    0        Records sent
 0x034            LIMITED             RC    0        Fits that ended on the iteration limit
-0x035            LONGEST_FIT         RC    0        Most cycles of one fit, from window taken to
-                                                    result
+0x035            LONGEST_FIT         RC    0        Most cycles of one fit, from the start of the
+                                                    fit on a correlated window to its result
 0x036            QUEUE_LEVEL         RO    0        Windows in the queue, complete or open
 0x100 .. 0x1FF   TEMPLATE[w]         RW    --       Word w of the template and Gram memory
 ===============  ==================  ====  =======  =====================================================
@@ -276,9 +289,12 @@ the template memory                       in the next cycle in which the memory 
                                           templates are loaded while every threshold is at
                                           0xFFF.
 APB access while ``rst_core_n`` is low    Ended with ``apb_pslverr`` within three ``clk_apb``
-or within its synchroniser                cycles, not performed. New accesses to a partition or
-                                          to a core-side register are refused the same way until
-                                          the core side is out of reset.
+or within its synchroniser                cycles. An access that was already passed to the core
+                                          side may have been performed, but is never performed
+                                          twice and is never ended with OKAY unperformed. New
+                                          accesses to a partition or to a core-side register are
+                                          refused the same way until the core side is out of
+                                          reset.
 APB access in the first cycle after       ``apb_pready`` stays low until the APB side's reset
 ``rst_apb_n`` rises                       synchroniser releases, then the access proceeds.
 Two APB accesses                          APB3 gives one at a time; each is performed once, in
@@ -312,8 +328,10 @@ Reset          Minimum length              Effect
 rst_core_n     30 ``clk_core`` cycles      Clears the partitions (queues, fits, records in flight,
                (225 ns)                    pedestals and thresholds to their reset values; templates
                                            are kept), the merge, the time base and the readout FIFO.
-                                           ``top_link`` completes the record that it presents. The
-                                           APB side ends a waiting access with ``apb_pslverr``.
+                                           ``top_link`` completes the record that it presents and
+                                           starts no record later than four ``clk_link`` cycles
+                                           after ``rst_core_n`` falls. The APB side ends a waiting
+                                           access with ``apb_pslverr``.
 rst_link_n     4 ``clk_link`` cycles       Drops ``link_valid`` at once and flushes the readout FIFO.
                (100 ns)                    The merge stalls until the FIFO is out of reset; no
                                            record is lost beyond those in the FIFO.
@@ -321,6 +339,10 @@ rst_apb_n      4 ``clk_apb`` cycles        Clears the APB side. An access alread
                (200 ns)                    side is completed there once, and the APB side sends no new
                                            request until the core side reports that it is idle.
 =============  ==========================  ================================================================
+
+``clk_link`` must run while ``rst_core_n`` is low, because the readout FIFO
+is flushed through a handshake between its two sides. Every APB access has at
+least one wait state.
 
 Each port refuses transfers while the logic behind it is in reset:
 ``apb_pready`` is low while the APB side is in reset, ``link_valid`` is low
