@@ -1,0 +1,580 @@
+#!/usr/bin/env python3
+# ============================================================================
+# fit.py
+# Bit-accurate fit model and cycle count
+# ============================================================================
+
+import argparse
+import math
+import random
+import sys
+
+# ----------------------------------------------------------------------------
+# Window, columns and templates
+# ----------------------------------------------------------------------------
+
+SAMPLES = 16
+POSITIONS = 8
+COLUMNS = 16
+TRIGGER_SAMPLE = 4
+POSITION_START = [2.5 + p for p in range(POSITIONS)]
+RISE_TIME = 0.5
+FAST_DECAY = 1.5
+SLOW_DECAY = 5.0
+
+TEMPLATE_FRACTION = 14
+GRAM_FRACTION = 12
+ADC_FULL = 4095
+
+# ----------------------------------------------------------------------------
+# Fit arithmetic
+# ----------------------------------------------------------------------------
+
+ACCUMULATOR_BITS = 40
+B_BITS = 18
+ALIGN = 12
+ROUND_BIAS = 1 << (ALIGN - 1)
+PIVOT_MIN = 1 << 12
+PIVOT_MAX = (1 << 32) - 1
+STEP_FRACTION = 15
+MAX_CHANGES = 8
+MAX_ACTIVE = 8
+
+DEFAULT_MIN_GRADIENT = 320
+DEFAULT_MIN_AMPLITUDE = 16
+
+# ----------------------------------------------------------------------------
+# Schedule constants, two lanes
+# ----------------------------------------------------------------------------
+
+RSQRT_CYCLES = 9
+DIVIDE_CYCLES = 10
+ROW_PERIOD = 6
+
+
+def wrap(value, bits):
+    mask = (1 << bits) - 1
+    value &= mask
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def accumulate(value):
+    return wrap(value, ACCUMULATOR_BITS)
+
+
+def pack16(low, high):
+    return (low & 0xFFFF) | ((high & 0xFFFF) << 16)
+
+
+def unpack16(word, half):
+    return wrap((word >> (16 * half)) & 0xFFFF, 16)
+
+
+# ----------------------------------------------------------------------------
+# Templates and memory image
+# ----------------------------------------------------------------------------
+
+def pulse_shape(time, decay):
+    if time <= 0.0:
+        return 0.0
+    return (1.0 - math.exp(-time / RISE_TIME)) * math.exp(-time / decay)
+
+
+def shape_peak(decay):
+    peak_time = RISE_TIME * math.log(1.0 + decay / RISE_TIME)
+    return pulse_shape(peak_time, decay)
+
+
+def component(start, decay, sample):
+    return pulse_shape(sample - start, decay) / shape_peak(decay)
+
+
+def default_templates():
+    columns = []
+    for position in range(POSITIONS):
+        start = POSITION_START[position]
+        for decay in (FAST_DECAY, SLOW_DECAY):
+            column = []
+            for sample in range(SAMPLES):
+                value = component(start, decay, sample)
+                column.append(saturate(round(value * (1 << TEMPLATE_FRACTION)), 16))
+            columns.append(column)
+    return columns
+
+
+def gram_entry(templates, row, column):
+    total = 0
+    for sample in range(SAMPLES):
+        total += templates[row][sample] * templates[column][sample]
+    shift = 2 * TEMPLATE_FRACTION - GRAM_FRACTION
+    return saturate((total + (1 << (shift - 1))) >> shift, 16)
+
+
+def memory_image(templates):
+    image = []
+    for column in range(COLUMNS):
+        for pair in range(SAMPLES // 2):
+            image.append(pack16(templates[column][2 * pair], templates[column][2 * pair + 1]))
+    for column in range(COLUMNS):
+        for pair in range(COLUMNS // 2):
+            low = gram_entry(templates, 2 * pair, column)
+            high = gram_entry(templates, 2 * pair + 1, column)
+            image.append(pack16(low, high))
+    return image
+
+
+def template_coefficient(image, sample, column):
+    return unpack16(image[8 * column + sample // 2], sample & 1)
+
+
+def gram_coefficient(image, row, column):
+    return unpack16(image[0x80 + 8 * column + row // 2], row & 1)
+
+
+# ----------------------------------------------------------------------------
+# Iterative units
+# ----------------------------------------------------------------------------
+
+def reciprocal_sqrt(pivot):
+    pivot = max(PIVOT_MIN, min(PIVOT_MAX, pivot))
+    shift = 0
+    while (pivot << (2 * shift)) < (1 << 30):
+        shift += 1
+    normal = (pivot << (2 * shift)) >> 14
+    mantissa = math.isqrt((1 << 46) // normal)
+    mantissa = min(mantissa, (1 << 15) - 1)
+    return mantissa, 18 - shift
+
+
+def divide_step(numerator, denominator):
+    if numerator <= 0:
+        return 0
+    if numerator >= denominator:
+        return (1 << STEP_FRACTION) - 1
+    return (numerator << STEP_FRACTION) // denominator
+
+
+def loop_result(value, mantissa, shift):
+    return saturate((value * mantissa) >> shift, 16)
+
+
+def round_sum(total):
+    return saturate(total >> ALIGN, 16)
+
+
+# ----------------------------------------------------------------------------
+# Cycle formulas
+# ----------------------------------------------------------------------------
+
+def lane_factor(lanes):
+    return 1 if lanes >= 2 else 2
+
+
+def row_period(row, lanes):
+    if lanes >= 2:
+        return ROW_PERIOD
+    return max(ROW_PERIOD, row + 2)
+
+
+def gradient_cycles(active, lanes):
+    if active == 0:
+        return 10
+    return 8 * lane_factor(lanes) * active + 7
+
+
+def row_cycles(row, start, lanes):
+    loop_rows = row - start
+    if start == 0:
+        if row == 0:
+            pivot_ready = 3
+        else:
+            pivot_ready = 5 + sum(row_period(m, lanes) for m in range(row))
+    else:
+        if loop_rows == 0:
+            pivot_ready = start + 6
+        else:
+            pivot_ready = 16 + sum(row_period(m, lanes) for m in range(start, row))
+    return pivot_ready + RSQRT_CYCLES + 3
+
+
+def solve_cycles(active, lanes):
+    if active == 0:
+        return 1
+    if active == 1:
+        return 4
+    return 1 + ROW_PERIOD + sum(row_period(active - 1 - step, lanes) for step in range(1, active))
+
+
+def interpolate_cycles(candidates, active, lanes):
+    issue = (active + 1) // 2 if lanes >= 2 else active
+    return DIVIDE_CYCLES * candidates + issue + 5
+
+
+def output_cycles(active):
+    return active + 2
+
+
+START_CYCLES = 1
+
+
+# ----------------------------------------------------------------------------
+# Fit of one window
+# ----------------------------------------------------------------------------
+
+class Factor:
+    def __init__(self):
+        self.entry = [[0] * MAX_ACTIVE for _ in range(MAX_ACTIVE)]
+        self.mantissa = [0] * MAX_ACTIVE
+        self.shift = [0] * MAX_ACTIVE
+
+
+def window_scale(samples):
+    magnitude = 0
+    for value in samples:
+        magnitude |= abs(value)
+    return max(0, 12 - magnitude.bit_length())
+
+
+def correlate(samples, scale, image):
+    vector = []
+    for column in range(COLUMNS):
+        total = 0
+        for sample in range(SAMPLES):
+            total += template_coefficient(image, sample, column) * samples[sample]
+        vector.append(saturate(total >> (14 - scale), B_BITS))
+    return vector
+
+
+def fit_window(raw, pedestal, image, min_gradient, lanes=2):
+    samples = [value - pedestal for value in raw]
+    saturated = any(value == ADC_FULL for value in raw)
+    scale = window_scale(samples)
+    b = correlate(samples, scale, image)
+    threshold = min_gradient << (8 + scale)
+
+    slot = list(range(MAX_ACTIVE))
+    column_of = [0] * MAX_ACTIVE
+    solution = [0] * MAX_ACTIVE
+    feasible = [0] * MAX_ACTIVE
+    forward = [0] * MAX_ACTIVE
+    factor = Factor()
+    active = 0
+    changes = []
+    phases = [("start", START_CYCLES)]
+    limit = False
+
+    def build_row(row, start):
+        target = slot[row]
+        column = column_of[target]
+        entries = factor.entry[target]
+        for m in range(start, row):
+            source = slot[m]
+            total = (gram_coefficient(image, column_of[source], column) << ALIGN) + ROUND_BIAS
+            for i in range(m):
+                total -= factor.entry[source][slot[i]] * entries[slot[i]]
+            total = accumulate(total)
+            entries[source] = loop_result(round_sum(total), factor.mantissa[source], factor.shift[source])
+        pivot = gram_coefficient(image, column, column) << ALIGN
+        for i in range(row):
+            pivot -= entries[slot[i]] * entries[slot[i]]
+        pivot = accumulate(pivot)
+        mantissa, shift = reciprocal_sqrt(pivot)
+        factor.mantissa[target] = mantissa
+        factor.shift[target] = shift
+        total = (b[column] << ALIGN) + ROUND_BIAS
+        for i in range(row):
+            total -= entries[slot[i]] * forward[slot[i]]
+        total = accumulate(total)
+        forward[target] = loop_result(round_sum(total), mantissa, shift)
+        return row_cycles(row, start, lanes)
+
+    def solve():
+        for i in range(active - 1, -1, -1):
+            here = slot[i]
+            total = (forward[here] << ALIGN) + ROUND_BIAS
+            for m in range(i + 1, active):
+                total -= factor.entry[slot[m]][here] * solution[slot[m]]
+            total = accumulate(total)
+            solution[here] = loop_result(round_sum(total), factor.mantissa[here], factor.shift[here])
+        phases.append(("solve", solve_cycles(active, lanes)))
+
+    while True:
+        # Gradient and column choice
+        best = None
+        best_value = 0
+        for pair in range(COLUMNS // 2):
+            for column in (2 * pair, 2 * pair + 1):
+                if column in [column_of[slot[i]] for i in range(active)]:
+                    continue
+                value = b[column] << ALIGN
+                for i in range(active):
+                    value -= gram_coefficient(image, column, column_of[slot[i]]) * solution[slot[i]]
+                value = accumulate(value)
+                if best is None or value > best_value:
+                    best = column
+                    best_value = value
+        phases.append(("gradient", gradient_cycles(active, lanes)))
+        if best is None or best_value <= 0 or best_value < threshold:
+            break
+
+        # Add
+        target = slot[active]
+        column_of[target] = best
+        feasible[target] = 0
+        active += 1
+        changes.append(("add", best))
+        phases.append(("add", build_row(active - 1, 0)))
+        solve()
+
+        # Drops
+        while True:
+            negative = [i for i in range(active) if solution[slot[i]] <= 0]
+            if not negative:
+                for i in range(active):
+                    feasible[slot[i]] = solution[slot[i]]
+                break
+            if len(changes) == MAX_CHANGES:
+                break
+            step = None
+            drop = None
+            for i in negative:
+                here = slot[i]
+                value = divide_step(feasible[here], feasible[here] - solution[here])
+                if step is None or value < step:
+                    step = value
+                    drop = i
+            for i in range(active):
+                here = slot[i]
+                if i == drop:
+                    feasible[here] = 0
+                    continue
+                delta = saturate(solution[here] - feasible[here], 16)
+                total = accumulate((feasible[here] << STEP_FRACTION) + step * delta)
+                feasible[here] = max(0, min((1 << 15) - 1, total >> STEP_FRACTION))
+            phases.append(("interpolate", interpolate_cycles(len(negative), active, lanes)))
+            changes.append(("drop", column_of[slot[drop]]))
+            freed = slot.pop(drop)
+            slot.append(freed)
+            active -= 1
+            if len(changes) == MAX_CHANGES:
+                break
+            refactor = 0
+            for row in range(drop, active):
+                refactor += build_row(row, drop)
+            phases.append(("refactor", refactor))
+            solve()
+
+        if len(changes) == MAX_CHANGES:
+            limit = True
+            break
+
+    # Output
+    amplitude = [0] * COLUMNS
+    for i in range(active):
+        here = slot[i]
+        value = feasible[here]
+        if scale <= 4:
+            value <<= 4 - scale
+        else:
+            value >>= scale - 4
+        if value > 0xFFFF:
+            value = 0xFFFF
+            saturated = True
+        amplitude[column_of[here]] = value
+    phases.append(("output", output_cycles(active)))
+
+    return {
+        "amplitude": amplitude,
+        "limit": limit,
+        "saturated": saturated,
+        "cycles": sum(cycles for _, cycles in phases),
+        "phases": phases,
+        "changes": changes,
+        "scale": scale,
+        "b": b,
+        "correlation_cycles": correlation_cycles(lanes),
+    }
+
+
+def correlation_cycles(lanes):
+    # Scan of the samples, one template word every two cycles, pipeline tail
+    return (SAMPLES + 1) + 2 * (SAMPLES * COLUMNS // 2) + 7
+
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+
+def records(result, global_channel, frame20, min_amplitude):
+    words = []
+    amplitude = result["amplitude"]
+    for position in range(POSITIONS):
+        fast = amplitude[2 * position]
+        slow = amplitude[2 * position + 1]
+        total = fast + slow
+        if total <= 0 or total < min_amplitude:
+            continue
+        discriminant = min(255, (256 * fast) // total)
+        word = frame20 & 0xFFFFF
+        word |= (global_channel & 0x3F) << 20
+        word |= position << 26
+        word |= min(fast >> 4, 4095) << 29
+        word |= min(slow >> 4, 4095) << 41
+        word |= discriminant << 53
+        word |= int(result["limit"]) << 61
+        word |= int(result["saturated"]) << 62
+        word |= (bin(word).count("1") & 1) << 63
+        words.append(word)
+    return words
+
+
+# ----------------------------------------------------------------------------
+# Stimulus
+# ----------------------------------------------------------------------------
+
+def make_window(pulses, pedestal, noise_sigma, seed):
+    generator = random.Random(seed)
+    raw = []
+    for sample in range(SAMPLES):
+        value = float(pedestal)
+        for start, amplitude, fast_fraction in pulses:
+            start = POSITION_START[0] + start
+            fast = component(start, FAST_DECAY, sample)
+            slow = component(start, SLOW_DECAY, sample)
+            value += amplitude * (fast_fraction * fast + (1.0 - fast_fraction) * slow)
+        value += generator.gauss(0.0, noise_sigma)
+        raw.append(max(0, min(ADC_FULL, int(round(value)))))
+    return raw
+
+
+# ----------------------------------------------------------------------------
+# Schedule bounds
+# ----------------------------------------------------------------------------
+
+def schedule(sequence, lanes=2):
+    # Changes are ("add",) or ("drop", logical index, candidates)
+    phases = [("start", START_CYCLES)]
+    active = 0
+    for number, change in enumerate(sequence, 1):
+        if change[0] == "add":
+            phases.append(("gradient", gradient_cycles(active, lanes)))
+            phases.append(("add", row_cycles(active, 0, lanes)))
+            active += 1
+            phases.append(("solve", solve_cycles(active, lanes)))
+            continue
+        drop, candidates = change[1], change[2]
+        phases.append(("interpolate", interpolate_cycles(candidates, active, lanes)))
+        active -= 1
+        if number == MAX_CHANGES:
+            break
+        phases.append(("refactor", sum(row_cycles(row, drop, lanes) for row in range(drop, active))))
+        phases.append(("solve", solve_cycles(active, lanes)))
+    if len(sequence) < MAX_CHANGES:
+        phases.append(("gradient", gradient_cycles(active, lanes)))
+    phases.append(("output", output_cycles(active)))
+    return phases
+
+
+def worst_schedule(lanes=2, candidates=1):
+    best = (0, None)
+    stack = [((), 0)]
+    while stack:
+        sequence, active = stack.pop()
+        if len(sequence) == MAX_CHANGES:
+            total = sum(cycles for _, cycles in schedule(list(sequence), lanes))
+            if total > best[0]:
+                best = (total, sequence)
+            continue
+        if active < MAX_ACTIVE:
+            stack.append((sequence + (("add",),), active + 1))
+        for drop in range(active):
+            stack.append((sequence + (("drop", drop, min(candidates, active)),), active - 1))
+    return best
+
+
+# ----------------------------------------------------------------------------
+# Worst-case report
+# ----------------------------------------------------------------------------
+
+# Three pulses: six adds, a drop with two negative amplitudes, a seventh add
+REVIEW_CASE = {
+    "pulses": [(0.5, 1700.0, 0.63), (3.2, 450.0, 0.79), (4.8, 2300.0, 0.74)],
+    "pedestal": 110,
+    "noise": 2.0,
+    "seed": 65,
+}
+
+# Four pulses: eight adds
+LIMIT_CASE = {
+    "pulses": [(0.1, 1500.0, 0.61), (2.4, 2450.0, 0.33), (5.3, 1850.0, 0.53), (6.8, 350.0, 0.52)],
+    "pedestal": 240,
+    "noise": 2.0,
+    "seed": 37,
+}
+
+
+def describe(result, budget):
+    print("  %-12s %6s" % ("phase", "cycles"))
+    for name, cycles in result["phases"]:
+        print("  %-12s %6d" % (name, cycles))
+    print("  %-12s %6d   budget %d" % ("total", result["cycles"], budget))
+    print("  changes: %s" % " ".join("%s %d" % change for change in result["changes"]))
+    print("  limit %d  saturated %d" % (result["limit"], result["saturated"]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Fit model")
+    parser.add_argument("--worst-case", action="store_true")
+    parser.add_argument("--lanes", type=int, default=2)
+    arguments = parser.parse_args()
+    if not arguments.worst_case:
+        parser.print_help()
+        return 0
+
+    lanes = arguments.lanes
+    budget = 1800 // lanes
+    image = memory_image(default_templates())
+    failures = 0
+
+    for title, case in (("Seven adds and one drop", REVIEW_CASE), ("Limit of eight changes", LIMIT_CASE)):
+        raw = make_window(case["pulses"], case["pedestal"], case["noise"], case["seed"])
+        result = fit_window(raw, case["pedestal"], image, DEFAULT_MIN_GRADIENT, lanes)
+        print("%s, %d lanes, window %s" % (title, lanes, raw))
+        describe(result, budget)
+        if result["cycles"] > budget:
+            failures += 1
+        print()
+
+    adds = sum(1 for change in REVIEW_CASE_SEQUENCE if change[0] == "add")
+    print("Analytic schedule, six adds, drop of the first column, seventh add")
+    for name, cycles in schedule(REVIEW_CASE_SEQUENCE, lanes):
+        print("  %-12s %6d" % (name, cycles))
+    total = sum(cycles for _, cycles in schedule(REVIEW_CASE_SEQUENCE, lanes))
+    print("  %-12s %6d   budget %d   (%d adds)" % ("total", total, budget, adds))
+    if total > budget:
+        failures += 1
+
+    print()
+    for candidates in (1, 2, 3):
+        bound, sequence = worst_schedule(lanes, candidates)
+        steps = " ".join(change[0] if change[0] == "add" else "drop%d" % change[1] for change in sequence)
+        print("Longest eight changes, %d negative amplitudes a drop: %4d cycles  (%s)" % (candidates, bound, steps))
+        if candidates == 1 and bound > budget:
+            failures += 1
+    print()
+    print("worst case %s" % ("PASS" if failures == 0 else "FAIL"))
+    return 1 if failures else 0
+
+
+REVIEW_CASE_SEQUENCE = [("add",)] * 6 + [("drop", 0, 1), ("add",)]
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,357 @@
+// ============================================================================
+// fit_ctrl.v
+// Control port, counters and clock request
+// ============================================================================
+
+module fit_ctrl (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         cfg_req,
+  input  wire         cfg_we,
+  input  wire [11:0]  cfg_addr,
+  input  wire [31:0]  cfg_wdata,
+  output reg          cfg_ack,
+  output reg  [31:0]  cfg_rdata,
+  output reg  [191:0] pedestal,
+  output reg  [191:0] threshold,
+  output reg  [15:0]  min_gradient,
+  output reg  [15:0]  min_amplitude,
+  input  wire         trigger_accepted,
+  input  wire         trigger_dropped,
+  input  wire [7:0]   queue_level,
+  input  wire         rec_sent,
+  input  wire         fit_done,
+  input  wire [15:0]  fit_cycles,
+  input  wire         fit_limited,
+  input  wire         need_clock,
+  input  wire         engine_busy,
+  input  wire         output_busy,
+  output reg          tpl_req,
+  output wire         tpl_we,
+  output wire [7:0]   tpl_addr,
+  output wire [31:0]  tpl_wdata,
+  input  wire         tpl_ack,
+  input  wire [31:0]  tpl_rdata,
+  output reg          fit_clk_en
+);
+
+  // Least gradient of 20 counts, in 1/16 count
+  localparam [15:0] MIN_GRADIENT_RESET = 16'd320;
+
+  localparam [1:0] TEMPLATE_IDLE    = 2'd0;
+  localparam [1:0] TEMPLATE_WAIT    = 2'd1;
+  localparam [1:0] TEMPLATE_REQUEST = 2'd2;
+  localparam [1:0] TEMPLATE_RELEASE = 2'd3;
+
+  // ==========================================================================
+  // Port registers
+  // ==========================================================================
+
+  reg        req_port;
+  reg        we_port;
+  reg [11:0] addr_port;
+  reg [31:0] wdata_port;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_port   <= 1'b0;
+      we_port    <= 1'b0;
+      addr_port  <= 12'd0;
+      wdata_port <= 32'd0;
+    end else begin
+      req_port   <= cfg_req;
+      we_port    <= cfg_we;
+      addr_port  <= cfg_addr;
+      wdata_port <= cfg_wdata;
+    end
+  end
+
+  // ==========================================================================
+  // Decode
+  // ==========================================================================
+
+  reg  [1:0] template_state;
+  wire       start;
+  wire       is_pedestal;
+  wire       is_threshold;
+  wire       is_template;
+  wire       register_access;
+  wire       register_write;
+
+  // A request is taken once, in the cycle after it is seen with the
+  // acknowledge low and no template access still closing.
+  assign start           = req_port & ~cfg_ack & (template_state == TEMPLATE_IDLE);
+  assign is_pedestal     = addr_port[11:4] == 8'h00;
+  assign is_threshold    = addr_port[11:4] == 8'h01;
+  assign is_template     = addr_port[11:8] == 4'h1;
+  assign register_access = start & ~is_template;
+  assign register_write  = register_access & we_port;
+
+  wire write_min_gradient;
+  wire write_min_amplitude;
+  wire clear_triggers;
+  wire clear_dropped;
+  wire clear_fits;
+  wire clear_records;
+  wire clear_limited;
+  wire clear_longest;
+
+  assign write_min_gradient  = register_write & (addr_port == 12'h020);
+  assign write_min_amplitude = register_write & (addr_port == 12'h021);
+  assign clear_triggers      = register_write & (addr_port == 12'h030);
+  assign clear_dropped       = register_write & (addr_port == 12'h031);
+  assign clear_fits          = register_write & (addr_port == 12'h032);
+  assign clear_records       = register_write & (addr_port == 12'h033);
+  assign clear_limited       = register_write & (addr_port == 12'h034);
+  assign clear_longest       = register_write & (addr_port == 12'h035);
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  genvar channel;
+  generate
+    for (channel = 0; channel < 16; channel = channel + 1) begin : g_channel
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pedestal[12*channel +: 12] <= 12'd0;
+        end else if (register_write & is_pedestal & (addr_port[3:0] == channel)) begin
+          pedestal[12*channel +: 12] <= wdata_port[11:0];
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          threshold[12*channel +: 12] <= 12'hfff;
+        end else if (register_write & is_threshold & (addr_port[3:0] == channel)) begin
+          threshold[12*channel +: 12] <= wdata_port[11:0];
+        end
+      end
+    end
+  endgenerate
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      min_gradient  <= MIN_GRADIENT_RESET;
+      min_amplitude <= 16'd16;
+    end else begin
+      if (write_min_gradient) begin
+        min_gradient <= wdata_port[15:0];
+      end
+      if (write_min_amplitude) begin
+        min_amplitude <= wdata_port[15:0];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  // A write clears a counter and wins over an event in the same cycle
+  reg [31:0] triggers;
+  reg [31:0] dropped;
+  reg [31:0] fits;
+  reg [31:0] records;
+  reg [31:0] limited;
+  reg [15:0] longest;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      triggers <= 32'd0;
+    end else if (clear_triggers) begin
+      triggers <= 32'd0;
+    end else if (trigger_accepted) begin
+      triggers <= triggers + 32'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropped <= 32'd0;
+    end else if (clear_dropped) begin
+      dropped <= 32'd0;
+    end else if (trigger_dropped) begin
+      dropped <= dropped + 32'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fits <= 32'd0;
+    end else if (clear_fits) begin
+      fits <= 32'd0;
+    end else if (fit_done) begin
+      fits <= fits + 32'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      records <= 32'd0;
+    end else if (clear_records) begin
+      records <= 32'd0;
+    end else if (rec_sent) begin
+      records <= records + 32'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limited <= 32'd0;
+    end else if (clear_limited) begin
+      limited <= 32'd0;
+    end else if (fit_done & fit_limited) begin
+      limited <= limited + 32'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      longest <= 16'd0;
+    end else if (clear_longest) begin
+      longest <= 16'd0;
+    end else if (fit_done & (fit_cycles > longest)) begin
+      longest <= fit_cycles;
+    end
+  end
+
+  // ==========================================================================
+  // Read data
+  // ==========================================================================
+
+  reg [31:0] register_value;
+
+  always @(*) begin
+    case (addr_port)
+      12'h020: register_value = {16'd0, min_gradient};
+      12'h021: register_value = {16'd0, min_amplitude};
+      12'h030: register_value = triggers;
+      12'h031: register_value = dropped;
+      12'h032: register_value = fits;
+      12'h033: register_value = records;
+      12'h034: register_value = limited;
+      12'h035: register_value = {16'd0, longest};
+      12'h036: register_value = {24'd0, queue_level};
+      default: begin
+        if (is_pedestal) begin
+          register_value = {20'd0, pedestal[12*addr_port[3:0] +: 12]};
+        end else if (is_threshold) begin
+          register_value = {20'd0, threshold[12*addr_port[3:0] +: 12]};
+        end else begin
+          register_value = 32'd0;
+        end
+      end
+    endcase
+  end
+
+  // ==========================================================================
+  // Template access
+  // ==========================================================================
+
+  // The template memory is on clk_fit. The request waits until fit_clk_en has
+  // been high for three cycles, so the root gate is open when it arrives.
+  reg  [1:0] clock_age;
+  wire       template_start;
+  wire       clock_open;
+
+  assign template_start = start & is_template;
+  assign clock_open     = clock_age == 2'd3;
+  assign tpl_we         = we_port;
+  assign tpl_addr       = addr_port[7:0];
+  assign tpl_wdata      = wdata_port;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_age <= 2'd0;
+    end else if (!fit_clk_en) begin
+      clock_age <= 2'd0;
+    end else if (!clock_open) begin
+      clock_age <= clock_age + 2'd1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      template_state <= TEMPLATE_IDLE;
+      tpl_req        <= 1'b0;
+    end else begin
+      case (template_state)
+        TEMPLATE_IDLE: begin
+          if (template_start) begin
+            template_state <= TEMPLATE_WAIT;
+          end
+        end
+
+        TEMPLATE_WAIT: begin
+          if (clock_open) begin
+            template_state <= TEMPLATE_REQUEST;
+            tpl_req        <= 1'b1;
+          end
+        end
+
+        TEMPLATE_REQUEST: begin
+          if (tpl_ack) begin
+            template_state <= TEMPLATE_RELEASE;
+            tpl_req        <= 1'b0;
+          end
+        end
+
+        default: begin
+          if (!tpl_ack) begin
+            template_state <= TEMPLATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Acknowledge
+  // ==========================================================================
+
+  wire template_done;
+
+  assign template_done = (template_state == TEMPLATE_REQUEST) & tpl_ack;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_ack   <= 1'b0;
+      cfg_rdata <= 32'd0;
+    end else if (register_access) begin
+      cfg_ack   <= 1'b1;
+      cfg_rdata <= register_value;
+    end else if (template_done) begin
+      cfg_ack   <= 1'b1;
+      cfg_rdata <= tpl_rdata;
+    end else if (!req_port) begin
+      cfg_ack   <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Clock request
+  // ==========================================================================
+
+  // Held for four cycles after the last need, so that every one-cycle pulse
+  // from a clk_fit register is cleared by a later clk_fit edge.
+  reg  [2:0] hold;
+  wire       need;
+
+  assign need = need_clock | engine_busy | output_busy | (template_state != TEMPLATE_IDLE);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold       <= 3'd0;
+      fit_clk_en <= 1'b0;
+    end else begin
+      if (need) begin
+        hold <= 3'd4;
+      end else if (hold != 3'd0) begin
+        hold <= hold - 3'd1;
+      end
+      fit_clk_en <= need | (hold != 3'd0);
+    end
+  end
+
+endmodule

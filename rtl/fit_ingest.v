@@ -1,0 +1,155 @@
+// ============================================================================
+// fit_ingest.v
+// Frame registers, pedestal subtraction and self-trigger
+// ============================================================================
+
+module fit_ingest (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire [191:0] adc_data,
+  input  wire         adc_valid,
+  input  wire [191:0] pedestal,
+  input  wire [191:0] threshold,
+  output reg          slot_valid,
+  output reg  [3:0]   slot_channel,
+  output reg          slot_trigger,
+  output reg  [71:0]  slot_samples,
+  output reg  [11:0]  slot_pedestal
+);
+
+  // ==========================================================================
+  // Port registers and history
+  // ==========================================================================
+
+  reg  [191:0] port_data;
+  reg          port_valid;
+  reg  [191:0] sample;
+  reg  [959:0] history;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_data <= 192'd0;
+    end else if (adc_valid) begin
+      port_data <= adc_data;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= adc_valid;
+    end
+  end
+
+  // The frame and its five predecessors stay put for the sixteen cycles
+  // of the frame, while the channels are taken one a cycle.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample <= 192'd0;
+    end else if (port_valid) begin
+      sample <= port_data;
+    end
+  end
+
+  // Age a of channel c sits at [12*(5*c+a-1) +: 12]
+  genvar channel;
+  generate
+    for (channel = 0; channel < 16; channel = channel + 1) begin : g_history
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          history[60*channel +: 60] <= 60'd0;
+        end else if (port_valid) begin
+          history[60*channel +: 60] <= {history[60*channel +: 48], sample[12*channel +: 12]};
+        end
+      end
+    end
+  endgenerate
+
+  // A window needs five samples before its trigger, so no channel triggers
+  // until four frames have passed since reset.
+  reg  [2:0] frames_seen;
+  wire       history_full;
+
+  assign history_full = frames_seen[2];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_seen <= 3'd0;
+    end else if (port_valid & ~history_full) begin
+      frames_seen <= frames_seen + 3'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Channel slots
+  // ==========================================================================
+
+  reg  [3:0] slot;
+  reg        running;
+  reg        armed;
+
+  // Channel c is taken in cycle c after the frame is registered
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot    <= 4'd0;
+      running <= 1'b0;
+      armed   <= 1'b0;
+    end else if (port_valid) begin
+      slot    <= 4'd0;
+      running <= 1'b1;
+      armed   <= history_full;
+    end else if (running) begin
+      slot    <= slot + 4'd1;
+      running <= slot != 4'd15;
+    end
+  end
+
+  // Channel select
+  reg [11:0] raw;
+  reg [59:0] ages;
+  reg [11:0] offset;
+  reg [11:0] level;
+
+  integer index;
+  always @(*) begin
+    raw    = 12'd0;
+    ages   = 60'd0;
+    offset = 12'd0;
+    level  = 12'd0;
+    for (index = 0; index < 16; index = index + 1) begin
+      if (slot == index) begin
+        raw    = sample[12*index +: 12];
+        ages   = history[60*index +: 60];
+        offset = pedestal[12*index +: 12];
+        level  = threshold[12*index +: 12];
+      end
+    end
+  end
+
+  // Pedestal and threshold
+  wire signed [12:0] difference;
+  wire               above;
+
+  assign difference = $signed({1'b0, raw}) - $signed({1'b0, offset});
+  assign above      = difference > $signed({1'b0, level});
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid    <= 1'b0;
+      slot_channel  <= 4'd0;
+      slot_trigger  <= 1'b0;
+      slot_samples  <= 72'd0;
+      slot_pedestal <= 12'd0;
+    end else begin
+      slot_valid <= running;
+      if (running) begin
+        slot_channel  <= slot;
+        slot_trigger  <= above & armed;
+        slot_samples  <= {ages, raw};
+        slot_pedestal <= offset;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,242 @@
+// ============================================================================
+// fit_output.v
+// Hit records, discriminant and credit-based record port
+// ============================================================================
+
+module fit_output (
+  input  wire         clk_fit,
+  input  wire         clk_core,
+  input  wire         rst_n,
+  input  wire [1:0]   fit_index,
+  input  wire [15:0]  min_amplitude,
+  input  wire         res_valid,
+  output wire         res_ready,
+  input  wire [3:0]   res_channel,
+  input  wire [31:0]  res_stamp,
+  input  wire [255:0] res_amplitude,
+  input  wire         res_limit,
+  input  wire         res_saturated,
+  input  wire [31:0]  horizon,
+  input  wire         rec_credit,
+  output reg          rec_valid,
+  output reg  [63:0]  rec_data,
+  output reg  [31:0]  rec_stamp,
+  output reg  [31:0]  rec_horizon,
+  output wire         win_retire,
+  output wire         rec_sent,
+  output wire         output_busy
+);
+
+  localparam [2:0] STATE_IDLE   = 3'd0;
+  localparam [2:0] STATE_SCAN   = 3'd1;
+  localparam [2:0] STATE_SELECT = 3'd2;
+  localparam [2:0] STATE_DIVIDE = 3'd3;
+  localparam [2:0] STATE_READY  = 3'd4;
+
+  // ==========================================================================
+  // Format stage
+  // ==========================================================================
+
+  reg  [2:0]   state;
+  reg  [255:0] amplitude;
+  reg  [3:0]   channel;
+  reg  [31:0]  stamp;
+  reg          limit;
+  reg          saturated;
+  reg  [7:0]   pending;
+  reg  [2:0]   position;
+  reg  [2:0]   iteration;
+  reg  [16:0]  remainder;
+  reg  [16:0]  divisor;
+  reg  [7:0]   quotient;
+
+  wire         accept;
+  wire         take;
+  wire [2:0]   first;
+  wire [2:0]   pick;
+  wire [15:0]  pick_fast;
+  wire [15:0]  pick_slow;
+  wire [16:0]  pick_sum;
+  wire         qualify;
+  wire [17:0]  shifted;
+  wire         subtract;
+  wire [7:0]   remaining;
+  wire         last;
+
+  assign res_ready   = state == STATE_IDLE;
+  assign accept      = res_valid & res_ready;
+  assign output_busy = state != STATE_IDLE;
+
+  // Column 2p is the fast and 2p+1 the slow amplitude of position p
+  wire [127:0] fast_all;
+  wire [127:0] slow_all;
+
+  genvar column;
+  generate
+    for (column = 0; column < 8; column = column + 1) begin : g_column
+      assign fast_all[16*column +: 16] = amplitude[32*column      +: 16];
+      assign slow_all[16*column +: 16] = amplitude[32*column + 16 +: 16];
+    end
+  endgenerate
+
+  // Lowest position still to send
+  assign first = pending[0] ? 3'd0 :
+                 pending[1] ? 3'd1 :
+                 pending[2] ? 3'd2 :
+                 pending[3] ? 3'd3 :
+                 pending[4] ? 3'd4 :
+                 pending[5] ? 3'd5 :
+                 pending[6] ? 3'd6 :
+                              3'd7;
+
+  // One adder serves the scan and the divisor
+  assign pick      = (state == STATE_SCAN) ? position : first;
+  assign pick_fast = fast_all[16*pick +: 16];
+  assign pick_slow = slow_all[16*pick +: 16];
+  assign pick_sum  = {1'b0, pick_fast} + {1'b0, pick_slow};
+  assign qualify   = (pick_sum >= {1'b0, min_amplitude}) & (pick_sum != 17'd0);
+
+  // Restoring division of 256 x fast by fast + slow. The remainder never
+  // exceeds the divisor, so fast = sum runs to 255 with no separate clip.
+  assign shifted  = {remainder, 1'b0};
+  assign subtract = shifted >= {1'b0, divisor};
+
+  assign remaining = pending & ~(8'd1 << position);
+  assign last      = remaining == 8'd0;
+
+  always @(posedge clk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      state     <= STATE_IDLE;
+      pending   <= 8'd0;
+      position  <= 3'd0;
+      iteration <= 3'd0;
+      remainder <= 17'd0;
+      divisor   <= 17'd0;
+      quotient  <= 8'd0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (accept) begin
+            state    <= STATE_SCAN;
+            position <= 3'd0;
+          end
+        end
+
+        STATE_SCAN: begin
+          pending[position] <= qualify;
+          position          <= position + 3'd1;
+          if (position == 3'd7) begin
+            state <= STATE_SELECT;
+          end
+        end
+
+        STATE_SELECT: begin
+          if (pending == 8'd0) begin
+            state <= STATE_IDLE;
+          end else begin
+            state     <= STATE_DIVIDE;
+            position  <= first;
+            iteration <= 3'd0;
+            remainder <= {1'b0, pick_fast};
+            divisor   <= pick_sum;
+          end
+        end
+
+        STATE_DIVIDE: begin
+          remainder <= subtract ? shifted[16:0] - divisor : shifted[16:0];
+          quotient  <= {quotient[6:0], subtract};
+          iteration <= iteration + 3'd1;
+          if (iteration == 3'd7) begin
+            state <= STATE_READY;
+          end
+        end
+
+        STATE_READY: begin
+          if (take) begin
+            pending <= remaining;
+            state   <= last ? STATE_IDLE : STATE_SELECT;
+          end
+        end
+
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Result copy, so that the engine can start its next fit
+  always @(posedge clk_fit) begin
+    if (accept) begin
+      amplitude <= res_amplitude;
+      channel   <= res_channel;
+      stamp     <= res_stamp;
+      limit     <= res_limit;
+      saturated <= res_saturated;
+    end
+  end
+
+  // ==========================================================================
+  // Record
+  // ==========================================================================
+
+  reg  [1:0]  index_port;
+  wire [15:0] fast;
+  wire [15:0] slow;
+  wire [62:0] fields;
+  wire [63:0] record;
+
+  assign fast   = fast_all[16*position +: 16];
+  assign slow   = slow_all[16*position +: 16];
+  assign fields = {saturated, limit, quotient, slow[15:4], fast[15:4], position, index_port, channel, stamp[19:0]};
+  assign record = {^fields, fields};
+
+  // ==========================================================================
+  // Port stage
+  // ==========================================================================
+
+  reg        credit_port;
+  reg  [2:0] credits;
+
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      index_port  <= 2'd0;
+      credit_port <= 1'b0;
+    end else begin
+      index_port  <= fit_index;
+      credit_port <= rec_credit;
+    end
+  end
+
+  assign take = (state == STATE_READY) & (credits != 3'd0);
+
+  // Four credits after reset, one for each entry of the receiving FIFO
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      credits <= 3'd4;
+    end else begin
+      credits <= credits + {2'd0, credit_port} - {2'd0, take};
+    end
+  end
+
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_valid   <= 1'b0;
+      rec_data    <= 64'd0;
+      rec_stamp   <= 32'd0;
+      rec_horizon <= 32'hffff_fffb;
+    end else begin
+      rec_valid   <= take;
+      rec_horizon <= horizon;
+      if (take) begin
+        rec_data  <= record;
+        rec_stamp <= stamp;
+      end
+    end
+  end
+
+  // A window leaves the horizon with its last record, or at once if none
+  assign win_retire = (take & last) | ((state == STATE_SELECT) & (pending == 8'd0));
+  assign rec_sent   = rec_valid;
+
+endmodule

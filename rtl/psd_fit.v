@@ -1,0 +1,234 @@
+// ============================================================================
+// psd_fit.v
+// Fit partition for sixteen channels
+// ============================================================================
+
+`include "psd_build.vh"
+
+module psd_fit #(
+  parameter MAC_LANES = `PSD_MAC_LANES
+) (
+  input  wire         clk_core,
+  input  wire         clk_fit,
+  input  wire         rst_core_n,
+  output wire         fit_clk_en,
+  input  wire [191:0] adc_data,
+  input  wire         adc_valid,
+  input  wire [31:0]  ts_frame,
+  input  wire [1:0]   fit_index,
+  input  wire         cfg_req,
+  input  wire         cfg_we,
+  input  wire [11:0]  cfg_addr,
+  input  wire [31:0]  cfg_wdata,
+  output wire         cfg_ack,
+  output wire [31:0]  cfg_rdata,
+  output wire         rec_valid,
+  output wire [63:0]  rec_data,
+  output wire [31:0]  rec_stamp,
+  output wire [31:0]  rec_horizon,
+  input  wire         rec_credit,
+  input  wire         scan_en,
+  input  wire         scan_mode,
+  input  wire [3:0]   scan_in,
+  output wire [3:0]   scan_out
+);
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  wire rst_n;
+
+  reset_sync #(
+    .ASYNC_ASSERT (0)
+  ) u_reset (
+    .clk       (clk_core),
+    .raw_rst_n (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_n     (rst_n)
+  );
+
+  // The flow stitches the chains and rewires these from their ties
+  assign scan_out = 4'd0;
+
+  // ==========================================================================
+  // Connections
+  // ==========================================================================
+
+  wire [191:0] pedestal;
+  wire [191:0] threshold;
+  wire [15:0]  min_gradient;
+  wire [15:0]  min_amplitude;
+
+  wire         slot_valid;
+  wire [3:0]   slot_channel;
+  wire         slot_trigger;
+  wire [71:0]  slot_samples;
+  wire [11:0]  slot_pedestal;
+
+  wire         win_ready;
+  wire         win_take;
+  wire         win_beat_valid;
+  wire [1:0]   win_beat_index;
+  wire [95:0]  win_beat_data;
+  wire         win_retire;
+  wire [31:0]  horizon;
+  wire         trigger_accepted;
+  wire         trigger_dropped;
+  wire [7:0]   queue_level;
+  wire         need_clock;
+
+  wire         res_valid;
+  wire         res_ready;
+  wire [3:0]   res_channel;
+  wire [31:0]  res_stamp;
+  wire [255:0] res_amplitude;
+  wire         res_limit;
+  wire         res_saturated;
+  wire         fit_done;
+  wire [15:0]  fit_cycles;
+  wire         fit_limited;
+  wire         engine_busy;
+
+  wire         tpl_req;
+  wire         tpl_we;
+  wire [7:0]   tpl_addr;
+  wire [31:0]  tpl_wdata;
+  wire         tpl_ack;
+  wire [31:0]  tpl_rdata;
+
+  wire         rec_sent;
+  wire         output_busy;
+
+  // ==========================================================================
+  // Units on clk_core
+  // ==========================================================================
+
+  fit_ingest u_ingest (
+    .clk           (clk_core),
+    .rst_n         (rst_n),
+    .adc_data      (adc_data),
+    .adc_valid     (adc_valid),
+    .pedestal      (pedestal),
+    .threshold     (threshold),
+    .slot_valid    (slot_valid),
+    .slot_channel  (slot_channel),
+    .slot_trigger  (slot_trigger),
+    .slot_samples  (slot_samples),
+    .slot_pedestal (slot_pedestal)
+  );
+
+  fit_queue u_queue (
+    .clk              (clk_core),
+    .rst_n            (rst_n),
+    .ts_frame         (ts_frame),
+    .slot_valid       (slot_valid),
+    .slot_channel     (slot_channel),
+    .slot_trigger     (slot_trigger),
+    .slot_samples     (slot_samples),
+    .slot_pedestal    (slot_pedestal),
+    .win_ready        (win_ready),
+    .win_take         (win_take),
+    .win_beat_valid   (win_beat_valid),
+    .win_beat_index   (win_beat_index),
+    .win_beat_data    (win_beat_data),
+    .win_retire       (win_retire),
+    .horizon          (horizon),
+    .trigger_accepted (trigger_accepted),
+    .trigger_dropped  (trigger_dropped),
+    .queue_level      (queue_level),
+    .need_clock       (need_clock)
+  );
+
+  fit_ctrl u_ctrl (
+    .clk              (clk_core),
+    .rst_n            (rst_n),
+    .cfg_req          (cfg_req),
+    .cfg_we           (cfg_we),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_ack          (cfg_ack),
+    .cfg_rdata        (cfg_rdata),
+    .pedestal         (pedestal),
+    .threshold        (threshold),
+    .min_gradient     (min_gradient),
+    .min_amplitude    (min_amplitude),
+    .trigger_accepted (trigger_accepted),
+    .trigger_dropped  (trigger_dropped),
+    .queue_level      (queue_level),
+    .rec_sent         (rec_sent),
+    .fit_done         (fit_done),
+    .fit_cycles       (fit_cycles),
+    .fit_limited      (fit_limited),
+    .need_clock       (need_clock),
+    .engine_busy      (engine_busy),
+    .output_busy      (output_busy),
+    .tpl_req          (tpl_req),
+    .tpl_we           (tpl_we),
+    .tpl_addr         (tpl_addr),
+    .tpl_wdata        (tpl_wdata),
+    .tpl_ack          (tpl_ack),
+    .tpl_rdata        (tpl_rdata),
+    .fit_clk_en       (fit_clk_en)
+  );
+
+  // ==========================================================================
+  // Units on clk_fit
+  // ==========================================================================
+
+  fit_engine #(
+    .MAC_LANES (MAC_LANES)
+  ) u_engine (
+    .clk_fit        (clk_fit),
+    .rst_n          (rst_n),
+    .min_gradient   (min_gradient),
+    .win_ready      (win_ready),
+    .win_take       (win_take),
+    .win_beat_valid (win_beat_valid),
+    .win_beat_index (win_beat_index),
+    .win_beat_data  (win_beat_data),
+    .res_valid      (res_valid),
+    .res_ready      (res_ready),
+    .res_channel    (res_channel),
+    .res_stamp      (res_stamp),
+    .res_amplitude  (res_amplitude),
+    .res_limit      (res_limit),
+    .res_saturated  (res_saturated),
+    .fit_done       (fit_done),
+    .fit_cycles     (fit_cycles),
+    .fit_limited    (fit_limited),
+    .busy           (engine_busy),
+    .tpl_req        (tpl_req),
+    .tpl_we         (tpl_we),
+    .tpl_addr       (tpl_addr),
+    .tpl_wdata      (tpl_wdata),
+    .tpl_ack        (tpl_ack),
+    .tpl_rdata      (tpl_rdata)
+  );
+
+  // Format stage on clk_fit, record port on clk_core
+  fit_output u_output (
+    .clk_fit       (clk_fit),
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .fit_index     (fit_index),
+    .min_amplitude (min_amplitude),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_channel   (res_channel),
+    .res_stamp     (res_stamp),
+    .res_amplitude (res_amplitude),
+    .res_limit     (res_limit),
+    .res_saturated (res_saturated),
+    .horizon       (horizon),
+    .rec_credit    (rec_credit),
+    .rec_valid     (rec_valid),
+    .rec_data      (rec_data),
+    .rec_stamp     (rec_stamp),
+    .rec_horizon   (rec_horizon),
+    .win_retire    (win_retire),
+    .rec_sent      (rec_sent),
+    .output_busy   (output_busy)
+  );
+
+endmodule

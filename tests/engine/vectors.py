@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+# ============================================================================
+# vectors.py
+# Engine unit-bench vectors from the fit model
+# ============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+import fit  # noqa: E402
+
+WORDS_PER_WINDOW = 40
+
+
+def random_window(generator):
+    count = generator.choice([1, 1, 2, 2, 3, 3, 3])
+    pulses = []
+    for _ in range(count):
+        if generator.random() < 0.5:
+            position = generator.randrange(8)
+        else:
+            position = round(generator.uniform(-0.5, 7.5), 2)
+        amplitude = generator.choice([generator.uniform(20, 300), generator.uniform(300, 3500)])
+        pulses.append((position, amplitude, round(generator.uniform(0.05, 0.95), 2)))
+    pedestal = generator.randrange(0, 600)
+    sigma = generator.choice([0.0, 1.0, 2.0, 4.0])
+    return fit.make_window(pulses, pedestal, sigma, generator.randrange(1 << 30)), pedestal
+
+
+def special_windows(generator):
+    windows = []
+    for case in (fit.REVIEW_CASE, fit.LIMIT_CASE):
+        windows.append((fit.make_window(case["pulses"], case["pedestal"], case["noise"], case["seed"]), case["pedestal"]))
+    windows.append(([300] * 16, 300))
+    windows.append(([0] * 16, 0))
+    windows.append(([4095] * 16, 0))
+    windows.append(([0] * 16, 4095))
+    windows.append((fit.make_window([(1, 5000.0, 0.5)], 100, 2.0, 3), 100))
+    windows.append((fit.make_window([(0, 4000.0, 0.1), (3, 4000.0, 0.9)], 50, 2.0, 4), 50))
+    windows.append((fit.make_window([(2, 60.0, 0.5)], 3000, 1.0, 5), 3000))
+    windows.append((fit.make_window([(4, 1000.0, 0.5)], 800, 30.0, 6), 800))
+    for seed in range(12):
+        windows.append(([generator.randrange(4096) for _ in range(16)], generator.randrange(4096)))
+    return windows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Engine vectors")
+    parser.add_argument("--count", type=int, default=400)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--min-gradient", type=int, default=fit.DEFAULT_MIN_GRADIENT)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    generator = random.Random(arguments.seed)
+    image = fit.memory_image(fit.default_templates())
+    windows = special_windows(generator)
+    while len(windows) < arguments.count:
+        windows.append(random_window(generator))
+
+    words = [len(windows), arguments.min_gradient]
+    longest = 0
+    statistics = {"limit": 0, "drop": 0, "saturated": 0}
+    for number, (raw, pedestal) in enumerate(windows):
+        result = fit.fit_window(raw, pedestal, image, arguments.min_gradient)
+        longest = max(longest, result["cycles"])
+        statistics["limit"] += result["limit"]
+        statistics["saturated"] += result["saturated"]
+        statistics["drop"] += any(change[0] == "drop" for change in result["changes"])
+        block = list(raw)
+        block.append(pedestal)
+        block.append(number & 15)
+        block.append((0x1000 * number + 7) & 0xFFFFFFFF)
+        block.extend(result["amplitude"])
+        block.append(int(result["limit"]))
+        block.append(int(result["saturated"]))
+        block.append(result["cycles"])
+        block.append(len(result["changes"]))
+        block.append(0)
+        assert len(block) == WORDS_PER_WINDOW
+        words.extend(block)
+
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
+    with open(arguments.out, "w") as handle:
+        for word in words:
+            handle.write("%08x\n" % (word & 0xFFFFFFFF))
+    with open(os.path.join(os.path.dirname(os.path.abspath(arguments.out)), "template.hex"), "w") as handle:
+        for word in image:
+            handle.write("%08x\n" % word)
+    print("%d windows, longest fit %d cycles, %d limited, %d with a drop, %d saturated"
+          % (len(windows), longest, statistics["limit"], statistics["drop"], statistics["saturated"]))
+
+
+if __name__ == "__main__":
+    main()
