@@ -214,8 +214,8 @@ def solve_cycles(active, lanes):
 
 
 def interpolate_cycles(candidates, active, lanes):
-    issue = (active + 1) // 2 if lanes >= 2 else active
-    return DIVIDE_CYCLES * candidates + issue + 5
+    updates = (active + 1) // 2 if lanes >= 2 else active
+    return DIVIDE_CYCLES * candidates + updates + 5
 
 
 def output_cycles(active):

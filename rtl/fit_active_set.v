@@ -32,7 +32,6 @@ module fit_active_set (
   output reg         [15:0] lane0_b,
   output reg          [2:0] lane0_mode,
   output reg         [39:0] lane0_init,
-  input  wire signed [31:0] lane0_product,
   input  wire signed [39:0] lane0_accumulator,
   output reg         [15:0] lane1_a,
   output reg         [15:0] lane1_b,

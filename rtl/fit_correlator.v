@@ -71,9 +71,9 @@ module fit_correlator (
   reg  signed [28:0] product;
   reg  signed [33:0] accumulator;
   reg   [3:0] multiply_column [0:1];
-  reg   [2:0] multiply_first;
-  reg   [2:0] multiply_last;
-  reg   [2:0] multiply_valid;
+  reg   [1:0] multiply_first;
+  reg   [1:0] multiply_last;
+  reg   [1:0] multiply_valid;
   reg         store;
   reg   [3:0] store_column;
 
@@ -237,14 +237,14 @@ module fit_correlator (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      multiply_valid <= 3'd0;
-      multiply_first <= 3'd0;
-      multiply_last  <= 3'd0;
+      multiply_valid <= 2'd0;
+      multiply_first <= 2'd0;
+      multiply_last  <= 2'd0;
       store          <= 1'b0;
     end else begin
-      multiply_valid <= {multiply_valid[1:0], word_valid};
-      multiply_first <= {multiply_first[1:0], word_valid && sample_index == 4'd0};
-      multiply_last  <= {multiply_last[1:0], word_valid && sample_index == 4'd15};
+      multiply_valid <= {multiply_valid[0], word_valid};
+      multiply_first <= {multiply_first[0], word_valid && sample_index == 4'd0};
+      multiply_last  <= {multiply_last[0], word_valid && sample_index == 4'd15};
       store          <= multiply_valid[1] && multiply_last[1];
     end
   end

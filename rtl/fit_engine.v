@@ -149,7 +149,6 @@ module fit_engine #(
     .lane0_b           (lane_b[0]),
     .lane0_mode        (lane_mode[0]),
     .lane0_init        (lane_init[0]),
-    .lane0_product     (lane_product[0]),
     .lane0_accumulator (lane_accumulator[0]),
     .lane1_a           (lane_a[1]),
     .lane1_b           (lane_b[1]),
@@ -224,18 +223,18 @@ module fit_engine #(
 
   reg         tpl_pending;
   reg   [1:0] tpl_read_delay;
-  wire        tpl_issue;
+  wire        tpl_start;
   wire        template_enable;
   wire        template_write;
   wire  [7:0] template_addr;
 
-  assign tpl_issue  = tpl_req && !tpl_ack && !tpl_pending && !fit_template_read;
-  assign corr_grant = corr_request && !fit_template_read && !tpl_issue;
+  assign tpl_start  = tpl_req && !tpl_ack && !tpl_pending && !fit_template_read;
+  assign corr_grant = corr_request && !fit_template_read && !tpl_start;
 
-  assign template_enable = fit_template_read | tpl_issue | corr_grant;
-  assign template_write  = tpl_issue & tpl_we;
+  assign template_enable = fit_template_read | tpl_start | corr_grant;
+  assign template_write  = tpl_start & tpl_we;
   assign template_addr   = fit_template_read ? fit_template_addr :
-                           tpl_issue         ? tpl_addr :
+                           tpl_start         ? tpl_addr :
                                                corr_addr;
 
   sram_1p #(
@@ -257,11 +256,11 @@ module fit_engine #(
       tpl_read_delay <= 2'b00;
       tpl_ack        <= 1'b0;
     end else begin
-      tpl_read_delay <= {tpl_read_delay[0], tpl_issue & ~tpl_we};
-      if (tpl_issue) begin
+      tpl_read_delay <= {tpl_read_delay[0], tpl_start & ~tpl_we};
+      if (tpl_start) begin
         tpl_pending <= 1'b1;
       end
-      if ((tpl_issue && tpl_we) || tpl_read_delay[1]) begin
+      if ((tpl_start && tpl_we) || tpl_read_delay[1]) begin
         tpl_ack     <= 1'b1;
         tpl_pending <= 1'b0;
       end else if (!tpl_req) begin
