@@ -26,6 +26,8 @@ module fit_ingest (
   reg  [191:0] sample;
   reg  [959:0] history;
 
+  // The strobe loads the frame straight from the pins, and every other use
+  // of it is one cycle later.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_data <= 192'd0;

@@ -97,7 +97,7 @@ module fit_output (
   assign qualify   = (pick_sum >= {1'b0, min_amplitude}) & (pick_sum != 17'd0);
 
   // Restoring division of 256 x fast by fast + slow. The remainder never
-  // exceeds the divisor, so fast = sum runs to 255 with no separate clip.
+  // exceeds the divisor, so a zero slow amplitude gives 255 with no clip.
   assign shifted  = {remainder, 1'b0};
   assign subtract = shifted >= {1'b0, divisor};
 
@@ -156,10 +156,6 @@ module fit_output (
             pending <= remaining;
             state   <= last ? STATE_IDLE : STATE_SELECT;
           end
-        end
-
-        default: begin
-          state <= STATE_IDLE;
         end
       endcase
     end

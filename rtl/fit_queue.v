@@ -196,13 +196,11 @@ module fit_queue (
   // Window reads
   // ==========================================================================
 
-  wire       take;
   wire       read_issue;
   wire [7:0] read_addr;
   wire [7:0] head_next;
   wire [1:0] beat_index;
 
-  assign take       = win_take & win_ready;
   assign read_issue = (read_state != READ_IDLE) & ~write_now;
   assign head_next  = (head_base == LAST_BASE) ? 8'd0 : head_base + 8'd3;
 
@@ -221,7 +219,7 @@ module fit_queue (
     if (!rst_n) begin
       read_state <= READ_IDLE;
       read_base  <= 8'd0;
-    end else if (take) begin
+    end else if (win_take) begin
       read_state <= (queue_count > 7'd1) ? READ_REFILL : READ_BEAT0;
       read_base  <= head_base;
     end else if (read_issue) begin
@@ -229,7 +227,7 @@ module fit_queue (
     end
   end
 
-  // Landing pipeline, matching the two-cycle read of the wrapper
+  // Read landing: address register, then the wrapper's two-cycle read
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe1_valid    <= 1'b0;
@@ -254,6 +252,7 @@ module fit_queue (
     end
   end
 
+  // Beats come straight from the wrapper's read register
   assign win_beat_data = memory_rdata;
 
   // ==========================================================================
@@ -337,11 +336,11 @@ module fit_queue (
       if (allocate) begin
         allocate_base <= (allocate_base == LAST_BASE) ? 8'd0 : allocate_base + 8'd3;
       end
-      if (take) begin
+      if (win_take) begin
         head_base <= head_next;
       end
-      queue_count    <= queue_count + {6'd0, allocate} - {6'd0, take};
-      complete_count <= complete_count + {6'd0, close} - {6'd0, take};
+      queue_count    <= queue_count + {6'd0, allocate} - {6'd0, win_take};
+      complete_count <= complete_count + {6'd0, close} - {6'd0, win_take};
       used_count     <= used_count + {6'd0, allocate} - {6'd0, release_window};
     end
   end
@@ -350,7 +349,7 @@ module fit_queue (
     if (!rst_n) begin
       win_ready <= 1'b0;
     end else begin
-      win_ready <= (complete_count != 7'd0) & (read_state == READ_IDLE) & ~take;
+      win_ready <= (complete_count != 7'd0) & (read_state == READ_IDLE);
     end
   end
 
@@ -372,11 +371,11 @@ module fit_queue (
   // ==========================================================================
 
   // A window allocated into an empty queue becomes the head at once. Any
-  // other new head gets its stamp from the refill read, and until it lands
-  // the old head's stamp stands in, which is never later.
+  // other new head gets its stamp from the refill read. Until that lands the
+  // old head's stamp is used, which is never later than the new one.
   wire becomes_head;
 
-  assign becomes_head = allocate & ((queue_count == 7'd0) | ((queue_count == 7'd1) & take));
+  assign becomes_head = allocate & ((queue_count == 7'd0) | ((queue_count == 7'd1) & win_take));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -396,13 +395,13 @@ module fit_queue (
       taken_read  <= 2'd0;
       taken_count <= 3'd0;
     end else begin
-      if (take) begin
+      if (win_take) begin
         taken_write <= taken_write + 2'd1;
       end
       if (win_retire) begin
         taken_read <= taken_read + 2'd1;
       end
-      taken_count <= taken_count + {2'd0, take} - {2'd0, win_retire};
+      taken_count <= taken_count + {2'd0, win_take} - {2'd0, win_retire};
     end
   end
 
@@ -412,14 +411,14 @@ module fit_queue (
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           taken_stamp[32*entry +: 32] <= 32'd0;
-        end else if (take & (taken_write == entry)) begin
+        end else if (win_take & (taken_write == entry)) begin
           taken_stamp[32*entry +: 32] <= head_stamp;
         end
       end
     end
   endgenerate
 
-  // With nothing received since reset the horizon is frame -1 less four
+  // ts_frame is 0 after reset, so the reset value is frame -1 less four
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       horizon <= 32'hffff_fffb;
