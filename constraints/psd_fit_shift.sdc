@@ -1,0 +1,21 @@
+# ============================================================================
+# psd_fit_shift.sdc
+# Partition constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scan shift mode
+# ----------------------------------------------------------------------------
+# Both clocks at 25 MHz
+set shift_period 40.0
+
+# Shift holds scan enable and scan mode high: every register loads its scan
+# input, every clock gate is open and the reset synchroniser is bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# The tester holds the reset inactive through the shift, so the bypassed
+# reset tree carries no event to time in this mode
+set_case_analysis 1 [get_ports rst_core_n]
+
+source [file join [file dirname [info script]] psd_fit.sdc]

@@ -1,0 +1,14 @@
+# ============================================================================
+# psd_top_func.sdc
+# Top-level constraints, functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Functional mode
+# ----------------------------------------------------------------------------
+# Scan is off in functional mode: registers load their data inputs, clock
+# gates follow their enables, and every reset comes through its synchroniser
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] psd_top.sdc]
