@@ -1,0 +1,1013 @@
+.. ===========================================================================
+.. specification.rst
+.. Design, floorplan and clocking of the PSD back end
+.. ===========================================================================
+
+==============================
+PSD back end: specification
+==============================
+
+1 Design
+========
+
+The PSD back end is the digital back end of a 64-channel crystal calorimeter
+readout chip on IHP SG13G2. It takes 12-bit ADC frames from the converter
+array on its south edge, finds pulses with a self-trigger, resolves piled-up
+pulses by a non-negative least-squares fit against fast and slow templates,
+and sends one 64-bit hit record for each resolved pulse to the serializer on
+its north edge. Each record carries the fast-to-slow discriminant that
+separates particle types. The ports, registers, record format, link framing
+and resets seen from outside are given in the interface and are not repeated
+here.
+
+The block is built at two levels. The partition ``psd_fit`` serves 16 channels.
+It is hardened once and placed four times in the top as ``u_fit0`` to
+``u_fit3``, where ``u_fitp`` serves the global channels 16p to 16p+15. The top
+``psd_top`` holds the four partitions, the time base, the time-ordered merge,
+the readout FIFO, the link and the APB3 register block. The planned sizes are
+given in the table below. They are the estimates from which the floorplan of
+section 8 is derived, and the first synthesis replaces them.
+
+===========  ==========  ===============  =====  ==============================
+Level        Placed      Cells each       SRAMs  Sign-off configuration
+===========  ==========  ===============  =====  ==============================
+psd_fit      4 times     18,000           4      ``psd_fit``
+psd_top      once        10,000 own       2      ``psd_top``
+Block        --          82,000           18     --
+===========  ==========  ===============  =====  ==============================
+
+The number of multiply-accumulate lanes in each partition is the build
+parameter ``MAC_LANES`` (1 to 4, default 2). The top reads it from the
+partition's build file, reports it in the ``BUILD`` register and never
+overrides it.
+
+1.1 Clocks and modes
+--------------------
+
+The block has three clock inputs, asynchronous to each other. The partition
+has a second clock pin that carries a copy of ``clk_core`` gated at the root.
+The table below gives the clocks in functional mode.
+
+==========  ======  =========  ====================================================
+Clock       Period  Frequency  Source
+==========  ======  =========  ====================================================
+clk_core    7.5 ns  133 MHz    Top port, at the trunk root
+clk_fit     7.5 ns  133 MHz    ``clk_core`` through the partition's root gate
+clk_link    25 ns   40 MHz     Top port, readout link
+clk_apb     50 ns   20 MHz     Top port, register interface
+==========  ======  =========  ====================================================
+
+The block has two modes. In ``func`` the clocks are as above and ``scan_en``
+and ``scan_mode`` are 0. In ``shift`` every clock runs at 40 ns (25 MHz),
+``scan_en`` and ``scan_mode`` are 1, and every register is on a scan chain
+(section 7).
+
+1.2 Targets
+-----------
+
+The targets below are the specification's limits. The sign-off limits of each
+level are taken from them, and none is relaxed.
+
+==============================  ===================================================
+Target                          Limit
+==============================  ===================================================
+Core clock                      133 MHz at the slow corner (1.08 V, 125 C) with
+                                5% OCV, hold also at the fast corner
+Clock uncertainty               0.22 ns setup, 0.05 ns hold, every clock and mode
+Scan shift                      25 MHz on every clock
+Port budgets                    Section 6.5
+Core clock insertion delay      At most 5.1 ns to any register
+Core clock skew                 At most 0.7 ns
+Fit time                        900 cycles at two lanes for a fit that ends with up
+                                to three pulses, scaling as 1800 / ``MAC_LANES``
+Idle standard-cell power        At most 15% of the sustained workload's, with frames
+                                still arriving below threshold
+Partition utilization           52% at the start
+Channels between partitions     At most 40 um, plain (no cells)
+Signal layers                   Metal1 to Metal5
+Supply layers                   Metal5 and TopMetal1, with TopMetal2 left to the
+                                chip
+Static IR drop                  3% per rail in all, 2.0% in a partition and 1.0%
+                                in the top
+Outline                         2:1 rectangle, fixed at RTL freeze
+==============================  ===================================================
+
+2 Partition units
+=================
+
+A frame brings one sample of each of the partition's 16 channels once every
+16 cycles, which is 8.3 MS/s per channel. The partition subtracts pedestals,
+triggers on a threshold, queues 16-sample windows, fits each window and sends
+one record for each pulse found. The units are listed below in data-path
+order with the clock of each.
+
+==================  =========================  ==================================================
+Unit                Clock                      Function
+==================  =========================  ==================================================
+fit_ingest          ``clk_core``               Frame register, pedestal, trigger, pre-trigger
+                                               samples
+fit_queue           ``clk_core``               Window queue in two 256x48 SRAMs, record horizon
+fit_correlator      ``clk_fit``                Projection b = A'y onto the 16 columns
+fit_active_set      ``clk_fit``                Lawson-Hanson column choice, step and drop
+fit_cholesky        ``clk_fit``                Factor of the active Gram submatrix in the
+                                               64x64 SRAM
+fit_solve           ``clk_fit``                Forward and back substitution
+fit_mac             ``clk_fit``                Multiply-accumulate lanes, ``MAC_LANES`` copies
+fit_output          ``clk_fit``, ``clk_core``  Discriminant and record format on ``clk_fit``,
+                                               record port on ``clk_core``
+fit_ctrl            ``clk_core``               Control port, counters, clock request
+==================  =========================  ==================================================
+
+The five units from ``fit_correlator`` to ``fit_mac`` form the fit engine
+``fit_engine``, which also holds the template SRAM and the factor SRAM. Paths
+between ``clk_core`` and ``clk_fit`` registers are ordinary synchronous paths,
+because both clocks leave the same root in the same phase. A signal that a
+``clk_fit`` register drives into ``clk_core`` logic changes only while
+``clk_fit`` runs, and section 6.2 keeps ``clk_fit`` running long enough for
+every one-cycle pulse of such a register to be cleared.
+
+2.1 fit_ingest
+--------------
+
+``fit_ingest`` registers ``adc_data`` at the port with ``adc_valid`` as its
+load enable, then holds the frame and the five samples of each channel that
+precede it. In the sixteen cycles after a frame it hands the queue one channel
+a cycle, channel 0 first, so one pedestal subtractor and one threshold compare
+serve all 16 channels. For channel c it forms the 13-bit signed difference of
+the raw sample and ``PEDESTAL[c]`` and triggers the channel when that
+difference is greater than ``THRESHOLD[c]``, so a threshold of 0xFFF never
+triggers. No channel triggers in the first four frames after reset, because a
+window needs its pre-trigger samples. The table below gives the slot that it
+passes to ``fit_queue``, all registers on ``clk_core``.
+
+===============  =====  =========================================================
+Signal           Width  Meaning
+===============  =====  =========================================================
+slot_valid       1      A channel is on the slot, 16 cycles a frame
+slot_channel     4      Channel c
+slot_trigger     1      Channel c triggers in this frame
+slot_samples     72     Raw sample of this frame at [11:0], and the sample a
+                        frames earlier at [12a+11:12a] (a = 1 to 5)
+slot_pedestal    12     ``PEDESTAL[c]`` used by the compare
+===============  =====  =========================================================
+
+A frame whose ``adc_valid`` is high at the port in cycle t is in the port
+register in cycle t+1 and the frame register in cycle t+2, and its channel
+slots run in cycles t+3 to t+18. Its internal frame number is ``ts_frame - 1``
+as registered in cycle t+2 (the interface, section 4.1).
+
+2.2 fit_queue
+-------------
+
+A trigger opens a window of 16 samples of its channel. Samples 0 to 3 are the
+four pre-trigger samples (sample 0 the oldest), sample 4 is the trigger frame,
+and samples 5 to 15 are the eleven frames that follow. The stamp of a window
+is the internal frame number of its sample 0. The two 256x48 SRAMs are used
+side by side as one 96-bit word at one address, and window w (0 to 84, in a
+ring) takes the three words below, so the queue holds 85 windows.
+
+=======  ================================================================
+Address  Contents
+=======  ================================================================
+3w       Samples 0 to 7, sample k at [12k+11:12k]
+3w+1     Samples 8 to 15, sample k at [12(k-8)+11:12(k-8)]
+3w+2     [3:0] channel, [35:4] stamp, [47:36] pedestal, [95:48] zero
+=======  ================================================================
+
+Each channel writes at most once a frame, in its own slot, so 16 triggers in
+one frame never lose a write. The table below gives the writes of a window by
+frame k of the window, where k = 0 is the trigger frame, and field f of a word
+is its bits [12f+11:12f]. The header is
+written in the trigger frame, where its stamp and pedestal are exact, so
+samples 0 to 5 follow one frame later, when sample 0 is five frames old.
+
+===  ==================  ===========================
+k    Address             Contents
+===  ==================  ===========================
+0    3w+2                Header
+1    3w, fields 0-5      Samples 0 to 5
+3    3w, fields 6-7      Samples 6 and 7
+8    3w+1, fields 0-4    Samples 8 to 12
+11   3w+1, fields 5-7    Samples 13 to 15, complete
+===  ==================  ===========================
+
+Reads use every cycle without a write. Triggers of one frame are taken in
+channel order. A trigger that finds all 85 windows allocated is dropped and
+counted in ``DROPPED``, and the channel can trigger again on the next frame. A
+channel does not trigger again while its own window is open. A window's three
+addresses are freed when the read of its header beat is issued, and
+``QUEUE_LEVEL`` counts the windows allocated and not yet taken.
+
+The queue passes complete windows to the engine in the order in which they
+were opened. The table below gives the window transfer. A beat reaches the
+engine three cycles after its read is issued. The engine may take a second
+window while it fits the first, and holds at most two.
+
+================  ==========  =====  ===================================================
+Signal            Clock       Width  Meaning
+================  ==========  =====  ===================================================
+win_ready         clk_core    1      A complete window is at the head and not yet taken
+win_take          clk_fit     1      One-cycle pulse, the engine takes the head window.
+                                     It pulses again only after beat 2 has arrived.
+win_beat_valid    clk_core    1      A beat is on ``win_beat_data``, to be captured in
+                                     this cycle
+win_beat_index    clk_core    2      Beat 0, 1 or 2, always in that order, gaps allowed
+win_beat_data     clk_core    96     The word at 3w, 3w+1 and 3w+2 in turn
+================  ==========  =====  ===================================================
+
+The queue also forms the horizon, the earliest stamp that the partition can
+still send. It is on ``clk_core``, so it keeps moving while ``clk_fit`` is
+stopped. It is the stamp of the oldest window that has been taken and not yet
+retired (the queue keeps four such stamps, two for the engine, one for
+``fit_output`` and one spare), else the stamp of the head window, else
+``ts_frame - 5``, the last frame received less four. Its reset value is
+0xFFFFFFFB, because ``ts_frame`` is 0 after reset. It never decreases between
+resets. ``fit_output`` retires a window with ``win_retire`` in the cycle in
+which its port stage loads the last record of that window, or finds that the
+window has no record. The horizon register moves one cycle after the retire
+and ``rec_horizon`` one cycle after that, so the horizon passes a window two
+cycles after its last record is at the port, and in the cycle of a record
+``rec_horizon`` equals its ``rec_stamp``. The stamp of a new head window is
+read from its header word before its beats, and until it lands the previous
+head's stamp, which is never later, stands in.
+
+The queue reports ``trigger_accepted`` and ``trigger_dropped`` (one pulse each
+per trigger), ``queue_level`` and ``need_clock`` (a complete window is waiting,
+or a window is taken and not retired).
+
+2.3 fit_correlator
+------------------
+
+The correlator takes a window's three beats into a register set, subtracts the
+pedestal, finds the window's scale and forms b = A'y for the 16 columns, the
+fast and slow templates at eight positions. Column c = 2p + s is position p (0
+to 7) with s = 0 for fast and s = 1 for slow. It has a 13 x 16 multiplier of
+its own and reads the template SRAM only in cycles that the fit leaves free,
+so the next window is correlated while the current fit holds both lanes. It
+keeps two sets of b, one for the window being fitted and one for the next.
+Correlation takes 280 cycles from the third beat when the template port is
+not contended, and is not part of the fit's cycle count (section 4.3).
+
+2.4 fit_active_set
+------------------
+
+The active-set controller runs the Lawson-Hanson iteration of section 4.4. It
+forms the gradient w = b - Gx for all 16 columns, takes the largest value as
+the terms leave the lanes, and adds that column when its gradient is at least
+``MIN_GRADIENT``. While the new solution has an amplitude that is not
+positive, it takes the interpolation step and drops one column. It stops when
+no column qualifies, or after eight column changes (adds and drops counted
+together), in which case the record's iteration-limit bit is set and the last
+feasible amplitudes are returned. The active set therefore holds at most eight
+columns.
+
+2.5 fit_cholesky
+----------------
+
+The factor L of the Gram submatrix of the active columns is kept in the 64x64
+SRAM in eight slots, with a row copy and a column copy of each, four 16-bit
+entries to a word (section 4.5). An add appends one row by forward
+substitution and the reciprocal square root of the new pivot, which starts as
+soon as the pivot is known. The reciprocal of each diagonal entry is kept with
+its slot, off the substitution loop. A drop frees its slot without moving any
+entry and rebuilds the rows after the dropped position.
+
+2.6 fit_solve
+-------------
+
+``fit_solve`` runs the forward and back substitution for the new amplitudes. A
+solved element must reach the next row's multiplier within 6 cycles. The loop
+holds two multiplies, by L(i, i-1) and by the stored reciprocal of L(i,i).
+Each multiply takes two register stages, the subtraction one and the result
+register one, so the loop is exactly six registers long and a row takes six
+cycles. Lane 0 carries both loop multiplies. Lane 1 forms the rest of each
+row's sum during the row before it, so only the newest term lies in the loop.
+
+2.7 fit_mac
+-----------
+
+One lane is a 16x16 multiply in two register stages and a 40-bit accumulator.
+The active-set controller, the factor update and the substitution share the
+``MAC_LANES`` lanes. The fit time of section 1.2 scales with the lane count,
+but the gradient and the correlation both read the one template SRAM port at
+two entries a cycle, so three or four lanes do not shorten the fit
+(section 4.7). They meet their target only with a second Gram read path and a
+new schedule, which must be designed before ``MAC_LANES`` is raised above 2.
+The RTL is built for two lanes.
+
+2.8 fit_output
+--------------
+
+The engine hands each result to ``fit_output`` with the handshake below, on
+``clk_fit``. A result moves in a cycle in which ``res_valid`` and
+``res_ready`` are both high.
+
+==============  =====  ============================================================
+Signal          Width  Meaning
+==============  =====  ============================================================
+res_valid       1      A result is offered (register)
+res_ready       1      ``fit_output`` takes it
+res_channel     4      Channel within the partition
+res_stamp       32     Stamp of the window
+res_amplitude   256    16 amplitudes, column c at [16c+15:16c], unsigned, 1/16 ADC
+                       count (section 4)
+res_limit       1      The fit used eight column changes
+res_saturated   1      A raw sample of the window is 4095, or an amplitude was
+                       clipped
+==============  =====  ============================================================
+
+The format stage on ``clk_fit`` makes one record for each position p whose
+fast amplitude f and slow amplitude s (columns 2p and 2p+1, in 1/16 count)
+satisfy f + s >= ``MIN_AMPLITUDE`` and f + s > 0, in increasing order of p.
+The fields of the interface, section 5, are formed as follows:
+
+* frame number: ``res_stamp[19:0]``, the internal number, which the top moves
+  by the time-base offset,
+* global channel: 16 ``fit_index`` + ``res_channel``,
+* fast and slow amplitude: floor(f / 16) and floor(s / 16), at most 4095,
+* discriminant: floor(256 f / (f + s)), at most 255, computed exactly on the
+  1/16-count amplitudes,
+* iteration limit and saturation: ``res_limit`` and ``res_saturated``,
+* parity: set so that the 64 bits hold an even number of ones.
+
+The format stage copies a result in the cycle after it is offered, so the
+engine's result registers are free at once, and ``res_ready`` is high whenever
+the stage is idle. It takes eight cycles to find the positions that make
+records, with one adder, and then for each record one cycle to select it,
+eight cycles of a restoring division for the discriminant and one cycle at
+the port.
+
+The port stage on ``clk_core`` holds the credit counter (four after reset) and
+the registers ``rec_valid``, ``rec_data``, ``rec_stamp`` and ``rec_horizon``.
+It loads the horizon in the same register stage as the record strobe, so the
+top never sees a horizon ahead of a record still on its way. A record stays in
+the port registers for one cycle only. The stage pulses ``win_retire`` to the
+queue and ``rec_sent`` to ``fit_ctrl``, and reports ``output_busy`` while the
+format stage holds a result or a record.
+
+2.9 fit_ctrl
+------------
+
+``fit_ctrl`` serves the control port (the interface, sections 4.3 and 7.2). It
+holds the pedestals, thresholds, ``MIN_GRADIENT`` and ``MIN_AMPLITUDE``, and
+the counters. The engine reports each fit with the signals below, on
+``clk_fit``.
+
+============  =====  ================================================================
+Signal        Width  Meaning
+============  =====  ================================================================
+fit_done      1      One-cycle pulse at the end of each fit
+fit_cycles    16     Cycles from the start of the fit on a correlated window to
+                     its ``res_valid``, for ``LONGEST_FIT``
+fit_limited   1      ``res_limit`` of that fit
+busy          1      A window is in the engine, from ``win_take`` until
+                     ``fit_output`` has taken its result
+============  =====  ================================================================
+
+An access to ``TEMPLATE`` goes to the template SRAM through a four-phase
+handshake with the engine (``tpl_req``, ``tpl_we``, ``tpl_addr``,
+``tpl_wdata`` on ``clk_core``, ``tpl_ack`` and ``tpl_rdata`` on ``clk_fit``).
+``fit_ctrl`` raises ``tpl_req`` only when ``fit_clk_en`` has been high for
+three cycles, so that ``clk_fit`` is already running. The engine's own reads
+have priority and the access goes into the next free port cycle.
+
+A control access starts in the cycle after ``cfg_req`` is seen in the port
+register, once ``cfg_ack`` is low and no template access is closing. A
+register answers in the next cycle, so ``cfg_ack`` rises about three cycles
+after ``cfg_req`` at the pin, and a ``TEMPLATE`` access answers when the
+engine's ``tpl_ack`` returns. The full 12-bit address is decoded.
+
+``fit_clk_en`` is a register. It is high while ``need_clock``, ``busy`` or
+``output_busy`` is high or a template access is in progress (from the request
+until ``tpl_ack`` has fallen again), and for four cycles after the last of
+them falls. The port stage needs no term of its own, because a window counts
+as taken until its last record is in the port registers.
+
+3 Top units
+===========
+
+The top's units are listed below with their clocks.
+
+==============  ================================  ==========================================
+Unit            Clock                             Function
+==============  ================================  ==========================================
+top_timebase    ``clk_core``                      Internal frame count and offset
+top_merge       ``clk_core``, gated               Time-ordered merge of four record streams
+top_fifo        ``clk_core`` write,               Readout FIFO of 256 records
+                ``clk_link`` read
+top_link        ``clk_link``, gated               Two-beat valid/ready link
+top_apb         ``clk_apb``                       APB3 slave and top registers
+top_bridge      ``clk_apb``, ``clk_core``         Control-port accesses into the core domain
+top_clocks      all                               Root gates, enables, reset synchronisers
+==============  ================================  ==========================================
+
+3.1 top_timebase
+----------------
+
+The time base counts frames on ``adc0_valid`` in 32 bits and drives
+``ts_frame`` to all four partitions. The four frame strobes are asserted in the
+same cycle, so one count serves all. The count samples ``adc0_valid`` from the
+first cycle after its reset synchroniser releases, exactly as the partitions'
+port registers do, so both agree on which frame is number 0.
+``TIMEBASE_LOAD`` sets the count and clears the offset. ``TIMEBASE_PRESET``
+sets the offset to the value written less the count, so the order of records
+never depends on it (the interface, section 3).
+
+3.2 top_merge
+-------------
+
+The merge keeps a receive FIFO of four records for each partition, one entry
+for each credit, so an arriving record always finds room. It returns one
+credit for each record that it takes out. Each stream is compared with every
+other through an operand, which is the other stream's head stamp, or its
+``rec_horizon`` when its FIFO is empty. Stamp a is earlier than stamp b when
+the 32-bit difference a - b is negative as a signed number. A head record
+leaves when its stamp is earlier than the operand of every lower-numbered
+stream and earlier than or equal to the operand of every higher-numbered one,
+so equal stamps leave in order of partition number. Order therefore holds
+through link back-pressure of up to 2^31 frames (4.3 minutes). The horizons
+are registered on the same edges as the records. A decision holds only while
+no record has left since it was taken, and the first decision after reset is
+discarded because it saw the horizons' reset value. A record reaches the FIFO
+five cycles after its ``rec_valid``, and the merge passes at most one record
+every two cycles, well above the link's 20 million records a second.
+
+On its way to the FIFO the merge adds the low 20 bits of the time-base offset
+to the record's frame field, modulo 2^20, and sets the parity again.
+
+3.3 top_fifo
+------------
+
+The readout FIFO holds 256 records in two dual-clock 256x32 SRAMs, the low
+words in one and the high words in the other. It is written on ``clk_core`` and
+read on ``clk_link``, with Gray-coded pointers synchronised in both
+directions. A reset of either domain flushes it. The AND of ``rst_core_n`` and
+``rst_link_n`` passes through a reset synchroniser in each domain, and clears
+the read pointer and its side's copy of the write pointer on ``clk_link``. The
+write pointer is cleared only once the core side has seen, through a further
+synchroniser, that the read side is in reset, because a read side still
+running would otherwise see the pointer jump back and read stale words as new
+records, or sample a mixed Gray value.
+
+3.4 top_link
+------------
+
+``top_link`` sends each record as two beats (the interface, section 6). Its
+beat registers are reset by ``rst_link_n`` alone, which drops ``link_valid``
+at once. After a core reset alone it completes the record that it presents.
+
+3.5 top_apb and top_bridge
+--------------------------
+
+``top_apb`` is the APB3 slave of the interface, section 7. It holds ``ID``,
+``BUILD`` and ``CONTROL`` itself. Every other access, to a top register or to a
+partition window, crosses to ``clk_core`` in ``top_bridge`` with a four-phase
+request and acknowledge, and ``apb_pready`` stays low until the acknowledge
+returns. The core side keeps one registered level, ``core_idle``, which is
+high when no request is latched and the acknowledge is low. It is 0 after a
+core reset and rises once the core side has seen the request low, so a
+request raised before the reset is never performed a second time. The APB side
+waits for the synchronised ``core_idle`` before each new request. On a core
+reset it ends a waiting access with ``apb_pslverr`` within three ``clk_apb``
+cycles and refuses new accesses to the core side until the core is out of
+reset.
+
+3.6 top_clocks
+--------------
+
+``top_clocks`` holds the root clock gates, their enable registers and the
+top's reset synchronisers (section 6). The enable of each partition's gate is
+that partition's ``fit_clk_en``, registered once. The merge gate is enabled
+while any ``fit_clk_en`` is high or the merge holds a record, and the link gate
+while the FIFO holds a record, a read is pending or ``link_valid`` is high.
+Both hold their enable four cycles of their own clock past the last need.
+
+4 Fit arithmetic
+================
+
+.. include:: fit_arithmetic.rst
+
+5 Memories
+==========
+
+Every SRAM sits behind a wrapper that registers the read data right at the
+macro's pins with no logic in between. The macro's clock-to-output delay is
+5.0 ns to 5.6 ns at the slow corner over the kit's Liberty tables, which
+leaves no room for logic in the same 7.5 ns cycle. A read issued in cycle t
+therefore gives data from cycle t+2, held until the next read lands, and a
+write in cycle t is seen by a read issued in cycle t+1. ``A_DLY`` and
+``B_DLY`` are tied high and the BIST ports are tied off. The table below lists
+the SRAMs of each level. Instance names are those of the wrappers, each of
+which holds its macro as ``u_macro``.
+
+=========================  =======  ===============================  =========  ==========================
+Instance                   Level    Macro                            Clock      Use
+=========================  =======  ===============================  =========  ==========================
+u_queue.u_window_low       psd_fit  RM_IHPSG13_1P_256x48_c2_bm_bist  clk_core   Window queue, bits 47:0
+u_queue.u_window_high      psd_fit  RM_IHPSG13_1P_256x48_c2_bm_bist  clk_core   Window queue, bits 95:48
+u_engine.u_template        psd_fit  RM_IHPSG13_1P_256x32_c2_bm_bist  clk_fit    Templates and Gram matrix
+u_engine.u_factor          psd_fit  RM_IHPSG13_1P_64x64_c2_bm_bist   clk_fit    Factor L, eight slots
+u_fifo.u_ram_low           psd_top  RM_IHPSG13_2P_256x32_c2_bm_bist  clk_core,  Readout FIFO, record
+                                                                     clk_link   bits 31:0
+u_fifo.u_ram_high          psd_top  RM_IHPSG13_2P_256x32_c2_bm_bist  clk_core,  Readout FIFO, record
+                                                                     clk_link   bits 63:32
+=========================  =======  ===============================  =========  ==========================
+
+Each partition holds four SRAMs, so the block holds 16 in the partitions and
+two in the top, 18 in all. The readout SRAMs are written on port A with
+``clk_core`` and read on port B with ``clk_link``. The template SRAM keeps its
+contents through every reset. Every macro has its pins on one long edge (the
+south edge in R0) and blocks Metal1 to Metal4, so only Metal5 crosses it. The
+sizes below are taken from the kit's LEF abstracts.
+
+===============================  ================  ==========  =====
+Macro                            Size (um)         Area (um2)  Count
+===============================  ================  ==========  =====
+RM_IHPSG13_1P_256x48_c2_bm_bist  596.48 x 118.78   70,850      8
+RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78   49,488      4
+RM_IHPSG13_1P_64x64_c2_bm_bist   784.48 x 64.36    50,489      4
+RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97   96,267      2
+===============================  ================  ==========  =====
+
+The four SRAMs of a partition take 241,677 um2 and the two of the top
+192,533 um2.
+
+6 Clocks, gating and resets
+===========================
+
+6.1 Clock domains
+-----------------
+
+The table below gives the clock of every group of registers.
+
+==================  ========================================================
+Clock               Registers
+==================  ========================================================
+clk_core            ``fit_ingest``, ``fit_queue`` and both window SRAMs,
+                    ``fit_ctrl``, the port stage of ``fit_output``,
+                    ``top_timebase``, the core side of ``top_bridge``, the
+                    root-gate enable registers
+clk_fit             ``fit_engine`` with the template and factor SRAMs, the
+                    format stage of ``fit_output``
+clk_core, gated     ``top_merge`` and the write side of ``top_fifo``
+clk_link, gated     ``top_link`` and the read side of ``top_fifo``
+clk_apb             ``top_apb`` and the APB side of ``top_bridge``
+==================  ========================================================
+
+6.2 Clock gating
+----------------
+
+The idle limit of section 1.2 is reached only by stopping clocks at their
+roots. The root gates are ``sg13g2_slgcp_1`` cells in ``top_clocks`` beside the
+``clk_core`` root, behind the clock-gate wrapper, with their test enable on
+``scan_en``. There is one for each partition's ``clk_fit``, one for the merge
+and the FIFO's write side, and one on ``clk_link`` for the link side. Each
+gate's enable is registered beside the gate on the gate's own clock.
+
+A partition raises ``fit_clk_en`` at least two cycles before the first
+``clk_fit`` edge that it needs, because the top's enable register and the
+gate's latch each add one cycle. It keeps ``fit_clk_en`` high for four cycles
+after its last need, so that every one-cycle pulse from a ``clk_fit`` register
+into ``clk_core`` logic is cleared by a later ``clk_fit`` edge. ``clk_fit`` may
+stop only when no window is in the fit or in ``fit_output``. The other gated
+branches follow the same rule of four cycles of hold.
+
+Registers with a load enable get local clock gates in synthesis
+(``sg13g2_slgcp_1``, test enable on ``scan_en``), so every register shifts in
+scan mode.
+
+6.3 Resets
+----------
+
+The three resets are active low. Each reset is asserted and released through
+a two-stage synchroniser in every domain that it clears, so that no register
+of a live domain changes away from its own clock edge. An asynchronous
+assertion would let, for example, a FIFO pointer that the other domain samples
+jump in mid-cycle, or an SRAM's address change while its clock is high. The
+one exception is the link side's own reset, whose every observer (the
+serializer) is reset with it, so it asserts at once and drops ``link_valid``.
+In ``scan_mode`` every synchroniser passes its raw reset straight through.
+
+The table below lists the reset synchronisers. Each has two stages.
+
+==========================  ===========  ====================================  ============
+Reset                       Domain       Clears                                Assertion
+==========================  ===========  ====================================  ============
+rst_core_n                  clk_core     Each partition, both its clocks, by   synchronised
+                                         its own synchroniser
+rst_core_n                  clk_core     Time base, merge, bridge core side,   synchronised
+                                         root-gate enables
+rst_link_n                  clk_link     ``top_link``, link gate enable        at once
+rst_apb_n                   clk_apb      ``top_apb``, bridge APB side          synchronised
+rst_core_n AND rst_link_n   clk_core     FIFO write side                       synchronised
+rst_core_n AND rst_link_n   clk_link     FIFO read side                        synchronised
+==========================  ===========  ====================================  ============
+
+Three level synchronisers also carry reset state between domains. The APB
+side synchronises the raw ``rst_core_n`` (reset value 1), so that it ends a
+waiting access straight from the synchroniser. The core side synchronises the
+bridge request with a reset value of 1, so only a request seen low after its
+reset counts. The FIFO's write side synchronises the read side's flush, and
+clears the write pointer only once both sides are in reset.
+
+What a reset of one domain alone does is given in the interface, section 9.
+The minimum lengths given there follow from the synchronisers. A raw reset is
+certain to be caught once it has been low across one clean rising edge, which
+takes at most one period, and reaches its domain through the second stage one
+edge later, so a synchroniser takes up to three periods of its clock.
+
+* ``rst_link_n``, 4 ``clk_link`` cycles (100 ns). The FIFO's read side is in
+  reset within three ``clk_link`` cycles (75 ns). The core side then sees it
+  through a two-stage ``clk_core`` synchroniser and one register (22.5 ns),
+  and this must happen before the core side's own flush synchroniser releases,
+  two ``clk_core`` cycles (15 ns) after the reset rises. That needs 82.5 ns,
+  and one more ``clk_core`` cycle for the pointer register gives 90 ns, within
+  the four cycles.
+* ``rst_core_n``, 30 ``clk_core`` cycles (225 ns). The APB side sees the core
+  reset through its synchroniser within three ``clk_apb`` cycles, ends the
+  waiting access in that cycle and drops its request at the next edge, 200 ns
+  in all. The reset is held until the dropped request could also have crossed
+  the core side's two-stage request synchroniser, with one cycle for the phase
+  of the edge (22.5 ns), so the core side comes out of reset with the request
+  already low. The sum of 222.5 ns rounds up to 30 cycles. The FIFO flush needs
+  90 ns as for ``rst_link_n``, and ``top_link`` starts no record later than four
+  ``clk_link`` cycles after the assertion.
+* ``rst_apb_n``, 4 ``clk_apb`` cycles (200 ns). The APB side's synchroniser
+  takes up to three cycles, and the fourth is margin. Nothing else depends on
+  its length, because the core side completes an access that it has taken
+  whether or not the APB side is in reset.
+
+6.4 Clock tree
+--------------
+
+The trunks run from the ``clk_core`` port through the root gates to the eight
+partition clock pins as two H-trees of equal arms, one for ``clk_core`` and one
+for the gated ``clk_fit`` branches. The top's own registers are balanced to
+the partitions' latency. The insertion delay budget at the slow corner is
+given below.
+
+=========================================  ======
+Segment                                    Budget
+=========================================  ======
+Port to the root gates                     0.5 ns
+Trunk, root gate to partition clock pin    1.5 ns
+Inside the partition, pin to register      2.6 ns
+Margin                                     0.5 ns
+Total                                      5.1 ns
+=========================================  ======
+
+The skew between any two registers of the block, across both levels, must be
+within 0.7 ns.
+
+Paths between ``clk_core`` and ``clk_fit`` registers inside a partition see
+the difference between the arrivals at its two clock pins, which the
+partition's own timing cannot know. The partition's constraints therefore add
+0.30 ns of uncertainty between the two clocks in both directions (0.52 ns for
+setup and 0.35 ns for hold). It covers 5% OCV on about 2.0 ns of separate
+trunk on each side (0.20 ns) and a nominal imbalance of 0.10 ns. The top must
+hold the nominal arrivals at each partition's ``clk_fit`` and ``clk_core`` pins
+within 0.10 ns of each other at the slow corner, by matching the root gate's
+delay in the ``clk_fit`` branch on the ``clk_core`` branch.
+
+6.5 Port budgets
+----------------
+
+The table below gives the external delay at each top port, relative to the
+port's own clock. Every input is driven by ``sg13g2_buf_4`` and every output
+drives 20 fF.
+
+==============  ========  ======  =========  ======================
+Ports           Edge      Mode    Clock      Input and output delay
+==============  ========  ======  =========  ======================
+adc*            south     func    clk_core   2.7 ns (input)
+link_*          north     func    clk_link   11 ns
+apb_*           west      func    clk_apb    20 ns
+scan_*          west      shift   all        20 ns
+==============  ========  ======  =========  ======================
+
+6.6 Partition port budgets
+--------------------------
+
+Every partition port except the clocks and the reset is registered inside the
+partition next to its pin, so each path between the levels has one register
+in the partition, one in the top and the top's wire between them. The
+partition's side needs a clock-to-output delay or a setup time, about 100 um of
+wire and a buffer, about 0.7 ns. The top's side holds its register, up to one
+level of logic and the longest wire, about 3.4 mm of buffered Metal4 and
+Metal5 from the merge and bridge near the trunk root (or the APB block at the
+west end) to the farthest pin gap, about 3.3 ns. Of the 7.28 ns that remain
+after the setup uncertainty, the partition therefore gets 30% and the top 70%.
+The partition's input and output delays are 0.70 of the period against the
+mean ``clk_core`` arrival (5.25 ns in ``func``, 28 ns in ``shift``), with a
+minimum of 0. ADC data reach the partition's south pins at about 3.0 ns
+(2.7 ns outside and the top's port buffer), within 5.25 ns.
+
+7 Scan
+======
+
+The block uses full scan with ``sg13g2_sdfrbpq`` cells. Each partition has four
+chains on its core clock, which in ``shift`` is the same clock on both its pins
+because the root gates pass it on ``scan_en``. The top has one chain on each of
+its three domains. The top's chain ports are numbered as below.
+
+=============  ==========  ===================================
+Chains         Clock       Registers
+=============  ==========  ===================================
+4p to 4p+3     clk_core    Partition p
+16             clk_core    Top, core domain
+17             clk_link    Top, link domain
+18             clk_apb     Top, APB domain
+=============  ==========  ===================================
+
+A chain never crosses a clock domain and never ends on the first stage of a
+synchroniser, which must drive only its second stage. ``scan_mode`` routes
+every reset synchroniser's output to its raw reset port, so every register's
+reset comes from a port during test. The flow stitches the chains by
+placement after global placement, and the project's scan shift simulation
+flushes every chain.
+
+8 Floorplan and clocking
+========================
+
+8.1 Partition size
+------------------
+
+The partition is tall and narrow, because four partitions in a row and a
+strip above them must fill a 2:1 outline. Its area follows from the planned
+cells and the SRAMs at the starting utilization of 52%, counted as cell and
+SRAM area over the partition's area.
+
+===============================  ============
+Item                             Area (um2)
+===============================  ============
+18,000 cells at about 20 um2     360,000
+Two window SRAMs                 141,700
+Template SRAM                    49,488
+Factor SRAM                      50,489
+Sum                              601,677
+At 52% utilization               1,157,072
+===============================  ============
+
+The cell average of 20 um2 holds if about a fifth of the cells are scan
+flip-flops (63.5 um2, plus 3.6 um2 of padding) and the rest average 8 um2.
+The width is set by the 784.48 um factor SRAM, its 20 um halo and a pin gap of
+95.5 um beside it, 900 um in all. The height is then 1,157,072 um2 over 900 um,
+1,285.6 um. It is taken to the nearest whole number of 15.12 um steps, where
+the rows (3.78 um) and the reserved Metal5 tracks (1.68 um) meet, so that both
+grids continue across the partition's edge in the top. That gives 85 steps,
+1,285.2 um, at 52.0%. The core keeps two rows (7.56 um) from the north and
+south edges.
+
+The first synthesis of the partition (run R01, two lanes) gave 37,850 logic
+cells with 6,717 flip-flops, and 613,400 um2 of cells, about 711,000 um2 once
+the flip-flops are scan cells. That is twice the estimate, mostly in
+``fit_active_set`` (15,209 cells), and at 52% it needs about 1.83 mm2 instead
+of 1.16 mm2. The engine is being reduced, and the outline is therefore not
+typed in but computed by the flow from the synthesized area. The partition's
+area is its cell area, with every flip-flop counted as a scan cell, plus its
+SRAM area, over 52%. Its width is 900 um, or more where the 2:1 top needs it
+(section 8.4), and its height is the area over the width, taken up to a whole
+number of 15.12 um steps. The figures above are the planning estimate, and
+the outline is fixed at RTL freeze.
+
+8.2 Partition placement
+-----------------------
+
+The SRAMs are stacked flush with the west edge. The east column beside them
+runs the full height for north-south routing, 283.5 um wide beside the window
+SRAMs and 95.5 um beside the factor SRAM. Over an SRAM only Metal5, which runs
+east-west, is free for signals, so nothing crosses an SRAM from south to
+north. Every macro has a halo of 20 um. The bands from south to north are
+given below.
+
+====  ==============================  ===========  =======================================
+Band  Contents                        Orientation  Reason
+====  ==============================  ===========  =======================================
+1     Ingest logic, ADC pins          --           Pins spread over the whole south edge,
+                                                   so the frame bus crosses no SRAM
+2     Window SRAM, lower              MX           Pins face north into the queue logic
+3     Queue logic                     --
+4     Window SRAM, upper              R0           Pins face south into the queue logic
+5     Template SRAM                   MX           Pins face north into the engine
+6     Engine: lanes, loop, active     --
+      set, output stage
+7     Factor SRAM, pin gap            R0           Pins face south into the engine. The
+                                                   north ports and clock pins are in the
+                                                   gap beside it
+====  ==============================  ===========  =======================================
+
+The ingest band is 120 um high and the queue band 60 um. With the halos and the
+two rows of core margin at each edge, the engine band keeps about 549 um of the
+partition's height, the largest area free of SRAMs, where the lanes and the
+substitution loop sit between the template and factor pins.
+
+8.3 Partition pins
+------------------
+
+The ADC pins (``adc_data`` and ``adc_valid``, 193 pins) are spread along the
+south edge. Every other port leaves by the pin gap at the north edge, on
+Metal2 and Metal4, which run north-south at a pitch of 0.48 um. The table below
+counts the north pins.
+
+==============================  ====
+Interface                       Pins
+==============================  ====
+Clocks, reset, clock request    4
+Time base                       34
+Control port                    79
+Records                         130
+Scan                            10
+Total                           257
+==============================  ====
+
+The gap is 95.5 um wide and holds 199 tracks on each of the two layers, so
+the 257 pins take about two thirds of the 398 slots.
+
+8.4 Top outline
+---------------
+
+The top outline is a 2:1 rectangle. Its width is four partitions, three
+channels of 40 um and a margin on the east and the west side. With margins of
+40 um the outline is 3,800 um by 1,900 um. The partitions sit in a row a few
+rows above the south edge, where the top's ADC port buffers stand, on x
+positions that keep the TopMetal1 straps and the reserved Metal5 tracks of
+both levels on one grid. Each partition's origin therefore lies on a multiple
+of 0.48 um in x and of 1.68 um in y, so the channel within the 40 um limit is
+39.84 um (83 tracks) and the partitions repeat every 939.84 um. The strip above
+them is about 570 um high. It holds the two readout SRAMs side by side with
+pins facing south, the link pins and the ``clk_core`` port between them, the
+merge and FIFO logic below them, and the APB block at the west end. These figures are the planning estimate. The
+outline is computed at RTL freeze from the synthesized area.
+
+8.5 Trunk root
+--------------
+
+All partitions are placed R0, so their clock pins lie in the pin gap near the
+east edge of each partition, about 852 um from its west edge, and 939.84 um
+apart. The root that is equidistant from the four pins lies at the midpoint of
+the second and third, 852 + 1.5 x 939.84 = 2,262 um from the west edge of the
+first partition. The die centre is (4 x 900 + 3 x 39.84) / 2 = 1,860 um from
+it, so the root is about 400 um east of the die centre. The readout SRAM pair
+is centred on the root, with ``clk_core`` between the two macros, so that no
+SRAM lies under the root.
+
+9 Power grid
+============
+
+The grid is made of Metal1 rails along the rows, Metal4 and Metal5 straps
+that take the rails up, and TopMetal1 straps running north-south. TopMetal2 is
+left to the chip. The partition's supply pins are its TopMetal1 straps, and
+the top draws its own TopMetal1 straps exactly over them, so the chip's
+TopMetal2 feeds every strap directly. The static drop of 3% is shared out as
+2.0% inside a partition and 1.0% in the top, because the drops of the two
+levels add. The table below gives the partition's grid (``make fit-power``).
+
+==========  ===========  ==========  ===============================================
+Layer       Direction    Width (um)  Position
+==========  ===========  ==========  ===============================================
+Metal1      east-west    0.44        Rails on the row edges, every 3.78 um
+Metal4      north-south  1.20        Under each TopMetal1 strap, stepping every rail
+                                     up to the Metal5 band (section 9.1)
+Metal5      east-west    0.90        Centred in the free bands at y = 0.84 + 1.68n,
+                                     VDD and VSS 15.12 um apart, each net every
+                                     30.24 um, across every SRAM
+TopMetal1   north-south  2.20        VDD and VSS alternating every 36.00 um from
+                                     x = 18.24 um, over the full height
+==========  ===========  ==========  ===============================================
+
+The Metal5 straps cross every SRAM and reach its Metal4 supply pins through
+vias. They are 0.90 um wide rather than the 1.0 um that the band allows,
+because the grid generator drops a strap that lies at exactly the 0.24 um
+spacing from the reserved-track obstructions. A 0.90 um strap leaves 0.29 um.
+
+9.1 Rails against the reserved tracks
+-------------------------------------
+
+The rows and the tracks both start at the die origin, so the rails lie at
+y = 3.78k um and the reserved Metal5 tracks (section 10) at y = 1.68n um. Since
+3.78 um is 2 x 1.68 + 0.42 um, successive rails fall 0, 0.42, 0.84 and 1.26 um
+above the reserved track below them, and the pattern repeats every 15.12 um.
+
+A via stack that runs straight up from a rail to TopMetal1 needs a Metal5
+landing of 0.62 um for TopVia1 (the 0.42 um cut and its enclosure) and 0.24 um
+of space to the obstruction of a reserved track, which is 0.20 um wide. Its
+centre must therefore be at least 0.31 + 0.24 + 0.10 = 0.65 um from the reserved track.
+Only the rails at y = 7.56 + 15.12n um (0.84 um above a track) have that room.
+That is one rail in four, and always of the same net, because four rows span
+an even number of rails. Every other rail reaches Metal5 through a stack that
+steps on Metal4 by 0.42 um or 0.84 um into the free band between two reserved
+tracks. The band is 1.48 um wide between obstructions, so a Metal5 strap in it
+is centred at y = 0.84 + 1.68n um and is at most 1.48 - 2 x 0.24 = 1.0 um
+wide. A plain stacked connection at every rail would put Metal5 landings on or
+beside reserved tracks at three rails in four, which the track report counts.
+
+10 Manufacturability rules
+==========================
+
+The rule script reads the installed kit and writes three rules, which only
+add to the kit's own:
+
+1. Trunk nets, from each root through the root gates to the partition clock
+   pins, route on Metal4 and Metal5 at minimum width with a non-default rule of
+   twice the minimum spacing (0.42 um), apart from the via stacks at pins. A
+   trunk net drives no register directly, because the router puts a net with
+   leaf loads on the lower layers. The top's own registers take their clock
+   from a buffer off the trunk.
+2. Every scan flip-flop and every cell with five or more signal pins gets one
+   site (0.48 um) of placement padding on each side. The list is counted from
+   the Liberty and holds 19 cells of the kit, the five scan flip-flops and 14
+   others.
+3. Every fourth Metal5 track is reserved across the block for the chip's
+   converter reference and bias lines, on one grid at both levels. The flow
+   makes its own tracks from the die origin, 0.42 um in y on Metal1, Metal3 and
+   Metal5 and 0.48 um in x on Metal2 and Metal4, as in the kit's LEF (the
+   platform's own track script uses other pitches). The reserved tracks lie at
+   y = 1.68n um. Each is covered across the whole die by a routing obstruction
+   0.20 um tall, the minimum Metal5 width, so that the router keeps its
+   spacing.
+
+The track report reads each level's routed database. It fails unless every
+reserved track has its obstruction, no block shape on Metal5 (wire, via, pin,
+cell or macro shape, supply included) lies within the kit's spacing of a
+reserved track, and no trunk shape lies off Metal4 and Metal5 outside 1.0 um of
+the net's pins or closer than 0.42 um to another shape. At the top the
+hardened partitions are excluded, because their own report covers them. Both
+counts must be zero at each level.
+
+11 Verification
+===============
+
+11.1 Reference model
+--------------------
+
+A bit-accurate reference model comes before the RTL. The fit model computes
+the same amplitudes, flags and cycle count as the engine, and gives the
+per-phase count of section 4.7. A second model covers the trigger, the
+windows and the merge. Together they produce the frame vectors and the
+expected records that the testbench reads.
+
+11.2 Testbench
+--------------
+
+The top-level testbench is self-checking and written from this specification
+and the interface. Its scoreboard checks every record, exactly once, in
+global stamp order, with its global channel, fields and parity. The partition
+is tested inside the top's testbench. Each run is chosen with ``+test=NAME``,
+and the table below lists the runs. Each reset is applied at the minimum
+length of the interface, section 9.
+
+==============  ==================================================================
+Run             Checks
+==============  ==================================================================
+workload        Sustained traffic on all four engines. Prints ``FIGURE
+                fit_cycles`` (core cycles per fit of the slowest partition at
+                saturation, measured at the link) and ``FIGURE mac_lanes``, and
+                gives the activity for the power figure.
+idle            Frames below threshold on every channel. Every root gate must
+                stay closed. Gives the activity for the idle power figure.
+pileup          Sixteen triggers in one frame, pile-up with drops, multi-record
+                windows interleaved across partitions, equal stamps, template
+                reads while the engines fit, one pulse in noise giving one
+                record, and programmed ``MIN_GRADIENT`` and ``MIN_AMPLITUDE``.
+queue           Queue overflow in one partition, with ``DROPPED`` counted.
+backpressure    Link stalled until the readout FIFO is full, random
+                ``link_ready``, and credits returned while the sending
+                partition's ``clk_fit`` is stopped.
+apb             Templates loaded and read back right after reset with
+                ``clk_fit`` stopped, every register, counters under traffic.
+reset_core      ``rst_core_n`` in each cycle of a partition access, around the
+                FIFO pointer transfers, in mid-traffic, and a frame in the first
+                cycle after it.
+reset_link      ``rst_link_n`` in each cycle of a stream, on a stalled link, and
+                at random.
+reset_apb       ``rst_apb_n`` in each cycle of a write, during a read that waits
+                on the template port, and an access in the first cycle after it.
+reset_all       All three resets together in mid-traffic, then the first
+                accesses and a whole segment.
+timebase        Loads across the 2^20 and 2^32 wraps, and a backward preset
+                with records in flight on a stalled link.
+==============  ==================================================================
+
+The fit engine also has a unit testbench that compares its amplitudes, flags
+and ``fit_cycles`` with the model window by window.
+
+11.3 Sign-off and scripts
+-------------------------
+
+Sign-off runs the ``signoff`` command on both levels. The project's own
+scripts cover what it does not measure, as listed below.
+
+=================================  ===================================================
+Check                              Script
+=================================  ===================================================
+Floorplan and scan targets         Floorplan check on the placed partition, in CI
+Reserved tracks and trunk rule     Track report on each routed level (section 10)
+Failure of both checks above       Probes that break a copy of a database and expect
+                                   the check to fail
+Scan                               Shift simulation through every chain (planned)
+Reset                              Four-state simulation, no control output unknown
+                                   after reset (planned)
+Insertion delay and skew           Flat across both levels, with the 0.10 ns pin
+                                   imbalance of section 6.4 (planned)
+Idle power                         Idle against workload power, 15% limit (planned)
+=================================  ===================================================
