@@ -1,0 +1,172 @@
+# ============================================================================
+# cts.tcl
+# Fit partition clock trees and post-tree repair
+# ============================================================================
+
+set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(NUM_CORES)
+
+read_db $build_dir/place.odb
+set block [ord::get_db_block]
+set srams [lsort -unique [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getMaster] getName
+}]]
+source $flow_dir/libraries.tcl
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would hang each SRAM on the clock gates' branch and pad it
+# with delay buffers. The SRAMs leave the tree here and are tapped after it,
+# ahead of their own read registers.
+set sram_clocks [list]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Branches run on Metal4 and Metal5, whose wires have a quarter of the
+# resistance of the lower layers, so the builder plans them with that RC.
+# The kit's Liberty allows a fanout of 8 on every net, clock nets too, so
+# clusters hold 8 sinks at most. The builder finds no layout for its dummy
+# loads with two corners loaded (CTS-0118), so it balances without them.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_wire_rc -clock -layer Metal4
+repair_clock_inverters
+clock_tree_synthesis \
+  -buf_list                      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf                      sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size          8 \
+  -sink_clustering_max_diameter  60 \
+  -macro_clustering_size         8 \
+  -macro_clustering_max_diameter 100 \
+  -distance_between_buffers      200 \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM taps
+# ----------------------------------------------------------------------------
+
+# Each SRAM is clocked from the branch of the register that takes its read
+# data, half a nanosecond (slow corner) ahead of that register. The read
+# path (5.3 ns from clock to data) gains the lead, and the SRAM's input hold
+# times (about 0.33 ns at the fast corner) are met without delay cells.
+proc latest_rise {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  sta::vertex_worst_arrival_path $vertex max
+  set latest 0.0
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return $latest
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set lead 0.5e-9
+foreach iterm $sram_clocks {
+  set sram [sta::find_instance [[$iterm getInst] getName]]
+  # Register behind the first read data pin, past any buffer
+  set data [lindex [get_pins -of_objects $sram -filter "direction == output"] 0]
+  set pin "NULL"
+  while {$pin eq "NULL"} {
+    set load [lindex [sta::net_load_pins [$data net]] 0]
+    set pin [[$load instance] find_pin CLK]
+    set data [lindex [get_pins -of_objects [$load instance] -filter "direction == output"] 0]
+  }
+  set target [expr {[latest_rise $pin] - $lead}]
+
+  # Up the register's branch to the last net that is early enough and has
+  # room for one more load
+  while {1} {
+    set net [$pin net]
+    set driver [lindex [sta::net_driver_pins $net] 0]
+    if {[$driver is_top_level_port]} break
+    if {[latest_rise $driver] <= $target && [llength [sta::net_load_pins $net]] < 8} break
+    set clock_input ""
+    foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+      if {[llength [get_property $input clocks]] > 0} {
+        set clock_input $input
+      }
+    }
+    if {$clock_input eq ""} {
+      error "no clock input on [get_full_name [$driver instance]]"
+    }
+    set pin $clock_input
+  }
+  $iterm connect [sta::sta_to_db_net $net]
+  puts "SRAM [[$iterm getInst] getName] clocked from [get_full_name $net]"
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+
+# The SDC places every port delay at the mean register arrival, which it
+# measures only once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+set report $build_dir/cts_timing.rpt
+report_clock_latency -scenes slow -digits 3  > $report
+report_clock_latency -scenes fast -digits 3 >> $report
+report_clock_skew -setup -scenes slow -digits 3 >> $report
+report_clock_skew -hold  -scenes fast -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_tns -max -digits 3         >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -min -digits 3         >> $report
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+source $::env(RULES_DIR)/padding.tcl
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -verbose
+repair_timing -hold -hold_margin 0.10 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene -digits 3 >> $report
+}
+report_clock_skew -setup -scenes slow -digits 3 >> $report
+report_clock_skew -hold  -scenes fast -digits 3 >> $report
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
+
+write_db $build_dir/cts.odb

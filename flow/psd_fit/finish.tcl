@@ -1,0 +1,59 @@
+# ============================================================================
+# finish.tcl
+# Fit partition fill, final database and GDS
+# ============================================================================
+
+set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(NUM_CORES)
+
+read_db $build_dir/route.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fill only, because the kit's decap cells break rule M1.b
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+report_design_area
+
+write_db $build_dir/final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The reserved Metal5 tracks stay in final.odb for the track report. They are
+# routing obstructions, not layout, so the DEF for the stream leaves them out.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $build_dir/final.def
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams [lsort -unique [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getMaster] getName
+}]]
+set lef_files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds]
+foreach sram $srams {
+  lappend lef_files $sram_dir/lef/$sram.lef
+  lappend gds_files $sram_dir/gds/$sram.gds
+}
+
+exec klayout -zz -r $flow_dir/psd_fit/stream.py \
+  -rd design=[$block getName] \
+  -rd def_file=$build_dir/final.def \
+  -rd lef_files=[join $lef_files] \
+  -rd gds_files=[join $gds_files] \
+  -rd tech_file=$platform_dir/sg13g2.lyt \
+  -rd layer_map=$platform_dir/sg13g2.map \
+  -rd layer_properties=$platform_dir/sg13g2.lyp \
+  -rd gds_file=$build_dir/final.gds \
+  -rd png_file=$build_dir/final.png \
+  >@ stdout 2>@ stderr

@@ -1,0 +1,182 @@
+# ============================================================================
+# floorplan.tcl
+# Fit partition outline, SRAM stack, pins and tracks
+# ============================================================================
+
+set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams {
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach sram $srams {
+  read_lef $sram_dir/lef/$sram.lef
+}
+source $flow_dir/libraries.tcl
+read_verilog $build_dir/synth.v
+link_design psd_fit
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+# ABC leaves a buffer on about every other net. Placement and repair
+# buffer what needs it, so all of them go before the floorplan.
+remove_buffers
+
+set cell_library [get_name [get_property [lindex [get_lib_cells */sg13g2_tielo] 0] library]]
+repair_tie_fanout -separation 0 $cell_library/sg13g2_tielo/L_LO
+repair_tie_fanout -separation 0 $cell_library/sg13g2_tiehi/L_HI
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Cell area by unit, with every flop counted at its scan twin's size
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set scan_flop  [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+set unit_area  [dict create]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match sg13g2_dfrbpq_* [$master getName]]} {
+    set master $scan_flop
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    dict incr unit_area [lindex [split [$inst getName] /] 0] [expr {round($area)}]
+  }
+}
+
+# The width is the factor SRAM, its halo and the north pin gap. The height
+# gives the specification's 52% starting utilization, in whole steps of
+# 15.12 um, where rows (3.78 um) and reserved Metal5 tracks (1.68 um) meet,
+# so that both grids continue at the top.
+set row_height  3.78
+set grid_step   15.12
+set utilization 0.52
+set core_margin [expr {2 * $row_height}]
+set die_width   900.00
+set core_height [expr {($cell_area + $macro_area) / $utilization / $die_width}]
+set die_height  [expr {ceil(($core_height + 2 * $core_margin) / $grid_step) * $grid_step}]
+puts [format "outline: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um" \
+  $cell_area $macro_area $die_width $die_height]
+
+initialize_floorplan \
+  -site      CoreSite \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
+
+source $::env(RULES_DIR)/tracks.tcl
+
+# ----------------------------------------------------------------------------
+# SRAM stack
+# ----------------------------------------------------------------------------
+
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# SRAMs are found by master. The two window halves are interchangeable, so
+# the lower instance name goes south.
+set macros [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macros [[$inst getMaster] getName] $inst
+  }
+}
+set window   [lsort -command compare_names [dict get $macros RM_IHPSG13_1P_256x48_c2_bm_bist]]
+set template [dict get $macros RM_IHPSG13_1P_256x32_c2_bm_bist]
+set factor   [dict get $macros RM_IHPSG13_1P_64x64_c2_bm_bist]
+if {[llength $window] != 2 || [llength $template] != 1 || [llength $factor] != 1} {
+  error "expected two window, one template and one factor SRAM"
+}
+
+proc rows_up {y} {
+  return [expr {ceil($y / $::row_height - 1e-6) * $::row_height}]
+}
+
+# Bands from south to north: ingest, window (MX), queue, window (R0),
+# template (MX), engine, factor (R0) at the top of the core. Each SRAM has a
+# 20 um halo, and its pins face the band that reads it.
+# Ingest and queue bands are sized for their own units at the placement
+# density, over the full width.
+set halo          20.0
+set density       0.60
+set ingest_height [expr {[dict get $unit_area u_ingest] / $density / $die_width}]
+set queue_height  [expr {[dict get $unit_area u_queue] / $density / $die_width}]
+set sram_height   [expr {[[[lindex $window 0] getMaster] getHeight] / 1000.0}]
+set factor_height [expr {[[$factor getMaster] getHeight] / 1000.0}]
+
+set window_low_y  [rows_up [expr {$core_margin + $ingest_height + $halo}]]
+set window_high_y [rows_up [expr {$window_low_y + $sram_height + 2 * $halo + $queue_height}]]
+set template_y    [rows_up [expr {$window_high_y + $sram_height + $halo}]]
+set factor_y      [expr {$die_height - $core_margin - $factor_height}]
+
+place_macro -macro_name [[lindex $window 0] getName] -location [list 0 $window_low_y]  -orientation MX -exact
+place_macro -macro_name [[lindex $window 1] getName] -location [list 0 $window_high_y] -orientation R0 -exact
+place_macro -macro_name [$template getName]          -location [list 0 $template_y]    -orientation MX -exact
+place_macro -macro_name [$factor getName]            -location [list 0 $factor_y]      -orientation R0 -exact
+
+foreach inst [concat $window $template $factor] {
+  $inst setPlacementStatus FIRM
+}
+
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# ADC bits are spread over the whole south edge in bit order, channel 0 at
+# the west, so that each channel sits under its converter. The frame strobe
+# takes the middle slot.
+set adc_pins [list]
+foreach bit [lsort -integer [lmap port [get_ports adc_data*] {
+  regsub {.*\[(\d+)\]} [get_name $port] {\1}}]] {
+  lappend adc_pins "adc_data\[$bit\]"
+}
+set adc_pins [linsert $adc_pins [expr {[llength $adc_pins] / 2}] adc_valid]
+
+set track    0.48
+set adc_step [expr {floor($die_width / [llength $adc_pins] / $track) * $track}]
+set adc_x    [expr {round(($die_width - ([llength $adc_pins] - 1) * $adc_step) / 2 / $track) * $track}]
+foreach name $adc_pins {
+  place_pin -pin_name $name -layer Metal2 -location [list $adc_x 0] -pin_size {0.20 0.80} \
+    -force_to_die_boundary
+  set adc_x [expr {$adc_x + $adc_step}]
+}
+
+# Every other port leaves by the north gap beside the factor SRAM, on
+# Metal2 and Metal4.
+set gap_west [expr {[[$factor getBBox] xMax] / 1000.0 + $halo}]
+set north_pins [lmap port [get_ports *] {
+  set name [get_name $port]
+  if {[string match adc_* $name]} continue
+  set name
+}]
+set_io_pin_constraint -pin_names $north_pins -region top:[format %.2f $gap_west]-[expr {$die_width - 1.0}]
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 1.0 -min_distance 1 \
+  -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Reserved Metal5 tracks
+# ----------------------------------------------------------------------------
+
+source $::env(RULES_DIR)/reserved.tcl
+
+write_db $build_dir/floorplan.odb

@@ -1,0 +1,155 @@
+# ============================================================================
+# place_global.tcl
+# Fit partition global placement and scan stitching
+# ============================================================================
+
+set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(NUM_CORES)
+
+read_db $build_dir/power.odb
+set srams {
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+source $flow_dir/libraries.tcl
+
+# The flow stops on any constraint that names nothing
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+set sdc_messages [utl::teeStringEnd]
+if {[regexp -line {^\[WARNING STA-\d+\] .*(not found|no valid objects)} $sdc_messages match]} {
+  error "constraint matches nothing: $match"
+}
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+source $::env(RULES_DIR)/padding.tcl
+
+# ----------------------------------------------------------------------------
+# First placement and north pins
+# ----------------------------------------------------------------------------
+
+set density 0.60
+global_placement -skip_io -density $density
+
+# North ports are placed again, now against the cells that use them
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+    set factor $inst
+  }
+}
+set gap_west [expr {[[$factor getBBox] xMax] / 1000.0 + 20.0}]
+set die_east [expr {[[$block getDieArea] xMax] / 1000.0}]
+set north_pins [lmap port [get_ports *] {
+  set name [get_name $port]
+  if {[string match adc_* $name]} continue
+  set name
+}]
+set_io_pin_constraint -pin_names $north_pins -region top:[format %.2f $gap_west]-[expr {$die_east - 1.0}]
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 1.0 -min_distance 1 \
+  -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Four chains through every scan flop, in a serpentine of 40 um rows from
+# the north, so that neighbours in a chain are neighbours on the die. No
+# chain may end on a synchroniser's first stage (stage1 in its wrapper),
+# because the port would then read it directly.
+set chain_count 4
+set band        40000
+set flops [list]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    set row [expr {-($y / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key $inst]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]
+
+proc port_net {block name} {
+  return [[$block findBTerm $name] getNet]
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  if {[string match *stage1* [[lindex $members end 2] getName]]} {
+    set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
+  }
+
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach member $members {
+    set inst [lindex $member 2]
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+
+  # The RTL ties scan_out low, and a buffer from the last flop takes its place
+  set out_net [port_net $block "scan_out\[$chain\]"]
+  foreach pin [$out_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      odb::dbInst_destroy [$pin getInst]
+    }
+  }
+  set last   [lindex $members end 2]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_out_buffer_$chain]
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $out_net
+  puts "scan chain $chain: [llength $members] flops"
+}
+
+global_connect
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+global_placement -density $density -routability_driven -timing_driven
+
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Unconstrained endpoints stop the flow
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints
+set setup_messages [utl::teeStringEnd]
+if {[string match "*unconstrained endpoint*" $setup_messages]} {
+  error "unconstrained endpoints after placement"
+}
+
+# Every supply pin is on its net, and both grids reach their pins
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      puts "unconnected supply pin [$inst getName]/[[$pin getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "$unconnected supply pins are on no net"
+}
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+report_design_area
+write_db $build_dir/place_global.odb
