@@ -87,7 +87,7 @@ finds the scale ``sh`` and forms
 saturated to 18 bits, for the 16 columns. It has a 13 x 16 multiplier of its
 own, so the next window is correlated while the fit keeps both lanes. It reads
 the template memory only in cycles that the fit leaves free, one word every two
-cycles, and takes 280 cycles from the window's third beat when the port is not
+cycles, and takes 282 cycles from the window's third beat when the port is not
 contended. The engine holds two b sets, one for the window being fitted and one
 for the next window.
 
@@ -129,7 +129,8 @@ returns the previous x with the new column at 0.
 
 The factor L of the Gram submatrix of P (G_PP = L L') is kept in the factor
 memory in slots: each active column owns one of eight slots, and an order
-table gives the slot of each position of P. A drop removes the position from
+table gives the slot of each position of P. The limit of eight changes keeps
+P at eight columns at most, so eight slots hold every fit. A drop removes the position from
 the order table and moves its slot to the end, so no factor entry moves. The
 table below gives the word layout for row slot r, column slot s and
 q = 0 or 1; lane e of a word (bits 16e + 15 to 16e) holds slot 4q + e.
@@ -169,6 +170,10 @@ brings p 4\ :sup:`u` into 2\ :sup:`30` to 2\ :sup:`32` - 1, and forms
 dn = floor(p 4\ :sup:`u` / 2\ :sup:`14`). The mantissa M is the largest
 integer up to 32767 with M\ :sup:`2` dn no greater than 2\ :sup:`46`, and
 t = 18 - u. A radix-4 digit recurrence gives M in nine cycles from the pivot.
+Each step forms the three trial remainders for the digits 1 to 3 at once.
+The part of the trials that depends on the digit of the step before is held
+as a registered multiple of dn, so the digit of a step only selects results
+and never feeds an adder in the same cycle.
 
 The divider forms alpha = floor(x 2\ :sup:`15` / (x - z)) for x of 0 to 32767
 and z of -32768 to 0. It returns 0 when x is 0 and 32767 when z is 0. A
@@ -188,14 +193,20 @@ rebuilt from position r, and c negative amplitudes in a drop.
 Phase           Cycles
 ==============  ========================================================
 start           1
-gradient        10 for k = 0, else 8k + 7
+gradient        11 for k = 0, else 8k + 8
 add (row n)     15 for n = 0, else 6n + 17
-solve           4 for one column, else 6k + 1
+solve           5 for one column, else 6k + 2
 interpolate     10c + ceil(k / 2) + 5
 refactor        sum of the rows: 6n + 17 (r = 0, n > 0), 15 (n = 0),
                 r + 18 (n = r > 0), 6(n - r) + 28 (n > r > 0)
 output          k + 2
 ==============  ========================================================
+
+The control of each cycle is decoded a cycle ahead and registered, so every
+operand select, slot index and write enable of the data path starts at a
+register. A phase that ends on a decision about data therefore waits one
+cycle for the data path, which is the last cycle of the gradient (the choice
+of column) and of the solve (the test for negative amplitudes).
 
 The gradient reads two Gram rows a cycle, and its largest value is taken as
 the terms leave the lanes. The reciprocal square root starts in the cycle in
@@ -210,25 +221,25 @@ columns, is given by the model for a window of three pulses
 Phase                       Cycles
 ==========================  ======
 start                       1
-six passes (gradient, add,  484
+six passes (gradient, add,  496
 solve, k = 0 to 5)
 interpolate, two negative   28
 amplitudes
 refactor from position 0,   143
 five rows
-solve, five columns         31
-seventh pass (k = 5)        131
+solve, five columns         32
+seventh pass (k = 5)        133
 output, six columns         8
-total                       826
+total                       841
 ==========================  ======
 
 The longest sequence of eight changes with one negative amplitude in each drop
-is eight adds, 817 cycles. Each further negative amplitude in a drop adds 10
-cycles. Over 3,000 random windows of the unit testbench, with ``MIN_GRADIENT``
-from 0 to 2000, the longest fit took 846 cycles.
+is eight adds, 833 cycles. Each further negative amplitude in a drop adds 10
+cycles. Over 4,200 random windows of the unit testbench, with ``MIN_GRADIENT``
+from 0 to 2000, the longest fit took 861 cycles.
 
 At one lane the gradient reads at half rate and each substitution row takes
-max(6, j + 2) cycles for row j, and the same case takes 979 cycles against a
+max(6, j + 2) cycles for row j, and the same case takes 1065 cycles against a
 target of 1800. At three or four lanes the count stays at its two-lane value,
 because the gradient and the correlation are both limited by the single
 template memory port at two entries a cycle. The targets of 600 and 450 cycles

@@ -50,6 +50,7 @@ DEFAULT_MIN_AMPLITUDE = 16
 RSQRT_CYCLES = 9
 DIVIDE_CYCLES = 10
 ROW_PERIOD = 6
+DECISION_CYCLES = 1
 
 
 def wrap(value, bits):
@@ -186,8 +187,8 @@ def row_period(row, lanes):
 
 def gradient_cycles(active, lanes):
     if active == 0:
-        return 10
-    return 8 * lane_factor(lanes) * active + 7
+        return 10 + DECISION_CYCLES
+    return 8 * lane_factor(lanes) * active + 7 + DECISION_CYCLES
 
 
 def row_cycles(row, start, lanes):
@@ -207,10 +208,10 @@ def row_cycles(row, start, lanes):
 
 def solve_cycles(active, lanes):
     if active == 0:
-        return 1
+        return 1 + DECISION_CYCLES
     if active == 1:
-        return 4
-    return 1 + ROW_PERIOD + sum(row_period(active - 1 - step, lanes) for step in range(1, active))
+        return 4 + DECISION_CYCLES
+    return 1 + ROW_PERIOD + sum(row_period(active - 1 - step, lanes) for step in range(1, active)) + DECISION_CYCLES
 
 
 def interpolate_cycles(candidates, active, lanes):
@@ -406,7 +407,7 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2):
 
 def correlation_cycles(lanes):
     # Scan of the samples, one template word every two cycles, pipeline tail
-    return (SAMPLES + 1) + 2 * (SAMPLES * COLUMNS // 2) + 7
+    return (SAMPLES + 2) + 2 * (SAMPLES * COLUMNS // 2) + 8
 
 
 # ----------------------------------------------------------------------------

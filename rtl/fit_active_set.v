@@ -12,7 +12,8 @@ module fit_active_set (
   input  wire         [3:0] scale,
   input  wire               window_saturated,
   input  wire        [15:0] min_gradient,
-  input  wire       [287:0] b_vector,
+  output wire         [2:0] b_pair_index,
+  input  wire        [35:0] b_pair,
 
   // Template memory
   output reg                template_read,
@@ -23,18 +24,18 @@ module fit_active_set (
   output reg                factor_enable,
   output reg                factor_write,
   output reg          [5:0] factor_addr,
-  output reg         [63:0] factor_wdata,
+  output wire        [63:0] factor_wdata,
   output reg         [63:0] factor_wmask,
   input  wire        [63:0] factor_rdata,
 
   // Lanes
-  output reg         [15:0] lane0_a,
-  output reg         [15:0] lane0_b,
+  output wire        [15:0] lane0_a,
+  output wire        [15:0] lane0_b,
   output reg          [2:0] lane0_mode,
   output reg         [39:0] lane0_init,
   input  wire signed [39:0] lane0_accumulator,
-  output reg         [15:0] lane1_a,
-  output reg         [15:0] lane1_b,
+  output wire        [15:0] lane1_a,
+  output wire        [15:0] lane1_b,
   output reg          [2:0] lane1_mode,
   output reg         [39:0] lane1_init,
   input  wire signed [39:0] lane1_accumulator,
@@ -43,12 +44,12 @@ module fit_active_set (
   output reg                subtract_enable,
   output reg                subtract_product,
   output reg                result_enable,
-  output reg          [4:0] result_shift,
+  output wire         [4:0] result_shift,
   input  wire signed [15:0] difference,
   input  wire signed [15:0] result,
   input  wire signed [15:0] result_next,
 
-  // Reciprocal square root and divider
+  // Reciprocal square root
   output reg                rsqrt_start,
   input  wire        [15:0] rsqrt_mantissa,
   input  wire         [4:0] rsqrt_shift,
@@ -94,10 +95,36 @@ module fit_active_set (
   localparam DEST_BUFFER0   = 2'd2;
   localparam DEST_BUFFER1   = 2'd3;
 
+  // Operand sources, one-hot
+  localparam A0_TEMPLATE    = 6'b000001;
+  localparam A0_RESULT      = 6'b000010;
+  localparam A0_DIFFERENCE  = 6'b000100;
+  localparam A0_ENTRY       = 6'b001000;
+  localparam A0_FORWARD     = 6'b010000;
+  localparam A0_STEP        = 6'b100000;
+
+  localparam B0_SOLUTION    = 7'b0000001;
+  localparam B0_COEFFICIENT = 7'b0000010;
+  localparam B0_MANTISSA    = 7'b0000100;
+  localparam B0_ENTRY       = 7'b0001000;
+  localparam B0_RESULT      = 7'b0010000;
+  localparam B0_RSQRT       = 7'b0100000;
+  localparam B0_DELTA       = 7'b1000000;
+
+  localparam A1_TEMPLATE    = 4'b0001;
+  localparam A1_BUFFER      = 4'b0010;
+  localparam A1_ENTRY       = 4'b0100;
+  localparam A1_STEP        = 4'b1000;
+
+  localparam B1_SOLUTION    = 4'b0001;
+  localparam B1_ENTRY       = 4'b0010;
+  localparam B1_FORWARD     = 4'b0100;
+  localparam B1_DELTA       = 4'b1000;
+
   localparam ROUND_BIAS     = 40'd2048;
 
   // ==========================================================================
-  // State
+  // Sequencer state
   // ==========================================================================
 
   reg   [2:0] phase;
@@ -114,52 +141,52 @@ module fit_active_set (
 
   reg   [2:0] order      [0:7];
   reg   [3:0] column     [0:7];
+  reg   [7:0] slot_active;
+  reg  [15:0] used;
+
+  reg   [2:0] gradient_pair;
+  reg   [2:0] gradient_term;
+  reg   [2:0] pair_delay   [0:4];
+  reg   [2:0] term_delay   [0:1];
+  reg   [4:0] last_delay;
+
+  reg   [7:0] candidates;
+  reg   [3:0] divide_count;
+  reg   [2:0] candidate;
+  reg         divide_first;
+  reg         updating;
+  reg         empty_gradient;
+
+  // ==========================================================================
+  // Fit data by slot
+  // ==========================================================================
+
   reg  [15:0] entry      [0:7];
   reg  [15:0] forward    [0:7];
   reg  [15:0] solution   [0:7];
-  reg  [15:0] feasible   [0:7];
-  reg  [15:0] mantissa   [0:7];
+  reg  [14:0] feasible   [0:7];
+  reg  [13:0] mantissa   [0:7];
   reg   [4:0] shift      [0:7];
   reg  [15:0] buffer0    [0:7];
   reg  [15:0] buffer1    [0:7];
   reg  [15:0] coefficient;
-  reg  [15:0] used;
 
   reg  [39:0] threshold;
   reg  [39:0] pair_value;
   reg   [3:0] pair_column;
   reg         pair_valid;
   reg         pair_ready;
+  reg         pair_qualifies;
   reg  [39:0] best_value;
   reg   [3:0] best_column;
   reg         best_valid;
+  reg         best_qualifies;
 
-  reg   [2:0] gradient_pair;
-  reg   [2:0] gradient_term;
-  reg   [2:0] pair_delay     [0:4];
-  reg   [2:0] term_delay     [0:1];
-  reg   [4:0] last_delay;
-
-  reg   [7:0] candidates;
-  reg   [3:0] divide_count;
-  reg   [2:0] candidate;
-  reg  [15:0] step_size;
-  reg         step_valid;
+  reg  [14:0] step_size;
   reg   [2:0] drop;
-  reg         updating;
   reg  [15:0] delta0;
   reg  [15:0] delta1;
 
-  reg   [2:0] init0_select   [0:1];
-  reg   [3:0] init0_index    [0:1];
-  reg   [2:0] init1_select   [0:1];
-  reg   [3:0] init1_index    [0:1];
-  reg   [1:0] read_dest      [0:1];
-  reg         read_word      [0:1];
-
-  reg         divide_start;
-  reg  [15:0] divide_numerator;
-  reg  [16:0] divide_denominator;
   wire [15:0] divide_quotient;
 
   integer index;
@@ -168,42 +195,34 @@ module fit_active_set (
   assign finishing = (phase == PHASE_OUTPUT) && (count == {6'd0, active} + 10'd1);
 
   // ==========================================================================
-  // Derived values
+  // Derived control values
   // ==========================================================================
 
-  wire  [2:0] target       = order[row];
+  wire  [2:0] target        = order[row];
   wire  [3:0] target_column = column[target];
-  wire  [3:0] loop_row     = window - 4'd2;
-  wire  [3:0] next_row     = window - 4'd1;
-  wire  [3:0] done_row     = window - 4'd3;
-  wire  [2:0] loop_slot    = order[loop_row[2:0]];
-  wire  [2:0] done_slot    = order[done_row[2:0]];
-  wire  [3:0] next_terms   = (next_row == {1'b0, first}) ? {1'b0, first} : next_row - 4'd1;
-  wire  [3:0] last_row     = {1'b0, row} - 4'd1;
+  wire  [3:0] loop_row      = window - 4'd2;
+  wire  [3:0] next_row      = window - 4'd1;
+  wire  [3:0] done_row      = window - 4'd3;
+  wire  [2:0] loop_slot     = order[loop_row[2:0]];
+  wire  [2:0] done_slot     = order[done_row[2:0]];
+  wire  [3:0] next_terms    = (next_row == {1'b0, first}) ? {1'b0, first} : next_row - 4'd1;
+  wire  [3:0] last_row      = {1'b0, row} - 4'd1;
 
-  wire  [2:0] top_slot     = order[active[2:0] - 3'd1];
-  wire  [3:0] solve_index  = active - 4'd1 - window;
-  wire  [2:0] solve_slot   = order[solve_index[2:0]];
+  wire  [2:0] top_slot      = order[active[2:0] - 3'd1];
+  wire  [3:0] solve_index   = active - 4'd1 - window;
+  wire  [2:0] solve_slot    = order[solve_index[2:0]];
 
-  wire  [3:0] half_active  = (active + 4'd1) >> 1;
-  wire  [1:0] update_pair  = count[1:0];
+  wire  [3:0] half_active   = (active + 4'd1) >> 1;
+  wire  [1:0] update_pair   = count[1:0];
 
   // Dot product terms: after the preloaded squares, or behind the last loop row
-  wire  [9:0] dot_last     = dot_time + ((row == 3'd7) ? 10'd7 : 10'd6);
-  wire        dot_early    = (count >= 10'd4) && (count < 10'd4 + {7'd0, row});
-  wire        dot_late     = (count > dot_time) && (count < dot_time + {7'd0, row});
-  wire        dot_active   = (phase == PHASE_ROW) && (row != 3'd0) &&
-                             ((row == first) ? dot_early : (dot_late || count == dot_last));
-  wire  [3:0] dot_index    = (row == first) ? (count[3:0] - 4'd4) :
-                             (count == dot_last) ? last_row : (count[3:0] - dot_time[3:0] - 4'd1);
-
-  wire [17:0] b_entry      [0:15];
-  genvar lane_column;
-  generate
-    for (lane_column = 0; lane_column < 16; lane_column = lane_column + 1) begin : g_b
-      assign b_entry[lane_column] = b_vector[18 * lane_column + 17 : 18 * lane_column];
-    end
-  endgenerate
+  wire  [9:0] dot_last      = dot_time + ((row == 3'd7) ? 10'd7 : 10'd6);
+  wire        dot_early     = (count >= 10'd4) && (count < 10'd4 + {7'd0, row});
+  wire        dot_late      = (count > dot_time) && (count < dot_time + {7'd0, row});
+  wire        dot_active    = (phase == PHASE_ROW) && (row != 3'd0) &&
+                              ((row == first) ? dot_early : (dot_late || count == dot_last));
+  wire  [3:0] dot_index     = (row == first) ? (count[3:0] - 4'd4) :
+                              (count == dot_last) ? last_row : (count[3:0] - dot_time[3:0] - 4'd1);
 
   function [39:0] widen;
     input [17:0] value;
@@ -230,22 +249,6 @@ module fit_active_set (
     end
   endfunction
 
-  // Position of each slot in the active order
-  reg   [2:0] position   [0:7];
-  reg   [7:0] slot_active;
-  integer other;
-  always @* begin
-    for (index = 0; index < 8; index = index + 1) begin
-      position[index] = 3'd0;
-      for (other = 0; other < 8; other = other + 1) begin
-        if (order[other] == index[2:0]) begin
-          position[index] = other[2:0];
-        end
-      end
-      slot_active[index] = ({1'b0, position[index]} < active);
-    end
-  end
-
   // Negative amplitudes of the solve, by slot and then by logical index
   reg   [7:0] negative_slot;
   reg   [7:0] negative;
@@ -270,52 +273,146 @@ module fit_active_set (
   end
 
   // ==========================================================================
-  // Per-cycle control
+  // Decode, one cycle ahead of the data path
   // ==========================================================================
 
-  reg   [2:0] init0_set;
-  reg   [3:0] init0_at;
-  reg   [2:0] init1_set;
-  reg   [3:0] init1_at;
-  reg   [1:0] dest_set;
-  reg         word_set;
-  reg   [3:0] term;
+  // The decoded control of a cycle is registered and acts in the next cycle,
+  // so every operand select, slot index and write enable of the data path
+  // starts at a register. Data decisions therefore wait one extra cycle.
+
+  reg         next_template_read;
+  reg   [7:0] next_template_addr;
+  reg         next_factor_enable;
+  reg         next_factor_write;
+  reg   [5:0] next_factor_addr;
+  reg  [63:0] next_factor_wmask;
+  reg   [2:0] next_factor_slot;
+  reg   [5:0] next_a0;
+  reg   [6:0] next_b0;
+  reg   [3:0] next_a1;
+  reg   [3:0] next_b1;
+  reg   [2:0] next_mode0;
+  reg   [2:0] next_mode1;
+  reg   [2:0] next_entry0_slot;
+  reg   [2:0] next_entry1_slot;
+  reg   [2:0] next_solution_slot;
+  reg   [2:0] next_mantissa_slot;
+  reg   [2:0] next_forward_slot;
+  reg         next_buffer_bank;
+  reg   [2:0] next_buffer_slot;
+  reg         next_subtract_enable;
+  reg         next_subtract_product;
+  reg         next_result_enable;
+  reg         next_shift_from_rsqrt;
+  reg   [2:0] next_shift_slot;
+  reg         next_rsqrt_start;
+  reg   [2:0] next_init0;
+  reg   [3:0] next_init0_at;
+  reg   [2:0] next_init1;
+  reg   [3:0] next_init1_at;
+  reg   [1:0] next_dest;
+  reg         next_word;
+  reg         next_coefficient_load;
+  reg         next_coefficient_bank;
+  reg   [2:0] next_coefficient_slot;
+  reg         next_divide_start;
+  reg   [2:0] next_divide_slot;
+  reg         next_divide_compare;
+  reg         next_delta_load;
+  reg   [2:0] next_delta0_slot;
+  reg   [2:0] next_delta1_slot;
+  reg         next_feasible_store0;
+  reg         next_feasible_store1;
+  reg         next_feasible_zero0;
+  reg         next_feasible_zero1;
+  reg   [2:0] next_feasible_slot0;
+  reg   [2:0] next_feasible_slot1;
+  reg         next_entry_store;
+  reg         next_forward_store;
+  reg         next_solution_store;
+  reg         next_rsqrt_store;
+  reg   [2:0] next_store_slot;
+  reg   [2:0] next_target_slot;
+  reg         next_output_clear;
+  reg         next_output_write;
+  reg   [2:0] next_output_slot;
+  reg   [3:0] next_output_column;
+  reg         next_pair_stage;
+  reg         next_pair_from_b;
+  reg   [2:0] next_pair_index;
+  reg         next_best_clear;
+
   reg   [2:0] term_slot;
-  reg         coefficient_load;
-  reg  [15:0] coefficient_next;
+  reg   [3:0] term;
+  reg   [3:0] pair_first;
+  reg   [3:0] pair_second;
 
   always @* begin
-    template_read    = 1'b0;
-    template_addr    = 8'd0;
-    factor_enable    = 1'b0;
-    factor_write     = 1'b0;
-    factor_addr      = 6'd0;
-    factor_wdata     = 64'd0;
-    factor_wmask     = 64'd0;
-    lane0_a          = 16'd0;
-    lane0_b          = 16'd0;
-    lane0_mode       = MODE_NONE;
-    lane1_a          = 16'd0;
-    lane1_b          = 16'd0;
-    lane1_mode       = MODE_NONE;
-    subtract_enable  = 1'b0;
-    subtract_product = 1'b0;
-    result_enable    = 1'b0;
-    result_shift     = 5'd0;
-    rsqrt_start      = 1'b0;
-    init0_set        = INIT_NONE;
-    init0_at         = 4'd0;
-    init1_set        = INIT_NONE;
-    init1_at         = 4'd0;
-    dest_set         = DEST_NONE;
-    word_set         = 1'b0;
-    term             = 4'd0;
-    term_slot        = 3'd0;
-    coefficient_load = 1'b0;
-    coefficient_next = 16'd0;
-    divide_start       = 1'b0;
-    divide_numerator   = 16'd0;
-    divide_denominator = 17'd0;
+    next_template_read    = 1'b0;
+    next_template_addr    = 8'd0;
+    next_factor_enable    = 1'b0;
+    next_factor_write     = 1'b0;
+    next_factor_addr      = 6'd0;
+    next_factor_wmask     = 64'd0;
+    next_factor_slot      = 3'd0;
+    next_a0               = 6'd0;
+    next_b0               = 7'd0;
+    next_a1               = 4'd0;
+    next_b1               = 4'd0;
+    next_mode0            = MODE_NONE;
+    next_mode1            = MODE_NONE;
+    next_entry0_slot      = 3'd0;
+    next_entry1_slot      = 3'd0;
+    next_solution_slot    = 3'd0;
+    next_mantissa_slot    = 3'd0;
+    next_forward_slot     = 3'd0;
+    next_buffer_bank      = 1'b0;
+    next_buffer_slot      = 3'd0;
+    next_subtract_enable  = 1'b0;
+    next_subtract_product = 1'b0;
+    next_result_enable    = 1'b0;
+    next_shift_from_rsqrt = 1'b0;
+    next_shift_slot       = 3'd0;
+    next_rsqrt_start      = 1'b0;
+    next_init0            = INIT_NONE;
+    next_init0_at         = 4'd0;
+    next_init1            = INIT_NONE;
+    next_init1_at         = 4'd0;
+    next_dest             = DEST_NONE;
+    next_word             = 1'b0;
+    next_coefficient_load = 1'b0;
+    next_coefficient_bank = 1'b0;
+    next_coefficient_slot = 3'd0;
+    next_divide_start     = 1'b0;
+    next_divide_slot      = 3'd0;
+    next_divide_compare   = 1'b0;
+    next_delta_load       = 1'b0;
+    next_delta0_slot      = 3'd0;
+    next_delta1_slot      = 3'd0;
+    next_feasible_store0  = 1'b0;
+    next_feasible_store1  = 1'b0;
+    next_feasible_zero0   = 1'b0;
+    next_feasible_zero1   = 1'b0;
+    next_feasible_slot0   = 3'd0;
+    next_feasible_slot1   = 3'd0;
+    next_entry_store      = 1'b0;
+    next_forward_store    = 1'b0;
+    next_solution_store   = 1'b0;
+    next_rsqrt_store      = 1'b0;
+    next_store_slot       = 3'd0;
+    next_target_slot      = 3'd0;
+    next_output_clear     = 1'b0;
+    next_output_write     = 1'b0;
+    next_output_slot      = 3'd0;
+    next_output_column    = 4'd0;
+    next_pair_stage       = 1'b0;
+    next_pair_from_b      = 1'b0;
+    next_pair_index       = 3'd0;
+    next_best_clear       = 1'b0;
+    term_slot             = 3'd0;
+    term                  = 4'd0;
+    pair_first            = 4'd0;
+    pair_second           = 4'd0;
 
     case (phase)
 
@@ -323,23 +420,37 @@ module fit_active_set (
       // Gradient terms, two rows of the Gram memory a read
       // ----------------------------------------------------------------------
       PHASE_GRADIENT: begin
+        if (count == 10'd0) begin
+          next_best_clear = 1'b1;
+        end
         if (active != 4'd0 && count < {3'd0, active, 3'd0}) begin
-          template_read = 1'b1;
-          template_addr = {1'b1, column[order[gradient_term]], gradient_pair};
+          next_template_read = 1'b1;
+          next_template_addr = {1'b1, column[order[gradient_term]], gradient_pair};
         end
         if (active != 4'd0 && count >= 10'd2 && count < {3'd0, active, 3'd0} + 10'd2) begin
-          lane0_a    = template_rdata[15:0];
-          lane1_a    = template_rdata[31:16];
-          lane0_b    = solution[order[term_delay[1]]];
-          lane1_b    = solution[order[term_delay[1]]];
-          lane0_mode = (term_delay[1] == 3'd0) ? MODE_INIT_SUB : MODE_SUB;
-          lane1_mode = (term_delay[1] == 3'd0) ? MODE_INIT_SUB : MODE_SUB;
+          next_a0            = A0_TEMPLATE;
+          next_a1            = A1_TEMPLATE;
+          next_b0            = B0_SOLUTION;
+          next_b1            = B1_SOLUTION;
+          next_solution_slot = order[term_delay[1]];
+          next_mode0         = (term_delay[1] == 3'd0) ? MODE_INIT_SUB : MODE_SUB;
+          next_mode1         = (term_delay[1] == 3'd0) ? MODE_INIT_SUB : MODE_SUB;
           if (term_delay[1] == 3'd0) begin
-            init0_set = INIT_B;
-            init0_at  = {pair_delay[1], 1'b0};
-            init1_set = INIT_B;
-            init1_at  = {pair_delay[1], 1'b1};
+            next_init0    = INIT_B;
+            next_init0_at = {pair_delay[1], 1'b0};
+            next_init1    = INIT_B;
+            next_init1_at = {pair_delay[1], 1'b1};
           end
+        end
+
+        // Column choice: b itself with no active column, else the lane sums
+        if (active == 4'd0) begin
+          next_pair_stage  = (count < 10'd8);
+          next_pair_from_b = 1'b1;
+          next_pair_index  = count[2:0];
+        end else begin
+          next_pair_stage  = last_delay[4];
+          next_pair_index  = pair_delay[4];
         end
       end
 
@@ -349,157 +460,169 @@ module fit_active_set (
       PHASE_ROW: begin
         // Own row of a refactored column
         if (first != 3'd0 && count < 10'd2) begin
-          factor_enable = 1'b1;
-          factor_addr   = {1'b0, target, 1'b0, count[0]};
-          dest_set      = DEST_ROW;
-          word_set      = count[0];
+          next_factor_enable = 1'b1;
+          next_factor_addr   = {1'b0, target, 1'b0, count[0]};
+          next_dest          = DEST_ROW;
+          next_word          = count[0];
         end
 
         // Row buffers, two reads ahead of their window
         if (first == 3'd0 && row >= 3'd2 && (count == 10'd1 || count == 10'd2)) begin
-          factor_enable = 1'b1;
-          factor_addr   = {1'b0, order[1], 1'b0, count[1]};
-          dest_set      = DEST_BUFFER1;
-          word_set      = count[1];
+          next_factor_enable = 1'b1;
+          next_factor_addr   = {1'b0, order[1], 1'b0, count[1]};
+          next_dest          = DEST_BUFFER1;
+          next_word          = count[1];
         end
         if (row != 3'd0 && (step == 3'd2 || step == 3'd3) && window >= {1'b0, first} && window <= last_row &&
             (first != 3'd0 || window >= 4'd2)) begin
-          factor_enable = 1'b1;
-          factor_addr   = {1'b0, order[window[2:0]], 1'b0, step[0]};
-          dest_set      = window[0] ? DEST_BUFFER1 : DEST_BUFFER0;
-          word_set      = step[0];
+          next_factor_enable = 1'b1;
+          next_factor_addr   = {1'b0, order[window[2:0]], 1'b0, step[0]};
+          next_dest          = window[0] ? DEST_BUFFER1 : DEST_BUFFER0;
+          next_word          = step[0];
         end
 
         // Entries of the new row into both copies
         if ((step == 3'd0 || step == 3'd1) && window >= {1'b0, first} + 4'd3 && window <= {1'b0, row} + 4'd2) begin
-          factor_enable = 1'b1;
-          factor_write  = 1'b1;
-          factor_wdata  = {4{entry[done_slot]}};
+          next_factor_enable = 1'b1;
+          next_factor_write  = 1'b1;
+          next_factor_slot   = done_slot;
           if (step == 3'd0) begin
-            factor_addr  = {1'b0, target, 1'b0, done_slot[2]};
-            factor_wmask = {48'd0, 16'hFFFF} << {done_slot[1:0], 4'd0};
+            next_factor_addr  = {1'b0, target, 1'b0, done_slot[2]};
+            next_factor_wmask = {48'd0, 16'hFFFF} << {done_slot[1:0], 4'd0};
           end else begin
-            factor_addr  = {1'b1, done_slot, 1'b0, target[2]};
-            factor_wmask = {48'd0, 16'hFFFF} << {target[1:0], 4'd0};
+            next_factor_addr  = {1'b1, done_slot, 1'b0, target[2]};
+            next_factor_wmask = {48'd0, 16'hFFFF} << {target[1:0], 4'd0};
           end
         end
 
         // Loop rows
         if (window >= {1'b0, first} + 4'd2 && window <= {1'b0, row} + 4'd1) begin
           if (step == 3'd0 && window >= {1'b0, first} + 4'd3) begin
-            lane0_a = result;
-            lane0_b = coefficient;
+            next_a0 = A0_RESULT;
+            next_b0 = B0_COEFFICIENT;
           end
           if (step == 3'd2) begin
-            subtract_enable  = 1'b1;
-            subtract_product = (window >= {1'b0, first} + 4'd3);
+            next_subtract_enable  = 1'b1;
+            next_subtract_product = (window >= {1'b0, first} + 4'd3);
           end
           if (step == 3'd3) begin
-            lane0_a = difference;
-            lane0_b = mantissa[loop_slot];
+            next_a0            = A0_DIFFERENCE;
+            next_b0            = B0_MANTISSA;
+            next_mantissa_slot = loop_slot;
           end
           if (step == 3'd5) begin
-            result_enable = 1'b1;
-            result_shift  = shift[loop_slot];
+            next_result_enable = 1'b1;
+            next_shift_slot    = loop_slot;
+            next_entry_store   = 1'b1;
+            next_store_slot    = loop_slot;
           end
         end
 
         // Newest coefficient of the next loop row
         if (row != 3'd0 && step == 3'd5 && next_row >= {1'b0, first} + 4'd1 && next_row <= last_row) begin
-          coefficient_load = 1'b1;
-          coefficient_next = next_row[0] ? buffer1[order[loop_row[2:0]]] : buffer0[order[loop_row[2:0]]];
+          next_coefficient_load = 1'b1;
+          next_coefficient_bank = next_row[0];
+          next_coefficient_slot = order[loop_row[2:0]];
         end
 
         // Partial sums of the next loop row on lane 1
         if (first == 3'd0 && row != 3'd0 && count == 10'd0) begin
-          template_read = 1'b1;
-          template_addr = {1'b1, target_column, column[order[0]][3:1]};
-          lane1_mode    = MODE_INIT_ONLY;
-          init1_set     = INIT_GRAM;
-          init1_at      = {3'd0, column[order[0]][0]};
+          next_template_read = 1'b1;
+          next_template_addr = {1'b1, target_column, column[order[0]][3:1]};
+          next_mode1         = MODE_INIT_ONLY;
+          next_init1         = INIT_GRAM;
+          next_init1_at      = {3'd0, column[order[0]][0]};
         end
         if (row != 3'd0 && window >= {1'b0, first} + 4'd1 && next_row <= last_row && (first != 3'd0 || next_row >= 4'd1) &&
             {1'b0, step} < ((next_terms == 4'd0) ? 4'd1 : next_terms)) begin
-          term      = {1'b0, step};
           term_slot = order[step];
           if (step == 3'd0) begin
-            template_read = 1'b1;
-            template_addr = {1'b1, target_column, column[order[next_row[2:0]]][3:1]};
-            init1_set     = INIT_GRAM;
-            init1_at      = {3'd0, column[order[next_row[2:0]]][0]};
+            next_template_read = 1'b1;
+            next_template_addr = {1'b1, target_column, column[order[next_row[2:0]]][3:1]};
+            next_init1         = INIT_GRAM;
+            next_init1_at      = {3'd0, column[order[next_row[2:0]]][0]};
           end
           if (next_terms == 4'd0) begin
-            lane1_mode = MODE_INIT_ONLY;
+            next_mode1 = MODE_INIT_ONLY;
           end else begin
-            lane1_a    = next_row[0] ? buffer1[term_slot] : buffer0[term_slot];
-            lane1_b    = entry[term_slot];
-            lane1_mode = (step == 3'd0) ? MODE_INIT_SUB : MODE_SUB;
+            next_a1          = A1_BUFFER;
+            next_buffer_bank = next_row[0];
+            next_buffer_slot = term_slot;
+            next_b1          = B1_ENTRY;
+            next_entry1_slot = term_slot;
+            next_mode1       = (step == 3'd0) ? MODE_INIT_SUB : MODE_SUB;
           end
         end
 
         // Squares of the entries on lane 0
         if (first != 3'd0 && count >= 10'd4 && count < 10'd4 + {7'd0, first}) begin
-          term      = count[3:0] - 4'd4;
-          term_slot = order[term[2:0]];
-          lane0_a   = entry[term_slot];
-          lane0_b   = entry[term_slot];
+          term             = count[3:0] - 4'd4;
+          next_a0          = A0_ENTRY;
+          next_b0          = B0_ENTRY;
+          next_entry0_slot = order[term[2:0]];
           if (count == 10'd4) begin
-            template_read = 1'b1;
-            template_addr = {1'b1, target_column, target_column[3:1]};
-            lane0_mode    = MODE_INIT_SUB;
-            init0_set     = INIT_DIAGONAL;
-            init0_at      = {3'd0, target_column[0]};
+            next_template_read = 1'b1;
+            next_template_addr = {1'b1, target_column, target_column[3:1]};
+            next_mode0         = MODE_INIT_SUB;
+            next_init0         = INIT_DIAGONAL;
+            next_init0_at      = {3'd0, target_column[0]};
           end else begin
-            lane0_mode    = MODE_SUB;
+            next_mode0         = MODE_SUB;
           end
         end
         if (step == 3'd1 && window >= {1'b0, first} + 4'd3 && window <= {1'b0, row} + 4'd2) begin
-          lane0_a = result;
-          lane0_b = result;
+          next_a0 = A0_RESULT;
+          next_b0 = B0_RESULT;
           if (first == 3'd0 && window == 4'd3) begin
-            template_read = 1'b1;
-            template_addr = {1'b1, target_column, target_column[3:1]};
-            lane0_mode    = MODE_INIT_SUB;
-            init0_set     = INIT_DIAGONAL;
-            init0_at      = {3'd0, target_column[0]};
+            next_template_read = 1'b1;
+            next_template_addr = {1'b1, target_column, target_column[3:1]};
+            next_mode0         = MODE_INIT_SUB;
+            next_init0         = INIT_DIAGONAL;
+            next_init0_at      = {3'd0, target_column[0]};
           end else begin
-            lane0_mode    = MODE_SUB;
+            next_mode0         = MODE_SUB;
           end
         end
         if (row == 3'd0 && count == 10'd0) begin
-          template_read = 1'b1;
-          template_addr = {1'b1, target_column, target_column[3:1]};
-          lane0_mode    = MODE_INIT_ONLY;
-          init0_set     = INIT_DIAGONAL;
-          init0_at      = {3'd0, target_column[0]};
-          lane1_mode    = MODE_INIT_ONLY;
-          init1_set     = INIT_B_ROUND;
-          init1_at      = target_column;
+          next_template_read = 1'b1;
+          next_template_addr = {1'b1, target_column, target_column[3:1]};
+          next_mode0         = MODE_INIT_ONLY;
+          next_init0         = INIT_DIAGONAL;
+          next_init0_at      = {3'd0, target_column[0]};
+          next_mode1         = MODE_INIT_ONLY;
+          next_init1         = INIT_B_ROUND;
+          next_init1_at      = target_column;
         end
 
         // Dot product of the new row with z' on lane 1
         if (dot_active) begin
-          lane1_a    = entry[order[dot_index[2:0]]];
-          lane1_b    = forward[order[dot_index[2:0]]];
-          lane1_mode = (dot_index == 4'd0) ? MODE_INIT_SUB : MODE_SUB;
+          next_a1           = A1_ENTRY;
+          next_b1           = B1_FORWARD;
+          next_entry1_slot  = order[dot_index[2:0]];
+          next_forward_slot = order[dot_index[2:0]];
+          next_mode1        = (dot_index == 4'd0) ? MODE_INIT_SUB : MODE_SUB;
           if (dot_index == 4'd0) begin
-            init1_set = INIT_B_ROUND;
-            init1_at  = target_column;
+            next_init1    = INIT_B_ROUND;
+            next_init1_at = target_column;
           end
         end
 
         // Pivot, reciprocal and z'
         if (count == pivot_time) begin
-          subtract_enable = 1'b1;
-          rsqrt_start     = 1'b1;
+          next_subtract_enable = 1'b1;
+          next_rsqrt_start     = 1'b1;
         end
         if (count == pivot_time + 10'd9) begin
-          lane0_a = difference;
-          lane0_b = rsqrt_mantissa;
+          next_a0          = A0_DIFFERENCE;
+          next_b0          = B0_RSQRT;
+          next_rsqrt_store = 1'b1;
+          next_target_slot = target;
         end
         if (count == pivot_time + 10'd11) begin
-          result_enable = 1'b1;
-          result_shift  = rsqrt_shift;
+          next_result_enable    = 1'b1;
+          next_shift_from_rsqrt = 1'b1;
+          next_forward_store    = 1'b1;
+          next_target_slot      = target;
         end
       end
 
@@ -509,69 +632,79 @@ module fit_active_set (
       PHASE_SOLVE: begin
         if (active != 4'd0) begin
           if (count == 10'd0) begin
-            lane0_a = forward[top_slot];
-            lane0_b = mantissa[top_slot];
+            next_a0            = A0_FORWARD;
+            next_forward_slot  = top_slot;
+            next_b0            = B0_MANTISSA;
+            next_mantissa_slot = top_slot;
             if (active >= 4'd2) begin
-              lane1_mode = MODE_INIT_ONLY;
-              init1_set  = INIT_FORWARD;
-              init1_at   = {1'b0, order[active[2:0] - 3'd2]};
+              next_mode1    = MODE_INIT_ONLY;
+              next_init1    = INIT_FORWARD;
+              next_init1_at = {1'b0, order[active[2:0] - 3'd2]};
             end
           end
           if (count == 10'd2) begin
-            result_enable = 1'b1;
-            result_shift  = shift[top_slot];
+            next_result_enable  = 1'b1;
+            next_shift_slot     = top_slot;
+            next_solution_store = 1'b1;
+            next_store_slot     = top_slot;
           end
 
           // Column buffers
           if (active >= 4'd2 && count < 10'd2) begin
-            factor_enable = 1'b1;
-            factor_addr   = {1'b1, order[active[2:0] - 3'd2], 1'b0, count[0]};
-            dest_set      = DEST_BUFFER1;
-            word_set      = count[0];
+            next_factor_enable = 1'b1;
+            next_factor_addr   = {1'b1, order[active[2:0] - 3'd2], 1'b0, count[0]};
+            next_dest          = DEST_BUFFER1;
+            next_word          = count[0];
           end
           if ((step == 3'd2 || step == 3'd3) && window + 4'd2 <= active - 4'd1) begin
-            factor_enable = 1'b1;
-            factor_addr   = {1'b1, order[active[2:0] - 3'd3 - window[2:0]], 1'b0, step[0]};
-            dest_set      = window[0] ? DEST_BUFFER1 : DEST_BUFFER0;
-            word_set      = step[0];
+            next_factor_enable = 1'b1;
+            next_factor_addr   = {1'b1, order[active[2:0] - 3'd3 - window[2:0]], 1'b0, step[0]};
+            next_dest          = window[0] ? DEST_BUFFER1 : DEST_BUFFER0;
+            next_word          = step[0];
           end
 
           // Newest coefficient, column i at row i + 1
           if (step == 3'd5 && window + 4'd1 <= active - 4'd1) begin
-            coefficient_load = 1'b1;
-            coefficient_next = window[0] ? buffer0[order[active[2:0] - 3'd1 - window[2:0]]] :
-                                           buffer1[order[active[2:0] - 3'd1 - window[2:0]]];
+            next_coefficient_load = 1'b1;
+            next_coefficient_bank = ~window[0];
+            next_coefficient_slot = order[active[2:0] - 3'd1 - window[2:0]];
           end
 
           // Loop steps
           if (window >= 4'd1 && window <= active - 4'd1) begin
             if (step == 3'd0) begin
-              lane0_a = result;
-              lane0_b = coefficient;
+              next_a0 = A0_RESULT;
+              next_b0 = B0_COEFFICIENT;
             end
             if (step == 3'd2) begin
-              subtract_enable  = 1'b1;
-              subtract_product = 1'b1;
+              next_subtract_enable  = 1'b1;
+              next_subtract_product = 1'b1;
             end
             if (step == 3'd3) begin
-              lane0_a = difference;
-              lane0_b = mantissa[solve_slot];
+              next_a0            = A0_DIFFERENCE;
+              next_b0            = B0_MANTISSA;
+              next_mantissa_slot = solve_slot;
             end
             if (step == 3'd5) begin
-              result_enable = 1'b1;
-              result_shift  = shift[solve_slot];
+              next_result_enable  = 1'b1;
+              next_shift_slot     = solve_slot;
+              next_solution_store = 1'b1;
+              next_store_slot     = solve_slot;
             end
           end
 
           // Partial sums of the next step
           if (window >= 4'd1 && window + 4'd1 <= active - 4'd1 && {1'b0, step} < window) begin
-            term_slot  = order[active[2:0] - 3'd1 - step];
-            lane1_a    = window[0] ? buffer0[term_slot] : buffer1[term_slot];
-            lane1_b    = solution[term_slot];
-            lane1_mode = (step == 3'd0) ? MODE_INIT_SUB : MODE_SUB;
+            term_slot          = order[active[2:0] - 3'd1 - step];
+            next_a1            = A1_BUFFER;
+            next_buffer_bank   = ~window[0];
+            next_buffer_slot   = term_slot;
+            next_b1            = B1_SOLUTION;
+            next_solution_slot = term_slot;
+            next_mode1         = (step == 3'd0) ? MODE_INIT_SUB : MODE_SUB;
             if (step == 3'd0) begin
-              init1_set = INIT_FORWARD;
-              init1_at  = {1'b0, order[active[2:0] - 3'd2 - window[2:0]]};
+              next_init1    = INIT_FORWARD;
+              next_init1_at = {1'b0, order[active[2:0] - 3'd2 - window[2:0]]};
             end
           end
         end
@@ -582,110 +715,357 @@ module fit_active_set (
       // ----------------------------------------------------------------------
       PHASE_INTERP: begin
         if (!updating && divide_count == 4'd0) begin
-          divide_start       = 1'b1;
-          divide_numerator   = feasible[order[lowest]];
-          divide_denominator = {1'b0, feasible[order[lowest]]} - {solution[order[lowest]][15], solution[order[lowest]]};
+          next_divide_start = 1'b1;
+          next_divide_slot  = order[lowest];
+        end
+        if (!updating && divide_count == 4'd9) begin
+          next_divide_compare = 1'b1;
+        end
+        if (updating && count < {6'd0, half_active}) begin
+          pair_first       = {count[2:0], 1'b0};
+          pair_second      = {count[2:0], 1'b1};
+          next_delta_load  = 1'b1;
+          next_delta0_slot = order[pair_first[2:0]];
+          next_delta1_slot = order[pair_second[2:0]];
         end
         if (updating && count >= 10'd1 && count <= {6'd0, half_active}) begin
-          lane0_a    = step_size;
-          lane0_b    = delta0;
-          lane0_mode = MODE_INIT_ADD;
-          init0_set  = INIT_FEASIBLE;
-          init0_at   = {count[2:0] - 3'd1, 1'b0};
-          lane1_a    = step_size;
-          lane1_b    = delta1;
-          lane1_mode = MODE_INIT_ADD;
-          init1_set  = INIT_FEASIBLE;
-          init1_at   = {count[2:0] - 3'd1, 1'b1};
+          pair_first    = {count[2:0] - 3'd1, 1'b0};
+          pair_second   = {count[2:0] - 3'd1, 1'b1};
+          next_a0       = A0_STEP;
+          next_b0       = B0_DELTA;
+          next_mode0    = MODE_INIT_ADD;
+          next_init0    = INIT_FEASIBLE;
+          next_init0_at = {1'b0, order[pair_first[2:0]]};
+          next_a1       = A1_STEP;
+          next_b1       = B1_DELTA;
+          next_mode1    = MODE_INIT_ADD;
+          next_init1    = INIT_FEASIBLE;
+          next_init1_at = {1'b0, order[pair_second[2:0]]};
         end
+        if (updating && count >= 10'd4 && count < {6'd0, half_active} + 10'd4) begin
+          next_feasible_slot0  = order[{update_pair, 1'b0}];
+          next_feasible_slot1  = order[{update_pair, 1'b1}];
+          next_feasible_store0 = ({1'b0, update_pair, 1'b0} < active);
+          next_feasible_store1 = ({1'b0, update_pair, 1'b1} < active);
+          next_feasible_zero0  = ({update_pair, 1'b0} == drop);
+          next_feasible_zero1  = ({update_pair, 1'b1} == drop);
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // Amplitudes out
+      // ----------------------------------------------------------------------
+      PHASE_OUTPUT: begin
+        next_output_clear  = (count == 10'd0);
+        next_output_write  = (count != 10'd0) && (count <= {6'd0, active});
+        next_output_slot   = order[count[2:0] - 3'd1];
+        next_output_column = column[order[count[2:0] - 3'd1]];
       end
 
       default: begin
       end
 
     endcase
-
   end
 
   // ==========================================================================
-  // Accumulator initial values, applied two cycles after the operands
+  // Decoded control registers
   // ==========================================================================
 
-  function [39:0] initial_value;
-    input [2:0] select;
-    input [3:0] at;
-    input [31:0] rdata;
-    begin
-      case (select)
-        INIT_GRAM:     initial_value = widen16(at[0] ? rdata[31:16] : rdata[15:0]) | ROUND_BIAS;
-        INIT_DIAGONAL: initial_value = widen16(at[0] ? rdata[31:16] : rdata[15:0]);
-        INIT_B_ROUND:  initial_value = widen(b_entry[at]) | ROUND_BIAS;
-        INIT_FORWARD:  initial_value = widen16(forward[at[2:0]]) | ROUND_BIAS;
-        INIT_B:        initial_value = widen(b_entry[at]);
-        INIT_FEASIBLE: initial_value = {10'd0, feasible[order[at[2:0]]][14:0], 15'd0};
-        default:       initial_value = 40'd0;
-      endcase
+  reg   [2:0] factor_slot;
+  reg   [5:0] select_a0;
+  reg   [6:0] select_b0;
+  reg   [3:0] select_a1;
+  reg   [3:0] select_b1;
+  reg   [2:0] entry0_slot;
+  reg   [2:0] entry1_slot;
+  reg   [2:0] solution_slot;
+  reg   [2:0] mantissa_slot;
+  reg   [2:0] forward_slot;
+  reg         buffer_bank;
+  reg   [2:0] buffer_slot;
+  reg   [4:0] shift_value;
+  reg   [2:0] init0_select   [0:2];
+  reg   [3:0] init0_index    [0:2];
+  reg   [2:0] init1_select   [0:2];
+  reg   [3:0] init1_index    [0:2];
+  reg   [1:0] read_dest      [0:2];
+  reg         read_word      [0:2];
+  reg         coefficient_load;
+  reg         coefficient_bank;
+  reg   [2:0] coefficient_slot;
+  reg         divide_start;
+  reg   [2:0] divide_slot;
+  reg         divide_compare;
+  reg   [2:0] compare_candidate;
+  reg         compare_first;
+  reg         delta_load;
+  reg   [2:0] delta0_slot;
+  reg   [2:0] delta1_slot;
+  reg         feasible_store0;
+  reg         feasible_store1;
+  reg         feasible_zero0;
+  reg         feasible_zero1;
+  reg   [7:0] feasible_select0;
+  reg   [7:0] feasible_select1;
+  reg         entry_store;
+  reg         forward_store;
+  reg         solution_store;
+  reg         rsqrt_store;
+  reg   [7:0] store_select;
+  reg   [7:0] target_select;
+  reg         output_clear;
+  reg         output_write;
+  reg   [2:0] output_slot;
+  reg  [15:0] output_target;
+  reg         pair_stage;
+  reg         pair_from_b;
+  reg   [2:0] pair_index;
+  reg         valid_low;
+  reg         valid_high;
+  reg         best_clear;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      template_read    <= 1'b0;
+      factor_enable    <= 1'b0;
+      factor_write     <= 1'b0;
+      select_a0        <= 6'd0;
+      select_b0        <= 7'd0;
+      select_a1        <= 4'd0;
+      select_b1        <= 4'd0;
+      lane0_mode       <= MODE_NONE;
+      lane1_mode       <= MODE_NONE;
+      subtract_enable  <= 1'b0;
+      result_enable    <= 1'b0;
+      rsqrt_start      <= 1'b0;
+      init0_select[0]  <= INIT_NONE;
+      init1_select[0]  <= INIT_NONE;
+      read_dest[0]     <= DEST_NONE;
+      coefficient_load <= 1'b0;
+      divide_start     <= 1'b0;
+      divide_compare   <= 1'b0;
+      delta_load       <= 1'b0;
+      feasible_store0  <= 1'b0;
+      feasible_store1  <= 1'b0;
+      entry_store      <= 1'b0;
+      forward_store    <= 1'b0;
+      solution_store   <= 1'b0;
+      rsqrt_store      <= 1'b0;
+      output_clear     <= 1'b0;
+      output_write     <= 1'b0;
+      pair_stage       <= 1'b0;
+      best_clear       <= 1'b0;
+    end else begin
+      template_read    <= next_template_read;
+      factor_enable    <= next_factor_enable;
+      factor_write     <= next_factor_write;
+      select_a0        <= next_a0;
+      select_b0        <= next_b0;
+      select_a1        <= next_a1;
+      select_b1        <= next_b1;
+      lane0_mode       <= next_mode0;
+      lane1_mode       <= next_mode1;
+      subtract_enable  <= next_subtract_enable;
+      result_enable    <= next_result_enable;
+      rsqrt_start      <= next_rsqrt_start;
+      init0_select[0]  <= next_init0;
+      init1_select[0]  <= next_init1;
+      read_dest[0]     <= next_dest;
+      coefficient_load <= next_coefficient_load;
+      divide_start     <= next_divide_start;
+      divide_compare   <= next_divide_compare;
+      delta_load       <= next_delta_load;
+      feasible_store0  <= next_feasible_store0;
+      feasible_store1  <= next_feasible_store1;
+      entry_store      <= next_entry_store;
+      forward_store    <= next_forward_store;
+      solution_store   <= next_solution_store;
+      rsqrt_store      <= next_rsqrt_store;
+      output_clear     <= next_output_clear;
+      output_write     <= next_output_write;
+      pair_stage       <= next_pair_stage;
+      best_clear       <= next_best_clear;
     end
-  endfunction
+  end
+
+  always @(posedge clk) begin
+    template_addr     <= next_template_addr;
+    factor_addr       <= next_factor_addr;
+    factor_wmask      <= next_factor_wmask;
+    factor_slot       <= next_factor_slot;
+    entry0_slot       <= next_entry0_slot;
+    entry1_slot       <= next_entry1_slot;
+    solution_slot     <= next_solution_slot;
+    mantissa_slot     <= next_mantissa_slot;
+    forward_slot      <= next_forward_slot;
+    buffer_bank       <= next_buffer_bank;
+    buffer_slot       <= next_buffer_slot;
+    subtract_product  <= next_subtract_product;
+    shift_value       <= next_shift_from_rsqrt ? rsqrt_shift : shift[next_shift_slot];
+    init0_index[0]    <= next_init0_at;
+    init1_index[0]    <= next_init1_at;
+    read_word[0]      <= next_word;
+    coefficient_bank  <= next_coefficient_bank;
+    coefficient_slot  <= next_coefficient_slot;
+    divide_slot       <= next_divide_slot;
+    compare_candidate <= candidate;
+    compare_first     <= divide_first;
+    delta0_slot       <= next_delta0_slot;
+    delta1_slot       <= next_delta1_slot;
+    feasible_zero0    <= next_feasible_zero0;
+    feasible_zero1    <= next_feasible_zero1;
+    feasible_select0  <= 8'd1 << next_feasible_slot0;
+    feasible_select1  <= 8'd1 << next_feasible_slot1;
+    store_select      <= 8'd1 << next_store_slot;
+    target_select     <= 8'd1 << next_target_slot;
+    output_slot       <= next_output_slot;
+    output_target     <= 16'd1 << next_output_column;
+    pair_from_b       <= next_pair_from_b;
+    pair_index        <= next_pair_index;
+    valid_low         <= ~used[{next_pair_index, 1'b0}];
+    valid_high        <= ~used[{next_pair_index, 1'b1}];
+  end
+
+  // Accumulator initial values and factor read targets, two cycles behind
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init0_select[1] <= INIT_NONE;
+      init0_select[2] <= INIT_NONE;
+      init1_select[1] <= INIT_NONE;
+      init1_select[2] <= INIT_NONE;
+      read_dest[1]    <= DEST_NONE;
+      read_dest[2]    <= DEST_NONE;
+    end else begin
+      init0_select[1] <= init0_select[0];
+      init0_select[2] <= init0_select[1];
+      init1_select[1] <= init1_select[0];
+      init1_select[2] <= init1_select[1];
+      read_dest[1]    <= read_dest[0];
+      read_dest[2]    <= read_dest[1];
+    end
+  end
+
+  always @(posedge clk) begin
+    init0_index[1] <= init0_index[0];
+    init0_index[2] <= init0_index[1];
+    init1_index[1] <= init1_index[0];
+    init1_index[2] <= init1_index[1];
+    read_word[1]   <= read_word[0];
+    read_word[2]   <= read_word[1];
+  end
+
+  // ==========================================================================
+  // Operands
+  // ==========================================================================
+
+  wire [15:0] entry0_value    = entry[entry0_slot];
+  wire [15:0] entry1_value    = entry[entry1_slot];
+  wire [15:0] solution_value  = solution[solution_slot];
+  wire [15:0] mantissa_value  = {2'b01, mantissa[mantissa_slot]};
+  wire [15:0] forward_value   = forward[forward_slot];
+  wire [15:0] buffer_value    = buffer_bank ? buffer1[buffer_slot] : buffer0[buffer_slot];
+  wire [15:0] step_value      = {1'b0, step_size};
+
+  assign lane0_a = ({16{select_a0[0]}} & template_rdata[15:0]) |
+                   ({16{select_a0[1]}} & result) |
+                   ({16{select_a0[2]}} & difference) |
+                   ({16{select_a0[3]}} & entry0_value) |
+                   ({16{select_a0[4]}} & forward_value) |
+                   ({16{select_a0[5]}} & step_value);
+
+  assign lane0_b = ({16{select_b0[0]}} & solution_value) |
+                   ({16{select_b0[1]}} & coefficient) |
+                   ({16{select_b0[2]}} & mantissa_value) |
+                   ({16{select_b0[3]}} & entry0_value) |
+                   ({16{select_b0[4]}} & result) |
+                   ({16{select_b0[5]}} & rsqrt_mantissa) |
+                   ({16{select_b0[6]}} & delta0);
+
+  assign lane1_a = ({16{select_a1[0]}} & template_rdata[31:16]) |
+                   ({16{select_a1[1]}} & buffer_value) |
+                   ({16{select_a1[2]}} & entry1_value) |
+                   ({16{select_a1[3]}} & step_value);
+
+  assign lane1_b = ({16{select_b1[0]}} & solution_value) |
+                   ({16{select_b1[1]}} & entry1_value) |
+                   ({16{select_b1[2]}} & forward_value) |
+                   ({16{select_b1[3]}} & delta1);
+
+  assign result_shift = shift_value;
+  assign factor_wdata = {4{entry[factor_slot]}};
+
+  // ==========================================================================
+  // Accumulator initial values
+  // ==========================================================================
+
+  // b is read a cycle ahead into a register, for the column choice straight
+  // from the decode and for the initial values from the second init stage
+  reg  [35:0] b_held;
+
+  assign b_pair_index = empty_gradient ? count[2:0] : init1_index[1][3:1];
+
+  always @(posedge clk) begin
+    b_held <= b_pair;
+  end
+
+  wire [17:0] b_low     = b_held[17:0];
+  wire [17:0] b_high    = b_held[35:18];
+  wire [17:0] b_single  = init1_index[2][0] ? b_high : b_low;
+  wire [15:0] gram_low  = init0_index[2][0] ? template_rdata[31:16] : template_rdata[15:0];
+  wire [15:0] gram_high = init1_index[2][0] ? template_rdata[31:16] : template_rdata[15:0];
 
   always @* begin
-    lane0_init = initial_value(init0_select[1], init0_index[1], template_rdata);
-    lane1_init = initial_value(init1_select[1], init1_index[1], template_rdata);
+    case (init0_select[2])
+      INIT_DIAGONAL: lane0_init = widen16(gram_low);
+      INIT_B:        lane0_init = widen(b_low);
+      INIT_FEASIBLE: lane0_init = {10'd0, feasible[init0_index[2][2:0]], 15'd0};
+      default:       lane0_init = 40'd0;
+    endcase
+    case (init1_select[2])
+      INIT_GRAM:     lane1_init = widen16(gram_high) | ROUND_BIAS;
+      INIT_B_ROUND:  lane1_init = widen(b_single) | ROUND_BIAS;
+      INIT_FORWARD:  lane1_init = widen16(forward[init1_index[2][2:0]]) | ROUND_BIAS;
+      INIT_B:        lane1_init = widen(b_high);
+      INIT_FEASIBLE: lane1_init = {10'd0, feasible[init1_index[2][2:0]], 15'd0};
+      default:       lane1_init = 40'd0;
+    endcase
   end
 
   // ==========================================================================
-  // Pipelines of the per-cycle control
-  // ==========================================================================
-
-  always @(posedge clk) begin
-    init0_select[0] <= init0_set;
-    init0_select[1] <= init0_select[0];
-    init1_select[0] <= init1_set;
-    init1_select[1] <= init1_select[0];
-    init1_index[0]  <= init1_at;
-    init1_index[1]  <= init1_index[0];
-    read_dest[0]    <= dest_set;
-    read_dest[1]    <= read_dest[0];
-    read_word[0]    <= word_set;
-    read_word[1]    <= read_word[0];
-  end
-
-  always @(posedge clk) begin
-    init0_index[0] <= init0_at;
-    init0_index[1] <= init0_index[0];
-    term_delay[0]  <= gradient_term;
-    term_delay[1]  <= term_delay[0];
-  end
-
   // Factor read data into the row entries or a buffer
+  // ==========================================================================
+
   always @(posedge clk) begin
-    case (read_dest[1])
+    case (read_dest[2])
       DEST_ROW: begin
         for (index = 0; index < 4; index = index + 1) begin
-          entry[{read_word[1], 2'b00} + index] <= factor_rdata[16 * index +: 16];
+          entry[{read_word[2], 2'b00} + index] <= factor_rdata[16 * index +: 16];
         end
       end
       DEST_BUFFER0: begin
         for (index = 0; index < 4; index = index + 1) begin
-          buffer0[{read_word[1], 2'b00} + index] <= factor_rdata[16 * index +: 16];
+          buffer0[{read_word[2], 2'b00} + index] <= factor_rdata[16 * index +: 16];
         end
       end
       DEST_BUFFER1: begin
         for (index = 0; index < 4; index = index + 1) begin
-          buffer1[{read_word[1], 2'b00} + index] <= factor_rdata[16 * index +: 16];
+          buffer1[{read_word[2], 2'b00} + index] <= factor_rdata[16 * index +: 16];
         end
       end
       default: begin
       end
     endcase
-    if (phase == PHASE_ROW && step == 3'd5 && window >= {1'b0, first} + 4'd2 && window <= {1'b0, row} + 4'd1) begin
-      entry[loop_slot] <= result_next;
+    for (index = 0; index < 8; index = index + 1) begin
+      if (entry_store && store_select[index]) begin
+        entry[index] <= result_next;
+      end
     end
   end
 
   always @(posedge clk) begin
     if (coefficient_load) begin
-      coefficient <= coefficient_next;
+      coefficient <= coefficient_bank ? buffer1[coefficient_slot] : buffer0[coefficient_slot];
     end
   end
 
@@ -701,34 +1081,54 @@ module fit_active_set (
     pair_delay[4] <= pair_delay[3];
     last_delay    <= {last_delay[3:0], phase == PHASE_GRADIENT && active != 4'd0 && count < {3'd0, active, 3'd0} &&
                                        {1'b0, gradient_term} == active - 4'd1};
+    term_delay[0] <= gradient_term;
+    term_delay[1] <= term_delay[0];
   end
 
-  wire  [2:0] pair_index  = (active == 4'd0) ? count[2:0] : pair_delay[4];
-  wire [39:0] value_low   = (active == 4'd0) ? widen(b_entry[{count[2:0], 1'b0}]) : lane0_accumulator;
-  wire [39:0] value_high  = (active == 4'd0) ? widen(b_entry[{count[2:0], 1'b1}]) : lane1_accumulator;
-  wire        valid_low   = ~used[{pair_index, 1'b0}];
-  wire        valid_high  = ~used[{pair_index, 1'b1}];
-  wire        pair_stage  = (phase == PHASE_GRADIENT) && ((active == 4'd0) ? (count < 10'd8) : last_delay[4]);
-  wire        high_wins   = valid_high && (!valid_low || $signed(value_high) > $signed(value_low));
+  wire [39:0] value_low       = pair_from_b ? widen(b_low) : lane0_accumulator;
+  wire [39:0] value_high      = pair_from_b ? widen(b_high) : lane1_accumulator;
+  wire        high_wins       = valid_high && (!valid_low || $signed(value_high) > $signed(value_low));
+  wire        low_qualifies   = ($signed(value_low) > 0) && ($signed(value_low) >= $signed(threshold));
+  wire        high_qualifies  = ($signed(value_high) > 0) && ($signed(value_high) >= $signed(threshold));
+  wire        pair_better     = pair_ready && pair_valid && (!best_valid || $signed(pair_value) > $signed(best_value));
 
-  always @(posedge clk) begin
-    pair_ready <= pair_stage;
-    if (pair_stage) begin
-      pair_value  <= high_wins ? value_high : value_low;
-      pair_column <= {pair_index, high_wins};
-      pair_valid  <= valid_low | valid_high;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_ready <= 1'b0;
+      best_valid <= 1'b0;
+    end else begin
+      pair_ready <= pair_stage;
+      if (best_clear) begin
+        best_valid <= 1'b0;
+      end else if (pair_better) begin
+        best_valid <= 1'b1;
+      end
     end
   end
 
-  wire qualifies = best_valid && ($signed(best_value) > 0) && ($signed(best_value) >= $signed(threshold));
+  always @(posedge clk) begin
+    if (pair_stage) begin
+      pair_value     <= high_wins ? value_high : value_low;
+      pair_column    <= {pair_index, high_wins};
+      pair_valid     <= valid_low | valid_high;
+      pair_qualifies <= high_wins ? high_qualifies : low_qualifies;
+    end
+    if (pair_better) begin
+      best_value     <= pair_value;
+      best_column    <= pair_column;
+      best_qualifies <= pair_qualifies;
+    end
+  end
+
+  wire qualifies = best_valid && best_qualifies;
 
   // ==========================================================================
   // Phase lengths
   // ==========================================================================
 
-  wire  [9:0] gradient_end = (active == 4'd0) ? 10'd9 : {3'd0, active, 3'd0} + 10'd6;
+  wire  [9:0] gradient_end = (active == 4'd0) ? 10'd10 : {3'd0, active, 3'd0} + 10'd7;
   wire  [9:0] row_end      = pivot_time + 10'd11;
-  wire  [9:0] solve_end    = (active == 4'd0) ? 10'd0 : (active == 4'd1) ? 10'd3 : 10'd6 * {6'd0, active};
+  wire  [9:0] solve_end    = (active == 4'd0) ? 10'd1 : (active == 4'd1) ? 10'd4 : 10'd6 * {6'd0, active} + 10'd1;
   wire  [3:0] next_active  = active - 4'd1;
   wire  [3:0] next_changes = changes + 4'd1;
 
@@ -808,16 +1208,18 @@ module fit_active_set (
       pivot_time    <= 10'd0;
       dot_time      <= 10'd0;
       used          <= 16'd0;
+      slot_active   <= 8'd0;
       limit         <= 1'b0;
       done          <= 1'b0;
       fit_cycles    <= 16'd0;
       gradient_pair <= 3'd0;
       gradient_term <= 3'd0;
-      best_valid    <= 1'b0;
       candidates    <= 8'd0;
+      candidate     <= 3'd0;
       divide_count  <= 4'd0;
+      divide_first  <= 1'b0;
       updating      <= 1'b0;
-      step_valid    <= 1'b0;
+      empty_gradient <= 1'b0;
       for (index = 0; index < 8; index = index + 1) begin
         order[index] <= index[2:0];
       end
@@ -845,18 +1247,19 @@ module fit_active_set (
         end
 
         PHASE_START: begin
-          active   <= 4'd0;
-          changes  <= 4'd0;
-          used     <= 16'd0;
-          limit    <= 1'b0;
-          refactor <= 1'b0;
+          active      <= 4'd0;
+          changes     <= 4'd0;
+          used        <= 16'd0;
+          slot_active <= 8'd0;
+          limit       <= 1'b0;
+          refactor    <= 1'b0;
           for (index = 0; index < 8; index = index + 1) begin
             order[index] <= index[2:0];
           end
           enter(PHASE_GRADIENT);
-          gradient_pair <= 3'd0;
-          gradient_term <= 3'd0;
-          best_valid    <= 1'b0;
+          empty_gradient <= 1'b1;
+          gradient_pair  <= 3'd0;
+          gradient_term  <= 3'd0;
         end
 
         PHASE_GRADIENT: begin
@@ -866,15 +1269,15 @@ module fit_active_set (
           end else begin
             gradient_term <= gradient_term + 3'd1;
           end
-          if (pair_ready && pair_valid && (!best_valid || $signed(pair_value) > $signed(best_value))) begin
-            best_valid <= 1'b1;
-          end
           if (count == gradient_end) begin
+            empty_gradient <= 1'b0;
             if (qualifies) begin
-              used[best_column] <= 1'b1;
-              active            <= active + 4'd1;
-              changes           <= changes + 4'd1;
-              refactor          <= 1'b0;
+              used[best_column]          <= 1'b1;
+              slot_active[order[active]] <= 1'b1;
+              column[order[active]]      <= best_column;
+              active                     <= active + 4'd1;
+              changes                    <= changes + 4'd1;
+              refactor                   <= 1'b0;
               enter_row(active[2:0], 3'd0);
             end else begin
               enter(PHASE_OUTPUT);
@@ -900,9 +1303,9 @@ module fit_active_set (
                 enter(PHASE_OUTPUT);
               end else begin
                 enter(PHASE_GRADIENT);
-                gradient_pair <= 3'd0;
-                gradient_term <= 3'd0;
-                best_valid    <= 1'b0;
+                empty_gradient <= (active == 4'd0);
+                gradient_pair  <= 3'd0;
+                gradient_term  <= 3'd0;
               end
             end else if (changes == 4'd8) begin
               limit <= 1'b1;
@@ -911,8 +1314,8 @@ module fit_active_set (
               enter(PHASE_INTERP);
               candidates   <= negative;
               divide_count <= 4'd0;
+              divide_first <= 1'b1;
               updating     <= 1'b0;
-              step_valid   <= 1'b0;
             end
           end
         end
@@ -921,22 +1324,21 @@ module fit_active_set (
           if (!updating) begin
             count <= 10'd0;
             if (divide_count == 4'd0) begin
-              candidate                <= lowest;
-              candidates[lowest]       <= 1'b0;
+              candidate          <= lowest;
+              candidates[lowest] <= 1'b0;
             end
             if (divide_count == 4'd9) begin
               divide_count <= 4'd0;
+              divide_first <= 1'b0;
               if (candidates == 8'd0) begin
                 updating <= 1'b1;
               end
             end else begin
               divide_count <= divide_count + 4'd1;
             end
-            if (divide_count == 4'd9 && (!step_valid || divide_quotient < step_size)) begin
-              step_valid <= 1'b1;
-            end
           end else if (count == {6'd0, half_active} + 10'd4) begin
             used[column[order[drop]]] <= 1'b0;
+            slot_active[order[drop]]  <= 1'b0;
             active                    <= next_active;
             changes                   <= next_changes;
             for (index = 0; index < 7; index = index + 1) begin
@@ -976,14 +1378,6 @@ module fit_active_set (
   // Data registers
   // ==========================================================================
 
-  // Best column
-  always @(posedge clk) begin
-    if (phase == PHASE_GRADIENT && pair_ready && pair_valid && (!best_valid || $signed(pair_value) > $signed(best_value))) begin
-      best_value  <= pair_value;
-      best_column <= pair_column;
-    end
-  end
-
   // Threshold in accumulator units
   always @(posedge clk) begin
     if (phase == PHASE_START) begin
@@ -991,111 +1385,114 @@ module fit_active_set (
     end
   end
 
-  // Columns, reciprocals, z' and solutions by slot
+  // Reciprocals, z', solutions and amplitudes by slot
   always @(posedge clk) begin
+    for (index = 0; index < 8; index = index + 1) begin
+      if (rsqrt_store && target_select[index]) begin
+        mantissa[index] <= rsqrt_mantissa[13:0];
+        shift[index]    <= rsqrt_shift;
+      end
+      if (forward_store && target_select[index]) begin
+        forward[index] <= result_next;
+      end
+      if (solution_store && store_select[index]) begin
+        solution[index] <= result_next;
+      end
+    end
     if (phase == PHASE_GRADIENT && count == gradient_end && qualifies) begin
-      column[order[active[2:0]]]   <= best_column;
-      feasible[order[active[2:0]]] <= 16'd0;
-    end
-    if (phase == PHASE_ROW && count == pivot_time + 10'd9) begin
-      mantissa[target] <= rsqrt_mantissa;
-      shift[target]    <= rsqrt_shift;
-    end
-    if (phase == PHASE_ROW && count == row_end) begin
-      forward[target] <= result_next;
-    end
-    if (phase == PHASE_SOLVE && active != 4'd0 && count == 10'd2) begin
-      solution[top_slot] <= result_next;
-    end
-    if (phase == PHASE_SOLVE && step == 3'd5 && window >= 4'd1 && window <= active - 4'd1) begin
-      solution[solve_slot] <= result_next;
+      feasible[order[active[2:0]]] <= 15'd0;
     end
     if (phase == PHASE_SOLVE && count == solve_end && negative == 8'd0) begin
       for (index = 0; index < 8; index = index + 1) begin
         if (slot_active[index]) begin
-          feasible[index] <= solution[index];
+          feasible[index] <= solution[index][14:0];
         end
       end
     end
-    if (phase == PHASE_INTERP && updating && count >= 10'd4 && count < {6'd0, half_active} + 10'd4) begin
-      for (index = 0; index < 8; index = index + 1) begin
-        if (slot_active[index] && position[index][2:1] == update_pair) begin
-          if (position[index] == drop) begin
-            feasible[index] <= 16'd0;
-          end else begin
-            feasible[index] <= clamp_step(position[index][0] ? lane1_accumulator : lane0_accumulator);
-          end
-        end
+    for (index = 0; index < 8; index = index + 1) begin
+      if (feasible_store0 && feasible_select0[index]) begin
+        feasible[index] <= feasible_zero0 ? 15'd0 : clamp_step(lane0_accumulator);
+      end
+      if (feasible_store1 && feasible_select1[index]) begin
+        feasible[index] <= feasible_zero1 ? 15'd0 : clamp_step(lane1_accumulator);
       end
     end
   end
 
-  function [15:0] clamp_step;
+  function [14:0] clamp_step;
     input [39:0] total;
     begin
       if (total[39]) begin
-        clamp_step = 16'd0;
+        clamp_step = 15'd0;
       end else if (|total[38:30]) begin
-        clamp_step = 16'h7FFF;
+        clamp_step = 15'h7FFF;
       end else begin
-        clamp_step = {1'b0, total[29:15]};
+        clamp_step = total[29:15];
       end
     end
   endfunction
 
-  // Step size and dropped column
+  // ==========================================================================
+  // Interpolation step
+  // ==========================================================================
+
+  wire [14:0] divide_feasible = feasible[divide_slot];
+  wire [15:0] divide_solution = solution[divide_slot];
+
+  fit_engine_divide u_divide (
+    .clk         (clk),
+    .start       (divide_start),
+    .numerator   ({1'b0, divide_feasible}),
+    .denominator ({2'b00, divide_feasible} - {divide_solution[15], divide_solution}),
+    .quotient    (divide_quotient)
+  );
+
+  // Smallest step and the column it drops
   always @(posedge clk) begin
-    if (phase == PHASE_INTERP && !updating && divide_count == 4'd9 && (!step_valid || divide_quotient < step_size)) begin
-      step_size <= divide_quotient;
-      drop      <= candidate;
+    if (divide_compare && (compare_first || divide_quotient[14:0] < step_size)) begin
+      step_size <= divide_quotient[14:0];
+      drop      <= compare_candidate;
     end
   end
 
   // Differences for the step update
+  wire [15:0] delta0_solution = solution[delta0_slot];
+  wire [15:0] delta1_solution = solution[delta1_slot];
+  wire [14:0] delta0_feasible = feasible[delta0_slot];
+  wire [14:0] delta1_feasible = feasible[delta1_slot];
+
   always @(posedge clk) begin
-    if (phase == PHASE_INTERP && updating && count < {6'd0, half_active}) begin
-      delta0 <= saturate17({solution[order[{count[2:0], 1'b0}]][15], solution[order[{count[2:0], 1'b0}]]} -
-                           {feasible[order[{count[2:0], 1'b0}]][15], feasible[order[{count[2:0], 1'b0}]]});
-      delta1 <= saturate17({solution[order[{count[2:0], 1'b1}]][15], solution[order[{count[2:0], 1'b1}]]} -
-                           {feasible[order[{count[2:0], 1'b1}]][15], feasible[order[{count[2:0], 1'b1}]]});
+    if (delta_load) begin
+      delta0 <= saturate17({delta0_solution[15], delta0_solution} - {2'b00, delta0_feasible});
+      delta1 <= saturate17({delta1_solution[15], delta1_solution} - {2'b00, delta1_feasible});
     end
   end
 
+  // ==========================================================================
   // Amplitudes in 1/16 count
-  wire  [3:0] output_index = count[3:0] - 4'd1;
-  wire [15:0] output_value = feasible[order[output_index[2:0]]];
-  wire [19:0] output_shifted = (scale <= 4'd4) ? ({4'd0, output_value} << (3'd4 - scale[2:0])) :
-                                                 ({4'd0, output_value} >> (scale - 4'd4));
+  // ==========================================================================
 
-  wire [3:0] output_column = column[order[output_index[2:0]]];
-  wire       output_write  = (phase == PHASE_OUTPUT) && (count != 10'd0) && (count <= {6'd0, active});
-  wire       output_clip   = |output_shifted[19:16];
+  wire [14:0] output_value   = feasible[output_slot];
+  wire [19:0] output_shifted = (scale <= 4'd4) ? ({5'd0, output_value} << (3'd4 - scale[2:0])) :
+                                                 ({5'd0, output_value} >> (scale - 4'd4));
+  wire        output_clip    = |output_shifted[19:16];
 
   always @(posedge clk) begin
     for (index = 0; index < 16; index = index + 1) begin
-      if (phase == PHASE_OUTPUT && count == 10'd0) begin
+      if (output_clear) begin
         amplitude[16 * index +: 16] <= 16'd0;
-      end else if (output_write && output_column == index[3:0]) begin
+      end else if (output_write && output_target[index]) begin
         amplitude[16 * index +: 16] <= output_clip ? 16'hFFFF : output_shifted[15:0];
       end
     end
   end
 
   always @(posedge clk) begin
-    if (phase == PHASE_OUTPUT && count == 10'd0) begin
+    if (output_clear) begin
       saturated <= window_saturated;
     end else if (output_write && output_clip) begin
       saturated <= 1'b1;
     end
   end
-
-  // Divider
-  fit_engine_divide u_divide (
-    .clk         (clk),
-    .start       (divide_start),
-    .numerator   (divide_numerator),
-    .denominator (divide_denominator),
-    .quotient    (divide_quotient)
-  );
 
 endmodule

@@ -13,12 +13,14 @@ module fit_cholesky (
 
   reg        [17:0] normal;
   reg         [3:0] exponent;
-  reg signed [37:0] remainder;
-  reg        [35:0] twice;
-  reg        [36:0] thrice;
-  reg        [21:0] ninefold;
-  reg        [20:0] six;
-  reg        [22:0] eighteen;
+  reg        [37:0] remainder;
+  reg        [37:0] base_once;
+  reg        [37:0] base_thrice;
+  reg        [20:0] carried;
+  reg        [22:0] carried_thrice;
+  reg        [18:0] minus_once;
+  reg        [20:0] minus_thrice;
+  reg        [22:0] minus_ninefold;
   reg         [2:0] step;
   reg               running;
   reg               setup;
@@ -27,13 +29,6 @@ module fit_cholesky (
   wire         [4:0] leading;
   wire         [3:0] even_shift;
   wire        [63:0] scaled;
-  wire signed [37:0] trial_one;
-  wire signed [37:0] trial_two;
-  wire signed [37:0] trial_three;
-  wire         [1:0] digit;
-  wire signed [37:0] remainder_next;
-  wire        [35:0] twice_step;
-  wire        [36:0] thrice_step;
   wire         [3:0] bit_position;
 
   // Clamp to [2^12, 2^32 - 1]
@@ -69,29 +64,104 @@ module fit_cholesky (
   assign even_shift = leading_pair(leading);
   assign scaled     = {32'd0, clamped} << {even_shift, 1'b0};
 
-  // Trials for digits 1, 2 and 3
-  assign trial_one   = remainder - $signed({2'b00, twice}) - $signed({20'd0, normal});
-  assign trial_two   = remainder - $signed({1'b0, twice, 1'b0}) - $signed({18'd0, normal, 2'b00});
-  assign trial_three = remainder - $signed({1'b0, thrice}) - $signed({16'd0, ninefold});
+  // Trials R - d W - d^2 N for the digits 1, 2 and 3. W is kept as the base
+  // 4 W' of the step before plus 8 d' N, where d' is the digit of the step
+  // before, so the digit of this step only selects and never feeds an adder.
+  // The bases and the multiples of N are stored negated, modulo 2^38, and
+  // d' N is registered as the carried term.
+  wire [37:0] once    = {{19{minus_once[18]}}, minus_once};
+  wire [37:0] thrice  = {{17{minus_thrice[20]}}, minus_thrice};
+  wire [37:0] nine    = {{15{minus_ninefold[22]}}, minus_ninefold};
 
-  assign digit = ~trial_three[37] ? 2'd3 :
-                 ~trial_two[37]   ? 2'd2 :
-                 ~trial_one[37]   ? 2'd1 :
-                                    2'd0;
+  function [37:0] add_sum;
+    input [37:0] x;
+    input [37:0] y;
+    input [37:0] z;
+    begin
+      add_sum = x ^ y ^ z;
+    end
+  endfunction
 
-  assign remainder_next = (digit == 2'd3) ? trial_three :
-                          (digit == 2'd2) ? trial_two :
-                          (digit == 2'd1) ? trial_one :
-                                            remainder;
+  function [37:0] add_carry;
+    input [37:0] x;
+    input [37:0] y;
+    input [37:0] z;
+    begin
+      add_carry = ((x & y) | (x & z) | (y & z)) << 1;
+    end
+  endfunction
 
-  assign twice_step  = (digit == 2'd3) ? {15'd0, six} :
-                       (digit == 2'd2) ? {16'd0, normal, 2'b00} :
-                       (digit == 2'd1) ? {17'd0, normal, 1'b0} :
-                                         36'd0;
-  assign thrice_step = (digit == 2'd3) ? {14'd0, eighteen} :
-                       (digit == 2'd2) ? {15'd0, six, 1'b0} :
-                       (digit == 2'd1) ? {16'd0, six} :
-                                         37'd0;
+  // Carry-select sum in blocks of six bits. A single wide adder is mapped
+  // to a ripple chain by area recovery, which misses the cycle here.
+  function [37:0] select_add;
+    input [37:0] x;
+    input [37:0] y;
+    reg   [41:0] wide_x;
+    reg   [41:0] wide_y;
+    reg    [6:0] block_zero;
+    reg    [6:0] block_one;
+    reg          carry;
+    integer      block;
+    begin
+      wide_x = {4'd0, x};
+      wide_y = {4'd0, y};
+      carry  = 1'b0;
+      for (block = 0; block < 7; block = block + 1) begin
+        block_zero = {1'b0, wide_x[6 * block +: 6]} + {1'b0, wide_y[6 * block +: 6]};
+        block_one  = {1'b0, wide_x[6 * block +: 6]} + {1'b0, wide_y[6 * block +: 6]} + 7'd1;
+        if (carry) begin
+          wide_x[6 * block +: 6] = block_one[5:0];
+        end else begin
+          wide_x[6 * block +: 6] = block_zero[5:0];
+        end
+        carry = carry ? block_one[6] : block_zero[6];
+      end
+      select_add = wide_x[37:0];
+    end
+  endfunction
+
+  function [37:0] trial;
+    input [37:0] x;
+    input [37:0] y;
+    input [37:0] z;
+    input [37:0] w;
+    reg   [37:0] first_sum;
+    reg   [37:0] first_carry;
+    begin
+      first_sum   = add_sum(x, y, z);
+      first_carry = add_carry(x, y, z);
+      trial       = select_add(add_sum(first_sum, first_carry, w), add_carry(first_sum, first_carry, w));
+    end
+  endfunction
+
+  wire [37:0] carried_once   = {{17{carried[20]}}, carried};
+  wire [37:0] carried_three  = {{15{carried_thrice[22]}}, carried_thrice};
+
+  wire [37:0] trial_one   = trial(remainder, base_once, {carried_once[34:0], 3'd0}, once);
+  wire [37:0] trial_two   = trial(remainder, {base_once[36:0], 1'b0}, {carried_once[33:0], 4'd0}, {once[35:0], 2'd0});
+  wire [37:0] trial_three = trial(remainder, base_thrice, {carried_three[34:0], 3'd0}, nine);
+
+  wire  [1:0] digit = ~trial_three[37] ? 2'd3 :
+                      ~trial_two[37]   ? 2'd2 :
+                      ~trial_one[37]   ? 2'd1 :
+                                         2'd0;
+
+  wire [37:0] remainder_next = (digit == 2'd3) ? trial_three :
+                               (digit == 2'd2) ? trial_two :
+                               (digit == 2'd1) ? trial_one :
+                                                 remainder;
+
+  wire [20:0] carried_next        = (digit == 2'd3) ? thrice[20:0] :
+                                    (digit == 2'd2) ? {once[19:0], 1'b0} :
+                                    (digit == 2'd1) ? once[20:0] :
+                                                      21'd0;
+  wire [22:0] carried_thrice_next = (digit == 2'd3) ? nine[22:0] :
+                                    (digit == 2'd2) ? {thrice[21:0], 1'b0} :
+                                    (digit == 2'd1) ? thrice[22:0] :
+                                                      23'd0;
+
+  wire [37:0] base_once_next   = base_once + {carried_once[34:0], 3'd0};
+  wire [37:0] base_thrice_next = base_thrice + {carried_three[34:0], 3'd0};
 
   assign bit_position = 4'd12 - {step[2:0], 1'b0};
 
@@ -107,23 +177,28 @@ module fit_cholesky (
   end
 
   // Bit 14 of the mantissa is always one, so the recurrence starts at bit 12
+  // with W = 8 N, given as a zero base and a carried term of one N.
   always @(posedge clk) begin
     if (setup) begin
-      remainder <= 38'sd4194304 - $signed({16'd0, normal, 4'd0});
-      twice     <= {15'd0, normal, 3'd0};
-      thrice    <= {14'd0, normal, 4'd0} + {15'd0, normal, 3'd0};
-      ninefold  <= {1'b0, normal, 3'd0} + {4'd0, normal};
-      six       <= {2'b00, normal, 1'b0} + {1'b0, normal, 2'b00};
-      eighteen  <= {1'b0, normal, 4'd0} + {4'd0, normal, 1'b0};
-      mantissa  <= 16'h4000;
-      step      <= 3'd0;
-      running   <= 1'b1;
+      remainder      <= 38'd4194304 - {16'd0, normal, 4'd0};
+      base_once      <= 38'd0;
+      base_thrice    <= 38'd0;
+      carried        <= {2'b11, 19'd0 - {1'b0, normal}};
+      carried_thrice <= {2'b11, 21'd0 - ({3'd0, normal} + {2'd0, normal, 1'b0})};
+      minus_once     <= 19'd0 - {1'b0, normal};
+      minus_thrice   <= 21'd0 - ({3'd0, normal} + {2'd0, normal, 1'b0});
+      minus_ninefold <= 23'd0 - ({5'd0, normal} + {2'd0, normal, 3'd0});
+      mantissa       <= 16'h4000;
+      step           <= 3'd0;
+      running        <= 1'b1;
     end else if (running) begin
-      remainder <= remainder_next <<< 4;
-      twice     <= (twice + twice_step) << 2;
-      thrice    <= (thrice + thrice_step) << 2;
-      mantissa  <= mantissa | ({14'd0, digit} << bit_position);
-      step      <= step + 3'd1;
+      remainder      <= {remainder_next[33:0], 4'd0};
+      base_once      <= {base_once_next[35:0], 2'd0};
+      base_thrice    <= {base_thrice_next[35:0], 2'd0};
+      carried        <= carried_next;
+      carried_thrice <= carried_thrice_next;
+      mantissa       <= mantissa | ({14'd0, digit} << bit_position);
+      step           <= step + 3'd1;
       if (step == 3'd6) begin
         running <= 1'b0;
       end

@@ -23,7 +23,8 @@ module fit_correlator (
   // Correlated windows to the fit
   output wire         window_ready,
   input  wire         window_release,
-  output wire [287:0] b_vector,
+  input  wire   [2:0] b_pair_index,
+  output wire  [35:0] b_pair,
   output wire   [3:0] window_scale,
   output wire         window_saturated,
   output wire   [3:0] window_channel,
@@ -66,8 +67,8 @@ module fit_correlator (
   reg   [3:0] set_channel  [0:1];
   reg  [31:0] set_stamp    [0:1];
 
-  reg  signed [20:0] partial_low;
-  reg  signed [20:0] partial_high;
+  reg         [31:0] partial_sum;
+  reg         [31:0] partial_carry;
   reg  signed [28:0] product;
   reg  signed [33:0] accumulator;
   reg   [3:0] multiply_column [0:1];
@@ -107,7 +108,7 @@ module fit_correlator (
         end
         STATE_SCAN: begin
           sample <= sample + 5'd1;
-          if (sample == 5'd16) begin
+          if (sample == 5'd17) begin
             state <= STATE_WORDS;
           end
         end
@@ -141,8 +142,11 @@ module fit_correlator (
   // Scale from the largest sample magnitude
   // ==========================================================================
 
-  wire [12:0] scan_sample = {1'b0, raw[sample[3:0]]} - {1'b0, pedestal};
-  wire [12:0] scan_size   = scan_sample[12] ? (13'd0 - scan_sample) : scan_sample;
+  reg  [12:0] scan_sample;
+  reg         scan_full;
+  reg         scan_valid;
+
+  wire [12:0] scan_size = scan_sample[12] ? (13'd0 - scan_sample) : scan_sample;
 
   function [3:0] scale_of;
     input [12:0] value;
@@ -157,17 +161,24 @@ module fit_correlator (
     end
   endfunction
 
+  // Sample less pedestal, then its magnitude, a stage each
+  always @(posedge clk) begin
+    scan_sample <= {1'b0, raw[sample[3:0]]} - {1'b0, pedestal};
+    scan_full   <= (raw[sample[3:0]] == 12'hFFF);
+    scan_valid  <= (state == STATE_SCAN) && (sample < 5'd16);
+  end
+
   always @(posedge clk) begin
     if (state == STATE_LOAD) begin
       magnitude <= 13'd0;
       saturated <= 1'b0;
-    end else if (state == STATE_SCAN && sample < 5'd16) begin
+    end else if (scan_valid) begin
       magnitude <= magnitude | scan_size;
-      if (raw[sample[3:0]] == 12'hFFF) begin
+      if (scan_full) begin
         saturated <= 1'b1;
       end
     end
-    if (state == STATE_SCAN && sample == 5'd16) begin
+    if (state == STATE_SCAN && sample == 5'd17) begin
       scale <= scale_of(magnitude);
     end
   end
@@ -221,18 +232,51 @@ module fit_correlator (
   // ==========================================================================
 
   wire  [3:0] sample_index = {word_index[2:0], word_half};
-  wire [12:0] operand_y    = {1'b0, raw[sample_index]} - {1'b0, pedestal};
-  wire [15:0] operand_t    = word_half ? word[31:16] : word[15:0];
-  wire signed [12:0] signed_y  = operand_y;
-  wire signed  [8:0] low_byte  = {1'b0, operand_t[7:0]};
-  wire signed  [7:0] high_byte = operand_t[15:8];
+
+  // Operands
+  reg  [12:0] operand_y;
+  reg  [15:0] operand_t;
+  reg         operand_valid;
+  reg         operand_first;
+  reg         operand_last;
+  reg   [3:0] operand_column;
 
   always @(posedge clk) begin
-    partial_low        <= signed_y * low_byte;
-    partial_high       <= signed_y * high_byte;
-    multiply_column[0] <= word_index[6:3];
+    operand_y      <= {1'b0, raw[sample_index]} - {1'b0, pedestal};
+    operand_t      <= word_half ? word[31:16] : word[15:0];
+    operand_column <= word_index[6:3];
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+      operand_last  <= 1'b0;
+    end else begin
+      operand_valid <= word_valid;
+      operand_first <= word_valid && sample_index == 4'd0;
+      operand_last  <= word_valid && sample_index == 4'd15;
+    end
+  end
+  wire [31:0] tree_sum;
+  wire [31:0] tree_carry;
+  wire [31:0] tree_product;
+
+  fit_engine_multiply u_multiply (
+    .operand_a ({{3{operand_y[12]}}, operand_y}),
+    .operand_b (operand_t),
+    .sum       (tree_sum),
+    .carry     (tree_carry)
+  );
+
+  assign tree_product = partial_sum + partial_carry;
+
+  always @(posedge clk) begin
+    partial_sum        <= tree_sum;
+    partial_carry      <= tree_carry;
+    multiply_column[0] <= operand_column;
     multiply_column[1] <= multiply_column[0];
-    product            <= {{8{partial_high[20]}}, partial_high} * 256 + {{8{partial_low[20]}}, partial_low};
+    product            <= tree_product[28:0];
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -242,9 +286,9 @@ module fit_correlator (
       multiply_last  <= 2'd0;
       store          <= 1'b0;
     end else begin
-      multiply_valid <= {multiply_valid[0], word_valid};
-      multiply_first <= {multiply_first[0], word_valid && sample_index == 4'd0};
-      multiply_last  <= {multiply_last[0], word_valid && sample_index == 4'd15};
+      multiply_valid <= {multiply_valid[0], operand_valid};
+      multiply_first <= {multiply_first[0], operand_first};
+      multiply_last  <= {multiply_last[0], operand_last};
       store          <= multiply_valid[1] && multiply_last[1];
     end
   end
@@ -298,12 +342,11 @@ module fit_correlator (
     end
   end
 
-  genvar column;
-  generate
-    for (column = 0; column < 16; column = column + 1) begin : g_vector
-      assign b_vector[18 * column +: 18] = fit_set ? b_second[column] : b_first[column];
-    end
-  endgenerate
+  // Pair read port of the fitted set
+  wire [3:0] pair_low  = {b_pair_index, 1'b0};
+  wire [3:0] pair_high = {b_pair_index, 1'b1};
+
+  assign b_pair = fit_set ? {b_second[pair_high], b_second[pair_low]} : {b_first[pair_high], b_first[pair_low]};
 
   assign window_ready     = full[fit_set];
   assign window_scale     = set_scale[fit_set];

@@ -59,7 +59,8 @@ module fit_engine #(
   wire   [7:0] corr_addr;
   wire         corr_grant;
   wire         window_ready;
-  wire [287:0] b_vector;
+  wire   [2:0] b_pair_index;
+  wire  [35:0] b_pair;
   wire   [3:0] window_scale;
   wire         window_saturated;
   wire   [3:0] window_channel;
@@ -86,7 +87,8 @@ module fit_engine #(
     .template_rdata   (template_rdata),
     .window_ready     (window_ready),
     .window_release   (fit_finishing),
-    .b_vector         (b_vector),
+    .b_pair_index     (b_pair_index),
+    .b_pair           (b_pair),
     .window_scale     (window_scale),
     .window_saturated (window_saturated),
     .window_channel   (window_channel),
@@ -135,7 +137,8 @@ module fit_engine #(
     .scale             (window_scale),
     .window_saturated  (window_saturated),
     .min_gradient      (min_gradient),
-    .b_vector          (b_vector),
+    .b_pair_index      (b_pair_index),
+    .b_pair            (b_pair),
     .template_read     (fit_template_read),
     .template_addr     (fit_template_addr),
     .template_rdata    (template_rdata),

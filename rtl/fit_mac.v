@@ -20,33 +20,36 @@ module fit_mac (
   localparam MODE_INIT_ADD  = 3'd3;
   localparam MODE_INIT_ONLY = 3'd4;
 
-  reg signed [23:0] partial_low;
-  reg signed [23:0] partial_high;
+  reg        [31:0] partial_sum;
+  reg        [31:0] partial_carry;
   reg         [2:0] mode_first;
   reg         [2:0] mode_second;
 
-  wire signed [15:0] signed_a;
-  wire signed  [8:0] low_byte;
-  wire signed  [7:0] high_byte;
+  wire       [31:0] tree_sum;
+  wire       [31:0] tree_carry;
   wire signed [39:0] product_wide;
   wire signed [39:0] init_value;
 
-  assign signed_a     = operand_a;
-  assign low_byte     = {1'b0, operand_b[7:0]};
-  assign high_byte    = operand_b[15:8];
   assign product_wide = {{8{product[31]}}, product};
   assign init_value   = init;
 
-  // Stage 1: two 16x8 partial products
+  // Stage 1: partial products reduced to two rows
+  fit_engine_multiply u_multiply (
+    .operand_a (operand_a),
+    .operand_b (operand_b),
+    .sum       (tree_sum),
+    .carry     (tree_carry)
+  );
+
   always @(posedge clk) begin
-    partial_low  <= signed_a * low_byte;
-    partial_high <= signed_a * high_byte;
-    mode_first   <= mode;
+    partial_sum   <= tree_sum;
+    partial_carry <= tree_carry;
+    mode_first    <= mode;
   end
 
-  // Stage 2: sum of the partial products
+  // Stage 2: carry-propagate add
   always @(posedge clk) begin
-    product     <= {{8{partial_high[23]}}, partial_high} * 256 + {{8{partial_low[23]}}, partial_low};
+    product     <= partial_sum + partial_carry;
     mode_second <= mode_first;
   end
 

@@ -258,25 +258,15 @@ module engine_tb;
   always @(posedge clk) begin
     if (dut.fit_start) begin
       started = started + 1;
-      if (started - 1 == trace) begin : show_b
-        integer column;
-        for (column = 0; column < 16; column = column + 1) begin
-          $display("b %0d %0d", column, $signed(dut.b_vector[18 * column +: 18]));
-        end
-      end
     end
     if (started - 1 == trace && dut.rsqrt_start) begin
-      $display("pivot %0d row %0d", $signed(dut.lane_accumulator[0]), dut.u_active_set.row);
+      $display("pivot %0d", $signed(dut.lane_accumulator[0]));
     end
-    if (started - 1 == trace && dut.u_active_set.phase == 3'd3 && dut.u_active_set.count == dut.u_active_set.pivot_time + 9) begin
-      $display("rsqrt %0d %0d", dut.rsqrt_mantissa, dut.rsqrt_shift);
-    end
-    if (started - 1 == trace && dut.u_active_set.phase == 3'd4 && dut.u_active_set.count == dut.u_active_set.solve_end) begin : show_solve
+    if (started - 1 == trace && dut.fit_done) begin : show_solution
       integer slot;
       for (slot = 0; slot < 8; slot = slot + 1) begin
-        $display("solve slot %0d column %0d forward %0d solution %0d mantissa %0d shift %0d", slot, dut.u_active_set.column[slot],
-                 $signed(dut.u_active_set.forward[slot]), $signed(dut.u_active_set.solution[slot]),
-                 dut.u_active_set.mantissa[slot], dut.u_active_set.shift[slot]);
+        $display("slot %0d column %0d forward %0d solution %0d", slot, dut.u_active_set.column[slot],
+                 $signed(dut.u_active_set.forward[slot]), $signed(dut.u_active_set.solution[slot]));
       end
     end
   end
