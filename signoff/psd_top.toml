@@ -90,16 +90,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Logic added by the flow
 # ----------------------------------------------------------------------------
 [[inserted]]
-stage  = "synthesis"
-hold   = { scan_en = 0 }
-ports  = []
-reason = "synthesis gives every local clock gate a test enable on scan_en"
-
-[[inserted]]
 stage  = "layout"
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
-reason = "scan flops replace the registers and the chains are stitched after global placement"
+reason = "scan flops replace the registers, local clock gates take their test enable from scan_en, and the chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -1,0 +1,1872 @@
+// ============================================================================
+// psd_tb.sv
+// Self-checking testbench of the PSD back end
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module psd_tb;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam real LINK_PERIOD    = 25.0;
+  localparam real APB_PERIOD     = 50.0;
+  localparam real CLOCK_GRID     = 150.0;
+  localparam int  CORE_RESET_CYCLES = 30;
+  localparam real LINK_RESET_NS  = 4 * LINK_PERIOD;
+  localparam real APB_RESET_NS   = 4 * APB_PERIOD;
+  localparam int  APB_TIMEOUT    = 2000;
+  localparam int  MAX_ERRORS     = 20;
+
+  string test_name;
+  int    seed;
+  real   core_period;
+  int    errors;
+
+  initial begin
+    test_name   = "workload";
+    seed        = 1;
+    core_period = 7.5;
+    errors      = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic clk_core = 1'b0;
+  logic clk_link = 1'b0;
+  logic clk_apb  = 1'b0;
+
+  // Phases chosen so that no two clocks ever have an edge at the same time
+  initial begin
+    #0.5;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #1.7;
+    forever #(LINK_PERIOD / 2.0) clk_link = ~clk_link;
+  end
+
+  initial begin
+    #2.9;
+    forever #(APB_PERIOD / 2.0) clk_apb = ~clk_apb;
+  end
+
+  longint core_cycle = 0;
+  longint link_cycle = 0;
+  longint apb_cycle  = 0;
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+  always @(posedge clk_link) link_cycle <= link_cycle + 1;
+  always @(posedge clk_apb)  apb_cycle  <= apb_cycle + 1;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         rst_core_n = 1'b0;
+  logic         rst_link_n = 1'b0;
+  logic         rst_apb_n  = 1'b0;
+  logic [191:0] adc0_data  = '0;
+  logic [191:0] adc1_data  = '0;
+  logic [191:0] adc2_data  = '0;
+  logic [191:0] adc3_data  = '0;
+  logic         adc_valid  = 1'b0;
+  wire  [31:0]  link_data;
+  wire          link_valid;
+  wire          link_last;
+  logic         link_ready = 1'b0;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [15:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  logic         scan_en   = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [18:0]  scan_in   = '0;
+  wire  [18:0]  scan_out;
+
+  psd_top dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .adc0_data   (adc0_data),
+    .adc1_data   (adc1_data),
+    .adc2_data   (adc2_data),
+    .adc3_data   (adc3_data),
+    .adc0_valid  (adc_valid),
+    .adc1_valid  (adc_valid),
+    .adc2_valid  (adc_valid),
+    .adc3_valid  (adc_valid),
+    .clk_link    (clk_link),
+    .rst_link_n  (rst_link_n),
+    .link_data   (link_data),
+    .link_valid  (link_valid),
+    .link_last   (link_last),
+    .link_ready  (link_ready),
+    .clk_apb     (clk_apb),
+    .rst_apb_n   (rst_apb_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Messages and verdict
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("%0d errors, run stopped", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.1f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    repeat (20) @(posedge clk_apb);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  // Stimulus words: a 64-word header for each segment, then its frame deltas,
+  // two to a word
+  localparam int STIM_WORDS     = 65536;
+  localparam int RECORD_WORDS   = 16384;
+  localparam int HEADER_WORDS   = 64;
+  localparam int MAX_SEGMENTS   = 16;
+  localparam logic [23:0] SEGMENT_MARK = 24'h534547;
+
+  logic [63:0]  stim          [0:STIM_WORDS-1];
+  logic [159:0] expected      [0:RECORD_WORDS-1];
+  logic [31:0]  template_word [0:255];
+
+  int segment_count;
+  int segment_header [0:MAX_SEGMENTS-1];
+  int segment_record [0:MAX_SEGMENTS-1];
+
+  task automatic load_cases();
+    string stem;
+    int    pointer;
+    int    record;
+    for (int i = 0; i < STIM_WORDS; i++) stim[i] = '0;
+    for (int i = 0; i < RECORD_WORDS; i++) expected[i] = '0;
+    stem = {"tests/cases/", test_name};
+    $readmemh("tests/cases/templates.hex", template_word);
+    $readmemh({stem, ".stim.hex"}, stim);
+    $readmemh({stem, ".records.hex"}, expected);
+    pointer = 0;
+    record = 0;
+    segment_count = 0;
+    while (stim[pointer][63:40] == SEGMENT_MARK && segment_count < MAX_SEGMENTS) begin
+      segment_header[segment_count] = pointer;
+      segment_record[segment_count] = record;
+      record += int'(stim[pointer + 1][31:0]);
+      pointer += HEADER_WORDS + (int'(stim[pointer + 1][63:32]) + 1) / 2;
+      segment_count++;
+    end
+    if (segment_count == 0) fail({"no segment in ", stem, ".stim.hex"});
+    note($sformatf("%s: %0d segments, %0d records", test_name, segment_count, record));
+  endtask
+
+  // Header fields
+  function automatic int seg_frames(int s);
+    return int'(stim[segment_header[s]][31:0]);
+  endfunction
+
+  function automatic int seg_deltas(int s);
+    return int'(stim[segment_header[s] + 1][63:32]);
+  endfunction
+
+  function automatic int seg_records(int s);
+    return int'(stim[segment_header[s] + 1][31:0]);
+  endfunction
+
+  function automatic int seg_noise(int s);
+    return int'(stim[segment_header[s] + 2][63:48]);
+  endfunction
+
+  function automatic int unsigned seg_seed(int s);
+    return int'(stim[segment_header[s] + 2][47:32]);
+  endfunction
+
+  function automatic bit seg_program_limits(int s);
+    return stim[segment_header[s] + 2][1];
+  endfunction
+
+  function automatic logic [15:0] seg_min_gradient(int s, int p);
+    return stim[segment_header[s] + 3][16*p +: 16];
+  endfunction
+
+  function automatic logic [15:0] seg_min_amplitude(int s, int p);
+    return stim[segment_header[s] + 4][16*p +: 16];
+  endfunction
+
+  function automatic int seg_certain(int s, int p, int field);
+    return int'(stim[segment_header[s] + 5 + p][16*(3-field) +: 16]);
+  endfunction
+
+  function automatic logic [11:0] seg_baseline(int s, int lane);
+    return stim[segment_header[s] + 9 + lane / 4][16*(lane % 4) +: 12];
+  endfunction
+
+  function automatic logic [11:0] seg_pedestal(int s, int lane);
+    return stim[segment_header[s] + 25 + lane / 4][16*(lane % 4) +: 12];
+  endfunction
+
+  function automatic logic [11:0] seg_threshold(int s, int lane);
+    return stim[segment_header[s] + 41 + lane / 4][16*(lane % 4) +: 12];
+  endfunction
+
+  function automatic int seg_measure_first(int s);
+    return int'(stim[segment_header[s] + 57][31:16]);
+  endfunction
+
+  function automatic int seg_measure_last(int s);
+    return int'(stim[segment_header[s] + 57][15:0]);
+  endfunction
+
+  function automatic int seg_mark(int s, int k);
+    return int'(stim[segment_header[s] + 58][16*k +: 16]);
+  endfunction
+
+  // ==========================================================================
+  // ADC frames
+  // ==========================================================================
+
+  function automatic int unsigned noise_hash(int unsigned seed_value, int unsigned frame,
+                                             int unsigned lane);
+    int unsigned x;
+    x = seed_value ^ (frame * 32'h9E3779B1) ^ (lane * 32'h85EBCA77);
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846CA68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic int noise(int amplitude, int unsigned seed_value, int unsigned frame,
+                               int unsigned lane);
+    int unsigned x;
+    int unsigned range;
+    if (amplitude == 0) return 0;
+    x = noise_hash(seed_value, frame, lane);
+    range = amplitude + 1;
+    return int'((x & 32'hFFFF) % range) + int'((x >> 16) % range) - amplitude;
+  endfunction
+
+  // Frame source: 0 stopped, 1 segment frames, 2 baseline frames of the segment
+  int          frame_mode     = 0;
+  int          frame_segment  = 0;
+  int          frame_index    = 0;
+  int          frame_pointer  = 0;
+  int          frame_spacing  = 16;
+  int          frame_jitter   = 0;
+  int          since_frame    = 1000;
+  int          frames_sent    = 0;
+  int unsigned frame_count    = 0;
+  bit          core_in_reset  = 1'b1;
+  bit          frame_force    = 1'b0;
+  int          jitter_wait    = 0;
+
+  task automatic drive_frame();
+    logic [11:0] value [0:63];
+    int          extra [0:63];
+    logic [31:0] delta;
+    int          sample;
+    int          lane;
+    for (int i = 0; i < 64; i++) extra[i] = 0;
+    if (frame_mode == 1) begin
+      while (frame_pointer < seg_deltas(frame_segment)) begin
+        delta = stim[segment_header[frame_segment] + HEADER_WORDS + frame_pointer / 2][32*(frame_pointer % 2) +: 32];
+        if (int'(delta[31:20]) != frame_index) break;
+        lane = int'(delta[19:14]);
+        extra[lane] += int'($signed(delta[13:0]));
+        frame_pointer++;
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      sample = int'(seg_baseline(frame_segment, i)) + extra[i];
+      if (frame_mode == 1)
+        sample += noise(seg_noise(frame_segment), seg_seed(frame_segment), frame_index, i);
+      if (sample < 0) sample = 0;
+      if (sample > 4095) sample = 4095;
+      value[i] = sample[11:0];
+    end
+    for (int c = 0; c < 16; c++) begin
+      adc0_data[12*c +: 12] = value[c];
+      adc1_data[12*c +: 12] = value[16 + c];
+      adc2_data[12*c +: 12] = value[32 + c];
+      adc3_data[12*c +: 12] = value[48 + c];
+    end
+    adc_valid = 1'b1;
+    frames_sent++;
+    if (!core_in_reset) frame_count++;
+    if (frame_mode == 1) begin
+      frame_index++;
+      if (frame_index >= seg_frames(frame_segment)) frame_mode = 2;
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    adc_valid = 1'b0;
+    if (since_frame < 100000) since_frame++;
+    if (frame_force) begin
+      frame_force = 1'b0;
+      drive_frame();
+      since_frame = 0;
+    end else if (frame_mode != 0 && since_frame >= frame_spacing + jitter_wait) begin
+      drive_frame();
+      since_frame = 0;
+      jitter_wait = frame_jitter > 0 ? $urandom_range(frame_jitter, 0) : 0;
+    end
+  end
+
+  task automatic start_frames(int s);
+    frame_segment = s;
+    frame_index   = 0;
+    frame_pointer = 0;
+    frame_mode    = seg_frames(s) > 0 ? 1 : 2;
+  endtask
+
+  task automatic stop_frames();
+    frame_mode = 0;
+    @(negedge clk_core);
+  endtask
+
+  task automatic wait_frame_index(int index);
+    while (frame_mode == 1 && frame_index < index) @(posedge clk_core);
+  endtask
+
+  task automatic wait_segment_frames();
+    while (frame_mode == 1) @(posedge clk_core);
+  endtask
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  localparam int MAX_WINDOWS = 4096;
+  localparam int MAX_ENTRIES = 8192;
+
+  // Expected word: [63:0] record, [79:64] window, [95:80] group, [99:96]
+  // partition, [103:100] choice, [107:104] choices in the group, [108] may be
+  // dropped, [109] first record of its window, [110] last, [127:112] window
+  // number within its partition, [143:128] cycles of its fit
+  bit          sb_active      = 1'b0;
+  int          sb_segment     = 0;
+  int          sb_first       = 0;
+  int          sb_end         = 0;
+  int          sb_next        = 0;
+  int          sb_received    = 0;
+  int          sb_lost        = 0;
+  int          sb_loss_budget = 0;
+  int          sb_last_loss   = 0;
+  bit          sb_closing     = 1'b0;
+  real         sb_close_until = 0.0;
+  logic [31:0] sb_base        = '0;
+  logic [31:0] offset_now     = '0;
+  logic [31:0] offset_next    = '0;
+  bit          offset_switch  = 1'b0;
+  byte         window_state  [0:MAX_WINDOWS-1];
+  int          group_window  [0:MAX_WINDOWS-1];
+  longint      window_cycle  [0:MAX_WINDOWS-1];
+  bit          entry_done    [0:MAX_ENTRIES-1];
+  real         presented_at   = 0.0;
+  longint      last_record_cycle = 0;
+
+  localparam byte WINDOW_PENDING  = 0;
+  localparam byte WINDOW_STARTED  = 1;
+  localparam byte WINDOW_EXCLUDED = 2;
+
+  function automatic logic [63:0] expected_record(logic [159:0] entry, logic [31:0] offset);
+    logic [63:0] record;
+    record = entry[63:0];
+    record[19:0] = record[19:0] + sb_base[19:0] + offset[19:0];
+    record[63] = ^record[62:0];
+    return record;
+  endfunction
+
+  function automatic bit entry_skippable(int j);
+    logic [159:0] entry;
+    int window;
+    int group;
+    entry = expected[j];
+    window = int'(entry[79:64]);
+    group = int'(entry[95:80]);
+    if (entry_done[j - sb_first]) return 1'b1;
+    if (window_state[window] == WINDOW_EXCLUDED) return 1'b1;
+    if (group_window[group] >= 0 && group_window[group] != window) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void sb_begin(int s);
+    if (sb_active && sb_remaining() > 0 && !sb_closing)
+      fail($sformatf("segment %0d still expects %0d records", sb_segment, sb_remaining()));
+    sb_active      = 1'b1;
+    sb_segment     = s;
+    sb_first       = segment_record[s];
+    sb_end         = segment_record[s] + seg_records(s);
+    sb_next        = sb_first;
+    sb_received    = 0;
+    sb_lost        = 0;
+    sb_loss_budget = 0;
+    sb_closing     = 1'b0;
+    sb_base        = frame_count;
+    for (int i = 0; i < MAX_WINDOWS; i++) begin
+      window_state[i] = WINDOW_PENDING;
+      group_window[i] = -1;
+      window_cycle[i] = 0;
+    end
+    for (int i = 0; i < MAX_ENTRIES; i++) entry_done[i] = 1'b0;
+  endfunction
+
+  function automatic void sb_advance();
+    while (sb_next < sb_end && entry_skippable(sb_next)) sb_next++;
+  endfunction
+
+  function automatic int sb_remaining();
+    int count;
+    count = 0;
+    for (int j = sb_next; j < sb_end; j++)
+      if (!entry_skippable(j) && !expected[j][108]) count++;
+    return count;
+  endfunction
+
+  function automatic int sb_pending_optional();
+    int count;
+    count = 0;
+    for (int j = sb_next; j < sb_end; j++)
+      if (!entry_skippable(j) && expected[j][108]) count++;
+    return count;
+  endfunction
+
+  function automatic bit entry_matches(int j, logic [63:0] record, output bit switched);
+    switched = 1'b0;
+    if (expected_record(expected[j], offset_now) == record) return 1'b1;
+    if (offset_switch && expected_record(expected[j], offset_next) == record) begin
+      switched = 1'b1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void sb_receive(logic [63:0] record);
+    int found;
+    int lost;
+    int j;
+    bit switched;
+    logic [159:0] entry;
+    int window;
+    if (^record !== 1'b0) fail($sformatf("record %h has odd parity", record));
+    if (!sb_active) begin
+      fail($sformatf("record %h while no record is expected", record));
+      return;
+    end
+    if (sb_closing && presented_at > sb_close_until) begin
+      fail($sformatf("record %h started on the link after the core reset had flushed the FIFO",
+                     record));
+      return;
+    end
+    found = -1;
+    lost = 0;
+    j = sb_next;
+    while (j < sb_end && j < sb_next + 1200) begin
+      entry = expected[j];
+      window = int'(entry[79:64]);
+      if (entry_skippable(j)) begin
+        j++;
+        continue;
+      end
+      if (entry_matches(j, record, switched)) begin
+        found = j;
+        break;
+      end
+      if (window_state[window] == WINDOW_PENDING && entry[108]) begin
+        j++;
+        continue;
+      end
+      if (lost < sb_loss_budget) begin
+        lost++;
+        j++;
+        continue;
+      end
+      break;
+    end
+    if (found < 0) begin
+      if (sb_next < sb_end)
+        fail($sformatf("record %h, expected %h (segment %0d, entry %0d, %0d received)",
+                       record, expected_record(expected[sb_next], offset_now), sb_segment,
+                       sb_next - sb_first, sb_received));
+      else
+        fail($sformatf("record %h after every expected record of segment %0d", record,
+                       sb_segment));
+      return;
+    end
+
+    // Skipped entries: dropped windows, or records a link reset lost
+    for (int k = sb_next; k < found; k++) begin
+      if (entry_skippable(k)) continue;
+      entry = expected[k];
+      window = int'(entry[79:64]);
+      if (window_state[window] == WINDOW_PENDING && entry[108]) begin
+        window_state[window] = WINDOW_EXCLUDED;
+      end else begin
+        entry_done[k - sb_first] = 1'b1;
+        sb_lost++;
+        if (window_state[window] == WINDOW_PENDING) begin
+          window_state[window] = WINDOW_STARTED;
+          group_window[int'(entry[95:80])] = window;
+        end
+      end
+    end
+    if (lost > 0) sb_last_loss = lost;
+    sb_loss_budget = 0;
+
+    entry = expected[found];
+    window = int'(entry[79:64]);
+    if (window_state[window] == WINDOW_PENDING) begin
+      window_state[window] = WINDOW_STARTED;
+      group_window[int'(entry[95:80])] = window;
+      window_cycle[window] = core_cycle;
+    end
+    entry_done[found - sb_first] = 1'b1;
+    if (switched) begin
+      offset_now = offset_next;
+      offset_switch = 1'b0;
+    end
+    sb_received++;
+    last_record_cycle = core_cycle;
+    sb_advance();
+  endfunction
+
+  // A core reset ends the segment: what follows on the link must be records in order
+  function automatic void sb_core_reset();
+    sb_closing = 1'b1;
+    sb_close_until = $realtime + 8 * LINK_PERIOD;
+  endfunction
+
+  function automatic void sb_link_reset();
+    sb_loss_budget = 300;
+  endfunction
+
+  // Per-partition counts: certain windows from the header, the rest as resolved
+  int count_triggers [0:3];
+  int count_dropped  [0:3];
+  int count_records  [0:3];
+  int count_limited  [0:3];
+  int count_longest  [0:3];
+
+  function automatic void sb_counts();
+    logic [159:0] entry;
+    int p;
+    int window;
+    int group;
+    for (int q = 0; q < 4; q++) begin
+      count_triggers[q] = seg_certain(sb_segment, q, 0);
+      count_records[q]  = seg_certain(sb_segment, q, 1);
+      count_limited[q]  = seg_certain(sb_segment, q, 2);
+      count_dropped[q]  = 0;
+      count_longest[q]  = seg_certain(sb_segment, q, 3);
+    end
+    for (int j = sb_first; j < sb_end; j++) begin
+      entry = expected[j];
+      if (!entry[108]) continue;
+      p = int'(entry[99:96]);
+      window = int'(entry[79:64]);
+      group = int'(entry[95:80]);
+      if (window_state[window] == WINDOW_STARTED) begin
+        count_records[p]++;
+        if (entry[109]) begin
+          count_triggers[p]++;
+          count_dropped[p] += int'(entry[103:100]);
+          if (entry[61]) count_limited[p]++;
+          if (int'(entry[143:128]) > count_longest[p]) count_longest[p] = int'(entry[143:128]);
+        end
+      end else if (entry[109] && entry[103:100] == 0 && group_window[group] < 0) begin
+        count_dropped[p] += int'(entry[107:104]);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Link
+  // ==========================================================================
+
+  // Ready source: 0 always, 1 stalled, 2 random at ready_percent
+  int          ready_mode    = 0;
+  int          ready_percent = 50;
+  bit          link_in_reset = 1'b1;
+  bit          held_valid    = 1'b0;
+  logic [31:0] held_data     = '0;
+  bit          held_last     = 1'b0;
+  bit          beat_high     = 1'b0;
+  logic [31:0] low_word      = '0;
+  int          beats_taken   = 0;
+
+  always @(negedge clk_link) begin
+    case (ready_mode)
+      0: link_ready = 1'b1;
+      1: link_ready = 1'b0;
+      default: link_ready = $urandom_range(99, 0) < ready_percent;
+    endcase
+  end
+
+  always @(posedge clk_link) begin
+    if (!rst_link_n || link_in_reset) begin
+      if (link_valid) fail("link_valid high while the link side is in reset");
+      held_valid = 1'b0;
+    end else begin
+      if (held_valid) begin
+        if (!link_valid)
+          fail("link_valid fell before the beat was taken");
+        else if (link_data !== held_data || link_last !== held_last)
+          fail($sformatf("beat changed from %h/%0d to %h/%0d before it was taken",
+                         held_data, held_last, link_data, link_last));
+      end
+      if (link_valid && !held_valid && !beat_high) presented_at = $realtime;
+      if (link_valid && link_ready) begin
+        beats_taken++;
+        held_valid = 1'b0;
+        if (!beat_high) begin
+          if (link_last) fail($sformatf("link_last on the first beat (%h)", link_data));
+          low_word = link_data;
+          beat_high = 1'b1;
+        end else begin
+          if (!link_last) fail($sformatf("link_last missing on the second beat (%h)", link_data));
+          beat_high = 1'b0;
+          sb_receive({link_data, low_word});
+        end
+      end else begin
+        held_valid = link_valid;
+        held_data  = link_data;
+        held_last  = link_last;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // APB
+  // ==========================================================================
+
+  localparam logic [15:0] REG_ID       = 16'h0000;
+  localparam logic [15:0] REG_BUILD    = 16'h0004;
+  localparam logic [15:0] REG_CONTROL  = 16'h0008;
+  localparam logic [15:0] REG_STATUS   = 16'h000C;
+  localparam logic [15:0] REG_PRESET   = 16'h0010;
+  localparam logic [15:0] REG_LOAD     = 16'h0014;
+  localparam logic [15:0] REG_INTERNAL = 16'h0018;
+  localparam logic [15:0] REG_MERGED   = 16'h0020;
+
+  localparam int CFG_PEDESTAL      = 12'h000;
+  localparam int CFG_THRESHOLD     = 12'h010;
+  localparam int CFG_MIN_GRADIENT  = 12'h020;
+  localparam int CFG_MIN_AMPLITUDE = 12'h021;
+  localparam int CFG_TRIGGERS      = 12'h030;
+  localparam int CFG_DROPPED       = 12'h031;
+  localparam int CFG_FITS          = 12'h032;
+  localparam int CFG_RECORDS       = 12'h033;
+  localparam int CFG_LIMITED       = 12'h034;
+  localparam int CFG_LONGEST       = 12'h035;
+  localparam int CFG_QUEUE_LEVEL   = 12'h036;
+  localparam int CFG_TEMPLATE      = 12'h100;
+
+  localparam logic [31:0] ID_VALUE = 32'h5053_4401;
+
+  logic [15:0] unmapped_top [0:5] = '{16'h001C, 16'h0030, 16'h0040, 16'h0100, 16'h4000, 16'h7FFC};
+  int          unmapped_cfg [0:6] = '{12'h022, 12'h02F, 12'h037, 12'h0FF, 12'h200, 12'h400, 12'h7FF};
+
+  bit          apb_in_reset   = 1'b1;
+  bit          apb_busy       = 1'b0;
+  bit          apb_chain      = 1'b0;
+  real         apb_start_time = 0.0;
+  real         apb_end_time   = 0.0;
+  int          apb_accesses   = 0;
+  int unsigned mac_lanes      = 0;
+
+  function automatic logic [15:0] cfg(int p, int word);
+    return 16'h8000 | 16'(p << 13) | 16'(word << 2);
+  endfunction
+
+  always @(posedge clk_apb) begin
+    if (!rst_apb_n && apb_pready) fail("apb_pready high while rst_apb_n is low");
+  end
+
+  // One APB3 transfer; aborted when rst_apb_n falls while it waits
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit aborted);
+    int waited;
+    read_data = '0;
+    error = 1'b0;
+    aborted = 1'b0;
+    while (apb_busy) @(negedge clk_apb);
+    apb_busy = 1'b1;
+    if (!apb_chain || !apb_psel) @(negedge clk_apb);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : $urandom();
+    apb_start_time = $realtime;
+    @(negedge clk_apb);
+    if (!rst_apb_n || apb_in_reset) begin
+      aborted = 1'b1;
+    end else begin
+      apb_penable = 1'b1;
+      waited = 0;
+      forever begin
+        @(posedge clk_apb);
+        if (!rst_apb_n || apb_in_reset) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (apb_pready) begin
+          read_data = apb_prdata;
+          error = apb_pslverr;
+          break;
+        end
+        waited++;
+        if (waited > APB_TIMEOUT) begin
+          fail($sformatf("APB %s of %h never completed", write ? "write" : "read", address));
+          aborted = 1'b1;
+          break;
+        end
+      end
+    end
+    apb_end_time = $realtime;
+    apb_accesses++;
+    @(negedge clk_apb);
+    if (!apb_chain || aborted) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_paddr = $urandom();
+      apb_pwrite = $urandom();
+    end else begin
+      apb_penable = 1'b0;
+      fork
+        begin
+          #(APB_PERIOD / 4.0);
+          if (!apb_busy) begin
+            apb_psel = 1'b0;
+            apb_paddr = $urandom();
+          end
+        end
+      join_none
+    end
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    apb_access(1'b1, address, data, unused, error, aborted);
+    if (aborted || error)
+      fail($sformatf("APB write of %h to %h: %s", data, address, aborted ? "aborted" : "PSLVERR"));
+  endtask
+
+  task automatic apb_read(logic [15:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    apb_access(1'b0, address, 32'h0, data, error, aborted);
+    if (aborted || error)
+      fail($sformatf("APB read of %h: %s", address, aborted ? "aborted" : "PSLVERR"));
+  endtask
+
+  task automatic apb_check(logic [15:0] address, logic [31:0] value, string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== value) fail($sformatf("%s (%h) reads %h, expected %h", name, address, data, value));
+  endtask
+
+
+  // ==========================================================================
+  // Register shadows
+  // ==========================================================================
+
+  logic [11:0] shadow_pedestal  [0:63];
+  logic [11:0] shadow_threshold [0:63];
+  logic [15:0] shadow_gradient  [0:3];
+  logic [15:0] shadow_amplitude [0:3];
+  logic [15:0] default_gradient  = 16'd320;
+  logic [15:0] default_amplitude = 16'd16;
+
+  function automatic void shadows_reset();
+    for (int i = 0; i < 64; i++) begin
+      shadow_pedestal[i]  = 12'h000;
+      shadow_threshold[i] = 12'hFFF;
+    end
+    for (int p = 0; p < 4; p++) begin
+      shadow_gradient[p]  = default_gradient;
+      shadow_amplitude[p] = default_amplitude;
+    end
+  endfunction
+
+  // Thresholds of one segment; pedestals first, so no channel triggers between the writes
+  task automatic configure(int s);
+    for (int lane = 0; lane < 64; lane++) begin
+      if (shadow_threshold[lane] != 12'hFFF && seg_threshold(s, lane) != shadow_threshold[lane]) begin
+        apb_write(cfg(lane / 16, CFG_THRESHOLD + lane % 16), 32'hFFF);
+        shadow_threshold[lane] = 12'hFFF;
+      end
+    end
+    for (int lane = 0; lane < 64; lane++) begin
+      if (seg_pedestal(s, lane) != shadow_pedestal[lane]) begin
+        apb_write(cfg(lane / 16, CFG_PEDESTAL + lane % 16), {20'h0, seg_pedestal(s, lane)});
+        shadow_pedestal[lane] = seg_pedestal(s, lane);
+      end
+    end
+    if (seg_program_limits(s)) begin
+      for (int p = 0; p < 4; p++) begin
+        if (seg_min_gradient(s, p) != shadow_gradient[p]) begin
+          apb_write(cfg(p, CFG_MIN_GRADIENT), {16'h0, seg_min_gradient(s, p)});
+          shadow_gradient[p] = seg_min_gradient(s, p);
+        end
+        if (seg_min_amplitude(s, p) != shadow_amplitude[p]) begin
+          apb_write(cfg(p, CFG_MIN_AMPLITUDE), {16'h0, seg_min_amplitude(s, p)});
+          shadow_amplitude[p] = seg_min_amplitude(s, p);
+        end
+      end
+    end
+    for (int lane = 0; lane < 64; lane++) begin
+      if (seg_threshold(s, lane) != shadow_threshold[lane]) begin
+        apb_write(cfg(lane / 16, CFG_THRESHOLD + lane % 16), {20'h0, seg_threshold(s, lane)});
+        shadow_threshold[lane] = seg_threshold(s, lane);
+      end
+    end
+  endtask
+
+  task automatic load_templates(bit [3:0] partitions, bit read_back);
+    for (int p = 0; p < 4; p++) begin
+      if (!partitions[p]) continue;
+      for (int w = 0; w < 256; w++) apb_write(cfg(p, CFG_TEMPLATE + w), template_word[w]);
+      if (read_back)
+        for (int w = 0; w < 256; w++)
+          apb_check(cfg(p, CFG_TEMPLATE + w), template_word[w], $sformatf("TEMPLATE[%0d] of partition %0d", w, p));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  int core_resets = 0;
+  int link_resets = 0;
+  int apb_resets  = 0;
+
+  task automatic core_reset_assert();
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_resets++;
+    frame_count = 0;
+    offset_now = '0;
+    offset_next = '0;
+    offset_switch = 1'b0;
+    shadows_reset();
+    sb_core_reset();
+  endtask
+
+  task automatic core_reset_release();
+    rst_core_n = 1'b1;
+    fork
+      begin
+        repeat (2) @(posedge clk_core);
+        #0.1;
+        core_in_reset = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic core_reset(int cycles);
+    core_reset_assert();
+    #(cycles * core_period);
+    core_reset_release();
+  endtask
+
+  task automatic link_reset_assert();
+    rst_link_n = 1'b0;
+    link_in_reset = 1'b1;
+    link_resets++;
+    #0.2;
+    if (link_valid) fail("link_valid did not fall at once on rst_link_n");
+    held_valid = 1'b0;
+    beat_high = 1'b0;
+    sb_link_reset();
+  endtask
+
+  task automatic link_reset_release();
+    rst_link_n = 1'b1;
+    link_in_reset = 1'b0;
+  endtask
+
+  task automatic link_reset(real length);
+    link_reset_assert();
+    #(length - 0.2);
+    link_reset_release();
+  endtask
+
+  task automatic apb_reset_assert();
+    rst_apb_n = 1'b0;
+    apb_in_reset = 1'b1;
+    apb_resets++;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_reset_release();
+    rst_apb_n = 1'b1;
+    apb_in_reset = 1'b0;
+  endtask
+
+  task automatic apb_reset(real length);
+    apb_reset_assert();
+    #(length);
+    apb_reset_release();
+  endtask
+
+  // Wait to the next common phase of the three clocks, then a fixed 1 ns into it
+  task automatic align_clocks();
+    real now;
+    real rest;
+    now = $realtime;
+    rest = now - CLOCK_GRID * $floor(now / CLOCK_GRID);
+    #(CLOCK_GRID - rest + 1.0);
+  endtask
+
+  // Power-on: every reset low, then released one by one
+  task automatic start_run();
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    rst_apb_n  = 1'b0;
+    core_in_reset = 1'b1;
+    link_in_reset = 1'b1;
+    apb_in_reset  = 1'b1;
+    shadows_reset();
+    frame_count = 0;
+    #(400.0);
+    rst_link_n = 1'b1;
+    link_in_reset = 1'b0;
+    #(37.0);
+    core_reset_release();
+    #(61.0);
+    apb_reset_release();
+    repeat (8) @(posedge clk_apb);
+    read_build();
+  endtask
+
+  task automatic read_build();
+    logic [31:0] data;
+    apb_check(REG_ID, ID_VALUE, "ID");
+    apb_read(REG_BUILD, data);
+    mac_lanes = data[3:0];
+    if (data[3:0] < 1 || data[3:0] > 4) fail($sformatf("BUILD reports %0d lanes", data[3:0]));
+    if (data[31:4] !== 28'h0000104) fail($sformatf("BUILD reads %h", data));
+  endtask
+
+  // ==========================================================================
+  // Segment play and checks
+  // ==========================================================================
+
+  // Starts the scoreboard and the frames of a segment; returns after the last frame
+  task automatic play(int s);
+    if (beat_high) fail("a record was left half sent");
+    sb_begin(s);
+    start_frames(s);
+    wait_segment_frames();
+  endtask
+
+  task automatic poll_status(output logic [31:0] status);
+    apb_read(REG_STATUS, status);
+  endtask
+
+  // Waits for every record that is certain, then for the engines to go idle,
+  // so that windows that may have been dropped are decided
+  task automatic drain(int limit_cycles);
+    longint start;
+    logic [31:0] status;
+    start = core_cycle;
+    while (sb_remaining() > 0) begin
+      if (core_cycle - start > limit_cycles) begin
+        fail($sformatf("segment %0d: %0d records missing after %0d cycles (%0d received)",
+                       sb_segment, sb_remaining(), limit_cycles, sb_received));
+        return;
+      end
+      repeat (64) @(posedge clk_core);
+    end
+    if (sb_pending_optional() > 0) begin
+      forever begin
+        poll_status(status);
+        if (status[19:16] == 4'h0 && status[8:0] == 9'h0 && !link_valid) break;
+        if (core_cycle - start > limit_cycles) begin
+          fail("engines never went idle");
+          break;
+        end
+        repeat (200) @(posedge clk_core);
+      end
+      repeat (400) @(posedge clk_core);
+    end
+  endtask
+
+  // Counters of one partition against the segment, then cleared
+  task automatic check_counters(int s, bit [3:0] partitions);
+    logic [31:0] data;
+    sb_counts();
+    for (int p = 0; p < 4; p++) begin
+      if (!partitions[p]) continue;
+      apb_check(cfg(p, CFG_TRIGGERS), count_triggers[p], $sformatf("TRIGGERS of partition %0d", p));
+      apb_check(cfg(p, CFG_DROPPED), count_dropped[p], $sformatf("DROPPED of partition %0d", p));
+      apb_check(cfg(p, CFG_FITS), count_triggers[p], $sformatf("FITS of partition %0d", p));
+      apb_check(cfg(p, CFG_RECORDS), count_records[p], $sformatf("RECORDS of partition %0d", p));
+      apb_check(cfg(p, CFG_LIMITED), count_limited[p], $sformatf("LIMITED of partition %0d", p));
+      apb_check(cfg(p, CFG_QUEUE_LEVEL), 0, $sformatf("QUEUE_LEVEL of partition %0d", p));
+      apb_check(cfg(p, CFG_LONGEST), count_longest[p], $sformatf("LONGEST_FIT of partition %0d", p));
+      apb_check(REG_MERGED + 16'(4 * p), count_records[p], $sformatf("MERGED%0d", p));
+      apb_write(cfg(p, CFG_TRIGGERS), $urandom());
+      apb_write(cfg(p, CFG_DROPPED), $urandom());
+      apb_write(cfg(p, CFG_FITS), $urandom());
+      apb_write(cfg(p, CFG_RECORDS), $urandom());
+      apb_write(cfg(p, CFG_LIMITED), $urandom());
+      apb_write(cfg(p, CFG_LONGEST), $urandom());
+      apb_write(REG_MERGED + 16'(4 * p), $urandom());
+      apb_check(cfg(p, CFG_TRIGGERS), 0, "TRIGGERS after clear");
+      apb_check(cfg(p, CFG_LONGEST), 0, "LONGEST_FIT after clear");
+      apb_check(REG_MERGED + 16'(4 * p), 0, "MERGED after clear");
+    end
+  endtask
+
+  task automatic expect_idle_status();
+    logic [31:0] status;
+    poll_status(status);
+    if (status[19:16] != 4'h0 || status[8:0] != 9'h0)
+      fail($sformatf("STATUS reads %h while idle", status));
+  endtask
+
+  // One whole segment: registers, frames, every record, counters
+  task automatic run_segment(int s, bit [3:0] partitions, int limit_cycles);
+    configure(s);
+    play(s);
+    drain(limit_cycles);
+    check_counters(s, partitions);
+    note($sformatf("segment %0d: %0d records checked", s, sb_received));
+  endtask
+
+  // ==========================================================================
+  // Throughput at the link
+  // ==========================================================================
+
+  // Core cycles per fit of the slowest partition, from the first record of
+  // each window at the link, over the windows that the header names
+  function automatic int fit_cycles_at_link(int s);
+    longint first_cycle [0:3];
+    longint last_cycle  [0:3];
+    int     worst;
+    int     first;
+    int     last;
+    int     window;
+    int     number;
+    int     p;
+    first = seg_measure_first(s);
+    last = seg_measure_last(s);
+    for (int q = 0; q < 4; q++) begin
+      first_cycle[q] = -1;
+      last_cycle[q] = -1;
+    end
+    for (int j = sb_first; j < sb_end; j++) begin
+      if (!expected[j][109]) continue;
+      p = int'(expected[j][99:96]);
+      window = int'(expected[j][79:64]);
+      number = int'(expected[j][127:112]);
+      if (number == first) first_cycle[p] = window_cycle[window];
+      if (number == last) last_cycle[p] = window_cycle[window];
+    end
+    worst = 0;
+    for (int q = 0; q < 4; q++) begin
+      if (first_cycle[q] < 0 || last_cycle[q] < 0) begin
+        fail($sformatf("partition %0d: windows %0d and %0d not both seen", q, first, last));
+        continue;
+      end
+      note($sformatf("partition %0d: %0d cycles per fit at the link", q,
+                     int'((last_cycle[q] - first_cycle[q]) / (last - first))));
+      if ((last_cycle[q] - first_cycle[q]) / (last - first) > worst)
+        worst = int'((last_cycle[q] - first_cycle[q]) / (last - first));
+    end
+    return worst;
+  endfunction
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    real start_time;
+    int  cycles;
+    start_run();
+    $display("FIGURE mac_lanes %0d", mac_lanes);
+    load_templates(4'hF, 1'b0);
+    configure(0);
+    start_time = $realtime;
+    play(0);
+    drain(400000);
+    $display("FIGURE workload_start_ns %0d", int'(start_time));
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    cycles = fit_cycles_at_link(0);
+    $display("FIGURE fit_cycles %0d", cycles);
+    check_counters(0, 4'hF);
+    expect_idle_status();
+    note($sformatf("workload: %0d records", sb_received));
+  endtask
+
+  // ==========================================================================
+  // Run: idle
+  // ==========================================================================
+
+  task automatic test_idle();
+    real start_time;
+    start_run();
+    configure(0);
+    repeat (64) @(posedge clk_core);
+    start_time = $realtime;
+    sb_begin(0);
+    start_frames(0);
+    for (int k = 1; k <= 4; k++) begin
+      wait_frame_index(k * seg_frames(0) / 5);
+      expect_idle_status();
+    end
+    wait_segment_frames();
+    $display("FIGURE idle_start_ns %0d", int'(start_time));
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+    stop_frames();
+    check_counters(0, 4'hF);
+    apb_check(REG_INTERNAL, frame_count, "TIMEBASE_INTERNAL after the idle frames");
+  endtask
+
+  // ==========================================================================
+  // Run: pileup
+  // ==========================================================================
+
+  task automatic test_pileup();
+    logic [31:0] data;
+    start_run();
+    load_templates(4'hF, 1'b0);
+
+    // Sixteen channels of every partition in one frame
+    configure(0);
+    sb_begin(0);
+    start_frames(0);
+    wait_frame_index(seg_mark(0, 0) + 1);
+    apb_check(cfg(0, CFG_QUEUE_LEVEL), 16, "QUEUE_LEVEL after sixteen triggers");
+    wait_segment_frames();
+    drain(200000);
+    check_counters(0, 4'hF);
+
+    // Pile-up with drops, interleaved multi-record windows and equal stamps;
+    // template reads while the engines fit
+    configure(1);
+    sb_begin(1);
+    start_frames(1);
+    wait_segment_frames();
+    for (int p = 0; p < 4; p++)
+      for (int w = 0; w < 256; w += 37)
+        apb_check(cfg(p, CFG_TEMPLATE + w), template_word[w], "TEMPLATE read during fits");
+    drain(200000);
+    check_counters(1, 4'hF);
+
+    // One pulse in noise gives one record, at the reset limits
+    run_segment(2, 4'hF, 200000);
+
+    // Limits programmed
+    run_segment(3, 4'hF, 200000);
+    for (int p = 0; p < 4; p++) begin
+      apb_check(cfg(p, CFG_MIN_GRADIENT), shadow_gradient[p], "MIN_GRADIENT");
+      apb_check(cfg(p, CFG_MIN_AMPLITUDE), shadow_amplitude[p], "MIN_AMPLITUDE");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: queue
+  // ==========================================================================
+
+  task automatic test_queue();
+    logic [31:0] data;
+    start_run();
+    load_templates(4'b0100, 1'b0);
+    configure(0);
+    sb_begin(0);
+    start_frames(0);
+    wait_frame_index(seg_mark(0, 0));
+    for (int k = 0; k < 3; k++) begin
+      apb_read(cfg(2, CFG_QUEUE_LEVEL), data);
+      if (data > 85 || data < 70) fail($sformatf("QUEUE_LEVEL reads %0d with the queue full", data));
+      repeat (40) @(posedge clk_core);
+    end
+    wait_segment_frames();
+    drain(600000);
+    sb_counts();
+    if (count_dropped[2] == 0) fail("no trigger was dropped");
+    note($sformatf("queue: %0d accepted, %0d dropped", count_triggers[2], count_dropped[2]));
+    check_counters(0, 4'hF);
+  endtask
+
+  // ==========================================================================
+  // Run: backpressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    logic [31:0] status;
+    longint start;
+    start_run();
+    load_templates(4'hF, 1'b0);
+
+    // Link stalled until the readout FIFO is full
+    ready_mode = 1;
+    configure(0);
+    play(0);
+    start = core_cycle;
+    forever begin
+      poll_status(status);
+      if (status[8:0] == 9'd256) break;
+      if (status[8:0] > 9'd256) fail($sformatf("FIFO level %0d", status[8:0]));
+      if (core_cycle - start > 300000) begin
+        fail($sformatf("FIFO level stays at %0d", status[8:0]));
+        break;
+      end
+      repeat (500) @(posedge clk_core);
+    end
+    repeat (800) @(posedge clk_core);
+    poll_status(status);
+    if (status[8:0] != 9'd256) fail($sformatf("full FIFO level moved to %0d", status[8:0]));
+    if (status[19:16] != 4'hF)
+      fail($sformatf("fit_clk_en reads %h with every partition blocked", status[19:16]));
+    if (sb_received != 0) fail("records left on a stalled link");
+
+    // Random ready, with stalls long enough to fill the FIFO again
+    ready_mode = 2;
+    for (int k = 0; k < 12 && sb_remaining() > 0; k++) begin
+      ready_percent = 10 + 20 * (k % 5);
+      repeat (3000) @(posedge clk_core);
+      if (k % 4 == 3) begin
+        ready_mode = 1;
+        repeat (2500) @(posedge clk_core);
+        ready_mode = 2;
+      end
+    end
+    ready_mode = 0;
+    drain(300000);
+    check_counters(0, 4'hF);
+
+    // Credits come back while clk_fit of the sending partition is stopped
+    ready_mode = 2;
+    ready_percent = 60;
+    configure(1);
+    play(1);
+    drain(300000);
+    ready_mode = 0;
+    check_counters(1, 4'hF);
+  endtask
+
+  // ==========================================================================
+  // Run: apb
+  // ==========================================================================
+
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] value;
+    start_run();
+
+    // Templates right after reset, with no window and clk_fit stopped
+    expect_idle_status();
+    load_templates(4'hF, 1'b1);
+    expect_idle_status();
+
+    // Top registers
+    apb_check(REG_ID, ID_VALUE, "ID");
+    apb_check(REG_ID | 16'h0003, ID_VALUE, "ID at an unaligned address");
+    apb_write(REG_ID, 32'hFFFF_FFFF);
+    apb_check(REG_ID, ID_VALUE, "ID after a write");
+    apb_check(REG_BUILD | 16'h0001, {16'h0, 8'd16, 4'd4, 4'(mac_lanes)}, "BUILD");
+    apb_check(REG_CONTROL, 0, "CONTROL after reset");
+    apb_write(REG_CONTROL, 32'hFFFF_FFFF);
+    apb_check(REG_CONTROL, 1, "CONTROL");
+    apb_write(REG_CONTROL, 32'hFFFF_FFFE);
+    apb_check(REG_CONTROL, 0, "CONTROL");
+    apb_write(REG_CONTROL | 16'h0002, 32'h0000_0001);
+    apb_check(REG_CONTROL, 1, "CONTROL");
+    apb_check(REG_STATUS, 0, "STATUS");
+    apb_check(REG_PRESET, 0, "TIMEBASE_PRESET after reset");
+    apb_check(REG_INTERNAL, 0, "TIMEBASE_INTERNAL after reset");
+    apb_check(REG_LOAD, 0, "TIMEBASE_LOAD");
+    for (int p = 0; p < 4; p++) apb_check(REG_MERGED + 16'(4 * p), 0, "MERGED after reset");
+    foreach (unmapped_top[i]) begin
+      apb_check(unmapped_top[i], 0, "unmapped top address");
+      apb_write(unmapped_top[i], 32'hA5A5_5A5A);
+      apb_check(unmapped_top[i], 0, "unmapped top address after a write");
+    end
+
+    // Partition registers
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 16; c++) begin
+        apb_check(cfg(p, CFG_PEDESTAL + c), 0, "PEDESTAL after reset");
+        apb_check(cfg(p, CFG_THRESHOLD + c), 32'hFFF, "THRESHOLD after reset");
+      end
+      apb_check(cfg(p, CFG_MIN_GRADIENT), default_gradient, "MIN_GRADIENT after reset");
+      apb_check(cfg(p, CFG_MIN_AMPLITUDE), default_amplitude, "MIN_AMPLITUDE after reset");
+      for (int k = CFG_TRIGGERS; k <= CFG_QUEUE_LEVEL; k++)
+        apb_check(cfg(p, k), 0, "counter after reset");
+      for (int c = 0; c < 16; c++) begin
+        value = $urandom();
+        apb_write(cfg(p, CFG_PEDESTAL + c), value);
+        apb_check(cfg(p, CFG_PEDESTAL + c), value & 32'hFFF, "PEDESTAL");
+        value = $urandom();
+        apb_write(cfg(p, CFG_THRESHOLD + c), value);
+        apb_check(cfg(p, CFG_THRESHOLD + c), value & 32'hFFF, "THRESHOLD");
+      end
+      value = $urandom();
+      apb_write(cfg(p, CFG_MIN_GRADIENT), value);
+      apb_check(cfg(p, CFG_MIN_GRADIENT), value & 32'hFFFF, "MIN_GRADIENT");
+      value = $urandom();
+      apb_write(cfg(p, CFG_MIN_AMPLITUDE), value);
+      apb_check(cfg(p, CFG_MIN_AMPLITUDE), value & 32'hFFFF, "MIN_AMPLITUDE");
+      apb_write(cfg(p, CFG_QUEUE_LEVEL), 32'hFFFF_FFFF);
+      apb_check(cfg(p, CFG_QUEUE_LEVEL), 0, "QUEUE_LEVEL after a write");
+      foreach (unmapped_cfg[i]) begin
+        apb_check(cfg(p, unmapped_cfg[i]), 0, "unmapped control word");
+        apb_write(cfg(p, unmapped_cfg[i]), 32'h5A5A_A5A5);
+        apb_check(cfg(p, unmapped_cfg[i]), 0, "unmapped control word after a write");
+      end
+    end
+
+    // Back to the register values of the traffic segment
+    for (int lane = 0; lane < 64; lane++) begin
+      apb_write(cfg(lane / 16, CFG_THRESHOLD + lane % 16), 32'hFFF);
+      apb_write(cfg(lane / 16, CFG_PEDESTAL + lane % 16), 32'h0);
+    end
+    for (int p = 0; p < 4; p++) begin
+      apb_write(cfg(p, CFG_MIN_GRADIENT), default_gradient);
+      apb_write(cfg(p, CFG_MIN_AMPLITUDE), default_amplitude);
+    end
+
+    // Traffic for the counters, back-to-back transfers while it runs
+    apb_chain = 1'b1;
+    configure(0);
+    play(0);
+    for (int p = 0; p < 4; p++)
+      for (int w = 0; w < 256; w += 51)
+        apb_check(cfg(p, CFG_TEMPLATE + w), template_word[w], "TEMPLATE read during fits");
+    drain(200000);
+    stop_frames();
+    apb_chain = 1'b0;
+    check_counters(0, 4'hF);
+
+    // Time base
+    apb_check(REG_INTERNAL, frame_count, "TIMEBASE_INTERNAL");
+    apb_check(REG_PRESET, frame_count, "TIMEBASE_PRESET read");
+    apb_write(REG_PRESET, 32'h1234_5678);
+    apb_check(REG_PRESET, 32'h1234_5678, "TIMEBASE_PRESET after a write");
+    apb_check(REG_INTERNAL, frame_count, "TIMEBASE_INTERNAL after a preset");
+    apb_write(REG_LOAD, 32'h0000_0100);
+    frame_count = 32'h100;
+    apb_check(REG_INTERNAL, 32'h100, "TIMEBASE_INTERNAL after a load");
+    apb_check(REG_PRESET, 32'h100, "TIMEBASE_PRESET after a load");
+    apb_check(REG_LOAD, 0, "TIMEBASE_LOAD");
+    repeat (5) begin
+      frame_force = 1'b1;
+      repeat (20) @(posedge clk_core);
+    end
+    apb_check(REG_INTERNAL, 32'h105, "TIMEBASE_INTERNAL after five frames");
+    apb_check(REG_STATUS, 0, "STATUS at the end");
+  endtask
+
+
+  // ==========================================================================
+  // Run: reset_core
+  // ==========================================================================
+
+  // An APB access to TEMPLATE of partition 3, with rst_core_n asserted a
+  // given number of core cycles after it starts. It must end within three APB
+  // cycles of the reset, and a read that ends OKAY returns the stored word.
+  task automatic core_reset_in_access(int delay, bit write, int word, logic [31:0] value,
+                                      logic [31:0] stored, output bit okay);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    real asserted;
+    okay = 1'b0;
+    asserted = 0.0;
+    align_clocks();
+    fork
+      apb_access(write, cfg(3, CFG_TEMPLATE + word), value, data, error, aborted);
+      begin
+        #(delay * core_period);
+        asserted = $realtime;
+        core_reset_assert();
+        #(CORE_RESET_CYCLES * core_period);
+        core_reset_release();
+      end
+    join
+    if (aborted) fail("access aborted without an APB reset");
+    if (apb_end_time > asserted + 4 * APB_PERIOD)
+      fail($sformatf("access ended %0.1f ns after the core reset (delay %0d)",
+                     apb_end_time - asserted, delay));
+    if (!write && !error && data !== stored)
+      fail($sformatf("read of TEMPLATE[%0d] across a core reset returned %h OKAY, stored %h (delay %0d)",
+                     word, data, stored, delay));
+    okay = !error;
+  endtask
+
+  // The access in the first APB cycle after a core reset: refused with
+  // PSLVERR until the core side is out of reset, and then performed. A
+  // refused write never changes the word.
+  task automatic access_after_core_reset(int word, logic [31:0] value, logic [31:0] allowed_first,
+                                         logic [31:0] allowed_second);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int tries;
+    tries = 0;
+    forever begin
+      apb_access(1'b1, cfg(3, CFG_TEMPLATE + word), value, data, error, aborted);
+      if (aborted) fail("access aborted without an APB reset");
+      if (!error) break;
+      if (apb_end_time - apb_start_time > 5 * APB_PERIOD)
+        fail($sformatf("refused access took %0.1f ns", apb_end_time - apb_start_time));
+      apb_access(1'b0, cfg(3, CFG_TEMPLATE + word), 0, data, error, aborted);
+      if (!error && data !== allowed_first && data !== allowed_second)
+        fail($sformatf("a refused write changed TEMPLATE[%0d] to %h", word, data));
+      tries++;
+      if (tries > 20) begin
+        fail("partition accesses refused long after the core reset");
+        break;
+      end
+    end
+    apb_check(cfg(3, CFG_TEMPLATE + word), value, "TEMPLATE after the access that followed a core reset");
+  endtask
+
+  task automatic after_core_reset();
+    repeat (8) @(posedge clk_apb);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] second;
+    logic [31:0] known [0:15];
+    real start;
+    int duration;
+    int word;
+    int target;
+    bit write;
+    bit same;
+    bit okay;
+    longint first_valid;
+    start_run();
+    load_templates(4'hF, 1'b0);
+
+    // Length of one partition access, for the sweep
+    align_clocks();
+    start = $realtime;
+    apb_write(cfg(3, CFG_TEMPLATE + 3), template_word[3]);
+    duration = int'((apb_end_time - start) / core_period) + 48;
+    note($sformatf("partition write takes %0.1f ns", apb_end_time - start));
+
+    // rst_core_n in each core cycle of an access and of its return to idle
+    for (int w = 0; w < 16; w++) known[w] = template_word[w];
+    for (int delay = 0; delay < duration; delay++) begin
+      word = delay % 8;
+      write = delay % 3 != 2;
+      same = delay % 2 == 0;
+      target = same ? word : 8 + word;
+      value = $urandom();
+      second = $urandom();
+      core_reset_in_access(delay, write, word, value, known[word], okay);
+      access_after_core_reset(target, second, known[target], (same && write) ? value : known[target]);
+      if (!same && write) begin
+        apb_read(cfg(3, CFG_TEMPLATE + word), data);
+        if (okay && data !== value)
+          fail($sformatf("write acknowledged OKAY across a core reset was not performed (delay %0d)", delay));
+        if (data !== value && data !== known[word])
+          fail($sformatf("TEMPLATE[%0d] reads %h after an interrupted write", word, data));
+        known[word] = data;
+      end
+      known[target] = second;
+    end
+    for (int w = 0; w < 16; w++) apb_write(cfg(3, CFG_TEMPLATE + w), template_word[w]);
+
+    // Calibration: the first record of segment 0 on a link that is always ready
+    core_reset(CORE_RESET_CYCLES);
+    after_core_reset();
+    ready_mode = 0;
+    configure(0);
+    align_clocks();
+    start = $realtime;
+    sb_begin(0);
+    start_frames(0);
+    while (sb_received == 0 && $realtime - start < 100000.0) @(posedge clk_core);
+    first_valid = longint'((presented_at - start) / core_period);
+    drain(100000);
+    stop_frames();
+    note($sformatf("first record of segment 0 presented %0d cycles after its start", first_valid));
+
+    // rst_core_n in each cycle around the FIFO pointer transfers of a burst
+    for (int delay = -16; delay < 24; delay++) begin
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset();
+      configure(0);
+      align_clocks();
+      sb_begin(0);
+      start_frames(0);
+      #((first_valid + delay) * core_period);
+      core_reset_assert();
+      stop_frames();
+      #(CORE_RESET_CYCLES * core_period);
+      core_reset_release();
+      repeat (12) @(posedge clk_link);
+      if (beat_high) fail($sformatf("record left half sent after a core reset (delay %0d)", delay));
+    end
+
+    // Mid-traffic at random times, with frames running into the reset and one
+    // frame in the first core cycle after it
+    for (int k = 0; k < 6; k++) begin
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset();
+      apb_check(cfg(k % 4, CFG_THRESHOLD + k), 32'hFFF, "THRESHOLD after a core reset");
+      apb_check(cfg(k % 4, CFG_TRIGGERS), 0, "TRIGGERS after a core reset");
+      apb_check(REG_INTERNAL, 0, "TIMEBASE_INTERNAL after a core reset");
+      ready_mode = 2;
+      ready_percent = 30 + 10 * k;
+      configure(0);
+      play(0);
+      repeat ($urandom_range(1500, 100)) @(posedge clk_core);
+      core_reset_assert();
+      #(10 * core_period);
+      stop_frames();
+      #((CORE_RESET_CYCLES - 10) * core_period);
+      @(negedge clk_core);
+      #1.0;
+      core_reset_release();
+      drive_frame();
+      repeat (20) @(posedge clk_link);
+      if (beat_high) fail("record left half sent after a core reset");
+      after_core_reset();
+      apb_check(REG_INTERNAL, 0, "TIMEBASE_INTERNAL after frames around a core reset");
+    end
+
+    // Normal operation afterwards
+    core_reset(CORE_RESET_CYCLES);
+    after_core_reset();
+    ready_mode = 0;
+    run_segment(0, 4'hF, 100000);
+  endtask
+
+  // ==========================================================================
+  // Run: reset_link
+  // ==========================================================================
+
+  task automatic test_reset_link();
+    logic [31:0] status;
+    int mark;
+    int level;
+    int lost_before;
+    start_run();
+    load_templates(4'hF, 1'b0);
+    configure(0);
+    sb_begin(0);
+    start_frames(0);
+
+    // rst_link_n in each core cycle over four link cycles of a stream
+    for (int delay = 0; delay < 14; delay++) begin
+      mark = sb_received;
+      ready_mode = 2;
+      ready_percent = 80;
+      while (sb_received < mark + 3 && sb_remaining() > 0) @(posedge clk_core);
+      if (sb_remaining() == 0) break;
+      ready_mode = 0;
+      @(posedge clk_link);
+      #(1.0 + delay * core_period);
+      link_reset(LINK_RESET_NS);
+    end
+
+    // Stalled link: every record in the FIFO is lost, and no other
+    for (int k = 0; k < 3 && sb_remaining() > 0; k++) begin
+      ready_mode = 1;
+      repeat (3000) @(posedge clk_core);
+      poll_status(status);
+      level = status[8:0];
+      lost_before = sb_lost;
+      link_reset(LINK_RESET_NS + k * 13.0);
+      @(negedge clk_link);
+      ready_mode = 0;
+      mark = sb_received;
+      while (sb_received == mark && sb_remaining() > 0) @(posedge clk_core);
+      if (sb_lost - lost_before < level || sb_lost - lost_before > level + 8)
+        fail($sformatf("link reset lost %0d records with %0d in the FIFO", sb_lost - lost_before, level));
+    end
+
+    // Random resets while the stream runs
+    ready_mode = 2;
+    ready_percent = 70;
+    while (sb_remaining() > 0 && frame_mode == 1) begin
+      repeat ($urandom_range(900, 200)) @(posedge clk_core);
+      #($urandom_range(70, 0) * 0.1);
+      link_reset(LINK_RESET_NS + $urandom_range(3, 0) * 7.0);
+    end
+    wait_segment_frames();
+    ready_mode = 0;
+    drain(300000);
+    note($sformatf("link resets lost %0d records", sb_lost));
+    check_counters(0, 4'hF);
+  endtask
+
+  // ==========================================================================
+  // Run: reset_apb
+  // ==========================================================================
+
+  // A write to a partition with rst_apb_n after a given delay, then the first
+  // access after the reset to the same word: it must be performed, and the
+  // interrupted one never lands after it
+  task automatic apb_reset_in_access(int delay, int p, int word, bit first_write,
+                                     logic [31:0] first_value, logic [31:0] second_value);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    align_clocks();
+    fork
+      apb_access(first_write, cfg(p, CFG_TEMPLATE + word), first_value, data, error, aborted);
+      begin
+        #(delay * core_period);
+        apb_reset(APB_RESET_NS);
+      end
+    join
+    if (!aborted && error) fail("PSLVERR on an access that an APB reset interrupted");
+    if (!aborted && !first_write && data !== template_word[word])
+      fail($sformatf("read of TEMPLATE[%0d] returned %h", word, data));
+    apb_access(1'b1, cfg(p, CFG_TEMPLATE + word), second_value, data, error, aborted);
+    if (error || aborted) fail("first access after an APB reset failed");
+    repeat (30) @(posedge clk_apb);
+    apb_check(cfg(p, CFG_TEMPLATE + word), second_value, "TEMPLATE written after an APB reset");
+  endtask
+
+  task automatic test_reset_apb();
+    real start;
+    int duration;
+    start_run();
+    load_templates(4'hF, 1'b0);
+
+    // Records keep flowing through every APB reset
+    ready_mode = 2;
+    ready_percent = 70;
+    configure(0);
+    sb_begin(0);
+    start_frames(0);
+    wait_frame_index(seg_mark(0, 0));
+
+    // A read that waits on the busy template port of partition 0: the write
+    // after the reset is performed, and the old read's data never answers it
+    for (int delay = 1; delay < 80; delay += 3) begin
+      apb_reset_in_access(delay, 0, 20 + delay % 5, 1'b0, 0, template_word[20 + delay % 5] ^ 32'hFFFF_0000);
+      apb_write(cfg(0, CFG_TEMPLATE + 20 + delay % 5), template_word[20 + delay % 5]);
+      apb_check(cfg(1, CFG_TEMPLATE + 21), template_word[21], "read after an APB reset");
+    end
+
+    // Length of an access to an idle partition, for the sweep
+    align_clocks();
+    start = $realtime;
+    apb_write(cfg(3, CFG_TEMPLATE + 200), template_word[200]);
+    duration = int'((apb_end_time - start) / core_period) + 16;
+
+    // rst_apb_n in each core cycle of a write
+    for (int delay = 0; delay < duration; delay++)
+      apb_reset_in_access(delay, 3, 200 + delay % 8, 1'b1, $urandom(), $urandom());
+    for (int w = 200; w < 208; w++) apb_write(cfg(3, CFG_TEMPLATE + w), template_word[w]);
+
+    // Reset with the bus idle, and top registers in the first cycle after it
+    apb_reset(APB_RESET_NS);
+    apb_check(REG_ID, ID_VALUE, "ID in the first cycle after an APB reset");
+    apb_write(REG_CONTROL, 32'h1);
+    apb_reset(APB_RESET_NS + 17.0);
+    apb_write(REG_CONTROL, 32'h0);
+    apb_check(REG_CONTROL, 32'h0, "CONTROL after an APB reset");
+
+    wait_segment_frames();
+    ready_mode = 0;
+    drain(300000);
+    check_counters(0, 4'hF);
+  endtask
+
+  // ==========================================================================
+  // Run: reset_all
+  // ==========================================================================
+
+  task automatic test_reset_all();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    start_run();
+    load_templates(4'hF, 1'b0);
+    for (int k = 0; k < 5; k++) begin
+      ready_mode = 2;
+      ready_percent = 20 + 15 * k;
+      configure(0);
+      play(0);
+      fork
+        begin
+          repeat ($urandom_range(1200, 50)) @(posedge clk_core);
+          #($urandom_range(70, 0) * 0.1);
+          fork
+            begin
+              core_reset_assert();
+              stop_frames();
+              #(CORE_RESET_CYCLES * core_period - 1.0);
+              core_reset_release();
+            end
+            link_reset(LINK_RESET_NS);
+            apb_reset(APB_RESET_NS);
+          join
+        end
+        begin
+          for (int i = 0; i < 40 && !apb_in_reset; i++) begin
+            apb_access(1'b0, i % 2 ? REG_STATUS : cfg(i % 4, CFG_TEMPLATE + i), 0, data, error, aborted);
+            if (aborted) break;
+          end
+        end
+      join
+      while (apb_busy) @(posedge clk_apb);
+
+      // First accesses after the resets
+      apb_check(REG_ID, ID_VALUE, "ID after every reset");
+      after_core_reset();
+      apb_check(cfg(k % 4, CFG_THRESHOLD + k), 32'hFFF, "THRESHOLD after every reset");
+      apb_check(REG_INTERNAL, 0, "TIMEBASE_INTERNAL after every reset");
+
+      // The next segment comes through whole
+      ready_mode = 0;
+      run_segment(0, 4'hF, 100000);
+      stop_frames();
+      core_reset(CORE_RESET_CYCLES);
+      after_core_reset();
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: timebase
+  // ==========================================================================
+
+  task automatic load_timebase(logic [31:0] value);
+    stop_frames();
+    apb_write(REG_LOAD, value);
+    frame_count = value;
+    offset_now = '0;
+    apb_check(REG_INTERNAL, value, "TIMEBASE_INTERNAL after a load");
+    apb_check(REG_PRESET, value, "TIMEBASE_PRESET after a load");
+  endtask
+
+  task automatic test_timebase();
+    logic [31:0] reported;
+    start_run();
+    load_templates(4'hF, 1'b0);
+
+    // Across the 2^20 wrap of the record's frame field
+    load_timebase(32'h000F_FFC0);
+    run_segment(0, 4'hF, 200000);
+
+    // Across the 2^32 wrap of the internal count, in two forward loads
+    stop_frames();
+    load_timebase(32'h7FFF_FF00);
+    load_timebase(32'hFFFF_FFC0);
+    run_segment(1, 4'hF, 200000);
+
+    // Backward preset with records in flight on a stalled link
+    stop_frames();
+    apb_check(REG_INTERNAL, frame_count, "TIMEBASE_INTERNAL across the wrap");
+    ready_mode = 2;
+    ready_percent = 25;
+    configure(2);
+    sb_begin(2);
+    start_frames(2);
+    wait_frame_index(seg_mark(2, 0));
+    frame_mode = 0;
+    @(negedge clk_core);
+    reported = frame_count + offset_now - 32'd5000;
+    apb_write(REG_PRESET, reported);
+    offset_next = reported - frame_count;
+    offset_switch = 1'b1;
+    apb_check(REG_PRESET, reported, "TIMEBASE_PRESET after a backward preset");
+    apb_check(REG_INTERNAL, frame_count, "TIMEBASE_INTERNAL after a backward preset");
+    frame_mode = 1;
+    wait_segment_frames();
+    drain(200000);
+    ready_mode = 0;
+    check_counters(2, 4'hF);
+    stop_frames();
+    apb_check(REG_PRESET, frame_count + offset_next, "TIMEBASE_PRESET at the end");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real limit;
+    #0.1;
+    if (!$value$plusargs("watchdog_us=%f", limit)) limit = 20000.0;
+    void'($urandom(seed));
+    load_cases();
+    fork
+      begin
+        #(limit * 1000.0);
+        fail($sformatf("watchdog: run %s still busy after %0.0f us", test_name, limit));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "pileup":       test_pileup();
+      "queue":        test_queue();
+      "backpressure": test_backpressure();
+      "apb":          test_apb();
+      "reset_core":   test_reset_core();
+      "reset_link":   test_reset_link();
+      "reset_apb":    test_reset_apb();
+      "reset_all":    test_reset_all();
+      "timebase":     test_timebase();
+      default:        fail({"unknown run ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
