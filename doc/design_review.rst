@@ -17,7 +17,8 @@ plans, and the design's own hazards. Only faults shown by a failing case are
 kept. A second review of the same kind gave six more cases. Every fix below
 is part of the specification. A covering test is a testbench run, a flow run
 or one of the project's scripts, and "planned" means that it is not yet in
-place.
+place. Each testbench run named here is written, and stays among the open
+items of sign-off until it passes on the full RTL.
 
 2 First review
 ==============

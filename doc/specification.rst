@@ -245,8 +245,8 @@ to 7) with s = 0 for fast and s = 1 for slow. It has a 13 x 16 multiplier of
 its own and reads the template SRAM only in cycles that the fit leaves free,
 so the next window is correlated while the current fit holds both lanes. It
 keeps two sets of b, one for the window being fitted and one for the next.
-Correlation takes 280 cycles from the third beat when the template port is
-not contended, and is not part of the fit's cycle count (section 4.3).
+Correlation is not part of the fit's cycle count, and its own count is given
+in section 4.3.
 
 2.4 fit_active_set
 ------------------
@@ -750,25 +750,31 @@ At 52% utilization               1,157,072
 
 The cell average of 20 um2 holds if about a fifth of the cells are scan
 flip-flops (63.5 um2, plus 3.6 um2 of padding) and the rest average 8 um2.
-The width is set by the 784.48 um factor SRAM, its 20 um halo and a pin gap of
-95.5 um beside it, 900 um in all. The height is then 1,157,072 um2 over 900 um,
-1,285.6 um. It is taken to the nearest whole number of 15.12 um steps, where
-the rows (3.78 um) and the reserved Metal5 tracks (1.68 um) meet, so that both
-grids continue across the partition's edge in the top. That gives 85 steps,
-1,285.2 um, at 52.0%. The core keeps two rows (7.56 um) from the north and
-south edges.
 
-The first synthesis of the partition (run R01, two lanes) gave 37,850 logic
-cells with 6,717 flip-flops, and 613,400 um2 of cells, about 711,000 um2 once
-the flip-flops are scan cells. That is twice the estimate, mostly in
-``fit_active_set`` (15,209 cells), and at 52% it needs about 1.83 mm2 instead
-of 1.16 mm2. The engine is being reduced, and the outline is therefore not
-typed in but computed by the flow from the synthesized area. The partition's
-area is its cell area, with every flip-flop counted as a scan cell, plus its
-SRAM area, over 52%. Its width is 900 um, or more where the 2:1 top needs it
-(section 8.4), and its height is the area over the width, taken up to a whole
-number of 15.12 um steps. The figures above are the planning estimate, and
-the outline is fixed at RTL freeze.
+The outline is not typed in but computed by the flow from the synthesized
+netlist, so that it follows the RTL until it is fixed at RTL freeze. The rule
+is as follows:
+
+1. The core area is the cell area, with every flip-flop counted at the size of
+   its scan cell, plus the SRAM area, over 52%.
+2. The width starts at 900 um, set by the 784.48 um factor SRAM, its 20 um halo
+   and a pin gap of 95.5 um beside it. It is one channel (36 um) short of a
+   whole number of TopMetal1 strap periods (72 um), so that the partitions
+   stand a whole number of periods apart in the top (section 8.4).
+3. The height is the core area over the width plus two rows (7.56 um) of core
+   margin at the north and south edges, taken up to a whole number of 15.12 um
+   steps, where the rows (3.78 um) and the reserved Metal5 tracks (1.68 um)
+   meet, so that both grids continue across the partition's edge.
+4. The width grows by 72 um until the partition fits the 2:1 top, that is,
+   until its height is at most (4W + 5 x 36) / 2 less the south band of four
+   rows (15.12 um) and the north strip of 280 um.
+
+For the planned 18,000 cells this gives 900 um by 1,315.44 um (87 steps). The
+first synthesis of the partition (run R01, two lanes) gave 37,850 logic cells
+with 6,717 flip-flops, about 742,000 um2 of cells with scan flip-flops, twice
+the estimate and mostly in ``fit_active_set``. For that area the rule gives
+1,044 um by 1,829.52 um. The engine is being reduced, so both are the planning
+estimate until RTL freeze.
 
 8.2 Partition placement
 -----------------------
@@ -826,30 +832,49 @@ the 257 pins take about two thirds of the 398 slots.
 8.4 Top outline
 ---------------
 
-The top outline is a 2:1 rectangle. Its width is four partitions, three
-channels of 40 um and a margin on the east and the west side. With margins of
-40 um the outline is 3,800 um by 1,900 um. The partitions sit in a row a few
-rows above the south edge, where the top's ADC port buffers stand, on x
-positions that keep the TopMetal1 straps and the reserved Metal5 tracks of
-both levels on one grid. Each partition's origin therefore lies on a multiple
-of 0.48 um in x and of 1.68 um in y, so the channel within the 40 um limit is
-39.84 um (83 tracks) and the partitions repeat every 939.84 um. The strip above
-them is about 570 um high. It holds the two readout SRAMs side by side with
-pins facing south, the link pins and the ``clk_core`` port between them, the
-merge and FIFO logic below them, and the APB block at the west end. These figures are the planning estimate. The
-outline is computed at RTL freeze from the synthesized area.
+The top outline is a 2:1 rectangle. Its width holds the four partitions of
+width W in a row, three channels and a margin on the east and the west side.
+A channel is what the partition's width leaves short of a whole number of
+TopMetal1 strap periods, 36 um for every width that the rule of section 8.1
+gives, so the partitions stand a whole number of 72 um periods apart, W + 36
+um, and the top's TopMetal1 straps lie exactly over the partitions' straps.
+Each margin is at least one channel and lies on the 0.48 um site grid. The
+outline is a whole number of 15.12 um steps high and twice that wide, and
+tall enough for the south band of four rows, the partitions, and a north
+strip of the readout SRAMs (136.97 um), their 20 um halo and a 120 um band for
+the merge and FIFO logic. Each partition's origin therefore lies on a
+multiple of 0.48 um in x and of 1.68 um in y, so the tracks of both levels
+coincide.
+
+The table below gives the outcome of the rule for the two partition sizes of
+section 8.1. Both are planning estimates until RTL freeze.
+
+===================================  ==================  ==================
+Item                                 18,000 cells        Run R01
+===================================  ==================  ==================
+Partition                            900 x 1,315.44 um   1,044 x 1,829.52 um
+Partition pitch                      936 um              1,080 um
+Top outline                          3,780 x 1,890 um    4,384.8 x 2,192.4 um
+East and west margin                 36 um               50.4 um
+===================================  ==================  ==================
+
+The strip above the partitions holds the two readout SRAMs side by side with
+pins facing south, the link pins and the ``clk_core`` port in a 60 um gap
+between them, the merge and FIFO logic below them, and the APB block at the
+west end.
 
 8.5 Trunk root
 --------------
 
 All partitions are placed R0, so their clock pins lie in the pin gap near the
-east edge of each partition, about 852 um from its west edge, and 939.84 um
-apart. The root that is equidistant from the four pins lies at the midpoint of
-the second and third, 852 + 1.5 x 939.84 = 2,262 um from the west edge of the
-first partition. The die centre is (4 x 900 + 3 x 39.84) / 2 = 1,860 um from
-it, so the root is about 400 um east of the die centre. The readout SRAM pair
-is centred on the root, with ``clk_core`` between the two macros, so that no
-SRAM lies under the root.
+east edge of each partition, at a distance x from its west edge. The root that
+is equidistant from the four pins lies at the midpoint of the second and
+third, x + 1.5 (W + 36) east of the first partition's west edge. The die
+centre lies (4W + 3 x 36) / 2 = 2W + 54 um east of that edge, so the root is
+x - W/2 east of the die centre. The root is as far east of the die centre as
+the clock pins are east of their own partition's centre, about 400 um for the
+900 um partition. The readout SRAM pair is centred on the root, with
+``clk_core`` between the two macros, so that no SRAM lies under the root.
 
 9 Power grid
 ============
