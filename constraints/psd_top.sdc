@@ -64,26 +64,32 @@ set_output_delay {*}$apb  -max 20.0 [get_ports {apb_prdata[*] apb_pready apb_psl
 set_output_delay {*}$apb  -min  0.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Scan, west edge. Chains 0 to 16 are on clk_core, 17 on clk_link and 18 on
-# clk_apb. Half the chain clock's period is outside, which is the shift budget
-# of 20 ns at 40 ns.
+# clk_apb. Only shift gives the outside half of the chain clock's period (the
+# shift budget of 20 ns at 40 ns). Chains 0 to 15 cross the whole die to the
+# partitions' pin gaps, about 4.2 mm to u_fit3, so at the core period the flow
+# and the functional mode leave the whole period to that wire instead.
+set scan_share 0.0
+if {[info exists shift_period]} {
+    set scan_share 0.5
+}
 set core_chains {}
 for {set chain 0} {$chain <= 16} {incr chain} {
     lappend core_chains $chain
 }
 foreach chain $core_chains {
-    set_input_delay  {*}$core -max [expr {0.5 * $clk_period}]  [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}$core -min 0.0                         [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$core -max [expr {0.5 * $clk_period}]  [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$core -min 0.0                         [get_ports "scan_out\[$chain\]"]
+    set_input_delay  {*}$core -max [expr {$scan_share * $clk_period}]  [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$core -min 0.0                                 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$core -max [expr {$scan_share * $clk_period}]  [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$core -min 0.0                                 [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$link -max [expr {0.5 * $link_period}] [get_ports {scan_in[17]}]
-set_input_delay  {*}$link -min 0.0                         [get_ports {scan_in[17]}]
-set_output_delay {*}$link -max [expr {0.5 * $link_period}] [get_ports {scan_out[17]}]
-set_output_delay {*}$link -min 0.0                         [get_ports {scan_out[17]}]
-set_input_delay  {*}$apb  -max [expr {0.5 * $apb_period}]  [get_ports {scan_in[18]}]
-set_input_delay  {*}$apb  -min 0.0                         [get_ports {scan_in[18]}]
-set_output_delay {*}$apb  -max [expr {0.5 * $apb_period}]  [get_ports {scan_out[18]}]
-set_output_delay {*}$apb  -min 0.0                         [get_ports {scan_out[18]}]
+set_input_delay  {*}$link -max [expr {$scan_share * $link_period}] [get_ports {scan_in[17]}]
+set_input_delay  {*}$link -min 0.0                                 [get_ports {scan_in[17]}]
+set_output_delay {*}$link -max [expr {$scan_share * $link_period}] [get_ports {scan_out[17]}]
+set_output_delay {*}$link -min 0.0                                 [get_ports {scan_out[17]}]
+set_input_delay  {*}$apb  -max [expr {$scan_share * $apb_period}]  [get_ports {scan_in[18]}]
+set_input_delay  {*}$apb  -min 0.0                                 [get_ports {scan_in[18]}]
+set_output_delay {*}$apb  -max [expr {$scan_share * $apb_period}]  [get_ports {scan_out[18]}]
+set_output_delay {*}$apb  -min 0.0                                 [get_ports {scan_out[18]}]
 
 # Scan enable and scan mode are held for many cycles around every change,
 # so only shift gives them the share of the period. At the core period the

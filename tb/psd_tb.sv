@@ -722,47 +722,64 @@ module psd_tb;
     return 16'h8000 | 16'(p << 13) | 16'(word << 2);
   endfunction
 
+  // The APB side enters reset through its synchroniser, so apb_pready must be
+  // low from the third edge after rst_apb_n falls
+  int apb_reset_edges = 0;
+
   always @(posedge clk_apb) begin
-    if (!rst_apb_n && apb_pready) fail("apb_pready high while rst_apb_n is low");
+    if (rst_apb_n) begin
+      apb_reset_edges = 0;
+    end else begin
+      if (apb_reset_edges < 1000) apb_reset_edges++;
+      if (apb_reset_edges >= 3 && apb_pready) fail("apb_pready high while the APB side is in reset");
+    end
   end
 
-  // One APB3 transfer; aborted when rst_apb_n falls while it waits
-  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit error, output bit aborted);
+  // One process runs every transfer, so that the many calls stay small
+  bit          apb_request  = 1'b0;
+  bit          apb_do_write = 1'b0;
+  logic [15:0] apb_address  = '0;
+  logic [31:0] apb_data     = '0;
+  logic [31:0] apb_answer   = '0;
+  bit          apb_error    = 1'b0;
+  bit          apb_aborted  = 1'b0;
+
+  // APB3 master; a transfer is aborted when rst_apb_n falls while it waits
+  always begin
     int waited;
-    read_data = '0;
-    error = 1'b0;
-    aborted = 1'b0;
-    while (apb_busy) @(negedge clk_apb);
+    wait (apb_request);
     apb_busy = 1'b1;
+    apb_answer = '0;
+    apb_error = 1'b0;
+    apb_aborted = 1'b0;
     if (!apb_chain || !apb_psel) @(negedge clk_apb);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = write ? data : $urandom();
+    apb_pwrite = apb_do_write;
+    apb_paddr = apb_address;
+    apb_pwdata = apb_do_write ? apb_data : $urandom();
     apb_start_time = $realtime;
     @(negedge clk_apb);
     if (!rst_apb_n || apb_in_reset) begin
-      aborted = 1'b1;
+      apb_aborted = 1'b1;
     end else begin
       apb_penable = 1'b1;
       waited = 0;
       forever begin
         @(posedge clk_apb);
         if (!rst_apb_n || apb_in_reset) begin
-          aborted = 1'b1;
+          apb_aborted = 1'b1;
           break;
         end
         if (apb_pready) begin
-          read_data = apb_prdata;
-          error = apb_pslverr;
+          apb_answer = apb_prdata;
+          apb_error = apb_pslverr;
           break;
         end
         waited++;
         if (waited > APB_TIMEOUT) begin
-          fail($sformatf("APB %s of %h never completed", write ? "write" : "read", address));
-          aborted = 1'b1;
+          fail($sformatf("APB %s of %h never completed", apb_do_write ? "write" : "read", apb_address));
+          apb_aborted = 1'b1;
           break;
         end
       end
@@ -770,7 +787,7 @@ module psd_tb;
     apb_end_time = $realtime;
     apb_accesses++;
     @(negedge clk_apb);
-    if (!apb_chain || aborted) begin
+    if (!apb_chain || apb_aborted) begin
       apb_psel = 1'b0;
       apb_penable = 1'b0;
       apb_paddr = $urandom();
@@ -780,7 +797,7 @@ module psd_tb;
       fork
         begin
           #(APB_PERIOD / 4.0);
-          if (!apb_busy) begin
+          if (!apb_request) begin
             apb_psel = 1'b0;
             apb_paddr = $urandom();
           end
@@ -788,6 +805,20 @@ module psd_tb;
       join_none
     end
     apb_busy = 1'b0;
+    apb_request = 1'b0;
+  end
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit aborted);
+    wait (!apb_request);
+    apb_do_write = write;
+    apb_address = address;
+    apb_data = data;
+    apb_request = 1'b1;
+    wait (!apb_request);
+    read_data = apb_answer;
+    error = apb_error;
+    aborted = apb_aborted;
   endtask
 
   task automatic apb_write(logic [15:0] address, logic [31:0] data);
@@ -1491,7 +1522,7 @@ module psd_tb;
     bit write;
     bit same;
     bit okay;
-    longint first_valid;
+    int first_valid;
     start_run();
     load_templates(4'hF, 1'b0);
 
@@ -1535,20 +1566,21 @@ module psd_tb;
     sb_begin(0);
     start_frames(0);
     while (sb_received == 0 && $realtime - start < 100000.0) @(posedge clk_core);
-    first_valid = longint'((presented_at - start) / core_period);
+    first_valid = int'((presented_at - start) / core_period);
     drain(100000);
     stop_frames();
     note($sformatf("first record of segment 0 presented %0d cycles after its start", first_valid));
 
     // rst_core_n in each cycle around the FIFO pointer transfers of a burst
     for (int delay = -16; delay < 24; delay++) begin
+      if (delay % 8 == 0) note($sformatf("core reset %0d cycles from the first record", delay));
       core_reset(CORE_RESET_CYCLES);
       after_core_reset();
       configure(0);
       align_clocks();
       sb_begin(0);
       start_frames(0);
-      #((first_valid + delay) * core_period);
+      #(real'(first_valid + delay) * core_period);
       core_reset_assert();
       stop_frames();
       #(CORE_RESET_CYCLES * core_period);
@@ -1560,6 +1592,7 @@ module psd_tb;
     // Mid-traffic at random times, with frames running into the reset and one
     // frame in the first core cycle after it
     for (int k = 0; k < 6; k++) begin
+      note($sformatf("core reset in traffic, %0d", k));
       core_reset(CORE_RESET_CYCLES);
       after_core_reset();
       apb_check(cfg(k % 4, CFG_THRESHOLD + k), 32'hFFF, "THRESHOLD after a core reset");
@@ -1654,29 +1687,31 @@ module psd_tb;
   // Run: reset_apb
   // ==========================================================================
 
-  // A write to a partition with rst_apb_n after a given delay, then the first
-  // access after the reset to the same word: it must be performed, and the
-  // interrupted one never lands after it
-  task automatic apb_reset_in_access(int delay, int p, int word, bit first_write,
-                                     logic [31:0] first_value, logic [31:0] second_value);
+  // An access to a partition with rst_apb_n after a given delay, then the
+  // first access after the reset, a write: it must be performed, and the
+  // interrupted access must never land after it or answer it
+  task automatic apb_reset_in_access(int delay, int first_partition, int first_word, bit first_write,
+                                     logic [31:0] first_value, int second_partition, int second_word,
+                                     logic [31:0] second_value);
     logic [31:0] data;
     bit error;
     bit aborted;
     align_clocks();
     fork
-      apb_access(first_write, cfg(p, CFG_TEMPLATE + word), first_value, data, error, aborted);
+      apb_access(first_write, cfg(first_partition, CFG_TEMPLATE + first_word), first_value, data,
+                 error, aborted);
       begin
         #(delay * core_period);
         apb_reset(APB_RESET_NS);
       end
     join
     if (!aborted && error) fail("PSLVERR on an access that an APB reset interrupted");
-    if (!aborted && !first_write && data !== template_word[word])
-      fail($sformatf("read of TEMPLATE[%0d] returned %h", word, data));
-    apb_access(1'b1, cfg(p, CFG_TEMPLATE + word), second_value, data, error, aborted);
+    if (!aborted && !first_write && data !== template_word[first_word])
+      fail($sformatf("read of TEMPLATE[%0d] returned %h", first_word, data));
+    apb_access(1'b1, cfg(second_partition, CFG_TEMPLATE + second_word), second_value, data, error, aborted);
     if (error || aborted) fail("first access after an APB reset failed");
-    repeat (30) @(posedge clk_apb);
-    apb_check(cfg(p, CFG_TEMPLATE + word), second_value, "TEMPLATE written after an APB reset");
+    apb_check(cfg(second_partition, CFG_TEMPLATE + second_word), second_value,
+              "TEMPLATE written after an APB reset");
   endtask
 
   task automatic test_reset_apb();
@@ -1696,10 +1731,10 @@ module psd_tb;
     // A read that waits on the busy template port of partition 0: the write
     // after the reset is performed, and the old read's data never answers it
     for (int delay = 1; delay < 80; delay += 3) begin
-      apb_reset_in_access(delay, 0, 20 + delay % 5, 1'b0, 0, template_word[20 + delay % 5] ^ 32'hFFFF_0000);
-      apb_write(cfg(0, CFG_TEMPLATE + 20 + delay % 5), template_word[20 + delay % 5]);
-      apb_check(cfg(1, CFG_TEMPLATE + 21), template_word[21], "read after an APB reset");
+      apb_reset_in_access(delay, 0, 20 + delay % 5, 1'b0, 0, 1, 20 + delay % 5, $urandom());
+      apb_check(cfg(1, CFG_TEMPLATE + 40), template_word[40], "read after an APB reset");
     end
+    for (int w = 20; w < 25; w++) apb_write(cfg(1, CFG_TEMPLATE + w), template_word[w]);
 
     // Length of an access to an idle partition, for the sweep
     align_clocks();
@@ -1709,7 +1744,7 @@ module psd_tb;
 
     // rst_apb_n in each core cycle of a write
     for (int delay = 0; delay < duration; delay++)
-      apb_reset_in_access(delay, 3, 200 + delay % 8, 1'b1, $urandom(), $urandom());
+      apb_reset_in_access(delay, 3, 200 + delay % 8, 1'b1, $urandom(), 3, 200 + delay % 8, $urandom());
     for (int w = 200; w < 208; w++) apb_write(cfg(3, CFG_TEMPLATE + w), template_word[w]);
 
     // Reset with the bus idle, and top registers in the first cycle after it
@@ -1838,35 +1873,39 @@ module psd_tb;
   // Main
   // ==========================================================================
 
+  // Each run in its own process, so that no one process grows too large
+  bit started = 1'b0;
+
   initial begin
     real limit;
     #0.1;
     if (!$value$plusargs("watchdog_us=%f", limit)) limit = 20000.0;
     void'($urandom(seed));
     load_cases();
-    fork
-      begin
-        #(limit * 1000.0);
-        fail($sformatf("watchdog: run %s still busy after %0.0f us", test_name, limit));
-        $display("BENCH FAIL");
-        $finish;
-      end
-    join_none
-    case (test_name)
-      "workload":     test_workload();
-      "idle":         test_idle();
-      "pileup":       test_pileup();
-      "queue":        test_queue();
-      "backpressure": test_backpressure();
-      "apb":          test_apb();
-      "reset_core":   test_reset_core();
-      "reset_link":   test_reset_link();
-      "reset_apb":    test_reset_apb();
-      "reset_all":    test_reset_all();
-      "timebase":     test_timebase();
-      default:        fail({"unknown run ", test_name});
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "idle", "pileup", "queue", "backpressure", "apb",
+                            "reset_core", "reset_link", "reset_apb", "reset_all", "timebase"})) begin
+      fail({"unknown run ", test_name});
+      finish_run();
+    end
+    started = 1'b1;
+    #(limit * 1000.0);
+    fail($sformatf("watchdog: run %s still busy after %0.0f us", test_name, limit));
+    $display("APB request %0d busy %0d, frames %0d, segment %0d: %0d received, %0d remaining",
+             apb_request, apb_busy, frame_mode, sb_segment, sb_received, sb_remaining());
+    $display("BENCH FAIL");
+    $finish;
   end
+
+  initial begin wait (started); if (test_name == "workload")     begin test_workload();     finish_run(); end end
+  initial begin wait (started); if (test_name == "idle")         begin test_idle();         finish_run(); end end
+  initial begin wait (started); if (test_name == "pileup")       begin test_pileup();       finish_run(); end end
+  initial begin wait (started); if (test_name == "queue")        begin test_queue();        finish_run(); end end
+  initial begin wait (started); if (test_name == "backpressure") begin test_backpressure(); finish_run(); end end
+  initial begin wait (started); if (test_name == "apb")          begin test_apb();          finish_run(); end end
+  initial begin wait (started); if (test_name == "reset_core")   begin test_reset_core();   finish_run(); end end
+  initial begin wait (started); if (test_name == "reset_link")   begin test_reset_link();   finish_run(); end end
+  initial begin wait (started); if (test_name == "reset_apb")    begin test_reset_apb();    finish_run(); end end
+  initial begin wait (started); if (test_name == "reset_all")    begin test_reset_all();    finish_run(); end end
+  initial begin wait (started); if (test_name == "timebase")     begin test_timebase();     finish_run(); end end
 
 endmodule
