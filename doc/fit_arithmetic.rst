@@ -87,9 +87,11 @@ finds the scale ``sh`` and forms
 saturated to 18 bits, for the 16 columns. It has a 13 x 16 multiplier of its
 own, so the next window is correlated while the fit keeps both lanes. It reads
 the template memory only in cycles that the fit leaves free, one word every two
-cycles, and takes 282 cycles from the window's third beat when the port is not
-contended. The engine holds two b sets, one for the window being fitted and one
-for the next window.
+cycles, and takes 283 cycles from the window's third beat when neither port is
+contended. The engine holds two b sets in the factor memory (section 4.5), one
+for the window being fitted and one for the next window. The correlator writes
+each b value into its set in a cycle in which the fit does not use the factor
+memory, which is always within a few cycles.
 
 4.4 Active set
 --------------
@@ -130,15 +132,17 @@ returns the previous x with the new column at 0.
 The factor L of the Gram submatrix of P (G_PP = L L') is kept in the factor
 memory in slots: each active column owns one of eight slots, and an order
 table gives the slot of each position of P. The limit of eight changes keeps
-P at eight columns at most, so eight slots hold every fit. A drop removes the position from
-the order table and moves its slot to the end, so no factor entry moves. The
-table below gives the word layout for row slot r, column slot s and
-q = 0 or 1; lane e of a word (bits 16e + 15 to 16e) holds slot 4q + e.
+P at eight columns at most, so eight slots hold every fit. A drop removes the
+position from the order table and moves its slot to the end, so no factor
+entry moves. The table below gives the word layout for row slot r, column
+slot s, q = 0 or 1, column pair p (0 to 7) and b set k. In the factor words,
+lane e (bits 16e + 15 to 16e) holds slot 4q + e.
 
 ================  ===================================================
 Word              Contents
 ================  ===================================================
 4r + q            Row copy: L(row of slot r, column of slot 4q + e)
+4p + 2 + k        b(2p) in bits 17:0 and b(2p + 1) in bits 35:18 of set k
 32 + 4s + q       Column copy: L(row of slot 4q + e, column of slot s)
 ================  ===================================================
 
@@ -193,7 +197,7 @@ rebuilt from position r, and c negative amplitudes in a drop.
 Phase           Cycles
 ==============  ========================================================
 start           1
-gradient        11 for k = 0, else 8k + 8
+gradient        13 for k = 0, else 8k + 8
 add (row n)     15 for n = 0, else 6n + 17
 solve           5 for one column, else 6k + 2
 interpolate     10c + ceil(k / 2) + 5
@@ -209,7 +213,10 @@ cycle for the data path, which is the last cycle of the gradient (the choice
 of column) and of the solve (the test for negative amplitudes).
 
 The gradient reads two Gram rows a cycle, and its largest value is taken as
-the terms leave the lanes. The reciprocal square root starts in the cycle in
+the terms leave the lanes. With no active column the gradient is b itself,
+read from the factor memory one pair a cycle, which takes two cycles more.
+A new row fetches the b of its column once, in a cycle with no other factor
+traffic. The reciprocal square root starts in the cycle in
 which the pivot is ready, and lane 1 forms the last sum of the new z' entry
 while it runs.
 
@@ -221,7 +228,7 @@ columns, is given by the model for a window of three pulses
 Phase                       Cycles
 ==========================  ======
 start                       1
-six passes (gradient, add,  496
+six passes (gradient, add,  498
 solve, k = 0 to 5)
 interpolate, two negative   28
 amplitudes
@@ -230,16 +237,16 @@ five rows
 solve, five columns         32
 seventh pass (k = 5)        133
 output, six columns         8
-total                       841
+total                       843
 ==========================  ======
 
 The longest sequence of eight changes with one negative amplitude in each drop
-is eight adds, 833 cycles. Each further negative amplitude in a drop adds 10
+is eight adds, 835 cycles. Each further negative amplitude in a drop adds 10
 cycles. Over 4,200 random windows of the unit testbench, with ``MIN_GRADIENT``
-from 0 to 2000, the longest fit took 861 cycles.
+from 0 to 2000, the longest fit took 863 cycles.
 
 At one lane the gradient reads at half rate and each substitution row takes
-max(6, j + 2) cycles for row j, and the same case takes 1065 cycles against a
+max(6, j + 2) cycles for row j, and the same case takes 1067 cycles against a
 target of 1800. At three or four lanes the count stays at its two-lane value,
 because the gradient and the correlation are both limited by the single
 template memory port at two entries a cycle. The targets of 600 and 450 cycles

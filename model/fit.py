@@ -51,6 +51,7 @@ RSQRT_CYCLES = 9
 DIVIDE_CYCLES = 10
 ROW_PERIOD = 6
 DECISION_CYCLES = 1
+B_READ_CYCLES = 2
 
 
 def wrap(value, bits):
@@ -187,7 +188,7 @@ def row_period(row, lanes):
 
 def gradient_cycles(active, lanes):
     if active == 0:
-        return 10 + DECISION_CYCLES
+        return 10 + B_READ_CYCLES + DECISION_CYCLES
     return 8 * lane_factor(lanes) * active + 7 + DECISION_CYCLES
 
 
@@ -407,7 +408,7 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2):
 
 def correlation_cycles(lanes):
     # Scan of the samples, one template word every two cycles, pipeline tail
-    return (SAMPLES + 2) + 2 * (SAMPLES * COLUMNS // 2) + 8
+    return (SAMPLES + 2) + 2 * (SAMPLES * COLUMNS // 2) + 9
 
 
 # ----------------------------------------------------------------------------

@@ -12,8 +12,7 @@ module fit_active_set (
   input  wire         [3:0] scale,
   input  wire               window_saturated,
   input  wire        [15:0] min_gradient,
-  output wire         [2:0] b_pair_index,
-  input  wire        [35:0] b_pair,
+  input  wire               b_set,
 
   // Template memory
   output reg                template_read,
@@ -25,7 +24,7 @@ module fit_active_set (
   output reg                factor_write,
   output reg          [5:0] factor_addr,
   output wire        [63:0] factor_wdata,
-  output reg         [63:0] factor_wmask,
+  output wire        [63:0] factor_wmask,
   input  wire        [63:0] factor_rdata,
 
   // Lanes
@@ -155,7 +154,6 @@ module fit_active_set (
   reg   [2:0] candidate;
   reg         divide_first;
   reg         updating;
-  reg         empty_gradient;
 
   // ==========================================================================
   // Fit data by slot
@@ -285,7 +283,7 @@ module fit_active_set (
   reg         next_factor_enable;
   reg         next_factor_write;
   reg   [5:0] next_factor_addr;
-  reg  [63:0] next_factor_wmask;
+  reg   [1:0] next_factor_lane;
   reg   [2:0] next_factor_slot;
   reg   [5:0] next_a0;
   reg   [6:0] next_b0;
@@ -316,10 +314,8 @@ module fit_active_set (
   reg         next_coefficient_bank;
   reg   [2:0] next_coefficient_slot;
   reg         next_divide_start;
-  reg   [2:0] next_divide_slot;
   reg         next_divide_compare;
   reg         next_delta_load;
-  reg   [2:0] next_delta0_slot;
   reg   [2:0] next_delta1_slot;
   reg         next_feasible_store0;
   reg         next_feasible_store1;
@@ -335,12 +331,13 @@ module fit_active_set (
   reg   [2:0] next_target_slot;
   reg         next_output_clear;
   reg         next_output_write;
-  reg   [2:0] next_output_slot;
+  reg   [2:0] next_feasible_slot;
   reg   [3:0] next_output_column;
   reg         next_pair_stage;
   reg         next_pair_from_b;
   reg   [2:0] next_pair_index;
   reg         next_best_clear;
+  reg         next_b_fetch;
 
   reg   [2:0] term_slot;
   reg   [3:0] term;
@@ -353,7 +350,7 @@ module fit_active_set (
     next_factor_enable    = 1'b0;
     next_factor_write     = 1'b0;
     next_factor_addr      = 6'd0;
-    next_factor_wmask     = 64'd0;
+    next_factor_lane      = 2'd0;
     next_factor_slot      = 3'd0;
     next_a0               = 6'd0;
     next_b0               = 7'd0;
@@ -384,10 +381,8 @@ module fit_active_set (
     next_coefficient_bank = 1'b0;
     next_coefficient_slot = 3'd0;
     next_divide_start     = 1'b0;
-    next_divide_slot      = 3'd0;
     next_divide_compare   = 1'b0;
     next_delta_load       = 1'b0;
-    next_delta0_slot      = 3'd0;
     next_delta1_slot      = 3'd0;
     next_feasible_store0  = 1'b0;
     next_feasible_store1  = 1'b0;
@@ -403,12 +398,13 @@ module fit_active_set (
     next_target_slot      = 3'd0;
     next_output_clear     = 1'b0;
     next_output_write     = 1'b0;
-    next_output_slot      = 3'd0;
+    next_feasible_slot    = 3'd0;
     next_output_column    = 4'd0;
     next_pair_stage       = 1'b0;
     next_pair_from_b      = 1'b0;
     next_pair_index       = 3'd0;
     next_best_clear       = 1'b0;
+    next_b_fetch          = 1'b0;
     term_slot             = 3'd0;
     term                  = 4'd0;
     pair_first            = 4'd0;
@@ -436,18 +432,25 @@ module fit_active_set (
           next_mode0         = (term_delay[1] == 3'd0) ? MODE_INIT_SUB : MODE_SUB;
           next_mode1         = (term_delay[1] == 3'd0) ? MODE_INIT_SUB : MODE_SUB;
           if (term_delay[1] == 3'd0) begin
-            next_init0    = INIT_B;
-            next_init0_at = {pair_delay[1], 1'b0};
-            next_init1    = INIT_B;
-            next_init1_at = {pair_delay[1], 1'b1};
+            next_init0         = INIT_B;
+            next_init0_at      = {pair_delay[1], 1'b0};
+            next_init1         = INIT_B;
+            next_init1_at      = {pair_delay[1], 1'b1};
+            next_factor_enable = 1'b1;
+            next_factor_addr   = {1'b0, pair_delay[1], 1'b1, b_set};
           end
         end
 
-        // Column choice: b itself with no active column, else the lane sums
+        // Column choice: b itself from the factor memory with no active
+        // column, else the lane sums
         if (active == 4'd0) begin
-          next_pair_stage  = (count < 10'd8);
+          if (count < 10'd8) begin
+            next_factor_enable = 1'b1;
+            next_factor_addr   = {1'b0, count[2:0], 1'b1, b_set};
+          end
+          next_pair_stage  = (count >= 10'd2) && (count < 10'd10);
           next_pair_from_b = 1'b1;
-          next_pair_index  = count[2:0];
+          next_pair_index  = count[2:0] - 3'd2;
         end else begin
           next_pair_stage  = last_delay[4];
           next_pair_index  = pair_delay[4];
@@ -458,6 +461,13 @@ module fit_active_set (
       // Row of the factor: forward substitution, pivot, reciprocal, z'
       // ----------------------------------------------------------------------
       PHASE_ROW: begin
+        // b of the new column, in a cycle free of factor traffic
+        if (count == ((first == 3'd0) ? 10'd0 : 10'd4)) begin
+          next_factor_enable = 1'b1;
+          next_factor_addr   = {1'b0, target_column[3:1], 1'b1, b_set};
+          next_b_fetch       = 1'b1;
+        end
+
         // Own row of a refactored column
         if (first != 3'd0 && count < 10'd2) begin
           next_factor_enable = 1'b1;
@@ -488,10 +498,10 @@ module fit_active_set (
           next_factor_slot   = done_slot;
           if (step == 3'd0) begin
             next_factor_addr  = {1'b0, target, 1'b0, done_slot[2]};
-            next_factor_wmask = {48'd0, 16'hFFFF} << {done_slot[1:0], 4'd0};
+            next_factor_lane  = done_slot[1:0];
           end else begin
             next_factor_addr  = {1'b1, done_slot, 1'b0, target[2]};
-            next_factor_wmask = {48'd0, 16'hFFFF} << {target[1:0], 4'd0};
+            next_factor_lane  = target[1:0];
           end
         end
 
@@ -715,8 +725,9 @@ module fit_active_set (
       // ----------------------------------------------------------------------
       PHASE_INTERP: begin
         if (!updating && divide_count == 4'd0) begin
-          next_divide_start = 1'b1;
-          next_divide_slot  = order[lowest];
+          next_divide_start  = 1'b1;
+          next_solution_slot = order[lowest];
+          next_feasible_slot = order[lowest];
         end
         if (!updating && divide_count == 4'd9) begin
           next_divide_compare = 1'b1;
@@ -724,9 +735,10 @@ module fit_active_set (
         if (updating && count < {6'd0, half_active}) begin
           pair_first       = {count[2:0], 1'b0};
           pair_second      = {count[2:0], 1'b1};
-          next_delta_load  = 1'b1;
-          next_delta0_slot = order[pair_first[2:0]];
-          next_delta1_slot = order[pair_second[2:0]];
+          next_delta_load    = 1'b1;
+          next_solution_slot = order[pair_first[2:0]];
+          next_feasible_slot = order[pair_first[2:0]];
+          next_delta1_slot   = order[pair_second[2:0]];
         end
         if (updating && count >= 10'd1 && count <= {6'd0, half_active}) begin
           pair_first    = {count[2:0] - 3'd1, 1'b0};
@@ -758,7 +770,7 @@ module fit_active_set (
       PHASE_OUTPUT: begin
         next_output_clear  = (count == 10'd0);
         next_output_write  = (count != 10'd0) && (count <= {6'd0, active});
-        next_output_slot   = order[count[2:0] - 3'd1];
+        next_feasible_slot = order[count[2:0] - 3'd1];
         next_output_column = column[order[count[2:0] - 3'd1]];
       end
 
@@ -773,6 +785,7 @@ module fit_active_set (
   // ==========================================================================
 
   reg   [2:0] factor_slot;
+  reg   [1:0] factor_lane;
   reg   [5:0] select_a0;
   reg   [6:0] select_b0;
   reg   [3:0] select_a1;
@@ -790,17 +803,16 @@ module fit_active_set (
   reg   [2:0] init1_select   [0:2];
   reg   [3:0] init1_index    [0:2];
   reg   [1:0] read_dest      [0:2];
+  reg         b_fetch        [0:2];
   reg         read_word      [0:2];
   reg         coefficient_load;
   reg         coefficient_bank;
   reg   [2:0] coefficient_slot;
   reg         divide_start;
-  reg   [2:0] divide_slot;
   reg         divide_compare;
   reg   [2:0] compare_candidate;
   reg         compare_first;
   reg         delta_load;
-  reg   [2:0] delta0_slot;
   reg   [2:0] delta1_slot;
   reg         feasible_store0;
   reg         feasible_store1;
@@ -816,7 +828,7 @@ module fit_active_set (
   reg   [7:0] target_select;
   reg         output_clear;
   reg         output_write;
-  reg   [2:0] output_slot;
+  reg   [2:0] feasible_slot;
   reg  [15:0] output_target;
   reg         pair_stage;
   reg         pair_from_b;
@@ -842,6 +854,7 @@ module fit_active_set (
       init0_select[0]  <= INIT_NONE;
       init1_select[0]  <= INIT_NONE;
       read_dest[0]     <= DEST_NONE;
+      b_fetch[0]       <= 1'b0;
       coefficient_load <= 1'b0;
       divide_start     <= 1'b0;
       divide_compare   <= 1'b0;
@@ -872,6 +885,7 @@ module fit_active_set (
       init0_select[0]  <= next_init0;
       init1_select[0]  <= next_init1;
       read_dest[0]     <= next_dest;
+      b_fetch[0]       <= next_b_fetch;
       coefficient_load <= next_coefficient_load;
       divide_start     <= next_divide_start;
       divide_compare   <= next_divide_compare;
@@ -892,7 +906,7 @@ module fit_active_set (
   always @(posedge clk) begin
     template_addr     <= next_template_addr;
     factor_addr       <= next_factor_addr;
-    factor_wmask      <= next_factor_wmask;
+    factor_lane       <= next_factor_lane;
     factor_slot       <= next_factor_slot;
     entry0_slot       <= next_entry0_slot;
     entry1_slot       <= next_entry1_slot;
@@ -908,10 +922,8 @@ module fit_active_set (
     read_word[0]      <= next_word;
     coefficient_bank  <= next_coefficient_bank;
     coefficient_slot  <= next_coefficient_slot;
-    divide_slot       <= next_divide_slot;
     compare_candidate <= candidate;
     compare_first     <= divide_first;
-    delta0_slot       <= next_delta0_slot;
     delta1_slot       <= next_delta1_slot;
     feasible_zero0    <= next_feasible_zero0;
     feasible_zero1    <= next_feasible_zero1;
@@ -919,7 +931,7 @@ module fit_active_set (
     feasible_select1  <= 8'd1 << next_feasible_slot1;
     store_select      <= 8'd1 << next_store_slot;
     target_select     <= 8'd1 << next_target_slot;
-    output_slot       <= next_output_slot;
+    feasible_slot     <= next_feasible_slot;
     output_target     <= 16'd1 << next_output_column;
     pair_from_b       <= next_pair_from_b;
     pair_index        <= next_pair_index;
@@ -936,6 +948,8 @@ module fit_active_set (
       init1_select[2] <= INIT_NONE;
       read_dest[1]    <= DEST_NONE;
       read_dest[2]    <= DEST_NONE;
+      b_fetch[1]      <= 1'b0;
+      b_fetch[2]      <= 1'b0;
     end else begin
       init0_select[1] <= init0_select[0];
       init0_select[2] <= init0_select[1];
@@ -943,6 +957,8 @@ module fit_active_set (
       init1_select[2] <= init1_select[1];
       read_dest[1]    <= read_dest[0];
       read_dest[2]    <= read_dest[1];
+      b_fetch[1]      <= b_fetch[0];
+      b_fetch[2]      <= b_fetch[1];
     end
   end
 
@@ -994,24 +1010,26 @@ module fit_active_set (
 
   assign result_shift = shift_value;
   assign factor_wdata = {4{entry[factor_slot]}};
+  assign factor_wmask = {{16{factor_lane == 2'd3}}, {16{factor_lane == 2'd2}}, {16{factor_lane == 2'd1}}, {16{factor_lane == 2'd0}}};
 
   // ==========================================================================
   // Accumulator initial values
   // ==========================================================================
 
-  // b is read a cycle ahead into a register, for the column choice straight
-  // from the decode and for the initial values from the second init stage
+  // b pairs arrive from the factor memory when they are used, except the
+  // new column's b, which is fetched once a row and held
   reg  [35:0] b_held;
 
-  assign b_pair_index = empty_gradient ? count[2:0] : init1_index[1][3:1];
-
   always @(posedge clk) begin
-    b_held <= b_pair;
+    if (b_fetch[2]) begin
+      b_held <= factor_rdata[35:0];
+    end
   end
 
-  wire [17:0] b_low     = b_held[17:0];
-  wire [17:0] b_high    = b_held[35:18];
-  wire [17:0] b_single  = init1_index[2][0] ? b_high : b_low;
+  wire [35:0] b_row     = b_fetch[2] ? factor_rdata[35:0] : b_held;
+  wire [17:0] b_low     = factor_rdata[17:0];
+  wire [17:0] b_high    = factor_rdata[35:18];
+  wire [17:0] b_single  = init1_index[2][0] ? b_row[35:18] : b_row[17:0];
   wire [15:0] gram_low  = init0_index[2][0] ? template_rdata[31:16] : template_rdata[15:0];
   wire [15:0] gram_high = init1_index[2][0] ? template_rdata[31:16] : template_rdata[15:0];
 
@@ -1126,7 +1144,7 @@ module fit_active_set (
   // Phase lengths
   // ==========================================================================
 
-  wire  [9:0] gradient_end = (active == 4'd0) ? 10'd10 : {3'd0, active, 3'd0} + 10'd7;
+  wire  [9:0] gradient_end = (active == 4'd0) ? 10'd12 : {3'd0, active, 3'd0} + 10'd7;
   wire  [9:0] row_end      = pivot_time + 10'd11;
   wire  [9:0] solve_end    = (active == 4'd0) ? 10'd1 : (active == 4'd1) ? 10'd4 : 10'd6 * {6'd0, active} + 10'd1;
   wire  [3:0] next_active  = active - 4'd1;
@@ -1219,7 +1237,6 @@ module fit_active_set (
       divide_count  <= 4'd0;
       divide_first  <= 1'b0;
       updating      <= 1'b0;
-      empty_gradient <= 1'b0;
       for (index = 0; index < 8; index = index + 1) begin
         order[index] <= index[2:0];
       end
@@ -1257,9 +1274,8 @@ module fit_active_set (
             order[index] <= index[2:0];
           end
           enter(PHASE_GRADIENT);
-          empty_gradient <= 1'b1;
-          gradient_pair  <= 3'd0;
-          gradient_term  <= 3'd0;
+          gradient_pair <= 3'd0;
+          gradient_term <= 3'd0;
         end
 
         PHASE_GRADIENT: begin
@@ -1270,7 +1286,6 @@ module fit_active_set (
             gradient_term <= gradient_term + 3'd1;
           end
           if (count == gradient_end) begin
-            empty_gradient <= 1'b0;
             if (qualifies) begin
               used[best_column]          <= 1'b1;
               slot_active[order[active]] <= 1'b1;
@@ -1303,9 +1318,8 @@ module fit_active_set (
                 enter(PHASE_OUTPUT);
               end else begin
                 enter(PHASE_GRADIENT);
-                empty_gradient <= (active == 4'd0);
-                gradient_pair  <= 3'd0;
-                gradient_term  <= 3'd0;
+                gradient_pair <= 3'd0;
+                gradient_term <= 3'd0;
               end
             end else if (changes == 4'd8) begin
               limit <= 1'b1;
@@ -1436,14 +1450,13 @@ module fit_active_set (
   // Interpolation step
   // ==========================================================================
 
-  wire [14:0] divide_feasible = feasible[divide_slot];
-  wire [15:0] divide_solution = solution[divide_slot];
+  wire [14:0] feasible_value = feasible[feasible_slot];
 
   fit_engine_divide u_divide (
     .clk         (clk),
     .start       (divide_start),
-    .numerator   ({1'b0, divide_feasible}),
-    .denominator ({2'b00, divide_feasible} - {divide_solution[15], divide_solution}),
+    .numerator   ({1'b0, feasible_value}),
+    .denominator ({2'b00, feasible_value} - {solution_value[15], solution_value}),
     .quotient    (divide_quotient)
   );
 
@@ -1456,14 +1469,12 @@ module fit_active_set (
   end
 
   // Differences for the step update
-  wire [15:0] delta0_solution = solution[delta0_slot];
   wire [15:0] delta1_solution = solution[delta1_slot];
-  wire [14:0] delta0_feasible = feasible[delta0_slot];
   wire [14:0] delta1_feasible = feasible[delta1_slot];
 
   always @(posedge clk) begin
     if (delta_load) begin
-      delta0 <= saturate17({delta0_solution[15], delta0_solution} - {2'b00, delta0_feasible});
+      delta0 <= saturate17({solution_value[15], solution_value} - {2'b00, feasible_value});
       delta1 <= saturate17({delta1_solution[15], delta1_solution} - {2'b00, delta1_feasible});
     end
   end
@@ -1472,9 +1483,8 @@ module fit_active_set (
   // Amplitudes in 1/16 count
   // ==========================================================================
 
-  wire [14:0] output_value   = feasible[output_slot];
-  wire [19:0] output_shifted = (scale <= 4'd4) ? ({5'd0, output_value} << (3'd4 - scale[2:0])) :
-                                                 ({5'd0, output_value} >> (scale - 4'd4));
+  wire [19:0] output_shifted = (scale <= 4'd4) ? ({5'd0, feasible_value} << (3'd4 - scale[2:0])) :
+                                                 ({5'd0, feasible_value} >> (scale - 4'd4));
   wire        output_clip    = |output_shifted[19:16];
 
   always @(posedge clk) begin

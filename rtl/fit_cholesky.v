@@ -91,30 +91,46 @@ module fit_cholesky (
     end
   endfunction
 
-  // Carry-select sum in blocks of six bits. A single wide adder is mapped
+  // Carry-select sum in blocks of six bits, with the carries into the blocks
+  // from a prefix tree over the block carries. A single wide adder is mapped
   // to a ripple chain by area recovery, which misses the cycle here.
   function [37:0] select_add;
     input [37:0] x;
     input [37:0] y;
     reg   [41:0] wide_x;
     reg   [41:0] wide_y;
+    reg   [41:0] sum_zero;
+    reg   [41:0] sum_one;
     reg    [6:0] block_zero;
     reg    [6:0] block_one;
-    reg          carry;
+    reg    [6:0] generate_carry;
+    reg    [6:0] pass_carry;
+    reg    [6:0] carry_in;
     integer      block;
+    integer      span;
     begin
       wide_x = {4'd0, x};
       wide_y = {4'd0, y};
-      carry  = 1'b0;
       for (block = 0; block < 7; block = block + 1) begin
-        block_zero = {1'b0, wide_x[6 * block +: 6]} + {1'b0, wide_y[6 * block +: 6]};
-        block_one  = {1'b0, wide_x[6 * block +: 6]} + {1'b0, wide_y[6 * block +: 6]} + 7'd1;
-        if (carry) begin
-          wide_x[6 * block +: 6] = block_one[5:0];
-        end else begin
-          wide_x[6 * block +: 6] = block_zero[5:0];
+        block_zero                = {1'b0, wide_x[6 * block +: 6]} + {1'b0, wide_y[6 * block +: 6]};
+        block_one                 = {1'b0, wide_x[6 * block +: 6]} + {1'b0, wide_y[6 * block +: 6]} + 7'd1;
+        sum_zero[6 * block +: 6]  = block_zero[5:0];
+        sum_one[6 * block +: 6]   = block_one[5:0];
+        generate_carry[block]     = block_zero[6];
+        pass_carry[block]         = block_one[6];
+      end
+
+      // Carry out of blocks 0 to k, for k = 0 to 6
+      for (span = 1; span < 7; span = span * 2) begin
+        for (block = 6; block >= span; block = block - 1) begin
+          generate_carry[block] = generate_carry[block] | (pass_carry[block] & generate_carry[block - span]);
+          pass_carry[block]     = pass_carry[block] & pass_carry[block - span];
         end
-        carry = carry ? block_one[6] : block_zero[6];
+      end
+
+      carry_in = {generate_carry[5:0], 1'b0};
+      for (block = 0; block < 7; block = block + 1) begin
+        wide_x[6 * block +: 6] = carry_in[block] ? sum_one[6 * block +: 6] : sum_zero[6 * block +: 6];
       end
       select_add = wide_x[37:0];
     end

@@ -1,6 +1,6 @@
 // ============================================================================
 // fit_correlator.v
-// Window load, scale and correlation into two b sets
+// Window load, scale and correlation into the factor memory
 // ============================================================================
 
 module fit_correlator (
@@ -23,8 +23,14 @@ module fit_correlator (
   // Correlated windows to the fit
   output wire         window_ready,
   input  wire         window_release,
-  input  wire   [2:0] b_pair_index,
-  output wire  [35:0] b_pair,
+  output wire         b_set,
+
+  // b into the factor memory, in cycles that the fit leaves free
+  output reg          b_write,
+  output wire   [5:0] b_write_addr,
+  output wire  [63:0] b_write_data,
+  output wire  [63:0] b_write_mask,
+  input  wire         b_write_grant,
   output wire   [3:0] window_scale,
   output wire         window_saturated,
   output wire   [3:0] window_channel,
@@ -60,8 +66,9 @@ module fit_correlator (
   reg         fill;
   reg         fit_set;
   reg   [1:0] full;
-  reg  [17:0] b_first      [0:15];
-  reg  [17:0] b_second     [0:15];
+  reg  [17:0] b_pending;
+  reg   [3:0] b_column;
+  reg         b_target;
   reg   [3:0] set_scale    [0:1];
   reg         set_saturated [0:1];
   reg   [3:0] set_channel  [0:1];
@@ -113,7 +120,7 @@ module fit_correlator (
           end
         end
         STATE_WORDS: begin
-          if (store && store_column == 4'd15) begin
+          if (stored && b_column == 4'd15) begin
             state <= STATE_IDLE;
           end
         end
@@ -262,9 +269,12 @@ module fit_correlator (
   wire [31:0] tree_carry;
   wire [31:0] tree_product;
 
-  fit_engine_multiply u_multiply (
-    .operand_a ({{3{operand_y[12]}}, operand_y}),
-    .operand_b (operand_t),
+  fit_engine_multiply #(
+    .A_BITS (16),
+    .B_BITS (13)
+  ) u_multiply (
+    .operand_a (operand_t),
+    .operand_b (operand_y),
     .sum       (tree_sum),
     .carry     (tree_carry)
   );
@@ -301,7 +311,7 @@ module fit_correlator (
   end
 
   // ==========================================================================
-  // b sets
+  // b values into the factor memory
   // ==========================================================================
 
   wire signed [33:0] b_shifted = accumulator >>> (4'd14 - scale);
@@ -309,15 +319,35 @@ module fit_correlator (
                                  (b_shifted < -34'sd131072) ? 18'h20000 :
                                                               b_shifted[17:0];
 
+  // One value waits for a free factor port cycle. Values come every 32
+  // cycles at most and the fit never holds the port that long.
+  wire stored = b_write && b_write_grant;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_write <= 1'b0;
+    end else if (store) begin
+      b_write <= 1'b1;
+    end else if (stored) begin
+      b_write <= 1'b0;
+    end
+  end
+
   always @(posedge clk) begin
     if (store) begin
-      if (fill) begin
-        b_second[store_column] <= b_value;
-      end else begin
-        b_first[store_column] <= b_value;
-      end
+      b_pending <= b_value;
+      b_column  <= store_column;
+      b_target  <= fill;
     end
-    if (store && store_column == 4'd15) begin
+  end
+
+  // Word 4p + 2 + s holds the pair p of set s, the odd column in bits 35:18
+  assign b_write_addr = {1'b0, b_column[3:1], 1'b1, b_target};
+  assign b_write_data = {10'd0, b_pending, b_pending};
+  assign b_write_mask = b_column[0] ? {28'd0, 18'h3FFFF, 18'd0} : {46'd0, 18'h3FFFF};
+
+  always @(posedge clk) begin
+    if (stored && b_column == 4'd15) begin
       set_scale[fill]     <= scale;
       set_saturated[fill] <= saturated;
       set_channel[fill]   <= channel;
@@ -331,7 +361,7 @@ module fit_correlator (
       fit_set <= 1'b0;
       full    <= 2'b00;
     end else begin
-      if (store && store_column == 4'd15) begin
+      if (stored && b_column == 4'd15) begin
         full[fill] <= 1'b1;
         fill       <= ~fill;
       end
@@ -342,12 +372,7 @@ module fit_correlator (
     end
   end
 
-  // Pair read port of the fitted set
-  wire [3:0] pair_low  = {b_pair_index, 1'b0};
-  wire [3:0] pair_high = {b_pair_index, 1'b1};
-
-  assign b_pair = fit_set ? {b_second[pair_high], b_second[pair_low]} : {b_first[pair_high], b_first[pair_low]};
-
+  assign b_set            = fit_set;
   assign window_ready     = full[fit_set];
   assign window_scale     = set_scale[fit_set];
   assign window_saturated = set_saturated[fit_set];

@@ -59,8 +59,12 @@ module fit_engine #(
   wire   [7:0] corr_addr;
   wire         corr_grant;
   wire         window_ready;
-  wire   [2:0] b_pair_index;
-  wire  [35:0] b_pair;
+  wire         b_set;
+  wire         b_write;
+  wire   [5:0] b_write_addr;
+  wire  [63:0] b_write_data;
+  wire  [63:0] b_write_mask;
+  wire         b_write_grant;
   wire   [3:0] window_scale;
   wire         window_saturated;
   wire   [3:0] window_channel;
@@ -87,8 +91,12 @@ module fit_engine #(
     .template_rdata   (template_rdata),
     .window_ready     (window_ready),
     .window_release   (fit_finishing),
-    .b_pair_index     (b_pair_index),
-    .b_pair           (b_pair),
+    .b_set            (b_set),
+    .b_write          (b_write),
+    .b_write_addr     (b_write_addr),
+    .b_write_data     (b_write_data),
+    .b_write_mask     (b_write_mask),
+    .b_write_grant    (b_write_grant),
     .window_scale     (window_scale),
     .window_saturated (window_saturated),
     .window_channel   (window_channel),
@@ -137,8 +145,7 @@ module fit_engine #(
     .scale             (window_scale),
     .window_saturated  (window_saturated),
     .min_gradient      (min_gradient),
-    .b_pair_index      (b_pair_index),
-    .b_pair            (b_pair),
+    .b_set             (b_set),
     .template_read     (fit_template_read),
     .template_addr     (fit_template_addr),
     .template_rdata    (template_rdata),
@@ -282,16 +289,30 @@ module fit_engine #(
   // Factor memory
   // ==========================================================================
 
+  // The fit's own accesses come from registers and go first
+  wire        memory_enable;
+  wire        memory_write;
+  wire  [5:0] memory_addr;
+  wire [63:0] memory_wdata;
+  wire [63:0] memory_wmask;
+
+  assign b_write_grant = b_write && !factor_enable;
+  assign memory_enable = factor_enable | b_write;
+  assign memory_write  = factor_enable ? factor_write : 1'b1;
+  assign memory_addr   = factor_enable ? factor_addr : b_write_addr;
+  assign memory_wdata  = factor_enable ? factor_wdata : b_write_data;
+  assign memory_wmask  = factor_enable ? factor_wmask : b_write_mask;
+
   sram_1p #(
     .ADDR_BITS (6),
     .DATA_BITS (64)
   ) u_factor (
     .clk    (clk_fit),
-    .enable (factor_enable),
-    .write  (factor_write),
-    .addr   (factor_addr),
-    .wdata  (factor_wdata),
-    .wmask  (factor_wmask),
+    .enable (memory_enable),
+    .write  (memory_write),
+    .addr   (memory_addr),
+    .wdata  (memory_wdata),
+    .wmask  (memory_wmask),
     .rdata  (factor_rdata)
   );
 

@@ -232,6 +232,17 @@ module engine_tb;
   end
 
   // ==========================================================================
+  // b waits for the factor port no longer than the next value
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_correlator.store && dut.b_write && !dut.b_write_grant) begin
+      errors = errors + 1;
+      $display("b value overtaken while waiting for the factor port");
+    end
+  end
+
+  // ==========================================================================
   // Trace of one fit
   // ==========================================================================
 

@@ -31,5 +31,10 @@ run 600 6 320 0 0 100
 run 400 7 320 0 30 30
 run 400 8 16 1 20 100
 
+if ! sh tests/engine/units.sh > build/engine/units_regress.log 2>&1; then
+  failures=$((failures + 1))
+fi
+grep -E "errors|UNITS" build/engine/units_regress.log || echo "units: no summary"
+
 echo "failures $failures"
 test "$failures" -eq 0

@@ -42,6 +42,9 @@ def special_windows(generator):
     windows.append((fit.make_window([(0, 4000.0, 0.1), (3, 4000.0, 0.9)], 50, 2.0, 4), 50))
     windows.append((fit.make_window([(2, 60.0, 0.5)], 3000, 1.0, 5), 3000))
     windows.append((fit.make_window([(4, 1000.0, 0.5)], 800, 30.0, 6), 800))
+    # With MIN_GRADIENT 0 this noise window adds and drops one column until the
+    # limit, so the fit returns to an empty active set four times
+    windows.append(([180, 177, 180, 180, 178, 179, 178, 180, 177, 180, 177, 178, 179, 179, 179, 178], 179))
     for seed in range(12):
         windows.append(([generator.randrange(4096) for _ in range(16)], generator.randrange(4096)))
     return windows
