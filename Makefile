@@ -6,10 +6,13 @@
 SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place pictures ci ci-bench ci-flow ci-early ci-floorplan \
-        fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place \
-        top-synth top-floorplan top-power top-place-global top-place \
-        clean-flow
+.SECONDARY:
+.PRECIOUS: build/flow/psd_fit/route.odb
+.PHONY: all rules synth floorplan place pictures ci ci-bench ci-flow ci-early ci-floorplan probe-rules probe-tracks \
+        fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
+        fit-cts fit-route fit-finish fit-views \
+        top-synth top-floorplan top-scan top-power top-place-global top-place \
+        clean-flow FORCE
 
 NUM_CORES ?= 8
 export NUM_CORES
@@ -24,42 +27,106 @@ ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 all: place
 
 # ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# Every stage depends on a stamp that holds the checksums of its inputs and
+# is rewritten only when one of them changes, so that a fresh checkout or a
+# touched file does not rebuild what is already up to date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
 # Manufacturability rules
 # ----------------------------------------------------------------------------
 
 export RULES_DIR := build/rules
 RULES := $(addprefix $(RULES_DIR)/,tracks.tcl reserved.tcl grid.tcl padding.tcl trunk.tcl)
 
-$(RULES) &: flow/rules/make_rules.tcl flow/rules/clock_trunk.tcl
+$(RULES_DIR)/rules.inputs: flow/rules/make_rules.tcl flow/rules/clock_trunk.tcl FORCE
+	$(stamp)
+
+$(RULES) &: $(RULES_DIR)/rules.inputs
 	$(OPENROAD) flow/rules/make_rules.tcl
+
+rules: $(RULES)
 
 # ----------------------------------------------------------------------------
 # Fit partition
 # ----------------------------------------------------------------------------
 
-FIT     := build/flow/psd_fit
-FIT_SDC ?= constraints/psd_fit.sdc
-FIT_RTL := rtl/psd_fit.v $(wildcard rtl/fit_*.v) rtl/sram_1p.v rtl/reset_sync.v rtl/sync_bit.v \
-           rtl/psd_build.vh
-FIT_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psd_fit/config.mk SDC_FILE=$(CURDIR)/$(FIT_SDC)
+FIT      := build/flow/psd_fit
+FIT_SDC  ?= constraints/psd_fit.sdc
+FIT_RTL  := rtl/psd_fit.v $(wildcard rtl/fit_*.v) rtl/sram_1p.v rtl/reset_sync.v rtl/sync_bit.v \
+            rtl/psd_build.vh
+FIT_ORFS  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psd_fit/config.mk SDC_FILE=$(CURDIR)/$(FIT_SDC)
+FIT_YOSYS = build/flow/orfs/results/ihp-sg13g2/psd_fit/base/1_2_yosys.v
+FIT_STAGE = BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) $(OPENROAD)
+STAGE_COMMON := flow/libraries.tcl $(FIT_SDC) $(RULES)
 
-$(FIT)/synth.v: $(FIT_RTL) $(FIT_SDC) flow/psd_fit/config.mk flow/synth.tcl
-	$(FIT_ORFS) clean_synth $(CURDIR)/build/flow/orfs/results/ihp-sg13g2/psd_fit/base/1_2_yosys.v
-	mkdir -p $(FIT)
-	cp build/flow/orfs/results/ihp-sg13g2/psd_fit/base/1_2_yosys.v $@
+# Synthesis
+$(FIT)/synth.inputs: $(FIT_RTL) $(FIT_SDC) flow/psd_fit/config.mk flow/synth.tcl FORCE
+	$(stamp)
+
+$(FIT)/synth.v: $(FIT)/synth.inputs
+	$(FIT_ORFS) clean_synth $(CURDIR)/$(FIT_YOSYS)
+	cp $(FIT_YOSYS) $@
 	cp build/flow/orfs/reports/ihp-sg13g2/psd_fit/base/synth_stat.txt $(FIT)/synth_stat.txt
 
-$(FIT)/%.odb: flow/psd_fit/%.tcl flow/libraries.tcl $(FIT_SDC) $(RULES)
-	BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) $(OPENROAD) $< |& tee $(FIT)/$*.log
+# Layout stages, each from the database before it
+$(FIT)/floorplan.inputs:    $(FIT)/synth.v            flow/psd_fit/floorplan.tcl    $(STAGE_COMMON) FORCE
+	$(stamp)
+$(FIT)/scan.inputs:         $(FIT)/floorplan.odb      flow/psd_fit/scan.tcl         $(STAGE_COMMON) FORCE
+	$(stamp)
+$(FIT)/power.inputs:        $(FIT)/scan.odb           flow/psd_fit/power.tcl        $(STAGE_COMMON) FORCE
+	$(stamp)
+$(FIT)/place_global.inputs: $(FIT)/power.odb          flow/psd_fit/place_global.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+$(FIT)/place.inputs:        $(FIT)/place_global.odb   flow/psd_fit/place.tcl        $(STAGE_COMMON) FORCE
+	$(stamp)
+$(FIT)/cts.inputs:          $(FIT)/place.odb          flow/psd_fit/cts.tcl          $(STAGE_COMMON) FORCE
+	$(stamp)
+$(FIT)/route.inputs:        $(FIT)/cts.odb            flow/psd_fit/route.tcl        $(STAGE_COMMON) FORCE
+	$(stamp)
+$(FIT)/final.inputs:        $(FIT)/route.odb          flow/psd_fit/finish.tcl flow/psd_fit/stream.py \
+                            $(STAGE_COMMON) FORCE
+	$(stamp)
 
-$(FIT)/floorplan.odb:    $(FIT)/synth.v
-$(FIT)/scan.odb:         $(FIT)/floorplan.odb
-$(FIT)/power.odb:        $(FIT)/scan.odb
-$(FIT)/place_global.odb: $(FIT)/power.odb
-$(FIT)/place.odb:        $(FIT)/place_global.odb
+$(FIT)/floorplan.odb $(FIT)/outline.tcl &: $(FIT)/floorplan.inputs
+	$(FIT_STAGE) flow/psd_fit/floorplan.tcl |& tee $(FIT)/floorplan.log
 
-$(FIT)/psd_fit_placed.lef: $(FIT)/place.odb flow/psd_fit/abstract.tcl
-	BUILD_DIR=$(FIT) $(OPENROAD) flow/psd_fit/abstract.tcl |& tee $(FIT)/abstract.log
+$(FIT)/scan.odb $(FIT)/power.odb $(FIT)/place_global.odb $(FIT)/place.odb $(FIT)/cts.odb: \
+$(FIT)/%.odb: $(FIT)/%.inputs
+	$(FIT_STAGE) flow/psd_fit/$*.tcl |& tee $(FIT)/$*.log
+
+# Routing stops with an error after writing route.odb when violations remain
+$(FIT)/route.odb: $(FIT)/route.inputs
+	$(FIT_STAGE) flow/psd_fit/route.tcl |& tee $(FIT)/route.log
+
+$(FIT)/final.odb $(FIT)/final.gds $(FIT)/final.png &: $(FIT)/final.inputs
+	$(FIT_STAGE) flow/psd_fit/finish.tcl |& tee $(FIT)/final.log
+
+# Views, one session a corner; the slow session also writes the abstract
+# and the netlists
+$(FIT)/views.inputs: $(FIT)/final.odb flow/psd_fit/views.tcl $(FIT_SDC) FORCE
+	$(stamp)
+
+$(FIT)/psd_fit_%.lib $(FIT)/final_%.spef &: $(FIT)/views.inputs
+	CORNER=$* $(FIT_STAGE) flow/psd_fit/views.tcl |& tee $(FIT)/views_$*.log
+
+$(FIT)/psd_fit.lef $(FIT)/final.v $(FIT)/final_pg.v: $(FIT)/psd_fit_slow.lib
+
+# Placed abstract and slow timing view for the top's floorplan
+$(FIT)/abstract.inputs: $(FIT)/place.odb flow/psd_fit/abstract.tcl flow/libraries.tcl $(FIT_SDC) FORCE
+	$(stamp)
+
+$(FIT)/psd_fit_placed.lef $(FIT)/psd_fit_placed_slow.lib &: $(FIT)/abstract.inputs
+	$(FIT_STAGE) flow/psd_fit/abstract.tcl |& tee $(FIT)/abstract.log
 
 fit-synth:        $(FIT)/synth.v
 fit-floorplan:    $(FIT)/floorplan.odb
@@ -67,32 +134,49 @@ fit-scan:         $(FIT)/scan.odb
 fit-power:        $(FIT)/power.odb
 fit-place-global: $(FIT)/place_global.odb
 fit-place:        $(FIT)/place.odb
+fit-abstract:     $(FIT)/psd_fit_placed.lef
+fit-cts:          $(FIT)/cts.odb
+fit-route:        $(FIT)/route.odb
+fit-finish:       $(FIT)/final.odb
+fit-views:        $(FIT)/psd_fit_slow.lib $(FIT)/psd_fit_typ.lib $(FIT)/psd_fit_fast.lib
 
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
 
-TOP     := build/flow/psd_top
-TOP_SDC ?= constraints/psd_top.sdc
-TOP_RTL := rtl/psd_top.v $(wildcard rtl/top_*.v) rtl/sram_2p_256x32.v rtl/clock_gate.v $(FIT_RTL)
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psd_top/config.mk SDC_FILE=$(CURDIR)/$(TOP_SDC)
+TOP      := build/flow/psd_top
+TOP_SDC  ?= constraints/psd_top.sdc
+TOP_RTL  := rtl/psd_top.v $(wildcard rtl/top_*.v) rtl/sram_2p_256x32.v rtl/clock_gate.v $(FIT_RTL)
+TOP_ORFS  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psd_top/config.mk SDC_FILE=$(CURDIR)/$(TOP_SDC)
+TOP_YOSYS = build/flow/orfs/results/ihp-sg13g2/psd_top/base/1_2_yosys.v
+TOP_STAGE = BUILD_DIR=$(TOP) FIT_DIR=$(FIT) SDC_FILE=$(TOP_SDC) $(OPENROAD)
+TOP_COMMON := flow/libraries.tcl $(TOP_SDC) $(RULES) $(FIT)/psd_fit_placed.lef
 
-$(TOP)/synth.v: $(TOP_RTL) $(TOP_SDC) flow/psd_top/config.mk flow/synth.tcl
-	$(TOP_ORFS) clean_synth $(CURDIR)/build/flow/orfs/results/ihp-sg13g2/psd_top/base/1_2_yosys.v
-	mkdir -p $(TOP)
-	cp build/flow/orfs/results/ihp-sg13g2/psd_top/base/1_2_yosys.v $@
+$(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) flow/psd_top/config.mk flow/synth.tcl FORCE
+	$(stamp)
+
+$(TOP)/synth.v: $(TOP)/synth.inputs
+	$(TOP_ORFS) clean_synth $(CURDIR)/$(TOP_YOSYS)
+	cp $(TOP_YOSYS) $@
 	cp build/flow/orfs/reports/ihp-sg13g2/psd_top/base/synth_stat.txt $(TOP)/synth_stat.txt
 
-$(TOP)/%.odb: flow/psd_top/%.tcl flow/libraries.tcl $(TOP_SDC) $(RULES) $(FIT)/psd_fit_placed.lef
-	BUILD_DIR=$(TOP) FIT_DIR=$(FIT) SDC_FILE=$(TOP_SDC) $(OPENROAD) $< |& tee $(TOP)/$*.log
+$(TOP)/floorplan.inputs:    $(TOP)/synth.v          flow/psd_top/floorplan.tcl    $(TOP_COMMON) FORCE
+	$(stamp)
+$(TOP)/scan.inputs:         $(TOP)/floorplan.odb    flow/psd_top/scan.tcl         $(TOP_COMMON) FORCE
+	$(stamp)
+$(TOP)/power.inputs:        $(TOP)/scan.odb         flow/psd_top/power.tcl        $(TOP_COMMON) FORCE
+	$(stamp)
+$(TOP)/place_global.inputs: $(TOP)/power.odb        flow/psd_top/place_global.tcl $(TOP_COMMON) FORCE
+	$(stamp)
+$(TOP)/place.inputs:        $(TOP)/place_global.odb flow/psd_top/place.tcl        $(TOP_COMMON) FORCE
+	$(stamp)
 
-$(TOP)/floorplan.odb:    $(TOP)/synth.v
-$(TOP)/power.odb:        $(TOP)/floorplan.odb
-$(TOP)/place_global.odb: $(TOP)/power.odb
-$(TOP)/place.odb:        $(TOP)/place_global.odb
+$(TOP)/%.odb: $(TOP)/%.inputs
+	$(TOP_STAGE) flow/psd_top/$*.tcl |& tee $(TOP)/$*.log
 
 top-synth:        $(TOP)/synth.v
 top-floorplan:    $(TOP)/floorplan.odb
+top-scan:         $(TOP)/scan.odb
 top-power:        $(TOP)/power.odb
 top-place-global: $(TOP)/place_global.odb
 top-place:        $(TOP)/place.odb
@@ -105,32 +189,49 @@ synth:     fit-synth top-synth
 floorplan: fit-floorplan top-floorplan
 place:     fit-place top-place
 
-# Layout pictures
+# Layout pictures. The DEF goes to a folder of its own, because KLayout also
+# reads every LEF that lies beside it.
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-               $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*P_*_c2_bm_bist.lef)
+               $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/, \
+                 RM_IHPSG13_1P_256x48_c2_bm_bist.lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+                 RM_IHPSG13_1P_64x64_c2_bm_bist.lef RM_IHPSG13_2P_256x32_c2_bm_bist.lef)
 
 $(FIT)/place.png: $(FIT)/place.odb flow/picture.tcl flow/picture.py
 	BUILD_DIR=$(FIT) $(OPENROAD) flow/picture.tcl
-	klayout -zz -r flow/picture.py -rd def_file=$(FIT)/place.def -rd png_file=$@ \
-	  -rd lef_files="$(PICTURE_LEFS)"
+	klayout -zz -r flow/picture.py -rd def_file=$(FIT)/picture/place.def -rd png_file=$@ \
+	  -rd width=400 -rd lef_files="$(PICTURE_LEFS)"
 
-pictures: $(FIT)/place.png
+$(TOP)/place.png: $(TOP)/place.odb $(FIT)/psd_fit_placed.lef flow/picture.tcl flow/picture.py
+	BUILD_DIR=$(TOP) $(OPENROAD) flow/picture.tcl
+	klayout -zz -r flow/picture.py -rd def_file=$(TOP)/picture/place.def -rd png_file=$@ \
+	  -rd width=900 -rd lef_files="$(PICTURE_LEFS) $(FIT)/psd_fit_placed.lef"
+
+pictures: $(FIT)/place.png $(TOP)/place.png
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# The floorplan check reads the flow's own settings from the environment
+CHECK_FLOORPLAN = MACRO_PLACE_HALO="20 20" MAX_ROUTING_LAYER=Metal5 CORE_UTILIZATION=52 \
+                  FLOORPLAN_SCAN=stitched $(OPENROAD)
+
 ci-bench:
 	signoff run signoff/psd_fit.toml --only lock,design,bench
 	signoff run signoff/psd_top.toml --only lock,design,bench
 
-ci-flow: $(FIT)/place_global.odb
+# The flow runs through global placement and legalizes, because cells that
+# repair and tie insertion put after global placement sit in the SRAM
+# keep-outs until then.
+ci-flow: $(FIT)/place.odb
 
-ci-early: ci-flow
-	signoff run signoff/psd_fit.toml --early $(FIT)/place_global.odb
+ci-early: $(FIT)/place.odb $(TOP)/synth.v
+	signoff run signoff/psd_fit.toml --early $(FIT)/place.odb
+	signoff run signoff/psd_top.toml --early $(TOP)/synth.v
 
-ci-floorplan: ci-flow
+ci-floorplan: $(FIT)/place.odb $(RULES)
+	$(CHECK_FLOORPLAN) -db $(FIT)/place.odb scripts/check_floorplan.tcl
 
 CI_STEPS := ci-bench ci-flow ci-early ci-floorplan
 
@@ -147,6 +248,13 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Probes that show each rule check failing on a database that breaks it
+probe-rules: $(FIT)/place.odb $(RULES)
+	$(CHECK_FLOORPLAN) -db $(FIT)/place.odb tests/cases/rules/floorplan_probe.tcl
+
+probe-tracks: $(FIT)/final.odb $(RULES)
+	$(OPENROAD) -db $(FIT)/final.odb tests/cases/rules/track_report_probe.tcl
 
 # ----------------------------------------------------------------------------
 # Housekeeping

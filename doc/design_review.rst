@@ -14,8 +14,9 @@ The plan was reviewed before any design work against the requirements alone,
 by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Only faults shown by a failing case are
-kept. A second review of the same kind gave six more cases. Every fix below
-is part of the specification. A covering test is a testbench run, a flow run
+kept. A second review of the same kind gave six more cases, and the changes
+made to the plan during design are listed last. Every fix below is part of the
+specification. A covering test is a testbench run, a flow run
 or one of the project's scripts, and "planned" means that it is not yet in
 place. Each testbench run named here is written, and stays among the open
 items of sign-off until it passes on the full RTL.
@@ -42,8 +43,8 @@ The table below gives the 13 findings of the first review.
      - high
      - The horizon is formed in ``fit_queue`` on ``clk_core``, which sees
        ``ts_frame`` while ``clk_fit`` is stopped.
-     - Testbench run with pulses in one partition only, the others quiet:
-       planned
+     - Testbench run ``queue``, with pulses in partition 2 only for 1,640
+       frames and the other three quiet
    * - 2
      - The horizon ignored records formed and not yet sent. A pile-up window
        with two records moved the horizon past its second record, so a later
@@ -143,7 +144,8 @@ The table below gives the 13 findings of the first review.
      - Readout SRAM pair centred on the trunk root, with ``clk_core`` between
        them.
      - Floorplan check of the top (SRAM pair centred on the root), and the
-       flat insertion delay and skew script (planned)
+       flat clock script ``scripts/clock_flat.tcl`` on the routed top
+       (the top is not yet routed)
 
 3 Second review
 ===============
@@ -184,7 +186,8 @@ The table below gives the six cases of the second review.
        a core reset only through a ``clk_link`` synchroniser, and the link
        side's beat registers use ``rst_link_n`` alone.
      - Testbench runs ``reset_core``, ``reset_link``, ``reset_apb`` and
-       ``reset_all``, and the four-state reset simulation (planned)
+       ``reset_all``, and the four-state reset check
+       ``scripts/reset_xcheck.tcl``
    * - 4
      - After ``rst_apb_n`` alone the APB side forgot an access already passed
        to the core side. Its next request met the old acknowledge and
@@ -210,4 +213,79 @@ The table below gives the six cases of the second review.
      - medium
      - The partition's constraints cover the skew between its two clock pins,
        and the top's trunks are held to that allowance.
-     - Flat timing script across both levels (planned)
+     - Flat clock script ``scripts/clock_flat.tcl``, which times setup and
+       hold and the pin difference across both levels (on the routed top,
+       not yet routed)
+
+4 Changes after the review
+==========================
+
+The plan changed in six places during design. Each change was worked through
+in the same way, with its failing case, and the table below gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With the correlator on the shared lanes, the next window cannot be
+       correlated while the fit holds both lanes. Its correlation then adds to
+       the fit, and the review's worst case exceeds 900 cycles a window.
+     - high
+     - The correlator has a 13 x 16 multiplier of its own and uses the
+       template port only in cycles that the fit leaves free.
+     - Model run ``python3 model/fit.py --worst-case``, and testbench run
+       ``workload`` (``FIGURE fit_cycles``)
+   * - 2
+     - The review's worst case of seven adds and one drop is eight column
+       changes, so it reaches the iteration limit. Its records carry the
+       limit flag, although the fit may have converged.
+     - low
+     - None. The flag marks every fit that used all eight changes, converged
+       or not, and no ninth gradient pass is run, so the fit stays within
+       900 cycles. The rule is stated in the specification, section 4.4.
+     - The engine's unit testbench (flags bit-exact with the model), and
+       testbench run ``pileup``
+   * - 3
+     - The first synthesis (run R01) gave 37,850 logic cells for the
+       partition against 18,000 planned. In the planned outline of 900 um by
+       1,290 um it would start at about 82% utilization instead of 52%.
+     - high
+     - The flow computes the partition outline from the synthesized area at
+       52%, widening the partition where the 2:1 top needs it
+       (specification, section 8.1).
+     - Floorplan check in CI (utilization within two points of 52%)
+   * - 4
+     - The partition is twice its planned size, and the lane count was the
+       named means of sizing it. One lane would save about 8% of the
+       partition (2,985 cells in run R01) and lengthen every fit.
+     - medium
+     - None. ``MAC_LANES`` stays 2, because one lane does not bring the
+       partition near its planned size and three or four lanes do not shorten
+       the fit (specification, section 4.7).
+     - Run R01, and model run
+       ``python3 model/fit.py --worst-case --lanes 1``
+   * - 5
+     - The requirements hold the factor for up to 16 active columns in the
+       64x64 SRAM. The factor keeps eight slots with a row and a column copy
+       of L (64 words), so a 16-column triangle is not stored.
+     - low
+     - None, an open deviation. The eight-change limit keeps the active set
+       at eight columns, so no fit needs more. A 16-column triangle would cost
+       several hundred cells and a slower solve and refactor
+       (specification, section 4.5).
+     - The engine's unit testbench, and testbench run ``pileup``
+       (iteration limits)
+   * - 6
+     - A pulse that starts between two template positions is shared between
+       the neighbouring positions and gives two or more records. This is a
+       property of a fit on a grid of positions, not of noise.
+     - low
+     - None. ``MIN_GRADIENT`` and ``MIN_AMPLITUDE`` keep noise from adding
+       records for pulses on a position (specification, section 2.4).
+     - Testbench run ``pileup`` (one pulse in noise gives one record)

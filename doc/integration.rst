@@ -58,9 +58,9 @@ West        ``apb_*``, ``clk_apb``, ``rst_apb_n`` and ``scan_*``
 ==========  ==================================================================
 
 Inside the top the four partitions are placed R0 in a row, ``u_fit0`` at the
-west, with plain channels of 39.84 um between them. The outline is the
-planning estimate of the specification, section 8.4 (3,800 um by 1,900 um),
-until it is fixed at RTL freeze.
+west, with plain channels of 36 um between them. The outline follows the
+rule of the specification, section 8.4, and is a planning estimate until it
+is fixed at RTL freeze.
 
 3 Supply connection
 ===================
@@ -130,9 +130,10 @@ so every register shifts. ``scan_mode`` bypasses the reset synchronisers, so
 the reset ports reset the block directly during test, and the chip holds all
 three resets high while it shifts. On the first placed partition
 (``make fit-place``, with the RTL of run R01) the four chains held 1,680,
-1,680, 1,680 and 1,677 flip-flops, so a shift of the partition's chains takes
-1,680 cycles, 67.2 us at 25 MHz. The top's three chains and the final lengths
-follow with the stitched top (planned).
+1,680, 1,680 and 1,677 flip-flops, and on the first placed top
+(``make top-place``) chains 16, 17 and 18 held 2,219, 177 and 93. A full shift
+then takes 2,219 cycles, 88.8 us at 25 MHz. The final lengths are given with
+the routed block (planned).
 
 8 Track report
 ==============

@@ -244,7 +244,8 @@ fast and slow templates at eight positions. Column c = 2p + s is position p (0
 to 7) with s = 0 for fast and s = 1 for slow. It has a 13 x 16 multiplier of
 its own and reads the template SRAM only in cycles that the fit leaves free,
 so the next window is correlated while the current fit holds both lanes. It
-keeps two sets of b, one for the window being fitted and one for the next.
+writes the two sets of b, one for the window being fitted and one for the
+next, into free words of the factor SRAM in cycles that the fit leaves free.
 Correlation is not part of the fit's cycle count, and its own count is given
 in section 4.3.
 
@@ -261,12 +262,21 @@ together), in which case the record's iteration-limit bit is set and the last
 feasible amplitudes are returned. The active set therefore holds at most eight
 columns.
 
+With the reset values of ``MIN_GRADIENT`` and ``MIN_AMPLITUDE`` a single pulse
+that starts on a template position gives one record, also in noise, for fast
+fractions of 0.1 to 0.9, 100 to 3,000 counts and noise of 2 counts rms in the
+model's trials. A pulse
+that starts between two positions is shared between the neighbouring
+positions and gives two or more records, because the fit uses a grid of
+positions.
+
 2.5 fit_cholesky
 ----------------
 
 The factor L of the Gram submatrix of the active columns is kept in the 64x64
 SRAM in eight slots, with a row copy and a column copy of each, four 16-bit
-entries to a word (section 4.5). An add appends one row by forward
+entries to a word. The same SRAM holds the two sets of b in its free words
+(section 4.5). An add appends one row by forward
 substitution and the reciprocal square root of the new pivot, which starts as
 soon as the pivot is known. The reciprocal of each diagonal entry is kept with
 its slot, off the substitution loop. A drop frees its slot without moving any
@@ -506,7 +516,7 @@ Instance                   Level    Macro                            Clock      
 u_queue.u_window_low       psd_fit  RM_IHPSG13_1P_256x48_c2_bm_bist  clk_core   Window queue, bits 47:0
 u_queue.u_window_high      psd_fit  RM_IHPSG13_1P_256x48_c2_bm_bist  clk_core   Window queue, bits 95:48
 u_engine.u_template        psd_fit  RM_IHPSG13_1P_256x32_c2_bm_bist  clk_fit    Templates and Gram matrix
-u_engine.u_factor          psd_fit  RM_IHPSG13_1P_64x64_c2_bm_bist   clk_fit    Factor L, eight slots
+u_engine.u_factor          psd_fit  RM_IHPSG13_1P_64x64_c2_bm_bist   clk_fit    Factor L, two sets of b
 u_fifo.u_ram_low           psd_top  RM_IHPSG13_2P_256x32_c2_bm_bist  clk_core,  Readout FIFO, record
                                                                      clk_link   bits 31:0
 u_fifo.u_ram_high          psd_top  RM_IHPSG13_2P_256x32_c2_bm_bist  clk_core,  Readout FIFO, record
@@ -659,6 +669,17 @@ Total                                      5.1 ns
 The skew between any two registers of the block, across both levels, must be
 within 0.7 ns.
 
+Inside the partition the clock tree is built on Metal4 and Metal5 with
+buffers of drive 4 to 16 at up to 200 um apart, because the lower layers' RC
+and the 209 local clock gates otherwise drew long balancing chains. Each
+SRAM's clock pin is taken off the branch of its own read register, at the last
+net at least 0.5 ns (slow corner) ahead of that register. The SRAM then keeps
+its 0.33 ns input hold at the fast corner, and its read path gains that much
+time. On the first clock tree of the partition (``make fit-cts``) the flat clock
+script gives a latest register arrival of 2.216 ns and a spread of 0.483 ns at
+the slow corner, within the partition's 2.6 ns and the 0.7 ns. The figures
+rest on estimated parasitics before routing.
+
 Paths between ``clk_core`` and ``clk_fit`` registers inside a partition see
 the difference between the arrivals at its two clock pins, which the
 partition's own timing cannot know. The partition's constraints therefore add
@@ -722,9 +743,12 @@ Chains         Clock       Registers
 A chain never crosses a clock domain and never ends on the first stage of a
 synchroniser, which must drive only its second stage. ``scan_mode`` routes
 every reset synchroniser's output to its raw reset port, so every register's
-reset comes from a port during test. The flow stitches the chains by
-placement after global placement, and the project's scan shift simulation
-flushes every chain.
+reset comes from a port during test. The RTL leaves ``scan_in`` unused and
+ties ``scan_out`` low. The flow's scan stage replaces every flip-flop by its
+scan cell and connects the test enable of every clock gate to ``scan_en``.
+After global placement it stitches the chains by placement and drives each
+``scan_out`` from the last flip-flop of its chain. The project's scan shift
+simulation flushes every chain.
 
 8 Floorplan and clocking
 ========================
@@ -735,7 +759,7 @@ flushes every chain.
 The partition is tall and narrow, because four partitions in a row and a
 strip above them must fill a 2:1 outline. Its area follows from the planned
 cells and the SRAMs at the starting utilization of 52%, counted as cell and
-SRAM area over the partition's area.
+SRAM area over the core area.
 
 ===============================  ============
 Item                             Area (um2)
@@ -773,7 +797,8 @@ For the planned 18,000 cells this gives 900 um by 1,315.44 um (87 steps). The
 first synthesis of the partition (run R01, two lanes) gave 37,850 logic cells
 with 6,717 flip-flops, about 742,000 um2 of cells with scan flip-flops, twice
 the estimate and mostly in ``fit_active_set``. For that area the rule gives
-1,044 um by 1,829.52 um. The engine is being reduced, so both are the planning
+1,044 um by 1,829.52 um. The reduced engine brings the present RTL to
+1,044 um by 1,769.04 um (``make fit-floorplan``). All three are the planning
 estimate until RTL freeze.
 
 8.2 Partition placement
@@ -781,7 +806,7 @@ estimate until RTL freeze.
 
 The SRAMs are stacked flush with the west edge. The east column beside them
 runs the full height for north-south routing, 283.5 um wide beside the window
-SRAMs and 95.5 um beside the factor SRAM. Over an SRAM only Metal5, which runs
+SRAMs and 95.5 um beside the factor SRAM in a partition 900 um wide. Over an SRAM only Metal5, which runs
 east-west, is free for signals, so nothing crosses an SRAM from south to
 north. Every macro has a halo of 20 um. The bands from south to north are
 given below.
@@ -802,9 +827,9 @@ Band  Contents                        Orientation  Reason
                                                    gap beside it
 ====  ==============================  ===========  =======================================
 
-The ingest band is 120 um high and the queue band 60 um. With the halos and the
-two rows of core margin at each edge, the engine band keeps about 549 um of the
-partition's height, the largest area free of SRAMs, where the lanes and the
+The ingest and queue bands are sized for their own units' cell area at a
+placement density of 60% over the full width. The engine band takes the rest
+of the height, the largest area free of SRAMs, where the lanes and the
 substitution loop sit between the template and factor pins.
 
 8.3 Partition pins
@@ -826,8 +851,9 @@ Scan                            10
 Total                           257
 ==============================  ====
 
-The gap is 95.5 um wide and holds 199 tracks on each of the two layers, so
-the 257 pins take about two thirds of the 398 slots.
+In a partition 900 um wide the gap is 95.5 um wide and holds 199 tracks on
+each of the two layers, so the 257 pins take about two thirds of the 398
+slots. A wider partition widens the gap by the same amount.
 
 8.4 Top outline
 ---------------
@@ -846,11 +872,12 @@ the merge and FIFO logic. Each partition's origin therefore lies on a
 multiple of 0.48 um in x and of 1.68 um in y, so the tracks of both levels
 coincide.
 
-The table below gives the outcome of the rule for the two partition sizes of
-section 8.1. Both are planning estimates until RTL freeze.
+The table below gives the outcome of the rule, worked by hand, for the
+planned cells and for the cell area of run R01. Both are planning estimates
+until the flow computes the outline at RTL freeze.
 
 ===================================  ==================  ==================
-Item                                 18,000 cells        Run R01
+Item                                 18,000 cells        Areas of run R01
 ===================================  ==================  ==================
 Partition                            900 x 1,315.44 um   1,044 x 1,829.52 um
 Partition pitch                      936 um              1,080 um
@@ -872,8 +899,10 @@ is equidistant from the four pins lies at the midpoint of the second and
 third, x + 1.5 (W + 36) east of the first partition's west edge. The die
 centre lies (4W + 3 x 36) / 2 = 2W + 54 um east of that edge, so the root is
 x - W/2 east of the die centre. The root is as far east of the die centre as
-the clock pins are east of their own partition's centre, about 400 um for the
-900 um partition. The readout SRAM pair is centred on the root, with
+the clock pins are east of their own partition's centre. In the first
+floorplan of the top (``make top-floorplan``, partitions 900 um wide) the
+clock pins lie 895 um from the partition's west edge, and the root 445 um east
+of the die centre. The readout SRAM pair is centred on the root, with
 ``clk_core`` between the two macros, so that no SRAM lies under the root.
 
 9 Power grid
@@ -883,7 +912,7 @@ The grid is made of Metal1 rails along the rows, Metal4 and Metal5 straps
 that take the rails up, and TopMetal1 straps running north-south. TopMetal2 is
 left to the chip. The partition's supply pins are its TopMetal1 straps, and
 the top draws its own TopMetal1 straps exactly over them, so the chip's
-TopMetal2 feeds every strap directly. The static drop of 3% is shared out as
+TopMetal2 feeds every strap directly. The static drop of 3% is divided into
 2.0% inside a partition and 1.0% in the top, because the drops of the two
 levels add. The table below gives the partition's grid (``make fit-power``).
 
@@ -904,6 +933,11 @@ The Metal5 straps cross every SRAM and reach its Metal4 supply pins through
 vias. They are 0.90 um wide rather than the 1.0 um that the band allows,
 because the grid generator drops a strap that lies at exactly the 0.24 um
 spacing from the reserved-track obstructions. A 0.90 um strap leaves 0.29 um.
+
+In the top the Metal5 straps are placed in line with those of the
+partitions, so they continue across the channels. Every
+TopMetal1 strap of a partition is covered over its full height by a strap of
+the top on the same net.
 
 9.1 Rails against the reserved tracks
 -------------------------------------
@@ -994,7 +1028,8 @@ pileup          Sixteen triggers in one frame, pile-up with drops, multi-record
                 windows interleaved across partitions, equal stamps, template
                 reads while the engines fit, one pulse in noise giving one
                 record, and programmed ``MIN_GRADIENT`` and ``MIN_AMPLITUDE``.
-queue           Queue overflow in one partition, with ``DROPPED`` counted.
+queue           Queue overflow in one partition, with ``DROPPED`` counted, while
+                the other three stay quiet for the whole run.
 backpressure    Link stalled until the readout FIFO is full, random
                 ``link_ready``, and credits returned while the sending
                 partition's ``clk_fit`` is stopped.
@@ -1014,7 +1049,9 @@ timebase        Loads across the 2^20 and 2^32 wraps, and a backward preset
 ==============  ==================================================================
 
 The fit engine also has a unit testbench that compares its amplitudes, flags
-and ``fit_cycles`` with the model window by window.
+and ``fit_cycles`` with the model window by window. On the present RTL every
+run passes, and ``workload`` reports ``FIGURE fit_cycles`` 690 and
+``FIGURE mac_lanes`` 2.
 
 11.3 Sign-off and scripts
 -------------------------
@@ -1022,17 +1059,20 @@ and ``fit_cycles`` with the model window by window.
 Sign-off runs the ``signoff`` command on both levels. The project's own
 scripts cover what it does not measure, as listed below.
 
-=================================  ===================================================
-Check                              Script
-=================================  ===================================================
-Floorplan and scan targets         Floorplan check on the placed partition, in CI
-Reserved tracks and trunk rule     Track report on each routed level (section 10)
-Failure of both checks above       Probes that break a copy of a database and expect
-                                   the check to fail
-Scan                               Shift simulation through every chain (planned)
-Reset                              Four-state simulation, no control output unknown
-                                   after reset (planned)
-Insertion delay and skew           Flat across both levels, with the 0.10 ns pin
-                                   imbalance of section 6.4 (planned)
-Idle power                         Idle against workload power, 15% limit (planned)
-=================================  ===================================================
+==============================  ===============================  =====================================
+Check                           Script                           Judges
+==============================  ===============================  =====================================
+Floorplan and scan targets      ``scripts/check_floorplan.tcl``  Utilization, keep-outs, pin sides,
+                                                                 macro orientation, chains, layers
+Reserved tracks and trunk rule  ``scripts/track_report.tcl``     Section 10, on each routed level
+Scan                            ``scripts/scan_shift.tcl``       A sequence shifted through every
+                                                                 chain of the netlist
+Reset                           ``scripts/reset_xcheck.tcl``     No control output unknown after
+                                                                 each reset, from an all-X start
+Insertion delay and skew        ``scripts/clock_flat.tcl``       5.1 ns, 0.7 ns and the 0.10 ns pin
+                                                                 difference, flat across both levels
+Idle power                      planned                          Idle against workload power, 15%
+==============================  ===============================  =====================================
+
+Each script has a probe in the test cases that breaks a copy of its input and
+expects the script to fail.

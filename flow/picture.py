@@ -43,5 +43,7 @@ for index in layout.layer_indexes():
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 
+# The height follows the die's aspect
+box = view.cellview(0).cell.dbbox()
 view.zoom_fit()
-view.save_image(png_file, int(width), int(height))
+view.save_image(png_file, int(width), int(int(width) * box.height() / box.width()))

@@ -4,4 +4,5 @@
 # ============================================================================
 
 read_db $::env(BUILD_DIR)/place.odb
-write_def $::env(BUILD_DIR)/place.def
+file mkdir $::env(BUILD_DIR)/picture
+write_def $::env(BUILD_DIR)/picture/place.def

@@ -43,6 +43,9 @@ foreach pin [all_registers -clock_pins] {
 # The kit's Liberty allows a fanout of 8 on every net, clock nets too, so
 # clusters hold 8 sinks at most. The builder finds no layout for its dummy
 # loads with two corners loaded (CTS-0118), so it balances without them.
+# Its double-spaced rule on 461 clock nets made the global router drop the
+# rule net by net, with a full set of congestion passes each (GRT-0273), so
+# the branches take the default rule.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_wire_rc -clock -layer Metal4
 repair_clock_inverters
@@ -56,6 +59,7 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter 100 \
   -distance_between_buffers      200 \
   -dont_use_dummy_load \
+  -apply_ndr                     none \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -67,10 +71,10 @@ clock_tree_synthesis \
 # path (5.3 ns from clock to data) gains the lead, and the SRAM's input hold
 # times (about 0.33 ns at the fast corner) are met without delay cells.
 proc latest_rise {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  sta::vertex_worst_arrival_path $vertex max
+  # Clock pins get their arrivals only from a full search
+  worst_slack -max
   set latest 0.0
-  set paths [$vertex path_iterator rise max]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set latest [expr {max($latest, [[$paths next] arrival])}]
   }
@@ -142,8 +146,11 @@ report_tns -min -digits 3         >> $report
 
 source $::env(RULES_DIR)/padding.tcl
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -verbose
-repair_timing -hold -hold_margin 0.10 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -verbose
+
+# Hold is met even where setup still fails, because a setup miss is mended
+# later and a hold miss is not.
+repair_timing -hold -hold_margin 0.10 -allow_setup_violations -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -62,19 +62,47 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The width is the factor SRAM, its halo and the north pin gap. The height
-# gives the specification's 52% starting utilization, in whole steps of
-# 15.12 um, where rows (3.78 um) and reserved Metal5 tracks (1.68 um) meet,
-# so that both grids continue at the top.
-set row_height  3.78
-set grid_step   15.12
-set utilization 0.52
-set core_margin [expr {2 * $row_height}]
-set die_width   900.00
-set core_height [expr {($cell_area + $macro_area) / $utilization / $die_width}]
-set die_height  [expr {ceil(($core_height + 2 * $core_margin) / $grid_step) * $grid_step}]
+# The core holds the cells and SRAMs at the specification's 52% starting
+# utilization. The width is at least the factor SRAM, its halo and the north
+# pin gap (900 um), and is one channel (36 um) short of a whole number of
+# TopMetal1 strap periods (72 um), so that the partitions stand a whole
+# number of periods apart at the top. It grows until the partition fits
+# the 2:1 top: four partitions, three channels and two margins of at least
+# a channel wide, half that high, less a south band of four rows and a
+# north strip of 280 um for the readout SRAMs, their halo and the merge
+# band. The height is a whole number of 15.12 um steps, where rows (3.78
+# um) and reserved Metal5 tracks (1.68 um) meet.
+set row_height   3.78
+set grid_step    15.12
+set utilization  0.52
+set strap_period 72.0
+set channel      36.0
+set south_band   [expr {4 * $row_height}]
+set north_strip  280.0
+set core_margin  [expr {2 * $row_height}]
+set core_area    [expr {($cell_area + $macro_area) / $utilization}]
+
+set die_width [expr {ceil((900.0 + $channel) / $strap_period) * $strap_period - $channel}]
+while {1} {
+  set die_height [expr {ceil(($core_area / $die_width + 2 * $core_margin) / $grid_step) * $grid_step}]
+  set top_height [expr {(4 * $die_width + 5 * $channel) / 2}]
+  if {$die_height <= $top_height - $south_band - $north_strip} {
+    break
+  }
+  set die_width [expr {$die_width + $strap_period}]
+}
 puts [format "outline: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um" \
   $cell_area $macro_area $die_width $die_height]
+
+set outline [open $build_dir/outline.tcl w]
+puts $outline "# Written by flow/psd_fit/floorplan.tcl from the synthesized netlist"
+puts $outline [format "set fit_cell_area   %.0f" $cell_area]
+puts $outline [format "set fit_sram_area   %.0f" $macro_area]
+puts $outline [format "set fit_utilization %.2f" $utilization]
+puts $outline [format "set fit_die_width   %.2f" $die_width]
+puts $outline [format "set fit_die_height  %.2f" $die_height]
+puts $outline [format "set fit_channel     %.2f" $channel]
+close $outline
 
 initialize_floorplan \
   -site      CoreSite \
@@ -112,15 +140,14 @@ proc rows_up {y} {
 
 # Bands from south to north: ingest, window (MX), queue, window (R0),
 # template (MX), engine, factor (R0) at the top of the core. Each SRAM has a
-# 20 um halo, and its pins face the band that reads it.
-# Ingest and queue bands are sized for their own units at the placement
-# density, over the full width.
+# 20 um halo, and its pins face the band that reads it. The ingest and
+# queue bands are sized for their own units at the placement density.
 set halo          20.0
 set density       0.60
 set ingest_height [expr {[dict get $unit_area u_ingest] / $density / $die_width}]
 set queue_height  [expr {[dict get $unit_area u_queue] / $density / $die_width}]
-set sram_height   [expr {[[[lindex $window 0] getMaster] getHeight] / 1000.0}]
-set factor_height [expr {[[$factor getMaster] getHeight] / 1000.0}]
+set sram_height   [expr {[[[lindex $window 0] getMaster] getHeight] / double($dbu)}]
+set factor_height [expr {[[$factor getMaster] getHeight] / double($dbu)}]
 
 set window_low_y  [rows_up [expr {$core_margin + $ingest_height + $halo}]]
 set window_high_y [rows_up [expr {$window_low_y + $sram_height + 2 * $halo + $queue_height}]]
@@ -132,11 +159,22 @@ place_macro -macro_name [[lindex $window 1] getName] -location [list 0 $window_h
 place_macro -macro_name [$template getName]          -location [list 0 $template_y]    -orientation MX -exact
 place_macro -macro_name [$factor getName]            -location [list 0 $factor_y]      -orientation R0 -exact
 
+# Fixed for placement
 foreach inst [concat $window $template $factor] {
   $inst setPlacementStatus FIRM
 }
 
+# The keep-out holds for global placement too, which does not read the cut
+# rows, so each SRAM and its halo is also a hard placement blockage.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+foreach inst [concat $window $template $factor] {
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {max([$box xMin] / double($dbu) - $halo, 0.0)}] \
+    [expr {max([$box yMin] / double($dbu) - $halo, 0.0)}] \
+    [expr {min([$box xMax] / double($dbu) + $halo, $die_width)}] \
+    [expr {min([$box yMax] / double($dbu) + $halo, $die_height)}]]
+}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -163,7 +201,7 @@ foreach name $adc_pins {
 
 # Every other port leaves by the north gap beside the factor SRAM, on
 # Metal2 and Metal4.
-set gap_west [expr {[[$factor getBBox] xMax] / 1000.0 + $halo}]
+set gap_west [expr {[[$factor getBBox] xMax] / double($dbu) + $halo}]
 set north_pins [lmap port [get_ports *] {
   set name [get_name $port]
   if {[string match adc_* $name]} continue

@@ -43,8 +43,10 @@ foreach inst [$block getInsts] {
     set factor $inst
   }
 }
-set gap_west [expr {[[$factor getBBox] xMax] / 1000.0 + 20.0}]
-set die_east [expr {[[$block getDieArea] xMax] / 1000.0}]
+set halo     20.0
+set dbu      [$block getDbUnitsPerMicron]
+set gap_west [expr {[[$factor getBBox] xMax] / double($dbu) + $halo}]
+set die_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set north_pins [lmap port [get_ports *] {
   set name [get_name $port]
   if {[string match adc_* $name]} continue

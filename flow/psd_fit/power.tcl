@@ -94,4 +94,26 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 
 pdngen
 
+# pdngen makes a pin wherever a rail or strap meets the die edge. Only the
+# TopMetal1 straps are the partition's supply pins, so each supply pin is
+# made again from those alone.
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  set straps [list]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] eq $topmetal1} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  foreach strap $straps {
+    odb::dbBox_create $pin $topmetal1 {*}$strap
+  }
+  $pin setPlacementStatus FIRM
+}
+
 write_db $build_dir/power.odb

@@ -50,15 +50,22 @@ check_placement -verbose
 # Global route
 # ----------------------------------------------------------------------------
 
-# Metal2 is crowded by pin access and slows detailed routing, so it keeps a
-# third of its tracks for that. Metal5 has already lost every fourth track
-# to the reserved obstructions, which the router counts by itself.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal2 is crowded by pin access and slows detailed routing, so it keeps
+# part of its tracks for that. The queue band between the window SRAMs sends
+# all its traffic east through Metal3 and Metal5, which overflowed at the
+# band's east end with more held back. Metal5 has already lost every fourth
+# track to the reserved obstructions, which the router counts by itself.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.00
 
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -verbose
+# The SRAM halos already keep cells away from the macro edges, and the
+# router's default extra GCell of blockage around each SRAM closed the
+# channels beside them.
+grt::set_macro_extension 0
+
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -71,7 +78,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.08 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -verbose
+repair_timing -hold -hold_margin 0.08 -allow_setup_violations -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_timing.rpt
