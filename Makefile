@@ -230,8 +230,8 @@ ci-early: $(FIT)/place.odb $(TOP)/synth.v
 	signoff run signoff/psd_fit.toml --early $(FIT)/place.odb
 	signoff run signoff/psd_top.toml --early $(TOP)/synth.v
 
-ci-floorplan: $(FIT)/place.odb $(RULES)
-	$(CHECK_FLOORPLAN) -db $(FIT)/place.odb scripts/check_floorplan.tcl
+ci-floorplan: $(FIT)/place.odb $(FIT)/power.odb $(RULES)
+	START_DB=$(FIT)/power.odb $(CHECK_FLOORPLAN) -db $(FIT)/place.odb scripts/check_floorplan.tcl
 
 CI_STEPS := ci-bench ci-flow ci-early ci-floorplan
 

@@ -142,6 +142,30 @@ foreach inst [$block getInsts] {
 }
 check [expr {$unplaced == 0}] "every instance placed ($unplaced unplaced)"
 
+# Starting utilization is the floorplan's: placement adds repair and port
+# buffers and ties, so a placed database is judged against its own start
+# when START_DB names it (the scan-replaced netlist before placement).
+set start_db [setting START_DB ""]
+if {$start_db ne ""} {
+  if {![file readable $start_db]} {
+    fail "start database $start_db cannot be read"
+  }
+  set start [odb::dbDatabase_create]
+  odb::read_db $start $start_db
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [[[$start getChip] getBlock] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[is_macro $inst]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![is_physical_only $master]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  puts "check_floorplan: note  starting utilization taken from $start_db"
+}
+
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set utilization_text [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \

@@ -58,7 +58,6 @@ proc strap_centres {master net} {
 
 set power_straps  [strap_centres $partition VDD]
 set strap_period  [expr {([lindex $power_straps 1] - [lindex $power_straps 0]) / double($dbu)}]
-set first_strap   [expr {[lindex $power_straps 0] / double($dbu)}]
 set fit_pitch     [expr {ceil($fit_width / $strap_period) * $strap_period}]
 set channel       [expr {$fit_pitch - $fit_width}]
 if {$channel > 40.0} {
@@ -73,16 +72,19 @@ if {$channel > 40.0} {
 # tracks. Its width is four partitions, three channels and two margins,
 # with each margin at least a channel and on the 0.48 um site grid. It is
 # tall enough for four rows of ADC port buffers under the partitions, and the
-# north strip for the readout SRAMs, their halo and the merge band.
-set row_height   3.78
-set grid_step    15.12
-set site_width   0.48
-set halo         20.0
-set rail_gap     1.0
-set fit_y        [expr {ceil((5 * $row_height + $rail_gap) / 1.68) * 1.68}]
-set sram_height  [expr {[[$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] getHeight] / double($dbu)}]
-set strip_height [expr {$sram_height + $halo + 120.0}]
-set row_width    [expr {4 * $fit_width + 3 * $channel}]
+# north strip for the readout SRAMs, their halo and the merge band. The
+# partitions stand on the reserved-track pitch, a micron clear of the last
+# buffer row.
+set row_height     3.78
+set grid_step      15.12
+set site_width     0.48
+set reserved_pitch 1.68
+set halo           20.0
+set rail_gap       1.0
+set fit_y          [expr {ceil((5 * $row_height + $rail_gap) / $reserved_pitch) * $reserved_pitch}]
+set sram_height    [expr {[[$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] getHeight] / double($dbu)}]
+set strip_height   [expr {$sram_height + $halo + 120.0}]
+set row_width      [expr {4 * $fit_width + 3 * $channel}]
 
 set steps [expr {int(ceil(($row_width + 2 * $channel) / (2 * $grid_step)))}]
 while {1} {

@@ -94,9 +94,10 @@ foreach chain [lsort -integer [dict keys $flops]] {
 
   # No chain may end on a synchroniser's first stage, which the port
   # would then read directly
-  if {[string match *stage1* [[lindex $members end 2] getName]]} {
-    set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
+  for {set last [expr {[llength $members] - 1}]} {$last > 0} {incr last -1} {
+    if {![string match *stage1* [[lindex $members $last 2] getName]]} break
   }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach member $members {

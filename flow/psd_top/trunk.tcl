@@ -24,8 +24,6 @@ set_routing_layers -signal Metal2-Metal5
 # root along the same arm to a branch point midway between two partitions,
 # then down the same half arm to the partition pin.
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set db    [ord::get_db]
 
 set partitions [list]
 foreach inst [$block getInsts] {
