@@ -218,8 +218,8 @@ CHECK_FLOORPLAN = MACRO_PLACE_HALO="20 20" MAX_ROUTING_LAYER=Metal5 CORE_UTILIZA
                   FLOORPLAN_SCAN=stitched $(OPENROAD)
 
 ci-bench:
-	signoff run signoff/psd_fit.toml --only lock,design,bench
-	signoff run signoff/psd_top.toml --only lock,design,bench
+	signoff run signoff/psd_fit.toml --only lock,design,bench,mutants
+	signoff run signoff/psd_top.toml --only lock,design,bench,mutants
 
 # The flow runs through global placement and legalizes, because cells that
 # repair and tie insertion put after global placement sit in the SRAM

@@ -577,7 +577,7 @@ module psd_tb;
   // A core reset ends the segment: what follows on the link must be records in order
   function automatic void sb_core_reset();
     sb_closing = 1'b1;
-    sb_close_until = $realtime + 8 * LINK_PERIOD;
+    sb_close_until = $realtime + 4 * LINK_PERIOD;
   endfunction
 
   function automatic void sb_link_reset();
@@ -1336,6 +1336,7 @@ module psd_tb;
   task automatic test_apb();
     logic [31:0] data;
     logic [31:0] value;
+    logic [31:0] written [0:31];
     start_run();
 
     // Templates right after reset, with no window and clk_fit stopped
@@ -1378,12 +1379,14 @@ module psd_tb;
       for (int k = CFG_TRIGGERS; k <= CFG_QUEUE_LEVEL; k++)
         apb_check(cfg(p, k), 0, "counter after reset");
       for (int c = 0; c < 16; c++) begin
-        value = $urandom();
-        apb_write(cfg(p, CFG_PEDESTAL + c), value);
-        apb_check(cfg(p, CFG_PEDESTAL + c), value & 32'hFFF, "PEDESTAL");
-        value = $urandom();
-        apb_write(cfg(p, CFG_THRESHOLD + c), value);
-        apb_check(cfg(p, CFG_THRESHOLD + c), value & 32'hFFF, "THRESHOLD");
+        written[c] = $urandom();
+        apb_write(cfg(p, CFG_PEDESTAL + c), written[c]);
+        written[16 + c] = $urandom();
+        apb_write(cfg(p, CFG_THRESHOLD + c), written[16 + c]);
+      end
+      for (int c = 0; c < 16; c++) begin
+        apb_check(cfg(p, CFG_PEDESTAL + c), written[c] & 32'hFFF, "PEDESTAL");
+        apb_check(cfg(p, CFG_THRESHOLD + c), written[16 + c] & 32'hFFF, "THRESHOLD");
       end
       value = $urandom();
       apb_write(cfg(p, CFG_MIN_GRADIENT), value);
@@ -1600,9 +1603,10 @@ module psd_tb;
       apb_check(REG_INTERNAL, 0, "TIMEBASE_INTERNAL after a core reset");
       ready_mode = 2;
       ready_percent = 30 + 10 * k;
-      configure(0);
-      play(0);
-      repeat ($urandom_range(1500, 100)) @(posedge clk_core);
+      configure(1);
+      sb_begin(1);
+      start_frames(1);
+      repeat ($urandom_range(4000, 300)) @(posedge clk_core);
       core_reset_assert();
       #(10 * core_period);
       stop_frames();
@@ -1715,10 +1719,44 @@ module psd_tb;
   endtask
 
   task automatic test_reset_apb();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
     real start;
     int duration;
     start_run();
     load_templates(4'hF, 1'b0);
+
+    // A read of partition 0 that meets the template port busy with the
+    // correlation of a window just taken by an idle engine, rst_apb_n while
+    // it waits, then a write to partition 1: the write must be performed,
+    // and the read's answer must never complete it
+    configure(1);
+    sb_begin(1);
+    start_frames(1);
+    for (int k = 0; k < 16; k++) begin
+      wait_frame_index(seg_mark(1, 0) + seg_mark(1, 1) * k + 12);
+      repeat (4 * k) @(posedge clk_core);
+      fork
+        apb_access(1'b0, cfg(0, CFG_TEMPLATE + 30 + k), 0, data, error, aborted);
+        begin
+          #(2 * APB_PERIOD + 20.0);
+          apb_reset(APB_RESET_NS);
+        end
+      join
+      if (!aborted && (error || data !== template_word[30 + k]))
+        fail($sformatf("read of TEMPLATE[%0d] across an APB reset returned %h", 30 + k, data));
+      value = $urandom();
+      apb_access(1'b1, cfg(1, CFG_TEMPLATE + 60 + k), value, data, error, aborted);
+      if (error || aborted) fail("first access after an APB reset failed");
+      apb_check(cfg(1, CFG_TEMPLATE + 60 + k), value, "TEMPLATE written after an APB reset");
+      apb_check(cfg(1, CFG_TEMPLATE + 40), template_word[40], "read after an APB reset");
+      apb_write(cfg(1, CFG_TEMPLATE + 60 + k), template_word[60 + k]);
+    end
+    wait_segment_frames();
+    drain(100000);
+    check_counters(1, 4'hF);
 
     // Records keep flowing through every APB reset
     ready_mode = 2;
@@ -1774,11 +1812,12 @@ module psd_tb;
     for (int k = 0; k < 5; k++) begin
       ready_mode = 2;
       ready_percent = 20 + 15 * k;
-      configure(0);
-      play(0);
+      configure(1);
+      sb_begin(1);
+      start_frames(1);
       fork
         begin
-          repeat ($urandom_range(1200, 50)) @(posedge clk_core);
+          repeat ($urandom_range(4000, 300)) @(posedge clk_core);
           #($urandom_range(70, 0) * 0.1);
           fork
             begin

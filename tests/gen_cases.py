@@ -199,6 +199,17 @@ def limited(rng):
                   lambda p, r, recs: r["limit"] and not r["saturated"])
 
 
+def limit_on_drop(rng):
+    for _ in range(20000):
+        pulses = [(0.0, rng.uniform(500, 3800), rng.uniform(0.0, 1.0)),
+                  (rng.choice([0.5, 1.5, 2.5, 3.5]), rng.uniform(100, 3800), rng.uniform(0.0, 1.0))]
+        raw = window_samples(100, 8, pulses)
+        result = fit.fit_window(raw, 97, IMAGE, fit.DEFAULT_MIN_GRADIENT)
+        if result["limit"] and result["changes"][-1][0] == "drop" and max(raw) < 4095:
+            return pulses
+    raise RuntimeError("no window that ends on a drop at the limit")
+
+
 # ============================================================================
 # Segments
 # ============================================================================
@@ -262,6 +273,9 @@ def segment_pileup(rng):
             pulses = limited(rng) if number == 2 else drop_heavy(rng)
             builder.event(CHANNELS * partition + channel, trigger, pulses)
 
+    # The eighth change a drop
+    builder.event(3 * CHANNELS + 12, 100, limit_on_drop(rng))
+
     # A clipped sample, and a long tail that triggers again right after the window
     builder.event(11, 30, [(0.0, 4200.0, 0.5)])
     builder.event(CHANNELS + 11, 30, [(0.0, 2500.0, 0.05)])
@@ -273,6 +287,10 @@ def segment_noise(rng):
     # drawn again until its window gives exactly one record
     lanes = [(number * 21 + 5) % LANES for number in range(16)]
     pulses = {lane: [(0.0, rng.uniform(150, 1500), rng.uniform(0.3, 0.8))] for lane in lanes}
+
+    # Pulses under 128 counts, where the window is scaled up
+    for lane in lanes[::5]:
+        pulses[lane] = [(0.0, rng.uniform(85, 115), rng.uniform(0.4, 0.8))]
     for _ in range(50):
         segment = new_segment(220, noise_amplitude=5, noise_seed=37, threshold=60)
         builder = Builder(segment)
@@ -287,13 +305,16 @@ def segment_noise(rng):
             segment.windows = None
             return segment
         for lane in set(again):
-            pulses[lane] = [(0.0, rng.uniform(150, 1500), rng.uniform(0.3, 0.8))]
+            if lanes.index(lane) % 5 == 0:
+                pulses[lane] = [(0.0, rng.uniform(85, 115), rng.uniform(0.4, 0.8))]
+            else:
+                pulses[lane] = [(0.0, rng.uniform(150, 1500), rng.uniform(0.3, 0.8))]
     raise RuntimeError("noise windows with one record not found")
 
 
 def segment_limits(rng):
     gradient = [2000, fit.DEFAULT_MIN_GRADIENT, 120, fit.DEFAULT_MIN_GRADIENT]
-    amplitude = [fit.DEFAULT_MIN_AMPLITUDE, 6000, 4, fit.DEFAULT_MIN_AMPLITUDE]
+    amplitude = [fit.DEFAULT_MIN_AMPLITUDE, 6000, 4, 60000]
     segment = new_segment(160, noise_amplitude=3, noise_seed=41,
                           min_gradient=gradient, min_amplitude=amplitude)
     builder = Builder(segment)
@@ -359,6 +380,12 @@ def segment_short(rng):
     return clean(40, events, lambda number: three_records(rng))
 
 
+def segment_burst(rng):
+    # Four windows a partition at once, so that the engine holds two
+    events = [(CHANNELS * p + c, 8 + c, drop_heavy(rng)) for p in range(PARTITIONS) for c in range(4)]
+    return clean(50, events, lambda number: drop_heavy(rng))
+
+
 def segment_stream(rng):
     segment = new_segment(1240)
     builder = Builder(segment)
@@ -384,6 +411,14 @@ def segment_busy(rng):
     segment = clean(700, events, lambda number: drop_heavy(rng) if number < 40 else single(rng),
                     lanes=list(range(CHANNELS)) + list(range(2 * CHANNELS, 3 * CHANNELS)))
     segment.marks = [30]
+    return segment
+
+
+def segment_lone(rng):
+    # Windows of partition 0 far apart, each met by an idle engine
+    events = [(number % CHANNELS, 8 + 40 * number, single(rng)) for number in range(16)]
+    segment = clean(680, events, lambda number: single(rng), lanes=range(CHANNELS))
+    segment.marks = [8, 40]
     return segment
 
 
@@ -506,10 +541,10 @@ def main():
         "queue":        [segment_queue()],
         "backpressure": [segment_stall(rng), segment_credits(rng)],
         "apb":          [segment_small(rng)],
-        "reset_core":   [segment_short(rng)],
+        "reset_core":   [segment_short(rng), segment_burst(rng)],
         "reset_link":   [segment_stream(rng)],
-        "reset_apb":    [segment_busy(rng)],
-        "reset_all":    [segment_short(rng)],
+        "reset_apb":    [segment_busy(rng), segment_lone(rng)],
+        "reset_all":    [segment_short(rng), segment_burst(rng)],
         "timebase":     [segment_across(rng, 30), segment_across(rng, 30), segment_preset(rng)],
     }
     for name, segments in runs.items():
