@@ -8,10 +8,10 @@ SHELL       := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PRECIOUS: build/flow/psd_fit/route.odb
-.PHONY: all rules synth floorplan place pictures ci ci-bench ci-flow ci-early ci-floorplan probe-rules probe-tracks \
+.PHONY: all rules synth floorplan place pictures ci ci-bench ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
         fit-cts fit-route fit-finish fit-views \
-        top-synth top-floorplan top-scan top-power top-place-global top-place \
+        top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
         clean-flow FORCE
 
 NUM_CORES ?= 8
@@ -81,7 +81,7 @@ $(FIT)/synth.v: $(FIT)/synth.inputs
 # Layout stages, each from the database before it
 $(FIT)/floorplan.inputs:    $(FIT)/synth.v            flow/psd_fit/floorplan.tcl    $(STAGE_COMMON) FORCE
 	$(stamp)
-$(FIT)/scan.inputs:         $(FIT)/floorplan.odb      flow/psd_fit/scan.tcl         $(STAGE_COMMON) FORCE
+$(FIT)/scan.inputs:         $(FIT)/floorplan.odb      flow/psd_fit/scan.tcl flow/scan_swap.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/power.inputs:        $(FIT)/scan.odb           flow/psd_fit/power.tcl        $(STAGE_COMMON) FORCE
 	$(stamp)
@@ -162,13 +162,16 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 
 $(TOP)/floorplan.inputs:    $(TOP)/synth.v          flow/psd_top/floorplan.tcl    $(TOP_COMMON) FORCE
 	$(stamp)
-$(TOP)/scan.inputs:         $(TOP)/floorplan.odb    flow/psd_top/scan.tcl         $(TOP_COMMON) FORCE
+$(TOP)/scan.inputs:         $(TOP)/floorplan.odb    flow/psd_top/scan.tcl flow/scan_swap.tcl $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/power.inputs:        $(TOP)/scan.odb         flow/psd_top/power.tcl        $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/place_global.inputs: $(TOP)/power.odb        flow/psd_top/place_global.tcl $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/place.inputs:        $(TOP)/place_global.odb flow/psd_top/place.tcl        $(TOP_COMMON) FORCE
+	$(stamp)
+
+$(TOP)/trunk.inputs:        $(TOP)/place.odb        flow/psd_top/trunk.tcl        $(TOP_COMMON) FORCE
 	$(stamp)
 
 $(TOP)/%.odb: $(TOP)/%.inputs
@@ -180,6 +183,7 @@ top-scan:         $(TOP)/scan.odb
 top-power:        $(TOP)/power.odb
 top-place-global: $(TOP)/place_global.odb
 top-place:        $(TOP)/place.odb
+top-trunk:        $(TOP)/trunk.odb
 
 # ----------------------------------------------------------------------------
 # Both levels
@@ -210,6 +214,24 @@ $(TOP)/place.png: $(TOP)/place.odb $(FIT)/psd_fit_placed.lef flow/picture.tcl fl
 pictures: $(FIT)/place.png $(TOP)/place.png
 
 # ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+
+# The partition goes to GDS and is signed off first, since the top reads its
+# views. The top's clock tree, routing and finishing stages are not written
+# yet, so this target stops there with a failure rather than a partial pass.
+signoff: fit-finish fit-views
+	signoff run signoff/psd_fit.toml
+	openroad -no_init -exit -db $(FIT)/final.odb scripts/track_report.tcl
+	SCAN_TOP=psd_fit SCAN_DB=$(FIT)/final.odb openroad -no_init -exit scripts/scan_shift.tcl
+	CLOCK_DB=$(FIT)/final.odb openroad -no_init -exit scripts/clock_flat.tcl
+	klayout -b -r scripts/gds_check.py -rd gds=$(FIT)/final.gds
+	tclsh scripts/reset_xcheck.tcl
+	$(MAKE) --no-print-directory top-trunk
+	@echo "signoff: the top's clock tree, routing and finishing stages are not written yet" >&2
+	@false
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -233,7 +255,10 @@ ci-early: $(FIT)/place.odb $(TOP)/synth.v
 ci-floorplan: $(FIT)/place.odb $(FIT)/power.odb $(RULES)
 	START_DB=$(FIT)/power.odb $(CHECK_FLOORPLAN) -db $(FIT)/place.odb scripts/check_floorplan.tcl
 
-CI_STEPS := ci-bench ci-flow ci-early ci-floorplan
+ci-xcheck:
+	tclsh scripts/reset_xcheck.tcl
+
+CI_STEPS := ci-bench ci-xcheck ci-flow ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \

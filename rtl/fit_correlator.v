@@ -45,6 +45,7 @@ module fit_correlator (
   localparam STATE_WORDS  = 2'd3;
 
   reg   [1:0] state;
+  wire        stored;
   reg  [11:0] raw          [0:15];
   reg  [11:0] pedestal;
   reg   [3:0] channel;
@@ -321,7 +322,7 @@ module fit_correlator (
 
   // One value waits for a free factor port cycle. Values come every 32
   // cycles at most and the fit never holds the port that long.
-  wire stored = b_write && b_write_grant;
+  assign stored = b_write && b_write_grant;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
