@@ -30,14 +30,15 @@ constraints of commit `8a4bc34`; each names the run that made it.
 | Partition starting utilization | 52% | 51.6% (outline 1,044 x 1,769.04 um) | `make ci-floorplan` |
 | Channels between partitions | <= 40 um | 36 um | `make top-place` |
 | Top outline | 2:1 | 4,384.80 x 2,192.40 um | `make top-floorplan` |
-| Insertion delay to any flop | <= 5.1 ns | inside the partition 2.33 ns at slow (budget 2.6 ns); top not built | `make fit-cts` (estimate, placement parasitics) |
-| Skew | <= 0.7 ns | partition 0.38 ns per clock; top not built | `make fit-cts` |
+| Insertion delay to any flop | <= 5.1 ns | inside the partition 2.368 ns at slow (its share 2.6 ns); top's own tree not built | `make fit-cts`, R03 (estimate, placement parasitics) |
+| Skew | <= 0.7 ns | partition registers 0.33 ns (clk_core), 0.26 ns (clk_fit); top not built | `make fit-cts`, R03 |
+| Hold, fast corner | >= 0 | partition +0.070 ns after CTS repair (estimate) | `make fit-cts`, R03 |
 | clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | 0.079 ns on the trunks (estimate) | `make top-place` trunk stage |
 | Reserved Metal5 tracks, trunk rule | 0 shapes, 0 faults | 0 and 0 on the placed partition; routed levels not run | `scripts/track_report.tcl` |
 | Idle power | <= 15% of workload | not measured | `scripts/idle_power.tcl` |
 | Static IR drop | 2.0% partition, 1.0% top | not measured | sign-off, not run |
 | Testbench | every run passes | 11 of 11 at both levels | `make ci-bench` |
-| Mutants | 85% of 30, 70% of 20 | `psd_fit` pass; `psd_top` 26 of 30 and 14 of 20 | `make ci-bench` |
+| Mutants | 85% of 30, 70% of 20 | pass at both levels; survivors listed below | `make ci-bench` |
 
 ## Building and testing
 
@@ -79,4 +80,13 @@ are:
   and can give two records.
 - The project's own scripts for idle power, flat insertion and skew, scan
   shift and the GDS check exist but have no routed database to judge yet.
-- RTL freeze and coverage in CI are not yet declared.
+- Mutant survivors have no better test yet: at `psd_top` six in control
+  logic (96, 98, 101, 103, 111, 112) and at `psd_fit` four (91, 94, 100, 104)
+  and three over all modules. Mutant 98 (the bridge's core-idle flag) is not
+  reachable with the present timing, because a partition access always ends
+  before the APB side leaves its minimum-length reset.
+- The idle power report does not yet fail when few pins get activity, and
+  Verilator stops with an internal error when it traces the gate-level
+  netlist, so no idle figure exists.
+- RTL freeze and coverage in CI are not yet declared. The bench's own count
+  reaches 97% of lines and branches; the coverage check was not run.
