@@ -67,8 +67,9 @@ set_output_delay {*}$apb  -min  0.0 [get_ports {apb_prdata[*] apb_pready apb_psl
 # clk_apb. Only shift gives the outside half of the chain clock's period (the
 # shift budget of 20 ns at 40 ns). Chains 0 to 15 cross the whole die to the
 # partitions' pin gaps, about 4.2 mm to u_fit3, so at the core period the flow
-# and the functional mode leave the whole period to that wire instead.
-set scan_share 0.0
+# and the functional mode keep only a tenth outside and leave the rest to
+# that wire.
+set scan_share 0.1
 if {[info exists shift_period]} {
     set scan_share 0.5
 }

@@ -30,13 +30,15 @@ sdc  = ["constraints/psd_top_shift.sdc"]
 name   = ["clk_*", "rst_*"]
 driver = "sg13g2_buf_4"
 
-# In functional mode the scan ports keep half the chain clock's period
-# outside, as they have in shift
+# In functional mode the scan ports keep a tenth of the core period outside
+# and leave the rest to the 4.2 mm wire from the west edge to the far
+# partition's pin gap; they only shift at 40 ns, where the specification's
+# budget binds
 [[timing.port]]
 name       = "scan_*"
 modes      = ["func"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_pct  = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 driver     = "sg13g2_buf_4"
 load_ff    = 20
 
