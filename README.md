@@ -66,8 +66,10 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 Open items with their figures are listed in `signoff/pending`. The main ones
 are:
 
-- Routing, GDS, views and the full sign-off of both levels (CTS of the
-  partition is built; detailed routing is not finished).
+- Routing, GDS, views and the full sign-off of both levels. The partition's
+  clock trees are built, but its global route overflows (1,442 GCells, run
+  R04) because the placer spreads the queue and correlator across the window
+  SRAMs; fencing each unit into its floorplan band is the next step.
 - Setup at placement: 74 endpoints of the partition, in the square-root step
   of `u_cholesky`, lane 0's accumulator and one `u_ingest` path.
 - Size: the partition is about twice the planned 18,000 cells. The outline
