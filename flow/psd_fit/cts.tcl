@@ -88,6 +88,7 @@ estimate_parasitics -placement
 set lead 0.5e-9
 foreach iterm $sram_clocks {
   set sram [sta::find_instance [[$iterm getInst] getName]]
+
   # Register behind the first read data pin, past any buffer
   set data [lindex [get_pins -of_objects $sram -filter "direction == output"] 0]
   set pin "NULL"
@@ -146,6 +147,9 @@ report_tns -min -digits 3         >> $report
 
 source $::env(RULES_DIR)/padding.tcl
 repair_design
+
+# Setup repair stops after 500 moves, because it otherwise spends hours on
+# paths that only a pipeline stage in the RTL can mend.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -verbose
 
 # Hold is met even where setup still fails, because a setup miss is mended

@@ -78,6 +78,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_design.rpt
 
+# Setup repair is bounded as after the tree. Hold is met even where setup
+# still fails.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -verbose
 repair_timing -hold -hold_margin 0.08 -allow_setup_violations -verbose

@@ -72,10 +72,32 @@ report_tns -min -digits 3
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 
-# The abstract and the netlists are the same at every corner
+# The netlists and the abstract are the same at every corner, so the slow
+# session writes them
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
   set fill [lmap master [get_lib_cells sg13g2_fill_*] {get_name $master}]
   write_verilog -remove_cells $fill $build_dir/final.v
   write_verilog -remove_cells $fill -include_pwr_gnd $build_dir/final_pg.v
+
+  # TopMetal1 holds only the supply straps, which are the partition's pins, as
+  # in the placed abstract. Their wires and vias leave this session's copy, so
+  # that the abstract obstructs Metal1 to Metal5 and the top can draw its
+  # straps over the pins.
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$box getTechLayer]
+        }
+        if {[$layer getName] eq "TopMetal1"} {
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }
