@@ -1087,12 +1087,16 @@ module psd_tb;
       apb_check(cfg(p, CFG_LONGEST), count_longest[p], $sformatf("LONGEST_FIT of partition %0d", p));
       apb_check(REG_MERGED + 16'(4 * p), count_records[p], $sformatf("MERGED%0d", p));
       apb_write(cfg(p, CFG_TRIGGERS), $urandom());
-      apb_write(cfg(p, CFG_DROPPED), $urandom());
       apb_write(cfg(p, CFG_FITS), $urandom());
       apb_write(cfg(p, CFG_RECORDS), $urandom());
       apb_write(cfg(p, CFG_LIMITED), $urandom());
       apb_write(cfg(p, CFG_LONGEST), $urandom());
       apb_write(REG_MERGED + 16'(4 * p), $urandom());
+
+      // A write clears its own counter only
+      if (count_dropped[p] != 0)
+        apb_check(cfg(p, CFG_DROPPED), count_dropped[p], $sformatf("DROPPED of partition %0d after the other clears", p));
+      apb_write(cfg(p, CFG_DROPPED), $urandom());
       apb_check(cfg(p, CFG_TRIGGERS), 0, "TRIGGERS after clear");
       apb_check(cfg(p, CFG_LONGEST), 0, "LONGEST_FIT after clear");
       apb_check(REG_MERGED + 16'(4 * p), 0, "MERGED after clear");
@@ -1425,6 +1429,16 @@ module psd_tb;
     apb_chain = 1'b0;
     check_counters(0, 4'hF);
 
+    // Queue overflow in partition 0, so that DROPPED counts and is cleared
+    // by its own write only
+    configure(1);
+    play(1);
+    drain(400000);
+    stop_frames();
+    sb_counts();
+    if (count_dropped[0] == 0) fail("no trigger of partition 0 was dropped");
+    check_counters(1, 4'hF);
+
     // Time base
     apb_check(REG_INTERNAL, frame_count, "TIMEBASE_INTERNAL");
     apb_check(REG_PRESET, frame_count, "TIMEBASE_PRESET read");
@@ -1718,12 +1732,39 @@ module psd_tb;
               "TEMPLATE written after an APB reset");
   endtask
 
+  // A read of partition 0 with rst_apb_n two APB cycles after it starts,
+  // when the bridge has passed it to the core side, then a read of
+  // partition 1. The second read must return its own word: an answer to
+  // the first that the core side still owes must never complete it.
+  task automatic apb_reset_in_wait(int first_word, int second_word, real offset);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    fork
+      apb_access(1'b0, cfg(0, CFG_TEMPLATE + first_word), 0, data, error, aborted);
+      begin
+        @(posedge apb_psel);
+        #(2 * APB_PERIOD);
+        apb_reset(APB_RESET_NS);
+      end
+    join
+    if (!aborted && (error || data !== template_word[first_word]))
+      fail($sformatf("read of TEMPLATE[%0d] across an APB reset returned %h", first_word, data));
+    apb_access(1'b0, cfg(1, CFG_TEMPLATE + second_word), 0, data, error, aborted);
+    if (error || aborted)
+      fail("first access after an APB reset failed");
+    else if (data !== template_word[second_word])
+      fail($sformatf("first read after an APB reset returned %h for TEMPLATE[%0d], stored %h (%0.1f ns after the trigger)",
+                     data, second_word, template_word[second_word], offset));
+  endtask
+
   task automatic test_reset_apb();
     logic [31:0] data;
     logic [31:0] value;
     bit error;
     bit aborted;
     real start;
+    real offset;
     int duration;
     start_run();
     load_templates(4'hF, 1'b0);
@@ -1797,6 +1838,25 @@ module psd_tb;
     ready_mode = 0;
     drain(300000);
     check_counters(0, 4'hF);
+
+    // rst_apb_n during reads that wait on the template port while the fit
+    // reads Gram rows. The windows are alike and each meets an idle engine,
+    // so the start times, 50 ns apart over 8 us, meet every phase of the fit.
+    configure(2);
+    sb_begin(2);
+    start_frames(2);
+    for (int n = 0; n < 32; n++) begin
+      wait_frame_index(seg_mark(2, 0) + seg_mark(2, 1) * n + 1);
+      start = $realtime;
+      for (int k = 0; k < 5; k++) begin
+        offset = 2000.0 + 50.0 * n + 1600.0 * k;
+        if ($realtime < start + offset) #(start + offset - $realtime);
+        apb_reset_in_wait(64 + (n + k) % 64, 192 + (n + k) % 64, $realtime - start);
+      end
+    end
+    wait_segment_frames();
+    drain(100000);
+    check_counters(2, 4'hF);
   endtask
 
   // ==========================================================================

@@ -210,6 +210,33 @@ def limit_on_drop(rng):
     raise RuntimeError("no window that ends on a drop at the limit")
 
 
+def limit_on_drop_shifted(rng):
+    """Eighth change a drop, in a step that updates the column of slot 1 at
+    an even position, which it reaches only after an earlier drop ahead of
+    it. The step updates two positions a cycle, one on each lane."""
+    def shifted(changes):
+        slots = list(range(fit.MAX_ACTIVE))
+        columns = []
+        for kind, column in changes[:-1]:
+            if kind == "add":
+                columns.append(column)
+            else:
+                position = columns.index(column)
+                columns.pop(position)
+                slots.append(slots.pop(position))
+        position = slots.index(1)
+        return (position < len(columns) and position % 2 == 0
+                and columns[position] != changes[-1][1])
+
+    for _ in range(20000):
+        pulses = limit_on_drop(rng)
+        raw = window_samples(100, 8, pulses)
+        result = fit.fit_window(raw, 97, IMAGE, fit.DEFAULT_MIN_GRADIENT)
+        if shifted(result["changes"]):
+            return pulses
+    raise RuntimeError("no window whose last step moves slot 1 on lane 0")
+
+
 # ============================================================================
 # Segments
 # ============================================================================
@@ -247,6 +274,27 @@ def segment_sixteen(rng):
     return segment
 
 
+# Windows of arbitrary samples, each with its own pedestal and threshold,
+# found by a search of the model. In the first a loop input below -16384
+# meets a reciprocal mantissa above 24576, so that the product lies near the
+# negative end of the lane's range; in the second a loop input lies between
+# -2^17 and -2^16 before it saturates. Either changes the records when its
+# arithmetic is wrong.
+EXTREME_WINDOWS = [
+    (529, 1050, [1579, 226, 1579, 1579, 1580, 0, 48, 1424, 2194, 3001, 1121, 2499, 7, 2657, 3666, 516]),
+    (2395, 1000, [939, 3037, 1892, 1127, 3975, 1786, 3864, 2630, 904, 3116, 3400, 4094, 4052, 2738, 3267, 811]),
+]
+
+
+def extreme_window(segment, builder, lane, trigger, setting):
+    pedestal, threshold, samples = setting
+    segment.pedestal[lane] = pedestal
+    segment.threshold[lane] = threshold
+    for k, value in enumerate(samples):
+        segment.add(trigger - stream.PRE_TRIGGER + k, lane, value - segment.baseline[lane])
+    builder.events.append((lane, trigger))
+
+
 def segment_pileup(rng):
     segment = new_segment(200)
     builder = Builder(segment)
@@ -275,6 +323,11 @@ def segment_pileup(rng):
 
     # The eighth change a drop
     builder.event(3 * CHANNELS + 12, 100, limit_on_drop(rng))
+    builder.event(13, 104, limit_on_drop_shifted(random.Random(13)))
+
+    # Substitution near the ends of its ranges
+    extreme_window(segment, builder, 14, 140, EXTREME_WINDOWS[0])
+    extreme_window(segment, builder, 15, 160, EXTREME_WINDOWS[1])
 
     # A clipped sample, and a long tail that triggers again right after the window
     builder.event(11, 30, [(0.0, 4200.0, 0.5)])
@@ -344,6 +397,17 @@ def segment_queue():
         trigger += 29
         number += 1
     segment.marks = [70]
+    return builder.finish()
+
+
+def segment_overflow(partition):
+    # The bursts of the queue run in one partition, for DROPPED
+    segment = new_segment(140, threshold=110, lanes=range(CHANNELS * partition, CHANNELS * (partition + 1)))
+    builder = Builder(segment)
+    for trigger in [8 + 12 * k for k in range(5)] + [68 + 14 * k for k in range(3)]:
+        for channel in range(CHANNELS):
+            builder.event(CHANNELS * partition + channel, trigger, [(0.0, 200.0 + 3 * channel, 1.0)])
+    segment.allow_drops(partition, 68, 130)
     return builder.finish()
 
 
@@ -419,6 +483,25 @@ def segment_lone(rng):
     events = [(number % CHANNELS, 8 + 40 * number, single(rng)) for number in range(16)]
     segment = clean(680, events, lambda number: single(rng), lanes=range(CHANNELS))
     segment.marks = [8, 40]
+    return segment
+
+
+def seven_adds(rng):
+    # Seven adds in a row, so that the last gradients read the Gram rows of
+    # five to seven columns without a break
+    def accept(pulses, result, records):
+        gradients = [cycles for name, cycles in result["phases"] if name == "gradient"]
+        return len(gradients) == 8 and not result["saturated"] and not result["limit"]
+    return search(lambda: pileup_pulses(rng), accept)
+
+
+def segment_wait(rng):
+    # The same window in partition 0 again and again, each met by an idle
+    # engine, so that a sweep of start times meets every phase of its fit
+    pulses = seven_adds(rng)
+    events = [(number % CHANNELS, 8 + 80 * number, pulses) for number in range(32)]
+    segment = clean(2580, events, lambda number: pulses, lanes=range(CHANNELS))
+    segment.marks = [8, 80]
     return segment
 
 
@@ -540,10 +623,10 @@ def main():
                          segment_limits(rng)],
         "queue":        [segment_queue()],
         "backpressure": [segment_stall(rng), segment_credits(rng)],
-        "apb":          [segment_small(rng)],
+        "apb":          [segment_small(rng), segment_overflow(0)],
         "reset_core":   [segment_short(rng), segment_burst(rng)],
         "reset_link":   [segment_stream(rng)],
-        "reset_apb":    [segment_busy(rng), segment_lone(rng)],
+        "reset_apb":    [segment_busy(rng), segment_lone(rng), segment_wait(random.Random(7))],
         "reset_all":    [segment_short(rng), segment_burst(rng)],
         "timebase":     [segment_across(rng, 30), segment_across(rng, 30), segment_preset(rng)],
     }
