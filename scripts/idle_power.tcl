@@ -60,6 +60,8 @@ set top_netlist [need_file $top_dir/final.v]
 set fit_netlist [need_file $fit_dir/final.v]
 set top_spef    [need_file $top_dir/final_typ.spef]
 set fit_spef    [need_file $fit_dir/final_typ.spef]
+puts "idle_power: netlists $top_netlist, $fit_netlist"
+puts "idle_power: parasitics $top_spef, $fit_spef"
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -74,40 +76,59 @@ foreach file $srams {
   need_file $file
 }
 
-set harness  tests/cases/scripts/idle_power_tb.v
-set bench    tb/psd_tb.sv
+set harness_dir tests/cases/scripts
 set verilator_flags {--binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL
-                     -Itb -Irtl --top-module idle_power_tb -j 4 --build-jobs 4}
+                     -j 4 --build-jobs 4}
 set runs {idle workload}
 
-# Reads the testbench's FIGURE lines and its verdict from a run's log
-proc run_bench {simulation log arguments} {
+# Runs one simulation and reads its FIGURE lines and error lines
+proc simulate {simulation log arguments} {
   set status [catch {exec timeout 14400 $simulation {*}$arguments >& $log}]
   set text [read_file $log]
   set figures {}
   foreach {line name value} [regexp -all -inline -line {^FIGURE (\S+) (\S+)$} $text] {
     dict set figures $name $value
   }
-  set errors [regexp -all -line {^(ERROR|BENCH FAIL|%Error)} $text]
-  return [list $status $errors $figures]
+  set errors [regexp -all -line {^(ERROR|BENCH FAIL|%Error)|^idle_power: ERROR} $text]
+  return [list $status $errors $figures $text]
+}
+
+# Response lines up to a time, in picoseconds
+proc responses {path limit_ps} {
+  set lines {}
+  foreach line [split [read_file $path] \n] {
+    if {$line eq ""} continue
+    if {[lindex $line 0] > $limit_ps} break
+    lappend lines $line
+  }
+  return $lines
 }
 
 # ============================================================================
-# Windows
+# Testbench on the RTL
 # ============================================================================
 
-# The RTL gives the windows quickly. The netlist runs are then held to the
-# same figures, so they ran the same cycles.
+# The testbench runs on the RTL, and every change at the ports of psd_top is
+# recorded. Verilator 5.046 stops with an internal error (V3Localize) when it
+# traces a netlist under this testbench, so the netlists are simulated on the
+# recorded ports instead, and their outputs are held to the RTL's.
 set rtl_dir $work_dir/rtl
 file delete -force $rtl_dir
-if {[catch {exec verilator {*}$verilator_flags -Mdir $rtl_dir -o simulation $harness $bench \
-      {*}[lsort [glob rtl/*.v]] $platform_dir/verilog/sg13g2_stdcell.v {*}$srams >& $work_dir/rtl_compile.log}]} {
+set start [clock seconds]
+if {[catch {exec verilator {*}$verilator_flags -Itb -Irtl --top-module idle_power_tb -Mdir $rtl_dir -o simulation \
+      $harness_dir/idle_power_tb.v $harness_dir/idle_power_ports.v tb/psd_tb.sv {*}[lsort [glob rtl/*.v]] \
+      $platform_dir/verilog/sg13g2_stdcell.v {*}$srams >& $work_dir/rtl_compile.log}]} {
   fail "Verilator could not build the RTL testbench ($work_dir/rtl_compile.log)"
 }
+puts "idle_power: RTL testbench built in [expr {[clock seconds] - $start}] s"
 
 foreach run $runs {
-  lassign [run_bench $rtl_dir/simulation $work_dir/rtl_$run.log [list +test=$run]] status errors figures
-  if {$status != 0 || $errors > 0} {
+  set stimulus($run) $work_dir/$run.stimulus
+  set response($run) $work_dir/rtl_$run.response
+  file delete -force $stimulus($run) $response($run)
+  lassign [simulate $rtl_dir/simulation $work_dir/rtl_$run.log \
+    [list +test=$run +record_inputs=$stimulus($run) +record_outputs=$response($run)]] status errors figures text
+  if {$status != 0 || $errors > 0 || ![regexp -line {^BENCH PASS$} $text]} {
     fail "the RTL run test=$run fails ($work_dir/rtl_$run.log)"
   }
   foreach edge {start end} {
@@ -119,7 +140,9 @@ foreach run $runs {
   if {$window($run,end) <= $window($run,start)} {
     fail "empty window in test=$run: $window($run,start) to $window($run,end) ns"
   }
-  puts "idle_power: test=$run window $window($run,start) to $window($run,end) ns"
+  need_file $stimulus($run)
+  need_file $response($run)
+  puts "idle_power: test=$run window $window($run,start) to $window($run,end) ns, ports recorded"
 }
 
 # ============================================================================
@@ -137,65 +160,79 @@ if {[catch {exec yosys -q -p "read_liberty -ignore_miss_func $liberty; write_ver
 set gate_dir $work_dir/netlist
 file delete -force $gate_dir
 set start [clock seconds]
-if {[catch {exec verilator {*}$verilator_flags --trace-saif -Mdir $gate_dir -o simulation \
-      tests/cases/scripts/idle_power.vlt $harness $bench $cell_models tests/cases/scripts/idle_power_cells.v \
-      $top_netlist $fit_netlist {*}$srams >& $work_dir/netlist_compile.log}]} {
-  fail "Verilator could not build the netlist testbench ($work_dir/netlist_compile.log)"
+if {[catch {exec verilator {*}$verilator_flags --trace-saif --top-module idle_power_replay -Mdir $gate_dir \
+      -o simulation $harness_dir/idle_power_replay.v $harness_dir/idle_power_ports.v $cell_models \
+      $harness_dir/idle_power_cells.v $top_netlist $fit_netlist {*}$srams >& $work_dir/netlist_compile.log}]} {
+  fail "Verilator could not build the netlist replay ($work_dir/netlist_compile.log)"
 }
-puts "idle_power: netlist testbench built in [expr {[clock seconds] - $start}] s"
+puts "idle_power: netlist replay built in [expr {[clock seconds] - $start}] s"
 
 foreach run $runs {
-  set saif $work_dir/$run.saif
-  file delete -force $saif
+  set saif($run) $work_dir/$run.saif
+  set replayed $work_dir/netlist_$run.response
+  file delete -force $saif($run) $replayed
   set start [clock seconds]
-  lassign [run_bench $gate_dir/simulation $work_dir/netlist_$run.log [list +test=$run +dump_file=$saif \
-    +dump_from_ns=$window($run,start) +dump_to_ns=$window($run,end)]] status errors figures
-  if {$status != 0 || $errors > 0} {
-    fail "the netlist run test=$run fails ($work_dir/netlist_$run.log)"
-  }
-  foreach edge {start end} {
-    if {![dict exists $figures ${run}_${edge}_ns] || [dict get $figures ${run}_${edge}_ns] != $window($run,$edge)} {
-      fail "the netlist run test=$run does not repeat the RTL's FIGURE ${run}_${edge}_ns"
-    }
+  lassign [simulate $gate_dir/simulation $work_dir/netlist_$run.log [list +replay_inputs=$stimulus($run) \
+    +record_outputs=$replayed +dump_file=$saif($run) +dump_from_ns=$window($run,start) \
+    +dump_to_ns=$window($run,end)]] status errors figures text
+  if {$status != 0 || $errors > 0 || ![regexp -line {^idle_power: activity to } $text]} {
+    fail "the netlist replay of test=$run fails ($work_dir/netlist_$run.log)"
   }
 
-  # Verilator counts from $dumpvars but gives the duration from time 0, so
-  # the header is set to the window (1 ps units)
-  set text [read_file [need_file $saif]]
-  set duration [expr {round(($window($run,end) + 1.0 - $window($run,start)) * 1000.0)}]
-  if {[regsub {\(TIMESCALE 1ps\)\s*\(DURATION \d+\)} $text "(TIMESCALE 1ps)\n(DURATION $duration)" text] != 1} {
-    fail "$saif has no 1 ps TIMESCALE and DURATION header"
+  # Every output change up to the window's end must be the RTL's
+  set limit_ps [expr {round(($window($run,end) + 1.0) * 1000.0)}]
+  set expected [responses $response($run) $limit_ps]
+  set seen     [responses [need_file $replayed] $limit_ps]
+  if {[llength $expected] == 0} {
+    fail "the RTL run test=$run shows no output change"
   }
-  set handle [open $saif w]
-  puts -nonewline $handle $text
-  close $handle
-  puts "idle_power: test=$run simulated on the netlist in [expr {[clock seconds] - $start}] s"
+  for {set index 0} {$index < [llength $expected]} {incr index} {
+    if {[lindex $seen $index] ne [lindex $expected $index]} {
+      fail "netlist outputs in test=$run differ from the RTL's at line [expr {$index + 1}]:\
+        \"[lindex $seen $index]\" where \"[lindex $expected $index]\" was expected"
+    }
+  }
+  if {[llength $seen] != [llength $expected]} {
+    fail "the netlist in test=$run changes its outputs [llength $seen] times, the RTL [llength $expected] times"
+  }
+  need_file $saif($run)
+  puts "idle_power: test=$run replayed on the netlists in [expr {[clock seconds] - $start}] s,\
+    [llength $expected] output changes equal to the RTL's"
 }
 
 # ============================================================================
 # Power
 # ============================================================================
 
+puts "idle_power: activity of every cell pin from the zero-delay netlist replay, so glitches are not counted"
+
+# Both windows are timed at once, each in its own sta
+set start [clock seconds]
 foreach run $runs {
-  set result $work_dir/$run.power
-  file delete -force $result
-  set status [catch {exec env POWER_TOP_NETLIST=$top_netlist POWER_FIT_NETLIST=$fit_netlist \
-    POWER_TOP_SPEF=$top_spef POWER_FIT_SPEF=$fit_spef POWER_SAIF=$work_dir/$run.saif \
-    POWER_SCOPE=idle_power_tb/bench/dut POWER_RESULT=$result \
-    sta -no_init -exit scripts/idle_power_report.tcl >& $work_dir/power_$run.log}]
-  if {$status != 0 || ![file exists $result]} {
-    fail "no power for test=$run ($work_dir/power_$run.log)"
-  }
+  set result($run) $work_dir/$run.power
+  file delete -force $result($run)
+  set window_ps [expr {round(($window($run,end) + 1.0 - $window($run,start)) * 1000.0)}]
+  set report($run) [open "|env POWER_TOP_NETLIST=$top_netlist POWER_FIT_NETLIST=$fit_netlist\
+    POWER_TOP_SPEF=$top_spef POWER_FIT_SPEF=$fit_spef POWER_SAIF=$saif($run) POWER_SCOPE=idle_power_replay/dut\
+    POWER_WINDOW_PS=$window_ps POWER_RESULT=$result($run) sta -no_init -exit scripts/idle_power_report.tcl\
+    >& $work_dir/power_$run.log" w]
+}
+
+foreach run $runs {
+  set status [catch {close $report($run)}]
   foreach line [split [read_file $work_dir/power_$run.log] \n] {
-    if {[regexp {annotated|Annotated} $line]} {
-      puts "idle_power: test=$run $line"
+    if {[regexp {^idle_power: } $line]} {
+      puts "$line (test=$run)"
     }
+  }
+  if {$status != 0 || ![file exists $result($run)]} {
+    fail "no power for test=$run ($work_dir/power_$run.log)"
   }
 
   # Sequential, combinational and clock groups hold every standard cell
   set cells 0.0
   set groups($run,Macro) 0.0
-  foreach line [split [string trim [read_file $result]] \n] {
+  foreach line [split [string trim [read_file $result($run)]] \n] {
     lassign $line group internal switching leakage total
     if {$group in {Sequential Combinational Clock}} {
       set cells [expr {$cells + $total}]
@@ -203,10 +240,13 @@ foreach run $runs {
     set groups($run,$group) $total
   }
   set power($run) [expr {$cells * 1000.0}]
-  puts [format "idle_power: test=%-8s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), macros %.3f mW" \
-    $run $power($run) [expr {$groups($run,Sequential) * 1e3}] [expr {$groups($run,Combinational) * 1e3}] \
-    [expr {$groups($run,Clock) * 1e3}] [expr {$groups($run,Macro) * 1e3}]]
+  puts [format "idle_power: test=%-8s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f),\
+    macros %.3f mW" $run $power($run) [expr {$groups($run,Sequential) * 1e3}] \
+    [expr {$groups($run,Combinational) * 1e3}] [expr {$groups($run,Clock) * 1e3}] \
+    [expr {$groups($run,Macro) * 1e3}]]
 }
+
+puts "idle_power: power from the typical corner in [expr {[clock seconds] - $start}] s"
 
 # ============================================================================
 # Verdict
