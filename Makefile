@@ -10,7 +10,7 @@ SHELL       := bash
 .PRECIOUS: build/flow/psd_fit/route.odb
 .PHONY: all rules synth floorplan place pictures ci ci-bench ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
-        fit-cts fit-route fit-finish fit-views \
+        fit-cts fit-global-route fit-route fit-finish fit-views \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
         clean-flow FORCE
 
@@ -67,7 +67,7 @@ FIT_RTL  := rtl/psd_fit.v $(wildcard rtl/fit_*.v) rtl/sram_1p.v rtl/reset_sync.v
 FIT_ORFS  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psd_fit/config.mk SDC_FILE=$(CURDIR)/$(FIT_SDC)
 FIT_YOSYS = build/flow/orfs/results/ihp-sg13g2/psd_fit/base/1_2_yosys.v
 FIT_STAGE = BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) $(OPENROAD)
-STAGE_COMMON := flow/libraries.tcl $(FIT_SDC) $(RULES)
+STAGE_COMMON := flow/libraries.tcl flow/repair.tcl $(FIT_SDC) $(RULES)
 
 # Synthesis
 $(FIT)/synth.inputs: $(FIT_RTL) $(FIT_SDC) flow/psd_fit/config.mk flow/synth.tcl FORCE
@@ -91,7 +91,9 @@ $(FIT)/place.inputs:        $(FIT)/place_global.odb   flow/psd_fit/place.tcl    
 	$(stamp)
 $(FIT)/cts.inputs:          $(FIT)/place.odb          flow/psd_fit/cts.tcl          $(STAGE_COMMON) FORCE
 	$(stamp)
-$(FIT)/route.inputs:        $(FIT)/cts.odb            flow/psd_fit/route.tcl        $(STAGE_COMMON) FORCE
+$(FIT)/global_route.inputs: $(FIT)/cts.odb           flow/psd_fit/global_route.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+$(FIT)/route.inputs:        $(FIT)/global_route.odb   flow/psd_fit/route.tcl        $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/final.inputs:        $(FIT)/route.odb          flow/psd_fit/finish.tcl flow/psd_fit/stream.py \
                             $(STAGE_COMMON) FORCE
@@ -100,7 +102,8 @@ $(FIT)/final.inputs:        $(FIT)/route.odb          flow/psd_fit/finish.tcl fl
 $(FIT)/floorplan.odb $(FIT)/outline.tcl &: $(FIT)/floorplan.inputs
 	$(FIT_STAGE) flow/psd_fit/floorplan.tcl |& tee $(FIT)/floorplan.log
 
-$(FIT)/scan.odb $(FIT)/power.odb $(FIT)/place_global.odb $(FIT)/place.odb $(FIT)/cts.odb: \
+$(FIT)/scan.odb $(FIT)/power.odb $(FIT)/place_global.odb $(FIT)/place.odb $(FIT)/cts.odb \
+$(FIT)/global_route.odb: \
 $(FIT)/%.odb: $(FIT)/%.inputs
 	$(FIT_STAGE) flow/psd_fit/$*.tcl |& tee $(FIT)/$*.log
 
@@ -136,6 +139,7 @@ fit-place-global: $(FIT)/place_global.odb
 fit-place:        $(FIT)/place.odb
 fit-abstract:     $(FIT)/psd_fit_placed.lef
 fit-cts:          $(FIT)/cts.odb
+fit-global-route: $(FIT)/global_route.odb
 fit-route:        $(FIT)/route.odb
 fit-finish:       $(FIT)/final.odb
 fit-views:        $(FIT)/psd_fit_slow.lib $(FIT)/psd_fit_typ.lib $(FIT)/psd_fit_fast.lib
@@ -149,8 +153,18 @@ TOP_SDC  ?= constraints/psd_top.sdc
 TOP_RTL  := rtl/psd_top.v $(wildcard rtl/top_*.v) rtl/sram_2p_256x32.v rtl/clock_gate.v $(FIT_RTL)
 TOP_ORFS  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psd_top/config.mk SDC_FILE=$(CURDIR)/$(TOP_SDC)
 TOP_YOSYS = build/flow/orfs/results/ihp-sg13g2/psd_top/base/1_2_yosys.v
-TOP_STAGE = BUILD_DIR=$(TOP) FIT_DIR=$(FIT) SDC_FILE=$(TOP_SDC) $(OPENROAD)
-TOP_COMMON := flow/libraries.tcl $(TOP_SDC) $(RULES) $(FIT)/psd_fit_placed.lef
+TOP_STAGE = BUILD_DIR=$(TOP) FIT_DIR=$(FIT) FIT_VIEWS=$(FIT_VIEWS) SDC_FILE=$(TOP_SDC) $(OPENROAD)
+
+# The top takes the routed partition's views once they exist, and until then
+# those of its placed database (FIT_VIEWS=placed or final on the command line
+# chooses)
+FIT_VIEWS ?= $(if $(wildcard $(FIT)/psd_fit.lef),final,placed)
+ifeq ($(FIT_VIEWS),final)
+FIT_VIEW_FILES := $(FIT)/psd_fit.lef $(FIT)/psd_fit_slow.lib $(FIT)/psd_fit_typ.lib $(FIT)/psd_fit_fast.lib
+else
+FIT_VIEW_FILES := $(FIT)/psd_fit_placed.lef $(FIT)/psd_fit_placed_slow.lib
+endif
+TOP_COMMON := flow/libraries.tcl flow/psd_top/partition_views.tcl $(TOP_SDC) $(RULES) $(FIT_VIEW_FILES)
 
 $(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) flow/psd_top/config.mk flow/synth.tcl FORCE
 	$(stamp)
@@ -174,8 +188,33 @@ $(TOP)/place.inputs:        $(TOP)/place_global.odb flow/psd_top/place.tcl      
 $(TOP)/trunk.inputs:        $(TOP)/place.odb        flow/psd_top/trunk.tcl        $(TOP_COMMON) FORCE
 	$(stamp)
 
+$(TOP)/cts.inputs:          $(TOP)/trunk.odb        flow/psd_top/cts.tcl          $(TOP_COMMON) FORCE
+	$(stamp)
+$(TOP)/route.inputs:        $(TOP)/cts.odb          flow/psd_top/route.tcl        $(TOP_COMMON) FORCE
+	$(stamp)
+$(TOP)/final.inputs:        $(TOP)/route.odb        flow/psd_top/finish.tcl flow/psd_top/stream.py \
+                            $(FIT)/final.gds $(TOP_COMMON) FORCE
+	$(stamp)
+
 $(TOP)/%.odb: $(TOP)/%.inputs
 	$(TOP_STAGE) flow/psd_top/$*.tcl |& tee $(TOP)/$*.log
+
+# Routing stops with an error after writing route.odb when overflow or
+# violations remain
+.PRECIOUS: $(TOP)/route.odb
+
+$(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.def &: $(TOP)/final.inputs
+	$(TOP_STAGE) flow/psd_top/finish.tcl |& tee $(TOP)/final.log
+
+# Parasitics and timing, one session a corner; the slow session also writes
+# the netlist
+$(TOP)/views.inputs: $(TOP)/final.odb flow/psd_top/views.tcl $(TOP_COMMON) FORCE
+	$(stamp)
+
+$(TOP)/final_%.spef $(TOP)/views_%.rpt &: $(TOP)/views.inputs
+	CORNER=$* $(TOP_STAGE) flow/psd_top/views.tcl |& tee $(TOP)/views_$*.log
+
+$(TOP)/final.v: $(TOP)/final_slow.spef
 
 top-synth:        $(TOP)/synth.v
 top-floorplan:    $(TOP)/floorplan.odb
@@ -184,6 +223,13 @@ top-power:        $(TOP)/power.odb
 top-place-global: $(TOP)/place_global.odb
 top-place:        $(TOP)/place.odb
 top-trunk:        $(TOP)/trunk.odb
+top-cts:          $(TOP)/cts.odb
+top-route:        $(TOP)/route.odb
+top-finish:       $(TOP)/final.odb
+top-views:        $(TOP)/final_slow.spef $(TOP)/final_typ.spef $(TOP)/final_fast.spef
+top-picture:      $(TOP)/final.png
+
+.PHONY: top-cts top-route top-finish top-views top-picture
 
 # ----------------------------------------------------------------------------
 # Both levels
@@ -210,6 +256,11 @@ $(TOP)/place.png: $(TOP)/place.odb $(FIT)/psd_fit_placed.lef flow/picture.tcl fl
 	BUILD_DIR=$(TOP) $(OPENROAD) flow/picture.tcl
 	klayout -zz -r flow/picture.py -rd def_file=$(TOP)/picture/place.def -rd png_file=$@ \
 	  -rd width=900 -rd lef_files="$(PICTURE_LEFS) $(FIT)/psd_fit_placed.lef"
+
+# The routed top is drawn from the DEF that the GDS is streamed from
+$(TOP)/final.png: $(TOP)/final.def $(FIT_VIEW_FILES) flow/picture.py
+	klayout -zz -r flow/picture.py -rd def_file=$(TOP)/final.def -rd png_file=$@ \
+	  -rd width=900 -rd lef_files="$(PICTURE_LEFS) $(abspath $(firstword $(FIT_VIEW_FILES)))"
 
 pictures: $(FIT)/place.png $(TOP)/place.png
 
@@ -240,8 +291,8 @@ CHECK_FLOORPLAN = MACRO_PLACE_HALO="20 20" MAX_ROUTING_LAYER=Metal5 CORE_UTILIZA
                   FLOORPLAN_SCAN=stitched $(OPENROAD)
 
 ci-bench:
-	signoff run signoff/psd_fit.toml --only lock,design,bench,mutants
-	signoff run signoff/psd_top.toml --only lock,design,bench,mutants
+	signoff run signoff/psd_fit.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/psd_top.toml --only lock,design,bench,mutants,coverage
 
 # The flow runs through global placement and legalizes, because cells that
 # repair and tie insertion put after global placement sit in the SRAM

@@ -14,6 +14,7 @@ set srams [lsort -unique [lmap inst [$block getInsts] {
   [$inst getMaster] getName
 }]]
 source $flow_dir/libraries.tcl
+source $flow_dir/repair.tcl
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
@@ -151,6 +152,8 @@ repair_design
 # Setup repair stops after 500 moves, because it otherwise spends hours on
 # paths that only a pipeline stage in the RTL can mend.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -verbose
+remove_rebuffer_chains
+estimate_parasitics -placement
 
 # Hold is met even where setup still fails, because a setup miss is mended
 # later and a hold miss is not.

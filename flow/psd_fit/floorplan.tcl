@@ -140,11 +140,12 @@ proc rows_up {y} {
 
 # Bands from south to north: ingest, window (MX), queue, window (R0),
 # template (MX), engine, factor (R0) at the top of the core. Each SRAM has a
-# 20 um halo, and its pins face the band that reads it. The ingest and
-# queue bands are sized for their own units at the placement density.
+# 20 um halo, and its pins face the band that reads it. The queue band is
+# sized for the queue at the placement density, and the ingest band for
+# the ingest at 50%, because global placement gives the ingest no other room.
 set halo          20.0
 set density       0.60
-set ingest_height [expr {[dict get $unit_area u_ingest] / $density / $die_width}]
+set ingest_height [expr {[dict get $unit_area u_ingest] / 0.50 / $die_width}]
 set queue_height  [expr {[dict get $unit_area u_queue] / $density / $die_width}]
 set sram_height   [expr {[[[lindex $window 0] getMaster] getHeight] / double($dbu)}]
 set factor_height [expr {[[$factor getMaster] getHeight] / double($dbu)}]

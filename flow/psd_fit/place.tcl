@@ -14,6 +14,7 @@ set srams {
   RM_IHPSG13_1P_64x64_c2_bm_bist
 }
 source $flow_dir/libraries.tcl
+source $flow_dir/repair.tcl
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal5
@@ -24,6 +25,18 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # ----------------------------------------------------------------------------
 
 source $::env(RULES_DIR)/padding.tcl
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# The fences keep each unit in its band, at the cost of long nets between
+# units, so setup is repaired here, ahead of the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 2000 -verbose
+remove_rebuffer_chains
+estimate_parasitics -placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -30,6 +30,49 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 source $::env(RULES_DIR)/padding.tcl
 
 # ----------------------------------------------------------------------------
+# Unit fences
+# ----------------------------------------------------------------------------
+
+# Nothing crosses an SRAM from south to north, so global placement fences
+# the units into the bands that the floorplan made for them. The engine,
+# the control port and the output stage go above the window SRAMs, the
+# queue between and beside them, and the ingest takes what is left, the
+# band along the south edge. The placer honours a fence only as a power
+# domain's group of a single box. It also counts every fixed instance of
+# the die against each fence, which rules out a fence as small as the
+# ingest band. The fences go before repair, so that repair and clock
+# buffers land next to their nets.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set halo   [expr {round(20.0 * $dbu)}]
+set core   [$block getCoreArea]
+set window [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
+    lappend window [list [[$inst getBBox] yMin] [$inst getBBox]]
+  }
+}
+lassign [lmap entry [lsort -integer -index 0 $window] {lindex $entry 1}] window_south window_north
+
+set fences [list \
+  engine [list u_engine u_ctrl u_output] \
+    [list [$core xMin] [expr {[$window_north yMax] + $halo}] [$core xMax] [$core yMax]] \
+  queue [list u_queue] \
+    [list [$core xMin] [expr {[$window_south yMin] - $halo}] [$core xMax] [expr {[$window_north yMax] + $halo}]]]
+foreach {name units box} $fences {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set fence [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[lindex [split [$inst getName] /] 0] in $units && ![[$inst getMaster] isBlock]} {
+      $fence addInst $inst
+    }
+  }
+  [odb::dbPowerDomain_create $block $name] setGroup $fence
+}
+
+# ----------------------------------------------------------------------------
 # First placement and north pins
 # ----------------------------------------------------------------------------
 
@@ -37,15 +80,12 @@ set density 0.60
 global_placement -skip_io -density $density
 
 # North ports are placed again, now against the cells that use them
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
     set factor $inst
   }
 }
-set halo     20.0
-set dbu      [$block getDbUnitsPerMicron]
-set gap_west [expr {[[$factor getBBox] xMax] / double($dbu) + $halo}]
+set gap_west [expr {[[$factor getBBox] xMax] / double($dbu) + 20.0}]
 set die_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set north_pins [lmap port [get_ports *] {
   set name [get_name $port]
@@ -118,11 +158,27 @@ global_connect
 # Placement
 # ----------------------------------------------------------------------------
 
+# Buffers that timing-driven placement keeps belong to no fence, and the
+# placer pushed them out of the engine's, so its repair stays virtual here.
 buffer_ports -inputs -outputs
-global_placement -density $density -routability_driven -timing_driven
+global_placement -density $density -routability_driven -timing_driven -keep_resize_below_overflow 0
 
+# Fence off
+foreach domain [$block getPowerDomains] {
+  set fence [$domain getGroup]
+  odb::dbPowerDomain_destroy $domain
+  foreach inst [$fence getInsts] {
+    $fence removeInst $inst
+  }
+  set region [$fence getRegion]
+  odb::dbGroup_destroy $fence
+  odb::dbRegion_destroy $region
+}
+
+# Nets between the fences run up to a millimetre, and the Liberty's slew
+# limit lets a small gate drive most of that, so long wires are buffered too.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 300
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,126 @@
+# ============================================================================
+# global_route.tcl
+# Fit partition global routing, repair and antenna diodes
+# ============================================================================
+
+set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(NUM_CORES)
+
+read_db $build_dir/cts.odb
+set block [ord::get_db_block]
+set srams [lsort -unique [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getMaster] getName
+}]]
+source $flow_dir/libraries.tcl
+source $flow_dir/repair.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+source $::env(RULES_DIR)/padding.tcl
+
+# ----------------------------------------------------------------------------
+# Diodes at the input pins
+# ----------------------------------------------------------------------------
+
+# The partition's abstract carries no antenna figures, so the top's router
+# cannot see the gates behind an input pin. A diode beside every input pin
+# protects them, whatever wire the top draws to the pin.
+set diode    [[ord::get_db] findMaster sg13g2_antennanp]
+set core     [$block getCoreArea]
+set diodes   0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+  lassign [$port getFirstPinLocation] found x y
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  set inst [odb::dbInst_create $block $diode antenna_[regsub -all {[\[\]]} [$port getName] _]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$port getNet]
+  incr diodes
+}
+puts "input pin diodes: $diodes"
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The first detailed route on a plan with 0.30 held back on Metal2 ended its
+# first pass with 12,185 shorts on Metal2 and lost only a quarter of its
+# violations in the second, at 20 minutes a pass, while the plan used 17% of
+# Metal4 and 5% of Metal5. Metal2 now keeps most
+# of its tracks for pin access, and the router moves the long runs up.
+# Metal5 has already lost every fourth track to the reserved obstructions,
+# which the router counts by itself.
+set_global_routing_layer_adjustment Metal2 0.60
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.00
+
+# The SRAM halos already keep cells away from the macro edges, and the
+# router's default extra GCell of blockage around each SRAM closed the
+# channels beside them.
+grt::set_macro_extension 0
+
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_design.rpt
+
+# Setup repair is bounded as after the tree. Hold is met even where setup
+# still fails.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -verbose
+remove_rebuffer_chains
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.08 -allow_setup_violations -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_antennas.rpt
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Global route reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set report $build_dir/route_timing.rpt
+report_clock_latency -scenes slow -digits 3  > $report
+report_clock_latency -scenes fast -digits 3 >> $report
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
+
+write_db $build_dir/global_route.odb
+write_guides $build_dir/route.guide
+
