@@ -17,7 +17,7 @@ set srams        {RM_IHPSG13_2P_256x32_c2_bm_bist}
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $sram_dir/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-read_lef $::env(FIT_DIR)/psd_fit_placed.lef
+read_lef $::env(FIT_DIR)/[dict get {placed psd_fit_placed final psd_fit} $::env(FIT_VIEWS)].lef
 source $flow_dir/libraries.tcl
 source $flow_dir/psd_top/partition_views.tcl
 read_verilog $build_dir/synth.v

@@ -1,0 +1,413 @@
+# ============================================================================
+# cts.tcl
+# Top clock trees below the trunks, balance and repair
+# ============================================================================
+
+set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(NUM_CORES)
+
+read_db $build_dir/trunk.odb
+set srams {RM_IHPSG13_2P_256x32_c2_bm_bist}
+source $flow_dir/libraries.tcl
+source $flow_dir/psd_top/partition_views.tcl
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+source $::env(RULES_DIR)/padding.tcl
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Trunks
+# ----------------------------------------------------------------------------
+
+# The rule script finds the trunk nets and gives them the double-spaced
+# rule. They and the cells that drive them stay as trunk.tcl built them, so
+# neither the tree builder nor repair touches them.
+source $::env(RULES_DIR)/trunk.tcl
+foreach net $trunk_nets {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Own clock nets
+# ----------------------------------------------------------------------------
+
+# A clock cell goes ahead of the given input pins, in the root row beside
+# the core leaf buffer
+set core_leaf [$block findInst clock_core_leaf]
+proc add_ahead {name master iterms} {
+  set block [ord::get_db_block]
+  set input [[lindex $iterms 0] getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation {*}[$::core_leaf getLocation]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The merge and FIFO write gate drives the largest gated tree, whose local
+# gates add a level, so it lies well behind the other core registers. It
+# keeps the leaf net to itself, and the rest of the core registers hang on
+# a buffer of their own, so that each side can be delayed to the
+# partitions' latency alone.
+set leaf_net   [[$core_leaf findITerm X] getNet]
+set merge_gate [$block findInst u_clocks/u_gate_merge/u_gate]
+set loads [lmap iterm [$leaf_net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] eq $merge_gate} continue
+  set iterm
+}]
+set core_rest [add_ahead clock_core_rest sg13g2_buf_16 $loads]
+
+# Every net below the leaf and the clk_link and clk_apb ports, through the
+# root and local clock gates. The tree builder buffers only the nets that
+# it is given, so each gated net is listed. The core registers are kept in
+# two groups, behind the merge gate and the rest.
+set own_nets [list]
+set pending [list [list $leaf_net ""] \
+  [list [[$block findBTerm clk_link] getNet] ""] [list [[$block findBTerm clk_apb] getNet] ""]]
+dict set core_sinks merge {}
+dict set core_sinks rest  {}
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] net group
+  set pending [lrange $pending 1 end]
+  if {$net in $trunk_nets || $net in $own_nets} continue
+  lappend own_nets $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
+    if {$inst eq $merge_gate} {
+      lappend pending [list [$output getNet] merge]
+    } elseif {$inst eq $core_rest} {
+      lappend pending [list [$output getNet] rest]
+    } elseif {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      lappend pending [list [$output getNet] $group]
+    } elseif {$group ne ""} {
+      dict lappend core_sinks $group "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts "own clock nets: [llength $own_nets], core registers: behind the merge gate\
+  [llength [dict get $core_sinks merge]], the rest [llength [dict get $core_sinks rest]]"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The kit's Liberty allows a fanout of 8 on clock nets too, so clusters hold
+# 8 sinks at most. The builder finds no layout for its dummy loads with two
+# corners loaded (CTS-0118), so it balances without them. The trunks alone
+# carry the double-spaced rule, because the global router drops the rule
+# net by net on hundreds of tree nets (GRT-0273).
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis \
+  -clk_nets                      [lmap net $own_nets {$net getName}] \
+  -buf_list                      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf                      sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size          8 \
+  -sink_clustering_max_diameter  60 \
+  -macro_clustering_size         8 \
+  -macro_clustering_max_diameter 100 \
+  -distance_between_buffers      200 \
+  -dont_use_dummy_load \
+  -apply_ndr                     none
+
+# The builder's top levels can drive 16 branches, twice the kit's fanout
+# limit. Such a net's loads are split by position into groups of 8, each
+# behind a buffer of its own, so every branch of the net gains the same
+# stage.
+proc split_fanout {net} {
+  set block [ord::get_db_block]
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    list [lindex [[$iterm getInst] getLocation] 0] $iterm
+  }]
+  if {[llength $loads] <= 8} {
+    return 0
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups 0
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lmap entry [lrange $loads $first [expr {$first + 7}]] {lindex $entry 1}]
+    set x [expr {round([tcl::mathfunc::double [tcl::mathop::+ {*}[lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]]] / [llength $group])}]
+    set y [expr {round([tcl::mathfunc::double [tcl::mathop::+ {*}[lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]]] / [llength $group])}]
+    set name clock_split_[$net getId]_$groups
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr groups
+  }
+  return $groups
+}
+
+set pending [list $leaf_net [[$block findBTerm clk_link] getNet] [[$block findBTerm clk_apb] getNet]]
+set seen [list]
+set split 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$net in $trunk_nets || $net in $seen} continue
+  lappend seen $net
+  incr split [split_fanout $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "fanout split: $split buffers"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Balance to the partitions
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latest rising clock arrival at a pin, from report_arrival
+proc pin_arrival {name scene} {
+  utl::redirectStringBegin
+  report_arrival -scene $scene -digits 4 $name
+  set text [utl::redirectStringEnd]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text match latest]} {
+    error "no rising clock arrival at $name"
+  }
+  return $latest
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A routed partition's view gives its insertion delay as the clock pins'
+# max_clock_tree_path. The placed view is written with ideal clocks, so
+# its arcs start at the pins and its latency counts as zero.
+proc view_latency {corner pin} {
+  if {$::fit_views ne "final"} {
+    return 0.0
+  }
+  set file [open $::env(FIT_DIR)/psd_fit_$corner.lib]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  set end   [string first "pin(" $text [expr {$start + 1}]]
+  if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
+        [string range $text $start $end] match latency]} {
+    error "no clock tree latency for $pin in the $corner view"
+  }
+  return $latency
+}
+
+# Latency of every partition clock pin, the trunk plus the partition's own
+set partitions [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "psd_fit"} continue
+  $inst getName
+}]
+proc partition_latencies {scene} {
+  set latencies [list]
+  foreach partition $::partitions {
+    foreach pin {clk_core clk_fit} {
+      lappend latencies [expr {[pin_arrival $partition/$pin $scene] + [view_latency $scene $pin]}]
+    }
+  }
+  return $latencies
+}
+
+# Each group of core registers is delayed at its entry to the partitions'
+# mean latency at the slow and the fast corner. A delay cell slows down
+# more from fast to slow than the trunks and the partitions' trees do, and
+# a buffer somewhat less, so the mix that misses least at either corner is
+# taken. Buffers go next to the entry and delay cells ahead of them. The
+# steps are measured on trial cells, since the cell next to the entry sees
+# a larger load than the others.
+proc group_latency {sinks} {
+  return [lmap scene {slow fast} {mean [lmap sink $sinks {pin_arrival $sink $scene}]}]
+}
+
+proc group_miss {sinks} {
+  return [lmap target $::targets latency [group_latency $sinks] {expr {$target - $latency}}]
+}
+
+proc remove_ahead {pin} {
+  set net  [$pin getNet]
+  set cell [[lindex [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0] getInst]
+  set input [[$cell findITerm A] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  $pin connect $input
+  estimate_parasitics -placement
+}
+
+proc step {sinks before} {
+  estimate_parasitics -placement
+  return [lmap latency [group_latency $sinks] earlier $before {expr {$latency - $earlier}}]
+}
+
+set targets [lmap scene {slow fast} {mean [partition_latencies $scene]}]
+set delays 0
+foreach group {rest merge} entry [list [$core_rest findITerm A] [$merge_gate findITerm CLK]] {
+  set sinks [dict get $core_sinks $group]
+  set start [group_latency $sinks]
+
+  set trial [add_ahead clock_core_trial1 sg13g2_dlygate4sd3_1 [list $entry]]
+  set delay_first [step $sinks $start]
+  remove_ahead $entry
+  set trial [add_ahead clock_core_trial1 sg13g2_buf_2 [list $entry]]
+  set buffer_first [step $sinks $start]
+  set after_first [group_latency $sinks]
+  add_ahead clock_core_trial2 sg13g2_buf_2 [list [$trial findITerm A]]
+  set buffer_next [step $sinks $after_first]
+  remove_ahead [$trial findITerm A]
+  add_ahead clock_core_trial2 sg13g2_dlygate4sd3_1 [list [$trial findITerm A]]
+  set delay_next [step $sinks $after_first]
+  remove_ahead [$trial findITerm A]
+  remove_ahead $entry
+
+  lassign [lmap target $targets latency $start {expr {$target - $latency}}] slow_miss fast_miss
+  set best [list [expr {max(abs($slow_miss), abs($fast_miss))}] 0 0]
+  for {set cells 0} {$cells <= 4} {incr cells} {
+    for {set buffers 0} {$buffers <= 30} {incr buffers} {
+      if {$buffers > 0} {
+        set added [lmap first $buffer_first next $buffer_next delay $delay_next {
+          expr {$first + ($buffers - 1) * $next + $cells * $delay}
+        }]
+      } elseif {$cells > 0} {
+        set added [lmap first $delay_first delay $delay_next {expr {$first + ($cells - 1) * $delay}}]
+      } else {
+        set added {0.0 0.0}
+      }
+      set miss [expr {max(abs($slow_miss - [lindex $added 0]), abs($fast_miss - [lindex $added 1]))}]
+      if {$miss < [lindex $best 0] - 0.005} {
+        set best [list $miss $cells $buffers]
+      }
+    }
+  }
+  lassign $best miss cells buffers
+
+  set head $entry
+  for {set i 0} {$i < $buffers + $cells} {incr i} {
+    incr delays
+    set master [expr {$i < $buffers ? "sg13g2_buf_2" : "sg13g2_dlygate4sd3_1"}]
+    set head [[add_ahead clock_core_delay$delays $master [list $head]] findITerm A]
+  }
+  estimate_parasitics -placement
+
+  # One more buffer at the head while it brings both corners closer
+  set miss [tcl::mathfunc::max {*}[lmap value [group_miss $sinks] {expr {abs($value)}}]]
+  while {$buffers < 30} {
+    incr delays
+    set cell [add_ahead clock_core_delay$delays sg13g2_buf_2 [list $head]]
+    estimate_parasitics -placement
+    set next [tcl::mathfunc::max {*}[lmap value [group_miss $sinks] {expr {abs($value)}}]]
+    if {$next >= $miss} {
+      remove_ahead $head
+      incr delays -1
+      break
+    }
+    set head [$cell findITerm A]
+    set miss $next
+    incr buffers
+  }
+  puts [format "balance: %s registers %s ns, partitions %s ns; %d delay cells and %d buffers give %s ns" \
+    $group [lmap value $start {format %.3f $value}] [lmap value $targets {format %.3f $value}] \
+    $cells $buffers [lmap value [group_latency $sinks] {format %.3f $value}]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+
+# The SDC places every port delay at the mean register arrival, which it
+# measures only once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+set report $build_dir/cts_timing.rpt
+report_clock_latency -scenes slow -digits 3  > $report
+report_clock_latency -scenes fast -digits 3 >> $report
+report_worst_slack -max -digits 3 >> $report
+report_tns -max -digits 3         >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -min -digits 3         >> $report
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -verbose
+
+# Hold is met even where setup still fails, because a setup miss is mended
+# later and a hold miss is not. The margin is small, since the partition
+# pins' hold times come from views with their own margin.
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set balance $build_dir/cts_balance.rpt
+set file [open $balance w]
+foreach scene {slow fast} {
+  set latencies [partition_latencies $scene]
+  puts $file [format "%-5s partition pins with their trees  %6.3f %6.3f %6.3f ns" $scene \
+    [tcl::mathfunc::min {*}$latencies] [mean $latencies] [tcl::mathfunc::max {*}$latencies]]
+  foreach group {rest merge} {
+    set arrivals [lmap sink [dict get $core_sinks $group] {pin_arrival $sink $scene}]
+    puts $file [format "%-5s core registers, %-5s          %6.3f %6.3f %6.3f ns" $scene $group \
+      [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+puts $file "columns: minimum, mean, maximum; clock cells added ahead of the groups: $delays"
+close $file
+puts [exec cat $balance]
+
+foreach scene {slow fast} {
+  report_clock_latency -scenes $scene -digits 3 >> $report
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
+
+write_db $build_dir/cts.odb

@@ -1,0 +1,225 @@
+# ============================================================================
+# route.tcl
+# Top global and detailed routing
+# ============================================================================
+
+set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(NUM_CORES)
+
+read_db $build_dir/cts.odb
+set srams {RM_IHPSG13_2P_256x32_c2_bm_bist}
+source $flow_dir/libraries.tcl
+source $flow_dir/psd_top/partition_views.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+source $::env(RULES_DIR)/padding.tcl
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Pin gap keep-outs
+# ----------------------------------------------------------------------------
+
+# Each partition's north pins stand about 0.9 um apart, and their wires use
+# every Metal2 and Metal4 track for some distance before they can turn.
+# Cells in the rows right above a pin gap compete for the same tracks, which
+# left the detailed router stuck at 1,100 shorts there, so the four rows
+# above each gap are kept free of cells.
+set gap_margin [expr {10 * [$block getDbUnitsPerMicron]}]
+set partitions [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "psd_fit"} continue
+  set inst
+}]
+foreach partition $partitions {
+  set outline [$partition getBBox]
+  set first_row [tcl::mathfunc::min {*}[lmap row [$block getRows] {
+    set y [[$row getBBox] yMin]
+    if {$y < [$outline yMax]} continue
+    set y
+  }]]
+  set gap_top [expr {$first_row + 4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set north [lmap iterm [$partition getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {[$box yMax] < [$outline yMax]} continue
+    expr {([$box xMin] + [$box xMax]) / 2}
+  }]
+  set north [lsort -integer $north]
+  odb::dbBlockage_create $block [expr {[lindex $north 0] - $gap_margin}] [$outline yMax] \
+    [expr {[lindex $north end] + $gap_margin}] $gap_top
+}
+
+# ----------------------------------------------------------------------------
+# Diodes at the partition edges
+# ----------------------------------------------------------------------------
+
+# The partition's abstract carries no antenna figures, so the router sees
+# neither the gates behind a partition input nor the driver behind a
+# partition output. A diode goes beside every partition input pin, just
+# outside the partition or its pin gap keep-out, and beside every top gate
+# that a partition output drives.
+set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+set height [$diode getHeight]
+set diodes 0
+proc add_diode {net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::diode antenna_edge_$::diodes]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+
+  # The trunks are kept from repair, but take their diodes
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
+  incr ::diodes
+}
+
+foreach partition $partitions {
+  set outline [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box yMin] - [$outline yMin] < [$outline yMax] - [$box yMax]} {
+        add_diode $net $x [expr {[$outline yMin] - $height}]
+      } else {
+        add_diode $net $x $gap_top
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$partition getMaster]} {
+          add_diode $net {*}[[$load getInst] getLocation]
+        }
+      }
+    }
+  }
+}
+puts "partition edge diodes: $diodes"
+
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The strip uses a fifth of the tracks, and what overflows sits in the
+# GCells along the partitions' north edges, where every pin of a pin gap
+# takes a track and half of each GCell lies over the partition. The lower
+# layers keep a small share for pin access only, and the router puts no
+# extra GCell of blockage around the partitions and SRAMs. Metal5 has
+# already lost every fourth track to the reserved obstructions, which the
+# router counts by itself.
+set_global_routing_layer_adjustment Metal2 0.20
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.00
+grt::set_macro_extension 0
+
+# The stage writes its database before it stops on overflow, so the
+# congestion can be looked at
+proc route_globally {report} {
+  utl::redirectStringBegin
+  global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report -verbose
+  set text [utl::redirectStringEnd]
+  puts $text
+  set totals [regexp -all -inline {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $text]
+  if {[llength $totals] == 0} {
+    error "no congestion report from global_route"
+  }
+  return [lindex $totals end]
+}
+
+proc stop_on_overflow {overflow} {
+  if {$overflow > 0} {
+    write_db $::build_dir/route.odb
+    error "global route ended with overflow $overflow, see $::build_dir/congestion.rpt"
+  }
+}
+
+stop_on_overflow [route_globally $build_dir/congestion.rpt]
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Extracted wires came out up to a fifth heavier than the global route's
+# estimate, so slew and capacitance keep that margin
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -verbose
+# The partitions' record and control paths into the merge missed hold by up
+# to 0.22 ns at the slow corner once extracted, so hold keeps 0.10 ns here
+repair_timing -hold -hold_margin 0.10 -allow_setup_violations -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_antennas.rpt
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Global route reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set report $build_dir/route_timing.rpt
+report_clock_latency -scenes slow -digits 3  > $report
+report_clock_latency -scenes fast -digits 3 >> $report
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
+
+write_db $build_dir/global_route.odb
+write_guides $build_dir/route.guide
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set route_args [list -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Antenna repair after routing costs another pass of the router, so it
+# is repeated only while the checker still finds a net.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  global_connect
+  detailed_route {*}$route_args
+}
+set antennas [check_antennas -report_file $build_dir/route_antennas.rpt]
+
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations, $antennas antenna nets"
+report_design_area
+write_db $build_dir/route.odb
+if {$violations > 0} {
+  error "detailed route ended with $violations violations, see $build_dir/route_drc.rpt"
+}
