@@ -269,18 +269,20 @@ pictures: $(FIT)/place.png $(TOP)/place.png
 # ----------------------------------------------------------------------------
 
 # The partition goes to GDS and is signed off first, since the top reads its
-# views. The top's clock tree, routing and finishing stages are not written
-# yet, so this target stops there with a failure rather than a partial pass.
-signoff: fit-finish fit-views
+# views. The project's own scripts follow, on both levels.
+signoff: fit-views top-views
 	signoff run signoff/psd_fit.toml
+	signoff run signoff/psd_top.toml
 	openroad -no_init -exit -db $(FIT)/final.odb scripts/track_report.tcl
+	openroad -no_init -exit -db $(TOP)/final.odb scripts/track_report.tcl
 	SCAN_TOP=psd_fit SCAN_DB=$(FIT)/final.odb openroad -no_init -exit scripts/scan_shift.tcl
-	CLOCK_DB=$(FIT)/final.odb openroad -no_init -exit scripts/clock_flat.tcl
+	SCAN_TOP=psd_top SCAN_NETLISTS="$(TOP)/final.v $(FIT)/final.v" openroad -no_init -exit scripts/scan_shift.tcl
+	CLOCK_MODE=func sta -no_init -exit scripts/clock_flat.tcl
+	CLOCK_MODE=shift sta -no_init -exit scripts/clock_flat.tcl
 	klayout -b -r scripts/gds_check.py -rd gds=$(FIT)/final.gds
+	klayout -b -r scripts/gds_check.py -rd gds=$(TOP)/final.gds
 	tclsh scripts/reset_xcheck.tcl
-	$(MAKE) --no-print-directory top-trunk
-	@echo "signoff: the top's clock tree, routing and finishing stages are not written yet" >&2
-	@false
+	tclsh scripts/idle_power.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration

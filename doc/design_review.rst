@@ -80,9 +80,10 @@ The table below gives the 13 findings of the first review.
      - The flow makes its own tracks at both levels from one origin. The
        reserved pitch is 1.68 um, and the rail analysis is corrected
        (specification, section 9.1).
-     - Track report on each routed level (planned until the levels are
-       routed), and its probe, which draws a wire on a reserved track and
-       expects the report to fail
+     - Track report (``scripts/track_report.tcl``) on the routed partition
+       of run R05 (passes) and on the top's routing trial of run R06 (147
+       trunk segments off Metal4 and Metal5, open), and its probe, which
+       draws a wire on a reserved track and expects the report to fail
    * - 6
      - Above two lanes only the gradient and correlation terms shorten, and
        both share one template SRAM port, so 1800 / ``MAC_LANES`` cannot be met
@@ -136,7 +137,8 @@ The table below gives the 13 findings of the first review.
        gap held fewer pins than planned on Metal2 alone.
      - low
      - 900 um wide, north pins on Metal2 and Metal4.
-     - Floorplan check in CI on the placed partition, and its probe
+     - Floorplan check in CI (``make ci-floorplan``) on the placed partition
+       of run R05, and its probe
    * - 13
      - The equidistant trunk root lies about 400 um east of the die centre,
        under a readout SRAM if the pair is centred on the die.
@@ -144,8 +146,8 @@ The table below gives the 13 findings of the first review.
      - Readout SRAM pair centred on the trunk root, with ``clk_core`` between
        them.
      - Floorplan check of the top (SRAM pair centred on the root), and the
-       flat clock script ``scripts/clock_flat.tcl`` on the routed top
-       (the top is not yet routed)
+       flat clock script ``scripts/clock_flat.tcl``, which has run on the
+       routed partition (run R05) and not yet on a routed top
 
 3 Second review
 ===============

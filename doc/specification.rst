@@ -797,9 +797,11 @@ For the planned 18,000 cells this gives 900 um by 1,315.44 um (87 steps). The
 first synthesis of the partition (run R01, two lanes) gave 37,850 logic cells
 with 6,717 flip-flops, about 742,000 um2 of cells with scan flip-flops, twice
 the estimate and mostly in ``fit_active_set``. For that area the rule gives
-1,044 um by 1,829.52 um. The reduced engine brings the present RTL to
-1,044 um by 1,769.04 um (``make fit-floorplan``). All three are the planning
-estimate until RTL freeze.
+1,044 um by 1,829.52 um. The reduced engine (run R02) brought the RTL to
+703,688 um2 of cells with scan flip-flops and 241,677 um2 of SRAMs, for which
+the rule gives 1,044 um by 1,769.04 um (117 steps of 15.12 um). The RTL is
+frozen at that synthesis, so this is the partition's outline from RTL freeze
+on (``make fit-floorplan`` writes it to ``outline.tcl``).
 
 8.2 Partition placement
 -----------------------
@@ -827,10 +829,26 @@ Band  Contents                        Orientation  Reason
                                                    gap beside it
 ====  ==============================  ===========  =======================================
 
-The ingest and queue bands are sized for their own units' cell area at a
-placement density of 60% over the full width. The engine band takes the rest
-of the height, the largest area free of SRAMs, where the lanes and the
-substitution loop sit between the template and factor pins.
+The queue band is sized for the queue's cell area at a placement density of
+60% over the full width. The ingest band also holds the control port's
+pedestal and threshold registers, which feed nothing but the ingest, and is
+sized for both at 50%, because global placement gives it no other room. The
+engine band takes the rest of the height, the largest area free of SRAMs,
+where the lanes and the substitution loop sit between the template and factor
+pins.
+
+Global placement keeps each unit in its bands with two fences. The engine,
+the output stage and the control port (less its pedestal and threshold
+registers) are fenced into the core above the upper window SRAM's halo. The
+queue is fenced into the part between the lower window SRAM's southern halo
+and the upper one's northern halo, which holds the queue band and the east
+column beside both window SRAMs. The ingest and the partition's own glue take
+the rest, which is the ingest band. Without the fences the placer spread the
+queue, the ingest and the correlator across the window SRAMs, and the global
+route overflowed 1,442 GCells over them (run R04). With them, the only nets
+that cross the SRAM rows are the 90-bit slot interface from the ingest to the
+queue, the window transfer to the engine and the control port's few wires,
+and all of them run in the east column.
 
 8.3 Partition pins
 ------------------
@@ -872,18 +890,20 @@ the merge and FIFO logic. Each partition's origin therefore lies on a
 multiple of 0.48 um in x and of 1.68 um in y, so the tracks of both levels
 coincide.
 
-The table below gives the outcome of the rule, worked by hand, for the
-planned cells and for the cell area of run R01. Both are planning estimates
-until the flow computes the outline at RTL freeze.
+The table below gives the outcome of the rule for the planned cells, worked
+by hand, and for the frozen RTL, as the floorplan scripts of both levels
+compute it. The channel is 36 um, within the 40 um that the floorplan allows.
 
-===================================  ==================  ==================
-Item                                 18,000 cells        Areas of run R01
-===================================  ==================  ==================
-Partition                            900 x 1,315.44 um   1,044 x 1,829.52 um
+===================================  ==================  ====================
+Item                                 18,000 cells        RTL freeze
+===================================  ==================  ====================
+Partition                            900 x 1,315.44 um   1,044 x 1,769.04 um
 Partition pitch                      936 um              1,080 um
-Top outline                          3,780 x 1,890 um    4,384.8 x 2,192.4 um
-East and west margin                 36 um               50.4 um
-===================================  ==================  ==================
+Channel                              36 um               36 um
+Top outline                          3,780 x 1,890 um    4,384.80 x 2,192.40 um
+East and west margin                 36 um               50.40 um
+Strip above the partitions           about 554 um        403.20 um
+===================================  ==================  ====================
 
 The strip above the partitions holds the two readout SRAMs side by side with
 pins facing south, the link pins and the ``clk_core`` port in a 60 um gap

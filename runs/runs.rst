@@ -9,6 +9,9 @@ Runs
 The table below lists the runs that decided something. WNS, TNS and hold are
 at the slow corner (hold at the fast corner) in ns; area is the standard-cell
 area in um2 (R01 with plain flops, later runs with every flop at scan-flop size); a dash means that the stage did not produce the figure.
+Sign-off rows take every figure from extracted parasitics (hold of R06 at the
+slow corner). The layout picture ``psd_fit_route.png`` is written by
+``flow/psd_fit/finish.tcl``.
 
 =====  =========  ===================  ========  =========  ======  ========  ====  =========  =========================
 Run    Level      Stage reached        WNS       TNS        Hold    Overflow  DRC   Area       Record
@@ -19,4 +22,7 @@ R02a   psd_fit    detailed placement   -4.448    -5,709     --      --        --
 R02b   psd_fit    detailed placement   -0.266    -4.27      --      --        --    703,563    r02_engine_pipelining.rst
 R03    psd_fit    clock tree           -0.241    -1.63      +0.070  --        --    --         r03_partition_cts.rst
 R04    psd_fit    global route         --        --         --      1,442     --    --         r04_partition_global_route.rst
+R05    psd_fit    global route         -1.064    -74.6      +0.076  0         --    --         r05_partition_fences.rst
+R05    psd_fit    sign-off             -1.208    -43.6      -0.004  0         0     --         r05_partition_fences.rst
+R06    psd_top    routed (stand-ins)   -0.988    -12.2      -0.210  0         0     --         r06_top_route.rst
 =====  =========  ===================  ========  =========  ======  ========  ====  =========  =========================

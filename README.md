@@ -10,35 +10,42 @@ four SRAMs) hardened once and placed four times, and a top (`psd_top`) with
 the merge, the dual-clock readout FIFO (two SRAMs), the link and an APB3
 register block.
 
-![psd_fit after placement](runs/psd_fit_place.png)
+![psd_fit after routing](runs/psd_fit_route.png)
 
-**Status.** Not signed off. Both levels are placed on their designed
-floorplans; neither is routed yet, so there is no GDS and no full sign-off
-run. The testbench passes at both levels, with mutants in CI. The figures
-below come from the RTL of commit `7857cca` and the flow, bench and
-constraints of commit `8a4bc34`; each names the run that made it.
+**Status.** Not signed off. The partition is routed to GDS with no router
+violations and no antenna nets, and its whole sign-off has run (run R05):
+it is open on setup, hold, electrical limits and clock slew, listed below
+and in `signoff/pending`. The top is routed only against stand-in partition
+views; its run against the routed partition's views and its sign-off are
+open. RTL freeze is declared at commit `5f27ec4`, the last change to `rtl/`,
+and the outline of both levels is computed from that synthesis (the
+specification, sections 8.1 and 8.4). Figures below come from the flow of
+commit `f788ad6` on that RTL; each names the run that made it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit` placed: WNS -0.266 ns, TNS -4.27 ns (goal at placement: -0.375 ns, met) | `make fit-place`, R02 |
-| Top's own logic, slow corner | WNS >= 0 | placed: +0.153 ns (estimate, on placed partition views) | `make top-place` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit` routed: setup -1.208 ns, 226 endpoints (u_output record formatting); hold -0.004 ns on 1 endpoint; scan outputs -0.114 ns | `signoff run signoff/psd_fit.toml`, R05 |
+| Top's own logic, slow corner | WNS >= 0 | not measured on the routed partition's views | -- |
 | Fit time, two lanes | <= 900 cycles | 690 cycles per fit at saturation (bench); review worst case 843 (model) | bench `test=workload`; `python3 model/fit.py --worst-case` |
-| Cells per partition | 18,000 planned, 54,000 sign-off bar | 35,498 logic cells | `make fit-synth`, R01, R02 |
+| Cells per partition | 18,000 planned, 54,000 sign-off bar | 35,498 logic cells (sign-off `size` passes) | `make fit-synth`, R01, R02 |
 | Top's own cells | 10,000 planned | 8,962 logic cells | `make top-synth` |
-| Partition starting utilization | 52% | 51.6% (outline 1,044 x 1,769.04 um) | `make ci-floorplan` |
-| Channels between partitions | <= 40 um | 36 um | `make top-place` |
+| Partition starting utilization | 52% | 51.6% (outline 1,044 x 1,769.04 um); 62% after the tree and repair | `make ci-floorplan`, R05 |
+| Channels between partitions | <= 40 um | 36 um | `make top-floorplan` |
 | Top outline | 2:1 | 4,384.80 x 2,192.40 um | `make top-floorplan` |
-| Insertion delay to any flop | <= 5.1 ns | inside the partition 2.368 ns at slow (its share 2.6 ns); top's own tree not built | `make fit-cts`, R03 (estimate, placement parasitics) |
-| Skew | <= 0.7 ns | partition registers 0.33 ns (clk_core), 0.26 ns (clk_fit); top not built | `make fit-cts`, R03 |
-| Hold, fast corner | >= 0 | partition +0.070 ns after CTS repair (estimate) | `make fit-cts`, R03 |
-| clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | 0.079 ns on the trunks (estimate) | `make top-place` trunk stage |
-| Reserved Metal5 tracks, trunk rule | 0 shapes, 0 faults | 0 and 0 on the placed partition; routed levels not run | `scripts/track_report.tcl` |
-| Idle power | <= 15% of workload | not measured | `scripts/idle_power.tcl` |
-| Static IR drop | 2.0% partition, 1.0% top | not measured | sign-off, not run |
+| Insertion delay to any flop | <= 5.1 ns | inside the partition 2.084 ns at slow (its share 2.6 ns) | `scripts/clock_flat.tcl` on the routed partition (estimated parasitics), R05 |
+| Skew | <= 0.7 ns | partition registers 0.410 ns at slow | same |
+| Hold, fast corner | >= 0 | partition -0.004 ns on one endpoint | sign-off, R05 |
+| clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | 0.079 ns on the placed trunks (estimate) | `make top-trunk` |
+| Reserved Metal5 tracks, trunk rule | 0 shapes, 0 faults | partition routed: 0 and 0 (PASS) | `scripts/track_report.tcl`, R05 |
+| TopMetal2 in the GDS | none | partition: none (PASS) | `scripts/gds_check.py`, R05 |
+| Scan chains flushed | every chain | partition routed: 4 chains, 6,510 flops (PASS) | `scripts/scan_shift.tcl`, R05 |
+| Idle power | <= 15% of workload | 26.5% (35.8 of 135.4 mW), estimate on unrouted views: a miss | `scripts/idle_power.tcl` |
+| Static IR drop | 2.0% partition, 1.0% top | see `signoff/pending` | sign-off, R05 |
 | Testbench | every run passes | 11 of 11 at both levels | `make ci-bench` |
-| Mutants | 85% of 30, 70% of 20 | pass at both levels; survivors listed below | `make ci-bench` |
+| Coverage | 90% of lines and branches | 98.5% of lines, 97.3% of branches | `make ci-bench` |
+| Mutants | 85% of 30, 70% of 20 | `psd_fit` 29 of 30 and 18 of 20; `psd_top` 26 of 30 and 15 of 20 | `make ci-bench` |
 
 ## Building and testing
 
@@ -46,16 +53,16 @@ The test command is `make ci`. It needs these tools on the PATH: `signoff`
 (the project's sign-off), OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`),
 Yosys, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit under
 `$PDK_ROOT`. `.ci/run` checks them and runs `make ci`, which runs the
-testbench at both levels, the partition's flow through global placement,
-the early sign-off checks of both levels' constraints, and the floorplan
-check on the placed partition.
+testbench, coverage and mutants at both levels, the four-state reset check,
+the partition's flow through detailed placement, the early sign-off checks of
+both levels' constraints, and the floorplan check on the placed partition.
 
 | Target | What it builds |
 |---|---|
 | `make ci` | The checks above, with a closing `ci: N passed, N failed` line |
-| `make fit-place` | `psd_fit` through detailed placement (`build/flow/psd_fit/place.odb`) |
-| `make top-place` | `psd_top` through placement, with `psd_fit` as a hardened block |
-| `make signoff` | Both levels to GDS and the full sign-off, with the project's own scripts |
+| `make fit-views` | `psd_fit` to GDS (`final.gds`), its abstract, netlists, SPEF and a timing view per corner |
+| `make top-views` | `psd_top` to GDS and SPEF, with `psd_fit` as a hardened block |
+| `make signoff` | Both levels' sign-off and the project's own scripts |
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 interface (`interface.rst`), the design review (`design_review.rst`) and the
@@ -66,29 +73,29 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 Open items with their figures are listed in `signoff/pending`. The main ones
 are:
 
-- Routing, GDS, views and the full sign-off of both levels. The partition's
-  clock trees are built, but its global route overflows (1,442 GCells, run
-  R04) because the placer spreads the queue and correlator across the window
-  SRAMs; fencing each unit into its floorplan band is the next step.
-- Setup at placement: 74 endpoints of the partition, in the square-root step
-  of `u_cholesky`, lane 0's accumulator and one `u_ingest` path.
-- Size: the partition is about twice the planned 18,000 cells. The outline
-  follows the synthesized area at 52%, as the specification allows until RTL
-  freeze. `MAC_LANES` stays 2 (run record R01).
+- The top against the routed partition's views: routing, GDS, views, the
+  track report, the flat clock script and its sign-off. The top's routed
+  trial on stand-in views left 147 trunk segments on Metal1 to Metal3,
+  because the router holds only the trunk's inner nets to Metal4 and Metal5.
+- Partition setup at the slow corner (-1.208 ns, the record formatting in
+  `u_output`) and one hold endpoint (-0.004 ns). An ECO stage on the routed
+  database was tried and dropped (run record R05).
+- Partition electrical limits: SRAM read-data pins over 64 fF, three SRAM
+  inputs over the slew limit, and six clock buffers with a fanout of 16.
+- Partition north pins stand on every Metal2 track, which slows the top's
+  detailed route near the pin gaps; scan chains end at the south edge, far
+  from their ports.
+- Idle power is 26.5% of the workload's, against 15%: the clock tree, ingest
+  and queue of each partition run on `clk_core` between frames. This needs an
+  RTL change, which RTL freeze allows only with this report as its reason.
+- Size: the partition is about twice the planned 18,000 cells. `MAC_LANES`
+  stays 2 (run record R01).
 - The factor memory holds the Cholesky factor for up to eight active columns,
   not sixteen; the eight-change limit bounds the active set to eight. This is
   an open deviation, listed in the design review.
 - A pulse that starts between two template positions is shared between them
   and can give two records.
-- The project's own scripts for idle power, flat insertion and skew, scan
-  shift and the GDS check exist but have no routed database to judge yet.
-- Mutant survivors have no better test yet: at `psd_top` six in control
-  logic (96, 98, 101, 103, 111, 112) and at `psd_fit` four (91, 94, 100, 104)
-  and three over all modules. Mutant 98 (the bridge's core-idle flag) is not
-  reachable with the present timing, because a partition access always ends
-  before the APB side leaves its minimum-length reset.
-- The idle power report does not yet fail when few pins get activity, and
-  Verilator stops with an internal error when it traces the gate-level
-  netlist, so no idle figure exists.
-- RTL freeze and coverage in CI are not yet declared. The bench's own count
-  reaches 97% of lines and branches; the coverage check was not run.
+- Mutant survivors that no input reaches are argued in the bench's notes:
+  `psd_top` 20, 22, 23, 24, 96, 101, 103, 111 and 112, `psd_fit` 20, 94 and
+  100. Mutant 98 is caught, on 3 of 160 reads, so a few cycles' change in the
+  design could lose it.
