@@ -1047,21 +1047,26 @@ idle            Frames below threshold on every channel. Every root gate must
 pileup          Sixteen triggers in one frame, pile-up with drops, multi-record
                 windows interleaved across partitions, equal stamps, template
                 reads while the engines fit, one pulse in noise giving one
-                record, and programmed ``MIN_GRADIENT`` and ``MIN_AMPLITUDE``.
+                record, programmed ``MIN_GRADIENT`` and ``MIN_AMPLITUDE``, two
+                windows whose substitution reaches the ends of its ranges, and
+                an eighth change that drops a column after an earlier drop.
 queue           Queue overflow in one partition, with ``DROPPED`` counted, while
                 the other three stay quiet for the whole run.
 backpressure    Link stalled until the readout FIFO is full, random
                 ``link_ready``, and credits returned while the sending
                 partition's ``clk_fit`` is stopped.
 apb             Templates loaded and read back right after reset with
-                ``clk_fit`` stopped, every register, counters under traffic.
+                ``clk_fit`` stopped, every register, counters under traffic,
+                and a queue overflow after which a write to one counter
+                leaves the others.
 reset_core      ``rst_core_n`` in each cycle of a partition access, around the
                 FIFO pointer transfers, in mid-traffic, and a frame in the first
                 cycle after it.
 reset_link      ``rst_link_n`` in each cycle of a stream, on a stalled link, and
                 at random.
-reset_apb       ``rst_apb_n`` in each cycle of a write, during a read that waits
-                on the template port, and an access in the first cycle after it.
+reset_apb       ``rst_apb_n`` in each cycle of a write, during reads that wait
+                on the template port while the fit reads Gram rows, and an
+                access in the first cycle after it.
 reset_all       All three resets together in mid-traffic, then the first
                 accesses and a whole segment.
 timebase        Loads across the 2^20 and 2^32 wraps, and a backward preset

@@ -14,8 +14,11 @@ register block.
 
 **Status.** Not signed off. The partition is routed to GDS with no router
 violations and no antenna nets, and its whole sign-off has run (run R05):
-it is open on setup, hold, electrical limits and clock slew, listed below
-and in `signoff/pending`. The top is routed only against stand-in partition
+SIGNOFF FAIL, with 23 checks passed, among them DRC, LVS, routing, antenna,
+equivalence, crossings, IR drop, power, coverage and mutants. It fails on
+the gate-level runs, the netlist-to-RTL comparison, electrical limits, one
+clock slew and the missing record row, and is open on setup and hold. Each
+is listed below and in `signoff/pending`. The top is routed only against stand-in partition
 views; its run against the routed partition's views and its sign-off are
 open. RTL freeze is declared at commit `5f27ec4`, the last change to `rtl/`,
 and the outline of both levels is computed from that synthesis (the
@@ -77,6 +80,14 @@ are:
   track report, the flat clock script and its sign-off. The top's routed
   trial on stand-in views left 147 trunk segments on Metal1 to Metal3,
   because the router holds only the trunk's inner nets to Metal4 and Metal5.
+- Partition gate-level runs: from random and all-ones starts every run sees
+  records at the link 664 ns into the run, after reset, with none expected.
+  The RTL bench fails the same way with Verilator's random initial values, so
+  some register that reset leaves at its power-up value sends them. It is
+  not found yet, and RTL freeze allows the fix with this report as reason.
+- Netlist against RTL: 136 registers' next states differ, the carry-save
+  pairs of both lanes and three `u_active_set` registers, although the
+  synthesized and routed netlists are proved equal to each other.
 - Partition setup at the slow corner (-1.208 ns, the record formatting in
   `u_output`) and one hold endpoint (-0.004 ns). An ECO stage on the routed
   database was tried and dropped (run record R05).
