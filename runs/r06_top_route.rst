@@ -50,6 +50,16 @@ got global-route guides on Metal1 to Metal3 only, since the router holds
 only inner clock nets to the clock layers. This needs a layer range of its
 own for those nets in ``route.tcl``.
 
-The run against the routed partition's views, which the track report, the
-flat clock script and the top's sign-off need, had not finished when this
-record was written.
+Run on the routed partition's views
+------------------------------------
+
+``make top-views`` was then started on the views of run R05 (its abstract and
+one timing view per corner), from the floorplan on. The tree gave WNS
+-0.820 ns and hold +0.046 ns (estimates). The global route had no overflow,
+with WNS -0.266 ns, TNS -1.32 ns and hold +0.092 ns after its repair. The
+first detailed route reached 0 violations in seven passes. Antenna repair
+then added 44 diodes, and the second detailed route went from 1,351 to 74
+violations in three passes, after which one thread worked alone on the
+last tenth of its fourth pass for more than half an hour. That run had not
+ended when this record was written, so the top has no GDS on the routed
+partition, and its track report, flat clock script and sign-off are open.

@@ -18,9 +18,11 @@ SIGNOFF FAIL, with 23 checks passed, among them DRC, LVS, routing, antenna,
 equivalence, crossings, IR drop, power, coverage and mutants. It fails on
 the gate-level runs, the netlist-to-RTL comparison, electrical limits, one
 clock slew and the missing record row, and is open on setup and hold. Each
-is listed below and in `signoff/pending`. The top is routed only against stand-in partition
-views; its run against the routed partition's views and its sign-off are
-open. RTL freeze is declared at commit `5f27ec4`, the last change to `rtl/`,
+is listed below and in `signoff/pending`. The top is routed to GDS only against stand-in partition
+views (run R06). On the routed partition's views it reached the second
+detailed route with no global-route overflow and -0.266 ns of setup at
+global route, but that route had not ended at this commit, so the top has
+no GDS, views or sign-off on the real partition. RTL freeze is declared at commit `5f27ec4`, the last change to `rtl/`,
 and the outline of both levels is computed from that synthesis (the
 specification, sections 8.1 and 8.4). Figures below come from the flow of
 commit `f788ad6` on that RTL; each names the run that made it.
@@ -30,7 +32,7 @@ commit `f788ad6` on that RTL; each names the run that made it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit` routed: setup -1.208 ns, 226 endpoints (u_output record formatting); hold -0.004 ns on 1 endpoint; scan outputs -0.114 ns | `signoff run signoff/psd_fit.toml`, R05 |
-| Top's own logic, slow corner | WNS >= 0 | not measured on the routed partition's views | -- |
+| Top's own logic, slow corner | WNS >= 0 | -0.266 ns, TNS -1.32 ns at global route on the routed partition's views (estimate); routed trial on stand-in views -0.988 ns | `make top-views`, R06 |
 | Fit time, two lanes | <= 900 cycles | 690 cycles per fit at saturation (bench); review worst case 843 (model) | bench `test=workload`; `python3 model/fit.py --worst-case` |
 | Cells per partition | 18,000 planned, 54,000 sign-off bar | 35,498 logic cells (sign-off `size` passes) | `make fit-synth`, R01, R02 |
 | Top's own cells | 10,000 planned | 8,962 logic cells | `make top-synth` |
@@ -82,9 +84,11 @@ are:
   because the router holds only the trunk's inner nets to Metal4 and Metal5.
 - Partition gate-level runs: from random and all-ones starts every run sees
   records at the link 664 ns into the run, after reset, with none expected.
-  The RTL bench fails the same way with Verilator's random initial values, so
-  some register that reset leaves at its power-up value sends them. It is
-  not found yet, and RTL freeze allows the fix with this report as reason.
+  The RTL bench fails the same way with Verilator's random initial values,
+  and no partition raises `rec_valid` before them, so they come from the
+  top's readout path (FIFO flush or link) keeping its power-up state through
+  reset. The register is not found yet; RTL freeze allows the fix with this
+  report as its reason.
 - Netlist against RTL: 136 registers' next states differ, the carry-save
   pairs of both lanes and three `u_active_set` registers, although the
   synthesized and routed netlists are proved equal to each other.
