@@ -95,7 +95,7 @@ $(FIT)/global_route.inputs: $(FIT)/cts.odb           flow/psd_fit/global_route.t
 	$(stamp)
 $(FIT)/route.inputs:        $(FIT)/global_route.odb   flow/psd_fit/route.tcl        $(STAGE_COMMON) FORCE
 	$(stamp)
-$(FIT)/final.inputs:        $(FIT)/route.odb          flow/psd_fit/finish.tcl flow/psd_fit/stream.py \
+$(FIT)/final.inputs:        $(FIT)/route.odb          flow/psd_fit/finish.tcl flow/stream.py \
                             $(STAGE_COMMON) FORCE
 	$(stamp)
 
@@ -192,7 +192,7 @@ $(TOP)/cts.inputs:          $(TOP)/trunk.odb        flow/psd_top/cts.tcl        
 	$(stamp)
 $(TOP)/route.inputs:        $(TOP)/cts.odb          flow/psd_top/route.tcl        $(TOP_COMMON) FORCE
 	$(stamp)
-$(TOP)/final.inputs:        $(TOP)/route.odb        flow/psd_top/finish.tcl flow/psd_top/stream.py \
+$(TOP)/final.inputs:        $(TOP)/route.odb        flow/psd_top/finish.tcl flow/stream.py \
                             $(FIT)/final.gds $(TOP_COMMON) FORCE
 	$(stamp)
 

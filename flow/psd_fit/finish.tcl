@@ -46,7 +46,7 @@ foreach sram $srams {
   lappend gds_files $sram_dir/gds/$sram.gds
 }
 
-exec klayout -zz -r $flow_dir/psd_fit/stream.py \
+exec klayout -zz -r $flow_dir/stream.py \
   -rd design=[$block getName] \
   -rd def_file=$build_dir/final.def \
   -rd lef_files=[join $lef_files] \

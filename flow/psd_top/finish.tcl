@@ -51,7 +51,7 @@ if {![file readable $partition_gds]} {
   error "partition layout $partition_gds missing"
 }
 
-exec klayout -zz -r $flow_dir/psd_top/stream.py \
+exec klayout -zz -r $flow_dir/stream.py \
   -rd design=[$block getName] \
   -rd def_file=$build_dir/final.def \
   -rd lef_files=[join $lef_files] \

@@ -1,6 +1,6 @@
 # ============================================================================
 # stream.py
-# GDS stream of the routed top with the partitions
+# GDS stream and picture of a routed level
 # ============================================================================
 
 import re
@@ -32,11 +32,12 @@ for cell in layout.each_cell():
 for path in gds_files.split():
     layout.read(path)
 
-# The partition's GDS holds the kit's cells again, so its cells replace
+# A partition's GDS holds the kit's cells again, so its cells replace
 # those of the same name instead of adding their shapes a second time
-merge = pya.LoadLayoutOptions()
-merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
-layout.read(partition_gds, merge)
+if globals().get("partition_gds"):
+    merge = pya.LoadLayoutOptions()
+    merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    layout.read(partition_gds, merge)
 
 streamed = pya.Layout()
 streamed.dbu = layout.dbu
@@ -83,3 +84,16 @@ if top_metal2:
 if errors:
     sys.exit(1)
 streamed.write(gds_file)
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+if globals().get("png_file"):
+    view = pya.LayoutView()
+    view.load_layout(gds_file)
+    view.load_layer_props(layer_properties)
+    view.set_config("text-visible", "false")
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(png_file, 560, 800)
