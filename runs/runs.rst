@@ -11,7 +11,8 @@ at the slow corner (hold at the fast corner) in ns; area is the standard-cell
 area in um2 (R01 with plain flops, later runs with every flop at scan-flop size); a dash means that the stage did not produce the figure.
 Sign-off rows take every figure from extracted parasitics (hold of R06 at the
 slow corner). The layout picture ``psd_fit_route.png`` is written by
-``flow/psd_fit/finish.tcl``.
+``flow/psd_fit/finish.tcl``, and ``signoff.csv`` by ``signoff run
+signoff/psd_fit.toml --record`` on the database of R05.
 
 =====  =========  ===================  ========  =========  ======  ========  ====  =========  =========================
 Run    Level      Stage reached        WNS       TNS        Hold    Overflow  DRC   Area       Record

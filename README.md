@@ -13,12 +13,14 @@ register block.
 ![psd_fit after routing](runs/psd_fit_route.png)
 
 **Status.** Not signed off. The partition is routed to GDS with no router
-violations and no antenna nets, and its whole sign-off has run (run R05):
-SIGNOFF FAIL, with 23 checks passed, among them DRC, LVS, routing, antenna,
-equivalence, crossings, IR drop, power, coverage and mutants. It fails on
-the gate-level runs, the netlist-to-RTL comparison, electrical limits, one
-clock slew and the missing record row, and is open on setup and hold. Each
-is listed below and in `signoff/pending`. The top is routed to GDS only against stand-in partition
+violations and no antenna nets, and its whole sign-off has run twice (run
+R05, the second with `--record`, which wrote `runs/signoff.csv`). It passes
+23 checks, among them DRC, LVS, routing, antenna, equivalence, crossings, IR
+drop, power, coverage and mutants. It misses the gate-level runs, the
+netlist-to-RTL comparison, electrical limits, one clock slew, setup and
+hold, each listed below and in `signoff/pending`, so with the pending list
+it reads SIGNOFF OPEN (the record row that made the second run FAIL is
+gone now that the record exists). The top is routed to GDS only against stand-in partition
 views (run R06). On the routed partition's views it reached the second
 detailed route with no global-route overflow and -0.266 ns of setup at
 global route, but that route had not ended at this commit, so the top has
