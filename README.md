@@ -18,9 +18,9 @@ R05, the second with `--record`, which wrote `runs/signoff.csv`). It passes
 23 checks, among them DRC, LVS, routing, antenna, equivalence, crossings, IR
 drop, power, coverage and mutants. It misses the gate-level runs, the
 netlist-to-RTL comparison, electrical limits, one clock slew, setup and
-hold, each listed below and in `signoff/pending`, so with the pending list
-it reads SIGNOFF OPEN (the record row that made the second run FAIL is
-gone now that the record exists). The top is routed to GDS only against stand-in partition
+hold, each listed below and in `signoff/pending`. The second run ended
+SIGNOFF FAIL only on the pending row for the then missing record, which is
+now removed; no run has been made with the present pending list. The top is routed to GDS only against stand-in partition
 views (run R06). On the routed partition's views it reached the second
 detailed route with no global-route overflow and -0.266 ns of setup at
 global route, but that route had not ended at this commit, so the top has
