@@ -491,6 +491,11 @@ that partition's ``fit_clk_en``, registered once. The merge gate is enabled
 while any ``fit_clk_en`` is high or the merge holds a record, and the link gate
 while the FIFO holds a record, a read is pending or ``link_valid`` is high.
 Both hold their enable four cycles of their own clock past the last need.
+Every root gate stands open while its domain is in reset, so that the
+registers behind it see clock edges with their reset asserted; with the
+gates closed in reset, a gate-level or two-state simulation from random
+initial values left the merge with the records of its power-up state, which
+reached the link 664 ns after the start of every run.
 
 4 Fit arithmetic
 ================

@@ -99,9 +99,13 @@ module top_clocks (
   // Partition gates
   // ==========================================================================
 
+  // Every root gate stands open while its domain is in reset, so that the
+  // registers behind it see clock edges with their reset asserted. A gate
+  // that closed in reset would leave them, in a two-state simulation from
+  // random initial values, in their power-up state after release.
   always @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      fit_enable <= 4'd0;
+      fit_enable <= 4'hF;
     end else begin
       fit_enable <= fit_clk_en;
     end
@@ -148,7 +152,7 @@ module top_clocks (
   always @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       merge_hold   <= 3'd0;
-      merge_enable <= 1'b0;
+      merge_enable <= 1'b1;
     end else begin
       if (merge_need) begin
         merge_hold <= 3'd4;
@@ -176,7 +180,7 @@ module top_clocks (
   always @(posedge clk_link or negedge link_rst_n) begin
     if (!link_rst_n) begin
       link_hold   <= 3'd0;
-      link_enable <= 1'b0;
+      link_enable <= 1'b1;
     end else begin
       if (link_need) begin
         link_hold <= 3'd4;
