@@ -71,9 +71,13 @@ module psd_tb;
   // Design under test
   // ==========================================================================
 
-  logic         rst_core_n = 1'b0;
-  logic         rst_link_n = 1'b0;
-  logic         rst_apb_n  = 1'b0;
+  // The resets start high and fall 0.1 ns into the run (start_run): a reset
+  // that is low from time zero has no falling edge, so a two-state
+  // simulation from set initial values would not apply the asynchronous
+  // resets until a clock edge, where silicon applies them at once
+  logic         rst_core_n = 1'b1;
+  logic         rst_link_n = 1'b1;
+  logic         rst_apb_n  = 1'b1;
   logic [191:0] adc0_data  = '0;
   logic [191:0] adc1_data  = '0;
   logic [191:0] adc2_data  = '0;
@@ -1000,6 +1004,7 @@ module psd_tb;
 
   // Power-on: every reset low, then released one by one
   task automatic start_run();
+    if ($realtime == 0.0) #(0.1);
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
     rst_apb_n  = 1'b0;
