@@ -89,6 +89,14 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Inputs read by nothing
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits below the word: every register is a 32-bit word, and the slave ignores apb_paddr[1:0] (interface, section 7)"
+
+# ----------------------------------------------------------------------------
 # Logic added by the flow
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -179,6 +179,72 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
+# Trunk guides
+# ----------------------------------------------------------------------------
+
+# The global router holds only the nets inside the clock tree to the clock
+# layers, and routes the trunk's half arms, from the branch buffers to the
+# partition clock pins, on Metal2 and Metal3 like any signal. Their guides
+# are lifted before detailed routing: a Metal2 guide moves to Metal4 and a
+# Metal3 guide to Metal5, which run the same way, and the GCells that hold a
+# pin of the net keep every layer from Metal1 to Metal5 for the via stack.
+source $::env(RULES_DIR)/trunk.tcl
+
+proc lift_trunk_guides {nets} {
+  set tech   [ord::get_db_tech]
+  set layers [lmap name {Metal1 Metal2 Metal3 Metal4 Metal5} {$tech findLayer $name}]
+  set lift   {Metal1 Metal1 Metal2 Metal4 Metal3 Metal5 Metal4 Metal4 Metal5 Metal5}
+  set above  {Metal1 Metal2 Metal2 Metal3 Metal3 Metal4 Metal4 Metal5 Metal5 Metal5}
+  set lifted 0
+  foreach net $nets {
+    set old {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend old [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[lsearch -regexp $old {^Metal[23] }] < 0} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set new [dict create]
+    foreach guide $old {
+      lassign $guide layer xlo ylo xhi yhi
+      dict set new [list [dict get $lift $layer] $xlo $ylo $xhi $yhi] 1
+
+      # GCells at both ends of the guide; those with a pin get the stack
+      set size [expr {min($xhi - $xlo, $yhi - $ylo)}]
+      foreach cell [list [list $xlo $ylo [expr {$xlo + $size}] [expr {$ylo + $size}]] \
+                         [list [expr {$xhi - $size}] [expr {$yhi - $size}] $xhi $yhi]] {
+        lassign $cell cxlo cylo cxhi cyhi
+        foreach pin $pins {
+          lassign $pin pxlo pylo pxhi pyhi
+          if {$pxlo < $cxhi && $pxhi > $cxlo && $pylo < $cyhi && $pyhi > $cylo} {
+            foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+              dict set new [list $name {*}$cell] 1
+            }
+            break
+          }
+        }
+      }
+    }
+    $net clearGuides
+    foreach guide [dict keys $new] {
+      lassign $guide layer xlo ylo xhi yhi
+      set box [odb::Rect]
+      $box init $xlo $ylo $xhi $yhi
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer [dict get $above $layer]] $box 0
+    }
+    incr lifted
+  }
+  puts "trunk guides: $lifted of [llength $nets] trunk nets lifted to Metal4 and Metal5"
+}
+lift_trunk_guides $trunk_nets
+
+# ----------------------------------------------------------------------------
 # Global route reports
 # ----------------------------------------------------------------------------
 
@@ -206,6 +272,7 @@ write_guides $build_dir/route.guide
 
 set route_args [list -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+write_db $build_dir/route_first.odb
 
 # Antenna repair after routing costs another pass of the router, so it
 # is repeated only while the checker still finds a net.
