@@ -13,7 +13,7 @@ psd_fit,exceptions,7
 psd_fit,hold_slack_ns,-0.004494
 psd_fit,max_delays_ns,7.5
 psd_fit,period_ns,7.5
-psd_fit,power_mw,10.2466
+psd_fit,power_mw,10.257
 psd_fit,setup_slack_ns,-1.20843
 psd_fit,synth_cells,38424
 psd_fit,timed_endpoints,30637

@@ -328,7 +328,8 @@ set pattern "^(\\s*)([join [dict keys $wrapped] |])(\\s)"
 foreach netlist $netlists {
   set text [read_file $netlist]
   set count [regsub -all -line $pattern $text {\1scan_shift_\2\3} text]
-  set copy $work_dir/copy_[file tail $netlist]
+  # Both levels' netlists may share a file name
+  set copy $work_dir/copy[llength $copies]_[file tail $netlist]
   write_file $copy $text
   lappend copies $copy
   puts "scan_shift: $netlist, $count flops and latches with delayed outputs"
