@@ -14,6 +14,29 @@ source $flow_dir/psd_top/partition_views.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Wire capacitance for the estimates on the global route, calibrated against
+# this design's extraction. With the platform's values, nets over 20 fF came
+# out 1.43 times heavier once routed and extracted at the slow corner (one net
+# in seven of the routed top, run R07), the worst 2.7 times, almost all of it
+# on Metal5, whose 0.086 fF/um suits sparse blocks and not a strip of long
+# parallel wires. Metal5 takes 0.170 fF/um, which leaves a ratio of 1.14, and
+# every layer then takes the slow corner's capacitance factor of 1.12, so that
+# repair on the global route sees the loads that sign-off times. The fast
+# corner takes its factor of 0.88 likewise: with the slow corner's loads at
+# every corner (run R08), hold repair saw 0.15 ns too much delay and left
+# three scan paths 0.045 ns short at the fast corner.
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  foreach {layer resistance capacitance} {
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 1.70000E-04
+  } {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+      -capacitance [expr {$factor * $capacitance}]
+  }
+}
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 source $::env(RULES_DIR)/padding.tcl
@@ -150,19 +173,30 @@ stop_on_overflow [route_globally $build_dir/congestion.rpt]
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Extracted wires came out up to a fifth heavier than the global route's
-# estimate, so slew and capacitance keep that margin
+# Repair keeps margins against the estimate's spread: with a fifth on
+# capacitance, one buffer still drove 307 fF against its 300 once extracted
+# (run R08), so capacitance now keeps 30%
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_design.rpt
 
+# Setup is repaired as the functional mode times it, with scan_en and
+# scan_mode held at 0: their 4 mm wires to the partitions cannot meet the
+# core period, which only the flow's constraints ask of them, and chasing
+# them left the raw reset's path to u_fit0 0.40 ns short (run R08). Shift
+# times them at 40 ns. Hold is repaired with both free, as shift needs.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -verbose
+set test_ports [get_ports {scan_en scan_mode}]
+set_case_analysis 0 $test_ports
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_iterations 500 -verbose
+unset_case_analysis $test_ports
 # The partitions' record and control paths into the merge missed hold by up
-# to 0.22 ns at the slow corner once extracted, so hold keeps 0.10 ns here
-repair_timing -hold -hold_margin 0.10 -allow_setup_violations -verbose
+# to 0.22 ns at the slow corner once extracted (run R06), and two scan paths
+# from the FIFO into the merge by 0.026 ns at the fast corner with 0.10 ns
+# kept (run R09), so hold keeps 0.18 ns here and setup 0.10 ns
+repair_timing -hold -hold_margin 0.18 -allow_setup_violations -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_timing.rpt
