@@ -62,7 +62,32 @@ set srams {
   RM_IHPSG13_1P_64x64_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
 }
-set corners {slow typ fast}
+# One corner a session. With several corners in one session, read_spef
+# -corner -path annotated only the first partition's copy, and the others
+# were timed on pin capacitance alone. A run without CLOCK_CORNER runs this
+# script once for each corner, in a session of its own, and fails if any of
+# them fails.
+set all_corners {slow typ fast}
+set only_corner [setting CLOCK_CORNER ""]
+if {$only_corner eq ""} {
+  set failed {}
+  foreach corner $all_corners {
+    set ::env(CLOCK_CORNER) $corner
+    if {[catch {exec [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
+      lappend failed $corner
+    }
+  }
+  unset ::env(CLOCK_CORNER)
+  if {[llength $failed] > 0} {
+    fail "corners [join $failed {, }] failed"
+  }
+  puts "clock_flat: PASS at every corner"
+  exit 0
+}
+if {$only_corner ni $all_corners} {
+  fail "CLOCK_CORNER $only_corner is none of $all_corners"
+}
+set corners [list $only_corner]
 set cell_views {
   slow sg13g2_stdcell_slow_1p08V_125C
   typ  sg13g2_stdcell_typ_1p20V_25C
@@ -169,12 +194,25 @@ foreach corner $corners {
       set estimated 1
       continue
     }
-    read_spef -corner $corner [need_file $spef]
+    read_spef [need_file $spef]
   } else {
-    read_spef -corner $corner [need_file $top_dir/final_$corner.spef]
+    read_spef [need_file $top_dir/final_$corner.spef]
     foreach partition $partitions {
-      read_spef -corner $corner -path $partition [need_file $fit_dir/final_$corner.spef]
+      read_spef -path $partition [need_file $fit_dir/final_$corner.spef]
     }
+  }
+}
+# Every driver but a few unconnected macro outputs must have its wires
+if {!$estimated} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    fail "no parasitic annotation report"
+  }
+  puts "clock_flat: $only_corner $unannotated drivers without parasitics"
+  if {$unannotated > 100} {
+    fail "$unannotated drivers have no parasitics from the SPEF files"
   }
 }
 if {$estimated} {
