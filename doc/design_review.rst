@@ -81,9 +81,11 @@ The table below gives the 13 findings of the first review.
        reserved pitch is 1.68 um, and the rail analysis is corrected
        (specification, section 9.1).
      - Track report (``scripts/track_report.tcl``) on the routed partition
-       of run R05 (passes) and on the top's routing trial of run R06 (147
-       trunk segments off Metal4 and Metal5, open), and its probe, which
-       draws a wire on a reserved track and expects the report to fail
+       of run R05 (passes) and on the routed top of run R10 (no shape on a
+       reserved track, none below double spacing, 66 trunk segments off
+       Metal4 and Metal5 at the root gates' pins, open; 147 on the stand-in
+       views of R06), and its probe, which draws a wire on a reserved track
+       and expects the report to fail
    * - 6
      - Above two lanes only the gradient and correlation terms shorten, and
        both share one template SRAM port, so 1800 / ``MAC_LANES`` cannot be met
@@ -146,8 +148,10 @@ The table below gives the 13 findings of the first review.
      - Readout SRAM pair centred on the trunk root, with ``clk_core`` between
        them.
      - Floorplan check of the top (SRAM pair centred on the root), and the
-       flat clock script ``scripts/clock_flat.tcl``, which has run on the
-       routed partition (run R05) and not yet on a routed top
+       flat clock script ``scripts/clock_flat.tcl`` on the routed top of run
+       R10 with extracted wires: insertion 3.230 ns and skew 0.945 ns at the
+       slow corner (skew open), partition clock pins within 0.086 ns of
+       each other
 
 3 Second review
 ===============
@@ -216,8 +220,10 @@ The table below gives the six cases of the second review.
      - The partition's constraints cover the skew between its two clock pins,
        and the top's trunks are held to that allowance.
      - Flat clock script ``scripts/clock_flat.tcl``, which times setup and
-       hold and the pin difference across both levels (on the routed top,
-       not yet routed)
+       hold and the pin difference across both levels: on the routed top of
+       run R10 the pins differ by 0.022 to 0.086 ns at the slow corner and
+       flat hold is +0.138, +0.104 and +0.053 ns at slow, typ and fast; flat
+       setup misses inside the partition (-1.028 ns at slow, ``u_output``)
 
 4 Changes after the review
 ==========================

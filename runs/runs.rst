@@ -10,9 +10,13 @@ The table below lists the runs that decided something. WNS, TNS and hold are
 at the slow corner (hold at the fast corner) in ns; area is the standard-cell
 area in um2 (R01 with plain flops, later runs with every flop at scan-flop size); a dash means that the stage did not produce the figure.
 Sign-off rows take every figure from extracted parasitics (hold of R06 at the
-slow corner). The layout picture ``psd_fit_route.png`` is written by
-``flow/psd_fit/finish.tcl``, and ``signoff.csv`` by ``signoff run
-signoff/psd_fit.toml --record`` on the database of R05.
+slow corner); the top's hold is its worst over every corner and mode, and
+``sign-off (timing)`` rows ran only slack, electrical and clocks. DRC is
+the detailed router's count of violations. The layout picture
+``psd_fit_route.png`` is written by ``flow/psd_fit/finish.tcl`` and
+``psd_top_route.png`` by ``make top-picture``; ``signoff.csv`` is written by
+``signoff run --record``, on the database of R05 for ``psd_fit`` and of R10
+for ``psd_top``.
 
 =====  =========  ===================  ========  =========  ======  ========  ====  =========  =========================
 Run    Level      Stage reached        WNS       TNS        Hold    Overflow  DRC   Area       Record
@@ -26,4 +30,8 @@ R04    psd_fit    global route         --        --         --      1,442     --
 R05    psd_fit    global route         -1.064    -74.6      +0.076  0         --    --         r05_partition_fences.rst
 R05    psd_fit    sign-off             -1.208    -43.6      -0.004  0         0     --         r05_partition_fences.rst
 R06    psd_top    routed (stand-ins)   -0.988    -12.2      -0.210  0         0     --         r06_top_route.rst
+R07    psd_top    sign-off             -1.259    -3.13      pass    0         0     --         r07_top_real_views.rst
+R08    psd_top    sign-off (timing)    -0.396    -1.06      -0.045  0         0     --         r07_top_real_views.rst
+R09    psd_top    sign-off (timing)    -0.430    -1.40      -0.026  0         0     --         r07_top_real_views.rst
+R10    psd_top    sign-off             -0.568    -3.82      +0.098  0         0     --         r07_top_real_views.rst
 =====  =========  ===================  ========  =========  ======  ========  ====  =========  =========================

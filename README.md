@@ -10,49 +10,52 @@ four SRAMs) hardened once and placed four times, and a top (`psd_top`) with
 the merge, the dual-clock readout FIFO (two SRAMs), the link and an APB3
 register block.
 
-![psd_fit after routing](runs/psd_fit_route.png)
+![psd_top after routing](runs/psd_top_route.png)
 
-**Status.** Not signed off. The partition is routed to GDS with no router
-violations and no antenna nets, and its whole sign-off has run twice (run
-R05, the second with `--record`, which wrote `runs/signoff.csv`). It passes
-23 checks, among them DRC, LVS, routing, antenna, equivalence, crossings, IR
-drop, power, coverage and mutants. It misses the gate-level runs, the
-netlist-to-RTL comparison, electrical limits, one clock slew, setup and
-hold, each listed below and in `signoff/pending`. The second run ended
-SIGNOFF FAIL only on the pending row for the then missing record, which is
-now removed; no run has been made with the present pending list. The top is routed to GDS only against stand-in partition
-views (run R06). On the routed partition's views it reached the second
-detailed route with no global-route overflow and -0.266 ns of setup at
-global route, but that route had not ended at this commit, so the top has
-no GDS, views or sign-off on the real partition. RTL freeze is declared at commit `5f27ec4`, the last change to `rtl/`,
-and the outline of both levels is computed from that synthesis (the
-specification, sections 8.1 and 8.4). Figures below come from the flow of
-commit `f788ad6` on that RTL; each names the run that made it.
+**Status.** Not signed off. Both levels are routed to GDS and have had a
+whole sign-off run in both modes at every corner.
+
+- `psd_fit` (database of run R05, `signoff run signoff/psd_fit.toml --record`,
+  which wrote `runs/signoff.csv`) ends SIGNOFF OPEN: 24 checks pass, among
+  them DRC, LVS, gate-level simulation, equivalence, crossings, IR drop,
+  power, coverage and mutants; what fails (the netlist-to-RTL comparison,
+  slack, one clock slew and electrical limits) is all in `signoff/pending`
+  with its figure.
+- `psd_top` (run R10, routed on the partition's views) is described in the
+  run record R07 to R10 and in the table below; its open items are in
+  `signoff/pending`. Its whole sign-off run (`signoff run signoff/psd_top.toml --record`) had passed every check but slack, which is pending, and was still in DRC at this commit.
+
+RTL freeze was declared at commit `5f27ec4`. One change came after it, at
+`923f3eb`, with the partition's gate-level report as its reason: the root
+clock gates stand open during reset. The outline of both levels is computed
+from the frozen synthesis (the specification, sections 8.1 and 8.4).
+Partition figures come from the flow of commit `f788ad6` (its views from
+`f31f795`), top figures from the flow of commit `f31f795`; each names the run
+that made it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit` routed: setup -1.208 ns, 226 endpoints (u_output record formatting); hold -0.004 ns on 1 endpoint; scan outputs -0.114 ns | `signoff run signoff/psd_fit.toml`, R05 |
-| Top's own logic, slow corner | WNS >= 0 | -0.266 ns, TNS -1.32 ns at global route on the routed partition's views (estimate); routed trial on stand-in views -0.988 ns | `make top-views`, R06 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit`: setup -1.208 ns, 226 endpoints (u_output record formatting); scan outputs -0.114 ns. `psd_top`: setup -0.568 ns, 11 endpoints (FIFO level into the merge's fill counters) | sign-off, R05 and R10 |
+| Hold, every corner | >= 0 | `psd_fit` -0.004 ns on one endpoint at fast; `psd_top` passes (worst +0.098 ns) | sign-off, R05 and R10 |
 | Fit time, two lanes | <= 900 cycles | 690 cycles per fit at saturation (bench); review worst case 843 (model) | bench `test=workload`; `python3 model/fit.py --worst-case` |
-| Cells per partition | 18,000 planned, 54,000 sign-off bar | 35,498 logic cells (sign-off `size` passes) | `make fit-synth`, R01, R02 |
-| Top's own cells | 10,000 planned | 8,962 logic cells | `make top-synth` |
+| Cells per partition | 18,000 planned, 54,000 sign-off bar | 35,501 logic cells (sign-off `size` passes) | sign-off, R05 |
+| Top's own cells | 10,000 planned | sign-off `size` passes (the count is in the run's report) | sign-off, R10 |
 | Partition starting utilization | 52% | 51.6% (outline 1,044 x 1,769.04 um); 62% after the tree and repair | `make ci-floorplan`, R05 |
 | Channels between partitions | <= 40 um | 36 um | `make top-floorplan` |
 | Top outline | 2:1 | 4,384.80 x 2,192.40 um | `make top-floorplan` |
-| Insertion delay to any flop | <= 5.1 ns | inside the partition 2.084 ns at slow (its share 2.6 ns) | `scripts/clock_flat.tcl` on the routed partition (estimated parasitics), R05 |
-| Skew | <= 0.7 ns | partition registers 0.410 ns at slow | same |
-| Hold, fast corner | >= 0 | partition -0.004 ns on one endpoint | sign-off, R05 |
-| clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | 0.079 ns on the placed trunks (estimate) | `make top-trunk` |
-| Reserved Metal5 tracks, trunk rule | 0 shapes, 0 faults | partition routed: 0 and 0 (PASS) | `scripts/track_report.tcl`, R05 |
-| TopMetal2 in the GDS | none | partition: none (PASS) | `scripts/gds_check.py`, R05 |
-| Scan chains flushed | every chain | partition routed: 4 chains, 6,510 flops (PASS) | `scripts/scan_shift.tcl`, R05 |
-| Idle power | <= 15% of workload | 26.5% (35.8 of 135.4 mW), estimate on unrouted views: a miss | `scripts/idle_power.tcl` |
-| Static IR drop | 2.0% partition, 1.0% top | see `signoff/pending` | sign-off, R05 |
-| Testbench | every run passes | 11 of 11 at both levels | `make ci-bench` |
-| Coverage | 90% of lines and branches | 98.5% of lines, 97.3% of branches | `make ci-bench` |
-| Mutants | 85% of 30, 70% of 20 | `psd_fit` 29 of 30 and 18 of 20; `psd_top` 26 of 30 and 15 of 20 | `make ci-bench` |
+| Insertion delay to any flop, both levels flat | <= 5.1 ns | 3.230 ns at slow, 2.048 ns at typ, 1.366 ns at fast | `scripts/clock_flat.tcl`, extracted, R10 |
+| Skew, both levels flat | <= 0.7 ns | 0.945 ns at slow (a miss), 0.546 ns at typ, 0.321 ns at fast | same |
+| clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | 0.022 to 0.086 ns at slow | same |
+| Reserved Metal5 tracks, trunk rule | 0 shapes, 0 faults | partition: 0 and 0 (PASS, R05); top: 0 shapes, 0 segments below double spacing, 66 trunk segments off Metal4/Metal5 (a miss) | `scripts/track_report.tcl`, R05 and R10 |
+| TopMetal2 in the GDS | none | none at either level (PASS) | `scripts/gds_check.py`, R05 and R10 |
+| Scan chains flushed | every chain | partition: 4 chains, 6,510 flops (PASS, R05); top: 19 chains, 28,529 scan flops across both levels (PASS, R10) | `scripts/scan_shift.tcl` |
+| Idle power | <= 15% of workload | 26.4% (idle 35.6 of 134.8 mW of standard cells), routed netlists with extracted wires at the typical corner: a miss | `scripts/idle_power.tcl`, R05 and R10 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.117% (PASS); top passes | sign-off, R05 and R10 |
+| Testbench, gate-level runs | every run passes | 11 bench runs at both levels; gate-level 22 of 22 runs at each level, on the synthesized and the routed netlists | sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | 98.3% of lines, 97.0% of branches | sign-off `coverage`, `make ci-bench` |
+| Mutants | 85% of 30, 70% of 20 | `psd_fit` 29 of 30 and 18 of 20; `psd_top` 26 of 30 and 16 of 20 | sign-off `mutants`, `make ci-bench` |
 
 ## Building and testing
 
@@ -80,31 +83,35 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 Open items with their figures are listed in `signoff/pending`. The main ones
 are:
 
-- The top against the routed partition's views: routing, GDS, views, the
-  track report, the flat clock script and its sign-off. The top's routed
-  trial on stand-in views left 147 trunk segments on Metal1 to Metal3,
-  because the router holds only the trunk's inner nets to Metal4 and Metal5.
-- Partition gate-level runs: from random and all-ones starts every run sees
-  records at the link 664 ns into the run, after reset, with none expected.
-  The RTL bench fails the same way with Verilator's random initial values,
-  and no partition raises `rec_valid` before them, so they come from the
-  top's readout path (FIFO flush or link) keeping its power-up state through
-  reset. The register is not found yet; RTL freeze allows the fix with this
-  report as its reason.
+- Top setup at the slow corner, -0.568 ns on 11 endpoints (run R10): from
+  the FIFO's write count through the merge's room and pop logic into the
+  receive FIFOs' fill counters, with two `u_merge` buffers driving 342 fF
+  and 275 fF. The global route's estimate still misses some long nets after
+  its calibration (run record R07 to R10). No ECO stage on a routed
+  database exists yet; one tried on the partition was dropped (run R05).
+- Skew across both levels is 0.945 ns at the slow corner against 0.7 ns
+  (flat script, run R10): the top's merge registers (latest at 3.230 ns)
+  are balanced to the partitions' mean latency from their views, and the
+  partitions' own registers start at 2.285 ns. Typical and fast corners
+  pass (0.546 and 0.321 ns).
+- Top track report: 66 trunk segments off Metal4 and Metal5, short hops on
+  Metal2 and Metal3 between the pins of the root gates and trunk buffers,
+  within a GCell of them. The trunk guides are lifted to Metal4 and Metal5
+  everywhere else (147 segments on the stand-in views of R06).
+- Partition setup at the slow corner (-1.208 ns, the record formatting in
+  `u_output`, an RTL pipelining change), scan outputs (-0.114 ns, chains
+  end at the south edge) and one hold endpoint (-0.004 ns), all run R05.
+- Partition electrical limits: SRAM read-data pins over 64 fF, three SRAM
+  inputs over the slew limit, and six clock buffers with a fanout of 16;
+  one clock pin at 159 ps slew at the typical corner.
 - Netlist against RTL: 136 registers' next states differ, the carry-save
   pairs of both lanes and three `u_active_set` registers, although the
   synthesized and routed netlists are proved equal to each other.
-- Partition setup at the slow corner (-1.208 ns, the record formatting in
-  `u_output`) and one hold endpoint (-0.004 ns). An ECO stage on the routed
-  database was tried and dropped (run record R05).
-- Partition electrical limits: SRAM read-data pins over 64 fF, three SRAM
-  inputs over the slew limit, and six clock buffers with a fanout of 16.
+- Idle power is over 15% of the workload's: the clock tree, ingest and
+  queue of each partition run on `clk_core` between frames. This needs an
+  RTL change, which RTL freeze allows with this report as its reason.
 - Partition north pins stand on every Metal2 track, which slows the top's
-  detailed route near the pin gaps; scan chains end at the south edge, far
-  from their ports.
-- Idle power is 26.5% of the workload's, against 15%: the clock tree, ingest
-  and queue of each partition run on `clk_core` between frames. This needs an
-  RTL change, which RTL freeze allows only with this report as its reason.
+  detailed route near the pin gaps.
 - Size: the partition is about twice the planned 18,000 cells. `MAC_LANES`
   stays 2 (run record R01).
 - The factor memory holds the Cholesky factor for up to eight active columns,
@@ -113,6 +120,11 @@ are:
 - A pulse that starts between two template positions is shared between them
   and can give two records.
 - Mutant survivors that no input reaches are argued in the bench's notes:
-  `psd_top` 20, 22, 23, 24, 96, 101, 103, 111 and 112, `psd_fit` 20, 94 and
+  `psd_top` 20, 22, 23, 24, 96, 101, 103 and 112, `psd_fit` 20, 94 and
   100. Mutant 98 is caught, on 3 of 160 reads, so a few cycles' change in the
   design could lose it.
+- The flat clock script read the wires of only one partition copy while
+  three corners shared a session, so its figures on the top before run R10
+  (hold -0.184 ns, skew 0.596 ns at slow) are void. It now runs one corner
+  a session and fails when wires are missing. The partition's own figures
+  of R05 (insertion 2.084 ns, skew 0.410 ns) came from placement estimates.
