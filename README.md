@@ -90,10 +90,13 @@ are:
   its calibration (run record R07 to R10). No ECO stage on a routed
   database exists yet; one tried on the partition was dropped (run R05).
 - Skew across both levels is 0.945 ns at the slow corner against 0.7 ns
-  (flat script, run R10): the top's merge registers (latest at 3.230 ns)
-  are balanced to the partitions' mean latency from their views, and the
-  partitions' own registers start at 2.285 ns. Typical and fast corners
-  pass (0.546 and 0.321 ns).
+  (flat script, run R10; typical and fast pass at 0.546 and 0.321 ns). The
+  partitions' registers arrive from 2.285 to 2.832 ns (median 2.561 ns),
+  the top's from 2.669 to 3.230 ns (median 3.120 ns): the top's tree is
+  balanced to the partitions' mean latency as their views give it (2.896 ns
+  at the tree stage), which lies above their extracted median, and the nine
+  clock buffers that the tree stage adds ahead of the top's registers put
+  them there.
 - Top track report: 66 trunk segments off Metal4 and Metal5, short hops on
   Metal2 and Metal3 between the pins of the root gates and trunk buffers,
   within a GCell of them. The trunk guides are lifted to Metal4 and Metal5
