@@ -12,9 +12,10 @@ the root clock gates were changed to stand open during reset (commit
 ``923f3eb``) and with two changes to ``flow/psd_top/route.tcl``: the trunk
 guides are lifted to Metal4 and Metal5 before detailed routing, and the
 database is written after the first detailed route. ``To tree`` covers
-synthesis, floorplan, scan, power grid, placement, trunks and tree. The partition itself was
-not rerun; its finishing stage ran again because the GDS stream script had
-changed, and gave the same database.
+synthesis, floorplan, scan, power grid, placement, trunks and tree. The
+partition itself was not rerun; its finishing stage ran again because the
+GDS stream script had changed, and gave the same database (its views, which
+hash it, were not remade).
 
 ==========  ===================================================================  ==========
 Stage       Result                                                               Wall time
@@ -42,8 +43,10 @@ Sign-off
 
 ``signoff run signoff/psd_top.toml`` on this database: setup at the slow
 corner in the functional mode is -1.259 ns on 9 of 6,236 endpoints (TNS
--3.13 ns), all in ``u_bridge``'s read multiplexer, where an a22oi_1 drives
-0.205 pF; hold passes at every corner in both modes. Electrical: 7 pins over
+-3.13 ns), the worst in ``u_bridge``'s read multiplexer, where an a22oi_1
+drives 0.205 pF, and among the others the raw reset's paths into the
+partitions at -0.43 ns (the cause is under R09); hold passes at every
+corner in both modes. Electrical: 7 pins over
 the slew limit (2.651 ns against 2.507, ``u_bridge``) and 16 over the
 capacitance limit (712 fF against 600, buffers that drive the partitions'
 shared inputs and their edge diodes). The structure check named
@@ -79,9 +82,10 @@ setup -0.396 ns on the raw reset's path into ``u_fit0`` (4 endpoints), hold
 ``u_merge``, one buffer at 307 fF against its 300 fF limit, clocks passing.
 The bridge's path and 22 of the 23 electrical misses were gone.
 
-The hold misses came from the calibration itself, which gave the fast
-corner the slow corner's loads, so hold repair counted on delay that the
-fast corner does not have.
+The hold misses were put down to the calibration, which gave the fast
+corner the slow corner's loads, so that hold repair counted on delay that
+the fast corner does not have. With a factor for each corner (R09) they
+shrank to -0.026 ns, and with 0.18 ns of margin (R10) they closed.
 
 R09 Per-corner estimates, functional setup repair
 =================================================
@@ -90,7 +94,8 @@ R09 Per-corner estimates, functional setup repair
 fast), repaired setup with ``scan_en`` and ``scan_mode`` held at 0, as the
 functional mode times them, and kept 30% capacitance margin. Detailed
 routing ended at 0 violations and 0 antenna nets after two rounds of
-antenna repair (39 nets after the first route, 1 after the second). Sign-off of slack and electrical: electrical passes (19 of 19); setup
+antenna repair (39 nets after the first route, 1 after the second).
+Sign-off of slack and electrical: electrical passes (19 of 19); setup
 -0.430 ns on the raw reset into the partitions (5 endpoints, TNS -1.40 ns);
 hold -0.026 ns at the fast corner on two of the same scan paths.
 
@@ -109,9 +114,10 @@ R10 Functional partition views
 The partition's views were written again with ``scan_mode`` at 0 (its
 ``rst_core_n`` setup fell from 4.0 ns to 0.17 ns at the slow corner), and
 the top ran from its floorplan on those views with 0.18 ns of hold margin
-and 0.10 ns of setup margin (``make top-views``, 28 min from floorplan to views with 8 threads):
-no global-route overflow, WNS -1.674 ns with ``scan_en`` and ``scan_mode``
-free (every miss theirs) and hold +0.177 ns at global route; 0 violations
+and 0.10 ns of setup margin (``make top-views``, 28 min from floorplan to
+views with 8 threads): no global-route overflow, WNS -1.674 ns with
+``scan_en`` and ``scan_mode`` free, hold +0.177 ns at global route, and
+with them aside -0.328 ns on the merge path below; 0 violations
 and 0 antenna nets after one round of antenna repair (1 net); 106,407 fill
 cells. This is the database that is signed off below.
 
@@ -120,7 +126,12 @@ passes at every corner in both modes (worst +0.098 ns), and setup misses
 by -0.568 ns at the slow corner on 11 endpoints (TNS -3.82 ns), from the
 FIFO's write count through the merge's room and pop logic into the receive
 FIFOs' fill counters; on that path two buffers in ``u_merge`` drive 342 fF
-and 275 fF, the second with a 1.73 ns slew.
+and 275 fF, the second with a 1.73 ns slew. Setup repair on the global
+route left it at -0.328 ns: it runs from the FIFO's write count through the
+level subtraction, the merge's room compare and its grant and pop logic to
+the fill counters of all four receive FIFOs, spread along the strip.
+Registering the room flag, with one entry of headroom, would take the
+subtraction and the compare off it (an RTL change).
 
 Own scripts on R10:
 

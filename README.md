@@ -86,9 +86,12 @@ are:
 - Top setup at the slow corner, -0.568 ns on 11 endpoints (run R10): from
   the FIFO's write count through the merge's room and pop logic into the
   receive FIFOs' fill counters, with two `u_merge` buffers driving 342 fF
-  and 275 fF. The global route's estimate still misses some long nets after
-  its calibration (run record R07 to R10). No ECO stage on a routed
-  database exists yet; one tried on the partition was dropped (run R05).
+  and 275 fF. Repair on the global route left it at -0.328 ns: it runs
+  through the level subtraction, the room compare, grant and pop to all
+  four receive FIFOs along the strip; registering the room flag, with one
+  entry of headroom, would take the subtraction and the compare off it (an
+  RTL change). No ECO stage on a routed database exists yet; one
+  tried on the partition was dropped (run R05).
 - Skew across both levels is 0.945 ns at the slow corner against 0.7 ns
   (flat script, run R10; typical and fast pass at 0.546 and 0.321 ns). The
   partitions' registers arrive from 2.285 to 2.832 ns (median 2.561 ns),
