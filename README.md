@@ -104,9 +104,16 @@ are:
   Metal2 and Metal3 between the pins of the root gates and trunk buffers,
   within a GCell of them. The trunk guides are lifted to Metal4 and Metal5
   everywhere else (147 segments on the stand-in views of R06).
-- Partition setup at the slow corner (-1.208 ns, the record formatting in
-  `u_output`, an RTL pipelining change), scan outputs (-0.114 ns, chains
-  end at the south edge) and one hold endpoint (-0.004 ns), all run R05.
+- Partition setup at the slow corner (-1.208 ns, 226 endpoints, run R05):
+  the worst path, from `u_output`'s fields on `clk_fit` to `rec_data` on
+  `clk_core`, carries five hold delay cells (3.2 ns). Hold repair put them
+  at the launching register's output, shared with the long parity path,
+  against the 0.35 ns hold uncertainty between the two clocks, with setup
+  violations allowed. The flat script measures the two clock pins within
+  0.086 ns of each other (run R10), so the partition's 0.30 ns allowance
+  and the hold repair are the next things to change. Also open: scan
+  outputs (-0.114 ns, chains end at the south edge) and one hold endpoint
+  (-0.004 ns).
 - Partition electrical limits: SRAM read-data pins over 64 fF, three SRAM
   inputs over the slew limit, and six clock buffers with a fanout of 16;
   one clock pin at 159 ps slew at the typical corner.
