@@ -133,6 +133,15 @@ the fill counters of all four receive FIFOs, spread along the strip.
 Registering the room flag, with one entry of headroom, would take the
 subtraction and the compare off it (an RTL change).
 
+The whole sign-off run on R10 (``signoff run signoff/psd_top.toml
+--record``, 12 cores, 50 min, nearly all of it DRC) ends SIGNOFF OPEN: 28 checks
+pass, among them DRC (862 rules, 0 markers), LVS against the partition's
+signed-off GDS (126,202 instances, 0 opens, 0 shorts), IR drop 0.136%,
+power 45.3 mW on the workload at the typical corner, gatesim 22 of 22,
+coverage and mutants (26 of 30, 16 of 20); slack is open on its pending
+row, and levels follows the partition's OPEN verdict. The top's figures
+are in ``runs/signoff.csv``.
+
 Own scripts on R10:
 
 - Track report: no shape on a reserved track, no trunk segment below double

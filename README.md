@@ -21,9 +21,13 @@ whole sign-off run in both modes at every corner.
   power, coverage and mutants; what fails (the netlist-to-RTL comparison,
   slack, one clock slew and electrical limits) is all in `signoff/pending`
   with its figure.
-- `psd_top` (run R10, routed on the partition's views) is described in the
-  run record R07 to R10 and in the table below; its open items are in
-  `signoff/pending`. Its whole sign-off run (`signoff run signoff/psd_top.toml --record`) had passed every check but slack, which is pending, and was still in DRC at this commit.
+- `psd_top` (run R10, routed on the partition's views, `signoff run
+  signoff/psd_top.toml --record`) ends SIGNOFF OPEN: 28 checks pass, among
+  them DRC (862 rules, 50 min), LVS against the partition's signed-off GDS,
+  hold at every corner in both modes, electrical limits, gate-level
+  simulation, equivalence, crossings, IR drop, power, coverage and mutants;
+  open are slack (setup -0.568 ns, pending) and levels, which follows the
+  partition's OPEN verdict. Run record R07 to R10 tells how it got there.
 
 RTL freeze was declared at commit `5f27ec4`. One change came after it, at
 `923f3eb`, with the partition's gate-level report as its reason: the root
@@ -41,7 +45,7 @@ that made it.
 | Hold, every corner | >= 0 | `psd_fit` -0.004 ns on one endpoint at fast; `psd_top` passes (worst +0.098 ns) | sign-off, R05 and R10 |
 | Fit time, two lanes | <= 900 cycles | 690 cycles per fit at saturation (bench); review worst case 843 (model) | bench `test=workload`; `python3 model/fit.py --worst-case` |
 | Cells per partition | 18,000 planned, 54,000 sign-off bar | 35,501 logic cells (sign-off `size` passes) | sign-off, R05 |
-| Top's own cells | 10,000 planned | sign-off `size` passes (the count is in the run's report) | sign-off, R10 |
+| Top's own cells | 10,000 planned | 8,994 logic cells (sign-off `size` passes) | sign-off, R10 |
 | Partition starting utilization | 52% | 51.6% (outline 1,044 x 1,769.04 um); 62% after the tree and repair | `make ci-floorplan`, R05 |
 | Channels between partitions | <= 40 um | 36 um | `make top-floorplan` |
 | Top outline | 2:1 | 4,384.80 x 2,192.40 um | `make top-floorplan` |
@@ -52,7 +56,7 @@ that made it.
 | TopMetal2 in the GDS | none | none at either level (PASS) | `scripts/gds_check.py`, R05 and R10 |
 | Scan chains flushed | every chain | partition: 4 chains, 6,510 flops (PASS, R05); top: 19 chains, 28,529 scan flops across both levels (PASS, R10) | `scripts/scan_shift.tcl` |
 | Idle power | <= 15% of workload | 26.4% (idle 35.6 of 134.8 mW of standard cells), routed netlists with extracted wires at the typical corner: a miss | `scripts/idle_power.tcl`, R05 and R10 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.117% (PASS); top passes | sign-off, R05 and R10 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.117%, top 0.136% (PASS) | sign-off, R05 and R10 |
 | Testbench, gate-level runs | every run passes | 11 bench runs at both levels; gate-level 22 of 22 runs at each level, on the synthesized and the routed netlists | sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | 98.3% of lines, 97.0% of branches | sign-off `coverage`, `make ci-bench` |
 | Mutants | 85% of 30, 70% of 20 | `psd_fit` 29 of 30 and 18 of 20; `psd_top` 26 of 30 and 16 of 20 | sign-off `mutants`, `make ci-bench` |
