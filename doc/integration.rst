@@ -16,25 +16,29 @@ placed copies of the hardened partition ``psd_fit``. The chip places
 serializer and pads to its north. Every view is built by make from a clean
 checkout with the installed tools. The partition's views are written under
 ``build/flow/psd_fit`` and the top's under ``build/flow/psd_top`` with the same
-names. The table below lists the views of a level and the make targets that
-build the partition's.
+names. The table below lists the views of a level, the make targets that
+build them, and which of them exist (runs R05 and R10).
 
-==========  ======================================  ==============  =========
-View        File                                    Make target     Status
-==========  ======================================  ==============  =========
-GDS         ``final.gds``, SRAMs merged in          ``fit-finish``  planned
-LEF         ``psd_fit.lef`` (``psd_top.lef``), the  ``fit-views``   planned
-            abstract with the reserved tracks and
-            the TopMetal1 supply straps
-Liberty     ``psd_fit_slow.lib``, ``_typ``,         ``fit-views``   planned
-            ``_fast``
-Netlist     ``final.v`` for simulation, and         ``fit-views``   planned
-            ``final_pg.v`` with supplies for LVS
-SPEF        ``final_slow.spef``, ``_typ``,          ``fit-views``   planned
-            ``_fast``
-SDC         ``constraints/psd_fit_func.sdc`` and    in the          in place
+==========  ======================================  ===============  ==========================
+View        File                                    Make target      Status
+==========  ======================================  ===============  ==========================
+GDS         ``final.gds``, SRAMs merged in          ``fit-finish``,  both levels
+                                                    ``top-finish``
+LEF         ``psd_fit.lef``, the abstract with the  ``fit-views``    partition only; the top's
+            reserved tracks and the TopMetal1                        ``psd_top.lef`` is open
+            supply straps
+Liberty     ``psd_fit_slow.lib``, ``_typ``,         ``fit-views``    partition only, written in
+            ``_fast``                                                the functional state of
+                                                                     ``scan_mode``; the top's is
+                                                                     open
+Netlist     ``final.v`` for simulation, and         ``fit-views``,   both levels' ``final.v``;
+            ``final_pg.v`` with supplies for LVS    ``top-views``    ``final_pg.v`` of the
+                                                                     partition only
+SPEF        ``final_slow.spef``, ``_typ``,          ``fit-views``,   both levels
+            ``_fast``                               ``top-views``
+SDC         ``constraints/psd_fit_func.sdc`` and    in the           in place
             ``psd_fit_shift.sdc`` (``psd_top_*``)   repository
-==========  ======================================  ==============  =========
+==========  ======================================  ===============  ==========================
 
 The top's targets follow the partition's, because the top reads the
 partition's abstract, Liberty and GDS. The rule script, which writes the three

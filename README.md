@@ -127,6 +127,9 @@ are:
 - Idle power is over 15% of the workload's: the clock tree, ingest and
   queue of each partition run on `clk_core` between frames. This needs an
   RTL change, which RTL freeze allows with this report as its reason.
+- Hand-off views of the top: GDS, netlist and SPEF are built, but not yet
+  its abstract, its Liberty or its netlist with supplies (the integration
+  notes, section 1); the partition has all of them.
 - Partition north pins stand on every Metal2 track, which slows the top's
   detailed route near the pin gaps.
 - Size: the partition is about twice the planned 18,000 cells. `MAC_LANES`
