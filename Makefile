@@ -211,10 +211,10 @@ $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.def &: $(TOP)/final.inputs
 $(TOP)/views.inputs: $(TOP)/final.odb flow/psd_top/views.tcl $(TOP_COMMON) FORCE
 	$(stamp)
 
-$(TOP)/final_%.spef $(TOP)/views_%.rpt &: $(TOP)/views.inputs
+$(TOP)/final_%.spef $(TOP)/psd_top_%.lib $(TOP)/views_%.rpt &: $(TOP)/views.inputs
 	CORNER=$* $(TOP_STAGE) flow/psd_top/views.tcl |& tee $(TOP)/views_$*.log
 
-$(TOP)/final.v: $(TOP)/final_slow.spef
+$(TOP)/final.v $(TOP)/final_pg.v $(TOP)/psd_top.lef: $(TOP)/final_slow.spef
 
 top-synth:        $(TOP)/synth.v
 top-floorplan:    $(TOP)/floorplan.odb
@@ -226,7 +226,8 @@ top-trunk:        $(TOP)/trunk.odb
 top-cts:          $(TOP)/cts.odb
 top-route:        $(TOP)/route.odb
 top-finish:       $(TOP)/final.odb
-top-views:        $(TOP)/final_slow.spef $(TOP)/final_typ.spef $(TOP)/final_fast.spef
+top-views:        $(TOP)/final_slow.spef $(TOP)/final_typ.spef $(TOP)/final_fast.spef \
+                  $(TOP)/psd_top_slow.lib $(TOP)/psd_top_typ.lib $(TOP)/psd_top_fast.lib
 top-picture:      $(TOP)/final.png
 
 .PHONY: top-cts top-route top-finish top-views top-picture

@@ -24,16 +24,16 @@ View        File                                    Make target      Status
 ==========  ======================================  ===============  ==========================
 GDS         ``final.gds``, SRAMs merged in          ``fit-finish``,  both levels
                                                     ``top-finish``
-LEF         ``psd_fit.lef``, the abstract with the  ``fit-views``    partition only; the top's
-            reserved tracks and the TopMetal1                        ``psd_top.lef`` is open
-            supply straps
-Liberty     ``psd_fit_slow.lib``, ``_typ``,         ``fit-views``    partition only, written in
-            ``_fast``                                                the functional state of
-                                                                     ``scan_mode``; the top's is
-                                                                     open
-Netlist     ``final.v`` for simulation, and         ``fit-views``,   both levels' ``final.v``;
-            ``final_pg.v`` with supplies for LVS    ``top-views``    ``final_pg.v`` of the
-                                                                     partition only
+LEF         ``psd_fit.lef`` (``psd_top.lef``), the  ``fit-views``,   both levels
+            abstract with the reserved tracks and   ``top-views``
+            the TopMetal1 supply straps
+Liberty     ``psd_fit_slow.lib``, ``_typ``,         ``fit-views``,   both levels, written in
+            ``_fast`` (``psd_top_*.lib``)           ``top-views``    the functional state of
+                                                                     ``scan_mode``; the top's
+                                                                     arcs count the driving
+                                                                     cell on its clock inputs
+Netlist     ``final.v`` for simulation, and         ``fit-views``,   both levels
+            ``final_pg.v`` with supplies for LVS    ``top-views``
 SPEF        ``final_slow.spef``, ``_typ``,          ``fit-views``,   both levels
             ``_fast``                               ``top-views``
 SDC         ``constraints/psd_fit_func.sdc`` and    in the           in place

@@ -142,6 +142,10 @@ coverage and mutants (26 of 30, 16 of 20); slack is open on its pending
 row, and levels follows the partition's OPEN verdict. The top's figures
 are in ``runs/signoff.csv``.
 
+The views stage later also wrote the top's abstract, its netlist with
+supplies and a timing view per corner (``make top-views``, 2 min for the
+three sessions); the databases and GDS that were signed off did not change.
+
 Own scripts on R10:
 
 - Track report: no shape on a reserved track, no trunk segment below double

@@ -1,6 +1,6 @@
 # ============================================================================
 # views.tcl
-# Top parasitics, netlist and timing report per corner
+# Top parasitics, timing report and views per corner
 # ============================================================================
 
 # One corner a session, as the partition's views are written and as
@@ -69,13 +69,21 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 # ----------------------------------------------------------------------------
-# Netlist
+# Views
 # ----------------------------------------------------------------------------
 
+# The chip's timing view of the top, in the functional state of scan_mode
+# as the partition's views are. The flow's constraints put a driving cell on
+# every input, the clocks included, so each arc counts that cell's delay.
+set_case_analysis 0 [get_ports scan_mode]
+write_timing_model -library_name psd_top_$corner -cell_name psd_top $build_dir/psd_top_$corner.lib
+
 # The partitions stay instances of psd_fit, whose own netlist is linked
-# under them. The netlist is the same at every corner, so the slow session
-# writes it.
+# under them. The netlists and the abstract are the same at every corner, so
+# the slow session writes them.
 if {$corner eq "slow"} {
   set fill [lmap master [get_lib_cells sg13g2_fill_*] {get_name $master}]
   write_verilog -remove_cells $fill $build_dir/final.v
+  write_verilog -remove_cells $fill -include_pwr_gnd $build_dir/final_pg.v
+  write_abstract_lef -bloat_occupied_layers $build_dir/psd_top.lef
 }

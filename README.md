@@ -75,7 +75,7 @@ both levels' constraints, and the floorplan check on the placed partition.
 |---|---|
 | `make ci` | The checks above, with a closing `ci: N passed, N failed` line |
 | `make fit-views` | `psd_fit` to GDS (`final.gds`), its abstract, netlists, SPEF and a timing view per corner |
-| `make top-views` | `psd_top` to GDS and SPEF, with `psd_fit` as a hardened block |
+| `make top-views` | `psd_top` to GDS, its abstract, netlists, SPEF and a timing view per corner, with `psd_fit` as a hardened block |
 | `make signoff` | Both levels' sign-off and the project's own scripts |
 
 The documents are in `doc/`: the specification (`specification.rst`), the
@@ -127,9 +127,11 @@ are:
 - Idle power is over 15% of the workload's: the clock tree, ingest and
   queue of each partition run on `clk_core` between frames. This needs an
   RTL change, which RTL freeze allows with this report as its reason.
-- Hand-off views of the top: GDS, netlist and SPEF are built, but not yet
-  its abstract, its Liberty or its netlist with supplies (the integration
-  notes, section 1); the partition has all of them.
+- The top's timing views count the driving cell that the flow's
+  constraints put on its clock inputs into every arc, so hold seen through
+  them is optimistic by that cell's delay; the partition's views leave it
+  out. Leaving it out at the top needs the same switch in the top's
+  constraints, which every top stage reads.
 - Partition north pins stand on every Metal2 track, which slows the top's
   detailed route near the pin gaps.
 - Size: the partition is about twice the planned 18,000 cells. `MAC_LANES`
