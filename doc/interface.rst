@@ -147,8 +147,9 @@ for each entry of the top's receive FIFO. It sends a record by raising
 ``rec_valid`` for one cycle, with ``rec_data`` and ``rec_stamp`` valid in that
 cycle, and spends one credit. It sends nothing without a credit. The top returns
 one credit for each record that it takes out of its receive FIFO, by raising
-``rec_credit`` for one cycle. The credit counter and every record-port register
-are on ``clk_core``, so credits are counted while ``clk_fit`` is stopped.
+``rec_credit`` for one cycle. Returned credits are counted on ``clk_core``,
+where every record-port register is, so no credit is lost while ``clk_fit`` is
+stopped.
 
 ``rec_horizon`` is valid in every cycle, never decreases between resets (modulo
 2^32), and is never later than the stamp of any record that the partition has

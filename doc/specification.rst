@@ -344,16 +344,47 @@ The format stage copies a result in the cycle after it is offered, so the
 engine's result registers are free at once, and ``res_ready`` is high whenever
 the stage is idle. It takes eight cycles to find the positions that make
 records, with one adder, and then for each record one cycle to select it,
-eight cycles of a restoring division for the discriminant and one cycle at
-the port.
+eight cycles of a restoring division for the discriminant and one cycle in
+which the send stage takes the record.
 
-The port stage on ``clk_core`` holds the credit counter (four after reset) and
-the registers ``rec_valid``, ``rec_data``, ``rec_stamp`` and ``rec_horizon``.
-It loads the horizon in the same register stage as the record strobe, so the
-top never sees a horizon ahead of a record still on its way. A record stays in
-the port registers for one cycle only. The stage pulses ``win_retire`` to the
-queue and ``rec_sent`` to ``fit_ctrl``, and reports ``output_busy`` while the
-format stage holds a result or a record.
+The send stage on ``clk_fit`` forms the whole record, parity included, and
+registers it with its stamp and a one-cycle send strobe. It also registers the
+window's retire pulse and a busy flag, which is high while the format stage is
+not idle. It counts the records sent and takes a record only while fewer than
+four are outstanding, which is the number sent less the number of credits
+returned, modulo 8. ``MIN_AMPLITUDE``, ``fit_index`` and the returned count
+reach the format and send stages through plain ``clk_fit`` copies.
+
+The port stage on ``clk_core`` registers ``rec_credit`` and counts the returned
+credits, so no credit is lost while ``clk_fit`` is stopped. Its registers
+``rec_valid``, ``rec_data``, ``rec_stamp``, ``win_retire`` and ``output_busy``
+are loaded in every cycle straight from the send stage, so no logic lies
+between a register of one clock and a register of the other. The table below
+gives the crossings of ``fit_output``.
+
+=================  ==========  ==========  =====  ==============================
+Register           From        To          Width  Contents
+=================  ==========  ==========  =====  ==============================
+min_amplitude_fit  clk_core    clk_fit     16     ``MIN_AMPLITUDE``
+index_fit          clk_core    clk_fit     2      ``fit_index`` port register
+returned_fit       clk_core    clk_fit     3      Credits returned, modulo 8
+rec_valid          clk_fit     clk_core    1      Send strobe
+rec_data           clk_fit     clk_core    64     Record with parity
+rec_stamp          clk_fit     clk_core    32     Stamp of the record's window
+win_retire         clk_fit     clk_core    1      Retire pulse
+output_busy        clk_fit     clk_core    1      Format stage busy
+=================  ==========  ==========  =====  ==============================
+
+A record is at the port two cycles after the send stage takes it and stays in
+the port registers for one cycle only. ``rec_horizon`` is loaded from the
+queue's horizon in the same register stage as the record strobe, so the top
+never sees a horizon ahead of a record still on its way. ``win_retire`` is high
+in the cycle in which the window's last record is at the port, or two cycles
+after the stage finds that the window has no record. ``rec_sent`` to
+``fit_ctrl`` is ``rec_valid``. ``output_busy`` follows the format stage by two
+cycles, and the window stays taken until ``win_retire``, so ``fit_clk_en``
+stays high until every send-stage pulse has been cleared by a later ``clk_fit``
+edge.
 
 2.9 fit_ctrl
 ------------
@@ -445,15 +476,26 @@ every two cycles, well above the link's 20 million records a second.
 On its way to the FIFO the merge adds the low 20 bits of the time-base offset
 to the record's frame field, modulo 2^20, and sets the parity again.
 
+A record leaves its receive FIFO only while the room flag is set. The flag is
+a register, loaded in every cycle with whether the readout FIFO's level plus
+the records in the merge's two output stages is below 255, so the level
+compare is off the path from the FIFO's count into the pops and fill counters.
+The flag lags by one cycle, in which one record may leave, so it keeps one
+entry of headroom. The readout FIFO therefore never holds more than 255
+records, and under back-pressure it fills to exactly 255 and stalls there.
+
 3.3 top_fifo
 ------------
 
 The readout FIFO holds 256 records in two dual-clock 256x32 SRAMs, the low
 words in one and the high words in the other. It is written on ``clk_core`` and
 read on ``clk_link``, with Gray-coded pointers synchronised in both
-directions. A reset of either domain flushes it. The AND of ``rst_core_n`` and
-``rst_link_n`` passes through a reset synchroniser in each domain, and clears
-the read pointer and its side's copy of the write pointer on ``clk_link``. The
+directions. The level on the write side is the write pointer less the
+synchronised read pointer, so it is never below the true level. The merge
+keeps one entry free (section 3.2), so at most 255 records are held. A reset
+of either domain flushes it. The AND of ``rst_core_n`` and ``rst_link_n``
+passes through a reset synchroniser in each domain, and clears the read
+pointer and its side's copy of the write pointer on ``clk_link``. The
 write pointer is cleared only once the core side has seen, through a further
 synchroniser, that the read side is in reset, because a read side still
 running would otherwise see the pointer jump back and read stale words as new

@@ -22,9 +22,9 @@ module fit_output (
   output reg  [63:0]  rec_data,
   output reg  [31:0]  rec_stamp,
   output reg  [31:0]  rec_horizon,
-  output wire         win_retire,
+  output reg          win_retire,
   output wire         rec_sent,
-  output wire         output_busy
+  output reg          output_busy
 );
 
   localparam [2:0] STATE_IDLE   = 3'd0;
@@ -32,6 +32,44 @@ module fit_output (
   localparam [2:0] STATE_SELECT = 3'd2;
   localparam [2:0] STATE_DIVIDE = 3'd3;
   localparam [2:0] STATE_READY  = 3'd4;
+
+  // ==========================================================================
+  // Port registers and copies
+  // ==========================================================================
+
+  reg  [1:0]  index_port;
+  reg         credit_port;
+  reg  [2:0]  returned;
+  reg  [15:0] min_amplitude_fit;
+  reg  [1:0]  index_fit;
+  reg  [2:0]  returned_fit;
+
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      index_port  <= 2'd0;
+      credit_port <= 1'b0;
+      returned    <= 3'd0;
+    end else begin
+      index_port  <= fit_index;
+      credit_port <= rec_credit;
+      returned    <= returned + {2'd0, credit_port};
+    end
+  end
+
+  // Every signal from clk_core is loaded into a plain clk_fit register in
+  // every cycle before any logic uses it, so that the hold delay between the
+  // two clock pins never lengthens a setup path.
+  always @(posedge clk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      min_amplitude_fit <= 16'd0;
+      index_fit         <= 2'd0;
+      returned_fit      <= 3'd0;
+    end else begin
+      min_amplitude_fit <= min_amplitude;
+      index_fit         <= index_port;
+      returned_fit      <= returned;
+    end
+  end
 
   // ==========================================================================
   // Format stage
@@ -63,9 +101,8 @@ module fit_output (
   wire [7:0]   remaining;
   wire         last;
 
-  assign res_ready   = state == STATE_IDLE;
-  assign accept      = res_valid & res_ready;
-  assign output_busy = state != STATE_IDLE;
+  assign res_ready = state == STATE_IDLE;
+  assign accept    = res_valid & res_ready;
 
   // Column 2p is the fast and 2p+1 the slow amplitude of position p
   wire [127:0] fast_all;
@@ -94,7 +131,7 @@ module fit_output (
   assign pick_fast = fast_all[16*pick +: 16];
   assign pick_slow = slow_all[16*pick +: 16];
   assign pick_sum  = {1'b0, pick_fast} + {1'b0, pick_slow};
-  assign qualify   = (pick_sum >= {1'b0, min_amplitude}) & (pick_sum != 17'd0);
+  assign qualify   = (pick_sum >= {1'b0, min_amplitude_fit}) & (pick_sum != 17'd0);
 
   // Restoring division of 256 x fast by fast + slow. The remainder never
   // exceeds the divisor, so a zero slow amplitude gives 255 with no clip.
@@ -176,7 +213,6 @@ module fit_output (
   // Record
   // ==========================================================================
 
-  reg  [1:0]  index_port;
   wire [15:0] fast;
   wire [15:0] slow;
   wire [62:0] fields;
@@ -184,55 +220,73 @@ module fit_output (
 
   assign fast   = fast_all[16*position +: 16];
   assign slow   = slow_all[16*position +: 16];
-  assign fields = {saturated, limit, quotient, slow[15:4], fast[15:4], position, index_port, channel, stamp[19:0]};
+  assign fields = {saturated, limit, quotient, slow[15:4], fast[15:4], position, index_fit, channel, stamp[19:0]};
   assign record = {^fields, fields};
 
   // ==========================================================================
-  // Port stage
+  // Send stage on clk_fit
   // ==========================================================================
 
-  reg        credit_port;
-  reg  [2:0] credits;
+  // Four credits after reset, one for each entry of the receiving FIFO.
+  // Records sent are counted here and credits returned on clk_core, so none
+  // is lost while clk_fit is stopped. The difference modulo 8 is the number
+  // outstanding, and a late copy of the returned count only delays a send.
+  reg  [2:0]  sent;
+  reg         send_fit;
+  reg  [63:0] record_fit;
+  reg  [31:0] stamp_fit;
+  reg         retire_fit;
+  reg         busy_fit;
+  wire [2:0]  outstanding;
 
-  always @(posedge clk_core or negedge rst_n) begin
+  assign outstanding = sent - returned_fit;
+  assign take        = (state == STATE_READY) & (outstanding != 3'd4);
+
+  always @(posedge clk_fit or negedge rst_n) begin
     if (!rst_n) begin
-      index_port  <= 2'd0;
-      credit_port <= 1'b0;
+      sent       <= 3'd0;
+      send_fit   <= 1'b0;
+      record_fit <= 64'd0;
+      stamp_fit  <= 32'd0;
+      retire_fit <= 1'b0;
+      busy_fit   <= 1'b0;
     end else begin
-      index_port  <= fit_index;
-      credit_port <= rec_credit;
+      sent     <= sent + {2'd0, take};
+      send_fit <= take;
+      if (take) begin
+        record_fit <= record;
+        stamp_fit  <= stamp;
+      end
+
+      // A window leaves the horizon with its last record, or at once if none
+      retire_fit <= (take & last) | ((state == STATE_SELECT) & (pending == 8'd0));
+      busy_fit   <= state != STATE_IDLE;
     end
   end
 
-  assign take = (state == STATE_READY) & (credits != 3'd0);
+  // ==========================================================================
+  // Port stage on clk_core
+  // ==========================================================================
 
-  // Four credits after reset, one for each entry of the receiving FIFO
-  always @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      credits <= 3'd4;
-    end else begin
-      credits <= credits + {2'd0, credit_port} - {2'd0, take};
-    end
-  end
-
+  // Plain copies of the send stage, loaded in every cycle
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid   <= 1'b0;
       rec_data    <= 64'd0;
       rec_stamp   <= 32'd0;
       rec_horizon <= 32'hffff_fffb;
+      win_retire  <= 1'b0;
+      output_busy <= 1'b0;
     end else begin
-      rec_valid   <= take;
+      rec_valid   <= send_fit;
+      rec_data    <= record_fit;
+      rec_stamp   <= stamp_fit;
       rec_horizon <= horizon;
-      if (take) begin
-        rec_data  <= record;
-        rec_stamp <= stamp;
-      end
+      win_retire  <= retire_fit;
+      output_busy <= busy_fit;
     end
   end
 
-  // A window leaves the horizon with its last record, or at once if none
-  assign win_retire = (take & last) | ((state == STATE_SELECT) & (pending == 8'd0));
-  assign rec_sent   = rec_valid;
+  assign rec_sent = rec_valid;
 
 endmodule

@@ -153,14 +153,24 @@ module top_merge (
   // ==========================================================================
 
   wire [9:0] occupancy;
-  wire       room;
+  reg        room;
   wire       out_free;
   wire       pick_move;
 
   assign occupancy = {1'b0, fifo_level} + {9'd0, pick_valid} + {9'd0, out_valid};
-  assign room      = occupancy < 10'd256;
   assign out_free  = ~out_valid | fifo_write;
   assign pick_move = pick_valid & out_free;
+
+  // Room is registered, so the level compare stays off the pop and the fill
+  // counters. It lags by a cycle, in which one pop may add one record, so it
+  // keeps one entry free and falls with 255 records held or on their way.
+  always @(posedge clk_merge or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= occupancy < 10'd255;
+    end
+  end
 
   generate
     for (first = 0; first < 4; first = first + 1) begin : g_grant
