@@ -96,7 +96,7 @@ memory, which is always within a few cycles.
 4.4 Active set
 --------------
 
-The fit keeps an active set P of at most eight columns in the order in which
+The fit keeps an active set P of at most 16 columns in the order in which
 they were added, a feasible amplitude vector x (every entry non-negative) and
 the solution z of the unconstrained least squares problem on P. Each pass
 does the following:
@@ -111,8 +111,8 @@ does the following:
    alpha = min over those i of x(i) / (x(i) - z(i)) is taken (section 4.6),
    the first column of P with the smallest alpha is dropped with its x set to
    0, every other x(i) becomes max(0, floor(x(i) + alpha d(i) / 2\ :sup:`15`))
-   with d(i) = z(i) - x(i) saturated to 16 bits, the factor rows after the
-   dropped one are rebuilt and z is solved again.
+   with d(i) = z(i) - x(i) saturated to 16 bits, the factor rows from the
+   dropped position on are rebuilt and z is solved again.
 5. Once every z(i) is positive, x = z.
 
 ``MIN_GRADIENT`` (control port 0x020) is in 1/16 ADC count of the gradient
@@ -121,49 +121,75 @@ alone (sigma 2 counts) adds no column. ``MIN_AMPLITUDE`` (0x021, reset 16) is
 applied by ``fit_output`` to the amplitudes of section 4.1.
 
 Every add and every drop is a column change. The fit stops when it has made
-eight changes, and then the iteration limit flag is set. It returns its last
-feasible point x, so a drop that is the eighth change is not followed by a
-refactor or a solve, and an eighth add whose z has a non-positive entry
-returns the previous x with the new column at 0.
+``CHANGE_LIMIT`` changes (control port 0x023), and then the iteration limit
+flag is set. The register resets to 16, so that 16 adds can fill the active
+set, and a value of 0 acts as 1. Each fit uses the value that stands when it
+starts. The fit returns its last feasible point x, so a drop that is the last
+allowed change is not followed by a refactor or a solve, and a last add whose
+z has a non-positive entry returns the previous x with the new column at 0.
 
 4.5 Factor and substitution
 ---------------------------
 
 The factor L of the Gram submatrix of P (G_PP = L L') is kept in the factor
-memory in slots: each active column owns one of eight slots, and an order
-table gives the slot of each position of P. The limit of eight changes keeps
-P at eight columns at most, so eight slots hold every fit. A drop removes the
-position from the order table and moves its slot to the end, so no factor
-entry moves. The table below gives the word layout for row slot r, column
-slot s, q = 0 or 1, column pair p (0 to 7) and b set k. In the factor words,
-lane e (bits 16e + 15 to 16e) holds slot 4q + e.
+memory as one copy of the lower triangle, packed by rows in the order of P.
+Row i holds the i + 1 entries L(i, 0) to L(i, i), four to a word, and starts
+on a new word, so it takes ceil((i + 1) / 4) words. The rows of positions 0
+to 15 take 40 words, and row i = 4g + h (g and h from 0 to 3) starts at word
+base(i) = (g + 1)(2g + h). The table below gives the word layout for
+position i, entry j (0 to i), column pair p (0 to 7) and b set k.
 
 ================  ===================================================
 Word              Contents
 ================  ===================================================
-4r + q            Row copy: L(row of slot r, column of slot 4q + e)
-4p + 2 + k        b(2p) in bits 17:0 and b(2p + 1) in bits 35:18 of set k
-32 + 4s + q       Column copy: L(row of slot 4q + e, column of slot s)
+base(i) + j / 4   L(i, j) in bits 16(j mod 4) + 15 to 16(j mod 4),
+                  j / 4 rounded down
+40 to 47          Not used
+48 + 2p + k       b(2p) in bits 17:0 and b(2p + 1) in bits 35:18 of set k
 ================  ===================================================
 
-The reciprocal diagonals, z' and the amplitudes are kept in registers by slot.
+The lane of the diagonal entry L(i, i) is never written or read, because
+only its reciprocal is used. The reciprocal diagonals, z' and the amplitudes
+are kept in registers by slot: each active column owns one of 16 slots, and
+an order table gives the slot of each position of P. A drop removes the
+position from the order table and moves its slot to the end.
 
 A new row n for column c is the forward substitution of the column g(i) =
 G(P(i), c): l(i) = (g(i) - sum over j < i of L(i, j) l(j)) / L(i, i). Its
 pivot is G(c, c) x 2\ :sup:`12` - sum of l(i)\ :sup:`2`, and its reciprocal
 square root gives the new diagonal. The forward solution z' of L z' = b is
-extended by one entry with the same loop. The solve is the back substitution
-of L' z = z'. A drop of position r rebuilds rows r onward one at a time; the
-entries of each row before position r are kept.
+extended by one entry with the same loop. Each entry is written into its lane
+as it leaves the loop, one masked write for each entry. A drop of position r
+moves every later position up by one and rebuilds rows r to k - 1 of the
+remaining k columns in turn, each from position 0 by the same forward
+substitution as an add. No entry is copied from one word to another, and the
+entries of a rebuilt row before position r come out equal to those they
+replace.
+
+The solve is the back substitution of L' z = z', row by row from position
+k - 1 down to 0: z(i) = (z'(i) - sum over m > i of L(m, i) z(m)) / L(i, i).
+Its terms L(m, i) lie in the words of rows m > i, one term in each word, so
+the solve reads them one a cycle, one read for each term, into two column
+buffers of 16 entries, one filled while the other is used. Both solves thus
+use the rows of the one copy.
 
 Each row of a substitution passes through a loop of six registers: the
-multiply by L(i, i - 1) in two stages, the subtraction, the multiply by the
-reciprocal in two stages and the result register. A solved element therefore
-reaches the next row's multiplier six cycles after the previous one, and a row
-takes six cycles. Lane 0 carries both loop multiplies. Lane 1 forms the rest of
-each row's sum during the row before it, at most six terms for eight columns,
-so only the newest term is in the loop. Lane 0 squares the new entries for the
-pivot in a free cycle of the same rows.
+multiply by the newest coefficient in two stages, the subtraction, the
+multiply by the reciprocal in two stages and the result register. A solved
+element therefore reaches the next row's multiplier six cycles after the
+previous one. Lane 0 carries both loop multiplies. Lane 1 forms the rest of
+each row's sum during the row before it, so only the newest term is in the
+loop. Lane 0 squares the new entries for the pivot in a free cycle of the
+same rows.
+
+A loop row takes a period of P cycles, six while the work of lane 1 and the
+factor reads of the row fit in six cycles, and longer when they do not. For a
+new row n, lane 1 forms at most n - 2 terms in a loop row and the dot
+product with z' needs n - 1 terms in the last one, so the period is
+max(6, n - 1). For a solve of k columns, the column buffer for the row after
+next takes up to k - 1 reads, so the period is max(6, k - 1). The loop's
+six registers run in the first six cycles of each period and lane 1 uses the
+whole period. Fits of up to seven columns thus keep the six-cycle rows.
 
 4.6 Iterative units
 -------------------
@@ -181,7 +207,9 @@ and never feeds an adder in the same cycle.
 
 The divider forms alpha = floor(x 2\ :sup:`15` / (x - z)) for x of 0 to 32767
 and z of -32768 to 0. It returns 0 when x is 0 and 32767 when z is 0. A
-radix-4 recurrence gives alpha in ten cycles for each candidate column.
+radix-4 recurrence gives alpha in ten cycles. Two dividers take the candidate
+columns in pairs, the lower positions first, and the smaller alpha wins, the
+lower position on a tie.
 
 4.7 Schedule and cycle count
 ----------------------------
@@ -190,20 +218,22 @@ The fit's cycle count runs from the cycle in which the fit takes a correlated
 window to the cycle in which ``res_valid`` rises, and ``fit_cycles`` reports
 exactly this figure. The load and the correlation of the window are not in it,
 because they run while the previous fit holds the lanes. The phases of a fit
-at two lanes are given in the table below, for k active columns, a new row n
-rebuilt from position r, and c negative amplitudes in a drop.
+at two lanes are given in the table below, for k active columns, a new row n,
+c negative amplitudes in a drop and the loop periods of section 4.5,
+P(n) = max(6, n - 1) for a row and S(k) = max(6, k - 1) for a solve.
 
 ==============  ========================================================
 Phase           Cycles
 ==============  ========================================================
 start           1
-gradient        13 for k = 0, else 8k + 8
-add (row n)     15 for n = 0, else 6n + 17
-solve           5 for one column, else 6k + 2
-interpolate     10c + ceil(k / 2) + 5
-refactor        sum of the rows: 6n + 17 (r = 0, n > 0), 15 (n = 0),
-                r + 18 (n = r > 0), 6(n - r) + 28 (n > r > 0)
-output          k + 2
+gradient        2 for k = 0, else 8k + 8
+add (row n)     15 for n = 0, else n P(n) + 17
+solve           5 for one column, else (k - 1) S(k) + 6
+interpolate     10 ceil(c / 2) + ceil(k / 2) + 5
+refactor        sum of its rows, each as an add, except that a row
+                n >= 1 followed by a row n + 1 with P(n + 1) = 6 takes
+                6n + 6
+output          k + 2 when the fit ends on the change limit, else 0
 ==============  ========================================================
 
 The control of each cycle is decoded a cycle ahead and registered, so every
@@ -214,41 +244,68 @@ of column) and of the solve (the test for negative amplitudes).
 
 The gradient reads two Gram rows a cycle, and its largest value is taken as
 the terms leave the lanes. With no active column the gradient is b itself,
-read from the factor memory one pair a cycle, which takes two cycles more.
-A new row fetches the b of its column once, in a cycle with no other factor
-traffic. The reciprocal square root starts in the cycle in
-which the pivot is ready, and lane 1 forms the last sum of the new z' entry
-while it runs.
+and the correlator keeps the largest b of each set, the lower column on a
+tie, as it writes the set. That gradient therefore only compares the kept
+value with the threshold. A new row fetches the b of its column once, in a
+cycle with no other factor traffic. The reciprocal square root starts in the
+cycle in which the pivot is ready, and lane 1 forms the last sum of the new
+z' entry while it runs.
 
-The case of the design review, seven adds and one drop ending with six active
-columns, is given by the model for a window of three pulses
-(``python3 model/fit.py --worst-case``). Its phases are listed below.
+In a refactor the next row starts in the cycle after the pivot of the row
+before is ready, because its loop rows up to the last need nothing of that
+row. The reciprocal and the z' entry of the row before are finished in free
+cycles of the next row's first two loop rows: its z' difference is held in a
+register, its z' multiply takes the third cycle of the second loop row and
+its result the fifth. The next row first uses that reciprocal in its last
+loop row, and that z' entry in its dot product, both later. The first row of
+a refactor is not overlapped when it is row 0, and the last row is followed
+by the solve.
+
+The solve's first window, which solves z(k - 1) from z' alone, takes four
+cycles, the shortest that brings the first column buffer entry and the
+newest coefficient from the factor memory in time for the second.
+
+The output of the amplitudes, one slot a cycle, runs during every gradient.
+When the gradient ends the fit, its last cycle offers the result. A fit that
+ends on the change limit writes the amplitudes in an output phase of its own.
+
+The case to budget is a fit that ends with three pulses, seven adds and one
+drop ending with six active columns. The longest order of these changes adds
+seven columns and then drops position 0, so six rows are rebuilt. Its phases,
+with one or two negative amplitudes in the drop, are listed below
+(``python3 model/fit.py --worst-case``).
 
 ==========================  ======
 Phase                       Cycles
 ==========================  ======
 start                       1
-six passes (gradient, add,  498
-solve, k = 0 to 5)
-interpolate, two negative   28
-amplitudes
-refactor from position 0,   143
-five rows
-solve, five columns         32
-seventh pass (k = 5)        133
-output, six columns         8
-total                       843
+seven passes (gradient,     628
+add, solve, k = 0 to 6)
+interpolate, one or two     19
+negative amplitudes, k = 7
+refactor from position 0,   146
+six rows
+solve, six columns          36
+last gradient (k = 6)       56
+total                       886
 ==========================  ======
 
-The longest sequence of eight changes with one negative amplitude in each drop
-is eight adds, 835 cycles. Each further negative amplitude in a drop adds 10
-cycles. Over 4,200 random windows of the unit testbench, with ``MIN_GRADIENT``
-from 0 to 2000, the longest fit took 863 cycles.
+Three or four negative amplitudes in the drop give 896 cycles, and five or
+six give 906, above the target. The order of the design review, six adds, a
+drop and a seventh add, takes 823 cycles with two negative amplitudes.
+
+The target holds for fits of at most eight changes. At the reset value of
+``CHANGE_LIMIT`` a fit that ends with three pulses can make more changes, for
+example 9 adds and 4 drops in 1,316 cycles, and the schedule allows up to
+3,071 cycles for a fit that ends with six columns or fewer. Such fits are not
+held to the target. With ``CHANGE_LIMIT`` set to 8 every fit ends within 817
+cycles for up to four negative amplitudes in a drop, and the same windows end
+flagged within 668 cycles. A fit of eight adds ends with four pulses and takes
+879 cycles. The 16 adds that fill the active set take 3,917 cycles.
 
 At one lane the gradient reads at half rate and each substitution row takes
-max(6, j + 2) cycles for row j, and the same case takes 1067 cycles against a
-target of 1800. At three or four lanes the count stays at its two-lane value,
-because the gradient and the correlation are both limited by the single
-template memory port at two entries a cycle. The targets of 600 and 450 cycles
-are then missed until a second Gram read path is added, and the RTL is built
-for two lanes only.
+max(6, j + 2) cycles for row j. At three or four lanes the count stays at its
+two-lane value, because the gradient and the correlation are both limited by
+the single template memory port at two entries a cycle. The targets of 600
+and 450 cycles are then missed until a second Gram read path is added, and
+the RTL is built for two lanes only.

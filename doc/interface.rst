@@ -175,7 +175,8 @@ Bits      Width  Field
 40:29     12     Fast amplitude, ADC counts, floor
 52:41     12     Slow amplitude, ADC counts, floor
 60:53     8      Discriminant, floor(256 x fast / (fast + slow)), at most 255
-61        1      Iteration limit: the fit ended after eight column changes
+61        1      Iteration limit: the fit ended after ``CHANGE_LIMIT`` column
+                 changes
 62        1      Saturation: a raw sample of the window is 4095, or an amplitude
                  was clipped
 63        1      Parity: the 64 bits have an even number of ones
@@ -258,6 +259,9 @@ cfg_addr         Name                Type  Reset    Function
                                            spec.
 0x021            MIN_AMPLITUDE       RW    16       [15:0] least fast plus slow amplitude for a
                                                     record, in 1/16 ADC count
+0x023            CHANGE_LIMIT        RW    16       [4:0] column changes (adds and drops) after
+                                                    which a fit ends with the iteration limit
+                                                    bit. A value of 0 acts as 1
 0x030            TRIGGERS            RC    0        Triggers accepted into the queue
 0x031            DROPPED             RC    0        Triggers dropped on a full queue
 0x032            FITS                RC    0        Fits completed
@@ -309,6 +313,11 @@ Trigger on a channel whose window is      Ignored and not counted: a channel doe
 open                                      retrigger while its window is open.
 Write to a counter in the cycle it        The counter is cleared, and the event is lost.
 counts
+Write to ``MIN_GRADIENT`` or              A fit that starts after the write's ``cfg_ack`` uses
+``CHANGE_LIMIT`` while windows are        the new value, and a fit keeps the values that stood
+queued or in the fit                      when it started. For windows already queued or taken
+                                          when the write is made the order is free, and either
+                                          value may apply.
 TIMEBASE_PRESET written while records     The offset changes for every record that leaves the
 are in flight                             merge after the write; order is unchanged.
 ========================================  ======================================================

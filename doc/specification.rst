@@ -245,9 +245,9 @@ to 7) with s = 0 for fast and s = 1 for slow. It has a 13 x 16 multiplier of
 its own and reads the template SRAM only in cycles that the fit leaves free,
 so the next window is correlated while the current fit holds both lanes. It
 writes the two sets of b, one for the window being fitted and one for the
-next, into free words of the factor SRAM in cycles that the fit leaves free.
-Correlation is not part of the fit's cycle count, and its own count is given
-in section 4.3.
+next, into free words of the factor SRAM in cycles that the fit leaves free,
+and keeps the largest b of each set with its column. Correlation is not part
+of the fit's cycle count, and its own count is given in section 4.3.
 
 2.4 fit_active_set
 ------------------
@@ -257,10 +257,12 @@ forms the gradient w = b - Gx for all 16 columns, takes the largest value as
 the terms leave the lanes, and adds that column when its gradient is at least
 ``MIN_GRADIENT``. While the new solution has an amplitude that is not
 positive, it takes the interpolation step and drops one column. It stops when
-no column qualifies, or after eight column changes (adds and drops counted
-together), in which case the record's iteration-limit bit is set and the last
-feasible amplitudes are returned. The active set therefore holds at most eight
-columns.
+no column qualifies, or after ``CHANGE_LIMIT`` column changes (adds and drops
+counted together), in which case the record's iteration-limit bit is set and
+the last feasible amplitudes are returned. ``CHANGE_LIMIT`` resets to 16, so
+the active set can hold all 16 columns. The amplitudes are written to the
+result registers during every gradient, so a fit that ends on its gradient
+offers its result in that gradient's last cycle.
 
 With the reset values of ``MIN_GRADIENT`` and ``MIN_AMPLITUDE`` a single pulse
 that starts on a template position gives one record, also in noise, for fast
@@ -274,24 +276,32 @@ positions.
 ----------------
 
 The factor L of the Gram submatrix of the active columns is kept in the 64x64
-SRAM in eight slots, with a row copy and a column copy of each, four 16-bit
-entries to a word. The same SRAM holds the two sets of b in its free words
-(section 4.5). An add appends one row by forward
-substitution and the reciprocal square root of the new pivot, which starts as
-soon as the pivot is known. The reciprocal of each diagonal entry is kept with
-its slot, off the substitution loop. A drop frees its slot without moving any
-entry and rebuilds the rows after the dropped position.
+SRAM as one copy of the lower triangle, packed by rows in the order of the
+active set, four 16-bit entries to a word. The rows of 16 columns take 40
+words, and the same SRAM holds the two sets of b in words 48 to 63
+(section 4.5). An add appends one row by forward substitution and the
+reciprocal square root of the new pivot, which starts as soon as the pivot is
+known. The reciprocal of each diagonal entry is kept in a register with the
+column's slot, off the substitution loop. A drop moves the later positions up
+by one and rebuilds every row from the dropped position on, each by the
+forward substitution of an add, so no entry is copied. In such a refactor
+each row hands the loop to the next once its pivot is ready.
 
 2.6 fit_solve
 -------------
 
 ``fit_solve`` runs the forward and back substitution for the new amplitudes. A
 solved element must reach the next row's multiplier within 6 cycles. The loop
-holds two multiplies, by L(i, i-1) and by the stored reciprocal of L(i,i).
-Each multiply takes two register stages, the subtraction one and the result
-register one, so the loop is exactly six registers long and a row takes six
-cycles. Lane 0 carries both loop multiplies. Lane 1 forms the rest of each
-row's sum during the row before it, so only the newest term lies in the loop.
+holds two multiplies, by the newest coefficient and by the stored reciprocal
+of L(i,i). Each multiply takes two register stages, the subtraction one and
+the result register one, so the loop is exactly six registers long and a row
+takes six cycles. Lane 0 carries both loop multiplies. Lane 1 forms the rest
+of each row's sum during the row before it, so only the newest term lies in
+the loop. Both substitutions read rows of the single copy of L: the forward
+substitution reads the words of each earlier row, and the back substitution
+reads each term L(m, i) from the word of row m. With more than seven active
+columns lane 1 has more terms than six cycles hold, and the rows of a phase
+take longer (section 4.5).
 
 2.7 fit_mac
 -----------
@@ -321,7 +331,7 @@ res_channel     4      Channel within the partition
 res_stamp       32     Stamp of the window
 res_amplitude   256    16 amplitudes, column c at [16c+15:16c], unsigned, 1/16 ADC
                        count (section 4)
-res_limit       1      The fit used eight column changes
+res_limit       1      The fit ended on ``CHANGE_LIMIT`` column changes
 res_saturated   1      A raw sample of the window is 4095, or an amplitude was
                        clipped
 ==============  =====  ============================================================
@@ -359,9 +369,10 @@ format stage holds a result or a record.
 ------------
 
 ``fit_ctrl`` serves the control port (the interface, sections 4.3 and 7.2). It
-holds the pedestals, thresholds, ``MIN_GRADIENT`` and ``MIN_AMPLITUDE``, and
-the counters. The engine reports each fit with the signals below, on
-``clk_fit``.
+holds the pedestals, thresholds, ``MIN_GRADIENT``, ``MIN_AMPLITUDE`` and
+``CHANGE_LIMIT``, and the counters. The engine takes ``MIN_GRADIENT`` and
+``CHANGE_LIMIT`` in the first cycle of each fit and keeps them to its end.
+The engine reports each fit with the signals below, on ``clk_fit``.
 
 ============  =====  ================================================================
 Signal        Width  Meaning
@@ -1054,7 +1065,8 @@ pileup          Sixteen triggers in one frame, pile-up with drops, multi-record
                 reads while the engines fit, one pulse in noise giving one
                 record, programmed ``MIN_GRADIENT`` and ``MIN_AMPLITUDE``, two
                 windows whose substitution reaches the ends of its ranges, and
-                an eighth change that drops a column after an earlier drop.
+                a last change at the change limit that drops a column after an
+                earlier drop.
 queue           Queue overflow in one partition, with ``DROPPED`` counted, while
                 the other three stay quiet for the whole run.
 backpressure    Link stalled until the readout FIFO is full, random

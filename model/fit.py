@@ -37,8 +37,8 @@ ROUND_BIAS = 1 << (ALIGN - 1)
 PIVOT_MIN = 1 << 12
 PIVOT_MAX = (1 << 32) - 1
 STEP_FRACTION = 15
-MAX_CHANGES = 8
-MAX_ACTIVE = 8
+MAX_ACTIVE = 16
+DEFAULT_CHANGE_LIMIT = 16
 
 DEFAULT_MIN_GRADIENT = 320
 DEFAULT_MIN_AMPLITUDE = 16
@@ -51,7 +51,6 @@ RSQRT_CYCLES = 9
 DIVIDE_CYCLES = 10
 ROW_PERIOD = 6
 DECISION_CYCLES = 1
-B_READ_CYCLES = 2
 
 
 def wrap(value, bits):
@@ -186,24 +185,29 @@ def row_period(row, lanes):
     return max(ROW_PERIOD, row + 2)
 
 
+def window_period(terms):
+    # Six cycles for the loop, longer when lane 1 has more terms to form
+    return max(ROW_PERIOD, terms)
+
+
 def gradient_cycles(active, lanes):
+    # With no active column the correlator's largest b is the choice
     if active == 0:
-        return 10 + B_READ_CYCLES + DECISION_CYCLES
+        return 1 + DECISION_CYCLES
     return 8 * lane_factor(lanes) * active + 7 + DECISION_CYCLES
 
 
-def row_cycles(row, start, lanes):
-    loop_rows = row - start
-    if start == 0:
-        if row == 0:
-            pivot_ready = 3
-        else:
-            pivot_ready = 5 + sum(row_period(m, lanes) for m in range(row))
+def row_cycles(row, lanes, overlapped=False):
+    # A refactor row hands the loop to the next row once its pivot is ready,
+    # when the next row keeps six-cycle windows
+    if overlapped and row >= 1 and lanes >= 2:
+        return 6 + row * window_period(row - 1)
+    if row == 0:
+        pivot_ready = 3
+    elif lanes >= 2:
+        pivot_ready = 5 + row * window_period(row - 1)
     else:
-        if loop_rows == 0:
-            pivot_ready = start + 6
-        else:
-            pivot_ready = 16 + sum(row_period(m, lanes) for m in range(start, row))
+        pivot_ready = 5 + sum(row_period(m, lanes) for m in range(row))
     return pivot_ready + RSQRT_CYCLES + 3
 
 
@@ -212,16 +216,25 @@ def solve_cycles(active, lanes):
         return 1 + DECISION_CYCLES
     if active == 1:
         return 4 + DECISION_CYCLES
+    if lanes >= 2:
+        # First window of four cycles, then one period for each further row
+        return 5 + (active - 1) * window_period(active - 1) + DECISION_CYCLES
     return 1 + ROW_PERIOD + sum(row_period(active - 1 - step, lanes) for step in range(1, active)) + DECISION_CYCLES
 
 
 def interpolate_cycles(candidates, active, lanes):
+    # Two dividers take the candidates in pairs
     updates = (active + 1) // 2 if lanes >= 2 else active
-    return DIVIDE_CYCLES * candidates + updates + 5
+    return DIVIDE_CYCLES * ((candidates + 1) // 2) + updates + 5
 
 
-def output_cycles(active):
-    return active + 2
+def overlaps(row, rows):
+    return row >= 1 and row + 1 < rows and window_period(row) == ROW_PERIOD
+
+
+def output_cycles(active, limit=True):
+    # A fit that ends on its gradient has written the amplitudes meanwhile
+    return active + 2 if limit else 0
 
 
 START_CYCLES = 1
@@ -232,8 +245,9 @@ START_CYCLES = 1
 # ----------------------------------------------------------------------------
 
 class Factor:
+    # Rows by position of the active set, slots for the per-column registers
     def __init__(self):
-        self.entry = [[0] * MAX_ACTIVE for _ in range(MAX_ACTIVE)]
+        self.row = [[0] * MAX_ACTIVE for _ in range(MAX_ACTIVE)]
         self.mantissa = [0] * MAX_ACTIVE
         self.shift = [0] * MAX_ACTIVE
 
@@ -255,7 +269,13 @@ def correlate(samples, scale, image):
     return vector
 
 
-def fit_window(raw, pedestal, image, min_gradient, lanes=2):
+def register_limit(change_limit):
+    # Five bits of the register, and 0 acts as 1
+    return max(1, change_limit & 31)
+
+
+def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT_CHANGE_LIMIT):
+    change_limit = register_limit(change_limit)
     samples = [value - pedestal for value in raw]
     saturated = any(value == ADC_FULL for value in raw)
     scale = window_scale(samples)
@@ -273,37 +293,38 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2):
     phases = [("start", START_CYCLES)]
     limit = False
 
-    def build_row(row, start):
+    def build_row(row, overlapped=False):
+        # Forward substitution from position 0, so a drop moves no entry
         target = slot[row]
         column = column_of[target]
-        entries = factor.entry[target]
-        for m in range(start, row):
+        entries = factor.row[row]
+        for m in range(row):
             source = slot[m]
             total = (gram_coefficient(image, column_of[source], column) << ALIGN) + ROUND_BIAS
             for i in range(m):
-                total -= factor.entry[source][slot[i]] * entries[slot[i]]
+                total -= factor.row[m][i] * entries[i]
             total = accumulate(total)
-            entries[source] = loop_result(round_sum(total), factor.mantissa[source], factor.shift[source])
+            entries[m] = loop_result(round_sum(total), factor.mantissa[source], factor.shift[source])
         pivot = gram_coefficient(image, column, column) << ALIGN
         for i in range(row):
-            pivot -= entries[slot[i]] * entries[slot[i]]
+            pivot -= entries[i] * entries[i]
         pivot = accumulate(pivot)
         mantissa, shift = reciprocal_sqrt(pivot)
         factor.mantissa[target] = mantissa
         factor.shift[target] = shift
         total = (b[column] << ALIGN) + ROUND_BIAS
         for i in range(row):
-            total -= entries[slot[i]] * forward[slot[i]]
+            total -= entries[i] * forward[slot[i]]
         total = accumulate(total)
         forward[target] = loop_result(round_sum(total), mantissa, shift)
-        return row_cycles(row, start, lanes)
+        return row_cycles(row, lanes, overlapped)
 
     def solve():
         for i in range(active - 1, -1, -1):
             here = slot[i]
             total = (forward[here] << ALIGN) + ROUND_BIAS
             for m in range(i + 1, active):
-                total -= factor.entry[slot[m]][here] * solution[slot[m]]
+                total -= factor.row[m][i] * solution[slot[m]]
             total = accumulate(total)
             solution[here] = loop_result(round_sum(total), factor.mantissa[here], factor.shift[here])
         phases.append(("solve", solve_cycles(active, lanes)))
@@ -333,7 +354,7 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2):
         feasible[target] = 0
         active += 1
         changes.append(("add", best))
-        phases.append(("add", build_row(active - 1, 0)))
+        phases.append(("add", build_row(active - 1)))
         solve()
 
         # Drops
@@ -343,7 +364,7 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2):
                 for i in range(active):
                     feasible[slot[i]] = solution[slot[i]]
                 break
-            if len(changes) == MAX_CHANGES:
+            if len(changes) == change_limit:
                 break
             step = None
             drop = None
@@ -365,16 +386,18 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2):
             changes.append(("drop", column_of[slot[drop]]))
             freed = slot.pop(drop)
             slot.append(freed)
+            del factor.row[drop]
+            factor.row.append([0] * MAX_ACTIVE)
             active -= 1
-            if len(changes) == MAX_CHANGES:
+            if len(changes) == change_limit:
                 break
             refactor = 0
             for row in range(drop, active):
-                refactor += build_row(row, drop)
+                refactor += build_row(row, overlaps(row, active))
             phases.append(("refactor", refactor))
             solve()
 
-        if len(changes) == MAX_CHANGES:
+        if len(changes) == change_limit:
             limit = True
             break
 
@@ -391,7 +414,7 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2):
             value = 0xFFFF
             saturated = True
         amplitude[column_of[here]] = value
-    phases.append(("output", output_cycles(active)))
+    phases.append(("output", output_cycles(active, limit)))
 
     return {
         "amplitude": amplitude,
@@ -461,66 +484,145 @@ def make_window(pulses, pedestal, noise_sigma, seed):
 # Schedule bounds
 # ----------------------------------------------------------------------------
 
-def schedule(sequence, lanes=2):
+def schedule(sequence, lanes=2, change_limit=DEFAULT_CHANGE_LIMIT):
     # Changes are ("add",) or ("drop", logical index, candidates)
+    change_limit = register_limit(change_limit)
     phases = [("start", START_CYCLES)]
     active = 0
     for number, change in enumerate(sequence, 1):
         if change[0] == "add":
             phases.append(("gradient", gradient_cycles(active, lanes)))
-            phases.append(("add", row_cycles(active, 0, lanes)))
+            phases.append(("add", row_cycles(active, lanes)))
             active += 1
             phases.append(("solve", solve_cycles(active, lanes)))
             continue
         drop, candidates = change[1], change[2]
         phases.append(("interpolate", interpolate_cycles(candidates, active, lanes)))
         active -= 1
-        if number == MAX_CHANGES:
+        if number == change_limit:
             break
-        phases.append(("refactor", sum(row_cycles(row, drop, lanes) for row in range(drop, active))))
+        phases.append(("refactor", sum(row_cycles(row, lanes, overlaps(row, active))
+                                       for row in range(drop, active))))
         phases.append(("solve", solve_cycles(active, lanes)))
-    if len(sequence) < MAX_CHANGES:
+    limit = len(sequence) >= change_limit
+    if not limit:
         phases.append(("gradient", gradient_cycles(active, lanes)))
-    phases.append(("output", output_cycles(active)))
+    phases.append(("output", output_cycles(active, limit)))
     return phases
 
 
-def worst_schedule(lanes=2, candidates=1):
+def worst_schedule(adds, drops, lanes=2, candidates=1):
+    # Longest order of the given adds and drops, each drop with the given
+    # number of negative amplitudes where the active set allows it
     best = (0, None)
-    stack = [((), 0)]
+    stack = [((), 0, 0)]
     while stack:
-        sequence, active = stack.pop()
-        if len(sequence) == MAX_CHANGES:
+        sequence, active, dropped = stack.pop()
+        if len(sequence) == adds + drops:
             total = sum(cycles for _, cycles in schedule(list(sequence), lanes))
             if total > best[0]:
                 best = (total, sequence)
             continue
-        if active < MAX_ACTIVE:
-            stack.append((sequence + (("add",),), active + 1))
-        for drop in range(active):
-            stack.append((sequence + (("drop", drop, min(candidates, active)),), active - 1))
+        if len(sequence) - dropped < adds and active < MAX_ACTIVE:
+            stack.append((sequence + (("add",),), active + 1, dropped))
+        if dropped < drops:
+            for drop in range(active):
+                stack.append((sequence + (("drop", drop, min(candidates, active)),), active - 1, dropped + 1))
     return best
+
+
+def longest_fit(change_limit, most_columns, candidates, lanes=2):
+    # Longest fit at a change limit that ends with at most the given number
+    # of columns, over every order of adds and drops, each drop with up to the
+    # given number of negative amplitudes
+    change_limit = register_limit(change_limit)
+    memo = {}
+
+    def refactor(drop, active):
+        return sum(row_cycles(row, lanes, overlaps(row, active)) for row in range(drop, active))
+
+    def after_solve(changes, active):
+        # z solved on the active set; either every z is positive or a drop follows
+        key = (changes, active)
+        if key in memo:
+            return memo[key]
+        if changes == change_limit:
+            best = output_cycles(active) if active <= most_columns else None
+            memo[key] = best
+            return best
+        best = passing(changes, active)
+        if active >= 1:
+            for count in range(1, min(candidates, active) + 1):
+                cost = interpolate_cycles(count, active, lanes)
+                if changes + 1 == change_limit:
+                    if active - 1 <= most_columns:
+                        total = cost + output_cycles(active - 1)
+                        best = total if best is None else max(best, total)
+                    continue
+                rest = after_solve(changes + 1, active - 1)
+                if rest is None:
+                    continue
+                for drop in range(active - 1):
+                    total = cost + refactor(drop, active - 1) + solve_cycles(active - 1, lanes) + rest
+                    best = total if best is None else max(best, total)
+        memo[key] = best
+        return best
+
+    def passing(changes, active):
+        # Gradient, then the end of the fit or an add
+        best = None
+        if active <= most_columns:
+            best = gradient_cycles(active, lanes) + output_cycles(active, False)
+        if active < MAX_ACTIVE:
+            rest = after_solve(changes + 1, active + 1)
+            if rest is not None:
+                total = gradient_cycles(active, lanes) + row_cycles(active, lanes) + \
+                    solve_cycles(active + 1, lanes) + rest
+                best = total if best is None else max(best, total)
+        return best
+
+    return START_CYCLES + passing(0, 0)
 
 
 # ----------------------------------------------------------------------------
 # Worst-case report
 # ----------------------------------------------------------------------------
 
-# Three pulses: six adds, a drop with two negative amplitudes, a seventh add
+# Three pulses: seven adds, then a drop of position 0 with two negative
+# amplitudes, which rebuilds six rows
 REVIEW_CASE = {
-    "pulses": [(0.5, 1700.0, 0.63), (3.2, 450.0, 0.79), (4.8, 2300.0, 0.74)],
-    "pedestal": 110,
+    "pulses": [(3.8, 430.0, 0.41), (5.4, 310.0, 0.5), (1.5, 830.0, 0.67)],
+    "pedestal": 351,
     "noise": 2.0,
-    "seed": 65,
+    "seed": 101,
 }
 
-# Four pulses: eight adds
+# Three pulses: seven adds and a last drop with three negative amplitudes
+THREE_NEGATIVE_RAW = [341, 343, 338, 337, 3224, 2410, 2814, 3760, 3989, 3100, 2324, 1812, 1462, 1220, 1037, 899]
+THREE_NEGATIVE_PEDESTAL = 339
+
+# Three pulses: six adds, a drop with two negative amplitudes, a seventh add
+ORDER_CASE = {
+    "pulses": [(-0.4, 2250.0, 0.78), (2.0, 1090.0, 0.31), (3.3, 1410.0, 0.59)],
+    "pedestal": 71,
+    "noise": 2.0,
+    "seed": 415,
+}
+
+# Four pulses: eight adds, ended by a change limit of eight
 LIMIT_CASE = {
     "pulses": [(0.1, 1500.0, 0.61), (2.4, 2450.0, 0.33), (5.3, 1850.0, 0.53), (6.8, 350.0, 0.52)],
     "pedestal": 240,
     "noise": 2.0,
     "seed": 37,
+    "change_limit": 8,
 }
+
+# Three pulses that make more than eight changes at the reset limit
+LONG_WINDOWS = [
+    ([364, 365, 362, 363, 1060, 877, 1254, 1160, 951, 2634, 2076, 1441, 1058, 837, 703, 614], 365),
+    ([220, 214, 215, 220, 214, 216, 616, 914, 796, 2044, 1727, 1324, 1039, 846, 711, 615], 217),
+]
 
 
 def describe(result, budget):
@@ -546,37 +648,67 @@ def main():
     image = memory_image(default_templates())
     failures = 0
 
-    for title, case in (("Seven adds and one drop", REVIEW_CASE), ("Limit of eight changes", LIMIT_CASE)):
+    windows = []
+    for title, case in (("Seven adds, then a drop of position 0", REVIEW_CASE),
+                        ("Six adds, a drop and a seventh add", ORDER_CASE),
+                        ("Eight adds at a change limit of eight", LIMIT_CASE)):
         raw = make_window(case["pulses"], case["pedestal"], case["noise"], case["seed"])
-        result = fit_window(raw, case["pedestal"], image, DEFAULT_MIN_GRADIENT, lanes)
-        print("%s, %d lanes, window %s" % (title, lanes, raw))
+        windows.append((title, raw, case["pedestal"], case.get("change_limit", DEFAULT_CHANGE_LIMIT)))
+    windows.append(("Seven adds and a drop with three negative amplitudes", THREE_NEGATIVE_RAW,
+                    THREE_NEGATIVE_PEDESTAL, DEFAULT_CHANGE_LIMIT))
+    for title, raw, pedestal, limit in windows:
+        result = fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes, limit)
+        print("%s, %d lanes, change limit %d, window %s" % (title, lanes, limit, raw))
         describe(result, budget)
         if result["cycles"] > budget:
             failures += 1
         print()
 
-    adds = sum(1 for change in REVIEW_CASE_SEQUENCE if change[0] == "add")
-    print("Analytic schedule, six adds, drop of the first column, seventh add")
-    for name, cycles in schedule(REVIEW_CASE_SEQUENCE, lanes):
+    print("Analytic schedule, seven adds, then a drop of position 0 with one negative amplitude")
+    for name, cycles in schedule(WORST_SEQUENCE, lanes):
         print("  %-12s %6d" % (name, cycles))
-    total = sum(cycles for _, cycles in schedule(REVIEW_CASE_SEQUENCE, lanes))
-    print("  %-12s %6d   budget %d   (%d adds)" % ("total", total, budget, adds))
+    total = sum(cycles for _, cycles in schedule(WORST_SEQUENCE, lanes))
+    print("  %-12s %6d   budget %d" % ("total", total, budget))
     if total > budget:
         failures += 1
 
+    # Checked up to four negative amplitudes in the drop; five and six are
+    # reported
     print()
-    for candidates in (1, 2, 3):
-        bound, sequence = worst_schedule(lanes, candidates)
+    for candidates in range(1, 7):
+        bound, sequence = worst_schedule(7, 1, lanes, candidates)
         steps = " ".join(change[0] if change[0] == "add" else "drop%d" % change[1] for change in sequence)
-        print("Longest eight changes, %d negative amplitudes a drop: %4d cycles  (%s)" % (candidates, bound, steps))
-        if candidates == 1 and bound > budget:
+        verdict = "within" if bound <= budget else "above"
+        print("Longest seven adds and one drop, %d negative amplitudes: %4d cycles, %s target  (%s)"
+              % (candidates, bound, verdict, steps))
+        if candidates <= 4 and bound > budget:
             failures += 1
+
+    print()
+    bound = longest_fit(8, MAX_ACTIVE, 4, lanes)
+    print("Longest fit at a change limit of 8, up to four negative amplitudes a drop: %d cycles, %s target"
+          % (bound, "within" if bound <= budget else "above"))
+    if bound > budget:
+        failures += 1
+
+    # The reset limit lets a three-pulse fit make more changes, and such fits
+    # are not held to the target
+    bound = longest_fit(DEFAULT_CHANGE_LIMIT, 6, 1, lanes)
+    print("Longest fit at the reset change limit ending with six columns or fewer: %d cycles, %s"
+          % (bound, "within target" if bound <= budget else "above target, not held to it"))
+    for raw, pedestal in LONG_WINDOWS:
+        long_result = fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes)
+        short_result = fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes, 8)
+        print("  window %s: %d changes, %d cycles at the reset limit; %d cycles, limit %d at a limit of 8"
+              % (raw, len(long_result["changes"]), long_result["cycles"], short_result["cycles"],
+                 short_result["limit"]))
+    print("Sixteen adds at the reset change limit: %d cycles" % worst_schedule(16, 0, lanes)[0])
     print()
     print("worst case %s" % ("PASS" if failures == 0 else "FAIL"))
     return 1 if failures else 0
 
 
-REVIEW_CASE_SEQUENCE = [("add",)] * 6 + [("drop", 0, 1), ("add",)]
+WORST_SEQUENCE = [("add",)] * 7 + [("drop", 0, 1)]
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -31,6 +31,8 @@ module fit_correlator (
   output wire  [63:0] b_write_data,
   output wire  [63:0] b_write_mask,
   input  wire         b_write_grant,
+  output wire  [17:0] window_best,
+  output wire   [3:0] window_best_column,
   output wire   [3:0] window_scale,
   output wire         window_saturated,
   output wire   [3:0] window_channel,
@@ -70,10 +72,12 @@ module fit_correlator (
   reg  [17:0] b_pending;
   reg   [3:0] b_column;
   reg         b_target;
-  reg   [3:0] set_scale    [0:1];
-  reg         set_saturated [0:1];
-  reg   [3:0] set_channel  [0:1];
-  reg  [31:0] set_stamp    [0:1];
+  reg  [17:0] set_best        [0:1];
+  reg   [3:0] set_best_column [0:1];
+  reg   [3:0] set_scale       [0:1];
+  reg         set_saturated   [0:1];
+  reg   [3:0] set_channel     [0:1];
+  reg  [31:0] set_stamp       [0:1];
 
   reg         [31:0] partial_sum;
   reg         [31:0] partial_carry;
@@ -342,10 +346,18 @@ module fit_correlator (
     end
   end
 
-  // Word 4p + 2 + s holds the pair p of set s, the odd column in bits 35:18
-  assign b_write_addr = {1'b0, b_column[3:1], 1'b1, b_target};
+  // Word 48 + 2p + s holds the pair p of set s, the odd column in bits 35:18
+  assign b_write_addr = {2'b11, b_column[3:1], b_target};
   assign b_write_data = {10'd0, b_pending, b_pending};
   assign b_write_mask = b_column[0] ? {28'd0, 18'h3FFFF, 18'd0} : {46'd0, 18'h3FFFF};
+
+  // Largest b of the set, the lower column on a tie
+  always @(posedge clk) begin
+    if (stored && (b_column == 4'd0 || $signed(b_pending) > $signed(set_best[b_target]))) begin
+      set_best[b_target]        <= b_pending;
+      set_best_column[b_target] <= b_column;
+    end
+  end
 
   always @(posedge clk) begin
     if (stored && b_column == 4'd15) begin
@@ -373,12 +385,14 @@ module fit_correlator (
     end
   end
 
-  assign b_set            = fit_set;
-  assign window_ready     = full[fit_set];
-  assign window_scale     = set_scale[fit_set];
-  assign window_saturated = set_saturated[fit_set];
-  assign window_channel   = set_channel[fit_set];
-  assign window_stamp     = set_stamp[fit_set];
+  assign b_set              = fit_set;
+  assign window_ready       = full[fit_set];
+  assign window_best        = set_best[fit_set];
+  assign window_best_column = set_best_column[fit_set];
+  assign window_scale       = set_scale[fit_set];
+  assign window_saturated   = set_saturated[fit_set];
+  assign window_channel     = set_channel[fit_set];
+  assign window_stamp       = set_stamp[fit_set];
   assign idle             = (state == STATE_IDLE) && !win_take;
   assign occupied         = |full;
 

@@ -16,6 +16,7 @@ module fit_ctrl (
   output reg  [191:0] threshold,
   output reg  [15:0]  min_gradient,
   output reg  [15:0]  min_amplitude,
+  output reg  [4:0]   change_limit,
   input  wire         trigger_accepted,
   input  wire         trigger_dropped,
   input  wire [7:0]   queue_level,
@@ -37,6 +38,9 @@ module fit_ctrl (
 
   // Least gradient of 20 counts, in 1/16 count
   localparam [15:0] MIN_GRADIENT_RESET = 16'd320;
+
+  // Enough changes for 16 adds, so the active set can fill
+  localparam [4:0]  CHANGE_LIMIT_RESET = 5'd16;
 
   localparam [1:0] TEMPLATE_IDLE    = 2'd0;
   localparam [1:0] TEMPLATE_WAIT    = 2'd1;
@@ -89,6 +93,7 @@ module fit_ctrl (
 
   wire write_min_gradient;
   wire write_min_amplitude;
+  wire write_change_limit;
   wire clear_triggers;
   wire clear_dropped;
   wire clear_fits;
@@ -98,6 +103,7 @@ module fit_ctrl (
 
   assign write_min_gradient  = register_write & (addr_port == 12'h020);
   assign write_min_amplitude = register_write & (addr_port == 12'h021);
+  assign write_change_limit  = register_write & (addr_port == 12'h023);
   assign clear_triggers      = register_write & (addr_port == 12'h030);
   assign clear_dropped       = register_write & (addr_port == 12'h031);
   assign clear_fits          = register_write & (addr_port == 12'h032);
@@ -134,12 +140,16 @@ module fit_ctrl (
     if (!rst_n) begin
       min_gradient  <= MIN_GRADIENT_RESET;
       min_amplitude <= 16'd16;
+      change_limit  <= CHANGE_LIMIT_RESET;
     end else begin
       if (write_min_gradient) begin
         min_gradient <= wdata_port[15:0];
       end
       if (write_min_amplitude) begin
         min_amplitude <= wdata_port[15:0];
+      end
+      if (write_change_limit) begin
+        change_limit <= wdata_port[4:0];
       end
     end
   end
@@ -226,6 +236,7 @@ module fit_ctrl (
     case (addr_port)
       12'h020: register_value = {16'd0, min_gradient};
       12'h021: register_value = {16'd0, min_amplitude};
+      12'h023: register_value = {27'd0, change_limit};
       12'h030: register_value = triggers;
       12'h031: register_value = dropped;
       12'h032: register_value = fits;

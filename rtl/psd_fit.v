@@ -59,6 +59,7 @@ module psd_fit #(
   wire [191:0] threshold;
   wire [15:0]  min_gradient;
   wire [15:0]  min_amplitude;
+  wire [4:0]   change_limit;
 
   wire         slot_valid;
   wire [3:0]   slot_channel;
@@ -153,6 +154,7 @@ module psd_fit #(
     .threshold        (threshold),
     .min_gradient     (min_gradient),
     .min_amplitude    (min_amplitude),
+    .change_limit     (change_limit),
     .trigger_accepted (trigger_accepted),
     .trigger_dropped  (trigger_dropped),
     .queue_level      (queue_level),
@@ -182,6 +184,7 @@ module psd_fit #(
     .clk_fit        (clk_fit),
     .rst_n          (rst_n),
     .min_gradient   (min_gradient),
+    .change_limit   (change_limit),
     .win_ready      (win_ready),
     .win_take       (win_take),
     .win_beat_valid (win_beat_valid),

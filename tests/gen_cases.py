@@ -200,9 +200,13 @@ def limited(rng):
 
 
 def limit_on_drop(rng):
+    # Two pulses never reach the reset change limit; four sometimes end there
+    # on a drop
     for _ in range(20000):
-        pulses = [(0.0, rng.uniform(500, 3800), rng.uniform(0.0, 1.0)),
-                  (rng.choice([0.5, 1.5, 2.5, 3.5]), rng.uniform(100, 3800), rng.uniform(0.0, 1.0))]
+        pulses = [(0.0, rng.uniform(600, 1500), rng.uniform(0.5, 0.9)),
+                  (rng.choice([0.5, 1.5]), rng.uniform(500, 1500), rng.uniform(0.5, 0.9)),
+                  (rng.choice([2.5, 3.5]), rng.uniform(500, 1200), rng.uniform(0.5, 0.9)),
+                  (rng.choice([4.5, 5.5]), rng.uniform(300, 800), rng.uniform(0.5, 0.9))]
         raw = window_samples(100, 8, pulses)
         result = fit.fit_window(raw, 97, IMAGE, fit.DEFAULT_MIN_GRADIENT)
         if result["limit"] and result["changes"][-1][0] == "drop" and max(raw) < 4095:
@@ -211,9 +215,9 @@ def limit_on_drop(rng):
 
 
 def limit_on_drop_shifted(rng):
-    """Eighth change a drop, in a step that updates the column of slot 1 at
-    an even position, which it reaches only after an earlier drop ahead of
-    it. The step updates two positions a cycle, one on each lane."""
+    """Last change a drop, in a step that updates, at an even position, a
+    column whose slot an earlier drop ahead of it has moved. The step updates
+    two positions a cycle, one on each lane."""
     def shifted(changes):
         slots = list(range(fit.MAX_ACTIVE))
         columns = []
@@ -224,9 +228,8 @@ def limit_on_drop_shifted(rng):
                 position = columns.index(column)
                 columns.pop(position)
                 slots.append(slots.pop(position))
-        position = slots.index(1)
-        return (position < len(columns) and position % 2 == 0
-                and columns[position] != changes[-1][1])
+        return any(slots[position] != position and columns[position] != changes[-1][1]
+                   for position in range(0, len(columns), 2))
 
     for _ in range(20000):
         pulses = limit_on_drop(rng)

@@ -13,6 +13,7 @@ module engine_tb;
   reg          clk;
   reg          rst_n;
   reg   [15:0] min_gradient;
+  reg    [4:0] change_limit;
 
   reg          win_ready;
   wire         win_take;
@@ -62,6 +63,7 @@ module engine_tb;
     .clk_fit        (clk),
     .rst_n          (rst_n),
     .min_gradient   (min_gradient),
+    .change_limit   (change_limit),
     .win_ready      (win_ready),
     .win_take       (win_take),
     .win_beat_valid (win_beat_valid),
@@ -275,7 +277,7 @@ module engine_tb;
     end
     if (started - 1 == trace && dut.fit_done) begin : show_solution
       integer slot;
-      for (slot = 0; slot < 8; slot = slot + 1) begin
+      for (slot = 0; slot < 16; slot = slot + 1) begin
         $display("slot %0d column %0d forward %0d solution %0d", slot, dut.u_active_set.column[slot],
                  $signed(dut.u_active_set.forward[slot]), $signed(dut.u_active_set.solution[slot]));
       end
@@ -314,6 +316,7 @@ module engine_tb;
     $readmemh(template_file, template);
     windows      = vectors[0];
     min_gradient = vectors[1][15:0];
+    change_limit = vectors[1][20:16];
 
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
@@ -333,7 +336,7 @@ module engine_tb;
     loaded = 1'b1;
 
     cycle = 0;
-    while (received < windows && cycle < 2000 * windows + 10000) begin
+    while (received < windows && cycle < 4000 * windows + 20000) begin
       @(posedge clk);
       cycle = cycle + 1;
       // Reads in mid-fit use free port cycles

@@ -30,10 +30,54 @@ def random_window(generator):
     return fit.make_window(pulses, pedestal, sigma, generator.randrange(1 << 30)), pedestal
 
 
+def spike_templates(side):
+    # Independent columns, so that the active set can fill all 16 slots
+    columns = []
+    for column in range(fit.COLUMNS):
+        values = [0] * fit.SAMPLES
+        values[column] = 1 << fit.TEMPLATE_FRACTION
+        if column + 1 < fit.SAMPLES:
+            values[column + 1] = side
+        columns.append(values)
+    return columns
+
+
+def spike_window(generator):
+    pedestal = generator.randrange(0, 500)
+    low = generator.choice([-300, -100, 5])
+    return [max(0, min(4095, pedestal + int(generator.uniform(low, 1500)))) for _ in range(16)], pedestal
+
+
+def twin_templates():
+    # Columns 0 and 1 alike, so their b values tie
+    columns = fit.default_templates()
+    columns[1] = list(columns[0])
+    return columns
+
+
+def twin_special(generator):
+    return [fit.make_window([(-0.5, generator.uniform(300, 3000), 0.5)], 100, 1.0, seed) for seed in range(8)]
+
+
+def wide_special():
+    # A drop at position 7 or lower with nine or more columns left, so that
+    # refactor row 7 hands over to row 8
+    return [([952, 1279, 606, 1769, 1243, 1935, 911, 967, 1658, 1462, 1831, 1869, 794, 1444, 1305, 1790], 438)]
+
+
+def spike_special():
+    # Sixteen adds; and a window that adds and drops at 16 columns until a
+    # change limit of 31
+    return [([1177, 923, 927, 960, 980, 952, 575, 1465, 1108, 1296, 558, 1401, 1108, 1409, 584, 1125], 330),
+            ([1152, 282, 1597, 1145, 318, 1398, 348, 1247, 1754, 1218, 296, 1433, 1311, 1426, 1221, 166], 365)]
+
+
 def special_windows(generator):
     windows = []
-    for case in (fit.REVIEW_CASE, fit.LIMIT_CASE):
+    for case in (fit.REVIEW_CASE, fit.ORDER_CASE, fit.LIMIT_CASE):
         windows.append((fit.make_window(case["pulses"], case["pedestal"], case["noise"], case["seed"]), case["pedestal"]))
+    windows.append((fit.THREE_NEGATIVE_RAW, fit.THREE_NEGATIVE_PEDESTAL))
+    windows.extend(fit.LONG_WINDOWS)
     windows.append(([300] * 16, 300))
     windows.append(([0] * 16, 0))
     windows.append(([4095] * 16, 0))
@@ -55,20 +99,45 @@ def main():
     parser.add_argument("--count", type=int, default=400)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--min-gradient", type=int, default=fit.DEFAULT_MIN_GRADIENT)
+    parser.add_argument("--change-limit", type=int, default=fit.DEFAULT_CHANGE_LIMIT)
+    parser.add_argument("--templates", choices=("default", "spike", "wide", "twin"), default="default")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     generator = random.Random(arguments.seed)
-    image = fit.memory_image(fit.default_templates())
-    windows = special_windows(generator)
-    while len(windows) < arguments.count:
-        windows.append(random_window(generator))
+    if arguments.templates in ("spike", "wide"):
+        if arguments.templates == "spike":
+            image = fit.memory_image(spike_templates(-3000))
+            windows = spike_special()
+        else:
+            image = fit.memory_image(spike_templates(8000))
+            windows = wide_special()
+        while len(windows) < arguments.count:
+            windows.append(spike_window(generator))
+    elif arguments.templates == "twin":
+        image = fit.memory_image(twin_templates())
+        windows = [(raw, 100) for raw in twin_special(generator)]
+        while len(windows) < arguments.count:
+            windows.append(random_window(generator))
+    else:
+        image = fit.memory_image(fit.default_templates())
+        windows = special_windows(generator)
+        while len(windows) < arguments.count:
+            windows.append(random_window(generator))
+    change_limit = arguments.change_limit
 
-    words = [len(windows), arguments.min_gradient]
+    words = [len(windows), arguments.min_gradient | ((arguments.change_limit & 31) << 16)]
     longest = 0
-    statistics = {"limit": 0, "drop": 0, "saturated": 0}
+    statistics = {"limit": 0, "drop": 0, "saturated": 0, "full": 0, "drop_full": 0}
     for number, (raw, pedestal) in enumerate(windows):
-        result = fit.fit_window(raw, pedestal, image, arguments.min_gradient)
+        result = fit.fit_window(raw, pedestal, image, arguments.min_gradient, 2, change_limit)
+        active = 0
+        for change in result["changes"]:
+            if change[0] == "drop" and active == fit.MAX_ACTIVE:
+                statistics["drop_full"] += 1
+            active += 1 if change[0] == "add" else -1
+            if active == fit.MAX_ACTIVE:
+                statistics["full"] += 1
         longest = max(longest, result["cycles"])
         statistics["limit"] += result["limit"]
         statistics["saturated"] += result["saturated"]
@@ -93,8 +162,10 @@ def main():
     with open(os.path.join(os.path.dirname(os.path.abspath(arguments.out)), "template.hex"), "w") as handle:
         for word in image:
             handle.write("%08x\n" % word)
-    print("%d windows, longest fit %d cycles, %d limited, %d with a drop, %d saturated"
-          % (len(windows), longest, statistics["limit"], statistics["drop"], statistics["saturated"]))
+    print("%d windows, longest fit %d cycles, %d limited, %d with a drop, %d saturated, "
+          "%d times at 16 columns, %d drops at 16 columns"
+          % (len(windows), longest, statistics["limit"], statistics["drop"], statistics["saturated"],
+             statistics["full"], statistics["drop_full"]))
 
 
 if __name__ == "__main__":
