@@ -33,7 +33,7 @@ module fit_engine #(
   output wire         fit_done,
   output wire  [15:0] fit_cycles,
   output wire         fit_limited,
-  output wire         busy,
+  output reg          busy,
 
   // Template memory access
   input  wire         tpl_req,
@@ -345,6 +345,13 @@ module fit_engine #(
     end
   end
 
-  assign busy = !corr_idle || corr_occupied || fit_running || res_valid;
+  // Registered, because it crosses to clk_core
+  always @(posedge clk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= !corr_idle || corr_occupied || fit_running || res_valid;
+    end
+  end
 
 endmodule

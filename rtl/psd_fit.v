@@ -102,6 +102,80 @@ module psd_fit #(
   wire         output_busy;
 
   // ==========================================================================
+  // Crossings
+  // ==========================================================================
+
+  // Every signal between the two clocks goes from a register straight into
+  // a plain register of the other clock, loaded in every cycle, and only
+  // that copy feeds logic. The hold delay that the skew between the two
+  // clock pins calls for then stays off every setup path.
+  reg          win_ready_fit;
+  reg          win_beat_valid_fit;
+  reg  [1:0]   win_beat_index_fit;
+  reg  [95:0]  win_beat_data_fit;
+  reg  [15:0]  min_gradient_fit;
+  reg  [4:0]   change_limit_fit;
+  reg          tpl_req_fit;
+  reg          tpl_we_fit;
+  reg  [7:0]   tpl_addr_fit;
+  reg  [31:0]  tpl_wdata_fit;
+
+  always @(posedge clk_fit or negedge rst_n) begin
+    if (!rst_n) begin
+      win_ready_fit      <= 1'b0;
+      win_beat_valid_fit <= 1'b0;
+      win_beat_index_fit <= 2'd0;
+      tpl_req_fit        <= 1'b0;
+      tpl_we_fit         <= 1'b0;
+      min_gradient_fit   <= 16'd0;
+      change_limit_fit   <= 5'd16;
+    end else begin
+      win_ready_fit      <= win_ready;
+      win_beat_valid_fit <= win_beat_valid;
+      win_beat_index_fit <= win_beat_index;
+      tpl_req_fit        <= tpl_req;
+      tpl_we_fit         <= tpl_we;
+      min_gradient_fit   <= min_gradient;
+      change_limit_fit   <= change_limit;
+    end
+  end
+
+  always @(posedge clk_fit) begin
+    win_beat_data_fit <= win_beat_data;
+    tpl_addr_fit      <= tpl_addr;
+    tpl_wdata_fit     <= tpl_wdata;
+  end
+
+  reg          win_take_core;
+  reg          fit_done_core;
+  reg  [15:0]  fit_cycles_core;
+  reg          fit_limited_core;
+  reg          engine_busy_core;
+  reg          tpl_ack_core;
+  reg  [31:0]  tpl_rdata_core;
+
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      win_take_core    <= 1'b0;
+      fit_done_core    <= 1'b0;
+      fit_limited_core <= 1'b0;
+      engine_busy_core <= 1'b0;
+      tpl_ack_core     <= 1'b0;
+    end else begin
+      win_take_core    <= win_take;
+      fit_done_core    <= fit_done;
+      fit_limited_core <= fit_limited;
+      engine_busy_core <= engine_busy;
+      tpl_ack_core     <= tpl_ack;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    fit_cycles_core <= fit_cycles;
+    tpl_rdata_core  <= tpl_rdata;
+  end
+
+  // ==========================================================================
   // Units on clk_core
   // ==========================================================================
 
@@ -129,7 +203,7 @@ module psd_fit #(
     .slot_samples     (slot_samples),
     .slot_pedestal    (slot_pedestal),
     .win_ready        (win_ready),
-    .win_take         (win_take),
+    .win_take         (win_take_core),
     .win_beat_valid   (win_beat_valid),
     .win_beat_index   (win_beat_index),
     .win_beat_data    (win_beat_data),
@@ -159,18 +233,18 @@ module psd_fit #(
     .trigger_dropped  (trigger_dropped),
     .queue_level      (queue_level),
     .rec_sent         (rec_sent),
-    .fit_done         (fit_done),
-    .fit_cycles       (fit_cycles),
-    .fit_limited      (fit_limited),
+    .fit_done         (fit_done_core),
+    .fit_cycles       (fit_cycles_core),
+    .fit_limited      (fit_limited_core),
     .need_clock       (need_clock),
-    .engine_busy      (engine_busy),
+    .engine_busy      (engine_busy_core),
     .output_busy      (output_busy),
     .tpl_req          (tpl_req),
     .tpl_we           (tpl_we),
     .tpl_addr         (tpl_addr),
     .tpl_wdata        (tpl_wdata),
-    .tpl_ack          (tpl_ack),
-    .tpl_rdata        (tpl_rdata),
+    .tpl_ack          (tpl_ack_core),
+    .tpl_rdata        (tpl_rdata_core),
     .fit_clk_en       (fit_clk_en)
   );
 
@@ -183,13 +257,13 @@ module psd_fit #(
   ) u_engine (
     .clk_fit        (clk_fit),
     .rst_n          (rst_n),
-    .min_gradient   (min_gradient),
-    .change_limit   (change_limit),
-    .win_ready      (win_ready),
+    .min_gradient   (min_gradient_fit),
+    .change_limit   (change_limit_fit),
+    .win_ready      (win_ready_fit),
     .win_take       (win_take),
-    .win_beat_valid (win_beat_valid),
-    .win_beat_index (win_beat_index),
-    .win_beat_data  (win_beat_data),
+    .win_beat_valid (win_beat_valid_fit),
+    .win_beat_index (win_beat_index_fit),
+    .win_beat_data  (win_beat_data_fit),
     .res_valid      (res_valid),
     .res_ready      (res_ready),
     .res_channel    (res_channel),
@@ -201,10 +275,10 @@ module psd_fit #(
     .fit_cycles     (fit_cycles),
     .fit_limited    (fit_limited),
     .busy           (engine_busy),
-    .tpl_req        (tpl_req),
-    .tpl_we         (tpl_we),
-    .tpl_addr       (tpl_addr),
-    .tpl_wdata      (tpl_wdata),
+    .tpl_req        (tpl_req_fit),
+    .tpl_we         (tpl_we_fit),
+    .tpl_addr       (tpl_addr_fit),
+    .tpl_wdata      (tpl_wdata_fit),
     .tpl_ack        (tpl_ack),
     .tpl_rdata      (tpl_rdata)
   );

@@ -1291,15 +1291,16 @@ module psd_tb;
     start_run();
     load_templates(4'hF, 1'b0);
 
-    // Link stalled until the readout FIFO is full
+    // Link stalled until the readout FIFO is full, which the merge's one
+    // entry of headroom leaves at 255 records
     ready_mode = 1;
     configure(0);
     play(0);
     start = core_cycle;
     forever begin
       poll_status(status);
-      if (status[8:0] == 9'd256) break;
-      if (status[8:0] > 9'd256) fail($sformatf("FIFO level %0d", status[8:0]));
+      if (status[8:0] == 9'd255) break;
+      if (status[8:0] > 9'd255) fail($sformatf("FIFO level %0d", status[8:0]));
       if (core_cycle - start > 300000) begin
         fail($sformatf("FIFO level stays at %0d", status[8:0]));
         break;
@@ -1308,7 +1309,7 @@ module psd_tb;
     end
     repeat (800) @(posedge clk_core);
     poll_status(status);
-    if (status[8:0] != 9'd256) fail($sformatf("full FIFO level moved to %0d", status[8:0]));
+    if (status[8:0] != 9'd255) fail($sformatf("full FIFO level moved to %0d", status[8:0]));
     if (status[19:16] != 4'hF)
       fail($sformatf("fit_clk_en reads %h with every partition blocked", status[19:16]));
     if (sb_received != 0) fail("records left on a stalled link");
