@@ -45,7 +45,8 @@ overrides it.
 --------------------
 
 The block has three clock inputs, asynchronous to each other. The partition
-has a second clock pin that carries a copy of ``clk_core`` gated at the root.
+has a second clock pin that carries a copy of ``clk_core`` gated at the root,
+and gates its own ``clk_core`` at the pin (section 6.2).
 The table below gives the clocks in functional mode.
 
 ==========  ======  =========  ====================================================
@@ -131,13 +132,32 @@ every one-cycle pulse of such a register to be cleared.
 
 ``fit_ingest`` registers ``adc_data`` at the port with ``adc_valid`` as its
 load enable, then holds the frame and the five samples of each channel that
-precede it. In the sixteen cycles after a frame it hands the queue one channel
-a cycle, channel 0 first, so one pedestal subtractor and one threshold compare
-serve all 16 channels. For channel c it forms the 13-bit signed difference of
-the raw sample and ``PEDESTAL[c]`` and triggers the channel when that
-difference is greater than ``THRESHOLD[c]``, so a threshold of 0xFFF never
-triggers. No channel triggers in the first four frames after reset, because a
-window needs its pre-trigger samples. The table below gives the slot that it
+precede it. In the cycle after the frame reaches the port register, all 16
+channels are compared at once with their thresholds. The channel slots then
+run only for a frame that needs them, that is a frame in which an armed
+channel is above its threshold at the check, in which any window is open at
+the check, or whose check falls while the previous frame's slots have found a
+trigger. In the sixteen cycles after such a frame
+it hands the queue one channel a cycle, channel 0 first, and one pedestal
+subtractor and one threshold compare decide each channel's trigger in its own
+slot. For channel c it forms the 13-bit signed difference of the raw sample
+and ``PEDESTAL[c]`` and triggers the channel when that difference is greater
+than ``THRESHOLD[c]``, so a threshold of 0xFFF never triggers. No channel
+triggers in the first four frames after reset, because a window needs its
+pre-trigger samples. A frame whose slots do not run changes nothing in the
+queue, so the check only saves the sixteen cycles of clock (section 6.2).
+
+The check and the slot compare use the same rule, but a write to
+``PEDESTAL[c]`` or ``THRESHOLD[c]`` that lands between them is seen only by
+the slot compare. A write that lands while a frame runs no slots therefore
+applies from the next frame. A channel that triggers in slot 14 or 15 opens
+its window only after the next frame's check, and the check may not have seen
+it above threshold if a setting changed in between. A flag set by every slot
+that finds a trigger, and the slot compare of the check cycle itself (slot 15
+of the previous frame), therefore also make the next frame run, so the window
+always gets its write at k = 1.
+
+The table below gives the slot that it
 passes to ``fit_queue``, all registers on ``clk_core``.
 
 ===============  =====  =========================================================
@@ -152,8 +172,8 @@ slot_pedestal    12     ``PEDESTAL[c]`` used by the compare
 ===============  =====  =========================================================
 
 A frame whose ``adc_valid`` is high at the port in cycle t is in the port
-register in cycle t+1 and the frame register in cycle t+2, and its channel
-slots run in cycles t+3 to t+18. Its internal frame number is ``ts_frame - 1``
+register in cycle t+1 and the frame register in cycle t+2, its check is made
+in cycle t+1, and its channel slots, if they run, run in cycles t+3 to t+18. Its internal frame number is ``ts_frame - 1``
 as registered in cycle t+2 (the interface, section 4.1).
 
 2.2 fit_queue
@@ -401,13 +421,13 @@ The top's units are listed below with their clocks.
 ==============  ================================  ==========================================
 Unit            Clock                             Function
 ==============  ================================  ==========================================
-top_timebase    ``clk_core``                      Internal frame count and offset
+top_timebase    ``clk_core``, gated               Internal frame count and offset
 top_merge       ``clk_core``, gated               Time-ordered merge of four record streams
 top_fifo        ``clk_core`` write,               Readout FIFO of 256 records
                 ``clk_link`` read
 top_link        ``clk_link``, gated               Two-beat valid/ready link
 top_apb         ``clk_apb``                       APB3 slave and top registers
-top_bridge      ``clk_apb``, ``clk_core``         Control-port accesses into the core domain
+top_bridge      ``clk_apb``, ``clk_core`` gated   Control-port accesses into the core domain
 top_clocks      all                               Root gates, enables, reset synchronisers
 ==============  ================================  ==========================================
 
@@ -490,12 +510,17 @@ top's reset synchronisers (section 6). The enable of each partition's gate is
 that partition's ``fit_clk_en``, registered once. The merge gate is enabled
 while any ``fit_clk_en`` is high or the merge holds a record, and the link gate
 while the FIFO holds a record, a read is pending or ``link_valid`` is high.
-Both hold their enable four cycles of their own clock past the last need.
-Every root gate stands open while its domain is in reset, so that the
-registers behind it see clock edges with their reset asserted; with the
-gates closed in reset, a gate-level or two-state simulation from random
-initial values left the merge with the records of its power-up state, which
-reached the link 664 ns after the start of every run.
+The core gate of the top's own registers is enabled whenever the merge gate
+is enabled, while the bridge is busy, and for the one edge after a frame
+strobe, on which the count steps. All three hold their enable four cycles of
+their own clock past the last need of the merge, the bridge or the link. A
+frame is not a need in this sense, because it makes no one-cycle pulse behind
+the core gate. Every root gate
+stands open while its domain is in reset, so that the registers behind it see
+clock edges with their reset asserted; with the gates closed in reset, a
+gate-level or two-state simulation from random initial values left the merge
+with the records of its power-up state, which reached the link 664 ns after
+the start of every run.
 
 4 Fit arithmetic
 ================
@@ -553,43 +578,161 @@ The four SRAMs of a partition take 241,677 um2 and the two of the top
 6.1 Clock domains
 -----------------
 
-The table below gives the clock of every group of registers.
+The table below gives the clock of every group of registers. The gated
+branches and their gates are described in section 6.2.
 
 ==================  ========================================================
 Clock               Registers
 ==================  ========================================================
-clk_core            ``fit_ingest``, ``fit_queue`` and both window SRAMs,
-                    ``fit_ctrl``, the port stage of ``fit_output``,
-                    ``top_timebase``, the core side of ``top_bridge``, the
-                    root-gate enable registers
+clk_core            Each partition's reset synchroniser, frame strobe and
+                    gate enables, the top's reset synchronisers, gate
+                    enables, frame strobe and bridge request synchroniser,
+                    and the FIFO's write-side pointer synchroniser and level
+clk_link            The link reset and FIFO flush synchronisers, the link
+                    gate's enable and hold, and the FIFO's read-side
+                    pointer synchroniser
+clk_frame           The frame register of ``fit_ingest``
+clk_ingest          The rest of ``fit_ingest``
+clk_queue           ``fit_queue`` and both window SRAMs, ``fit_ctrl``, the
+                    port stage of ``fit_output``
 clk_fit             ``fit_engine`` with the template and factor SRAMs, the
                     format stage of ``fit_output``
-clk_core, gated     ``top_merge`` and the write side of ``top_fifo``
-clk_link, gated     ``top_link`` and the read side of ``top_fifo``
+clk_top             ``top_timebase`` and ``top_bridge`` apart from the two
+                    registers above, the merged-record counters of
+                    ``top_merge``
+clk_merge           ``top_merge`` and the write side of ``top_fifo``
+clk_readout         ``top_link`` and the rest of the read side of ``top_fifo``
 clk_apb             ``top_apb`` and the APB side of ``top_bridge``
 ==================  ========================================================
 
 6.2 Clock gating
 ----------------
 
-The idle limit of section 1.2 is reached only by stopping clocks at their
-roots. The root gates are ``sg13g2_slgcp_1`` cells in ``top_clocks`` beside the
-``clk_core`` root, behind the clock-gate wrapper, with their test enable on
-``scan_en``. There is one for each partition's ``clk_fit``, one for the merge
-and the FIFO's write side, and one on ``clk_link`` for the link side. Each
-gate's enable is registered beside the gate on the gate's own clock.
+The idle limit of section 1.2 is reached only by stopping clocks at the roots
+of their branches, because a local gate deep in the tree leaves the tree above
+it toggling. Between frames only the frame strobes, the gate enables, the
+reset and request synchronisers and the gates themselves see ``clk_core``
+edges. Every gate is an ``sg13g2_slgcp_1`` cell behind the clock-gate wrapper,
+with its test enable on ``scan_en``. The table below lists the gates.
+
+=====================  ===========================  ============  ================================
+Gate                   Placed                       Output        Enable
+=====================  ===========================  ============  ================================
+u_ingest/u_gate_frame  Ingest band                  clk_frame     ``adc_valid`` at the port
+u_gate_ingest          Beside the partition's       clk_ingest    OR of registers, no hold
+                       ``clk_core`` pin
+u_gate_queue           Beside the partition's       clk_queue     OR of registers, two cycles
+                       ``clk_core`` pin                           of hold
+u_clocks/u_gate_fitN   Top, trunk root              clk_fit       ``fit_clk_en``, registered
+u_clocks/u_gate_core   Top, trunk root              clk_top       Registered, four cycles of hold
+                                                                  after a bridge or merge need
+u_clocks/u_gate_merge  Top, trunk root              clk_merge     Registered, four cycles of hold
+u_clocks/u_gate_link   Top, ``clk_link`` root       clk_readout   Registered, four cycles of hold
+=====================  ===========================  ============  ================================
+
+A register behind a gate changes only on an edge that the gate passes. The
+enable of each gate therefore holds every condition under which a register
+behind it would load a new value. The table below gives the events that open
+the gates and the register or port that carries each one while the gate is
+closed.
+
+==========================  ===============================  ==========================================
+Event                       Carried by                       Gates opened
+==========================  ===============================  ==========================================
+Frame at the port           ``adc_valid`` (port)             clk_frame on the strobe edge
+Frame registered            Frame strobe (clk_core)          clk_ingest for one edge (check, history)
+Frame counted in the top    ``adc0_valid`` into the enable   clk_top for one edge
+                            register
+New ``ts_frame``            Time-base flag (clk_core), set   clk_queue for one edge and the hold, so
+                            while ``ts_frame`` differs from  the copy, the horizon and ``rec_horizon``
+                            the queue's copy                 follow
+Channel slots               ``running``, ``slot_valid``      clk_ingest for the slots and one edge more,
+                            (clk_ingest)                     clk_queue from one edge before the first
+                                                             slot to one edge after the last
+Window or record in hand    Queue busy, ``fit_clk_en``,      clk_queue while any is high
+                            ``rec_valid`` (clk_queue)
+Control access              Request flag (clk_core, from     clk_queue until the acknowledge has
+                            ``cfg_req``), ``cfg_ack``        fallen, with ``fit_clk_en`` for a
+                            (clk_queue)                      template access
+Credit                      Credit register (clk_core, from  clk_queue for the edge on which
+                            ``rec_credit``)                  ``fit_output`` takes it
+APB access                  Bridge request synchroniser      clk_top while the bridge is busy
+                            (clk_core), bridge state
+Records in the merge        Merge gate enable                clk_merge and clk_top
+==========================  ===============================  ==========================================
+
+The queue busy flag is high while a window is open or queued, a window is
+taken and not retired, a read of the queue is in flight or a trigger pulse is
+on its way to ``fit_ctrl``. The time-base flag clears on an edge that
+clk_queue passes, because the copy is then up to date. The credit register
+delays ``rec_credit`` by one cycle and drives ``fit_output``'s credit input,
+so the partition takes each credit exactly once on the edge that the register
+itself opens. ``cfg_req`` is a level held until the acknowledge, so it is used
+directly by ``fit_ctrl``, and the request flag only opens the gate. clk_queue
+opens one edge before the first slot of a frame, on ``running``, so that the
+queue's copy of ``ts_frame`` already holds the new frame number when the
+first slot writes a header, as with a free clock.
+
+The following rules hold for every gate.
+
+1. Every condition in an enable comes from a register that changes only on an
+   edge of a running clock, that is a register on the free clock, a register
+   behind the same gate, or a partition port driven by a register of the top.
+   An event that arrives while the gate is closed is held in such a register
+   (a level, or a pulse that itself opens the gate) until the gate has passed
+   the edge that takes it.
+2. The partition's enables are an OR of such registers, without a port on the
+   path, and are timed as a clock-gating setup at the gate. A port would have
+   to arrive within its 30% budget (section 6.6) against the gate's early
+   clock, so ``cfg_req`` and ``rec_credit`` are registered first. The one
+   exception is ``adc_valid``, which enables the frame gate in the ingest band,
+   where the clock arrives as late as at a local gate. The top's enables are
+   registered beside their gates.
+3. The gate's latch holds the enable while the clock is high, so a change of
+   the enable after the rising edge never reaches the gated clock.
+4. Every gate stands open while its domain's reset is asserted, so every
+   register behind it sees its reset on a clock edge.
+5. clk_queue passes every edge on which the partition's ``clk_fit`` runs.
+   ``fit_clk_en`` is in its enable, and the two cycles of hold cover the top's
+   enable register and the gate's latch after ``fit_clk_en`` falls. Every
+   one-cycle pulse between ``clk_fit`` and clk_queue registers is therefore
+   seen exactly once, as with a free clock. In the first cycles after a reset,
+   before the top's enable register has left its reset value, ``clk_fit`` may
+   run alone, while the engine is in its reset state and sends no pulse.
+6. clk_top passes every edge that clk_merge passes, so that the merged-record
+   counters see each one-cycle ``rec_credit`` pulse once.
+
+The FIFO's write-side pointer synchroniser and level registers stay on the
+free ``clk_core``, about 40 registers, so that ``STATUS`` shows the current
+level whenever the bridge reads it and the merge never waits for a level that
+a stopped clock holds back.
+
+The table below gives the edges that each branch sees in an idle frame of 16
+cycles, with frames arriving below threshold.
+
+============  ===============  ========================================
+Branch        Edges per frame  Edges (strobe at the port before edge t)
+============  ===============  ========================================
+clk_frame     1                t
+clk_ingest    1                t+1
+clk_queue     3                t+3 to t+5
+clk_top       1                t+1
+clk_fit       0
+clk_merge     0
+clk_readout   0
+============  ===============  ========================================
 
 A partition raises ``fit_clk_en`` at least two cycles before the first
 ``clk_fit`` edge that it needs, because the top's enable register and the
 gate's latch each add one cycle. It keeps ``fit_clk_en`` high for four cycles
 after its last need, so that every one-cycle pulse from a ``clk_fit`` register
-into ``clk_core`` logic is cleared by a later ``clk_fit`` edge. ``clk_fit`` may
-stop only when no window is in the fit or in ``fit_output``. The other gated
-branches follow the same rule of four cycles of hold.
+into clk_queue logic is cleared by a later ``clk_fit`` edge. ``clk_fit`` may
+stop only when no window is in the fit or in ``fit_output``. The merge and
+link gates follow the same rule of four cycles of hold.
 
 Registers with a load enable get local clock gates in synthesis
-(``sg13g2_slgcp_1``, test enable on ``scan_en``), so every register shifts in
-scan mode.
+(``sg13g2_slgcp_1``, test enable on ``scan_en``) below these gates, so every
+register shifts in scan mode.
 
 6.3 Resets
 ----------
@@ -673,6 +816,15 @@ Total                                      5.1 ns
 
 The skew between any two registers of the block, across both levels, must be
 within 0.7 ns.
+
+Inside the partition the ``clk_core`` pin drives the two gates beside it, the
+free-running registers of section 6.2 and the branch to the frame gate in the
+ingest band. The clk_ingest and clk_queue trees start at the gates, so the
+gate's delay falls inside the partition's 2.6 ns. The ``clk_fit`` tree is built
+to the same insertion delay from its pin, so the top keeps matching the
+arrivals at the two pins as before. The top's own registers sit behind
+``u_clocks/u_gate_core`` beside the root and are balanced to the partitions'
+latency through it.
 
 Inside the partition the clock tree is built on Metal4 and Metal5 with
 buffers of drive 4 to 16 at up to 200 um apart, because the lower layers' RC

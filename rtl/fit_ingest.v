@@ -4,12 +4,17 @@
 // ============================================================================
 
 module fit_ingest (
+  input  wire         clk_core,
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire [191:0] adc_data,
   input  wire         adc_valid,
   input  wire [191:0] pedestal,
   input  wire [191:0] threshold,
+  input  wire         windows_open,
+  output reg          port_valid,
+  output reg          running,
   output reg          slot_valid,
   output reg  [3:0]   slot_channel,
   output reg          slot_trigger,
@@ -22,13 +27,22 @@ module fit_ingest (
   // ==========================================================================
 
   reg  [191:0] port_data;
-  reg          port_valid;
   reg  [191:0] sample;
   reg  [959:0] history;
+  wire         clk_frame;
 
-  // The strobe loads the frame straight from the pins, and every other use
-  // of it is one cycle later.
-  always @(posedge clk or negedge rst_n) begin
+  // The strobe loads the frame straight from the pins through its own gate,
+  // and every other use of it is one cycle later. The gate sits in the
+  // ingest band, where its clock arrives as late as a local gate's, because
+  // adc_valid comes from the port with the port's budget.
+  clock_gate u_gate_frame (
+    .clk         (clk_core),
+    .enable      (adc_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_frame)
+  );
+
+  always @(posedge clk_frame or negedge rst_n) begin
     if (!rst_n) begin
       port_data <= 192'd0;
     end else if (adc_valid) begin
@@ -36,7 +50,8 @@ module fit_ingest (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // The frame strobe stays on the free clock and opens the ingest gate
+  always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else begin
@@ -84,12 +99,45 @@ module fit_ingest (
   end
 
   // ==========================================================================
+  // Frame check
+  // ==========================================================================
+
+  // All sixteen channels against their thresholds, in the port cycle
+  wire [15:0] channel_above;
+
+  generate
+    for (channel = 0; channel < 16; channel = channel + 1) begin : g_check
+      wire signed [12:0] check_difference;
+
+      assign check_difference       = $signed({1'b0, port_data[12*channel +: 12]}) -
+                                      $signed({1'b0, pedestal[12*channel +: 12]});
+      assign channel_above[channel] = check_difference > $signed({1'b0, threshold[12*channel +: 12]});
+    end
+  endgenerate
+
+  // ==========================================================================
   // Channel slots
   // ==========================================================================
 
   reg  [3:0] slot;
-  reg        running;
   reg        armed;
+  reg        slots_triggered;
+  wire       slot_hit;
+  wire       run;
+
+  // A trigger in slot 14 or 15 opens its window only after the next check,
+  // which may not have seen the channel above threshold if a setting changed
+  // in between. Every slot trigger, and the slot compare of the check cycle,
+  // therefore makes the next frame run, so the window gets its first write.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slots_triggered <= 1'b0;
+    end else if (port_valid) begin
+      slots_triggered <= 1'b0;
+    end else if (slot_hit) begin
+      slots_triggered <= 1'b1;
+    end
+  end
 
   // Channel c is taken in cycle c after the frame is registered
   always @(posedge clk or negedge rst_n) begin
@@ -99,7 +147,7 @@ module fit_ingest (
       armed   <= 1'b0;
     end else if (port_valid) begin
       slot    <= 4'd0;
-      running <= 1'b1;
+      running <= run;
       armed   <= history_full;
     end else if (running) begin
       slot    <= slot + 4'd1;
@@ -135,6 +183,9 @@ module fit_ingest (
 
   assign difference = $signed({1'b0, raw}) - $signed({1'b0, offset});
   assign above      = difference > $signed({1'b0, level});
+
+  assign slot_hit = running & armed & above;
+  assign run      = (history_full & (|channel_above)) | windows_open | slots_triggered | slot_hit;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

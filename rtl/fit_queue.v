@@ -22,7 +22,10 @@ module fit_queue (
   output reg          trigger_accepted,
   output reg          trigger_dropped,
   output wire [7:0]   queue_level,
-  output wire         need_clock
+  output wire         need_clock,
+  output wire [31:0]  ts_copy,
+  output wire         windows_open,
+  output wire         busy
 );
 
   // Window layout: three words from a base address of 3w
@@ -365,6 +368,20 @@ module fit_queue (
 
   assign queue_level = {1'b0, queue_count};
   assign need_clock  = (complete_count != 7'd0) | (taken_count != 3'd0);
+
+  // ==========================================================================
+  // Clock requests
+  // ==========================================================================
+
+  // Every register here that can change without a new slot, ts_frame,
+  // win_take or win_retire is covered by busy, and the partition's gate
+  // holds two edges past it for the horizon and the port stage.
+  assign ts_copy      = ts_port;
+  assign windows_open = |channel_open;
+  assign busy         = windows_open | (queue_count != 7'd0) | (taken_count != 3'd0) |
+                        (read_state != READ_IDLE) | pipe1_valid | pipe1_refill | pipe2_valid |
+                        pipe2_refill | pipe3_refill | win_beat_valid | memory_enable |
+                        trigger_accepted | trigger_dropped;
 
   // ==========================================================================
   // Horizon

@@ -101,16 +101,87 @@ module psd_fit #(
   wire         output_busy;
 
   // ==========================================================================
-  // Units on clk_core
+  // Clock gates
+  // ==========================================================================
+
+  // Between frames only the frame strobe, these gates and their few free
+  // registers see clk_core. Each enable is an OR of registers that change
+  // only on an edge of a running clock. Ports go through a free register
+  // first, because the gates stand at the clk_core pin, where the clock is
+  // too early for a port's budget.
+  wire        clk_ingest;
+  wire        clk_queue;
+  wire        frame_strobe;
+  wire        slots_running;
+  wire        ingest_enable;
+  wire        queue_need;
+  wire        queue_enable;
+  wire        queue_busy;
+  wire [31:0] ts_copy;
+  wire        windows_open;
+  reg         time_changed;
+  reg         request_seen;
+  reg         credit_seen;
+  reg  [1:0]  queue_hold;
+
+  assign ingest_enable = ~rst_n | frame_strobe | slots_running | slot_valid;
+
+  assign queue_need   = time_changed | request_seen | credit_seen | slots_running | slot_valid |
+                        queue_busy | cfg_ack | fit_clk_en | rec_valid;
+  assign queue_enable = ~rst_n | queue_need | (queue_hold != 2'd0);
+
+  // The queue's copy of ts_frame is up to date after any edge that the gate
+  // passes, so the flag asks only for a change that no such edge has taken.
+  // The hold covers the horizon and rec_horizon behind the copy, the pulses
+  // left by the last need, and two clk_fit edges after fit_clk_en falls.
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      time_changed <= 1'b0;
+      request_seen <= 1'b0;
+      credit_seen  <= 1'b0;
+      queue_hold   <= 2'd2;
+    end else begin
+      time_changed <= (ts_frame != ts_copy) & ~queue_enable;
+      request_seen <= cfg_req;
+      credit_seen  <= rec_credit;
+      if (queue_need) begin
+        queue_hold <= 2'd2;
+      end else if (queue_hold != 2'd0) begin
+        queue_hold <= queue_hold - 2'd1;
+      end
+    end
+  end
+
+  clock_gate u_gate_ingest (
+    .clk         (clk_core),
+    .enable      (ingest_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_ingest)
+  );
+
+  clock_gate u_gate_queue (
+    .clk         (clk_core),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_queue)
+  );
+
+  // ==========================================================================
+  // Units on the gated clk_core branches
   // ==========================================================================
 
   fit_ingest u_ingest (
-    .clk           (clk_core),
+    .clk_core      (clk_core),
+    .clk           (clk_ingest),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .adc_data      (adc_data),
     .adc_valid     (adc_valid),
     .pedestal      (pedestal),
     .threshold     (threshold),
+    .windows_open  (windows_open),
+    .port_valid    (frame_strobe),
+    .running       (slots_running),
     .slot_valid    (slot_valid),
     .slot_channel  (slot_channel),
     .slot_trigger  (slot_trigger),
@@ -119,7 +190,7 @@ module psd_fit #(
   );
 
   fit_queue u_queue (
-    .clk              (clk_core),
+    .clk              (clk_queue),
     .rst_n            (rst_n),
     .ts_frame         (ts_frame),
     .slot_valid       (slot_valid),
@@ -137,11 +208,14 @@ module psd_fit #(
     .trigger_accepted (trigger_accepted),
     .trigger_dropped  (trigger_dropped),
     .queue_level      (queue_level),
-    .need_clock       (need_clock)
+    .need_clock       (need_clock),
+    .ts_copy          (ts_copy),
+    .windows_open     (windows_open),
+    .busy             (queue_busy)
   );
 
   fit_ctrl u_ctrl (
-    .clk              (clk_core),
+    .clk              (clk_queue),
     .rst_n            (rst_n),
     .cfg_req          (cfg_req),
     .cfg_we           (cfg_we),
@@ -206,10 +280,12 @@ module psd_fit #(
     .tpl_rdata      (tpl_rdata)
   );
 
-  // Format stage on clk_fit, record port on clk_core
+  // Format stage on clk_fit, record port on the queue's branch. The port
+  // stage takes each credit from the free register, on the edge that the
+  // register itself opens.
   fit_output u_output (
     .clk_fit       (clk_fit),
-    .clk_core      (clk_core),
+    .clk_core      (clk_queue),
     .rst_n         (rst_n),
     .fit_index     (fit_index),
     .min_amplitude (min_amplitude),
@@ -221,7 +297,7 @@ module psd_fit #(
     .res_limit     (res_limit),
     .res_saturated (res_saturated),
     .horizon       (horizon),
-    .rec_credit    (rec_credit),
+    .rec_credit    (credit_seen),
     .rec_valid     (rec_valid),
     .rec_data      (rec_data),
     .rec_stamp     (rec_stamp),

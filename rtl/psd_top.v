@@ -41,6 +41,7 @@ module psd_top (
   // ==========================================================================
 
   wire [3:0]   clk_fit;
+  wire         clk_top;
   wire         clk_merge;
   wire         clk_readout;
   wire [3:0]   fit_clk_en;
@@ -51,6 +52,7 @@ module psd_top (
   wire         flush_core_n;
   wire         flush_pointer_n;
   wire         flush_link_n;
+  wire         bridge_need;
   wire         merge_need;
   wire         read_need;
   wire         link_need;
@@ -219,9 +221,12 @@ module psd_top (
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
     .fit_clk_en      (fit_clk_en),
+    .frame_valid     (adc0_valid),
+    .bridge_need     (bridge_need),
     .merge_need      (merge_need),
     .link_need       (link_need),
     .clk_fit         (clk_fit),
+    .clk_top         (clk_top),
     .clk_merge       (clk_merge),
     .clk_readout     (clk_readout),
     .fit_enable      (fit_enable),
@@ -239,7 +244,8 @@ module psd_top (
 
   // All four strobes come in the same cycle, so partition 0's stands for all
   top_timebase u_timebase (
-    .clk          (clk_core),
+    .clk_core     (clk_core),
+    .clk          (clk_top),
     .rst_n        (core_rst_n),
     .frame_valid  (adc0_valid),
     .preset_write (preset_write),
@@ -256,7 +262,7 @@ module psd_top (
 
   top_merge u_merge (
     .clk_merge    (clk_merge),
-    .clk_core     (clk_core),
+    .clk_core     (clk_top),
     .rst_n        (core_rst_n),
     .rec_valid    (rec_valid),
     .rec_data     (rec_data),
@@ -333,7 +339,8 @@ module psd_top (
   );
 
   top_bridge u_bridge (
-    .clk             (clk_core),
+    .clk_core        (clk_core),
+    .clk             (clk_top),
     .rst_n           (core_rst_n),
     .bridge_request  (bridge_request),
     .bridge_write    (bridge_write),
@@ -356,7 +363,8 @@ module psd_top (
     .preset_write    (preset_write),
     .load_write      (load_write),
     .write_data      (write_data),
-    .merged_clear    (merged_clear)
+    .merged_clear    (merged_clear),
+    .need            (bridge_need)
   );
 
 endmodule

@@ -4,6 +4,7 @@
 // ============================================================================
 
 module top_bridge (
+  input  wire         clk_core,
   input  wire         clk,
   input  wire         rst_n,
   input  wire         bridge_request,
@@ -27,7 +28,8 @@ module top_bridge (
   output reg          preset_write,
   output reg          load_write,
   output wire [31:0]  write_data,
-  output reg  [3:0]   merged_clear
+  output reg  [3:0]   merged_clear,
+  output wire         need
 );
 
   localparam [12:0] WORD_STATUS   = 13'h003;
@@ -58,11 +60,12 @@ module top_bridge (
 
   // Reset value high, so that only a request seen low after reset counts.
   // An access that was already performed before a core reset is then
-  // never performed again.
+  // never performed again. The synchroniser runs on the free clock, because
+  // a request is what opens the core gate.
   sync_bit #(
     .RESET_VALUE (1'b1)
   ) u_sync_request (
-    .clk      (clk),
+    .clk      (clk_core),
     .rst_n    (rst_n),
     .async_in (bridge_request),
     .sync_out (request)
@@ -212,6 +215,11 @@ module top_bridge (
       end
     end
   end
+
+  // Core gate request: a request, an access in progress, the state after
+  // reset, and the one-cycle strobes until a later edge clears them
+  assign need = request | (state != STATE_IDLE) | bridge_ack | ~seen_low | ~core_idle |
+                preset_write | load_write | (merged_clear != 4'd0);
 
   // Read data has no reset, so that it stays valid for an acknowledge
   // that the APB side still sees after a core reset

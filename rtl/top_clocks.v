@@ -13,9 +13,12 @@ module top_clocks (
   input  wire       scan_en,
   input  wire       scan_mode,
   input  wire [3:0] fit_clk_en,
+  input  wire       frame_valid,
+  input  wire       bridge_need,
   input  wire       merge_need,
   input  wire       link_need,
   output wire [3:0] clk_fit,
+  output wire       clk_top,
   output wire       clk_merge,
   output wire       clk_readout,
   output reg  [3:0] fit_enable,
@@ -168,6 +171,37 @@ module top_clocks (
     .enable      (merge_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_merge)
+  );
+
+  // ==========================================================================
+  // Core gate of the top's own registers
+  // ==========================================================================
+
+  // Open whenever the merge gate is, so that the merged-record counters see
+  // each one-cycle credit. A frame opens it for the one edge on which the
+  // count steps and leaves no pulse behind, so it starts no hold.
+  reg [2:0] core_hold;
+  reg       core_enable;
+
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_hold   <= 3'd0;
+      core_enable <= 1'b1;
+    end else begin
+      if (bridge_need) begin
+        core_hold <= 3'd4;
+      end else if (core_hold != 3'd0) begin
+        core_hold <= core_hold - 3'd1;
+      end
+      core_enable <= frame_valid | bridge_need | (core_hold != 3'd0) | merge_need | (merge_hold != 3'd0);
+    end
+  end
+
+  clock_gate u_gate_core (
+    .clk         (clk_core),
+    .enable      (core_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_top)
   );
 
   // ==========================================================================

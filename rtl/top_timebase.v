@@ -4,6 +4,7 @@
 // ============================================================================
 
 module top_timebase (
+  input  wire        clk_core,
   input  wire        clk,
   input  wire        rst_n,
   input  wire        frame_valid,
@@ -18,8 +19,10 @@ module top_timebase (
   reg         frame_seen;
   wire [31:0] count_next;
 
-  // frame_count is ts_frame, so it changes two cycles after the strobe
-  always @(posedge clk or negedge rst_n) begin
+  // frame_count is ts_frame, so it changes two cycles after the strobe. The
+  // strobe register is on the free clock, and the gated clock passes the
+  // edge after it.
+  always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       frame_seen <= 1'b0;
     end else begin

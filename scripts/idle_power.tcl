@@ -6,7 +6,8 @@
 # Run from the repository root: tclsh scripts/idle_power.tcl
 # Reads final.v and final_typ.spef of build/flow/psd_top and build/flow/psd_fit
 # (IDLE_TOP_DIR and IDLE_FIT_DIR move them). Work files go to
-# build/scripts/idle_power (IDLE_WORK).
+# build/scripts/idle_power (IDLE_WORK). IDLE_BREAKDOWN=1 adds a table of both
+# runs' power by level, unit and cell class (breakdown.txt in the work folder).
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -207,14 +208,19 @@ foreach run $runs {
 puts "idle_power: activity of every cell pin from the zero-delay netlist replay, so glitches are not counted"
 
 # Both windows are timed at once, each in its own sta
+set breakdown [setting IDLE_BREAKDOWN 0]
 set start [clock seconds]
 foreach run $runs {
   set result($run) $work_dir/$run.power
-  file delete -force $result($run)
+  set groups_file($run) ""
+  if {$breakdown} {
+    set groups_file($run) $work_dir/$run.breakdown
+  }
+  file delete -force $result($run) $work_dir/$run.breakdown
   set window_ps [expr {round(($window($run,end) + 1.0 - $window($run,start)) * 1000.0)}]
   set report($run) [open "|env POWER_TOP_NETLIST=$top_netlist POWER_FIT_NETLIST=$fit_netlist\
     POWER_TOP_SPEF=$top_spef POWER_FIT_SPEF=$fit_spef POWER_SAIF=$saif($run) POWER_SCOPE=idle_power_replay/dut\
-    POWER_WINDOW_PS=$window_ps POWER_RESULT=$result($run) sta -no_init -exit scripts/idle_power_report.tcl\
+    POWER_WINDOW_PS=$window_ps POWER_RESULT=$result($run) POWER_BREAKDOWN=$groups_file($run) sta -no_init -exit scripts/idle_power_report.tcl\
     >& $work_dir/power_$run.log" w]
 }
 
@@ -247,6 +253,44 @@ foreach run $runs {
 }
 
 puts "idle_power: power from the typical corner in [expr {[clock seconds] - $start}] s"
+
+# ============================================================================
+# Breakdown
+# ============================================================================
+
+# Rows of level, unit and class with the idle and workload power in mW. The
+# engine's sub-units are kept apart, and the CTS trees of each root are
+# summed. Clock names are dropped, since a gated branch keeps its source's.
+if {$breakdown} {
+  set keys {}
+  foreach run $runs {
+    foreach line [split [string trim [read_file [need_file $groups_file($run)]]] \n] {
+      lassign $line level unit class domain total count
+      set key [list $level $unit $class]
+      if {![info exists cells($key)]} {
+        lappend keys $key
+        set cells($key) 0
+        foreach other $runs {
+          set share($key,$other) 0.0
+          set seen($key,$other) 0
+        }
+      }
+      set share($key,$run) [expr {$share($key,$run) + $total * 1e3}]
+      incr seen($key,$run) $count
+      set cells($key) [expr {max($cells($key), $seen($key,$run))}]
+    }
+  }
+  set table [format "%-8s %-34s %-9s %9s %9s %7s" level unit class idle_mw work_mw cells]
+  foreach key [lsort $keys] {
+    append table \n [format "%-8s %-34s %-9s %9.3f %9.3f %7d" {*}$key $share($key,idle) $share($key,workload) \
+      $cells($key)]
+  }
+  set handle [open $work_dir/breakdown.txt w]
+  puts $handle $table
+  close $handle
+  puts $table
+  puts "idle_power: breakdown in $work_dir/breakdown.txt"
+}
 
 # ============================================================================
 # Verdict

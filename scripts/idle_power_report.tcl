@@ -222,3 +222,96 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 set handle [open $::env(POWER_RESULT) w]
 puts -nonewline $handle $result
 close $handle
+
+# ============================================================================
+# Breakdown
+# ============================================================================
+
+# With POWER_BREAKDOWN set, every leaf cell's power is summed by level, unit,
+# class and clock, and written to that file. The four partitions are summed
+# into one psd_fit level. Clock tree cells carry the name of the net that they
+# drive, so a tree below a local gate goes to that gate's unit and a tree
+# below a clock pin or root gate gets a row of its own.
+if {![info exists ::env(POWER_BREAKDOWN)] || $::env(POWER_BREAKDOWN) eq ""} {
+  exit 0
+}
+
+set scene [sta::cmd_scene]
+set sums [dict create]
+set counts [dict create]
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  set name [string map {\\ {}} [get_full_name $cell]]
+  set reference [get_property $cell ref_name]
+  set level psd_top
+  if {[regexp {^(u_fit[0-9]+)/(.*)$} $name -> partition local]} {
+    set level psd_fit
+    set name $local
+  }
+
+  set clock_pin ""
+  if {[string match RM_* $reference]} {
+    set class memory
+  } elseif {[get_property $cell is_clock_gate]} {
+    set class gate
+    set clock_pin CLK
+  } elseif {[regexp {^sg13g2_(s?df|dl)} $reference]} {
+    set class register
+    set clock_pin CLK
+  } elseif {[regexp {^sg13g2_(buf|inv|dly)} $reference] && [regexp {^(clkbuf|clkload|delaybuf|clock_)} $name]} {
+    set class tree
+    set clock_pin A
+  } else {
+    set class logic
+  }
+
+  set domain -
+  if {$clock_pin ne ""} {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq $clock_pin} {
+        set clocks [lsort -unique [get_name [get_property $pin clocks]]]
+        if {[llength $clocks] > 0} {
+          set domain [join $clocks +]
+        }
+      }
+    }
+  }
+
+  set parts [split $name /]
+  if {$class eq "tree"} {
+    if {[regexp {(u_[a-z_]+/.*)$} $name -> net]} {
+      set parts [split $net /]
+    } elseif {[regexp {(clk_[a-z]+)} $name -> net]} {
+      set parts [list "tree of $net"]
+    } else {
+      set parts [list "trunk"]
+    }
+  }
+  if {[llength $parts] == 1 && $class eq "tree"} {
+    set unit [lindex $parts 0]
+  } elseif {[llength $parts] == 1} {
+    set unit "flow cells"
+  } elseif {[lindex $parts 0] eq "u_engine" && [llength $parts] > 2} {
+    set unit [join [lrange $parts 0 1] /]
+  } else {
+    set unit [lindex $parts 0]
+  }
+
+  set total [lindex [sta::instance_power $cell $scene] 3]
+  set key [list $level $unit $class $domain]
+  dict incr counts $key
+  if {[dict exists $sums $key]} {
+    dict set sums $key [expr {[dict get $sums $key] + $total}]
+  } else {
+    dict set sums $key $total
+  }
+}
+
+set handle [open $::env(POWER_BREAKDOWN) w]
+foreach key [lsort [dict keys $sums]] {
+  puts $handle [list {*}$key [dict get $sums $key] [dict get $counts $key]]
+}
+close $handle
+puts "idle_power: breakdown of [dict size $sums] groups written to $::env(POWER_BREAKDOWN)"
