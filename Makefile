@@ -63,7 +63,7 @@ rules: $(RULES)
 FIT      := build/flow/psd_fit
 FIT_SDC  ?= constraints/psd_fit.sdc
 FIT_RTL  := rtl/psd_fit.v $(wildcard rtl/fit_*.v) rtl/sram_1p.v rtl/reset_sync.v rtl/sync_bit.v \
-            rtl/psd_build.vh
+            rtl/clock_gate.v rtl/psd_build.vh
 FIT_ORFS  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psd_fit/config.mk SDC_FILE=$(CURDIR)/$(FIT_SDC)
 FIT_YOSYS = build/flow/orfs/results/ihp-sg13g2/psd_fit/base/1_2_yosys.v
 FIT_STAGE = BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) $(OPENROAD)

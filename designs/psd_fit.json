@@ -1,6 +1,6 @@
 {
   "top": "psd_fit",
-  "files": ["rtl/psd_fit.v", "rtl/fit_*.v", "rtl/sram_1p.v", "rtl/reset_sync.v"],
+  "files": ["rtl/psd_fit.v", "rtl/fit_*.v", "rtl/sram_1p.v", "rtl/reset_sync.v", "rtl/clock_gate.v"],
   "inc": ["rtl"],
   "clocks": [
     {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},

@@ -74,7 +74,7 @@ name  = "psd_fit"
 lef   = "build/flow/psd_fit/psd_fit.lef"
 gds   = "build/flow/psd_fit/final.gds"
 lib   = { slow = "build/flow/psd_fit/psd_fit_slow.lib", typical = "build/flow/psd_fit/psd_fit_typ.lib", fast = "build/flow/psd_fit/psd_fit_fast.lib" }
-model = ["rtl/psd_fit.v", "rtl/fit_*.v", "rtl/sram_1p.v", "rtl/reset_sync.v"]
+model = ["rtl/psd_fit.v", "rtl/fit_*.v", "rtl/sram_1p.v", "rtl/reset_sync.v", "rtl/clock_gate.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -13,7 +13,8 @@ export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/psd_fit.v \
                         $(filter-out %/fit_engine_tb.v,$(wildcard $(PROJECT_ROOT)/rtl/fit_*.v)) \
                         $(PROJECT_ROOT)/rtl/sram_1p.v \
                         $(PROJECT_ROOT)/rtl/reset_sync.v \
-                        $(PROJECT_ROOT)/rtl/sync_bit.v
+                        $(PROJECT_ROOT)/rtl/sync_bit.v \
+                        $(PROJECT_ROOT)/rtl/clock_gate.v
 export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/psd_fit.sdc
 
