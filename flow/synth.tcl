@@ -13,9 +13,17 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # Every module is kept, so that cells and paths carry their unit's name
 set lookahead_adder $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -run :fine
+
+# Registers stay as the RTL writes them: no FSM recoding, and keep stops
+# twin registers from merging. A recoded or merged register has no RTL
+# register of its own, and the netlist to RTL comparison fails on it and
+# on what it feeds. Registers that nothing reads are kept as well.
+synth -nofsm -run :coarse
+yosys proc
+setattr -set keep 1 t:\$dff t:\$adff t:\$aldff t:\$dffsr
+synth -nofsm -run coarse:fine
 keep_hierarchy
-synth -flatten -run coarse:fine -extra-map $lookahead_adder
+synth -nofsm -flatten -run coarse:fine -extra-map $lookahead_adder
 
 # Memories must come from the SRAM wrappers, never from flops
 json -o $::env(RESULTS_DIR)/mem.json
