@@ -283,12 +283,9 @@ in the same way, with its failing case, and the table below gives the result.
        64x64 SRAM. The factor keeps eight slots with a row and a column copy
        of L (64 words), so a 16-column triangle is not stored.
      - low
-     - None, an open deviation. The eight-change limit keeps the active set
-       at eight columns, so no fit needs more. A 16-column triangle would cost
-       several hundred cells and a slower solve and refactor
-       (specification, section 4.5).
-     - The engine's unit testbench, and testbench run ``pileup``
-       (iteration limits)
+     - Open at first, then fixed after the first full pass: the factor holds
+       16 columns (section 5, change 3).
+     - See section 5
    * - 6
      - A pulse that starts between two template positions is shared between
        the neighbouring positions and gives two or more records. This is a
@@ -297,3 +294,158 @@ in the same way, with its failing case, and the table below gives the result.
      - None. ``MIN_GRADIENT`` and ``MIN_AMPLITUDE`` keep noise from adding
        records for pulses on a position (specification, section 2.4).
      - Testbench run ``pileup`` (one pulse in noise gives one record)
+
+5 Changes after the first full pass
+===================================
+
+The first whole sign-off of both levels (runs R05 and R10) showed five places
+where the design fell short. Each became an RTL or synthesis change after RTL
+freeze, with that report as its reason. The two changes to the architecture,
+the factor capacity and the idle clock gating, were written into the
+specification first and then reviewed in the way of section 1 before their
+RTL was written. The table below gives the changes and the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Partition sign-off of run R05 missed setup by 1.208 ns at the slow
+       corner, from ``fit_output``'s fields on ``clk_fit`` through the parity
+       tree and the record enable into ``rec_data`` on ``clk_core``. Hold
+       repair against the 0.30 ns allowance between the two clock pins put
+       five delay cells (3.2 ns) on the launching register's output, which
+       the parity path shares. Credits, the engine's busy term, the template
+       handshake, window beats, the fit counters and ``win_take`` crossed
+       through logic in the same way.
+     - high
+     - Every signal between the two clocks goes from a register into a plain
+       register of the other clock, loaded in every cycle, and only the copy
+       feeds logic. The record and its parity are formed on ``clk_fit``, and
+       credits are counted as sent on ``clk_fit`` and returned on
+       ``clk_core`` (specification, sections 2 and 2.8).
+     - Testbench runs ``workload``, ``backpressure``, ``apb`` and the reset
+       runs, and partition sign-off ``slack`` and ``crossings``
+   * - 2
+     - Top sign-off of run R10 missed setup by 0.568 ns from the readout
+       FIFO's write count through the level subtraction, the room compare,
+       the grant and the pop into the four receive FIFOs' fill counters.
+     - high
+     - The room is a register, set while the FIFO level and the records in
+       the merge's two output stages stay below 255, so the FIFO holds at
+       most 255 records and the compare is off the pop path
+       (specification, section 3.2).
+     - Testbench run ``backpressure`` (the level stops at 255), and top
+       sign-off ``slack``
+   * - 3
+     - The requirements hold the factor for up to 16 active columns in the
+       64x64 SRAM, and the design held eight (section 4, change 5).
+     - medium
+     - One packed row-ordered copy of the triangle (40 words), both
+       substitutions from it, 16 slots, and ``CHANGE_LIMIT`` (0x023) resetting
+       to 16 (specification, sections 2.4 to 2.6 and 4.5).
+     - The engine's unit regression against the model, with windows that
+       reach 16 active columns, drops at 16 and limits 0, 3, 8, 16 and 31
+       (``tests/engine/regress.sh``), and testbench run ``wide``
+   * - 4
+     - Review of change 3: with ``CHANGE_LIMIT`` at 16, a three-pulse window
+       (pedestal 365) makes nine adds and four drops and takes 1,326 cycles
+       (1,316 with the final schedule). Of 3,684 random fits that end with at
+       most three pulses, 37 took over 900 cycles. The limit of eight changes
+       had bounded them.
+     - high
+     - Not fixed. The reset value of 16 is what lets the set reach 16 columns,
+       so the 900-cycle figure is held for the case that the budget names
+       (seven adds and one drop ending at six columns) and for every fit of
+       up to eight changes (817 cycles). A longer fit takes longer
+       (specification, section 4.7). Open item.
+     - ``python3 model/fit.py --worst-case`` prints the bound at both limits,
+       and both windows are engine vectors with their cycles checked
+   * - 5
+     - Review of change 3: the named case with three negative amplitudes in
+       its drop took 906 cycles, and the model's check counted only two.
+     - high
+     - A second divider takes the negative amplitudes in pairs (896 cycles
+       with three). Five or six negative amplitudes still give 906 cycles,
+       and the model reports them as over the target. Open item.
+     - ``python3 model/fit.py --worst-case``, and the window as an engine
+       vector
+   * - 6
+     - Review of change 3: the bench's throughput figure, the mean fit of the
+       sustained workload, came to about 906 cycles with the new limit.
+     - high
+     - The first gradient is taken from the correlator's largest b, the
+       amplitudes are written out during the gradient, a rebuilt row starts
+       once the row before has its pivot, and the solve's first window is
+       four cycles. The figure is 897 cycles.
+     - Testbench run ``workload`` (``FIGURE fit_cycles``)
+   * - 7
+     - Review of change 3: the case generator found no window that ends on a
+       drop at the limit, because two-pulse windows never reach 16 changes,
+       and the model ran unlimited with a limit of 0.
+     - medium
+     - The generator searches with four pulses, and the model applies
+       max(1, limit) to the five-bit register.
+     - ``python3 tests/gen_cases.py``, engine runs at limits 0 and 31
+   * - 8
+     - Review of change 3: a write of ``CHANGE_LIMIT`` or ``MIN_GRADIENT``
+       near a fit's first cycle had no stated outcome.
+     - low
+     - A fit that starts after the write's ``cfg_ack`` uses the new value.
+       For windows already queued the order is free (interface, section 8).
+     - None yet
+   * - 9
+     - The idle figure was 26.4% of the workload against 15% (runs R05 and
+       R10). Of the 35.6 mW, 31.9 mW came from each partition's free
+       ``clk_core`` branch: its root tree 11.6 mW, the ingest 13.7 mW, the
+       queue 4.7 mW and the control block 1.8 mW (all four partitions).
+     - high
+     - The frame register sits behind a gate enabled by ``adc_valid``. The
+       rest of the partition's ``clk_core`` logic sits behind two gates at
+       its clock pin, and the top's own ``clk_core`` registers behind one
+       root gate, each opened only for a frame's processing, queue writes,
+       control accesses, records and credits (specification, sections 3.6
+       and 6).
+     - ``scripts/idle_power.tcl`` on both levels' routed netlists, and
+       testbench runs ``idle``, ``queue`` and ``apb``
+   * - 10
+     - Review of change 9: a ``THRESHOLD`` write between a frame's check and
+       slot 15 lets channel 15 trigger in slot 15. The next frame's check
+       sees no channel above threshold and runs no slots, so the new window
+       loses its first sample write.
+     - medium
+     - A flag set by every slot trigger makes the next frame run its slots
+       (specification, section 2.1).
+     - A unit test of the ingest outside the repository showed the loss
+       with the flag forced off. No testbench run covers it yet.
+   * - 11
+     - Review of change 9: the edge table gave one edge of the top's gated
+       core clock per idle frame, while a four-cycle hold after each frame
+       would pass five.
+     - low
+     - A frame starts no hold. Only the bridge and the merge set it.
+     - Clock edges counted in RTL simulation of the idle window
+   * - 12
+     - Review of change 9: the clock table put the link side's pointer
+       synchroniser on the gated link clock, where a write after the FIFO
+       emptied could never open the gate again.
+     - low
+     - The table gives it the free ``clk_link``, as the RTL has it.
+     - Testbench run ``backpressure``
+   * - 13
+     - Sign-off ``rtl`` on the partition of run R05: 136 of 6,570 registers'
+       next states differed from the RTL. Synthesis had recoded the divider's
+       two-bit ``special`` register as one-hot flops under the RTL's bit
+       names, and merged registers that always hold the same value, such as
+       the lane selects and slot registers. The carry-save pairs of both
+       lanes, ``step_size`` and ``drop`` followed.
+     - medium
+     - Synthesis keeps registers as written: FSM extraction is off and every
+       register carries a keep attribute.
+     - Sign-off ``rtl``: 6,570 of 6,570 registers proved on the
+       resynthesized netlist
