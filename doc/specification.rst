@@ -1254,6 +1254,10 @@ workload        Sustained traffic on all four engines. Prints ``FIGURE
                 gives the activity for the power figure.
 idle            Frames below threshold on every channel. Every root gate must
                 stay closed. Gives the activity for the idle power figure.
+                Then long stretches with no frame, access or record, each
+                followed by control accesses, template loads, frames and
+                records, with credits that return while the sending partition
+                is idle and that its next window needs.
 pileup          Sixteen triggers in one frame, pile-up with drops, multi-record
                 windows interleaved across partitions, equal stamps, template
                 reads while the engines fit, one pulse in noise giving one
@@ -1261,9 +1265,12 @@ pileup          Sixteen triggers in one frame, pile-up with drops, multi-record
                 windows whose substitution reaches the ends of its ranges, and
                 a last change at the change limit that drops a column after an
                 earlier drop.
+wide            Bursts of nine to twelve pulses in one channel's window, which
+                take the fit to nine or ten active columns, at the reset
+                ``CHANGE_LIMIT`` and then with ``CHANGE_LIMIT`` programmed to 8.
 queue           Queue overflow in one partition, with ``DROPPED`` counted, while
                 the other three stay quiet for the whole run.
-backpressure    Link stalled until the readout FIFO is full, random
+backpressure    Link stalled until the readout FIFO holds 255 records, random
                 ``link_ready``, and credits returned while the sending
                 partition's ``clk_fit`` is stopped.
 apb             Templates loaded and read back right after reset with
@@ -1284,9 +1291,24 @@ timebase        Loads across the 2^20 and 2^32 wraps, and a backward preset
                 with records in flight on a stalled link.
 ==============  ==================================================================
 
+A build of the same testbench with the define ``RTL_PROBES`` adds monitors
+that look inside the design, so it runs on the RTL only. Sign-off runs it as a
+second bench with ``backpressure``, ``idle`` and ``wide``. The readout FIFO
+monitor fails a run when the FIFO is written while its level on the write side
+is 256, or when the merge holds back a record that is ready while the FIFO had
+more than one free entry at that merge clock edge and at the one before. The
+free entries are counted less the records between the pop and the FIFO write.
+``backpressure`` must also bring the FIFO to its room limit with records
+waiting. The edge monitor counts the clock edges at the clock pins of the
+gated registers. Over 64 frames below threshold each pin must see exactly the
+edges for each frame that section 6.2 gives for its branch, and in each long
+stretch of ``idle`` with no frame, access or record no gated pin may see an
+edge. ``idle`` must also return at least one credit to partition 0 while its
+``fit_clk_en`` is low.
+
 The fit engine also has a unit testbench that compares its amplitudes, flags
 and ``fit_cycles`` with the model window by window. On the present RTL every
-run passes, and ``workload`` reports ``FIGURE fit_cycles`` 690 and
+run passes, and ``workload`` reports ``FIGURE fit_cycles`` 897 and
 ``FIGURE mac_lanes`` 2.
 
 11.3 Sign-off and scripts

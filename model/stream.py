@@ -77,7 +77,7 @@ class Segment:
 
     def __init__(self, frames, baseline=None, pedestal=None, threshold=None,
                  noise_amplitude=0, noise_seed=0,
-                 min_gradient=None, min_amplitude=None):
+                 min_gradient=None, min_amplitude=None, change_limit=None):
         self.frames = frames
         self.baseline  = list(baseline  or [0] * LANES)
         self.pedestal  = list(pedestal  or [0] * LANES)
@@ -87,6 +87,7 @@ class Segment:
         self.min_gradient  = list(min_gradient  or [fit.DEFAULT_MIN_GRADIENT] * PARTITIONS)
         self.min_amplitude = list(min_amplitude or [fit.DEFAULT_MIN_AMPLITUDE] * PARTITIONS)
         self.program_limits = min_gradient is not None or min_amplitude is not None
+        self.change_limit = list(change_limit) if change_limit is not None else None
         self.deltas = {}
         self.optional_regions = []
         self.measure = (0, 0)
@@ -185,9 +186,10 @@ class Segment:
         if self.windows is None:
             self.form_windows()
         for window in self.windows:
+            limit = self.change_limit[window.partition] if self.change_limit else None
             result = fit_window(window, image,
                                 self.min_gradient[window.partition],
-                                self.min_amplitude[window.partition])
+                                self.min_amplitude[window.partition], limit)
             window.records, window.limited, window.cycles = result
             if window.optional and not window.records:
                 raise ValueError("window that may be dropped gives no record")
@@ -246,14 +248,19 @@ class Segment:
 # Fit of one window
 # ============================================================================
 
-def fit_window(window, image, min_gradient, min_amplitude):
+def fit_window(window, image, min_gradient, min_amplitude, change_limit=None):
     """Records of one window as (position, record) pairs, the iteration-limit
     flag and the model's cycle count.
 
     The record's frame field holds the relative stamp, which the bench moves
-    to the internal frame number and the time-base offset at run time.
+    to the internal frame number and the time-base offset at run time. A
+    change limit of None leaves the engine's reset value.
     """
-    result = fit.fit_window(window.samples, window.pedestal, image, min_gradient)
+    if change_limit is None:
+        result = fit.fit_window(window.samples, window.pedestal, image, min_gradient)
+    else:
+        result = fit.fit_window(window.samples, window.pedestal, image, min_gradient,
+                                change_limit=change_limit)
     channel = CHANNELS * window.partition + window.channel
     records = fit.records(result, channel, window.stamp & 0xFFFFF, min_amplitude)
     pairs = [((record >> 26) & 0x7, record) for record in records]

@@ -19,6 +19,7 @@ module psd_tb;
   localparam real APB_RESET_NS   = 4 * APB_PERIOD;
   localparam int  APB_TIMEOUT    = 2000;
   localparam int  MAX_ERRORS     = 20;
+  localparam int  QUIET_CYCLES   = 4000;
 
   string test_name;
   int    seed;
@@ -265,6 +266,14 @@ module psd_tb;
 
   function automatic int seg_mark(int s, int k);
     return int'(stim[segment_header[s] + 58][16*k +: 16]);
+  endfunction
+
+  function automatic bit seg_program_change_limit(int s);
+    return stim[segment_header[s] + 2][2];
+  endfunction
+
+  function automatic logic [15:0] seg_change_limit(int s, int p);
+    return stim[segment_header[s] + 59][16*p +: 16];
   endfunction
 
   // ==========================================================================
@@ -700,6 +709,7 @@ module psd_tb;
   localparam int CFG_THRESHOLD     = 12'h010;
   localparam int CFG_MIN_GRADIENT  = 12'h020;
   localparam int CFG_MIN_AMPLITUDE = 12'h021;
+  localparam int CFG_CHANGE_LIMIT  = 12'h023;
   localparam int CFG_TRIGGERS      = 12'h030;
   localparam int CFG_DROPPED       = 12'h031;
   localparam int CFG_FITS          = 12'h032;
@@ -708,6 +718,8 @@ module psd_tb;
   localparam int CFG_LONGEST       = 12'h035;
   localparam int CFG_QUEUE_LEVEL   = 12'h036;
   localparam int CFG_TEMPLATE      = 12'h100;
+
+  localparam int IDLE_COUNT_FRAMES = 64;
 
   localparam logic [31:0] ID_VALUE = 32'h5053_4401;
 
@@ -857,8 +869,10 @@ module psd_tb;
   logic [11:0] shadow_threshold [0:63];
   logic [15:0] shadow_gradient  [0:3];
   logic [15:0] shadow_amplitude [0:3];
+  logic [15:0] shadow_changes   [0:3];
   logic [15:0] default_gradient  = 16'd320;
   logic [15:0] default_amplitude = 16'd16;
+  logic [15:0] default_changes   = 16'd16;
 
   function automatic void shadows_reset();
     for (int i = 0; i < 64; i++) begin
@@ -868,6 +882,7 @@ module psd_tb;
     for (int p = 0; p < 4; p++) begin
       shadow_gradient[p]  = default_gradient;
       shadow_amplitude[p] = default_amplitude;
+      shadow_changes[p]   = default_changes;
     end
   endfunction
 
@@ -897,6 +912,17 @@ module psd_tb;
         end
       end
     end
+
+    // A segment that names no change limit runs at the reset value
+    for (int p = 0; p < 4; p++) begin
+      logic [15:0] changes;
+      changes = seg_program_change_limit(s) ? seg_change_limit(s, p) : default_changes;
+      if (changes != shadow_changes[p]) begin
+        apb_write(cfg(p, CFG_CHANGE_LIMIT), {16'h0, changes});
+        shadow_changes[p] = changes;
+      end
+    end
+
     for (int lane = 0; lane < 64; lane++) begin
       if (seg_threshold(s, lane) != shadow_threshold[lane]) begin
         apb_write(cfg(lane / 16, CFG_THRESHOLD + lane % 16), {20'h0, seg_threshold(s, lane)});
@@ -1205,6 +1231,9 @@ module psd_tb;
     for (int k = 1; k <= 4; k++) begin
       wait_frame_index(k * seg_frames(0) / 5);
       expect_idle_status();
+`ifdef RTL_PROBES
+      if (k == 1) count_frame_edges(IDLE_COUNT_FRAMES);
+`endif
     end
     wait_segment_frames();
     $display("FIGURE idle_start_ns %0d", int'(start_time));
@@ -1212,6 +1241,57 @@ module psd_tb;
     stop_frames();
     check_counters(0, 4'hF);
     apb_check(REG_INTERNAL, frame_count, "TIMEBASE_INTERNAL after the idle frames");
+
+    // Control accesses after a long stretch with no frames
+    quiet_stretch();
+    apb_check(REG_INTERNAL, frame_count, "TIMEBASE_INTERNAL after a long idle");
+    apb_check(cfg(2, CFG_THRESHOLD + 7), {20'h0, shadow_threshold[39]}, "THRESHOLD after a long idle");
+    quiet_stretch();
+    apb_write(cfg(3, CFG_PEDESTAL + 4), 32'h0000_0ABC);
+    apb_check(cfg(3, CFG_PEDESTAL + 4), 32'h0000_0ABC, "PEDESTAL written after a long idle");
+    shadow_pedestal[52] = 12'hABC;
+    load_templates(4'hF, 1'b0);
+
+    // Frames, records and credits after a long idle. Partition 0's records
+    // wait in the merge behind partition 1's, so their credits come back
+    // while partition 0 is idle, and its last window needs them.
+    configure(1);
+    quiet_stretch();
+    play(1);
+    drain(100000);
+    stop_frames();
+    check_counters(1, 4'hF);
+`ifdef RTL_PROBES
+    if (idle_credits == 0) fail("no credit came back to partition 0 while it was idle");
+`endif
+    quiet_stretch();
+    apb_check(REG_INTERNAL, frame_count, "TIMEBASE_INTERNAL after the records");
+  endtask
+
+  // No frames, accesses or records for a while. The RTL probes count the
+  // clock edges that reach gated registers in the second half.
+  task automatic quiet_stretch();
+    repeat (QUIET_CYCLES / 2) @(posedge clk_core);
+`ifdef RTL_PROBES
+    count_quiet_edges(QUIET_CYCLES / 2);
+`else
+    repeat (QUIET_CYCLES / 2) @(posedge clk_core);
+`endif
+  endtask
+
+  // ==========================================================================
+  // Run: wide
+  // ==========================================================================
+
+  // Bursts of pulses that take the fit past eight active columns, at the
+  // reset change limit and then at a limit of eight
+  task automatic test_wide();
+    start_run();
+    load_templates(4'hF, 1'b0);
+    run_segment(0, 4'hF, 200000);
+    run_segment(1, 4'hF, 200000);
+    for (int p = 0; p < 4; p++)
+      apb_check(cfg(p, CFG_CHANGE_LIMIT), {16'h0, shadow_changes[p]}, "CHANGE_LIMIT");
   endtask
 
   // ==========================================================================
@@ -1337,6 +1417,9 @@ module psd_tb;
     drain(300000);
     ready_mode = 0;
     check_counters(1, 4'hF);
+`ifdef RTL_PROBES
+    expect_full_readout();
+`endif
   endtask
 
   // ==========================================================================
@@ -1386,6 +1469,7 @@ module psd_tb;
       end
       apb_check(cfg(p, CFG_MIN_GRADIENT), default_gradient, "MIN_GRADIENT after reset");
       apb_check(cfg(p, CFG_MIN_AMPLITUDE), default_amplitude, "MIN_AMPLITUDE after reset");
+      apb_check(cfg(p, CFG_CHANGE_LIMIT), default_changes, "CHANGE_LIMIT after reset");
       for (int k = CFG_TRIGGERS; k <= CFG_QUEUE_LEVEL; k++)
         apb_check(cfg(p, k), 0, "counter after reset");
       for (int c = 0; c < 16; c++) begin
@@ -1404,6 +1488,9 @@ module psd_tb;
       value = $urandom();
       apb_write(cfg(p, CFG_MIN_AMPLITUDE), value);
       apb_check(cfg(p, CFG_MIN_AMPLITUDE), value & 32'hFFFF, "MIN_AMPLITUDE");
+      value = $urandom();
+      apb_write(cfg(p, CFG_CHANGE_LIMIT), value);
+      apb_check(cfg(p, CFG_CHANGE_LIMIT), value & 32'h1F, "CHANGE_LIMIT");
       apb_write(cfg(p, CFG_QUEUE_LEVEL), 32'hFFFF_FFFF);
       apb_check(cfg(p, CFG_QUEUE_LEVEL), 0, "QUEUE_LEVEL after a write");
       foreach (unmapped_cfg[i]) begin
@@ -1421,6 +1508,7 @@ module psd_tb;
     for (int p = 0; p < 4; p++) begin
       apb_write(cfg(p, CFG_MIN_GRADIENT), default_gradient);
       apb_write(cfg(p, CFG_MIN_AMPLITUDE), default_amplitude);
+      apb_write(cfg(p, CFG_CHANGE_LIMIT), default_changes);
     end
 
     // Traffic for the counters, back-to-back transfers while it runs
@@ -1974,6 +2062,163 @@ module psd_tb;
     apb_check(REG_PRESET, frame_count + offset_next, "TIMEBASE_PRESET at the end");
   endtask
 
+`ifdef RTL_PROBES
+  // ==========================================================================
+  // RTL probes
+  // ==========================================================================
+
+  // These look inside the design, whose hierarchy the netlists do not keep,
+  // so they exist only in RTL builds that define RTL_PROBES
+
+  // --------------------------------------------------------------------------
+  // Readout FIFO room
+  // --------------------------------------------------------------------------
+
+  // Occupancy is the FIFO level that the write side sees plus the records
+  // between the merge's pop and the FIFO write. A record that is ready may
+  // be held back only when the FIFO had at most one free entry at this merge
+  // edge or the one before, since the room flag is registered.
+  int readout_peak      = 0;
+  int readout_free_last = 256;
+  int readout_near_pops = 0;
+  int readout_held      = 0;
+
+  always @(posedge dut.clk_merge) begin
+    logic [8:0] level;
+    int         occupancy;
+    int         free;
+    bit         ready;
+    bit         left;
+    if (dut.u_clocks.core_rst_n && dut.u_clocks.flush_pointer_n) begin
+      level = dut.u_fifo.write_count - dut.u_fifo.read_count_core;
+      occupancy = int'(level) + int'(dut.u_merge.pick_valid) + int'(dut.u_merge.out_valid);
+      free = 256 - occupancy;
+      ready = (|dut.u_merge.grant) && !dut.u_merge.pick_valid;
+      left = |dut.u_merge.take;
+      if (dut.u_fifo.write && level >= 9'd256)
+        fail($sformatf("readout FIFO written with %0d records in it", level));
+      if (occupancy > 256)
+        fail($sformatf("%0d records in or bound for the readout FIFO", occupancy));
+      if (ready && !left && free > 1 && readout_free_last > 1)
+        fail($sformatf("merge held back with %0d free FIFO entries (%0d at the edge before)",
+                       free, readout_free_last));
+      if (left && free <= 2) readout_near_pops++;
+      if (ready && !left) readout_held++;
+      if (occupancy > readout_peak) readout_peak = occupancy;
+      readout_free_last = free;
+    end else begin
+      readout_free_last = 256;
+    end
+  end
+
+  // The room checks count only if the FIFO filled with records waiting
+  task automatic expect_full_readout();
+    note($sformatf("readout FIFO: peak %0d, %0d pops with two free entries or fewer, %0d edges held back",
+                   readout_peak, readout_near_pops, readout_held));
+    if (readout_near_pops == 0 || readout_held == 0)
+      fail("the readout FIFO never ran full with records waiting");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clock edges at gated registers
+  // --------------------------------------------------------------------------
+
+  // Clock pins of the gated registers, partition p's at 7p to 7p+6 and the
+  // top's from 28, each with its branch's edges in a frame below threshold.
+  // With no frame, access or record every one must stay still.
+  localparam int PARTITION_PINS = 7;
+  localparam int EDGE_PINS      = 4 * PARTITION_PINS + 7;
+
+  string  pin_name      [EDGE_PINS];
+  int     pin_per_frame [EDGE_PINS];
+  longint pin_edges     [EDGE_PINS];
+  bit     edge_counting = 1'b0;
+
+  `define COUNT_EDGES(index, pin, per_frame) \
+    initial begin pin_name[index] = `"pin`"; pin_per_frame[index] = per_frame; end \
+    always @(posedge pin) if (edge_counting) pin_edges[index]++;
+
+  `define COUNT_PARTITION_EDGES(p, fit) \
+    `COUNT_EDGES(PARTITION_PINS * p + 0, fit.u_ingest.clk_frame, 1) \
+    `COUNT_EDGES(PARTITION_PINS * p + 1, fit.u_ingest.clk,       1) \
+    `COUNT_EDGES(PARTITION_PINS * p + 2, fit.u_queue.clk,        3) \
+    `COUNT_EDGES(PARTITION_PINS * p + 3, fit.u_ctrl.clk,         3) \
+    `COUNT_EDGES(PARTITION_PINS * p + 4, fit.u_output.clk_core,  3) \
+    `COUNT_EDGES(PARTITION_PINS * p + 5, fit.u_output.clk_fit,   0) \
+    `COUNT_EDGES(PARTITION_PINS * p + 6, fit.u_engine.clk_fit,   0)
+
+  `COUNT_PARTITION_EDGES(0, dut.u_fit0)
+  `COUNT_PARTITION_EDGES(1, dut.u_fit1)
+  `COUNT_PARTITION_EDGES(2, dut.u_fit2)
+  `COUNT_PARTITION_EDGES(3, dut.u_fit3)
+  `COUNT_EDGES(28, dut.u_timebase.clk,     1)
+  `COUNT_EDGES(29, dut.u_bridge.clk,       1)
+  `COUNT_EDGES(30, dut.u_merge.clk_core,   1)
+  `COUNT_EDGES(31, dut.u_merge.clk_merge,  0)
+  `COUNT_EDGES(32, dut.u_fifo.clk_merge,   0)
+  `COUNT_EDGES(33, dut.u_fifo.clk_readout, 0)
+  `COUNT_EDGES(34, dut.u_link.clk,         0)
+
+  // From one falling edge of clk_core to another, so that no rising edge
+  // meets the start or the end
+  task automatic count_edges(output longint total, input int cycles);
+    @(negedge clk_core);
+    for (int i = 0; i < EDGE_PINS; i++) pin_edges[i] = 0;
+    edge_counting = 1'b1;
+    repeat (cycles) @(negedge clk_core);
+    edge_counting = 1'b0;
+    total = 0;
+    for (int i = 0; i < EDGE_PINS; i++) total += pin_edges[i];
+  endtask
+
+  // Credits that reach partition 0 while it has stopped asking for clk_fit
+  int idle_credits = 0;
+
+  always @(posedge clk_core)
+    if (dut.rec_credit[0] && !dut.fit_clk_en[0]) idle_credits++;
+
+  // No frames: every gated pin still
+  task automatic count_quiet_edges(int cycles);
+    longint total;
+    int     moved;
+    count_edges(total, cycles);
+    $display("FIGURE quiet_gated_edges %0d", total);
+    moved = 0;
+    for (int i = 0; i < EDGE_PINS; i++) begin
+      if (pin_edges[i] != 0) begin
+        note($sformatf("%s: %0d clock edges", pin_name[i], pin_edges[i]));
+        moved++;
+      end
+    end
+    if (moved > 0)
+      fail($sformatf("%0d gated clock pins saw edges in %0d cycles with no frame, access or record",
+                     moved, cycles));
+  endtask
+
+  // Frames below threshold: each pin its own figure a frame
+  task automatic count_frame_edges(int frames);
+    longint total;
+    int     first;
+    int     wrong;
+    repeat (64) @(posedge clk_core);
+    first = frame_index;
+    while (frame_index == first) @(posedge clk_core);
+    count_edges(total, frames * frame_spacing);
+    $display("FIGURE idle_gated_edges %0d", total);
+    wrong = 0;
+    for (int i = 0; i < EDGE_PINS; i++) begin
+      if (pin_edges[i] != longint'(pin_per_frame[i]) * frames) begin
+        note($sformatf("%s: %0d clock edges, expected %0d", pin_name[i], pin_edges[i],
+                       pin_per_frame[i] * frames));
+        wrong++;
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("%0d gated clock pins saw other edge counts than their branch's in %0d frames below threshold",
+                     wrong, frames));
+  endtask
+`endif
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1988,7 +2233,8 @@ module psd_tb;
     void'($urandom(seed));
     load_cases();
     if (!(test_name inside {"workload", "idle", "pileup", "queue", "backpressure", "apb",
-                            "reset_core", "reset_link", "reset_apb", "reset_all", "timebase"})) begin
+                            "reset_core", "reset_link", "reset_apb", "reset_all", "timebase",
+                            "wide"})) begin
       fail({"unknown run ", test_name});
       finish_run();
     end
@@ -2012,5 +2258,6 @@ module psd_tb;
   initial begin wait (started); if (test_name == "reset_apb")    begin test_reset_apb();    finish_run(); end end
   initial begin wait (started); if (test_name == "reset_all")    begin test_reset_all();    finish_run(); end end
   initial begin wait (started); if (test_name == "timebase")     begin test_timebase();     finish_run(); end end
+  initial begin wait (started); if (test_name == "wide")         begin test_wide();         finish_run(); end end
 
 endmodule

@@ -29,6 +29,9 @@ MAX_WINDOWS = 4096
 THRESHOLD = 350
 TAIL_LIMIT = 330
 
+# Change limit of the segment that programs one
+LIMIT_CHANGES = 8
+
 
 # ============================================================================
 # Pulses
@@ -129,10 +132,16 @@ def window_samples(lane_baseline, trigger, pulses):
     return samples
 
 
+def fit_result(raw, pedestal, min_gradient=fit.DEFAULT_MIN_GRADIENT, change_limit=None):
+    if change_limit is None:
+        return fit.fit_window(raw, pedestal, IMAGE, min_gradient)
+    return fit.fit_window(raw, pedestal, IMAGE, min_gradient, change_limit=change_limit)
+
+
 def fit_of(pulses, pedestal=97, baseline=100, min_gradient=fit.DEFAULT_MIN_GRADIENT,
-           min_amplitude=fit.DEFAULT_MIN_AMPLITUDE):
+           min_amplitude=fit.DEFAULT_MIN_AMPLITUDE, change_limit=None):
     raw = window_samples(baseline, 8, pulses)
-    result = fit.fit_window(raw, pedestal, IMAGE, min_gradient)
+    result = fit_result(raw, pedestal, min_gradient, change_limit)
     records = fit.records(result, 0, 0, min_amplitude)
     return result, records
 
@@ -208,7 +217,7 @@ def limit_on_drop(rng):
                   (rng.choice([2.5, 3.5]), rng.uniform(500, 1200), rng.uniform(0.5, 0.9)),
                   (rng.choice([4.5, 5.5]), rng.uniform(300, 800), rng.uniform(0.5, 0.9))]
         raw = window_samples(100, 8, pulses)
-        result = fit.fit_window(raw, 97, IMAGE, fit.DEFAULT_MIN_GRADIENT)
+        result = fit_result(raw, 97)
         if result["limit"] and result["changes"][-1][0] == "drop" and max(raw) < 4095:
             return pulses
     raise RuntimeError("no window that ends on a drop at the limit")
@@ -234,10 +243,37 @@ def limit_on_drop_shifted(rng):
     for _ in range(20000):
         pulses = limit_on_drop(rng)
         raw = window_samples(100, 8, pulses)
-        result = fit.fit_window(raw, 97, IMAGE, fit.DEFAULT_MIN_GRADIENT)
+        result = fit_result(raw, 97)
         if shifted(result["changes"]):
             return pulses
     raise RuntimeError("no window whose last step moves slot 1 on lane 0")
+
+
+def active_peak(changes):
+    active = 0
+    peak = 0
+    for kind, _ in changes:
+        active += 1 if kind == "add" else -1
+        peak = max(peak, active)
+    return peak
+
+
+# Nine to twelve pulses on the template positions of one window, alternately
+# mostly fast and mostly slow, so that the fit wants both columns of many
+# positions. The first is large enough to trigger in its own frame.
+def wide_burst(rng, min_gradient, columns=9, longest=4000):
+    for _ in range(20000):
+        pulses = [(0.0, rng.uniform(700, 1000), rng.uniform(0.5, 0.9))]
+        for number in range(1, rng.randint(9, 12)):
+            fast_fraction = rng.uniform(0.0, 0.3) if number % 2 else rng.uniform(0.7, 1.0)
+            pulses.append((float(number % 7), rng.uniform(150, 600), fast_fraction))
+        if tail(pulses) >= TAIL_LIMIT:
+            continue
+        result, records = fit_of(pulses, min_gradient=min_gradient)
+        if (active_peak(result["changes"]) >= columns and records and not result["limit"]
+                and not result["saturated"] and result["cycles"] <= longest):
+            return pulses
+    raise RuntimeError("no window that reaches %d active columns" % columns)
 
 
 # ============================================================================
@@ -262,6 +298,26 @@ def segment_workload(rng):
 
 def segment_idle():
     return new_segment(600, noise_amplitude=4, noise_seed=23, threshold=60)
+
+
+def segment_wake(rng):
+    # Partition 1's three windows hold partition 0's records in the merge, so
+    # their credits come back while partition 0 is idle. Its window at frame
+    # 260 needs them.
+    def settled():
+        return search(lambda: pileup_pulses(rng),
+                      lambda p, r, recs: drops(r) >= 1 and len(recs) >= 2 and not r["saturated"]
+                      and not r["limit"])
+
+    def three():
+        return search(lambda: pileup_pulses(rng),
+                      lambda p, r, recs: len(recs) == 3 and not r["limit"])
+
+    kinds = [settled] * 3 + [three, lambda: single(rng), lambda: single(rng), three]
+    lanes = [(CHANNELS + 3, 20), (CHANNELS + 4, 21), (CHANNELS + 5, 22), (5, 23),
+             (2 * CHANNELS + 7, 40), (3 * CHANNELS + 12, 60), (9, 260)]
+    events = [(lane, trigger, kind()) for (lane, trigger), kind in zip(lanes, kinds)]
+    return clean(290, events, lambda number: kinds[number]())
 
 
 def segment_sixteen(rng):
@@ -489,6 +545,30 @@ def segment_lone(rng):
     return segment
 
 
+def segment_wide(rng, change_limit=None, bursts_each=3):
+    # Bursts in every partition; partitions 2 and 3 at a lower MIN_GRADIENT,
+    # where more columns enter
+    gradient = [fit.DEFAULT_MIN_GRADIENT] * 2 + [60] * 2
+    bursts = {}
+    for partition in range(PARTITIONS):
+        for number in range(bursts_each):
+            columns = 10 if partition >= 2 and number == 0 else 9
+            bursts[(partition, number)] = wide_burst(rng, gradient[partition], columns)
+    events = [(CHANNELS * partition + 4 * number + partition, 8 + 24 * number + 2 * partition,
+               bursts[(partition, number)]) for partition, number in sorted(bursts)]
+    segment = clean(24 * bursts_each + 18, events,
+                    lambda number: wide_burst(rng, gradient[number // bursts_each]),
+                    min_gradient=gradient, change_limit=change_limit)
+    segment.fit_windows(IMAGE)
+    for window in segment.windows:
+        result = fit_result(window.samples, window.pedestal, gradient[window.partition])
+        if active_peak(result["changes"]) < 9:
+            raise RuntimeError("window of lane %d stays at %d active columns"
+                               % (CHANNELS * window.partition + window.channel,
+                                  active_peak(result["changes"])))
+    return segment
+
+
 def seven_adds(rng):
     # Seven adds in a row, so that the last gradients read the Gram rows of
     # five to seven columns without a break
@@ -548,6 +628,7 @@ def header(segment, entries):
     words[1] = (len(segment.deltas) << 32) | len(entries)
     words[2] = (segment.noise_amplitude << 48) | ((segment.noise_seed & 0xFFFF) << 32)
     words[2] |= int(segment.program_limits) << 1
+    words[2] |= int(segment.change_limit is not None) << 2
     for partition in range(PARTITIONS):
         words[3] |= (segment.min_gradient[partition] & 0xFFFF) << (16 * partition)
         words[4] |= (segment.min_amplitude[partition] & 0xFFFF) << (16 * partition)
@@ -562,6 +643,8 @@ def header(segment, entries):
     words[57] = (segment.measure[0] << 16) | segment.measure[1]
     for k, mark in enumerate(getattr(segment, "marks", [])):
         words[58] |= mark << (16 * k)
+    for partition, limit in enumerate(segment.change_limit or []):
+        words[59] |= (limit & 0xFFFF) << (16 * partition)
     return words
 
 
@@ -621,7 +704,7 @@ def main():
     rng = random.Random(2024)
     runs = {
         "workload":     [segment_workload(rng)],
-        "idle":         [segment_idle()],
+        "idle":         [segment_idle(), segment_wake(random.Random(29))],
         "pileup":       [segment_sixteen(rng), segment_pileup(rng), segment_noise(rng),
                          segment_limits(rng)],
         "queue":        [segment_queue()],
@@ -632,6 +715,8 @@ def main():
         "reset_apb":    [segment_busy(rng), segment_lone(rng), segment_wait(random.Random(7))],
         "reset_all":    [segment_short(rng), segment_burst(rng)],
         "timebase":     [segment_across(rng, 30), segment_across(rng, 30), segment_preset(rng)],
+        "wide":         [segment_wide(random.Random(31)),
+                         segment_wide(random.Random(37), [LIMIT_CHANGES] * PARTITIONS, 1)],
     }
     for name, segments in runs.items():
         write_run(name, segments)
