@@ -25,7 +25,8 @@
       "+test=reset_link",
       "+test=reset_apb",
       "+test=reset_all",
-      "+test=timebase"
+      "+test=timebase",
+      "+test=wide"
     ]
   },
   "spec": "doc/specification.rst",

@@ -91,7 +91,7 @@ files     = ["rtl/psd_top.v", "rtl/top_*.v", "rtl/sram_2p_256x32.v", "rtl/clock_
 inc       = ["rtl", "tb"]
 defines   = ["RTL_PROBES"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=backpressure", "+test=idle", "+test=wide"]
+plusargs  = ["+test=backpressure", "+test=idle"]
 
 # ----------------------------------------------------------------------------
 # Power

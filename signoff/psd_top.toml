@@ -182,7 +182,7 @@ files     = ["tb/psd_tb.sv"]
 inc       = ["tb"]
 defines   = ["RTL_PROBES"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=backpressure", "+test=idle", "+test=wide"]
+plusargs  = ["+test=backpressure", "+test=idle"]
 
 # ----------------------------------------------------------------------------
 # Power
