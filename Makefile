@@ -185,12 +185,14 @@ $(TOP)/place_global.inputs: $(TOP)/power.odb        flow/psd_top/place_global.tc
 $(TOP)/place.inputs:        $(TOP)/place_global.odb flow/psd_top/place.tcl        $(TOP_COMMON) FORCE
 	$(stamp)
 
-$(TOP)/trunk.inputs:        $(TOP)/place.odb        flow/psd_top/trunk.tcl        $(TOP_COMMON) FORCE
+$(TOP)/trunk.inputs:        $(TOP)/place.odb        flow/psd_top/trunk.tcl flow/psd_top/trunk_pins.tcl \
+                            $(TOP_COMMON) FORCE
 	$(stamp)
 
 $(TOP)/cts.inputs:          $(TOP)/trunk.odb        flow/psd_top/cts.tcl          $(TOP_COMMON) FORCE
 	$(stamp)
-$(TOP)/route.inputs:        $(TOP)/cts.odb          flow/psd_top/route.tcl        $(TOP_COMMON) FORCE
+$(TOP)/route.inputs:        $(TOP)/cts.odb          flow/psd_top/route.tcl flow/psd_top/route_detail.tcl \
+                            flow/psd_top/trunk_pins.tcl $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/final.inputs:        $(TOP)/route.odb        flow/psd_top/finish.tcl flow/stream.py \
                             $(FIT)/final.gds $(TOP_COMMON) FORCE
@@ -270,20 +272,42 @@ pictures: $(FIT)/place.png $(TOP)/place.png
 # ----------------------------------------------------------------------------
 
 # The partition goes to GDS and is signed off first, since the top reads its
-# views. The project's own scripts follow, on both levels.
+# views. The project's own scripts follow, on both levels. Every check runs
+# even when an earlier one fails, with its output in build/signoff/logs, and
+# the run ends with one line per check: its result and its last output line.
+SIGNOFF_LOGS := build/signoff/logs
+
 signoff: fit-views top-views
-	signoff run signoff/psd_fit.toml
-	signoff run signoff/psd_top.toml
-	openroad -no_init -exit -db $(FIT)/final.odb scripts/track_report.tcl
-	openroad -no_init -exit -db $(TOP)/final.odb scripts/track_report.tcl
-	SCAN_TOP=psd_fit SCAN_DB=$(FIT)/final.odb openroad -no_init -exit scripts/scan_shift.tcl
-	SCAN_TOP=psd_top SCAN_NETLISTS="$(TOP)/final.v $(FIT)/final.v" openroad -no_init -exit scripts/scan_shift.tcl
-	CLOCK_MODE=func sta -no_init -exit scripts/clock_flat.tcl
-	CLOCK_MODE=shift sta -no_init -exit scripts/clock_flat.tcl
-	klayout -b -r scripts/gds_check.py -rd gds=$(FIT)/final.gds
-	klayout -b -r scripts/gds_check.py -rd gds=$(TOP)/final.gds
-	tclsh scripts/reset_xcheck.tcl
-	tclsh scripts/idle_power.tcl
+	@mkdir -p $(SIGNOFF_LOGS); \
+	results=(); failed=0; \
+	check() { \
+	  local name=$$1; shift; \
+	  echo "signoff: $$name: $$*"; \
+	  if "$$@" |& tee $(SIGNOFF_LOGS)/$$name.log; then \
+	    results+=("$$(printf '%-16s pass  %s' $$name "$$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log)")"); \
+	  else \
+	    results+=("$$(printf '%-16s FAIL  %s' $$name "$$(tail -n 1 $(SIGNOFF_LOGS)/$$name.log)")"); \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	check psd_fit         signoff run signoff/psd_fit.toml; \
+	check psd_top         signoff run signoff/psd_top.toml; \
+	check tracks_fit      openroad -no_init -exit -db $(FIT)/final.odb scripts/track_report.tcl; \
+	check tracks_top      openroad -no_init -exit -db $(TOP)/final.odb scripts/track_report.tcl; \
+	check scan_fit        env SCAN_TOP=psd_fit SCAN_DB=$(FIT)/final.odb \
+	                      openroad -no_init -exit scripts/scan_shift.tcl; \
+	check scan_top        env SCAN_TOP=psd_top SCAN_NETLISTS="$(TOP)/final.v $(FIT)/final.v" \
+	                      openroad -no_init -exit scripts/scan_shift.tcl; \
+	check clock_func      env CLOCK_MODE=func sta -no_init -exit scripts/clock_flat.tcl; \
+	check clock_shift     env CLOCK_MODE=shift sta -no_init -exit scripts/clock_flat.tcl; \
+	check gds_fit         klayout -b -r scripts/gds_check.py -rd gds=$(FIT)/final.gds; \
+	check gds_top         klayout -b -r scripts/gds_check.py -rd gds=$(TOP)/final.gds; \
+	check reset_xcheck    tclsh scripts/reset_xcheck.tcl; \
+	check idle_power      tclsh scripts/idle_power.tcl; \
+	echo "signoff summary:"; \
+	printf '  %s\n' "$${results[@]}"; \
+	echo "signoff: $$(( $${#results[@]} - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -34,7 +34,13 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A driving cell on the clock ports would be counted into every arc of the
+# top's timing views, so the flow sets timing_views to leave it out
+set driven [all_inputs]
+if {[info exists timing_views]} {
+    set driven [all_inputs -no_clocks]
+}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $driven
 set_load 0.020 [all_outputs]
 
 # ----------------------------------------------------------------------------

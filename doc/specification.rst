@@ -658,8 +658,17 @@ edge later, so a synchroniser takes up to three periods of its clock.
 The trunks run from the ``clk_core`` port through the root gates to the eight
 partition clock pins as two H-trees of equal arms, one for ``clk_core`` and one
 for the gated ``clk_fit`` branches. The top's own registers are balanced to
-the partitions' latency. The insertion delay budget at the slow corner is
-given below.
+the partitions' registers. Each partition timing view gives, for each clock
+pin, the nominal range of clock latency from the pin to the registers behind
+it, measured on the routed and extracted partition with the SRAMs left out
+(``min_clock_tree_path`` and ``max_clock_tree_path``). The top delays each
+group of its own registers until the middle of their arrivals meets the
+middle of the partition registers' range, trunks included. On the routed
+top with the routed partition's views, the flat clock script gives a skew of
+0.629 ns at the slow corner (0.469 ns typical, 0.419 ns fast) and an insertion
+delay of 2.893 ns. The difference between the two clock pins of ``u_fit2`` is
+0.102 ns there, 2 ps over its allowance. The insertion delay budget at the
+slow corner is given below.
 
 =========================================  ======
 Segment                                    Budget
@@ -993,10 +1002,16 @@ add to the kit's own:
 
 1. Trunk nets, from each root through the root gates to the partition clock
    pins, route on Metal4 and Metal5 at minimum width with a non-default rule of
-   twice the minimum spacing (0.42 um), apart from the via stacks at pins. A
-   trunk net drives no register directly, because the router puts a net with
-   leaf loads on the lower layers. The top's own registers take their clock
-   from a buffer off the trunk.
+   twice the minimum spacing (0.42 um). The only exception is the via stack
+   straight down to a pin: vias on one point from Metal4 down to the pin's
+   layer, the lowest on the pin's shape, with the metal that each landing
+   needs for minimum area. A partition's clock pin lies on Metal2 at the
+   partition's edge, under the partition's obstruction on every layer, so its
+   stack stands just outside the edge on a Metal2 stub in line with the pin.
+   The stack and the stub lie within 1.0 um of the pin. A trunk net drives no
+   register directly, because the router puts a net with leaf loads on the
+   lower layers. The top's own registers take their clock from a buffer off
+   the trunk.
 2. Every scan flip-flop and every cell with five or more signal pins gets one
    site (0.48 um) of placement padding on each side. The list is counted from
    the Liberty and holds 19 cells of the kit, the five scan flip-flops and 14
@@ -1011,12 +1026,26 @@ add to the kit's own:
    spacing.
 
 The track report reads each level's routed database. It fails unless every
-reserved track has its obstruction, no block shape on Metal5 (wire, via, pin,
-cell or macro shape, supply included) lies within the kit's spacing of a
-reserved track, and no trunk shape lies off Metal4 and Metal5 outside 1.0 um of
-the net's pins or closer than 0.42 um to another shape. At the top the
-hardened partitions are excluded, because their own report covers them. Both
-counts must be zero at each level.
+reserved track has its obstruction, no block shape on Metal5 (wire, via,
+patch, pin, cell or macro shape, supply included) lies within the kit's
+spacing of a reserved track, every trunk shape off Metal4 and Metal5 belongs
+to a via stack of rule 1, and no other trunk shape lies closer than 0.42 um to
+an obstruction, a reserved track or a shape of a net that is not a trunk,
+beyond 1.0 um of the trunk net's pins. At the top the hardened partitions are
+excluded, because their own report covers them. Both trunk counts must be zero
+at each level.
+
+In the top, every cell with a trunk pin is moved before the clock tree until
+each of its trunk pins has a column on the Metal4 track grid at least 0.62 um
+from every Metal4 strap, so that a stack can stand there. The trunks are then
+routed first and alone, with Metal2 and Metal3 obstructed everywhere but at
+the stacks and the partition stubs, and are held while the other nets are
+routed. On the present top route the report still counts 76 trunk shapes off
+Metal4 and Metal5 and none below double spacing. Most are a step of one track
+on Metal3 before Via3 at nine cell pins. The rest lie at the partitions' pin
+pairs: the two clock pins stand on neighbouring Metal2 tracks, so the trunks
+cannot both rise straight at double spacing, and the west trunk steps aside
+on Metal3.
 
 11 Verification
 ===============

@@ -52,8 +52,8 @@ puts "track_report: block [$block getName], die [um [$die xMin]] [um [$die yMin]
 # ============================================================================
 
 # Every metal box of the block as {layer net xlo ylo xhi yhi kind}, where net
-# is empty for shapes of no net. Shapes of hardened partitions are left to
-# their own report.
+# is empty for shapes of no net. A via's boxes carry its number as well.
+# Shapes of hardened partitions are left to their own report.
 proc via_boxes {via x y} {
   set boxes {}
   foreach box [$via getBoxes] {
@@ -89,6 +89,8 @@ proc signal_shapes {net layers} {
         }
         lassign [$shape getViaXY] x y
         incr ::via_count
+        dict lappend ::via_points $name [list $::via_count $x $y \
+          [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
         foreach box [via_boxes $via $x $y] {
           lassign $box layer xlo ylo xhi yhi
           if {$layers eq "all" || $layer in $layers} {
@@ -107,6 +109,35 @@ proc signal_shapes {net layers} {
   odb::delete_dbWirePathItr $paths
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathShape $item
+
+  # The router's patches for minimum area are rectangles at a point of the
+  # wire, which the path iterator leaves out. The decoder gives their point
+  # and layer, and the wire's own data (opcode 14) their offsets in the same
+  # order, since the decoder's getRect cannot be called from Tcl.
+  set offsets {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+    }
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      set layer [[$decoder getLayer] getName]
+      lassign [lindex $offsets 0] dxlo dylo dxhi dyhi
+      set offsets [lrange $offsets 1 end]
+      if {$layers eq "all" || $layer in $layers} {
+        lappend shapes [list $layer $name [expr {$x + $dxlo}] [expr {$y + $dylo}] \
+          [expr {$x + $dxhi}] [expr {$y + $dyhi}] patch]
+      }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
   return $shapes
 }
 
@@ -234,6 +265,7 @@ foreach net $trunk_nets {
 
 set shapes {}
 set via_count 0
+set via_points [dict create]
 set routed_nets 0
 set upper {Metal4 Metal5}
 foreach net [$block getNets] {
@@ -346,8 +378,51 @@ proc distance {a b} {
   return [expr {hypot($dx, $dy)}]
 }
 
-# The via stack at a pin may step this far from the pin's shapes
-set access [expr {round(1.0 * $dbu)}]
+proc overlaps {a b} {
+  lassign $a axlo aylo axhi ayhi
+  lassign $b bxlo bylo bxhi byhi
+  return [expr {$axlo <= $bxhi && $bxlo <= $axhi && $aylo <= $byhi && $bylo <= $ayhi}]
+}
+
+# Pin shapes of an instance terminal as {layer xlo ylo xhi yhi}
+proc iterm_boxes {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    fail "[$inst getName] is placed $orient, which this report does not read"
+  }
+  set place [$inst getBBox]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        continue
+      }
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] xlo ylo xhi yhi
+      if {$orient in {MY R180}} {
+        lassign [list [expr {[$master getWidth] - $xhi}] [expr {[$master getWidth] - $xlo}]] xlo xhi
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {[$master getHeight] - $yhi}] [expr {[$master getHeight] - $ylo}]] ylo yhi
+      }
+      lappend boxes [list [$layer getName] [expr {[$place xMin] + $xlo}] [expr {[$place yMin] + $ylo}] \
+        [expr {[$place xMin] + $xhi}] [expr {[$place yMin] + $yhi}]]
+    }
+  }
+  return $boxes
+}
+
+# The only trunk metal off Metal4 and Metal5 is a via stack straight down to
+# a pin: vias on one point from Metal4 down to the pin's layer, the lowest on
+# the pin, with the router's patches for minimum area at that point. A
+# partition's clock pin lies on Metal2 at the partition's edge, under the
+# partition's obstruction on every layer, so its stack stands on a Metal2
+# stub in line with the pin, out of the edge. All of it lies within 1.0 um
+# of the pin.
+set reach [expr {round(1.0 * $dbu)}]
+set lower {Metal1 Metal2 Metal3}
 
 set off_layer 0
 set crowded 0
@@ -361,19 +436,131 @@ if {[llength $partitions] == 0} {
     fail "[llength $trunk_pins] partition clock pins reached by a trunk for [llength $partitions] partitions"
   }
 
-  # Access regions around every pin of every trunk net
+  # Regions within reach of every pin of every trunk net
   set regions [dict create]
   foreach net $trunk_nets {
     set list {}
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
-      lappend list [grow [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $access]
+      lappend list [grow [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $reach]
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
-      lappend list [grow [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $access]
+      lappend list [grow [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $reach]
     }
     dict set regions [$net getName] $list
+  }
+
+  # Pins and partition stubs on which a stack may land, for each net
+  set landings [dict create]
+  set stubs [dict create]
+  foreach net $trunk_nets {
+    set name [$net getName]
+    set list {}
+    foreach iterm [$net getITerms] {
+      set boxes [iterm_boxes $iterm]
+      lappend list {*}$boxes
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      foreach pin $boxes {
+        lassign $pin layer pxlo pylo pxhi pyhi
+        if {$layer ne "Metal2"} {
+          continue
+        }
+        set region [grow [lrange $pin 1 end] $reach]
+        foreach shape $shapes {
+          lassign $shape slayer snet sxlo sylo sxhi syhi kind
+          if {$snet ne $name || $slayer ne "Metal2" || $kind ne "wire"} {
+            continue
+          }
+          set box [list $sxlo $sylo $sxhi $syhi]
+          if {$sxlo >= $pxlo && $sxhi <= $pxhi && [inside $box $region]} {
+            dict set stubs "$name $box" 1
+            lappend list [list Metal2 {*}$box]
+          }
+        }
+      }
+    }
+    dict set landings $name $list
+  }
+
+  # Stacks: the net's vias below Metal4 grouped by point, each point holding
+  # every layer from the landing up to Via3 into Metal4
+  set via_boxes [dict create]
+  foreach shape $shapes {
+    lassign $shape layer net xlo ylo xhi yhi kind via
+    if {$kind eq "via" && [dict exists $trunk_names $net]} {
+      dict lappend via_boxes $via [list $layer $xlo $ylo $xhi $yhi]
+    }
+  }
+  set stack_vias [dict create]
+  set stack_points [dict create]
+  foreach net $trunk_nets {
+    set name [$net getName]
+    if {![dict exists $::via_points $name]} {
+      continue
+    }
+    set points [dict create]
+    foreach entry [dict get $::via_points $name] {
+      lassign $entry id x y bottom top
+      if {$bottom in $lower} {
+        dict lappend points "$x $y" $entry
+      }
+    }
+    dict for {point entries} $points {
+      lassign $point x y
+      set bottoms [lmap entry $entries {lindex $entry 3}]
+      set lowest [lindex $lower [tcl::mathfunc::min {*}[lmap layer $bottoms {lsearch $lower $layer}]]]
+      set complete 1
+      foreach layer [lrange $lower [lsearch $lower $lowest] end] {
+        if {$layer ni $bottoms} {
+          set complete 0
+        }
+      }
+      if {!$complete} {
+        continue
+      }
+      set landed 0
+      foreach entry $entries {
+        lassign $entry id
+        if {[lindex $entry 3] ne $lowest} {
+          continue
+        }
+        foreach box [dict get $via_boxes $id] {
+          if {[lindex $box 0] ne $lowest} {
+            continue
+          }
+          foreach pin [dict get $landings $name] {
+            if {[lindex $pin 0] eq $lowest && [overlaps [lrange $box 1 end] [lrange $pin 1 end]]} {
+              set landed 1
+            }
+          }
+        }
+      }
+      if {$landed} {
+        foreach entry $entries {
+          dict set stack_vias [lindex $entry 0] 1
+        }
+        dict lappend stack_points $name [list $x $y]
+      }
+    }
+  }
+
+  proc in_stack {net layer kind box via} {
+    if {$kind eq "via"} {
+      return [dict exists $::stack_vias $via]
+    }
+    if {$kind eq "patch" && $layer ne "Metal5" && [dict exists $::stack_points $net]} {
+      lassign $box xlo ylo xhi yhi
+      foreach point [dict get $::stack_points $net] {
+        lassign $point x y
+        if {$x >= $xlo && $x <= $xhi && $y >= $ylo && $y <= $yhi} {
+          return 1
+        }
+      }
+    }
+    return [expr {$kind eq "wire" && [dict exists $::stubs "$net $box"]}]
   }
 
   # Trunk shapes on the rule's layers, and those off them
@@ -392,7 +579,7 @@ if {[llength $partitions] == 0} {
         break
       }
     }
-    if {$at_pin} {
+    if {$at_pin && [in_stack $net $layer $kind $box $via]} {
       continue
     }
     if {$layer ni $::rules_trunk_layers} {

@@ -82,6 +82,83 @@ report_tns -min -digits 3
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 
+# ----------------------------------------------------------------------------
+# Register clock latency
+# ----------------------------------------------------------------------------
+
+# write_timing_model gives each clock pin the range of every clock pin behind
+# it. That includes the SRAMs, whose clocks are taken early on purpose, and
+# the top balanced its registers to the latest arrival, 0.34 ns above the
+# partition registers' median (run R10). The view takes the registers' own
+# nominal range instead, edge by edge, as the flat clock script measures it.
+foreach side {-early -late} {
+  set_timing_derate $side 1.0 -cell_delay
+  set_timing_derate $side 1.0 -net_delay
+}
+
+# Falling arrivals count from the clock's falling edge at half the period
+foreach clock {clk_core clk_fit} {
+  set half($clock) [expr {[get_property [get_clocks $clock] period] / 2.0}]
+}
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+  if {[string match RM_IHPSG13_* [[[$pin instance] cell] name]]} continue
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) (\S)} [$path tag] match clock mark]} continue
+        if {$mark ne [dict get {rise ^ fall v} $edge]} continue
+        set time [expr {[$path arrival] * 1e9}]
+        if {$edge eq "fall"} {
+          set time [expr {$time - $half($clock)}]
+        }
+        if {![info exists latest($clock,$edge)] || $time > $latest($clock,$edge)} {
+          set latest($clock,$edge) $time
+        }
+        if {![info exists earliest($clock,$edge)] || $time < $earliest($clock,$edge)} {
+          set earliest($clock,$edge) $time
+        }
+      }
+      $paths finish
+    }
+  }
+}
+
+set file [open $build_dir/${design}_$corner.lib]
+set view [read $file]
+close $file
+set file [open $report a]
+foreach clock {clk_core clk_fit} {
+  set start [string first "pin(\"$clock\")" $view]
+  set end   [string first "pin(" $view [expr {$start + 1}]]
+  if {$start < 0 || $end < 0} {
+    error "no pin $clock in the $corner view"
+  }
+  set text [string range $view $start [expr {$end - 1}]]
+  foreach type {min_clock_tree_path max_clock_tree_path} table {earliest latest} {
+    foreach edge {rise fall} {
+      if {![info exists ${table}($clock,$edge)]} {
+        error "no register behind $clock on the $edge edge"
+      }
+      set value [format %.5f [set ${table}($clock,$edge)]]
+      set pattern {(timing_type : TYPE;\s*(?:cell_rise\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*)?cell_EDGE\(scalar\) \{\s*values\(")[^"]*}
+      set pattern [string map [list TYPE $type EDGE $edge] $pattern]
+      if {[regsub $pattern $text "\\1$value" text] != 1} {
+        error "no $type $edge table for $clock in the $corner view"
+      }
+    }
+  }
+  set view [string replace $view $start [expr {$end - 1}] $text]
+  puts $file [format "register clock latency %-8s rise %.3f to %.3f ns, fall %.3f to %.3f ns" $clock \
+    $earliest($clock,rise) $latest($clock,rise) $earliest($clock,fall) $latest($clock,fall)]
+}
+close $file
+set file [open $build_dir/${design}_$corner.lib w]
+puts -nonewline $file $view
+close $file
+
 # The netlists and the abstract are the same at every corner, so the slow
 # session writes them
 if {$corner eq "slow"} {

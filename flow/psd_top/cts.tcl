@@ -75,7 +75,8 @@ set core_rest [add_ahead clock_core_rest sg13g2_buf_16 $loads]
 # Every net below the leaf and the clk_link and clk_apb ports, through the
 # root and local clock gates. The tree builder buffers only the nets that
 # it is given, so each gated net is listed. The core registers are kept in
-# two groups, behind the merge gate and the rest.
+# two groups, behind the merge gate and the rest, without the SRAMs, whose
+# clocks are not balanced to the registers.
 set own_nets [list]
 set pending [list [list $leaf_net ""] \
   [list [[$block findBTerm clk_link] getNet] ""] [list [[$block findBTerm clk_apb] getNet] ""]]
@@ -96,7 +97,7 @@ while {[llength $pending] > 0} {
       lappend pending [list [$output getNet] rest]
     } elseif {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
       lappend pending [list [$output getNet] $group]
-    } elseif {$group ne ""} {
+    } elseif {$group ne "" && ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
       dict lappend core_sinks $group "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
@@ -203,53 +204,61 @@ proc pin_arrival {name scene} {
   return $latest
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-# A routed partition's view gives its insertion delay as the clock pins'
-# max_clock_tree_path. The placed view is written with ideal clocks, so
-# its arcs start at the pins and its latency counts as zero.
+# A routed partition's view gives the nominal range of its registers' clock
+# latency behind each clock pin as min_ and max_clock_tree_path. The placed
+# view is written with ideal clocks, so its arcs start at the pins and its
+# latency counts as zero.
 proc view_latency {corner pin} {
   if {$::fit_views ne "final"} {
-    return 0.0
+    return {0.0 0.0}
   }
   set file [open $::env(FIT_DIR)/psd_fit_$corner.lib]
   set text [read $file]
   close $file
   set start [string first "pin(\"$pin\")" $text]
   set end   [string first "pin(" $text [expr {$start + 1}]]
-  if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
-        [string range $text $start $end] match latency]} {
-    error "no clock tree latency for $pin in the $corner view"
+  set range {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {TYPE;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+    if {$start < 0 || ![regexp $pattern [string range $text $start $end] match latency]} {
+      error "no $type for $pin in the $corner view"
+    }
+    lappend range $latency
   }
-  return $latency
+  return $range
 }
 
-# Latency of every partition clock pin, the trunk plus the partition's own
+# Earliest and latest partition register behind every partition clock pin,
+# the trunk plus the partition's own tree
 set partitions [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "psd_fit"} continue
   $inst getName
 }]
-proc partition_latencies {scene} {
-  set latencies [list]
+proc partition_ranges {scene} {
+  set ranges [list]
   foreach partition $::partitions {
     foreach pin {clk_core clk_fit} {
-      lappend latencies [expr {[pin_arrival $partition/$pin $scene] + [view_latency $scene $pin]}]
+      set arrival [pin_arrival $partition/$pin $scene]
+      lappend ranges [lmap latency [view_latency $scene $pin] {expr {$arrival + $latency}}]
     }
   }
-  return $latencies
+  return $ranges
 }
 
-# Each group of core registers is delayed at its entry to the partitions'
-# mean latency at the slow and the fast corner. A delay cell slows down
-# more from fast to slow than the trunks and the partitions' trees do, and
-# a buffer somewhat less, so the mix that misses least at either corner is
-# taken. Buffers go next to the entry and delay cells ahead of them. The
+proc middle {values} {
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+}
+
+# Each group of core registers is delayed at its entry until the middle of
+# its arrivals meets the middle of the partition registers' range, at the
+# slow and the fast corner, which leaves the least skew across both levels.
+# A delay cell slows down more from fast to slow than the trunks and the
+# partitions' trees do, and a buffer somewhat less, so the mix that misses
+# least at either corner is taken. Buffers go next to the entry and delay cells ahead of them. The
 # steps are measured on trial cells, since the cell next to the entry sees
 # a larger load than the others.
 proc group_latency {sinks} {
-  return [lmap scene {slow fast} {mean [lmap sink $sinks {pin_arrival $sink $scene}]}]
+  return [lmap scene {slow fast} {middle [lmap sink $sinks {pin_arrival $sink $scene}]}]
 }
 
 proc group_miss {sinks} {
@@ -272,7 +281,27 @@ proc step {sinks before} {
   return [lmap latency [group_latency $sinks] earlier $before {expr {$latency - $earlier}}]
 }
 
-set targets [lmap scene {slow fast} {mean [partition_latencies $scene]}]
+# Estimates against run R10's extraction: the trunks route on Metal5 at
+# double spacing, and a nominal estimate with Metal5 wires put the partition
+# pins 0.07 ns late, where Metal4 wires with the constraints' 5% derate put
+# them 0.27 ns late. The top's own tree routes mostly on Metal4 among other
+# wires, and its derated estimate with Metal4 wires came within 0.1 ns of
+# its registers' extracted, nominal arrivals. So the partition registers are
+# measured once the first way, and the top's registers the second way.
+foreach side {-early -late} {
+  set_timing_derate $side 1.0 -cell_delay
+  set_timing_derate $side 1.0 -net_delay
+}
+set_wire_rc -clock -layer Metal5
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  set ranges($scene) [concat {*}[partition_ranges $scene]]
+}
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
+set targets [lmap scene {slow fast} {middle $ranges($scene)}]
 set delays 0
 foreach group {rest merge} entry [list [$core_rest findITerm A] [$merge_gate findITerm CLK]] {
   set sinks [dict get $core_sinks $group]
@@ -385,16 +414,19 @@ estimate_parasitics -placement
 set balance $build_dir/cts_balance.rpt
 set file [open $balance w]
 foreach scene {slow fast} {
-  set latencies [partition_latencies $scene]
-  puts $file [format "%-5s partition pins with their trees  %6.3f %6.3f %6.3f ns" $scene \
-    [tcl::mathfunc::min {*}$latencies] [mean $latencies] [tcl::mathfunc::max {*}$latencies]]
+  set all $ranges($scene)
+  puts $file [format "%-5s partition registers              %6.3f %6.3f %6.3f ns" $scene \
+    [tcl::mathfunc::min {*}$all] [middle $all] [tcl::mathfunc::max {*}$all]]
   foreach group {rest merge} {
     set arrivals [lmap sink [dict get $core_sinks $group] {pin_arrival $sink $scene}]
     puts $file [format "%-5s core registers, %-5s          %6.3f %6.3f %6.3f ns" $scene $group \
-      [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
+      [tcl::mathfunc::min {*}$arrivals] [middle $arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    lappend all {*}$arrivals
   }
+  puts $file [format "%-5s skew across both levels          %6.3f ns, estimated" $scene \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
 }
-puts $file "columns: minimum, mean, maximum; clock cells added ahead of the groups: $delays"
+puts $file "columns: earliest, middle, latest; clock cells added ahead of the groups: $delays"
 close $file
 puts [exec cat $balance]
 

@@ -146,12 +146,16 @@ foreach partition $partitions {
 
 source $::env(RULES_DIR)/padding.tcl
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Trunk pins clear of the straps
+# ----------------------------------------------------------------------------
+
+source $::env(RULES_DIR)/trunk.tcl
+source $flow_dir/psd_top/trunk_pins.tcl
+clear_trunk_cells $trunk_nets
+detailed_placement
 check_placement -verbose
-foreach inst [$block getInsts] {
-  if {[string match trunk_* [$inst getName]] || [$inst getName] eq "clock_core_leaf"} {
-    $inst setPlacementStatus FIRM
-  }
-}
 global_connect
 write_db $build_dir/trunk.odb
 

@@ -51,6 +51,9 @@ read_spef $build_dir/final_$corner.spef
 # Timing
 # ----------------------------------------------------------------------------
 
+# timing_views leaves the driving cell off the clock ports, where the view
+# would otherwise count it into every arc. The flow's stages keep it.
+set timing_views 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
@@ -73,8 +76,7 @@ report_tns -min -digits 3
 # ----------------------------------------------------------------------------
 
 # The chip's timing view of the top, in the functional state of scan_mode
-# as the partition's views are. The flow's constraints put a driving cell on
-# every input, the clocks included, so each arc counts that cell's delay.
+# as the partition's views are
 set_case_analysis 0 [get_ports scan_mode]
 write_timing_model -library_name psd_top_$corner -cell_name psd_top $build_dir/psd_top_$corner.lib
 
