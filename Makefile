@@ -8,7 +8,7 @@ SHELL       := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PRECIOUS: build/flow/psd_fit/route.odb
-.PHONY: all rules synth floorplan place pictures ci ci-bench ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
+.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
         fit-cts fit-global-route fit-route fit-finish fit-views \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
@@ -336,7 +336,28 @@ ci-floorplan: $(FIT)/place.odb $(FIT)/power.odb $(RULES)
 ci-xcheck:
 	tclsh scripts/reset_xcheck.tcl
 
-CI_STEPS := ci-bench ci-xcheck ci-flow ci-early ci-floorplan
+# The testbench with its RTL probes: the readout FIFO's room and the clock
+# edges at gated registers. The probes look inside the design, which the
+# sign-off's netlist and mutant builds flatten, so they run here on the RTL.
+PROBE_DIR   := build/probes
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_, \
+               1P_core_behavioral_bm_bist.v 1P_256x48_c2_bm_bist.v 1P_256x32_c2_bm_bist.v \
+               1P_64x64_c2_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v 2P_256x32_c2_bm_bist.v)
+
+ci-probes:
+	rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL -DRTL_PROBES \
+	  -j $(NUM_CORES) --build-jobs $(NUM_CORES) -Itb -Irtl --top-module psd_tb -Mdir $(PROBE_DIR) -o bench \
+	  tb/psd_tb.sv $(sort $(wildcard rtl/*.v)) $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
+	  $(SRAM_MODELS) > $(PROBE_DIR)/build.log 2>&1 || { tail -20 $(PROBE_DIR)/build.log; exit 1; }
+	for run in backpressure idle; do \
+	  $(PROBE_DIR)/bench +test=$$run +period_ns=7.5 > $(PROBE_DIR)/$$run.log 2>&1 \
+	    && grep -qx 'BENCH PASS' $(PROBE_DIR)/$$run.log && ! grep -Eq '^(BENCH FAIL|%Error|ERROR)' $(PROBE_DIR)/$$run.log \
+	    || { echo "ci-probes: $$run failed"; tail -20 $(PROBE_DIR)/$$run.log; exit 1; }; \
+	  echo "ci-probes: $$run passed"; \
+	done
+
+CI_STEPS := ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \

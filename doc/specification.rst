@@ -1321,8 +1321,9 @@ timebase        Loads across the 2^20 and 2^32 wraps, and a backward preset
 ==============  ==================================================================
 
 A build of the same testbench with the define ``RTL_PROBES`` adds monitors
-that look inside the design, so it runs on the RTL only. Sign-off runs it as a
-second bench with ``backpressure`` and ``idle``. The readout FIFO
+that look inside the design, so it runs on the RTL only. The sign-off's
+netlist and mutant builds flatten the design, so CI runs this build on its own
+(``make ci-probes``) with ``backpressure`` and ``idle``. The readout FIFO
 monitor fails a run when the FIFO is written while its level on the write side
 is 256, or when the merge holds back a record that is ready while the FIFO had
 more than one free entry at that merge clock edge and at the one before. The

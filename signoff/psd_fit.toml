@@ -81,19 +81,6 @@ modes  = ["func"]
 reason = "raw core reset, asserted and released through the partition's two-stage reset synchroniser"
 
 # ----------------------------------------------------------------------------
-# Benches
-# ----------------------------------------------------------------------------
-# The top's testbench with its RTL probes around the four partitions, as in
-# the top's configuration
-[[extra_bench]]
-top       = "psd_tb"
-files     = ["rtl/psd_top.v", "rtl/top_*.v", "rtl/sram_2p_256x32.v", "rtl/clock_gate.v", "rtl/sync_bit.v", "tb/psd_tb.sv"]
-inc       = ["rtl", "tb"]
-defines   = ["RTL_PROBES"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=backpressure", "+test=idle"]
-
-# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]

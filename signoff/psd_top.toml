@@ -170,21 +170,6 @@ modes  = ["func"]
 reason = "raw resets, each asserted and released through two-stage reset synchronisers in the domains that it clears"
 
 # ----------------------------------------------------------------------------
-# Benches
-# ----------------------------------------------------------------------------
-# The testbench again with its RTL probes, which watch the readout FIFO's
-# room and count clock edges at gated registers. They look inside the design,
-# so the netlist runs leave them out. The fits past eight active columns run
-# here as well.
-[[extra_bench]]
-top       = "psd_tb"
-files     = ["tb/psd_tb.sv"]
-inc       = ["tb"]
-defines   = ["RTL_PROBES"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=backpressure", "+test=idle"]
-
-# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]

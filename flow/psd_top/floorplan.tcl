@@ -193,14 +193,14 @@ cut_rows -halo_width_x $halo -halo_width_y $rail_gap
 # Root clock gates
 # ----------------------------------------------------------------------------
 
-# The six root gates stand in one row on the trunk root, just south of the
+# The seven root gates stand in one row on the trunk root, just south of the
 # SRAM halo, a few sites apart so that their enable registers fit beside.
 set gates [lsort -dictionary [lmap inst [$block getInsts] {
   if {![string match u_clocks/u_gate_*/u_gate [$inst getName]]} continue
   $inst getName
 }]]
-if {[llength $gates] != 6} {
-  error "expected six root clock gates, found [llength $gates]"
+if {[llength $gates] != 7} {
+  error "expected seven root clock gates, found [llength $gates]"
 }
 set gate_y     [expr {$sram_y - ceil($halo / $row_height + 1) * $row_height}]
 set gate_width [expr {[[[$block findInst [lindex $gates 0]] getMaster] getWidth] / double($dbu)}]
