@@ -7,10 +7,10 @@ SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PRECIOUS: build/flow/psd_fit/route.odb
+.PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb
 .PHONY: all rules synth floorplan place pictures ci ci-bench ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
-        fit-cts fit-global-route fit-route fit-finish fit-views \
+        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
         clean-flow FORCE
 
@@ -79,13 +79,15 @@ $(FIT)/synth.v: $(FIT)/synth.inputs
 	cp build/flow/orfs/reports/ihp-sg13g2/psd_fit/base/synth_stat.txt $(FIT)/synth_stat.txt
 
 # Layout stages, each from the database before it
-$(FIT)/floorplan.inputs:    $(FIT)/synth.v            flow/psd_fit/floorplan.tcl    $(STAGE_COMMON) FORCE
+$(FIT)/floorplan.inputs:    $(FIT)/synth.v            flow/psd_fit/floorplan.tcl flow/psd_fit/north_pins.tcl \
+                            $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/scan.inputs:         $(FIT)/floorplan.odb      flow/psd_fit/scan.tcl flow/scan_swap.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/power.inputs:        $(FIT)/scan.odb           flow/psd_fit/power.tcl        $(STAGE_COMMON) FORCE
 	$(stamp)
-$(FIT)/place_global.inputs: $(FIT)/power.odb          flow/psd_fit/place_global.tcl $(STAGE_COMMON) FORCE
+$(FIT)/place_global.inputs: $(FIT)/power.odb          flow/psd_fit/place_global.tcl flow/psd_fit/north_pins.tcl \
+                            $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/place.inputs:        $(FIT)/place_global.odb   flow/psd_fit/place.tcl        $(STAGE_COMMON) FORCE
 	$(stamp)
@@ -95,7 +97,10 @@ $(FIT)/global_route.inputs: $(FIT)/cts.odb           flow/psd_fit/global_route.t
 	$(stamp)
 $(FIT)/route.inputs:        $(FIT)/global_route.odb   flow/psd_fit/route.tcl        $(STAGE_COMMON) FORCE
 	$(stamp)
-$(FIT)/final.inputs:        $(FIT)/route.odb          flow/psd_fit/finish.tcl flow/stream.py \
+$(FIT)/eco.inputs:          $(FIT)/route.odb          flow/psd_fit/eco.tcl flow/psd_fit/extract.tcl \
+                            $(STAGE_COMMON) FORCE
+	$(stamp)
+$(FIT)/final.inputs:        $(FIT)/eco.odb            flow/psd_fit/finish.tcl flow/stream.py \
                             $(STAGE_COMMON) FORCE
 	$(stamp)
 
@@ -110,6 +115,11 @@ $(FIT)/%.odb: $(FIT)/%.inputs
 # Routing stops with an error after writing route.odb when violations remain
 $(FIT)/route.odb: $(FIT)/route.inputs
 	$(FIT_STAGE) flow/psd_fit/route.tcl |& tee $(FIT)/route.log
+
+# The ECO on the routed database also stops with an error after writing
+# eco.odb when violations remain
+$(FIT)/eco.odb: $(FIT)/eco.inputs
+	$(FIT_STAGE) flow/psd_fit/eco.tcl |& tee $(FIT)/eco.log
 
 $(FIT)/final.odb $(FIT)/final.gds $(FIT)/final.png &: $(FIT)/final.inputs
 	$(FIT_STAGE) flow/psd_fit/finish.tcl |& tee $(FIT)/final.log
@@ -141,6 +151,7 @@ fit-abstract:     $(FIT)/psd_fit_placed.lef
 fit-cts:          $(FIT)/cts.odb
 fit-global-route: $(FIT)/global_route.odb
 fit-route:        $(FIT)/route.odb
+fit-eco:          $(FIT)/eco.odb
 fit-finish:       $(FIT)/final.odb
 fit-views:        $(FIT)/psd_fit_slow.lib $(FIT)/psd_fit_typ.lib $(FIT)/psd_fit_fast.lib
 

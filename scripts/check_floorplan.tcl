@@ -711,6 +711,29 @@ if {$level eq "psd_fit"} {
     }
     check_interface "north gap" [lsort -dictionary $gap_ports] north {Metal2 Metal4} \
       [list [[$factor getBBox] xMax] [$die xMax]]
+
+    # The top routes the gap on both layers, with a free track between pins
+    set crowded {}
+    set layer_counts {}
+    foreach layer {Metal2 Metal4} {
+      set centres {}
+      foreach port $gap_ports {
+        lassign [dict get $pin_places $port] side pin_layer xlo xhi
+        if {$pin_layer eq $layer} {
+          lappend centres [list [expr {($xlo + $xhi) / 2}] $port]
+        }
+      }
+      set centres [lsort -integer -index 0 $centres]
+      lappend layer_counts "[llength $centres] on $layer"
+      for {set index 1} {$index < [llength $centres]} {incr index} {
+        set distance [expr {[lindex $centres $index 0] - [lindex $centres $index-1 0]}]
+        if {$distance < 2 * $::rules_track_x_pitch * $dbu - 1} {
+          lappend crowded [lindex $centres $index 1]
+        }
+      }
+    }
+    check [expr {[llength $gap_ports] > 0 && [llength $crowded] == 0}] \
+      "north gap pins [join $layer_counts {, }], with a free track between neighbours ([llength $crowded] closer[expr {[llength $crowded] ? ": [lrange $crowded 0 4]" : ""}])"
   }
 
   if {$stitched} {

@@ -46,7 +46,11 @@ foreach pin [all_registers -clock_pins] {
 # loads with two corners loaded (CTS-0118), so it balances without them.
 # Its double-spaced rule on 461 clock nets made the global router drop the
 # rule net by net, with a full set of congestion passes each (GRT-0273), so
-# the branches take the default rule.
+# the branches take the default rule. Sign-off holds clock pins to 150 ps
+# of slew at the typical corner. The flow holds them to it at the slow
+# corner, which leaves room for the routed wires.
+set clock_slew 0.150
+set_max_transition $clock_slew -clock_path [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_wire_rc -clock -layer Metal4
 repair_clock_inverters
@@ -123,6 +127,19 @@ foreach iterm $sram_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Clock fanout and slew
+# ----------------------------------------------------------------------------
+
+# With buffers 200 um apart, the H-trees of small gated nets get no buffer
+# at their inner branch points, and the root buffer drove 16 leaf buffers.
+# Buffers 100 um apart cured that, but added 0.4 ns of latency and 200
+# buffers to every tree, so the few drivers over the limit are split here.
+estimate_parasitics -placement
+split_clock_fanout 8
+estimate_parasitics -placement
+size_clock_buffers $clock_slew
+
+# ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
 
@@ -130,6 +147,7 @@ foreach iterm $sram_clocks {
 # measures only once the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+set_max_transition $clock_slew -clock_path [all_clocks]
 estimate_parasitics -placement
 
 set report $build_dir/cts_timing.rpt
@@ -147,7 +165,7 @@ report_tns -min -digits 3         >> $report
 # ----------------------------------------------------------------------------
 
 source $::env(RULES_DIR)/padding.tcl
-repair_design
+repair_design -slew_margin 25 -cap_margin 25
 
 # Setup repair stops after 500 moves, because it otherwise spends hours on
 # paths that only a pipeline stage in the RTL can mend.
@@ -155,9 +173,11 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -ver
 remove_rebuffer_chains
 estimate_parasitics -placement
 
-# Hold is met even where setup still fails, because a setup miss is mended
-# later and a hold miss is not.
-repair_timing -hold -hold_margin 0.10 -allow_setup_violations -verbose
+# Hold repair keeps 0.05 ns of setup slack on every path it lengthens, so
+# that no delay cell lands on a net that a setup-critical path shares.
+# Endpoints that it leaves get a delay cell in front of their own pin.
+repair_timing -hold -hold_margin 0.10 -setup_margin 0.05 -verbose
+repair_hold_at_capture 0.10 0.05
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -62,43 +62,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core holds the cells and SRAMs at the specification's 52% starting
-# utilization. The width is at least the factor SRAM, its halo and the north
-# pin gap (900 um), and is one channel (36 um) short of a whole number of
-# TopMetal1 strap periods (72 um), so that the partitions stand a whole
-# number of periods apart at the top. It grows until the partition fits
-# the 2:1 top: four partitions, three channels and two margins of at least
-# a channel wide, half that high, less a south band of four rows and a
-# north strip of 280 um for the readout SRAMs, their halo and the merge
-# band. The height is a whole number of 15.12 um steps, where rows (3.78
-# um) and reserved Metal5 tracks (1.68 um) meet.
+# The outline was frozen with the RTL, at 52% starting utilization of the
+# synthesized netlist then, and the top steps its partitions by it. The
+# width is one channel (36 um) short of a whole number of TopMetal1 strap
+# periods (72 um), and the height a whole number of 15.12 um steps, where
+# rows (3.78 um) and reserved Metal5 tracks (1.68 um) meet. A netlist that
+# outgrows it shows as a higher starting utilization, not a larger die.
+set die_width    1044.00
+set die_height   1769.04
 set row_height   3.78
-set grid_step    15.12
-set utilization  0.52
-set strap_period 72.0
 set channel      36.0
-set south_band   [expr {4 * $row_height}]
-set north_strip  280.0
 set core_margin  [expr {2 * $row_height}]
-set core_area    [expr {($cell_area + $macro_area) / $utilization}]
-
-set die_width [expr {ceil((900.0 + $channel) / $strap_period) * $strap_period - $channel}]
-while {1} {
-  set die_height [expr {ceil(($core_area / $die_width + 2 * $core_margin) / $grid_step) * $grid_step}]
-  set top_height [expr {(4 * $die_width + 5 * $channel) / 2}]
-  if {$die_height <= $top_height - $south_band - $north_strip} {
-    break
-  }
-  set die_width [expr {$die_width + $strap_period}]
-}
-puts [format "outline: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um" \
-  $cell_area $macro_area $die_width $die_height]
+set core_area    [expr {$die_width * ($die_height - 2 * $core_margin)}]
+set utilization  [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "outline: cells %.0f um2, SRAMs %.0f um2, die %.2f x %.2f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $die_width $die_height [expr {100.0 * $utilization}]]
 
 set outline [open $build_dir/outline.tcl w]
 puts $outline "# Written by flow/psd_fit/floorplan.tcl from the synthesized netlist"
 puts $outline [format "set fit_cell_area   %.0f" $cell_area]
 puts $outline [format "set fit_sram_area   %.0f" $macro_area]
-puts $outline [format "set fit_utilization %.2f" $utilization]
+puts $outline [format "set fit_utilization %.3f" $utilization]
 puts $outline [format "set fit_die_width   %.2f" $die_width]
 puts $outline [format "set fit_die_height  %.2f" $die_height]
 puts $outline [format "set fit_channel     %.2f" $channel]
@@ -200,17 +184,9 @@ foreach name $adc_pins {
   set adc_x [expr {$adc_x + $adc_step}]
 }
 
-# Every other port leaves by the north gap beside the factor SRAM, on
-# Metal2 and Metal4.
-set gap_west [expr {[[$factor getBBox] xMax] / double($dbu) + $halo}]
-set north_pins [lmap port [get_ports *] {
-  set name [get_name $port]
-  if {[string match adc_* $name]} continue
-  set name
-}]
-set_io_pin_constraint -pin_names $north_pins -region top:[format %.2f $gap_west]-[expr {$die_width - 1.0}]
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 1.0 -min_distance 1 \
-  -min_distance_in_tracks
+# Every other port leaves by the north gap beside the factor SRAM
+source $flow_dir/psd_fit/north_pins.tcl
+place_north_pins $factor
 
 # ----------------------------------------------------------------------------
 # Reserved Metal5 tracks

@@ -58,10 +58,12 @@ check_placement -verbose
 # Metal4 and 5% of Metal5. Metal2 now keeps most
 # of its tracks for pin access, and the router moves the long runs up.
 # Metal5 has already lost every fourth track to the reserved obstructions,
-# which the router counts by itself.
-set_global_routing_layer_adjustment Metal2 0.60
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.15
+# which the router counts by itself. With 0.60, 0.35 and 0.15 the channel
+# between the window SRAMs overflowed (252, all of it inside the channel),
+# so each layer keeps five points less in hand.
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.00
 
 # The SRAM halos already keep cells away from the macro edges, and the
@@ -75,19 +77,24 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/conge
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# The SRAM pins' limits (0.595 ns, 64 fF) are the only ones that bind, and
+# routed wires read up to 10% above these estimates there, so repair keeps
+# a quarter of every limit in hand.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 25 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_design.rpt
 
-# Setup repair is bounded as after the tree. Hold is met even where setup
-# still fails.
+# Setup repair is bounded as after the tree. Hold repair keeps setup
+# margin, as after the tree, and leaves the rest to delay cells at the
+# capturing pins.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -verbose
 remove_rebuffer_chains
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.08 -allow_setup_violations -verbose
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.05 -verbose
+repair_hold_at_capture 0.08 0.05 -global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair_timing.rpt

@@ -73,65 +73,112 @@ foreach {name units box} $fences {
 }
 
 # ----------------------------------------------------------------------------
-# First placement and north pins
+# First placement
 # ----------------------------------------------------------------------------
 
 set density 0.60
 global_placement -skip_io -density $density
 
-# North ports are placed again, now against the cells that use them
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Four chains through every scan flop, each a loop out from the north pin
+# gap and back, so that both ends of every chain lie next to its scan
+# ports. In func mode the scan outputs carry the core's port budget, and
+# chains that ended at the south edge missed it. The flops are cut into
+# eight sectors around the gap, two to a chain, by their bearing from the
+# gap. Each sector is walked in a serpentine of 40 um rows, southward in
+# the first and northward in the second.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
     set factor $inst
   }
 }
-set gap_west [expr {[[$factor getBBox] xMax] / double($dbu) + 20.0}]
-set die_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set north_pins [lmap port [get_ports *] {
-  set name [get_name $port]
-  if {[string match adc_* $name]} continue
-  set name
-}]
-set_io_pin_constraint -pin_names $north_pins -region top:[format %.2f $gap_west]-[expr {$die_east - 1.0}]
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 1.0 -min_distance 1 \
-  -min_distance_in_tracks
 
-# ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
-
-# Four chains through every scan flop, in a serpentine of 40 um rows from
-# the north, so that neighbours in a chain are neighbours on the die. No
-# chain may end on a synchroniser's first stage (stage1 in its wrapper),
-# because the port would then read it directly.
 set chain_count 4
-set band        40000
+set band        [expr {40 * $dbu}]
+set gap_x       [expr {([[$factor getBBox] xMax] + 20 * $dbu + [[$block getDieArea] xMax]) / 2}]
+set gap_y       [[$block getDieArea] yMax]
 set flops [list]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    set row [expr {-($y / $band)}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key $inst]
+    lappend flops [list [expr {atan2($gap_y - $y, $x - $gap_x)}] [expr {($gap_y - $y) / $band}] $x $inst]
   }
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
-set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]
+set flops [lsort -real -index 0 $flops]
+set sector_size [expr {int(ceil([llength $flops] / double(2 * $chain_count)))}]
+
+proc walk_sector {flops southward} {
+  set steps [list]
+  foreach flop $flops {
+    lassign $flop bearing row x inst
+    lappend steps [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set steps [lsort -integer -index 1 $steps]
+  set steps [lsort -integer -index 0 [expr {$southward ? "-increasing" : "-decreasing"}] $steps]
+  return [lmap step $steps {lindex $step 2}]
+}
 
 proc port_net {block name} {
   return [[$block findBTerm $name] getNet]
 }
 
+# Clock port of a flop, through the clock gates above it
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# The scan ports are timed against clk_core, so a chain starts and ends on
+# the clk_core flop nearest to the gap among its first and last 200 flops,
+# where there is one. That spares the ports the 0.30 ns between the clock
+# pins.
+proc core_ends {members} {
+  set reach 200
+  set first ""
+  foreach inst [lrange $members 0 $reach-1] {
+    if {[clock_port $inst] eq "clk_core"} {
+      set first $inst
+      break
+    }
+  }
+  set last ""
+  foreach inst [lreverse [lrange $members end-[expr {$reach - 1}] end]] {
+    if {$inst ne $first && [clock_port $inst] eq "clk_core" && ![string match *stage1* [$inst getName]]} {
+      set last $inst
+      break
+    }
+  }
+  set middle [lmap inst $members {
+    if {$inst eq $first || $inst eq $last} continue
+    set inst
+  }]
+  return [concat [lrange $first 0 end] $middle [lrange $last 0 end]]
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  if {[string match *stage1* [[lindex $members end 2] getName]]} {
+  set first   [expr {2 * $chain * $sector_size}]
+  set outward [lrange $flops $first [expr {$first + $sector_size - 1}]]
+  set back    [lrange $flops [expr {$first + $sector_size}] [expr {$first + 2 * $sector_size - 1}]]
+  set members [core_ends [concat [walk_sector $outward 1] [walk_sector $back 0]]]
+
+  # No chain may end on a synchroniser's first stage (stage1 in its
+  # wrapper), because the port would then read it directly
+  if {[string match *stage1* [[lindex $members end] getName]]} {
     set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
   }
 
   set previous [port_net $block "scan_in\[$chain\]"]
-  foreach member $members {
-    set inst [lindex $member 2]
+  foreach inst $members {
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
   }
@@ -143,16 +190,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbInst_destroy [$pin getInst]
     }
   }
-  set last   [lindex $members end 2]
+  set last   [lindex $members end]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_out_buffer_$chain]
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $previous
   [$buffer findITerm X] connect $out_net
-  puts "scan chain $chain: [llength $members] flops"
+  puts "scan chain $chain: [llength $members] flops, from [clock_port [lindex $members 0]] to [clock_port $last]"
 }
 
 global_connect
+
+# ----------------------------------------------------------------------------
+# North pins
+# ----------------------------------------------------------------------------
+
+# North ports are placed again, now against the cells and chains that use them
+source $flow_dir/psd_fit/north_pins.tcl
+place_north_pins $factor
 
 # ----------------------------------------------------------------------------
 # Placement
