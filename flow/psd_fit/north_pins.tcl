@@ -34,6 +34,15 @@ proc place_north_pins {factor} {
   }
   set placed [lsort -integer -index 0 $placed]
 
+  # The top's two clock trunks drop onto clk_core and clk_fit at double
+  # spacing, so the two pins stand on Metal2 four places apart.
+  set order [lmap entry $placed {lindex $entry 1}]
+  set order [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $order clk_core] clk_fit]
+  set at [expr {[llength $order] / 2 & ~1}]
+  set order [linsert $order $at clk_core]
+  set order [linsert $order [expr {$at + 4}] clk_fit]
+  set placed [lmap name $order {list 0 $name}]
+
   set first [expr {ceil($gap_west / $track) * $track}]
   set step  [expr {($gap_east - $first) / [llength $placed]}]
   if {2 * $step < 3 * $track} {
