@@ -34,14 +34,14 @@ source $::env(RULES_DIR)/padding.tcl
 # ----------------------------------------------------------------------------
 
 # Nothing crosses an SRAM from south to north, so global placement fences
-# the units into the bands that the floorplan made for them. The engine,
-# the control port and the output stage go above the window SRAMs, the
-# queue between and beside them, and the ingest takes what is left, the
-# band along the south edge. The placer honours a fence only as a power
-# domain's group of a single box. It also counts every fixed instance of
-# the die against each fence, which rules out a fence as small as the
-# ingest band. The fences go before repair, so that repair and clock
-# buffers land next to their nets.
+# the units into the bands that the floorplan made for them. The engine and
+# the output stage go above the window SRAMs, the queue and the control
+# port between and beside them, and the ingest takes what is left, the band
+# along the south edge. The placer honours a fence only as a power domain's
+# group of a single box. It also counts every fixed instance of the die
+# against each fence, which rules out a fence as small as the ingest band.
+# The fences go before repair, so that repair and clock buffers land next
+# to their nets.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set halo   [expr {round(20.0 * $dbu)}]
@@ -54,21 +54,82 @@ foreach inst [$block getInsts] {
 }
 lassign [lmap entry [lsort -integer -index 0 $window] {lindex $entry 1}] window_south window_north
 
+# Crossing copies
+set fence_of [dict create u_engine engine u_output engine u_ctrl queue u_queue queue]
+set home     [dict create]
+set top_cells [lmap inst [$block getInsts] {
+  if {[string first / [$inst getName]] >= 0 || [[$inst getMaster] isBlock]} continue
+  set inst
+}]
+
+# The partition's own registers are the copies between the clock domains,
+# and the ties on their resets. Left in no fence, they went to the ingest
+# band, so that some 200 nets between the queue, the control port and the
+# engine crossed the window SRAMs twice. Each joins the fence of the cells
+# it drives, passing over the partition's own cells until none moves, so
+# that a tie follows its register and a chain of gates its load.
+# The two root clock gates at the clk_core pin go with the engine, which
+# holds that pin's corner, and draw their enable logic there with them.
+foreach name {u_gate_ingest/u_gate u_gate_queue/u_gate} {
+  dict set home [$block findInst $name] engine
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst $top_cells {
+    if {[dict exists $home $inst]} continue
+    set votes [dict create]
+    foreach pin [$inst getITerms] {
+      if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+      foreach sink [[$pin getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        set other [$sink getInst]
+        set unit  [lindex [split [$other getName] /] 0]
+        if {[dict exists $fence_of $unit]} {
+          dict incr votes [dict get $fence_of $unit]
+        } elseif {[dict exists $home $other]} {
+          dict incr votes [dict get $home $other]
+        } else {
+          dict incr votes none
+        }
+      }
+    }
+    if {[dict size $votes] == 0} continue
+    set choice [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    if {$choice ne "none"} {
+      dict set home $inst $choice
+      set changed 1
+    }
+  }
+}
+
+# The control port drives the ingest's pedestal and threshold bus, 384
+# nets. Placed among the engine, it came to rest over the window SRAMs, and
+# the bus and its repeaters ran straight across them and filled the channel
+# between them. It shares the queue's fence beside the window SRAMs, so
+# that the bus drops down the free east side of the stack. With the fixed
+# instances counted, the queue and the control port filled 117% of that
+# fence, so it reaches ten rows into the engine band.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set queue_top  [expr {[$window_north yMax] + $halo + 10 * $row_height}]
 set fences [list \
-  engine [list u_engine u_ctrl u_output] \
-    [list [$core xMin] [expr {[$window_north yMax] + $halo}] [$core xMax] [$core yMax]] \
-  queue [list u_queue] \
-    [list [$core xMin] [expr {[$window_south yMin] - $halo}] [$core xMax] [expr {[$window_north yMax] + $halo}]]]
+  engine [list u_engine u_output] \
+    [list [$core xMin] $queue_top [$core xMax] [$core yMax]] \
+  queue  [list u_queue u_ctrl] \
+    [list [$core xMin] [expr {[$window_south yMin] - $halo}] [$core xMax] $queue_top]]
 foreach {name units box} $fences {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}$box
   set fence [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
-    if {[lindex [split [$inst getName] /] 0] in $units && ![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[lindex [split [$inst getName] /] 0] in $units ||
+        ([dict exists $home $inst] && [dict get $home $inst] eq $name)} {
       $fence addInst $inst
     }
   }
+  puts "fence $name: [llength [$fence getInsts]] cells"
   [odb::dbPowerDomain_create $block $name] setGroup $fence
 }
 
