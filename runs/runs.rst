@@ -12,9 +12,11 @@ area in um2 (R01 with plain flops, later runs with every flop at scan-flop size)
 Sign-off rows take every figure from extracted parasitics (hold of R06 at the
 slow corner); the top's hold is its worst over every corner and mode, and
 ``sign-off (timing)`` rows ran only slack, electrical and clocks. DRC is
-the detailed router's count of violations. The layout picture
-``psd_fit_route.png`` is written by ``flow/psd_fit/finish.tcl`` and
-``psd_top_route.png`` by ``make top-picture``; ``signoff.csv`` is written by
+the detailed router's count of violations. Each layout picture is named
+after its run: ``r05_psd_fit_route.png`` was written by
+``flow/psd_fit/finish.tcl``, ``r10_psd_top_route.png`` by ``make
+top-picture`` and ``r11_psd_fit_place.png`` by ``make pictures``;
+``signoff.csv`` is written by
 ``signoff run --record``, on the database of R05 for ``psd_fit`` and of R10
 for ``psd_top``.
 

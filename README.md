@@ -10,7 +10,7 @@ four SRAMs) hardened once and placed four times, and a top (`psd_top`) with
 the merge, the dual-clock readout FIFO (two SRAMs), the link and an APB3
 register block.
 
-![psd_top after routing](runs/psd_top_route.png)
+![psd_top after routing, run R10](runs/r10_psd_top_route.png)
 
 **Status.** Not signed off. Both levels are routed to GDS and have had a
 whole sign-off run in both modes at every corner.
