@@ -156,3 +156,35 @@ trunks cannot drop there at double spacing, so one steps aside on Metal3.
 The partition's pins now stand four places apart. The remaining off-layer
 segments are one-track Metal3 steps at nine cell pins before the trunk
 rises.
+
+Partition run on the batch (R11)
+--------------------------------
+
+The partition was run from synthesis with the fence fix above (``make
+fit-views``, 8 threads). The table below gives its stages until it was
+stopped in global route.
+
+=================  ==============================================================  ==========
+Stage              Result                                                          Wall time
+=================  ==============================================================  ==========
+Floorplan          frozen outline, starting utilization 62.2%; 257 north pins      1 min
+                   0.928 um apart on Metal2 and Metal4 in turn
+Placement          67%; setup WNS -1.346 ns, TNS -138.3 ns (estimates), engine     19 min
+                   lane and ``u_cholesky`` paths and ``ts_frame`` into
+                   ``time_changed``
+Tree               setup -0.607 ns after setup repair; 854 hold endpoints, worst   21 min
+                   -1.074 ns on ``u_output``'s record copies; 1,322 hold buffers;
+                   legalized with cells moved up to 262 um, after which setup
+                   was -4.394 ns (TNS -500.4 ns), 74%
+Global route       no convergence after 26 extra iterations; stopped               10 min
+=================  ==============================================================  ==========
+
+The tree report gives the cause of the hold misses. ``clk_core`` registers
+arrive from 1.9 to 3.2 ns and ``clk_fit`` registers from 1.06 to 2.12 ns
+(slow corner, placement wires), because ``clk_core`` now passes the root
+gates at its pin in the north and runs to the ingest band along the south
+edge, while ``clk_fit`` serves only the engine. Every copy between the two
+clocks then missed hold by up to the difference, and the hold buffers, in
+fences at 74%, pushed the placement apart. The two trees must be balanced
+inside the partition before repair, and no routed database of the batch
+exists yet.

@@ -36,4 +36,9 @@ R07    psd_top    sign-off             -1.259    -3.13      pass    0         0 
 R08    psd_top    sign-off (timing)    -0.396    -1.06      -0.045  0         0     --         r07_top_real_views.rst
 R09    psd_top    sign-off (timing)    -0.430    -1.40      -0.026  0         0     --         r07_top_real_views.rst
 R10    psd_top    sign-off             -0.568    -3.82      +0.098  0         0     --         r07_top_real_views.rst
+R11a   psd_fit    trial global route   --        --         --      8,006     --    --         r11_closure_batch.rst
+R11    psd_fit    detailed placement   -1.346    -138.3     --      --        --    981,812    r11_closure_batch.rst
+R11    psd_fit    clock tree           -4.394    -500.4     +0.080  --        --    1,112,808  r11_closure_batch.rst
+R11    psd_fit    global route         --        --         --      stopped   --    --         r11_closure_batch.rst
+R11b   psd_top    rerouted (R10 db)    --        --         --      0         4     --         r11_closure_batch.rst
 =====  =========  ===================  ========  =========  ======  ========  ====  =========  =========================
