@@ -1307,8 +1307,9 @@ apb             Templates loaded and read back right after reset with
                 and a queue overflow after which a write to one counter
                 leaves the others.
 reset_core      ``rst_core_n`` in each cycle of a partition access, around the
-                FIFO pointer transfers, in mid-traffic, and a frame in the first
-                cycle after it.
+                FIFO pointer transfers, in mid-traffic, a frame in the first
+                cycle after it, and a frame on the edge that releases it, which
+                the time base must not count.
 reset_link      ``rst_link_n`` in each cycle of a stream, on a stalled link, and
                 at random.
 reset_apb       ``rst_apb_n`` in each cycle of a write, during reads that wait
@@ -1330,11 +1331,14 @@ more than one free entry at that merge clock edge and at the one before. The
 free entries are counted less the records between the pop and the FIFO write.
 ``backpressure`` must also bring the FIFO to its room limit with records
 waiting. The edge monitor counts the clock edges at the clock pins of the
-gated registers. Over 64 frames below threshold each pin must see exactly the
-edges for each frame that section 6.2 gives for its branch, and in each long
+gated registers. Over 64 frames below threshold, before the first records of
+``idle`` and again after the last, each pin must see exactly the edges for
+each frame that section 6.2 gives for its branch, and in each long
 stretch of ``idle`` with no frame, access or record no gated pin may see an
 edge. ``idle`` must also return at least one credit to partition 0 while its
-``fit_clk_en`` is low.
+``fit_clk_en`` is low. A gate enable that is stuck high changes only power,
+so only this build sees it, and the sign-off's mutant runs, whose bench may
+not look inside the design, do not.
 
 The fit engine also has a unit testbench that compares its amplitudes, flags
 and ``fit_cycles`` with the model window by window. On the present RTL every

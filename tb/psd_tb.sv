@@ -1259,6 +1259,10 @@ module psd_tb;
     quiet_stretch();
     play(1);
     drain(100000);
+`ifdef RTL_PROBES
+    repeat (QUIET_CYCLES / 2) @(posedge clk_core);
+    count_frame_edges(IDLE_COUNT_FRAMES);
+`endif
     stop_frames();
     check_counters(1, 4'hF);
 `ifdef RTL_PROBES
@@ -1728,6 +1732,18 @@ module psd_tb;
       after_core_reset();
       apb_check(REG_INTERNAL, 0, "TIMEBASE_INTERNAL after frames around a core reset");
     end
+
+    // A frame on the edge that releases the core reset is not counted
+    core_reset_assert();
+    #(CORE_RESET_CYCLES * core_period);
+    @(negedge clk_core);
+    #1.0;
+    core_reset_release();
+    @(posedge clk_core);
+    frame_force = 1'b1;
+    repeat (20) @(posedge clk_core);
+    after_core_reset();
+    apb_check(REG_INTERNAL, 0, "TIMEBASE_INTERNAL after a frame on the core reset's release");
 
     // Normal operation afterwards
     core_reset(CORE_RESET_CYCLES);
@@ -2201,8 +2217,8 @@ module psd_tb;
     int     first;
     int     wrong;
     repeat (64) @(posedge clk_core);
-    first = frame_index;
-    while (frame_index == first) @(posedge clk_core);
+    first = frames_sent;
+    while (frames_sent == first) @(posedge clk_core);
     count_edges(total, frames * frame_spacing);
     $display("FIGURE idle_gated_edges %0d", total);
     wrong = 0;
