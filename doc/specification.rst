@@ -1290,13 +1290,24 @@ idle            Frames below threshold on every channel. Every root gate must
 pileup          Sixteen triggers in one frame, pile-up with drops, multi-record
                 windows interleaved across partitions, equal stamps, template
                 reads while the engines fit, one pulse in noise giving one
-                record, programmed ``MIN_GRADIENT`` and ``MIN_AMPLITUDE``, two
-                windows whose substitution reaches the ends of its ranges, and
-                a last change at the change limit that drops a column after an
-                earlier drop.
+                record, programmed ``MIN_GRADIENT`` and ``MIN_AMPLITUDE``, four
+                windows in every partition whose substitution reaches the ends
+                of its ranges, and a last change at the change limit that drops
+                a column after an earlier drop. In two of the four a negative
+                loop input meets a large reciprocal mantissa, so that the
+                product's sign bit rests on the last carry of the multiplier.
+                Three pile-ups in every partition hold sums that round
+                differently when a product in the second MAC lane is off by
+                two.
 wide            Bursts of nine to twelve pulses in one channel's window, which
                 take the fit to nine or ten active columns, at the reset
                 ``CHANGE_LIMIT`` and then with ``CHANGE_LIMIT`` programmed to 8.
+                At the reset limit, two windows of arbitrary samples in every
+                partition drop the second candidate of a pair, whose step comes
+                from the second divider. At the limit of 8, pulses above half
+                of ADC full scale in two channels of every partition end on a
+                drop, which interpolates an amplitude above 2048 in the first
+                MAC lane.
 queue           Queue overflow in one partition, with ``DROPPED`` counted, while
                 the other three stay quiet for the whole run.
 backpressure    Link stalled until the readout FIFO holds 255 records, random

@@ -338,10 +338,40 @@ def segment_sixteen(rng):
 # meets a reciprocal mantissa above 24576, so that the product lies near the
 # negative end of the lane's range; in the second a loop input lies between
 # -2^17 and -2^16 before it saturates. Either changes the records when its
-# arithmetic is wrong.
+# arithmetic is wrong. In the third and fourth a loop input between -24576
+# and -16385 meets a mantissa between 24576 and 30719 in the first MAC lane,
+# where the sign of the product rests on the last carry-save level.
 EXTREME_WINDOWS = [
     (529, 1050, [1579, 226, 1579, 1579, 1580, 0, 48, 1424, 2194, 3001, 1121, 2499, 7, 2657, 3666, 516]),
     (2395, 1000, [939, 3037, 1892, 1127, 3975, 1786, 3864, 2630, 904, 3116, 3400, 4094, 4052, 2738, 3267, 811]),
+    (1385, 542, [577, 1139, 1199, 530, 3869, 2964, 876, 247, 197, 1483, 3724, 3413, 15, 3503, 3112, 2253]),
+    (532, 959, [385, 441, 436, 196, 2902, 1166, 903, 889, 834, 3116, 2364, 857, 1184, 1656, 3803, 1170]),
+]
+
+# Windows, found by a search of the model, whose drop takes the second
+# candidate of a pair, the one that the second divider steps; the first two
+# at the reset MIN_GRADIENT, the others at 60
+SECOND_CANDIDATE = [
+    (1097, 283, [754, 558, 175, 41, 2927, 3676, 243, 243, 1751, 2336, 2214, 3926, 3568, 357, 2426, 3051]),
+    (1078, 518, [238, 1444, 664, 890, 3839, 2955, 738, 2374, 247, 2328, 1454, 3273, 1358, 3215, 213, 2445]),
+    (1338, 441, [1455, 1422, 1516, 1261, 1965, 2314, 8, 1835, 2199, 3393, 3788, 159, 2301, 3625, 3185, 2507]),
+    (785, 605, [1040, 988, 1189, 566, 2169, 778, 778, 366, 1419, 1585, 2039, 2453, 2447, 399, 1688, 2408]),
+]
+
+# Pile-ups, found by a search of the model, in which a loop sum rounds
+# differently when a product in the second MAC lane is off by two
+ROUNDING = [
+    [(0.0, 528.0, 0.66), (1.5, 860.0, 0.69), (2.5, 1003.0, 0.59)],
+    [(0.0, 528.0, 0.86), (1.5, 963.0, 0.62), (2.5, 1033.0, 0.32)],
+    [(0.0, 540.0, 0.68), (1.5, 996.0, 0.85), (2.5, 995.0, 0.59)],
+]
+
+# Pulses above half of full scale whose fit ends on a drop at a change limit
+# of eight. The drop interpolates an amplitude above 2048 at an even position,
+# in the first MAC lane, and the records carry it.
+FULL_SCALE = [
+    [(0.0, 2309.0, 1.0), (2.5, 1370.0, 0.92), (5.5, 2203.0, 0.88)],
+    [(0.0, 2373.0, 0.9), (1.5, 2997.0, 0.81), (3.5, 2545.0, 0.78)],
 ]
 
 
@@ -384,9 +414,16 @@ def segment_pileup(rng):
     builder.event(3 * CHANNELS + 12, 100, limit_on_drop(rng))
     builder.event(13, 104, limit_on_drop_shifted(random.Random(13)))
 
-    # Substitution near the ends of its ranges
-    extreme_window(segment, builder, 14, 140, EXTREME_WINDOWS[0])
-    extreme_window(segment, builder, 15, 160, EXTREME_WINDOWS[1])
+    # Rounding of the second lane's sums
+    for partition in range(PARTITIONS):
+        channel = 12 if partition == 0 else 13
+        for trigger, pulses in zip((110, 130, 150), ROUNDING):
+            builder.event(CHANNELS * partition + channel, trigger + partition, pulses)
+
+    # Substitution near the ends of its ranges, in every partition
+    for partition in range(PARTITIONS):
+        for channel, trigger, setting in zip((14, 15, 5, 10), (140, 160, 170, 180), EXTREME_WINDOWS):
+            extreme_window(segment, builder, CHANNELS * partition + channel, trigger + partition, setting)
 
     # A clipped sample, and a long tail that triggers again right after the window
     builder.event(11, 30, [(0.0, 4200.0, 0.5)])
@@ -545,7 +582,7 @@ def segment_lone(rng):
     return segment
 
 
-def segment_wide(rng, change_limit=None, bursts_each=3):
+def segment_wide(rng, change_limit=None, bursts_each=3, full_scale=(), extreme=()):
     # Bursts in every partition; partitions 2 and 3 at a lower MIN_GRADIENT,
     # where more columns enter
     gradient = [fit.DEFAULT_MIN_GRADIENT] * 2 + [60] * 2
@@ -556,16 +593,42 @@ def segment_wide(rng, change_limit=None, bursts_each=3):
             bursts[(partition, number)] = wide_burst(rng, gradient[partition], columns)
     events = [(CHANNELS * partition + 4 * number + partition, 8 + 24 * number + 2 * partition,
                bursts[(partition, number)]) for partition, number in sorted(bursts)]
-    segment = clean(24 * bursts_each + 18, events,
-                    lambda number: wide_burst(rng, gradient[number // bursts_each]),
+
+    # Full-scale windows, which stand as they are
+    events += list(full_scale)
+
+    def redraw(number):
+        if number >= len(bursts):
+            raise RuntimeError("full-scale window of lane %d triggers again" % events[number][0])
+        return wide_burst(rng, gradient[number // bursts_each])
+
+    segment = clean(24 * bursts_each + 18, events, redraw,
                     min_gradient=gradient, change_limit=change_limit)
+
+    # Windows of arbitrary samples, after the search for clean bursts
+    builder = Builder(segment)
+    for lane, trigger, setting in extreme:
+        extreme_window(segment, builder, lane, trigger, setting)
+    segment.events += builder.events
+    segment.windows = None
+
     segment.fit_windows(IMAGE)
+    limit = change_limit[0] if change_limit else fit.DEFAULT_CHANGE_LIMIT
+    full_lanes = [lane for lane, _, _ in full_scale]
+    extreme_lanes = [lane for lane, _, _ in extreme]
     for window in segment.windows:
+        lane = CHANNELS * window.partition + window.channel
+        if lane in extreme_lanes:
+            continue
+        if lane in full_lanes:
+            result = fit_result(window.samples, window.pedestal, gradient[window.partition], limit)
+            if not result["limit"] or result["changes"][-1][0] != "drop" or result["saturated"]:
+                raise RuntimeError("full-scale window of lane %d does not end on a drop at the limit" % lane)
+            continue
         result = fit_result(window.samples, window.pedestal, gradient[window.partition])
         if active_peak(result["changes"]) < 9:
             raise RuntimeError("window of lane %d stays at %d active columns"
-                               % (CHANNELS * window.partition + window.channel,
-                                  active_peak(result["changes"])))
+                               % (lane, active_peak(result["changes"])))
     return segment
 
 
@@ -715,8 +778,16 @@ def main():
         "reset_apb":    [segment_busy(rng), segment_lone(rng), segment_wait(random.Random(7))],
         "reset_all":    [segment_short(rng), segment_burst(rng)],
         "timebase":     [segment_across(rng, 30), segment_across(rng, 30), segment_preset(rng)],
-        "wide":         [segment_wide(random.Random(31)),
-                         segment_wide(random.Random(37), [LIMIT_CHANGES] * PARTITIONS, 1)],
+        "wide":         [segment_wide(random.Random(31),
+                                      extreme=[(CHANNELS * partition + channel, trigger + partition,
+                                                SECOND_CANDIDATE[2 * (partition // 2) + number])
+                                               for partition in range(PARTITIONS)
+                                               for number, (channel, trigger) in enumerate(((14, 40), (15, 60)))]),
+                         segment_wide(random.Random(37), [LIMIT_CHANGES] * PARTITIONS, 1,
+                                      [(CHANNELS * partition + channel, trigger + partition, pulses)
+                                       for partition in range(PARTITIONS)
+                                       for channel, trigger, pulses in ((6, 14, FULL_SCALE[0]),
+                                                                        (11, 22, FULL_SCALE[1]))])],
     }
     for name, segments in runs.items():
         write_run(name, segments)
