@@ -140,6 +140,73 @@ estimate_parasitics -placement
 size_clock_buffers $clock_slew
 
 # ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+
+# clk_core passes the root clock gates and reaches the ingest band, so its
+# registers see about 1 ns more latency than those of clk_fit. Every copy
+# between the clocks would take that as hold padding. The earlier clock's
+# root is delayed by the difference of the median register latencies (slow
+# corner), with a buffer chain at its port.
+proc median_latency {clock} {
+  set latencies [list]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend latencies [latest_rise $pin]
+  }
+  set latencies [lsort -real $latencies]
+  return [lindex $latencies [expr {[llength $latencies] / 2}]]
+}
+
+proc report_median_latency {step} {
+  set core [median_latency clk_core]
+  set fit  [median_latency clk_fit]
+  puts [format "clock balance %s: median latency clk_core %.3f ns, clk_fit %.3f ns, difference %.3f ns" \
+    $step [expr {$core * 1e9}] [expr {$fit * 1e9}] [expr {($core - $fit) * 1e9}]]
+  return [list $core $fit]
+}
+
+estimate_parasitics -placement
+lassign [report_median_latency "before"] core_latency fit_latency
+set early [expr {$core_latency < $fit_latency ? "clk_core" : "clk_fit"}]
+set gap [expr {abs($core_latency - $fit_latency)}]
+
+set port [$block findBTerm $early]
+set port_net [$port getNet]
+set root_pin [sta_pin [lindex [$port_net getITerms] 0]]
+set base [latest_rise $root_pin]
+
+set dbu [$block getDbUnitsPerMicron]
+set core_area [$block getCoreArea]
+set port_box [$port getBBox]
+set chain_x [expr {min(max([$port_box xCenter], [$core_area xMin]), [$core_area xMax]) / double($dbu)}]
+set chain_y [expr {min(max([$port_box yCenter], [$core_area yMin]), [$core_area yMax]) / double($dbu)}]
+
+# Stage delay is measured on the first buffer, and the chain is topped up
+# until the median gap is within half a stage
+set chain 0
+set added 0.0
+set stage 0.0
+while {$chain < 40} {
+  set needed [expr {$stage > 0 ? int(round(($gap - $added) / $stage)) : 1}]
+  if {$needed < 1} break
+  for {set i 0} {$i < $needed} {incr i} {
+    set loads [lmap iterm [$port_net getITerms] {sta_pin $iterm}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $chain_x $chain_y] \
+      -buffer_name ${early}_delay_$chain -net_name ${early}_delay_net_$chain
+    set buffer [[lindex [$port_net getITerms] 0] getInst]
+    [[$buffer getFirstOutput] getNet] setSigType CLOCK
+    incr chain
+  }
+  estimate_parasitics -placement
+  set now [expr {[latest_rise $root_pin] - $base}]
+  set stage [expr {($now - $added) / $needed}]
+  set added $now
+}
+puts [format "clock balance: %d buffers ahead of the %s tree, %.3f ns added" $chain $early [expr {$added * 1e9}]]
+report_median_latency "after"
+
+# ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------
 
@@ -178,6 +245,8 @@ estimate_parasitics -placement
 # Endpoints that it leaves get a delay cell in front of their own pin.
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.05 -verbose
 repair_hold_at_capture 0.10 0.05
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
 detailed_placement
 optimize_mirroring
 check_placement -verbose
