@@ -188,3 +188,34 @@ clocks then missed hold by up to the difference, and the hold buffers, in
 fences at 74%, pushed the placement apart. The two trees must be balanced
 inside the partition before repair, and no routed database of the batch
 exists yet.
+
+The tree stage was run again on the same placement with the two trees
+balanced (R11c, 5 threads, 13 minutes): a chain of seven ``sg13g2_buf_4``
+ahead of the ``clk_fit`` tree brought the median register latencies from
+2.862 and 1.957 ns to 2.862 and 2.853 ns. The table below compares it with
+R11.
+
+===========================================  =====================  =====================
+Item                                         R11                    R11c, balanced
+===========================================  =====================  =====================
+Hold endpoints, worst, total before repair   854, -1.074, -213.8    1,071, -0.346, -109.9
+Hold buffers                                 1,322                  1,303
+Setup after setup repair                     -0.607, -75.6          -0.591, -75.1
+Legalization, largest move                   262 um                 220 um
+Setup after legalization                     -4.394, -500.4         -4.836, -416.5
+Hold after legalization                      +0.080                 -0.040
+===========================================  =====================  =====================
+
+Balancing halved the hold shortfall but not the number of endpoints. A copy
+between the two clocks has almost no logic, and every one carries the
+0.30 ns allowance between the clock pins (0.35 ns of hold uncertainty in
+all) and the 0.10 ns repair margin, in both directions, so no offset
+between the trees clears both. The collapse after legalization is the
+placement's: some 1,300 hold buffers added to fences at 74% spread the
+engine's cells (wire length up 17%), and its worst path became a counter
+carry (``u_active_set/phase[2]`` to ``fit_cycles[14]``, -4.854 ns) that was
+near -0.59 ns before. A second repair and legalization did not converge
+(-1.286 ns, then -2.515 ns). What follows is to derive the allowance between
+the two clock pins from the trunks' measured delays (the flat script
+measured them within 0.102 ns), to reserve room for the hold cells beside
+the copies, and to legalize them locally.

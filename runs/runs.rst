@@ -40,5 +40,6 @@ R11a   psd_fit    trial global route   --        --         --      8,006     --
 R11    psd_fit    detailed placement   -1.346    -138.3     --      --        --    981,812    r11_closure_batch.rst
 R11    psd_fit    clock tree           -4.394    -500.4     +0.080  --        --    1,112,808  r11_closure_batch.rst
 R11    psd_fit    global route         --        --         --      stopped   --    --         r11_closure_batch.rst
+R11c   psd_fit    clock tree           -4.836    -416.5     -0.040  --        --    1,112,572  r11_closure_batch.rst
 R11b   psd_top    rerouted (R10 db)    --        --         --      0         4     --         r11_closure_batch.rst
 =====  =========  ===================  ========  =========  ======  ========  ====  =========  =========================
