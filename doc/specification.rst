@@ -83,7 +83,7 @@ Fit time                        900 cycles at two lanes for a fit that ends with
                                 to three pulses, scaling as 1800 / ``MAC_LANES``
 Idle standard-cell power        At most 15% of the sustained workload's, with frames
                                 still arriving below threshold
-Partition utilization           52% at the start
+Partition utilization           52% at the start (planned)
 Channels between partitions     At most 40 um, plain (no cells)
 Signal layers                   Metal1 to Metal5
 Supply layers                   Metal5 and TopMetal1, with TopMetal2 left to the
@@ -1020,7 +1020,11 @@ the estimate and mostly in ``fit_active_set``. For that area the rule gives
 703,688 um2 of cells with scan flip-flops and 241,677 um2 of SRAMs, for which
 the rule gives 1,044 um by 1,769.04 um (117 steps of 15.12 um). The RTL is
 frozen at that synthesis, so this is the partition's outline from RTL freeze
-on (``make fit-floorplan`` writes it to ``outline.tcl``).
+on. The floorplan takes it as fixed figures and no longer applies the rule,
+and ``make fit-floorplan`` writes the starting utilization that results to
+``outline.tcl``. The changes after the first full pass (the design review,
+section 5) brought the partition to 897,932 um2 of cells with scan
+flip-flops, so the starting utilization in this outline is 62.2% (run R11).
 
 8.2 Partition placement
 -----------------------
