@@ -59,15 +59,16 @@ proc add_ahead {name master iterms} {
   return $inst
 }
 
-# The merge and FIFO write gate drives the largest gated tree, whose local
-# gates add a level, so it lies well behind the other core registers. It
-# keeps the leaf net to itself, and the rest of the core registers hang on
-# a buffer of their own, so that each side can be delayed to the
-# partitions' latency alone.
+# The merge and FIFO write gate and the core gate of the top's own
+# registers drive the largest gated trees, whose local gates add a level,
+# so they lie well behind the registers on the free clock. Both gates keep
+# the leaf net to themselves, and the free registers hang on a buffer of
+# their own, so that each group can be delayed on its own.
 set leaf_net   [[$core_leaf findITerm X] getNet]
 set merge_gate [$block findInst u_clocks/u_gate_merge/u_gate]
+set core_gate  [$block findInst u_clocks/u_gate_core/u_gate]
 set loads [lmap iterm [$leaf_net getITerms] {
-  if {![$iterm isInputSignal] || [$iterm getInst] eq $merge_gate} continue
+  if {![$iterm isInputSignal] || [$iterm getInst] in [list $merge_gate $core_gate]} continue
   set iterm
 }]
 set core_rest [add_ahead clock_core_rest sg13g2_buf_16 $loads]
@@ -75,12 +76,13 @@ set core_rest [add_ahead clock_core_rest sg13g2_buf_16 $loads]
 # Every net below the leaf and the clk_link and clk_apb ports, through the
 # root and local clock gates. The tree builder buffers only the nets that
 # it is given, so each gated net is listed. The core registers are kept in
-# two groups, behind the merge gate and the rest, without the SRAMs, whose
-# clocks are not balanced to the registers.
+# three groups, behind the merge gate, behind the core gate and the rest,
+# without the SRAMs, whose clocks are not balanced to the registers.
 set own_nets [list]
 set pending [list [list $leaf_net ""] \
   [list [[$block findBTerm clk_link] getNet] ""] [list [[$block findBTerm clk_apb] getNet] ""]]
 dict set core_sinks merge {}
+dict set core_sinks gated {}
 dict set core_sinks rest  {}
 while {[llength $pending] > 0} {
   lassign [lindex $pending 0] net group
@@ -93,6 +95,8 @@ while {[llength $pending] > 0} {
     set output [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
     if {$inst eq $merge_gate} {
       lappend pending [list [$output getNet] merge]
+    } elseif {$inst eq $core_gate} {
+      lappend pending [list [$output getNet] gated]
     } elseif {$inst eq $core_rest} {
       lappend pending [list [$output getNet] rest]
     } elseif {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
@@ -103,7 +107,8 @@ while {[llength $pending] > 0} {
   }
 }
 puts "own clock nets: [llength $own_nets], core registers: behind the merge gate\
-  [llength [dict get $core_sinks merge]], the rest [llength [dict get $core_sinks rest]]"
+  [llength [dict get $core_sinks merge]], behind the core gate [llength [dict get $core_sinks gated]],\
+  the rest [llength [dict get $core_sinks rest]]"
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -303,7 +308,13 @@ set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 set targets [lmap scene {slow fast} {middle $ranges($scene)}]
 set delays 0
-foreach group {rest merge} entry [list [$core_rest findITerm A] [$merge_gate findITerm CLK]] {
+foreach group {gated merge rest} \
+    entry [list [$core_gate findITerm CLK] [$merge_gate findITerm CLK] [$core_rest findITerm A]] {
+  # The free registers trade data mostly with those behind the core gate,
+  # so they are delayed to that group's middle, not to the partitions'
+  if {$group eq "rest"} {
+    set targets [group_latency [dict get $core_sinks gated]]
+  }
   set sinks [dict get $core_sinks $group]
   set start [group_latency $sinks]
 
@@ -366,7 +377,7 @@ foreach group {rest merge} entry [list [$core_rest findITerm A] [$merge_gate fin
     set miss $next
     incr buffers
   }
-  puts [format "balance: %s registers %s ns, partitions %s ns; %d delay cells and %d buffers give %s ns" \
+  puts [format "balance: %s registers %s ns, target %s ns; %d delay cells and %d buffers give %s ns" \
     $group [lmap value $start {format %.3f $value}] [lmap value $targets {format %.3f $value}] \
     $cells $buffers [lmap value [group_latency $sinks] {format %.3f $value}]]
 }
@@ -417,7 +428,7 @@ foreach scene {slow fast} {
   set all $ranges($scene)
   puts $file [format "%-5s partition registers              %6.3f %6.3f %6.3f ns" $scene \
     [tcl::mathfunc::min {*}$all] [middle $all] [tcl::mathfunc::max {*}$all]]
-  foreach group {rest merge} {
+  foreach group {gated merge rest} {
     set arrivals [lmap sink [dict get $core_sinks $group] {pin_arrival $sink $scene}]
     puts $file [format "%-5s core registers, %-5s          %6.3f %6.3f %6.3f ns" $scene $group \
       [tcl::mathfunc::min {*}$arrivals] [middle $arrivals] [tcl::mathfunc::max {*}$arrivals]]

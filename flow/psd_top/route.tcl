@@ -369,15 +369,18 @@ foreach net [$block getNets] {
 }
 
 # A window on Metal2 runs one track wide and on Metal3 one track tall, each
-# long enough for the landing's patch for minimum area. A partition's two
-# clock pins stand on neighbouring Metal2 tracks, where two Metal3 landings
-# side by side fall 0.02 um short of the spacing. So the west pin's stub ends
-# on the first Metal3 track past the edge and the east pin's on the second,
-# and each Metal3 window opens only away from the other pin, so that neither
-# net lands on the other's track.
+# long enough for the landing's patch for minimum area. A partition pin's
+# stub ends on the first Metal3 track past the edge on which the stack's
+# Metal4 landing, 0.145 um either side of its track, keeps the trunk spacing
+# from the partition's Metal4 obstruction. On the track next to the edge it
+# stood 0.275 um off, one violation at each partition's clk_core (run R10).
+# A partition's two clock pins stand four Metal2 places apart, so both
+# stubs end on that track, and each Metal3 window opens away from the other
+# pin.
 set pad  [um_to_dbu 0.32]
 set run  [um_to_dbu 0.93]
 set row  [um_to_dbu $::rules_track_y_pitch]
+set stub_track [expr {int(ceil(([dict get $::rules_trunk_spacing Metal4] + 0.145) / $::rules_track_y_pitch))}]
 set metal2_windows {}
 set metal3_windows {}
 
@@ -406,9 +409,12 @@ set inner [um_to_dbu 0.36]
 dict for {inst pins} $partition_pins {
   set edge [[$inst getBBox] yMax]
   lassign [lsort -integer -index 0 $pins] west east
-  foreach pin [list $west $east] track {1 2} left [list $run $inner] right [list $inner $run] {
+  if {[lindex $east 0] - [lindex $west 0] < 2 * $run} {
+    error "clock pins of [$inst getName] stand too close for both stubs on one Metal3 track"
+  }
+  foreach pin [list $west $east] left [list $run $inner] right [list $inner $run] {
     lassign $pin x bottom
-    set y [expr {$edge + $track * $row}]
+    set y [expr {$edge + $stub_track * $row}]
     lappend metal2_windows [list [expr {$x - $pad}] $bottom [expr {$x + $pad}] [expr {$y + $run}]]
     lappend metal3_windows [list [expr {$x - $left}] [expr {$y - $pad}] [expr {$x + $right}] [expr {$y + $pad}]]
   }
