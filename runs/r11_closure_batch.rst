@@ -219,3 +219,45 @@ near -0.59 ns before. A second repair and legalization did not converge
 the two clock pins from the trunks' measured delays (the flat script
 measured them within 0.102 ns), to reserve room for the hold cells beside
 the copies, and to legalize them locally.
+
+Top on the batch's RTL and the placed partition (R12)
+-----------------------------------------------------
+
+The top was run on the batch's top RTL with the partition's placed views of
+R11 (by hand, 3 threads, the stages of ``flow/psd_top``), to judge the merge
+path, the tree groups and the trunks before the partition is routed. The
+table below gives its stages.
+
+=================  ==============================================================
+Stage              Result
+=================  ==============================================================
+Floorplan          4,384.80 x 2,192.40 um, seven root gates
+Trunk              worst ``clk_fit`` less ``clk_core`` pin arrival 0.064 ns
+Tree               318 registers behind the new core gate, 1,849 behind the merge
+                   gate, 59 on the free clock; functional setup +0.181 ns, hold
+                   +0.044 ns (estimates)
+Global route       no overflow; functional setup -0.054 ns on ``u_merge`` order
+                   and pick registers (the R10 path through the FIFO level is
+                   gone), hold +0.086 ns at fast (estimates)
+Trunk route        20, then 4, then 0 violations
+Detailed route     9,431 violations in the first pass (R10: 8,109), stopped in
+                   the second for time
+=================  ==============================================================
+
+Three faults of the top flow showed on the way and were fixed. The placed
+view carries the partition's unbuffered clock nets (4.9 pF on ``clk_fit``),
+so the trunk to ``clk_fit`` arrived 5.4 ns late; placed views now take their
+clock pin loads from the routed view. The new core gate sat under the buffer
+of the free core registers, which put its registers 1.2 ns behind them and
+missed its enable by 0.29 ns; it now takes the leaf net as a group of its
+own. The four trunk violations of R11b were the ``clk_core`` stub ending on
+the first Metal3 track, 0.275 um from the partition's Metal4 obstruction;
+the stubs now end on the first track at trunk spacing, and the flow stops if
+the two clock pins stand too close for that.
+
+The track report on the trunks alone counts 104 segments off Metal4 and
+Metal5, Metal3 jogs of 0.48 um inside the via stacks at the root gates, the
+branch buffers and the partition stubs. The placed view's reset pin carries
+setup arcs of 6.4 ns (0.17 ns in the routed view), so ``rst_core_n`` into
+the partitions reads -2.54 ns on it; no figure of this run is a sign-off
+figure.

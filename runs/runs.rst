@@ -42,4 +42,5 @@ R11    psd_fit    clock tree           -4.394    -500.4     +0.080  --        --
 R11    psd_fit    global route         --        --         --      stopped   --    --         r11_closure_batch.rst
 R11c   psd_fit    clock tree           -4.836    -416.5     -0.040  --        --    1,112,572  r11_closure_batch.rst
 R11b   psd_top    rerouted (R10 db)    --        --         --      0         4     --         r11_closure_batch.rst
+R12    psd_top    global route         -0.054    --         +0.086  0         --    --         r11_closure_batch.rst
 =====  =========  ===================  ========  =========  ======  ========  ====  =========  =========================
