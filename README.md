@@ -65,7 +65,7 @@ made it. Rows that name R05 or R10 measure the RTL before the batch.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | Batch: -4.394 ns at the tree stage (estimate, after hold buffers were legalized; -0.607 ns before them). Before the batch: `psd_fit` -1.208 ns, `psd_top` -0.568 ns | R11 tree stage; sign-off R05 and R10 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | Batch: `psd_fit` -4.394 ns at the tree stage (estimate, after hold buffers were legalized; -0.607 ns before them); `psd_top` -0.054 ns at global route on the placed partition (estimate). Before the batch: `psd_fit` -1.208 ns, `psd_top` -0.568 ns | R11 and R12; sign-off R05 and R10 |
 | Hold, every corner | >= 0 | Batch: +0.080 ns at the tree stage (estimate). Before: `psd_fit` -0.004 ns, `psd_top` +0.098 ns | R11; sign-off R05 and R10 |
 | Fit time, two lanes | <= 900 cycles | 897 cycles per fit at saturation (bench); the named worst case 896 with up to four negative amplitudes in its drop, 906 with five or six; fits of more than eight changes up to 1,316 (a miss, listed) | bench `test=workload`; `python3 model/fit.py --worst-case` |
 | Active columns in the factor | 16 | 16 (engine regression, windows to 16 columns) | `tests/engine/regress.sh`, bench `test=wide` |
@@ -77,7 +77,7 @@ made it. Rows that name R05 or R10 measure the RTL before the batch.
 | Insertion delay to any flop, both levels flat | <= 5.1 ns | 3.230 ns at slow (R10); 2.893 ns after the top's tree was balanced to the partition's real latency | `scripts/clock_flat.tcl`, R10 and R11b |
 | Skew, both levels flat | <= 0.7 ns | 0.945 ns at slow (R10); 0.629, 0.469 and 0.419 ns at slow, typ and fast after that change | same |
 | clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | 0.086 ns (R10); 0.102 ns at `u_fit2` (R11b, a miss) | same |
-| Trunk rule (Metal4/Metal5, double spacing, reserved tracks) | 0 shapes, 0 faults | partition: 0 and 0 (R05); top: 76 trunk segments off Metal4/Metal5 as now counted (R11b; 122 on R10) | `scripts/track_report.tcl` |
+| Trunk rule (Metal4/Metal5, double spacing, reserved tracks) | 0 shapes, 0 faults | partition: 0 and 0 (R05); top: 76 trunk segments off Metal4/Metal5 as now counted (R11b; 122 on R10), 104 on the batch's trunk-only route (R12) | `scripts/track_report.tcl` |
 | TopMetal2 in the GDS | none | none at either level | `scripts/gds_check.py`, R05 and R10 |
 | Scan chains flushed | every chain | partition: 4 chains, 6,510 flops; top: 19 chains, 28,529 scan flops across both levels | `scripts/scan_shift.tcl`, R05 and R10 |
 | Idle power | <= 15% of workload | 26.4% before the batch (a miss); the batch's gates are estimated at about 10% from the measured breakdown, with no routed netlist yet | `scripts/idle_power.tcl`, R05 and R10; record R11 |
@@ -138,9 +138,10 @@ are:
 - Fit time: a three-pulse fit that makes more than eight changes can take up
   to 1,316 cycles at the reset `CHANGE_LIMIT` of 16, and the named worst
   case takes 906 cycles with five or six negative amplitudes in its drop.
-- The top's trunks: 76 segments off Metal4 and Metal5 after the trunks were
-  routed first (R11b); the partitions' clock pins now stand four places
-  apart for them, untried. The flat clock pin difference reads 0.102 ns at
+- The top's trunks: the trunk-only route is now clean (R12), but the track
+  report counts 104 segments off Metal4 and Metal5, Metal3 jogs of 0.48 um
+  inside the via stacks at the root gates, branch buffers and partition
+  stubs. The batch's top was not routed in full. The flat clock pin difference reads 0.102 ns at
   `u_fit2` after the top's tree was balanced to the partition's latency.
 - The partition is about three times the planned 18,000 cells, and its
   starting utilization is 62.2% against the planned 52% in the frozen
