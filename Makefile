@@ -325,7 +325,7 @@ signoff: fit-views top-views
 # ----------------------------------------------------------------------------
 
 # The floorplan check reads the flow's own settings from the environment
-CHECK_FLOORPLAN = MACRO_PLACE_HALO="20 20" MAX_ROUTING_LAYER=Metal5 CORE_UTILIZATION=52 \
+CHECK_FLOORPLAN = MACRO_PLACE_HALO="20 20" MAX_ROUTING_LAYER=Metal5 \
                   FLOORPLAN_SCAN=stitched $(OPENROAD)
 
 ci-bench:

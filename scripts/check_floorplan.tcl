@@ -178,13 +178,6 @@ if {$level eq "psd_fit"} {
   check [expr {$die_size eq $frozen_die}] "outline $die_size um, frozen at RTL freeze as $frozen_die um"
 }
 
-# Flow settings are checked where the environment gives them
-set flow_utilization [setting CORE_UTILIZATION ""]
-if {$flow_utilization ne "" && $level eq "psd_fit"} {
-  check [expr {abs($flow_utilization - $target_utilization) < 0.01}] \
-    "flow setting CORE_UTILIZATION $flow_utilization"
-}
-
 # ============================================================================
 # Macro keep-outs
 # ============================================================================

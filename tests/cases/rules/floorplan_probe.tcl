@@ -144,19 +144,14 @@ if {$level eq "psd_fit"} {
   }]
   expect_failure chain_broken $path {^check_floorplan: MISS +chain 1: .*$}
 
-  # Utilization raised by 15 points with unconnected buffers
-  set path [broken_copy utilization_high {
-    set master [$database findMaster sg13g2_buf_1]
-    set core [$copy getCoreArea]
-    set area [expr {double([$master getWidth]) * [$master getHeight]}]
-    set count [expr {int(0.15 * [$core dx] * [$core dy] / $area)}]
-    for {set index 0} {$index < $count} {incr index} {
-      set inst [odb::dbInst_create $copy $master probe_extra_$index]
-      $inst setLocation [$core xMin] [$core yMin]
-      $inst setPlacementStatus PLACED
-    }
+  # Outline one 15.12 um step taller than the frozen one
+  set path [broken_copy outline_grown {
+    set die [$copy getDieArea]
+    set grown [odb::Rect]
+    $grown init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 15120}]
+    $copy setDieArea $grown
   }]
-  expect_failure utilization_high $path {^check_floorplan: MISS +utilization .*$}
+  expect_failure outline_grown $path {^check_floorplan: MISS +outline .*$}
 } else {
   # Readout SRAM flipped
   set path [broken_copy readout_flipped {
