@@ -83,7 +83,7 @@ made it. Rows that name R05 or R10 measure the RTL before the batch.
 | Idle power | <= 15% of workload | 26.4% before the batch (a miss); the batch's gates are estimated at about 10% from the measured breakdown, with no routed netlist yet | `scripts/idle_power.tcl`, R05 and R10; record R11 |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.117%, top 0.136% | sign-off, R05 and R10 |
 | Testbench | every run passes | 12 runs at each level pass on the batch's RTL; RTL probes (`make ci-probes`) pass; gate-level 22 of 22 before the batch | sign-off `bench`, `gatesim` (R05, R10) |
-| Coverage | 90% of lines and branches | 98.2% of lines, 96.2% of branches (`psd_fit`) | sign-off `coverage`, `make ci-bench` |
+| Coverage | 90% of lines and branches | `psd_fit` 98.2% of lines and 96.2% of branches; `psd_top` 98.5% and 96.8% | sign-off `coverage`, `make ci-bench` |
 | Mutants | 85% of 30, 70% of 20 | `psd_fit` 26 of 30 and 15 of 20; `psd_top` 22 of 30 (a miss, listed) and 14 of 20 | sign-off `mutants`, `make ci-bench` |
 
 ## Building and testing
