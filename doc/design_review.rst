@@ -330,7 +330,7 @@ RTL was written. The table below gives the changes and the review's findings.
        credits are counted as sent on ``clk_fit`` and returned on
        ``clk_core`` (specification, sections 2 and 2.8).
      - Testbench runs ``workload``, ``backpressure``, ``apb`` and the reset
-       runs, and partition sign-off ``slack`` and ``crossings``
+       runs, and partition sign-off ``slack`` and ``crossings`` (planned)
    * - 2
      - Top sign-off of run R10 missed setup by 0.568 ns from the readout
        FIFO's write count through the level subtraction, the room compare,
@@ -340,8 +340,9 @@ RTL was written. The table below gives the changes and the review's findings.
        the merge's two output stages stay below 255, so the FIFO holds at
        most 255 records and the compare is off the pop path
        (specification, section 3.2).
-     - Testbench run ``backpressure`` (the level stops at 255), and top
-       sign-off ``slack``
+     - Testbench run ``backpressure`` (the level stops at 255), the readout
+       FIFO monitor of ``make ci-probes``, and top sign-off ``slack``
+       (planned)
    * - 3
      - The requirements hold the factor for up to 16 active columns in the
        64x64 SRAM, and the design held eight (section 4, change 5).
@@ -411,8 +412,9 @@ RTL was written. The table below gives the changes and the review's findings.
        root gate, each opened only for a frame's processing, queue writes,
        control accesses, records and credits (specification, sections 3.6
        and 6).
-     - ``scripts/idle_power.tcl`` on both levels' routed netlists, and
-       testbench runs ``idle``, ``queue`` and ``apb``
+     - ``scripts/idle_power.tcl`` on both levels' routed netlists (planned),
+       the gate edge counts of ``make ci-probes``, and testbench runs
+       ``idle``, ``queue`` and ``apb``
    * - 10
      - Review of change 9: a ``THRESHOLD`` write between a frame's check and
        slot 15 lets channel 15 trigger in slot 15. The next frame's check
@@ -448,4 +450,5 @@ RTL was written. The table below gives the changes and the review's findings.
      - Synthesis keeps registers as written: FSM extraction is off and every
        register carries a keep attribute.
      - Sign-off ``rtl``: 6,570 of 6,570 registers proved on the
-       resynthesized netlist
+       resynthesized netlist of the RTL before the batch; on the batch's
+       netlist planned
