@@ -109,8 +109,9 @@ ECO stage on the routed partition
 ``flow/psd_fit/eco.tcl`` repairs the routed database with the sign-off's
 parasitics (extracted in a session of its own, ``extract.tcl``), sizing and
 buffering with an incremental route and no new placement. Run on the routed
-database of R05 (2 threads, 54 minutes) it gave the results below; the
-figures before equal the sign-off's.
+database of R05 (2 threads, 54 minutes) it gave the results below. The
+figures before come from the stage's own extraction, and the sign-off read
+-43.6 ns of TNS and -0.004 ns of hold on the same database.
 
 ====================  =====================  =====================
 Item                  R05 routed             After the ECO

@@ -39,7 +39,7 @@ proc need_file {path} {
 # The specification's insertion and skew limits for clk_core, and the
 # imbalance between a partition's two clock pins that the partition's SDC
 # allows for. A partition alone is held to its share of the insertion delay
-# (architecture, section 6) instead.
+# (specification, section 6.4) instead.
 set latency_limit       5.1
 set skew_limit          0.7
 set pin_limit           0.10

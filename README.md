@@ -69,7 +69,7 @@ made it. Rows that name R05 or R10 measure the RTL before the batch.
 | Hold, every corner | >= 0 | Batch: +0.080 ns at the tree stage (estimate). Before: `psd_fit` -0.004 ns, `psd_top` +0.098 ns | R11; sign-off R05 and R10 |
 | Fit time, two lanes | <= 900 cycles | 897 cycles per fit at saturation (bench); the named worst case 896 with up to four negative amplitudes in its drop, 906 with five or six; fits of more than eight changes up to 1,316 (a miss, listed) | bench `test=workload`; `python3 model/fit.py --worst-case` |
 | Active columns in the factor | 16 | 16 (engine regression, windows to 16 columns) | `tests/engine/regress.sh`, bench `test=wide` |
-| Cells per partition | 18,000 planned, 54,000 sign-off bar | 50,060 cells in synthesis, SRAMs included (35,501 logic cells before the batch) | synthesis of the batch; sign-off R05 |
+| Cells per partition | 18,000 planned, 54,000 sign-off bar | 50,060 cells in synthesis, SRAMs included (35,498 logic cells before the batch) | synthesis of the batch; sign-off R05 |
 | Top's own cells | 10,000 planned | 9,661 cells in synthesis (8,994 logic cells before the batch) | synthesis of the batch; sign-off R10 |
 | Partition outline | 1,044 x 1,769.04 um, frozen | 1,044 x 1,769.04 um; starting utilization 62.2% (51.6% before the batch), 67% after placement | `make fit-floorplan`, R11 |
 | Channels between partitions | <= 40 um | 36 um | `make top-floorplan` |
