@@ -1,155 +1,546 @@
 .. ===========================================================================
 .. integration.rst
-.. Hand-off views and chip integration rules
+.. Placement, supply, clocks, timing and hand-off for the chip
 .. ===========================================================================
 
 ==============================
 PSD back end: integration
 ==============================
 
-1 Hand-off
-==========
+1 Design
+========
 
-The block is delivered as the hardened top ``psd_top``, which holds four
-placed copies of the hardened partition ``psd_fit``. The chip places
-``psd_top`` as one hard macro between the converter array to its south and the
-serializer and pads to its north. Every view is built by make from a clean
-checkout with the installed tools. The partition's views are written under
-``build/flow/psd_fit`` and the top's under ``build/flow/psd_top`` with the same
-names. The table below lists the views of a level, the make targets that
-build them, and which of them exist (runs R05 and R10).
+The PSD back end is the digital back end of a 64-channel crystal calorimeter
+readout chip on IHP SG13G2 at 133 MHz. It is delivered to the chip as one
+hardened macro, ``psd_top``. The macro holds four placed copies of the
+hardened partition ``psd_fit`` (``u_fit0`` to ``u_fit3``, 16 channels each),
+the time base, the time-ordered merge, the readout FIFO, the link and the APB3
+register block. The chip places it between the converter array to its south
+and the serializer and pads to its north. The ports, registers, records and
+resets seen from outside are given in the interface, and the design in the
+specification. This document gives what the chip needs to place, supply,
+clock, time and check the block.
 
-==========  ======================================  ===============  ==========================
-View        File                                    Make target      Status
-==========  ======================================  ===============  ==========================
-GDS         ``final.gds``, SRAMs merged in          ``fit-finish``,  both levels
-                                                    ``top-finish``
-LEF         ``psd_fit.lef`` (``psd_top.lef``), the  ``fit-views``,   both levels
-            abstract with the reserved tracks and   ``top-views``
-            the TopMetal1 supply straps
-Liberty     ``psd_fit_slow.lib``, ``_typ``,         ``fit-views``,   both levels, written in
-            ``_fast`` (``psd_top_*.lib``)           ``top-views``    the functional state of
-                                                                     ``scan_mode``; the top's
-                                                                     arcs count the driving
-                                                                     cell on its clock inputs
-Netlist     ``final.v`` for simulation, and         ``fit-views``,   both levels
-            ``final_pg.v`` with supplies for LVS    ``top-views``
-SPEF        ``final_slow.spef``, ``_typ``,          ``fit-views``,   both levels
-            ``_fast``                               ``top-views``
-SDC         ``constraints/psd_fit_func.sdc`` and    in the           in place
-            ``psd_fit_shift.sdc`` (``psd_top_*``)   repository
-==========  ======================================  ===============  ==========================
+The RTL is frozen with the batch of changes that followed the first full pass
+(the design review, section 5). No routed database of that RTL exists yet.
+The routed and signed-off databases, run R05 for ``psd_fit`` and run R10 for
+``psd_top``, were built from the RTL before the batch, and the block is not
+signed off. Every figure measured on a layout is given once, in section 11,
+with the run that gave it and the RTL that it measures.
 
-The top's targets follow the partition's, because the top reads the
-partition's abstract, Liberty and GDS. The rule script, which writes the three
-manufacturability rules of the specification, section 10, from the installed
-kit, and the track report of section 8 below are handed over with the views.
+2 Outline and placement
+=======================
 
-2 Placement and orientation
-===========================
+``psd_top`` is a 2:1 rectangle whose outline was fixed at RTL freeze (the
+specification, section 8.4). The chip places it R0, with the converters
+abutting its south edge. The table below gives the outline and the parts
+inside it, in um from the block's origin at its south-west corner.
 
-``psd_top`` is placed R0. The table below gives the side of each group of
-ports (the interface, section 2).
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Outline                        4,384.80 x 2,192.40 um
+Partitions                     Four of 1,044 x 1,769.04 um, all R0, in a row
+                               with ``u_fit0`` at the west
+Partition origins              x = 50.40 + 1,080p um, y = 20.16 um for
+                               ``u_fitp``
+Channels between partitions    36 um, free of cells
+East and west margins          50.40 um
+South band                     20.16 um, the ADC port buffers
+North strip                    403.20 um, the two readout SRAMs, the merge
+                               and FIFO logic, and the APB block at the west
+                               end
+Trunk root                     Midway between the outermost partition clock
+                               pins, east of the die centre, between the two
+                               readout SRAMs
+=============================  ==============================================
 
-==========  ==================================================================
-Edge        Ports
-==========  ==================================================================
-South       ``adc0_*`` to ``adc3_*``, each partition's 192 data pins and strobe
-            under that partition's 16 converters, which abut the block
-North       ``link_*``, ``clk_link``, ``rst_link_n``, ``clk_core`` and
-            ``rst_core_n`` at the trunk root, between the two readout SRAMs
-West        ``apb_*``, ``clk_apb``, ``rst_apb_n`` and ``scan_*``
-==========  ==================================================================
+The block's routing tracks start at its origin, 0.48 um apart in x on Metal2
+and Metal4 and 0.42 um apart in y on Metal1, Metal3 and Metal5, as in the
+kit's LEF. The chip places the origin on a multiple of 0.48 um in x and of
+0.42 um in y from its own track origin, so that the pins and the reserved
+Metal5 tracks of section 5 lie on the chip's tracks.
 
-Inside the top the four partitions are placed R0 in a row, ``u_fit0`` at the
-west, with plain channels of 36 um between them. The outline follows the
-rule of the specification, section 8.4, and is a planning estimate until it
-is fixed at RTL freeze.
+3 Pins
+======
 
-3 Supply connection
-===================
+The signal pins are on the south, north and west edges, grouped by interface
+as in the table below. The east edge has no pins. The exact pin shapes are
+those of the abstract.
+
+=============  ============================  =====  ==========  ==========================================
+Interface      Ports                         Edge   Layer       Position
+=============  ============================  =====  ==========  ==========================================
+ADC frames     ``adc0_data`` to              south  Metal2      In line with the partition pin that each
+               ``adc3_data``,                                   feeds. Partition p's 193 pins are spread
+               ``adc0_valid`` to                                over its width in bit order, channel 0 at
+               ``adc3_valid``                                   the west and the strobe in the middle
+Core clock     ``clk_core``                  north  Metal4      On the trunk root, between the two
+                                                                readout SRAMs
+Readout link   ``link_*``, ``clk_link``,     north  Metal2 or   In the 60 um gap between the readout
+               ``rst_link_n``                       Metal4      SRAMs, centred on the trunk root
+Core reset     ``rst_core_n``                north  Metal2 or   In the same gap
+                                                    Metal4
+APB            ``apb_*``, ``clk_apb``,       west   Metal3      Beside the north strip, from 20 um above
+               ``rst_apb_n``                                    the partitions to the north-west corner
+Scan           ``scan_en``, ``scan_mode``,   west   Metal3      Beside the north strip, with the APB pins
+               ``scan_in``, ``scan_out``
+Supply         ``VDD``, ``VSS``              --     TopMetal1   Straps over the full height (section 4)
+=============  ============================  =====  ==========  ==========================================
+
+Each ADC pin lies under the converter channel that drives it, so the frame
+bus runs straight north into its partition and crosses no other.
+
+4 Supply
+========
+
+4.1 TopMetal1 straps
+--------------------
 
 The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its
-TopMetal1 straps, which run north-south over the whole outline. The partitions'
-straps lie exactly under the top's, so every strap is a pin of the top.
-TopMetal2 is left to the chip, which draws its TopMetal2 supply lines across
-the block and connects them to every TopMetal1 strap with TopVia2. Where two
-TopMetal2 lines are wider than 5 um and run side by side for more than 50 um,
-the chip keeps 5 um between them (the kit's rule TM2.bR), in straps and rings
-too.
+TopMetal1 straps, which run north-south over the full height of the outline.
+The partitions stand a whole number of strap periods apart, so the top's
+straps lie exactly over the partitions' own and every strap is a pin of the
+top. The table below gives the straps.
 
-The block's static drop is within 3% of the supply on each rail, measured
-from its TopMetal1 straps, 2.0% inside a partition and 1.0% in the top. The
-drop in the chip's TopMetal2 comes on top of that and is the chip's.
+=======================  =====================================================
+Item                     Value
+=======================  =====================================================
+Layer and direction      TopMetal1, north-south, over the full height
+Width                    2.20 um
+VDD to VSS               36.00 um, the nets alternating
+Period of each net       72.00 um
+Phase                    First VDD strap centred 18.24 um east of each
+                         partition's west edge
+=======================  =====================================================
 
-4 Reserved Metal5 tracks
+Inside the block, Metal4 straps under each TopMetal1 strap take the Metal1
+rails up to Metal5 straps of 0.90 um, which lie in the free bands between the
+reserved Metal5 tracks (the specification, section 9).
+
+4.2 TopMetal2
+-------------
+
+TopMetal2 is left to the chip, and the GDS of neither level holds TopMetal2
+(section 11, M24 and M25). The chip draws its TopMetal2 supply lines
+east-west across the block and connects each of them to every TopMetal1 strap
+of its net with TopVia2.
+
+The chip's TopMetal2 follows the kit's rule TM2.bR. Where a TopMetal2 line is
+wider than 5 um and runs beside another TopMetal2 line for more than 50 um,
+the two are kept at least 5 um apart. The rule holds for power straps and
+rings as for any other line. The block has no TopMetal2, so its own DRC does
+not see the rule, and only the chip's DRC can check it.
+
+4.3 Static IR drop
+------------------
+
+The specification allows a static drop of 3% of the supply on each rail and
+divides the whole of it between the block's two levels, because their drops
+add. The table below gives the shares of each rail.
+
+=========================================  ==========
+Part                                       Share
+=========================================  ==========
+Inside a partition                         2.0%
+Top, outside the partitions                1.0%
+Chip's own grid, up to the TopMetal1 pins  none
+=========================================  ==========
+
+No part of the 3% is left for the chip's grid. The block's drop is counted
+from its TopMetal1 supply pins, so any drop in the chip's TopMetal2 and in the
+chip's grid beyond it comes on top of the block's 3% at the block's cells. The
+drops measured so far are M22 and M23 of section 11.
+
+5 Reserved Metal5 tracks
 ========================
 
-Every fourth Metal5 track across the whole block is kept free for the chip's
-converter reference and bias lines. Metal5 runs east-west. The reserved
-tracks lie at y = 1.68n um from the block's origin, and each is covered in the
-abstract by a routing obstruction across the whole width, 0.20 um tall (the
-minimum Metal5 width). The chip routes these lines east-west on the reserved
-tracks at that width. Block shapes keep at least the kit's spacing from them,
-so a line of minimum width on a reserved track is clean against the block. The
-chip places the block so that the reserved tracks fall on its own Metal5
-tracks, with the block's origin on a multiple of 0.42 um in y from the origin
-of those tracks.
+Every fourth Metal5 track of the block is reserved for the chip's converter
+reference and bias lines. Metal5 runs east-west at a pitch of 0.42 um, so the
+reserved tracks are 1.68 um apart, at y = 1.68n um from the block's origin.
+Both levels lie on one grid. Each partition's origin is a multiple of 0.48 um
+in x and of 1.68 um in y in the top, so every reserved track runs unbroken
+across the whole width of the block, over partitions and channels alike.
 
-5 Clocks and resets at the pins
-===============================
+Inside the block each reserved track is covered by a routing obstruction
+across the whole width, 0.20 um tall, the minimum Metal5 width. Every block
+shape on Metal5 keeps at least the kit's spacing from that obstruction,
+supply straps and SRAM shapes included, and the track report checks this on
+each routed level (section 10.2, and M26 and M27 of section 11). The hand-off
+abstract leaves every reserved track open to the chip.
 
-The block needs the clocks of the specification, section 1.1, at its pins.
-``clk_core``, ``clk_link`` and ``clk_apb`` are asynchronous to each other, and
-every crossing between them is inside the block. ``clk_core`` enters at the
-trunk root on the north edge. Its insertion delay inside the block, from the
-port to any register, is at most 5.1 ns with a skew of at most 0.7 ns, and the
-chip's source latency to the port adds to it.
+The chip routes each reference or bias line east-west along a reserved track,
+centred on it and at the minimum Metal5 width of 0.20 um, which keeps the
+kit's spacing to the block. A line changes layer only outside the outline. A
+TopVia1 landing on Metal5 is 0.62 um tall (the specification, section 9.1)
+and would not keep its spacing to the block's shapes beside the track. With
+the block's origin on a multiple of 0.42 um in y from the chip's Metal5 track
+origin (section 2), every reserved track lies on a track of the chip.
 
-The three resets are asynchronous inputs with no timing relation to any
-clock. Each must be held low for at least the minimum length of the
-interface, section 9, and they can be asserted alone or together in any
-order. Because the block synchronises the assertion of every reset, the clocks
-of the domains that a reset clears must run while it is low. In particular
-``clk_link`` must run during ``rst_core_n``, or the readout FIFO is not
-flushed.
+6 Clocks
+========
 
-6 Port timing
+6.1 Clock roots and root gates
+------------------------------
+
+The block has three clock inputs, asynchronous to each other, and every
+crossing between them lies inside the block. The table below gives the root
+of each clock and the root gates behind it.
+
+============  ===========  =====================  ==========================================
+Clock         Frequency    Root                   Root gates
+============  ===========  =====================  ==========================================
+``clk_core``  133 MHz      North pin on the       ``u_clocks/u_gate_fit0`` to
+              (7.5 ns)     trunk root             ``u_gate_fit3`` (``clk_fit`` of each
+                                                  partition), ``u_gate_core`` (the top's own
+                                                  registers), ``u_gate_merge`` (the merge and
+                                                  the FIFO's write side)
+``clk_link``  40 MHz       North pin beside the   ``u_clocks/u_gate_link`` (the link and the
+              (25 ns)      trunk root             FIFO's read side)
+``clk_apb``   20 MHz       West pin               None
+              (50 ns)
+============  ===========  =====================  ==========================================
+
+The seven root gates stand in one row on the trunk root, just south of the
+readout SRAMs. Each is an ``sg13g2_slgcp_1`` gate with a registered enable,
+opened only for work, so that an idle block sees few clock edges. From the
+root, two H-trees of equal arms on Metal4 and Metal5 reach the eight partition
+clock pins, one for ``clk_core`` and one for the gated ``clk_fit``. Inside
+each partition two more gates at its ``clk_core`` pin and one in its ingest
+band stop the partition's core clock between frames (the specification,
+section 6.2).
+
+Two properties of the gates concern the chip. ``scan_en`` opens every gate, so
+every register shifts in test. Every gate stands open while its domain's reset
+is low, and the clocks must therefore run while a reset is asserted
+(section 7).
+
+6.2 Insertion delay and skew
+----------------------------
+
+The specification limits the ``clk_core`` insertion delay, from the pin to any
+register of either level, to 5.1 ns at the slow corner, and the skew between
+any two registers of the block to 0.7 ns. The table below gives the budget of
+the insertion delay (the specification, section 6.4).
+
+=========================================  ======
+Segment                                    Budget
+=========================================  ======
+Pin to the root gates                      0.5 ns
+Trunk, root gate to partition clock pin    1.5 ns
+Partition, clock pin to register           2.6 ns
+Margin                                     0.5 ns
+Total                                      5.1 ns
+=========================================  ======
+
+The top's own registers are balanced to the partitions' register latency,
+which each partition's timing view carries for each clock pin. The arrivals at
+each partition's ``clk_fit`` and ``clk_core`` pins are held within 0.10 ns of
+each other at the slow corner. Insertion delay and skew are measured flat
+across both levels with extracted wires and without the 5% derates, one corner
+at a time, and are M4 to M11 of section 11. Apart from M10, which is an
+estimate at the trunk stage, they come from the routed top of run R10 and its
+reroute R11b, both on the RTL before the batch. The slow-corner skew of R10
+and the pin difference of R11b are over their limits.
+
+The chip's source latency to the ``clk_core`` pin adds to the block's
+insertion delay. The insertion delays of ``clk_link`` and ``clk_apb`` are not
+measured flat, and the block's timing views carry them.
+
+7 Resets
+========
+
+The block has three active-low resets. Each is an asynchronous input with no
+timing relation to any clock, and they may be asserted alone or together in
+any order. Each reset is asserted and released through a two-stage
+synchroniser in every domain that it clears. The one exception is
+``rst_link_n`` at the link itself, where it asserts at once and drops
+``link_valid``. The table
+below gives each reset's minimum length (the interface, section 9), at the
+frequencies of section 6.1, and the clocks that must run while it is low.
+
+==============  ======================  ===================================  ==========================
+Reset           Minimum length          Clears                               Clocks running while low
+==============  ======================  ===================================  ==========================
+``rst_core_n``  30 ``clk_core`` cycles  The partitions, time base, merge,    ``clk_core``, ``clk_link``
+                (225 ns)                bridge core side and readout FIFO
+``rst_link_n``  4 ``clk_link`` cycles   The link and the readout FIFO        ``clk_link``, ``clk_core``
+                (100 ns)
+``rst_apb_n``   4 ``clk_apb`` cycles    The APB side of the register block   ``clk_apb``
+                (200 ns)                and the bridge
+==============  ======================  ===================================  ==========================
+
+The readout FIFO is flushed through a handshake between its two sides, so
+each of the first two resets needs both ``clk_core`` and ``clk_link``. In
+``shift`` the chip holds all three resets high. ``scan_mode`` then passes each
+raw reset straight to its registers past the synchronisers, so that the reset
+ports reset the block directly in test. The testbench applies every reset at
+its minimum length, alone and together with the others (M40).
+
+8 Port timing
 =============
 
-The port budgets of the specification, section 6.5, are the share of each
-clock period that the chip takes outside the block. The block is timed with
-each input driven by ``sg13g2_buf_4`` and each output loaded with 20 fF. The
-ADC budget is small because the converters abut the block. Every top port is
-buffered inside the block.
+The port budgets give the part of each clock period that the chip takes
+outside the block (the specification, section 6.5). Each delay counts from the
+edge of the port's own clock, referred to that clock's mean arrival at the
+block's registers once the clock tree is built. In sign-off every input,
+clocks and resets included, is driven by ``sg13g2_buf_4`` and every output
+drives 20 fF. Every minimum input and output delay is 0 ns. The table below
+gives the maximum delays in each mode.
 
-7 Scan hookup
+======================  ==============  ===================================  ===================
+Ports                   Clock           ``func``                             ``shift``
+======================  ==============  ===================================  ===================
+``adc*`` (inputs)       ``clk_core``    2.7 ns of 7.5 ns                     2.7 ns of 40 ns
+``link_*``              ``clk_link``    11 ns of 25 ns                       11 ns of 40 ns
+``apb_*``               ``clk_apb``     20 ns of 50 ns                       20 ns of 40 ns
+``scan_in``,            The chain's     10% of the period, 0.75 ns           20 ns of 40 ns
+``scan_out``            clock           (chains 0 to 16), 2.5 ns (17) and
+                                        5.0 ns (18)
+``scan_en``,            ``clk_core``    Held at 0                            20 ns of 40 ns
+``scan_mode``
+``rst_*``               None            Asynchronous, no budget              Held at 1
+======================  ==============  ===================================  ===================
+
+The ADC budget is small because the converters abut the block. In ``func``
+the scan ports keep a tenth of the period outside, because the core chains
+run from the west edge across the die to the partitions' pin gaps. Inside the
+block each raw reset reaches only the first stages of its reset
+synchronisers, and that path is bounded to 7.5 ns.
+
+9 Scan
+======
+
+The block has 19 scan chains, ``scan_in[18:0]`` to ``scan_out[18:0]`` (the
+specification, section 7). Chains 4p to 4p+3 are those of partition p on
+``clk_core``. Chain 16 is the top's ``clk_core`` domain, chain 17 its
+``clk_link`` domain and chain 18 its ``clk_apb`` domain. In ``shift`` the chip
+holds ``scan_en``, ``scan_mode`` and the three resets at 1 and runs every
+clock at 25 MHz. In functional use it holds ``scan_en`` and ``scan_mode`` at
+0, and the block's timing views are written with ``scan_mode`` at 0. They keep
+``scan_en`` free, so they hold the arcs of the scan ports, but they do not
+model the reset bypass of ``scan_mode``. The chain lengths of the frozen RTL
+are not yet recorded. The scan flush of the routed netlists before the batch
+is given as M34.
+
+10 Hand-off views
+=================
+
+10.1 Views
+----------
+
+The block is handed over as one set of views for each level, ``psd_top`` and
+``psd_fit``. The partition's views complete the top's, whose netlists and
+parasitics hold the four partitions as instances of ``psd_fit``. Every view is
+built by make from a clean checkout with the installed tools. ``make handoff``
+collects the views of each level under ``build/handoff/<level>/`` and lists
+every file of the set in ``build/handoff/listing.txt``. The table below gives
+the views and the make targets that build them.
+
+===============  ================================================  ======================
+View             Content                                           Make target
+===============  ================================================  ======================
+GDS              The top's layout with the four partitions' GDS    ``top-finish``,
+                 and the SRAMs merged in. No TopMetal2             ``fit-finish``
+LVS netlist      ``final_pg.v``, with the supply connections       ``top-views``,
+                 and without fill cells                            ``fit-views``
+Timing netlist   ``final.v``, without supplies                     ``top-views``,
+                                                                   ``fit-views``
+Parasitics       SPEF at the slow, typical and fast corners. The   ``top-views``,
+                 top's SPEF names the partition pins               ``fit-views``
+                 ``u_fitN:PIN``, so each partition's SPEF is read
+                 beside it
+Abstract         LEF with the TopMetal1 supply pins, and           ``handoff``
+                 obstructions that leave every reserved Metal5
+                 track open
+Timing views     Liberty at the three corners with the clock       ``top-views``,
+                 latency of the routed trees, written with         ``fit-views``
+                 ``scan_mode`` at 0. The top's clock inputs carry
+                 no driving cell
+Constraints      SDC for each mode, ``func`` and ``shift``, at     in the repository
+                 each level
+Rules            The rule script's output (section 10.2)           ``rules``
+Track report     The report of each routed level (section 10.2)    ``signoff``
+Listing          ``build/handoff/listing.txt``                     ``handoff``
+===============  ================================================  ======================
+
+The partition's timing view gives each of its clock pins the nominal range of
+latency to the registers behind it, without the SRAMs, whose clocks are taken
+early on purpose. The top's timing views leave the driving cell off the clock
+inputs, because a driving cell there would be counted into every arc. The
+abstracts that the views stages write obstruct the whole of Metal1 to Metal5,
+the reserved tracks included, and are not hand-off views. The table below gives
+the three corners of the timing views and parasitics.
+
+======  ====================  ====================  ==================================
+Corner  Standard cells        SRAMs                 Parasitics
+======  ====================  ====================  ==================================
+slow    1.08 V, 125 C         1.08 V, 125 C         Coupling and ground capacitance
+                                                    x 1.12
+typ     1.20 V, 25 C          1.20 V, 25 C          Nominal extraction
+fast    1.32 V, -40 C         1.32 V, -55 C         Coupling and ground capacitance
+                                                    x 0.88
+======  ====================  ====================  ==================================
+
+The SDC files take the procedure ``at_mean_arrival``, which refers the port
+budgets to the clocks' mean arrival, from the installation of the sign-off
+command named by ``SIGNOFF_SDC_TCL``. A chip flow that reads them supplies
+that procedure.
+
+No hand-off set has been recorded yet. The only routed databases, of runs R05
+and R10, predate the batch, so a set built from them does not match the
+frozen RTL.
+
+10.2 Rule script and track report
+---------------------------------
+
+The rule script writes the three manufacturability rules of the
+specification, section 10, from the installed kit. Its output holds the track
+grid, the reserved Metal5 tracks, the supply grid's positions against them,
+the placement padding and the trunk rule. It runs from the repository's root::
+
+   make rules
+
+The track report reads a routed database. It fails unless every reserved
+track has its obstruction, no block shape lies within the kit's spacing of a
+reserved track, and no trunk segment lies off Metal4 and Metal5 or below twice
+the minimum spacing. It runs on each level, and ``make signoff`` runs it on
+both::
+
+   openroad -no_init -exit -db build/flow/psd_fit/final.odb scripts/track_report.tcl
+   openroad -no_init -exit -db build/flow/psd_top/final.odb scripts/track_report.tcl
+
+Its counts so far are M26 to M31 of section 11.
+
+11 Measured figures
+===================
+
+The table below gives every figure measured on a layout or by the testbench,
+with its limit and the run that gave it. Rows marked "before" come from runs
+that predate the batch and measure the RTL before it, and none of them has
+been repeated on the frozen RTL. Rows marked
+"batch" measure the frozen RTL, at layout stages short of routing where they
+are marked as estimates. Timing is at the slow corner for setup and the fast
+corner for hold unless stated.
+
+====  ========================================  =================  ==========================================  ==========  ======
+Key   Figure                                    Limit              Measured                                    Run         RTL
+====  ========================================  =================  ==========================================  ==========  ======
+M1    Top outline                               4,384.80 x         4,384.80 x 2,192.40 um                      R12         batch
+                                                2,192.40 um
+M2    Partition outline and starting            1,044 x 1,769.04   1,044 x 1,769.04 um, 62.2%                  R11         batch
+      utilization                               um, 52% planned
+M3    Partition cells in synthesis, SRAMs       54,000 at          50,060                                      R11         batch
+      included                                  sign-off, 18,000
+                                                planned
+M4    ``clk_core`` insertion delay, flat,       5.1 ns at slow     3.230, 2.048, 1.366 ns                      R10         before
+      slow, typ and fast
+M5    Same, top's tree balanced to the          5.1 ns at slow     2.893, 1.904, 1.380 ns                      R11b        before
+      partition's register latency
+M6    ``clk_core`` skew, flat, slow, typ and    0.7 ns             0.945 ns (over), 0.546, 0.321 ns            R10         before
+      fast
+M7    Same, top's tree balanced                 0.7 ns             0.629, 0.469, 0.419 ns                      R11b        before
+M8    ``clk_fit`` less ``clk_core`` pin         0.10 ns            0.022 to 0.086 ns                           R10         before
+      arrival, each partition, slow
+M9    Same, top's tree balanced                 0.10 ns            0.102 ns at ``u_fit2`` (over)               R11b        before
+M10   Same, trunks on the placed partition's    0.10 ns            0.064 ns, worst partition                   R12         batch
+      views (estimate)
+M11   Register latency behind the partition's   --                 ``clk_core`` 1.406 to 1.817 ns,             R11b        before
+      clock pins, slow, in its timing views                        ``clk_fit`` 1.352 to 1.654 ns (partition
+                                                                   of R05)
+M12   ``psd_top`` setup in ``func``, sign-off   >= 0               -0.568 ns, 11 endpoints, TNS -3.82 ns       R10         before
+M13   ``psd_top`` setup at global route         >= 0               -0.054 ns                                   R12         batch
+      (estimate)
+M14   ``psd_fit`` setup, sign-off               >= 0               -1.208 ns, 226 endpoints, TNS -43.6 ns      R05         before
+M15   ``psd_fit`` setup at the clock tree       >= 0               -4.394 ns, and -0.607 ns before the hold    R11         batch
+      (estimate)                                                   buffers were legalized
+M16   ``psd_top`` hold, worst of every corner   >= 0               +0.098 ns                                   R10         before
+      and mode, sign-off
+M17   ``psd_top`` hold at global route          >= 0               +0.086 ns                                   R12         batch
+      (estimate)
+M18   ``psd_fit`` hold, sign-off                >= 0               -0.004 ns                                   R05         before
+M19   ``psd_fit`` electrical, sign-off          64 fF, 0.595 ns,   SRAM read data pins up to 82 fF, three      R05         before
+                                                fanout 8           SRAM inputs at 0.622 ns slew, six tree
+                                                                   buffers with fanout 16
+M20   ``psd_fit`` clock pin slew, typ           150 ps             159 ps at one pin                           R05         before
+M21   ``psd_top`` electrical, sign-off          Every limit        19 of 19 pass                               R10         before
+M22   Static IR drop inside ``psd_fit``         2.0%               0.117%                                      R05         before
+M23   Static IR drop in ``psd_top``             1.0%               0.136%                                      R10         before
+M24   TopMetal2 in the GDS of ``psd_fit``       None               None                                        R05         before
+M25   TopMetal2 and TopVia2 in the GDS of       None               None                                        R10         before
+      ``psd_top``
+M26   ``psd_fit`` shapes near a reserved        0 and 0            0 and 0                                     R05         before
+      track, and trunk faults
+M27   ``psd_top`` shapes near a reserved track  0                  0                                           R10         before
+M28   ``psd_top`` trunk segments off Metal4     0                  122, as now counted                         R10         before
+      and Metal5
+M29   Same, with the trunks routed first        0                  76                                          R11b        before
+M30   Same, trunks routed alone                 0                  104                                         R12         batch
+M31   ``psd_top`` trunk segments below double   0                  0                                           R11b        before
+      spacing
+M32   ``psd_fit`` DRC and LVS, sign-off         Pass               Pass                                        R05         before
+M33   ``psd_top`` DRC, and LVS against the      No marker, no      0 markers over 862 rules, 0 opens and 0     R10         before
+      partition's GDS                           open or short      shorts in 126,202 instances
+M34   Scan flush, both levels                   Every chain        19 chains, 28,529 scan flops, every bit     R10         before
+                                                                   through
+M35   Workload power, typ, whole block          --                 134.8 mW                                    R05, R10    before
+M36   Idle power against workload power         15%                26.4% (35.6 mW)                             R05, R10    before
+M37   Same, root gates of the batch (estimate   15%                About 10%, no routed netlist                R11         batch
+      from the breakdown of M36)
+M38   Fit time at saturation, two lanes         900 cycles         897 cycles                                  bench       batch
+M39   Fit time, worst cases of the model        900 cycles         896 for the named case with up to four      model       batch
+                                                                   negative amplitudes in its drop, 906 with
+                                                                   five or six, up to 1,316 for fits of more
+                                                                   than eight changes
+M40   Testbench with every reset at its         Every run passes   12 of 12 runs at each level                 bench       batch
+      minimum length
+====  ========================================  =================  ==========================================  ==========  ======
+
+Runs R05 and R10 are the routed sign-off databases. R11b rerouted the top of
+R10 from its clock tree with the partition's real register latency, without
+the batch's top RTL. R11 placed the batch's partition and stopped in global
+route. R12 ran the batch's top on that placed partition to global route, and
+its detailed route was stopped.
+"bench" is the testbench and "model" the reference model's worst-case search.
+
+12 Open items
 =============
 
-The block has 19 chains (``scan_in[18:0]`` to ``scan_out[18:0]``), listed in
-the specification, section 7. Each chain is on one clock. In ``shift`` the
-chip holds ``scan_en`` and ``scan_mode`` at 1 and runs every clock at 25 MHz,
-and in functional use it holds both at 0. ``scan_en`` also opens the root clock gates,
-so every register shifts. ``scan_mode`` bypasses the reset synchronisers, so
-the reset ports reset the block directly during test, and the chip holds all
-three resets high while it shifts. On the first placed partition
-(``make fit-place``, with the RTL of run R01) the four chains held 1,680,
-1,680, 1,680 and 1,677 flip-flops, and on the first placed top
-(``make top-place``) chains 16, 17 and 18 held 2,219, 177 and 93. A full shift
-then takes 2,219 cycles, 88.8 us at 25 MHz. The final lengths are given with
-the routed block (planned).
+The block is not signed off. The table below lists every open item that
+bears on integration, with the figures of section 11 that state it.
 
-8 Track report
-==============
-
-The track report reads a routed database and counts two kinds of fault:
-block shapes within spacing of a reserved Metal5 track, and trunk segments off
-Metal4 and Metal5 or below twice the minimum spacing. It is run from the
-repository's root on the routed database of each level, and fails unless
-both counts are zero::
-
-   openroad -no_init -exit -db <routed database> scripts/track_report.tcl
-
-The rule files that it reads are written first by the rule script::
-
-   openroad -no_init -exit flow/rules/make_rules.tcl
+===  ==============================================================================  ============
+No.  Open item                                                                       Figures
+===  ==============================================================================  ============
+1    No routed database of the frozen RTL exists at either level, so every sign-off  M13, M15
+     figure is of the RTL before the batch. At the batch partition's clock tree
+     every copy between ``clk_fit`` and ``clk_core`` missed hold, and the hold
+     buffers that repaired them spread the placement.
+2    Setup misses at the slow corner at both levels before the batch. The batch      M12 to M15
+     removes both worst paths by design, which is unproved until it is routed.
+3    The partition misses hold at the fast corner before the batch.                  M18
+4    The partition's SRAM read pins, SRAM input slew, tree buffer fanout and one     M19, M20
+     clock pin slew are over their limits before the batch.
+5    The flat skew at the slow corner is over its limit on R10. With the top's tree  M6 to M10
+     balanced it meets the limit, but one partition's ``clk_fit`` to ``clk_core``
+     pin difference is then over its limit. The insertion delays of ``clk_link``
+     and ``clk_apb`` are not measured flat.
+6    The top's trunks fail the trunk rule. Their segments off Metal4 and Metal5      M26 to M31
+     are one-track Metal3 steps at cell pins and short Metal3 jogs inside the via
+     stacks. No block shape lies near a reserved track on either routed level.
+7    No hand-off set has been built. The abstract that leaves the reserved tracks    --
+     open is written only for the hand-off set (section 10.1).
+8    Idle power is over its limit before the batch. The batch's root gates are       M35 to M37
+     estimated to meet it, with no routed netlist to measure.
+9    A three-pulse fit that makes more than eight changes at the reset               M39
+     ``CHANGE_LIMIT`` of 16 can take more than 900 cycles, as can the named worst
+     case with five or six negative amplitudes in its drop.
+10   A pulse that starts between two template positions is shared between them and   --
+     can give two records.
+11   ``psd_top`` catches 22 of 30 mutants, against the 26 required. The survivors    --
+     are listed with their reasons among the sign-off's open items.
+12   The partition holds about three times its planned cells, so its starting        M2, M3
+     utilization in the fixed outline is well over the planned 52%. The outline
+     does not change.
+13   The scan chain lengths of the frozen RTL are not recorded.                      M34
+===  ==============================================================================  ============
