@@ -200,25 +200,27 @@ proc clock_port {inst} {
 }
 
 # The scan ports are timed against clk_core, so a chain starts and ends on
-# the clk_core flop nearest to the gap among its first and last 200 flops,
-# where there is one. That spares the ports the 0.30 ns between the clock
-# pins.
-proc core_ends {members} {
-  set reach 200
-  set first ""
-  foreach inst [lrange $members 0 $reach-1] {
+# the two clk_core flops of its own that lie nearest to the gap. That spares
+# the ports the 0.30 ns between the clock pins. A chain without clk_core
+# flops ends on its two flops nearest to the gap.
+proc core_ends {members gap_x gap_y} {
+  set near [list]
+  set any  [list]
+  foreach inst $members {
+    if {[string match *stage1* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set entry [list [expr {hypot($x - $gap_x, $y - $gap_y)}] $inst]
+    lappend any $entry
     if {[clock_port $inst] eq "clk_core"} {
-      set first $inst
-      break
+      lappend near $entry
     }
   }
-  set last ""
-  foreach inst [lreverse [lrange $members end-[expr {$reach - 1}] end]] {
-    if {$inst ne $first && [clock_port $inst] eq "clk_core" && ![string match *stage1* [$inst getName]]} {
-      set last $inst
-      break
-    }
+  if {[llength $near] < 2} {
+    set near $any
   }
+  set near  [lsort -real -index 0 $near]
+  set first [lindex $near 0 1]
+  set last  [lindex $near 1 1]
   set middle [lmap inst $members {
     if {$inst eq $first || $inst eq $last} continue
     set inst
@@ -226,11 +228,25 @@ proc core_ends {members} {
   return [concat [lrange $first 0 end] $middle [lrange $last 0 end]]
 }
 
+# A scan path from a clk_core flop to a clk_fit flop, or back, carries the
+# 0.30 ns between the clock pins and needs a hold delay cell. Walked by
+# placement alone, the chains changed clock 193 times. Each sector is
+# walked once for each clock instead, in turn southward and northward, so
+# that a chain changes clock three times and never runs back empty.
+proc by_clock {flops clock} {
+  return [lmap flop $flops {
+    if {[clock_port [lindex $flop 3]] ne $clock} continue
+    set flop
+  }]
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first   [expr {2 * $chain * $sector_size}]
   set outward [lrange $flops $first [expr {$first + $sector_size - 1}]]
   set back    [lrange $flops [expr {$first + $sector_size}] [expr {$first + 2 * $sector_size - 1}]]
-  set members [core_ends [concat [walk_sector $outward 1] [walk_sector $back 0]]]
+  set members [core_ends [concat \
+    [walk_sector [by_clock $outward clk_core] 1] [walk_sector [by_clock $outward clk_fit] 0] \
+    [walk_sector [by_clock $back clk_fit] 1]     [walk_sector [by_clock $back clk_core] 0]] $gap_x $gap_y]
 
   # No chain may end on a synchroniser's first stage (stage1 in its
   # wrapper), because the port would then read it directly
@@ -261,6 +277,52 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 global_connect
+
+# ----------------------------------------------------------------------------
+# Hold between the clock pins
+# ----------------------------------------------------------------------------
+
+# Every copy between clk_core and clk_fit is register to register, and its
+# hold check carries 0.35 ns of uncertainty. Added after the tree, some
+# 1,300 hold buffers were legalized up to 260 um from their registers, and
+# setup fell from -0.6 to -4.4 ns (run R11). Each such endpoint gets its
+# delay cells here instead, in front of its own pin and in the fence of its
+# register, so that placement makes room for them. Ideal clocks stand in
+# for the trees, which the tree stage balances to equal median latency.
+# SRAM inputs are left out, because their taps run half a nanosecond early.
+estimate_parasitics -placement
+set hold_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins [list]
+  foreach path [find_timing_paths -path_delay min -slack_max 0.10 -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    if {[get_name [get_property $path startpoint_clock]] eq [get_name [get_property $path endpoint_clock]]} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend pins $pin
+  }
+  if {[llength $pins] == 0} break
+
+  # The long delay cell first, so that most endpoints take one cell, then
+  # the short one for what is left
+  set delay_cell [expr {$round == 0 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set register [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set cell [insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name crossing_hold -net_name crossing_hold_net]
+    set group [$register getGroup]
+    if {$group ne "NULL"} {
+      $group addInst [sta::sta_to_db_inst $cell]
+    }
+    incr hold_cells
+  }
+  estimate_parasitics -placement
+}
+puts "crossing hold: $hold_cells delay cells in [expr {$round}] rounds"
+report_worst_slack -min -digits 3
 
 # ----------------------------------------------------------------------------
 # North pins
