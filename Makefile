@@ -166,10 +166,10 @@ TOP_ORFS  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psd_top/config.mk SDC_FILE=$(CU
 TOP_YOSYS = build/flow/orfs/results/ihp-sg13g2/psd_top/base/1_2_yosys.v
 TOP_STAGE = BUILD_DIR=$(TOP) FIT_DIR=$(FIT) FIT_VIEWS=$(FIT_VIEWS) SDC_FILE=$(TOP_SDC) $(OPENROAD)
 
-# The top takes the routed partition's views once they exist, and until then
-# those of its placed database (FIT_VIEWS=placed or final on the command line
-# chooses)
-FIT_VIEWS ?= $(if $(wildcard $(FIT)/psd_fit.lef),final,placed)
+# The top takes the routed partition's views once they exist, or when the
+# hand-off or the sign-off is made, and until then those of its placed
+# database (FIT_VIEWS=placed or final on the command line chooses)
+FIT_VIEWS ?= $(if $(or $(wildcard $(FIT)/psd_fit.lef),$(filter handoff signoff,$(MAKECMDGOALS))),final,placed)
 ifeq ($(FIT_VIEWS),final)
 FIT_VIEW_FILES := $(FIT)/psd_fit.lef $(FIT)/psd_fit_slow.lib $(FIT)/psd_fit_typ.lib $(FIT)/psd_fit_fast.lib
 else
@@ -319,6 +319,61 @@ signoff: fit-views top-views
 	printf '  %s\n' "$${results[@]}"; \
 	echo "signoff: $$(( $${#results[@]} - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Both levels' views in one folder with a listing, each abstract written from
+# the routed database with Metal5 open on every reserved track. A failing
+# track report is kept and listed rather than stopping the hand-off, which
+# goes on from the best routed database.
+HANDOFF          := build/handoff
+HANDOFF_ABSTRACT := flow/abstract_lef.tcl flow/abstract_check.tcl $(RULES)
+HANDOFF_TRACKS   := scripts/track_report.tcl flow/rules/clock_trunk.tcl $(RULES)
+HANDOFF_FILES    := $(foreach level,psd_fit psd_top, \
+                      $(addprefix $(HANDOFF)/$(level)/,$(level).lef track_report.txt gds_check.txt))
+
+.PHONY: handoff probe-abstract
+
+# The top's views must rest on the routed partition's
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifneq ($(FIT_VIEWS),final)
+$(error make handoff builds the top on the routed partition: give FIT_VIEWS=final)
+endif
+endif
+
+$(HANDOFF)/psd_fit/psd_fit.lef: $(FIT)/final.odb $(HANDOFF_ABSTRACT)
+	@mkdir -p $(@D)
+	ABSTRACT_LEF=$@ $(OPENROAD) -db $< flow/abstract_lef.tcl |& tee $(@D)/abstract.log
+
+$(HANDOFF)/psd_top/psd_top.lef: $(TOP)/final.odb $(HANDOFF_ABSTRACT)
+	@mkdir -p $(@D)
+	ABSTRACT_LEF=$@ $(OPENROAD) -db $< flow/abstract_lef.tcl |& tee $(@D)/abstract.log
+
+$(HANDOFF)/psd_fit/track_report.txt: $(FIT)/final.odb $(HANDOFF_TRACKS)
+	@mkdir -p $(@D)
+	$(OPENROAD) -db $< scripts/track_report.tcl > $@ 2>&1 || true
+
+$(HANDOFF)/psd_top/track_report.txt: $(TOP)/final.odb $(HANDOFF_TRACKS)
+	@mkdir -p $(@D)
+	$(OPENROAD) -db $< scripts/track_report.tcl > $@ 2>&1 || true
+
+$(HANDOFF)/psd_fit/gds_check.txt: $(FIT)/final.gds scripts/gds_check.py
+	@mkdir -p $(@D)
+	klayout -b -r scripts/gds_check.py -rd gds=$< |& tee $@
+
+$(HANDOFF)/psd_top/gds_check.txt: $(TOP)/final.gds scripts/gds_check.py
+	@mkdir -p $(@D)
+	klayout -b -r scripts/gds_check.py -rd gds=$< |& tee $@
+
+handoff: fit-views top-views fit-finish top-finish rules $(HANDOFF_FILES) flow/handoff.tcl
+	HANDOFF_DIR=$(HANDOFF) FIT_DIR=$(FIT) TOP_DIR=$(TOP) tclsh flow/handoff.tcl
+
+# The abstract check seen to fail on broken copies of each abstract
+probe-abstract: $(HANDOFF)/psd_fit/psd_fit.lef $(HANDOFF)/psd_top/psd_top.lef
+	ABSTRACT_LEF=$(HANDOFF)/psd_fit/psd_fit.lef tclsh tests/cases/rules/abstract_probe.tcl
+	ABSTRACT_LEF=$(HANDOFF)/psd_top/psd_top.lef tclsh tests/cases/rules/abstract_probe.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration
