@@ -203,7 +203,7 @@ $(TOP)/trunk.inputs:        $(TOP)/place.odb        flow/psd_top/trunk.tcl flow/
 $(TOP)/cts.inputs:          $(TOP)/trunk.odb        flow/psd_top/cts.tcl          $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/route.inputs:        $(TOP)/cts.odb          flow/psd_top/route.tcl flow/psd_top/route_detail.tcl \
-                            flow/psd_top/trunk_pins.tcl $(TOP_COMMON) FORCE
+                            flow/psd_top/trunk_pins.tcl flow/wire_shapes.tcl $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/final.inputs:        $(TOP)/route.odb        flow/psd_top/finish.tcl flow/stream.py \
                             $(FIT)/final.gds $(TOP_COMMON) FORCE
@@ -330,7 +330,7 @@ signoff: fit-views top-views
 # goes on from the best routed database.
 HANDOFF          := build/handoff
 HANDOFF_ABSTRACT := flow/abstract_lef.tcl flow/abstract_check.tcl $(RULES)
-HANDOFF_TRACKS   := scripts/track_report.tcl flow/rules/clock_trunk.tcl $(RULES)
+HANDOFF_TRACKS   := scripts/track_report.tcl flow/wire_shapes.tcl flow/rules/clock_trunk.tcl $(RULES)
 HANDOFF_FILES    := $(foreach level,psd_fit psd_top, \
                       $(addprefix $(HANDOFF)/$(level)/,$(level).lef track_report.txt gds_check.txt))
 

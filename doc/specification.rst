@@ -1210,17 +1210,20 @@ The rule script reads the installed kit and writes three rules, which only
 add to the kit's own:
 
 1. Trunk nets, from each root through the root gates to the partition clock
-   pins, route on Metal4 and Metal5 at minimum width with a non-default rule of
-   twice the minimum spacing (0.42 um). The only exception is the via stack
-   straight down to a pin: vias on one point from Metal4 down to the pin's
-   layer, the lowest on the pin's shape, with the metal that each landing
-   needs for minimum area. A partition's clock pin lies on Metal2 at the
-   partition's edge, under the partition's obstruction on every layer, so its
-   stack stands just outside the edge on a Metal2 stub in line with the pin.
-   The stack and the stub lie within 1.0 um of the pin. A trunk net drives no
-   register directly, because the router puts a net with leaf loads on the
-   lower layers. The top's own registers take their clock from a buffer off
-   the trunk.
+   pins, route on Metal4 and Metal5 at minimum width with a non-default rule
+   of twice the minimum spacing (0.42 um). The only exception is the via stack
+   straight down to a pin. A stack is one via on every cut layer from Via3
+   down to the pin's layer, all centred on one point, with the lowest via's
+   landing touching the pin's shape, together with the router's patches for
+   minimum area that cover that point. A partition's clock pin lies on Metal2
+   at the partition's edge, under the partition's obstruction on every layer,
+   so its stack lands instead on a Metal2 stub, a wire within the pin's width
+   that leads out past the edge. A stack and its stub lie wholly inside the
+   pin's outline grown by 1.0 um on every side. Any other trunk metal off
+   Metal4 and Metal5 breaks the rule, including a step on Metal2 or Metal3
+   between the vias of a stack. A trunk net drives no register directly,
+   because the router puts a net with leaf loads on the lower layers. The
+   top's own registers take their clock from a buffer off the trunk.
 2. Every scan flip-flop and every cell with five or more signal pins gets one
    site (0.48 um) of placement padding on each side. The list is counted from
    the Liberty and holds 19 cells of the kit, the five scan flip-flops and 14
@@ -1237,24 +1240,31 @@ add to the kit's own:
 The track report reads each level's routed database. It fails unless every
 reserved track has its obstruction, no block shape on Metal5 (wire, via,
 patch, pin, cell or macro shape, supply included) lies within the kit's
-spacing of a reserved track, every trunk shape off Metal4 and Metal5 belongs
-to a via stack of rule 1, and no other trunk shape lies closer than 0.42 um to
-an obstruction, a reserved track or a shape of a net that is not a trunk,
-beyond 1.0 um of the trunk net's pins. At the top the hardened partitions are
-excluded, because their own report covers them. Both trunk counts must be zero
-at each level.
+spacing of a reserved track, and both trunk counts are zero. The first counts
+every trunk shape off Metal4 and Metal5 that is not part of a stack or stub
+of rule 1, each via once. The second counts every other trunk shape, all of
+them on Metal4 and Metal5, that lies closer than 0.42 um to a reserved track,
+an obstruction or a shape of a net that is not a trunk. A shape of another
+net that lies wholly within 1.0 um of one of the trunk net's pins does not
+count against it. At the top the hardened partitions are excluded, because
+their own report covers them.
 
 In the top, every cell with a trunk pin is moved before the clock tree until
 each of its trunk pins has a column on the Metal4 track grid at least 0.62 um
-from every Metal4 strap, so that a stack can stand there. The trunks are then
-routed first and alone, with Metal2 and Metal3 obstructed everywhere but at
-the stacks and the partition stubs, and are held while the other nets are
-routed. On the present top route the report still counts 76 trunk shapes off
-Metal4 and Metal5 and none below double spacing. Most are a step of one track
-on Metal3 before Via3 at nine cell pins. The rest lie at the partitions' pin
-pairs: the two clock pins stand on neighbouring Metal2 tracks, so the trunks
-cannot both rise straight at double spacing, and the west trunk steps aside
-on Metal3.
+from every Metal4 strap, so that a stack can stand there. Each pin's stack
+takes the point in such a column where most of the Via1 landing lies on the
+pin, and among equal points the one nearest the middle of its pin shape,
+where the router's own access point lies. The trunks are then routed first
+and alone, with Metal2 and Metal3 obstructed everywhere but in a window at
+each stack and partition stub. A window reaches 0.80 um from its stack,
+enough for a landing's patch for minimum area but not for a Via3 one track
+over, so the router cannot step aside on Metal3. The trunks are held while
+the other nets are routed. A trunk net takes no diode at the partition edge.
+Until the Metal5 arm joins it to its driver, the partition's gate carries only
+the stack and the few microns of Metal4 below the arm. On the present top
+route, on the placed partition's views, the report counts no trunk shape off
+Metal4 and Metal5 and none below double spacing, both on the trunks alone and
+on the routed top, and detailed routing ends at 0 violations.
 
 11 Verification
 ===============

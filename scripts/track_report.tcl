@@ -38,6 +38,7 @@ source $rules_dir/grid.tcl
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/rules/clock_trunk.tcl
+source $script_dir/../flow/wire_shapes.tcl
 
 set cell_lib [setting SC_LIB $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 if {![file readable $cell_lib]} {
@@ -69,75 +70,32 @@ proc via_boxes {via x y} {
 }
 
 proc signal_shapes {net layers} {
-  set shapes {}
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
   }
   set name [$net getName]
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set item [odb::new_dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [$item cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        incr ::via_count
-        dict lappend ::via_points $name [list $::via_count $x $y \
-          [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        foreach box [via_boxes $via $x $y] {
-          lassign $box layer xlo ylo xhi yhi
-          if {$layers eq "all" || $layer in $layers} {
-            lappend shapes [list $layer $name $xlo $ylo $xhi $yhi via $::via_count]
-          }
-        }
-      } else {
-        set layer [[$shape getTechLayer] getName]
+  set shapes {}
+  foreach item [wire_shapes $wire] {
+    if {[lindex $item 0] eq "via"} {
+      lassign $item kind via x y
+      incr ::via_count
+      dict lappend ::via_points $name [list $::via_count $x $y \
+        [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      foreach box [via_boxes $via $x $y] {
+        lassign $box layer xlo ylo xhi yhi
         if {$layers eq "all" || $layer in $layers} {
-          set box [$shape getBox]
-          lappend shapes [list $layer $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] wire]
+          lappend shapes [list $layer $name $xlo $ylo $xhi $yhi via $::via_count]
         }
       }
-    }
-  }
-  odb::delete_dbWirePathItr $paths
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathShape $item
-
-  # The router's patches for minimum area are rectangles at a point of the
-  # wire, which the path iterator leaves out. The decoder gives their point
-  # and layer, and the wire's own data (opcode 14) their offsets in the same
-  # order, since the decoder's getRect cannot be called from Tcl.
-  set offsets {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    if {([$wire getOpcode $index] & 31) == 14} {
-      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
-    }
-  }
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $::odb::dbWireDecoder_POINT} {
-      lassign [$decoder getPoint] x y
-    } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint_ext] x y
-    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-      set layer [[$decoder getLayer] getName]
-      lassign [lindex $offsets 0] dxlo dylo dxhi dyhi
-      set offsets [lrange $offsets 1 end]
+    } else {
+      lassign $item kind layer xlo ylo xhi yhi
+      set layer [$layer getName]
       if {$layers eq "all" || $layer in $layers} {
-        lappend shapes [list $layer $name [expr {$x + $dxlo}] [expr {$y + $dylo}] \
-          [expr {$x + $dxhi}] [expr {$y + $dyhi}] patch]
+        lappend shapes [list $layer $name $xlo $ylo $xhi $yhi $kind]
       }
     }
   }
-  odb::delete_dbWireDecoder $decoder
   return $shapes
 }
 
@@ -415,12 +373,12 @@ proc iterm_boxes {iterm} {
 }
 
 # The only trunk metal off Metal4 and Metal5 is a via stack straight down to
-# a pin: vias on one point from Metal4 down to the pin's layer, the lowest on
-# the pin, with the router's patches for minimum area at that point. A
-# partition's clock pin lies on Metal2 at the partition's edge, under the
-# partition's obstruction on every layer, so its stack stands on a Metal2
-# stub in line with the pin, out of the edge. All of it lies within 1.0 um
-# of the pin.
+# a pin. It holds one via on every cut layer from Via3 down to the pin's
+# layer, all on one point, the lowest touching the pin, and the router's
+# patches for minimum area over that point. A partition's clock pin lies on
+# Metal2 at the partition's edge, under the partition's obstruction on every
+# layer, so its stack lands on a Metal2 stub within the pin's width instead.
+# Stack and stub lie inside the pin's outline grown by 1.0 um.
 set reach [expr {round(1.0 * $dbu)}]
 set lower {Metal1 Metal2 Metal3}
 

@@ -91,20 +91,22 @@ proc add_diode {net x y} {
   set inst [odb::dbInst_create [ord::get_db_block] $::diode antenna_edge_$::diodes]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-
-  # The trunks are kept from repair, but take their diodes
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
-  $net setDoNotTouch $kept
   incr ::diodes
 }
+
+# A trunk takes no diode. It meets its driver on Metal5, so only its pin
+# stack and the Metal4 below the arm charge the partition's gate alone, and
+# a diode four rows up drew a Metal4 column of its own through the pin gap
+# and a step on Metal3 into the diode's stack (run R12).
+source $::env(RULES_DIR)/trunk.tcl
+source $flow_dir/psd_top/trunk_pins.tcl
 
 foreach partition $partitions {
   set outline [$partition getBBox]
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND} || $net in $trunk_nets} continue
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -123,11 +125,6 @@ foreach partition $partitions {
   }
 }
 puts "partition edge diodes: $diodes"
-
-# The diodes on the trunks keep clear of the straps, as the trunk cells do
-source $::env(RULES_DIR)/trunk.tcl
-source $flow_dir/psd_top/trunk_pins.tcl
-clear_trunk_cells $trunk_nets
 
 global_connect
 detailed_placement
@@ -368,8 +365,11 @@ foreach net [$block getNets] {
   $net setSpecial
 }
 
-# A window on Metal2 runs one track wide and on Metal3 one track tall, each
-# long enough for the landing's patch for minimum area. A partition pin's
+# A window on Metal2 runs one track wide and on Metal3 one track tall. Each
+# reaches 0.80 um from the stack, enough for the landing's patch for minimum
+# area (0.78 um with the kit's spacing to the window's edge) but short of a
+# Via3 one track over (0.835 um). At 0.93 um the router stepped over on
+# Metal3 at 20 of the 51 stacks (run R12). A partition pin's
 # stub ends on the first Metal3 track past the edge on which the stack's
 # Metal4 landing, 0.145 um either side of its track, keeps the trunk spacing
 # from the partition's Metal4 obstruction. On the track next to the edge it
@@ -378,7 +378,7 @@ foreach net [$block getNets] {
 # stubs end on that track, and each Metal3 window opens away from the other
 # pin.
 set pad  [um_to_dbu 0.32]
-set run  [um_to_dbu 0.93]
+set run  [um_to_dbu 0.80]
 set row  [um_to_dbu $::rules_track_y_pitch]
 set stub_track [expr {int(ceil(([dict get $::rules_trunk_spacing Metal4] + 0.145) / $::rules_track_y_pitch))}]
 set metal2_windows {}

@@ -16,6 +16,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 source $::env(RULES_DIR)/trunk.tcl
+source $flow_dir/wire_shapes.tcl
 set block [ord::get_db_block]
 set file [open $build_dir/trunk_violations.txt]
 set trunk_violations [string trim [read $file]]
@@ -26,9 +27,10 @@ close $file
 # ----------------------------------------------------------------------------
 
 # The router reads only the special wiring of a special net. Each trunk's
-# wire is detached and drawn again as special wiring, box by box, patches
-# for minimum area included, so that the router routes around the trunks
-# and leaves them as they are. The wires go back once the rest is routed.
+# wire is detached and drawn again as special wiring, shape by shape,
+# patches for minimum area included, so that the router routes around the
+# trunks and leaves them as they are. The wires go back once the rest is
+# routed.
 # Against a fixed shape the router keeps only the kit's spacing, which left
 # 86 trunk shapes below the rule's double spacing, so every Metal4 and
 # Metal5 box is drawn again grown by the difference, 0.21 um a side.
@@ -44,63 +46,22 @@ proc grown {swire layer xlo ylo xhi yhi} {
 proc hold_trunk {net} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set item [odb::new_dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $item]} {
-      set shape [$item cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
+  foreach item [wire_shapes $wire] {
+    if {[lindex $item 0] eq "via"} {
+      lassign $item kind via x y
+      odb::dbSBox_create $swire $via $x $y NONE
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL"} {
+          grown $swire [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
         }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y NONE
-        foreach box [$via getBoxes] {
-          if {[$box getTechLayer] ne "NULL"} {
-            grown $swire [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-          }
-        }
-      } else {
-        set box [$shape getBox]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        grown $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
+    } else {
+      lassign $item kind layer xlo ylo xhi yhi
+      odb::dbSBox_create $swire $layer $xlo $ylo $xhi $yhi NONE
+      grown $swire $layer $xlo $ylo $xhi $yhi
     }
   }
-  odb::delete_dbWirePathItr $paths
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathShape $item
-
-  # Patches: point and layer from the decoder, offsets from the wire's own
-  # data (opcode 14), since the decoder's getRect cannot be called from Tcl
-  set offsets {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    if {([$wire getOpcode $index] & 31) == 14} {
-      lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
-    }
-  }
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $::odb::dbWireDecoder_POINT} {
-      lassign [$decoder getPoint] x y
-    } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint_ext] x y
-    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-      lassign [lindex $offsets 0] dxlo dylo dxhi dyhi
-      set offsets [lrange $offsets 1 end]
-      odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $dxlo}] [expr {$y + $dylo}] \
-        [expr {$x + $dxhi}] [expr {$y + $dyhi}] NONE
-      grown $swire [$decoder getLayer] [expr {$x + $dxlo}] [expr {$y + $dylo}] \
-        [expr {$x + $dxhi}] [expr {$y + $dyhi}]
-    }
-  }
-  odb::delete_dbWireDecoder $decoder
-
   $wire detach
   $net setSpecial
   $net clearGuides

@@ -60,8 +60,11 @@ proc column_clear {x ylo yhi} {
 }
 
 # Stack points of a pin on the track grid, and unless asked otherwise clear
-# of the straps, the one whose first via's Metal1 landing lies most on the
-# pin first
+# of the straps. The one whose first via's Metal1 landing lies most on the
+# pin comes first, and among equals the one nearest the middle of its pin
+# shape. The router's own access point on a long finger lies near its
+# middle, and a stack point at the finger's end left the router a Metal2
+# step from its access point to the stack (run R12).
 proc stack_points {iterm shift {clear 1}} {
   set points {}
   foreach span [pin_spans $iterm $shift] {
@@ -72,11 +75,13 @@ proc stack_points {iterm shift {clear 1}} {
         if {$y < $ylo - 0.1 * $::trunk_dbu || $y > $yhi + 0.1 * $::trunk_dbu} continue
         set width  [expr {max(0, min($xhi, $x + 105) - max($xlo, $x - 105))}]
         set height [expr {max(0, min($yhi, $y + 145) - max($ylo, $y - 145))}]
-        lappend points [list [expr {$width * $height}] $x $y]
+        set offset [expr {abs(2 * $x - $xlo - $xhi) + abs(2 * $y - $ylo - $yhi)}]
+        lappend points [list [expr {$width * $height}] $offset $x $y]
       }
     }
   }
-  return [lmap point [lsort -integer -decreasing -index 0 $points] {lrange $point 1 2}]
+  set points [lsort -integer -increasing -index 1 $points]
+  return [lmap point [lsort -integer -decreasing -index 0 $points] {lrange $point 2 3}]
 }
 
 # Cells with a trunk pin, each with its trunk pins
