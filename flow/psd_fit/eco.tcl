@@ -99,7 +99,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 split_clock_fanout 8
 size_clock_buffers $clock_slew none
-repair_timing -setup -setup_margin 0.02 -max_iterations 300 -verbose
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_iterations 1000 -verbose
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.02 -verbose
 repair_hold_at_capture 0.03 0.02 none
 
