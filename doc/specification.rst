@@ -1321,7 +1321,12 @@ wide            Bursts of nine to twelve pulses in one channel's window, which
                 from the second divider. At the limit of 8, pulses above half
                 of ADC full scale in two channels of every partition end on a
                 drop, which interpolates an amplitude above 2048 in the first
-                MAC lane.
+                MAC lane. Three windows of arbitrary samples in every partition
+                at a ``MIN_GRADIENT`` of 60 drop position 8 of ten columns.
+                Then sparse templates, each column on one or three samples: in
+                every partition one window fills all sixteen columns and
+                another drops two negative columns at once, position 9 by the
+                shorter step, at the reset limit and at a limit of 13.
 queue           Queue overflow in one partition, with ``DROPPED`` counted, while
                 the other three stay quiet for the whole run.
 backpressure    Link stalled until the readout FIFO holds 255 records, random

@@ -178,6 +178,8 @@ module psd_tb;
   logic [63:0]  stim          [0:STIM_WORDS-1];
   logic [159:0] expected      [0:RECORD_WORDS-1];
   logic [31:0]  template_word [0:255];
+  logic [31:0]  template_sparse [0:255];
+  bit           sparse_loaded = 1'b0;
 
   int segment_count;
   int segment_header [0:MAX_SEGMENTS-1];
@@ -191,6 +193,7 @@ module psd_tb;
     for (int i = 0; i < RECORD_WORDS; i++) expected[i] = '0;
     stem = {"tests/cases/", test_name};
     $readmemh("tests/cases/templates.hex", template_word);
+    $readmemh("tests/cases/templates_sparse.hex", template_sparse);
     $readmemh({stem, ".stim.hex"}, stim);
     $readmemh({stem, ".records.hex"}, expected);
     pointer = 0;
@@ -270,6 +273,15 @@ module psd_tb;
 
   function automatic bit seg_program_change_limit(int s);
     return stim[segment_header[s] + 2][2];
+  endfunction
+
+  function automatic bit seg_sparse(int s);
+    return stim[segment_header[s] + 2][3];
+  endfunction
+
+  // Template word of the image in use, the sparse one once a segment has asked for it
+  function automatic logic [31:0] image_word(int w);
+    return sparse_loaded ? template_sparse[w] : template_word[w];
   endfunction
 
   function automatic logic [15:0] seg_change_limit(int s, int p);
@@ -888,6 +900,11 @@ module psd_tb;
 
   // Thresholds of one segment; pedestals first, so no channel triggers between the writes
   task automatic configure(int s);
+    // Template image of the segment
+    if (seg_sparse(s) != sparse_loaded) begin
+      sparse_loaded = seg_sparse(s);
+      load_templates(4'hF, 1'b0);
+    end
     for (int lane = 0; lane < 64; lane++) begin
       if (shadow_threshold[lane] != 12'hFFF && seg_threshold(s, lane) != shadow_threshold[lane]) begin
         apb_write(cfg(lane / 16, CFG_THRESHOLD + lane % 16), 32'hFFF);
@@ -934,10 +951,10 @@ module psd_tb;
   task automatic load_templates(bit [3:0] partitions, bit read_back);
     for (int p = 0; p < 4; p++) begin
       if (!partitions[p]) continue;
-      for (int w = 0; w < 256; w++) apb_write(cfg(p, CFG_TEMPLATE + w), template_word[w]);
+      for (int w = 0; w < 256; w++) apb_write(cfg(p, CFG_TEMPLATE + w), image_word(w));
       if (read_back)
         for (int w = 0; w < 256; w++)
-          apb_check(cfg(p, CFG_TEMPLATE + w), template_word[w], $sformatf("TEMPLATE[%0d] of partition %0d", w, p));
+          apb_check(cfg(p, CFG_TEMPLATE + w), image_word(w), $sformatf("TEMPLATE[%0d] of partition %0d", w, p));
     end
   endtask
 
@@ -1288,12 +1305,14 @@ module psd_tb;
   // ==========================================================================
 
   // Bursts of pulses that take the fit past eight active columns, at the
-  // reset change limit and then at a limit of eight
+  // reset change limit and then at a limit of eight, and drops at position
+  // 8 of ten columns. Then sparse templates, on which the fit fills all
+  // sixteen columns and drops two at once, at the reset limit and at a limit
+  // that ends the fit one change after that drop.
   task automatic test_wide();
     start_run();
     load_templates(4'hF, 1'b0);
-    run_segment(0, 4'hF, 200000);
-    run_segment(1, 4'hF, 200000);
+    for (int s = 0; s < segment_count; s++) run_segment(s, 4'hF, 200000);
     for (int p = 0; p < 4; p++)
       apb_check(cfg(p, CFG_CHANGE_LIMIT), {16'h0, shadow_changes[p]}, "CHANGE_LIMIT");
   endtask

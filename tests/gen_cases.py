@@ -276,6 +276,70 @@ def wide_burst(rng, min_gradient, columns=9, longest=4000):
     raise RuntimeError("no window that reaches %d active columns" % columns)
 
 
+# Windows, found by a search of the model at a MIN_GRADIENT of 60, whose fit
+# drops position 8 of ten columns, so that the refactor starts at a row with
+# a seven-cycle loop
+ROW_EIGHT = [
+    [100, 100, 100, 100, 1116, 1075, 1562, 1559, 1489, 1176, 1280, 1499, 1102, 820, 636, 512],
+    [100, 100, 100, 100, 1096, 2010, 2147, 1603, 1674, 1302, 1195, 1330, 995, 755, 595, 484],
+    [100, 100, 100, 100, 1204, 1893, 1960, 2201, 2093, 1751, 1369, 1229, 951, 751, 609, 504],
+]
+
+
+def drop_positions(changes):
+    columns = []
+    positions = []
+    for kind, column in changes:
+        if kind == "add":
+            columns.append(column)
+        else:
+            positions.append((columns.index(column), len(columns)))
+            columns.remove(column)
+    return positions
+
+
+# ============================================================================
+# Sparse templates
+# ============================================================================
+
+# Columns 0 and 1 each on one sample, column 2 over those two samples and the
+# next, every other column on one sample of its own. The columns of one
+# sample are independent, so the fit can reach sixteen, and column 2 can push
+# columns 0 and 1 negative together.
+SPARSE_SHARED = (5, 6, 7)
+SPARSE_OWN = [0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13, 14, 15]
+
+
+def sparse_templates():
+    columns = []
+    for sample in SPARSE_SHARED[:2]:
+        column = [0] * fit.SAMPLES
+        column[sample] = 32767
+        columns.append(column)
+    column = [0] * fit.SAMPLES
+    for sample in SPARSE_SHARED:
+        column[sample] = 8192
+    columns.append(column)
+    for sample in SPARSE_OWN:
+        column = [0] * fit.SAMPLES
+        column[sample] = 1 << fit.TEMPLATE_FRACTION
+        columns.append(column)
+    return columns
+
+
+SPARSE_IMAGE = fit.memory_image(sparse_templates())
+
+# Window samples above a pedestal of 200, checked against the model in
+# segment_sparse. In the first, column 0 enters first, eight own columns
+# follow, then column 1 at position 9 and column 2 at position 10; columns 0
+# and 1 then go negative together and position 9 has the shorter step. The
+# second adds all sixteen columns.
+SPARSE_PEDESTAL = 200
+SPARSE_THRESHOLD = 500
+SPARSE_TWO_NEGATIVE = [300, 250, 200, 150, 1950, 1000, 900, 1500, 1930, 1910, 1890, 1870, 1850, 1830, 1810, 600]
+SPARSE_SIXTEEN = [420, 380, 340, 300, 1950, 1500, 1400, 300, 1900, 1700, 1600, 1300, 1200, 1100, 1000, 900]
+
+
 # ============================================================================
 # Segments
 # ============================================================================
@@ -673,6 +737,50 @@ def segment_preset(rng):
     return builder.finish()
 
 
+def segment_row_eight():
+    gradient = 60
+    segment = new_segment(60, min_gradient=[gradient] * PARTITIONS)
+    builder = Builder(segment)
+    for partition in range(PARTITIONS):
+        for number, samples in enumerate(ROW_EIGHT):
+            extreme_window(segment, builder, CHANNELS * partition + 2 + 4 * number, 8 + 16 * number + partition,
+                           (97, 40, samples))
+    segment.events = builder.events
+    for samples in ROW_EIGHT:
+        if (8, 10) not in drop_positions(fit_result(samples, 97, gradient)["changes"]):
+            raise RuntimeError("window does not drop position 8 of ten columns")
+    return segment
+
+
+def segment_sparse(change_limit=None, sixteen=True):
+    # Sparse templates in every partition; the drop of two columns at once in
+    # each, and sixteen columns in each unless a change limit ends them early
+    settings = [(SPARSE_PEDESTAL, SPARSE_THRESHOLD, [SPARSE_PEDESTAL + value for value in SPARSE_TWO_NEGATIVE])]
+    if sixteen:
+        settings.append((SPARSE_PEDESTAL, SPARSE_THRESHOLD, [SPARSE_PEDESTAL + value for value in SPARSE_SIXTEEN]))
+    segment = new_segment(60, min_gradient=[fit.DEFAULT_MIN_GRADIENT] * PARTITIONS, change_limit=change_limit)
+    builder = Builder(segment)
+    for partition in range(PARTITIONS):
+        for number, setting in enumerate(settings):
+            extreme_window(segment, builder, CHANNELS * partition + 3 + 5 * number, 8 + 20 * number + partition,
+                           setting)
+    segment.events = builder.events
+    segment.image = SPARSE_IMAGE
+
+    # Model checks of both windows
+    limit = change_limit[0] if change_limit else fit.DEFAULT_CHANGE_LIMIT
+    result = fit.fit_window(settings[0][2], SPARSE_PEDESTAL, SPARSE_IMAGE, fit.DEFAULT_MIN_GRADIENT,
+                            change_limit=limit)
+    first = [("add", 0)] + [("add", column) for column in range(7, 15)] + [("add", 1), ("add", 2), ("drop", 1)]
+    if result["changes"][:len(first)] != first:
+        raise RuntimeError("sparse window does not drop position 9 of two negative columns")
+    if sixteen:
+        result = fit.fit_window(settings[1][2], SPARSE_PEDESTAL, SPARSE_IMAGE, fit.DEFAULT_MIN_GRADIENT)
+        if active_peak(result["changes"]) != fit.MAX_ACTIVE:
+            raise RuntimeError("sparse window stays at %d columns" % active_peak(result["changes"]))
+    return segment
+
+
 # ============================================================================
 # Files
 # ============================================================================
@@ -692,6 +800,7 @@ def header(segment, entries):
     words[2] = (segment.noise_amplitude << 48) | ((segment.noise_seed & 0xFFFF) << 32)
     words[2] |= int(segment.program_limits) << 1
     words[2] |= int(segment.change_limit is not None) << 2
+    words[2] |= int(getattr(segment, "image", IMAGE) is SPARSE_IMAGE) << 3
     for partition in range(PARTITIONS):
         words[3] |= (segment.min_gradient[partition] & 0xFFFF) << (16 * partition)
         words[4] |= (segment.min_amplitude[partition] & 0xFFFF) << (16 * partition)
@@ -731,7 +840,7 @@ def write_run(name, segments):
     record_lines = [BANNER]
     total = 0
     for segment in segments:
-        segment.fit_windows(IMAGE)
+        segment.fit_windows(getattr(segment, "image", IMAGE))
         entries = segment.link_order()
         if len(segment.windows) > MAX_WINDOWS:
             raise RuntimeError("%s: too many windows" % name)
@@ -763,6 +872,9 @@ def main():
     with open(os.path.join(CASES, "templates.hex"), "w") as handle:
         handle.write(BANNER + "\n")
         handle.write("\n".join("%08x" % word for word in IMAGE) + "\n")
+    with open(os.path.join(CASES, "templates_sparse.hex"), "w") as handle:
+        handle.write(BANNER + "\n")
+        handle.write("\n".join("%08x" % word for word in SPARSE_IMAGE) + "\n")
 
     rng = random.Random(2024)
     runs = {
@@ -787,7 +899,10 @@ def main():
                                       [(CHANNELS * partition + channel, trigger + partition, pulses)
                                        for partition in range(PARTITIONS)
                                        for channel, trigger, pulses in ((6, 14, FULL_SCALE[0]),
-                                                                        (11, 22, FULL_SCALE[1]))])],
+                                                                        (11, 22, FULL_SCALE[1]))]),
+                         segment_row_eight(),
+                         segment_sparse(),
+                         segment_sparse([13] * PARTITIONS, sixteen=False)],
     }
     for name, segments in runs.items():
         write_run(name, segments)
