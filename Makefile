@@ -271,10 +271,10 @@ $(TOP)/place.png: $(TOP)/place.odb $(FIT)/psd_fit_placed.lef flow/picture.tcl fl
 	klayout -zz -r flow/picture.py -rd def_file=$(TOP)/picture/place.def -rd png_file=$@ \
 	  -rd width=900 -rd lef_files="$(PICTURE_LEFS) $(FIT)/psd_fit_placed.lef"
 
-# The routed top is drawn from the DEF that the GDS is streamed from
-$(TOP)/final.png: $(TOP)/final.def $(FIT_VIEW_FILES) flow/picture.py
-	klayout -zz -r flow/picture.py -rd def_file=$(TOP)/final.def -rd png_file=$@ \
-	  -rd width=900 -rd lef_files="$(PICTURE_LEFS) $(abspath $(firstword $(FIT_VIEW_FILES)))"
+# The routed top is drawn from its GDS, which holds the partitions' own
+# layout, so that their cells and wires show
+$(TOP)/final.png: $(TOP)/final.gds flow/picture_gds.py
+	klayout -zz -r flow/picture_gds.py -rd gds_file=$(TOP)/final.gds -rd png_file=$@ -rd width=900
 
 pictures: $(FIT)/place.png $(TOP)/place.png
 

@@ -537,8 +537,9 @@ No.  Open item                                                                  
      case with five or six negative amplitudes in its drop.
 10   A pulse that starts between two template positions is shared between them and   --
      can give two records.
-11   ``psd_top`` catches 22 of 30 mutants, against the 26 required. The survivors    --
-     are listed with their reasons among the sign-off's open items.
+11   ``psd_top`` catches 24 of 30 mutants, against the 26 required. The six         --
+     survivors reach no port and are listed with their reasons among the
+     sign-off's open items.
 12   The partition holds about three times its planned cells, so its starting        M2, M3
      utilization in the fixed outline is well over the planned 52%. The outline
      does not change.

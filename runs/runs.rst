@@ -14,8 +14,10 @@ slow corner); the top's hold is its worst over every corner and mode, and
 ``sign-off (timing)`` rows ran only slack, electrical and clocks. DRC is
 the detailed router's count of violations. Each layout picture is named
 after its run: ``r05_psd_fit_route.png`` was written by
-``flow/psd_fit/finish.tcl``, ``r10_psd_top_route.png`` by ``make
-top-picture`` and ``r11_psd_fit_place.png`` by ``make pictures``;
+``flow/psd_fit/finish.tcl``, ``r11b_psd_top_route.png`` by
+``flow/picture_gds.py`` (the recipe of ``make top-picture``) from the
+streamed GDS of R11b, partitions included, and ``r11_psd_fit_place.png`` by
+``make pictures``;
 ``signoff.csv`` is written by
 ``signoff run --record``, on the database of R05 for ``psd_fit`` and of R10
 for ``psd_top``.
@@ -43,4 +45,11 @@ R11    psd_fit    global route         --        --         --      stopped   --
 R11c   psd_fit    clock tree           -4.836    -416.5     -0.040  --        --    1,112,572  r11_closure_batch.rst
 R11b   psd_top    rerouted (R10 db)    --        --         --      0         4     --         r11_closure_batch.rst
 R12    psd_top    global route         -0.054    --         +0.086  0         --    --         r11_closure_batch.rst
+R13    psd_fit    detailed placement   -1.098    -285.2     --      --        --    --         r13_batch_layout.rst
+R13    psd_fit    clock tree           -2.059    -277.6     +0.072  --        --    --         r13_batch_layout.rst
+R13    psd_fit    global route         -1.472    -260.6     +0.080  0         --    --         r13_batch_layout.rst
+R13    psd_fit    detailed route       -2.746    -912.1     -0.015  0         0     --         r13_batch_layout.rst
+R13a   psd_fit    detailed placement   -1.881    -781.2     --      --        --    --         r13_batch_layout.rst
+R14    psd_top    routed (placed fit)  --        --         --      0         0     --         r13_batch_layout.rst
+R15    psd_top    global route         --        --         +0.045  0         --    --         r13_batch_layout.rst
 =====  =========  ===================  ========  =========  ======  ========  ====  =========  =========================

@@ -10,7 +10,7 @@ four SRAMs) hardened once and placed four times, and a top (`psd_top`) with
 the merge, the dual-clock readout FIFO (two SRAMs), the link and an APB3
 register block.
 
-![psd_top after routing, run R10](runs/r10_psd_top_route.png)
+![psd_top after routing with its partitions drawn, run R11b (RTL before the batch)](runs/r11b_psd_top_route.png)
 
 **Status.** Not signed off. A batch of RTL changes after the first full pass
 (the design review, section 5) is in, and RTL freeze was declared again on
