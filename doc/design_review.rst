@@ -330,7 +330,9 @@ RTL was written. The table below gives the changes and the review's findings.
        credits are counted as sent on ``clk_fit`` and returned on
        ``clk_core`` (specification, sections 2 and 2.8).
      - Testbench runs ``workload``, ``backpressure``, ``apb`` and the reset
-       runs, and partition sign-off ``slack`` and ``crossings`` (planned)
+       runs, and partition sign-off ``crossings`` (run R13, pass) and
+       ``slack`` (run R13, open at -2.746 ns on engine logic, no longer on a
+       crossing)
    * - 2
      - Top sign-off of run R10 missed setup by 0.568 ns from the readout
        FIFO's write count through the level subtraction, the room compare,
@@ -451,4 +453,5 @@ RTL was written. The table below gives the changes and the review's findings.
        register carries a keep attribute.
      - Sign-off ``rtl``: 6,570 of 6,570 registers proved on the
        resynthesized netlist of the RTL before the batch; on the batch's
-       netlist planned
+       routed netlist (run R13) 7 of 7 items pass, with 25 of 25,471 compare
+       points resting on random cycles

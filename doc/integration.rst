@@ -22,10 +22,11 @@ specification. This document gives what the chip needs to place, supply,
 clock, time and check the block.
 
 The RTL is frozen with the batch of changes that followed the first full pass
-(the design review, section 5). No routed database of that RTL exists yet.
-The routed and signed-off databases, run R05 for ``psd_fit`` and run R10 for
-``psd_top``, were built from the RTL before the batch, and the block is not
-signed off. Every figure measured on a layout is given once, in section 11,
+(the design review, section 5). The partition of that RTL is routed and
+signed off as it stands (run R13, open on setup, clock slew and one SRAM
+pin), and the top of that RTL is routed only on the placed partition's views
+(run R14). The top's sign-off (run R10) and the first partition sign-off
+(run R05) are of the RTL before the batch. The block is not signed off. Every figure measured on a layout is given once, in section 11,
 with the run that gave it and the RTL that it measures.
 
 2 Outline and placement
@@ -451,38 +452,41 @@ M11   Register latency behind the partition's   --                 ``clk_core`` 
 M12   ``psd_top`` setup in ``func``, sign-off   >= 0               -0.568 ns, 11 endpoints, TNS -3.82 ns       R10         before
 M13   ``psd_top`` setup at global route         >= 0               -0.054 ns                                   R12         batch
       (estimate)
-M14   ``psd_fit`` setup, sign-off               >= 0               -1.208 ns, 226 endpoints, TNS -43.6 ns      R05         before
-M15   ``psd_fit`` setup at the clock tree       >= 0               -4.394 ns, and -0.607 ns before the hold    R11         batch
-      (estimate)                                                   buffers were legalized
+M14   ``psd_fit`` setup, sign-off               >= 0               -2.746 ns, 1,243 endpoints (before the      R13         batch
+                                                                   ECO); -1.208 ns on R05
+M15   ``psd_fit`` setup after the ECO's         >= 0               -0.862 ns; the ECO's route did not          R13         batch
+      sizing, not routed (estimate)                                converge (73,580 violations)
 M16   ``psd_top`` hold, worst of every corner   >= 0               +0.098 ns                                   R10         before
       and mode, sign-off
 M17   ``psd_top`` hold at global route          >= 0               +0.086 ns                                   R12         batch
       (estimate)
-M18   ``psd_fit`` hold, sign-off                >= 0               -0.004 ns                                   R05         before
-M19   ``psd_fit`` electrical, sign-off          64 fF, 0.595 ns,   SRAM read data pins up to 82 fF, three      R05         before
-                                                fanout 8           SRAM inputs at 0.622 ns slew, six tree
-                                                                   buffers with fanout 16
-M20   ``psd_fit`` clock pin slew, typ           150 ps             159 ps at one pin                           R05         before
+M18   ``psd_fit`` hold, sign-off                >= 0               +0.009 ns at the fast corner                R13         batch
+M19   ``psd_fit`` electrical, sign-off          64 fF, 0.595 ns,   one SRAM read data pin at 67.46 fF          R13         batch
+                                                fanout 8
+M20   ``psd_fit`` clock pin slew, typ           150 ps             256 ps at three pins of ``u_output``        R13         batch
 M21   ``psd_top`` electrical, sign-off          Every limit        19 of 19 pass                               R10         before
-M22   Static IR drop inside ``psd_fit``         2.0%               0.117%                                      R05         before
+M22   Static IR drop inside ``psd_fit``         2.0%               0.052%                                      R13         batch
 M23   Static IR drop in ``psd_top``             1.0%               0.136%                                      R10         before
 M24   TopMetal2 in the GDS of ``psd_fit``       None               None                                        R05         before
 M25   TopMetal2 and TopVia2 in the GDS of       None               None                                        R10         before
       ``psd_top``
-M26   ``psd_fit`` shapes near a reserved        0 and 0            0 and 0                                     R05         before
+M26   ``psd_fit`` shapes near a reserved        0 and 0            0 and 0                                     R13         batch
       track, and trunk faults
 M27   ``psd_top`` shapes near a reserved track  0                  0                                           R10         before
 M28   ``psd_top`` trunk segments off Metal4     0                  122, as now counted                         R10         before
       and Metal5
 M29   Same, with the trunks routed first        0                  76                                          R11b        before
-M30   Same, trunks routed alone                 0                  104                                         R12         batch
+M30   Same, routed on the placed                0                  0, and 0 below double spacing               R14         batch
+      partition's views
 M31   ``psd_top`` trunk segments below double   0                  0                                           R11b        before
       spacing
-M32   ``psd_fit`` DRC and LVS, sign-off         Pass               Pass                                        R05         before
+M32   ``psd_fit`` DRC, LVS, equivalence,        Pass               Pass, 0 DRC                                 R13         batch
+      netlist against RTL, sign-off
 M33   ``psd_top`` DRC, and LVS against the      No marker, no      0 markers over 862 rules, 0 opens and 0     R10         before
       partition's GDS                           open or short      shorts in 126,202 instances
-M34   Scan flush, both levels                   Every chain        19 chains, 28,529 scan flops, every bit     R10         before
-                                                                   through
+M34   Scan flush, both levels                   Every chain        partition: 4 chains, 8,150 flops (R13,      R13, R10    both
+                                                                   batch); 19 chains, 28,529 scan flops
+                                                                   across both levels (R10)
 M35   Workload power, typ, whole block          --                 134.8 mW                                    R05, R10    before
 M36   Idle power against workload power         15%                26.4% (35.6 mW)                             R05, R10    before
 M37   Same, root gates of the batch (estimate   15%                About 10%, no routed netlist                R11         batch
@@ -496,11 +500,11 @@ M40   Testbench with every reset at its         Every run passes   12 of 12 runs
       minimum length
 ====  ========================================  =================  ==========================================  ==========  ======
 
-Runs R05 and R10 are the routed sign-off databases. R11b rerouted the top of
-R10 from its clock tree with the partition's real register latency, without
-the batch's top RTL. R11 placed the batch's partition and stopped in global
-route. R12 ran the batch's top on that placed partition to global route, and
-its detailed route was stopped.
+Runs R05 and R10 are the routed sign-off databases before the batch. R11b
+rerouted the top of R10 from its clock tree with the partition's real
+register latency, without the batch's top RTL. R13 is the batch's partition,
+routed and signed off without the ECO stage. R12 ran the batch's top on the
+placed partition of R11 to global route, and R14 routed it from R12's tree.
 "bench" is the testbench and "model" the reference model's worst-case search.
 
 12 Open items
@@ -510,38 +514,34 @@ The block is not signed off. The table below lists every open item that
 bears on integration, with the figures of section 11 that state it.
 
 ===  ==============================================================================  ============
-No.  Open item                                                                       Figures
+No.  Open item                                                                         Figures
 ===  ==============================================================================  ============
-1    No routed database of the frozen RTL exists at either level, so every sign-off  M13, M15
-     figure is of the RTL before the batch. At the batch partition's clock tree
-     every copy between ``clk_fit`` and ``clk_core`` missed hold, and the hold
-     buffers that repaired them spread the placement.
-2    Setup misses at the slow corner at both levels before the batch. The batch      M12 to M15
-     removes both worst paths by design, which is unproved until it is routed.
-3    The partition misses hold at the fast corner before the batch.                  M18
-4    The partition's SRAM read pins, SRAM input slew, tree buffer fanout and one     M19, M20
-     clock pin slew are over their limits before the batch.
-5    The flat skew at the slow corner is over its limit on R10. With the top's tree  M6 to M10
-     balanced it meets the limit, but one partition's ``clk_fit`` to ``clk_core``
-     pin difference is then over its limit. The insertion delays of ``clk_link``
-     and ``clk_apb`` are not measured flat.
-6    The top's trunks fail the trunk rule. Their segments off Metal4 and Metal5      M26 to M31
-     are one-track Metal3 steps at cell pins and short Metal3 jogs inside the via
-     stacks. No block shape lies near a reserved track on either routed level.
-7    No hand-off set has been built. The abstract that leaves the reserved tracks    --
-     open is written only for the hand-off set (section 10.1).
-8    Idle power is over its limit before the batch. The batch's root gates are       M35 to M37
-     estimated to meet it, with no routed netlist to measure.
-9    A three-pulse fit that makes more than eight changes at the reset               M39
+1    The batch's partition misses setup by 2.746 ns at its sign-off (before the      M14, M15
+     ECO), in deep engine logic in rows filled to the limit, and its record outputs
+     miss their share of the period by 0.632 ns. The ECO stage's route did not
+     converge.
+2    The partition has one SRAM read pin over its capacitance limit and three clock  M19, M20
+     pins over the slew limit at the typical corner.
+3    The top has not been routed on the batch's routed partition, so it has no       M13, M30
+     sign-off, flat clock figures or GDS of the batch. Its route and trunk rule are
+     clean on the placed partition's views.
+4    The flat skew and the pin difference between ``clk_fit`` and ``clk_core`` are   M6 to M10
+     measured only before the batch, where the pin difference was over its limit at
+     one partition. The insertion delays of ``clk_link`` and ``clk_apb`` are not
+     measured flat.
+5    The hand-off set of ``make handoff`` has been built only from the databases     --
+     before the batch. Its abstracts leave every reserved track open.
+6    Idle power is over its limit before the batch. The batch's root gates are       M35 to M37
+     estimated to meet it, with no routed top of the batch to measure.
+7    A three-pulse fit that makes more than eight changes at the reset               M39
      ``CHANGE_LIMIT`` of 16 can take more than 900 cycles, as can the named worst
      case with five or six negative amplitudes in its drop.
-10   A pulse that starts between two template positions is shared between them and   --
+8    A pulse that starts between two template positions is shared between them and   --
      can give two records.
-11   ``psd_top`` catches 24 of 30 mutants, against the 26 required. The six         --
-     survivors reach no port and are listed with their reasons among the
-     sign-off's open items.
-12   The partition holds about three times its planned cells, so its starting        M2, M3
+9    ``psd_top`` catches 24 of 30 mutants, against the 26 required. The six          --
+     survivors reach no port and are listed with their reasons among the sign-off's
+     open items.
+10   The partition holds about three times its planned cells, so its starting        M2, M3
      utilization in the fixed outline is well over the planned 52%. The outline
      does not change.
-13   The scan chain lengths of the frozen RTL are not recorded.                      M34
 ===  ==============================================================================  ============

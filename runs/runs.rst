@@ -13,43 +13,44 @@ Sign-off rows take every figure from extracted parasitics (hold of R06 at the
 slow corner); the top's hold is its worst over every corner and mode, and
 ``sign-off (timing)`` rows ran only slack, electrical and clocks. DRC is
 the detailed router's count of violations. Each layout picture is named
-after its run: ``r05_psd_fit_route.png`` was written by
-``flow/psd_fit/finish.tcl``, ``r11b_psd_top_route.png`` by
-``flow/picture_gds.py`` (the recipe of ``make top-picture``) from the
-streamed GDS of R11b, partitions included, and ``r11_psd_fit_place.png`` by
-``make pictures``;
+after its run: ``r13_psd_fit_route.png`` and ``r11b_psd_top_route.png``
+were drawn by ``flow/picture_gds.py`` (the recipe of ``make top-picture``)
+from the streamed GDS of R13 (before the ECO) and of R11b, partitions
+included, and ``r11_psd_fit_place.png`` by ``make pictures``;
 ``signoff.csv`` is written by
-``signoff run --record``, on the database of R05 for ``psd_fit`` and of R10
+``signoff run --record``, on the database of R13 for ``psd_fit`` and of R10
 for ``psd_top``.
 
-=====  =========  ===================  ========  =========  ======  ========  ====  =========  =========================
-Run    Level      Stage reached        WNS       TNS        Hold    Overflow  DRC   Area       Record
-=====  =========  ===================  ========  =========  ======  ========  ====  =========  =========================
-R01    psd_fit    synthesis            --        --         --      --        --    613,400    r01_first_synthesis.rst
-R01    psd_top    synthesis (own)      --        --         --      --        --    --         r01_first_synthesis.rst
-R02a   psd_fit    detailed placement   -4.448    -5,709     --      --        --    711,000    r02_engine_pipelining.rst
-R02b   psd_fit    detailed placement   -0.266    -4.27      --      --        --    703,563    r02_engine_pipelining.rst
-R03    psd_fit    clock tree           -0.241    -1.63      +0.070  --        --    --         r03_partition_cts.rst
-R04    psd_fit    global route         --        --         --      1,442     --    --         r04_partition_global_route.rst
-R05    psd_fit    global route         -1.064    -74.6      +0.076  0         --    --         r05_partition_fences.rst
-R05    psd_fit    sign-off             -1.208    -43.6      -0.004  0         0     --         r05_partition_fences.rst
-R06    psd_top    routed (stand-ins)   -0.988    -12.2      -0.210  0         0     --         r06_top_route.rst
-R07    psd_top    sign-off             -1.259    -3.13      pass    0         0     --         r07_top_real_views.rst
-R08    psd_top    sign-off (timing)    -0.396    -1.06      -0.045  0         0     --         r07_top_real_views.rst
-R09    psd_top    sign-off (timing)    -0.430    -1.40      -0.026  0         0     --         r07_top_real_views.rst
-R10    psd_top    sign-off             -0.568    -3.82      +0.098  0         0     --         r07_top_real_views.rst
-R11a   psd_fit    trial global route   --        --         --      8,006     --    --         r11_closure_batch.rst
-R11    psd_fit    detailed placement   -1.346    -138.3     --      --        --    981,812    r11_closure_batch.rst
-R11    psd_fit    clock tree           -4.394    -500.4     +0.080  --        --    1,112,808  r11_closure_batch.rst
-R11    psd_fit    global route         --        --         --      stopped   --    --         r11_closure_batch.rst
-R11c   psd_fit    clock tree           -4.836    -416.5     -0.040  --        --    1,112,572  r11_closure_batch.rst
-R11b   psd_top    rerouted (R10 db)    --        --         --      0         4     --         r11_closure_batch.rst
-R12    psd_top    global route         -0.054    --         +0.086  0         --    --         r11_closure_batch.rst
-R13    psd_fit    detailed placement   -1.098    -285.2     --      --        --    --         r13_batch_layout.rst
-R13    psd_fit    clock tree           -2.059    -277.6     +0.072  --        --    --         r13_batch_layout.rst
-R13    psd_fit    global route         -1.472    -260.6     +0.080  0         --    --         r13_batch_layout.rst
-R13    psd_fit    detailed route       -2.746    -912.1     -0.015  0         0     --         r13_batch_layout.rst
-R13a   psd_fit    detailed placement   -1.881    -781.2     --      --        --    --         r13_batch_layout.rst
-R14    psd_top    routed (placed fit)  --        --         --      0         0     --         r13_batch_layout.rst
-R15    psd_top    global route         --        --         +0.045  0         --    --         r13_batch_layout.rst
-=====  =========  ===================  ========  =========  ======  ========  ====  =========  =========================
+=====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
+Run    Level      Stage reached        WNS       TNS        Hold    Overflow  DRC     Area       Record
+=====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
+R01    psd_fit    synthesis            --        --         --      --        --      613,400    r01_first_synthesis.rst
+R01    psd_top    synthesis (own)      --        --         --      --        --      --         r01_first_synthesis.rst
+R02a   psd_fit    detailed placement   -4.448    -5,709     --      --        --      711,000    r02_engine_pipelining.rst
+R02b   psd_fit    detailed placement   -0.266    -4.27      --      --        --      703,563    r02_engine_pipelining.rst
+R03    psd_fit    clock tree           -0.241    -1.63      +0.070  --        --      --         r03_partition_cts.rst
+R04    psd_fit    global route         --        --         --      1,442     --      --         r04_partition_global_route.rst
+R05    psd_fit    global route         -1.064    -74.6      +0.076  0         --      --         r05_partition_fences.rst
+R05    psd_fit    sign-off             -1.208    -43.6      -0.004  0         0       --         r05_partition_fences.rst
+R06    psd_top    routed (stand-ins)   -0.988    -12.2      -0.210  0         0       --         r06_top_route.rst
+R07    psd_top    sign-off             -1.259    -3.13      pass    0         0       --         r07_top_real_views.rst
+R08    psd_top    sign-off (timing)    -0.396    -1.06      -0.045  0         0       --         r07_top_real_views.rst
+R09    psd_top    sign-off (timing)    -0.430    -1.40      -0.026  0         0       --         r07_top_real_views.rst
+R10    psd_top    sign-off             -0.568    -3.82      +0.098  0         0       --         r07_top_real_views.rst
+R11a   psd_fit    trial global route   --        --         --      8,006     --      --         r11_closure_batch.rst
+R11    psd_fit    detailed placement   -1.346    -138.3     --      --        --      981,812    r11_closure_batch.rst
+R11    psd_fit    clock tree           -4.394    -500.4     +0.080  --        --      1,112,808  r11_closure_batch.rst
+R11    psd_fit    global route         --        --         --      stopped   --      --         r11_closure_batch.rst
+R11c   psd_fit    clock tree           -4.836    -416.5     -0.040  --        --      1,112,572  r11_closure_batch.rst
+R11b   psd_top    rerouted (R10 db)    --        --         --      0         4       --         r11_closure_batch.rst
+R12    psd_top    global route         -0.054    --         +0.086  0         --      --         r11_closure_batch.rst
+R13    psd_fit    detailed placement   -1.098    -285.2     --      --        --      --         r13_batch_layout.rst
+R13    psd_fit    clock tree           -2.059    -277.6     +0.072  --        --      --         r13_batch_layout.rst
+R13    psd_fit    global route         -1.472    -260.6     +0.080  0         --      --         r13_batch_layout.rst
+R13    psd_fit    detailed route       -2.746    -912.1     -0.015  0         0       --         r13_batch_layout.rst
+R13    psd_fit    ECO (stopped)        -0.862    -155.2     --      --        73,580  --         r13_batch_layout.rst
+R13    psd_fit    sign-off (no ECO)    -2.746    --         +0.009  0         0       1,107,914  r13_batch_layout.rst
+R13a   psd_fit    detailed placement   -1.881    -781.2     --      --        --      --         r13_batch_layout.rst
+R14    psd_top    routed (placed fit)  --        --         --      0         0       --         r13_batch_layout.rst
+R15    psd_top    global route         --        --         +0.045  0         --      --         r13_batch_layout.rst
+=====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
