@@ -17,7 +17,9 @@ after its run: ``r13_psd_fit_route.png`` and ``r11b_psd_top_route.png``
 were drawn by ``flow/picture_gds.py`` (the recipe of ``make top-picture``)
 from the streamed GDS of R13 (before the ECO) and of R11b, partitions
 included, and ``r11_psd_fit_place.png`` by ``make pictures``;
-``signoff.csv`` is written by
+``handoff_listing.txt`` is written by ``make handoff`` (``flow/handoff.tcl``)
+and lists the set built from the routed databases of R05 and R11b, before the
+batch; ``signoff.csv`` is written by
 ``signoff run --record``, on the database of R13 for ``psd_fit`` and of R10
 for ``psd_top``.
 
