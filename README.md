@@ -82,7 +82,7 @@ measure the RTL before the batch.
 | Clock pin slew | <= 150 ps | `psd_fit` 256 ps at three pins of `u_output` at the typical corner | R13 sign-off |
 | Electrical limits | Liberty limits | `psd_fit` one SRAM read data pin at 67.5 fF (limit 64 fF) | R13 sign-off |
 | Trunk rule and reserved tracks | 0 shapes, 0 faults | partition 0 and 0 (R13); top 0 and 0 on the placed partition views (R14) | `scripts/track_report.tcl` |
-| Reserved tracks in the hand-off abstracts | every track open | 0 of 1,054 (`psd_fit`) and 0 of 1,306 (`psd_top`) tracks covered, on the R05 and R11b databases | `make handoff` (`flow/abstract_check.tcl`), `71059cd` |
+| Reserved tracks in the hand-off abstracts | every track open | `psd_fit` 0 of 1,054 tracks covered (R13, and R05); `psd_top` 0 of 1,306 (R11b) | `make handoff` (`flow/abstract_check.tcl`), `71059cd` |
 | TopMetal2 in the GDS | none | none at either level | `scripts/gds_check.py`, R05 and R10 |
 | Scan chains flushed | every chain | partition: 4 chains, 8,150 flops, 0 wrong bits (R13); top: 19 chains, 28,529 scan flops across both levels (R10) | `scripts/scan_shift.tcl` |
 | Idle power | <= 15% of workload | 26.4% before the batch (a miss); the batch's gates are estimated at about 10% from the measured breakdown, with no routed top of the batch | `scripts/idle_power.tcl`, R05 and R10; record R11 |
