@@ -206,3 +206,21 @@ FIFOs of the merge (runs R06 and R09), found 2,139 endpoints and had added
 315 cells after about 50 minutes, when the run was stopped to free the
 machine for the partition's ECO and the sign-off. The top is to be run
 again on the routed partition's views.
+
+Top on the batch's routed partition, to the tree (R16)
+------------------------------------------------------
+
+The top's stages from floorplan to the clock tree were run on the timing
+views and abstract of R13's routed partition (flow of commit ``1b762b1``,
+6 threads, 9 minutes). The tree balanced the top's register groups to the
+partition's register latency, 3.719 ns at the slow corner:
+
+::
+
+    balance: gated registers 2.501 1.067 ns, target 3.719 1.686 ns; 2 delay cells and 0 buffers give 3.766 1.610 ns
+    balance: rest registers 1.245 0.598 ns, target 3.766 1.610 ns; 0 delay cells and 21 buffers give 3.748 1.649 ns
+
+Hold repair found 103 endpoints (1,554 on the placed views of R15) and
+ended at +0.045 ns. The route stage was not run, because it takes over an
+hour and ends with no time left for the top's finish and views, so the
+top has no route, flat timing or sign-off of the batch.

@@ -55,4 +55,5 @@ R13    psd_fit    sign-off (no ECO)    -2.746    --         +0.009  0         0 
 R13a   psd_fit    detailed placement   -1.881    -781.2     --      --        --      --         r13_batch_layout.rst
 R14    psd_top    routed (placed fit)  --        --         --      0         0       --         r13_batch_layout.rst
 R15    psd_top    global route         --        --         +0.045  0         --      --         r13_batch_layout.rst
+R16    psd_top    clock tree           --        --         +0.045  --        --      --         r13_batch_layout.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
