@@ -53,8 +53,9 @@ What exists of the batch:
   batch has been through the ECO.
 - `psd_top` routes with 0 violations and the trunk rule met (track report 0
   and 0) on the batch's placed partition views (run R14, flow of commit
-  `569c37b`). It has not been run on the routed partition's views, so it
-  has no GDS, sign-off or flat timing of the batch.
+  `569c37b`). On the routed partition's views it was taken to its clock
+  tree only (run R16), so it has no GDS, sign-off or flat timing of the
+  batch.
 
 The figures of R05 and R10 come from the flows of commits `f788ad6` and
 `f31f795` and the RTL before the batch. Each figure below names its run.
