@@ -91,7 +91,13 @@ run was made from a second checkout.
 The failed ``record`` check compares the figures with those recorded on
 R05 (``bench_fit_cycles`` 897 against 690, cell area 1,107,914 against
 886,510 um2), so the run was repeated with ``--record`` from the main
-checkout. The table below gives the checks of the batch.
+checkout (8 jobs, 53 minutes), which wrote ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF OPEN psd_fit (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The table below gives the checks of the batch.
 
 =====================  ===================================================
 Check                  R13, before the ECO

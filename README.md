@@ -42,7 +42,8 @@ What exists of the batch:
 
 - `psd_fit` is placed, given its tree and routed with 0 violations and 0
   antenna nets (run R13, flow of commit `ab0d5a4`). Its sign-off on that
-  routed database, without the ECO stage, passed 25 checks, among them DRC,
+  routed database, without the ECO stage (`signoff run signoff/psd_fit.toml
+  --record`), ended SIGNOFF OPEN with 26 checks passed, among them DRC,
   LVS, equivalence, netlist against RTL (the batch's netlist, which the
   first pass had failed), crossings, gate-level simulation, IR drop,
   coverage and mutants. Open are slack, clock slew and one SRAM pin's
