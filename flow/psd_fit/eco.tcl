@@ -66,36 +66,12 @@ read_extraction $build_dir/route.odb eco_before
 report_eco "before"
 
 # ----------------------------------------------------------------------------
-# Netlist before the edits
-# ----------------------------------------------------------------------------
-
-# Each instance's master and place, and each net's pins, so that only the
-# nets that the edits touch are routed again
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
-  }]]
-}
-
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_pins $net]
-}
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
 # Electrical limits with a tenth of each limit in hand, then the
 # clock limits, setup by sizing and buffering, and hold at the capturing
 # pins, all on the extracted wires.
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 split_clock_fanout 8
 size_clock_buffers $clock_slew none
@@ -103,90 +79,40 @@ repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_iterations 1000 -ve
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.02 -verbose
 repair_hold_at_capture 0.03 0.02 none
 
-# Cells that the edits left alone are locked while the new and resized
-# ones are legalized beside them
-set locked 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    incr locked
-  }
-}
+# The new and resized cells are legalized with their neighbours free to
+# step aside. In R13's rows, at 74% and with every row of the engine
+# full, locking the unchanged cells left an upsized cell room only far
+# from its nets, and routing the touched nets alone beside the kept wires
+# ended its first pass with 73,580 violations (run R13, ECO).
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 check_placement -verbose
 global_connect
+report_eco "placed"
+write_db $build_dir/eco_place.odb
 
-# Wires of every net whose pins changed, moved or sit on a resized cell
-set touched 0
+# ----------------------------------------------------------------------------
+# Route of the whole database
+# ----------------------------------------------------------------------------
+
+# Every signal wire is removed and the database routed again along new
+# guides, with the route stage's layer adjustments, so that no kept wire
+# collides with a moved pin. Placement stays as the ECO left it.
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-  if {[$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr touched
 }
-set changed [expr {[llength [$block getInsts]] - $locked}]
-puts "eco: $changed new or resized cells, $touched nets to route"
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+source $flow_dir/psd_fit/route_settings.tcl
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion_eco.rpt -verbose
 
-# ----------------------------------------------------------------------------
-# Detailed route of the touched nets
-# ----------------------------------------------------------------------------
-
-# Should the router stop on a net, by a diagonal step (DRT-1010) or a pin
-# without an access point (DRT-1231), the nets that it names lose their
-# wires, and should it stop once more, every signal net is routed afresh
-# along its guides.
-set violations 0
-if {$touched > 0} {
-  set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt == 2} {
-      error "eco detailed route failed: $message"
-    }
-    set stuck [regexp -all -inline -line {DRT-(?:1010|1231)\].* net (\S+)} $route_log]
-    set names [lsort -unique [lmap {line name} $stuck {set name}]]
-    if {$attempt == 0 && [llength $names] > 0} {
-      foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ ""} $name]]
-        }
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "eco: detailed route stopped on [llength $names] nets, which lose their wires"
-    } else {
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "eco: detailed route stopped again, every signal net is routed afresh along its guides"
-    }
-  }
-
-  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $build_dir/eco_antennas.rpt
-  set violations [detailed_route_num_drvs]
+set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route {*}$route_args
 }
+check_antennas -report_file $build_dir/eco_antennas.rpt
+set violations [detailed_route_num_drvs]
 puts "eco detailed route: $violations violations"
 
 # ----------------------------------------------------------------------------
