@@ -96,7 +96,8 @@ $(FIT)/cts.inputs:          $(FIT)/place.odb          flow/psd_fit/cts.tcl      
 $(FIT)/global_route.inputs: $(FIT)/cts.odb           flow/psd_fit/global_route.tcl flow/psd_fit/route_settings.tcl \
                             $(STAGE_COMMON) FORCE
 	$(stamp)
-$(FIT)/route.inputs:        $(FIT)/global_route.odb   flow/psd_fit/route.tcl        $(STAGE_COMMON) FORCE
+$(FIT)/route.inputs:        $(FIT)/global_route.odb   flow/psd_fit/route.tcl flow/psd_fit/route_settings.tcl \
+                            $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/eco.inputs:          $(FIT)/route.odb          flow/psd_fit/eco.tcl flow/psd_fit/route_settings.tcl flow/psd_fit/extract.tcl \
                             $(STAGE_COMMON) FORCE

@@ -105,14 +105,7 @@ foreach net [$block getNets] {
 source $flow_dir/psd_fit/route_settings.tcl
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/congestion_eco.rpt -verbose
 
-set route_args [list -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $build_dir/eco_antennas.rpt
-set violations [detailed_route_num_drvs]
+set violations [route_in_detail eco]
 puts "eco detailed route: $violations violations"
 
 # ----------------------------------------------------------------------------

@@ -25,18 +25,8 @@ source $::env(RULES_DIR)/padding.tcl
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set route_args [list -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-# Antenna repair after routing costs another pass of the router, so it
-# is repeated only while the checker still finds a net.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $build_dir/route_antennas.rpt
-
-set violations [detailed_route_num_drvs]
+source $flow_dir/psd_fit/route_settings.tcl
+set violations [route_in_detail route]
 puts "detailed route: $violations violations"
 report_design_area
 write_db $build_dir/route.odb
