@@ -141,6 +141,50 @@ foreach partition $partitions {
 }
 
 # ----------------------------------------------------------------------------
+# Balance at the slow corner
+# ----------------------------------------------------------------------------
+
+# Trunk nets are timed as Metal5 wires, where they will be routed
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer Metal5
+
+# Latest rising clock arrival at a pin, from report_arrival
+proc pin_arrival {name} {
+  utl::teeStringBegin
+  report_arrival -scene slow -digits 4 $name
+  set text [utl::teeStringEnd]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text match latest]} {
+    error "no rising clock arrival at $name"
+  }
+  return $latest
+}
+
+# The gate's path to each clk_fit pin is shorter than the core path, whose
+# branch buffers each drive two partitions: clk_fit reached the pins 0.27
+# to 0.30 ns ahead of clk_core in the estimate and 0.21 to 0.27 ns ahead
+# once routed, against the specification's 0.10 ns (run R17). Buffers
+# beside each clk_fit pin take up the difference, one at a time, until the
+# estimate is within a quarter of that allowance.
+set delay_master sg13g2_buf_4
+set delay_step   0.025
+set delay_added  0
+foreach partition $partitions {
+  set name [$partition getName]
+  set pin  [$partition findITerm clk_fit]
+  lassign [pin_centre $pin] pin_x pin_y
+  for {set stage 0} {$stage < 8} {incr stage} {
+    estimate_parasitics -placement
+    set difference [expr {[pin_arrival $name/clk_fit] - [pin_arrival $name/clk_core]}]
+    if {$difference > -$delay_step} break
+    set output [add_buffer trunk_fit_delay_${name}_$stage $delay_master \
+      [expr {$pin_x + 4.8 * $stage * [$block getDbUnitsPerMicron]}] $branch_y [$pin getNet]]
+    move_pin $pin $output
+    incr delay_added
+  }
+}
+puts "trunk balance: $delay_added delay buffers beside the clk_fit pins"
+
+# ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
 
@@ -160,24 +204,11 @@ global_connect
 write_db $build_dir/trunk.odb
 
 # ----------------------------------------------------------------------------
-# Balance at the slow corner
+# Balance after legal placement
 # ----------------------------------------------------------------------------
 
-# Trunk nets are timed as Metal5 wires, where they will be routed
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer Metal5
+# The legal placement's estimate, as the tree stage sees it
 estimate_parasitics -placement
-
-# Latest rising clock arrival at a pin, from report_arrival
-proc pin_arrival {name} {
-  utl::teeStringBegin
-  report_arrival -scene slow -digits 4 $name
-  set text [utl::teeStringEnd]
-  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text match latest]} {
-    error "no rising clock arrival at $name"
-  }
-  return $latest
-}
 
 set report $build_dir/trunk_balance.rpt
 set worst 0.0
