@@ -163,22 +163,33 @@ proc pin_arrival {name} {
 # branch buffers each drive two partitions: clk_fit reached the pins 0.27
 # to 0.30 ns ahead of clk_core in the estimate and 0.21 to 0.27 ns ahead
 # once routed, against the specification's 0.10 ns (run R17). Buffers
-# beside each clk_fit pin take up the difference, one at a time, until the
-# estimate is within a quarter of that allowance.
+# beside each clk_fit pin take up the difference, one at a time, for as
+# long as each brings the two arrivals closer. One buffer adds about 0.12 ns
+# in the estimate.
+proc pin_difference {name} {
+  estimate_parasitics -placement
+  return [expr {[pin_arrival $name/clk_fit] - [pin_arrival $name/clk_core]}]
+}
 set delay_master sg13g2_buf_4
-set delay_step   0.025
 set delay_added  0
 foreach partition $partitions {
   set name [$partition getName]
   set pin  [$partition findITerm clk_fit]
   lassign [pin_centre $pin] pin_x pin_y
-  for {set stage 0} {$stage < 8} {incr stage} {
-    estimate_parasitics -placement
-    set difference [expr {[pin_arrival $name/clk_fit] - [pin_arrival $name/clk_core]}]
-    if {$difference > -$delay_step} break
+  set difference [pin_difference $name]
+  for {set stage 0} {$stage < 8 && $difference < 0} {incr stage} {
+    set input  [$pin getNet]
     set output [add_buffer trunk_fit_delay_${name}_$stage $delay_master \
-      [expr {$pin_x + 4.8 * $stage * [$block getDbUnitsPerMicron]}] $branch_y [$pin getNet]]
+      [expr {$pin_x + 4.8 * $stage * [$block getDbUnitsPerMicron]}] $branch_y $input]
     move_pin $pin $output
+    set next [pin_difference $name]
+    if {abs($next) >= abs($difference)} {
+      move_pin $pin $input
+      odb::dbInst_destroy [$block findInst trunk_fit_delay_${name}_$stage]
+      odb::dbNet_destroy $output
+      break
+    }
+    set difference $next
     incr delay_added
   }
 }
