@@ -279,6 +279,7 @@ proc arrivals {pin} {
 
 set core_clocks [expr {$top eq "psd_top" ? {clk_core} : {clk_core clk_fit}}]
 set registers 0
+set spread [dict create]
 foreach pin [sta::all_registers -clock_pins] {
   if {[string match RM_IHPSG13_* [[[$pin instance] cell] name]]} continue
   set name [sta::get_full_name $pin]
@@ -293,6 +294,13 @@ foreach pin [sta::all_registers -clock_pins] {
         set earliest($corner) [list $time $name]
       }
       incr counted($corner)
+      # The spread of each level, for the tree's balance between them
+      set level [expr {[regexp {^(u_fit\d+)/} $name -> part] ? $part : "top"}]
+      if {![dict exists $spread $corner $level]} {
+        dict set spread $corner $level [list $time $time]
+      }
+      lassign [dict get $spread $corner $level] low high
+      dict set spread $corner $level [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
     }
   }
   incr registers
@@ -319,6 +327,11 @@ foreach corner $corners {
     $skew_limit [expr {$skew_ok ? "ok" : "OVER"}] [expr {$early * 1e9}] $early_pin]
   if {$mode eq "func"} {
     incr failures [expr {!$latency_ok + !$skew_ok}]
+  }
+  foreach level [lsort [dict keys [dict get $spread $corner]]] {
+    lassign [dict get $spread $corner $level] low high
+    puts [format "clock_flat: %-4s level %-6s registers from %6.3f to %6.3f ns" $corner $level \
+      [expr {$low * 1e9}] [expr {$high * 1e9}]]
   }
 }
 

@@ -170,8 +170,11 @@ proc pin_difference {name} {
   estimate_parasitics -placement
   return [expr {[pin_arrival $name/clk_fit] - [pin_arrival $name/clk_core]}]
 }
+# They stand in the fifth row above the partition, clear of the four rows
+# that the route stage keeps free over each pin gap.
 set delay_master sg13g2_buf_4
 set delay_added  0
+set delay_y [expr {$branch_y + 5 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach partition $partitions {
   set name [$partition getName]
   set pin  [$partition findITerm clk_fit]
@@ -180,7 +183,7 @@ foreach partition $partitions {
   for {set stage 0} {$stage < 8 && $difference < 0} {incr stage} {
     set input  [$pin getNet]
     set output [add_buffer trunk_fit_delay_${name}_$stage $delay_master \
-      [expr {$pin_x + 4.8 * $stage * [$block getDbUnitsPerMicron]}] $branch_y $input]
+      [expr {$pin_x + 4.8 * $stage * [$block getDbUnitsPerMicron]}] $delay_y $input]
     move_pin $pin $output
     set next [pin_difference $name]
     if {abs($next) >= abs($difference)} {
