@@ -236,16 +236,16 @@ foreach run $runs {
   }
 
   # Sequential, combinational and clock groups hold every standard cell
-  set cells 0.0
+  set cell_sum 0.0
   set groups($run,Macro) 0.0
   foreach line [split [string trim [read_file $result($run)]] \n] {
     lassign $line group internal switching leakage total
     if {$group in {Sequential Combinational Clock}} {
-      set cells [expr {$cells + $total}]
+      set cell_sum [expr {$cell_sum + $total}]
     }
     set groups($run,$group) $total
   }
-  set power($run) [expr {$cells * 1000.0}]
+  set power($run) [expr {$cell_sum * 1000.0}]
   puts [format "idle_power: test=%-8s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f),\
     macros %.3f mW" $run $power($run) [expr {$groups($run,Sequential) * 1e3}] \
     [expr {$groups($run,Combinational) * 1e3}] [expr {$groups($run,Clock) * 1e3}] \
