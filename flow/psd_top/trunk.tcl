@@ -163,9 +163,12 @@ proc pin_arrival {name} {
 # branch buffers each drive two partitions: clk_fit reached the pins 0.27
 # to 0.30 ns ahead of clk_core in the estimate and 0.21 to 0.27 ns ahead
 # once routed, against the specification's 0.10 ns (run R17). Buffers
-# beside each clk_fit pin take up the difference, one at a time, for as
-# long as each brings the two arrivals closer. One buffer adds about 0.12 ns
-# in the estimate.
+# beside each clk_fit pin take up the difference, one at a time. Once
+# routed, the buffered pins' clk_fit came 0.085 to 0.14 ns later than this
+# estimate had it (run R18: u_fit2 +0.144 ns against +0.059 ns, u_fit0
+# +0.092 ns against -0.047 ns), so the
+# count taken is the one whose estimate comes nearest 0.10 ns early. One
+# buffer adds about 0.12 ns in the estimate.
 proc pin_difference {name} {
   estimate_parasitics -placement
   return [expr {[pin_arrival $name/clk_fit] - [pin_arrival $name/clk_core]}]
@@ -173,6 +176,7 @@ proc pin_difference {name} {
 # They stand in the fifth row above the partition, clear of the four rows
 # that the route stage keeps free over each pin gap.
 set delay_master sg13g2_buf_4
+set delay_target -0.10
 set delay_added  0
 set delay_y [expr {$branch_y + 5 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach partition $partitions {
@@ -180,13 +184,13 @@ foreach partition $partitions {
   set pin  [$partition findITerm clk_fit]
   lassign [pin_centre $pin] pin_x pin_y
   set difference [pin_difference $name]
-  for {set stage 0} {$stage < 8 && $difference < 0} {incr stage} {
+  for {set stage 0} {$stage < 8 && $difference < $delay_target} {incr stage} {
     set input  [$pin getNet]
     set output [add_buffer trunk_fit_delay_${name}_$stage $delay_master \
       [expr {$pin_x + 4.8 * $stage * [$block getDbUnitsPerMicron]}] $delay_y $input]
     move_pin $pin $output
     set next [pin_difference $name]
-    if {abs($next) >= abs($difference)} {
+    if {abs($next - $delay_target) >= abs($difference - $delay_target)} {
       move_pin $pin $input
       odb::dbInst_destroy [$block findInst trunk_fit_delay_${name}_$stage]
       odb::dbNet_destroy $output
