@@ -267,23 +267,23 @@ if {$breakdown} {
     foreach line [split [string trim [read_file [need_file $groups_file($run)]]] \n] {
       lassign $line level unit class domain total count
       set key [list $level $unit $class]
-      if {![info exists cells($key)]} {
+      if {![info exists group_cells($key)]} {
         lappend keys $key
-        set cells($key) 0
+        set group_cells($key) 0
         foreach other $runs {
-          set share($key,$other) 0.0
-          set seen($key,$other) 0
+          set group_share($key,$other) 0.0
+          set group_seen($key,$other) 0
         }
       }
-      set share($key,$run) [expr {$share($key,$run) + $total * 1e3}]
-      incr seen($key,$run) $count
-      set cells($key) [expr {max($cells($key), $seen($key,$run))}]
+      set group_share($key,$run) [expr {$group_share($key,$run) + $total * 1e3}]
+      incr group_seen($key,$run) $count
+      set group_cells($key) [expr {max($group_cells($key), $group_seen($key,$run))}]
     }
   }
   set table [format "%-8s %-34s %-9s %9s %9s %7s" level unit class idle_mw work_mw cells]
   foreach key [lsort $keys] {
-    append table \n [format "%-8s %-34s %-9s %9.3f %9.3f %7d" {*}$key $share($key,idle) $share($key,workload) \
-      $cells($key)]
+    append table \n [format "%-8s %-34s %-9s %9.3f %9.3f %7d" {*}$key $group_share($key,idle) $group_share($key,workload) \
+      $group_cells($key)]
   }
   set handle [open $work_dir/breakdown.txt w]
   puts $handle $table
