@@ -7,7 +7,7 @@ SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco_place.odb build/flow/psd_fit/eco.odb
+.PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb
 .PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
         fit-cts fit-global-route fit-route fit-eco fit-finish fit-views \
@@ -100,9 +100,6 @@ $(FIT)/route.inputs:        $(FIT)/global_route.odb   flow/psd_fit/route.tcl flo
                             $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/eco.inputs:          $(FIT)/route.odb          flow/psd_fit/eco.tcl flow/psd_fit/eco_common.tcl \
-                            flow/psd_fit/extract.tcl $(STAGE_COMMON) FORCE
-	$(stamp)
-$(FIT)/eco_route.inputs:    $(FIT)/eco_place.odb      flow/psd_fit/eco_route.tcl flow/psd_fit/eco_common.tcl \
                             flow/psd_fit/route_settings.tcl flow/psd_fit/extract.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/final.inputs:        $(FIT)/eco.odb            flow/psd_fit/finish.tcl flow/stream.py \
@@ -121,14 +118,10 @@ $(FIT)/%.odb: $(FIT)/%.inputs
 $(FIT)/route.odb: $(FIT)/route.inputs
 	$(FIT_STAGE) flow/psd_fit/route.tcl |& tee $(FIT)/route.log
 
-# The ECO's edits on the routed database, then the route of the whole
-# database, which also stops with an error after writing eco.odb when
-# violations remain
-$(FIT)/eco_place.odb: $(FIT)/eco.inputs
+# The ECO on the routed database also stops with an error after writing
+# eco.odb when violations remain
+$(FIT)/eco.odb: $(FIT)/eco.inputs
 	$(FIT_STAGE) flow/psd_fit/eco.tcl |& tee $(FIT)/eco.log
-
-$(FIT)/eco.odb: $(FIT)/eco_route.inputs
-	$(FIT_STAGE) flow/psd_fit/eco_route.tcl |& tee $(FIT)/eco_route.log
 
 $(FIT)/final.odb $(FIT)/final.gds $(FIT)/final.png &: $(FIT)/final.inputs
 	$(FIT_STAGE) flow/psd_fit/finish.tcl |& tee $(FIT)/final.log

@@ -1,7 +1,6 @@
 # ============================================================================
 # eco_common.tcl
-# Fit partition ECO session: views, constraints, extraction and reports,
-# shared by the ECO's edit and route stages
+# Fit partition ECO session: views, constraints, extraction and reports
 # ============================================================================
 
 set srams [lsort -unique [lmap inst [$block getInsts] {
