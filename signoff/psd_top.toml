@@ -108,17 +108,17 @@ reason = "scan flops replace the registers, local clock gates take their test en
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# Readout FIFO pointers, Gray coded, each bit through two stages. The top
-# bit of a Gray count equals that of its binary count, and synthesis keeps
-# one register for both under the binary name.
+# Readout FIFO pointers, Gray coded, each bit through two stages. Since
+# synthesis keeps registers as written, the top bit of each Gray count has
+# its own register, no longer merged with that of the binary count.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.write_gray", "u_fifo.write_count[8]"]
+from   = ["u_fifo.write_gray"]
 reason = "Gray write pointer of the readout FIFO into clk_link"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.read_gray", "u_fifo.read_count[8]"]
+from   = ["u_fifo.read_gray"]
 reason = "Gray read pointer of the readout FIFO into clk_core"
 
 # The write pointer leaves reset only once the read side has
