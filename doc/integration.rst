@@ -24,9 +24,11 @@ clock, time and check the block.
 The RTL is frozen with the batch of changes that followed the first full pass
 (the design review, section 5). The partition of that RTL is routed and
 signed off as it stands (run R13, open on setup, clock slew and one SRAM
-pin), and the top of that RTL is routed only on the placed partition's views
-(run R14). The top's sign-off (run R10) and the first partition sign-off
-(run R05) are of the RTL before the batch. The block is not signed off. Every figure measured on a layout is given once, in section 11,
+pin), and the top of that RTL is routed on the routed partition's views and
+signed off as it stands (run R18, failing on setup and slew in ``u_bridge``,
+a 2 ps hold miss, clock slew at ``u_merge`` and the partition's verdict).
+The runs R05 and R10 are of the RTL before the batch. The block is not
+signed off. Every figure measured on a layout is given once, in section 11,
 with the run that gave it and the RTL that it measures.
 
 2 Outline and placement
@@ -239,10 +241,12 @@ which each partition's timing view carries for each clock pin. The arrivals at
 each partition's ``clk_fit`` and ``clk_core`` pins are held within 0.10 ns of
 each other at the slow corner. Insertion delay and skew are measured flat
 across both levels with extracted wires and without the 5% derates, one corner
-at a time, and are M4 to M11 of section 11. Apart from M10, which is an
-estimate at the trunk stage, they come from the routed top of run R10 and its
-reroute R11b, both on the RTL before the batch. The slow-corner skew of R10
-and the pin difference of R11b are over their limits.
+at a time, and are M4 to M11 and M41 to M43 of section 11. On the batch
+(runs R18 and R19) the insertion delay is met, the pin difference is met at
+every corner once the trunk stage delays each ``clk_fit`` pin (R19), and the
+skew is over its limit at the slow corner: with both clocks together at its
+pins, the partition's own registers span 0.90 ns, its ``clk_fit``
+registers the latest.
 
 The chip's source latency to the ``clk_core`` pin adds to the block's
 insertion delay. The insertion delays of ``clk_link`` and ``clk_apb`` are not
@@ -388,9 +392,9 @@ budgets to the clocks' mean arrival, from the installation of the sign-off
 command named by ``SIGNOFF_SDC_TCL``. A chip flow that reads them supplies
 that procedure.
 
-No hand-off set has been recorded yet. The only routed databases, of runs R05
-and R10, predate the batch, so a set built from them does not match the
-frozen RTL.
+The hand-off set recorded in ``runs/handoff_listing.txt`` was built by the
+steps of ``make handoff`` from the routed databases of R13 (partition, before
+its ECO) and R18 (top), on the frozen RTL; neither level is signed off.
 
 10.2 Rule script and track report
 ---------------------------------
@@ -498,6 +502,27 @@ M39   Fit time, worst cases of the model        900 cycles         896 for the n
                                                                    than eight changes
 M40   Testbench with every reset at its         Every run passes   12 of 12 runs at each level                 bench       batch
       minimum length
+M41   ``clk_core`` insertion delay, flat,       5.1 ns at slow     4.402, 2.814, 1.923 ns                      R18         batch
+      slow, typ and fast
+M42   ``clk_core`` skew, flat, slow, typ and    0.7 ns             1.010 (over), 0.712 (over), 0.547 ns;       R18, R19    batch
+      fast                                                         1.210, 0.834, 0.618 ns on R19
+M43   ``clk_fit`` less ``clk_core`` pin         0.10 ns            at most 0.094, 0.051, 0.078 ns at slow,     R19, R18    batch
+      arrival, each partition                                      typ, fast (R19); 0.144 ns at slow (R18)
+M44   ``psd_top`` setup, sign-off               >= 0               -0.425 ns, 5 endpoints in ``u_bridge``      R18         batch
+M45   ``psd_top`` hold, sign-off                >= 0               -0.002 ns at the fast corner, 2 endpoints   R18         batch
+M46   ``psd_top`` electrical, sign-off          Every limit        two ``u_bridge`` pins at 2.529 ns slew      R18         batch
+                                                                   (limit 2.507 ns)
+M47   ``psd_top`` clock pin slew, typ           150 ps             179.7 ps at five pins of ``u_merge``        R18         batch
+M48   Static IR drop in ``psd_top``             1.0%               0.206%                                      R18         batch
+M49   ``psd_top`` DRC, LVS, equivalence,        Pass               Pass                                        R18         batch
+      netlist against RTL, gate-level
+M50   ``psd_top`` shapes near a reserved        0 and 0            0 and 0, 28 trunk nets                      R18         batch
+      track, and trunk faults
+M51   TopMetal2 in the GDS of either level      None               None                                        R13, R18    batch
+M52   Scan flush, top with both levels          Every chain        19 chains, 35,097 scan flops, 0 wrong bits  R18         batch
+M53   Idle power against workload power         15%                10.1% (15.35 of 152.57 mW)                  R18         batch
+M54   Flat hold across both levels, worst of    >= 0               +0.005 ns (fast)                            R18         batch
+      every corner
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b
@@ -505,6 +530,8 @@ rerouted the top of R10 from its clock tree with the partition's real
 register latency, without the batch's top RTL. R13 is the batch's partition,
 routed and signed off without the ECO stage. R12 ran the batch's top on the
 placed partition of R11 to global route, and R14 routed it from R12's tree.
+R18 is the batch's top routed on R13's views and signed off; R19 repeats it
+with the ``clk_fit`` trunk delay aimed lower.
 "bench" is the testbench and "model" the reference model's worst-case search.
 
 12 Open items
@@ -516,23 +543,22 @@ bears on integration, with the figures of section 11 that state it.
 ===  ==============================================================================  ============
 No.  Open item                                                                         Figures
 ===  ==============================================================================  ============
-1    The batch's partition misses setup by 2.746 ns at its sign-off (before the      M14, M15
-     ECO), in deep engine logic in rows filled to the limit, and its record outputs
-     miss their share of the period by 0.632 ns. The ECO stage's route did not
-     converge.
+1    The batch's partition misses setup by 2.746 ns at its sign-off, in deep         M14, M15
+     engine logic in rows filled to the limit and in routes that detour at the
+     engine's east corner, and its record outputs miss their share of the period
+     by 0.632 ns. No ECO stage has given a better routed database.
 2    The partition has one SRAM read pin over its capacitance limit and three clock  M19, M20
      pins over the slew limit at the typical corner.
-3    The top has not been routed on the batch's routed partition, so it has no       M13, M30
-     sign-off, flat clock figures or GDS of the batch. Its route and trunk rule are
-     clean on the placed partition's views.
-4    The flat skew and the pin difference between ``clk_fit`` and ``clk_core`` are   M6 to M10
-     measured only before the batch, where the pin difference was over its limit at
-     one partition. The insertion delays of ``clk_link`` and ``clk_apb`` are not
-     measured flat.
-5    The hand-off set of ``make handoff`` has been built only from the databases     --
-     before the batch. Its abstracts leave every reserved track open.
-6    Idle power is over its limit before the batch. The batch's root gates are       M35 to M37
-     estimated to meet it, with no routed top of the batch to measure.
+3    The top misses setup by 0.425 ns and two slew limits in ``u_bridge``, hold by   M44 to M47
+     0.002 ns and the clock slew limit at five ``u_merge`` pins (R18).
+4    The flat skew is over its limit at the slow corner (1.010 ns, R18). Meeting     M41 to M43
+     the pin difference between ``clk_fit`` and ``clk_core`` (R19) leaves the
+     partition's own registers spanning 0.90 ns. The insertion delays of
+     ``clk_link`` and ``clk_apb`` are not measured flat.
+5    The hand-off set was built from R13 and R18, neither signed off. Its            --
+     abstracts leave every reserved track open.
+6    Idle power meets its limit on the batch (10.1%, R18); before the batch it       M53
+     was over it.
 7    A three-pulse fit that makes more than eight changes at the reset               M39
      ``CHANGE_LIMIT`` of 16 can take more than 900 cycles, as can the named worst
      case with five or six negative amplitudes in its drop.

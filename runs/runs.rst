@@ -11,15 +11,19 @@ at the slow corner (hold at the fast corner) in ns; area is the standard-cell
 area in um2 (R01 with plain flops, later runs with every flop at scan-flop size); a dash means that the stage did not produce the figure.
 Sign-off rows take every figure from extracted parasitics (hold of R06 at the
 slow corner); the top's hold is its worst over every corner and mode, and
-``sign-off (timing)`` rows ran only slack, electrical and clocks. DRC is
+``sign-off (timing)`` rows ran only slack, electrical and clocks; the top's
+``routed (routed fit)`` rows give the flat hold of ``scripts/clock_flat.tcl``
+across both levels, worst over the corners, and the ECO row its own view's
+setup with the overflow and violations where its route stopped. DRC is
 the detailed router's count of violations. Each layout picture is named
-after its run: ``r13_psd_fit_route.png`` and ``r11b_psd_top_route.png``
+after its run: ``r13_psd_fit_route.png`` and ``r18_psd_top_route.png``
 were drawn by ``flow/picture_gds.py`` (the recipe of ``make top-picture``)
-from the streamed GDS of R13 (before the ECO) and of R11b, partitions
+from the streamed GDS of R13 (before the ECO) and of R18, partitions
 included, and ``r11_psd_fit_place.png`` by ``make pictures``;
-``handoff_listing.txt`` is written by ``make handoff`` (``flow/handoff.tcl``)
-and lists the set built from the routed databases of R05 and R11b, before the
-batch; ``signoff.csv`` is written by
+``r18_idle_power.txt`` is an excerpt of ``scripts/idle_power.tcl`` on R18;
+``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
+set that the steps of ``make handoff`` built from the routed databases of
+R13 (partition, before the ECO) and R18 (top); ``signoff.csv`` is written by
 ``signoff run --record``, on the database of R13 for ``psd_fit`` and of R10
 for ``psd_top``.
 
@@ -56,4 +60,9 @@ R13a   psd_fit    detailed placement   -1.881    -781.2     --      --        --
 R14    psd_top    routed (placed fit)  --        --         --      0         0       --         r13_batch_layout.rst
 R15    psd_top    global route         --        --         +0.045  0         --      --         r13_batch_layout.rst
 R16    psd_top    clock tree           --        --         +0.045  --        --      --         r13_batch_layout.rst
+R13e   psd_fit    ECO (stopped)        -0.862    -155.2     --      227       581     --         r17_batch_closure.rst
+R17    psd_top    routed (routed fit)  --        --         -0.011  0         0       --         r17_batch_closure.rst
+R18    psd_top    routed (routed fit)  --        --         +0.005  0         0       --         r17_batch_closure.rst
+R18    psd_top    sign-off             -0.425    -1.17      -0.002  0         0       342,400    r17_batch_closure.rst
+R19    psd_top    routed (routed fit)  --        --         -0.207  0         0       --         r17_batch_closure.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================

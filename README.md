@@ -10,7 +10,7 @@ channels, four SRAMs) hardened once and placed four times, and a top
 (`psd_top`) with the merge, the dual-clock readout FIFO (two SRAMs), the
 link and an APB3 register block.
 
-![psd_top after routing, partitions drawn with their cells and wires, run R11b (RTL before the batch)](runs/r11b_psd_top_route.png)
+![psd_top after routing on the routed partition, partitions drawn with their cells and wires, run R18](runs/r18_psd_top_route.png)
 
 ## Status
 
@@ -44,19 +44,30 @@ What exists of the batch:
   antenna nets (run R13, flow of commit `ab0d5a4`). Its sign-off on that
   routed database, without the ECO stage (`signoff run signoff/psd_fit.toml
   --record`), ended SIGNOFF OPEN with 26 checks passed, among them DRC,
-  LVS, equivalence, netlist against RTL (the batch's netlist, which the
-  first pass had failed), crossings, gate-level simulation, IR drop,
-  coverage and mutants. Open are slack, clock slew and one SRAM pin's
-  capacitance (listed in `signoff/pending`).
-- The ECO stage on R13 (commit `1b762b1`) took setup from -2.746 ns to
-  -0.862 ns by sizing, but its incremental detailed route had 73,580
-  violations after its first pass and was stopped, so no database of the
-  batch has been through the ECO.
-- `psd_top` routes with 0 violations and the trunk rule met (track report 0
-  and 0) on the batch's placed partition views (run R14, flow of commit
-  `569c37b`). On the routed partition's views it was taken to its clock
-  tree only (run R16), so it has no GDS, sign-off or flat timing of the
-  batch.
+  LVS, equivalence, netlist against RTL, crossings, gate-level simulation,
+  IR drop, coverage and mutants. Open are slack (-2.746 ns), clock slew and
+  one SRAM pin's capacitance (listed in `signoff/pending`).
+- Three ECO stages on R13 have not given a better routed partition: the
+  first (commit `1b762b1`) sized setup to -0.862 ns in its own view but
+  legalized the resized cells far from their nets, and its route of the
+  touched nets had 73,580 violations after one pass; the second (R13e,
+  `2094b64`) legalized with neighbours free and routed the whole database,
+  which left 227 overflowing tracks at the engine's east corner and stalled
+  at 581 violations; the third (R13f, `595fc0e`) sizes in place
+  only. See the record `runs/r17_batch_closure.rst`.
+- `psd_top` is routed on the routed partition's views with 0 violations,
+  0 antenna nets and the trunk rule met (run R18, flow of commit `9da011e`).
+  Its sign-off ended SIGNOFF FAIL with 23 checks passed, among them DRC,
+  LVS, equivalence, netlist against RTL, gate-level simulation, IR drop
+  (0.206%), power and coverage; it fails on setup (-0.425 ns, five
+  endpoints in `u_bridge`), hold (-0.002 ns), two slew figures and clock
+  slew (179.7 ps), mutants (24 of 30), and on the partition not being
+  signed off. Idle power passes on it: 10.1% of the workload (limit 15%).
+  Flat timing across both levels misses the skew limit (1.010 ns at slow),
+  and R18 also missed the `clk_fit` to `clk_core` pin difference at two
+  partitions; R19, with the trunk delay aimed lower, meets the pin
+  difference at every corner but has more skew (1.210 ns) and a flat hold
+  miss.
 
 The figures of R05 and R10 come from the flows of commits `f788ad6` and
 `f31f795` and the RTL before the batch. Each figure below names its run.
@@ -69,27 +80,27 @@ measure the RTL before the batch.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit` -2.746 ns at sign-off, 1,243 endpoints (engine operand select into the lane's carry-save pair); -0.862 ns after the ECO's sizing, not routed. `psd_top` -0.117 ns at global route on the placed partition (estimate) | R13 `ab0d5a4`, ECO `1b762b1`; R14 `569c37b` |
-| Partition output ports | 30% of the period | `rec_horizon` outputs -0.632 ns, 41 of 167 endpoints | R13 sign-off |
-| Hold, every corner | >= 0 | `psd_fit` +0.009 ns at the fast corner, every mode | R13 sign-off |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit` -2.746 ns at sign-off, 1,243 endpoints (engine operand select into the lane's carry-save pair; routes detour at the engine's east corner). `psd_top` -0.425 ns at sign-off, 5 endpoints (`u_bridge/command_address` into `bridge_rdata` through an `a21oi_1` driving 198 fF) | R13 `ab0d5a4`; R18 `9da011e` |
+| Partition output ports | 30% of the period | `rec_horizon` outputs -0.632 ns, 41 of 167 endpoints; 23 of their 32 registers stand about 1 mm from the pins | R13 sign-off |
+| Hold, every corner | >= 0 | `psd_fit` +0.009 ns at the fast corner, every mode (R13); `psd_top` -0.002 ns at the fast corner, 2 endpoints (R18); flat across both levels +0.005 ns (R18) | sign-off; `scripts/clock_flat.tcl` |
 | Fit time, two lanes | <= 900 cycles | 897 cycles per fit at saturation (bench); the named worst case 896 with up to four negative amplitudes in its drop, 906 with five or six; fits of more than eight changes up to 1,316 (a miss, listed) | bench `test=workload`; `python3 model/fit.py --worst-case` |
 | Active columns in the factor | 16 | 16 (engine regression, windows to 16 columns; bench `wide` fills 16) | `tests/engine/regress.sh`, bench `test=wide` |
 | Cells per partition | 18,000 planned, 54,000 sign-off bar | 50,060 cells in synthesis, SRAMs included | synthesis of the batch, sign-off `size` R13 |
 | Top's own cells | 10,000 planned | 9,661 cells in synthesis | synthesis of the batch |
 | Partition outline | 1,044 x 1,769.04 um, frozen | 1,044 x 1,769.04 um; starting utilization 62.2%, 67% placed, 74% routed | R13 `ab0d5a4` |
 | Top outline, channels | 4,384.80 x 2,192.40 um, 2:1; channels <= 40 um | as specified; 36 um channels | `make top-floorplan`, R15 |
-| Insertion delay to any flop, both levels flat | <= 5.1 ns | 2.893 ns at slow | `scripts/clock_flat.tcl`, R11b |
-| Skew, both levels flat | <= 0.7 ns | 0.629, 0.469 and 0.419 ns at slow, typ and fast | same, R11b |
-| clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | 0.102 ns at `u_fit2` (a miss) | same, R11b |
-| Clock pin slew | <= 150 ps | `psd_fit` 256 ps at three pins of `u_output` at the typical corner | R13 sign-off |
-| Electrical limits | Liberty limits | `psd_fit` one SRAM read data pin at 67.5 fF (limit 64 fF) | R13 sign-off |
-| Trunk rule and reserved tracks | 0 shapes, 0 faults | partition 0 and 0 (R13); top 0 and 0 on the placed partition views (R14) | `scripts/track_report.tcl` |
-| Reserved tracks in the hand-off abstracts | every track open | `psd_fit` 0 of 1,054 tracks covered (R13, and R05); `psd_top` 0 of 1,306 (R11b) | `make handoff` (`flow/abstract_check.tcl`), `71059cd` |
-| TopMetal2 in the GDS | none | none at either level | `scripts/gds_check.py`, R05 and R10 |
-| Scan chains flushed | every chain | partition: 4 chains, 8,150 flops, 0 wrong bits (R13); top: 19 chains, 28,529 scan flops across both levels (R10) | `scripts/scan_shift.tcl` |
-| Idle power | <= 15% of workload | 26.4% before the batch (a miss); the batch's gates are estimated at about 10% from the measured breakdown, with no routed top of the batch | `scripts/idle_power.tcl`, R05 and R10; record R11 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.052% (R13); top 0.136% (R10) | sign-off `ir` |
-| Testbench | every run passes | 12 runs at each level pass on the batch's RTL; RTL probes (`make ci-probes`) pass; gate-level 24 of 24 on the routed partition (R13) | sign-off `bench`, `gatesim` |
+| Insertion delay to any flop, both levels flat | <= 5.1 ns | 4.402, 2.814 and 1.923 ns at slow, typ and fast | `scripts/clock_flat.tcl`, R18 |
+| Skew, both levels flat | <= 0.7 ns | 1.010, 0.712 and 0.547 ns at slow, typ and fast (a miss); the partition's registers alone span 0.90 ns at slow once its two clocks meet at the pins | same, R18 and R19 |
+| clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | at most 0.094, 0.051 and 0.078 ns at slow, typ and fast (R19, `9c5902d`); 0.144 ns at `u_fit2` in R18 | same, R19 and R18 |
+| Clock pin slew | <= 150 ps | `psd_fit` 256 ps at three pins of `u_output` (R13); `psd_top` 179.7 ps at five pins of `u_merge` (R18), both at the typical corner | sign-off |
+| Electrical limits | Liberty limits | `psd_fit` one SRAM read data pin at 67.5 fF (limit 64 fF) (R13); `psd_top` two `u_bridge` pins at 2.529 ns slew (limit 2.507 ns) (R18) | sign-off |
+| Trunk rule and reserved tracks | 0 shapes, 0 faults | partition 0 and 0 (R13); top 0 and 0 with 28 trunk nets (R18) | `scripts/track_report.tcl` |
+| Reserved tracks in the hand-off abstracts | every track open | `psd_fit` 0 of 1,054 tracks covered (R13); `psd_top` 0 of 1,306 (R18) | steps of `make handoff` (`flow/abstract_check.tcl`), `runs/handoff_listing.txt` |
+| TopMetal2 in the GDS | none | none at either level | `scripts/gds_check.py`, R13 and R18 |
+| Scan chains flushed | every chain | partition: 4 chains, 8,150 flops, 0 wrong bits (R13); top: 19 chains, 35,097 scan flops across both levels, 0 wrong bits (R18) | `scripts/scan_shift.tcl` |
+| Idle power | <= 15% of workload | 10.1%: 15.35 mW idle against 152.57 mW of workload in the standard cells (26.4% before the batch) | `scripts/idle_power.tcl`, R18; `runs/r18_idle_power.txt` |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.052% (R13); top 0.206% (R18) | sign-off `ir` |
+| Testbench | every run passes | 12 runs at each level pass on the batch's RTL; RTL probes (`make ci-probes`) pass; gate-level 24 of 24 on the routed partition (R13) and on the routed top (R18) | sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | `psd_fit` 98.6% of lines and 97.0% of branches (R13); `psd_top` 98.8% and 97.5% | sign-off `coverage`, `make ci` |
 | Mutants | 85% of 30, 70% of 20 | `psd_fit` 26 of 30 and 15 of 20 (R13); `psd_top` 24 of 30 (a miss, listed) and 16 of 20 | sign-off `mutants`, `make ci-bench` |
 
@@ -125,20 +136,23 @@ ones are:
 - Partition setup, -2.746 ns at sign-off (R13). The engine fence is filled
   to 92% of its free area by global placement, padding included, and the
   worst paths are deep logic inside the engine (the lane operand select
-  into the multiplier, the square-root step of the factor update), which
-  lengthen by 1.3 ns between the estimate at global route and the extracted
-  wires. The ECO stage's sizing reaches -0.862 ns, but legalizing 1,053
-  resized and new cells among locked ones in rows this full left its
-  incremental route with 73,580 violations after the first pass.
+  into the multiplier, the square-root step of the factor update). The
+  slack lost between global route and extraction is detours: at the
+  engine's east corner, where the control port's bus drops beside the
+  window SRAMs, a two-pin net of 130 um routes 506 um. Three ECO stages on
+  R13 have not given a better routed database (record
+  `runs/r17_batch_closure.rst`).
 - The partition's record outputs miss their 30% share of the period by
-  0.632 ns, and `ts_frame` reaches the idle gate's compare with 0.116 ns
-  missing at the typical corner.
-- The top has not been routed on the batch's routed partition, so its
-  sign-off, flat timing across both levels and the routed idle figure are
-  not measured on the batch. The top's route and trunk rule are clean on
-  the placed partition views (R14).
-- Idle power, 26.4% before the batch; the batch's gates are estimated at
-  about 10%.
+  0.632 ns (their registers stand near the queue, about 1 mm from the
+  pins), and `ts_frame` reaches the idle gate's compare 1.1 mm from its
+  pins, 0.116 ns short at the typical corner.
+- The top (R18): setup -0.425 ns and two slew figures in `u_bridge`, hold
+  -0.002 ns, clock slew 179.7 ps at five `u_merge` pins; its sign-off also
+  waits for the partition's.
+- Flat skew, 1.010 ns at slow (R18). With both clocks meeting at the
+  partition pins (R19), the partition's own registers span 0.90 ns at
+  slow, its `clk_fit` registers the latest, so both limits need a
+  partition whose two trees are of equal length.
 - `psd_top` mutants, 24 of 30 against 26. The six survivors reach no port:
   gate enables that change only power, which the bench may not watch (the
   RTL probes of `make ci-probes` catch them), and registers that no input
