@@ -151,7 +151,8 @@ The table below gives the 13 findings of the first review.
        flat clock script ``scripts/clock_flat.tcl`` on the routed top of run
        R10 with extracted wires: insertion 3.230 ns and skew 0.945 ns at the
        slow corner (skew open), partition clock pins within 0.086 ns of
-       each other
+       each other; on the batch's routed top, insertion 4.402 ns and skew
+       1.010 ns at slow (run R18, skew open), pins within 0.094 ns (run R19)
 
 3 Second review
 ===============
@@ -223,7 +224,10 @@ The table below gives the six cases of the second review.
        hold and the pin difference across both levels: on the routed top of
        run R10 the pins differ by 0.022 to 0.086 ns at the slow corner and
        flat hold is +0.138, +0.104 and +0.053 ns at slow, typ and fast; flat
-       setup misses inside the partition (-1.028 ns at slow, ``u_output``)
+       setup misses inside the partition (-1.028 ns at slow, ``u_output``).
+       On the batch's routed top (run R18) flat hold is +0.023, +0.030 and
+       +0.005 ns and the pins differ by up to 0.144 ns; with the trunk delay
+       aimed lower (run R19) by at most 0.094 ns
 
 4 Changes after the review
 ==========================
@@ -343,8 +347,9 @@ RTL was written. The table below gives the changes and the review's findings.
        most 255 records and the compare is off the pop path
        (specification, section 3.2).
      - Testbench run ``backpressure`` (the level stops at 255), the readout
-       FIFO monitor of ``make ci-probes``, and top sign-off ``slack``
-       (planned)
+       FIFO monitor of ``make ci-probes``, and top sign-off ``slack`` (run
+       R18: no path through the FIFO level or the room fails; the top's
+       misses lie in ``u_bridge``)
    * - 3
      - The requirements hold the factor for up to 16 active columns in the
        64x64 SRAM, and the design held eight (section 4, change 5).
@@ -414,9 +419,9 @@ RTL was written. The table below gives the changes and the review's findings.
        root gate, each opened only for a frame's processing, queue writes,
        control accesses, records and credits (specification, sections 3.6
        and 6).
-     - ``scripts/idle_power.tcl`` on both levels' routed netlists (planned),
-       the gate edge counts of ``make ci-probes``, and testbench runs
-       ``idle``, ``queue`` and ``apb``
+     - ``scripts/idle_power.tcl`` on both levels' routed netlists (run R18,
+       10.1%, passes), the gate edge counts of ``make ci-probes``, and
+       testbench runs ``idle``, ``queue`` and ``apb``
    * - 10
      - Review of change 9: a ``THRESHOLD`` write between a frame's check and
        slot 15 lets channel 15 trigger in slot 15. The next frame's check
