@@ -1,5 +1,5 @@
-Batch closure, second round (R13e, R17, R18)
-============================================
+Batch closure, second round (R13e, R13f, R17, R18, R19)
+=======================================================
 
 This record continues ``r13_batch_layout.rst``. Figures come from the
 stage logs of each run; the commit named is that of the flow that ran.
@@ -51,6 +51,39 @@ R13's global route. Allowed through, the detailed route went 27,376,
 pass after the fourth taking 11 to 17 minutes on about one thread, since
 the violations lay in that corner. It was stopped after about two and a half
 hours of detailed routing as not converging.
+
+ECO sized in place on R13 (R13f)
+--------------------------------
+
+The ECO stage was changed again (commit ``595fc0e``, 8 threads, 66
+minutes): a resized cell keeps its place where its new width and padding
+fit beside its neighbours (growing right, left or both ways) and otherwise
+goes back to its old size; only the new cells are legalized, among locked
+others, and only the nets whose pins changed are routed again. A trial on
+R13 with 1,301 cells upsized at random kept 537 in place and passed the
+placement check before the stage ran.
+
+=======================================  ==================================
+Item                                     R13f
+=======================================  ==================================
+Setup after sizing (own view)            -0.862 ns, TNS -155.2 ns, 1,077
+                                         cells resized
+Resized cells kept in place              304; 727 back to their old size
+Setup with those sizes (own view)        -2.294 ns, TNS -654.0 ns
+New cells, nets routed again             22, 1,709
+Detailed route                           11,274, 2,014, 1,695, 324, 62,
+                                         59, 56, 54, 54, 0; antenna round
+                                         114, 7, 7, 0 (3 nets repaired)
+Setup, extracted                         -2.611 ns, TNS -772.8 ns
+                                         (R13: -2.746 ns, -912.1 ns)
+Hold, extracted (own view, slow)         -0.087 ns, ``scan_in[3]`` into a
+                                         scan input of ``u_cholesky``
+=======================================  ==================================
+
+Most of the sizing that the engine needs does not fit in rows this full:
+of 1,031 resized cells, 727 had no room. The worst paths stay those of
+R13, the ``ts_frame`` compare (-1.238 ns in the stage's own view) and the
+engine's operand select.
 
 Top on the routed partition (R17)
 ---------------------------------

@@ -47,14 +47,16 @@ What exists of the batch:
   LVS, equivalence, netlist against RTL, crossings, gate-level simulation,
   IR drop, coverage and mutants. Open are slack (-2.746 ns), clock slew and
   one SRAM pin's capacitance (listed in `signoff/pending`).
-- Three ECO stages on R13 have not given a better routed partition: the
+- Three ECO stages on R13 have not given a much better routed partition: the
   first (commit `1b762b1`) sized setup to -0.862 ns in its own view but
   legalized the resized cells far from their nets, and its route of the
   touched nets had 73,580 violations after one pass; the second (R13e,
   `2094b64`) legalized with neighbours free and routed the whole database,
   which left 227 overflowing tracks at the engine's east corner and stalled
-  at 581 violations; the third (R13f, `595fc0e`) sizes in place
-  only. See the record `runs/r17_batch_closure.rst`.
+  at 581 violations; the third (R13f, `595fc0e`) sizes only where the
+  new width fits in place and routed clean, but only 304 of 1,031 resized
+  cells fit, so setup improved only from -2.746 to -2.611 ns (extracted, in
+  the stage's own view). See the record `runs/r17_batch_closure.rst`.
 - `psd_top` is routed on the routed partition's views with 0 violations,
   0 antenna nets and the trunk rule met (run R18, flow of commit `9da011e`).
   Its sign-off ended SIGNOFF FAIL with 23 checks passed, among them DRC,
