@@ -199,3 +199,12 @@ drop (0.206%), power, antenna, routing and coverage:
 * mutants: 24 of 30 (the listed miss).
 * levels: the partition's sign-off (R13) is not PASS.
 * record: figures changed since the last record (pre-batch).
+
+With the crossings entries fixed, ``signoff run signoff/psd_top.toml
+--record`` on R18 from the main checkout (4 jobs, 55 minutes) ended::
+
+    SIGNOFF FAIL psd_top (not signed off): 25 passed; failed: clocks, electrical; open: mutants, slack, levels; not applicable: frozen, rebuilt, faults, record
+
+and wrote the top's rows of ``runs/signoff.csv``. The lock and crossings
+checks pass; ``signoff/pending`` now lists the clock slew, the electrical
+figures and the levels check with their causes.

@@ -24,7 +24,7 @@ included, and ``r11_psd_fit_place.png`` by ``make pictures``;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
 set that the steps of ``make handoff`` built from the routed databases of
 R13 (partition, before the ECO) and R18 (top); ``signoff.csv`` is written by
-``signoff run --record``, on the database of R13 for ``psd_fit`` and of R10
+``signoff run --record``, on the database of R13 for ``psd_fit`` and of R18
 for ``psd_top``.
 
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
