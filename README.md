@@ -59,17 +59,18 @@ What exists of the batch:
   the stage's own view). See the record `runs/r17_batch_closure.rst`.
 - `psd_top` is routed on the routed partition's views with 0 violations,
   0 antenna nets and the trunk rule met (run R18, flow of commit `9da011e`).
-  Its sign-off ended SIGNOFF FAIL with 23 checks passed, among them DRC,
-  LVS, equivalence, netlist against RTL, gate-level simulation, IR drop
-  (0.206%), power and coverage; it fails on setup (-0.425 ns, five
-  endpoints in `u_bridge`), hold (-0.002 ns), two slew figures and clock
-  slew (179.7 ps), mutants (24 of 30), and on the partition not being
-  signed off. Idle power passes on it: 10.1% of the workload (limit 15%).
-  Flat timing across both levels misses the skew limit (1.010 ns at slow),
-  and R18 also missed the `clk_fit` to `clk_core` pin difference at two
-  partitions; R19, with the trunk delay aimed lower, meets the pin
-  difference at every corner but has more skew (1.210 ns) and a flat hold
-  miss.
+  Its sign-off (`signoff run signoff/psd_top.toml --record`, from commit
+  `00a7f58`) ended SIGNOFF FAIL with 25 checks passed, among them
+  DRC, LVS, equivalence, netlist against RTL, crossings, gate-level
+  simulation, IR drop (0.206%), power and coverage. It fails on clock slew
+  (179.7 ps at five `u_merge` pins) and on two slew figures in `u_bridge`,
+  and is open on setup (-0.425 ns, five endpoints in `u_bridge`), hold
+  (-0.002 ns), mutants (24 of 30) and the partition's verdict. Idle power
+  passes on it: 10.1% of the workload (limit 15%). Flat timing across both
+  levels misses the skew limit (1.010 ns at slow), and R18 also missed the
+  `clk_fit` to `clk_core` pin difference at two partitions; R19, with the
+  trunk delay aimed lower, meets the pin difference at every corner but
+  has more skew (1.210 ns) and a flat hold miss.
 
 The figures of R05 and R10 come from the flows of commits `f788ad6` and
 `f31f795` and the RTL before the batch. Each figure below names its run.
