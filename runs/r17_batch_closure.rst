@@ -85,6 +85,32 @@ of 1,031 resized cells, 727 had no room. The worst paths stay those of
 R13, the ``ts_frame`` compare (-1.238 ns in the stage's own view) and the
 engine's operand select.
 
+The finished database of R13f passed the track report (0 and 0), the GDS
+check and the scan flush (4 chains), and ``signoff run
+signoff/psd_fit.toml`` on it (second checkout, 8 jobs) gave, against R13:
+
+=====================  ===========================  ===========================
+Check                  R13                          R13f
+=====================  ===========================  ===========================
+Setup, slow            -2.746 ns, 1,243 endpoints   -2.611 ns, 1,162 endpoints
+Output ports           -0.632 ns, 41 of 167         -0.595 ns, 32 of 167
+Hold, fast             +0.009 ns                    -0.056 ns, ``scan_in[3]``
+                                                    into a scan input of
+                                                    ``u_cholesky``
+Clock pin slew, typ    256 ps at 3 pins             308.6 ps at 5 pins
+                                                    (``credit_seen``)
+SRAM pin capacitance   67.46 fF                     67.46 fF
+=====================  ===========================  ===========================
+
+Equivalence, netlist against RTL, LVS, gate-level simulation, IR drop,
+power, routing, antenna and mutants passed on R13f as on R13. R13f gains on
+setup but loses on hold and clock slew, so R13 stays the partition of
+record. Two weaknesses of the stage show here: its hold repair runs before
+the sizes are filtered and the touched nets rerouted, so the rerouted
+``scan_in[3]`` net misses hold by 0.056 ns; and its electrical repair
+left the SRAM read pin's load at 67.46 fF. The cause of the clock slew at
+``credit_seen`` has not been read yet.
+
 Top on the routed partition (R17)
 ---------------------------------
 

@@ -55,8 +55,10 @@ What exists of the batch:
   which left 227 overflowing tracks at the engine's east corner and stalled
   at 581 violations; the third (R13f, `595fc0e`) sizes only where the
   new width fits in place and routed clean, but only 304 of 1,031 resized
-  cells fit, so setup improved only from -2.746 to -2.611 ns (extracted, in
-  the stage's own view). See the record `runs/r17_batch_closure.rst`.
+  cells fit: its sign-off reads setup -2.611 ns and output ports -0.595 ns,
+  but also a new hold miss (-0.056 ns) and clock slew of 308.6 ps, so R13
+  stays the partition of record. See the record
+  `runs/r17_batch_closure.rst`.
 - `psd_top` is routed on the routed partition's views with 0 violations,
   0 antenna nets and the trunk rule met (run R18, flow of commit `9da011e`).
   Its sign-off (`signoff run signoff/psd_top.toml --record`, from commit
