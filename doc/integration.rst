@@ -458,9 +458,9 @@ M13   ``psd_top`` setup at global route         >= 0               -0.054 ns    
       (estimate)
 M14   ``psd_fit`` setup, sign-off               >= 0               -2.746 ns, 1,243 endpoints (before the      R13         batch
                                                                    ECO); -1.208 ns on R05
-M15   ``psd_fit`` setup after the ECO sized     >= 0               -2.611 ns, TNS -772.8 ns (304 of 1,031      R13f        batch
-      in place, routed, extracted (ECO's own                       resized cells fit in place)
-      view)
+M15   ``psd_fit`` setup after the ECO sized     >= 0               -2.611 ns, 1,162 endpoints (304 of 1,031    R13f        batch
+      in place, sign-off                                           resized cells fit); it adds a hold miss
+                                                                   of 0.056 ns and 308.6 ps of clock slew
 M16   ``psd_top`` hold, worst of every corner   >= 0               +0.098 ns                                   R10         before
       and mode, sign-off
 M17   ``psd_top`` hold at global route          >= 0               +0.086 ns                                   R12         batch
