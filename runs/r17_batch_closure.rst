@@ -102,8 +102,12 @@ Clock pin slew, typ    256 ps at 3 pins             308.6 ps at 5 pins
 SRAM pin capacitance   67.46 fF                     67.46 fF
 =====================  ===========================  ===========================
 
-Equivalence, netlist against RTL, LVS, gate-level simulation, IR drop,
-power, routing, antenna and mutants passed on R13f as on R13. R13f gains on
+The run (56 minutes) ended::
+
+    SIGNOFF OPEN psd_fit (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+DRC, equivalence, netlist against RTL, LVS, gate-level simulation, IR
+drop, power, routing, antenna and mutants passed on R13f as on R13. R13f gains on
 setup but loses on hold and clock slew, so R13 stays the partition of
 record. Two weaknesses of the stage show here: its hold repair runs before
 the sizes are filtered and the touched nets rerouted, so the rerouted

@@ -62,6 +62,7 @@ R15    psd_top    global route         --        --         +0.045  0         --
 R16    psd_top    clock tree           --        --         +0.045  --        --      --         r13_batch_layout.rst
 R13e   psd_fit    ECO (stopped)        -0.862    -155.2     --      227       581     --         r17_batch_closure.rst
 R13f   psd_fit    ECO (routed)         -2.611    -772.8     -0.087  --        0       --         r17_batch_closure.rst
+R13f   psd_fit    sign-off (ECO)       -2.611    -727.1     -0.056  0         0       --         r17_batch_closure.rst
 R17    psd_top    routed (routed fit)  --        --         -0.011  0         0       --         r17_batch_closure.rst
 R18    psd_top    routed (routed fit)  --        --         +0.005  0         0       --         r17_batch_closure.rst
 R18    psd_top    sign-off             -0.425    -1.17      -0.002  0         0       342,400    r17_batch_closure.rst

@@ -55,7 +55,8 @@ What exists of the batch:
   which left 227 overflowing tracks at the engine's east corner and stalled
   at 581 violations; the third (R13f, `595fc0e`) sizes only where the
   new width fits in place and routed clean, but only 304 of 1,031 resized
-  cells fit: its sign-off reads setup -2.611 ns and output ports -0.595 ns,
+  cells fit: its sign-off (SIGNOFF OPEN, 26 checks passed, DRC among them)
+  reads setup -2.611 ns and output ports -0.595 ns,
   but also a new hold miss (-0.056 ns) and clock slew of 308.6 ps, so R13
   stays the partition of record. See the record
   `runs/r17_batch_closure.rst`.
