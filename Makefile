@@ -7,7 +7,7 @@ SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb
+.PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_top/eco.odb
 .PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
         fit-cts fit-global-route fit-route fit-eco fit-finish fit-views \
@@ -97,10 +97,10 @@ $(FIT)/global_route.inputs: $(FIT)/cts.odb           flow/psd_fit/global_route.t
                             $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/route.inputs:        $(FIT)/global_route.odb   flow/psd_fit/route.tcl flow/psd_fit/route_settings.tcl \
-                            $(STAGE_COMMON) FORCE
+                            flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
-$(FIT)/eco.inputs:          $(FIT)/route.odb          flow/psd_fit/eco.tcl flow/psd_fit/eco_common.tcl \
-                            flow/psd_fit/route_settings.tcl flow/psd_fit/extract.tcl $(STAGE_COMMON) FORCE
+$(FIT)/eco.inputs:          $(FIT)/route.odb          flow/psd_fit/eco.tcl flow/eco.tcl flow/extract.tcl \
+                            flow/psd_fit/route_settings.tcl flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/final.inputs:        $(FIT)/eco.odb            flow/psd_fit/finish.tcl flow/stream.py \
                             $(STAGE_COMMON) FORCE
@@ -205,9 +205,14 @@ $(TOP)/trunk.inputs:        $(TOP)/place.odb        flow/psd_top/trunk.tcl flow/
 $(TOP)/cts.inputs:          $(TOP)/trunk.odb        flow/psd_top/cts.tcl          $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/route.inputs:        $(TOP)/cts.odb          flow/psd_top/route.tcl flow/psd_top/route_detail.tcl \
-                            flow/psd_top/trunk_pins.tcl flow/wire_shapes.tcl $(TOP_COMMON) FORCE
+                            flow/psd_top/route_settings.tcl flow/psd_top/trunk_pins.tcl flow/wire_shapes.tcl \
+                            $(TOP_COMMON) FORCE
 	$(stamp)
-$(TOP)/final.inputs:        $(TOP)/route.odb        flow/psd_top/finish.tcl flow/stream.py \
+$(TOP)/eco.inputs:          $(TOP)/route.odb        flow/psd_top/eco.tcl flow/eco.tcl flow/extract.tcl \
+                            flow/psd_top/route_settings.tcl flow/detailed_route.tcl flow/repair.tcl \
+                            flow/wire_shapes.tcl $(TOP_COMMON) FORCE
+	$(stamp)
+$(TOP)/final.inputs:        $(TOP)/eco.odb          flow/psd_top/finish.tcl flow/stream.py \
                             $(FIT)/final.gds $(TOP_COMMON) FORCE
 	$(stamp)
 
@@ -215,7 +220,7 @@ $(TOP)/%.odb: $(TOP)/%.inputs
 	$(TOP_STAGE) flow/psd_top/$*.tcl |& tee $(TOP)/$*.log
 
 # Routing stops with an error after writing route.odb when overflow or
-# violations remain
+# violations remain, and the ECO likewise after writing eco.odb
 .PRECIOUS: $(TOP)/route.odb
 
 $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.def &: $(TOP)/final.inputs
@@ -240,12 +245,13 @@ top-place:        $(TOP)/place.odb
 top-trunk:        $(TOP)/trunk.odb
 top-cts:          $(TOP)/cts.odb
 top-route:        $(TOP)/route.odb
+top-eco:          $(TOP)/eco.odb
 top-finish:       $(TOP)/final.odb
 top-views:        $(TOP)/final_slow.spef $(TOP)/final_typ.spef $(TOP)/final_fast.spef \
                   $(TOP)/psd_top_slow.lib $(TOP)/psd_top_typ.lib $(TOP)/psd_top_fast.lib
 top-picture:      $(TOP)/final.png
 
-.PHONY: top-cts top-route top-finish top-views top-picture
+.PHONY: top-cts top-route top-eco top-finish top-views top-picture
 
 # ----------------------------------------------------------------------------
 # Both levels

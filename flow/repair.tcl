@@ -80,7 +80,7 @@ proc split_clock_fanout {limit} {
     set master [[$inst getMaster] getName]
     if {![string match clkbuf_* [$inst getName]] && ![string match sg13g2_*lgcp_* $master]} continue
     set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] isDoNotTouch]} continue
     set loads [load_count $output]
     if {$loads <= $limit} continue
     set buffer [expr {[string match sg13g2_buf_* $master] ? $master : "sg13g2_buf_8"}]
@@ -90,7 +90,7 @@ proc split_clock_fanout {limit} {
 }
 
 # Clock drivers whose registers see more than the slew limit at the slow
-# corner are sized up. A clock gate or a largest buffer gets buffers behind
+# corner are sized up, trunk drivers aside. A clock gate or a largest buffer gets buffers behind
 # it instead, two where it drives more than four loads. Two rounds at most.
 # With "none" for parasitics the wires keep what was read, as from an
 # extraction.
@@ -102,8 +102,9 @@ proc size_clock_buffers {limit {parasitics -placement}} {
     foreach pin [all_registers -clock_pins] {
       if {[get_property $pin slew_max] <= $limit} continue
       incr over
-      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-      if {$driver ne "NULL"} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![$net isDoNotTouch]} {
         dict set drivers [[$driver getInst] getName] $driver
       }
     }

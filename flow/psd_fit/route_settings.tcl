@@ -1,7 +1,6 @@
 # ============================================================================
 # route_settings.tcl
-# Fit partition route settings and detailed route, shared by the route and
-# ECO stages
+# Fit partition route settings, shared by the route and ECO stages
 # ============================================================================
 
 # The first detailed route on a plan with 0.30 held back on Metal2 ended its
@@ -23,16 +22,4 @@ set_global_routing_layer_adjustment Metal5 0.00
 # channels beside them.
 grt::set_macro_extension 0
 
-# Detailed route with its antenna rounds: antenna repair after routing
-# costs another pass of the router, so it is repeated only while the
-# checker still finds a net. Returns the violations that remain.
-proc route_in_detail {name} {
-  set route_args [list -output_drc $::build_dir/${name}_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
-  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $::build_dir/${name}_antennas.rpt
-  return [detailed_route_num_drvs]
-}
+source $::flow_dir/detailed_route.tcl

@@ -135,18 +135,7 @@ check_placement -verbose
 # Global route
 # ----------------------------------------------------------------------------
 
-# The strip uses a fifth of the tracks, and what overflows sits in the
-# GCells along the partitions' north edges, where every pin of a pin gap
-# takes a track and half of each GCell lies over the partition. The lower
-# layers keep a small share for pin access only, and the router puts no
-# extra GCell of blockage around the partitions and SRAMs. Metal5 has
-# already lost every fourth track to the reserved obstructions, which the
-# router counts by itself.
-set_global_routing_layer_adjustment Metal2 0.20
-set_global_routing_layer_adjustment Metal3 0.20
-set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.00
-grt::set_macro_extension 0
+source $flow_dir/psd_top/route_settings.tcl
 
 # The stage writes its database before it stops on overflow, so the
 # congestion can be looked at

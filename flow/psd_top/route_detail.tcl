@@ -16,7 +16,6 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 source $::env(RULES_DIR)/trunk.tcl
-source $flow_dir/wire_shapes.tcl
 set block [ord::get_db_block]
 set file [open $build_dir/trunk_violations.txt]
 set trunk_violations [string trim [read $file]]
@@ -26,52 +25,8 @@ close $file
 # Trunks held
 # ----------------------------------------------------------------------------
 
-# The router reads only the special wiring of a special net. Each trunk's
-# wire is detached and drawn again as special wiring, shape by shape,
-# patches for minimum area included, so that the router routes around the
-# trunks and leaves them as they are. The wires go back once the rest is
-# routed.
-# Against a fixed shape the router keeps only the kit's spacing, which left
-# 86 trunk shapes below the rule's double spacing, so every Metal4 and
-# Metal5 box is drawn again grown by the difference, 0.21 um a side.
-proc grown {swire layer xlo ylo xhi yhi} {
-  if {[$layer getName] in $::rules_trunk_layers} {
-    set margin [expr {[dict get $::rules_trunk_spacing [$layer getName]] * [[ord::get_db_tech] getDbUnitsPerMicron] \
-      - [$layer getSpacing]}]
-    odb::dbSBox_create $swire $layer [expr {round($xlo - $margin)}] [expr {round($ylo - $margin)}] \
-      [expr {round($xhi + $margin)}] [expr {round($yhi + $margin)}] NONE
-  }
-}
-
-proc hold_trunk {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach item [wire_shapes $wire] {
-    if {[lindex $item 0] eq "via"} {
-      lassign $item kind via x y
-      odb::dbSBox_create $swire $via $x $y NONE
-      foreach box [$via getBoxes] {
-        if {[$box getTechLayer] ne "NULL"} {
-          grown $swire [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-        }
-      }
-    } else {
-      lassign $item kind layer xlo ylo xhi yhi
-      odb::dbSBox_create $swire $layer $xlo $ylo $xhi $yhi NONE
-      grown $swire $layer $xlo $ylo $xhi $yhi
-    }
-  }
-  $wire detach
-  $net setSpecial
-  $net clearGuides
-  return $wire
-}
-
-set held [dict create]
-foreach net $trunk_nets {
-  dict set held $net [hold_trunk $net]
-}
+source $flow_dir/psd_top/route_settings.tcl
+set held [hold_trunks $trunk_nets]
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -98,13 +53,7 @@ set violations [expr {[detailed_route_num_drvs] + $trunk_violations}]
 # Trunks back
 # ----------------------------------------------------------------------------
 
-dict for {net wire} $held {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  $wire attach $net
-}
+release_trunks $held
 
 puts "detailed route: $violations violations, $trunk_violations of them on the trunks, $antennas antenna nets"
 report_design_area

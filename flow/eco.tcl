@@ -1,0 +1,380 @@
+# ============================================================================
+# eco.tcl
+# Routed-database ECO edits and placement, shared by both levels
+# ============================================================================
+
+# Sourced by each level's ECO stage once its session holds the routed
+# database, its views and constraints. The edits are made on the extracted
+# wires; resized cells keep their place or their old size, new cells are
+# legalized among the locked others, and the wires of every touched net go.
+
+# ----------------------------------------------------------------------------
+# Extraction and reports
+# ----------------------------------------------------------------------------
+
+# Extraction reorders the routed wires, and the router then stops on them
+# (DRT-1010, a diagonal step) when it reads them back. The routed database
+# is therefore extracted in a session of its own, and this one reads the
+# result.
+proc read_extraction {db name} {
+  set ::env(EXTRACT_DB)     $db
+  set ::env(EXTRACT_PREFIX) $::build_dir/$name
+  exec openroad -no_init -exit -threads $::env(NUM_CORES) $::flow_dir/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build_dir/${name}_$corner.spef
+  }
+}
+
+set report $build_dir/eco_timing.rpt
+close [open $report w]
+proc report_eco {title} {
+  set file [open $::report a]
+  puts $file "==== $title"
+  close $file
+  foreach scene {slow fast} {
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+      >> $::report
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+      >> $::report
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::report
+  puts "eco $title:"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# ----------------------------------------------------------------------------
+# Netlist before the edits
+# ----------------------------------------------------------------------------
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+  }]]
+}
+
+read_extraction $build_dir/route.odb eco_before
+report_eco "before"
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_pins $net]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+
+# Cells that already fail the placement check are legalized with the new
+# ones. The routed top held eleven cells inside their neighbours' padding
+# (run R18).
+utl::redirectStringBegin
+catch {check_placement -verbose}
+set placement_report [utl::redirectStringEnd]
+set misplaced [dict create]
+foreach line [split $placement_report \n] {
+  if {[regexp {^ (\S+)$} $line -> name] && [$block findInst $name] ne "NULL"} {
+    dict set misplaced $name 1
+  }
+}
+puts "eco: [dict size $misplaced] cells fail the placement check before the edits"
+
+# ----------------------------------------------------------------------------
+# Sizing in place
+# ----------------------------------------------------------------------------
+
+# A resized cell keeps its place where its new width fits in the free
+# sites beside it, growing right, left or both ways, and otherwise goes
+# back to its size before. Legalizing every resized cell moved some of them
+# far from their nets, and routing the touched nets beside the kept wires
+# then ended its first pass with 73,580 violations (partition run R13,
+# ECO); routing the whole database again after a free legalization stalled
+# at 581 violations (run R13e).
+set padding [dict create]
+foreach line [split [read [set handle [open $::env(RULES_DIR)/padding.tcl]]] \n] {
+  if {[regexp {^set_placement_padding -masters (\S+)\s+-left (\d+) -right (\d+)} $line -> master left right]} {
+    dict set padding $master [list $left $right]
+  }
+}
+close $handle
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc padded {master xlo xhi} {
+  set pad [expr {[dict exists $::padding $master] ? [dict get $::padding $master] : {0 0}}]
+  return [list [expr {$xlo - [lindex $pad 0] * $::site_width}] [expr {$xhi + [lindex $pad 1] * $::site_width}]]
+}
+
+proc span_free {row fixed master xlo ylo xhi yhi self} {
+  lassign [padded $master $xlo $xhi] plo phi
+  dict for {name span} $row {
+    if {$name eq $self} continue
+    lassign $span blo bhi other
+    lassign [padded $other $blo $bhi] oblo obhi
+    if {$plo < $obhi && $phi > $oblo} {
+      return 0
+    }
+  }
+  foreach box $fixed {
+    lassign $box flo fylo fhi fyhi
+    if {$xlo < $fhi && $xhi > $flo && $ylo < $fyhi && $yhi > $fylo} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The sizes that the last pass kept. Clock cells claim their room first,
+# so that a clock driver sized for slew is not turned back for a data gate.
+set kept_masters $masters
+proc size_in_place {title} {
+  set block [ord::get_db_block]
+  set fixed [list]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set segments [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set rows [dict create]
+  set clock_cells [list]
+  set data_cells [list]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
+    set name   [$inst getName]
+    set master [$inst getMaster]
+    if {[dict exists $::kept_masters $name] && [dict get $::kept_masters $name] ne $master} {
+      if {[regexp {^(clkbuf_|clock_)} $name] || [string match *lgcp* [$master getName]]} {
+        lappend clock_cells $inst
+      } else {
+        lappend data_cells $inst
+      }
+      set master [dict get $::kept_masters $name]
+    }
+    dict set rows [$box yMin] $name [list [$box xMin] [expr {[$box xMin] + [$master getWidth]}] [$master getName]]
+  }
+  set kept 0
+  set reverted [list]
+  foreach inst [concat $clock_cells $data_cells] {
+    set name   [$inst getName]
+    set old    [dict get $::kept_masters $name]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set width  [$master getWidth]
+    set grow   [expr {$width - [$old getWidth]}]
+    set half   [expr {($grow / 2 / $::site_width) * $::site_width}]
+    set yhi    [expr {$y + [$master getHeight]}]
+    set placed 0
+    foreach cx [list $x [expr {$x - $grow}] [expr {$x - $half}]] {
+      set in_row 0
+      foreach segment [dict get $segments $y] {
+        lassign $segment sxlo sxhi
+        if {$cx >= $sxlo && $cx + $width <= $sxhi} {
+          set in_row 1
+        }
+      }
+      if {!$in_row} continue
+      if {[span_free [dict get $rows $y] $fixed [$master getName] $cx $y [expr {$cx + $width}] $yhi $name]} {
+        $inst setLocation $cx $y
+        dict set rows $y $name [list $cx [expr {$cx + $width}] [$master getName]]
+        dict set ::kept_masters $name $master
+        set placed 1
+        break
+      }
+    }
+    if {$placed} {
+      incr kept
+    } else {
+      $inst swapMaster $old
+      lappend reverted $inst
+    }
+  }
+  puts "eco $title: $kept resized cells fit in place ([llength $clock_cells] clock cells resized),\
+    [llength $reverted] went back"
+  return $reverted
+}
+
+# ----------------------------------------------------------------------------
+# Clock sinks far from their driver
+# ----------------------------------------------------------------------------
+
+# The tree builder gives a few far-flung registers one leaf net: in the
+# partition a buffer drove four copy registers 1.3 mm apart, 308 ps of slew
+# at the farthest (run R13f). On each leaf net with a register over the
+# slew limit, each register farther than the distance from the driver, or
+# each group of them within a third of it, gets a buffer beside it.
+set ::clock_sink_buffers 0
+proc buffer_far_clock_sinks {limit distance} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$distance * $dbu}]
+  set nets  [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
+    dict lappend nets [$iterm getNet] $iterm
+  }
+  dict for {net iterms} $nets {
+    set over 0
+    foreach iterm $iterms {
+      if {[get_property [sta_pin $iterm] slew_max] > $limit} {
+        set over 1
+        break
+      }
+    }
+    if {!$over} {
+      dict unset nets $net
+    }
+  }
+  set first $::clock_sink_buffers
+  dict for {net iterms} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net isDoNotTouch]} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far [list]
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] gx gy
+      set group [list]
+      set rest  [list]
+      foreach load $far {
+        lassign $load x y
+        if {abs($x - $gx) + abs($y - $gy) <= $reach / 3} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group] * $dbu)}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $group {sta_pin [lindex $load 2]}] \
+        -location [list $x $y] -buffer_name clock_sink_$::clock_sink_buffers \
+        -net_name clock_sink_net_$::clock_sink_buffers
+      incr ::clock_sink_buffers
+    }
+  }
+  puts "clock sinks: [expr {$::clock_sink_buffers - $first}] buffers beside registers over $distance um from their driver"
+}
+
+# ----------------------------------------------------------------------------
+# SRAM outputs
+# ----------------------------------------------------------------------------
+
+# The resizer leaves an SRAM's output pin alone. Where its wire comes near
+# the pin's load limit, a buffer beside the pin takes the wire.
+proc buffer_macro_outputs {masters limit} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match $masters [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
+      set pin  [sta_pin $iterm]
+      set load [[$pin net] capacitance [sta::cmd_scene] max]
+      if {$load <= $limit} continue
+      set loads [lmap sink [[$iterm getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        sta_pin $sink
+      }]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_output_$added -net_name sram_output_net_$added
+      puts [format "SRAM output %s/%s: %.1f fF" [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1e15}]]
+      incr added
+    }
+  }
+  puts "SRAM outputs: $added buffers"
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# Electrical limits with a tenth of each in hand, the SRAM pins (64 fF) and
+# the clock limits, then setup by sizing and buffering. A cell whose new
+# size finds no room is held at its old size in a second round, so that
+# the repairs buffer its net or size its neighbours instead. Hold is
+# mended after the sizes have been kept or turned back, since turning a
+# size back can undo a hold fix (run R13f, -0.056 ns at scan_in[3]).
+global_route -start_incremental
+buffer_macro_outputs RM_IHPSG13_* 0.058e-12
+buffer_far_clock_sinks $clock_slew 150
+split_clock_fanout 8
+size_clock_buffers $clock_slew none
+set held_sizes [list]
+for {set round 1} {$round <= 2} {incr round} {
+  repair_design -slew_margin 10 -cap_margin 10
+  if {[llength $setup_case] > 0} {
+    set_case_analysis 0 $setup_case
+  }
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_iterations 1000 -verbose
+  if {[llength $setup_case] > 0} {
+    unset_case_analysis $setup_case
+  }
+  report_eco "sized, round $round"
+  foreach inst [size_in_place "round $round"] {
+    $inst setDoNotTouch 1
+    lappend held_sizes $inst
+  }
+}
+foreach inst $held_sizes {
+  $inst setDoNotTouch 0
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.02 -verbose
+repair_hold_at_capture $hold_margin 0.02 none
+size_in_place "hold"
+report_eco "in place"
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && ![dict exists $misplaced $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+global_connect
+
+# Wires of every net whose pins changed, moved or sit on a resized cell
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "eco: [expr {[llength [$block getInsts]] - $locked}] new cells, $touched nets to route"
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+write_db $build_dir/eco_place.odb
