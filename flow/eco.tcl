@@ -4,9 +4,22 @@
 # ============================================================================
 
 # Sourced by each level's ECO stage once its session holds the routed
-# database, its views and constraints. The edits are made on the extracted
+# database and its timing views. The edits are made on the extracted
 # wires; resized cells keep their place or their old size, new cells are
 # legalized among the locked others, and the wires of every touched net go.
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set clock_slew 0.150
+set_max_transition $clock_slew -clock_path [all_clocks]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+source $::env(RULES_DIR)/padding.tcl
 
 # ----------------------------------------------------------------------------
 # Extraction and reports
@@ -378,3 +391,21 @@ foreach net [$block getNets] {
 puts "eco: [expr {[llength [$block getInsts]] - $locked}] new cells, $touched nets to route"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 write_db $build_dir/eco_place.odb
+
+# ----------------------------------------------------------------------------
+# Routed result
+# ----------------------------------------------------------------------------
+
+# Each level routes the touched nets its own way, then writes the result
+# here. The stage stops with an error after writing eco.odb when violations
+# remain.
+proc write_eco {violations} {
+  puts "eco detailed route: $violations violations"
+  report_design_area
+  write_db $::build_dir/eco.odb
+  read_extraction $::build_dir/eco.odb eco_after
+  report_eco "after"
+  if {$violations > 0} {
+    error "eco route ended with $violations violations, see $::build_dir/eco_drc.rpt"
+  }
+}
