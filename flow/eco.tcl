@@ -338,7 +338,7 @@ for {set round 1} {$round <= 2} {incr round} {
   if {[llength $setup_case] > 0} {
     set_case_analysis 0 $setup_case
   }
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_iterations 1000 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 1000 -verbose
   if {[llength $setup_case] > 0} {
     unset_case_analysis $setup_case
   }

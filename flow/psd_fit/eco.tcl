@@ -23,8 +23,9 @@ source $flow_dir/psd_fit/route_settings.tcl
 
 # Routing the touched nets took 0.09 ns of hold from a scan input at the
 # fast corner (run R13f), which a wider margin covers in part.
-set hold_margin 0.06
-set setup_case  {}
+set hold_margin  0.06
+set setup_margin 0.02
+set setup_case   {}
 source $flow_dir/eco.tcl
 
 # ----------------------------------------------------------------------------

@@ -23,9 +23,12 @@ source $flow_dir/detailed_route.tcl
 
 # The trunks and their drivers are marked do-not-touch since the tree stage,
 # so the edits leave them as they are. Setup is repaired in the functional
-# mode's state of the test ports, as at global route.
-set hold_margin 0.05
-set setup_case  [get_ports {scan_en scan_mode}]
+# mode's state of the test ports, as at global route. The touched nets'
+# route took 0.08 ns of setup from a u_bridge read path that the repair
+# had left at +0.015 ns (run R21).
+set hold_margin  0.05
+set setup_margin 0.15
+set setup_case   [get_ports {scan_en scan_mode}]
 source $flow_dir/eco.tcl
 
 # ----------------------------------------------------------------------------
