@@ -332,7 +332,16 @@ buffer_macro_outputs RM_IHPSG13_* 0.058e-12
 buffer_far_clock_sinks $clock_slew 150
 split_clock_fanout 8
 size_clock_buffers $clock_slew none
+# Delay cells keep their size through setup repair. R20's repair turned a
+# crossing hold cell on scan_in[3] into a buf_2 for the scan input's
+# functional budget, and the path then missed hold by 0.072 ns.
 set held_sizes [list]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_sizes $inst
+  }
+}
 for {set round 1} {$round <= 2} {incr round} {
   repair_design -slew_margin 10 -cap_margin 10
   if {[llength $setup_case] > 0} {
