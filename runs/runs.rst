@@ -67,4 +67,10 @@ R17    psd_top    routed (routed fit)  --        --         -0.011  0         0 
 R18    psd_top    routed (routed fit)  --        --         +0.005  0         0       --         r17_batch_closure.rst
 R18    psd_top    sign-off             -0.425    -1.17      -0.002  0         0       342,400    r17_batch_closure.rst
 R19    psd_top    routed (routed fit)  --        --         -0.207  0         0       --         r17_batch_closure.rst
+R21    psd_top    sign-off (timing)    -0.062    --         +0.028  0         0       --         r20_eco_both_levels.rst
+R21b   psd_top    sign-off (timing)    +0.233    --         +0.029  0         0       --         r20_eco_both_levels.rst
+R20    psd_fit    ECO (routed)         -2.225    -679.1     -0.080  --        0       --         r20_eco_both_levels.rst
+R20    psd_fit    sign-off (ECO)       -2.225    -640.3     -0.053  0         0       1,110,973  r20_eco_both_levels.rst
+R22    psd_top    sign-off (timing)    +0.092    --         +0.023  0         0       --         r20_eco_both_levels.rst
+R22    psd_top    routed (routed fit)  --        --         +0.016  0         0       --         r20_eco_both_levels.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
