@@ -524,6 +524,30 @@ M52   Scan flush, top with both levels          Every chain        19 chains, 35
 M53   Idle power against workload power         15%                10.1% (15.35 of 152.57 mW)                  R18         batch
 M54   Flat hold across both levels, worst of    >= 0               +0.005 ns (fast)                            R18         batch
       every corner
+M55   ``psd_fit`` setup after the ECO stage,    >= 0               -2.204 ns, 1,052 endpoints                  R20b        batch
+      sign-off
+M56   ``psd_fit`` record outputs, sign-off      30% of the period  -0.437 ns, 35 of 167 endpoints              R20b        batch
+M57   ``psd_fit`` hold, sign-off                >= 0               +0.0002 ns at the fast corner               R20b        batch
+M58   ``psd_fit`` clock pin slew, electrical    150 ps, Liberty    clock slew met; every limit met             R20b        batch
+      limits, sign-off
+M59   ``psd_fit`` antenna, sign-off             0 nets             1 net (Metal2 ratio 357 against 200)        R20b        batch
+M60   ``psd_top`` setup and hold after the ECO  >= 0               +0.092 ns, +0.023 ns                        R23         batch
+      stage, sign-off
+M61   ``psd_top`` clock pin slew, electrical    150 ps, Liberty    86.5 ps (R22); every limit met              R23         batch
+      limits, sign-off
+M62   ``clk_core`` insertion delay, flat,       5.1 ns at slow     4.673, 2.949, 1.990 ns                      R23         batch
+      slow, typ and fast
+M63   ``clk_core`` skew, flat, slow, typ and    0.7 ns             1.281 (over), 0.847 (over), 0.614 ns        R23         batch
+      fast
+M64   Flat hold across both levels, slow, typ   >= 0               +0.050, +0.047, +0.013 ns                   R23         batch
+      and fast
+M65   Static IR drop, ``psd_fit`` and           2.0%, 1.0%         0.053% (R20), 0.21% (R23)                   R20, R23    batch
+      ``psd_top``
+M66   Idle power against workload power         15%                10.1% (15.35 of 152.60 mW)                  R21         batch
+M67   Shapes near a reserved track and trunk    0 and 0            0 and 0 at both levels, 28 trunk nets       R20b, R23   batch
+      faults; TopMetal2 in either GDS           none               none
+M68   Scan flush                                Every chain        4 chains, 8,150 flops (partition); 19       R20b, R23   batch
+                                                                   chains, 35,097 scan flops (top)
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b
@@ -532,7 +556,9 @@ register latency, without the batch's top RTL. R13 is the batch's partition,
 routed and signed off without the ECO stage. R12 ran the batch's top on the
 placed partition of R11 to global route, and R14 routed it from R12's tree.
 R18 is the batch's top routed on R13's views and signed off; R19 repeats it
-with the ``clk_fit`` trunk delay aimed lower.
+with the ``clk_fit`` trunk delay aimed lower. R20b is R13 after the ECO
+stage, and R23 is R18 after the top's ECO stage (run R22, on the views of the
+partition's first ECO run R20), finished with R20b's layout and views.
 "bench" is the testbench and "model" the reference model's worst-case search.
 
 12 Open items
@@ -544,18 +570,21 @@ bears on integration, with the figures of section 11 that state it.
 ===  ==============================================================================  ============
 No.  Open item                                                                         Figures
 ===  ==============================================================================  ============
-1    The batch's partition misses setup by 2.746 ns at its sign-off, in deep         M14, M15
-     engine logic in rows filled to the limit and in routes that detour at the
-     engine's east corner, and its record outputs miss their share of the period
-     by 0.632 ns. No ECO stage has given a better routed database.
-2    The partition has one SRAM read pin over its capacitance limit and three clock  M19, M20
-     pins over the slew limit at the typical corner.
-3    The top misses setup by 0.425 ns and two slew limits in ``u_bridge``, hold by   M44 to M47
-     0.002 ns and the clock slew limit at five ``u_merge`` pins (R18).
-4    The flat skew is over its limit at the slow corner (1.010 ns, R18). Meeting     M41 to M43
-     the pin difference between ``clk_fit`` and ``clk_core`` (R19) leaves the
-     partition's own registers spanning 0.90 ns. The insertion delays of
-     ``clk_link`` and ``clk_apb`` are not measured flat.
+1    The partition misses setup by 2.204 ns at its sign-off after the ECO stage      M55, M56
+     (2.746 ns before it), in deep engine logic in rows filled to the limit and
+     in routes that detour at the engine's east corner, and its record outputs
+     miss their share of the period by 0.437 ns.
+2    The partition has one antenna net after its ECO stage, where a hold buffer      M59
+     drives a crossing hold cell 130 um away on Metal2 and no diode fits beside
+     the gate.
+3    The top meets setup, hold, clock slew and every electrical limit after its      M60, M61
+     ECO stage (R23), but cannot pass its levels check while the partition is
+     open.
+4    The flat skew is over its limit at slow and typical (1.281 and 0.847 ns,        M62 to M64
+     R23). At slow the top's own registers span 1.01 ns and the partition's
+     1.23 ns, and two partitions miss the pin difference between ``clk_fit`` and
+     ``clk_core`` at slow (0.149 ns), which R19's trunk delay met. The
+     insertion delays of ``clk_link`` and ``clk_apb`` are not measured flat.
 5    The hand-off set was built from R13 and R18, neither signed off. Its            --
      abstracts leave every reserved track open.
 6    Idle power meets its limit on the batch (10.1%, R18); before the batch it       M53

@@ -184,3 +184,65 @@ antenna net is R20's again: a hold buffer that the ECO adds drives the
 crossing hold cell ``crossing_hold5786`` 130 um away on Metal2, and each
 diode that the antenna rounds add is legalized 65 to 80 um from the gate,
 where the rows beside it are full.
+
+Sign-off of R20b and R23
+------------------------
+
+R20b went into the build folder as the partition of record, and the top's
+ECO database of R22 was finished again with R20b's layout and views as
+R23 (flow of commit ``2f4eded``). Both sign-offs were started with
+``--record``, the partition's from the main checkout (8 jobs) and the
+top's from a second checkout (4 jobs), while the own scripts ran on R23
+and a second sign-off of R22 was still in its DRC. The machine ran out of
+memory: the kernel stopped five KLayout DRC processes and a Verilator
+build, and the partition's sign-off ended after 22 of its checks without
+a verdict or a record. The sign-off of R22 and the idle power run on R23
+were then stopped to give the top's sign-off the memory.
+
+The partition's 22 checks on R20b all pass but two, which are open:
+
+=====================  ==================================================
+Check                  R20b
+=====================  ==================================================
+Setup, slow            -2.204 ns, 1,052 of 16,956 endpoints (open)
+Output ports           -0.437 ns, ``rec_horizon``, 35 of 167 (open)
+Hold                   +0.0002 ns at the fast corner (worst of the
+                       sign-off's hold reports), every mode
+Clock and electrical   pass
+Antenna                1 net, ratio 357 against 200 (open)
+Other checks           design, size, structure, placement, crossings,
+                       bench, equivalence, grid, parasitics, corners,
+                       coverage, exceptions, constraints, SDC, routing,
+                       macros, power and LVS pass
+Not run                DRC, IR drop, gate-level simulation, netlist
+                       against RTL, mutants (all pass on R20)
+=====================  ==================================================
+
+``runs/signoff.csv`` therefore keeps the partition's rows of R13.
+
+The top's sign-off on R23 (second checkout, 4 jobs) had passed 23 checks
+when this record was written, DRC, LVS, gate-level simulation and mutants
+still running:
+
+=====================  ==================================================
+Check                  R23
+=====================  ==================================================
+Setup                  +0.092 ns at slow (functional), +3.910 ns in shift
+Hold                   +0.023 ns at fast, both modes
+Clock and electrical   pass (86.5 ps at the typical corner on R22)
+IR drop                0.21% (VSS, 2.48 mV), 0.19% (VDD)
+Other checks           size, design, structure, placement, antenna,
+                       equivalence, crossings, parasitics, corners,
+                       routing, grid, netlist against RTL, bench, clocks,
+                       constraints, exceptions, SDC, coverage, power and
+                       macros pass
+=====================  ==================================================
+
+Its levels check reads the partition's sign-off report, which the stopped
+run did not write, so the top cannot pass it. The own scripts on R23 give:
+track report 0 and 0 with 28 trunk nets (PASS), GDS check (PASS), scan
+shift of 19 chains and 35,097 flops (PASS), and flat timing with insertion
+4.673, 2.949 and 1.990 ns, hold +0.050, +0.047 and +0.013 ns, skew 1.281,
+0.847 and 0.614 ns and a pin difference of 0.149 ns at ``u_fit2`` at slow
+(FAIL on skew and pin difference). The idle power run on R23 was stopped
+for memory; R21 gave 10.1%.

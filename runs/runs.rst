@@ -16,10 +16,10 @@ slow corner); the top's hold is its worst over every corner and mode, and
 across both levels, worst over the corners, and the ECO row its own view's
 setup with the overflow and violations where its route stopped. DRC is
 the detailed router's count of violations. Each layout picture is named
-after its run: ``r13_psd_fit_route.png`` and ``r18_psd_top_route.png``
+after its run: ``r20b_psd_fit_route.png`` and ``r23_psd_top_route.png``
 were drawn by ``flow/picture_gds.py`` (the recipe of ``make top-picture``)
-from the streamed GDS of R13 (before the ECO) and of R18, partitions
-included, and ``r11_psd_fit_place.png`` by ``make pictures``;
+from the streamed GDS of R20b and of R23, partitions included, and
+``r11_psd_fit_place.png`` by ``make pictures``;
 ``r18_idle_power.txt`` is an excerpt of ``scripts/idle_power.tcl`` on R18;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
 set that the steps of ``make handoff`` built from the routed databases of
@@ -73,4 +73,7 @@ R20    psd_fit    ECO (routed)         -2.225    -679.1     -0.080  --        0 
 R20    psd_fit    sign-off (ECO)       -2.225    -640.3     -0.053  0         0       1,110,973  r20_eco_both_levels.rst
 R22    psd_top    sign-off (timing)    +0.092    --         +0.023  0         0       --         r20_eco_both_levels.rst
 R22    psd_top    routed (routed fit)  --        --         +0.016  0         0       --         r20_eco_both_levels.rst
+R20b   psd_fit    ECO (routed)         -2.204    --         -0.028  --        0       --         r20_eco_both_levels.rst
+R20b   psd_fit    sign-off (stopped)   -2.204    -630.2     +0.000  0         --      --         r20_eco_both_levels.rst
+R23    psd_top    routed (routed fit)  --        --         +0.013  0         0       --         r20_eco_both_levels.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
