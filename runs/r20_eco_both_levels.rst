@@ -220,9 +220,9 @@ Not run                DRC, IR drop, gate-level simulation, netlist
 
 ``runs/signoff.csv`` therefore keeps the partition's rows of R13.
 
-The top's sign-off on R23 (second checkout, 4 jobs) had passed 23 checks
-when this record was written, DRC, LVS, gate-level simulation and mutants
-still running:
+The top's sign-off on R23 (second checkout, 4 jobs) passed 23 checks and
+was stopped after 66 minutes in its DRC, with LVS, gate-level simulation
+and mutants still waiting, so that the machine's memory served the CI run:
 
 =====================  ==================================================
 Check                  R23

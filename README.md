@@ -59,12 +59,12 @@ What exists of the batch:
   from -0.425 ns to +0.092 ns and hold from -0.002 ns to +0.023 ns, with
   clock slew and every electrical limit met (ECO run R22, commit `2f4eded`,
   finished with the partition R20b as R23). Its sign-off on R23
-  (`signoff run signoff/psd_top.toml --record`, second checkout) had
-  passed 23 checks when this was written, among them slack, clocks,
-  electrical, antenna, routing, equivalence, netlist against RTL,
-  crossings, IR drop (0.21%) and power; its DRC, LVS, gate-level
-  simulation and mutants had not ended, and its levels check cannot pass
-  while the partition has no verdict.
+  (`signoff run signoff/psd_top.toml --record`, second checkout) passed
+  23 checks, among them slack, clocks, electrical, antenna, routing,
+  equivalence, netlist against RTL, crossings, IR drop (0.21%) and power,
+  and was then stopped with its DRC, LVS, gate-level simulation and
+  mutants unfinished, so that the machine's memory served the CI run; its
+  levels check cannot pass while the partition has no verdict.
 - Flat timing across both levels (`scripts/clock_flat.tcl`) meets the
   insertion delay and hold at every corner but misses the skew limit
   (1.281 ns at slow on R23). Each level's registers span more than the
