@@ -103,7 +103,7 @@ measure the RTL before the batch.
 | Scan chains flushed | every chain | partition: 4 chains, 8,150 flops, 0 wrong bits (R20b); top: 19 chains, 35,097 scan flops across both levels, 0 wrong bits (R23) | `scripts/scan_shift.tcl` |
 | Idle power | <= 15% of workload | 10.1%: 15.35 mW idle against 152.60 mW of workload in the standard cells (26.4% before the batch) | `scripts/idle_power.tcl`, R21 (R23's run was stopped for memory) |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.053% (R20); top 0.21% (R23) | sign-off `ir` |
-| Testbench | every run passes | 12 runs at each level pass on the batch's RTL; RTL probes (`make ci-probes`) pass; gate-level 24 of 24 on the routed partition (R20b) and on the routed top (R23) | sign-off `bench`, `gatesim` |
+| Testbench | every run passes | 12 runs at each level pass on the batch's RTL; RTL probes (`make ci-probes`) pass; gate-level 24 of 24 on the partition after its ECO stage (R20) and on the routed top before its ECO (R18); the sign-offs of R20b and R23 stopped before their gate-level runs | sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | `psd_fit` 98.6% of lines and 97.0% of branches (R20b); `psd_top` passes (R23; 98.8% and 97.5% on R18) | sign-off `coverage`, `make ci` |
 | Mutants | 85% of 30, 70% of 20 | `psd_fit` 26 of 30 and 15 of 20 (R20); `psd_top` 24 of 30 (a miss, listed) and 16 of 20 (R18) | sign-off `mutants`, `make ci-bench` |
 
