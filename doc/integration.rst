@@ -22,12 +22,13 @@ specification. This document gives what the chip needs to place, supply,
 clock, time and check the block.
 
 The RTL is frozen with the batch of changes that followed the first full pass
-(the design review, section 5). The partition of that RTL is routed and
-signed off as it stands (run R13, open on setup, clock slew and one SRAM
-pin), and the top of that RTL is routed on the routed partition's views and
-signed off as it stands (run R18, failing on setup and slew in ``u_bridge``,
-a 2 ps hold miss, clock slew at ``u_merge`` and the partition's verdict).
-The runs R05 and R10 are of the RTL before the batch. The block is not
+(the design review, section 5). The partition of that RTL is routed (run
+R13) and repaired by an ECO stage on its routed database (run R20b), which
+leaves setup, the record outputs and one antenna net open. The top of that
+RTL is routed on the routed partition's views (run R18) and repaired by its
+own ECO stage (runs R22 and R23), which meets setup, hold, clock slew and
+every electrical limit; its levels check waits for the partition. The runs
+R05 and R10 are of the RTL before the batch. The block is not
 signed off. Every figure measured on a layout is given once, in section 11,
 with the run that gave it and the RTL that it measures.
 
