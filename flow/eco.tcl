@@ -4,7 +4,8 @@
 # ============================================================================
 
 # Sourced by each level's ECO stage once its session holds the routed
-# database and its timing views. The edits are made on the extracted
+# database (eco_input) and its timing views; the stage writes eco_output,
+# and its reports and parasitics take the name eco_name. The edits are made on the extracted
 # wires; resized cells keep their place or their old size, new cells are
 # legalized among the locked others, and the wires of every touched net go.
 
@@ -38,7 +39,7 @@ proc read_extraction {db name} {
   }
 }
 
-set report $build_dir/eco_timing.rpt
+set report $build_dir/${eco_name}_timing.rpt
 close [open $report w]
 proc report_eco {title} {
   set file [open $::report a]
@@ -70,7 +71,7 @@ proc net_pins {net} {
   }]]
 }
 
-read_extraction $build_dir/route.odb eco_before
+read_extraction $build_dir/$eco_input ${eco_name}_before
 report_eco "before"
 
 set before [dict create]
@@ -286,49 +287,66 @@ proc buffer_far_clock_sinks {limit distance} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM outputs
+# SRAM pins
 # ----------------------------------------------------------------------------
 
 # The resizer leaves an SRAM's output pin alone. Where its wire comes near
-# the pin's load limit, a buffer beside the pin takes the wire.
-proc buffer_macro_outputs {masters limit} {
+# the pin's load limit (in farads), a buffer beside the pin takes the wire.
+# It also leaves an input pin to its driver's size, and where the driver
+# has no room to grow it does not buffer the net either: an SRAM address
+# pin of the top stayed at 0.5968 ns of slew against the SRAMs' 0.5952 ns
+# (run R25, RSZ-0075). An input pin whose slew comes near the limit (in
+# nanoseconds) gets a buffer beside it.
+proc buffer_macro_pins {masters direction limit} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set added 0
+  set kind  [dict get {output "SRAM output" input "SRAM input"} $direction]
   foreach inst [$block getInsts] {
     if {![string match $masters [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
-      set pin  [sta_pin $iterm]
-      set load [[$pin net] capacitance [sta::cmd_scene] max]
-      if {$load <= $limit} continue
-      set loads [lmap sink [[$iterm getNet] getITerms] {
-        if {![$sink isInputSignal]} continue
-        sta_pin $sink
-      }]
+      set net [$iterm getNet]
+      set signal [expr {$direction eq "output" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
+      if {!$signal || $net eq "NULL" || [$net isDoNotTouch]} continue
+      set pin [sta_pin $iterm]
+      if {$direction eq "output"} {
+        set value [[$pin net] capacitance [sta::cmd_scene] max]
+        set shown [format "%.1f fF" [expr {$value * 1e15}]]
+        set loads [lmap sink [$net getITerms] {
+          if {![$sink isInputSignal]} continue
+          sta_pin $sink
+        }]
+      } else {
+        if {[llength [get_property $pin clocks]] > 0} continue
+        set value [get_property $pin slew_max]
+        set shown [format "%.3f ns" $value]
+        set loads [list $pin]
+      }
+      if {$value <= $limit} continue
       lassign [$iterm getAvgXY] found x y
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name sram_output_$added -net_name sram_output_net_$added
-      puts [format "SRAM output %s/%s: %.1f fF" [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1e15}]]
+        -buffer_name sram_${direction}_$added -net_name sram_${direction}_net_$added
+      puts "$kind [$inst getName]/[[$iterm getMTerm] getName]: $shown"
       incr added
     }
   }
-  puts "SRAM outputs: $added buffers"
+  puts "${kind}s: $added buffers"
 }
 
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
-# Electrical limits with a tenth of each in hand, the SRAM pins (64 fF) and
-# the clock limits, then setup by sizing and buffering. A cell whose new
+# Electrical limits with the level's margin in hand (electrical_margin, in
+# percent), the SRAM pins (64 fF) and the clock limits, then setup by sizing and buffering. A cell whose new
 # size finds no room is held at its old size in a second round, so that
 # the repairs buffer its net or size its neighbours instead. Hold is
 # mended after the sizes have been kept or turned back, since turning a
 # size back can undo a hold fix (run R13f, -0.056 ns at scan_in[3]).
 global_route -start_incremental
-buffer_macro_outputs RM_IHPSG13_* 0.058e-12
+buffer_macro_pins RM_IHPSG13_* output 0.058e-12
+buffer_macro_pins RM_IHPSG13_* input [expr {0.5952 * (1.0 - $electrical_margin / 100.0)}]
 buffer_far_clock_sinks $clock_slew 150
 split_clock_fanout 8
 size_clock_buffers $clock_slew none
@@ -343,7 +361,7 @@ foreach inst [$block getInsts] {
   }
 }
 for {set round 1} {$round <= 2} {incr round} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
   if {[llength $setup_case] > 0} {
     set_case_analysis 0 $setup_case
   }
@@ -398,8 +416,8 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "eco: [expr {[llength [$block getInsts]] - $locked}] new cells, $touched nets to route"
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
-write_db $build_dir/eco_place.odb
+global_route -end_incremental -congestion_report_file $build_dir/congestion_${eco_name}.rpt
+write_db $build_dir/${eco_name}_place.odb
 
 # ----------------------------------------------------------------------------
 # Routed result
@@ -411,10 +429,10 @@ write_db $build_dir/eco_place.odb
 proc write_eco {violations} {
   puts "eco detailed route: $violations violations"
   report_design_area
-  write_db $::build_dir/eco.odb
-  read_extraction $::build_dir/eco.odb eco_after
+  write_db $::build_dir/$::eco_output
+  read_extraction $::build_dir/$::eco_output ${::eco_name}_after
   report_eco "after"
   if {$violations > 0} {
-    error "eco route ended with $violations violations, see $::build_dir/eco_drc.rpt"
+    error "eco route ended with $violations violations, see $::build_dir/${::eco_name}_drc.rpt"
   }
 }
