@@ -71,6 +71,22 @@ proc net_pins {net} {
   }]]
 }
 
+# Wires of every net whose pins differ from those before the edits go, and
+# the count of such nets is returned
+proc unroute_changed_nets {} {
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $::before $name] && [dict get $::before $name] eq [net_pins $net]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  return $changed
+}
+
 read_extraction $build_dir/$eco_input ${eco_name}_before
 report_eco "before"
 
@@ -335,6 +351,42 @@ proc buffer_macro_pins {masters direction limit} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold cells on setup paths
+# ----------------------------------------------------------------------------
+
+# The top's route stage repairs hold with setup violations allowed, and put
+# a 0.74 ns delay cell (u_merge/hold12080) on a register output that also
+# starts a setup path, which then missed by 0.117 ns at order[14] (run R26).
+# Each hold cell of the resizer on a path that misses setup, timed in the
+# functional state of the test ports, is taken out; the hold repair after
+# the sizes gives its endpoints what they need, with setup kept.
+proc remove_hold_cells_on_setup_paths {case} {
+  if {[llength $case] > 0} {
+    set_case_analysis 0 $case
+  }
+  set cells [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+      if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch]} {
+        dict set cells [$inst getName] [get_cells [$inst getName]]
+      }
+    }
+  }
+  if {[llength $case] > 0} {
+    unset_case_analysis $case
+  }
+  puts "hold cells on setup paths: [dict size $cells] taken out"
+  if {[dict size $cells] == 0} {
+    return
+  }
+  remove_buffers {*}[dict values $cells]
+  # The nets that the cells joined keep the wires of one side only, which
+  # the incremental global route cannot read, so they are routed anew
+  unroute_changed_nets
+}
+
+# ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
@@ -344,6 +396,9 @@ proc buffer_macro_pins {masters direction limit} {
 # the repairs buffer its net or size its neighbours instead. Hold is
 # mended after the sizes have been kept or turned back, since turning a
 # size back can undo a hold fix (run R13f, -0.056 ns at scan_in[3]).
+if {$free_setup_paths} {
+  remove_hold_cells_on_setup_paths $setup_case
+}
 global_route -start_incremental
 buffer_macro_pins RM_IHPSG13_* output 0.058e-12
 buffer_macro_pins RM_IHPSG13_* input [expr {0.5952 * (1.0 - $electrical_margin / 100.0)}]
@@ -405,16 +460,7 @@ check_placement -verbose
 global_connect
 
 # Wires of every net whose pins changed, moved or sit on a resized cell
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
-}
+set touched [unroute_changed_nets]
 puts "eco: [expr {[llength [$block getInsts]] - $locked}] new cells, $touched nets to route"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_${eco_name}.rpt
 write_db $build_dir/${eco_name}_place.odb

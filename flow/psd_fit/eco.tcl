@@ -27,9 +27,12 @@ source $flow_dir/psd_fit/route_settings.tcl
 # Routing the touched nets took 0.09 ns of hold from a scan input at the
 # fast corner (run R13f), which a wider margin covers in part. A tenth of
 # each electrical limit in hand meets them at sign-off (runs R20b, R24).
+# The partition's ECO of record (R24) ran before hold cells on failing
+# setup paths were taken out, and the step has not been tried here.
 set hold_margin       0.06
 set setup_margin      0.02
 set electrical_margin 10
+set free_setup_paths  0
 set setup_case   {}
 source $flow_dir/eco.tcl
 

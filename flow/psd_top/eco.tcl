@@ -40,6 +40,7 @@ source $flow_dir/detailed_route.tcl
 set hold_margin       0.05
 set setup_margin      0.15
 set electrical_margin 20
+set free_setup_paths  1
 set setup_case   [get_ports {scan_en scan_mode}]
 source $flow_dir/eco.tcl
 
