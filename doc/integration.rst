@@ -22,11 +22,12 @@ specification. This document gives what the chip needs to place, supply,
 clock, time and check the block.
 
 The RTL is frozen with the batch of changes that followed the first full pass
-(the design review, section 5). The partition of that RTL is routed (run
-R13) and repaired by an ECO stage on its routed database (run R20b), which
-leaves setup, the record outputs and one antenna net open. The top of that
-RTL is routed on the routed partition's views (run R18) and repaired by its
-own ECO stage (runs R22 and R23), which meets setup, hold, clock slew and
+(the design review, section 5). The partition of that RTL is routed and
+repaired by an ECO stage on its routed database (run R24, which repeats
+R13 and R20b from an empty build folder), which leaves setup, the record
+outputs and one antenna net open. The top of that RTL is placed, given its
+tree and routed on the routed partition's views and repaired by its own
+ECO stage in two passes (run R30), which meets setup, hold, clock slew and
 every electrical limit; its levels check waits for the partition. The runs
 R05 and R10 are of the RTL before the batch. The block is not
 signed off. Every figure measured on a layout is given once, in section 11,
@@ -549,6 +550,26 @@ M67   Shapes near a reserved track and trunk    0 and 0            0 and 0 at bo
       faults; TopMetal2 in either GDS           none               none
 M68   Scan flush                                Every chain        4 chains, 8,150 flops (partition); 19       R20b, R23   batch
                                                                    chains, 35,097 scan flops (top)
+M69   ``psd_fit`` sign-off, rebuilt from an     Every check        27 passed; open: setup -2.204 ns, record    R24         batch
+      empty build folder                                           outputs -0.437 ns, 1 antenna net
+M70   ``psd_fit`` hold, clock slew, IR drop     >= 0; 150 ps; 2%   +0.0002 ns, 103.4 ps, 0.053%                R24         batch
+M71   ``psd_top`` setup and hold after two ECO  >= 0               +0.231 ns, +0.034 ns                        R30         batch
+      passes, sign-off
+M72   ``psd_top`` clock pin slew, electrical    150 ps, Liberty    101.5 ps; every limit met                   R30         batch
+      limits, sign-off
+M73   ``clk_core`` insertion delay, flat,       5.1 ns at slow     4.598, 2.904, 1.958 ns                      R30         batch
+      slow, typ and fast
+M74   ``clk_core`` skew, flat, slow, typ and    0.7 ns             1.203 (over), 0.794 (over), 0.577 ns        R30         batch
+      fast
+M75   ``clk_fit`` to ``clk_core`` at the        0.10 ns            at most 0.079, 0.043, 0.074 ns              R30         batch
+      partition pins, slow, typ and fast
+M76   Flat hold across both levels, slow, typ   >= 0               +0.078, +0.047, +0.013 ns                   R30         batch
+      and fast
+M77   Static IR drop in ``psd_top``; idle       1.0%; 15%          0.173%; 10.1% (15.43 of 152.49 mW)          R30         batch
+      power against workload power
+M78   Shapes near a reserved track, trunk       0 and 0; every     0 and 0 at both levels; 4 chains            R24, R30    batch
+      faults; scan flush                        chain              (partition), 19 chains and 35,097 scan
+                                                                   flops (top)
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b
@@ -559,7 +580,11 @@ placed partition of R11 to global route, and R14 routed it from R12's tree.
 R18 is the batch's top routed on R13's views and signed off; R19 repeats it
 with the ``clk_fit`` trunk delay aimed lower. R20b is R13 after the ECO
 stage, and R23 is R18 after the top's ECO stage (run R22, on the views of the
-partition's first ECO run R20), finished with R20b's layout and views.
+partition's first ECO run R20), finished with R20b's layout and views. R24
+is the partition rebuilt from an empty build folder, which repeats R13 and
+R20b figure for figure, and R30 is the top placed, given its tree and
+routed on R24's views and repaired by two ECO passes; where a figure of
+R24 or R30 is given, it supersedes the earlier one.
 "bench" is the testbench and "model" the reference model's worst-case search.
 
 12 Open items
@@ -571,25 +596,26 @@ bears on integration, with the figures of section 11 that state it.
 ===  ==============================================================================  ============
 No.  Open item                                                                         Figures
 ===  ==============================================================================  ============
-1    The partition misses setup by 2.204 ns at its sign-off after the ECO stage      M55, M56
-     (2.746 ns before it), in deep engine logic in rows filled to the limit and
+1    The partition misses setup by 2.204 ns at its sign-off after the ECO stage      M55, M56,
+     (2.746 ns before it), in deep engine logic in rows filled to the limit and      M69
      in routes that detour at the engine's east corner, and its record outputs
-     miss their share of the period by 0.437 ns.
-2    The partition has one antenna net after its ECO stage, where a hold buffer      M59
+     miss their share of the period by 0.437 ns (R24, as R20b).
+2    The partition has one antenna net after its ECO stage, where a hold buffer      M59, M69
      drives a crossing hold cell 130 um away on Metal2 and no diode fits beside
      the gate.
-3    The top meets setup, hold, clock slew and every electrical limit after its      M60, M61
-     ECO stage (R23), but cannot pass its levels check while the partition is
-     open.
-4    The flat skew is over its limit at slow and typical (1.281 and 0.847 ns,        M62 to M64
-     R23). At slow the top's own registers span 1.01 ns and the partition's
-     1.23 ns, and two partitions miss the pin difference between ``clk_fit`` and
-     ``clk_core`` at slow (0.149 ns), which R19's trunk delay met. The
-     insertion delays of ``clk_link`` and ``clk_apb`` are not measured flat.
+3    The top meets setup, hold, clock slew and every electrical limit after its      M71, M72
+     two ECO passes (R30), but cannot pass its levels check while the partition
+     is open.
+4    The flat skew is over its limit at slow and typical (1.203 and 0.794 ns,        M73 to M76
+     R30). At slow the top's own registers span 0.77 ns and the partitions'
+     1.16 ns, the latest two registers behind a clock buffer of the partition's
+     ECO stage. The pin difference between ``clk_fit`` and ``clk_core`` is met
+     at every corner. The insertion delays of ``clk_link`` and ``clk_apb`` are
+     not measured flat.
 5    The hand-off set was built from R13 and R18, neither signed off. Its            --
      abstracts leave every reserved track open.
-6    Idle power meets its limit on the batch (10.1%, R18); before the batch it       M53
-     was over it.
+6    Idle power meets its limit on the batch (10.1%, R18 and R30); before the        M53, M77
+     batch it was over it.
 7    A three-pulse fit that makes more than eight changes at the reset               M39
      ``CHANGE_LIMIT`` of 16 can take more than 900 cycles, as can the named worst
      case with five or six negative amplitudes in its drop.

@@ -16,15 +16,16 @@ slow corner); the top's hold is its worst over every corner and mode, and
 across both levels, worst over the corners, and the ECO row its own view's
 setup with the overflow and violations where its route stopped. DRC is
 the detailed router's count of violations. Each layout picture is named
-after its run: ``r20b_psd_fit_route.png`` and ``r23_psd_top_route.png``
+after its run: ``r20b_psd_fit_route.png`` and ``r26_psd_top_route.png``
 were drawn by ``flow/picture_gds.py`` (the recipe of ``make top-picture``)
-from the streamed GDS of R20b and of R23, partitions included, and
+from the streamed GDS of R20b (whose layout R24 repeats) and of R26,
+partitions included, and
 ``r11_psd_fit_place.png`` by ``make pictures``;
 ``r18_idle_power.txt`` is an excerpt of ``scripts/idle_power.tcl`` on R18;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
 set that the steps of ``make handoff`` built from the routed databases of
 R13 (partition, before the ECO) and R18 (top); ``signoff.csv`` is written by
-``signoff run --record``, on the database of R13 for ``psd_fit`` and of R18
+``signoff run --record``, on the database of R24 for ``psd_fit`` and of R26
 for ``psd_top``.
 
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
@@ -76,4 +77,17 @@ R22    psd_top    routed (routed fit)  --        --         +0.016  0         0 
 R20b   psd_fit    ECO (routed)         -2.204    --         -0.028  --        0       --         r20_eco_both_levels.rst
 R20b   psd_fit    sign-off (stopped)   -2.204    -630.2     +0.000  0         --      --         r20_eco_both_levels.rst
 R23    psd_top    routed (routed fit)  --        --         +0.013  0         0       --         r20_eco_both_levels.rst
+R24    psd_fit    detailed placement   -1.098    -285.2     --      --        --      --         r24_rebuild_and_probes.rst
+R24    psd_fit    detailed route       -2.746    -912.1     -0.015  0         0       --         r24_rebuild_and_probes.rst
+R24    psd_fit    ECO (routed)         -2.204    -669.1     -0.028  --        0       --         r24_rebuild_and_probes.rst
+R24    psd_fit    sign-off             -2.204    -630.2     +0.000  0         0       1,111,024  r24_rebuild_and_probes.rst
+R25    psd_top    sign-off             -0.084    -0.08      +0.031  0         0       342,951    r24_rebuild_and_probes.rst
+R26    psd_top    sign-off             -0.117    -0.12      +0.033  0         0       --         r24_rebuild_and_probes.rst
+R30    psd_top    sign-off             +0.231    0          +0.034  0         0       343,130    r24_rebuild_and_probes.rst
+R30    psd_top    routed (routed fit)  --        --         +0.013  0         0       --         r24_rebuild_and_probes.rst
+R31    psd_fit    ECO (routed)         -2.250    -692.1     -0.019  --        0       --         r24_rebuild_and_probes.rst
+R28    psd_fit    detailed placement   -2.942    -495.0     --      --        --      --         r24_rebuild_and_probes.rst
+R29    psd_fit    detailed placement   -1.437    -127.3     --      --        --      --         r24_rebuild_and_probes.rst
+R29    psd_fit    global route         -2.431    -361.0     +0.052  --        --      --         r24_rebuild_and_probes.rst
+R29    psd_fit    detailed route       -5.058    -1,180.2   +0.019  0         0       --         r24_rebuild_and_probes.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================

@@ -10,7 +10,7 @@ channels, four SRAMs) hardened once and placed four times, and a top
 (`psd_top`) with the merge, the dual-clock readout FIFO (two SRAMs), the
 link and an APB3 register block.
 
-![psd_top after its ECO on the routed partition, partitions drawn with their cells and wires, run R23](runs/r23_psd_top_route.png)
+![psd_top after its two ECO passes on the routed partition R24, partitions drawn with their cells and wires, run R30](runs/r30_psd_top_route.png)
 
 ## Status
 
@@ -40,37 +40,38 @@ report as its reason, and freeze was declared again on the RTL of commit
 
 What exists of the batch:
 
-- `psd_fit` is placed, given its tree and routed (run R13, flow of commit
-  `ab0d5a4`), and its ECO stage (`flow/psd_fit/eco.tcl` with the shared
-  `flow/eco.tcl`) sizes in place, buffers the SRAM read pins and far clock
-  sinks, and routes the touched nets again (run R20b, flow of commit
-  `2f4eded`). Its sign-off on R20b (`signoff run signoff/psd_fit.toml
-  --record`) was stopped by the machine's memory after 22 of its checks,
-  when three sign-offs ran at once; all of them pass but two that are open,
-  and DRC, IR drop, gate-level simulation, netlist against RTL and mutants
-  pass on R20, the same stage's first run. Open are setup, -2.204 ns at the
-  slow corner (R13: -2.746 ns), the record outputs, 0.437 ns short of their
-  port budget, and one antenna net that the ECO's hold buffer leaves on
-  Metal2. Clock slew, the SRAM pin load and hold, open on R13 or on the
-  earlier ECO R13f, pass.
-- `psd_top` is routed on the routed partition's views with 0 violations,
-  0 antenna nets and the trunk rule met (run R18, flow of commit
-  `9da011e`), and its new ECO stage (`flow/psd_top/eco.tcl`) took setup
-  from -0.425 ns to +0.092 ns and hold from -0.002 ns to +0.023 ns, with
-  clock slew and every electrical limit met (ECO run R22, commit `2f4eded`,
-  finished with the partition R20b as R23). Its sign-off on R23
-  (`signoff run signoff/psd_top.toml --record`, second checkout) passed
-  23 checks, among them slack, clocks, electrical, antenna, routing,
-  equivalence, netlist against RTL, crossings, IR drop (0.21%) and power,
-  and was then stopped with its DRC, LVS, gate-level simulation and
-  mutants unfinished, so that the machine's memory served the CI run; its
-  levels check cannot pass while the partition has no verdict.
-- Flat timing across both levels (`scripts/clock_flat.tcl`) meets the
-  insertion delay and hold at every corner but misses the skew limit
-  (1.281 ns at slow on R23). Each level's registers span more than the
-  limit on their own at slow: the top's 1.01 ns, the partition's 1.23 ns,
-  where two `u_output` registers behind the buffer that the ECO put beside
-  them for clock slew arrive 0.29 ns after the rest (R13: 0.90 ns).
+- `psd_fit` was rebuilt by `make fit-views` from an empty build folder
+  (run R24, flow of commit `e868886`, 2 h 20 min at 8 threads) and
+  repeated R13 (placement, tree, route) and R20b (its ECO stage) figure
+  for figure. Its sign-off on R24 (`signoff run signoff/psd_fit.toml
+  --record`) ended SIGNOFF OPEN with 27 checks passed, DRC, LVS, IR drop
+  (0.053%), gate-level simulation, netlist against RTL, mutants, clock
+  slew and every electrical limit among them. Open are setup, -2.204 ns at
+  the slow corner in the engine, the record outputs, 0.437 ns short of
+  their port budget, and one antenna net that the ECO's hold buffer leaves
+  on Metal2. Hold passes by +0.0002 ns at the fast corner.
+- `psd_top` was rebuilt by `make top-views` on R24's views (run R25, flow
+  of commit `e868886`), the first top whose placement, tree and route, not
+  only its ECO, stand on the routed partition's views. Its sign-off failed
+  on one setup path (-0.084 ns) and two electrical items that the ECO's
+  own route left. The ECO stage now keeps a fifth of each electrical
+  limit in hand at the top, buffers SRAM input pins near their slew limit
+  and runs twice (R26, commit `21e1f82`: electrical met, setup
+  -0.117 ns), and takes out resizer hold cells that sit on failing setup
+  paths (R30, commit `3ef928d`), which met setup, hold, clock slew,
+  antenna and every electrical limit at sign-off.
+  Its sign-off on R30 ends SIGNOFF OPEN with 28 checks passed; open are
+  its mutants (24 of 30, listed) and its levels check, which waits for
+  the partition.
+- Flat timing across both levels (`scripts/clock_flat.tcl`, R30) meets
+  the insertion delay, hold and the `clk_fit` to `clk_core` pin difference
+  at every corner (at most 0.079 ns at slow) but misses the skew limit at
+  slow and typical (1.203 and 0.794 ns). At slow the top's own registers
+  span 3.395 to 4.169 ns and the partitions' 3.439 to 4.598 ns, the last
+  two `u_output` registers behind the clock buffer that the ECO puts beside
+  them for clock slew. Fed from the net above their branch buffer instead,
+  those registers came 0.40 ns earlier in a trial of the partition's ECO
+  (R31), which is not yet part of the flow.
 
 The figures of R05 and R10 come from the flows of commits `f788ad6` and
 `f31f795` and the RTL before the batch. Each figure below names its run.
@@ -83,29 +84,29 @@ measure the RTL before the batch.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit` -2.204 ns at sign-off, 1,052 endpoints (the engine's operand select into a lane's carry-save pair, the square-root step), -2.746 ns before its ECO (R13). `psd_top` +0.092 ns at sign-off (-0.425 ns before its ECO, R18) | R20b `2f4eded`; R23 `2f4eded` |
-| Partition output ports | 30% of the period | `rec_horizon` outputs -0.437 ns, 35 of 167 endpoints; their registers stand about 1 mm from the pins | R20b sign-off |
-| Hold, every corner | >= 0 | `psd_fit` +0.0002 ns at the fast corner (R20b); `psd_top` +0.023 ns (R23); flat across both levels +0.050, +0.047 and +0.013 ns at slow, typ and fast (R23) | sign-off; `scripts/clock_flat.tcl` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit` -2.204 ns at sign-off, 1,052 endpoints (the engine's operand select into a lane's carry-save pair, the square-root step), -2.746 ns before its ECO. `psd_top` +0.231 ns at sign-off (R25, one ECO pass: -0.084 ns) | R24 `e868886`; R30 `3ef928d` |
+| Partition output ports | 30% of the period | `rec_horizon` outputs -0.437 ns, 35 of 167 endpoints; their registers stand about 1 mm from the pins | R24 sign-off |
+| Hold, every corner | >= 0 | `psd_fit` +0.0002 ns at the fast corner (R24); `psd_top` +0.034 ns (R30); flat across both levels +0.078, +0.047 and +0.013 ns at slow, typ and fast (R30) | sign-off; `scripts/clock_flat.tcl` |
 | Fit time, two lanes | <= 900 cycles | 897 cycles per fit at saturation (bench); the named worst case 896 with up to four negative amplitudes in its drop, 906 with five or six; fits of more than eight changes up to 1,316 (a miss, listed) | bench `test=workload`; `python3 model/fit.py --worst-case` |
 | Active columns in the factor | 16 | 16 (engine regression, windows to 16 columns; bench `wide` fills 16) | `tests/engine/regress.sh`, bench `test=wide` |
-| Cells per partition | 18,000 planned, 54,000 sign-off bar | 50,060 cells in synthesis, SRAMs included | synthesis of the batch, sign-off `size` R13 |
+| Cells per partition | 18,000 planned, 54,000 sign-off bar | 50,060 cells in synthesis, SRAMs included | synthesis of the batch (R24), sign-off `size` R24 |
 | Top's own cells | 10,000 planned | 9,661 cells in synthesis | synthesis of the batch |
-| Partition outline | 1,044 x 1,769.04 um, frozen | 1,044 x 1,769.04 um; starting utilization 62.2%, 67% placed, 74% routed | R13 `ab0d5a4` |
+| Partition outline | 1,044 x 1,769.04 um, frozen | 1,044 x 1,769.04 um; starting utilization 62.2%, 67% placed, 74% routed | R24 `e868886` (as R13) |
 | Top outline, channels | 4,384.80 x 2,192.40 um, 2:1; channels <= 40 um | as specified; 36 um channels | `make top-floorplan`, R15 |
-| Insertion delay to any flop, both levels flat | <= 5.1 ns | 4.673, 2.949 and 1.990 ns at slow, typ and fast | `scripts/clock_flat.tcl`, R23 |
-| Skew, both levels flat | <= 0.7 ns | 1.281, 0.847 and 0.614 ns at slow, typ and fast (a miss; 1.010 ns at slow on R18). At slow the top's own registers span 1.01 ns and the partition's 1.23 ns, two of them 0.29 ns late behind the ECO's clock sink buffer | same, R23 and R18 |
-| clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | at most 0.094, 0.051 and 0.078 ns at slow, typ and fast (R19, `9c5902d`); R23, whose top has R18's trunks, 0.149 ns at `u_fit2` at slow | same, R19 and R23 |
-| Clock pin slew | <= 150 ps | `psd_fit` met (R20b; 103.6 ps on R20, 256 ps on R13); `psd_top` 86.5 ps (R22; 179.7 ps on R18), at the typical corner | sign-off |
-| Electrical limits | Liberty limits | every limit met at both levels (R20b, R23); before the ECO one SRAM read pin at 67.5 fF (R13) and two `u_bridge` pins at 2.529 ns slew (R18) | sign-off |
-| Trunk rule and reserved tracks | 0 shapes, 0 faults | partition 0 and 0 (R20b); top 0 and 0 with 28 trunk nets (R23) | `scripts/track_report.tcl` |
+| Insertion delay to any flop, both levels flat | <= 5.1 ns | 4.598, 2.904 and 1.958 ns at slow, typ and fast | `scripts/clock_flat.tcl`, R30 |
+| Skew, both levels flat | <= 0.7 ns | 1.203, 0.794 and 0.577 ns at slow, typ and fast (a miss; 1.281 ns at slow on R23). At slow the top's own registers span 3.395 to 4.169 ns and the partitions' 3.439 to 4.598 ns, the latest behind the ECO's clock sink buffer | same, R30 |
+| clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | at most 0.079, 0.043 and 0.074 ns at slow, typ and fast | same, R30 |
+| Clock pin slew | <= 150 ps | `psd_fit` 103.4 ps (R24; 256 ps on R13); `psd_top` 101.5 ps (R30; 179.7 ps on R18), at the typical corner | sign-off |
+| Electrical limits | Liberty limits | every limit met at both levels (R24, R30); R25 left one fanout buffer at 339.6 fF and one SRAM address pin at 0.5968 ns slew, which the ECO's second pass and SRAM input buffers repaired | sign-off |
+| Trunk rule and reserved tracks | 0 shapes, 0 faults | partition 0 and 0 (R24); top 0 and 0 (R30) | `scripts/track_report.tcl` |
 | Reserved tracks in the hand-off abstracts | every track open | `psd_fit` 0 of 1,054 tracks covered (R13); `psd_top` 0 of 1,306 (R18) | steps of `make handoff` (`flow/abstract_check.tcl`), `runs/handoff_listing.txt` |
-| TopMetal2 in the GDS | none | none at either level | `scripts/gds_check.py`, R20b and R23 |
-| Scan chains flushed | every chain | partition: 4 chains, 8,150 flops, 0 wrong bits (R20b); top: 19 chains, 35,097 scan flops across both levels, 0 wrong bits (R23) | `scripts/scan_shift.tcl` |
-| Idle power | <= 15% of workload | 10.1%: 15.35 mW idle against 152.60 mW of workload in the standard cells (26.4% before the batch) | `scripts/idle_power.tcl`, R21 (R23's run was stopped for memory) |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.053% (R20); top 0.21% (R23) | sign-off `ir` |
-| Testbench | every run passes | 12 runs at each level pass on the batch's RTL; RTL probes (`make ci-probes`) pass; gate-level 24 of 24 on the partition after its ECO stage (R20) and on the routed top before its ECO (R18); the sign-offs of R20b and R23 stopped before their gate-level runs | sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | `psd_fit` 98.6% of lines and 97.0% of branches (R20b); `psd_top` passes (R23; 98.8% and 97.5% on R18) | sign-off `coverage`, `make ci` |
-| Mutants | 85% of 30, 70% of 20 | `psd_fit` 26 of 30 and 15 of 20 (R20); `psd_top` 24 of 30 (a miss, listed) and 16 of 20 (R18) | sign-off `mutants`, `make ci-bench` |
+| TopMetal2 in the GDS | none | none at either level | `scripts/gds_check.py`, R24 and R30 |
+| Scan chains flushed | every chain | partition: 4 chains, 8,150 flops, 0 wrong bits (R24); top: 19 chains, 35,097 scan flops across both levels, 0 wrong bits (R30) | `scripts/scan_shift.tcl` |
+| Idle power | <= 15% of workload | 10.1%: 15.43 mW idle against 152.49 mW of workload in the standard cells (26.4% before the batch) | `scripts/idle_power.tcl`, R30 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.053% (R24); top 0.173% (R30) | sign-off `ir` |
+| Testbench | every run passes | 12 runs at each level pass on the batch's RTL; RTL probes (`make ci-probes`) pass; gate-level 24 of 24 on the partition after its ECO stage (R24) and on the top after its ECO stage (R30) | sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | `psd_fit` 98.6% of lines and 97.0% of branches (R24); `psd_top` 98.8% and 97.5% (R30) | sign-off `coverage`, `make ci` |
+| Mutants | 85% of 30, 70% of 20 | `psd_fit` 26 of 30 and 15 of 20 (R24); `psd_top` 24 of 30 (a miss, listed) and 17 of 20 (R30) | sign-off `mutants`, `make ci-bench` |
 
 ## Building and testing
 
@@ -136,31 +137,33 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 Open items with their figures are listed in `signoff/pending`. The main
 ones are:
 
-- Partition setup, -2.204 ns at sign-off after the ECO stage (R20b;
-  -2.746 ns before it, R13). The engine fence is filled to 92% of its free
-  area by global placement, padding included, the worst paths are deep
-  logic inside the engine (the lane operand select into the multiplier,
-  the square-root step of the factor update), and routes detour at the
-  engine's east corner, where the control port's bus drops beside the
-  window SRAMs. The ECO stage keeps only the sizes that fit in place, about
-  530 of 1,030 (records `runs/r17_batch_closure.rst` and
-  `runs/r20_eco_both_levels.rst`).
+- Partition setup, -2.204 ns at sign-off after the ECO stage (R24, as
+  R20b; -2.746 ns before it). The engine band holds 65% to 93% of cell
+  area in nearly every 60 um bin after placement, the worst paths are 40
+  to 46 gates deep inside the engine (the lane operand select into the
+  multiplier, the square-root step of the factor update), routes detour at
+  the engine's east corner, and the ECO stage keeps only the sizes that
+  fit in place (305 of 1,028 in its first round). Three probes of R24's
+  flow (mapping for speed, port registers beside their pins, setup repair
+  without buffers) gave no better result; a pipeline stage in the engine,
+  beyond the RTL freeze, is what remains (records
+  `runs/r17_batch_closure.rst`, `runs/r20_eco_both_levels.rst` and
+  `runs/r24_rebuild_and_probes.rst`).
 - The partition's record outputs miss their 30% share of the period by
   0.437 ns (their registers stand near the queue, about 1 mm from the
   pins), and `ts_frame` reaches the idle gate's compare 1.1 mm from its
-  pins.
+  pins (+0.005 ns at the typical corner).
 - One antenna net in the partition after its ECO stage: a hold buffer that
   the stage adds drives a crossing hold cell 130 um away on Metal2, and no
   diode fits beside the gate in the full rows there.
-- The partition's sign-off on R20b stopped for want of memory after 22
-  checks; DRC, IR drop, gate-level simulation, netlist against RTL and
-  mutants were run on R20 only.
-- Flat skew, 1.281 ns at slow (R23; 1.010 ns on R18). The top's own
-  registers span 1.01 ns at slow and the partition's 1.23 ns, two
-  `u_output` registers arriving last behind the clock buffer that the ECO
-  put beside them; both trees were balanced on placement estimates. R23
-  keeps R18's trunks, so two partitions also miss the pin difference at
-  slow (0.149 ns), which R19's trunk delay met.
+- The top's levels check cannot pass while the partition is open; every
+  other check of the top but its mutants passes on R30.
+- Flat skew, 1.203 ns at slow and 0.794 ns at typical (R30). The top's
+  own registers span 0.77 ns at slow and the partitions' 1.16 ns, the
+  latest two `u_output` registers behind the clock buffer that the
+  partition's ECO put beside them; both trees were balanced on placement
+  estimates. Feeding that buffer from the net above its branch buffer took
+  those registers 0.40 ns earlier in a trial (R31), not yet in the flow.
 - `psd_top` mutants, 24 of 30 against 26. The six survivors reach no port:
   gate enables that change only power, which the bench may not watch (the
   RTL probes of `make ci-probes` catch them), and registers that no input
