@@ -22,14 +22,15 @@ specification. This document gives what the chip needs to place, supply,
 clock, time and check the block.
 
 The RTL is frozen with the batch of changes that followed the first full pass
-(the design review, section 5). The partition of that RTL is routed and
-repaired by an ECO stage on its routed database (run R24, which repeats
-R13 and R20b from an empty build folder), which leaves setup, the record
-outputs and one antenna net open. The top of that RTL is placed, given its
-tree and routed on the routed partition's views and repaired by its own
-ECO stage in two passes (run R30), which meets setup, hold, clock slew and
-every electrical limit; its levels check waits for the partition. The runs
-R05 and R10 are of the RTL before the batch. The block is not
+(the design review, section 5). Release 1.0 is the RTL, constraints and
+flow of commit ``10c1e6e``, built from a clean checkout by run R32. Its
+partition is routed and repaired by an ECO stage on its routed database,
+which leaves setup, the record outputs and one antenna net open. Its top
+is placed, given its tree and routed on the routed partition's views and
+repaired by its own ECO stage in two passes, which meets setup, hold,
+clock slew and every electrical limit; its levels check waits for the
+partition. R32 repeats the partition of R24 and the top of R30 exactly.
+The runs R05 and R10 are of the RTL before the batch. The block is not
 signed off. Every figure measured on a layout is given once, in section 11,
 with the run that gave it and the RTL that it measures.
 
@@ -394,9 +395,9 @@ budgets to the clocks' mean arrival, from the installation of the sign-off
 command named by ``SIGNOFF_SDC_TCL``. A chip flow that reads them supplies
 that procedure.
 
-The hand-off set recorded in ``runs/handoff_listing.txt`` was built by the
-steps of ``make handoff`` from the routed databases of R13 (partition, before
-its ECO) and R18 (top), on the frozen RTL; neither level is signed off.
+The hand-off set recorded in ``runs/handoff_listing.txt`` was built by
+``make handoff`` in the release run R32, from the routed databases of
+release 1.0; neither level is signed off.
 
 10.2 Rule script and track report
 ---------------------------------
@@ -570,6 +571,16 @@ M77   Static IR drop in ``psd_top``; idle       1.0%; 15%          0.173%; 10.1%
 M78   Shapes near a reserved track, trunk       0 and 0; every     0 and 0 at both levels; 4 chains            R24, R30    batch
       faults; scan flush                        chain              (partition), 19 chains and 35,097 scan
                                                                    flops (top)
+M79   Release run from a clean checkout: both   SIGNOFF PASS       ``psd_fit`` OPEN, 27 passed; ``psd_top``    R32         batch
+      sign-offs                                                    OPEN, 28 passed; every figure of M69 to
+                                                                   M72 repeated
+M80   Release run: own scripts                  Every script       11 of 12 pass; flat timing in the           R32         batch
+                                                passes             functional mode fails (skew, partition
+                                                                   setup)
+M81   Antenna ratio, stricter copy of the       200                357.4 (Metal2, ``net44489``), 210.2 and     R32         batch
+      kit's deck on the merged GDS                                 202.4 (cumulative, two inputs of the
+                                                                   factor SRAM) inside the partition; none
+                                                                   at the partitions' edges
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b
@@ -584,7 +595,9 @@ partition's first ECO run R20), finished with R20b's layout and views. R24
 is the partition rebuilt from an empty build folder, which repeats R13 and
 R20b figure for figure, and R30 is the top placed, given its tree and
 routed on R24's views and repaired by two ECO passes; where a figure of
-R24 or R30 is given, it supersedes the earlier one.
+R24 or R30 is given, it supersedes the earlier one. R32 is the release
+run, which rebuilt both levels from a clean checkout and repeated R24 and
+R30 exactly, so M69 to M78 hold for release 1.0.
 "bench" is the testbench and "model" the reference model's worst-case search.
 
 12 Open items
@@ -599,21 +612,26 @@ No.  Open item                                                                  
 1    The partition misses setup by 2.204 ns at its sign-off after the ECO stage      M55, M56,
      (2.746 ns before it), in deep engine logic in rows filled to the limit and      M69
      in routes that detour at the engine's east corner, and its record outputs
-     miss their share of the period by 0.437 ns (R24, as R20b).
-2    The partition has one antenna net after its ECO stage, where a hold buffer      M59, M69
-     drives a crossing hold cell 130 um away on Metal2 and no diode fits beside
-     the gate.
-3    The top meets setup, hold, clock slew and every electrical limit after its      M71, M72
-     two ECO passes (R30), but cannot pass its levels check while the partition
-     is open.
+     miss their share of the period by 0.437 ns (R32, as R24 and R20b).
+2    The partition has one antenna net after its ECO stage, where a hold buffer      M59, M69,
+     drives a crossing hold cell 130 um away on Metal2 and no diode fits beside      M81
+     the gate. A stricter copy of the kit's deck also finds two input nets of
+     the factor SRAM at cumulative ratios of 210.2 and 202.4 against 200, which
+     the kit's deck passes. The chip's own check of the merged GDS sees them in
+     each of the four partitions.
+3    The top meets setup, hold, clock slew and every electrical limit after its      M71, M72,
+     two ECO passes (R30, R32), but cannot pass its levels check while the           M79
+     partition is open.
 4    The flat skew is over its limit at slow and typical (1.203 and 0.794 ns,        M73 to M76
-     R30). At slow the top's own registers span 0.77 ns and the partitions'
-     1.16 ns, the latest two registers behind a clock buffer of the partition's
-     ECO stage. The pin difference between ``clk_fit`` and ``clk_core`` is met
-     at every corner. The insertion delays of ``clk_link`` and ``clk_apb`` are
-     not measured flat.
-5    The hand-off set was built from R13 and R18, neither signed off. Its            --
-     abstracts leave every reserved track open.
+     R30, R32). At slow the top's own registers span 0.77 ns and the partitions'
+     1.16 ns. Eight registers of the partition's output stage come up to 0.47 ns
+     after the rest of ``clk_fit`` through a split buffer and an ECO clock
+     buffer, and the top's registers straight behind a root gate come 0.35 ns
+     before those behind a local gate. The pin difference between ``clk_fit``
+     and ``clk_core`` is met at every corner. The insertion delays of
+     ``clk_link`` and ``clk_apb`` are not measured flat.
+5    The hand-off set of release 1.0 was built in R32 from routed databases          M79
+     that are not signed off. Its abstracts leave every reserved track open.
 6    Idle power meets its limit on the batch (10.1%, R18 and R30); before the        M53, M77
      batch it was over it.
 7    A three-pulse fit that makes more than eight changes at the reset               M39

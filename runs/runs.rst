@@ -16,17 +16,16 @@ slow corner); the top's hold is its worst over every corner and mode, and
 across both levels, worst over the corners, and the ECO row its own view's
 setup with the overflow and violations where its route stopped. DRC is
 the detailed router's count of violations. Each layout picture is named
-after its run: ``r20b_psd_fit_route.png`` and ``r26_psd_top_route.png``
+after its run: ``r20b_psd_fit_route.png`` and ``r32_psd_top_route.png``
 were drawn by ``flow/picture_gds.py`` (the recipe of ``make top-picture``)
-from the streamed GDS of R20b (whose layout R24 repeats) and of R26,
-partitions included, and
+from the streamed GDS of R20b (whose layout R24 and R32 repeat) and of
+the release run R32, partitions included, and
 ``r11_psd_fit_place.png`` by ``make pictures``;
 ``r18_idle_power.txt`` is an excerpt of ``scripts/idle_power.tcl`` on R18;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
-set that the steps of ``make handoff`` built from the routed databases of
-R13 (partition, before the ECO) and R18 (top); ``signoff.csv`` is written by
-``signoff run --record``, on the database of R24 for ``psd_fit`` and of R26
-for ``psd_top``.
+set that ``make handoff`` built in the release run R32; ``signoff.csv`` is
+written by ``signoff run --record``, on the database of R24 for
+``psd_fit`` and of R30 for ``psd_top``, whose figures R32 repeats.
 
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
 Run    Level      Stage reached        WNS       TNS        Hold    Overflow  DRC     Area       Record
@@ -90,4 +89,9 @@ R28    psd_fit    detailed placement   -2.942    -495.0     --      --        --
 R29    psd_fit    detailed placement   -1.437    -127.3     --      --        --      --         r24_rebuild_and_probes.rst
 R29    psd_fit    global route         -2.431    -361.0     +0.052  --        --      --         r24_rebuild_and_probes.rst
 R29    psd_fit    detailed route       -5.058    -1,180.2   +0.019  0         0       --         r24_rebuild_and_probes.rst
+R32    psd_fit    detailed route       -2.746    -912.1     -0.015  0         0       --         r32_release.rst
+R32    psd_fit    sign-off             -2.204    -630.2     +0.000  0         0       1,111,024  r32_release.rst
+R32    psd_top    sign-off             +0.231    0          +0.034  0         0       343,130    r32_release.rst
+R32    psd_top    routed (routed fit)  --        --         +0.013  0         0       --         r32_release.rst
+R33    psd_top    clock tree           -1.835    --         +0.047  --        --      --         r32_release.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================

@@ -10,12 +10,35 @@ channels, four SRAMs) hardened once and placed four times, and a top
 (`psd_top`) with the merge, the dual-clock readout FIFO (two SRAMs), the
 link and an APB3 register block.
 
-![psd_top after its two ECO passes on the routed partition R24, partitions drawn with their cells and wires, run R30](runs/r30_psd_top_route.png)
+![psd_top of release 1.0 after its two ECO passes, with the partitions drawn with their cells and wires, run R32](runs/r32_psd_top_route.png)
 
 ## Status
 
-**Not signed off, and release 1.0 is not cut.** Neither level has ended
-SIGNOFF PASS on one commit, so `signoff run --release` was not run.
+**Release 1.0, not signed off.** Release 1.0 is the RTL, constraints and
+flow of commit `10c1e6e`. Run R32 built it from a clean checkout with an
+empty build folder by `make -k signoff handoff` (8 threads, 3 h 8 min to
+both levels' views, 5 h 14 min in all) and gave every figure below
+(record `runs/r32_release.rst`). Later commits change only documents and
+records. Neither level ends SIGNOFF PASS, so `signoff run --release` was
+not run, and the hand-off views come from the best routed databases,
+which are not signed off:
+
+- `psd_fit`: SIGNOFF OPEN, 27 checks passed. Open are setup, -2.204 ns
+  at the slow corner in the engine, the record outputs, 0.437 ns short
+  of their port budget, and one antenna net that the ECO's hold buffer
+  leaves on Metal2. Hold passes by +0.0002 ns at the fast corner.
+- `psd_top`: SIGNOFF OPEN, 28 checks passed, setup (+0.231 ns), hold,
+  clock slew, every electrical limit, antenna, DRC and LVS among them.
+  Open are its mutants (24 of 30, listed) and its levels check, which
+  waits for the partition.
+- Own scripts: track reports, GDS checks, scan shift at both levels,
+  flat timing in the shift mode, the four-state reset check and idle
+  power (10.1%) pass. Flat timing in the functional mode fails on the
+  skew (1.203 ns at slow against 0.7 ns) and on the partition's setup.
+
+R32 repeats the partition of R24 byte for byte and the top of R30 (same
+netlist, parasitics and views), so the earlier records of those runs
+describe this layout.
 
 RTL freeze was first declared at commit `5f27ec4`, and one change came after
 it at `923f3eb` (the root clock gates stand open during reset, with the
@@ -38,75 +61,43 @@ report as its reason, and freeze was declared again on the RTL of commit
 - Netlist against RTL (sign-off `rtl`, 136 registers differed): synthesis
   keeps registers as written, without FSM recoding or register merging.
 
-What exists of the batch:
-
-- `psd_fit` was rebuilt by `make fit-views` from an empty build folder
-  (run R24, flow of commit `e868886`, 2 h 20 min at 8 threads) and
-  repeated R13 (placement, tree, route) and R20b (its ECO stage) figure
-  for figure. Its sign-off on R24 (`signoff run signoff/psd_fit.toml
-  --record`) ended SIGNOFF OPEN with 27 checks passed, DRC, LVS, IR drop
-  (0.053%), gate-level simulation, netlist against RTL, mutants, clock
-  slew and every electrical limit among them. Open are setup, -2.204 ns at
-  the slow corner in the engine, the record outputs, 0.437 ns short of
-  their port budget, and one antenna net that the ECO's hold buffer leaves
-  on Metal2. Hold passes by +0.0002 ns at the fast corner.
-- `psd_top` was rebuilt by `make top-views` on R24's views (run R25, flow
-  of commit `e868886`), the first top whose placement, tree and route, not
-  only its ECO, stand on the routed partition's views. Its sign-off failed
-  on one setup path (-0.084 ns) and two electrical items that the ECO's
-  own route left. The ECO stage now keeps a fifth of each electrical
-  limit in hand at the top, buffers SRAM input pins near their slew limit
-  and runs twice (R26, commit `21e1f82`: electrical met, setup
-  -0.117 ns), and takes out resizer hold cells that sit on failing setup
-  paths (R30, commit `3ef928d`), which met setup, hold, clock slew,
-  antenna and every electrical limit at sign-off.
-  Its sign-off on R30 ends SIGNOFF OPEN with 28 checks passed; open are
-  its mutants (24 of 30, listed) and its levels check, which waits for
-  the partition.
-- Flat timing across both levels (`scripts/clock_flat.tcl`, R30) meets
-  the insertion delay, hold and the `clk_fit` to `clk_core` pin difference
-  at every corner (at most 0.079 ns at slow) but misses the skew limit at
-  slow and typical (1.203 and 0.794 ns). At slow the top's own registers
-  span 3.395 to 4.169 ns and the partitions' 3.439 to 4.598 ns, the last
-  two `u_output` registers behind the clock buffer that the ECO puts beside
-  them for clock slew. Fed from the net above their branch buffer instead,
-  those registers came 0.40 ns earlier in a trial of the partition's ECO
-  (R31), which is not yet part of the flow.
-
 The figures of R05 and R10 come from the flows of commits `f788ad6` and
-`f31f795` and the RTL before the batch. Each figure below names its run.
+`f31f795` and the RTL before the batch.
 
 ## Targets and results
 
-The table gives the last measured figure for each target, with its run and
-the commit of the flow that made it. Rows that name R05, R10 or R11b
-measure the RTL before the batch.
+The table gives each target against the figure of the release run R32
+(commit `10c1e6e`, clean checkout, `make -k signoff handoff`), with the
+check or script that measured it. Earlier runs are named where they add
+a comparison.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured in R32 | Check |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit` -2.204 ns at sign-off, 1,052 endpoints (the engine's operand select into a lane's carry-save pair, the square-root step), -2.746 ns before its ECO. `psd_top` +0.231 ns at sign-off (R25, one ECO pass: -0.084 ns) | R24 `e868886`; R30 `3ef928d` |
-| Partition output ports | 30% of the period | `rec_horizon` outputs -0.437 ns, 35 of 167 endpoints; their registers stand about 1 mm from the pins | R24 sign-off |
-| Hold, every corner | >= 0 | `psd_fit` +0.0002 ns at the fast corner (R24); `psd_top` +0.034 ns (R30); flat across both levels +0.078, +0.047 and +0.013 ns at slow, typ and fast (R30) | sign-off; `scripts/clock_flat.tcl` |
-| Fit time, two lanes | <= 900 cycles | 897 cycles per fit at saturation (bench); the named worst case 896 with up to four negative amplitudes in its drop, 906 with five or six; fits of more than eight changes up to 1,316 (a miss, listed) | bench `test=workload`; `python3 model/fit.py --worst-case` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit` -2.204 ns, 1,052 of 16,956 endpoints (the engine's operand select into a lane's carry-save pair, the square-root step), -2.746 ns before its ECO stage (a miss). `psd_top` +0.231 ns | sign-off `slack` |
+| Partition output ports | 30% of the period | `rec_horizon` outputs -0.437 ns, 35 of 167 endpoints (a miss); their registers stand about 1 mm from the pins | sign-off `slack` |
+| Hold, every corner | >= 0 | `psd_fit` +0.0002 ns at the fast corner; `psd_top` +0.034 ns; flat across both levels +0.078, +0.047 and +0.013 ns at slow, typ and fast | sign-off `slack`; `scripts/clock_flat.tcl` |
+| Fit time, two lanes | <= 900 cycles | 897 cycles per fit at saturation (bench); the named worst case 896 with up to four negative amplitudes in its drop, 906 with five or six; fits of more than eight changes up to 1,316 (a miss, listed) | sign-off `goals` (bench `test=workload`); `python3 model/fit.py --worst-case` |
 | Active columns in the factor | 16 | 16 (engine regression, windows to 16 columns; bench `wide` fills 16) | `tests/engine/regress.sh`, bench `test=wide` |
-| Cells per partition | 18,000 planned, 54,000 sign-off bar | 50,060 cells in synthesis, SRAMs included | synthesis of the batch (R24), sign-off `size` R24 |
-| Top's own cells | 10,000 planned | 9,661 cells in synthesis | synthesis of the batch |
-| Partition outline | 1,044 x 1,769.04 um, frozen | 1,044 x 1,769.04 um; starting utilization 62.2%, 67% placed, 74% routed | R24 `e868886` (as R13) |
-| Top outline, channels | 4,384.80 x 2,192.40 um, 2:1; channels <= 40 um | as specified; 36 um channels | `make top-floorplan`, R15 |
-| Insertion delay to any flop, both levels flat | <= 5.1 ns | 4.598, 2.904 and 1.958 ns at slow, typ and fast | `scripts/clock_flat.tcl`, R30 |
-| Skew, both levels flat | <= 0.7 ns | 1.203, 0.794 and 0.577 ns at slow, typ and fast (a miss; 1.281 ns at slow on R23). At slow the top's own registers span 3.395 to 4.169 ns and the partitions' 3.439 to 4.598 ns, the latest behind the ECO's clock sink buffer | same, R30 |
-| clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | at most 0.079, 0.043 and 0.074 ns at slow, typ and fast | same, R30 |
-| Clock pin slew | <= 150 ps | `psd_fit` 103.4 ps (R24; 256 ps on R13); `psd_top` 101.5 ps (R30; 179.7 ps on R18), at the typical corner | sign-off |
-| Electrical limits | Liberty limits | every limit met at both levels (R24, R30); R25 left one fanout buffer at 339.6 fF and one SRAM address pin at 0.5968 ns slew, which the ECO's second pass and SRAM input buffers repaired | sign-off |
-| Trunk rule and reserved tracks | 0 shapes, 0 faults | partition 0 and 0 (R24); top 0 and 0 (R30) | `scripts/track_report.tcl` |
-| Reserved tracks in the hand-off abstracts | every track open | `psd_fit` 0 of 1,054 tracks covered (R13); `psd_top` 0 of 1,306 (R18) | steps of `make handoff` (`flow/abstract_check.tcl`), `runs/handoff_listing.txt` |
-| TopMetal2 in the GDS | none | none at either level | `scripts/gds_check.py`, R24 and R30 |
-| Scan chains flushed | every chain | partition: 4 chains, 8,150 flops, 0 wrong bits (R24); top: 19 chains, 35,097 scan flops across both levels, 0 wrong bits (R30) | `scripts/scan_shift.tcl` |
-| Idle power | <= 15% of workload | 10.1%: 15.43 mW idle against 152.49 mW of workload in the standard cells (26.4% before the batch) | `scripts/idle_power.tcl`, R30 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.053% (R24); top 0.173% (R30) | sign-off `ir` |
-| Testbench | every run passes | 12 runs at each level pass on the batch's RTL; RTL probes (`make ci-probes`) pass; gate-level 24 of 24 on the partition after its ECO stage (R24) and on the top after its ECO stage (R30) | sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | `psd_fit` 98.6% of lines and 97.0% of branches (R24); `psd_top` 98.8% and 97.5% (R30) | sign-off `coverage`, `make ci` |
-| Mutants | 85% of 30, 70% of 20 | `psd_fit` 26 of 30 and 15 of 20 (R24); `psd_top` 24 of 30 (a miss, listed) and 17 of 20 (R30) | sign-off `mutants`, `make ci-bench` |
+| Cells per partition | 18,000 planned, 54,000 sign-off bar | 50,060 cells in synthesis, SRAMs included; 46,011 without buffers and ties | synthesis; sign-off `size` |
+| Top's own cells | 10,000 planned | 9,661 cells in synthesis | synthesis |
+| Partition outline | 1,044 x 1,769.04 um, frozen | 1,044 x 1,769.04 um; starting utilization 62.2%, 73.9% routed | sign-off `goals`; R11 |
+| Top outline, channels | 4,384.80 x 2,192.40 um, 2:1; channels <= 40 um | as specified; 36 um channels | sign-off `goals`; `make top-floorplan` |
+| Insertion delay to any flop, both levels flat | <= 5.1 ns | 4.598, 2.904 and 1.958 ns at slow, typ and fast | `scripts/clock_flat.tcl` |
+| Skew, both levels flat | <= 0.7 ns | 1.203, 0.794 and 0.577 ns at slow, typ and fast (a miss). At slow the top's own registers span 3.395 to 4.169 ns and the partitions' 3.439 to 4.598 ns | `scripts/clock_flat.tcl` |
+| clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | at most 0.079, 0.043 and 0.074 ns at slow, typ and fast | `scripts/clock_flat.tcl` |
+| Clock pin slew | <= 150 ps | `psd_fit` 103.4 ps; `psd_top` 101.5 ps, at the typical corner | sign-off `clocks` |
+| Electrical limits | Liberty limits | every limit met at both levels | sign-off `electrical` |
+| Antenna | kit's rule | `psd_top` none; `psd_fit` one net, Metal2 ratio 357.4 against 200 (a miss) | sign-off `antenna` |
+| DRC, LVS | no error | none at either level | sign-off `drc`, `lvs` |
+| Trunk rule and reserved tracks | 0 shapes, 0 faults | 0 and 0 at both levels | `scripts/track_report.tcl` |
+| Reserved tracks in the hand-off abstracts | every track open | `psd_fit` 0 of 1,054 tracks covered; `psd_top` 0 of 1,306 | `make handoff` (`flow/abstract_check.tcl`), `runs/handoff_listing.txt` |
+| TopMetal2 in the GDS | none | none at either level | `scripts/gds_check.py` |
+| Scan chains flushed | every chain | partition: 4 chains, 8,150 flops, 0 wrong bits; top: 19 chains, 35,097 scan flops across both levels, 0 wrong bits | `scripts/scan_shift.tcl` |
+| Idle power | <= 15% of workload | 10.1%: 15.43 mW idle against 152.49 mW of workload in the standard cells (26.4% before the batch) | `scripts/idle_power.tcl` |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.053%; top 0.173% | sign-off `ir` |
+| Testbench | every run passes | 12 runs at each level pass on RTL and, from three random starts and all ones, on both netlists of each level | sign-off `bench`, `gatesim` |
+| Coverage | 90% of lines and branches | `psd_fit` 98.6% of lines and 97.0% of branches; `psd_top` 98.8% and 97.5% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | `psd_fit` 26 of 30 and 15 of 20; `psd_top` 24 of 30 (a miss, listed) and 16 of 20 | sign-off `mutants` |
 
 ## Building and testing
 
@@ -137,16 +128,16 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 Open items with their figures are listed in `signoff/pending`. The main
 ones are:
 
-- Partition setup, -2.204 ns at sign-off after the ECO stage (R24, as
-  R20b; -2.746 ns before it). The engine band holds 65% to 93% of cell
-  area in nearly every 60 um bin after placement, the worst paths are 40
-  to 46 gates deep inside the engine (the lane operand select into the
-  multiplier, the square-root step of the factor update), routes detour at
-  the engine's east corner, and the ECO stage keeps only the sizes that
-  fit in place (305 of 1,028 in its first round). Three probes of R24's
-  flow (mapping for speed, port registers beside their pins, setup repair
-  without buffers) gave no better result; a pipeline stage in the engine,
-  beyond the RTL freeze, is what remains (records
+- Partition setup, -2.204 ns at sign-off after the ECO stage (R32, as
+  R24 and R20b; -2.746 ns before it). The engine band holds 65% to 93% of
+  cell area in nearly every 60 um bin after placement, the worst paths
+  are 40 to 46 gates deep inside the engine (the lane operand select into
+  the multiplier, the square-root step of the factor update), routes
+  detour at the engine's east corner, and the ECO stage keeps only the
+  sizes that fit in place (305 of 1,028 in its first round). Three probes
+  of R24's flow (mapping for speed, port registers beside their pins,
+  setup repair without buffers) gave no better result; a pipeline stage
+  in the engine, beyond the RTL freeze, is what remains (records
   `runs/r17_batch_closure.rst`, `runs/r20_eco_both_levels.rst` and
   `runs/r24_rebuild_and_probes.rst`).
 - The partition's record outputs miss their 30% share of the period by
@@ -155,15 +146,21 @@ ones are:
   pins (+0.005 ns at the typical corner).
 - One antenna net in the partition after its ECO stage: a hold buffer that
   the stage adds drives a crossing hold cell 130 um away on Metal2, and no
-  diode fits beside the gate in the full rows there.
+  diode fits beside the gate in the full rows there. A stricter copy of
+  the kit's antenna deck on the merged GDS of R32 finds that net and two
+  input nets of the factor SRAM at cumulative ratios of 210.2 and 202.4
+  against 200, which the kit's own deck passes, and nothing at the
+  partitions' edges.
 - The top's levels check cannot pass while the partition is open; every
-  other check of the top but its mutants passes on R30.
-- Flat skew, 1.203 ns at slow and 0.794 ns at typical (R30). The top's
-  own registers span 0.77 ns at slow and the partitions' 1.16 ns, the
-  latest two `u_output` registers behind the clock buffer that the
-  partition's ECO put beside them; both trees were balanced on placement
-  estimates. Feeding that buffer from the net above its branch buffer took
-  those registers 0.40 ns earlier in a trial (R31), not yet in the flow.
+  other check of the top but its mutants passes on R32.
+- Flat skew, 1.203 ns at slow and 0.794 ns at typical (R32). The
+  partitions' registers span 0.59 ns behind their pins at best, and eight
+  `u_output` registers come up to 0.47 ns later still through a split
+  buffer of the tree stage and a clock sink buffer of the ECO stage; the
+  `clk_core` and `clk_fit` medians, equal on placement estimates, lie
+  0.3 ns apart once routed. The top's registers straight behind a root
+  gate arrive up to 0.35 ns before those behind a local gate. Both trees
+  need balancing on routed parasitics (record `runs/r32_release.rst`).
 - `psd_top` mutants, 24 of 30 against 26. The six survivors reach no port:
   gate enables that change only power, which the bench may not watch (the
   RTL probes of `make ci-probes` catch them), and registers that no input
