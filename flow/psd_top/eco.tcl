@@ -42,6 +42,100 @@ set setup_margin      0.15
 set electrical_margin 20
 set free_setup_paths  1
 set setup_case   [get_ports {scan_en scan_mode}]
+set lift_clock_buffers [expr {$eco_pass == 1}]
+
+# ----------------------------------------------------------------------------
+# Top registers against the partitions' on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The tree stage balances each group of core registers to the middle of the
+# partitions' on estimated wires. Extracted, the group behind the core gate
+# came out 0.27 ns earlier than estimated, and its earliest registers
+# (u_timebase, 3.395 ns at the slow corner) were the earliest of both
+# levels, with the partitions' latest at 4.598 ns (run R32).
+# In the first pass every leaf of core registers whose latest register
+# arrives before a floor, nominal at the slow corner, gets buffers ahead of
+# its clock input, one at a time, until it reaches the floor, twelve at
+# most. The floor is the partitions' earliest register, or their latest
+# less leaf_window where that is later, which keeps 0.1 ns of the skew
+# limit for the route of the new cells. Leaves that also clock an SRAM
+# stay as they are.
+set leaf_window 0.6
+proc leaf_latest {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [get_property [sta_pin $iterm] clocks]] > 0} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc balance_clock {} {
+  if {$::eco_pass != 1} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach side {-early -late} {
+    set_timing_derate $side 1.0 -cell_delay
+    set_timing_derate $side 1.0 -net_delay
+  }
+  sta::worst_slack_cmd max
+  set ranges [concat {*}[partition_ranges slow]]
+  set earliest [tcl::mathfunc::min {*}$ranges]
+  set ceiling [tcl::mathfunc::max {*}$ranges]
+  set floor [expr {max($earliest, $ceiling - $::leaf_window)}]
+  set leaves [dict create]
+  set skipped [dict create]
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set name [[$driver getInst] getName]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict set skipped $name 1
+      continue
+    }
+    dict lappend leaves $name $pin
+  }
+  set arrivals [concat {*}[lmap {name pins} $leaves {lmap pin $pins {get_property $pin arrival_max_rise}}]]
+  puts [format "clock balance before: top registers %.3f to %.3f ns, partition registers %.3f to %.3f ns (slow, nominal), floor %.3f ns" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $earliest $ceiling $floor]
+  set delayed 0
+  set buffers 0
+  dict for {name pins} $leaves {
+    if {[dict exists $skipped $name]} continue
+    set latest [leaf_latest $pins]
+    if {$latest >= $floor} continue
+    set leaf  [$block findInst $name]
+    set input [clock_input $leaf]
+    if {$input eq "NULL" || [[$input getNet] isDoNotTouch]} continue
+    lassign [$leaf getLocation] x y
+    for {set i 0} {$i < 12 && $latest < $floor} {incr i} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [sta_pin $input]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_leaf_delay_$buffers -net_name clock_leaf_delay_net_$buffers
+      incr buffers
+      set input [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+      set latest [leaf_latest $pins]
+    }
+    incr delayed
+  }
+  set arrivals [concat {*}[lmap {name pins} $leaves {lmap pin $pins {get_property $pin arrival_max_rise}}]]
+  puts [format "clock balance after: %d leaves behind %d buffers; top registers %.3f to %.3f ns" \
+    $delayed $buffers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  # The constraints' derates again
+  read_sdc $::env(SDC_FILE)
+  set_max_transition $::clock_slew -clock_path [all_clocks]
+}
+
 source $flow_dir/eco.tcl
 
 # ----------------------------------------------------------------------------
