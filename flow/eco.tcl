@@ -315,8 +315,11 @@ proc buffer_far_clock_sinks {limit distance} {
 # behind one or two of them, among them the record port registers whose
 # outputs missed their budget by 0.437 ns. Each such buffer driven by a
 # plain buffer is fed from the net ahead of that buffer, once, where that
-# net has a load to spare under the fanout limit; it then stands beside its
-# driver instead of behind it.
+# net has a load to spare under the fanout limit and a buffer drives it; it
+# then stands beside its driver instead of behind it. A clock gate's output
+# is no such net: in a first run of this step (R34) ten splits moved onto
+# local gates (sg13g2_slgcp_1), whose slower edge then held back their
+# whole branch, and a u_cholesky path lost 0.25 ns of setup (-2.450 ns).
 proc lift_clock_buffers {fanout} {
   set block  [ord::get_db_block]
   set lifted 0
@@ -331,6 +334,8 @@ proc lift_clock_buffers {fanout} {
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
     set above [[[$driver getInst] findITerm A] getNet]
     if {$above eq "NULL" || [$above isDoNotTouch] || [$above getSigType] ne "CLOCK"} continue
+    set ahead [$above getFirstOutput]
+    if {$ahead eq "NULL" || ![string match sg13g2_buf_* [[[$ahead getInst] getMaster] getName]]} continue
     lappend moves [list $input $above]
   }
   # Each buffer moves up one net only, also when its driver moves as well
