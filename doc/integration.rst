@@ -251,6 +251,18 @@ skew is over its limit at the slow corner: with both clocks together at its
 pins, the partition's own registers span 0.90 ns, its ``clk_fit``
 registers the latest.
 
+Each level's ECO stage balances its tree once more on the extracted wires,
+before its other edits. The partition shortens the buffer chain at its
+``clk_fit`` pin until the median latencies of its two clocks behind the
+pins meet: the tree stage had measured them with the constraints' driving
+cell on the clock ports, which the top's trunk drivers replace, and the
+routed medians lay 0.30 ns apart (R32). Both levels feed each fanout split
+and sink buffer that stands behind a leaf buffer from the net ahead of
+that buffer, where a buffer drives it, so that its registers lose the
+extra stage. The top then delays every leaf of its core registers whose
+latest register arrives before the partitions' earliest, or before their
+latest less 0.6 ns, with buffers ahead of its clock input.
+
 The chip's source latency to the ``clk_core`` pin adds to the block's
 insertion delay. The insertion delays of ``clk_link`` and ``clk_apb`` are not
 measured flat, and the block's timing views carry them.

@@ -453,6 +453,12 @@ proc remove_hold_cells_on_setup_paths {case} {
 if {$free_setup_paths} {
   remove_hold_cells_on_setup_paths $setup_case
 }
+# A level's clock edits that take cells out come before the incremental
+# global route, which cannot join two routed nets
+if {[llength [info commands balance_clock_groups]] > 0} {
+  balance_clock_groups
+  unroute_changed_nets
+}
 global_route -start_incremental
 buffer_macro_pins RM_IHPSG13_* output 0.058e-12
 buffer_macro_pins RM_IHPSG13_* input [expr {0.5952 * (1.0 - $electrical_margin / 100.0)}]
