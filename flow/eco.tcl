@@ -325,6 +325,7 @@ proc lift_clock_buffers {fanout} {
   set lifted 0
   set full   0
   set moves  [list]
+  set emptied [dict create]
   foreach inst [$block getInsts] {
     if {![regexp {(^|/)clock_(split|sink)_[0-9_]+$} [$inst getName]]} continue
     set input [$inst findITerm A]
@@ -349,11 +350,27 @@ proc lift_clock_buffers {fanout} {
       incr full
       continue
     }
+    set below [$input getNet]
     $input disconnect
     $input connect $above
     incr lifted
+    dict set emptied $below 1
   }
-  puts "clock buffers behind leaf buffers: $lifted fed from the net ahead, $full left where that net is full"
+  # A leaf buffer whose every load moved up drives nothing and goes, with
+  # its net (run R34 left five such buffers in each partition)
+  set removed 0
+  foreach net [dict keys $emptied] {
+    set loads [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] > 0 || [$net getFirstOutput] eq "NULL"} continue
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "clock buffers behind leaf buffers: $lifted fed from the net ahead, $full left where that net is full,\
+    $removed leaf buffers left without loads removed"
 }
 
 # ----------------------------------------------------------------------------
@@ -453,16 +470,10 @@ proc remove_hold_cells_on_setup_paths {case} {
 if {$free_setup_paths} {
   remove_hold_cells_on_setup_paths $setup_case
 }
-# A level's clock edits that take cells out come before the incremental
-# global route, which cannot join two routed nets
-if {[llength [info commands balance_clock_groups]] > 0} {
-  balance_clock_groups
-  unroute_changed_nets
-}
-global_route -start_incremental
-buffer_macro_pins RM_IHPSG13_* output 0.058e-12
-buffer_macro_pins RM_IHPSG13_* input [expr {0.5952 * (1.0 - $electrical_margin / 100.0)}]
-# Each level's own balance of its clock tree on the extracted wires
+# The clock edits on the extracted wires: each level's own balance of its
+# tree, buffers beside far sinks and the sink buffers moved up. They come
+# before the incremental global route, which cannot join two routed nets,
+# and the nets that they touch are routed anew.
 if {[llength [info commands balance_clock]] > 0} {
   balance_clock
 }
@@ -470,6 +481,10 @@ buffer_far_clock_sinks $clock_slew 150
 if {$lift_clock_buffers} {
   lift_clock_buffers 8
 }
+unroute_changed_nets
+global_route -start_incremental
+buffer_macro_pins RM_IHPSG13_* output 0.058e-12
+buffer_macro_pins RM_IHPSG13_* input [expr {0.5952 * (1.0 - $electrical_margin / 100.0)}]
 split_clock_fanout 8
 size_clock_buffers $clock_slew none
 # Delay cells keep their size through setup repair. R20's repair turned a

@@ -170,10 +170,12 @@ proc nominal_ranges {} {
   return [list [tcl::mathfunc::min {*}$ranges] [tcl::mathfunc::max {*}$ranges]]
 }
 
-proc balance_clock_groups {} {
+proc balance_clock {} {
   if {$::eco_pass != 1} {
     return
   }
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
   lassign [nominal_ranges] earliest ceiling
   set registers [dict create]
   foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
@@ -183,18 +185,6 @@ proc balance_clock_groups {} {
     }
   }
   centre_groups [expr {($earliest + $ceiling) / 2.0}] $registers
-  # The constraints' derates again
-  read_sdc $::env(SDC_FILE)
-  set_max_transition $::clock_slew -clock_path [all_clocks]
-}
-
-proc balance_clock {} {
-  if {$::eco_pass != 1} {
-    return
-  }
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  lassign [nominal_ranges] earliest ceiling
   set floor [expr {max($earliest, $ceiling - $::leaf_window)}]
   set leaves [dict create]
   set skipped [dict create]
