@@ -249,19 +249,10 @@ at a time, and are M4 to M11 and M41 to M43 of section 11. On the batch
 every corner once the trunk stage delays each ``clk_fit`` pin (R19), and the
 skew is over its limit at the slow corner: with both clocks together at its
 pins, the partition's own registers span 0.90 ns, its ``clk_fit``
-registers the latest.
-
-Each level's ECO stage balances its tree once more on the extracted wires,
-before its other edits. The partition shortens the buffer chain at its
-``clk_fit`` pin until the median latencies of its two clocks behind the
-pins meet: the tree stage had measured them with the constraints' driving
-cell on the clock ports, which the top's trunk drivers replace, and the
-routed medians lay 0.30 ns apart (R32). Both levels feed each fanout split
-and sink buffer that stands behind a leaf buffer from the net ahead of
-that buffer, where a buffer drives it, so that its registers lose the
-extra stage. The top then delays every leaf of its core registers whose
-latest register arrives before the partitions' earliest, or before their
-latest less 0.6 ns, with buffers ahead of its clock input.
+registers the latest. A balance of both trees in the ECO stages on the
+extracted wires (run R36, not in the flow of release 1.0) brought the
+skew to 0.619, 0.499 and 0.481 ns at slow, typ and fast, but left two of
+the top's clock nets open (record ``r34_clock_balance.rst``).
 
 The chip's source latency to the ``clk_core`` pin adds to the block's
 insertion delay. The insertion delays of ``clk_link`` and ``clk_apb`` are not

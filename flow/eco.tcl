@@ -303,77 +303,6 @@ proc buffer_far_clock_sinks {limit distance} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock buffers behind leaf buffers
-# ----------------------------------------------------------------------------
-
-# The tree stage's fanout splits (clock_split_*) and this stage's sink
-# buffers (clock_sink_*) stand behind a leaf buffer of the tree, so their
-# registers see one stage more than the rest of their tree: in the
-# partition of run R32, the latest 36 clk_core registers (2.77 to 2.94 ns
-# behind the pin at the slow corner, against a median of 2.55 ns) and the
-# latest eight clk_fit registers (3.02 to 3.47 ns, median 2.85 ns) sat
-# behind one or two of them, among them the record port registers whose
-# outputs missed their budget by 0.437 ns. Each such buffer driven by a
-# plain buffer is fed from the net ahead of that buffer, once, where that
-# net has a load to spare under the fanout limit and a buffer drives it; it
-# then stands beside its driver instead of behind it. A clock gate's output
-# is no such net: in a first run of this step (R34) ten splits moved onto
-# local gates (sg13g2_slgcp_1), whose slower edge then held back their
-# whole branch, and a u_cholesky path lost 0.25 ns of setup (-2.450 ns).
-proc lift_clock_buffers {fanout} {
-  set block  [ord::get_db_block]
-  set lifted 0
-  set full   0
-  set moves  [list]
-  set emptied [dict create]
-  foreach inst [$block getInsts] {
-    if {![regexp {(^|/)clock_(split|sink)_[0-9_]+$} [$inst getName]]} continue
-    set input [$inst findITerm A]
-    set net   [$input getNet]
-    if {$net eq "NULL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    set above [[[$driver getInst] findITerm A] getNet]
-    if {$above eq "NULL" || [$above isDoNotTouch] || [$above getSigType] ne "CLOCK"} continue
-    set ahead [$above getFirstOutput]
-    if {$ahead eq "NULL" || ![string match sg13g2_buf_* [[[$ahead getInst] getMaster] getName]]} continue
-    lappend moves [list $input $above]
-  }
-  # Each buffer moves up one net only, also when its driver moves as well
-  foreach move $moves {
-    lassign $move input above
-    set loads [llength [lmap iterm [$above getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set iterm
-    }]]
-    if {$loads >= $fanout} {
-      incr full
-      continue
-    }
-    set below [$input getNet]
-    $input disconnect
-    $input connect $above
-    incr lifted
-    dict set emptied $below 1
-  }
-  # A leaf buffer whose every load moved up drives nothing and goes, with
-  # its net (run R34 left five such buffers in each partition)
-  set removed 0
-  foreach net [dict keys $emptied] {
-    set loads [lmap iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set iterm
-    }]
-    if {[llength $loads] > 0 || [$net getFirstOutput] eq "NULL"} continue
-    odb::dbInst_destroy [[$net getFirstOutput] getInst]
-    odb::dbNet_destroy $net
-    incr removed
-  }
-  puts "clock buffers behind leaf buffers: $lifted fed from the net ahead, $full left where that net is full,\
-    $removed leaf buffers left without loads removed"
-}
-
-# ----------------------------------------------------------------------------
 # SRAM pins
 # ----------------------------------------------------------------------------
 
@@ -470,21 +399,10 @@ proc remove_hold_cells_on_setup_paths {case} {
 if {$free_setup_paths} {
   remove_hold_cells_on_setup_paths $setup_case
 }
-# The clock edits on the extracted wires: each level's own balance of its
-# tree, buffers beside far sinks and the sink buffers moved up. They come
-# before the incremental global route, which cannot join two routed nets,
-# and the nets that they touch are routed anew.
-if {[llength [info commands balance_clock]] > 0} {
-  balance_clock
-}
-buffer_far_clock_sinks $clock_slew 150
-if {$lift_clock_buffers} {
-  lift_clock_buffers 8
-}
-unroute_changed_nets
 global_route -start_incremental
 buffer_macro_pins RM_IHPSG13_* output 0.058e-12
 buffer_macro_pins RM_IHPSG13_* input [expr {0.5952 * (1.0 - $electrical_margin / 100.0)}]
+buffer_far_clock_sinks $clock_slew 150
 split_clock_fanout 8
 size_clock_buffers $clock_slew none
 # Delay cells keep their size through setup repair. R20's repair turned a

@@ -9,10 +9,12 @@ Clock balance on the extracted wires (R34 to R36)
 This record continues ``r32_release.rst``. Release 1.0 (R32) missed the
 flat skew limit at the slow and typical corners (1.203 and 0.794 ns
 against 0.7 ns), and its partition missed the port budget of its record
-outputs by 0.437 ns. Both levels' ECO stages now balance their clock
-trees on the extracted wires. Runs R34 and R35 built the first two forms
-of the change and showed what was wrong with each; R36 is the run of the
-form that stands.
+outputs by 0.437 ns. Commits ``f3a4491`` to ``582887d`` made both levels'
+ECO stages balance their clock trees on the extracted wires. Runs R34 and
+R35 built the first two forms of the change and showed what was wrong
+with each; R36 built the third. R36 met the skew, but its top failed
+sign-off on two open nets, so the flow was returned to release 1.0's
+(see Decision).
 
 Each run started from a copy of R32's build folder, so that make redid
 only the stages whose inputs had changed: the partition's ECO stage and
@@ -72,7 +74,7 @@ Commit        Change
 R34: commit ``f3a4491``
 -----------------------
 
-The partition's ECO stage (44 min) removed two chain stages of 0.137 ns
+The partition's ECO stage (44 min with finish and views) removed two chain stages of 0.137 ns
 (medians 2.675 and 2.888 ns from the port nets' earliest loads) and fed
 23 split and sink buffers from the net ahead. Its registers then lay
 within 0.470 ns of each other behind the pins (2.382 to 2.852 ns, medians
@@ -117,10 +119,174 @@ under Trials below.
 R36: commit ``582887d``
 -----------------------
 
-TO BE COMPLETED
+Partition
+~~~~~~~~~
+
+``make fit-views`` (54 min: ECO stage, finish and views) trimmed the chain
+by two stages as in R34 and R35, put six buffers beside far clock sinks,
+fed 13 split and sink buffers from the net ahead and removed the four leaf
+buffers that this left without loads. The ECO stage's own view:
+
+==========================  =====================  =====================
+Step                        Setup, slow (TNS)      Hold
+==========================  =====================  =====================
+Before the edits            -2.746 ns (-912.1)     -0.015 ns
+Edits in place              -2.199 ns (-451.0)     +0.060 ns
+After the route             -2.178 ns (-656.7)     +0.056 ns
+==========================  =====================  =====================
+
+The hold repair added 26 cells, the stage 45 cells in all, and its route
+of 2,406 nets ended with no violation and no antenna net. Behind the pins,
+nominal at the slow corner, the partition's registers now lie within
+0.461 ns of each other:
+
+==============  ================================  ================================
+Clock           R32                               R36
+==============  ================================  ================================
+``clk_core``    2.410 to 2.940 ns, median 2.548   2.413 to 2.833 ns, median 2.542
+``clk_fit``     2.644 to 3.468 ns, median 2.852   2.381 to 2.842 ns, median 2.593
+Both            1.058 ns                          0.461 ns
+==============  ================================  ================================
+
+Top
+~~~
+
+``make top-views`` on R36's views (49 min) placed the top again, gave it
+its tree and routed it with no violation. Its first ECO pass measured,
+nominal at the slow corner, the partitions' registers at 3.304 to
+3.901 ns (from their views and the extracted pin arrivals) and centred the
+groups on their middle, 3.603 ns:
+
+========================  =========  ==========  ==============  ============
+Group                     Registers  Middle      Cells removed   Middle after
+========================  =========  ==========  ==============  ============
+Behind the merge gate     1,849      3.796 ns    2               3.535 ns
+Behind the core gate      318        3.742 ns    1               3.610 ns
+Free registers            59         3.488 ns    0               3.488 ns
+========================  =========  ==========  ==============  ============
+
+The leaf floor (3.304 ns) then delayed three leaves by one buffer each,
+which left the top's registers at 3.284 to 3.897 ns in the stage's
+estimate. Four sink buffers moved up and one leaf buffer went. The two
+passes ended with no route violation, at -1.454 ns of setup in the
+stage's own view, which times the test ports unconstrained (R32's passes
+ended at -1.492 ns), and +0.139 ns of hold.
+
+Flat timing across both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_flat.tcl`` in the functional mode (9 min):
+
+=============================  =========  =========  =========  =========
+Item                           slow       typ        fast       R32, slow
+=============================  =========  =========  =========  =========
+Insertion (limit 5.10 ns)      3.937      2.535      1.795      4.598
+Skew (limit 0.70 ns)           0.619      0.499      0.481      1.203
+Top's registers                3.318 to   2.036 to   1.315 to   3.395 to
+                               3.889      2.422      1.606      4.169
+Partitions' registers          3.406 to   2.187 to   1.473 to   3.439 to
+                               3.937      2.535      1.795      4.598
+clk_fit to clk_core at the     0.034 to   0.025 to   0.062 to   0.017 to
+pins (limit 0.10 ns)           0.047      0.034      0.065      0.079
+Setup                          -2.178     +1.670     +3.240     -2.204
+Hold                           +0.233     +0.131     +0.051     +0.078
+=============================  =========  =========  =========  =========
+
+Insertion delay and skew are met at every corner. The script still fails
+at the slow corner on the partition's setup::
+
+    clock_flat: slow skew       0.619 ns (limit 0.70) ok  earliest 3.318 ns at u_timebase/frame_count[0]$_DFF_PN0_/CLK
+    clock_flat: FAIL 1 figures over their limits in mode func
+
+Sign-off and own scripts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks of ``make signoff`` ran as its recipe lists them, in parallel
+lanes by hand, each with its output in ``build/signoff/logs``. The
+partition's sign-off ran twice: the first ended SIGNOFF FAIL only because
+the open-items file still held an antenna row under which nothing failed
+(``remove the row``); with the row gone (commit ``e0f906e``) it ended::
+
+    SIGNOFF OPEN psd_fit (not signed off): 28 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults
+
+=====================  ================================  ================================
+Check                  ``psd_fit`` R36                   ``psd_top`` R36
+=====================  ================================  ================================
+Setup, slow            -2.178 ns, 993 of 16,956          -0.577 ns, 3 of 6,249 endpoints
+                       endpoints, 636.5 ns in all        (``u_bridge`` command address
+                       (R32: -2.204 ns, 1,052)           into ``bridge_rdata[30]``; R32
+                                                         +0.231 ns)
+Output ports, slow     -0.383 ns, ``rec_horizon``, 27    pass
+                       of 167 (R32: -0.437 ns, 35)
+Setup, typical         -0.111 ns, ``ts_frame[9]`` into   pass
+                       ``time_changed`` (R32 +0.005 ns)
+Hold                   +0.051 ns at the fast corner      pass
+                       (R32 +0.0002 ns)
+Clock slew, typical    97.0 ps (R32 103.4 ps)            pass
+Antenna                pass (R32: one net)               pass
+Parasitics, routing,   pass                              FAIL: two nets open,
+LVS                                                      ``u_merge/clock_sink_net_1`` and
+                                                         ``_2`` (3 and 2 pieces)
+IR drop, power         0.052%, 10.01 mW                  pass
+Mutants, coverage      26 of 30, 15 of 20; 98.6% and     24 of 30 (open, as R32);
+                       97.0%                             control passes with four
+                                                         survivors; coverage passes
+=====================  ================================  ================================
+
+Idle power came to 15.352 mW against 152.344 mW of workload, 10.1%
+(PASS); the clock script in the shift mode, the track reports, the GDS
+checks and the partition's scan shift passed.
+
+The two open nets are the outputs of the two sink buffers that the top's
+first ECO pass put beside far ``u_merge`` registers. In ``582887d`` that
+step runs before the incremental global route starts, and the nets that
+it creates were never given a global route; the detailed router then
+joined only some of their pins and reported no violation. The
+partition's own new nets were routed, and its routing, parasitics and
+LVS checks pass. The top's setup miss is in one gate's tree: the launch
+register behind the local gate ``_0679_`` sees its clock 0.47 ns after
+the capture register behind ``_0680_``, both under the core gate, after
+a top placed and given its tree anew on R36's views.
+
+Decision
+--------
+
+The ECO clock balance met the flat insertion delay and skew at every
+corner and cleared the partition's antenna net, and the partition's
+setup, output budget and hold all improved. But the flow of ``582887d``
+leaves two clock nets open in the top and the top's setup at -0.577 ns,
+where release 1.0 ends SIGNOFF OPEN with both met, and there was no time
+left in the session for another top run with its sign-off. The flow was
+therefore returned to release 1.0's (the commit after ``e0f906e``), and
+the README, the integration notes and the open items again state R32.
+The change stands on the commits ``f3a4491`` to ``582887d`` for the next
+run, which must route the new nets of the clock edits (or create them
+after the incremental route starts, as before ``582887d``), check the
+top's ``u_bridge`` gate trees, and keep the partition's typical-corner
+input path.
 
 Trials
 ------
+
+Top on R35's views
+~~~~~~~~~~~~~~~~~~
+
+A top built with the code of ``582887d`` on R35's partition views (8
+threads) ended its detailed route with 12 violations, all one short on
+Metal4 at u_fit0's north edge between ``rec_stamp[7]`` and the net from
+the second ``clk_fit`` delay buffer to the pin. The trunk stage places
+that buffer 4.8 um east of the pin (x = 980.16 um); its output stack
+stood on x = 982.08 um, the column of ``rec_stamp[7]``'s Metal4 pin, and
+the trunk came down that column on Metal4 to 0.74 um above the pin before
+turning west on Metal5, so that the pin's own net could not leave it.
+R34's legal placement had moved the buffer to 977.28 um, and R36's route
+has no such short, but the trunk stage does not keep the buffers off the
+partitions' Metal4 pin columns; the item stays open.
+
+A trial of the route stage with Metal4 obstructed over each pin gap
+during the trunks' own route, but for the clock pins' columns, ended
+that route with 177 violations, all on the trunks, whose stacks need
+Metal4 beside those columns. It was not kept.
 
 Jumpers in the partition's ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,4 +296,5 @@ repair. A trial of the stage on R32's route ran the router's antenna
 repair with jumpers only after the incremental global route. It found 15
 antenna violations on the global routes and inserted no jumper, so it
 was not kept. R34, R35 and R36 ended their ECO routes with no antenna
-net, since their hold repair placed other cells.
+net (their hold repair added 23 to 26 cells against R32's 60), and the
+sign-off's antenna check finds none in R36's partition.

@@ -16,10 +16,11 @@ slow corner); the top's hold is its worst over every corner and mode, and
 across both levels, worst over the corners, and the ECO row its own view's
 setup with the overflow and violations where its route stopped. DRC is
 the detailed router's count of violations. Each layout picture is named
-after its run: ``r20b_psd_fit_route.png`` and ``r32_psd_top_route.png``
-were drawn by ``flow/picture_gds.py`` (the recipe of ``make top-picture``)
-from the streamed GDS of R20b (whose layout R24 and R32 repeat) and of
-the release run R32, partitions included, and
+after its run: ``r20b_psd_fit_route.png``, ``r32_psd_top_route.png`` and
+``r36_psd_top_route.png`` were drawn by ``flow/picture_gds.py`` (the
+recipe of ``make top-picture``) from the streamed GDS of R20b (whose
+layout R24 and R32 repeat), of the release run R32 and of R36,
+partitions included, and
 ``r11_psd_fit_place.png`` by ``make pictures``;
 ``r18_idle_power.txt`` is an excerpt of ``scripts/idle_power.tcl`` on R18;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
@@ -94,4 +95,12 @@ R32    psd_fit    sign-off             -2.204    -630.2     +0.000  0         0 
 R32    psd_top    sign-off             +0.231    0          +0.034  0         0       343,130    r32_release.rst
 R32    psd_top    routed (routed fit)  --        --         +0.013  0         0       --         r32_release.rst
 R33    psd_top    clock tree           -1.835    --         +0.047  --        --      --         r32_release.rst
+R34    psd_fit    ECO (routed)         -2.450    -634.0     +0.013  --        0       --         r34_clock_balance.rst
+R34    psd_top    routed (routed fit)  --        --         --      0         0       --         r34_clock_balance.rst
+R35    psd_fit    ECO (routed)         -2.181    -664.6     +0.030  --        0       --         r34_clock_balance.rst
+R35    psd_top    detailed route       --        --         --      0         12      --         r34_clock_balance.rst
+R36    psd_fit    ECO (routed)         -2.178    -656.7     +0.056  --        0       --         r34_clock_balance.rst
+R36    psd_fit    sign-off             -2.178    -636.5     +0.051  0         0       1,110,159  r34_clock_balance.rst
+R36    psd_top    sign-off             -0.577    -0.64      --      0         0       --         r34_clock_balance.rst
+R36    psd_top    routed (routed fit)  --        --         +0.051  0         0       --         r34_clock_balance.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================

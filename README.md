@@ -40,6 +40,18 @@ R32 repeats the partition of R24 byte for byte and the top of R30 (same
 netlist, parasitics and views), so the earlier records of those runs
 describe this layout.
 
+After the release, commits `f3a4491` to `582887d` made both levels' ECO
+stages balance their clock trees on the extracted wires. Run R36 built
+them on R32's build folder: the flat skew came to 0.619, 0.499 and
+0.481 ns at slow, typ and fast and the insertion delay to 3.937 ns at
+slow, the partition's antenna net went, and its setup (-2.178 ns), record
+outputs (-0.383 ns) and hold (+0.051 ns) improved, with a new miss of
+0.111 ns at the typical corner on `ts_frame[9]`. But the top's sign-off
+failed on two clock nets that the ECO left open and on setup (-0.577 ns),
+so the flow was returned to release 1.0's, and every figure below is
+R32's (record `runs/r34_clock_balance.rst`, picture
+`runs/r36_psd_top_route.png`).
+
 RTL freeze was first declared at commit `5f27ec4`, and one change came after
 it at `923f3eb` (the root clock gates stand open during reset, with the
 partition's gate-level report as its reason). After the first full pass
@@ -161,6 +173,9 @@ ones are:
   0.3 ns apart once routed. The top's registers straight behind a root
   gate arrive up to 0.35 ns before those behind a local gate. Both trees
   need balancing on routed parasitics (record `runs/r32_release.rst`).
+  The ECO balance of R36 met the skew at every corner but left two of
+  the top's clock nets open; it waits outside the flow for its next run
+  (record `runs/r34_clock_balance.rst`).
 - `psd_top` mutants, 24 of 30 against 26. The six survivors reach no port:
   gate enables that change only power, which the bench may not watch (the
   RTL probes of `make ci-probes` catch them), and registers that no input
