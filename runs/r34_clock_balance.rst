@@ -234,8 +234,11 @@ Mutants, coverage      26 of 30, 15 of 20; 98.6% and     24 of 30 (open, as R32)
 =====================  ================================  ================================
 
 Idle power came to 15.352 mW against 152.344 mW of workload, 10.1%
-(PASS); the clock script in the shift mode, the track reports, the GDS
-checks and the partition's scan shift passed.
+(PASS). The clock script in the shift mode, the track reports and GDS
+checks of both levels, the scan shift of both levels (4 chains; 19 chains
+across both levels, 0 wrong bits) and the four-state reset check passed;
+the clock script in the functional mode failed on the partition's setup
+alone.
 
 The two open nets are the outputs of the two sink buffers that the top's
 first ECO pass put beside far ``u_merge`` registers. In ``582887d`` that
@@ -257,7 +260,7 @@ setup, output budget and hold all improved. But the flow of ``582887d``
 leaves two clock nets open in the top and the top's setup at -0.577 ns,
 where release 1.0 ends SIGNOFF OPEN with both met, and there was no time
 left in the session for another top run with its sign-off. The flow was
-therefore returned to release 1.0's (the commit after ``e0f906e``), and
+therefore returned to release 1.0's (commit ``80e008a``), and
 the README, the integration notes and the open items again state R32.
 The change stands on the commits ``f3a4491`` to ``582887d`` for the next
 run, which must route the new nets of the clock edits (or create them
@@ -287,6 +290,16 @@ A trial of the route stage with Metal4 obstructed over each pin gap
 during the trunks' own route, but for the clock pins' columns, ended
 that route with 177 violations, all on the trunks, whose stacks need
 Metal4 beside those columns. It was not kept.
+
+Stricter antenna deck on R36's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The copy of the kit's antenna deck without its credit for a diode that
+only a higher metal joins (as in R32's record) ran on R36's merged GDS
+(4 threads, 48 min). It no longer marks R32's Metal2 net. It marks 26
+shapes against R32's 28, and among them, unlike R32's run, gates in the
+top's own cell near x = 1,798 um, y = 1,865 um. Since the flow was
+returned to the release's, they were not traced further.
 
 Jumpers in the partition's ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
