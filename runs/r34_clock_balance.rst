@@ -233,7 +233,13 @@ Mutants, coverage      26 of 30, 15 of 20; 98.6% and     24 of 30 (open, as R32)
                                                          survivors; coverage passes
 =====================  ================================  ================================
 
-Idle power came to 15.352 mW against 152.344 mW of workload, 10.1%
+The top's sign-off (48 min) ended::
+
+    SIGNOFF FAIL psd_top (not signed off): 23 passed; failed: routing, lvs, parasitics, slack, record; open: mutants, levels; not applicable: lock, frozen, rebuilt, faults
+
+Its record check failed on the setup slack against ``runs/signoff.csv``
+(-0.577 ns against +0.231 ns) and on the count of excepted endpoints (450
+against 452); DRC passed. Idle power came to 15.352 mW against 152.344 mW of workload, 10.1%
 (PASS). The clock script in the shift mode, the track reports and GDS
 checks of both levels, the scan shift of both levels (4 chains; 19 chains
 across both levels, 0 wrong bits) and the four-state reset check passed;
