@@ -233,7 +233,9 @@ Mutants, coverage      26 of 30, 15 of 20; 98.6% and     24 of 30 (open, as R32)
                                                          survivors; coverage passes
 =====================  ================================  ================================
 
-The top's sign-off (48 min) ended::
+Of the twelve checks of ``make signoff``, ten passed and two failed:
+the top's sign-off and the clock script in the functional mode. The top's
+sign-off (48 min) ended::
 
     SIGNOFF FAIL psd_top (not signed off): 23 passed; failed: routing, lvs, parasitics, slack, record; open: mutants, levels; not applicable: lock, frozen, rebuilt, faults
 
