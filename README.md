@@ -18,8 +18,9 @@ link and an APB3 register block.
 flow of commit `10c1e6e`. Run R32 built it from a clean checkout with an
 empty build folder by `make -k signoff handoff` (8 threads, 3 h 8 min to
 both levels' views, 5 h 14 min in all) and gave every figure below
-(record `runs/r32_release.rst`). Later commits change only documents and
-records. Neither level ends SIGNOFF PASS, so `signoff run --release` was
+(record `runs/r32_release.rst`). The flow of later commits is that of the release: the ECO clock
+balance of `f3a4491` to `582887d`, described below, was taken out again
+by `80e008a`. Neither level ends SIGNOFF PASS, so `signoff run --release` was
 not run, and the hand-off views come from the best routed databases,
 which are not signed off:
 
