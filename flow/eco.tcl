@@ -87,6 +87,52 @@ proc unroute_changed_nets {} {
   return $changed
 }
 
+# The incremental global route takes in only the nets made after its
+# start. A net that the clock edits made ahead of it has no guide, and the
+# detailed route left two such nets open in the top (run R36), so each net
+# without a guide is made anew inside a second incremental route.
+proc route_unguided_nets {} {
+  set block [ord::get_db_block]
+  set nets [list]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] > 0} continue
+    lappend nets $net
+  }
+  puts "eco: [llength $nets] nets without a global route"
+  if {[llength $nets] == 0} {
+    return
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    set name   [$net getName]
+    set type   [$net getSigType]
+    set rule   [$net getNonDefaultRule]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    foreach bterm $bterms {
+      $bterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    foreach bterm $bterms {
+      $bterm connect $net
+    }
+  }
+  global_route -end_incremental
+}
+
 read_extraction $build_dir/$eco_input ${eco_name}_before
 report_eco "before"
 
@@ -160,6 +206,9 @@ proc span_free {row fixed master xlo ylo xhi yhi self} {
 
 # The sizes that the last pass kept. Clock cells claim their room first,
 # so that a clock driver sized for slew is not turned back for a data gate.
+# Where move_resized_cells is set, a data cell without room keeps its new
+# size and the placer moves it to the nearest free sites, with its nets
+# routed anew.
 set kept_masters $masters
 proc size_in_place {title} {
   set block [ord::get_db_block]
@@ -195,6 +244,7 @@ proc size_in_place {title} {
     dict set rows [$box yMin] $name [list [$box xMin] [expr {[$box xMin] + [$master getWidth]}] [$master getName]]
   }
   set kept 0
+  set moved 0
   set reverted [list]
   foreach inst [concat $clock_cells $data_cells] {
     set name   [$inst getName]
@@ -225,13 +275,17 @@ proc size_in_place {title} {
     }
     if {$placed} {
       incr kept
+    } elseif {$::move_resized_cells && [lsearch -exact $data_cells $inst] >= 0} {
+      dict set ::misplaced $name 1
+      dict set ::kept_masters $name $master
+      incr moved
     } else {
       $inst swapMaster $old
       lappend reverted $inst
     }
   }
   puts "eco $title: $kept resized cells fit in place ([llength $clock_cells] clock cells resized),\
-    [llength $reverted] went back"
+    $moved left to the placer, [llength $reverted] went back"
   return $reverted
 }
 
@@ -300,6 +354,77 @@ proc buffer_far_clock_sinks {limit distance} {
     }
   }
   puts "clock sinks: [expr {$::clock_sink_buffers - $first}] buffers beside registers over $distance um from their driver"
+}
+
+# ----------------------------------------------------------------------------
+# Clock buffers behind leaf buffers
+# ----------------------------------------------------------------------------
+
+# The tree stage's fanout splits (clock_split_*) and this stage's sink
+# buffers (clock_sink_*) stand behind a leaf buffer of the tree, so their
+# registers see one stage more than the rest of their tree: in the
+# partition of run R32, the latest 36 clk_core registers (2.77 to 2.94 ns
+# behind the pin at the slow corner, against a median of 2.55 ns) and the
+# latest eight clk_fit registers (3.02 to 3.47 ns, median 2.85 ns) sat
+# behind one or two of them, among them the record port registers whose
+# outputs missed their budget by 0.437 ns. Each such buffer driven by a
+# plain buffer is fed from the net ahead of that buffer, once, where that
+# net has a load to spare under the fanout limit and a buffer drives it; it
+# then stands beside its driver instead of behind it. A clock gate's output
+# is no such net: in a first run of this step (R34) ten splits moved onto
+# local gates (sg13g2_slgcp_1), whose slower edge then held back their
+# whole branch, and a u_cholesky path lost 0.25 ns of setup (-2.450 ns).
+proc lift_clock_buffers {fanout} {
+  set block  [ord::get_db_block]
+  set lifted 0
+  set full   0
+  set moves  [list]
+  set emptied [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)clock_(split|sink)_[0-9_]+$} [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set net   [$input getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {$above eq "NULL" || [$above isDoNotTouch] || [$above getSigType] ne "CLOCK"} continue
+    set ahead [$above getFirstOutput]
+    if {$ahead eq "NULL" || ![string match sg13g2_buf_* [[[$ahead getInst] getMaster] getName]]} continue
+    lappend moves [list $input $above]
+  }
+  # Each buffer moves up one net only, also when its driver moves as well
+  foreach move $moves {
+    lassign $move input above
+    set loads [llength [lmap iterm [$above getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]]
+    if {$loads >= $fanout} {
+      incr full
+      continue
+    }
+    set below [$input getNet]
+    $input disconnect
+    $input connect $above
+    incr lifted
+    dict set emptied $below 1
+  }
+  # A leaf buffer whose every load moved up drives nothing and goes, with
+  # its net (run R34 left five such buffers in each partition)
+  set removed 0
+  foreach net [dict keys $emptied] {
+    set loads [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] > 0 || [$net getFirstOutput] eq "NULL"} continue
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "clock buffers behind leaf buffers: $lifted fed from the net ahead, $full left where that net is full,\
+    $removed leaf buffers left without loads removed"
 }
 
 # ----------------------------------------------------------------------------
@@ -399,10 +524,21 @@ proc remove_hold_cells_on_setup_paths {case} {
 if {$free_setup_paths} {
   remove_hold_cells_on_setup_paths $setup_case
 }
+# The clock edits on the extracted wires: each level's own balance of its
+# tree, buffers beside far sinks and the sink buffers moved up. They come
+# before the incremental global route, which cannot join two routed nets.
+# The nets that they touch lose their wires and keep their guides.
+if {[llength [info commands balance_clock]] > 0} {
+  balance_clock
+}
+buffer_far_clock_sinks $clock_slew 150
+if {$lift_clock_buffers} {
+  lift_clock_buffers 8
+}
+unroute_changed_nets
 global_route -start_incremental
 buffer_macro_pins RM_IHPSG13_* output 0.058e-12
 buffer_macro_pins RM_IHPSG13_* input [expr {0.5952 * (1.0 - $electrical_margin / 100.0)}]
-buffer_far_clock_sinks $clock_slew 150
 split_clock_fanout 8
 size_clock_buffers $clock_slew none
 # Delay cells keep their size through setup repair. R20's repair turned a
@@ -463,6 +599,7 @@ global_connect
 set touched [unroute_changed_nets]
 puts "eco: [expr {[llength [$block getInsts]] - $locked}] new cells, $touched nets to route"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_${eco_name}.rpt
+route_unguided_nets
 write_db $build_dir/${eco_name}_place.odb
 
 # ----------------------------------------------------------------------------

@@ -33,7 +33,75 @@ set hold_margin       0.06
 set setup_margin      0.02
 set electrical_margin 10
 set free_setup_paths  0
+set move_resized_cells 0
 set setup_case   {}
+set lift_clock_buffers 1
+
+# ----------------------------------------------------------------------------
+# Balance of the two clocks on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The tree stage delays the earlier clock with a chain of buffers at its
+# port until the median register latencies of clk_core and clk_fit meet.
+# It measured them with the constraints' driving cell on the clock ports,
+# which the top's trunk drivers replace: that cell takes about 0.37 ns to
+# drive clk_core's pin net and 0.05 ns to drive clk_fit's one buffer, and
+# behind the pins, as the timing views and the top see them, the extracted
+# medians lay 0.30 ns apart at the slow corner (2.548 ns clk_core, 2.852 ns
+# clk_fit, run R32), two stages of the chain. Here each median is measured
+# at nominal delay from the earliest load of the clock's port net, which
+# leaves the driving cell out, and the chain gives up the stages, measured
+# on its last buffer, that bring the two closest; the repair that follows
+# mends the crossings' hold.
+proc median_latency {clock} {
+  set arrivals [list]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  set port [[ord::get_db_block] findBTerm $clock]
+  set entry [tcl::mathfunc::min {*}[lmap iterm [[$port getNet] getITerms] {
+    get_property [sta_pin $iterm] arrival_max_rise
+  }]]
+  return [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $entry}]
+}
+
+proc balance_clock {} {
+  set block [ord::get_db_block]
+  foreach side {-early -late} {
+    set_timing_derate $side 1.0 -cell_delay
+    set_timing_derate $side 1.0 -net_delay
+  }
+  sta::worst_slack_cmd max
+  set core [median_latency clk_core]
+  set fit  [median_latency clk_fit]
+  set late [expr {$core > $fit ? "clk_core" : "clk_fit"}]
+  set chain [lsort -dictionary [lmap inst [$block getInsts] {
+    if {![regexp "^${late}_delay_\\d+$" [$inst getName]]} continue
+    $inst getName
+  }]]
+  if {[llength $chain] == 0} {
+    puts [format "clock balance: medians behind the pins clk_core %.3f ns, clk_fit %.3f ns; no chain ahead of %s" \
+      $core $fit $late]
+    read_sdc $::env(SDC_FILE)
+    set_max_transition $::clock_slew -clock_path [all_clocks]
+    return
+  }
+  set last  [$block findInst [lindex $chain end]]
+  set stage [expr {[get_property [sta_pin [$last getFirstOutput]] arrival_max_rise] - \
+    [get_property [sta_pin [$last findITerm A]] arrival_max_rise]}]
+  set count [expr {min([llength $chain], int(round(abs($core - $fit) / $stage)))}]
+  puts [format "clock balance: medians behind the pins clk_core %.3f ns, clk_fit %.3f ns; %d of %d %s chain stages of %.3f ns removed" \
+    $core $fit $count [llength $chain] $late $stage]
+  if {$count > 0} {
+    remove_buffers {*}[lmap name [lrange $chain end-[expr {$count - 1}] end] {get_cells $name}]
+  }
+  # The constraints' derates again
+  read_sdc $::env(SDC_FILE)
+  set_max_transition $::clock_slew -clock_path [all_clocks]
+}
+
 source $flow_dir/eco.tcl
 
 # ----------------------------------------------------------------------------

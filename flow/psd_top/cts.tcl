@@ -198,62 +198,6 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Latest rising clock arrival at a pin, from report_arrival
-proc pin_arrival {name scene} {
-  utl::redirectStringBegin
-  report_arrival -scene $scene -digits 4 $name
-  set text [utl::redirectStringEnd]
-  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text match latest]} {
-    error "no rising clock arrival at $name"
-  }
-  return $latest
-}
-
-# A routed partition's view gives the nominal range of its registers' clock
-# latency behind each clock pin as min_ and max_clock_tree_path. The placed
-# view is written with ideal clocks, so its arcs start at the pins and its
-# latency counts as zero.
-proc view_latency {corner pin} {
-  if {$::fit_views ne "final"} {
-    return {0.0 0.0}
-  }
-  set file [open $::env(FIT_DIR)/psd_fit_$corner.lib]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"$pin\")" $text]
-  set end   [string first "pin(" $text [expr {$start + 1}]]
-  set range {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list TYPE $type] {TYPE;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-    if {$start < 0 || ![regexp $pattern [string range $text $start $end] match latency]} {
-      error "no $type for $pin in the $corner view"
-    }
-    lappend range $latency
-  }
-  return $range
-}
-
-# Earliest and latest partition register behind every partition clock pin,
-# the trunk plus the partition's own tree
-set partitions [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "psd_fit"} continue
-  $inst getName
-}]
-proc partition_ranges {scene} {
-  set ranges [list]
-  foreach partition $::partitions {
-    foreach pin {clk_core clk_fit} {
-      set arrival [pin_arrival $partition/$pin $scene]
-      lappend ranges [lmap latency [view_latency $scene $pin] {expr {$arrival + $latency}}]
-    }
-  }
-  return $ranges
-}
-
-proc middle {values} {
-  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
-}
-
 # Each group of core registers is delayed at its entry until the middle of
 # its arrivals meets the middle of the partition registers' range, at the
 # slow and the fast corner, which leaves the least skew across both levels.

@@ -36,12 +36,206 @@ source $flow_dir/detailed_route.tcl
 # had left at +0.015 ns (run R21). Sign-off times the slow corner with
 # the extraction's capacitance times 1.12, and a fanout buffer that a tenth
 # in hand had passed drove 339.6 fF there against 300 fF (run R25), so the
-# electrical limits keep a fifth in hand.
+# electrical limits keep a fifth in hand. The top's rows have room to
+# spare, and run R36's repair met a u_bridge read path at -1.011 ns with
+# seven sizes, of which four found no room in place and went back, leaving
+# it at -0.577 ns in sign-off, so a size without room moves its cell.
 set hold_margin       0.05
 set setup_margin      0.15
 set electrical_margin 20
 set free_setup_paths  1
+set move_resized_cells 1
 set setup_case   [get_ports {scan_en scan_mode}]
+set lift_clock_buffers [expr {$eco_pass == 1}]
+
+# ----------------------------------------------------------------------------
+# Top registers against the partitions' on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The tree stage balances each group of core registers to the middle of the
+# partitions' on estimated wires. Extracted, the group behind the core gate
+# came out 0.27 ns earlier than estimated, and its earliest registers
+# (u_timebase, 3.395 ns at the slow corner) were the earliest of both
+# levels, with the partitions' latest at 4.598 ns (run R32).
+# In the first pass, measured nominal at the slow corner, each group whose
+# middle lies after the partitions' middle first gives up cells of the
+# chain ahead of its entry (centre_groups). Then every leaf of core
+# registers whose latest register arrives before a floor gets buffers ahead of
+# its clock input, one at a time, until it reaches the floor, twelve at
+# most. The floor is the partitions' earliest register, or their latest
+# less leaf_window where that is later, which keeps 0.1 ns of the skew
+# limit for the route of the new cells. Leaves that also clock an SRAM
+# stay as they are.
+set leaf_window 0.6
+proc leaf_latest {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [get_property [sta_pin $iterm] clocks]] > 0} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Core registers behind a group's entry, through buffers and clock gates
+proc group_registers {entry registers} {
+  set found [list]
+  set seen  [dict create]
+  set pending [list [[$entry getFirstOutput] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[dict exists $registers $iterm]} {
+        lappend found [dict get $registers $iterm]
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate|.*lgcp)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# The delay cells that the tree stage put ahead of a group's entry, the one
+# next to the entry first
+proc entry_chain {entry} {
+  set chain [list]
+  set input [clock_input $entry]
+  while {$input ne "NULL"} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clock_core_delay[0-9]+$} [[$driver getInst] getName]]} break
+    lappend chain [$driver getInst]
+    set input [[$driver getInst] findITerm A]
+  }
+  return $chain
+}
+
+proc arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc middle_of {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
+# A group whose registers' middle lies later than the partitions' middle
+# gives up cells of its entry chain from the head, each while the excess is
+# at least half the cell's delay. The tree stage centred the groups on
+# estimated wires, which put the registers behind the core gate 0.27 ns
+# early once routed (run R32); run R34's tree put the free registers' group
+# 0.5 ns after the partitions' middle on its own estimate.
+proc centre_groups {middle registers} {
+  foreach name {u_clocks/u_gate_merge/u_gate u_clocks/u_gate_core/u_gate clock_core_rest} {
+    set entry [[ord::get_db_block] findInst $name]
+    if {$entry eq "NULL"} {
+      error "clock balance: no group entry $name"
+    }
+    set pins  [group_registers $entry $registers]
+    if {[llength $pins] == 0} {
+      error "clock balance: no core register behind $name"
+    }
+    set before [middle_of $pins]
+    set excess [expr {$before - $middle}]
+    set removed [list]
+    foreach cell [lreverse [entry_chain $entry]] {
+      set delay [expr {[arrival [$cell getFirstOutput]] - [arrival [$cell findITerm A]]}]
+      if {$excess < $delay / 2.0} break
+      lappend removed $cell
+      set excess [expr {$excess - $delay}]
+    }
+    if {[llength $removed] > 0} {
+      remove_buffers {*}[lmap cell $removed {get_cells [$cell getName]}]
+      sta::worst_slack_cmd max
+    }
+    puts [format "clock balance: %d registers behind %s, middle %.3f ns against %.3f ns; %d chain cells removed, middle %.3f ns" \
+      [llength $pins] $name $before $middle [llength $removed] [middle_of $pins]]
+  }
+}
+
+# Nominal delays, and the partitions' earliest and latest register
+proc nominal_ranges {} {
+  foreach side {-early -late} {
+    set_timing_derate $side 1.0 -cell_delay
+    set_timing_derate $side 1.0 -net_delay
+  }
+  sta::worst_slack_cmd max
+  set ranges [concat {*}[partition_ranges slow]]
+  return [list [tcl::mathfunc::min {*}$ranges] [tcl::mathfunc::max {*}$ranges]]
+}
+
+proc balance_clock {} {
+  if {$::eco_pass != 1} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign [nominal_ranges] earliest ceiling
+  set registers [dict create]
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      dict set registers $iterm $pin
+    }
+  }
+  centre_groups [expr {($earliest + $ceiling) / 2.0}] $registers
+  set floor [expr {max($earliest, $ceiling - $::leaf_window)}]
+  set leaves [dict create]
+  set skipped [dict create]
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set name [[$driver getInst] getName]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict set skipped $name 1
+      continue
+    }
+    dict lappend leaves $name $pin
+  }
+  set arrivals [concat {*}[lmap {name pins} $leaves {lmap pin $pins {get_property $pin arrival_max_rise}}]]
+  puts [format "clock balance before: top registers %.3f to %.3f ns, partition registers %.3f to %.3f ns (slow, nominal), floor %.3f ns" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $earliest $ceiling $floor]
+  set delayed 0
+  set buffers 0
+  dict for {name pins} $leaves {
+    if {[dict exists $skipped $name]} continue
+    set latest [leaf_latest $pins]
+    if {$latest >= $floor} continue
+    set leaf  [$block findInst $name]
+    set input [clock_input $leaf]
+    if {$input eq "NULL" || [[$input getNet] isDoNotTouch]} continue
+    lassign [$leaf getLocation] x y
+    for {set i 0} {$i < 12 && $latest < $floor} {incr i} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [sta_pin $input]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_leaf_delay_$buffers -net_name clock_leaf_delay_net_$buffers
+      incr buffers
+      set input [[[[$input getNet] getFirstOutput] getInst] findITerm A]
+      set latest [leaf_latest $pins]
+    }
+    incr delayed
+  }
+  set arrivals [concat {*}[lmap {name pins} $leaves {lmap pin $pins {get_property $pin arrival_max_rise}}]]
+  puts [format "clock balance after: %d leaves behind %d buffers; top registers %.3f to %.3f ns" \
+    $delayed $buffers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  # The constraints' derates again
+  read_sdc $::env(SDC_FILE)
+  set_max_transition $::clock_slew -clock_path [all_clocks]
+}
+
 source $flow_dir/eco.tcl
 
 # ----------------------------------------------------------------------------
