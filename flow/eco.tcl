@@ -30,10 +30,20 @@ source $::env(RULES_DIR)/padding.tcl
 # (DRT-1010, a diagonal step) when it reads them back. The routed database
 # is therefore extracted in a session of its own, and this one reads the
 # result.
+#
+# Where estimate_new_nets is set, placement estimates stand under the
+# extraction, so that a net which the repairs make or change is timed
+# on its estimate instead of without wires. Run R37's first top pass,
+# timed without them, put a fanout buffer (sg13g2_buf_1) on the u_bridge
+# read path whose 163 fF of wire it did not see, and left the path at
+# -0.800 ns once routed after a repair that had seen -0.069 ns.
 proc read_extraction {db name} {
   set ::env(EXTRACT_DB)     $db
   set ::env(EXTRACT_PREFIX) $::build_dir/$name
   exec openroad -no_init -exit -threads $::env(NUM_CORES) $::flow_dir/extract.tcl >@ stdout 2>@ stderr
+  if {$::estimate_new_nets} {
+    estimate_parasitics -placement
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $::build_dir/${name}_$corner.spef
   }

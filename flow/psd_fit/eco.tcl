@@ -34,6 +34,7 @@ set setup_margin      0.02
 set electrical_margin 10
 set free_setup_paths  0
 set move_resized_cells 0
+set estimate_new_nets 0
 set setup_case   {}
 set lift_clock_buffers 1
 

@@ -45,6 +45,7 @@ set setup_margin      0.15
 set electrical_margin 20
 set free_setup_paths  1
 set move_resized_cells 1
+set estimate_new_nets 1
 set setup_case   [get_ports {scan_en scan_mode}]
 set lift_clock_buffers [expr {$eco_pass == 1}]
 
