@@ -663,6 +663,14 @@ module psd_tb;
   logic [31:0] low_word      = '0;
   int          beats_taken   = 0;
 
+  // First and last beat of each record, from a chosen origin
+  localparam int MAX_TIMED = 1024;
+
+  real         timed_origin  = 0.0;
+  int          timed_count   = 0;
+  real         timed_first   [0:MAX_TIMED-1];
+  real         timed_last    [0:MAX_TIMED-1];
+
   always @(negedge clk_link) begin
     case (ready_mode)
       0: link_ready = 1'b1;
@@ -671,9 +679,13 @@ module psd_tb;
     endcase
   end
 
+  // From a random start with the link reset synchroniser already low, the
+  // power-on reset sees no falling edge and reaches the beat registers on
+  // the second clk_link edge, through the link gate. The reset is judged
+  // from the third edge on.
   always @(posedge clk_link) begin
     if (!rst_link_n || link_in_reset) begin
-      if (link_valid) fail("link_valid high while the link side is in reset");
+      if (link_valid && link_cycle >= 2) fail("link_valid high while the link side is in reset");
       held_valid = 1'b0;
     end else begin
       if (held_valid) begin
@@ -686,6 +698,14 @@ module psd_tb;
       if (link_valid && !held_valid && !beat_high) presented_at = $realtime;
       if (link_valid && link_ready) begin
         beats_taken++;
+        if (timed_count < MAX_TIMED) begin
+          if (!beat_high) begin
+            timed_first[timed_count] = $realtime - timed_origin;
+          end else begin
+            timed_last[timed_count] = $realtime - timed_origin;
+            timed_count++;
+          end
+        end
         held_valid = 1'b0;
         if (!beat_high) begin
           if (link_last) fail($sformatf("link_last on the first beat (%h)", link_data));
@@ -1268,12 +1288,16 @@ module psd_tb;
     apb_check(cfg(3, CFG_PEDESTAL + 4), 32'h0000_0ABC, "PEDESTAL written after a long idle");
     shadow_pedestal[52] = 12'hABC;
     load_templates(4'hF, 1'b0);
+    partition_access_times();
 
     // Frames, records and credits after a long idle. Partition 0's records
     // wait in the merge behind partition 1's, so their credits come back
     // while partition 0 is idle, and its last window needs them.
     configure(1);
     quiet_stretch();
+    align_clocks();
+    timed_origin = $realtime;
+    timed_count = 0;
     play(1);
     drain(100000);
 `ifdef RTL_PROBES
@@ -1285,8 +1309,95 @@ module psd_tb;
 `ifdef RTL_PROBES
     if (idle_credits == 0) fail("no credit came back to partition 0 while it was idle");
 `endif
+    link_wake(1);
+    check_counters(1, 4'hF);
     quiet_stretch();
     apb_check(REG_INTERNAL, frame_count, "TIMEBASE_INTERNAL after the records");
+  endtask
+
+  // Every partition is the same block behind the same bridge, so an access
+  // to each of them, idle and started at the same phase of the three clocks,
+  // takes the same time. Each kind of access is timed at the three phases
+  // that the APB clock takes against the core clock.
+  task automatic partition_access_times();
+    real   taken [0:3];
+    string kind_name [0:3] = '{"register read", "register write", "template read", "template write"};
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int p = 0; p < 4; p++) begin
+          repeat (100) @(posedge clk_core);
+          align_clocks();
+          #(phase * APB_PERIOD);
+          case (kind)
+            0: apb_check(cfg(p, CFG_THRESHOLD + 7), {20'h0, shadow_threshold[16 * p + 7]},
+                         "THRESHOLD of an idle partition");
+            1: apb_write(cfg(p, CFG_THRESHOLD + 7), {20'h0, shadow_threshold[16 * p + 7]});
+            2: apb_check(cfg(p, CFG_TEMPLATE + 90 + phase), image_word(90 + phase),
+                         "TEMPLATE of an idle partition");
+            default: apb_write(cfg(p, CFG_TEMPLATE + 90 + phase), image_word(90 + phase));
+          endcase
+          taken[p] = apb_end_time - apb_start_time;
+        end
+        for (int p = 1; p < 4; p++)
+          if (taken[p] != taken[0])
+            fail($sformatf("%s of idle partition %0d took %0.1f ns, of partition 0 %0.1f ns (phase %0d)",
+                           kind_name[kind], p, taken[p], taken[0], phase));
+      end
+    end
+  endtask
+
+  // The readout branch's gate is closed while the link is idle and opens on
+  // a registered enable, so a record that meets an idle link starts one
+  // clk_link cycle later than one that finds the branch running. The segment
+  // is played a second time from the same clock phase, with the record before
+  // the longest pause held on the link until three cycles before the later
+  // record started in the first pass, which must then follow at once.
+  task automatic link_wake(int s);
+    int  later;
+    real pause;
+    real held;
+    real idle_start;
+    later = -1;
+    pause = 0.0;
+    for (int k = 1; k < timed_count; k++) begin
+      if (timed_first[k] - timed_last[k - 1] > pause) begin
+        pause = timed_first[k] - timed_last[k - 1];
+        later = k;
+      end
+    end
+    if (later < 0 || pause < 20 * LINK_PERIOD) begin
+      fail($sformatf("no record met an idle link (longest pause %0.1f ns)", pause));
+      return;
+    end
+    held = timed_first[later - 1];
+    idle_start = timed_first[later];
+    note($sformatf("record %0d met an idle link after %0.1f ns and started at %0.1f ns",
+                   later, pause, idle_start));
+
+    // Second pass. Each ready change is made 7.5 ns before the falling edge
+    // at which the ready source samples it, so that it acts on the rising
+    // edge 20 ns after the change.
+    quiet_stretch();
+    align_clocks();
+    timed_origin = $realtime;
+    timed_count = 0;
+    fork
+      begin
+        #(held - 20.0);
+        ready_mode = 1;
+        #(idle_start - 3 * LINK_PERIOD - held);
+        ready_mode = 0;
+      end
+    join_none
+    play(s);
+    drain(100000);
+    stop_frames();
+    if (timed_count <= later)
+      fail($sformatf("%0d records on the link in the second pass", timed_count));
+    else if (timed_first[later] < idle_start - LINK_PERIOD - 1.0 ||
+             timed_first[later] > idle_start - LINK_PERIOD + 1.0)
+      fail($sformatf("record %0d started at %0.1f ns behind a busy link, at %0.1f ns after an idle one",
+                     later, timed_first[later], idle_start));
   endtask
 
   // No frames, accesses or records for a while. The RTL probes count the
