@@ -421,7 +421,11 @@ RTL was written. The table below gives the changes and the review's findings.
        and 6).
      - ``scripts/idle_power.tcl`` on both levels' routed netlists (run R18,
        10.1%, passes), the gate edge counts of ``make ci-probes``, and
-       testbench runs ``idle``, ``queue`` and ``apb``
+       testbench runs ``idle``, ``queue`` and ``apb``. Run ``idle`` also
+       times at the ports what the gates leave visible there: an access to
+       each idle partition takes the same time in all four, and a record
+       that meets the idle link starts one ``clk_link`` cycle later than one
+       that finds the readout branch running
    * - 10
      - Review of change 9: a ``THRESHOLD`` write between a frame's check and
        slot 15 lets channel 15 trigger in slot 15. The next frame's check
