@@ -201,6 +201,11 @@ taken, except that ``rst_link_n`` drops it at once. Records leave in internal
 stamp order, and records with equal stamps leave in order of partition number
 and, within a partition, of position.
 
+The link's clock branch is gated and stops while the link is idle. Its gate
+opens on a registered enable, so a record that meets the idle link is
+presented one ``clk_link`` cycle later than one that finds the branch
+running.
+
 7 APB registers
 ===============
 

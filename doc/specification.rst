@@ -1366,9 +1366,12 @@ gated registers. Over 64 frames below threshold, before the first records of
 each frame that section 6.2 gives for its branch, and in each long
 stretch of ``idle`` with no frame, access or record no gated pin may see an
 edge. ``idle`` must also return at least one credit to partition 0 while its
-``fit_clk_en`` is low. A gate enable that is stuck high changes only power,
-so only this build sees it, and the sign-off's mutant runs, whose bench may
-not look inside the design, do not.
+``fit_clk_en`` is low. A gate that stands open where it should be closed
+mostly changes only power, so only this build sees it. Run ``idle`` also
+checks at the ports what the gates leave visible there: an access to each
+idle partition takes the same time in all four, and a record that meets
+the idle link starts one ``clk_link`` cycle later than one that finds the
+link's branch running.
 
 The fit engine also has a unit testbench that compares its amplitudes, flags
 and ``fit_cycles`` with the model window by window. On the present RTL every
