@@ -45,7 +45,10 @@ set setup_margin      0.15
 set electrical_margin 20
 set free_setup_paths  1
 set move_resized_cells 1
-set estimate_new_nets 1
+# The second pass, whose resizer stopped on a net that it built from
+# global routes left behind by a resize (RSZ-0074, run R37), times the
+# new nets as before
+set estimate_new_nets  [expr {$eco_pass == 1}]
 set setup_case   [get_ports {scan_en scan_mode}]
 set lift_clock_buffers [expr {$eco_pass == 1}]
 
