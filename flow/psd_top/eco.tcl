@@ -44,10 +44,11 @@ set hold_margin       0.05
 set setup_margin      0.15
 set electrical_margin 20
 set free_setup_paths  1
-set move_resized_cells 1
-# The second pass, whose resizer stopped on a net that it built from
-# global routes left behind by a resize (RSZ-0074, run R37), times the
-# new nets as before
+# The second pass keeps release 1.0's sizing and timing. With a resized
+# cell left to the placer, its repair stopped on a net of that cell that it
+# built from the global routes (RSZ-0074, run R37, with and without the
+# estimates).
+set move_resized_cells [expr {$eco_pass == 1}]
 set estimate_new_nets  [expr {$eco_pass == 1}]
 set setup_case   [get_ports {scan_en scan_mode}]
 set lift_clock_buffers [expr {$eco_pass == 1}]
