@@ -219,10 +219,8 @@ $(TOP)/final.inputs:        $(TOP)/eco.odb          flow/psd_top/finish.tcl flow
 $(TOP)/%.odb: $(TOP)/%.inputs
 	$(TOP_STAGE) flow/psd_top/$*.tcl |& tee $(TOP)/$*.log
 
-# The top's ECO runs in two passes, the second on the first one's result
 $(TOP)/eco.odb: $(TOP)/eco.inputs
-	ECO_PASS=1 $(TOP_STAGE) flow/psd_top/eco.tcl |& tee $(TOP)/eco_1.log
-	ECO_PASS=2 $(TOP_STAGE) flow/psd_top/eco.tcl |& tee $(TOP)/eco.log
+	$(TOP_STAGE) flow/psd_top/eco.tcl |& tee $(TOP)/eco.log
 
 # Routing stops with an error after writing route.odb when overflow or
 # violations remain, and the ECO likewise after writing eco.odb

@@ -7,14 +7,15 @@ set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
 
-# Two passes, each on the extracted wires of the database before it. The
-# first pass's own route of the nets that it touched left a fanout buffer
-# at 339.6 fF against 300 fF (run R25); a second pass on that result
-# repaired it and left the electrical limits met in its own view.
-set eco_pass   $::env(ECO_PASS)
-set eco_input  [dict get {1 route.odb 2 eco_1.odb} $eco_pass]
-set eco_output [dict get {1 eco_1.odb 2 eco.odb} $eco_pass]
-set eco_name   [dict get {1 eco_1 2 eco} $eco_pass]
+# One pass on the extracted wires of the routed database. Release 1.0 ran
+# a second pass on the first one's result, because the first pass's route
+# had left a fanout buffer at 339.6 fF against 300 fF (run R25), which it
+# had timed without wires. The pass now times new nets on their placement
+# estimates, and the second pass of run R37 stopped in its repair
+# (RSZ-0074) on a net that it rebuilt from the loaded global routes.
+set eco_input  route.odb
+set eco_output eco.odb
+set eco_name   eco
 read_db $build_dir/$eco_input
 set block [ord::get_db_block]
 set srams {RM_IHPSG13_2P_256x32_c2_bm_bist}
@@ -44,14 +45,10 @@ set hold_margin       0.05
 set setup_margin      0.15
 set electrical_margin 20
 set free_setup_paths  1
-# The second pass keeps release 1.0's sizing and timing. With a resized
-# cell left to the placer, its repair stopped on a net of that cell that it
-# built from the global routes (RSZ-0074, run R37, with and without the
-# estimates).
-set move_resized_cells [expr {$eco_pass == 1}]
-set estimate_new_nets  [expr {$eco_pass == 1}]
+set move_resized_cells 1
+set estimate_new_nets  1
 set setup_case   [get_ports {scan_en scan_mode}]
-set lift_clock_buffers [expr {$eco_pass == 1}]
+set lift_clock_buffers 1
 
 # ----------------------------------------------------------------------------
 # Top registers against the partitions' on the extracted wires
@@ -62,7 +59,7 @@ set lift_clock_buffers [expr {$eco_pass == 1}]
 # came out 0.27 ns earlier than estimated, and its earliest registers
 # (u_timebase, 3.395 ns at the slow corner) were the earliest of both
 # levels, with the partitions' latest at 4.598 ns (run R32).
-# In the first pass, measured nominal at the slow corner, each group whose
+# Measured nominal at the slow corner, each group whose
 # middle lies after the partitions' middle first gives up cells of the
 # chain ahead of its entry (centre_groups). Then every leaf of core
 # registers whose latest register arrives before a floor gets buffers ahead of
@@ -180,9 +177,6 @@ proc nominal_ranges {} {
 }
 
 proc balance_clock {} {
-  if {$::eco_pass != 1} {
-    return
-  }
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   lassign [nominal_ranges] earliest ceiling
