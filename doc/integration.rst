@@ -23,13 +23,15 @@ clock, time and check the block.
 
 The RTL is frozen with the batch of changes that followed the first full pass
 (the design review, section 5). Release 1.0 is the RTL, constraints and
-flow of commit ``10c1e6e``, built from a clean checkout by run R32. Its
-partition is routed and repaired by an ECO stage on its routed database,
-which leaves setup, the record outputs and one antenna net open. Its top
-is placed, given its tree and routed on the routed partition's views and
-repaired by its own ECO stage in two passes, which meets setup, hold,
-clock slew and every electrical limit; its levels check waits for the
-partition. R32 repeats the partition of R24 and the top of R30 exactly.
+flow of commit ``10c1e6e``, built from a clean checkout by run R32. The
+flow of run R37 adds a balance of both clock trees on the extracted wires
+to both ECO stages and runs the top's ECO stage once. Its partition is
+routed and repaired by an ECO stage on its routed database, which leaves
+setup and the record outputs open. Its top is placed, given its tree and
+routed on the routed partition's views and repaired by its own ECO stage,
+which meets setup, hold, clock slew and every electrical limit; its levels
+check waits for the partition. R37 ran on the build folders of R32 and
+R36, not from a clean checkout, and no hand-off set was made from it.
 The runs R05 and R10 are of the RTL before the batch. The block is not
 signed off. Every figure measured on a layout is given once, in section 11,
 with the run that gave it and the RTL that it measures.
@@ -249,10 +251,8 @@ at a time, and are M4 to M11 and M41 to M43 of section 11. On the batch
 every corner once the trunk stage delays each ``clk_fit`` pin (R19), and the
 skew is over its limit at the slow corner: with both clocks together at its
 pins, the partition's own registers span 0.90 ns, its ``clk_fit``
-registers the latest. A balance of both trees in the ECO stages on the
-extracted wires (run R36, not in the flow of release 1.0) brought the
-skew to 0.619, 0.499 and 0.481 ns at slow, typ and fast, but left two of
-the top's clock nets open (record ``r34_clock_balance.rst``).
+registers the latest. Both ECO stages now balance their trees on the
+extracted wires, and run R37 met the skew at every corner (M82).
 
 The chip's source latency to the ``clk_core`` pin adds to the block's
 insertion delay. The insertion delays of ``clk_link`` and ``clk_apb`` are not
@@ -584,6 +584,19 @@ M81   Antenna ratio, stricter copy of the       200                357.4 (Metal2
       kit's deck on the merged GDS                                 202.4 (cumulative, two inputs of the
                                                                    factor SRAM) inside the partition; none
                                                                    at the partitions' edges
+M82   ``clk_core`` insertion delay and skew,    5.1 ns; 0.7 ns     3.938, 2.535, 1.796 ns; 0.619, 0.499,       R37         batch
+      flat, slow, typ and fast                                     0.481 ns
+M83   ``clk_fit`` to ``clk_core`` at the        0.10 ns; >= 0      at most 0.047, 0.034, 0.065 ns; +0.233,     R37         batch
+      partition pins; flat hold, slow, typ                         +0.131, +0.051 ns
+      and fast
+M84   ``psd_fit`` sign-off after the ECO stage  Every check        27 passed; open: setup -2.178 ns, record     R37         batch
+      with the clock balance                                       outputs -0.383 ns, typ -0.111 ns; hold
+                                                                   +0.051 ns; no antenna net; 97.0 ps
+M85   ``psd_top`` sign-off after its one ECO    Every check        28 passed, setup +0.130 ns, hold +0.136     R37         batch
+      pass                                                         ns, clock slew 115.0 ps, IR drop 0.120%;
+                                                                   open: levels
+M86   Mutants caught, ``psd_top``               26 of 30; 14 of    26 of 30; 16 of 20                          R37         batch
+                                                20
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b
@@ -600,7 +613,10 @@ R20b figure for figure, and R30 is the top placed, given its tree and
 routed on R24's views and repaired by two ECO passes; where a figure of
 R24 or R30 is given, it supersedes the earlier one. R32 is the release
 run, which rebuilt both levels from a clean checkout and repeated R24 and
-R30 exactly, so M69 to M78 hold for release 1.0.
+R30 exactly, so M69 to M78 hold for release 1.0. R37 is the flow after
+release 1.0, its partition's ECO stage identical in result to R36's and its
+top R36's routed top repaired by R37's ECO stage; where a figure of R37 is
+given, it supersedes the earlier one.
 "bench" is the testbench and "model" the reference model's worst-case search.
 
 12 Open items
@@ -612,40 +628,28 @@ bears on integration, with the figures of section 11 that state it.
 ===  ==============================================================================  ============
 No.  Open item                                                                         Figures
 ===  ==============================================================================  ============
-1    The partition misses setup by 2.204 ns at its sign-off after the ECO stage      M55, M56,
-     (2.746 ns before it), in deep engine logic in rows filled to the limit and      M69
-     in routes that detour at the engine's east corner, and its record outputs
-     miss their share of the period by 0.437 ns (R32, as R24 and R20b).
-2    The partition has one antenna net after its ECO stage, where a hold buffer      M59, M69,
-     drives a crossing hold cell 130 um away on Metal2 and no diode fits beside      M81
-     the gate. A stricter copy of the kit's deck also finds two input nets of
-     the factor SRAM at cumulative ratios of 210.2 and 202.4 against 200, which
-     the kit's deck passes. The chip's own check of the merged GDS sees them in
-     each of the four partitions.
-3    The top meets setup, hold, clock slew and every electrical limit after its      M71, M72,
-     two ECO passes (R30, R32), but cannot pass its levels check while the           M79
-     partition is open.
-4    The flat skew is over its limit at slow and typical (1.203 and 0.794 ns,        M73 to M76
-     R30, R32). At slow the top's own registers span 0.77 ns and the partitions'
-     1.16 ns. Eight registers of the partition's output stage come up to 0.47 ns
-     after the rest of ``clk_fit`` through a split buffer and an ECO clock
-     buffer, and the top's registers straight behind a root gate come 0.35 ns
-     before those behind a local gate. The pin difference between ``clk_fit``
-     and ``clk_core`` is met at every corner. The insertion delays of
-     ``clk_link`` and ``clk_apb`` are not measured flat.
-5    The hand-off set of release 1.0 was built in R32 from routed databases          M79
-     that are not signed off. Its abstracts leave every reserved track open.
-6    Idle power meets its limit on the batch (10.1%, R18 and R30); before the        M53, M77
+1    The partition misses setup by 2.178 ns at its sign-off after the ECO stage      M55, M56,
+     (2.746 ns before it), in deep engine logic in rows filled to the limit and      M84
+     in routes that detour at the engine's east corner, its record outputs miss
+     their share of the period by 0.383 ns, and one input path into
+     ``time_changed`` misses by 0.111 ns at the typical corner (R37).
+2    The top meets setup, hold, clock slew and every electrical limit after its      M85
+     ECO stage (R37), but cannot pass its levels check while the partition is
+     open.
+3    The flat skew, insertion delay, pin difference and hold are met at every        M82, M83
+     corner (R37). The insertion delays of ``clk_link`` and ``clk_apb`` are not
+     measured flat.
+4    The hand-off set of release 1.0 was built in R32 from routed databases          M79
+     that are not signed off. Its abstracts leave every reserved track open. No
+     hand-off set was made from R37.
+5    Idle power meets its limit on the batch (10.1%, R18, R30 and R37); before the   M53, M77
      batch it was over it.
-7    A three-pulse fit that makes more than eight changes at the reset               M39
+6    A three-pulse fit that makes more than eight changes at the reset               M39
      ``CHANGE_LIMIT`` of 16 can take more than 900 cycles, as can the named worst
      case with five or six negative amplitudes in its drop.
-8    A pulse that starts between two template positions is shared between them and   --
+7    A pulse that starts between two template positions is shared between them and   --
      can give two records.
-9    ``psd_top`` catches 24 of 30 mutants, against the 26 required. The six          --
-     survivors reach no port and are listed with their reasons among the sign-off's
-     open items.
-10   The partition holds about three times its planned cells, so its starting        M2, M3
+8    The partition holds about three times its planned cells, so its starting        M2, M3
      utilization in the fixed outline is well over the planned 52%. The outline
      does not change.
 ===  ==============================================================================  ============

@@ -17,16 +17,15 @@ across both levels, worst over the corners, and the ECO row its own view's
 setup with the overflow and violations where its route stopped. DRC is
 the detailed router's count of violations. Each layout picture is named
 after its run: ``r20b_psd_fit_route.png``, ``r32_psd_top_route.png`` and
-``r36_psd_top_route.png`` were drawn by ``flow/picture_gds.py`` (the
-recipe of ``make top-picture``) from the streamed GDS of R20b (whose
-layout R24 and R32 repeat), of the release run R32 and of R36,
-partitions included, and
+``r36_psd_top_route.png`` and ``r37_psd_top_route.png`` were drawn by
+``flow/picture_gds.py`` (the recipe of ``make top-picture``) from the
+streamed GDS of R20b (whose layout R24 and R32 repeat), of the release
+run R32, of R36 and of R37, partitions included, and
 ``r11_psd_fit_place.png`` by ``make pictures``;
 ``r18_idle_power.txt`` is an excerpt of ``scripts/idle_power.tcl`` on R18;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
 set that ``make handoff`` built in the release run R32; ``signoff.csv`` is
-written by ``signoff run --record``, on the database of R24 for
-``psd_fit`` and of R30 for ``psd_top``, whose figures R32 repeats.
+written by ``signoff run --record`` on the databases of R37.
 
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
 Run    Level      Stage reached        WNS       TNS        Hold    Overflow  DRC     Area       Record
@@ -103,4 +102,8 @@ R36    psd_fit    ECO (routed)         -2.178    -656.7     +0.056  --        0 
 R36    psd_fit    sign-off             -2.178    -636.5     +0.051  0         0       1,110,159  r34_clock_balance.rst
 R36    psd_top    sign-off             -0.577    -0.64      --      0         0       --         r34_clock_balance.rst
 R36    psd_top    routed (routed fit)  --        --         +0.051  0         0       --         r34_clock_balance.rst
+R37    psd_top    ECO (routed)         +0.130    --         +0.138  --        0       --         r37_eco_routes.rst
+R37    psd_fit    sign-off             -2.178    -636.5     +0.051  0         0       1,110,159  r37_eco_routes.rst
+R37    psd_top    sign-off             +0.130    0          +0.136  0         0       349,753    r37_eco_routes.rst
+R37    psd_top    routed (routed fit)  --        --         +0.051  0         0       --         r37_eco_routes.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
