@@ -31,7 +31,8 @@ setup and the record outputs open. Its top is placed, given its tree and
 routed on the routed partition's views and repaired by its own ECO stage,
 which meets setup, hold, clock slew and every electrical limit; its levels
 check waits for the partition. R37 ran on the build folders of R32 and
-R36, not from a clean checkout, and no hand-off set was made from it.
+R36, not from a clean checkout, and its hand-off set was made from its
+databases.
 The runs R05 and R10 are of the RTL before the batch. The block is not
 signed off. Every figure measured on a layout is given once, in section 11,
 with the run that gave it and the RTL that it measures.
@@ -639,9 +640,8 @@ No.  Open item                                                                  
 3    The flat skew, insertion delay, pin difference and hold are met at every        M82, M83
      corner (R37). The insertion delays of ``clk_link`` and ``clk_apb`` are not
      measured flat.
-4    The hand-off set of release 1.0 was built in R32 from routed databases          M79
-     that are not signed off. Its abstracts leave every reserved track open. No
-     hand-off set was made from R37.
+4    The hand-off set of R37 was made from routed databases that are not signed      M79, M84,
+     off. Its abstracts leave every reserved track open.                             M85
 5    Idle power meets its limit on the batch (10.1%, R18, R30 and R37); before the   M53, M77
      batch it was over it.
 6    A three-pulse fit that makes more than eight changes at the reset               M39

@@ -211,7 +211,11 @@ The partition's ECO stage of R37 stopped after writing its database, on
 a script file that was edited while the stage was reading it. Its
 database matched R36's, so its finish and views were not run again, and
 the partition's sign-off ran on R36's, which rest on the same database.
-No clean-checkout run of R37's commit was made, and no hand-off set was
-made from it. The top's second ECO pass stopped on RSZ-0074 for a cause
+No clean-checkout run of R37's commit was made. Its hand-off set was
+made by the commands of ``make handoff``'s recipes on R37's build folder,
+since make would have redone the partition's ECO stage, whose stamp
+named the earlier script; its abstracts leave every reserved track open
+(0 of 1,054 and 0 of 1,306 covered), and its track reports and GDS checks
+pass. The top's second ECO pass stopped on RSZ-0074 for a cause
 that was not found; the one-pass stage can meet the same stop on another
 layout.

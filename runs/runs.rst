@@ -24,7 +24,8 @@ run R32, of R36 and of R37, partitions included, and
 ``r11_psd_fit_place.png`` by ``make pictures``;
 ``r18_idle_power.txt`` is an excerpt of ``scripts/idle_power.tcl`` on R18;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
-set that ``make handoff`` built in the release run R32; ``signoff.csv`` is
+set that the commands of ``make handoff``'s recipes built from R37's
+databases; ``signoff.csv`` is
 written by ``signoff run --record`` on the databases of R37.
 
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================

@@ -103,7 +103,7 @@ release 1.0's (R32) and say so.
 | Antenna | kit's rule | none at either level | sign-off `antenna` |
 | DRC, LVS | no error | none at either level | sign-off `drc`, `lvs` |
 | Trunk rule and reserved tracks | 0 shapes, 0 faults | 0 and 0 at both levels | `scripts/track_report.tcl` |
-| Reserved tracks in the hand-off abstracts | every track open | `psd_fit` 0 of 1,054 tracks covered; `psd_top` 0 of 1,306 (R32) | `make handoff` (`flow/abstract_check.tcl`), `runs/handoff_listing.txt` |
+| Reserved tracks in the hand-off abstracts | every track open | `psd_fit` 0 of 1,054 tracks covered; `psd_top` 0 of 1,306 | `make handoff` (`flow/abstract_check.tcl`), `runs/handoff_listing.txt` |
 | TopMetal2 in the GDS | none | none at either level | `scripts/gds_check.py` |
 | Scan chains flushed | every chain | partition: 4 chains, 8,150 flops, 0 wrong bits; top: 19 chains, 35,097 scan flops across both levels, 0 wrong bits | `scripts/scan_shift.tcl` |
 | Idle power | <= 15% of workload | 10.1%: 15.35 mW idle against 152.35 mW of workload in the standard cells (26.4% before the batch) | `scripts/idle_power.tcl` |
@@ -160,9 +160,11 @@ ones are:
   `time_changed` by 0.111 ns, since the clock balance took away the later
   clock that the register had behind a sink buffer.
 - The top's levels check cannot pass while the partition is open.
-- R37 was built on earlier build folders and not from a clean checkout,
-  and its hand-off views were not made. The partition's ECO stage keeps
-  timing the nets that its repairs make without wires, as release 1.0 did.
+- R37 was built on earlier build folders and not from a clean checkout.
+  Its hand-off set was made by the commands of `make handoff`'s recipes
+  on that build folder (listing `runs/handoff_listing.txt`). The
+  partition's ECO stage keeps timing the nets that its repairs make
+  without wires, as release 1.0 did.
 - Fit time: a three-pulse fit that makes more than eight changes can take
   up to 1,316 cycles at the reset `CHANGE_LIMIT` of 16, and the named worst
   case takes 906 cycles with five or six negative amplitudes in its drop.
