@@ -644,12 +644,15 @@ No.  Open item                                                                  
      off. Its abstracts leave every reserved track open.                             M85
 5    Idle power meets its limit on the batch (10.1%, R18, R30 and R37); before the   M53, M77
      batch it was over it.
-6    A three-pulse fit that makes more than eight changes at the reset               M39
+6    A stricter copy of the kit's antenna deck marks two gates in each partition     M81
+     and two gates of one top register on R37's GDS (record
+     ``r37_eco_routes.rst``). The chip's own check of the merged GDS sees them.
+7    A three-pulse fit that makes more than eight changes at the reset               M39
      ``CHANGE_LIMIT`` of 16 can take more than 900 cycles, as can the named worst
      case with five or six negative amplitudes in its drop.
-7    A pulse that starts between two template positions is shared between them and   --
+8    A pulse that starts between two template positions is shared between them and   --
      can give two records.
-8    The partition holds about three times its planned cells, so its starting        M2, M3
+9    The partition holds about three times its planned cells, so its starting        M2, M3
      utilization in the fixed outline is well over the planned 52%. The outline
      does not change.
 ===  ==============================================================================  ============

@@ -204,6 +204,19 @@ catches the link gate's need inverted. The other four survivors change no
 port in any of the twelve runs, which was seen with each applied to a
 copy of the RTL.
 
+Stricter antenna deck
+~~~~~~~~~~~~~~~~~~~~~
+
+The stricter copy of the kit's antenna deck (the one of
+``r32_release.rst``, without the kit's credit for a diode that only a
+higher metal joins) ran on R37's top GDS, partitions included, in 32 min.
+It marks what it marked on R36's: in each partition two gates near
+(386, 1712) to (387, 1726) um from Metal4 up, and in the top's own cell
+two gates of ``u_timebase/offset[19]`` (a scan flop whose scan input is
+on ``ts_frame[8]``) from Metal3 up, 26 marks in all. R32's Metal2 net
+in the partition is no longer marked. The marks were not traced to their
+nets' ratios.
+
 Not checked
 -----------
 
