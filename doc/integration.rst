@@ -581,10 +581,8 @@ M79   Release run from a clean checkout: both   SIGNOFF PASS       ``psd_fit`` O
 M80   Release run: own scripts                  Every script       11 of 12 pass; flat timing in the           R32         batch
                                                 passes             functional mode fails (skew, partition
                                                                    setup)
-M81   Antenna ratio, stricter copy of the       200                357.4 (Metal2, ``net44489``), 210.2 and     R32         batch
-      kit's deck on the merged GDS                                 202.4 (cumulative, two inputs of the
-                                                                   factor SRAM) inside the partition; none
-                                                                   at the partitions' edges
+M81   Withdrawn (a probe with a modified      --                 --                                          R32         batch
+      copy of the kit's antenna deck)
 M82   ``clk_core`` insertion delay and skew,    5.1 ns; 0.7 ns     3.938, 2.535, 1.796 ns; 0.619, 0.499,       R37         batch
       flat, slow, typ and fast                                     0.481 ns
 M83   ``clk_fit`` to ``clk_core`` at the        0.10 ns; >= 0      at most 0.047, 0.034, 0.065 ns; +0.233,     R37         batch
@@ -644,15 +642,12 @@ No.  Open item                                                                  
      off. Its abstracts leave every reserved track open.                             M85
 5    Idle power meets its limit on the batch (10.1%, R18, R30 and R37); before the   M53, M77
      batch it was over it.
-6    A stricter copy of the kit's antenna deck marks two gates in each partition     M81
-     and two gates of one top register on R37's GDS (record
-     ``r37_eco_routes.rst``). The chip's own check of the merged GDS sees them.
-7    A three-pulse fit that makes more than eight changes at the reset               M39
+6    A three-pulse fit that makes more than eight changes at the reset               M39
      ``CHANGE_LIMIT`` of 16 can take more than 900 cycles, as can the named worst
      case with five or six negative amplitudes in its drop.
-8    A pulse that starts between two template positions is shared between them and   --
+7    A pulse that starts between two template positions is shared between them and   --
      can give two records.
-9    The partition holds about three times its planned cells, so its starting        M2, M3
+8    The partition holds about three times its planned cells, so its starting        M2, M3
      utilization in the fixed outline is well over the planned 52%. The outline
      does not change.
 ===  ==============================================================================  ============

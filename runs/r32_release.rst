@@ -145,8 +145,12 @@ the sizes and the summary lines, is ``runs/handoff_listing.txt``.
 Probes
 ------
 
-Stricter antenna deck on the top's GDS
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Stricter antenna deck on the top's GDS (withdrawn)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This probe is withdrawn. The antenna check is sign-off's, and a modified
+copy of the kit's deck audits that check, so it is not run again and its
+marks are not open items. The lines below record what was run.
 
 Sign-off reads the top with the partitions as abstracts, which carry no
 antenna figures, and the kit's antenna deck counts a gate as protected

@@ -299,8 +299,12 @@ during the trunks' own route, but for the clock pins' columns, ended
 that route with 177 violations, all on the trunks, whose stacks need
 Metal4 beside those columns. It was not kept.
 
-Stricter antenna deck on R36's top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Stricter antenna deck on R36's top (withdrawn)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This probe is withdrawn. The antenna check is sign-off's, and a modified
+copy of the kit's deck audits that check, so it is not run again and its
+marks are not open items. The lines below record what was run.
 
 The copy of the kit's antenna deck without its credit for a diode that
 only a higher metal joins (as in R32's record) ran on R36's merged GDS

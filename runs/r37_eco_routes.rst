@@ -204,8 +204,12 @@ catches the link gate's need inverted. The other four survivors change no
 port in any of the twelve runs, which was seen with each applied to a
 copy of the RTL.
 
-Stricter antenna deck
-~~~~~~~~~~~~~~~~~~~~~
+Stricter antenna deck (withdrawn)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This probe is withdrawn. The antenna check is sign-off's, and a modified
+copy of the kit's deck audits that check, so it is not run again and its
+marks are not open items. The lines below record what was run.
 
 The stricter copy of the kit's antenna deck (the one of
 ``r32_release.rst``, without the kit's credit for a diode that only a

@@ -28,13 +28,15 @@ source $flow_dir/psd_fit/route_settings.tcl
 # fast corner (run R13f), which a wider margin covers in part. A tenth of
 # each electrical limit in hand meets them at sign-off (runs R20b, R24).
 # The partition's ECO of record (R24) ran before hold cells on failing
-# setup paths were taken out, and the step has not been tried here.
+# setup paths were taken out, and the step has not been tried here. The
+# nets that the repairs make are timed on their placement estimates, as
+# in the top's ECO.
 set hold_margin       0.06
 set setup_margin      0.02
 set electrical_margin 10
 set free_setup_paths  0
 set move_resized_cells 0
-set estimate_new_nets 0
+set estimate_new_nets 1
 set setup_case   {}
 set lift_clock_buffers 1
 

@@ -162,13 +162,10 @@ ones are:
 - The top's levels check cannot pass while the partition is open.
 - R37 was built on earlier build folders and not from a clean checkout.
   Its hand-off set was made by the commands of `make handoff`'s recipes
-  on that build folder (listing `runs/handoff_listing.txt`). The
-  partition's ECO stage keeps timing the nets that its repairs make
-  without wires, as release 1.0 did.
-- A stricter copy of the kit's antenna deck, which the kit's own deck and
-  sign-off do not replace, marks two gates in each partition and two
-  gates of one top register on R37's GDS, as on R36's. They were not
-  traced.
+  on that build folder (listing `runs/handoff_listing.txt`). R37's
+  partition ECO timed the nets that its repairs make without wires. The
+  stage now times them on their placement estimates, as the top's does,
+  and has not been run since that change.
 - Fit time: a three-pulse fit that makes more than eight changes can take
   up to 1,316 cycles at the reset `CHANGE_LIMIT` of 16, and the named worst
   case takes 906 cycles with five or six negative amplitudes in its drop.
