@@ -116,7 +116,9 @@ scan_out        out    4      Chain outputs
 ``ts_frame`` changes exactly two cycles after the cycle in which ``adc_valid``
 is high at the partition's port, and then holds until two cycles after the next
 frame. From then on the frame that has just arrived has the internal number
-``ts_frame - 1``.
+``ts_frame - 1``. The partition registers ``ts_frame`` at its pins in every
+cycle, before any logic uses it, so a change that the time base makes without
+a frame (``TIMEBASE_LOAD``) is taken as well.
 
 4.2 Clock request
 -----------------
@@ -152,12 +154,14 @@ where every record-port register is, so no credit is lost while ``clk_fit`` is
 stopped.
 
 ``rec_horizon`` is valid in every cycle, never decreases between resets (modulo
-2^32), and is never later than the stamp of any record that the partition has
-not yet sent. It is the stamp of the oldest window with a record not yet sent,
-else of the oldest window queued or open, else the number of the last frame
-received less four. It is loaded in the same register stage as the record
-strobe, so in the cycle in which a record is sent the horizon already allows
-for the records that follow it.
+2^32), and is never later than the stamp of any record that the partition
+sends in that cycle or later. It is the stamp of the oldest window with a
+record not yet sent, else of the oldest window queued or open, else the number
+of the last frame received less four, as it stood one register stage before
+the record strobe. When the last record of a window is sent in cycle c,
+``rec_horizon`` stops counting that window from cycle c+4. With no window in
+hand it takes a new frame's count five cycles after ``ts_frame`` does, that is
+in cycle t+7 for a frame whose ``adc_valid`` is high in cycle t.
 
 5 Records
 =========

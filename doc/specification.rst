@@ -173,8 +173,10 @@ slot_pedestal    12     ``PEDESTAL[c]`` used by the compare
 
 A frame whose ``adc_valid`` is high at the port in cycle t is in the port
 register in cycle t+1 and the frame register in cycle t+2, its check is made
-in cycle t+1, and its channel slots, if they run, run in cycles t+3 to t+18. Its internal frame number is ``ts_frame - 1``
-as registered in cycle t+2 (the interface, section 4.1).
+in cycle t+1, and its channel slots, if they run, run in cycles t+3 to t+18.
+``ts_frame`` takes the frame's count in cycle t+2 (the interface, section
+4.1), and the partition's time-base register holds it from cycle t+3 on, so
+during the slots that register less one is the frame's internal number.
 
 2.2 fit_queue
 -------------
@@ -239,17 +241,45 @@ The queue also forms the horizon, the earliest stamp that the partition can
 still send. It is on ``clk_core``, so it keeps moving while ``clk_fit`` is
 stopped. It is the stamp of the oldest window that has been taken and not yet
 retired (the queue keeps four such stamps, two for the engine, one for
-``fit_output`` and one spare), else the stamp of the head window, else
-``ts_frame - 5``, the last frame received less four. Its reset value is
-0xFFFFFFFB, because ``ts_frame`` is 0 after reset. It never decreases between
-resets. ``fit_output`` retires a window with ``win_retire`` in the cycle in
-which its port stage loads the last record of that window, or finds that the
-window has no record. The horizon register moves one cycle after the retire
-and ``rec_horizon`` one cycle after that, so the horizon passes a window two
-cycles after its last record is at the port, and in the cycle of a record
-``rec_horizon`` equals its ``rec_stamp``. The stamp of a new head window is
-read from its header word before its beats, and until it lands the previous
-head's stamp, which is never later, stands in.
+``fit_output`` and one spare), else the stamp of the head window, else the
+time-base register less 5, the last frame received less four. Its reset value
+is 0xFFFFFFFB, because ``ts_frame`` is 0 after reset. It never decreases
+between resets. ``fit_output`` retires a window with ``win_retire`` in the
+cycle in which its port stage loads the last record of that window, or finds
+that the window has no record. The horizon register moves one cycle after the
+retire, and ``rec_horizon`` follows it through two registers, so the horizon
+passes a window three cycles after its last record is at the port. In the
+cycle of a record ``rec_horizon`` is never later than its ``rec_stamp``, and
+equal to it unless the window became the oldest less than three cycles
+before. The stamp of a new head window is read from its header word before
+its beats, and until it lands the previous head's stamp, which is never
+later, stands in.
+
+``ts_frame`` is registered beside its pins in a plain ``clk_core`` register,
+the time-base register, before any logic uses it. Window stamps and the
+horizon are formed from that register, and the queue keeps a copy of it on
+clk_queue, loaded on every edge that the gate passes, which is the value that
+the horizon last saw. The partition's time-base flag, a free ``clk_core``
+register, is set when the register differs from the copy while no need holds
+the queue gate open, and asks for one edge. That edge loads the copy and the
+horizon, and the gate's two cycles of hold carry the horizon through both
+``rec_horizon`` registers. A frame's count therefore reaches ``rec_horizon``
+five edges after it reaches ``ts_frame``. With frames below threshold and the
+strobe at the port before edge t, clk_queue passes edges t+4 to t+6.
+
+The table below gives the registers between ``ts_frame`` and ``rec_horizon``.
+
+======================  ==========  ==============================================
+Register                Clock       Loaded with
+======================  ==========  ==============================================
+ts_frame_port           clk_core    ``ts_frame``, beside the pins
+time_changed            clk_core    ``ts_frame_port`` differs from the copy and no
+                                    need holds the gate
+u_queue/ts_seen         clk_queue   ``ts_frame_port`` (the copy)
+u_queue/horizon         clk_queue   Oldest stamp, or ``ts_frame_port`` - 5
+u_output/horizon_stage  clk_queue   ``horizon``, in the record port stage
+u_output/rec_horizon    clk_queue   ``horizon_stage``, beside the pins
+======================  ==========  ==============================================
 
 The queue reports ``trigger_accepted`` and ``trigger_dropped`` (one pulse each
 per trigger), ``queue_level`` and ``need_clock`` (a complete window is waiting,
@@ -406,9 +436,14 @@ output_busy        clk_fit     clk_core    1      Format stage busy
 =================  ==========  ==========  =====  ==============================
 
 A record is at the port two cycles after the send stage takes it and stays in
-the port registers for one cycle only. ``rec_horizon`` is loaded from the
-queue's horizon in the same register stage as the record strobe, so the top
-never sees a horizon ahead of a record still on its way. ``win_retire`` is high
+the port registers for one cycle only. The queue's horizon is loaded into
+``horizon_stage`` in the same register stage as the record strobe, and from
+there into ``rec_horizon``, a plain register beside the pins, so
+``rec_horizon`` is the horizon of the cycle before the record stage. The
+horizon never decreases, and in each cycle it is no later than every record
+not yet in the port stage. A copy one cycle older is therefore no later than
+every record not yet at the port, and the top never sees a horizon ahead of a
+record still on its way. ``win_retire`` is high
 in the cycle in which the window's last record is at the port, or two cycles
 after the stage finds that the window has no record. ``rec_sent`` to
 ``fit_ctrl`` is ``rec_valid``. ``output_busy`` follows the format stage by two
@@ -500,7 +535,22 @@ so equal stamps leave in order of partition number. Order therefore holds
 through link back-pressure of up to 2^31 frames (4.3 minutes). The horizons
 are registered on the same edges as the records. A decision holds only while
 no record has left since it was taken, and the first decision after reset is
-discarded because it saw the horizons' reset value. A record reaches the FIFO
+discarded because it saw the horizons' reset value.
+
+The order rests on one property of ``rec_horizon``: in every cycle it is no
+later than the stamp of every record that the partition has not yet
+presented, counting the one presented in that cycle. The merge registers
+``rec_horizon`` on the edge that writes the same cycle's record into the
+receive FIFO, so an empty FIFO's operand is no later than any record still to
+come from that stream, and a head record that leaves before it can never be
+overtaken. ``rec_horizon`` is the queue's horizon two registers late (section
+2.8). The horizon never decreases and always bounds the records not yet in
+the port stage, so an older copy bounds a set of records that can only have
+shrunk since, and the property holds with any added delay. A late horizon
+can only keep another stream's record waiting longer. The records of one
+partition keep their order, because they pass one FIFO.
+
+A record reaches the FIFO
 five cycles after its ``rec_valid``, and the merge passes at most one record
 every two cycles, well above the link's 20 million records a second.
 
@@ -941,6 +991,23 @@ The partition's input and output delays are 0.70 of the period against the
 mean ``clk_core`` arrival (5.25 ns in ``func``, 28 ns in ``shift``), with a
 minimum of 0. ADC data reach the partition's south pins at about 3.0 ns
 (2.7 ns outside and the top's port buffer), within 5.25 ns.
+
+The 0.7 ns holds only for a register within about 100 um of its pin with no
+logic between them, which the placer achieves only when the register's other
+side is short as well. A port whose logic or loads lie far from the pin gap
+therefore has a plain register beside its pins and a second stage inward. The
+table below gives these port registers. The floorplan places them in the
+north gap by name, and no input port reaches an output port without a
+register.
+
+==============  ==============================  ================================================
+Port            Register beside the pins        Inward
+==============  ==============================  ================================================
+ts_frame        ``ts_frame_port`` (clk_core)    Time-base flag compare, queue copy, window
+                                                stamps and horizon, about 1.1 mm away
+rec_horizon     ``u_output/rec_horizon``        ``u_output/horizon_stage``, loaded from the
+                (clk_queue)                     queue's horizon about 1 mm away
+==============  ==============================  ================================================
 
 7 Scan
 ======

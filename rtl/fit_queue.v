@@ -42,7 +42,7 @@ module fit_queue (
   // Declarations
   // ==========================================================================
 
-  reg  [31:0]  ts_port;
+  reg  [31:0]  ts_seen;
 
   wire [15:0]  channel_open;
   wire [63:0]  channel_step;
@@ -84,18 +84,20 @@ module fit_queue (
 
   wire [31:0] new_stamp;
 
+  // ts_frame comes from the partition's free-running port register. In every
+  // slot it holds the frame number plus one, so the window's first sample,
+  // four frames back, is ts_frame - 5. Between frames the same value is the
+  // last frame received less four.
+  assign new_stamp = ts_frame - 32'd5;
+
+  // The value that the horizon last saw, for the partition's clock request
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ts_port <= 32'd0;
+      ts_seen <= 32'd0;
     end else begin
-      ts_port <= ts_frame;
+      ts_seen <= ts_frame;
     end
   end
-
-  // In every slot ts_port holds the frame number plus one, so the window's
-  // first sample, four frames back, is ts_port - 5. Between frames the same
-  // value is the last frame received less four.
-  assign new_stamp = ts_port - 32'd5;
 
   // ==========================================================================
   // Channel slots
@@ -376,7 +378,7 @@ module fit_queue (
   // Every register here that can change without a new slot, ts_frame,
   // win_take or win_retire is covered by busy, and the partition's gate
   // holds two edges past it for the horizon and the port stage.
-  assign ts_copy      = ts_port;
+  assign ts_copy      = ts_seen;
   assign windows_open = |channel_open;
   assign busy         = windows_open | (queue_count != 7'd0) | (taken_count != 3'd0) |
                         (read_state != READ_IDLE) | pipe1_valid | pipe1_refill | pipe2_valid |

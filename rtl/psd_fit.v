@@ -105,11 +105,11 @@ module psd_fit #(
   // Clock gates
   // ==========================================================================
 
-  // Between frames only the frame strobe, these gates and their few free
-  // registers see clk_core. Each enable is an OR of registers that change
-  // only on an edge of a running clock. Ports go through a free register
-  // first, because the gates stand at the clk_core pin, where the clock is
-  // too early for a port's budget.
+  // Between frames only the frame strobe, the time base register, these
+  // gates and their few free registers see clk_core. Each enable is an OR of
+  // registers that change only on an edge of a running clock. Ports go
+  // through a free register first, because the gates stand at the clk_core
+  // pin, where the clock is too early for a port's budget.
   wire        clk_ingest;
   wire        clk_queue;
   wire        frame_strobe;
@@ -120,6 +120,7 @@ module psd_fit #(
   wire        queue_busy;
   wire [31:0] ts_copy;
   wire        windows_open;
+  reg  [31:0] ts_frame_port;
   reg         time_changed;
   reg         request_seen;
   reg         credit_seen;
@@ -131,10 +132,20 @@ module psd_fit #(
                         queue_busy | cfg_ack | fit_clk_en | rec_valid;
   assign queue_enable = ~rst_n | queue_need | (queue_hold != 2'd0);
 
-  // The queue's copy of ts_frame is up to date after any edge that the gate
-  // passes, so the flag asks only for a change that no such edge has taken.
-  // The hold covers the horizon and rec_horizon behind the copy, the pulses
-  // left by the last need, and two clk_fit edges after fit_clk_en falls.
+  // Time base port register, free running so that it is always current
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_frame_port <= 32'd0;
+    end else begin
+      ts_frame_port <= ts_frame;
+    end
+  end
+
+  // The flag asks for an edge whenever the queue's copy of the time base is
+  // stale and no need already holds the gate open for two more edges. The
+  // horizon follows on that edge, and the hold carries it through both
+  // rec_horizon stages. The hold also covers the pulses left by the last
+  // need, and two clk_fit edges after fit_clk_en falls.
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       time_changed <= 1'b0;
@@ -142,7 +153,7 @@ module psd_fit #(
       credit_seen  <= 1'b0;
       queue_hold   <= 2'd2;
     end else begin
-      time_changed <= (ts_frame != ts_copy) & ~queue_enable;
+      time_changed <= (ts_frame_port != ts_copy) & ~queue_need;
       request_seen <= cfg_req;
       credit_seen  <= rec_credit;
       if (queue_need) begin
@@ -267,7 +278,7 @@ module psd_fit #(
   fit_queue u_queue (
     .clk              (clk_queue),
     .rst_n            (rst_n),
-    .ts_frame         (ts_frame),
+    .ts_frame         (ts_frame_port),
     .slot_valid       (slot_valid),
     .slot_channel     (slot_channel),
     .slot_trigger     (slot_trigger),
