@@ -141,6 +141,21 @@ until ``cfg_req`` falls. The requester may raise ``cfg_req`` again only once
 ``cfg_ack`` is low. An access to an unmapped address is acknowledged, reads 0
 and writes nothing.
 
+The table below gives the cycle in which ``cfg_ack`` rises when ``cfg_req``
+rises in cycle r and the partition is idle. If the partition's clk_queue
+branch already runs in cycle r (a window, record or frame in hand), each
+figure is one cycle less. ``cfg_ack`` falls two cycles after ``cfg_req``
+falls.
+
+============================  ================  ========================================
+Address                       ``cfg_ack`` high  Write takes effect
+============================  ================  ========================================
+PEDESTAL, THRESHOLD           r+5               From cycle r+4
+Other registers and unmapped  r+3               From cycle r+3
+TEMPLATE                      When the engine   Before ``cfg_ack`` rises
+                              has served it
+============================  ================  ========================================
+
 4.4 Record port
 ---------------
 

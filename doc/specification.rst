@@ -132,7 +132,10 @@ every one-cycle pulse of such a register to be cleared.
 
 ``fit_ingest`` registers ``adc_data`` at the port with ``adc_valid`` as its
 load enable, then holds the frame and the five samples of each channel that
-precede it. In the cycle after the frame reaches the port register, all 16
+precede it. It also holds ``PEDESTAL[c]`` and ``THRESHOLD[c]``, which every
+frame's check reads at once, so the 384 bits of settings stay in the ingest
+band and only the ingest bus of section 2.9 reaches them from the control
+port. In the cycle after the frame reaches the port register, all 16
 channels are compared at once with their thresholds. The channel slots then
 run only for a frame that needs them, that is a frame in which an armed
 channel is above its threshold at the check, in which any window is open at
@@ -177,6 +180,11 @@ in cycle t+1, and its channel slots, if they run, run in cycles t+3 to t+18.
 ``ts_frame`` takes the frame's count in cycle t+2 (the interface, section
 4.1), and the partition's time-base register holds it from cycle t+3 on, so
 during the slots that register less one is the frame's internal number.
+
+The pedestal and threshold registers are on the clk_queue branch with the
+control port, so a write needs no clk_ingest edge. A write lands on the edge
+after the ingest bus carries it (section 2.9). The check and the slot compare
+read the registers as they stand in their own cycle.
 
 2.2 fit_queue
 -------------
@@ -455,9 +463,10 @@ edge.
 ------------
 
 ``fit_ctrl`` serves the control port (the interface, sections 4.3 and 7.2). It
-holds the pedestals, thresholds, ``MIN_GRADIENT``, ``MIN_AMPLITUDE`` and
-``CHANGE_LIMIT``, and the counters. The engine takes ``MIN_GRADIENT`` and
-``CHANGE_LIMIT`` in the first cycle of each fit and keeps them to its end.
+holds ``MIN_GRADIENT``, ``MIN_AMPLITUDE``, ``CHANGE_LIMIT`` and the counters,
+and reaches the pedestals and thresholds in ``fit_ingest`` through the ingest
+bus. The engine takes ``MIN_GRADIENT`` and ``CHANGE_LIMIT`` in the first cycle
+of each fit and keeps them to its end.
 The engine reports each fit with the signals below, on ``clk_fit``.
 
 ============  =====  ================================================================
@@ -479,10 +488,31 @@ three cycles, so that ``clk_fit`` is already running. The engine's own reads
 have priority and the access goes into the next free port cycle.
 
 A control access starts in the cycle after ``cfg_req`` is seen in the port
-register, once ``cfg_ack`` is low and no template access is closing. A
-register answers in the next cycle, so ``cfg_ack`` rises about three cycles
-after ``cfg_req`` at the pin, and a ``TEMPLATE`` access answers when the
-engine's ``tpl_ack`` returns. The full 12-bit address is decoded.
+register, once ``cfg_ack`` is low and no template or ingest access is still
+under way. A register answers in the next cycle, so ``cfg_ack`` rises about
+three cycles after ``cfg_req`` at the pin, and a ``TEMPLATE`` access answers
+when the engine's ``tpl_ack`` returns. The full 12-bit address is decoded.
+
+An access to ``PEDESTAL`` or ``THRESHOLD`` (addresses 0x000 to 0x01F) crosses
+from the control port to the ingest band, about a millimetre, through one
+plain clk_queue stage in each direction, so that neither direction runs the
+whole way in one cycle. The floorplan places the stage between the bands by
+its names, given in the table below.
+
+==================  =====  ===========  ==================================================
+Register            Width  Direction    Contents
+==================  =====  ===========  ==================================================
+ingest_bus_write    1      to ingest    Write strobe, one cycle an access
+ingest_bus_address  5      to ingest    ``cfg_addr[4:0]``, bit 4 selects ``THRESHOLD``
+ingest_bus_data     12     to ingest    ``cfg_wdata[11:0]``
+ingest_bus_rdata    12     to control   The setting that ``ingest_bus_address`` selects
+==================  =====  ===========  ==================================================
+
+The stage registers the access at the end of the start cycle, a write lands
+in the setting one edge later, and the read data is registered on that same
+edge. ``fit_ctrl`` raises ``cfg_ack`` on the next edge, with ``cfg_rdata`` from
+``ingest_bus_rdata`` for a read, so these accesses answer two cycles later
+than the other registers, and a write has landed before ``cfg_ack`` rises.
 
 ``fit_clk_en`` is a register. It is high while ``need_clock``, ``busy`` or
 ``output_busy`` is high or a template access is in progress (from the request

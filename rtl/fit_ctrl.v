@@ -12,8 +12,10 @@ module fit_ctrl (
   input  wire [31:0]  cfg_wdata,
   output reg          cfg_ack,
   output reg  [31:0]  cfg_rdata,
-  output reg  [191:0] pedestal,
-  output reg  [191:0] threshold,
+  output wire         ingest_write,
+  output wire [4:0]   ingest_address,
+  output wire [11:0]  ingest_data,
+  input  wire [11:0]  ingest_read_data,
   output reg  [15:0]  min_gradient,
   output reg  [15:0]  min_amplitude,
   output reg  [4:0]   change_limit,
@@ -75,20 +77,23 @@ module fit_ctrl (
   // ==========================================================================
 
   reg  [1:0] template_state;
+  reg        ingest_first;
+  reg        ingest_second;
   wire       start;
-  wire       is_pedestal;
-  wire       is_threshold;
+  wire       is_ingest;
   wire       is_template;
+  wire       ingest_access;
   wire       register_access;
   wire       register_write;
 
   // A request is taken once, in the cycle after it is seen with the
-  // acknowledge low and no template access still closing.
-  assign start           = req_port & ~cfg_ack & (template_state == TEMPLATE_IDLE);
-  assign is_pedestal     = addr_port[11:4] == 8'h00;
-  assign is_threshold    = addr_port[11:4] == 8'h01;
+  // acknowledge low and no template or ingest access still under way.
+  assign start           = req_port & ~cfg_ack & (template_state == TEMPLATE_IDLE) &
+                           ~ingest_first & ~ingest_second;
+  assign is_ingest       = addr_port[11:5] == 7'h00;
   assign is_template     = addr_port[11:8] == 4'h1;
-  assign register_access = start & ~is_template;
+  assign ingest_access   = start & is_ingest;
+  assign register_access = start & ~is_template & ~is_ingest;
   assign register_write  = register_access & we_port;
 
   wire write_min_gradient;
@@ -114,27 +119,6 @@ module fit_ctrl (
   // ==========================================================================
   // Settings
   // ==========================================================================
-
-  genvar channel;
-  generate
-    for (channel = 0; channel < 16; channel = channel + 1) begin : g_channel
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          pedestal[12*channel +: 12] <= 12'd0;
-        end else if (register_write & is_pedestal & (addr_port[3:0] == channel)) begin
-          pedestal[12*channel +: 12] <= wdata_port[11:0];
-        end
-      end
-
-      always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          threshold[12*channel +: 12] <= 12'hfff;
-        end else if (register_write & is_threshold & (addr_port[3:0] == channel)) begin
-          threshold[12*channel +: 12] <= wdata_port[11:0];
-        end
-      end
-    end
-  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,16 +228,29 @@ module fit_ctrl (
       12'h034: register_value = limited;
       12'h035: register_value = {16'd0, longest};
       12'h036: register_value = {24'd0, queue_level};
-      default: begin
-        if (is_pedestal) begin
-          register_value = {20'd0, pedestal[12*addr_port[3:0] +: 12]};
-        end else if (is_threshold) begin
-          register_value = {20'd0, threshold[12*addr_port[3:0] +: 12]};
-        end else begin
-          register_value = 32'd0;
-        end
-      end
+      default: register_value = 32'd0;
     endcase
+  end
+
+  // ==========================================================================
+  // Pedestal and threshold access
+  // ==========================================================================
+
+  // The ingest bus stage registers the access, the setting is written one
+  // edge later, and its read data returns through the stage one edge after
+  // that.
+  assign ingest_write   = ingest_access & we_port;
+  assign ingest_address = addr_port[4:0];
+  assign ingest_data    = wdata_port[11:0];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingest_first  <= 1'b0;
+      ingest_second <= 1'b0;
+    end else begin
+      ingest_first  <= ingest_access;
+      ingest_second <= ingest_first;
+    end
   end
 
   // ==========================================================================
@@ -332,6 +329,9 @@ module fit_ctrl (
     end else if (register_access) begin
       cfg_ack   <= 1'b1;
       cfg_rdata <= register_value;
+    end else if (ingest_second) begin
+      cfg_ack   <= 1'b1;
+      cfg_rdata <= {20'd0, ingest_read_data};
     end else if (template_done) begin
       cfg_ack   <= 1'b1;
       cfg_rdata <= tpl_rdata;

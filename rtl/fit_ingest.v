@@ -6,12 +6,15 @@
 module fit_ingest (
   input  wire         clk_core,
   input  wire         clk,
+  input  wire         clk_settings,
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire [191:0] adc_data,
   input  wire         adc_valid,
-  input  wire [191:0] pedestal,
-  input  wire [191:0] threshold,
+  input  wire         setting_write,
+  input  wire [4:0]   setting_address,
+  input  wire [11:0]  setting_data,
+  output wire [11:0]  setting_read,
   input  wire         windows_open,
   output reg          port_valid,
   output reg          running,
@@ -21,6 +24,39 @@ module fit_ingest (
   output reg  [71:0]  slot_samples,
   output reg  [11:0]  slot_pedestal
 );
+
+  // ==========================================================================
+  // Pedestals and thresholds
+  // ==========================================================================
+
+  // Written from the control port's ingest bus, on the control port's clock
+  // branch, so that the frame's clock need not open for a write.
+  reg  [191:0] pedestal;
+  reg  [191:0] threshold;
+
+  genvar channel;
+  generate
+    for (channel = 0; channel < 16; channel = channel + 1) begin : g_setting
+      always @(posedge clk_settings or negedge rst_n) begin
+        if (!rst_n) begin
+          pedestal[12*channel +: 12] <= 12'd0;
+        end else if (setting_write & (setting_address == channel)) begin
+          pedestal[12*channel +: 12] <= setting_data;
+        end
+      end
+
+      always @(posedge clk_settings or negedge rst_n) begin
+        if (!rst_n) begin
+          threshold[12*channel +: 12] <= 12'hfff;
+        end else if (setting_write & (setting_address == channel + 16)) begin
+          threshold[12*channel +: 12] <= setting_data;
+        end
+      end
+    end
+  endgenerate
+
+  assign setting_read = setting_address[4] ? threshold[12*setting_address[3:0] +: 12] :
+                                             pedestal[12*setting_address[3:0] +: 12];
 
   // ==========================================================================
   // Port registers and history
@@ -70,7 +106,6 @@ module fit_ingest (
   end
 
   // Age a of channel c sits at [12*(5*c+a-1) +: 12]
-  genvar channel;
   generate
     for (channel = 0; channel < 16; channel = channel + 1) begin : g_history
       always @(posedge clk or negedge rst_n) begin

@@ -55,8 +55,10 @@ module psd_fit #(
   // Connections
   // ==========================================================================
 
-  wire [191:0] pedestal;
-  wire [191:0] threshold;
+  wire         ingest_write;
+  wire [4:0]   ingest_address;
+  wire [11:0]  ingest_data;
+  wire [11:0]  ingest_read_data;
   wire [15:0]  min_gradient;
   wire [15:0]  min_amplitude;
   wire [4:0]   change_limit;
@@ -253,26 +255,56 @@ module psd_fit #(
   end
 
   // ==========================================================================
+  // Ingest bus
+  // ==========================================================================
+
+  // The pedestal and threshold registers sit in the ingest band, far south
+  // of the control port. One plain stage each way splits the bus, so that it
+  // can be placed between the bands. An access to them is acknowledged two
+  // cycles after it starts.
+  reg          ingest_bus_write;
+  reg  [4:0]   ingest_bus_address;
+  reg  [11:0]  ingest_bus_data;
+  reg  [11:0]  ingest_bus_rdata;
+
+  always @(posedge clk_queue or negedge rst_n) begin
+    if (!rst_n) begin
+      ingest_bus_write   <= 1'b0;
+      ingest_bus_address <= 5'd0;
+      ingest_bus_data    <= 12'd0;
+      ingest_bus_rdata   <= 12'd0;
+    end else begin
+      ingest_bus_write   <= ingest_write;
+      ingest_bus_address <= ingest_address;
+      ingest_bus_data    <= ingest_data;
+      ingest_bus_rdata   <= ingest_read_data;
+    end
+  end
+
+  // ==========================================================================
   // Units on the gated clk_core branches
   // ==========================================================================
 
   fit_ingest u_ingest (
-    .clk_core      (clk_core),
-    .clk           (clk_ingest),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .adc_data      (adc_data),
-    .adc_valid     (adc_valid),
-    .pedestal      (pedestal),
-    .threshold     (threshold),
-    .windows_open  (windows_open),
-    .port_valid    (frame_strobe),
-    .running       (slots_running),
-    .slot_valid    (slot_valid),
-    .slot_channel  (slot_channel),
-    .slot_trigger  (slot_trigger),
-    .slot_samples  (slot_samples),
-    .slot_pedestal (slot_pedestal)
+    .clk_core        (clk_core),
+    .clk             (clk_ingest),
+    .clk_settings    (clk_queue),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .adc_data        (adc_data),
+    .adc_valid       (adc_valid),
+    .setting_write   (ingest_bus_write),
+    .setting_address (ingest_bus_address),
+    .setting_data    (ingest_bus_data),
+    .setting_read    (ingest_read_data),
+    .windows_open    (windows_open),
+    .port_valid      (frame_strobe),
+    .running         (slots_running),
+    .slot_valid      (slot_valid),
+    .slot_channel    (slot_channel),
+    .slot_trigger    (slot_trigger),
+    .slot_samples    (slot_samples),
+    .slot_pedestal   (slot_pedestal)
   );
 
   fit_queue u_queue (
@@ -309,8 +341,10 @@ module psd_fit #(
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack),
     .cfg_rdata        (cfg_rdata),
-    .pedestal         (pedestal),
-    .threshold        (threshold),
+    .ingest_write     (ingest_write),
+    .ingest_address   (ingest_address),
+    .ingest_data      (ingest_data),
+    .ingest_read_data (ingest_bus_rdata),
     .min_gradient     (min_gradient),
     .min_amplitude    (min_amplitude),
     .change_limit     (change_limit),
