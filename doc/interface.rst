@@ -286,7 +286,8 @@ cfg_addr         Name                Type  Reset    Function
                                                     record, in 1/16 ADC count
 0x023            CHANGE_LIMIT        RW    16       [4:0] column changes (adds and drops) after
                                                     which a fit ends with the iteration limit
-                                                    bit. A value of 0 acts as 1
+                                                    bit. A write of 17 to 31 stores 16, and a
+                                                    value of 0 acts as 1
 0x030            TRIGGERS            RC    0        Triggers accepted into the queue
 0x031            DROPPED             RC    0        Triggers dropped on a full queue
 0x032            FITS                RC    0        Fits completed

@@ -467,6 +467,12 @@ holds ``MIN_GRADIENT``, ``MIN_AMPLITUDE``, ``CHANGE_LIMIT`` and the counters,
 and reaches the pedestals and thresholds in ``fit_ingest`` through the ingest
 bus. The engine takes ``MIN_GRADIENT`` and ``CHANGE_LIMIT`` in the first cycle
 of each fit and keeps them to its end.
+
+``CHANGE_LIMIT`` keeps the field [4:0]. A write of 17 to 31 stores 16, the
+most changes that the active set can use, and the engine treats a stored
+value of 0 as 1. The reset value is set in one place, the constant
+``CHANGE_LIMIT_RESET`` of ``fit_ctrl``.
+
 The engine reports each fit with the signals below, on ``clk_fit``.
 
 ============  =====  ================================================================

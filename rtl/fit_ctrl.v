@@ -43,6 +43,7 @@ module fit_ctrl (
 
   // Enough changes for 16 adds, so the active set can fill
   localparam [4:0]  CHANGE_LIMIT_RESET = 5'd16;
+  localparam [4:0]  CHANGE_LIMIT_MAX   = 5'd16;
 
   localparam [1:0] TEMPLATE_IDLE    = 2'd0;
   localparam [1:0] TEMPLATE_WAIT    = 2'd1;
@@ -120,6 +121,11 @@ module fit_ctrl (
   // Settings
   // ==========================================================================
 
+  // Writes above the largest limit store the largest
+  wire [4:0] change_limit_written;
+
+  assign change_limit_written = (wdata_port[4:0] > CHANGE_LIMIT_MAX) ? CHANGE_LIMIT_MAX : wdata_port[4:0];
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       min_gradient  <= MIN_GRADIENT_RESET;
@@ -133,7 +139,7 @@ module fit_ctrl (
         min_amplitude <= wdata_port[15:0];
       end
       if (write_change_limit) begin
-        change_limit <= wdata_port[4:0];
+        change_limit <= change_limit_written;
       end
     end
   end

@@ -207,7 +207,7 @@ module psd_fit #(
       tpl_req_fit        <= 1'b0;
       tpl_we_fit         <= 1'b0;
       min_gradient_fit   <= 16'd0;
-      change_limit_fit   <= 5'd16;
+      change_limit_fit   <= 5'd0;
     end else begin
       win_ready_fit      <= win_ready;
       win_beat_valid_fit <= win_beat_valid;
