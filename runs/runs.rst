@@ -14,7 +14,8 @@ slow corner); the top's hold is its worst over every corner and mode, and
 ``sign-off (timing)`` rows ran only slack, electrical and clocks; the top's
 ``routed (routed fit)`` rows give the flat hold of ``scripts/clock_flat.tcl``
 across both levels, worst over the corners, and the ECO row its own view's
-setup with the overflow and violations where its route stopped. DRC is
+setup with the overflow and violations where its route stopped, and
+``RTL bench`` rows ran only the bench on the RTL. DRC is
 the detailed router's count of violations. Each layout picture is named
 after its run: ``r20b_psd_fit_route.png``, ``r32_psd_top_route.png`` and
 ``r36_psd_top_route.png`` and ``r37_psd_top_route.png`` were drawn by
@@ -107,4 +108,6 @@ R37    psd_top    ECO (routed)         +0.130    --         +0.138  --        0 
 R37    psd_fit    sign-off             -2.178    -636.5     +0.051  0         0       1,110,159  r37_eco_routes.rst
 R37    psd_top    sign-off             +0.130    0          +0.136  0         0       349,753    r37_eco_routes.rst
 R37    psd_top    routed (routed fit)  --        --         +0.051  0         0       --         r37_eco_routes.rst
+R40    psd_fit    RTL bench            --        --         --      --        --      --         r40_port_registers.rst
+R40    psd_top    RTL bench            --        --         --      --        --      --         r40_port_registers.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
