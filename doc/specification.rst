@@ -283,7 +283,7 @@ Register                Clock       Loaded with
 ts_frame_port           clk_core    ``ts_frame``, beside the pins
 time_changed            clk_core    ``ts_frame_port`` differs from the copy and no
                                     need holds the gate
-u_queue/ts_seen         clk_queue   ``ts_frame_port`` (the copy)
+u_queue/ts_copy         clk_queue   ``ts_frame_port`` (the copy)
 u_queue/horizon         clk_queue   Oldest stamp, or ``ts_frame_port`` - 5
 u_output/horizon_stage  clk_queue   ``horizon``, in the record port stage
 u_output/rec_horizon    clk_queue   ``horizon_stage``, beside the pins

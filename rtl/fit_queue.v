@@ -23,7 +23,7 @@ module fit_queue (
   output reg          trigger_dropped,
   output wire [7:0]   queue_level,
   output wire         need_clock,
-  output wire [31:0]  ts_copy,
+  output reg  [31:0]  ts_copy,
   output wire         windows_open,
   output wire         busy
 );
@@ -41,8 +41,6 @@ module fit_queue (
   // ==========================================================================
   // Declarations
   // ==========================================================================
-
-  reg  [31:0]  ts_seen;
 
   wire [15:0]  channel_open;
   wire [63:0]  channel_step;
@@ -93,9 +91,9 @@ module fit_queue (
   // The value that the horizon last saw, for the partition's clock request
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ts_seen <= 32'd0;
+      ts_copy <= 32'd0;
     end else begin
-      ts_seen <= ts_frame;
+      ts_copy <= ts_frame;
     end
   end
 
@@ -376,9 +374,9 @@ module fit_queue (
   // ==========================================================================
 
   // Every register here that can change without a new slot, ts_frame,
-  // win_take or win_retire is covered by busy, and the partition's gate
-  // holds two edges past it for the horizon and the port stage.
-  assign ts_copy      = ts_seen;
+  // win_take or win_retire is covered by busy. The gate's hold, and
+  // fit_clk_en after a take or retire, carry the horizon through both
+  // rec_horizon stages.
   assign windows_open = |channel_open;
   assign busy         = windows_open | (queue_count != 7'd0) | (taken_count != 3'd0) |
                         (read_state != READ_IDLE) | pipe1_valid | pipe1_refill | pipe2_valid |

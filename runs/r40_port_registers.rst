@@ -27,7 +27,7 @@ and a second stage inward (commits ``b6f6239``, ``02c9bd6``, ``790c808``):
 
 * ``ts_frame`` is registered in ``ts_frame_port``, a free ``clk_core``
   register. Window stamps and the horizon are formed from it, and
-  ``time_changed`` compares it with the queue's copy (``u_queue/ts_seen``),
+  ``time_changed`` compares it with the queue's copy (``u_queue/ts_copy``),
   so every window stamp is the same as before relative to the ADC frame.
   The flag is now cleared by any need of the queue gate instead of by the
   open gate, so a change of the time base in the gate's last hold cycle
@@ -52,7 +52,7 @@ Unit        Before  After  Change
 psd_fit     221     283    ``ts_frame_port`` 32, ingest bus 30
 fit_ingest  1,445   1,829  Pedestals and thresholds, 384 moved in
 fit_ctrl    685     303    384 moved out, two ingest access steps
-fit_queue   616     616    ``ts_port`` became ``ts_seen``
+fit_queue   616     616    ``ts_port`` became ``ts_copy``
 fit_output  613     645    ``horizon_stage`` 32
 Total       3,580   3,676  96 more a partition, 384 in the block
 ==========  ======  =====  ==================================================
