@@ -23,7 +23,7 @@ Changes
 -------
 
 The RTL now gives every one of these ports a plain register at the pin side
-and a second stage inward (commits ``b6f6239``, ``02c9bd6``, ``790c808``):
+and a second stage inward (commits ``b6f6239``, ``02c9bd6``, ``790c808`` and ``e4da250``):
 
 * ``ts_frame`` is registered in ``ts_frame_port``, a free ``clk_core``
   register. Window stamps and the horizon are formed from it, and
@@ -44,7 +44,7 @@ and a second stage inward (commits ``b6f6239``, ``02c9bd6``, ``790c808``):
 
 The table below gives the register bits of each unit, counted by Yosys
 (``proc``, ``opt``, ``stat -width``) on the RTL of ``d5d36e7`` and of
-``790c808``, before any flow step.
+``e4da250``, before any flow step.
 
 ==========  ======  =====  ==================================================
 Unit        Before  After  Change
@@ -58,34 +58,59 @@ Total       3,580   3,676  96 more a partition, 384 in the block
 ==========  ======  =====  ==================================================
 
 The engine, the reset synchroniser and the clock gates are not counted, and
-none of them changed.
+none of them changed. The flow's synthesis (``make
+build/flow/psd_fit/synth.v``, 4 threads, 1 min 19 s) gives the figures
+below, each unit without its submodules.
+
+==========  ===============  ===============
+Unit        Cells before     Cells after
+==========  ===============  ===============
+psd_fit     308              374
+fit_ingest  5,260            6,489
+fit_ctrl    2,507            1,482
+fit_queue   2,307            2,310
+fit_output  1,918            2,000
+Partition   50,060           50,342
+Area        1,016,343 um2    1,023,683 um2
+==========  ===============  ===============
+
+The netlist keeps the names that the floorplan needs: ``ts_frame_port``
+and the ``ingest_bus_`` registers in ``psd_fit``, ``horizon_stage`` and
+``rec_horizon`` in ``fit_output`` and ``ts_copy`` in ``fit_queue``.
 
 Bench
 -----
 
 ``signoff run signoff/psd_fit.toml --only lock,design,bench`` and the same
-for ``psd_top`` ran on ``d5d36e7`` and on ``790c808``. Before::
+for ``psd_top`` ran on ``d5d36e7`` and on ``e4da250``. Before::
 
     PASS  bench        16 of 16 items passed, 53 s
     SIGNOFF PARTIAL psd_fit (not signed off): 2 passed; not applicable: lock; ...
 
+    PASS  bench        17 of 17 items passed, 70 s
+    SIGNOFF PARTIAL psd_top (not signed off): 2 passed; not applicable: lock; ...
+
 After::
 
-    FAIL  bench        15 of 16 items passed, 67 s
+    FAIL  bench        15 of 16 items passed, 73 s
             fail run/test=apb: BENCH FAIL, after: ERROR 1136852.9 ns: CHANGE_LIMIT (808c) reads 00000010, expected 00000018; ...
     figures: bench_mac_lanes=2 ... bench_fit_cycles=897 ...
     SIGNOFF FAIL psd_fit (not signed off): 1 passed; failed: bench; not applicable: lock; ...
 
-    FAIL  bench        16 of 17 items passed, 82 s
+    FAIL  bench        16 of 17 items passed, 90 s
             fail run/test=apb: BENCH FAIL, after: ERROR 1136852.9 ns: CHANGE_LIMIT (808c) reads 00000010, expected 00000018; ...
     SIGNOFF FAIL psd_top (not signed off): 1 passed; failed: bench; not applicable: lock; ...
+
+The lock check had no locked set beside this checkout to compare.
 
 The run ``apb`` has exactly two errors, at 1,136,852.9 ns and
 1,258,352.9 ns, in partitions 2 and 3. Each wrote a random word to
 ``CHANGE_LIMIT`` whose field is above 16 (24 and 22) and expects the field
 back, while the register now stores 16 as the interface requires. Every
 other check of ``apb`` passed, the pedestal and threshold reads included,
-and no check of a cycle failed. The run stays failing until the bench
+and no check of a cycle failed. A scratch copy of the bench whose one
+``CHANGE_LIMIT`` check expects the clamp, not kept, ended ``apb`` with
+``BENCH PASS`` on the same seed. The run stays failing until the bench
 expects the clamp. ``make ci-probes`` (edge counts at every gated clock pin,
 3,008 idle edges as before) and ``make ci-xcheck`` passed.
 
@@ -93,7 +118,8 @@ Ports, cycle by cycle
 ---------------------
 
 A monitor bound into the bench for this run only logged partition 0's
-ports and clk_queue edges on both commits with the same seed. The table
+ports and clk_queue edges on ``d5d36e7`` and ``790c808`` with the same
+seed. The table
 below compares them.
 
 ===========================================  ==============  ==============
