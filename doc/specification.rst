@@ -257,9 +257,8 @@ cycle in which its port stage loads the last record of that window, or finds
 that the window has no record. The horizon register moves one cycle after the
 retire, and ``rec_horizon`` follows it through two registers, so the horizon
 passes a window three cycles after its last record is at the port. In the
-cycle of a record ``rec_horizon`` is never later than its ``rec_stamp``, and
-equal to it unless the window became the oldest less than three cycles
-before. The stamp of a new head window is read from its header word before
+cycle of a record ``rec_horizon`` is never later than its ``rec_stamp``. The
+stamp of a new head window is read from its header word before
 its beats, and until it lands the previous head's stamp, which is never
 later, stands in.
 
@@ -271,7 +270,8 @@ the horizon last saw. The partition's time-base flag, a free ``clk_core``
 register, is set when the register differs from the copy while no need holds
 the queue gate open, and asks for one edge. That edge loads the copy and the
 horizon, and the gate's two cycles of hold carry the horizon through both
-``rec_horizon`` registers. A frame's count therefore reaches ``rec_horizon``
+``rec_horizon`` registers. While a need holds the gate, its own edges and
+hold do the same. A frame's count therefore reaches ``rec_horizon``
 five edges after it reaches ``ts_frame``. With frames below threshold and the
 strobe at the port before edge t, clk_queue passes edges t+4 to t+6.
 
