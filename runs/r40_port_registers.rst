@@ -157,5 +157,7 @@ the queue's. The 32 free ``clk_core`` registers of ``ts_frame_port`` add
 about 0.45 mW to the four partitions' idle power by the kit's typical
 Liberty clock-pin energy, not counting the tree's buffers (estimate, against
 15.35 mW of R18 and a limit of 22.9 mW). Mutants and coverage did not run, because the bench does not
-pass. The engine's unit regression builds none of the changed files and
-did not run.
+pass. The engine's unit regression builds none of the changed files, and
+``sh tests/engine/regress.sh`` still ends ``failures 0`` (15 runs,
+``UNITS PASS``). Two of its runs drive a change limit of 31 straight into the
+engine, a value that the register can no longer hold.
