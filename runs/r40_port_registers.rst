@@ -14,16 +14,16 @@ queue's horizon and stood about 1 mm from the pins. ``ts_frame[9]`` into
 32-bit compare sat with the queue's copy of the time base about 1.1 mm from
 the pins. R28 had moved such registers beside the pins after placement,
 and the ``ts_frame`` path got worse (-1.082 ns against -0.810 ns). The
-control port's pedestal
-and threshold bus, 384 nets from the control port's fence beside the window
-SRAMs to the ingest band, and the control port's own nets from the north
-gap took the vertical tracks at the engine's east corner.
+control port's pedestal and threshold bus, 384 nets from the control port's
+fence beside the window SRAMs to the ingest band, and the control port's own
+nets from the north gap took the vertical tracks at the engine's east corner.
 
 Changes
 -------
 
-The RTL now gives every one of these ports a plain register at the pin side
-and a second stage inward (commits ``b6f6239``, ``02c9bd6``, ``790c808`` and ``e4da250``):
+The RTL now gives each of these paths a plain register at the pin side and
+a second stage inward (commits ``b6f6239``, ``02c9bd6``, ``790c808`` and
+``e4da250``):
 
 * ``ts_frame`` is registered in ``ts_frame_port``, a free ``clk_core``
   register. Window stamps and the horizon are formed from it, and
