@@ -116,7 +116,9 @@ scan_out        out    4      Chain outputs
 ``ts_frame`` changes exactly two cycles after the cycle in which ``adc_valid``
 is high at the partition's port, and then holds until two cycles after the next
 frame. From then on the frame that has just arrived has the internal number
-``ts_frame - 1``.
+``ts_frame - 1``. The partition registers ``ts_frame`` at its pins in every
+cycle, before any logic uses it, so a change that the time base makes without
+a frame (``TIMEBASE_LOAD``) is taken as well.
 
 4.2 Clock request
 -----------------
@@ -139,6 +141,21 @@ until ``cfg_req`` falls. The requester may raise ``cfg_req`` again only once
 ``cfg_ack`` is low. An access to an unmapped address is acknowledged, reads 0
 and writes nothing.
 
+The table below gives the cycle in which ``cfg_ack`` rises when ``cfg_req``
+rises in cycle r and the partition is idle. If the partition's clk_queue
+branch already runs in cycle r (a window, record or frame in hand), each
+figure is one cycle less. ``cfg_ack`` falls two cycles after ``cfg_req``
+falls.
+
+============================  ================  ========================================
+Address                       ``cfg_ack`` high  Write takes effect
+============================  ================  ========================================
+PEDESTAL, THRESHOLD           r+5               From cycle r+4
+Other registers and unmapped  r+3               From cycle r+3
+TEMPLATE                      When the engine   Before ``cfg_ack`` rises
+                              has served it
+============================  ================  ========================================
+
 4.4 Record port
 ---------------
 
@@ -152,12 +169,14 @@ where every record-port register is, so no credit is lost while ``clk_fit`` is
 stopped.
 
 ``rec_horizon`` is valid in every cycle, never decreases between resets (modulo
-2^32), and is never later than the stamp of any record that the partition has
-not yet sent. It is the stamp of the oldest window with a record not yet sent,
-else of the oldest window queued or open, else the number of the last frame
-received less four. It is loaded in the same register stage as the record
-strobe, so in the cycle in which a record is sent the horizon already allows
-for the records that follow it.
+2^32), and is never later than the stamp of any record that the partition
+sends in that cycle or later. It is the stamp of the oldest window with a
+record not yet sent, else of the oldest window queued or open, else the number
+of the last frame received less four, as it stood one register stage before
+the record strobe. When the last record of a window is sent in cycle c,
+``rec_horizon`` stops counting that window from cycle c+4. With no window in
+hand it takes a new frame's count five cycles after ``ts_frame`` does, that is
+in cycle t+7 for a frame whose ``adc_valid`` is high in cycle t.
 
 5 Records
 =========
@@ -267,7 +286,8 @@ cfg_addr         Name                Type  Reset    Function
                                                     record, in 1/16 ADC count
 0x023            CHANGE_LIMIT        RW    16       [4:0] column changes (adds and drops) after
                                                     which a fit ends with the iteration limit
-                                                    bit. A value of 0 acts as 1
+                                                    bit. A write of 17 to 31 stores 16, and a
+                                                    value of 0 acts as 1
 0x030            TRIGGERS            RC    0        Triggers accepted into the queue
 0x031            DROPPED             RC    0        Triggers dropped on a full queue
 0x032            FITS                RC    0        Fits completed

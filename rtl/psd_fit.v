@@ -55,8 +55,10 @@ module psd_fit #(
   // Connections
   // ==========================================================================
 
-  wire [191:0] pedestal;
-  wire [191:0] threshold;
+  wire         ingest_write;
+  wire [4:0]   ingest_address;
+  wire [11:0]  ingest_data;
+  wire [11:0]  ingest_read_data;
   wire [15:0]  min_gradient;
   wire [15:0]  min_amplitude;
   wire [4:0]   change_limit;
@@ -105,11 +107,11 @@ module psd_fit #(
   // Clock gates
   // ==========================================================================
 
-  // Between frames only the frame strobe, these gates and their few free
-  // registers see clk_core. Each enable is an OR of registers that change
-  // only on an edge of a running clock. Ports go through a free register
-  // first, because the gates stand at the clk_core pin, where the clock is
-  // too early for a port's budget.
+  // Between frames only the frame strobe, the time base register, these
+  // gates and their few free registers see clk_core. Each enable is an OR of
+  // registers that change only on an edge of a running clock. Ports go
+  // through a free register first, because the gates stand at the clk_core
+  // pin, where the clock is too early for a port's budget.
   wire        clk_ingest;
   wire        clk_queue;
   wire        frame_strobe;
@@ -120,6 +122,7 @@ module psd_fit #(
   wire        queue_busy;
   wire [31:0] ts_copy;
   wire        windows_open;
+  reg  [31:0] ts_frame_port;
   reg         time_changed;
   reg         request_seen;
   reg         credit_seen;
@@ -131,10 +134,20 @@ module psd_fit #(
                         queue_busy | cfg_ack | fit_clk_en | rec_valid;
   assign queue_enable = ~rst_n | queue_need | (queue_hold != 2'd0);
 
-  // The queue's copy of ts_frame is up to date after any edge that the gate
-  // passes, so the flag asks only for a change that no such edge has taken.
-  // The hold covers the horizon and rec_horizon behind the copy, the pulses
-  // left by the last need, and two clk_fit edges after fit_clk_en falls.
+  // Time base port register, free running so that it is always current
+  always @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_frame_port <= 32'd0;
+    end else begin
+      ts_frame_port <= ts_frame;
+    end
+  end
+
+  // The flag asks for an edge whenever the queue's copy of the time base is
+  // stale and no need already holds the gate open for two more edges. The
+  // horizon follows on that edge, and the hold carries it through both
+  // rec_horizon stages. The hold also covers the pulses left by the last
+  // need, and two clk_fit edges after fit_clk_en falls.
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       time_changed <= 1'b0;
@@ -142,7 +155,7 @@ module psd_fit #(
       credit_seen  <= 1'b0;
       queue_hold   <= 2'd2;
     end else begin
-      time_changed <= (ts_frame != ts_copy) & ~queue_enable;
+      time_changed <= (ts_frame_port != ts_copy) & ~queue_need;
       request_seen <= cfg_req;
       credit_seen  <= rec_credit;
       if (queue_need) begin
@@ -194,7 +207,7 @@ module psd_fit #(
       tpl_req_fit        <= 1'b0;
       tpl_we_fit         <= 1'b0;
       min_gradient_fit   <= 16'd0;
-      change_limit_fit   <= 5'd16;
+      change_limit_fit   <= 5'd0;
     end else begin
       win_ready_fit      <= win_ready;
       win_beat_valid_fit <= win_beat_valid;
@@ -242,32 +255,62 @@ module psd_fit #(
   end
 
   // ==========================================================================
+  // Ingest bus
+  // ==========================================================================
+
+  // The pedestal and threshold registers sit in the ingest band, far south
+  // of the control port. One plain stage each way splits the bus, so that it
+  // can be placed between the bands. An access to them is acknowledged two
+  // cycles after it starts.
+  reg          ingest_bus_write;
+  reg  [4:0]   ingest_bus_address;
+  reg  [11:0]  ingest_bus_data;
+  reg  [11:0]  ingest_bus_rdata;
+
+  always @(posedge clk_queue or negedge rst_n) begin
+    if (!rst_n) begin
+      ingest_bus_write   <= 1'b0;
+      ingest_bus_address <= 5'd0;
+      ingest_bus_data    <= 12'd0;
+      ingest_bus_rdata   <= 12'd0;
+    end else begin
+      ingest_bus_write   <= ingest_write;
+      ingest_bus_address <= ingest_address;
+      ingest_bus_data    <= ingest_data;
+      ingest_bus_rdata   <= ingest_read_data;
+    end
+  end
+
+  // ==========================================================================
   // Units on the gated clk_core branches
   // ==========================================================================
 
   fit_ingest u_ingest (
-    .clk_core      (clk_core),
-    .clk           (clk_ingest),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .adc_data      (adc_data),
-    .adc_valid     (adc_valid),
-    .pedestal      (pedestal),
-    .threshold     (threshold),
-    .windows_open  (windows_open),
-    .port_valid    (frame_strobe),
-    .running       (slots_running),
-    .slot_valid    (slot_valid),
-    .slot_channel  (slot_channel),
-    .slot_trigger  (slot_trigger),
-    .slot_samples  (slot_samples),
-    .slot_pedestal (slot_pedestal)
+    .clk_core        (clk_core),
+    .clk             (clk_ingest),
+    .clk_settings    (clk_queue),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .adc_data        (adc_data),
+    .adc_valid       (adc_valid),
+    .setting_write   (ingest_bus_write),
+    .setting_address (ingest_bus_address),
+    .setting_data    (ingest_bus_data),
+    .setting_read    (ingest_read_data),
+    .windows_open    (windows_open),
+    .port_valid      (frame_strobe),
+    .running         (slots_running),
+    .slot_valid      (slot_valid),
+    .slot_channel    (slot_channel),
+    .slot_trigger    (slot_trigger),
+    .slot_samples    (slot_samples),
+    .slot_pedestal   (slot_pedestal)
   );
 
   fit_queue u_queue (
     .clk              (clk_queue),
     .rst_n            (rst_n),
-    .ts_frame         (ts_frame),
+    .ts_frame         (ts_frame_port),
     .slot_valid       (slot_valid),
     .slot_channel     (slot_channel),
     .slot_trigger     (slot_trigger),
@@ -298,8 +341,10 @@ module psd_fit #(
     .cfg_wdata        (cfg_wdata),
     .cfg_ack          (cfg_ack),
     .cfg_rdata        (cfg_rdata),
-    .pedestal         (pedestal),
-    .threshold        (threshold),
+    .ingest_write     (ingest_write),
+    .ingest_address   (ingest_address),
+    .ingest_data      (ingest_data),
+    .ingest_read_data (ingest_bus_rdata),
     .min_gradient     (min_gradient),
     .min_amplitude    (min_amplitude),
     .change_limit     (change_limit),
