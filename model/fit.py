@@ -47,10 +47,14 @@ DEFAULT_MIN_AMPLITUDE = 16
 # Schedule constants, two lanes
 # ----------------------------------------------------------------------------
 
-RSQRT_CYCLES = 9
+RSQRT_CYCLES = 15
 DIVIDE_CYCLES = 10
 ROW_PERIOD = 6
 DECISION_CYCLES = 1
+
+# Lane operands from the memories and other units pass a register after the
+# select; the loop's own operands do not
+OPERAND_CYCLES = 1
 
 
 def wrap(value, bits):
@@ -194,28 +198,35 @@ def gradient_cycles(active, lanes):
     # With no active column the correlator's largest b is the choice
     if active == 0:
         return 1 + DECISION_CYCLES
-    return 8 * lane_factor(lanes) * active + 7 + DECISION_CYCLES
+    return 8 * lane_factor(lanes) * active + 7 + OPERAND_CYCLES + DECISION_CYCLES
+
+
+def reciprocal_wait(row):
+    # The last loop row of a refactor row takes the reciprocal of the row
+    # before in its subtraction stage, 6 row - 2 cycles after the row starts,
+    # and that reciprocal started with the row
+    return max(0, RSQRT_CYCLES - (ROW_PERIOD * row - 3))
 
 
 def row_cycles(row, lanes, overlapped=False):
     # A refactor row hands the loop to the next row once its pivot is ready,
     # when the next row keeps six-cycle windows
     if overlapped and row >= 1 and lanes >= 2:
-        return 6 + row * window_period(row - 1)
+        return 6 + row * window_period(row - 1) + reciprocal_wait(row + 1)
     if row == 0:
-        pivot_ready = 3
+        pivot_ready = 3 + OPERAND_CYCLES
     elif lanes >= 2:
         pivot_ready = 5 + row * window_period(row - 1)
     else:
         pivot_ready = 5 + sum(row_period(m, lanes) for m in range(row))
-    return pivot_ready + RSQRT_CYCLES + 3
+    return pivot_ready + RSQRT_CYCLES + 3 + OPERAND_CYCLES
 
 
 def solve_cycles(active, lanes):
     if active == 0:
         return 1 + DECISION_CYCLES
     if active == 1:
-        return 4 + DECISION_CYCLES
+        return 4 + OPERAND_CYCLES + DECISION_CYCLES
     if lanes >= 2:
         # First window of four cycles, then one period for each further row
         return 5 + (active - 1) * window_period(active - 1) + DECISION_CYCLES
@@ -225,7 +236,7 @@ def solve_cycles(active, lanes):
 def interpolate_cycles(candidates, active, lanes):
     # Two dividers take the candidates in pairs
     updates = (active + 1) // 2 if lanes >= 2 else active
-    return DIVIDE_CYCLES * ((candidates + 1) // 2) + updates + 5
+    return DIVIDE_CYCLES * ((candidates + 1) // 2) + updates + 5 + OPERAND_CYCLES
 
 
 def overlaps(row, rows):
