@@ -31,13 +31,17 @@ module fit_active_set (
   input  wire        [63:0] factor_rdata,
 
   // Lanes
-  output wire        [15:0] lane0_a,
-  output wire        [15:0] lane0_b,
+  output reg                lane0_load_a,
+  output reg         [15:0] lane0_a,
+  output reg                lane0_load_b,
+  output reg         [15:0] lane0_b,
   output reg          [2:0] lane0_mode,
   output reg         [39:0] lane0_init,
   input  wire signed [39:0] lane0_accumulator,
-  output wire        [15:0] lane1_a,
-  output wire        [15:0] lane1_b,
+  output reg                lane1_load_a,
+  output reg         [15:0] lane1_a,
+  output reg                lane1_load_b,
+  output reg         [15:0] lane1_b,
   output reg          [2:0] lane1_mode,
   output reg         [39:0] lane1_init,
   input  wire signed [39:0] lane1_accumulator,
@@ -45,9 +49,11 @@ module fit_active_set (
   // Loop stages
   output reg                subtract_enable,
   output reg                subtract_product,
+  output reg                subtract_from_init,
   output reg                result_enable,
   output wire         [4:0] result_shift,
   input  wire signed [15:0] difference,
+  input  wire signed [15:0] difference_next,
   input  wire signed [15:0] result,
   input  wire signed [15:0] result_next,
 
@@ -99,13 +105,16 @@ module fit_active_set (
   localparam DEST_SINGLE0   = 3'd4;
   localparam DEST_SINGLE1   = 3'd5;
 
-  // Operand sources, one-hot
-  localparam A0_TEMPLATE    = 6'b000001;
-  localparam A0_RESULT      = 6'b000010;
-  localparam A0_DIFFERENCE  = 6'b000100;
-  localparam A0_HOLD        = 6'b001000;
-  localparam A0_FORWARD     = 6'b010000;
-  localparam A0_STEP        = 6'b100000;
+  // Operand sources, one-hot. The loop's solved element and difference
+  // enter lane 0's operand register straight from the result and
+  // subtraction stages.
+  localparam A0_TEMPLATE    = 7'b0000001;
+  localparam A0_RESULT      = 7'b0000010;
+  localparam A0_DIFFERENCE  = 7'b0000100;
+  localparam A0_HOLD        = 7'b0001000;
+  localparam A0_FORWARD     = 7'b0010000;
+  localparam A0_STEP        = 7'b0100000;
+  localparam A0_SOLVED      = 7'b1000000;
 
   localparam B0_SOLUTION    = 6'b000001;
   localparam B0_COEFFICIENT = 6'b000010;
@@ -126,6 +135,9 @@ module fit_active_set (
 
   localparam ROUND_BIAS     = 40'd2048;
 
+  // Cycles from the start of the reciprocal square root to its result
+  localparam RSQRT_CYCLES   = 10'd15;
+
   // ==========================================================================
   // Sequencer state
   // ==========================================================================
@@ -145,8 +157,10 @@ module fit_active_set (
   reg   [9:0] dot_time;
   reg   [9:0] dot_last;
   reg   [9:0] solve_end;
+  reg   [9:0] handover_time;
   reg         tail_pending;
   reg   [3:0] tail_slot;
+  reg   [9:0] tail_time;
 
   reg   [3:0] order      [0:15];
   reg   [3:0] column     [0:15];
@@ -155,9 +169,9 @@ module fit_active_set (
 
   reg   [2:0] gradient_pair;
   reg   [3:0] gradient_term;
-  reg   [2:0] pair_delay   [0:4];
+  reg   [2:0] pair_delay   [0:5];
   reg   [3:0] term_delay   [0:1];
-  reg   [4:0] last_delay;
+  reg   [5:0] last_delay;
 
   reg  [15:0] candidates;
   reg   [3:0] divide_count;
@@ -179,7 +193,6 @@ module fit_active_set (
   reg  [14:0] feasible   [0:15];
   reg  [13:0] mantissa   [0:15];
   reg   [4:0] shift      [0:15];
-  reg  [15:0] coefficient;
   reg  [15:0] forward_hold;
 
   reg  [39:0] threshold;
@@ -226,7 +239,7 @@ module fit_active_set (
   wire  [4:0] fill_row      = active - 5'd1 - {1'b0, step};
 
   wire  [4:0] half_active   = (active + 5'd1) >> 1;
-  wire  [9:0] update_offset = count - 10'd4;
+  wire  [9:0] update_offset = count - 10'd5;
   wire  [2:0] update_pair   = update_offset[2:0];
 
   // Dot product of the new row with z', behind the last loop row
@@ -344,7 +357,7 @@ module fit_active_set (
   reg   [5:0] next_factor_addr;
   reg   [1:0] next_factor_lane;
   reg   [3:0] next_factor_position;
-  reg   [5:0] next_a0;
+  reg   [6:0] next_a0;
   reg   [5:0] next_b0;
   reg   [3:0] next_a1;
   reg   [3:0] next_b1;
@@ -358,6 +371,7 @@ module fit_active_set (
   reg   [3:0] next_buffer_position;
   reg         next_subtract_enable;
   reg         next_subtract_product;
+  reg         next_subtract_from_init;
   reg         next_result_enable;
   reg         next_shift_from_rsqrt;
   reg   [3:0] next_shift_slot;
@@ -369,7 +383,6 @@ module fit_active_set (
   reg   [2:0] next_dest;
   reg   [1:0] next_word;
   reg   [3:0] next_read_position;
-  reg         next_coefficient_load;
   reg         next_coefficient_bank;
   reg   [3:0] next_coefficient_position;
   reg         next_divide_start;
@@ -412,7 +425,7 @@ module fit_active_set (
     next_factor_addr          = 6'd0;
     next_factor_lane          = 2'd0;
     next_factor_position      = 4'd0;
-    next_a0                   = 6'd0;
+    next_a0                   = 7'd0;
     next_b0                   = 6'd0;
     next_a1                   = 4'd0;
     next_b1                   = 4'd0;
@@ -426,6 +439,7 @@ module fit_active_set (
     next_buffer_position      = 4'd0;
     next_subtract_enable      = 1'b0;
     next_subtract_product     = 1'b0;
+    next_subtract_from_init   = 1'b0;
     next_result_enable        = 1'b0;
     next_shift_from_rsqrt     = 1'b0;
     next_shift_slot           = 4'd0;
@@ -437,7 +451,6 @@ module fit_active_set (
     next_dest                 = DEST_NONE;
     next_word                 = 2'd0;
     next_read_position        = 4'd0;
-    next_coefficient_load     = 1'b0;
     next_coefficient_bank     = 1'b0;
     next_coefficient_position = 4'd0;
     next_divide_start         = 1'b0;
@@ -502,8 +515,8 @@ module fit_active_set (
           end
         end
         if (active != 5'd0) begin
-          next_pair_stage = last_delay[4];
-          next_pair_index = pair_delay[4];
+          next_pair_stage = last_delay[5];
+          next_pair_index = pair_delay[5];
         end
 
         // Amplitudes out while the gradient runs
@@ -548,32 +561,29 @@ module fit_active_set (
           next_factor_position = done_row[3:0];
         end
 
-        // Loop rows
+        // Loop rows: the subtraction and result stages load lane 0's
+        // operands for the next multiply
         if (window >= 5'd2 && window <= {1'b0, row} + 5'd1) begin
-          if (step == 4'd0 && window >= 5'd3) begin
-            next_a0 = A0_RESULT;
-            next_b0 = B0_COEFFICIENT;
-          end
           if (step == 4'd2) begin
-            next_subtract_enable  = 1'b1;
-            next_subtract_product = (window >= 5'd3);
-          end
-          if (step == 4'd3) begin
-            next_a0            = A0_DIFFERENCE;
-            next_b0            = B0_MANTISSA;
-            next_mantissa_slot = loop_slot;
+            next_subtract_enable    = 1'b1;
+            next_subtract_product   = (window >= 5'd3);
+            next_subtract_from_init = (window == 5'd2);
+            next_a0                 = A0_DIFFERENCE;
+            next_b0                 = B0_MANTISSA;
+            next_mantissa_slot      = loop_slot;
           end
           if (step == 4'd5) begin
             next_result_enable  = 1'b1;
             next_shift_slot     = loop_slot;
             next_entry_store    = 1'b1;
             next_store_position = loop_row[3:0];
+            next_a0             = A0_SOLVED;
           end
         end
 
         // Newest coefficient of the next loop row
         if (row != 4'd0 && last_step && next_row >= 5'd1 && next_row <= last_row) begin
-          next_coefficient_load     = 1'b1;
+          next_b0                   = B0_COEFFICIENT;
           next_coefficient_bank     = next_row[0];
           next_coefficient_position = loop_row[3:0];
         end
@@ -606,19 +616,19 @@ module fit_active_set (
           end
         end
 
-        // Squares of the entries on lane 0
-        if (step == 4'd1 && window >= 5'd3 && window <= {1'b0, row} + 5'd2) begin
-          next_a0 = A0_RESULT;
-          next_b0 = B0_RESULT;
-          if (window == 5'd3) begin
-            next_template_read = 1'b1;
-            next_template_addr = {1'b1, target_column, target_column[3:1]};
-            next_mode0         = MODE_INIT_SUB;
-            next_init0         = INIT_DIAGONAL;
-            next_init0_at      = {3'd0, target_column[0]};
-          end else begin
-            next_mode0         = MODE_SUB;
-          end
+        // Squares of the entries on lane 0, from the diagonal loaded in a
+        // free template cycle of the first loop row
+        if (row != 4'd0 && count == 10'd2) begin
+          next_template_read = 1'b1;
+          next_template_addr = {1'b1, target_column, target_column[3:1]};
+          next_mode0         = MODE_INIT_ONLY;
+          next_init0         = INIT_DIAGONAL;
+          next_init0_at      = {3'd0, target_column[0]};
+        end
+        if (step == 4'd0 && window >= 5'd3 && window <= {1'b0, row} + 5'd2) begin
+          next_a0    = A0_RESULT;
+          next_b0    = B0_RESULT;
+          next_mode0 = MODE_SUB;
         end
         if (row == 4'd0 && count == 10'd0) begin
           next_template_read = 1'b1;
@@ -649,28 +659,29 @@ module fit_active_set (
           next_subtract_enable = 1'b1;
           next_rsqrt_start     = 1'b1;
         end
-        if (!overlap && count == pivot_time + 10'd9) begin
+        if (!overlap && count == pivot_time + RSQRT_CYCLES) begin
           next_a0          = A0_HOLD;
           next_b0          = B0_RSQRT;
           next_rsqrt_store = 1'b1;
           next_target_slot = target;
         end
-        if (!overlap && count == pivot_time + 10'd11) begin
+        if (!overlap && count == pivot_time + RSQRT_CYCLES + 10'd3) begin
           next_result_enable    = 1'b1;
           next_shift_from_rsqrt = 1'b1;
           next_forward_store    = 1'b1;
           next_target_slot      = target;
         end
 
-        // The row before finishes its reciprocal and z' here, in the cycles
-        // of the second loop row that leave lane 0 and the result stage free
-        if (tail_pending && count == 10'd9) begin
+        // The row before finishes its reciprocal and z' here, with the
+        // operands loaded in the third cycle of a loop row and the result in
+        // the sixth, which leave lane 0 and the result stage free
+        if (tail_pending && count == tail_time) begin
           next_a0          = A0_HOLD;
           next_b0          = B0_RSQRT;
           next_rsqrt_store = 1'b1;
           next_target_slot = tail_slot;
         end
-        if (tail_pending && count == 10'd11) begin
+        if (tail_pending && count == tail_time + 10'd3) begin
           next_result_enable    = 1'b1;
           next_shift_from_rsqrt = 1'b1;
           next_forward_store    = 1'b1;
@@ -694,11 +705,12 @@ module fit_active_set (
               next_init1_at = order[active[3:0] - 4'd2];
             end
           end
-          if (count == 10'd2) begin
+          if (count == 10'd3) begin
             next_result_enable  = 1'b1;
             next_shift_slot     = top_slot;
             next_solution_store = 1'b1;
             next_store_slot     = top_slot;
+            next_a0             = A0_SOLVED;
           end
 
           // Column buffers, one term a read from the word of its row
@@ -729,31 +741,26 @@ module fit_active_set (
 
           // Newest coefficient, column i at row i + 1
           if (last_step && window + 5'd1 <= active - 5'd1) begin
-            next_coefficient_load     = 1'b1;
+            next_b0                   = B0_COEFFICIENT;
             next_coefficient_bank     = ~window[0];
             next_coefficient_position = active[3:0] - 4'd1 - window[3:0];
           end
 
           // Loop steps
           if (window >= 5'd1 && window <= active - 5'd1) begin
-            if (step == 4'd0) begin
-              next_a0 = A0_RESULT;
-              next_b0 = B0_COEFFICIENT;
-            end
             if (step == 4'd2) begin
               next_subtract_enable  = 1'b1;
               next_subtract_product = 1'b1;
-            end
-            if (step == 4'd3) begin
-              next_a0            = A0_DIFFERENCE;
-              next_b0            = B0_MANTISSA;
-              next_mantissa_slot = solve_slot;
+              next_a0               = A0_DIFFERENCE;
+              next_b0               = B0_MANTISSA;
+              next_mantissa_slot    = solve_slot;
             end
             if (step == 4'd5) begin
               next_result_enable  = 1'b1;
               next_shift_slot     = solve_slot;
               next_solution_store = 1'b1;
               next_store_slot     = solve_slot;
+              next_a0             = A0_SOLVED;
             end
           end
 
@@ -809,7 +816,7 @@ module fit_active_set (
           next_init1    = INIT_FEASIBLE;
           next_init1_at = order[pair_second];
         end
-        if (updating && count >= 10'd4 && count < {5'd0, half_active} + 10'd4) begin
+        if (updating && count >= 10'd5 && count < {5'd0, half_active} + 10'd5) begin
           next_feasible_slot0  = order[{update_pair, 1'b0}];
           next_feasible_slot1  = order[{update_pair, 1'b1}];
           next_feasible_store0 = ({1'b0, update_pair, 1'b0} < active);
@@ -841,16 +848,6 @@ module fit_active_set (
 
   reg   [3:0] factor_position;
   reg   [1:0] factor_lane;
-  reg   [5:0] select_a0;
-  reg   [5:0] select_b0;
-  reg   [3:0] select_a1;
-  reg   [3:0] select_b1;
-  reg   [3:0] entry1_position;
-  reg   [3:0] solution_slot;
-  reg   [3:0] mantissa_slot;
-  reg   [3:0] forward_slot;
-  reg         buffer_bank;
-  reg   [3:0] buffer_position;
   reg   [4:0] shift_value;
   reg   [2:0] init0_select   [0:2];
   reg   [3:0] init0_index    [0:2];
@@ -860,9 +857,6 @@ module fit_active_set (
   reg         b_fetch        [0:2];
   reg   [1:0] read_word      [0:2];
   reg   [3:0] read_position  [0:2];
-  reg         coefficient_load;
-  reg         coefficient_bank;
-  reg   [3:0] coefficient_position;
   reg         divide_start;
   reg         divide_compare;
   reg   [3:0] compare_candidate;
@@ -895,15 +889,47 @@ module fit_active_set (
   reg         best_clear;
   reg         hold_load;
 
+  // Operand selects, one-hot. Each is held in two copies, one for each byte
+  // of the operand, so that every select net drives eight gates. The keep
+  // attribute stops synthesis from merging the copies.
+  (* keep *) reg   [6:0] select_a0_low;
+  (* keep *) reg   [6:0] select_a0_high;
+  (* keep *) reg   [5:0] select_b0_low;
+  (* keep *) reg   [5:0] select_b0_high;
+  (* keep *) reg   [3:0] select_a1_low;
+  (* keep *) reg   [3:0] select_a1_high;
+  (* keep *) reg   [3:0] select_b1_low;
+  (* keep *) reg   [3:0] select_b1_high;
+  (* keep *) reg  [15:0] solution_pick_low;
+  (* keep *) reg  [15:0] solution_pick_high;
+  (* keep *) reg  [15:0] mantissa_pick_low;
+  (* keep *) reg  [15:0] mantissa_pick_high;
+  (* keep *) reg  [15:0] forward_pick_low;
+  (* keep *) reg  [15:0] forward_pick_high;
+  (* keep *) reg  [15:0] entry1_pick_low;
+  (* keep *) reg  [15:0] entry1_pick_high;
+  (* keep *) reg  [31:0] buffer_pick_low;
+  (* keep *) reg  [31:0] buffer_pick_high;
+  (* keep *) reg  [31:0] coefficient_pick_low;
+  (* keep *) reg  [31:0] coefficient_pick_high;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       template_read    <= 1'b0;
       factor_enable    <= 1'b0;
       factor_write     <= 1'b0;
-      select_a0        <= 6'd0;
-      select_b0        <= 6'd0;
-      select_a1        <= 4'd0;
-      select_b1        <= 4'd0;
+      select_a0_low    <= 7'd0;
+      select_a0_high   <= 7'd0;
+      select_b0_low    <= 6'd0;
+      select_b0_high   <= 6'd0;
+      select_a1_low    <= 4'd0;
+      select_a1_high   <= 4'd0;
+      select_b1_low    <= 4'd0;
+      select_b1_high   <= 4'd0;
+      lane0_load_a     <= 1'b0;
+      lane0_load_b     <= 1'b0;
+      lane1_load_a     <= 1'b0;
+      lane1_load_b     <= 1'b0;
       lane0_mode       <= MODE_NONE;
       lane1_mode       <= MODE_NONE;
       subtract_enable  <= 1'b0;
@@ -914,7 +940,6 @@ module fit_active_set (
       init1_select[0]  <= INIT_NONE;
       read_dest[0]     <= DEST_NONE;
       b_fetch[0]       <= 1'b0;
-      coefficient_load <= 1'b0;
       divide_start     <= 1'b0;
       divide_compare   <= 1'b0;
       delta_load       <= 1'b0;
@@ -932,10 +957,18 @@ module fit_active_set (
       template_read    <= next_template_read;
       factor_enable    <= next_factor_enable;
       factor_write     <= next_factor_write;
-      select_a0        <= next_a0;
-      select_b0        <= next_b0;
-      select_a1        <= next_a1;
-      select_b1        <= next_b1;
+      select_a0_low    <= next_a0;
+      select_a0_high   <= next_a0;
+      select_b0_low    <= next_b0;
+      select_b0_high   <= next_b0;
+      select_a1_low    <= next_a1;
+      select_a1_high   <= next_a1;
+      select_b1_low    <= next_b1;
+      select_b1_high   <= next_b1;
+      lane0_load_a     <= |next_a0;
+      lane0_load_b     <= |next_b0;
+      lane1_load_a     <= |next_a1;
+      lane1_load_b     <= |next_b1;
       lane0_mode       <= next_mode0;
       lane1_mode       <= next_mode1;
       subtract_enable  <= next_subtract_enable;
@@ -946,7 +979,6 @@ module fit_active_set (
       init1_select[0]  <= next_init1;
       read_dest[0]     <= next_dest;
       b_fetch[0]       <= next_b_fetch;
-      coefficient_load <= next_coefficient_load;
       divide_start     <= next_divide_start;
       divide_compare   <= next_divide_compare;
       delta_load       <= next_delta_load;
@@ -968,20 +1000,25 @@ module fit_active_set (
     factor_addr          <= next_factor_addr;
     factor_lane          <= next_factor_lane;
     factor_position      <= next_factor_position;
-    entry1_position      <= next_entry1_position;
-    solution_slot        <= next_solution_slot;
-    mantissa_slot        <= next_mantissa_slot;
-    forward_slot         <= next_forward_slot;
-    buffer_bank          <= next_buffer_bank;
-    buffer_position      <= next_buffer_position;
+    entry1_pick_low       <= 16'd1 << next_entry1_position;
+    entry1_pick_high      <= 16'd1 << next_entry1_position;
+    solution_pick_low     <= 16'd1 << next_solution_slot;
+    solution_pick_high    <= 16'd1 << next_solution_slot;
+    mantissa_pick_low     <= 16'd1 << next_mantissa_slot;
+    mantissa_pick_high    <= 16'd1 << next_mantissa_slot;
+    forward_pick_low      <= 16'd1 << next_forward_slot;
+    forward_pick_high     <= 16'd1 << next_forward_slot;
+    buffer_pick_low       <= 32'd1 << {next_buffer_bank, next_buffer_position};
+    buffer_pick_high      <= 32'd1 << {next_buffer_bank, next_buffer_position};
+    coefficient_pick_low  <= 32'd1 << {next_coefficient_bank, next_coefficient_position};
+    coefficient_pick_high <= 32'd1 << {next_coefficient_bank, next_coefficient_position};
     subtract_product     <= next_subtract_product;
+    subtract_from_init   <= next_subtract_from_init;
     shift_value          <= next_shift_from_rsqrt ? rsqrt_shift : shift[next_shift_slot];
     init0_index[0]       <= next_init0_at;
     init1_index[0]       <= next_init1_at;
     read_word[0]         <= next_word;
     read_position[0]     <= next_read_position;
-    coefficient_bank     <= next_coefficient_bank;
-    coefficient_position <= next_coefficient_position;
     compare_candidate    <= candidate;
     compare_second       <= candidate_second;
     compare_pair         <= candidate_pair;
@@ -1039,36 +1076,71 @@ module fit_active_set (
   // Operands
   // ==========================================================================
 
-  wire [15:0] entry1_value    = entry[entry1_position];
-  wire [15:0] solution_value  = solution[solution_slot];
-  wire [15:0] mantissa_value  = {2'b01, mantissa[mantissa_slot]};
-  wire [15:0] forward_value   = forward[forward_slot];
-  wire [15:0] buffer_value    = buffer_bank ? buffer1[buffer_position] : buffer0[buffer_position];
-  wire [15:0] step_value      = {1'b0, step_size};
+  // Register file reads, a byte of each through its own select copy
+  reg  [15:0] entry1_value;
+  reg  [15:0] solution_value;
+  reg  [15:0] mantissa_value;
+  reg  [15:0] forward_value;
+  reg  [15:0] buffer_value;
+  reg  [15:0] coefficient_value;
 
-  assign lane0_a = ({16{select_a0[0]}} & template_rdata[15:0]) |
-                   ({16{select_a0[1]}} & result) |
-                   ({16{select_a0[2]}} & difference) |
-                   ({16{select_a0[3]}} & forward_hold) |
-                   ({16{select_a0[4]}} & forward_value) |
-                   ({16{select_a0[5]}} & step_value);
+  always @* begin
+    entry1_value      = 16'd0;
+    solution_value    = 16'd0;
+    mantissa_value    = 16'd0;
+    forward_value     = 16'd0;
+    buffer_value      = 16'd0;
+    coefficient_value = 16'd0;
+    for (index = 0; index < 16; index = index + 1) begin
+      entry1_value[7:0]      = entry1_value[7:0]      | ({8{entry1_pick_low[index]}} & entry[index][7:0]);
+      entry1_value[15:8]     = entry1_value[15:8]     | ({8{entry1_pick_high[index]}} & entry[index][15:8]);
+      solution_value[7:0]    = solution_value[7:0]    | ({8{solution_pick_low[index]}} & solution[index][7:0]);
+      solution_value[15:8]   = solution_value[15:8]   | ({8{solution_pick_high[index]}} & solution[index][15:8]);
+      mantissa_value[7:0]    = mantissa_value[7:0]    | ({8{mantissa_pick_low[index]}} & mantissa[index][7:0]);
+      mantissa_value[15:8]   = mantissa_value[15:8]   | ({8{mantissa_pick_high[index]}} & {2'b01, mantissa[index][13:8]});
+      forward_value[7:0]     = forward_value[7:0]     | ({8{forward_pick_low[index]}} & forward[index][7:0]);
+      forward_value[15:8]    = forward_value[15:8]    | ({8{forward_pick_high[index]}} & forward[index][15:8]);
+      buffer_value[7:0]      = buffer_value[7:0]      | ({8{buffer_pick_low[index]}} & buffer0[index][7:0]) |
+                               ({8{buffer_pick_low[index + 16]}} & buffer1[index][7:0]);
+      buffer_value[15:8]     = buffer_value[15:8]     | ({8{buffer_pick_high[index]}} & buffer0[index][15:8]) |
+                               ({8{buffer_pick_high[index + 16]}} & buffer1[index][15:8]);
+      coefficient_value[7:0] = coefficient_value[7:0] | ({8{coefficient_pick_low[index]}} & buffer0[index][7:0]) |
+                               ({8{coefficient_pick_low[index + 16]}} & buffer1[index][7:0]);
+      coefficient_value[15:8] = coefficient_value[15:8] | ({8{coefficient_pick_high[index]}} & buffer0[index][15:8]) |
+                                ({8{coefficient_pick_high[index + 16]}} & buffer1[index][15:8]);
+    end
+  end
 
-  assign lane0_b = ({16{select_b0[0]}} & solution_value) |
-                   ({16{select_b0[1]}} & coefficient) |
-                   ({16{select_b0[2]}} & mantissa_value) |
-                   ({16{select_b0[3]}} & result) |
-                   ({16{select_b0[4]}} & rsqrt_mantissa) |
-                   ({16{select_b0[5]}} & delta0);
+  wire [15:0] step_value = {1'b0, step_size};
 
-  assign lane1_a = ({16{select_a1[0]}} & template_rdata[31:16]) |
-                   ({16{select_a1[1]}} & buffer_value) |
-                   ({16{select_a1[2]}} & entry1_value) |
-                   ({16{select_a1[3]}} & step_value);
+  // Operand selects into the lanes' operand registers
+  wire [16 * 7 - 1:0] lane0_a_sources = {result_next, step_value, forward_value, forward_hold,
+                                         difference_next, result, template_rdata[15:0]};
+  wire [16 * 6 - 1:0] lane0_b_sources = {delta0, rsqrt_mantissa, result, mantissa_value,
+                                         coefficient_value, solution_value};
+  wire [16 * 4 - 1:0] lane1_a_sources = {step_value, entry1_value, buffer_value, template_rdata[31:16]};
+  wire [16 * 4 - 1:0] lane1_b_sources = {delta1, forward_value, entry1_value, solution_value};
 
-  assign lane1_b = ({16{select_b1[0]}} & solution_value) |
-                   ({16{select_b1[1]}} & entry1_value) |
-                   ({16{select_b1[2]}} & forward_value) |
-                   ({16{select_b1[3]}} & delta1);
+  always @* begin
+    lane0_a = 16'd0;
+    lane0_b = 16'd0;
+    lane1_a = 16'd0;
+    lane1_b = 16'd0;
+    for (index = 0; index < 7; index = index + 1) begin
+      lane0_a[7:0]  = lane0_a[7:0]  | ({8{select_a0_low[index]}} & lane0_a_sources[16 * index +: 8]);
+      lane0_a[15:8] = lane0_a[15:8] | ({8{select_a0_high[index]}} & lane0_a_sources[16 * index + 8 +: 8]);
+    end
+    for (index = 0; index < 6; index = index + 1) begin
+      lane0_b[7:0]  = lane0_b[7:0]  | ({8{select_b0_low[index]}} & lane0_b_sources[16 * index +: 8]);
+      lane0_b[15:8] = lane0_b[15:8] | ({8{select_b0_high[index]}} & lane0_b_sources[16 * index + 8 +: 8]);
+    end
+    for (index = 0; index < 4; index = index + 1) begin
+      lane1_a[7:0]  = lane1_a[7:0]  | ({8{select_a1_low[index]}} & lane1_a_sources[16 * index +: 8]);
+      lane1_a[15:8] = lane1_a[15:8] | ({8{select_a1_high[index]}} & lane1_a_sources[16 * index + 8 +: 8]);
+      lane1_b[7:0]  = lane1_b[7:0]  | ({8{select_b1_low[index]}} & lane1_b_sources[16 * index +: 8]);
+      lane1_b[15:8] = lane1_b[15:8] | ({8{select_b1_high[index]}} & lane1_b_sources[16 * index + 8 +: 8]);
+    end
+  end
 
   assign result_shift = shift_value;
   assign factor_wdata = {4{entry[factor_position]}};
@@ -1156,11 +1228,6 @@ module fit_active_set (
     end
   end
 
-  always @(posedge clk) begin
-    if (coefficient_load) begin
-      coefficient <= coefficient_bank ? buffer1[coefficient_position] : buffer0[coefficient_position];
-    end
-  end
 
   // ==========================================================================
   // Gradient pipeline and column choice
@@ -1172,7 +1239,8 @@ module fit_active_set (
     pair_delay[2] <= pair_delay[1];
     pair_delay[3] <= pair_delay[2];
     pair_delay[4] <= pair_delay[3];
-    last_delay    <= {last_delay[3:0], phase == PHASE_GRADIENT && active != 5'd0 && count < {2'd0, active, 3'd0} &&
+    pair_delay[5] <= pair_delay[4];
+    last_delay    <= {last_delay[4:0], phase == PHASE_GRADIENT && active != 5'd0 && count < {2'd0, active, 3'd0} &&
                                        {1'b0, gradient_term} == active - 5'd1};
     term_delay[0] <= gradient_term;
     term_delay[1] <= term_delay[0];
@@ -1230,8 +1298,8 @@ module fit_active_set (
   // Phase lengths
   // ==========================================================================
 
-  wire  [9:0] gradient_end = (active == 5'd0) ? 10'd1 : {2'd0, active, 3'd0} + 10'd7;
-  wire  [9:0] row_end      = pivot_time + 10'd11;
+  wire  [9:0] gradient_end = (active == 5'd0) ? 10'd1 : {2'd0, active, 3'd0} + 10'd8;
+  wire  [9:0] row_end      = pivot_time + RSQRT_CYCLES + 10'd3;
   wire  [4:0] next_active  = active - 5'd1;
   wire  [4:0] next_changes = changes + 5'd1;
   wire        fit_ends     = (phase == PHASE_GRADIENT) && (count == gradient_end) && !qualifies;
@@ -1245,29 +1313,49 @@ module fit_active_set (
     end
   endfunction
 
+  // Cycles that a refactor row waits after its pivot before it hands over,
+  // so that the next row's last loop row finds the reciprocal of this row in
+  // its subtraction stage, 6n - 2 cycles into the next row n
+  function [9:0] reciprocal_wait;
+    input [3:0] next_index;
+    reg   [9:0] needed;
+    begin
+      needed          = 10'd6 * {6'd0, next_index} - 10'd3;
+      reciprocal_wait = (RSQRT_CYCLES > needed) ? RSQRT_CYCLES - needed : 10'd0;
+    end
+  endfunction
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
 
+  // From seven columns on, the dot product starts a cycle earlier, in the
+  // first cycle of the last loop row, so that its last term leaves lane 1
+  // by the pivot
   task enter_row;
     input [3:0] row_index;
     input       refactoring;
     input [4:0] columns;
     reg   [3:0] row_loop;
+    reg   [9:0] pivot_at;
+    reg   [9:0] dot_start;
     begin
-      row_loop   = row_period(row_index);
-      phase      <= PHASE_ROW;
-      count      <= 10'd0;
-      row        <= row_index;
-      refactor   <= refactoring;
-      overlap    <= refactoring && (row_index != 4'd0) && ({1'b0, row_index} + 5'd1 < columns) &&
-                    (row_index < 4'd7);
-      period     <= row_loop;
-      pivot_time <= (row_index == 4'd0) ? 10'd3 : row_loop * row_index + 10'd5;
-      dot_time   <= row_loop * (row_index - 4'd1) + 10'd1;
-      dot_last   <= row_loop * (row_index - 4'd1) + 10'd1 + ((row_index > row_loop) ? row_index : row_loop);
-      window     <= 5'd1;
-      step       <= row_loop - 4'd1;
+      row_loop      = row_period(row_index);
+      pivot_at      = (row_index == 4'd0) ? 10'd4 : row_loop * row_index + 10'd5;
+      dot_start     = row_loop * (row_index - 4'd1) + ((row_index >= 4'd7) ? 10'd0 : 10'd1);
+      phase         <= PHASE_ROW;
+      count         <= 10'd0;
+      row           <= row_index;
+      refactor      <= refactoring;
+      overlap       <= refactoring && (row_index != 4'd0) && ({1'b0, row_index} + 5'd1 < columns) &&
+                       (row_index < 4'd7);
+      period        <= row_loop;
+      pivot_time    <= pivot_at;
+      handover_time <= pivot_at + reciprocal_wait(row_index + 4'd1);
+      dot_time      <= dot_start;
+      dot_last      <= dot_start + ((row_index > row_loop) ? row_index : row_loop);
+      window        <= 5'd1;
+      step          <= row_loop - 4'd1;
     end
   endtask
 
@@ -1282,7 +1370,7 @@ module fit_active_set (
       period     <= solve_loop;
       step       <= solve_loop - 4'd4;
       solve_end  <= (columns == 5'd0) ? 10'd1 :
-                    (columns == 5'd1) ? 10'd4 :
+                    (columns == 5'd1) ? 10'd5 :
                                         solve_loop * (columns - 5'd1) + 10'd5;
     end
   endtask
@@ -1315,8 +1403,10 @@ module fit_active_set (
       dot_time         <= 10'd0;
       dot_last         <= 10'd0;
       solve_end        <= 10'd0;
+      handover_time    <= 10'd0;
       tail_pending     <= 1'b0;
       tail_slot        <= 4'd0;
+      tail_time        <= 10'd0;
       used             <= 16'd0;
       slot_active      <= 16'd0;
       limit            <= 1'b0;
@@ -1346,7 +1436,7 @@ module fit_active_set (
       if (phase != PHASE_IDLE) begin
         fit_cycles <= fit_cycles + 16'd1;
       end
-      if (count == 10'd11) begin
+      if (count == tail_time + 10'd3) begin
         tail_pending <= 1'b0;
       end
 
@@ -1400,9 +1490,10 @@ module fit_active_set (
         end
 
         PHASE_ROW: begin
-          if (overlap && count == pivot_time) begin
+          if (overlap && count == handover_time) begin
             tail_pending <= 1'b1;
             tail_slot    <= target;
+            tail_time    <= RSQRT_CYCLES - 10'd1 - (handover_time - pivot_time);
             enter_row(row + 4'd1, 1'b1, active);
           end else if (count == row_end) begin
             if (refactor && {1'b0, row} + 5'd1 < active) begin
@@ -1455,7 +1546,7 @@ module fit_active_set (
             end else begin
               divide_count <= divide_count + 4'd1;
             end
-          end else if (count == {5'd0, half_active} + 10'd4) begin
+          end else if (count == {5'd0, half_active} + 10'd5) begin
             used[column[order[drop]]] <= 1'b0;
             slot_active[order[drop]]  <= 1'b0;
             active                    <= next_active;

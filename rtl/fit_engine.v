@@ -123,18 +123,23 @@ module fit_engine #(
   wire  [63:0] factor_wmask;
   wire  [63:0] factor_rdata;
 
+  wire         lane_load_a  [0:1];
   wire  [15:0] lane_a       [0:1];
+  wire         lane_load_b  [0:1];
   wire  [15:0] lane_b       [0:1];
   wire   [2:0] lane_mode    [0:1];
   wire  [39:0] lane_init    [0:1];
   wire signed [31:0] lane_product     [0:1];
   wire signed [39:0] lane_accumulator [0:1];
+  wire  [39:0] lane_init_held [0:1];
 
   wire         subtract_enable;
   wire         subtract_product;
+  wire         subtract_from_init;
   wire         result_enable;
   wire   [4:0] result_shift;
   wire signed [15:0] difference;
+  wire signed [15:0] difference_next;
   wire signed [15:0] result;
   wire signed [15:0] result_next;
   wire         rsqrt_start;
@@ -163,21 +168,27 @@ module fit_engine #(
     .factor_wdata       (factor_wdata),
     .factor_wmask       (factor_wmask),
     .factor_rdata       (factor_rdata),
+    .lane0_load_a       (lane_load_a[0]),
     .lane0_a            (lane_a[0]),
+    .lane0_load_b       (lane_load_b[0]),
     .lane0_b            (lane_b[0]),
     .lane0_mode         (lane_mode[0]),
     .lane0_init         (lane_init[0]),
     .lane0_accumulator  (lane_accumulator[0]),
+    .lane1_load_a       (lane_load_a[1]),
     .lane1_a            (lane_a[1]),
+    .lane1_load_b       (lane_load_b[1]),
     .lane1_b            (lane_b[1]),
     .lane1_mode         (lane_mode[1]),
     .lane1_init         (lane_init[1]),
     .lane1_accumulator  (lane_accumulator[1]),
     .subtract_enable    (subtract_enable),
     .subtract_product   (subtract_product),
+    .subtract_from_init (subtract_from_init),
     .result_enable      (result_enable),
     .result_shift       (result_shift),
     .difference         (difference),
+    .difference_next    (difference_next),
     .result             (result),
     .result_next        (result_next),
     .rsqrt_start        (rsqrt_start),
@@ -203,28 +214,34 @@ module fit_engine #(
     for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
       fit_mac u_mac (
         .clk         (clk_fit),
-        .operand_a   (lane_a[lane]),
-        .operand_b   (lane_b[lane]),
+        .load_a      (lane_load_a[lane]),
+        .select_a    (lane_a[lane]),
+        .load_b      (lane_load_b[lane]),
+        .select_b    (lane_b[lane]),
         .mode        (lane_mode[lane]),
         .init        (lane_init[lane]),
         .product     (lane_product[lane]),
-        .accumulator (lane_accumulator[lane])
+        .accumulator (lane_accumulator[lane]),
+        .init_held   (lane_init_held[lane])
       );
     end
   endgenerate
 
   fit_solve u_solve (
-    .clk              (clk_fit),
-    .subtract_enable  (subtract_enable),
-    .subtract_product (subtract_product),
-    .partial          (lane_accumulator[1]),
-    .newest           (lane_product[0]),
-    .result_enable    (result_enable),
-    .scaled           (lane_product[0]),
-    .shift            (result_shift),
-    .difference       (difference),
-    .result           (result),
-    .result_next      (result_next)
+    .clk               (clk_fit),
+    .subtract_enable   (subtract_enable),
+    .subtract_product  (subtract_product),
+    .partial_from_init (subtract_from_init),
+    .partial           (lane_accumulator[1]),
+    .partial_init      (lane_init_held[1]),
+    .newest            (lane_product[0]),
+    .result_enable     (result_enable),
+    .scaled            (lane_product[0]),
+    .shift             (result_shift),
+    .difference        (difference),
+    .difference_next   (difference_next),
+    .result            (result),
+    .result_next       (result_next)
   );
 
   fit_cholesky u_cholesky (

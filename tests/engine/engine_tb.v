@@ -57,6 +57,7 @@ module engine_tb;
   integer word;
   integer cycle;
   integer longest;
+  integer budget;
   reg     loaded;
 
   fit_engine dut (
@@ -318,6 +319,13 @@ module engine_tb;
     min_gradient = vectors[1][15:0];
     change_limit = vectors[1][20:16];
 
+    // Time-out from the model's own cycle counts, with room for the load,
+    // the correlation and the result handshake of every window
+    budget = 20000;
+    for (index = 0; index < windows; index = index + 1) begin
+      budget = budget + vectors[2 + WORDS * index + 37] + 2000;
+    end
+
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
@@ -336,7 +344,7 @@ module engine_tb;
     loaded = 1'b1;
 
     cycle = 0;
-    while (received < windows && cycle < 4000 * windows + 20000) begin
+    while (received < windows && cycle < budget) begin
       @(posedge clk);
       cycle = cycle + 1;
       // Reads in mid-fit use free port cycles

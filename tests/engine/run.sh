@@ -14,7 +14,7 @@ cd "$ROOT"
 python3 tests/engine/vectors.py --count "${COUNT:-400}" --seed "${SEED:-1}" --min-gradient "${MIN_GRADIENT:-320}" \
   --change-limit "${CHANGE_LIMIT:-16}" --templates "${TEMPLATES:-default}" --out "$BUILD/vectors.hex"
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module engine_tb -Irtl --Mdir "$BUILD/obj" -o engine_tb \
   tests/engine/engine_tb.v rtl/fit_engine*.v rtl/fit_correlator.v rtl/fit_active_set.v \
   rtl/fit_cholesky.v rtl/fit_solve.v rtl/fit_mac.v rtl/sram_1p.v \

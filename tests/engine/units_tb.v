@@ -76,7 +76,7 @@ module units_tb;
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
-      repeat (9) @(negedge clk);
+      repeat (15) @(negedge clk);
       square = mantissa * mantissa * normal;
       above  = (mantissa + 1) * (mantissa + 1) * normal;
       if (square > 64'd70368744177664 || (mantissa != 16'd32767 && above <= 64'd70368744177664) ||
