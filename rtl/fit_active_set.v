@@ -32,6 +32,7 @@ module fit_active_set (
 
   // Lanes
   output reg                lane0_load_a,
+  output reg                lane0_take_loop,
   output reg         [15:0] lane0_a,
   output reg                lane0_load_b,
   output reg         [15:0] lane0_b,
@@ -53,7 +54,6 @@ module fit_active_set (
   output reg                result_enable,
   output wire         [4:0] result_shift,
   input  wire signed [15:0] difference,
-  input  wire signed [15:0] difference_next,
   input  wire signed [15:0] result,
   input  wire signed [15:0] result_next,
 
@@ -927,6 +927,7 @@ module fit_active_set (
       select_b1_low    <= 4'd0;
       select_b1_high   <= 4'd0;
       lane0_load_a     <= 1'b0;
+      lane0_take_loop  <= 1'b0;
       lane0_load_b     <= 1'b0;
       lane1_load_a     <= 1'b0;
       lane1_load_b     <= 1'b0;
@@ -966,6 +967,7 @@ module fit_active_set (
       select_b1_low    <= next_b1;
       select_b1_high   <= next_b1;
       lane0_load_a     <= |next_a0;
+      lane0_take_loop  <= |(next_a0 & (A0_DIFFERENCE | A0_SOLVED));
       lane0_load_b     <= |next_b0;
       lane1_load_a     <= |next_a1;
       lane1_load_b     <= |next_b1;
@@ -1077,6 +1079,8 @@ module fit_active_set (
   // ==========================================================================
 
   // Register file reads, a byte of each through its own select copy
+  integer     source;
+
   reg  [15:0] entry1_value;
   reg  [15:0] solution_value;
   reg  [15:0] mantissa_value;
@@ -1091,31 +1095,32 @@ module fit_active_set (
     forward_value     = 16'd0;
     buffer_value      = 16'd0;
     coefficient_value = 16'd0;
-    for (index = 0; index < 16; index = index + 1) begin
-      entry1_value[7:0]      = entry1_value[7:0]      | ({8{entry1_pick_low[index]}} & entry[index][7:0]);
-      entry1_value[15:8]     = entry1_value[15:8]     | ({8{entry1_pick_high[index]}} & entry[index][15:8]);
-      solution_value[7:0]    = solution_value[7:0]    | ({8{solution_pick_low[index]}} & solution[index][7:0]);
-      solution_value[15:8]   = solution_value[15:8]   | ({8{solution_pick_high[index]}} & solution[index][15:8]);
-      mantissa_value[7:0]    = mantissa_value[7:0]    | ({8{mantissa_pick_low[index]}} & mantissa[index][7:0]);
-      mantissa_value[15:8]   = mantissa_value[15:8]   | ({8{mantissa_pick_high[index]}} & {2'b01, mantissa[index][13:8]});
-      forward_value[7:0]     = forward_value[7:0]     | ({8{forward_pick_low[index]}} & forward[index][7:0]);
-      forward_value[15:8]    = forward_value[15:8]    | ({8{forward_pick_high[index]}} & forward[index][15:8]);
-      buffer_value[7:0]      = buffer_value[7:0]      | ({8{buffer_pick_low[index]}} & buffer0[index][7:0]) |
-                               ({8{buffer_pick_low[index + 16]}} & buffer1[index][7:0]);
-      buffer_value[15:8]     = buffer_value[15:8]     | ({8{buffer_pick_high[index]}} & buffer0[index][15:8]) |
-                               ({8{buffer_pick_high[index + 16]}} & buffer1[index][15:8]);
-      coefficient_value[7:0] = coefficient_value[7:0] | ({8{coefficient_pick_low[index]}} & buffer0[index][7:0]) |
-                               ({8{coefficient_pick_low[index + 16]}} & buffer1[index][7:0]);
-      coefficient_value[15:8] = coefficient_value[15:8] | ({8{coefficient_pick_high[index]}} & buffer0[index][15:8]) |
-                                ({8{coefficient_pick_high[index + 16]}} & buffer1[index][15:8]);
+    for (source = 0; source < 16; source = source + 1) begin
+      entry1_value[7:0]      = entry1_value[7:0]      | ({8{entry1_pick_low[source]}} & entry[source][7:0]);
+      entry1_value[15:8]     = entry1_value[15:8]     | ({8{entry1_pick_high[source]}} & entry[source][15:8]);
+      solution_value[7:0]    = solution_value[7:0]    | ({8{solution_pick_low[source]}} & solution[source][7:0]);
+      solution_value[15:8]   = solution_value[15:8]   | ({8{solution_pick_high[source]}} & solution[source][15:8]);
+      mantissa_value[7:0]    = mantissa_value[7:0]    | ({8{mantissa_pick_low[source]}} & mantissa[source][7:0]);
+      mantissa_value[15:8]   = mantissa_value[15:8]   | ({8{mantissa_pick_high[source]}} & {2'b01, mantissa[source][13:8]});
+      forward_value[7:0]     = forward_value[7:0]     | ({8{forward_pick_low[source]}} & forward[source][7:0]);
+      forward_value[15:8]    = forward_value[15:8]    | ({8{forward_pick_high[source]}} & forward[source][15:8]);
+      buffer_value[7:0]      = buffer_value[7:0]      | ({8{buffer_pick_low[source]}} & buffer0[source][7:0]) |
+                               ({8{buffer_pick_low[source + 16]}} & buffer1[source][7:0]);
+      buffer_value[15:8]     = buffer_value[15:8]     | ({8{buffer_pick_high[source]}} & buffer0[source][15:8]) |
+                               ({8{buffer_pick_high[source + 16]}} & buffer1[source][15:8]);
+      coefficient_value[7:0] = coefficient_value[7:0] | ({8{coefficient_pick_low[source]}} & buffer0[source][7:0]) |
+                               ({8{coefficient_pick_low[source + 16]}} & buffer1[source][7:0]);
+      coefficient_value[15:8] = coefficient_value[15:8] | ({8{coefficient_pick_high[source]}} & buffer0[source][15:8]) |
+                                ({8{coefficient_pick_high[source + 16]}} & buffer1[source][15:8]);
     end
   end
 
   wire [15:0] step_value = {1'b0, step_size};
 
   // Operand selects into the lanes' operand registers
-  wire [16 * 7 - 1:0] lane0_a_sources = {result_next, step_value, forward_value, forward_hold,
-                                         difference_next, result, template_rdata[15:0]};
+  // The loop's own sources reach the operand register past this select
+  wire [16 * 7 - 1:0] lane0_a_sources = {16'd0, step_value, forward_value, forward_hold,
+                                         16'd0, result, template_rdata[15:0]};
   wire [16 * 6 - 1:0] lane0_b_sources = {delta0, rsqrt_mantissa, result, mantissa_value,
                                          coefficient_value, solution_value};
   wire [16 * 4 - 1:0] lane1_a_sources = {step_value, entry1_value, buffer_value, template_rdata[31:16]};
@@ -1126,19 +1131,19 @@ module fit_active_set (
     lane0_b = 16'd0;
     lane1_a = 16'd0;
     lane1_b = 16'd0;
-    for (index = 0; index < 7; index = index + 1) begin
-      lane0_a[7:0]  = lane0_a[7:0]  | ({8{select_a0_low[index]}} & lane0_a_sources[16 * index +: 8]);
-      lane0_a[15:8] = lane0_a[15:8] | ({8{select_a0_high[index]}} & lane0_a_sources[16 * index + 8 +: 8]);
+    for (source = 0; source < 7; source = source + 1) begin
+      lane0_a[7:0]  = lane0_a[7:0]  | ({8{select_a0_low[source]}} & lane0_a_sources[16 * source +: 8]);
+      lane0_a[15:8] = lane0_a[15:8] | ({8{select_a0_high[source]}} & lane0_a_sources[16 * source + 8 +: 8]);
     end
-    for (index = 0; index < 6; index = index + 1) begin
-      lane0_b[7:0]  = lane0_b[7:0]  | ({8{select_b0_low[index]}} & lane0_b_sources[16 * index +: 8]);
-      lane0_b[15:8] = lane0_b[15:8] | ({8{select_b0_high[index]}} & lane0_b_sources[16 * index + 8 +: 8]);
+    for (source = 0; source < 6; source = source + 1) begin
+      lane0_b[7:0]  = lane0_b[7:0]  | ({8{select_b0_low[source]}} & lane0_b_sources[16 * source +: 8]);
+      lane0_b[15:8] = lane0_b[15:8] | ({8{select_b0_high[source]}} & lane0_b_sources[16 * source + 8 +: 8]);
     end
-    for (index = 0; index < 4; index = index + 1) begin
-      lane1_a[7:0]  = lane1_a[7:0]  | ({8{select_a1_low[index]}} & lane1_a_sources[16 * index +: 8]);
-      lane1_a[15:8] = lane1_a[15:8] | ({8{select_a1_high[index]}} & lane1_a_sources[16 * index + 8 +: 8]);
-      lane1_b[7:0]  = lane1_b[7:0]  | ({8{select_b1_low[index]}} & lane1_b_sources[16 * index +: 8]);
-      lane1_b[15:8] = lane1_b[15:8] | ({8{select_b1_high[index]}} & lane1_b_sources[16 * index + 8 +: 8]);
+    for (source = 0; source < 4; source = source + 1) begin
+      lane1_a[7:0]  = lane1_a[7:0]  | ({8{select_a1_low[source]}} & lane1_a_sources[16 * source +: 8]);
+      lane1_a[15:8] = lane1_a[15:8] | ({8{select_a1_high[source]}} & lane1_a_sources[16 * source + 8 +: 8]);
+      lane1_b[7:0]  = lane1_b[7:0]  | ({8{select_b1_low[source]}} & lane1_b_sources[16 * source +: 8]);
+      lane1_b[15:8] = lane1_b[15:8] | ({8{select_b1_high[source]}} & lane1_b_sources[16 * source + 8 +: 8]);
     end
   end
 
@@ -1653,16 +1658,16 @@ module fit_active_set (
   fit_engine_divide u_divide (
     .clk         (clk),
     .start       (divide_start),
-    .numerator   ({1'b0, feasible_value}),
-    .denominator ({2'b00, feasible_value} - {solution_value[15], solution_value}),
+    .feasible    (feasible_value),
+    .solution    (solution_value),
     .quotient    (divide_quotient)
   );
 
   fit_engine_divide u_divide_second (
     .clk         (clk),
     .start       (divide_start),
-    .numerator   ({1'b0, delta1_feasible}),
-    .denominator ({2'b00, delta1_feasible} - {delta1_solution[15], delta1_solution}),
+    .feasible    (delta1_feasible),
+    .solution    (delta1_solution),
     .quotient    (second_quotient)
   );
 

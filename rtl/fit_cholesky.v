@@ -16,7 +16,7 @@ module fit_cholesky (
   reg        [35:0] remainder;
   reg        [35:0] minus_trial;
   reg        [35:0] minus_three;
-  reg        [35:0] once;
+  reg        [17:0] once;
   reg         [3:0] step;
   reg               running;
   reg               setup;
@@ -59,67 +59,6 @@ module fit_cholesky (
   assign even_shift = leading_pair(leading);
   assign scaled     = {32'd0, clamped} << {even_shift, 1'b0};
 
-  // Carry-select sum in blocks of six bits, with the carries into the blocks
-  // from a prefix tree over the block carries. A single wide adder is mapped
-  // to a ripple chain by area recovery, which misses the cycle here.
-  function [35:0] select_add;
-    input [35:0] x;
-    input [35:0] y;
-    reg   [35:0] sum_zero;
-    reg   [35:0] sum_one;
-    reg   [35:0] chosen;
-    reg    [6:0] block_zero;
-    reg    [6:0] block_one;
-    reg    [5:0] generate_carry;
-    reg    [5:0] pass_carry;
-    reg    [5:0] carry_in;
-    integer      block;
-    integer      span;
-    begin
-      for (block = 0; block < 6; block = block + 1) begin
-        block_zero                = {1'b0, x[6 * block +: 6]} + {1'b0, y[6 * block +: 6]};
-        block_one                 = {1'b0, x[6 * block +: 6]} + {1'b0, y[6 * block +: 6]} + 7'd1;
-        sum_zero[6 * block +: 6]  = block_zero[5:0];
-        sum_one[6 * block +: 6]   = block_one[5:0];
-        generate_carry[block]     = block_zero[6];
-        pass_carry[block]         = block_one[6];
-      end
-
-      // Carry out of blocks 0 to k, for k = 0 to 5
-      for (span = 1; span < 6; span = span * 2) begin
-        for (block = 5; block >= span; block = block - 1) begin
-          generate_carry[block] = generate_carry[block] | (pass_carry[block] & generate_carry[block - span]);
-          pass_carry[block]     = pass_carry[block] & pass_carry[block - span];
-        end
-      end
-
-      carry_in = {generate_carry[4:0], 1'b0};
-      for (block = 0; block < 6; block = block + 1) begin
-        chosen[6 * block +: 6] = carry_in[block] ? sum_one[6 * block +: 6] : sum_zero[6 * block +: 6];
-      end
-      select_add = chosen;
-    end
-  endfunction
-
-  // Sum of four terms through two carry-save levels
-  function [35:0] add_four;
-    input [35:0] a;
-    input [35:0] b;
-    input [35:0] c;
-    input [35:0] d;
-    reg   [35:0] first_sum;
-    reg   [35:0] first_carry;
-    reg   [35:0] second_sum;
-    reg   [35:0] second_carry;
-    begin
-      first_sum    = a ^ b ^ c;
-      first_carry  = ((a & b) | (a & c) | (b & c)) << 1;
-      second_sum   = first_sum ^ first_carry ^ d;
-      second_carry = ((first_sum & first_carry) | (first_sum & d) | (first_carry & d)) << 1;
-      add_four     = select_add(second_sum, second_carry);
-    end
-  endfunction
-
   // ==========================================================================
   // Recurrence
   // ==========================================================================
@@ -133,18 +72,93 @@ module fit_cholesky (
   // The trial is kept negated.
   wire [35:0] wide_normal = {18'd0, normal};
 
-  // Bit 13 is one exactly when 9N is at most 2^20
-  wire        first_bit   = (normal <= 18'd116508);
-  wire [35:0] first_nine  = add_four(36'h0_0040_0002, ~(wide_normal << 5), ~(wide_normal << 2), 36'd0);
-  wire [35:0] first_four  = add_four(36'h0_0040_0001, ~(wide_normal << 4), 36'd0, 36'd0);
-  wire [35:0] trial_one   = add_four(~(wide_normal << 3), ~(wide_normal << 2), ~wide_normal, 36'd3);
-  wire [35:0] trial_zero  = add_four(~(wide_normal << 3), ~wide_normal, 36'd2, 36'd0);
-  wire [35:0] three_setup = add_four(~(wide_normal << 1), ~wide_normal, 36'd2, 36'd0);
+  // Bit 13 is one exactly when 9N is at most 2^20. The setup sums are, in
+  // order, 2^22 - 36N, 2^22 - 16N, -13N, -9N and -3N, each of three terms
+  // and a carry in.
+  wire        first_bit = (normal <= 18'd116508);
+  wire [35:0] setup_term [0:14];
+  wire [35:0] setup_sum  [0:4];
 
-  wire [35:0] difference  = select_add(remainder, minus_trial);
-  wire        digit       = ~difference[35];
-  wire [35:0] next_one    = select_add({minus_trial[34:0], 1'b0}, minus_three);
-  wire [35:0] next_zero   = select_add({minus_trial[34:0], 1'b0}, once);
+  assign setup_term[0]  = 36'h0_0040_0001;
+  assign setup_term[1]  = ~(wide_normal << 5);
+  assign setup_term[2]  = ~(wide_normal << 2);
+  assign setup_term[3]  = 36'h0_0040_0000;
+  assign setup_term[4]  = ~(wide_normal << 4);
+  assign setup_term[5]  = 36'd0;
+  assign setup_term[6]  = ~(wide_normal << 4);
+  assign setup_term[7]  = wide_normal << 1;
+  assign setup_term[8]  = wide_normal;
+  assign setup_term[9]  = ~(wide_normal << 3);
+  assign setup_term[10] = ~wide_normal;
+  assign setup_term[11] = 36'd1;
+  assign setup_term[12] = ~(wide_normal << 1);
+  assign setup_term[13] = ~wide_normal;
+  assign setup_term[14] = 36'd1;
+
+  genvar term;
+  generate
+    for (term = 0; term < 5; term = term + 1) begin : g_setup
+      wire unused_carry;
+
+      fit_engine_add #(
+        .WIDTH (36),
+        .BLOCK (6),
+        .FIRST (4)
+      ) u_add (
+        .x         (setup_term[3 * term] ^ setup_term[3 * term + 1] ^ setup_term[3 * term + 2]),
+        .y         (((setup_term[3 * term] & setup_term[3 * term + 1]) |
+                     (setup_term[3 * term] & setup_term[3 * term + 2]) |
+                     (setup_term[3 * term + 1] & setup_term[3 * term + 2])) << 1),
+        .carry_in  (1'b1),
+        .sum       (setup_sum[term]),
+        .carry_out (unused_carry)
+      );
+    end
+  endgenerate
+
+  // Step: r - t decides the bit, while both trials of the next step form
+  wire [35:0] difference;
+  wire [35:0] next_one;
+  wire [35:0] next_zero;
+  wire  [2:0] unused_carries;
+
+  fit_engine_add #(
+    .WIDTH (36),
+    .BLOCK (6),
+    .FIRST (4)
+  ) u_difference (
+    .x         (remainder),
+    .y         (minus_trial),
+    .carry_in  (1'b0),
+    .sum       (difference),
+    .carry_out (unused_carries[0])
+  );
+
+  fit_engine_add #(
+    .WIDTH (36),
+    .BLOCK (6),
+    .FIRST (4)
+  ) u_next_one (
+    .x         ({minus_trial[34:0], 1'b0}),
+    .y         (minus_three),
+    .carry_in  (1'b0),
+    .sum       (next_one),
+    .carry_out (unused_carries[1])
+  );
+
+  fit_engine_add #(
+    .WIDTH (36),
+    .BLOCK (6),
+    .FIRST (4)
+  ) u_next_zero (
+    .x         ({minus_trial[34:0], 1'b0}),
+    .y         ({18'd0, once}),
+    .carry_in  (1'b0),
+    .sum       (next_zero),
+    .carry_out (unused_carries[2])
+  );
+
+  wire digit = ~difference[35];
 
   always @(posedge clk) begin
     setup <= start;
@@ -159,10 +173,10 @@ module fit_cholesky (
 
   always @(posedge clk) begin
     if (setup) begin
-      remainder   <= first_bit ? first_nine : first_four;
-      minus_trial <= first_bit ? trial_one : trial_zero;
-      minus_three <= three_setup;
-      once        <= wide_normal;
+      remainder   <= first_bit ? setup_sum[0] : setup_sum[1];
+      minus_trial <= first_bit ? setup_sum[2] : setup_sum[3];
+      minus_three <= setup_sum[4];
+      once        <= normal;
       mantissa    <= {14'd1, first_bit};
       step        <= 4'd0;
       running     <= 1'b1;

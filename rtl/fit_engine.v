@@ -142,6 +142,8 @@ module fit_engine #(
   wire signed [15:0] difference_next;
   wire signed [15:0] result;
   wire signed [15:0] result_next;
+  wire        [15:0] loop_operand;
+  wire               lane0_take_loop;
   wire         rsqrt_start;
   wire  [15:0] rsqrt_mantissa;
   wire   [4:0] rsqrt_shift;
@@ -169,6 +171,7 @@ module fit_engine #(
     .factor_wmask       (factor_wmask),
     .factor_rdata       (factor_rdata),
     .lane0_load_a       (lane_load_a[0]),
+    .lane0_take_loop    (lane0_take_loop),
     .lane0_a            (lane_a[0]),
     .lane0_load_b       (lane_load_b[0]),
     .lane0_b            (lane_b[0]),
@@ -188,7 +191,6 @@ module fit_engine #(
     .result_enable      (result_enable),
     .result_shift       (result_shift),
     .difference         (difference),
-    .difference_next    (difference_next),
     .result             (result),
     .result_next        (result_next),
     .rsqrt_start        (rsqrt_start),
@@ -216,6 +218,8 @@ module fit_engine #(
         .clk         (clk_fit),
         .load_a      (lane_load_a[lane]),
         .select_a    (lane_a[lane]),
+        .take_loop   ((lane == 0) ? lane0_take_loop : 1'b0),
+        .loop_operand (loop_operand),
         .load_b      (lane_load_b[lane]),
         .select_b    (lane_b[lane]),
         .mode        (lane_mode[lane]),
@@ -241,7 +245,8 @@ module fit_engine #(
     .difference        (difference),
     .difference_next   (difference_next),
     .result            (result),
-    .result_next       (result_next)
+    .result_next       (result_next),
+    .loop_operand      (loop_operand)
   );
 
   fit_cholesky u_cholesky (

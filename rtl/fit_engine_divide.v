@@ -6,10 +6,14 @@
 module fit_engine_divide (
   input  wire        clk,
   input  wire        start,
-  input  wire [15:0] numerator,
-  input  wire [16:0] denominator,
+  input  wire [14:0] feasible,
+  input  wire [15:0] solution,
   output wire [15:0] quotient
 );
+
+  // alpha = x 2^15 / (x - z), numerator x and denominator x - z
+  wire [15:0] numerator   = {1'b0, feasible};
+  wire [16:0] denominator = {2'b00, feasible} - {solution[15], solution};
 
   reg  [18:0] remainder;
   reg  [16:0] divisor;
@@ -39,7 +43,9 @@ module fit_engine_divide (
                           (digit == 2'd1) ? shifted - once :
                                             shifted;
 
-  // Special results: zero numerator and a numerator not below the divisor
+  // Special results: zero numerator and a numerator not below the divisor.
+  // The 17-bit denominator is at most x exactly when 0 <= z <= x, which is
+  // tested on z itself to keep the subtraction off this path.
   always @(posedge clk) begin
     if (start) begin
       remainder <= {3'd0, numerator};
@@ -47,7 +53,7 @@ module fit_engine_divide (
       digits    <= 16'd0;
       if (numerator == 16'd0) begin
         special <= 2'd1;
-      end else if ({1'b0, numerator} >= denominator) begin
+      end else if (!solution[15] && solution[14:0] <= feasible) begin
         special <= 2'd2;
       end else begin
         special <= 2'd0;

@@ -7,6 +7,8 @@ module fit_mac (
   input  wire               clk,
   input  wire               load_a,
   input  wire        [15:0] select_a,
+  input  wire               take_loop,
+  input  wire        [15:0] loop_operand,
   input  wire               load_b,
   input  wire        [15:0] select_b,
   input  wire         [2:0] mode,
@@ -35,53 +37,14 @@ module fit_mac (
   wire       [31:0] tree_sum;
   wire       [31:0] tree_carry;
 
-  // Carry-select sum with carry in, blocks of eight bits
-  function [39:0] select_add;
-    input [39:0] x;
-    input [39:0] y;
-    input        carry;
-    reg   [39:0] sum_zero;
-    reg   [39:0] sum_one;
-    reg    [8:0] block_zero;
-    reg    [8:0] block_one;
-    reg    [4:0] generate_carry;
-    reg    [4:0] pass_carry;
-    reg    [4:0] carry_in;
-    integer      block;
-    integer      span;
-    begin
-      for (block = 0; block < 5; block = block + 1) begin
-        block_zero               = {1'b0, x[8 * block +: 8]} + {1'b0, y[8 * block +: 8]};
-        block_one                = {1'b0, x[8 * block +: 8]} + {1'b0, y[8 * block +: 8]} + 9'd1;
-        sum_zero[8 * block +: 8] = block_zero[7:0];
-        sum_one[8 * block +: 8]  = block_one[7:0];
-        generate_carry[block]    = block_zero[8];
-        pass_carry[block]        = block_one[8];
-      end
-      generate_carry[0] = carry ? pass_carry[0] : generate_carry[0];
-
-      // Carry out of blocks 0 to k
-      for (span = 1; span < 5; span = span * 2) begin
-        for (block = 4; block >= span; block = block - 1) begin
-          generate_carry[block] = generate_carry[block] | (pass_carry[block] & generate_carry[block - span]);
-          pass_carry[block]     = pass_carry[block] & pass_carry[block - span];
-        end
-      end
-
-      carry_in = {generate_carry[3:0], carry};
-      for (block = 0; block < 5; block = block + 1) begin
-        select_add[8 * block +: 8] = carry_in[block] ? sum_one[8 * block +: 8] : sum_zero[8 * block +: 8];
-      end
-    end
-  endfunction
-
   // ==========================================================================
   // Operand stage
   // ==========================================================================
 
+  // The substitution loop's operand comes straight from its stage
   always @(posedge clk) begin
     if (load_a) begin
-      operand_a <= select_a;
+      operand_a <= take_loop ? loop_operand : select_a;
     end
     if (load_b) begin
       operand_b <= select_b;
@@ -120,14 +83,28 @@ module fit_mac (
     init_held <= init;
   end
 
-  wire        subtract = (mode_second == MODE_INIT_SUB) || (mode_second == MODE_SUB);
-  wire [39:0] base     = (mode_second == MODE_SUB) ? accumulator : init_held;
+  wire        subtract     = (mode_second == MODE_INIT_SUB) || (mode_second == MODE_SUB);
+  wire [39:0] base         = (mode_second == MODE_SUB) ? accumulator : init_held;
   wire [39:0] product_wide = (mode_second == MODE_INIT_ONLY) ? 40'd0 : {{8{product[31]}}, product};
-  wire [39:0] addend   = subtract ? ~product_wide : product_wide;
+  wire [39:0] addend       = subtract ? ~product_wide : product_wide;
+  wire [39:0] total;
+  wire        total_carry;
+
+  fit_engine_add #(
+    .WIDTH (40),
+    .BLOCK (8),
+    .FIRST (4)
+  ) u_add (
+    .x         (base),
+    .y         (addend),
+    .carry_in  (subtract),
+    .sum       (total),
+    .carry_out (total_carry)
+  );
 
   always @(posedge clk) begin
     if (mode_second != MODE_NONE) begin
-      accumulator <= select_add(base, addend, subtract);
+      accumulator <= total;
     end
   end
 
