@@ -1117,8 +1117,8 @@ module fit_active_set (
 
   wire [15:0] step_value = {1'b0, step_size};
 
-  // Operand selects into the lanes' operand registers
-  // The loop's own sources reach the operand register past this select
+  // Operand selects into the lanes' operand registers. The loop's own
+  // sources reach lane 0's operand register past this select.
   wire [16 * 7 - 1:0] lane0_a_sources = {16'd0, step_value, forward_value, forward_hold,
                                          16'd0, result, template_rdata[15:0]};
   wire [16 * 6 - 1:0] lane0_b_sources = {delta0, rsqrt_mantissa, result, mantissa_value,
@@ -1232,7 +1232,6 @@ module fit_active_set (
       end
     end
   end
-
 
   // ==========================================================================
   // Gradient pipeline and column choice

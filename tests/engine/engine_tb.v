@@ -246,6 +246,46 @@ module engine_tb;
   end
 
   // ==========================================================================
+  // Substitution loop: one solved element every six cycles
+  // ==========================================================================
+
+  // A solved element enters lane 0's operand register in its result stage,
+  // and in a phase of six-cycle rows the next one follows six cycles later
+  integer ticks;
+  integer solved_tick;
+  integer solved_count;
+  integer loop_rows;
+  reg     solved_check;
+  initial begin
+    ticks        = 0;
+    solved_tick  = -100;
+    solved_count = 0;
+    loop_rows    = 0;
+    solved_check = 1'b0;
+  end
+  always @(posedge clk) begin
+    ticks = ticks + 1;
+    if (solved_check && dut.g_lane[0].u_mac.operand_a !== dut.u_solve.result) begin
+      errors = errors + 1;
+      $display("solved element %0d missed lane 0's operand register", dut.u_solve.result);
+    end
+    solved_check = 1'b0;
+    if (rst_n && dut.u_active_set.lane0_take_loop && dut.result_enable) begin
+      if (dut.u_active_set.period == 4'd6 && dut.u_active_set.count > solved_count &&
+          ticks - solved_tick < 12) begin
+        loop_rows = loop_rows + 1;
+        if (ticks - solved_tick != 6) begin
+          errors = errors + 1;
+          $display("solved elements %0d cycles apart", ticks - solved_tick);
+        end
+      end
+      solved_tick  = ticks;
+      solved_count = dut.u_active_set.count;
+      solved_check = 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Trace of one fit
   // ==========================================================================
 
@@ -357,8 +397,8 @@ module engine_tb;
       end
     end
 
-    $display("windows %0d, results %0d, amplitude errors %0d, cycle errors %0d, longest fit %0d, cycles %0d, correlation %0d",
-             windows, received, errors, cycle_errors, longest, cycle, correlation);
+    $display("windows %0d, results %0d, amplitude errors %0d, cycle errors %0d, longest fit %0d, cycles %0d, correlation %0d, six-cycle rows %0d",
+             windows, received, errors, cycle_errors, longest, cycle, correlation, loop_rows);
     if (received == windows && errors == 0 && cycle_errors == 0) begin
       $display("ENGINE PASS");
     end else begin
