@@ -1,6 +1,6 @@
 // ============================================================================
 // fit_cholesky.v
-// Pivot clamp and radix-4 reciprocal square root
+// Pivot clamp and radix-2 reciprocal square root
 // ============================================================================
 
 module fit_cholesky (
@@ -13,23 +13,18 @@ module fit_cholesky (
 
   reg        [17:0] normal;
   reg         [3:0] exponent;
-  reg        [37:0] remainder;
-  reg        [37:0] base_once;
-  reg        [37:0] base_thrice;
-  reg        [20:0] carried;
-  reg        [22:0] carried_thrice;
-  reg        [18:0] minus_once;
-  reg        [20:0] minus_thrice;
-  reg        [22:0] minus_ninefold;
-  reg         [2:0] step;
+  reg        [35:0] remainder;
+  reg        [35:0] minus_trial;
+  reg        [35:0] minus_three;
+  reg        [17:0] once;
+  reg         [3:0] step;
   reg               running;
   reg               setup;
 
-  wire        [31:0] clamped;
-  wire         [4:0] leading;
-  wire         [3:0] even_shift;
-  wire        [63:0] scaled;
-  wire         [3:0] bit_position;
+  wire       [31:0] clamped;
+  wire        [4:0] leading;
+  wire        [3:0] even_shift;
+  wire       [63:0] scaled;
 
   // Clamp to [2^12, 2^32 - 1]
   assign clamped = pivot[39]               ? 32'h0000_1000 :
@@ -64,122 +59,106 @@ module fit_cholesky (
   assign even_shift = leading_pair(leading);
   assign scaled     = {32'd0, clamped} << {even_shift, 1'b0};
 
-  // Trials R - d W - d^2 N for the digits 1, 2 and 3. W is kept as the base
-  // 4 W' of the step before plus 8 d' N, where d' is the digit of the step
-  // before, so the digit of this step only selects and never feeds an adder.
-  // The bases and the multiples of N are stored negated, modulo 2^38, and
-  // d' N is registered as the carried term.
-  wire [37:0] once    = {{19{minus_once[18]}}, minus_once};
-  wire [37:0] thrice  = {{17{minus_thrice[20]}}, minus_thrice};
-  wire [37:0] nine    = {{15{minus_ninefold[22]}}, minus_ninefold};
+  // ==========================================================================
+  // Recurrence
+  // ==========================================================================
 
-  function [37:0] add_sum;
-    input [37:0] x;
-    input [37:0] y;
-    input [37:0] z;
-    begin
-      add_sum = x ^ y ^ z;
+  // M is found from bit 13 down, with bit 14 always one. Before the step of
+  // bit k the remainder is r = (2^46 - M'^2 N) / 4^k and the trial is
+  // t = (4 m + 1) N, with m the bits found so far. A bit is one when r >= t,
+  // and then r becomes r - t. After the step, r is scaled by 4 and t becomes
+  // 2t + 3N for a one and 2t - N for a zero. Both trials of the next step
+  // are formed while the bit is decided, so the bit only selects results.
+  // The trial is kept negated.
+  wire [35:0] wide_normal = {18'd0, normal};
+
+  // Bit 13 is one exactly when 9N is at most 2^20. The setup sums are, in
+  // order, 2^22 - 36N, 2^22 - 16N, -13N, -9N and -3N, each of three terms
+  // and a carry in.
+  wire        first_bit = (normal <= 18'd116508);
+  wire [35:0] setup_term [0:14];
+  wire [35:0] setup_sum  [0:4];
+
+  assign setup_term[0]  = 36'h0_0040_0001;
+  assign setup_term[1]  = ~(wide_normal << 5);
+  assign setup_term[2]  = ~(wide_normal << 2);
+  assign setup_term[3]  = 36'h0_0040_0000;
+  assign setup_term[4]  = ~(wide_normal << 4);
+  assign setup_term[5]  = 36'd0;
+  assign setup_term[6]  = ~(wide_normal << 4);
+  assign setup_term[7]  = wide_normal << 1;
+  assign setup_term[8]  = wide_normal;
+  assign setup_term[9]  = ~(wide_normal << 3);
+  assign setup_term[10] = ~wide_normal;
+  assign setup_term[11] = 36'd1;
+  assign setup_term[12] = ~(wide_normal << 1);
+  assign setup_term[13] = ~wide_normal;
+  assign setup_term[14] = 36'd1;
+
+  genvar term;
+  generate
+    for (term = 0; term < 5; term = term + 1) begin : g_setup
+      wire unused_carry;
+
+      fit_engine_add #(
+        .WIDTH (36),
+        .BLOCK (6),
+        .FIRST (4)
+      ) u_add (
+        .x         (setup_term[3 * term] ^ setup_term[3 * term + 1] ^ setup_term[3 * term + 2]),
+        .y         (((setup_term[3 * term] & setup_term[3 * term + 1]) |
+                     (setup_term[3 * term] & setup_term[3 * term + 2]) |
+                     (setup_term[3 * term + 1] & setup_term[3 * term + 2])) << 1),
+        .carry_in  (1'b1),
+        .sum       (setup_sum[term]),
+        .carry_out (unused_carry)
+      );
     end
-  endfunction
+  endgenerate
 
-  function [37:0] add_carry;
-    input [37:0] x;
-    input [37:0] y;
-    input [37:0] z;
-    begin
-      add_carry = ((x & y) | (x & z) | (y & z)) << 1;
-    end
-  endfunction
+  // Step: r - t decides the bit, while both trials of the next step form
+  wire [35:0] difference;
+  wire [35:0] next_one;
+  wire [35:0] next_zero;
+  wire  [2:0] unused_carries;
 
-  // Carry-select sum in blocks of six bits, with the carries into the blocks
-  // from a prefix tree over the block carries. A single wide adder is mapped
-  // to a ripple chain by area recovery, which misses the cycle here.
-  function [37:0] select_add;
-    input [37:0] x;
-    input [37:0] y;
-    reg   [41:0] wide_x;
-    reg   [41:0] wide_y;
-    reg   [41:0] sum_zero;
-    reg   [41:0] sum_one;
-    reg    [6:0] block_zero;
-    reg    [6:0] block_one;
-    reg    [6:0] generate_carry;
-    reg    [6:0] pass_carry;
-    reg    [6:0] carry_in;
-    integer      block;
-    integer      span;
-    begin
-      wide_x = {4'd0, x};
-      wide_y = {4'd0, y};
-      for (block = 0; block < 7; block = block + 1) begin
-        block_zero                = {1'b0, wide_x[6 * block +: 6]} + {1'b0, wide_y[6 * block +: 6]};
-        block_one                 = {1'b0, wide_x[6 * block +: 6]} + {1'b0, wide_y[6 * block +: 6]} + 7'd1;
-        sum_zero[6 * block +: 6]  = block_zero[5:0];
-        sum_one[6 * block +: 6]   = block_one[5:0];
-        generate_carry[block]     = block_zero[6];
-        pass_carry[block]         = block_one[6];
-      end
+  fit_engine_add #(
+    .WIDTH (36),
+    .BLOCK (6),
+    .FIRST (4)
+  ) u_difference (
+    .x         (remainder),
+    .y         (minus_trial),
+    .carry_in  (1'b0),
+    .sum       (difference),
+    .carry_out (unused_carries[0])
+  );
 
-      // Carry out of blocks 0 to k, for k = 0 to 6
-      for (span = 1; span < 7; span = span * 2) begin
-        for (block = 6; block >= span; block = block - 1) begin
-          generate_carry[block] = generate_carry[block] | (pass_carry[block] & generate_carry[block - span]);
-          pass_carry[block]     = pass_carry[block] & pass_carry[block - span];
-        end
-      end
+  fit_engine_add #(
+    .WIDTH (36),
+    .BLOCK (6),
+    .FIRST (4)
+  ) u_next_one (
+    .x         ({minus_trial[34:0], 1'b0}),
+    .y         (minus_three),
+    .carry_in  (1'b0),
+    .sum       (next_one),
+    .carry_out (unused_carries[1])
+  );
 
-      carry_in = {generate_carry[5:0], 1'b0};
-      for (block = 0; block < 7; block = block + 1) begin
-        wide_x[6 * block +: 6] = carry_in[block] ? sum_one[6 * block +: 6] : sum_zero[6 * block +: 6];
-      end
-      select_add = wide_x[37:0];
-    end
-  endfunction
+  fit_engine_add #(
+    .WIDTH (36),
+    .BLOCK (6),
+    .FIRST (4)
+  ) u_next_zero (
+    .x         ({minus_trial[34:0], 1'b0}),
+    .y         ({18'd0, once}),
+    .carry_in  (1'b0),
+    .sum       (next_zero),
+    .carry_out (unused_carries[2])
+  );
 
-  function [37:0] trial;
-    input [37:0] x;
-    input [37:0] y;
-    input [37:0] z;
-    input [37:0] w;
-    reg   [37:0] first_sum;
-    reg   [37:0] first_carry;
-    begin
-      first_sum   = add_sum(x, y, z);
-      first_carry = add_carry(x, y, z);
-      trial       = select_add(add_sum(first_sum, first_carry, w), add_carry(first_sum, first_carry, w));
-    end
-  endfunction
-
-  wire [37:0] carried_once   = {{17{carried[20]}}, carried};
-  wire [37:0] carried_three  = {{15{carried_thrice[22]}}, carried_thrice};
-
-  wire [37:0] trial_one   = trial(remainder, base_once, {carried_once[34:0], 3'd0}, once);
-  wire [37:0] trial_two   = trial(remainder, {base_once[36:0], 1'b0}, {carried_once[33:0], 4'd0}, {once[35:0], 2'd0});
-  wire [37:0] trial_three = trial(remainder, base_thrice, {carried_three[34:0], 3'd0}, nine);
-
-  wire  [1:0] digit = ~trial_three[37] ? 2'd3 :
-                      ~trial_two[37]   ? 2'd2 :
-                      ~trial_one[37]   ? 2'd1 :
-                                         2'd0;
-
-  wire [37:0] remainder_next = (digit == 2'd3) ? trial_three :
-                               (digit == 2'd2) ? trial_two :
-                               (digit == 2'd1) ? trial_one :
-                                                 remainder;
-
-  wire [20:0] carried_next        = (digit == 2'd3) ? thrice[20:0] :
-                                    (digit == 2'd2) ? {once[19:0], 1'b0} :
-                                    (digit == 2'd1) ? once[20:0] :
-                                                      21'd0;
-  wire [22:0] carried_thrice_next = (digit == 2'd3) ? nine[22:0] :
-                                    (digit == 2'd2) ? {thrice[21:0], 1'b0} :
-                                    (digit == 2'd1) ? thrice[22:0] :
-                                                      23'd0;
-
-  wire [37:0] base_once_next   = base_once + {carried_once[34:0], 3'd0};
-  wire [37:0] base_thrice_next = base_thrice + {carried_three[34:0], 3'd0};
-
-  assign bit_position = 4'd12 - {step[2:0], 1'b0};
+  wire digit = ~difference[35];
 
   always @(posedge clk) begin
     setup <= start;
@@ -192,30 +171,21 @@ module fit_cholesky (
     end
   end
 
-  // Bit 14 of the mantissa is always one, so the recurrence starts at bit 12
-  // with W = 8 N, given as a zero base and a carried term of one N.
   always @(posedge clk) begin
     if (setup) begin
-      remainder      <= 38'd4194304 - {16'd0, normal, 4'd0};
-      base_once      <= 38'd0;
-      base_thrice    <= 38'd0;
-      carried        <= {2'b11, 19'd0 - {1'b0, normal}};
-      carried_thrice <= {2'b11, 21'd0 - ({3'd0, normal} + {2'd0, normal, 1'b0})};
-      minus_once     <= 19'd0 - {1'b0, normal};
-      minus_thrice   <= 21'd0 - ({3'd0, normal} + {2'd0, normal, 1'b0});
-      minus_ninefold <= 23'd0 - ({5'd0, normal} + {2'd0, normal, 3'd0});
-      mantissa       <= 16'h4000;
-      step           <= 3'd0;
-      running        <= 1'b1;
+      remainder   <= first_bit ? setup_sum[0] : setup_sum[1];
+      minus_trial <= first_bit ? setup_sum[2] : setup_sum[3];
+      minus_three <= setup_sum[4];
+      once        <= normal;
+      mantissa    <= {14'd1, first_bit};
+      step        <= 4'd0;
+      running     <= 1'b1;
     end else if (running) begin
-      remainder      <= {remainder_next[33:0], 4'd0};
-      base_once      <= {base_once_next[35:0], 2'd0};
-      base_thrice    <= {base_thrice_next[35:0], 2'd0};
-      carried        <= carried_next;
-      carried_thrice <= carried_thrice_next;
-      mantissa       <= mantissa | ({14'd0, digit} << bit_position);
-      step           <= step + 3'd1;
-      if (step == 3'd6) begin
+      remainder   <= digit ? {difference[33:0], 2'd0} : {remainder[33:0], 2'd0};
+      minus_trial <= digit ? next_one : next_zero;
+      mantissa    <= {mantissa[14:0], digit};
+      step        <= step + 4'd1;
+      if (step == 4'd12) begin
         running <= 1'b0;
       end
     end else begin
