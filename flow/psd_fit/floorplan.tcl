@@ -42,34 +42,23 @@ repair_tie_fanout -separation 0 $cell_library/sg13g2_tiehi/L_HI
 # ----------------------------------------------------------------------------
 
 # Cell area by unit, with every flop counted at its scan twin's size
+source $flow_dir/psd_fit/cell_area.tcl
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
-set scan_flop  [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
-set unit_area  [dict create]
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match sg13g2_dfrbpq_* [$master getName]]} {
-    set master $scan_flop
-  }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-    dict incr unit_area [lindex [split [$inst getName] /] 0] [expr {round($area)}]
-  }
-}
+set areas      [partition_areas $block]
+set cell_area  [dict get $areas cells]
+set macro_area [dict get $areas srams]
+set unit_area  [dict get $areas units]
 
-# The outline was frozen with the RTL, at 52% starting utilization of the
-# synthesized netlist then, and the top steps its partitions by it. The
-# width is one channel (36 um) short of a whole number of TopMetal1 strap
-# periods (72 um), and the height a whole number of 15.12 um steps, where
-# rows (3.78 um) and reserved Metal5 tracks (1.68 um) meet. A netlist that
-# outgrows it shows as a higher starting utilization, not a larger die.
-set die_width    1044.00
-set die_height   1769.04
+# The outline is fixed at RTL freeze from 52% starting utilization of the
+# netlist then (flow/psd_fit/outline_rule.tcl), and the top steps its partitions
+# by it. The width is one channel (36 um) short of a whole number of
+# TopMetal1 strap periods (72 um), and the height a whole number of
+# 15.12 um steps, where rows (3.78 um) and reserved Metal5 tracks (1.68 um)
+# meet. A netlist that outgrows it shows as a higher starting utilization,
+# not a larger die.
+set die_width    1116.00
+set die_height   1980.72
 set row_height   3.78
 set channel      36.0
 set core_margin  [expr {2 * $row_height}]
@@ -124,20 +113,43 @@ proc rows_up {y} {
 
 # Bands from south to north: ingest, window (MX), queue, window (R0),
 # template (MX), engine, factor (R0) at the top of the core. Each SRAM has a
-# 20 um halo, and its pins face the band that reads it. The queue band is
-# sized for the queue at the placement density, and the ingest band for
-# the ingest at 50%, because global placement gives the ingest no other room.
-set halo          20.0
-set density       0.60
-set ingest_height [expr {[dict get $unit_area u_ingest] / 0.50 / $die_width}]
-set queue_height  [expr {[dict get $unit_area u_queue] / $density / $die_width}]
-set sram_height   [expr {[[[lindex $window 0] getMaster] getHeight] / double($dbu)}]
-set factor_height [expr {[[$factor getMaster] getHeight] / double($dbu)}]
+# 20 um halo, and its pins face the band that reads it. The ingest band is
+# sized for the ingest at 50%, because the partition's own cells, the
+# crossing hold cells and the port buffers of the ADC bus join it. The queue
+# band is sized for the queue at the placement density over the full
+# width, so that the queue sits between the pins of both window SRAMs. The
+# column east of the window SRAMs holds the control port, whose bus to the
+# ingest then runs down beside the stack. The engine and the output stage
+# take the rest, from the template SRAM to the factor SRAM, with the column
+# east of the template.
+set halo           20.0
+set density        0.60
+set ingest_density 0.50
+set sram_height    [expr {[[[lindex $window 0] getMaster] getHeight] / double($dbu)}]
+set window_width   [expr {[[[lindex $window 0] getMaster] getWidth] / double($dbu)}]
+set factor_height  [expr {[[$factor getMaster] getHeight] / double($dbu)}]
+set ingest_height  [expr {[dict get $unit_area u_ingest] / $ingest_density / $die_width}]
+set queue_height   [expr {[dict get $unit_area u_queue] / $density / $die_width}]
+set column_area    [expr {($die_width - $window_width - $halo) * (2 * $sram_height + 4 * $halo)}]
 
 set window_low_y  [rows_up [expr {$core_margin + $ingest_height + $halo}]]
 set window_high_y [rows_up [expr {$window_low_y + $sram_height + 2 * $halo + $queue_height}]]
 set template_y    [rows_up [expr {$window_high_y + $sram_height + $halo}]]
 set factor_y      [expr {$die_height - $core_margin - $factor_height}]
+
+# Engine band density at the start, over the rows from the upper window
+# SRAM's halo to the core's top less the template and factor keep-outs
+set template_width [expr {[[$template getMaster] getWidth] / double($dbu)}]
+set factor_width   [expr {[[$factor getMaster] getWidth] / double($dbu)}]
+set engine_rows    [expr {$die_width * ($die_height - $core_margin - $window_high_y - $sram_height - $halo)}]
+set engine_free    [expr {$engine_rows - ($template_width + $halo) * ($sram_height + 2 * $halo) \
+                                       - ($factor_width + $halo) * ($factor_height + $halo)}]
+set engine_cells   [expr {[dict get $unit_area u_engine] + [dict get $unit_area u_output]}]
+puts [format "bands: ingest %.1f um, queue %.1f um, control port %.1f%% of the window column" \
+  [expr {$window_low_y - $halo - $core_margin}] [expr {$window_high_y - $window_low_y - $sram_height - 2 * $halo}] \
+  [expr {100.0 * [dict get $unit_area u_ctrl] / $column_area}]]
+puts [format "bands: engine %.0f um2 free for %.0f um2 of cells, %.1f%%" \
+  $engine_free $engine_cells [expr {100.0 * $engine_cells / $engine_free}]]
 
 place_macro -macro_name [[lindex $window 0] getName] -location [list 0 $window_low_y]  -orientation MX -exact
 place_macro -macro_name [[lindex $window 1] getName] -location [list 0 $window_high_y] -orientation R0 -exact

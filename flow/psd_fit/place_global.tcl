@@ -34,14 +34,14 @@ source $::env(RULES_DIR)/padding.tcl
 # ----------------------------------------------------------------------------
 
 # Nothing crosses an SRAM from south to north, so global placement fences
-# the units into the bands that the floorplan made for them. The engine and
-# the output stage go above the window SRAMs, the queue and the control
-# port between and beside them, and the ingest takes what is left, the band
-# along the south edge. The placer honours a fence only as a power domain's
-# group of a single box. It also counts every fixed instance of the die
-# against each fence, which rules out a fence as small as the ingest band.
-# The fences go before repair, so that repair and clock buffers land next
-# to their nets.
+# the engine and the output stage into the rows above the upper window
+# SRAM. The queue, the control port and the ingest are left free below
+# it, in the bands and the column east of the window SRAMs that the
+# floorplan sized for them. The placer honours a fence only as a power
+# domain's group of a single box, and it counts every fixed instance of
+# the die against each fence, which rules out a fence as small as the
+# queue's band. The fence goes before repair, so that repair and clock
+# buffers land next to their nets.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set halo   [expr {round(20.0 * $dbu)}]
@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 lassign [lmap entry [lsort -integer -index 0 $window] {lindex $entry 1}] window_south window_north
 
 # Crossing copies
-set fence_of [dict create u_engine engine u_output engine u_ctrl queue u_queue queue]
+set fence_of [dict create u_engine engine u_output engine]
 set home     [dict create]
 set top_cells [lmap inst [$block getInsts] {
   if {[string first / [$inst getName]] >= 0 || [[$inst getMaster] isBlock]} continue
@@ -103,20 +103,10 @@ while {$changed} {
   }
 }
 
-# The control port drives the ingest's pedestal and threshold bus, 384
-# nets. Placed among the engine, it came to rest over the window SRAMs, and
-# the bus and its repeaters ran straight across them and filled the channel
-# between them. It shares the queue's fence beside the window SRAMs, so
-# that the bus drops down the free east side of the stack. With the fixed
-# instances counted, the queue and the control port filled 117% of that
-# fence, so it reaches ten rows into the engine band.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set queue_top  [expr {[$window_north yMax] + $halo + 10 * $row_height}]
+set queue_top [expr {[$window_north yMax] + $halo}]
 set fences [list \
   engine [list u_engine u_output] \
-    [list [$core xMin] $queue_top [$core xMax] [$core yMax]] \
-  queue  [list u_queue u_ctrl] \
-    [list [$core xMin] [expr {[$window_south yMin] - $halo}] [$core xMax] $queue_top]]
+    [list [$core xMin] $queue_top [$core xMax] [$core yMax]]]
 foreach {name units box} $fences {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
