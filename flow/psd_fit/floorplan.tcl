@@ -57,8 +57,8 @@ set unit_area  [dict get $areas units]
 # 15.12 um steps, where rows (3.78 um) and reserved Metal5 tracks (1.68 um)
 # meet. A netlist that outgrows it shows as a higher starting utilization,
 # not a larger die.
-set die_width    1116.00
-set die_height   1980.72
+set die_width    1188.00
+set die_height   1965.60
 set row_height   3.78
 set channel      36.0
 set core_margin  [expr {2 * $row_height}]
@@ -115,13 +115,14 @@ proc rows_up {y} {
 # template (MX), engine, factor (R0) at the top of the core. Each SRAM has a
 # 20 um halo, and its pins face the band that reads it. The ingest band is
 # sized for the ingest at 50%, because the partition's own cells, the
-# crossing hold cells and the port buffers of the ADC bus join it. The queue
-# band is sized for the queue at the placement density over the full
-# width, so that the queue sits between the pins of both window SRAMs. The
-# column east of the window SRAMs holds the control port, whose bus to the
-# ingest then runs down beside the stack. The engine and the output stage
-# take the rest, from the template SRAM to the factor SRAM, with the column
-# east of the template.
+# crossing hold cells and the port buffers of the ADC bus join it. The
+# queue and the control port share the band between the window SRAMs and
+# the column east of them at the placement density, so the band is only
+# as high as the column leaves short, but never less than 40 um, which
+# the two rows of SRAM pins that face into it need. The control port's bus
+# to the ingest then runs down beside the stack. The engine and the output
+# stage take the rest, from the upper window SRAM to the factor SRAM, with
+# the column east of the template.
 set halo           20.0
 set density        0.60
 set ingest_density 0.50
@@ -129,8 +130,9 @@ set sram_height    [expr {[[[lindex $window 0] getMaster] getHeight] / double($d
 set window_width   [expr {[[[lindex $window 0] getMaster] getWidth] / double($dbu)}]
 set factor_height  [expr {[[$factor getMaster] getHeight] / double($dbu)}]
 set ingest_height  [expr {[dict get $unit_area u_ingest] / $ingest_density / $die_width}]
-set queue_height   [expr {[dict get $unit_area u_queue] / $density / $die_width}]
 set column_area    [expr {($die_width - $window_width - $halo) * (2 * $sram_height + 4 * $halo)}]
+set queue_need     [expr {([dict get $unit_area u_queue] + [dict get $unit_area u_ctrl]) / $density}]
+set queue_height   [expr {max(40.0, ($queue_need - $column_area) / $die_width)}]
 
 set window_low_y  [rows_up [expr {$core_margin + $ingest_height + $halo}]]
 set window_high_y [rows_up [expr {$window_low_y + $sram_height + 2 * $halo + $queue_height}]]
@@ -145,9 +147,8 @@ set engine_rows    [expr {$die_width * ($die_height - $core_margin - $window_hig
 set engine_free    [expr {$engine_rows - ($template_width + $halo) * ($sram_height + 2 * $halo) \
                                        - ($factor_width + $halo) * ($factor_height + $halo)}]
 set engine_cells   [expr {[dict get $unit_area u_engine] + [dict get $unit_area u_output]}]
-puts [format "bands: ingest %.1f um, queue %.1f um, control port %.1f%% of the window column" \
-  [expr {$window_low_y - $halo - $core_margin}] [expr {$window_high_y - $window_low_y - $sram_height - 2 * $halo}] \
-  [expr {100.0 * [dict get $unit_area u_ctrl] / $column_area}]]
+puts [format "bands: ingest %.1f um, queue %.1f um" \
+  [expr {$window_low_y - $halo - $core_margin}] [expr {$window_high_y - $window_low_y - $sram_height - 2 * $halo}]]
 puts [format "bands: engine %.0f um2 free for %.0f um2 of cells, %.1f%%" \
   $engine_free $engine_cells [expr {100.0 * $engine_cells / $engine_free}]]
 
@@ -162,15 +163,31 @@ foreach inst [concat $window $template $factor] {
 }
 
 # The keep-out holds for global placement too, which does not read the cut
-# rows, so each SRAM and its halo is also a hard placement blockage.
+# rows, so the halo around each SRAM is also a hard placement blockage.
+# The blockages cover the halo ring alone: the placer counts an SRAM and a
+# blockage over it twice against a fence, which left the queue's fence no
+# room at all.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 foreach inst [concat $window $template $factor] {
-  set box [$inst getBBox]
-  create_blockage -region [list \
-    [expr {max([$box xMin] / double($dbu) - $halo, 0.0)}] \
-    [expr {max([$box yMin] / double($dbu) - $halo, 0.0)}] \
-    [expr {min([$box xMax] / double($dbu) + $halo, $die_width)}] \
-    [expr {min([$box yMax] / double($dbu) + $halo, $die_height)}]]
+  set box  [$inst getBBox]
+  set west [expr {[$box xMin] / double($dbu)}]
+  set east [expr {[$box xMax] / double($dbu)}]
+  set south [expr {[$box yMin] / double($dbu)}]
+  set north [expr {[$box yMax] / double($dbu)}]
+  set outer_west  [expr {max($west - $halo, 0.0)}]
+  set outer_east  [expr {min($east + $halo, $die_width)}]
+  set outer_south [expr {max($south - $halo, 0.0)}]
+  set outer_north [expr {min($north + $halo, $die_height)}]
+  foreach ring [list \
+    [list $outer_west $outer_south $outer_east $south] \
+    [list $outer_west $north $outer_east $outer_north] \
+    [list $outer_west $south $west $north] \
+    [list $east $south $outer_east $north]] {
+    lassign $ring x0 y0 x1 y1
+    if {$x1 - $x0 > 0.01 && $y1 - $y0 > 0.01} {
+      create_blockage -region $ring
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -54,9 +54,49 @@ foreach inst [$block getInsts] {
 }
 lassign [lmap entry [lsort -integer -index 0 $window] {lindex $entry 1}] window_south window_north
 
+# Port registers of the north ports: flops whose data input is a port's
+# net, and flops that drive an output port directly or through one
+# inverter.
+proc port_registers {block} {
+  set registers [list]
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ne "SIGNAL" || [string match adc_* [$port getName]] ||
+        [string match scan_* [$port getName]]} continue
+    set nets [list [$port getNet]]
+    if {[$port getIoType] eq "OUTPUT"} {
+      set driver [[$port getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+        lappend nets [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name [[$iterm getMTerm] getName]
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+        if {($name eq "D" && [$port getIoType] eq "INPUT") || ($name eq "Q" && [$port getIoType] eq "OUTPUT")} {
+          lappend registers $inst
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
+    set factor_box [$inst getBBox]
+  }
+}
+set gap_south [expr {[$factor_box yMin] - $halo}]
+set port_cells [port_registers $block]
+set home [dict create]
+foreach inst $port_cells {
+  dict set home $inst none
+}
+
 # Crossing copies
-set fence_of [dict create u_engine engine u_output engine]
-set home     [dict create]
+set fence_of [dict create u_engine engine u_output engine u_ctrl queue u_queue queue]
 set top_cells [lmap inst [$block getInsts] {
   if {[string first / [$inst getName]] >= 0 || [[$inst getMaster] isBlock]} continue
   set inst
@@ -106,7 +146,9 @@ while {$changed} {
 set queue_top [expr {[$window_north yMax] + $halo}]
 set fences [list \
   engine [list u_engine u_output] \
-    [list [$core xMin] $queue_top [$core xMax] [$core yMax]]]
+    [list [$core xMin] $queue_top [$core xMax] $gap_south] \
+  queue  [list u_queue u_ctrl] \
+    [list [$core xMin] [expr {[$window_south yMin] - $halo}] [$core xMax] $queue_top]]
 foreach {name units box} $fences {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
@@ -114,8 +156,7 @@ foreach {name units box} $fences {
   set fence [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
-    if {[lindex [split [$inst getName] /] 0] in $units ||
-        ([dict exists $home $inst] && [dict get $home $inst] eq $name)} {
+    if {[dict exists $home $inst] ? [dict get $home $inst] eq $name : [lindex [split [$inst getName] /] 0] in $units} {
       $fence addInst $inst
     }
   }
@@ -322,6 +363,48 @@ report_worst_slack -min -digits 3
 source $flow_dir/psd_fit/north_pins.tcl
 place_north_pins $factor
 
+# The port registers stand in the gap beside the factor SRAM, in rows
+# from the north edge, ordered by their pins from west to east, so that a
+# port path crosses only the gap and the long runs into the bands get a
+# whole cycle of their own. They stay fixed through the last global
+# placement, which the engine's fence keeps out of the gap.
+proc pin_x {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    set nets [list $net]
+    foreach sink [$net getITerms] {
+      if {[string match sg13g2_inv_* [[[$sink getInst] getMaster] getName]]} {
+        lappend nets [[[$sink getInst] findITerm Y] getNet]
+      }
+    }
+    foreach candidate $nets {
+      foreach port [$candidate getBTerms] {
+        return [lindex [$port getFirstPinLocation] 1]
+      }
+    }
+  }
+  error "port register [$inst getName] reaches no port"
+}
+
+set port_order  [lsort -integer -index 0 [lmap inst $port_cells {list [pin_x $inst] $inst}]]
+set row_step    [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+set gap_west    [expr {[$factor_box xMax] + $halo}]
+set row_count   [expr {([$core yMax] - $gap_south) / $row_step}]
+set column_count [expr {int(ceil([llength $port_order] / double($row_count)))}]
+set column_step [expr {([$core xMax] - $gap_west) / $column_count / $site_width * $site_width}]
+set index 0
+foreach entry $port_order {
+  set inst   [lindex $entry 1]
+  set column [expr {$index / $row_count}]
+  set row    [expr {$index % $row_count}]
+  $inst setLocation [expr {$gap_west + $column * $column_step}] [expr {[$core yMax] - ($row + 1) * $row_step}]
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts "port registers: [llength $port_cells] in $column_count columns of the pin gap"
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -330,6 +413,9 @@ place_north_pins $factor
 # placer pushed them out of the engine's, so its repair stays virtual here.
 buffer_ports -inputs -outputs
 global_placement -density $density -routability_driven -timing_driven -keep_resize_below_overflow 0
+foreach inst $port_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # Fence off
 foreach domain [$block getPowerDomains] {

@@ -22,13 +22,15 @@ proc bin_overlap {xlo ylo xhi yhi column row} {
   return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
 }
 
-# Row area of each bin, which the floorplan already cut around the SRAMs
+# Row area of each bin, which the floorplan already cut around the SRAMs.
+# A row counts in the bin of its centre, as a cell does.
 array set free {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   for {set column [expr {[$box xMin] / $bin}]} {$column * $bin < [$box xMax]} {incr column} {
-    set index [expr {[$box yMin] / $bin}]
-    set area [bin_overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] $column $index]
+    set index [expr {(([$box yMin] + [$box yMax]) / 2) / $bin}]
+    set area [bin_overlap [$box xMin] [expr {$index * $bin}] [$box xMax] [expr {($index + 1) * $bin}] $column $index]
+    set area [expr {$area * [$box dy] / double($bin)}]
     set free($column,$index) [expr {[info exists free($column,$index)] ? $free($column,$index) + $area : $area}]
   }
 }
@@ -63,7 +65,18 @@ foreach inst [$block getInsts] {
 }
 close $map
 
-# Bins where the engine and the output stage hold most of the cell area
+# The engine's bins are those whose centre lies in the engine band, from
+# the upper window SRAM's halo to the factor SRAM's
+set windows [list]
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    RM_IHPSG13_1P_256x48_c2_bm_bist { lappend windows [[$inst getBBox] yMax] }
+    RM_IHPSG13_1P_64x64_c2_bm_bist  { set band_north [expr {[[$inst getBBox] yMin] - 20 * $dbu}] }
+  }
+}
+set band_south [expr {[tcl::mathfunc::max {*}$windows] + 20 * $dbu}]
+
+
 set bins [open $build_dir/${stage}_bins.csv w]
 puts $bins "column,row,x,y,free_um2,cells_um2,engine_um2,density"
 set densest 0.0
@@ -84,7 +97,8 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
       continue
     }
     append line [format " %3.0f" [expr {100 * $density}]]
-    if {$all > 0 && $mine > 0.5 * $all} {
+    set centre [expr {($row + 0.5) * $bin}]
+    if {$centre > $band_south && $centre < $band_north} {
       append line "*"
       incr engine_bins
       if {$density > 0.75} {
@@ -101,6 +115,6 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
   puts $line
 }
 close $bins
-puts "density map: bins of 60 um, * where the engine and the output stage hold most of the cell area"
+puts "density map: bins of 60 um, * in the engine band"
 puts [format "unit_map: %s, densest engine bin %.1f%% at %s, %d of %d engine bins above 75%%" \
   $stage [expr {100 * $densest}] $densest_at $over $engine_bins]
