@@ -110,10 +110,10 @@ module fit_active_set (
   // subtraction stages.
   localparam A0_TEMPLATE    = 7'b0000001;
   localparam A0_RESULT      = 7'b0000010;
-  localparam A0_DIFFERENCE  = 7'b0000100;
-  localparam A0_HOLD        = 7'b0001000;
-  localparam A0_FORWARD     = 7'b0010000;
-  localparam A0_STEP        = 7'b0100000;
+  localparam A0_HOLD        = 7'b0000100;
+  localparam A0_FORWARD     = 7'b0001000;
+  localparam A0_STEP        = 7'b0010000;
+  localparam A0_DIFFERENCE  = 7'b0100000;
   localparam A0_SOLVED      = 7'b1000000;
 
   localparam B0_SOLUTION    = 6'b000001;
@@ -864,7 +864,6 @@ module fit_active_set (
   reg         compare_pair;
   reg         compare_first;
   reg         delta_load;
-  reg   [3:0] delta1_slot;
   reg         feasible_store0;
   reg         feasible_store1;
   reg         feasible_zero0;
@@ -880,7 +879,6 @@ module fit_active_set (
   reg  [15:0] target_select;
   reg         output_clear;
   reg         output_write;
-  reg   [3:0] feasible_slot;
   reg  [15:0] output_target;
   reg         pair_stage;
   reg   [2:0] pair_index;
@@ -892,8 +890,8 @@ module fit_active_set (
   // Operand selects, one-hot. Each is held in two copies, one for each byte
   // of the operand, so that every select net drives eight gates. The keep
   // attribute stops synthesis from merging the copies.
-  (* keep *) reg   [6:0] select_a0_low;
-  (* keep *) reg   [6:0] select_a0_high;
+  (* keep *) reg   [4:0] select_a0_low;
+  (* keep *) reg   [4:0] select_a0_high;
   (* keep *) reg   [5:0] select_b0_low;
   (* keep *) reg   [5:0] select_b0_high;
   (* keep *) reg   [3:0] select_a1_low;
@@ -913,13 +911,18 @@ module fit_active_set (
   (* keep *) reg  [31:0] coefficient_pick_low;
   (* keep *) reg  [31:0] coefficient_pick_high;
 
+  // Slots of the step's operands, one-hot, one copy for each array read
+  (* keep *) reg  [15:0] feasible_pick;
+  (* keep *) reg  [15:0] delta1_pick_solution;
+  (* keep *) reg  [15:0] delta1_pick_feasible;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       template_read    <= 1'b0;
       factor_enable    <= 1'b0;
       factor_write     <= 1'b0;
-      select_a0_low    <= 7'd0;
-      select_a0_high   <= 7'd0;
+      select_a0_low    <= 5'd0;
+      select_a0_high   <= 5'd0;
       select_b0_low    <= 6'd0;
       select_b0_high   <= 6'd0;
       select_a1_low    <= 4'd0;
@@ -958,8 +961,8 @@ module fit_active_set (
       template_read    <= next_template_read;
       factor_enable    <= next_factor_enable;
       factor_write     <= next_factor_write;
-      select_a0_low    <= next_a0;
-      select_a0_high   <= next_a0;
+      select_a0_low    <= next_a0[4:0];
+      select_a0_high   <= next_a0[4:0];
       select_b0_low    <= next_b0;
       select_b0_high   <= next_b0;
       select_a1_low    <= next_a1;
@@ -967,7 +970,7 @@ module fit_active_set (
       select_b1_low    <= next_b1;
       select_b1_high   <= next_b1;
       lane0_load_a     <= |next_a0;
-      lane0_take_loop  <= |(next_a0 & (A0_DIFFERENCE | A0_SOLVED));
+      lane0_take_loop  <= |next_a0[6:5];
       lane0_load_b     <= |next_b0;
       lane1_load_a     <= |next_a1;
       lane1_load_b     <= |next_b1;
@@ -1025,7 +1028,8 @@ module fit_active_set (
     compare_second       <= candidate_second;
     compare_pair         <= candidate_pair;
     compare_first        <= divide_first;
-    delta1_slot          <= next_delta1_slot;
+    delta1_pick_solution <= 16'd1 << next_delta1_slot;
+    delta1_pick_feasible <= 16'd1 << next_delta1_slot;
     feasible_zero0       <= next_feasible_zero0;
     feasible_zero1       <= next_feasible_zero1;
     feasible_select0     <= 16'd1 << next_feasible_slot0;
@@ -1033,7 +1037,7 @@ module fit_active_set (
     store_select         <= 16'd1 << next_store_slot;
     position_select      <= 16'd1 << next_store_position;
     target_select        <= 16'd1 << next_target_slot;
-    feasible_slot        <= next_feasible_slot;
+    feasible_pick        <= 16'd1 << next_feasible_slot;
     output_target        <= 16'd1 << next_output_column;
     pair_index           <= next_pair_index;
     valid_low            <= ~used[{next_pair_index, 1'b0}];
@@ -1115,36 +1119,39 @@ module fit_active_set (
     end
   end
 
-  wire [15:0] step_value = {1'b0, step_size};
-
-  // Operand selects into the lanes' operand registers. The loop's own
-  // sources reach lane 0's operand register past this select.
-  wire [16 * 7 - 1:0] lane0_a_sources = {16'd0, step_value, forward_value, forward_hold,
-                                         16'd0, result, template_rdata[15:0]};
-  wire [16 * 6 - 1:0] lane0_b_sources = {delta0, rsqrt_mantissa, result, mantissa_value,
-                                         coefficient_value, solution_value};
-  wire [16 * 4 - 1:0] lane1_a_sources = {step_value, entry1_value, buffer_value, template_rdata[31:16]};
-  wire [16 * 4 - 1:0] lane1_b_sources = {delta1, forward_value, entry1_value, solution_value};
+  // Operand selects into the lanes' operand registers, a byte at a time.
+  // The loop's own sources reach lane 0's operand register past this select.
+  function [7:0] pick;
+    input [5:0] select;
+    input [7:0] first;
+    input [7:0] second;
+    input [7:0] third;
+    input [7:0] fourth;
+    input [7:0] fifth;
+    input [7:0] sixth;
+    begin
+      pick = ({8{select[0]}} & first) | ({8{select[1]}} & second) | ({8{select[2]}} & third) |
+             ({8{select[3]}} & fourth) | ({8{select[4]}} & fifth) | ({8{select[5]}} & sixth);
+    end
+  endfunction
 
   always @* begin
-    lane0_a = 16'd0;
-    lane0_b = 16'd0;
-    lane1_a = 16'd0;
-    lane1_b = 16'd0;
-    for (source = 0; source < 7; source = source + 1) begin
-      lane0_a[7:0]  = lane0_a[7:0]  | ({8{select_a0_low[source]}} & lane0_a_sources[16 * source +: 8]);
-      lane0_a[15:8] = lane0_a[15:8] | ({8{select_a0_high[source]}} & lane0_a_sources[16 * source + 8 +: 8]);
-    end
-    for (source = 0; source < 6; source = source + 1) begin
-      lane0_b[7:0]  = lane0_b[7:0]  | ({8{select_b0_low[source]}} & lane0_b_sources[16 * source +: 8]);
-      lane0_b[15:8] = lane0_b[15:8] | ({8{select_b0_high[source]}} & lane0_b_sources[16 * source + 8 +: 8]);
-    end
-    for (source = 0; source < 4; source = source + 1) begin
-      lane1_a[7:0]  = lane1_a[7:0]  | ({8{select_a1_low[source]}} & lane1_a_sources[16 * source +: 8]);
-      lane1_a[15:8] = lane1_a[15:8] | ({8{select_a1_high[source]}} & lane1_a_sources[16 * source + 8 +: 8]);
-      lane1_b[7:0]  = lane1_b[7:0]  | ({8{select_b1_low[source]}} & lane1_b_sources[16 * source +: 8]);
-      lane1_b[15:8] = lane1_b[15:8] | ({8{select_b1_high[source]}} & lane1_b_sources[16 * source + 8 +: 8]);
-    end
+    lane0_a[7:0]  = pick({1'b0, select_a0_low}, template_rdata[7:0], result[7:0], forward_hold[7:0],
+                         forward_value[7:0], step_size[7:0], 8'd0);
+    lane0_a[15:8] = pick({1'b0, select_a0_high}, template_rdata[15:8], result[15:8], forward_hold[15:8],
+                         forward_value[15:8], {1'b0, step_size[14:8]}, 8'd0);
+    lane0_b[7:0]  = pick(select_b0_low, solution_value[7:0], coefficient_value[7:0], mantissa_value[7:0],
+                         result[7:0], rsqrt_mantissa[7:0], delta0[7:0]);
+    lane0_b[15:8] = pick(select_b0_high, solution_value[15:8], coefficient_value[15:8], mantissa_value[15:8],
+                         result[15:8], rsqrt_mantissa[15:8], delta0[15:8]);
+    lane1_a[7:0]  = pick({2'd0, select_a1_low}, template_rdata[23:16], buffer_value[7:0], entry1_value[7:0],
+                         step_size[7:0], 8'd0, 8'd0);
+    lane1_a[15:8] = pick({2'd0, select_a1_high}, template_rdata[31:24], buffer_value[15:8], entry1_value[15:8],
+                         {1'b0, step_size[14:8]}, 8'd0, 8'd0);
+    lane1_b[7:0]  = pick({2'd0, select_b1_low}, solution_value[7:0], entry1_value[7:0], forward_value[7:0],
+                         delta1[7:0], 8'd0, 8'd0);
+    lane1_b[15:8] = pick({2'd0, select_b1_high}, solution_value[15:8], entry1_value[15:8], forward_value[15:8],
+                         delta1[15:8], 8'd0, 8'd0);
   end
 
   assign result_shift = shift_value;
@@ -1650,9 +1657,20 @@ module fit_active_set (
   // ==========================================================================
 
   // The second divider reads its candidate through the update's second port
-  wire [14:0] feasible_value  = feasible[feasible_slot];
-  wire [15:0] delta1_solution = solution[delta1_slot];
-  wire [14:0] delta1_feasible = feasible[delta1_slot];
+  reg  [14:0] feasible_value;
+  reg  [15:0] delta1_solution;
+  reg  [14:0] delta1_feasible;
+
+  always @* begin
+    feasible_value  = 15'd0;
+    delta1_solution = 16'd0;
+    delta1_feasible = 15'd0;
+    for (source = 0; source < 16; source = source + 1) begin
+      feasible_value  = feasible_value  | ({15{feasible_pick[source]}} & feasible[source]);
+      delta1_solution = delta1_solution | ({16{delta1_pick_solution[source]}} & solution[source]);
+      delta1_feasible = delta1_feasible | ({15{delta1_pick_feasible[source]}} & feasible[source]);
+    end
+  end
 
   fit_engine_divide u_divide (
     .clk         (clk),
@@ -1687,10 +1705,38 @@ module fit_active_set (
   end
 
   // Differences for the step update
+  wire [16:0] difference0;
+  wire [16:0] difference1;
+  wire  [1:0] difference_carry;
+
+  fit_engine_add #(
+    .WIDTH (17),
+    .BLOCK (6),
+    .FIRST (5)
+  ) u_difference0 (
+    .x         ({solution_value[15], solution_value}),
+    .y         (~{2'b00, feasible_value}),
+    .carry_in  (1'b1),
+    .sum       (difference0),
+    .carry_out (difference_carry[0])
+  );
+
+  fit_engine_add #(
+    .WIDTH (17),
+    .BLOCK (6),
+    .FIRST (5)
+  ) u_difference1 (
+    .x         ({delta1_solution[15], delta1_solution}),
+    .y         (~{2'b00, delta1_feasible}),
+    .carry_in  (1'b1),
+    .sum       (difference1),
+    .carry_out (difference_carry[1])
+  );
+
   always @(posedge clk) begin
     if (delta_load) begin
-      delta0 <= saturate17({solution_value[15], solution_value} - {2'b00, feasible_value});
-      delta1 <= saturate17({delta1_solution[15], delta1_solution} - {2'b00, delta1_feasible});
+      delta0 <= saturate17(difference0);
+      delta1 <= saturate17(difference1);
     end
   end
 

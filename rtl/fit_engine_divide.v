@@ -11,10 +11,6 @@ module fit_engine_divide (
   output wire [15:0] quotient
 );
 
-  // alpha = x 2^15 / (x - z), numerator x and denominator x - z
-  wire [15:0] numerator   = {1'b0, feasible};
-  wire [16:0] denominator = {2'b00, feasible} - {solution[15], solution};
-
   reg  [18:0] remainder;
   reg  [16:0] divisor;
   reg  [15:0] digits;
@@ -26,6 +22,24 @@ module fit_engine_divide (
   wire [18:0] thrice;
   wire  [1:0] digit;
   wire [18:0] remainder_next;
+  wire [15:0] numerator;
+  wire [16:0] denominator;
+  wire        denominator_carry;
+
+  // alpha = x 2^15 / (x - z), numerator x and denominator x - z
+  assign numerator = {1'b0, feasible};
+
+  fit_engine_add #(
+    .WIDTH (17),
+    .BLOCK (6),
+    .FIRST (5)
+  ) u_denominator (
+    .x         ({2'b00, feasible}),
+    .y         (~{solution[15], solution}),
+    .carry_in  (1'b1),
+    .sum       (denominator),
+    .carry_out (denominator_carry)
+  );
 
   // Trial multiples of the divisor
   assign shifted = {remainder[16:0], 2'b00};
