@@ -173,14 +173,22 @@ the solve reads them one a cycle, one read for each term, into two column
 buffers of 16 entries, one filled while the other is used. Both solves thus
 use the rows of the one copy.
 
-Each row of a substitution passes through a loop of six registers: the
-multiply by the newest coefficient in two stages, the subtraction, the
-multiply by the reciprocal in two stages and the result register. A solved
+Each row of a substitution passes through a loop of six registers: lane 0's
+operand register, loaded by the result stage, the multiply by the newest
+coefficient in two stages, the operand register again, loaded by the
+subtraction, and the multiply by the reciprocal in two stages. A solved
 element therefore reaches the next row's multiplier six cycles after the
 previous one. Lane 0 carries both loop multiplies. Lane 1 forms the rest of
 each row's sum during the row before it, so only the newest term is in the
 loop. Lane 0 squares the new entries for the pivot in a free cycle of the
-same rows.
+same rows, on top of the diagonal G(c, c), which enters its accumulator in
+the row's third cycle.
+
+Every other operand of a lane, from the memories or from the registers of
+the controller, passes a select into the operand register first, so such
+work reaches the multiplier one cycle after its select. The loop's own
+operands are selected in the subtraction and result stages, whose values
+enter the operand register directly.
 
 A loop row takes a period of P cycles, six while the work of lane 1 and the
 factor reads of the row fit in six cycles, and longer when they do not. For a
@@ -199,11 +207,14 @@ The reciprocal square root takes the pivot accumulator p, clamps it to
 brings p 4\ :sup:`u` into 2\ :sup:`30` to 2\ :sup:`32` - 1, and forms
 dn = floor(p 4\ :sup:`u` / 2\ :sup:`14`). The mantissa M is the largest
 integer up to 32767 with M\ :sup:`2` dn no greater than 2\ :sup:`46`, and
-t = 18 - u. A radix-4 digit recurrence gives M in nine cycles from the pivot.
-Each step forms the three trial remainders for the digits 1 to 3 at once.
-The part of the trials that depends on the digit of the step before is held
-as a registered multiple of dn, so the digit of a step only selects results
-and never feeds an adder in the same cycle.
+t = 18 - u. A radix-2 recurrence gives M 15 cycles after its start. The
+first cycle normalises the pivot. The second sets bit 14, finds bit 13, which
+is one exactly when 9 dn is at most 2\ :sup:`20`, and forms the remainder and
+the trial of bit 12. Each of the following 13 cycles finds one bit, from
+bit 12 down to bit 0: with m the bits found so far, bit k is one when
+(2\ :sup:`46` - M'\ :sup:`2` dn) / 4\ :sup:`k` is at least (4m + 1) dn. Both
+trials of the next step are formed while the bit is decided, so the bit only
+selects results.
 
 The divider forms alpha = floor(x 2\ :sup:`15` / (x - z)) for x of 0 to 32767
 and z of -32768 to 0. It returns 0 when x is 0 and 32767 when z is 0. A
@@ -226,13 +237,13 @@ P(n) = max(6, n - 1) for a row and S(k) = max(6, k - 1) for a solve.
 Phase           Cycles
 ==============  ========================================================
 start           1
-gradient        2 for k = 0, else 8k + 8
-add (row n)     15 for n = 0, else n P(n) + 17
-solve           5 for one column, else (k - 1) S(k) + 6
-interpolate     10 ceil(c / 2) + ceil(k / 2) + 5
+gradient        2 for k = 0, else 8k + 9
+add (row n)     23 for n = 0, else n P(n) + 24
+solve           6 for one column, else (k - 1) S(k) + 6
+interpolate     10 ceil(c / 2) + ceil(k / 2) + 6
 refactor        sum of its rows, each as an add, except that a row
                 n >= 1 followed by a row n + 1 with P(n + 1) = 6 takes
-                6n + 6
+                6n + 6, and 6n + 12 for n = 1
 output          k + 2 when the fit ends on the change limit, else 0
 ==============  ========================================================
 
@@ -242,24 +253,40 @@ register. A phase that ends on a decision about data therefore waits one
 cycle for the data path, which is the last cycle of the gradient (the choice
 of column) and of the solve (the test for negative amplitudes).
 
+The operand stage of section 4.5 adds one cycle where a phase waits for a
+lane's result: the gradient's last pair, the pivot of row 0, the solve of one
+column, the update of the interpolation step and the z' entry of a row. Rows
+n >= 1 keep their pivot time, because their squares are selected a cycle
+earlier, the first loop row takes its sum from lane 1's initial value
+register one cycle before the accumulator holds it, and from seven columns
+on the dot product with z' starts in the first cycle of the last loop row.
+The solve of two or more columns keeps its length, because the first
+element's result stage is the first cycle of the second row.
+
 The gradient reads two Gram rows a cycle, and its largest value is taken as
 the terms leave the lanes. With no active column the gradient is b itself,
 and the correlator keeps the largest b of each set, the lower column on a
 tie, as it writes the set. That gradient therefore only compares the kept
 value with the threshold. A new row fetches the b of its column once, in a
 cycle with no other factor traffic. The reciprocal square root starts in the
-cycle in which the pivot is ready, and lane 1 forms the last sum of the new
-z' entry while it runs.
+cycle after the pivot is ready and takes 15 cycles. Lane 1 forms the last sum
+of the new z' entry before it, and the z' multiply takes the reciprocal in
+the cycle in which it is ready.
 
 In a refactor the next row starts in the cycle after the pivot of the row
 before is ready, because its loop rows up to the last need nothing of that
-row. The reciprocal and the z' entry of the row before are finished in free
-cycles of the next row's first two loop rows: its z' difference is held in a
-register, its z' multiply takes the third cycle of the second loop row and
-its result the fifth. The next row first uses that reciprocal in its last
-loop row, and that z' entry in its dot product, both later. The first row of
-a refactor is not overlapped when it is row 0, and the last row is followed
-by the solve.
+row, so its products start while the reciprocal of the row before is formed.
+The next row n first uses that reciprocal in the subtraction stage of its
+last loop row, 6n - 2 cycles after the row starts, and the reciprocal starts
+with the row and takes 15 cycles. For n = 2 it would be six cycles late, so
+row 1 waits six cycles after its pivot before it hands over, and later rows
+hand over at once. The reciprocal and the z' entry of the row
+before are finished in free cycles of the next row: its z' difference is held
+in a register, its z' operands are loaded in the third cycle of a loop row,
+in the cycle in which the reciprocal is ready, and its result is formed in
+the sixth. The next row uses that z' entry in its dot product, later. The
+first row of a refactor is not overlapped when it is row 0, and the last row
+is followed by the solve.
 
 The solve's first window, which solves z(k - 1) from z' alone, takes four
 cycles, the shortest that brings the first column buffer entry and the
@@ -279,29 +306,29 @@ with one or two negative amplitudes in the drop, are listed below
 Phase                       Cycles
 ==========================  ======
 start                       1
-seven passes (gradient,     628
+seven passes (gradient,     685
 add, solve, k = 0 to 6)
-interpolate, one or two     19
+interpolate, one or two     20
 negative amplitudes, k = 7
-refactor from position 0,   146
+refactor from position 0,   167
 six rows
 solve, six columns          36
-last gradient (k = 6)       56
-total                       886
+last gradient (k = 6)       57
+total                       966
 ==========================  ======
 
-Three or four negative amplitudes in the drop give 896 cycles, and five or
-six give 906, above the target. The order of the design review, six adds, a
-drop and a seventh add, takes 823 cycles with two negative amplitudes.
+The named case misses the fit time of section 1.2 by 66 cycles. Three or four
+negative amplitudes in the drop give 976 cycles, and five or six give 986.
+The order of the design review, six adds, a drop and a seventh add, takes 903
+cycles with two negative amplitudes, also above the target.
 
-The target holds for fits of at most eight changes. At the reset value of
-``CHANGE_LIMIT`` a fit that ends with three pulses can make more changes, for
-example 9 adds and 4 drops in 1,316 cycles, and the schedule allows up to
-3,071 cycles for a fit that ends with six columns or fewer. Such fits are not
-held to the target. With ``CHANGE_LIMIT`` set to 8 every fit ends within 817
-cycles for up to four negative amplitudes in a drop, and the same windows end
-flagged within 668 cycles. A fit of eight adds ends with four pulses and takes
-879 cycles. The 16 adds that fill the active set take 3,917 cycles.
+At the reset value of ``CHANGE_LIMIT`` a fit that ends with three pulses can
+make more changes, for example 9 adds and 4 drops in 1,450 cycles, and the
+schedule allows up to 3,270 cycles for a fit that ends with six columns or
+fewer. With ``CHANGE_LIMIT`` set to 8 every fit ends within 882 cycles for up
+to four negative amplitudes in a drop, and the same windows end flagged
+within 747 cycles. A fit of eight adds ends with four pulses and takes 945
+cycles. The 16 adds that fill the active set take 4,046 cycles.
 
 At one lane the gradient reads at half rate and each substitution row takes
 max(6, j + 2) cycles for row j. At three or four lanes the count stays at its

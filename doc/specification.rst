@@ -267,7 +267,9 @@ so the next window is correlated while the current fit holds both lanes. It
 writes the two sets of b, one for the window being fitted and one for the
 next, into free words of the factor SRAM in cycles that the fit leaves free,
 and keeps the largest b of each set with its column. Correlation is not part
-of the fit's cycle count, and its own count is given in section 4.3.
+of the fit's cycle count, and its own count is given in section 4.3. Its
+multiplier takes the sample and the template entry from registers loaded in
+the cycle before, as the lanes do (section 2.7).
 
 2.4 fit_active_set
 ------------------
@@ -283,6 +285,17 @@ the last feasible amplitudes are returned. ``CHANGE_LIMIT`` resets to 16, so
 the active set can hold all 16 columns. The amplitudes are written to the
 result registers during every gradient, so a fit that ends on its gradient
 offers its result in that gradient's last cycle.
+
+The controller decodes the control of each cycle a cycle ahead into
+registers, so every operand select, slot index and write enable of the data
+path starts at a register. The operand selects are one-hot. Each is held in
+two copies, one for each byte of the operand, and a copy drives eight gates.
+The slot selects of the interpolation step serve one register file read each
+and drive 15 or 16 gates. The copies carry a keep attribute, because
+synthesis would otherwise merge registers with the same input. The selected
+operand is registered in the lane (section 2.7), so work that reads the
+memories or the controller's registers reaches a lane's multiplier one cycle
+after its select. The loop's own operands skip this select (section 2.6).
 
 With the reset values of ``MIN_GRADIENT`` and ``MIN_AMPLITUDE`` a single pulse
 that starts on a template position gives one record, also in noise, for fast
@@ -300,33 +313,91 @@ SRAM as one copy of the lower triangle, packed by rows in the order of the
 active set, four 16-bit entries to a word. The rows of 16 columns take 40
 words, and the same SRAM holds the two sets of b in words 48 to 63
 (section 4.5). An add appends one row by forward substitution and the
-reciprocal square root of the new pivot, which starts as soon as the pivot is
-known. The reciprocal of each diagonal entry is kept in a register with the
-column's slot, off the substitution loop. A drop moves the later positions up
-by one and rebuilds every row from the dropped position on, each by the
-forward substitution of an add, so no entry is copied. In such a refactor
-each row hands the loop to the next once its pivot is ready.
+reciprocal square root of the new pivot, which starts in the cycle after the
+pivot is ready. The reciprocal square root is a radix-2 unit that gives its
+result 15 cycles after its start (section 4.6). The reciprocal of each
+diagonal entry is kept in a register with the column's slot, off the
+substitution loop.
+
+A drop moves the later positions up by one and rebuilds every row from the
+dropped position on, each by the forward substitution of an add, so no entry
+is copied. In such a refactor each row hands the loop to the next once its
+pivot is ready, and the next row's products start while the reciprocal of
+the row before is still being formed. Only the next row's last element uses
+that reciprocal. Where it would not be ready in time, which is the case for
+the row after position 1, the row before waits before it hands over
+(section 4.7).
 
 2.6 fit_solve
 -------------
 
 ``fit_solve`` runs the forward and back substitution for the new amplitudes. A
 solved element must reach the next row's multiplier within 6 cycles. The loop
-holds two multiplies, by the newest coefficient and by the stored reciprocal
-of L(i,i). Each multiply takes two register stages, the subtraction one and
-the result register one, so the loop is exactly six registers long and a row
-takes six cycles. Lane 0 carries both loop multiplies. Lane 1 forms the rest
-of each row's sum during the row before it, so only the newest term lies in
-the loop. Both substitutions read rows of the single copy of L: the forward
-substitution reads the words of each earlier row, and the back substitution
-reads each term L(m, i) from the word of row m. With more than seven active
-columns lane 1 has more terms than six cycles hold, and the rows of a phase
-take longer (section 4.5).
+holds two multiplies on lane 0, by the newest coefficient and by the stored
+reciprocal of L(i,i). Each multiply takes two register stages after lane 0's
+operand register. The result stage and the subtraction stage write their
+values straight into that operand register, which serves as their own
+register, so the loop is exactly six registers long and a row takes six
+cycles. Lane 1 forms the rest of each row's sum during the row before it, so
+only the newest term lies in the loop. Both substitutions read rows of the
+single copy of L: the forward substitution reads the words of each earlier
+row, and the back substitution reads each term L(m, i) from the word of row
+m. With more than seven active columns lane 1 has more terms than six cycles
+hold, and the rows of a phase take longer (section 4.5).
+
+The table below follows a solved element x through the loop. Cycle 0 is the
+result stage in which x is formed, and cycle 6 is cycle 0 of the next row.
+Register names are relative to ``psd_fit``.
+
+=====  ===========================  ==================================================
+Cycle  Stage                        Registers loaded at the end of the cycle
+=====  ===========================  ==================================================
+0      Result                       x into ``u_engine/u_solve/result`` and
+                                    ``u_engine/g_lane[0].u_mac/operand_a``, the newest
+                                    coefficient into ``u_engine/g_lane[0].u_mac/operand_b``
+1      Multiply, first stage        ``u_engine/g_lane[0].u_mac/partial_sum`` and
+                                    ``partial_carry``
+2      Multiply, second stage       ``u_engine/g_lane[0].u_mac/product``
+3      Subtraction                  The difference into ``u_engine/u_solve/difference``
+                                    and ``operand_a``, the stored reciprocal mantissa
+                                    into ``operand_b``
+4      Multiply, first stage        ``partial_sum`` and ``partial_carry``
+5      Multiply, second stage       ``product``
+6      Result of the next row       The next solved element into ``u_solve/result``
+                                    and ``operand_a``
+=====  ===========================  ==================================================
+
+So a solved element is held in ``u_engine/u_solve/result`` and reaches the
+next row's multiplier through ``u_engine/g_lane[0].u_mac/operand_a``, which it
+enters in the same cycle, and the next row's solved element enters the same
+registers six cycles later. In rows longer than six cycles the result stage
+falls in cycle 6 of the row. ``operand_a`` then holds x until the first
+multiply in cycle 1 of the next row, and ``operand_b`` takes the newest
+coefficient in cycle 0.
 
 2.7 fit_mac
 -----------
 
-One lane is a 16x16 multiply in two register stages and a 40-bit accumulator.
+One lane is an operand register for each operand, a 16x16 multiply in two
+register stages and a 40-bit accumulator. The operand registers take the
+operands that the active-set controller selects, and lane 0's first operand
+register also takes the loop's value from ``fit_solve`` past that select. A
+lane's accumulator mode and initial value travel with its operands, and the
+initial value is registered one cycle before the accumulator uses it. Work
+selected in one cycle therefore reaches the accumulator at the end of the
+fourth cycle after it. The accumulator, the loop's subtraction and the steps
+of the reciprocal square root and the divider use carry-select adders whose
+blocks are modules of their own (``fit_engine_add``), so that area recovery
+in synthesis keeps their carries short.
+
+Every register-to-register path of the engine (``u_engine`` and below) fits
+in 4.5 ns, 60% of the period, at the slow corner without wires, setup time
+included. This leaves the rest of the period for wires, derates and clock
+uncertainty. A path launched by an SRAM's data outputs (5.3 ns clock to
+output at the slow corner) ends instead at the wrapper register beside the
+macro pins, and is held to the full period. ``make fit-zero-wire`` checks
+both on the synthesized netlist.
+
 The active-set controller, the factor update and the substitution share the
 ``MAC_LANES`` lanes. The fit time of section 1.2 scales with the lane count,
 but the gradient and the correlation both read the one template SRAM port at
@@ -1274,9 +1345,15 @@ on the routed top, and detailed routing ends at 0 violations.
 
 A bit-accurate reference model comes before the RTL. The fit model computes
 the same amplitudes, flags and cycle count as the engine, and gives the
-per-phase count of section 4.7. A second model covers the trigger, the
-windows and the merge. Together they produce the frame vectors and the
-expected records that the testbench reads.
+per-phase count of section 4.7. Its schedule constants hold the engine's
+latencies, among them the operand stage of the lanes (``OPERAND_CYCLES``) and
+the reciprocal square root (``RSQRT_CYCLES``), and a change of latency is
+made in the model first. The engine's unit testbench compares ``fit_cycles``
+with the model window by window, and checks that each solved element enters
+lane 0's operand register in its result stage, six cycles after the one
+before in rows of six cycles. A second model covers the trigger, the windows
+and the merge. Together they produce the frame vectors and the expected
+records that the testbench reads.
 
 11.2 Testbench
 --------------
