@@ -385,10 +385,11 @@ register also takes the loop's value from ``fit_solve`` past that select. A
 lane's accumulator mode and initial value travel with its operands, and the
 initial value is registered one cycle before the accumulator uses it. Work
 selected in one cycle therefore reaches the accumulator at the end of the
-fourth cycle after it. The accumulator, the loop's subtraction and the steps
-of the reciprocal square root and the divider use carry-select adders whose
-blocks are modules of their own (``fit_engine_add``), so that area recovery
-in synthesis keeps their carries short.
+third cycle after it. The accumulator, the loop's subtraction, the steps
+of the reciprocal square root and the operands of the interpolation step use
+carry-select adders whose blocks are modules of their own
+(``fit_engine_add``), so that area recovery in synthesis keeps their carries
+short.
 
 Every register-to-register path of the engine (``u_engine`` and below) fits
 in 4.5 ns, 60% of the period, at the slow corner without wires, setup time
