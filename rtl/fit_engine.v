@@ -139,7 +139,6 @@ module fit_engine #(
   wire         result_enable;
   wire   [4:0] result_shift;
   wire signed [15:0] difference;
-  wire signed [15:0] difference_next;
   wire signed [15:0] result;
   wire signed [15:0] result_next;
   wire        [15:0] loop_operand;
@@ -215,18 +214,18 @@ module fit_engine #(
   generate
     for (lane = 0; lane < 2; lane = lane + 1) begin : g_lane
       fit_mac u_mac (
-        .clk         (clk_fit),
-        .load_a      (lane_load_a[lane]),
-        .select_a    (lane_a[lane]),
-        .take_loop   ((lane == 0) ? lane0_take_loop : 1'b0),
+        .clk          (clk_fit),
+        .load_a       (lane_load_a[lane]),
+        .select_a     (lane_a[lane]),
+        .take_loop    ((lane == 0) ? lane0_take_loop : 1'b0),
         .loop_operand (loop_operand),
-        .load_b      (lane_load_b[lane]),
-        .select_b    (lane_b[lane]),
-        .mode        (lane_mode[lane]),
-        .init        (lane_init[lane]),
-        .product     (lane_product[lane]),
-        .accumulator (lane_accumulator[lane]),
-        .init_held   (lane_init_held[lane])
+        .load_b       (lane_load_b[lane]),
+        .select_b     (lane_b[lane]),
+        .mode         (lane_mode[lane]),
+        .init         (lane_init[lane]),
+        .product      (lane_product[lane]),
+        .accumulator  (lane_accumulator[lane]),
+        .init_held    (lane_init_held[lane])
       );
     end
   endgenerate
@@ -243,7 +242,6 @@ module fit_engine #(
     .scaled            (lane_product[0]),
     .shift             (result_shift),
     .difference        (difference),
-    .difference_next   (difference_next),
     .result            (result),
     .result_next       (result_next),
     .loop_operand      (loop_operand)

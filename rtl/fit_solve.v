@@ -15,13 +15,12 @@ module fit_solve (
   input  wire signed [31:0] scaled,
   input  wire         [4:0] shift,
   output reg  signed [15:0] difference,
-  output wire signed [15:0] difference_next,
   output reg  signed [15:0] result,
   output wire signed [15:0] result_next,
   output wire        [15:0] loop_operand
 );
 
-  wire        [39:0] remainder;
+  wire signed [15:0] difference_next;
   wire signed [31:0] shifted;
   wire               shifted_over;
   wire               shifted_under;
@@ -40,10 +39,9 @@ module fit_solve (
     end
   endfunction
 
-  // Subtract the newest term. The term is 32 bits, so its sign and the
-  // carry out of the low word choose the high byte among the partial sum's
-  // high byte, one more and one less, and the sign does not spread over the
-  // top of the adder.
+  // Subtract the newest term from the low word. The term is 32 bits, so
+  // the high byte is the partial sum's own, one more or one less, and the
+  // term's sign does not spread over the top of the adder.
   wire [31:0] low_sum;
   wire        low_carry;
   wire  [7:0] high       = partial[39:32];
@@ -63,10 +61,8 @@ module fit_solve (
     .carry_out (low_carry)
   );
 
-  assign remainder = {(low_carry != newest[31]) ? high : low_carry ? high_more : high_less, low_sum};
-
-  // Saturation of the difference, decided for each high byte beside the
-  // adder and chosen with it
+  // High byte and saturation, decided for each of the three bytes beside
+  // the adder. The own byte stands when the carry and the term's sign differ.
   wire        keep_high   = (low_carry != newest[31]);
   wire        low_any     = |low_sum[31:27];
   wire        low_all     = &low_sum[31:27];
