@@ -19,7 +19,7 @@ the model bit for bit and cycle for cycle. The fit takes longer, and the
 named worst case is now above the 900-cycle fit time.
 
 Both netlists were made by ``make fit-synth`` at 4 threads, the one before
-from commit ``d5d36e7`` and the one after from commit ``e2d8adb``. Both were
+from commit ``d5d36e7`` and the one after from commit ``92db1eb``. Both were
 timed by ``make fit-zero-wire`` (``flow/zero_wire.tcl``, OpenSTA), which reads
 the slow Liberty views of the cells and the SRAMs, the partition SDC and no
 parasitics or wire load. Clock uncertainty and derates are taken out, because
