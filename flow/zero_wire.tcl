@@ -106,6 +106,7 @@ if {[llength $path_ends] == 0} {
 array set worst {}
 array set over {}
 array set count {}
+set astray {}
 foreach path_end $path_ends {
   set start [get_property [get_property $path_end startpoint] full_name]
   set end   [get_property [get_property $path_end endpoint] full_name]
@@ -113,9 +114,6 @@ foreach path_end $path_ends {
   set end_pin   [get_property $path_end endpoint]
   set class [path_class $start_pin $end_pin]
   set unit  [path_unit [expr {$class eq "SRAM read" || $class eq "output port" ? $start : $end}]]
-  if {$class eq "output port"} {
-    set unit [path_unit $start]
-  }
   set slack [get_property $path_end slack]
   set delay [expr {$period - $slack}]
   set key "$class|$unit"
@@ -130,6 +128,11 @@ foreach path_end $path_ends {
     }
   } elseif {$slack < 0.0} {
     incr over($key)
+  }
+
+  # A read must end at the wrapper's data register beside the macro
+  if {$class eq "SRAM read" && ![regexp {/rdata\[[0-9]+\]} $end]} {
+    lappend astray $end
   }
   if {![info exists worst($key)]} {
     set worst($key) [list $slack $delay $start $end [path_cells $path_end] $path_end]
@@ -159,10 +162,10 @@ foreach key [lsort [array names worst]] {
   if {$class eq "SRAM read" && $over($key) > 0} {
     incr sram_short $over($key)
   }
-  if {$class eq "SRAM read" && ![regexp {/rdata\[[0-9]+\]} $end]} {
-    lappend lines "  SRAM read path ends away from the wrapper register: $end"
-    incr sram_short
-  }
+}
+foreach end $astray {
+  lappend lines "SRAM read ending away from the wrapper register: $end"
+  incr sram_short
 }
 
 set handle [open $report w]
