@@ -181,8 +181,8 @@ element therefore reaches the next row's multiplier six cycles after the
 previous one. Lane 0 carries both loop multiplies. Lane 1 forms the rest of
 each row's sum during the row before it, so only the newest term is in the
 loop. Lane 0 squares the new entries for the pivot in a free cycle of the
-same rows, on top of the diagonal G(c, c), which enters its accumulator in
-the row's third cycle.
+same rows, on top of the diagonal G(c, c), which it reads from the memory
+in a free cycle of the first loop row.
 
 Every other operand of a lane, from the memories or from the registers of
 the controller, passes a select into the operand register first, so such
@@ -325,7 +325,7 @@ cycles with two negative amplitudes, also above the target.
 At the reset value of ``CHANGE_LIMIT`` a fit that ends with three pulses can
 make more changes, for example 9 adds and 4 drops in 1,450 cycles, and the
 schedule allows up to 3,270 cycles for a fit that ends with six columns or
-fewer. With ``CHANGE_LIMIT`` set to 8 every fit ends within 882 cycles for up
+fewer. Such fits are not held to the target. With ``CHANGE_LIMIT`` set to 8 every fit ends within 882 cycles for up
 to four negative amplitudes in a drop, and the same windows end flagged
 within 747 cycles. A fit of eight adds ends with four pulses and takes 945
 cycles. The 16 adds that fill the active set take 4,046 cycles.
