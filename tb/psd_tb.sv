@@ -20,6 +20,7 @@ module psd_tb;
   localparam int  APB_TIMEOUT    = 2000;
   localparam int  MAX_ERRORS     = 20;
   localparam int  QUIET_CYCLES   = 4000;
+  localparam int  LATENCY_ALLOWANCE = 600;
 
   string test_name;
   int    seed;
@@ -327,6 +328,7 @@ module psd_tb;
   bit          core_in_reset  = 1'b1;
   bit          frame_force    = 1'b0;
   int          jitter_wait    = 0;
+  longint      frame_cycle    [0:4095];
 
   task automatic drive_frame();
     logic [11:0] value [0:63];
@@ -362,6 +364,7 @@ module psd_tb;
     frames_sent++;
     if (!core_in_reset) frame_count++;
     if (frame_mode == 1) begin
+      frame_cycle[frame_index] = core_cycle;
       frame_index++;
       if (frame_index >= seg_frames(frame_segment)) frame_mode = 2;
     end
@@ -434,6 +437,14 @@ module psd_tb;
   real         presented_at   = 0.0;
   longint      last_record_cycle = 0;
 
+  // Global order of the records on the link, by internal stamp and then
+  // partition, and the latency of each window's first record
+  bit          order_seen      = 1'b0;
+  logic [19:0] order_stamp     = '0;
+  int          order_partition = 0;
+  int          latency_allowance = 0;
+  int          latency_worst     = 0;
+
   localparam byte WINDOW_PENDING  = 0;
   localparam byte WINDOW_STARTED  = 1;
   localparam byte WINDOW_EXCLUDED = 2;
@@ -472,6 +483,7 @@ module psd_tb;
     sb_loss_budget = 0;
     sb_closing     = 1'b0;
     sb_base        = frame_count;
+    order_seen     = 1'b0;
     for (int i = 0; i < MAX_WINDOWS; i++) begin
       window_state[i] = WINDOW_PENDING;
       group_window[i] = -1;
@@ -590,6 +602,8 @@ module psd_tb;
       window_cycle[window] = core_cycle;
     end
     entry_done[found - sb_first] = 1'b1;
+    check_order(record, switched ? offset_next : offset_now);
+    if (latency_allowance > 0 && entry[109]) check_latency(entry);
     if (switched) begin
       offset_now = offset_next;
       offset_switch = 1'b0;
@@ -599,8 +613,42 @@ module psd_tb;
     sb_advance();
   endfunction
 
+  // The merge's rule seen from the link: a record's internal stamp is never
+  // earlier than the one before, and on equal stamps its partition is never
+  // lower. Stamps are compared as 20-bit differences, which the runs keep
+  // far below 2^19 frames.
+  function automatic void check_order(logic [63:0] record, logic [31:0] offset);
+    logic [19:0] stamp;
+    logic [19:0] difference;
+    int          partition;
+    stamp = record[19:0] - offset[19:0];
+    partition = int'(record[25:24]);
+    difference = stamp - order_stamp;
+    if (order_seen && (difference[19] || (difference == 0 && partition < order_partition)))
+      fail($sformatf("record of frame %h, partition %0d, after one of frame %h, partition %0d",
+                     stamp, partition, order_stamp, order_partition));
+    order_seen = 1'b1;
+    order_stamp = stamp;
+    order_partition = partition;
+  endfunction
+
+  // A window's first record on the link within its fit's cycles and the
+  // allowance of the run after its last sample. A horizon that stood still
+  // in a quiet partition would hold it in the merge.
+  function automatic void check_latency(logic [159:0] entry);
+    int last_sample;
+    int latency;
+    last_sample = int'(entry[19:0]) + 15;
+    latency = int'(core_cycle - frame_cycle[last_sample]);
+    if (latency - int'(entry[143:128]) > latency_worst) latency_worst = latency - int'(entry[143:128]);
+    if (latency > int'(entry[143:128]) + latency_allowance)
+      fail($sformatf("first record of the window at frame %0d on the link %0d cycles after its last sample, fit %0d cycles",
+                     int'(entry[19:0]), latency, int'(entry[143:128])));
+  endfunction
+
   // A core reset ends the segment: what follows on the link must be records in order
   function automatic void sb_core_reset();
+    order_seen = 1'b0;
     sb_closing = 1'b1;
     sb_close_until = $realtime + 4 * LINK_PERIOD;
   endfunction
@@ -1415,17 +1463,117 @@ module psd_tb;
   // Run: wide
   // ==========================================================================
 
-  // Bursts of pulses that take the fit past eight active columns, at the
-  // reset change limit and then at a limit of eight, and drops at position
-  // 8 of ten columns. Then sparse templates, on which the fit fills all
-  // sixteen columns and drops two at once, at the reset limit and at a limit
-  // that ends the fit one change after that drop.
+  // Bursts of pulses that take the fit past eight active columns, at a
+  // change limit of 16 and then of 8, and drops at position 8 of ten
+  // columns. Then the limit written while fits run, and sparse templates, on
+  // which the fit fills all sixteen columns and drops two at once, at a
+  // limit of 16 and at one that ends the fit one change after that drop.
+  // The run writes 16 first, so that no segment rests on the reset value.
+  localparam int LIMIT_SEGMENT = 3;
+
   task automatic test_wide();
     start_run();
     load_templates(4'hF, 1'b0);
-    for (int s = 0; s < segment_count; s++) run_segment(s, 4'hF, 200000);
+    for (int p = 0; p < 4; p++) begin
+      apb_write(cfg(p, CFG_CHANGE_LIMIT), 32'd16);
+      shadow_changes[p] = 16'd16;
+    end
+    for (int s = 0; s < segment_count; s++) begin
+      if (s == LIMIT_SEGMENT)
+        limit_during_fits(s);
+      else
+        run_segment(s, 4'hF, 200000);
+    end
     for (int p = 0; p < 4; p++)
       apb_check(cfg(p, CFG_CHANGE_LIMIT), {16'h0, shadow_changes[p]}, "CHANGE_LIMIT");
+
+    // A write above 16 stores 16, bits above 4:0 aside
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] value;
+      value = p == 3 ? 32'hFFFF_FFF1 : 32'd17 + 32'(7 * p);
+      apb_write(cfg(p, CFG_CHANGE_LIMIT), value);
+      apb_check(cfg(p, CFG_CHANGE_LIMIT), 32'd16, $sformatf("CHANGE_LIMIT written %h", value));
+      shadow_changes[p] = 16'd16;
+    end
+  endtask
+
+  // CHANGE_LIMIT written while fits run. Every partition fits three windows
+  // of the segment in turn, from a limit of 16. The limit is written 8 during
+  // the first fit, and 0 once the first fit's records are on the link, during
+  // the second. Each fit keeps the limit that stood when it started, so the
+  // first ends as at 16, the second as at 8 and the third as at 1, which the
+  // records and counters show. A write must end LIMIT_MARGIN cycles before
+  // its fit's first record reaches the link, more than a result takes from
+  // the engine to the link.
+  localparam int LIMIT_WRITE_DELAY = 600;
+  localparam int LIMIT_MARGIN      = 300;
+
+  // Core cycle at which the first record of a partition's window (its number
+  // within the partition) reached the link, else -1
+  function automatic longint window_seen(int p, int number);
+    logic [159:0] entry;
+    int window;
+    for (int j = sb_first; j < sb_end; j++) begin
+      entry = expected[j];
+      if (!entry[109] || int'(entry[99:96]) != p || int'(entry[127:112]) != number) continue;
+      window = int'(entry[79:64]);
+      return window_state[window] == WINDOW_STARTED ? window_cycle[window] : -1;
+    end
+    return -1;
+  endfunction
+
+  task automatic limit_during_fits(int s);
+    longint first_written  [0:3];
+    longint second_written [0:3];
+    bit     second_done    [0:3];
+    int     pending;
+    longint start;
+    configure(s);
+    sb_begin(s);
+    start_frames(s);
+
+    // Every first window complete and its fit under way
+    wait_frame_index(seg_mark(s, 0));
+    repeat (LIMIT_WRITE_DELAY) @(posedge clk_core);
+    for (int p = 0; p < 4; p++) begin
+      apb_write(cfg(p, CFG_CHANGE_LIMIT), 32'd8);
+      first_written[p] = core_cycle;
+      shadow_changes[p] = 16'd8;
+    end
+
+    // 0 to each partition once its first fit's records reach the link
+    for (int p = 0; p < 4; p++) second_done[p] = 1'b0;
+    pending = 4;
+    start = core_cycle;
+    while (pending > 0 && core_cycle - start < 100000) begin
+      for (int p = 0; p < 4; p++) begin
+        if (second_done[p] || window_seen(p, 0) < 0) continue;
+        apb_write(cfg(p, CFG_CHANGE_LIMIT), 32'd0);
+        second_written[p] = core_cycle;
+        shadow_changes[p] = 16'd0;
+        second_done[p] = 1'b1;
+        pending--;
+      end
+      @(posedge clk_core);
+    end
+    if (pending > 0) fail($sformatf("%0d partitions sent no record of their first fit", pending));
+    wait_segment_frames();
+    drain(200000);
+    check_counters(s, 4'hF);
+
+    // Each write within the fit that it was meant for
+    for (int p = 0; p < 4; p++) begin
+      if (first_written[p] + LIMIT_MARGIN > window_seen(p, 0))
+        fail($sformatf("partition %0d: write of 8 ended at cycle %0d, the first fit's record reached the link at %0d",
+                       p, first_written[p], window_seen(p, 0)));
+      if (second_done[p] && second_written[p] + LIMIT_MARGIN > window_seen(p, 1))
+        fail($sformatf("partition %0d: write of 0 ended at cycle %0d, the second fit's record reached the link at %0d",
+                       p, second_written[p], window_seen(p, 1)));
+      apb_check(cfg(p, CFG_CHANGE_LIMIT), 32'd0, "CHANGE_LIMIT written 0");
+      note($sformatf("partition %0d: limits written %0d and %0d cycles before the records of their fits",
+                     p, window_seen(p, 0) - first_written[p], window_seen(p, 1) - second_written[p]));
+    end
+    note($sformatf("segment %0d: %0d records checked", s, sb_received));
   endtask
 
   // ==========================================================================
@@ -1551,6 +1699,45 @@ module psd_tb;
     drain(300000);
     ready_mode = 0;
     check_counters(1, 4'hF);
+
+    // Partition 0 alone, with each window's first record on the link within
+    // its fit and the allowance, while the other horizons come from ts_frame
+    configure(2);
+    sb_begin(2);
+    latency_allowance = LATENCY_ALLOWANCE;
+    latency_worst = 0;
+    start_frames(2);
+    wait_frame_index(seg_mark(2, 0));
+    latency_allowance = 0;
+    note($sformatf("partition 0 alone: first records at most %0d cycles beyond their fits", latency_worst));
+
+    // Then partitions 0 to 2 close in time, partition 3 still quiet, on a
+    // link stalled until the readout FIFO is full and then random
+    ready_mode = 1;
+    start = core_cycle;
+    forever begin
+      poll_status(status);
+      if (status[8:0] == 9'd255) break;
+      if (core_cycle - start > 300000) begin
+        fail($sformatf("FIFO level stays at %0d with records close in time", status[8:0]));
+        break;
+      end
+      repeat (500) @(posedge clk_core);
+    end
+    ready_mode = 2;
+    for (int k = 0; k < 6 && sb_remaining() > 0; k++) begin
+      ready_percent = 15 + 15 * k;
+      repeat (2000) @(posedge clk_core);
+      if (k % 2 == 1) begin
+        ready_mode = 1;
+        repeat (1500) @(posedge clk_core);
+        ready_mode = 2;
+      end
+    end
+    wait_segment_frames();
+    ready_mode = 0;
+    drain(300000);
+    check_counters(2, 4'hF);
 `ifdef RTL_PROBES
     expect_full_readout();
 `endif
@@ -1622,7 +1809,7 @@ module psd_tb;
       value = $urandom();
       apb_write(cfg(p, CFG_MIN_AMPLITUDE), value);
       apb_check(cfg(p, CFG_MIN_AMPLITUDE), value & 32'hFFFF, "MIN_AMPLITUDE");
-      value = $urandom();
+      value = ($urandom() & 32'hFFFF_FFE0) | $urandom_range(16, 0);
       apb_write(cfg(p, CFG_CHANGE_LIMIT), value);
       apb_check(cfg(p, CFG_CHANGE_LIMIT), value & 32'h1F, "CHANGE_LIMIT");
       apb_write(cfg(p, CFG_QUEUE_LEVEL), 32'hFFFF_FFFF);

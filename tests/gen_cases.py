@@ -29,7 +29,10 @@ MAX_WINDOWS = 4096
 THRESHOLD = 350
 TAIL_LIMIT = 330
 
-# Change limit of the segment that programs one
+# Change limits of the wide run: the top of the register's range, written
+# before the run so that it does not rest on the reset value, and the lower
+# limit of one segment
+WIDE_LIMIT = 16
 LIMIT_CHANGES = 8
 
 
@@ -269,7 +272,7 @@ def wide_burst(rng, min_gradient, columns=9, longest=4000):
             pulses.append((float(number % 7), rng.uniform(150, 600), fast_fraction))
         if tail(pulses) >= TAIL_LIMIT:
             continue
-        result, records = fit_of(pulses, min_gradient=min_gradient)
+        result, records = fit_of(pulses, min_gradient=min_gradient, change_limit=WIDE_LIMIT)
         if (active_peak(result["changes"]) >= columns and records and not result["limit"]
                 and not result["saturated"] and result["cycles"] <= longest):
             return pulses
@@ -589,6 +592,25 @@ def segment_credits(rng):
     return clean(520, events, lambda number: drop_heavy(rng) if number % 2 == 0 else single(rng, 300, 900))
 
 
+def segment_quiet(rng):
+    # Partition 0 alone for 600 frames, each window met by an idle engine,
+    # then partitions 0 to 2 close in time: equal stamps with the lower
+    # partition slower, and stamps one frame apart. Partition 3 stays quiet.
+    segment = new_segment(1000)
+    builder = Builder(segment)
+    for number in range(12):
+        pulses = three_records(rng) if number % 2 else single(rng)
+        builder.event(number % CHANNELS, 8 + 50 * number, pulses)
+    for number in range(36):
+        trigger = 620 + 10 * number
+        slow = drop_heavy(rng) if number % 3 == 0 else three_records(rng)
+        builder.event((12 + number) % CHANNELS, trigger, slow)
+        builder.event(CHANNELS + (3 * number) % CHANNELS, trigger + number % 2, single(rng))
+        builder.event(2 * CHANNELS + (5 * number) % CHANNELS, trigger + 1 - number % 2, three_records(rng))
+    segment.marks = [610]
+    return builder.finish()
+
+
 def segment_small(rng):
     events = []
     for partition in range(PARTITIONS):
@@ -646,7 +668,7 @@ def segment_lone(rng):
     return segment
 
 
-def segment_wide(rng, change_limit=None, bursts_each=3, full_scale=(), extreme=()):
+def segment_wide(rng, change_limit=(WIDE_LIMIT,) * PARTITIONS, bursts_each=3, full_scale=(), extreme=()):
     # Bursts in every partition; partitions 2 and 3 at a lower MIN_GRADIENT,
     # where more columns enter
     gradient = [fit.DEFAULT_MIN_GRADIENT] * 2 + [60] * 2
@@ -677,7 +699,7 @@ def segment_wide(rng, change_limit=None, bursts_each=3, full_scale=(), extreme=(
     segment.windows = None
 
     segment.fit_windows(IMAGE)
-    limit = change_limit[0] if change_limit else fit.DEFAULT_CHANGE_LIMIT
+    limit = change_limit[0]
     full_lanes = [lane for lane, _, _ in full_scale]
     extreme_lanes = [lane for lane, _, _ in extreme]
     for window in segment.windows:
@@ -689,7 +711,7 @@ def segment_wide(rng, change_limit=None, bursts_each=3, full_scale=(), extreme=(
             if not result["limit"] or result["changes"][-1][0] != "drop" or result["saturated"]:
                 raise RuntimeError("full-scale window of lane %d does not end on a drop at the limit" % lane)
             continue
-        result = fit_result(window.samples, window.pedestal, gradient[window.partition])
+        result = fit_result(window.samples, window.pedestal, gradient[window.partition], WIDE_LIMIT)
         if active_peak(result["changes"]) < 9:
             raise RuntimeError("window of lane %d stays at %d active columns"
                                % (lane, active_peak(result["changes"])))
@@ -739,7 +761,7 @@ def segment_preset(rng):
 
 def segment_row_eight():
     gradient = 60
-    segment = new_segment(60, min_gradient=[gradient] * PARTITIONS)
+    segment = new_segment(60, min_gradient=[gradient] * PARTITIONS, change_limit=[WIDE_LIMIT] * PARTITIONS)
     builder = Builder(segment)
     for partition in range(PARTITIONS):
         for number, samples in enumerate(ROW_EIGHT):
@@ -747,12 +769,12 @@ def segment_row_eight():
                            (97, 40, samples))
     segment.events = builder.events
     for samples in ROW_EIGHT:
-        if (8, 10) not in drop_positions(fit_result(samples, 97, gradient)["changes"]):
+        if (8, 10) not in drop_positions(fit_result(samples, 97, gradient, WIDE_LIMIT)["changes"]):
             raise RuntimeError("window does not drop position 8 of ten columns")
     return segment
 
 
-def segment_sparse(change_limit=None, sixteen=True):
+def segment_sparse(change_limit=(WIDE_LIMIT,) * PARTITIONS, sixteen=True):
     # Sparse templates in every partition; the drop of two columns at once in
     # each, and sixteen columns in each unless a change limit ends them early
     settings = [(SPARSE_PEDESTAL, SPARSE_THRESHOLD, [SPARSE_PEDESTAL + value for value in SPARSE_TWO_NEGATIVE])]
@@ -768,16 +790,82 @@ def segment_sparse(change_limit=None, sixteen=True):
     segment.image = SPARSE_IMAGE
 
     # Model checks of both windows
-    limit = change_limit[0] if change_limit else fit.DEFAULT_CHANGE_LIMIT
+    limit = change_limit[0]
     result = fit.fit_window(settings[0][2], SPARSE_PEDESTAL, SPARSE_IMAGE, fit.DEFAULT_MIN_GRADIENT,
                             change_limit=limit)
     first = [("add", 0)] + [("add", column) for column in range(7, 15)] + [("add", 1), ("add", 2), ("drop", 1)]
     if result["changes"][:len(first)] != first:
         raise RuntimeError("sparse window does not drop position 9 of two negative columns")
     if sixteen:
-        result = fit.fit_window(settings[1][2], SPARSE_PEDESTAL, SPARSE_IMAGE, fit.DEFAULT_MIN_GRADIENT)
+        result = fit.fit_window(settings[1][2], SPARSE_PEDESTAL, SPARSE_IMAGE, fit.DEFAULT_MIN_GRADIENT,
+                                change_limit=limit)
         if active_peak(result["changes"]) != fit.MAX_ACTIVE:
             raise RuntimeError("sparse window stays at %d columns" % active_peak(result["changes"]))
+    return segment
+
+
+# Windows at a MIN_GRADIENT of 60 for the change limit written during a fit:
+# the first fit takes 2,000 cycles or more at a limit of 16 and ends flagged
+# at 8, the second ends flagged at 8 after 750 cycles or more, the third
+# makes three changes or more
+def limit_windows(rng, gradient=60):
+    def ends_at(pulses, limit):
+        return fit_of(pulses, min_gradient=gradient, change_limit=limit)[0]
+
+    def long_fit():
+        for _ in range(200):
+            pulses = wide_burst(rng, gradient, columns=10, longest=6000)
+            if ends_at(pulses, 16)["cycles"] >= 2000 and ends_at(pulses, 8)["limit"]:
+                return pulses
+        raise RuntimeError("no fit of 2,000 cycles at a change limit of 16")
+
+    def flagged_at_eight():
+        for _ in range(200):
+            pulses = wide_burst(rng, gradient, columns=9, longest=6000)
+            result = ends_at(pulses, 8)
+            if result["limit"] and result["cycles"] >= 750 and not result["saturated"]:
+                return pulses
+        raise RuntimeError("no fit that ends flagged at a change limit of 8")
+
+    def more_than_one():
+        for _ in range(2000):
+            pulses = pileup_pulses(rng)
+            if tail(pulses) >= TAIL_LIMIT:
+                continue
+            result = ends_at(pulses, 16)
+            if len(result["changes"]) >= 3 and not result["limit"] and not result["saturated"]:
+                return pulses
+        raise RuntimeError("no fit of three changes or more")
+
+    return long_fit(), flagged_at_eight(), more_than_one()
+
+
+# CHANGE_LIMIT written while fits run. Each partition gets the same three
+# windows, each a frame after the partition below. Every first window is
+# earlier than every second, and every second than every third, so that the
+# merge holds a first fit's records only behind the other first fits'. The
+# bench writes 8 during the first fit and 0 during the second, and the limit
+# that each fit takes is the one that stood when it started.
+LIMIT_FIRST = 16
+LIMIT_SECOND = 8
+LIMIT_THIRD = 0
+
+
+def segment_limit_change(rng):
+    gradient = [60] * PARTITIONS
+    first, second, third = limit_windows(rng)
+    events = []
+    limits = {}
+    for partition in range(PARTITIONS):
+        for channel, trigger, pulses, limit in ((1, 8, first, LIMIT_FIRST), (5, 12, second, LIMIT_SECOND),
+                                                 (9, 16, third, LIMIT_THIRD)):
+            lane = CHANNELS * partition + channel
+            events.append((lane, trigger + partition, pulses))
+            limits[(lane, trigger + partition)] = limit
+    segment = clean(40, events, lambda number: events[number][2], min_gradient=gradient,
+                    change_limit=[LIMIT_FIRST] * PARTITIONS)
+    segment.window_limits = limits
+    segment.marks = [8 + PARTITIONS - 1 + 12]
     return segment
 
 
@@ -835,12 +923,26 @@ def entry_word(entry):
     return word
 
 
+def fit_segment(segment):
+    """Fits every window, each at the change limit that the segment names for
+    it, else at the segment's own."""
+    image = getattr(segment, "image", IMAGE)
+    segment.fit_windows(image)
+    for window in segment.windows:
+        lane = CHANNELS * window.partition + window.channel
+        limit = getattr(segment, "window_limits", {}).get((lane, window.trigger))
+        if limit is not None:
+            window.records, window.limited, window.cycles = stream.fit_window(
+                window, image, segment.min_gradient[window.partition],
+                segment.min_amplitude[window.partition], limit)
+
+
 def write_run(name, segments):
     stim_lines = [BANNER]
     record_lines = [BANNER]
     total = 0
     for segment in segments:
-        segment.fit_windows(getattr(segment, "image", IMAGE))
+        fit_segment(segment)
         entries = segment.link_order()
         if len(segment.windows) > MAX_WINDOWS:
             raise RuntimeError("%s: too many windows" % name)
@@ -883,7 +985,7 @@ def main():
         "pileup":       [segment_sixteen(rng), segment_pileup(rng), segment_noise(rng),
                          segment_limits(rng)],
         "queue":        [segment_queue()],
-        "backpressure": [segment_stall(rng), segment_credits(rng)],
+        "backpressure": [segment_stall(rng), segment_credits(rng), segment_quiet(random.Random(53))],
         "apb":          [segment_small(rng), segment_overflow(0)],
         "reset_core":   [segment_short(rng), segment_burst(rng)],
         "reset_link":   [segment_stream(rng)],
@@ -901,6 +1003,7 @@ def main():
                                        for channel, trigger, pulses in ((6, 14, FULL_SCALE[0]),
                                                                         (11, 22, FULL_SCALE[1]))]),
                          segment_row_eight(),
+                         segment_limit_change(random.Random(41)),
                          segment_sparse(),
                          segment_sparse([13] * PARTITIONS, sixteen=False)],
     }
