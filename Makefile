@@ -413,10 +413,13 @@ ci-floorplan: $(FIT)/place.odb $(FIT)/power.odb $(RULES)
 ci-xcheck:
 	tclsh scripts/reset_xcheck.tcl
 
-# The testbench with its RTL probes: the readout FIFO's room and the clock
-# edges at gated registers. The probes look inside the design, which the
-# sign-off's netlist and mutant builds flatten, so they run here on the RTL.
+# The testbench with its RTL probes: the readout FIFO's room, the clock
+# edges at gated registers and the substitution loop's rows, and two runs in
+# which the merge sees every horizon late. The probes look inside the
+# design, which the sign-off's netlist and mutant builds flatten, so they run
+# here on the RTL. A run's further plusargs follow its name after commas.
 PROBE_DIR   := build/probes
+PROBE_RUNS  := backpressure idle backpressure,horizon_lag=1 pileup,horizon_lag=2
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_, \
                1P_core_behavioral_bm_bist.v 1P_256x48_c2_bm_bist.v 1P_256x32_c2_bm_bist.v \
                1P_64x64_c2_bm_bist.v 2P_core_behavioral_bm_bist_ideal.v 2P_256x32_c2_bm_bist.v)
@@ -427,8 +430,8 @@ ci-probes:
 	  -j $(NUM_CORES) --build-jobs $(NUM_CORES) -Itb -Irtl --top-module psd_tb -Mdir $(PROBE_DIR) -o bench \
 	  tb/psd_tb.sv $(sort $(wildcard rtl/*.v)) $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v \
 	  $(SRAM_MODELS) > $(PROBE_DIR)/build.log 2>&1 || { tail -20 $(PROBE_DIR)/build.log; exit 1; }
-	for run in backpressure idle; do \
-	  $(PROBE_DIR)/bench +test=$$run +period_ns=7.5 > $(PROBE_DIR)/$$run.log 2>&1 \
+	for run in $(PROBE_RUNS); do \
+	  $(PROBE_DIR)/bench +test=$${run//,/ +} +period_ns=7.5 > $(PROBE_DIR)/$$run.log 2>&1 \
 	    && grep -qx 'BENCH PASS' $(PROBE_DIR)/$$run.log && ! grep -Eq '^(BENCH FAIL|%Error|ERROR)' $(PROBE_DIR)/$$run.log \
 	    || { echo "ci-probes: $$run failed"; tail -20 $(PROBE_DIR)/$$run.log; exit 1; }; \
 	  echo "ci-probes: $$run passed"; \

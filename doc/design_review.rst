@@ -464,3 +464,177 @@ RTL was written. The table below gives the changes and the review's findings.
        resynthesized netlist of the RTL before the batch; on the batch's
        routed netlist (run R13) 7 of 7 items pass, with 25 of 25,471 compare
        points resting on random cycles
+
+6 Changes for partition closure
+===============================
+
+After the changes of section 5 the top closed (run R37: setup +0.130 ns,
+hold +0.136 ns, flat skew 0.619 ns at the slow corner, idle 10.1%), but the
+partition did not. Its routed setup was -2.178 ns in the engine, -1.098 ns
+already after placement, while the same netlist had +1.20 ns at zero wire.
+The worst paths ran 40 to 46 gates from ``u_active_set``'s operand select
+into a lane's carry-save pair and through the square-root step of
+``u_cholesky``, with strings of ``buf_1`` cells on the select nets. The
+partition had grown to 50,060 cells, 62.2% of its frozen outline, and the
+engine band held 70% to 93% of its area in nearly every 60 um bin. Six
+changes followed, each an RTL or flow change after freeze with these runs
+as its reason, and were reviewed once in the way of section 1. The table
+below gives the changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Partition setup of -2.178 ns (run R37, 993 endpoints) on paths from
+       the operand select through the multiply in one stage, and through
+       the square-root step.
+     - high
+     - Lane operands from the SRAMs and the other units are registered after
+       the select, and every select register is copied so that no select net
+       needs more than one level of buffering. The square root becomes a
+       multi-cycle unit. Every register-to-register path of the engine fits
+       in 4.5 ns at the slow corner at zero wire. The substitution loop stays
+       at six registers (finding 14).
+     - Zero-wire timing report of the partition by path class, planned
+       (open). The loop monitor of ``make ci-probes`` for the six-cycle rows,
+       the engine's unit regression against the model
+       (``tests/engine/regress.sh``) and every testbench run for the
+       results
+   * - 2
+     - With ``CHANGE_LIMIT`` at 16, 37 of 3,684 random three-pulse fits of
+       the model take more than 900 cycles, up to 1,316.
+     - high
+     - The 900 cycles hold for a fit that converges with up to three
+       pulses. The schedule takes the cycles out with the new latencies
+       counted. ``CHANGE_LIMIT`` resets to the smallest value, at least 8,
+       with which every fit of the model's random three-pulse set converges.
+       A write above 16 stores 16, 0 acts as 1, and a fit keeps the limit
+       that stood in its first cycle.
+     - Model figures over the random three-pulse set, the named case with
+       one to six negative amplitudes and eight adds, planned (open).
+       Testbench run ``workload`` (``FIGURE fit_cycles``). Testbench run
+       ``wide``: writes during fits pass, the read-back of writes above 16
+       is open (the present RTL stores five bits). Run ``apb`` reads the reset
+       value against the bench's one constant, ``default_changes``
+   * - 3
+     - The ``rec_horizon`` registers stand about 1 mm from their pins
+       (-0.383 ns on the output budget, run R37), and the ``ts_frame``
+       compare about 1.1 mm from its pins.
+     - medium
+     - ``rec_horizon`` gets one more register stage beside its pins, so the
+       merge sees it one ``clk_core`` cycle later and holds a record at most
+       that much longer. ``ts_frame`` is registered beside its pins before
+       any compare, and record stamps keep their place against the ADC
+       frames.
+     - The order check of every testbench run and the quiet-partition
+       segment of run ``backpressure``; runs ``backpressure`` and ``pileup``
+       of ``make ci-probes`` with the merge's horizons one and two edges
+       late (a lag of 2,000 edges is seen to fail the segment's latency
+       bound). The frame field of every record in every run, and run
+       ``reset_core``'s frames on and right after the reset's release.
+       Placement report of the north-gap registers, planned (open)
+   * - 4
+     - The outline fixed at the first freeze gives the grown partition a
+       starting utilization of 62.2% against the specification's 52%.
+     - medium
+     - At the new freeze the partition outline is computed again from the
+       frozen netlist at 52%, and the 2:1 top follows with channels of at
+       most 40 um. The outline then joins the limits.
+     - Floorplan check in CI (``make ci-floorplan``) on the refrozen netlist,
+       planned (open)
+   * - 5
+     - The engine band holds 70% to 93% of its area in nearly every 60 um
+       bin, the band beside the window SRAMs 3% to 8%, and the control port's
+       bus to the ingest takes the vertical tracks at the engine's east
+       corner.
+     - high
+     - Bands are sized from each unit's synthesized area at 60% at most,
+       with the engine between the template and factor SRAMs, and the
+       control port's bus runs clear of the engine band with a register
+       stage where it is long.
+     - Placement report of the partition: no engine bin above 75%, no
+       global-route overflow and placed setup within 5% of the period,
+       planned (open)
+   * - 6
+     - The partition's ECO stage read the extraction without timing the nets
+       that its repairs make, so those nets were timed without wires.
+     - medium
+     - The partition's ECO stage times those nets on placement estimates
+       before it reads the extraction, as the top's does.
+     - Partition ECO run with its record in ``runs/``, planned (open)
+
+The review gave five findings, numbered after the thirteen of section 2. The
+table below gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - An operand register after the lane select would also sit in the
+       substitution loop. A solved element would pass the select, the
+       operand register, two multiply stages, the subtraction, and the
+       reciprocal multiply's select and register, eight registers a row
+       against six, about 130 to 140 cycles more on the named fit.
+     - high
+     - The loop's two operands are selected in the subtraction and result
+       stages, whose registers feed the multiplier. Only the SRAMs' and
+       other units' operands take the new stage.
+     - The loop monitor of ``make ci-probes``: in every row of every
+       substitution the solved element is written five edges after lane 0
+       takes the one before, and taken again one period later, six cycles
+       while the period is six (seen to fail with an expected interval of
+       five). The engine's unit regression counts cycles against the model
+   * - 15
+     - A multi-cycle square root lies on the serial chain. Back substitution
+       after an add waits for the new pivot's reciprocal, and each row
+       rebuilt after a drop waits for the one before, 13 square roots in
+       series for seven adds and a drop of the first column.
+     - medium
+     - The latency is set in the model first and charged once per add and
+       once per rebuilt row. A rebuilt row's products start before the
+       previous row's reciprocal is ready, so that only its last element
+       waits.
+     - Model worst case with the chosen latency, planned (open). The
+       engine's unit regression (``tests/engine/regress.sh``) against the
+       model's cycle counts
+   * - 16
+     - A reset change limit of 8 would meet 900 cycles by cutting the long
+       three-pulse fits short, unconverged. Eight adds without a drop also
+       had to be shown.
+     - high
+     - The 900 cycles apply to converged fits, and the schedule takes the
+       cycles out. The reset limit is the smallest with which every fit of
+       the model's random three-pulse set converges, at least 8. A shortfall
+       stays a listed miss with the share of fits that it leaves.
+     - Model figures over the random three-pulse set, the named case with
+       one to six negative amplitudes and eight adds, planned (open).
+       Testbench run ``workload`` (``FIGURE fit_cycles``)
+   * - 17
+     - Copied select registers have identical inputs, and synthesis merges
+       such registers, so the netlist would keep one register per select bit
+       and placement would build the buffer tree again.
+     - medium
+     - The copies carry a keep attribute and are kept by the flow.
+     - Count of select registers and of buffer levels on each select net
+       after placement, in the run record, planned (open)
+   * - 18
+     - A 4.5 ns zero-wire rule for every engine path fails on every SRAM
+       read, whose clock to output is 5.3 ns at the slow corner.
+     - low
+     - The rule covers register-to-register paths. A path launched by an
+       SRAM ends at a wrapper register beside the macro's pins, with
+       positive slack at placement.
+     - Zero-wire and placed timing reports by path class, in the run
+       record, planned (open)

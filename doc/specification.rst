@@ -1283,8 +1283,11 @@ expected records that the testbench reads.
 
 The top-level testbench is self-checking and written from this specification
 and the interface. Its scoreboard checks every record, exactly once, in
-global stamp order, with its global channel, fields and parity. The partition
-is tested inside the top's testbench. Each run is chosen with ``+test=NAME``,
+global stamp order, with its global channel, fields and parity. Apart from
+the expected order, it checks the merge's rule on each record's own fields:
+the internal stamp (the frame field less the time-base offset) is never
+earlier than that of the record before, and on equal stamps the partition is
+never lower. The partition is tested inside the top's testbench. Each run is chosen with ``+test=NAME``,
 and the table below lists the runs. Each reset is applied at the minimum
 length of the interface, section 9.
 
@@ -1313,25 +1316,40 @@ pileup          Sixteen triggers in one frame, pile-up with drops, multi-record
                 Three pile-ups in every partition hold sums that round
                 differently when a product in the second MAC lane is off by
                 two.
-wide            Bursts of nine to twelve pulses in one channel's window, which
-                take the fit to nine or ten active columns, at the reset
-                ``CHANGE_LIMIT`` and then with ``CHANGE_LIMIT`` programmed to 8.
-                At the reset limit, two windows of arbitrary samples in every
-                partition drop the second candidate of a pair, whose step comes
-                from the second divider. At the limit of 8, pulses above half
-                of ADC full scale in two channels of every partition end on a
-                drop, which interpolates an amplitude above 2048 in the first
-                MAC lane. Three windows of arbitrary samples in every partition
-                at a ``MIN_GRADIENT`` of 60 drop position 8 of ten columns.
-                Then sparse templates, each column on one or three samples: in
-                every partition one window fills all sixteen columns and
-                another drops two negative columns at once, position 9 by the
-                shorter step, at the reset limit and at a limit of 13.
+wide            ``CHANGE_LIMIT`` is written 16 before the first segment, so
+                that no segment rests on the reset value. Bursts of nine to
+                twelve pulses in one channel's window take the fit to nine or
+                ten active columns, at the limit of 16 and then at 8. At 16,
+                two windows of arbitrary samples in every partition drop the
+                second candidate of a pair, whose step comes from the second
+                divider. At 8, pulses above half of ADC full scale in two
+                channels of every partition end on a drop, which interpolates
+                an amplitude above 2048 in the first MAC lane. Three windows
+                of arbitrary samples in every partition at a ``MIN_GRADIENT``
+                of 60 drop position 8 of ten columns. Then every partition
+                fits three windows in turn from a limit of 16. The limit is
+                written 8 during the first fit (2,055 cycles) and 0 once that
+                fit's records are on the link, during the second. The first
+                fit must end as at 16, the second as at 8 and the third as at
+                1, and each write must end at least 300 cycles before its fit's
+                first record reaches the link. Then sparse templates, each
+                column on one or three samples: in every partition one window
+                fills all sixteen columns and another drops two negative
+                columns at once, position 9 by the shorter step, at 16 and at
+                a limit of 13. Last, writes of 17, 24, 31 and 0xFFFFFFF1 must
+                read back 16.
 queue           Queue overflow in one partition, with ``DROPPED`` counted, while
                 the other three stay quiet for the whole run.
 backpressure    Link stalled until the readout FIFO holds 255 records, random
                 ``link_ready``, and credits returned while the sending
-                partition's ``clk_fit`` is stopped.
+                partition's ``clk_fit`` is stopped. Then partition 0 alone for
+                600 frames, while the other three horizons follow
+                ``ts_frame``: each window's first record must reach the link
+                within its fit's cycles plus 600 cycles of its last sample.
+                Then partitions 0 to 2 close in time, with equal stamps where
+                the lower partition fits longer and stamps one frame apart, on
+                a link stalled until the FIFO holds 255 records and then
+                random, while partition 3 stays quiet.
 apb             Templates loaded and read back right after reset with
                 ``clk_fit`` stopped, every register, counters under traffic,
                 and a queue overflow after which a write to one counter
@@ -1354,7 +1372,12 @@ timebase        Loads across the 2^20 and 2^32 wraps, and a backward preset
 A build of the same testbench with the define ``RTL_PROBES`` adds monitors
 that look inside the design, so it runs on the RTL only. The sign-off's
 netlist and mutant builds flatten the design, so CI runs this build on its own
-(``make ci-probes``) with ``backpressure`` and ``idle``. The readout FIFO
+(``make ci-probes``) with ``backpressure`` and ``idle``, and with
+``backpressure`` and ``pileup`` again while the merge sees every horizon late.
+With ``+horizon_lag=N`` the merge's horizon register is forced to the
+``rec_horizon`` of N ``clk_merge`` edges before, as further register stages
+between the partitions and the merge would delay it. CI runs N = 1 and 2, and
+order must hold with any lag. The readout FIFO
 monitor fails a run when the FIFO is written while its level on the write side
 is 256, or when the merge holds back a record that is ready while the FIFO had
 more than one free entry at that merge clock edge and at the one before. The
@@ -1373,10 +1396,23 @@ idle partition takes the same time in all four, and a record that meets
 the idle link starts one ``clk_link`` cycle later than one that finds the
 link's branch running.
 
+The loop monitor follows the substitution loop of section 2.6 in every
+partition, in each row of a new factor row and of a solve. A solved element
+is written into the result register of ``fit_solve``, and lane 0 takes it
+from there against the newest coefficient into its first multiply stage for
+the next row. The solved element of that row must be written exactly five
+edges after the take, and lane 0 must take it one row period after the take
+before, which is six cycles while the period of section 4.5 is six. The taken
+value must equal the element written last. The first element of each
+substitution comes from outside the loop, so only its value and the periods
+after it are checked. Every run of this build must see such rows, and
+``idle`` sees rows at a longer period as well.
+
 The fit engine also has a unit testbench that compares its amplitudes, flags
 and ``fit_cycles`` with the model window by window. On the present RTL every
-run passes, and ``workload`` reports ``FIGURE fit_cycles`` 897 and
-``FIGURE mac_lanes`` 2.
+run passes except ``wide``, in which the four writes of ``CHANGE_LIMIT`` above
+16 read back their five bits instead of 16. ``workload`` reports ``FIGURE
+fit_cycles`` 897 and ``FIGURE mac_lanes`` 2.
 
 11.3 Sign-off and scripts
 -------------------------

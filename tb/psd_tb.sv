@@ -155,6 +155,9 @@ module psd_tb;
 
   task automatic finish_run();
     repeat (20) @(posedge clk_apb);
+`ifdef RTL_PROBES
+    loop_summary();
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -565,6 +568,7 @@ module psd_tb;
       break;
     end
     if (found < 0) begin
+      check_order(record, offset_now);
       if (sb_next < sb_end)
         fail($sformatf("record %h, expected %h (segment %0d, entry %0d, %0d received)",
                        record, expected_record(expected[sb_next], offset_now), sb_segment,
@@ -2549,6 +2553,166 @@ module psd_tb;
     if (wrong > 0)
       fail($sformatf("%0d gated clock pins saw other edge counts than their branch's in %0d frames below threshold",
                      wrong, frames));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lagging horizon
+  // --------------------------------------------------------------------------
+
+  // With +horizon_lag=N the merge's horizon register is forced to the
+  // rec_horizon of N clk_merge edges before, as one more register stage
+  // between the partitions and the merge would show it. The merge must keep
+  // order with any lag, and records must keep flowing with a short one.
+  localparam int HORIZON_LINE = 4096;
+
+  int           horizon_lag      = 0;
+  int           horizon_position = 0;
+  logic [127:0] horizon_line [0:HORIZON_LINE-1];
+
+  initial begin
+    void'($value$plusargs("horizon_lag=%d", horizon_lag));
+    if (horizon_lag < 0 || horizon_lag >= HORIZON_LINE) begin
+      $display("ERROR horizon_lag %0d outside 0 to %0d", horizon_lag, HORIZON_LINE - 1);
+      horizon_lag = 0;
+      errors++;
+    end
+    if (horizon_lag > 0) $display("merge horizons lag by %0d clk_merge edges", horizon_lag);
+  end
+
+  // In reset the line fills with the partitions' reset value
+  always @(posedge dut.clk_merge or negedge dut.u_merge.rst_n) begin
+    if (horizon_lag > 0) begin
+      if (!dut.u_merge.rst_n) begin
+        for (int i = 0; i < HORIZON_LINE; i++) horizon_line[i] = dut.u_merge.rec_horizon;
+      end else begin
+        horizon_line[horizon_position] = dut.u_merge.rec_horizon;
+      end
+      horizon_position = (horizon_position + 1) % HORIZON_LINE;
+      force dut.u_merge.horizon = horizon_line[(horizon_position + HORIZON_LINE - 1 - horizon_lag) % HORIZON_LINE];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Substitution loop
+  // --------------------------------------------------------------------------
+
+  // A solved element is written into u_solve's result register, and lane 0
+  // takes it from there (select A0_RESULT against the newest coefficient,
+  // B0_COEFFICIENT) into its first multiply stage for the next row. The loop
+  // is six registers: two multiply stages, the subtraction, two multiply
+  // stages by the reciprocal and the result register. Every row of a new
+  // factor row and of a solve must therefore write its solved element five
+  // edges after lane 0 took the one before, and lane 0 must take it one row
+  // period after that take: LOOP_ROW_CYCLES while the row's period is six,
+  // max(6, n - 1) for new row n and max(6, k - 1) for a solve of k columns.
+  // The first element of each substitution comes from outside the loop, so
+  // only its value and the period from its own take on are held.
+  localparam int LOOP_ROW_CYCLES = 6;
+  localparam int LOOP_STAGES     = 5;
+
+  // Encodings of u_active_set
+  localparam logic [2:0] LOOP_PHASE_ROW   = 3'd3;
+  localparam logic [2:0] LOOP_PHASE_SOLVE = 3'd4;
+  localparam logic [5:0] LOOP_A_RESULT    = 6'b000010;
+  localparam logic [5:0] LOOP_B_NEWEST    = 6'b000010;
+
+  longint      loop_cycle       [0:3];
+  int          loop_pass        [0:3];
+  logic [7:0]  loop_context     [0:3];
+  longint      loop_written     [0:3];
+  int          loop_written_in  [0:3];
+  bit          loop_from_loop   [0:3];
+  logic [15:0] loop_value       [0:3];
+  longint      loop_taken       [0:3];
+  int          loop_taken_in    [0:3];
+  bit          loop_waiting     [0:3];
+  int          loop_rows_six    = 0;
+  int          loop_rows_longer = 0;
+
+  initial begin
+    for (int p = 0; p < 4; p++) begin
+      loop_cycle[p] = 0;
+      loop_pass[p] = 0;
+      loop_context[p] = '0;
+      loop_written_in[p] = -1;
+      loop_taken_in[p] = -1;
+      loop_waiting[p] = 1'b0;
+    end
+  end
+
+  function automatic int loop_period(logic [2:0] phase, logic [3:0] row, logic [4:0] active);
+    int period;
+    period = LOOP_ROW_CYCLES;
+    if (phase == LOOP_PHASE_ROW && int'(row) - 1 > period) period = int'(row) - 1;
+    if (phase == LOOP_PHASE_SOLVE && int'(active) - 1 > period) period = int'(active) - 1;
+    return period;
+  endfunction
+
+  // One edge of partition p's engine clock, with the values before it
+  function automatic void loop_edge(int p, logic [2:0] phase, logic [3:0] row, logic [4:0] active,
+                                    logic [5:0] select_a, logic [5:0] select_b, logic written,
+                                    logic [15:0] result, logic [15:0] result_next);
+    int period;
+    loop_cycle[p]++;
+
+    // A new row or phase starts a new substitution
+    if ({phase, 1'b0, row} != loop_context[p]) begin
+      loop_pass[p]++;
+      loop_context[p] = {phase, 1'b0, row};
+      loop_waiting[p] = 1'b0;
+    end
+    if (phase != LOOP_PHASE_ROW && phase != LOOP_PHASE_SOLVE) return;
+    period = loop_period(phase, row, active);
+
+    // Lane 0 takes the solved element for the next row
+    if (select_a == LOOP_A_RESULT && select_b == LOOP_B_NEWEST) begin
+      if (loop_written_in[p] != loop_pass[p])
+        fail($sformatf("partition %0d: lane 0 took the result register with no element of this row solved", p));
+      else if (result !== loop_value[p])
+        fail($sformatf("partition %0d: lane 0 took %h, the element solved last was %h", p, result, loop_value[p]));
+      else if (loop_from_loop[p] && loop_cycle[p] - loop_written[p] != period - LOOP_STAGES)
+        fail($sformatf("partition %0d: solved element taken %0d cycles after it was written, row period %0d (phase %0d, row %0d, %0d columns)",
+                       p, loop_cycle[p] - loop_written[p], period, phase, row, active));
+      if (loop_taken_in[p] == loop_pass[p] && loop_cycle[p] - loop_taken[p] != period)
+        fail($sformatf("partition %0d: rows %0d cycles apart, period %0d (phase %0d, row %0d, %0d columns)",
+                       p, loop_cycle[p] - loop_taken[p], period, phase, row, active));
+      if (period == LOOP_ROW_CYCLES) loop_rows_six++;
+      else loop_rows_longer++;
+      loop_taken[p] = loop_cycle[p];
+      loop_taken_in[p] = loop_pass[p];
+      loop_waiting[p] = 1'b1;
+    end
+
+    // The row's solved element
+    if (written) begin
+      if (loop_waiting[p] && loop_cycle[p] - loop_taken[p] != LOOP_STAGES)
+        fail($sformatf("partition %0d: element solved %0d cycles after lane 0 took the one before",
+                       p, loop_cycle[p] - loop_taken[p]));
+      else if (!loop_waiting[p] && loop_written_in[p] == loop_pass[p])
+        fail($sformatf("partition %0d: element solved with no take of the one before", p));
+      loop_from_loop[p] = loop_waiting[p];
+      loop_written[p] = loop_cycle[p];
+      loop_written_in[p] = loop_pass[p];
+      loop_value[p] = result_next;
+      loop_waiting[p] = 1'b0;
+    end
+  endfunction
+
+  `define LOOP_MONITOR(p, set) \
+    always @(posedge set.clk) \
+      loop_edge(p, set.phase, set.row, set.active, set.select_a0, set.select_b0, \
+                set.result_enable & (set.entry_store | set.solution_store), set.result, set.result_next);
+
+  `LOOP_MONITOR(0, dut.u_fit0.u_engine.u_active_set)
+  `LOOP_MONITOR(1, dut.u_fit1.u_engine.u_active_set)
+  `LOOP_MONITOR(2, dut.u_fit2.u_engine.u_active_set)
+  `LOOP_MONITOR(3, dut.u_fit3.u_engine.u_active_set)
+
+  // Every probe run fits windows, so it must have seen loop rows
+  task automatic loop_summary();
+    note($sformatf("substitution loop: %0d rows at %0d cycles, %0d rows longer", loop_rows_six,
+                   LOOP_ROW_CYCLES, loop_rows_longer));
+    if (loop_rows_six == 0) fail("no substitution row was seen");
   endtask
 `endif
 
