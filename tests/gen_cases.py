@@ -804,42 +804,6 @@ def segment_sparse(change_limit=(WIDE_LIMIT,) * PARTITIONS, sixteen=True):
     return segment
 
 
-# Windows at a MIN_GRADIENT of 60 for the change limit written during a fit:
-# the first fit takes 2,000 cycles or more at a limit of 16 and ends flagged
-# at 8, the second ends flagged at 8 after 750 cycles or more, the third
-# makes three changes or more
-def limit_windows(rng, gradient=60):
-    def ends_at(pulses, limit):
-        return fit_of(pulses, min_gradient=gradient, change_limit=limit)[0]
-
-    def long_fit():
-        for _ in range(200):
-            pulses = wide_burst(rng, gradient, columns=10, longest=6000)
-            if ends_at(pulses, 16)["cycles"] >= 2000 and ends_at(pulses, 8)["limit"]:
-                return pulses
-        raise RuntimeError("no fit of 2,000 cycles at a change limit of 16")
-
-    def flagged_at_eight():
-        for _ in range(200):
-            pulses = wide_burst(rng, gradient, columns=9, longest=6000)
-            result = ends_at(pulses, 8)
-            if result["limit"] and result["cycles"] >= 750 and not result["saturated"]:
-                return pulses
-        raise RuntimeError("no fit that ends flagged at a change limit of 8")
-
-    def more_than_one():
-        for _ in range(2000):
-            pulses = pileup_pulses(rng)
-            if tail(pulses) >= TAIL_LIMIT:
-                continue
-            result = ends_at(pulses, 16)
-            if len(result["changes"]) >= 3 and not result["limit"] and not result["saturated"]:
-                return pulses
-        raise RuntimeError("no fit of three changes or more")
-
-    return long_fit(), flagged_at_eight(), more_than_one()
-
-
 # CHANGE_LIMIT written while fits run. Each partition gets the same three
 # windows, each a frame after the partition below. Every first window is
 # earlier than every second, and every second than every third, so that the
@@ -849,6 +813,42 @@ def limit_windows(rng, gradient=60):
 LIMIT_FIRST = 16
 LIMIT_SECOND = 8
 LIMIT_THIRD = 0
+
+
+# Windows at a MIN_GRADIENT of 60: the first fit takes 2,000 cycles or more
+# at the first limit and ends flagged at the second, the second ends flagged
+# at the second limit after 750 cycles or more, the third makes three
+# changes or more
+def limit_windows(rng, gradient=60):
+    def ends_at(pulses, limit):
+        return fit_of(pulses, min_gradient=gradient, change_limit=limit)[0]
+
+    def long_fit():
+        for _ in range(200):
+            pulses = wide_burst(rng, gradient, columns=10, longest=6000)
+            if ends_at(pulses, LIMIT_FIRST)["cycles"] >= 2000 and ends_at(pulses, LIMIT_SECOND)["limit"]:
+                return pulses
+        raise RuntimeError("no fit of 2,000 cycles at the first change limit")
+
+    def flagged_at_second():
+        for _ in range(200):
+            pulses = wide_burst(rng, gradient, columns=9, longest=6000)
+            result = ends_at(pulses, LIMIT_SECOND)
+            if result["limit"] and result["cycles"] >= 750 and not result["saturated"]:
+                return pulses
+        raise RuntimeError("no fit that ends flagged at the second change limit")
+
+    def three_changes():
+        for _ in range(2000):
+            pulses = pileup_pulses(rng)
+            if tail(pulses) >= TAIL_LIMIT:
+                continue
+            result = ends_at(pulses, LIMIT_FIRST)
+            if len(result["changes"]) >= 3 and not result["limit"] and not result["saturated"]:
+                return pulses
+        raise RuntimeError("no fit of three changes or more")
+
+    return long_fit(), flagged_at_second(), three_changes()
 
 
 def segment_limit_change(rng):
