@@ -2598,7 +2598,8 @@ module psd_tb;
 
   // A solved element is written into u_solve's result register, and lane 0
   // takes it from there (select A0_RESULT against the newest coefficient,
-  // B0_COEFFICIENT) into its first multiply stage for the next row. The loop
+  // B0_COEFFICIENT) into its first multiply stage for the next row, so the
+  // lane's operand must then be the element solved last. The loop
   // is six registers: two multiply stages, the subtraction, two multiply
   // stages by the reciprocal and the result register. Every row of a new
   // factor row and of a solve must therefore write its solved element five
@@ -2650,8 +2651,8 @@ module psd_tb;
 
   // One edge of partition p's engine clock, with the values before it
   function automatic void loop_edge(int p, logic [2:0] phase, logic [3:0] row, logic [4:0] active,
-                                    logic [5:0] select_a, logic [5:0] select_b, logic written,
-                                    logic [15:0] result, logic [15:0] result_next);
+                                    logic [5:0] select_a, logic [5:0] select_b, logic [15:0] operand,
+                                    logic written, logic [15:0] result_next);
     int period;
     loop_cycle[p]++;
 
@@ -2668,8 +2669,8 @@ module psd_tb;
     if (select_a == LOOP_A_RESULT && select_b == LOOP_B_NEWEST) begin
       if (loop_written_in[p] != loop_pass[p])
         fail($sformatf("partition %0d: lane 0 took the result register with no element of this row solved", p));
-      else if (result !== loop_value[p])
-        fail($sformatf("partition %0d: lane 0 took %h, the element solved last was %h", p, result, loop_value[p]));
+      else if (operand !== loop_value[p])
+        fail($sformatf("partition %0d: lane 0 took %h, the element solved last was %h", p, operand, loop_value[p]));
       else if (loop_from_loop[p] && loop_cycle[p] - loop_written[p] != period - LOOP_STAGES)
         fail($sformatf("partition %0d: solved element taken %0d cycles after it was written, row period %0d (phase %0d, row %0d, %0d columns)",
                        p, loop_cycle[p] - loop_written[p], period, phase, row, active));
@@ -2700,8 +2701,8 @@ module psd_tb;
 
   `define LOOP_MONITOR(p, set) \
     always @(posedge set.clk) \
-      loop_edge(p, set.phase, set.row, set.active, set.select_a0, set.select_b0, \
-                set.result_enable & (set.entry_store | set.solution_store), set.result, set.result_next);
+      loop_edge(p, set.phase, set.row, set.active, set.select_a0, set.select_b0, set.lane0_a, \
+                set.result_enable & (set.entry_store | set.solution_store), set.result_next);
 
   `LOOP_MONITOR(0, dut.u_fit0.u_engine.u_active_set)
   `LOOP_MONITOR(1, dut.u_fit1.u_engine.u_active_set)
