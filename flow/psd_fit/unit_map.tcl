@@ -66,7 +66,9 @@ foreach inst [$block getInsts] {
 close $map
 
 # The engine's bins are those whose centre lies in the engine band, from
-# the upper window SRAM's halo to the factor SRAM's
+# the upper window SRAM's halo to the factor SRAM's, and whose rows cover at
+# least half the bin. A sliver of two or three rows beside a halo reads
+# high on the cells that straddle its edge, so it is listed apart.
 set windows [list]
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
@@ -83,6 +85,7 @@ set densest 0.0
 set densest_at ""
 set engine_bins 0
 set over 0
+set sliver 0.0
 for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
   set line [format "%7.0f |" [expr {$row * 60.0}]]
   for {set column 0} {$column < $columns} {incr column} {
@@ -98,7 +101,10 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
     }
     append line [format " %3.0f" [expr {100 * $density}]]
     set centre [expr {($row + 0.5) * $bin}]
-    if {$centre > $band_south && $centre < $band_north} {
+    if {$centre > $band_south && $centre < $band_north && $room < 0.5 * $bin * $bin} {
+      append line "-"
+      set sliver [expr {max($sliver, $density)}]
+    } elseif {$centre > $band_south && $centre < $band_north} {
       append line "*"
       incr engine_bins
       if {$density > 0.75} {
@@ -115,6 +121,6 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
   puts $line
 }
 close $bins
-puts "density map: bins of 60 um, * in the engine band"
-puts [format "unit_map: %s, densest engine bin %.1f%% at %s, %d of %d engine bins above 75%%" \
-  $stage [expr {100 * $densest}] $densest_at $over $engine_bins]
+puts "density map: bins of 60 um, * in the engine band, - in the band but less than half rows"
+puts [format "unit_map: %s, densest engine bin %.1f%% at %s, %d of %d engine bins above 75%%, slivers up to %.1f%%" \
+  $stage [expr {100 * $densest}] $densest_at $over $engine_bins [expr {100 * $sliver}]]
