@@ -136,6 +136,15 @@ $(FIT)/psd_fit_%.lib $(FIT)/final_%.spef &: $(FIT)/views.inputs
 
 $(FIT)/psd_fit.lef $(FIT)/final.v $(FIT)/final_pg.v: $(FIT)/psd_fit_slow.lib
 
+# Early views from the global route, one session a corner
+$(FIT)/early.inputs: $(FIT)/global_route.odb flow/psd_fit/views.tcl $(FIT_SDC) FORCE
+	$(stamp)
+
+$(FIT)/early/psd_fit_%.lib: $(FIT)/early.inputs
+	CORNER=$* VIEWS_STAGE=global_route $(FIT_STAGE) flow/psd_fit/views.tcl |& tee $(FIT)/views_early_$*.log
+
+$(FIT)/early/psd_fit.lef: $(FIT)/early/psd_fit_slow.lib
+
 # Placed abstract and slow timing view for the top's floorplan
 $(FIT)/abstract.inputs: $(FIT)/place.odb flow/psd_fit/abstract.tcl flow/libraries.tcl $(FIT_SDC) FORCE
 	$(stamp)
@@ -172,14 +181,22 @@ TOP_SDC  ?= constraints/psd_top.sdc
 TOP_RTL  := rtl/psd_top.v $(wildcard rtl/top_*.v) rtl/sram_2p_256x32.v rtl/clock_gate.v $(FIT_RTL)
 TOP_ORFS  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psd_top/config.mk SDC_FILE=$(CURDIR)/$(TOP_SDC)
 TOP_YOSYS = build/flow/orfs/results/ihp-sg13g2/psd_top/base/1_2_yosys.v
-TOP_STAGE = BUILD_DIR=$(TOP) FIT_DIR=$(FIT) FIT_VIEWS=$(FIT_VIEWS) SDC_FILE=$(TOP_SDC) $(OPENROAD)
+TOP_STAGE = BUILD_DIR=$(TOP) FIT_DIR=$(FIT_VIEW_DIR) FIT_VIEWS=$(TOP_FIT_VIEWS) SDC_FILE=$(TOP_SDC) $(OPENROAD)
 
 # The top takes the routed partition's views once they exist, or when the
 # hand-off or the sign-off is made, and until then those of its placed
-# database (FIT_VIEWS=placed or final on the command line chooses)
+# database (FIT_VIEWS=placed or final on the command line chooses).
+# FIT_VIEWS=early takes views of the partition's global route, with its
+# clock tree, from a folder of their own.
 FIT_VIEWS ?= $(if $(or $(wildcard $(FIT)/psd_fit.lef),$(filter handoff signoff,$(MAKECMDGOALS))),final,placed)
+FIT_VIEW_DIR := $(FIT)
+TOP_FIT_VIEWS := $(FIT_VIEWS)
 ifeq ($(FIT_VIEWS),final)
 FIT_VIEW_FILES := $(FIT)/psd_fit.lef $(FIT)/psd_fit_slow.lib $(FIT)/psd_fit_typ.lib $(FIT)/psd_fit_fast.lib
+else ifeq ($(FIT_VIEWS),early)
+FIT_VIEW_DIR   := $(FIT)/early
+TOP_FIT_VIEWS  := final
+FIT_VIEW_FILES := $(FIT_VIEW_DIR)/psd_fit.lef $(FIT_VIEW_DIR)/psd_fit_slow.lib $(FIT_VIEW_DIR)/psd_fit_fast.lib
 else
 FIT_VIEW_FILES := $(FIT)/psd_fit_placed.lef $(FIT)/psd_fit_placed_slow.lib
 endif

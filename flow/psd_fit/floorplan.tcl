@@ -115,14 +115,15 @@ proc rows_up {y} {
 # template (MX), engine, factor (R0) at the top of the core. Each SRAM has a
 # 20 um halo, and its pins face the band that reads it. The ingest band is
 # sized for the ingest at 50%, because the partition's own cells, the
-# crossing hold cells and the port buffers of the ADC bus join it. The
-# queue and the control port share the band between the window SRAMs and
-# the column east of them at the placement density, so the band is only
-# as high as the column leaves short, but never less than 40 um, which
-# the two rows of SRAM pins that face into it need. The control port's bus
-# to the ingest then runs down beside the stack. The engine and the output
-# stage take the rest, from the upper window SRAM to the factor SRAM, with
-# the column east of the template.
+# crossing hold cells and the port buffers of the ADC bus join it. The queue
+# band is sized for the queue at the placement density over the full
+# width: the pins of both window SRAMs face into it, and a band of 41.6 um
+# sized with the column east of the SRAMs overflowed the global route over
+# both SRAMs by 14,689 (run R42a). The control port shares the queue's
+# fence and takes the column east of the window SRAMs, so its bus to the
+# ingest runs down beside the stack. The engine and the output stage take
+# the rest, from the upper window SRAM to the factor SRAM, with the column
+# east of the template.
 set halo           20.0
 set density        0.60
 set ingest_density 0.50
@@ -130,9 +131,7 @@ set sram_height    [expr {[[[lindex $window 0] getMaster] getHeight] / double($d
 set window_width   [expr {[[[lindex $window 0] getMaster] getWidth] / double($dbu)}]
 set factor_height  [expr {[[$factor getMaster] getHeight] / double($dbu)}]
 set ingest_height  [expr {[dict get $unit_area u_ingest] / $ingest_density / $die_width}]
-set column_area    [expr {($die_width - $window_width - $halo) * (2 * $sram_height + 4 * $halo)}]
-set queue_need     [expr {([dict get $unit_area u_queue] + [dict get $unit_area u_ctrl]) / $density}]
-set queue_height   [expr {max(40.0, ($queue_need - $column_area) / $die_width)}]
+set queue_height   [expr {[dict get $unit_area u_queue] / $density / $die_width}]
 
 set window_low_y  [rows_up [expr {$core_margin + $ingest_height + $halo}]]
 set window_high_y [rows_up [expr {$window_low_y + $sram_height + 2 * $halo + $queue_height}]]

@@ -9,7 +9,13 @@ set corner    $::env(CORNER)
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
 
-read_db $build_dir/final.odb
+# Early views come from the global route, for the top's floorplan before
+# the partition is routed, and go to a folder of their own
+set stage     [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "final"}]
+set views_dir [expr {$stage eq "final" ? $build_dir : "$build_dir/early"}]
+file mkdir $views_dir
+
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 set design [$block getName]
 
@@ -37,12 +43,18 @@ foreach inst [$block getInsts] {
 
 # The kit's extraction rules are nominal. Its minimum and maximum rule sets
 # lie about 12% either side in capacitance, which the fast and slow views take.
-set spread [dict get {slow 1.12 typ 1.00 fast 0.88} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-adjust_rc -cc_factor $spread -gndc_factor $spread
-write_spef $build_dir/final_$corner.spef
-read_spef $build_dir/final_$corner.spef
+if {$stage eq "final"} {
+  set spread [dict get {slow 1.12 typ 1.00 fast 0.88} $corner]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  adjust_rc -cc_factor $spread -gndc_factor $spread
+  write_spef $build_dir/final_$corner.spef
+  read_spef $build_dir/final_$corner.spef
+} else {
+  source $platform_dir/setRC.tcl
+  read_guides $build_dir/route.guide
+  estimate_parasitics -global_routing
+}
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -64,7 +76,7 @@ read_sdc $::env(SDC_FILE)
 # views keep the scan inputs' arcs for the top's shift mode.
 set_case_analysis 0 [get_ports scan_mode]
 
-set report $build_dir/views_$corner.rpt
+set report $views_dir/views_$corner.rpt
 report_clock_latency -digits 3 > $report
 report_clock_skew -setup -digits 3 >> $report
 report_clock_skew -hold -digits 3 >> $report
@@ -80,7 +92,7 @@ report_tns -min -digits 3
 # Views
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 
 # ----------------------------------------------------------------------------
 # Register clock latency
@@ -126,7 +138,7 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
-set file [open $build_dir/${design}_$corner.lib]
+set file [open $views_dir/${design}_$corner.lib]
 set view [read $file]
 close $file
 set file [open $report a]
@@ -155,16 +167,18 @@ foreach clock {clk_core clk_fit} {
     $earliest($clock,rise) $latest($clock,rise) $earliest($clock,fall) $latest($clock,fall)]
 }
 close $file
-set file [open $build_dir/${design}_$corner.lib w]
+set file [open $views_dir/${design}_$corner.lib w]
 puts -nonewline $file $view
 close $file
 
 # The netlists and the abstract are the same at every corner, so the slow
 # session writes them
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $stage eq "final"} {
   set fill [lmap master [get_lib_cells sg13g2_fill_*] {get_name $master}]
   write_verilog -remove_cells $fill $build_dir/final.v
   write_verilog -remove_cells $fill -include_pwr_gnd $build_dir/final_pg.v
+}
+if {$corner eq "slow"} {
 
   # TopMetal1 holds only the supply straps, which are the partition's pins, as
   # in the placed abstract. Their wires and vias leave this session's copy, so
@@ -186,5 +200,5 @@ if {$corner eq "slow"} {
       }
     }
   }
-  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }
