@@ -128,7 +128,6 @@ set halo           20.0
 set density        0.60
 set ingest_density 0.50
 set sram_height    [expr {[[[lindex $window 0] getMaster] getHeight] / double($dbu)}]
-set window_width   [expr {[[[lindex $window 0] getMaster] getWidth] / double($dbu)}]
 set factor_height  [expr {[[$factor getMaster] getHeight] / double($dbu)}]
 set ingest_height  [expr {[dict get $unit_area u_ingest] / $ingest_density / $die_width}]
 set queue_height   [expr {[dict get $unit_area u_queue] / $density / $die_width}]
