@@ -268,35 +268,31 @@ module fit_output (
   // Port stage on clk_core
   // ==========================================================================
 
-  reg [31:0] horizon_stage;
-
   // Plain copies of the send stage, loaded in every cycle
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      rec_valid     <= 1'b0;
-      rec_data      <= 64'd0;
-      rec_stamp     <= 32'd0;
-      horizon_stage <= 32'hffff_fffb;
-      win_retire    <= 1'b0;
-      output_busy   <= 1'b0;
+      rec_valid   <= 1'b0;
+      rec_data    <= 64'd0;
+      rec_stamp   <= 32'd0;
+      win_retire  <= 1'b0;
+      output_busy <= 1'b0;
     end else begin
-      rec_valid     <= send_fit;
-      rec_data      <= record_fit;
-      rec_stamp     <= stamp_fit;
-      horizon_stage <= horizon;
-      win_retire    <= retire_fit;
-      output_busy   <= busy_fit;
+      rec_valid   <= send_fit;
+      rec_data    <= record_fit;
+      rec_stamp   <= stamp_fit;
+      win_retire  <= retire_fit;
+      output_busy <= busy_fit;
     end
   end
 
-  // The horizon leaves through one more register beside its pins. A copy one
-  // cycle late is never ahead of a record still on its way, because the
-  // horizon never decreases.
+  // The queue's horizon goes straight to the register beside its pins, in
+  // the same stage as the record strobe. A copy one cycle late is never
+  // ahead of a record still on its way, because the horizon never decreases.
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       rec_horizon <= 32'hffff_fffb;
     end else begin
-      rec_horizon <= horizon_stage;
+      rec_horizon <= horizon;
     end
   end
 

@@ -23,7 +23,6 @@ module fit_queue (
   output reg          trigger_dropped,
   output wire [7:0]   queue_level,
   output wire         need_clock,
-  output reg  [31:0]  ts_copy,
   output wire         windows_open,
   output wire         busy
 );
@@ -42,10 +41,6 @@ module fit_queue (
   // Declarations
   // ==========================================================================
 
-  wire [15:0]  channel_open;
-  wire [63:0]  channel_step;
-  wire [127:0] channel_base;
-
   reg  [7:0]   allocate_base;
   reg  [7:0]   head_base;
   reg  [7:0]   read_base;
@@ -53,6 +48,12 @@ module fit_queue (
   reg  [6:0]   queue_count;
   reg  [6:0]   complete_count;
   reg  [6:0]   used_count;
+  reg          queue_full;
+
+  // Level flags for the head stamp and the horizon, kept apart from the
+  // counters so that no count compare lies on those paths
+  (* keep *) reg queue_empty;
+  (* keep *) reg queue_single;
 
   reg  [31:0]  head_stamp;
   reg  [127:0] taken_stamp;
@@ -76,24 +77,73 @@ module fit_queue (
   reg  [1:0]   pipe2_index;
   reg          pipe3_refill;
 
+  wire         allocate;
+
   // ==========================================================================
   // Time base
   // ==========================================================================
 
-  wire [31:0] new_stamp;
+  // The queue reads the partition's time-base register, 1.4 mm north beside
+  // the pins, only through this copy. The copy is loaded on every edge of the
+  // branch, so while a frame's slots pass the slot stage it holds the frame
+  // number plus one, and the window's first sample, four frames back, is
+  // time_base - 5. Between frames the same value is the last frame received
+  // less four.
+  (* keep *) reg [31:0] time_base;
+  wire           [31:0] new_stamp;
 
-  // ts_frame comes from the partition's free-running port register. In every
-  // slot it holds the frame number plus one, so the window's first sample,
-  // four frames back, is ts_frame - 5. Between frames the same value is the
-  // last frame received less four.
-  assign new_stamp = ts_frame - 32'd5;
-
-  // The value that the horizon last saw, for the partition's clock request
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ts_copy <= 32'd0;
+      time_base <= 32'd0;
     end else begin
-      ts_copy <= ts_frame;
+      time_base <= ts_frame;
+    end
+  end
+
+  assign new_stamp = time_base - 32'd5;
+
+  // ==========================================================================
+  // Slot stage
+  // ==========================================================================
+
+  // The ingest's slot registers stand about 300 um south, so each slot is
+  // registered here before any logic uses it. The channel is decoded one-hot
+  // into three copies, one for each group of loads below.
+  reg         stage_valid;
+  reg  [3:0]  stage_channel;
+  reg         stage_trigger;
+  reg  [71:0] stage_samples;
+  reg  [11:0] stage_pedestal;
+
+  (* keep *) reg [15:0] select_state;
+  (* keep *) reg [15:0] select_base;
+  (* keep *) reg [15:0] select_update;
+
+  wire [15:0] slot_select;
+
+  assign slot_select = slot_valid ? (16'd1 << slot_channel) : 16'd0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid   <= 1'b0;
+      stage_trigger <= 1'b0;
+      select_state  <= 16'd0;
+      select_base   <= 16'd0;
+      select_update <= 16'd0;
+    end else begin
+      stage_valid   <= slot_valid;
+      stage_trigger <= slot_valid & slot_trigger;
+      select_state  <= slot_select;
+      select_base   <= slot_select;
+      select_update <= slot_select;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (slot_valid) begin
+      stage_channel  <= slot_channel;
+      stage_samples  <= slot_samples;
+      stage_pedestal <= slot_pedestal;
     end
   end
 
@@ -110,77 +160,94 @@ module fit_queue (
   wire [11:0] age4;
   wire [11:0] age5;
 
-  assign sample_now = slot_samples[11:0];
-  assign age1       = slot_samples[23:12];
-  assign age2       = slot_samples[35:24];
-  assign age3       = slot_samples[47:36];
-  assign age4       = slot_samples[59:48];
-  assign age5       = slot_samples[71:60];
+  assign sample_now = stage_samples[11:0];
+  assign age1       = stage_samples[23:12];
+  assign age2       = stage_samples[35:24];
+  assign age3       = stage_samples[47:36];
+  assign age4       = stage_samples[59:48];
+  assign age5       = stage_samples[71:60];
 
-  // Channel state
-  wire       is_open;
-  wire [3:0] step;
-  wire [7:0] base;
-  wire       full;
-  wire       triggered;
-  wire       allocate;
-  wire       drop;
-  wire       close;
-  wire       write_first;
-  wire       write_second;
-  wire       write_samples;
-  wire       write_header;
-  wire       write_now;
-
-  assign is_open   = channel_open[slot_channel];
-  assign step      = channel_step[4*slot_channel +: 4] + 4'd1;
-  assign base      = channel_base[8*slot_channel +: 8];
-  assign full      = used_count == WINDOWS;
-  assign triggered = slot_valid & ~is_open & slot_trigger;
-  assign allocate  = triggered & ~full;
-  assign drop      = triggered & full;
-
-  // Write schedule by frame of the window (trigger frame is step 0):
-  // step 0 header, 1 samples 0-5, 3 samples 6-7, 8 samples 8-12, 11 samples 13-15
-  assign write_first   = slot_valid & is_open & ((step == 4'd1) | (step == 4'd3));
-  assign write_second  = slot_valid & is_open & ((step == 4'd8) | (step == 4'd11));
-  assign close         = slot_valid & is_open & (step == 4'd11);
-  assign write_samples = write_first | write_second;
-  assign write_header  = allocate;
-  assign write_now     = write_samples | write_header;
+  // Each channel decodes its next write from its own frame counter, so the
+  // select only picks flags. The counter holds the window's last frame, and
+  // the slot serves the next: header in frame 0, samples 0-5 in frame 1,
+  // 6-7 in 3, 8-12 in 8 and 13-15 in 11, which closes the window.
+  wire [15:0] channel_open;
+  wire [15:0] open_flags;
+  wire [15:0] first_flags;
+  wire [15:0] second_flags;
+  wire [15:0] close_flags;
+  wire [15:0] upper_flags;
+  wire [15:0] base_bits [0:7];
 
   genvar channel;
+  genvar position;
   generate
     for (channel = 0; channel < 16; channel = channel + 1) begin : g_channel
       reg       open;
       reg [3:0] frame;
       reg [7:0] start;
-      wire      selected;
-
-      assign selected = slot_channel == channel;
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           open  <= 1'b0;
           frame <= 4'd0;
           start <= 8'd0;
-        end else if (selected & allocate) begin
+        end else if (select_update[channel] & allocate) begin
           open  <= 1'b1;
           frame <= 4'd0;
           start <= allocate_base;
-        end else if (selected & slot_valid & open) begin
-          open  <= ~close;
-          frame <= step;
+        end else if (select_update[channel] & open) begin
+          open  <= frame != 4'd10;
+          frame <= frame + 4'd1;
         end
       end
 
-      assign channel_open[channel]         = open;
-      assign channel_step[4*channel +: 4]  = frame;
-      assign channel_base[8*channel +: 8]  = start;
+      assign channel_open[channel] = open;
+      assign open_flags[channel]   = select_state[channel] & open;
+      assign first_flags[channel]  = select_state[channel] & open & ((frame == 4'd0) | (frame == 4'd2));
+      assign second_flags[channel] = select_state[channel] & open & ((frame == 4'd7) | (frame == 4'd10));
+      assign close_flags[channel]  = select_state[channel] & open & (frame == 4'd10);
+      assign upper_flags[channel]  = select_state[channel] & ((frame == 4'd2) | (frame == 4'd10));
+
+      for (position = 0; position < 8; position = position + 1) begin : g_base
+        assign base_bits[position][channel] = select_base[channel] & start[position];
+      end
     end
   endgenerate
 
-  // Word data: the mask picks the fields that each step writes
+  // Selected channel
+  wire       is_open;
+  wire       upper;
+  wire [7:0] base;
+
+  assign is_open = |open_flags;
+  assign upper   = |upper_flags;
+
+  generate
+    for (position = 0; position < 8; position = position + 1) begin : g_base_select
+      assign base[position] = |base_bits[position];
+    end
+  endgenerate
+
+  // Slot decisions
+  wire drop;
+  wire close;
+  wire write_first;
+  wire write_second;
+  wire write_samples;
+  wire write_header;
+  wire write_now;
+
+  assign allocate      = stage_trigger & ~is_open & ~queue_full;
+  assign drop          = stage_trigger & ~is_open & queue_full;
+  assign write_first   = |first_flags;
+  assign write_second  = |second_flags;
+  assign close         = |close_flags;
+  assign write_samples = write_first | write_second;
+  assign write_header  = allocate;
+  assign write_now     = write_samples | write_header;
+
+  // Word data: the mask picks the fields that each write fills
   wire [95:0] first_word;
   wire [95:0] second_word;
   wire [95:0] header_word;
@@ -188,12 +255,10 @@ module fit_queue (
 
   assign first_word  = {sample_now, age1, sample_now, age1, age2, age3, age4, age5};
   assign second_word = {sample_now, age1, age2, sample_now, age1, age2, age3, age4};
-  assign header_word = {48'd0, slot_pedestal, new_stamp, slot_channel};
+  assign header_word = {48'd0, stage_pedestal, new_stamp, stage_channel};
 
-  assign step_fields = (step == 4'd1) ? 8'h3f :
-                       (step == 4'd3) ? 8'hc0 :
-                       (step == 4'd8) ? 8'h1f :
-                                        8'he0;
+  assign step_fields = write_second ? (upper ? 8'he0 : 8'h1f) :
+                                      (upper ? 8'hc0 : 8'h3f);
 
   // ==========================================================================
   // Window reads
@@ -223,7 +288,7 @@ module fit_queue (
       read_state <= READ_IDLE;
       read_base  <= 8'd0;
     end else if (win_take) begin
-      read_state <= (queue_count > 7'd1) ? READ_REFILL : READ_BEAT0;
+      read_state <= (queue_empty | queue_single) ? READ_BEAT0 : READ_REFILL;
       read_base  <= head_base;
     end else if (read_issue) begin
       read_state <= (read_state == READ_BEAT2) ? READ_IDLE : read_state + 3'd1;
@@ -324,9 +389,13 @@ module fit_queue (
   // Queue counts
   // ==========================================================================
 
-  wire release_window;
+  wire       release_window;
+  wire [6:0] queue_next;
+  wire [6:0] used_next;
 
   assign release_window = read_issue & (read_state == READ_BEAT2);
+  assign queue_next     = queue_count + {6'd0, allocate} - {6'd0, win_take};
+  assign used_next      = used_count + {6'd0, allocate} - {6'd0, release_window};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -335,6 +404,9 @@ module fit_queue (
       queue_count    <= 7'd0;
       complete_count <= 7'd0;
       used_count     <= 7'd0;
+      queue_empty    <= 1'b1;
+      queue_single   <= 1'b0;
+      queue_full     <= 1'b0;
     end else begin
       if (allocate) begin
         allocate_base <= (allocate_base == LAST_BASE) ? 8'd0 : allocate_base + 8'd3;
@@ -342,9 +414,12 @@ module fit_queue (
       if (win_take) begin
         head_base <= head_next;
       end
-      queue_count    <= queue_count + {6'd0, allocate} - {6'd0, win_take};
+      queue_count    <= queue_next;
       complete_count <= complete_count + {6'd0, close} - {6'd0, win_take};
-      used_count     <= used_count + {6'd0, allocate} - {6'd0, release_window};
+      used_count     <= used_next;
+      queue_empty    <= queue_next == 7'd0;
+      queue_single   <= queue_next == 7'd1;
+      queue_full     <= used_next == WINDOWS;
     end
   end
 
@@ -375,10 +450,9 @@ module fit_queue (
 
   // Every register here that can change without a new slot, ts_frame,
   // win_take or win_retire is covered by busy. The gate's hold, and
-  // fit_clk_en after a take or retire, carry the horizon through both
-  // rec_horizon stages.
+  // fit_clk_en after a take or retire, carry the change on to rec_horizon.
   assign windows_open = |channel_open;
-  assign busy         = windows_open | (queue_count != 7'd0) | (taken_count != 3'd0) |
+  assign busy         = stage_valid | windows_open | ~queue_empty | (taken_count != 3'd0) |
                         (read_state != READ_IDLE) | pipe1_valid | pipe1_refill | pipe2_valid |
                         pipe2_refill | pipe3_refill | win_beat_valid | memory_enable |
                         trigger_accepted | trigger_dropped;
@@ -392,7 +466,7 @@ module fit_queue (
   // old head's stamp is used, which is never later than the new one.
   wire becomes_head;
 
-  assign becomes_head = allocate & ((queue_count == 7'd0) | ((queue_count == 7'd1) & win_take));
+  assign becomes_head = allocate & (queue_empty | (queue_single & win_take));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -435,13 +509,13 @@ module fit_queue (
     end
   endgenerate
 
-  // ts_frame is 0 after reset, so the reset value is frame -1 less four
+  // The time base is 0 after reset, so the reset value is frame -1 less four
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       horizon <= 32'hffff_fffb;
     end else if (taken_count != 3'd0) begin
       horizon <= taken_stamp[32*taken_read +: 32];
-    end else if (queue_count != 7'd0) begin
+    end else if (!queue_empty) begin
       horizon <= head_stamp;
     end else begin
       horizon <= new_stamp;

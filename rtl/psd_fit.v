@@ -120,9 +120,9 @@ module psd_fit #(
   wire        queue_need;
   wire        queue_enable;
   wire        queue_busy;
-  wire [31:0] ts_copy;
   wire        windows_open;
   reg  [31:0] ts_frame_port;
+  (* keep *) reg [31:0] ts_frame_seen;
   reg         time_changed;
   reg         request_seen;
   reg         credit_seen;
@@ -130,8 +130,8 @@ module psd_fit #(
 
   assign ingest_enable = ~rst_n | frame_strobe | slots_running | slot_valid;
 
-  assign queue_need   = time_changed | request_seen | credit_seen | slots_running | slot_valid |
-                        queue_busy | cfg_ack | fit_clk_en | rec_valid;
+  assign queue_need   = time_changed | request_seen | credit_seen | slot_valid | queue_busy |
+                        cfg_ack | fit_clk_en | rec_valid;
   assign queue_enable = ~rst_n | queue_need | (queue_hold != 2'd0);
 
   // Time base port register, free running so that it is always current
@@ -143,11 +143,22 @@ module psd_fit #(
     end
   end
 
+  // The time base as the queue last loaded it. The queue's own copy stands
+  // 1.4 mm south, so this twin of it, loaded on the same edges, serves the
+  // compare below beside the port register.
+  always @(posedge clk_queue or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_frame_seen <= 32'd0;
+    end else begin
+      ts_frame_seen <= ts_frame_port;
+    end
+  end
+
   // The flag asks for an edge whenever the queue's copy of the time base is
   // stale and no need already holds the gate open for two more edges. The
-  // horizon follows on that edge, and the hold carries it through both
-  // rec_horizon stages. The hold also covers the pulses left by the last
-  // need, and two clk_fit edges after fit_clk_en falls.
+  // copy follows on that edge, the horizon on the next and rec_horizon on
+  // the last, which the hold provides. The hold also covers the pulses left
+  // by the last need, and two clk_fit edges after fit_clk_en falls.
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       time_changed <= 1'b0;
@@ -155,7 +166,7 @@ module psd_fit #(
       credit_seen  <= 1'b0;
       queue_hold   <= 2'd2;
     end else begin
-      time_changed <= (ts_frame_port != ts_copy) & ~queue_need;
+      time_changed <= (ts_frame_port != ts_frame_seen) & ~queue_need;
       request_seen <= cfg_req;
       credit_seen  <= rec_credit;
       if (queue_need) begin
@@ -327,7 +338,6 @@ module psd_fit #(
     .trigger_dropped  (trigger_dropped),
     .queue_level      (queue_level),
     .need_clock       (need_clock),
-    .ts_copy          (ts_copy),
     .windows_open     (windows_open),
     .busy             (queue_busy)
   );
