@@ -51,25 +51,40 @@ module fit_ctrl (
   localparam [1:0] TEMPLATE_RELEASE = 2'd3;
 
   // ==========================================================================
-  // Port registers
+  // Port registers and copies
   // ==========================================================================
 
+  // The port registers stand beside their pins in the north gap, 1.4 mm
+  // from the rest of this unit, so each feeds only a plain copy here, and
+  // every decode reads the copies.
   reg        req_port;
   reg        we_port;
   reg [11:0] addr_port;
   reg [31:0] wdata_port;
+  reg        access_request;
+  reg        access_write;
+  reg [11:0] access_address;
+  reg [31:0] access_data;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_port   <= 1'b0;
-      we_port    <= 1'b0;
-      addr_port  <= 12'd0;
-      wdata_port <= 32'd0;
+      req_port       <= 1'b0;
+      we_port        <= 1'b0;
+      addr_port      <= 12'd0;
+      wdata_port     <= 32'd0;
+      access_request <= 1'b0;
+      access_write   <= 1'b0;
+      access_address <= 12'd0;
+      access_data    <= 32'd0;
     end else begin
-      req_port   <= cfg_req;
-      we_port    <= cfg_we;
-      addr_port  <= cfg_addr;
-      wdata_port <= cfg_wdata;
+      req_port       <= cfg_req;
+      we_port        <= cfg_we;
+      addr_port      <= cfg_addr;
+      wdata_port     <= cfg_wdata;
+      access_request <= req_port;
+      access_write   <= we_port;
+      access_address <= addr_port;
+      access_data    <= wdata_port;
     end
   end
 
@@ -78,6 +93,7 @@ module fit_ctrl (
   // ==========================================================================
 
   reg  [1:0] template_state;
+  reg        acknowledge;
   reg        ingest_first;
   reg        ingest_second;
   wire       start;
@@ -89,13 +105,13 @@ module fit_ctrl (
 
   // A request is taken once, in the cycle after it is seen with the
   // acknowledge low and no template or ingest access still under way.
-  assign start           = req_port & ~cfg_ack & (template_state == TEMPLATE_IDLE) &
+  assign start           = access_request & ~acknowledge & (template_state == TEMPLATE_IDLE) &
                            ~ingest_first & ~ingest_second;
-  assign is_ingest       = addr_port[11:5] == 7'h00;
-  assign is_template     = addr_port[11:8] == 4'h1;
+  assign is_ingest       = access_address[11:5] == 7'h00;
+  assign is_template     = access_address[11:8] == 4'h1;
   assign ingest_access   = start & is_ingest;
   assign register_access = start & ~is_template & ~is_ingest;
-  assign register_write  = register_access & we_port;
+  assign register_write  = register_access & access_write;
 
   wire write_min_gradient;
   wire write_min_amplitude;
@@ -107,15 +123,15 @@ module fit_ctrl (
   wire clear_limited;
   wire clear_longest;
 
-  assign write_min_gradient  = register_write & (addr_port == 12'h020);
-  assign write_min_amplitude = register_write & (addr_port == 12'h021);
-  assign write_change_limit  = register_write & (addr_port == 12'h023);
-  assign clear_triggers      = register_write & (addr_port == 12'h030);
-  assign clear_dropped       = register_write & (addr_port == 12'h031);
-  assign clear_fits          = register_write & (addr_port == 12'h032);
-  assign clear_records       = register_write & (addr_port == 12'h033);
-  assign clear_limited       = register_write & (addr_port == 12'h034);
-  assign clear_longest       = register_write & (addr_port == 12'h035);
+  assign write_min_gradient  = register_write & (access_address == 12'h020);
+  assign write_min_amplitude = register_write & (access_address == 12'h021);
+  assign write_change_limit  = register_write & (access_address == 12'h023);
+  assign clear_triggers      = register_write & (access_address == 12'h030);
+  assign clear_dropped       = register_write & (access_address == 12'h031);
+  assign clear_fits          = register_write & (access_address == 12'h032);
+  assign clear_records       = register_write & (access_address == 12'h033);
+  assign clear_limited       = register_write & (access_address == 12'h034);
+  assign clear_longest       = register_write & (access_address == 12'h035);
 
   // ==========================================================================
   // Settings
@@ -124,7 +140,7 @@ module fit_ctrl (
   // Writes above the largest limit store the largest
   wire [4:0] change_limit_written;
 
-  assign change_limit_written = (wdata_port[4:0] > CHANGE_LIMIT_MAX) ? CHANGE_LIMIT_MAX : wdata_port[4:0];
+  assign change_limit_written = (access_data[4:0] > CHANGE_LIMIT_MAX) ? CHANGE_LIMIT_MAX : access_data[4:0];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,10 +149,10 @@ module fit_ctrl (
       change_limit  <= CHANGE_LIMIT_RESET;
     end else begin
       if (write_min_gradient) begin
-        min_gradient <= wdata_port[15:0];
+        min_gradient <= access_data[15:0];
       end
       if (write_min_amplitude) begin
-        min_amplitude <= wdata_port[15:0];
+        min_amplitude <= access_data[15:0];
       end
       if (write_change_limit) begin
         change_limit <= change_limit_written;
@@ -223,7 +239,7 @@ module fit_ctrl (
   reg [31:0] register_value;
 
   always @(*) begin
-    case (addr_port)
+    case (access_address)
       12'h020: register_value = {16'd0, min_gradient};
       12'h021: register_value = {16'd0, min_amplitude};
       12'h023: register_value = {27'd0, change_limit};
@@ -245,9 +261,9 @@ module fit_ctrl (
   // The ingest bus stage registers the access, the setting is written one
   // edge later, and its read data returns through the stage one edge after
   // that.
-  assign ingest_write   = ingest_access & we_port;
-  assign ingest_address = addr_port[4:0];
-  assign ingest_data    = wdata_port[11:0];
+  assign ingest_write   = ingest_access & access_write;
+  assign ingest_address = access_address[4:0];
+  assign ingest_data    = access_data[11:0];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,9 +287,9 @@ module fit_ctrl (
 
   assign template_start = start & is_template;
   assign clock_open     = clock_age == 2'd3;
-  assign tpl_we         = we_port;
-  assign tpl_addr       = addr_port[7:0];
-  assign tpl_wdata      = wdata_port;
+  assign tpl_we         = access_write;
+  assign tpl_addr       = access_address[7:0];
+  assign tpl_wdata      = access_data;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,25 +340,37 @@ module fit_ctrl (
   // Acknowledge
   // ==========================================================================
 
-  wire template_done;
+  wire       template_done;
+  reg [31:0] read_data;
 
   assign template_done = (template_state == TEMPLATE_REQUEST) & tpl_ack;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      acknowledge <= 1'b0;
+      read_data   <= 32'd0;
+    end else if (register_access) begin
+      acknowledge <= 1'b1;
+      read_data   <= register_value;
+    end else if (ingest_second) begin
+      acknowledge <= 1'b1;
+      read_data   <= {20'd0, ingest_read_data};
+    end else if (template_done) begin
+      acknowledge <= 1'b1;
+      read_data   <= tpl_rdata;
+    end else if (!access_request) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // The port registers beside the pins take plain copies
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_ack   <= 1'b0;
       cfg_rdata <= 32'd0;
-    end else if (register_access) begin
-      cfg_ack   <= 1'b1;
-      cfg_rdata <= register_value;
-    end else if (ingest_second) begin
-      cfg_ack   <= 1'b1;
-      cfg_rdata <= {20'd0, ingest_read_data};
-    end else if (template_done) begin
-      cfg_ack   <= 1'b1;
-      cfg_rdata <= tpl_rdata;
-    end else if (!req_port) begin
-      cfg_ack   <= 1'b0;
+    end else begin
+      cfg_ack   <= acknowledge;
+      cfg_rdata <= read_data;
     end
   end
 
