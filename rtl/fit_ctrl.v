@@ -279,25 +279,27 @@ module fit_ctrl (
   // Template access
   // ==========================================================================
 
-  // The template memory is on clk_fit. The request waits until fit_clk_en has
-  // been high for three cycles, so the root gate is open when it arrives.
-  reg  [1:0] clock_age;
+  // The template memory is on clk_fit. The request waits until the clock
+  // request has been high for four cycles, that is fit_clk_en for three, so
+  // the root gate is open when it arrives.
+  reg  [2:0] clock_age;
+  reg        clock_request;
   wire       template_start;
   wire       clock_open;
 
   assign template_start = start & is_template;
-  assign clock_open     = clock_age == 2'd3;
+  assign clock_open     = clock_age == 3'd4;
   assign tpl_we         = access_write;
   assign tpl_addr       = access_address[7:0];
   assign tpl_wdata      = access_data;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clock_age <= 2'd0;
-    end else if (!fit_clk_en) begin
-      clock_age <= 2'd0;
+      clock_age <= 3'd0;
+    end else if (!clock_request) begin
+      clock_age <= 3'd0;
     end else if (!clock_open) begin
-      clock_age <= clock_age + 2'd1;
+      clock_age <= clock_age + 3'd1;
     end
   end
 
@@ -378,24 +380,28 @@ module fit_ctrl (
   // Clock request
   // ==========================================================================
 
-  // Held for four cycles after the last need, so that every one-cycle pulse
-  // from a clk_fit register is cleared by a later clk_fit edge.
-  reg  [2:0] hold;
+  // The request is formed here and copied into fit_clk_en beside its pin.
+  // Its three cycles of hold and the copy keep fit_clk_en high for four
+  // cycles after the last need, so that every one-cycle pulse from a clk_fit
+  // register is cleared by a later clk_fit edge.
+  reg  [1:0] hold;
   wire       need;
 
   assign need = need_clock | engine_busy | output_busy | (template_state != TEMPLATE_IDLE);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold       <= 3'd0;
-      fit_clk_en <= 1'b0;
+      hold          <= 2'd0;
+      clock_request <= 1'b0;
+      fit_clk_en    <= 1'b0;
     end else begin
       if (need) begin
-        hold <= 3'd4;
-      end else if (hold != 3'd0) begin
-        hold <= hold - 3'd1;
+        hold <= 2'd3;
+      end else if (hold != 2'd0) begin
+        hold <= hold - 2'd1;
       end
-      fit_clk_en <= need | (hold != 3'd0);
+      clock_request <= need | (hold != 2'd0);
+      fit_clk_en    <= clock_request;
     end
   end
 

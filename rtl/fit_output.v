@@ -23,7 +23,7 @@ module fit_output (
   output reg  [31:0]  rec_stamp,
   output reg  [31:0]  rec_horizon,
   output reg          win_retire,
-  output wire         rec_sent,
+  output reg          send_fit,
   output reg          output_busy
 );
 
@@ -232,7 +232,6 @@ module fit_output (
   // is lost while clk_fit is stopped. The difference modulo 8 is the number
   // outstanding, and a late copy of the returned count only delays a send.
   reg  [2:0]  sent;
-  reg         send_fit;
   reg  [63:0] record_fit;
   reg  [31:0] stamp_fit;
   reg         retire_fit;
@@ -295,7 +294,5 @@ module fit_output (
       rec_horizon <= horizon;
     end
   end
-
-  assign rec_sent = rec_valid;
 
 endmodule

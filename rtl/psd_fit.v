@@ -100,7 +100,7 @@ module psd_fit #(
   wire         tpl_ack;
   wire [31:0]  tpl_rdata;
 
-  wire         rec_sent;
+  wire         send_fit;
   wire         output_busy;
 
   // ==========================================================================
@@ -237,6 +237,7 @@ module psd_fit #(
   end
 
   reg          win_take_core;
+  (* keep *) reg rec_sent_core;
   reg          fit_done_core;
   reg  [15:0]  fit_cycles_core;
   reg          fit_limited_core;
@@ -244,15 +245,19 @@ module psd_fit #(
   reg          tpl_ack_core;
   reg  [31:0]  tpl_rdata_core;
 
+  // rec_valid stands beside its pin, so the record counter takes its own
+  // copy of the send strobe, loaded in the same cycle
   always @(posedge clk_queue or negedge rst_n) begin
     if (!rst_n) begin
       win_take_core    <= 1'b0;
+      rec_sent_core    <= 1'b0;
       fit_done_core    <= 1'b0;
       fit_limited_core <= 1'b0;
       engine_busy_core <= 1'b0;
       tpl_ack_core     <= 1'b0;
     end else begin
       win_take_core    <= win_take;
+      rec_sent_core    <= send_fit;
       fit_done_core    <= fit_done;
       fit_limited_core <= fit_limited;
       engine_busy_core <= engine_busy;
@@ -361,7 +366,7 @@ module psd_fit #(
     .trigger_accepted (trigger_accepted),
     .trigger_dropped  (trigger_dropped),
     .queue_level      (queue_level),
-    .rec_sent         (rec_sent),
+    .rec_sent         (rec_sent_core),
     .fit_done         (fit_done_core),
     .fit_cycles       (fit_cycles_core),
     .fit_limited      (fit_limited_core),
@@ -435,7 +440,7 @@ module psd_fit #(
     .rec_stamp     (rec_stamp),
     .rec_horizon   (rec_horizon),
     .win_retire    (win_retire),
-    .rec_sent      (rec_sent),
+    .send_fit      (send_fit),
     .output_busy   (output_busy)
   );
 
