@@ -144,14 +144,14 @@ and writes nothing.
 The table below gives the cycle in which ``cfg_ack`` rises when ``cfg_req``
 rises in cycle r and the partition is idle. If the partition's clk_queue
 branch already runs in cycle r (a window, record or frame in hand), each
-figure is one cycle less. ``cfg_ack`` falls two cycles after ``cfg_req``
+figure is one cycle less. ``cfg_ack`` falls four cycles after ``cfg_req``
 falls.
 
 ============================  ================  ========================================
 Address                       ``cfg_ack`` high  Write takes effect
 ============================  ================  ========================================
-PEDESTAL, THRESHOLD           r+5               From cycle r+4
-Other registers and unmapped  r+3               From cycle r+3
+PEDESTAL, THRESHOLD           r+7               From cycle r+5
+Other registers and unmapped  r+5               From cycle r+4
 TEMPLATE                      When the engine   Before ``cfg_ack`` rises
                               has served it
 ============================  ================  ========================================
@@ -172,11 +172,11 @@ stopped.
 2^32), and is never later than the stamp of any record that the partition
 sends in that cycle or later. It is the stamp of the oldest window with a
 record not yet sent, else of the oldest window queued or open, else the number
-of the last frame received less four, as it stood one register stage before
-the record strobe. When the last record of a window is sent in cycle c,
-``rec_horizon`` stops counting that window from cycle c+4. With no window in
-hand it takes a new frame's count five cycles after ``ts_frame`` does, that is
-in cycle t+7 for a frame whose ``adc_valid`` is high in cycle t.
+of the last frame received less four, as it stood in the cycle before. When
+the last record of a window is sent in cycle c, ``rec_horizon`` stops counting
+that window from cycle c+3. With no window in hand it takes a new frame's
+count five cycles after ``ts_frame`` does, that is in cycle t+7 for a frame
+whose ``adc_valid`` is high in cycle t.
 
 5 Records
 =========

@@ -176,10 +176,13 @@ slot_pedestal    12     ``PEDESTAL[c]`` used by the compare
 
 A frame whose ``adc_valid`` is high at the port in cycle t is in the port
 register in cycle t+1 and the frame register in cycle t+2, its check is made
-in cycle t+1, and its channel slots, if they run, run in cycles t+3 to t+18.
-``ts_frame`` takes the frame's count in cycle t+2 (the interface, section
-4.1), and the partition's time-base register holds it from cycle t+3 on, so
-during the slots that register less one is the frame's internal number.
+in cycle t+1, and its channel slots, if they run, are on the slot registers
+in cycles t+3 to t+18. The queue registers each slot once more and handles
+it one cycle later, in cycles t+4 to t+19 (section 2.2). ``ts_frame`` takes
+the frame's count in cycle t+2 (the interface, section 4.1), the partition's
+time-base register holds it from cycle t+3 on and the queue's copy from
+cycle t+4 on, so while the queue handles the slots its copy less one is the
+frame's internal number.
 
 The pedestal and threshold registers are on the clk_queue branch with the
 control port, so a write needs no clk_ingest edge. A write lands on the edge
@@ -221,6 +224,15 @@ k    Address             Contents
 11   3w+1, fields 5-7    Samples 13 to 15, complete
 ===  ==================  ===========================
 
+The ingest's slot registers stand about 300 um from the queue, so the queue
+registers every slot before any logic uses it, and decodes the channel into
+three one-hot copies of 16 bits (``select_state``, ``select_base`` and
+``select_update``), each driving at most 16 loads. Each channel decodes its
+next write from its own frame counter, so the selects only pick flags.
+Registered flags of an empty, a single and a full queue drive the head
+stamp, the horizon, the refill read and the trigger drop, so no count
+compare lies on those paths.
+
 Reads use every cycle without a write. Triggers of one frame are taken in
 channel order. A trigger that finds all 85 windows allocated is dropped and
 counted in ``DROPPED``, and the channel can trigger again on the next frame. A
@@ -250,30 +262,32 @@ still send. It is on ``clk_core``, so it keeps moving while ``clk_fit`` is
 stopped. It is the stamp of the oldest window that has been taken and not yet
 retired (the queue keeps four such stamps, two for the engine, one for
 ``fit_output`` and one spare), else the stamp of the head window, else the
-time-base register less 5, the last frame received less four. Its reset value
-is 0xFFFFFFFB, because ``ts_frame`` is 0 after reset. It never decreases
-between resets. ``fit_output`` retires a window with ``win_retire`` in the
-cycle in which its port stage loads the last record of that window, or finds
-that the window has no record. The horizon register moves one cycle after the
-retire, and ``rec_horizon`` follows it through two registers, so the horizon
-passes a window three cycles after its last record is at the port. In the
+queue's copy of the time base less 5, the last frame received less four. Its
+reset value is 0xFFFFFFFB, because ``ts_frame`` is 0 after reset. It never
+decreases between resets. ``fit_output`` retires a window with
+``win_retire`` in the cycle in which its port stage loads the last record of
+that window, or finds that the window has no record. The horizon register moves one cycle after the
+retire, and ``rec_horizon`` follows it one cycle later, so the horizon
+passes a window two cycles after its last record is at the port. In the
 cycle of a record ``rec_horizon`` is never later than its ``rec_stamp``. The
 stamp of a new head window is read from its header word before
 its beats, and until it lands the previous head's stamp, which is never
 later, stands in.
 
 ``ts_frame`` is registered beside its pins in a plain ``clk_core`` register,
-the time-base register, before any logic uses it. Window stamps and the
-horizon are formed from that register, and the queue keeps a copy of it on
-clk_queue, loaded on every edge that the gate passes, which is the value that
-the horizon last saw. The partition's time-base flag, a free ``clk_core``
-register, is set when the register differs from the copy while no need holds
-the queue gate open, and asks for one edge. That edge loads the copy and the
-horizon, and the gate's two cycles of hold carry the horizon through both
-``rec_horizon`` registers. While a need holds the gate, its own edges and
-hold do the same. A frame's count therefore reaches ``rec_horizon``
-five edges after it reaches ``ts_frame``. With frames below threshold and the
-strobe at the port before edge t, clk_queue passes edges t+4 to t+6.
+the time-base register, before any logic uses it. The time-base register
+stands 1.4 mm from the queue, so it feeds only plain clk_queue copies, loaded
+on every edge that the gate passes. The queue's copy ``time_base`` is the one
+source of window stamps and of the horizon, and its twin ``ts_frame_seen``
+beside the time-base register holds the same value. The partition's
+time-base flag, a free ``clk_core`` register, is set when the time-base
+register differs from the twin while no need holds the queue gate open, and
+asks for one edge. That edge loads both copies, and the gate's two cycles of
+hold load the horizon and then ``rec_horizon``. While a need holds the gate,
+its own edges and hold do the same. A frame's count therefore reaches
+``rec_horizon`` five edges after it reaches ``ts_frame``. With frames below
+threshold and the strobe at the port before edge t, clk_queue passes edges
+t+4 to t+6.
 
 The table below gives the registers between ``ts_frame`` and ``rec_horizon``.
 
@@ -281,12 +295,12 @@ The table below gives the registers between ``ts_frame`` and ``rec_horizon``.
 Register                Clock       Loaded with
 ======================  ==========  ==============================================
 ts_frame_port           clk_core    ``ts_frame``, beside the pins
-time_changed            clk_core    ``ts_frame_port`` differs from the copy and no
-                                    need holds the gate
-u_queue/ts_copy         clk_queue   ``ts_frame_port`` (the copy)
-u_queue/horizon         clk_queue   Oldest stamp, or ``ts_frame_port`` - 5
-u_output/horizon_stage  clk_queue   ``horizon``, in the record port stage
-u_output/rec_horizon    clk_queue   ``horizon_stage``, beside the pins
+ts_frame_seen           clk_queue   ``ts_frame_port``, beside it
+time_changed            clk_core    ``ts_frame_port`` differs from
+                                    ``ts_frame_seen`` and no need holds the gate
+u_queue/time_base       clk_queue   ``ts_frame_port``, in the queue
+u_queue/horizon         clk_queue   Oldest stamp, or ``time_base`` - 5
+u_output/rec_horizon    clk_queue   ``horizon``, beside the pins
 ======================  ==========  ==============================================
 
 The queue reports ``trigger_accepted`` and ``trigger_dropped`` (one pulse each
@@ -517,16 +531,17 @@ output_busy        clk_fit     clk_core    1      Format stage busy
 
 A record is at the port two cycles after the send stage takes it and stays in
 the port registers for one cycle only. The queue's horizon is loaded into
-``horizon_stage`` in the same register stage as the record strobe, and from
-there into ``rec_horizon``, a plain register beside the pins, so
-``rec_horizon`` is the horizon of the cycle before the record stage. The
-horizon never decreases, and in each cycle it is no later than every record
-not yet in the port stage. A copy one cycle older is therefore no later than
-every record not yet at the port, and the top never sees a horizon ahead of a
-record still on its way. ``win_retire`` is high
-in the cycle in which the window's last record is at the port, or two cycles
-after the stage finds that the window has no record. ``rec_sent`` to
-``fit_ctrl`` is ``rec_valid``. ``output_busy`` follows the format stage by two
+``rec_horizon``, a plain register beside the pins, in the same register stage
+as the record strobe, so ``rec_horizon`` is the horizon of the cycle before.
+The horizon never decreases, and in each cycle it is no later than every
+record not yet in the port stage. A copy one cycle older is therefore no later
+than every record not yet at the port, and the top never sees a horizon ahead
+of a record still on its way. ``win_retire`` is high in the cycle in which
+the window's last record is at the port, or two cycles after the stage finds
+that the window has no record. ``rec_valid`` stands beside its pin, so the
+``RECORDS`` counter of ``fit_ctrl`` counts the send strobe's own clk_queue
+copy, ``rec_sent_core`` in ``psd_fit``, which is loaded in the same cycle as
+``rec_valid``. ``output_busy`` follows the format stage by two
 cycles, and the window stays taken until ``win_retire``, so ``fit_clk_en``
 stays high until every send-stage pulse has been cleared by a later ``clk_fit``
 edge.
@@ -565,11 +580,31 @@ handshake with the engine (``tpl_req``, ``tpl_we``, ``tpl_addr``,
 three cycles, so that ``clk_fit`` is already running. The engine's own reads
 have priority and the access goes into the next free port cycle.
 
-A control access starts in the cycle after ``cfg_req`` is seen in the port
-register, once ``cfg_ack`` is low and no template or ingest access is still
-under way. A register answers in the next cycle, so ``cfg_ack`` rises about
-three cycles after ``cfg_req`` at the pin, and a ``TEMPLATE`` access answers
-when the engine's ``tpl_ack`` returns. The full 12-bit address is decoded.
+The control port's registers stand beside their pins, 1.4 mm from the rest
+of ``fit_ctrl``, so each feeds only a plain copy in ``fit_ctrl``, and the
+response is formed there and copied into ``cfg_ack`` and ``cfg_rdata`` in
+every cycle. The table below gives these registers.
+
+==================  =====  ==============================  ==============================
+Copy in fit_ctrl    Width  Loaded from                     Used by
+==================  =====  ==============================  ==============================
+access_request      1      ``req_port`` (``cfg_req``)      Start of an access
+access_write        1      ``we_port`` (``cfg_we``)        Decode, ingest bus, template
+access_address      12     ``addr_port`` (``cfg_addr``)    Decode, read mux, ingest bus,
+                                                           template
+access_data         32     ``wdata_port`` (``cfg_wdata``)  Settings, ingest bus, template
+acknowledge         1      Access done, until the request  ``cfg_ack`` beside the pin
+                           copy falls
+read_data           32     Read mux                        ``cfg_rdata`` beside the pin
+clock_request       1      Clock need and hold             ``fit_clk_en`` beside the pin
+==================  =====  ==============================  ==============================
+
+A control access starts in the cycle after ``cfg_req`` reaches the request
+copy, once the acknowledge is low and no template or ingest access is still
+under way. A register answers in the next cycle, and ``cfg_ack`` follows one
+cycle later, so it rises about five cycles after ``cfg_req`` at the pin. A
+``TEMPLATE`` access answers when the engine's ``tpl_ack`` returns. The full
+12-bit address is decoded.
 
 An access to ``PEDESTAL`` or ``THRESHOLD`` (addresses 0x000 to 0x01F) crosses
 from the control port to the ingest band, about a millimetre, through one
@@ -588,15 +623,19 @@ ingest_bus_rdata    12     to control   The setting that ``ingest_bus_address`` 
 
 The stage registers the access at the end of the start cycle, a write lands
 in the setting one edge later, and the read data is registered on that same
-edge. ``fit_ctrl`` raises ``cfg_ack`` on the next edge, with ``cfg_rdata`` from
-``ingest_bus_rdata`` for a read, so these accesses answer two cycles later
-than the other registers, and a write has landed before ``cfg_ack`` rises.
+edge. ``fit_ctrl`` raises its acknowledge on the next edge, with the read data
+from ``ingest_bus_rdata`` for a read, so these accesses answer two cycles
+later than the other registers, and a write has landed before ``cfg_ack``
+rises.
 
-``fit_clk_en`` is a register. It is high while ``need_clock``, ``busy`` or
-``output_busy`` is high or a template access is in progress (from the request
-until ``tpl_ack`` has fallen again), and for four cycles after the last of
-them falls. The port stage needs no term of its own, because a window counts
-as taken until its last record is in the port registers.
+The clock request is a register of ``fit_ctrl``. It is high while
+``need_clock``, ``busy`` or ``output_busy`` is high or a template access is in
+progress (from the request until ``tpl_ack`` has fallen again), and for three
+cycles after the last of them falls. ``fit_clk_en`` is its copy beside the
+pin, one cycle later, so ``fit_clk_en`` rises two cycles after the first need
+and stays high for four cycles after the last. The port stage needs no term
+of its own, because a window counts as taken until its last record is in the
+port registers.
 
 3 Top units
 ===========
@@ -651,7 +690,7 @@ presented, counting the one presented in that cycle. The merge registers
 ``rec_horizon`` on the edge that writes the same cycle's record into the
 receive FIFO, so an empty FIFO's operand is no later than any record still to
 come from that stream, and a head record that leaves before it can never be
-overtaken. ``rec_horizon`` is the queue's horizon two registers late (section
+overtaken. ``rec_horizon`` is the queue's horizon one register late (section
 2.8). The horizon never decreases and always bounds the records not yet in
 the port stage, so an older copy bounds a set of records that can only have
 shrunk since, and the property holds with any added delay. A late horizon
@@ -795,8 +834,9 @@ branches and their gates are described in section 6.2.
 ==================  ========================================================
 Clock               Registers
 ==================  ========================================================
-clk_core            Each partition's reset synchroniser, frame strobe and
-                    gate enables, the top's reset synchronisers, gate
+clk_core            Each partition's reset synchroniser, frame strobe,
+                    time-base register and gate enables, the top's reset
+                    synchronisers, gate
                     enables, frame strobe and bridge request synchroniser,
                     and the FIFO's write-side pointer synchroniser and level
 clk_link            The link reset and FIFO flush synchronisers, the link
@@ -805,7 +845,8 @@ clk_link            The link reset and FIFO flush synchronisers, the link
 clk_frame           The frame register of ``fit_ingest``
 clk_ingest          The rest of ``fit_ingest``
 clk_queue           ``fit_queue`` and both window SRAMs, ``fit_ctrl``, the
-                    port stage of ``fit_output``
+                    port stage of ``fit_output``, the partition's copies
+                    between the clocks and its time-base twin
 clk_fit             ``fit_engine`` with the template and factor SRAMs, the
                     format stage of ``fit_output``
 clk_top             ``top_timebase`` and ``top_bridge`` apart from the two
@@ -855,11 +896,12 @@ Frame registered            Frame strobe (clk_core)          clk_ingest for one 
 Frame counted in the top    ``adc0_valid`` into the enable   clk_top for one edge
                             register
 New ``ts_frame``            Time-base flag (clk_core), set   clk_queue for one edge and the hold, so
-                            while ``ts_frame`` differs from  the copy, the horizon and ``rec_horizon``
-                            the queue's copy                 follow
+                            while ``ts_frame`` differs from  the copies, the horizon and
+                            the twin of the queue's copy     ``rec_horizon`` follow
 Channel slots               ``running``, ``slot_valid``      clk_ingest for the slots and one edge more,
-                            (clk_ingest)                     clk_queue from one edge before the first
-                                                             slot to one edge after the last
+                            (clk_ingest), queue busy         clk_queue from the edge that takes the
+                                                             first slot until the queue's slot stage
+                                                             and memory port are idle
 Window or record in hand    Queue busy, ``fit_clk_en``,      clk_queue while any is high
                             ``rec_valid`` (clk_queue)
 Control access              Request flag (clk_core, from     clk_queue until the acknowledge has
@@ -872,17 +914,18 @@ APB access                  Bridge request synchroniser      clk_top while the b
 Records in the merge        Merge gate enable                clk_merge and clk_top
 ==========================  ===============================  ==========================================
 
-The queue busy flag is high while a window is open or queued, a window is
-taken and not retired, a read of the queue is in flight or a trigger pulse is
-on its way to ``fit_ctrl``. The time-base flag clears on an edge that
-clk_queue passes, because the copy is then up to date. The credit register
+The queue busy flag is high while a slot is in the queue's slot stage, a
+window is open or queued, a window is taken and not retired, a read of the
+queue is in flight or a trigger pulse is on its way to ``fit_ctrl``. The
+time-base flag clears on an edge that clk_queue passes, because the twin is
+then up to date. The credit register
 delays ``rec_credit`` by one cycle and drives ``fit_output``'s credit input,
 so the partition takes each credit exactly once on the edge that the register
 itself opens. ``cfg_req`` is a level held until the acknowledge, so it is used
-directly by ``fit_ctrl``, and the request flag only opens the gate. clk_queue
-opens one edge before the first slot of a frame, on ``running``, so that the
-queue's copy of ``ts_frame`` already holds the new frame number when the
-first slot writes a header, as with a free clock.
+directly by ``fit_ctrl``, and the request flag only opens the gate. The queue
+loads its copy of the time base on the edge that takes the first slot of a
+frame into its slot stage, so the copy holds the new frame number when that
+slot writes a header, as with a free clock.
 
 The following rules hold for every gate.
 
@@ -1101,21 +1144,43 @@ minimum of 0. ADC data reach the partition's south pins at about 3.0 ns
 (2.7 ns outside and the top's port buffer), within 5.25 ns.
 
 The 0.7 ns holds only for a register within about 100 um of its pin with no
-logic between them, which the placer achieves only when the register's other
-side is short as well. A port whose logic or loads lie far from the pin gap
-therefore has a plain register beside its pins and a second stage inward. The
-table below gives these port registers. The floorplan places them in the
-north gap by name, and no input port reaches an output port without a
-register.
+logic between them. The flow therefore places every register whose data
+input is a north input port, and every register that drives a north output
+port directly or through one inverter, in the north gap beside its pin. The
+queue, the control port's logic and the ingest lie 1.4 mm and more to the
+south, so each such register meets the rest of the partition through a plain
+register at the far end, and every path over that distance is register to
+register. An input port register feeds only plain copies, apart from the
+enable of the queue gate and the time-base compare, which stand beside it in
+the gap. An output port register loads a plain copy of a register in its
+unit. No input port reaches an output port without a register. The table
+below gives the port registers and the registers that they meet.
 
-==============  ==============================  ================================================
-Port            Register beside the pins        Inward
-==============  ==============================  ================================================
-ts_frame        ``ts_frame_port`` (clk_core)    Time-base flag compare, queue copy, window
-                                                stamps and horizon, about 1.1 mm away
-rec_horizon     ``u_output/rec_horizon``        ``u_output/horizon_stage``, loaded from the
-                (clk_queue)                     queue's horizon about 1 mm away
-==============  ==============================  ================================================
+==================  ==============================  ================================================
+Port                Register beside the pin         Far register
+==================  ==============================  ================================================
+ts_frame            ``ts_frame_port`` (clk_core)    ``u_queue/time_base`` (clk_queue), and
+                                                    ``ts_frame_seen`` beside it for the flag
+fit_index           ``u_output/index_port``         ``u_output/index_fit`` (clk_fit)
+cfg_req             ``u_ctrl/req_port``,            ``u_ctrl/access_request``, and the queue
+                    ``request_seen``                gate's enable beside it
+cfg_we, cfg_addr,   ``u_ctrl/we_port``,             ``u_ctrl/access_write``,
+cfg_wdata           ``addr_port``, ``wdata_port``   ``access_address``, ``access_data``
+rec_credit          ``credit_seen``                 ``u_output/credit_port``, and the queue gate's
+                                                    enable beside it
+cfg_ack, cfg_rdata  ``u_ctrl/cfg_ack``,             ``u_ctrl/acknowledge``, ``read_data``
+                    ``cfg_rdata``
+fit_clk_en          ``u_ctrl/fit_clk_en``           ``u_ctrl/clock_request``
+rec_valid,          ``u_output/rec_valid``,         Send stage of ``u_output`` (clk_fit)
+rec_data,           ``rec_data``, ``rec_stamp``
+rec_stamp
+rec_horizon         ``u_output/rec_horizon``        ``u_queue/horizon``
+==================  ==============================  ================================================
+
+Where a far register lengthens a port's path, sections 2.2, 2.8 and 2.9 and
+the interface give the cycles. ``rec_valid``, ``cfg_ack`` and ``fit_clk_en``
+also drive the queue gate's enable beside them, and the ``RECORDS`` counter
+takes its own copy of the send strobe.
 
 7 Scan
 ======
