@@ -161,3 +161,190 @@ pass. The engine's unit regression builds none of the changed files, and
 ``sh tests/engine/regress.sh`` still ends ``failures 0`` (15 runs,
 ``UNITS PASS``). Two of its runs drive a change limit of 31 straight into the
 engine, a value that the register can no longer hold.
+
+Far registers for the north ports (R40b)
+----------------------------------------
+
+The integrated partition, placed in its new outline of 1,188 um by
+1,965.60 um with every north port register in the pin gap beside its pin,
+had -0.310 ns of setup after placement and -1.112 ns after the clock tree.
+The table below gives the worst ``clk_core`` paths of those reports.
+
+==============================================  ===========  ==========================================
+Path                                            Slack        Cause
+==============================================  ===========  ==========================================
+``u_ingest/slot_channel`` to                    -1.112 ns    300 um from the ingest band, then fanout
+``u_queue/memory_wdata``                        (tree)       strings of the channel select; the two
+                                                             gated branches 0.43 ns apart
+``u_queue/queue_level`` to                      -0.993 ns    Count compare fanned out to the 32 bits
+``u_queue/head_stamp``                          (tree)
+``ts_frame_port`` to ``u_queue/horizon``        -0.637 ns    1.4 mm from the pin gap, then the stamp
+                                                (tree)       subtraction and the horizon select
+``u_ctrl/addr_port`` to ``u_ctrl/cfg_rdata``    -0.003 ns    Read mux 1.4 mm from both registers,
+                                                (placed)     which stand in the pin gap
+==============================================  ===========  ==========================================
+
+Changes
+~~~~~~~
+
+Three commits (``05170e4``, ``89abd1a`` and ``cec0fb3``) make every path
+between a pin-gap register and the rest of the partition register to
+register:
+
+* The queue registers each slot before using it, with the channel decoded
+  one-hot into three kept copies of 16 bits, and each channel decodes its
+  next write from its own frame counter. Registered empty, single and full
+  flags drive the head stamp, the horizon, the refill read and the drop.
+* The queue reads the time base only through its own clk_queue copy
+  ``u_queue/time_base``. The time-base flag compares ``ts_frame_port`` with
+  the twin ``ts_frame_seen`` beside it. ``rec_horizon`` loads the horizon
+  directly, and ``horizon_stage`` is gone.
+* The control port's four port registers feed plain copies in
+  ``fit_ctrl`` (``access_request``, ``access_write``, ``access_address``,
+  ``access_data``), and ``cfg_ack`` and ``cfg_rdata`` copy ``acknowledge``
+  and ``read_data``.
+* ``fit_clk_en`` copies ``clock_request``, which holds for three cycles.
+  The ``RECORDS`` counter counts ``rec_sent_core``, its own copy of the send
+  strobe, instead of ``rec_valid``.
+
+Structure
+~~~~~~~~~
+
+A script run for this record only (OpenSTA on ``synth.v``, not kept)
+listed, for each register whose data input is a north input port, the
+endpoints that its output reaches through logic, and for each register that
+drives a north output port, the startpoints that reach its data input
+through logic. The table below sums them over the bits of each register,
+on the netlists of ``b585e19`` and ``cec0fb3``.
+
+=================================  ==========================  ==========================
+Pin-gap registers                  Before                      After
+=================================  ==========================  ==========================
+``ts_frame_port``                  1,616 endpoints, up to 20   32, the time-base flag
+                                   cells deep                  compare beside it
+``u_ctrl/req_port``                223, up to 11               0
+``u_ctrl/we_port``                 186, up to 7                0
+``u_ctrl/addr_port``               2,653, up to 15             0
+``u_ctrl/wdata_port``              25, 1                       0
+``request_seen``, ``credit_seen``  4 each, the queue gate's    Same
+                                   enable
+``u_ctrl/cfg_rdata``               19,161 startpoints, up to   0
+                                   15 cells deep
+``u_ctrl/cfg_ack``                 25, up to 13                0
+``u_ctrl/fit_clk_en``              17, up to 9                 0
+``u_output/rec_horizon``           0                           Two inverters, because
+                                                               the horizon and its pin
+                                                               register are set flops
+=================================  ==========================  ==========================
+
+The record, stamp and ``fit_index`` registers were plain copies before and
+are unchanged.
+
+Zero wire
+~~~~~~~~~
+
+``make fit-synth NUM_CORES=4 && make fit-zero-wire NUM_CORES=4`` (1 min
+23 s) ends ``ZERO WIRE PASS`` on both netlists. The table below gives the
+worst register-to-register path of each unit outside the engine at the slow
+corner without wires, against the 4.5 ns of the specification.
+
+================  =========  =========  ===================================================
+Unit              Before     After      Worst path after
+================  =========  =========  ===================================================
+u_queue           3.465 ns   3.147 ns   ``u_queue/time_base`` to ``u_queue/head_stamp``
+u_ctrl            3.509 ns   3.480 ns   Counter increment (``dropped``)
+u_ingest          3.588 ns   3.518 ns   ``u_ingest/slot`` to ``slots_triggered``
+u_output          4.403 ns   4.316 ns   Format stage, ``state`` to ``pending``
+psd_fit           2.838 ns   2.118 ns   ``u_queue/taken_count`` to ``queue_hold``
+u_gate_queue      3.716 ns   3.024 ns   ``u_queue/taken_count`` to the gate's enable
+u_gate_ingest     0.836 ns   1.826 ns   ``u_ingest/slot_valid`` to the gate's enable
+Engine, worst     4.225 ns   4.223 ns   Lane 0 product to operand (unchanged RTL)
+================  =========  =========  ===================================================
+
+The queue now has 803 register endpoints (661 before) and ``fit_ctrl`` 347
+(267). The flow's synthesis gives the figures below.
+
+==========  ===========  ===========  ==============  ==============
+Unit        Cells        Cells        Flip-flops      Flip-flops
+            before       after        before          after
+==========  ===========  ===========  ==============  ==============
+psd_fit     374          406          283             316
+fit_queue   2,316        2,652        616             757
+fit_ctrl    1,482        1,568        303             383
+fit_output  1,958        1,883        645             613
+Partition   52,453       52,688       --              --
+Area        1,066,941    1,078,260    --              --
+            um2          um2
+==========  ===========  ===========  ==============  ==============
+
+The area grows by 1.1%, which the outline of the new freeze must absorb.
+
+Bench and cycles
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/psd_fit.toml --only design,bench --out build/so_fit
+-j 4`` and the same for ``psd_top`` with ``--out build/so_top`` ran on
+``cec0fb3``::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 78 s
+    figures: bench_mac_lanes=2 ... bench_fit_cycles=978 ...
+    SIGNOFF PARTIAL psd_fit (not signed off): 2 passed; ...
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        17 of 17 items passed, 96 s
+    SIGNOFF PARTIAL psd_top (not signed off): 2 passed; ...
+
+The same partition run on ``b585e19`` also passed 16 of 16, with
+``bench_fit_cycles=979``. The longest fit is one cycle shorter because
+windows reach the engine one cycle later, which shifts the next window's
+correlation against the current fit.
+
+``make ci-probes NUM_CORES=4`` fails in its build, with eight errors, all
+in the substitution-loop monitor of the bench, which still names
+``select_a0`` and ``select_b0`` of ``u_active_set``. The engine pipeline
+replaced them with the copies ``select_a0_low`` and ``select_a0_high``
+(and the same for ``b0``), so no probe run starts. A scratch copy of the
+bench without the loop monitor, not kept, ran the four probe runs
+(``backpressure``, ``idle``, ``backpressure`` with a horizon lag of 1,
+``pileup`` with a lag of 2) on both commits, and all passed. A monitor in
+that copy measured partition 0's ``rec_horizon`` after each window's last
+record, and a second scratch bench of the partition alone measured the
+control port and the time base with the queue branch stopped. The table
+below compares them.
+
+===========================================  ==============  ==============
+Item                                         ``b585e19``     ``cec0fb3``
+===========================================  ==============  ==============
+Idle gated edges (``idle``)                  3,008           3,008
+clk_queue edges in an idle frame             3               3
+``rec_horizon`` after ``ts_frame`` changes   t+7             t+7
+``rec_horizon`` past a window's last record  c+4 (206 of     c+3 (206 of
+                                             206 windows)    206 windows)
+``cfg_ack`` of other registers (idle)        r+3             r+5
+``cfg_ack`` of PEDESTAL or THRESHOLD (idle)  r+5             r+7
+Register write takes effect (idle)           r+3             r+4
+PEDESTAL or THRESHOLD write takes effect     r+4             r+5
+``cfg_ack`` after ``cfg_req`` falls          2 cycles        4 cycles
+``fit_clk_en`` after a TEMPLATE request      r+4             r+6
+``tpl_req`` after ``fit_clk_en`` rises       4 cycles        4 cycles
+===========================================  ==============  ==============
+
+The interface's control-port table, the fall of ``cfg_ack`` and the
+horizon's c+3, and the specification's sections 2.1, 2.2, 2.8, 2.9, 3.2,
+6.1, 6.2 and 6.6, give the new cycles. Every stamp and record is as
+before.
+
+Not checked
+~~~~~~~~~~~
+
+No layout step ran on the new netlist, so the placed and post-tree slack
+of these paths is not yet measured. The clock-gate enables are still
+formed from registers across the partition, from the queue to the queue
+gate beside the ``clk_core`` pin (3.024 ns at zero wire). The after-tree
+report also lists the path-delay group from ``rst_core_n`` through the
+reset synchroniser's scan bypass into the queue's reset pins (-0.811 ns),
+which these changes do not touch. The flip-flops that the new copies add
+on clk_queue take about 400 flip-flop edges a partition in each idle frame,
+about as many as ``ts_frame_port`` on the free clock, so about 0.35 mW for
+the four partitions by the same estimate (not measured).

@@ -111,4 +111,7 @@ R37    psd_top    routed (routed fit)  --        --         +0.051  0         0 
 R38    psd_fit    synthesis (no wire)  --        --         --      --        --      --         r38_engine_pipeline.rst
 R40    psd_fit    RTL bench            --        --         --      --        --      --         r40_port_registers.rst
 R40    psd_top    RTL bench            --        --         --      --        --      --         r40_port_registers.rst
+R40b   psd_fit    synthesis (no wire)  --        --         --      --        --      --         r40_port_registers.rst
+R40b   psd_fit    RTL bench            --        --         --      --        --      --         r40_port_registers.rst
+R40b   psd_top    RTL bench            --        --         --      --        --      --         r40_port_registers.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
