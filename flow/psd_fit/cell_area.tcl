@@ -5,8 +5,8 @@
 
 # Area in um2 of the linked netlist: the cells, the SRAMs, and the cells of
 # each unit (first level of the hierarchy, the partition's own cells under
-# "top"). A plain flop counts at the size of its scan twin, which the scan
-# stage puts in its place.
+# "top", and the engine's correlator also on its own). A plain flop counts
+# at the size of its scan twin, which the scan stage puts in its place.
 proc partition_areas {block} {
   set dbu       [$block getDbUnitsPerMicron]
   set scan_flop [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
@@ -26,10 +26,13 @@ proc partition_areas {block} {
     set cells [expr {$cells + $area}]
     set path  [split [$inst getName] /]
     set unit  [expr {[llength $path] > 1 ? [lindex $path 0] : "top"}]
-    if {![dict exists $units $unit]} {
-      dict set units $unit 0.0
+    foreach key [list $unit [expr {[lindex $path 1] eq "u_correlator" ? "u_correlator" : ""}]] {
+      if {$key eq ""} continue
+      if {![dict exists $units $key]} {
+        dict set units $key 0.0
+      }
+      dict set units $key [expr {[dict get $units $key] + $area}]
     }
-    dict set units $unit [expr {[dict get $units $unit] + $area}]
   }
   return [dict create cells $cells srams $srams units $units]
 }

@@ -119,11 +119,12 @@ proc rows_up {y} {
 # band is sized for the queue at the placement density over the full
 # width: the pins of both window SRAMs face into it, and a band of 41.6 um
 # sized with the column east of the SRAMs overflowed the global route over
-# both SRAMs by 14,689 (run R42a). The control port shares the queue's
-# fence and takes the column east of the window SRAMs, so its bus to the
-# ingest runs down beside the stack. The engine and the output stage take
-# the rest, from the upper window SRAM to the factor SRAM, with the column
-# east of the template.
+# both SRAMs by 14,689 (run R42a). The control port and the correlator,
+# which reads the windows, share the queue's fence and take the column east
+# of the window SRAMs, so the control port's bus to the ingest runs down
+# beside the stack and the engine band keeps room. The engine and the
+# output stage take the rest, from the upper window SRAM to the factor
+# SRAM, with the column east of the template.
 set halo           20.0
 set density        0.60
 set ingest_density 0.50
@@ -144,9 +145,13 @@ set factor_width   [expr {[[$factor getMaster] getWidth] / double($dbu)}]
 set engine_rows    [expr {$die_width * ($die_height - $core_margin - $window_high_y - $sram_height - $halo)}]
 set engine_free    [expr {$engine_rows - ($template_width + $halo) * ($sram_height + 2 * $halo) \
                                        - ($factor_width + $halo) * ($factor_height + $halo)}]
-set engine_cells   [expr {[dict get $unit_area u_engine] + [dict get $unit_area u_output]}]
-puts [format "bands: ingest %.1f um, queue %.1f um" \
-  [expr {$window_low_y - $halo - $core_margin}] [expr {$window_high_y - $window_low_y - $sram_height - 2 * $halo}]]
+set engine_cells   [expr {[dict get $unit_area u_engine] + [dict get $unit_area u_output] - [dict get $unit_area u_correlator]}]
+set window_width   [expr {[[[lindex $window 0] getMaster] getWidth] / double($dbu)}]
+set queue_free     [expr {$die_width * $queue_height + ($die_width - $window_width - $halo) * (2 * $sram_height + 4 * $halo)}]
+set queue_cells    [expr {[dict get $unit_area u_queue] + [dict get $unit_area u_ctrl] + [dict get $unit_area u_correlator]}]
+puts [format "bands: ingest %.1f um, queue %.1f um, queue fence %.0f um2 free for %.0f um2 of cells, %.1f%%" \
+  [expr {$window_low_y - $halo - $core_margin}] [expr {$window_high_y - $window_low_y - $sram_height - 2 * $halo}] \
+  $queue_free $queue_cells [expr {100.0 * $queue_cells / $queue_free}]]
 puts [format "bands: engine %.0f um2 free for %.0f um2 of cells, %.1f%%" \
   $engine_free $engine_cells [expr {100.0 * $engine_cells / $engine_free}]]
 

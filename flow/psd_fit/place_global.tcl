@@ -34,14 +34,16 @@ source $::env(RULES_DIR)/padding.tcl
 # ----------------------------------------------------------------------------
 
 # Nothing crosses an SRAM from south to north, so global placement fences
-# the engine and the output stage into the rows above the upper window
-# SRAM. The queue, the control port and the ingest are left free below
-# it, in the bands and the column east of the window SRAMs that the
-# floorplan sized for them. The placer honours a fence only as a power
-# domain's group of a single box, and it counts every fixed instance of
-# the die against each fence, which rules out a fence as small as the
-# queue's band. The fence goes before repair, so that repair and clock
-# buffers land next to their nets.
+# the units into the bands that the floorplan sized for them. The engine,
+# less its correlator, and the output stage go above the upper window SRAM,
+# up to the factor SRAM's halo. The queue, the control port and the
+# correlator, which reads the windows, go between the window SRAMs' outer
+# halos, in the queue band and the column east of both SRAMs. The ingest
+# takes the rest, the band along the south edge. The placer honours a
+# fence only as a power domain's group of a single box, and it counts the
+# area of every placement blockage of the die against each fence, which
+# rules out a fence as small as the ingest band. The fences go before
+# repair, so that repair and clock buffers land next to their nets.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set halo   [expr {round(20.0 * $dbu)}]
@@ -95,8 +97,17 @@ foreach inst $port_cells {
   dict set home $inst none
 }
 
+# Unit of a cell for the fences: the correlator counts apart from the rest
+# of the engine
+proc fence_unit {name} {
+  if {[string match u_engine/u_correlator/* $name]} {
+    return u_correlator
+  }
+  return [lindex [split $name /] 0]
+}
+
 # Crossing copies
-set fence_of [dict create u_engine engine u_output engine u_ctrl queue u_queue queue]
+set fence_of [dict create u_engine engine u_output engine u_ctrl queue u_queue queue u_correlator queue]
 set top_cells [lmap inst [$block getInsts] {
   if {[string first / [$inst getName]] >= 0 || [[$inst getMaster] isBlock]} continue
   set inst
@@ -124,7 +135,7 @@ while {$changed} {
       foreach sink [[$pin getNet] getITerms] {
         if {![$sink isInputSignal]} continue
         set other [$sink getInst]
-        set unit  [lindex [split [$other getName] /] 0]
+        set unit  [fence_unit [$other getName]]
         if {[dict exists $fence_of $unit]} {
           dict incr votes [dict get $fence_of $unit]
         } elseif {[dict exists $home $other]} {
@@ -147,7 +158,7 @@ set queue_top [expr {[$window_north yMax] + $halo}]
 set fences [list \
   engine [list u_engine u_output] \
     [list [$core xMin] $queue_top [$core xMax] $gap_south] \
-  queue  [list u_queue u_ctrl] \
+  queue  [list u_queue u_ctrl u_correlator] \
     [list [$core xMin] [expr {[$window_south yMin] - $halo}] [$core xMax] $queue_top]]
 foreach {name units box} $fences {
   set region [odb::dbRegion_create $block $name]
@@ -156,7 +167,7 @@ foreach {name units box} $fences {
   set fence [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
-    if {[dict exists $home $inst] ? [dict get $home $inst] eq $name : [lindex [split [$inst getName] /] 0] in $units} {
+    if {[dict exists $home $inst] ? [dict get $home $inst] eq $name : [fence_unit [$inst getName]] in $units} {
       $fence addInst $inst
     }
   }
