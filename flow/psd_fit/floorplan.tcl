@@ -166,21 +166,30 @@ foreach inst [concat $window $template $factor] {
 }
 
 # The keep-out holds for global placement too, which does not read the cut
-# rows, so the halo around each SRAM is also a hard placement blockage.
-# The blockages cover the halo ring alone: the placer counts an SRAM and a
-# blockage over it twice against a fence, which left the queue's fence no
-# room at all.
+# rows, so each SRAM's halo is also a hard placement blockage. Inside a
+# fence the placer keeps cells off an SRAM only where a blockage covers it,
+# and it counts the area of every blockage of the die against each fence.
+# The window SRAMs, which lie in the queue's fence, are therefore covered
+# whole, and the template and factor SRAMs get their halo ring alone: with
+# rings only, 17,000 um2 of the queue and the correlator lay over each
+# window SRAM after global placement and were legalized to both sides of
+# it (run R42b), and with every SRAM covered whole the queue's fence had
+# no room.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 foreach inst [concat $window $template $factor] {
-  set box  [$inst getBBox]
-  set west [expr {[$box xMin] / double($dbu)}]
-  set east [expr {[$box xMax] / double($dbu)}]
+  set box   [$inst getBBox]
+  set west  [expr {[$box xMin] / double($dbu)}]
+  set east  [expr {[$box xMax] / double($dbu)}]
   set south [expr {[$box yMin] / double($dbu)}]
   set north [expr {[$box yMax] / double($dbu)}]
   set outer_west  [expr {max($west - $halo, 0.0)}]
   set outer_east  [expr {min($east + $halo, $die_width)}]
   set outer_south [expr {max($south - $halo, 0.0)}]
   set outer_north [expr {min($north + $halo, $die_height)}]
+  if {$inst in $window} {
+    create_blockage -region [list $outer_west $outer_south $outer_east $outer_north]
+    continue
+  }
   foreach ring [list \
     [list $outer_west $outer_south $outer_east $south] \
     [list $outer_west $north $outer_east $outer_north] \
