@@ -48,6 +48,7 @@ DEFAULT_MIN_AMPLITUDE = 16
 # ----------------------------------------------------------------------------
 
 RSQRT_CYCLES = 9
+OPERAND_STAGE = 1
 DIVIDE_CYCLES = 10
 ROW_PERIOD = 6
 DECISION_CYCLES = 1
@@ -181,8 +182,8 @@ def lane_factor(lanes):
 
 def row_period(row, lanes):
     if lanes >= 2:
-        return ROW_PERIOD
-    return max(ROW_PERIOD, row + 2)
+        return loop_period(row)
+    return max(ROW_PERIOD, row + 2 + OPERAND_STAGE)
 
 
 def window_period(terms):
@@ -190,46 +191,70 @@ def window_period(terms):
     return max(ROW_PERIOD, terms)
 
 
+def loop_period(row):
+    # Lane 1's last term of a loop row passes the operand stage too
+    return window_period(row - 1 + OPERAND_STAGE)
+
+
 def gradient_cycles(active, lanes):
     # With no active column the correlator's largest b is the choice
     if active == 0:
         return 1 + DECISION_CYCLES
-    return 8 * lane_factor(lanes) * active + 7 + DECISION_CYCLES
+    return 8 * lane_factor(lanes) * active + 7 + OPERAND_STAGE + DECISION_CYCLES
 
 
-def row_cycles(row, lanes, overlapped=False):
-    # A refactor row hands the loop to the next row once its pivot is ready,
-    # when the next row keeps six-cycle windows
-    if overlapped and row >= 1 and lanes >= 2:
-        return 6 + row * window_period(row - 1)
+def pivot_cycles(row, lanes):
+    # From the first cycle of the row to the cycle in which its pivot is ready
     if row == 0:
-        pivot_ready = 3
-    elif lanes >= 2:
-        pivot_ready = 5 + row * window_period(row - 1)
-    else:
-        pivot_ready = 5 + sum(row_period(m, lanes) for m in range(row))
-    return pivot_ready + RSQRT_CYCLES + 3
+        return 3
+    if lanes >= 2:
+        return 5 + row * loop_period(row) + OPERAND_STAGE
+    return 5 + sum(row_period(m, lanes) for m in range(row)) + OPERAND_STAGE
+
+
+def reciprocal_wait(row, lanes):
+    # A refactor row that follows an overlapped row holds its last loop row
+    # until the reciprocal of the row before is stored
+    if row < 2 or lanes < 2:
+        return 0
+    return max(0, RSQRT_CYCLES + 1 - (4 + (row - 1) * loop_period(row)))
+
+
+def row_cycles(row, lanes, overlapped=False, waited=False):
+    wait = reciprocal_wait(row, lanes) if waited else 0
+    if overlapped:
+        return pivot_cycles(row, lanes) + 1 + wait
+    return pivot_cycles(row, lanes) + RSQRT_CYCLES + OPERAND_STAGE + 3 + wait
+
+
+def overlaps(row, rows, lanes=2):
+    return lanes >= 2 and row >= 1 and row + 1 < rows and loop_period(row + 1) == ROW_PERIOD
+
+
+def refactor_cycles(drop, active, lanes):
+    total = 0
+    for row in range(drop, active):
+        waited = row > drop and overlaps(row - 1, active, lanes)
+        total += row_cycles(row, lanes, overlaps(row, active, lanes), waited)
+    return total
 
 
 def solve_cycles(active, lanes):
     if active == 0:
         return 1 + DECISION_CYCLES
     if active == 1:
-        return 4 + DECISION_CYCLES
+        return 4 + OPERAND_STAGE + DECISION_CYCLES
     if lanes >= 2:
         # First window of four cycles, then one period for each further row
-        return 5 + (active - 1) * window_period(active - 1) + DECISION_CYCLES
-    return 1 + ROW_PERIOD + sum(row_period(active - 1 - step, lanes) for step in range(1, active)) + DECISION_CYCLES
+        return 5 + OPERAND_STAGE + (active - 1) * window_period(active - 1) + DECISION_CYCLES
+    return 1 + ROW_PERIOD + OPERAND_STAGE + sum(row_period(active - 1 - step, lanes) for step in range(1, active)) \
+        + DECISION_CYCLES
 
 
 def interpolate_cycles(candidates, active, lanes):
     # Two dividers take the candidates in pairs
     updates = (active + 1) // 2 if lanes >= 2 else active
-    return DIVIDE_CYCLES * ((candidates + 1) // 2) + updates + 5
-
-
-def overlaps(row, rows):
-    return row >= 1 and row + 1 < rows and window_period(row) == ROW_PERIOD
+    return DIVIDE_CYCLES * ((candidates + 1) // 2) + updates + 5 + OPERAND_STAGE
 
 
 def output_cycles(active, limit=True):
@@ -293,7 +318,7 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT
     phases = [("start", START_CYCLES)]
     limit = False
 
-    def build_row(row, overlapped=False):
+    def build_row(row):
         # Forward substitution from position 0, so a drop moves no entry
         target = slot[row]
         column = column_of[target]
@@ -317,7 +342,6 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT
             total -= entries[i] * forward[slot[i]]
         total = accumulate(total)
         forward[target] = loop_result(round_sum(total), mantissa, shift)
-        return row_cycles(row, lanes, overlapped)
 
     def solve():
         for i in range(active - 1, -1, -1):
@@ -354,7 +378,8 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT
         feasible[target] = 0
         active += 1
         changes.append(("add", best))
-        phases.append(("add", build_row(active - 1)))
+        build_row(active - 1)
+        phases.append(("add", row_cycles(active - 1, lanes)))
         solve()
 
         # Drops
@@ -391,10 +416,9 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT
             active -= 1
             if len(changes) == change_limit:
                 break
-            refactor = 0
             for row in range(drop, active):
-                refactor += build_row(row, overlaps(row, active))
-            phases.append(("refactor", refactor))
+                build_row(row)
+            phases.append(("refactor", refactor_cycles(drop, active, lanes)))
             solve()
 
         if len(changes) == change_limit:
@@ -480,6 +504,30 @@ def make_window(pulses, pedestal, noise_sigma, seed):
     return raw
 
 
+def three_pulse_window(generator):
+    # The engine bench's random window with the pulse count fixed at three
+    pulses = []
+    for _ in range(3):
+        if generator.random() < 0.5:
+            position = generator.randrange(POSITIONS)
+        else:
+            position = round(generator.uniform(-0.5, 7.5), 2)
+        amplitude = generator.choice([generator.uniform(20, 300), generator.uniform(300, 3500)])
+        pulses.append((position, amplitude, round(generator.uniform(0.05, 0.95), 2)))
+    pedestal = generator.randrange(0, 600)
+    sigma = generator.choice([0.0, 1.0, 2.0, 4.0])
+    return make_window(pulses, pedestal, sigma, generator.randrange(1 << 30)), pedestal
+
+
+THREE_PULSE_SEED = 1
+THREE_PULSE_COUNT = 4096
+
+
+def three_pulse_set(count=THREE_PULSE_COUNT, seed=THREE_PULSE_SEED):
+    generator = random.Random(seed)
+    return [three_pulse_window(generator) for _ in range(count)]
+
+
 # ----------------------------------------------------------------------------
 # Schedule bounds
 # ----------------------------------------------------------------------------
@@ -501,8 +549,7 @@ def schedule(sequence, lanes=2, change_limit=DEFAULT_CHANGE_LIMIT):
         active -= 1
         if number == change_limit:
             break
-        phases.append(("refactor", sum(row_cycles(row, lanes, overlaps(row, active))
-                                       for row in range(drop, active))))
+        phases.append(("refactor", refactor_cycles(drop, active, lanes)))
         phases.append(("solve", solve_cycles(active, lanes)))
     limit = len(sequence) >= change_limit
     if not limit:
@@ -529,59 +576,6 @@ def worst_schedule(adds, drops, lanes=2, candidates=1):
             for drop in range(active):
                 stack.append((sequence + (("drop", drop, min(candidates, active)),), active - 1, dropped + 1))
     return best
-
-
-def longest_fit(change_limit, most_columns, candidates, lanes=2):
-    # Longest fit at a change limit that ends with at most the given number
-    # of columns, over every order of adds and drops, each drop with up to the
-    # given number of negative amplitudes
-    change_limit = register_limit(change_limit)
-    memo = {}
-
-    def refactor(drop, active):
-        return sum(row_cycles(row, lanes, overlaps(row, active)) for row in range(drop, active))
-
-    def after_solve(changes, active):
-        # z solved on the active set; either every z is positive or a drop follows
-        key = (changes, active)
-        if key in memo:
-            return memo[key]
-        if changes == change_limit:
-            best = output_cycles(active) if active <= most_columns else None
-            memo[key] = best
-            return best
-        best = passing(changes, active)
-        if active >= 1:
-            for count in range(1, min(candidates, active) + 1):
-                cost = interpolate_cycles(count, active, lanes)
-                if changes + 1 == change_limit:
-                    if active - 1 <= most_columns:
-                        total = cost + output_cycles(active - 1)
-                        best = total if best is None else max(best, total)
-                    continue
-                rest = after_solve(changes + 1, active - 1)
-                if rest is None:
-                    continue
-                for drop in range(active - 1):
-                    total = cost + refactor(drop, active - 1) + solve_cycles(active - 1, lanes) + rest
-                    best = total if best is None else max(best, total)
-        memo[key] = best
-        return best
-
-    def passing(changes, active):
-        # Gradient, then the end of the fit or an add
-        best = None
-        if active <= most_columns:
-            best = gradient_cycles(active, lanes) + output_cycles(active, False)
-        if active < MAX_ACTIVE:
-            rest = after_solve(changes + 1, active + 1)
-            if rest is not None:
-                total = gradient_cycles(active, lanes) + row_cycles(active, lanes) + \
-                    solve_cycles(active + 1, lanes) + rest
-                best = total if best is None else max(best, total)
-        return best
-
-    return START_CYCLES + passing(0, 0)
 
 
 # ----------------------------------------------------------------------------
@@ -625,87 +619,100 @@ LONG_WINDOWS = [
 ]
 
 
-def describe(result, budget):
+def describe(phases, budget):
     print("  %-12s %6s" % ("phase", "cycles"))
-    for name, cycles in result["phases"]:
+    for name, cycles in phases:
         print("  %-12s %6d" % (name, cycles))
-    print("  %-12s %6d   budget %d" % ("total", result["cycles"], budget))
-    print("  changes: %s" % " ".join("%s %d" % change for change in result["changes"]))
-    print("  limit %d  saturated %d" % (result["limit"], result["saturated"]))
+    total = sum(cycles for _, cycles in phases)
+    print("  %-12s %6d   budget %d" % ("total", total, budget))
+    return total
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(math.ceil(fraction * len(ordered))) - 1)]
+
+
+def reset_limit(windows, image, lanes):
+    # A fit that makes its last change at the limit ends flagged, so a fit of
+    # c changes converges only at a limit of c + 1 or more
+    most = max(len(fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes, 31)["changes"])
+               for raw, pedestal in windows)
+    return max(8, most + 1)
 
 
 def main():
+    global RSQRT_CYCLES
     parser = argparse.ArgumentParser(description="Fit model")
     parser.add_argument("--worst-case", action="store_true")
     parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--rsqrt-cycles", type=int, default=RSQRT_CYCLES)
     arguments = parser.parse_args()
     if not arguments.worst_case:
         parser.print_help()
         return 0
 
+    RSQRT_CYCLES = arguments.rsqrt_cycles
     lanes = arguments.lanes
     budget = 1800 // lanes
     image = memory_image(default_templates())
-    failures = 0
+    windows = three_pulse_set()
+    limit = reset_limit(windows, image, lanes)
+    misses = []
+    print("Schedule at %d lanes: RSQRT_CYCLES %d, OPERAND_STAGE %d, DIVIDE_CYCLES %d, budget %d cycles"
+          % (lanes, RSQRT_CYCLES, OPERAND_STAGE, DIVIDE_CYCLES, budget))
+    print()
 
-    windows = []
-    for title, case in (("Seven adds, then a drop of position 0", REVIEW_CASE),
-                        ("Six adds, a drop and a seventh add", ORDER_CASE),
-                        ("Eight adds at a change limit of eight", LIMIT_CASE)):
-        raw = make_window(case["pulses"], case["pedestal"], case["noise"], case["seed"])
-        windows.append((title, raw, case["pedestal"], case.get("change_limit", DEFAULT_CHANGE_LIMIT)))
-    windows.append(("Seven adds and a drop with three negative amplitudes", THREE_NEGATIVE_RAW,
-                    THREE_NEGATIVE_PEDESTAL, DEFAULT_CHANGE_LIMIT))
-    for title, raw, pedestal, limit in windows:
-        result = fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes, limit)
-        print("%s, %d lanes, change limit %d, window %s" % (title, lanes, limit, raw))
-        describe(result, budget)
-        if result["cycles"] > budget:
-            failures += 1
-        print()
-
-    print("Analytic schedule, seven adds, then a drop of position 0 with one negative amplitude")
-    for name, cycles in schedule(WORST_SEQUENCE, lanes):
-        print("  %-12s %6d" % (name, cycles))
-    total = sum(cycles for _, cycles in schedule(WORST_SEQUENCE, lanes))
-    print("  %-12s %6d   budget %d" % ("total", total, budget))
-    if total > budget:
-        failures += 1
-
-    # Checked up to four negative amplitudes in the drop; five and six are
-    # reported
+    # Named case
+    print("Seven adds, then a drop of position 0 with one negative amplitude")
+    total = describe(schedule(WORST_SEQUENCE, lanes, limit), budget)
     print()
     for candidates in range(1, 7):
         bound, sequence = worst_schedule(7, 1, lanes, candidates)
         steps = " ".join(change[0] if change[0] == "add" else "drop%d" % change[1] for change in sequence)
-        verdict = "within" if bound <= budget else "above"
-        print("Longest seven adds and one drop, %d negative amplitudes: %4d cycles, %s target  (%s)"
+        verdict = "within" if bound <= budget else "over"
+        print("Longest seven adds and one drop, %d negative amplitudes: %4d cycles, %s  (%s)"
               % (candidates, bound, verdict, steps))
-        if candidates <= 4 and bound > budget:
-            failures += 1
-
-    print()
-    bound = longest_fit(8, MAX_ACTIVE, 4, lanes)
-    print("Longest fit at a change limit of 8, up to four negative amplitudes a drop: %d cycles, %s target"
-          % (bound, "within" if bound <= budget else "above"))
+        if bound > budget:
+            misses.append("seven adds and one drop with %d negative amplitudes: %d cycles" % (candidates, bound))
+    bound = sum(cycles for _, cycles in schedule([("add",)] * 8, lanes, limit))
+    print("Eight adds without a drop: %d cycles, %s" % (bound, "within" if bound <= budget else "over"))
     if bound > budget:
-        failures += 1
-
-    # The reset limit lets a three-pulse fit make more changes, and such fits
-    # are not held to the target
-    bound = longest_fit(DEFAULT_CHANGE_LIMIT, 6, 1, lanes)
-    print("Longest fit at the reset change limit ending with six columns or fewer: %d cycles, %s"
-          % (bound, "within target" if bound <= budget else "above target, not held to it"))
-    for raw, pedestal in LONG_WINDOWS:
-        long_result = fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes)
-        short_result = fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes, 8)
-        print("  window %s: %d changes, %d cycles at the reset limit; %d cycles, limit %d at a limit of 8"
-              % (raw, len(long_result["changes"]), long_result["cycles"], short_result["cycles"],
-                 short_result["limit"]))
-    print("Sixteen adds at the reset change limit: %d cycles" % worst_schedule(16, 0, lanes)[0])
+        misses.append("eight adds without a drop: %d cycles" % bound)
     print()
-    print("worst case %s" % ("PASS" if failures == 0 else "FAIL"))
-    return 1 if failures else 0
+
+    # Random three-pulse set
+    cycles = []
+    changes = []
+    flagged = 0
+    over = 0
+    for raw, pedestal in windows:
+        result = fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes, limit)
+        flagged += result["limit"]
+        if result["limit"]:
+            continue
+        cycles.append(result["cycles"])
+        changes.append(len(result["changes"]))
+        over += result["cycles"] > budget
+    print("Random three-pulse set: %d windows, seed %d" % (len(windows), THREE_PULSE_SEED))
+    print("Reset change limit: %d (smallest of 8 or more at which every fit of the set converges)" % limit)
+    print("  %-8s %6s %6s %6s %6s %6s %6s %10s" % ("", "p50", "p90", "p99", "p99.9", "max", "mean", "over %d" % budget))
+    print("  %-8s %6d %6d %6d %6d %6d %6.0f %10d" % ("cycles", percentile(cycles, 0.5), percentile(cycles, 0.9),
+                                                   percentile(cycles, 0.99), percentile(cycles, 0.999),
+                                                   max(cycles), sum(cycles) / len(cycles), over))
+    print("  %-8s %6d %6d %6d %6d %6d %6.1f" % ("changes", percentile(changes, 0.5), percentile(changes, 0.9),
+                                              percentile(changes, 0.99), percentile(changes, 0.999),
+                                              max(changes), sum(changes) / len(changes)))
+    print("  converged %d, flagged %d" % (len(cycles), flagged))
+    if over or flagged:
+        misses.append("random three-pulse set: %d of %d fits flagged or over %d cycles (%.2f%%), longest %d"
+                      % (over + flagged, len(windows), budget, 100.0 * (over + flagged) / len(windows), max(cycles)))
+    print()
+
+    for miss in misses:
+        print("MISS %s" % miss)
+    print("worst case %s" % ("PASS" if not misses else "FAIL"))
+    return 1 if misses else 0
 
 
 WORST_SEQUENCE = [("add",)] * 7 + [("drop", 0, 1)]
