@@ -196,11 +196,61 @@ def loop_period(row):
     return window_period(row - 1 + OPERAND_STAGE)
 
 
+def solve_plan(active):
+    # Cycles of a solve of k columns at two lanes, counted from its first cycle:
+    # when each z is in the result register (z(k - 1) first) and which cycles
+    # the solve's own products take on lane 0 (the loop) and lane 1 (the
+    # partial sums of the next loop row)
+    period = window_period(active - 1)
+    visible = [4 + OPERAND_STAGE] + [5 + OPERAND_STAGE + step * period for step in range(1, active)]
+    lane0 = {1 + OPERAND_STAGE}
+    lane1 = set()
+    for step in range(1, active):
+        lane0 |= {visible[step] - 6, visible[step] - 3}
+        if step <= active - 2:
+            lane1 |= {visible[step] - 6 + OPERAND_STAGE + term for term in range(step)}
+    return visible, lane0, lane1
+
+
+def gradient_issue(active):
+    # Gradient products in the solve's free lane cycles: the 16 products of
+    # each z, one Gram word per issue cycle, oldest word first. Both lanes
+    # free take the word's remaining halves, one free lane takes its first
+    # remaining half. Returns the issue cycle of each product and the last one
+    visible, lane0, lane1 = solve_plan(active)
+    words = [[step, pair, 2] for step in range(active) for pair in range(COLUMNS // 2)]
+    issued = []
+    cycle = 0
+    while words:
+        step, pair, halves = words[0]
+        if visible[step] + OPERAND_STAGE <= cycle:
+            free = [lane for lane, busy in ((0, lane0), (1, lane1)) if cycle not in busy]
+            if len(free) == 2 or (free and halves == 1):
+                issued.append((cycle, step, pair, 2 - halves, halves))
+                words.pop(0)
+            elif free:
+                issued.append((cycle, step, pair, 0, 1))
+                words[0][2] = 1
+        cycle += 1
+    return issued, visible
+
+
+GRADIENT_TAIL = {}
+
+
 def gradient_cycles(active, lanes):
     # With no active column the correlator's largest b is the choice
     if active == 0:
         return 1 + DECISION_CYCLES
-    return 8 * lane_factor(lanes) * active + 7 + OPERAND_STAGE + DECISION_CYCLES
+    if lanes < 2:
+        return 16 * active + 7 + OPERAND_STAGE + DECISION_CYCLES
+    # The last product's term is in the bank three cycles after its issue, b
+    # is added in the next, then the pair and the column choice
+    key = (active, OPERAND_STAGE)
+    if key not in GRADIENT_TAIL:
+        issued, visible = gradient_issue(active)
+        GRADIENT_TAIL[key] = issued[-1][0] + 5 + DECISION_CYCLES - visible[-1]
+    return GRADIENT_TAIL[key]
 
 
 def pivot_cycles(row, lanes):
