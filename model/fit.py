@@ -235,7 +235,7 @@ def gradient_issue(active):
     return issued, visible
 
 
-GRADIENT_TAIL = {}
+GRADIENT = {}
 
 
 def gradient_cycles(active, lanes):
@@ -247,10 +247,10 @@ def gradient_cycles(active, lanes):
     # The last product's term is in the bank three cycles after its issue, b
     # is added in the next, then the pair and the column choice
     key = (active, OPERAND_STAGE)
-    if key not in GRADIENT_TAIL:
+    if key not in GRADIENT:
         issued, visible = gradient_issue(active)
-        GRADIENT_TAIL[key] = issued[-1][0] + 5 + DECISION_CYCLES - visible[-1]
-    return GRADIENT_TAIL[key]
+        GRADIENT[key] = issued[-1][0] + 5 + DECISION_CYCLES - visible[-1]
+    return GRADIENT[key]
 
 
 def pivot_cycles(row, lanes):
@@ -262,31 +262,167 @@ def pivot_cycles(row, lanes):
     return 5 + sum(row_period(m, lanes) for m in range(row)) + OPERAND_STAGE
 
 
-def reciprocal_wait(row, lanes):
-    # A refactor row that follows an overlapped row holds its last loop row
-    # until the reciprocal of the row before is stored
-    if row < 2 or lanes < 2:
-        return 0
-    return max(0, RSQRT_CYCLES + 1 - (4 + (row - 1) * loop_period(row)))
+def row_cycles(row, lanes):
+    return pivot_cycles(row, lanes) + RSQRT_CYCLES + OPERAND_STAGE + 3
 
 
-def row_cycles(row, lanes, overlapped=False, waited=False):
-    wait = reciprocal_wait(row, lanes) if waited else 0
-    if overlapped:
-        return pivot_cycles(row, lanes) + 1 + wait
-    return pivot_cycles(row, lanes) + RSQRT_CYCLES + OPERAND_STAGE + 3 + wait
+class Plan:
+    # Cycle-by-cycle use of the engine's resources within one phase: lane0,
+    # lane1 (multiplier first stage), template and factor (SRAM port),
+    # subtract and result (loop stages), rsqrt
+    def __init__(self):
+        self.use = {}
+
+    def free(self, resource, cycle):
+        return (resource, cycle) not in self.use
+
+    def take(self, resource, cycle, work):
+        if (resource, cycle) in self.use:
+            raise AssertionError("%s in cycle %d: %s and %s" % (resource, cycle, self.use[(resource, cycle)], work))
+        self.use[(resource, cycle)] = work
+
+    def first(self, resource, cycle):
+        while (resource, cycle) in self.use:
+            cycle += 1
+        return cycle
+
+    def table(self):
+        resources = ("lane0", "lane1", "template", "factor", "subtract", "result", "rsqrt")
+        last = max(cycle for _, cycle in self.use)
+        lines = []
+        for cycle in range(last + 1):
+            lines.append("%4d  %s" % (cycle, "  ".join("%-18s" % self.use.get((resource, cycle), "")[:18]
+                                                      for resource in resources)))
+        return ["cycle " + "  ".join("%-18s" % resource for resource in resources)] + lines
 
 
-def overlaps(row, rows, lanes=2):
-    return lanes >= 2 and row >= 1 and row + 1 < rows and loop_period(row + 1) == ROW_PERIOD
+class Stream:
+    # Terms that one lane issues in order, each in the lane's first free cycle
+    # from its ready cycle. A term may first read its factor word into the
+    # lane's row buffer, which waits until the buffer word's previous entries
+    # have passed the operand select.
+    def __init__(self, plan, lane):
+        self.plan = plan
+        self.lane = lane
+        self.next = 0
+        self.selected = {}
+
+    def run(self, terms, start, work, copy=False):
+        cycle = max(start, self.next)
+        last = None
+        for ready, word in terms:
+            if word is not None:
+                read = self.plan.first("factor", max(ready, self.selected.get(word, -16) - OPERAND_STAGE - 2))
+                # A copied word is written to its new row two cycles after its read
+                while copy and not self.plan.free("factor", read + 2):
+                    read = self.plan.first("factor", read + 1)
+                self.plan.take("factor", read, work + " read")
+                if copy:
+                    self.plan.take("factor", read + 2, work + " copy")
+                ready = max(ready, read + 3 + OPERAND_STAGE)
+            cycle = self.plan.first("lane%d" % self.lane, max(cycle, ready))
+            self.plan.take("lane%d" % self.lane, cycle, work)
+            if word is not None:
+                self.selected[word] = cycle
+            last = cycle
+            cycle += 1
+        self.next = cycle
+        return last
+
+
+def refactor_plan(drop, active):
+    # Rebuild of rows drop to k - 1 after a drop, as a wavefront over the
+    # positions. Step s takes the reciprocal of pivot s and then, one cycle
+    # apart, the loop's reciprocal multiply of every target of the step: the
+    # entry s of rows s + 1 to k - 1 and z'(s). Meanwhile the lanes form the
+    # partial sums of the next step in the bank and the pivot of row s + 1.
+    plan = Plan()
+    reach = RSQRT_CYCLES + OPERAND_STAGE
+    lane = [Stream(plan, 0), Stream(plan, 1)]
+    pivot = {}
+    ready = {}
+
+    # Pivot of the first rebuilt row and the partial sums of its step
+    plan.take("template", 0, "G(%d,%d)" % (drop, drop))
+    targets = list(range(drop + 1, active)) + ["z"]
+    if drop == 0:
+        lane[1].run([(0, None)], 0, "pivot 0 init")
+        pivot[0] = 3
+        for index, target in enumerate(targets):
+            port = "factor" if target == "z" else "template"
+            cycle = plan.first(port, 1)
+            plan.take(port, cycle, "init %s" % target)
+            ready[index] = lane[1].run([(cycle, None)], cycle, "init %s" % target)
+    else:
+        # Entries before the dropped position stay as they were, and are
+        # copied to the row's new words as they are read
+        squares = [(0, ("row", i // 4) if i % 4 == 0 else None) for i in range(drop)]
+        pivot[drop] = lane[1].run(squares, 0, "pivot %d square" % drop, copy=True) + 3
+        for index, target in enumerate(targets):
+            terms = [(0, ("target", i // 4) if i % 4 == 0 and target != "z" else None) for i in range(drop)]
+            port = "factor" if target == "z" else "template"
+            cycle = plan.first(port, 0)
+            plan.take(port, cycle, "init %s" % target)
+            ready[index] = lane[index % 2].run(terms, cycle, "%d: %s" % (drop, target), copy=True)
+
+    for step in range(drop, active):
+        targets = list(range(step + 1, active)) + ["z"]
+        for cycle in range(pivot[step], pivot[step] + RSQRT_CYCLES):
+            plan.take("rsqrt", cycle, "rsqrt %d" % step)
+
+        # Reciprocal multiplies, once every partial sum is in the bank
+        first = max([pivot[step] + reach, lane[0].next] + [ready[index] + 4 - index for index in ready])
+        while not all(plan.free("subtract", first - 1 + index) and plan.free("lane0", first + index)
+                      and plan.free("result", first + index + 2)
+                      and (target == "z" or plan.free("factor", first + index + 3))
+                      for index, target in enumerate(targets)):
+            first += 1
+        for index, target in enumerate(targets):
+            name = "z'(%d)" % step if target == "z" else "L(%d,%d)" % (target, step)
+            plan.take("subtract", first - 1 + index, name)
+            plan.take("lane0", first + index, name + " x M")
+            plan.take("result", first + index + 2, name)
+            if target != "z":
+                plan.take("factor", first + index + 3, "write " + name)
+        lane[0].next = max(lane[0].next, first + len(targets))
+        if step == active - 1:
+            return first + 3, plan
+
+        # Pivot of row s + 1: early squares, then the square of its new entry
+        row = step + 1
+        plan.take("template", plan.first("template", pivot[step]), "G(%d,%d)" % (row, row))
+        lane[1].next = max(lane[1].next, pivot[step])
+        early = [(pivot[step], ("row", i // 4) if i % 4 == 0 else None) for i in range(step)]
+        lane[1].run(early, pivot[step], "pivot %d square" % row)
+        last = lane[1].run([(first + 3 + OPERAND_STAGE, None)], first + 3 + OPERAND_STAGE, "pivot %d square" % row)
+        pivot[row] = last + 3
+
+        # Partial sums of step s + 1, targets alternately on the two lanes
+        following = {}
+        for index in range(1, len(targets)):
+            target = targets[index]
+            free = first - 2 + index
+            terms = [(free, ("target", i // 4) if i % 4 == 0 and target != "z" else None) for i in range(step)]
+            terms.append((first + index + 3 + OPERAND_STAGE, None))
+            port = "factor" if target == "z" else "template"
+            cycle = plan.first(port, free)
+            plan.take(port, cycle, "init %s" % target)
+            following[index - 1] = lane[(index - 1) % 2].run(terms, cycle, "%d: %s" % (row, target))
+        ready = following
+
+
+REFACTOR = {}
 
 
 def refactor_cycles(drop, active, lanes):
-    total = 0
-    for row in range(drop, active):
-        waited = row > drop and overlaps(row - 1, active, lanes)
-        total += row_cycles(row, lanes, overlaps(row, active, lanes), waited)
-    return total
+    if lanes < 2:
+        return sum(row_cycles(row, lanes) for row in range(drop, active))
+    if drop >= active:
+        return 0
+    key = (drop, active, RSQRT_CYCLES, OPERAND_STAGE)
+    if key not in REFACTOR:
+        REFACTOR[key] = refactor_plan(drop, active)[0]
+    return REFACTOR[key]
 
 
 def solve_cycles(active, lanes):
