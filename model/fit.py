@@ -212,25 +212,32 @@ def solve_plan(active):
     return visible, lane0, lane1
 
 
-def gradient_issue(active):
-    # Gradient products in the solve's free lane cycles: the 16 products of
-    # each z, one Gram word per issue cycle, oldest word first. Both lanes
-    # free take the word's remaining halves, one free lane takes its first
-    # remaining half. Returns the issue cycle of each product and the last one
+def gradient_issue(active, columns=None):
+    # Gradient products in the solve's free lane cycles: for each z, the
+    # products of the columns that are not active (all 16 when the columns are
+    # not given), one Gram word per issue cycle, oldest word first. Both lanes
+    # free take the word's remaining products, one free lane takes its first
+    # remaining one. Returns the issue cycles and when each z is visible.
     visible, lane0, lane1 = solve_plan(active)
-    words = [[step, pair, 2] for step in range(active) for pair in range(COLUMNS // 2)]
+    skip = set(columns or ())
+    words = []
+    for step in range(active):
+        for pair in range(COLUMNS // 2):
+            wanted = [column for column in (2 * pair, 2 * pair + 1) if column not in skip]
+            if wanted:
+                words.append([step, pair, wanted])
     issued = []
     cycle = 0
     while words:
-        step, pair, halves = words[0]
+        step, pair, wanted = words[0]
         if visible[step] + OPERAND_STAGE <= cycle:
             free = [lane for lane, busy in ((0, lane0), (1, lane1)) if cycle not in busy]
-            if len(free) == 2 or (free and halves == 1):
-                issued.append((cycle, step, pair, 2 - halves, halves))
+            count = min(len(free), len(wanted))
+            for lane, column in zip(free[:count], wanted[:count]):
+                issued.append((cycle, lane, step, column))
+            del wanted[:count]
+            if not wanted:
                 words.pop(0)
-            elif free:
-                issued.append((cycle, step, pair, 0, 1))
-                words[0][2] = 1
         cycle += 1
     return issued, visible
 
@@ -238,17 +245,18 @@ def gradient_issue(active):
 GRADIENT = {}
 
 
-def gradient_cycles(active, lanes):
-    # With no active column the correlator's largest b is the choice
-    if active == 0:
+def gradient_cycles(active, lanes, columns=None):
+    # With no active column the correlator's largest b is the choice, and
+    # with no inactive column there is none to make
+    if active == 0 or active == COLUMNS:
         return 1 + DECISION_CYCLES
     if lanes < 2:
         return 16 * active + 7 + OPERAND_STAGE + DECISION_CYCLES
     # The last product's term is in the bank three cycles after its issue, b
     # is added in the next, then the pair and the column choice
-    key = (active, OPERAND_STAGE)
+    key = (active, OPERAND_STAGE, tuple(sorted(columns)) if columns is not None else None)
     if key not in GRADIENT:
-        issued, visible = gradient_issue(active)
+        issued, visible = gradient_issue(active, columns)
         GRADIENT[key] = issued[-1][0] + 5 + DECISION_CYCLES - visible[-1]
     return GRADIENT[key]
 
@@ -554,7 +562,7 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT
                 if best is None or value > best_value:
                     best = column
                     best_value = value
-        phases.append(("gradient", gradient_cycles(active, lanes)))
+        phases.append(("gradient", gradient_cycles(active, lanes, [column_of[slot[i]] for i in range(active)])))
         if best is None or best_value <= 0 or best_value < threshold:
             break
 
