@@ -338,19 +338,25 @@ class Stream:
         return last
 
 
-def refactor_plan(drop, active):
+def refactor_plan(drop, active, update=True):
     # Rebuild of rows drop to k - 1 after a drop, as a wavefront over the
     # positions. Step s takes the reciprocal of pivot s and then, one cycle
     # apart, the loop's reciprocal multiply of every target of the step: the
     # entry s of rows s + 1 to k - 1 and z'(s). Meanwhile the lanes form the
     # partial sums of the next step in the bank and the pivot of row s + 1.
+    # The interpolation's update of x runs on lane 0 in the first cycles.
     plan = Plan()
     reach = RSQRT_CYCLES + OPERAND_STAGE
     lane = [Stream(plan, 0), Stream(plan, 1)]
     pivot = {}
     ready = {}
 
-    # Pivot of the first rebuilt row and the partial sums of its step
+    # Update of x, one column a cycle, each stored three cycles after its issue
+    if update:
+        stored = lane[0].run([(1 + OPERAND_STAGE, None)] * active, 0, "x update") + 3
+
+    # Pivot of the first rebuilt row and the partial sums of its step, each
+    # target on the lane that is free first
     plan.take("template", 0, "G(%d,%d)" % (drop, drop))
     targets = list(range(drop + 1, active)) + ["z"]
     if drop == 0:
@@ -371,7 +377,8 @@ def refactor_plan(drop, active):
             port = "factor" if target == "z" else "template"
             cycle = plan.first(port, 0)
             plan.take(port, cycle, "init %s" % target)
-            ready[index] = lane[index % 2].run(terms, cycle, "%d: %s" % (drop, target), copy=True)
+            free = min(lane, key=lambda stream: stream.next)
+            ready[index] = free.run(terms, cycle, "%d: %s" % (drop, target), copy=True)
 
     for step in range(drop, active):
         targets = list(range(step + 1, active)) + ["z"]
@@ -394,6 +401,7 @@ def refactor_plan(drop, active):
                 plan.take("factor", first + index + 3, "write " + name)
         lane[0].next = max(lane[0].next, first + len(targets))
         if step == active - 1:
+            assert not update or stored < first + 3
             return first + 3, plan
 
         # Pivot of row s + 1: early squares, then the square of its new entry
@@ -445,10 +453,20 @@ def solve_cycles(active, lanes):
         + DECISION_CYCLES
 
 
-def interpolate_cycles(candidates, active, lanes):
-    # Two dividers take the candidates in pairs
+def interpolate_cycles(candidates, active, lanes, update=True):
+    # Two dividers take the candidates in pairs. The update of x moves into
+    # the refactor when rows are rebuilt, and the phase then ends with the
+    # compare of the last pair and the decision.
+    divides = DIVIDE_CYCLES * ((candidates + 1) // 2)
+    if not update:
+        return divides + 2
     updates = (active + 1) // 2 if lanes >= 2 else active
-    return DIVIDE_CYCLES * ((candidates + 1) // 2) + updates + 5 + OPERAND_STAGE
+    return divides + updates + 5 + OPERAND_STAGE
+
+
+def update_moves(drop, active, lanes, last):
+    # Whether the update of x runs in the refactor after a drop from k + 1
+    return lanes >= 2 and not last and drop < active - 1
 
 
 def output_cycles(active, limit=True):
@@ -601,7 +619,8 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT
                 delta = saturate(solution[here] - feasible[here], 16)
                 total = accumulate((feasible[here] << STEP_FRACTION) + step * delta)
                 feasible[here] = max(0, min((1 << 15) - 1, total >> STEP_FRACTION))
-            phases.append(("interpolate", interpolate_cycles(len(negative), active, lanes)))
+            moved = update_moves(drop, active, lanes, len(changes) + 1 == change_limit)
+            phases.append(("interpolate", interpolate_cycles(len(negative), active, lanes, not moved)))
             changes.append(("drop", column_of[slot[drop]]))
             freed = slot.pop(drop)
             slot.append(freed)
@@ -739,7 +758,8 @@ def schedule(sequence, lanes=2, change_limit=DEFAULT_CHANGE_LIMIT):
             phases.append(("solve", solve_cycles(active, lanes)))
             continue
         drop, candidates = change[1], change[2]
-        phases.append(("interpolate", interpolate_cycles(candidates, active, lanes)))
+        moved = update_moves(drop, active, lanes, number == change_limit)
+        phases.append(("interpolate", interpolate_cycles(candidates, active, lanes, not moved)))
         active -= 1
         if number == change_limit:
             break
