@@ -242,6 +242,29 @@ def gradient_issue(active, columns=None):
     return issued, visible
 
 
+def solve_table(active, columns=None):
+    # The solve and its gradient products as a plan, for the RTL's schedule
+    plan = Plan()
+    visible, lane0, lane1 = solve_plan(active)
+    plan.take("lane0", 1 + OPERAND_STAGE, "z(%d) x M" % (active - 1))
+    for step in range(active):
+        plan.take("result", visible[step] - 1, "z(%d)" % (active - 1 - step))
+        if step >= 1:
+            row = active - 1 - step
+            plan.take("lane0", visible[step] - 6, "L(%d,%d) z(%d)" % (row + 1, row, row + 1))
+            plan.take("subtract", visible[step] - 4, "z(%d)" % row)
+            plan.take("lane0", visible[step] - 3, "z(%d) x M" % row)
+    for cycle in sorted(lane1):
+        plan.take("lane1", cycle, "partial sum")
+    issued, _ = gradient_issue(active, columns)
+    for cycle, lane, step, column in issued:
+        plan.take("lane%d" % lane, cycle, "G(%d,%d) z(%d)" % (column, active - 1 - step, active - 1 - step))
+        word = "G word %d of z(%d)" % (column // 2, active - 1 - step)
+        if plan.use.get(("template", cycle - 2 - OPERAND_STAGE)) != word:
+            plan.take("template", cycle - 2 - OPERAND_STAGE, word)
+    return plan
+
+
 GRADIENT = {}
 
 
@@ -364,21 +387,24 @@ def refactor_plan(drop, active, update=True):
         pivot[0] = 3
         for index, target in enumerate(targets):
             port = "factor" if target == "z" else "template"
+            name = "b(0)" if target == "z" else "G(0,%d)" % target
             cycle = plan.first(port, 1)
-            plan.take(port, cycle, "init %s" % target)
-            ready[index] = lane[1].run([(cycle, None)], cycle, "init %s" % target)
+            plan.take(port, cycle, name)
+            ready[index] = lane[1].run([(cycle, None)], cycle, "init " + name)
     else:
         # Entries before the dropped position stay as they were, and are
         # copied to the row's new words as they are read
         squares = [(0, ("row", i // 4) if i % 4 == 0 else None) for i in range(drop)]
-        pivot[drop] = lane[1].run(squares, 0, "pivot %d square" % drop, copy=True) + 3
+        pivot[drop] = lane[1].run(squares, 0, "L(%d,i)^2" % drop, copy=True) + 3
         for index, target in enumerate(targets):
             terms = [(0, ("target", i // 4) if i % 4 == 0 and target != "z" else None) for i in range(drop)]
             port = "factor" if target == "z" else "template"
+            name = "b(%d)" % drop if target == "z" else "G(%d,%d)" % (drop, target)
             cycle = plan.first(port, 0)
-            plan.take(port, cycle, "init %s" % target)
+            plan.take(port, cycle, name)
             free = min(lane, key=lambda stream: stream.next)
-            ready[index] = free.run(terms, cycle, "%d: %s" % (drop, target), copy=True)
+            term = "z'(i)" if target == "z" else "L(%d,i)" % target
+            ready[index] = free.run(terms, cycle, "L(%d,i) %s" % (drop, term), copy=True)
 
     for step in range(drop, active):
         targets = list(range(step + 1, active)) + ["z"]
@@ -409,8 +435,9 @@ def refactor_plan(drop, active, update=True):
         plan.take("template", plan.first("template", pivot[step]), "G(%d,%d)" % (row, row))
         lane[1].next = max(lane[1].next, pivot[step])
         early = [(pivot[step], ("row", i // 4) if i % 4 == 0 else None) for i in range(step)]
-        lane[1].run(early, pivot[step], "pivot %d square" % row)
-        last = lane[1].run([(first + 3 + OPERAND_STAGE, None)], first + 3 + OPERAND_STAGE, "pivot %d square" % row)
+        lane[1].run(early, pivot[step], "L(%d,i)^2" % row)
+        last = lane[1].run([(first + 3 + OPERAND_STAGE, None)], first + 3 + OPERAND_STAGE,
+                           "L(%d,%d)^2" % (row, step))
         pivot[row] = last + 3
 
         # Partial sums of step s + 1, targets alternately on the two lanes
@@ -421,9 +448,11 @@ def refactor_plan(drop, active, update=True):
             terms = [(free, ("target", i // 4) if i % 4 == 0 and target != "z" else None) for i in range(step)]
             terms.append((first + index + 3 + OPERAND_STAGE, None))
             port = "factor" if target == "z" else "template"
+            name = "b(%d)" % row if target == "z" else "G(%d,%d)" % (row, target)
             cycle = plan.first(port, free)
-            plan.take(port, cycle, "init %s" % target)
-            following[index - 1] = lane[(index - 1) % 2].run(terms, cycle, "%d: %s" % (row, target))
+            plan.take(port, cycle, name)
+            term = "z'(i)" if target == "z" else "L(%d,i)" % target
+            following[index - 1] = lane[(index - 1) % 2].run(terms, cycle, "L(%d,i) %s" % (row, term))
         ready = following
 
 
@@ -861,12 +890,21 @@ def main():
     parser.add_argument("--worst-case", action="store_true")
     parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--rsqrt-cycles", type=int, default=RSQRT_CYCLES)
+    parser.add_argument("--plan", nargs="+", metavar=("PHASE", "SIZE"),
+                        help="cycle table of 'solve K' or 'refactor DROP K'")
     arguments = parser.parse_args()
+    RSQRT_CYCLES = arguments.rsqrt_cycles
+    if arguments.plan:
+        if arguments.plan[0] == "solve":
+            plan = solve_table(int(arguments.plan[1]))
+        else:
+            plan = refactor_plan(int(arguments.plan[1]), int(arguments.plan[2]))[1]
+        print("\n".join(plan.table()))
+        return 0
     if not arguments.worst_case:
         parser.print_help()
         return 0
 
-    RSQRT_CYCLES = arguments.rsqrt_cycles
     lanes = arguments.lanes
     budget = 1800 // lanes
     image = memory_image(default_templates())
