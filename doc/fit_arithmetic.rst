@@ -216,25 +216,55 @@ lower position on a tie.
 
 The fit's cycle count runs from the cycle in which the fit takes a correlated
 window to the cycle in which ``res_valid`` rises, and ``fit_cycles`` reports
-exactly this figure. The load and the correlation of the window are not in it,
-because they run while the previous fit holds the lanes. The phases of a fit
-at two lanes are given in the table below, for k active columns, a new row n,
-c negative amplitudes in a drop and the loop periods of section 4.5,
-P(n) = max(6, n - 1) for a row and S(k) = max(6, k - 1) for a solve.
+exactly this figure. The load and the correlation of the window are not in
+it, because they run while the previous fit holds the lanes. The target is
+900 cycles at two lanes for every fit that converges with up to three pulses.
 
-==============  ========================================================
-Phase           Cycles
-==============  ========================================================
-start           1
-gradient        2 for k = 0, else 8k + 8
-add (row n)     15 for n = 0, else n P(n) + 17
-solve           5 for one column, else (k - 1) S(k) + 6
-interpolate     10 ceil(c / 2) + ceil(k / 2) + 5
-refactor        sum of its rows, each as an add, except that a row
-                n >= 1 followed by a row n + 1 with P(n + 1) = 6 takes
-                6n + 6
-output          k + 2 when the fit ends on the change limit, else 0
-==============  ========================================================
+The engine pipeline sets the latencies in the table below. The reference
+model keeps each as a named constant, and every formula of this section is
+written with them.
+
+================  =======  ====================================================
+Constant          Value    Use
+================  =======  ====================================================
+RSQRT_CYCLES      9        Cycles from the start of a reciprocal square root
+                           to its mantissa. Figures are also given for 13 and
+                           17. Charged once per add and once per refactor step.
+OPERAND_STAGE     1        Register after the lane operand select. Every product
+                           other than the loop's two multiplies enters the
+                           multiplier this many cycles after its operands.
+DIVIDE_CYCLES     10       Cycles of one interpolation divide.
+DECISION_CYCLES   1        Cycle that ends a phase on a data decision.
+================  =======  ====================================================
+
+The loop's two multiplies, by the newest coefficient and by the reciprocal,
+take their operands from the subtraction and result registers, which serve as
+the multiplier's operand registers. They do not pass the operand stage, so a
+loop row keeps its six cycles.
+
+The phases at two lanes are given in the table below for k active columns, a
+new row n and c negative amplitudes in a drop. The loop period of a new row is
+P(n) = max(6, n - 1 + OPERAND_STAGE), since lane 1's last partial-sum term
+passes the operand stage, and that of a solve is S(k) = max(6, k - 1), which is
+set by the factor reads of its column buffers.
+
+=====================  ========================================================
+Phase                  Cycles
+=====================  ========================================================
+start                  1
+gradient, k = 0 or 16  2
+gradient after a       the tail of section 4.8, at most 14, 17, 21, 25, 30, 35,
+solve of k             40, 40, 37, 34, 29, 25, 20, 18 and 15 for k = 1 to 15
+add (row n)            p(n) + RSQRT_CYCLES + OPERAND_STAGE + 3, with p(0) = 3
+                       and p(n) = 5 + n P(n) + OPERAND_STAGE
+solve                  5 + OPERAND_STAGE for k = 1, else
+                       6 + OPERAND_STAGE + (k - 1) S(k)
+interpolate, followed  10 ceil(c / 2) + 2
+by a refactor
+interpolate, other     10 ceil(c / 2) + ceil(k / 2) + 5 + OPERAND_STAGE
+refactor               section 4.9
+output                 k + 2 when the fit ends on the change limit, else 0
+=====================  ========================================================
 
 The control of each cycle is decoded a cycle ahead and registered, so every
 operand select, slot index and write enable of the data path starts at a
@@ -242,70 +272,218 @@ register. A phase that ends on a decision about data therefore waits one
 cycle for the data path, which is the last cycle of the gradient (the choice
 of column) and of the solve (the test for negative amplitudes).
 
-The gradient reads two Gram rows a cycle, and its largest value is taken as
-the terms leave the lanes. With no active column the gradient is b itself,
-and the correlator keeps the largest b of each set, the lower column on a
-tie, as it writes the set. That gradient therefore only compares the kept
-value with the threshold. A new row fetches the b of its column once, in a
-cycle with no other factor traffic. The reciprocal square root starts in the
-cycle in which the pivot is ready, and lane 1 forms the last sum of the new
-z' entry while it runs.
+An add runs as before. Its row reads one Gram entry for each loop row, lane 1
+forms the partial sums one loop row ahead, lane 0 squares the new entries for
+the pivot in a free cycle, and the reciprocal square root starts in the cycle
+p(n) in which the pivot is ready. The z' entry is multiplied by the new
+mantissa OPERAND_STAGE cycles after the mantissa, and the solve follows.
 
-In a refactor the next row starts in the cycle after the pivot of the row
-before is ready, because its loop rows up to the last need nothing of that
-row. The reciprocal and the z' entry of the row before are finished in free
-cycles of the next row's first two loop rows: its z' difference is held in a
-register, its z' multiply takes the third cycle of the second loop row and
-its result the fifth. The next row first uses that reciprocal in its last
-loop row, and that z' entry in its dot product, both later. The first row of
-a refactor is not overlapped when it is row 0, and the last row is followed
-by the solve.
+Three changes take cycles out of the schedule, and each keeps the arithmetic
+and the bits of sections 4.4 to 4.6:
 
-The solve's first window, which solves z(k - 1) from z' alone, takes four
-cycles, the shortest that brings the first column buffer entry and the
-newest coefficient from the factor memory in time for the second.
+1. The gradient terms of each z are formed in the lanes' free cycles of the
+   solve as soon as that z is solved, into a bank of 16 column sums, and only
+   for the columns that are not active (section 4.8).
+2. The rows after a drop are rebuilt as a wavefront over the positions, in
+   which one reciprocal square root serves the next entry of every remaining
+   row, and the entries before the dropped position are copied (section 4.9).
+3. The update of x after the interpolation divides runs on lane 0 during the
+   refactor's first cycles, so the interpolation ends with its last divide
+   when rows are rebuilt after it.
 
 The output of the amplitudes, one slot a cycle, runs during every gradient.
 When the gradient ends the fit, its last cycle offers the result. A fit that
 ends on the change limit writes the amplitudes in an output phase of its own.
 
-The case to budget is a fit that ends with three pulses, seven adds and one
-drop ending with six active columns. The longest order of these changes adds
-seven columns and then drops position 0, so six rows are rebuilt. Its phases,
-with one or two negative amplitudes in the drop, are listed below
-(``python3 model/fit.py --worst-case``).
+The case to budget is a fit that ends with three pulses after seven adds and
+one drop. Its longest order adds seven columns and then drops position 0, so
+six rows are rebuilt. Its phases with one or two negative amplitudes in the
+drop are listed below for the three values of RSQRT_CYCLES
+(``python3 model/fit.py --worst-case --rsqrt-cycles N``).
 
-==========================  ======
-Phase                       Cycles
-==========================  ======
-start                       1
-seven passes (gradient,     628
+==========================  ======  ======  ======
+Phase                       9       13      17
+==========================  ======  ======  ======
+start                       1       1       1
+seven passes (gradient,     574     602     630
 add, solve, k = 0 to 6)
-interpolate, one or two     19
-negative amplitudes, k = 7
-refactor from position 0,   146
+interpolate, k = 7          12      12      12
+refactor from position 0,   101     125     149
 six rows
-solve, six columns          36
-last gradient (k = 6)       56
-total                       886
-==========================  ======
+solve, six columns          37      37      37
+last gradient (k = 6)       35      35      35
+total                       760     812     864
+==========================  ======  ======  ======
 
-Three or four negative amplitudes in the drop give 896 cycles, and five or
-six give 906, above the target. The order of the design review, six adds, a
-drop and a seventh add, takes 823 cycles with two negative amplitudes.
+The bounds that the model holds to 900 cycles are listed in the next table.
+Each takes the gradient tails with all 16 products, which no fit exceeds.
 
-The target holds for fits of at most eight changes. At the reset value of
-``CHANGE_LIMIT`` a fit that ends with three pulses can make more changes, for
-example 9 adds and 4 drops in 1,316 cycles, and the schedule allows up to
-3,071 cycles for a fit that ends with six columns or fewer. Such fits are not
-held to the target. With ``CHANGE_LIMIT`` set to 8 every fit ends within 817
-cycles for up to four negative amplitudes in a drop, and the same windows end
-flagged within 668 cycles. A fit of eight adds ends with four pulses and takes
-879 cycles. The 16 adds that fill the active set take 3,917 cycles.
+=============================================  ======  ======  ======
+Bound                                          9       13      17
+=============================================  ======  ======  ======
+Seven adds and one drop, 1 or 2 negatives      760     812     864
+Seven adds and one drop, 3 or 4 negatives      770     822     874
+Seven adds and one drop, 5 or 6 negatives      780     832     884
+Eight adds without a drop                      779     811     843
+=============================================  ======  ======  ======
 
-At one lane the gradient reads at half rate and each substitution row takes
-max(6, j + 2) cycles for row j. At three or four lanes the count stays at its
-two-lane value, because the gradient and the correlation are both limited by
-the single template memory port at two entries a cycle. The targets of 600
-and 450 cycles are then missed until a second Gram read path is added, and
-the RTL is built for two lanes only.
+``CHANGE_LIMIT`` resets to 16, which is the smallest value of at least 8 at
+which every fit of the random three-pulse set below converges. The most
+changes made by a fit of that set are 15, and a fit whose last change falls
+on the limit ends flagged without its last gradient, so 16 is needed. The
+register accepts 1 to 31 (0 acts as 1), and 16 lets the active set fill all
+16 slots.
+
+The random three-pulse set of the model (``three_pulse_set``) holds 4,096
+windows drawn from seed 1 in the way of the engine bench's random window, with
+the pulse count fixed at three. Each pulse starts on a template position (0
+to 7) or, with the same chance, at a uniform offset of -0.5 to 7.5 samples
+rounded to 0.01. Its amplitude is uniform in 20 to 300 or in 300 to 3,500
+counts, each range with the same chance, and its fast fraction is uniform in
+0.05 to 0.95, rounded to 0.01. The pedestal is uniform in 0 to 599 counts and
+the noise is 0, 1, 2 or 4 counts rms. Every window is fitted with the default
+templates, the reset ``MIN_GRADIENT`` and the reset ``CHANGE_LIMIT``, and
+every fit converges. Its cycles and changes are given in the table below.
+
+==================  ======  ======  ======  ======  ======  ======  ========
+Figure              p50     p90     p99     p99.9   max     mean    over 900
+==================  ======  ======  ======  ======  ======  ======  ========
+cycles, 9           337     578     896     1,151   1,598   361     38
+cycles, 13          357     613     944     1,231   1,718   383     71
+cycles, 17          377     644     1,004   1,311   1,838   406     94
+changes             5       7       10      12      15      5.1
+==================  ======  ======  ======  ======  ======  ======  ========
+
+The target is missed by 38 of the 4,096 fits (0.93%) with RSQRT_CYCLES at 9,
+71 (1.73%) at 13 and 94 (2.29%) at 17. At 9, each of them makes 9 to 15
+changes. An add and its solve are chains of six-cycle loop rows with a
+reciprocal square root between them, and the adds and solves of ten passes
+alone take 896, 936 and 976 cycles at 9, 13 and 17, so a fit that adds ten
+columns cannot end within 900 cycles. This remains a listed miss, and
+``python3 model/fit.py --worst-case`` fails on it.
+
+At one lane the gradient reads at half rate after the solve (16k + 8 +
+OPERAND_STAGE cycles), each substitution row takes max(6, j + 2 +
+OPERAND_STAGE) cycles for row j, and a refactor rebuilds its rows one after
+the other. At three or four lanes the count stays at its two-lane value,
+because the gradient and the correlation are both limited by the single
+template memory port at two entries a cycle. The targets of 600 and 450
+cycles are then missed until a second Gram read path is added, and the RTL is
+built for two lanes only.
+
+4.8 Gradient during the solve
+-----------------------------
+
+The gradient w(c) = b(c) 2\ :sup:`12` - sum over P of G(c, i) z(i) is
+formed while z is solved. A bank of 16 column sums of 40 bits is kept beside
+the lanes. A gradient product on either lane is subtracted from the sum of
+its column through that lane's adder, and the lane's own accumulator keeps its
+value. The sums start from the products of z(k - 1), and b(c) 2\ :sup:`12` is
+added in one register stage after the last product. Sums wrap modulo
+2\ :sup:`40`, so the order of the terms does not change w. When the solve finds
+a negative amplitude the bank is discarded.
+
+Solve cycles are counted from 0. The value z(k - 1 - j) is in the result
+register from cycle Z(j), with Z(0) = 4 + OPERAND_STAGE and
+Z(j) = 5 + OPERAND_STAGE + j S(k). The solve's own products take the lane
+cycles listed below, and every other lane cycle of the solve and of the
+gradient tail is free.
+
+==========  ===================================================================
+Lane        Cycles taken by the solve
+==========  ===================================================================
+lane 0      1 + OPERAND_STAGE (z'(k - 1) M), and Z(j) - 6 and Z(j) - 3 for
+            j = 1 to k - 1 (the loop's two multiplies)
+lane 1      Z(j) - 6 + OPERAND_STAGE to Z(j) - 7 + OPERAND_STAGE + j for
+            j = 1 to k - 2 (the j terms of the next loop row's partial sum)
+==========  ===================================================================
+
+The products of z(i) are taken word by word, in the order in which the z are
+solved and then by Gram word m = 0 to 7 (word 0x80 + 8 P(i) + m, columns 2m
+and 2m + 1). A word holds the products of its columns that are not active, and
+a word with none is skipped. From cycle Z + OPERAND_STAGE of its z, the oldest
+word with products left is served in each cycle:
+
+* When both lanes are free, lane 0 takes the first of its products and lane 1
+  the second.
+* When one lane is free, or one product is left, that lane takes the first
+  product left, lane 0 if both are free.
+
+The word is read from the template memory 2 + OPERAND_STAGE cycles before the
+cycle in which its products enter the lanes, once for each such cycle, so a
+word that is served in two cycles is read twice. The fit's own template reads
+of the budget case take 339 of its 760 cycles, and the correlator takes its
+128 words from the rest.
+
+The last product enters a lane in cycle T. Its term is in the bank in cycle
+T + 3, b is added in T + 4, the pair compare takes T + 5 and the column is
+chosen in T + 6. The gradient phase therefore takes T + 6 - Z(k - 1) cycles
+after the solve. The tail with all 16 products is listed in section 4.7, and
+a fit's own tail is never longer, because its active columns only drop
+products (the model checks this for every tail it uses). ``python3 model/fit.py --plan solve K`` prints the solve and its
+gradient products cycle by cycle.
+
+4.9 Refactor after a drop
+-------------------------
+
+A drop of position r leaves k columns, and rows r to k - 1 are rebuilt. The
+values are those of section 4.5, and the order of the work is a wavefront
+over the positions: step s (s = r to k - 1) takes the reciprocal square root
+of the pivot of row s and then forms entry s of every later row and z'(s),
+which depend on row s and on entries before s only. The entries of a rebuilt
+row before position r equal those they replace, so they are read from the
+row's old words and written to its new words two cycles later with a masked
+write. The step's targets are rows s + 1 to k - 1 and then z'. Each target
+keeps its partial sum in a bank entry (section 4.8), two coefficient buffers
+hold the entries of row s + 1 for alternate steps, and the row buffers of
+lanes 0 and 1 hold the words of the targets that each lane serves.
+
+Refactor cycles are counted from 0, and p(s) is the cycle in which the pivot
+of row s is ready. Step s uses the resources listed below, for target
+t = 0 to k - 1 - s and R = RSQRT_CYCLES.
+
+==================  ===========================================================
+Resource            Cycles of step s
+==================  ===========================================================
+reciprocal square   p(s) to p(s) + R - 1
+root
+subtraction stage   p(s) + R + OPERAND_STAGE - 1 + t, the partial sum of target
+                    t from its bank entry
+lane 0              p(s) + R + OPERAND_STAGE + t, the reciprocal multiply of
+                    target t
+result stage        p(s) + R + OPERAND_STAGE + 2 + t
+factor memory       write of entry s of row s + 1 + t in the cycle after its
+                    result
+lane 1              the squares of entries 0 to s - 1 of row s + 1 from
+                    p(s) + 3 + OPERAND_STAGE (its words read from p(s)), then
+                    the square of its entry s in
+                    p(s) + R + 3 + 2 OPERAND_STAGE, so that
+                    p(s + 1) = p(s) + R + 6 + 2 OPERAND_STAGE
+both lanes          the s + 1 terms L(s + 1, i) x(i) of the partial sum of each
+                    later target for step s + 1, the first target on lane 0
+                    and the next ones alternately, terms in order of i with
+                    entry s taken from the result register. The first term
+                    carries the Gram entry (b for z') as its initial value and
+                    starts no earlier than one cycle before the target's own
+                    subtraction, so that it reaches the bank after the
+                    subtraction has read it.
+==================  ===========================================================
+
+Before the first step the pivot of row r is formed from its Gram diagonal
+alone when r = 0, ready in cycle 3, and the Gram entries or b of the first
+step's targets are loaded into their bank entries. When r > 0 the r copied
+entries of row r are squared on lane 1 and the pivot is ready in cycle
+5 + OPERAND_STAGE + r, while the copied entries of the other rows give the
+first step's partial sums, each target on the lane that is free first. The
+update of x after the interpolation issues one column a cycle on lane 0 from
+cycle 1 + OPERAND_STAGE, each stored three cycles later. The refactor ends
+with the result of z'(k - 1), and its length is
+
+  p(r) + (k - 1 - r)(R + 6 + 2 OPERAND_STAGE) + R + OPERAND_STAGE + 3
+
+while the partial sums fit in the lanes' free cycles of each step, which holds
+for k up to 7 at R = 9, up to 9 at 13 and up to 10 at 17. With more columns a
+step waits for its partial sums, and ``python3 model/fit.py --plan refactor R
+K`` gives the exact cycles of any case, which the RTL must match. The budget
+case rebuilds six rows from position 0 in 101, 125 and 149 cycles at R of 9,
+13 and 17.

@@ -281,6 +281,9 @@ def gradient_cycles(active, lanes, columns=None):
     if key not in GRADIENT:
         issued, visible = gradient_issue(active, columns)
         GRADIENT[key] = issued[-1][0] + 5 + DECISION_CYCLES - visible[-1]
+        # The worst-case bounds take all 16 products, so no fit may be longer
+        if columns is not None and GRADIENT[key] > gradient_cycles(active, lanes):
+            raise AssertionError("gradient tail over its bound at %d columns" % active)
     return GRADIENT[key]
 
 
