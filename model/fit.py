@@ -176,10 +176,6 @@ def round_sum(total):
 # Cycle formulas
 # ----------------------------------------------------------------------------
 
-def lane_factor(lanes):
-    return 1 if lanes >= 2 else 2
-
-
 def row_period(row, lanes):
     if lanes >= 2:
         return loop_period(row)
