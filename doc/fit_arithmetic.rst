@@ -227,25 +227,54 @@ lower position on a tie.
 
 The fit's cycle count runs from the cycle in which the fit takes a correlated
 window to the cycle in which ``res_valid`` rises, and ``fit_cycles`` reports
-exactly this figure. The load and the correlation of the window are not in it,
-because they run while the previous fit holds the lanes. The phases of a fit
-at two lanes are given in the table below, for k active columns, a new row n,
-c negative amplitudes in a drop and the loop periods of section 4.5,
-P(n) = max(6, n - 1) for a row and S(k) = max(6, k - 1) for a solve.
+exactly this figure. The load and the correlation of the window are not in
+it, because they run while the previous fit holds the lanes. The target is
+900 cycles at two lanes for every fit that converges with up to three pulses.
 
-==============  ========================================================
-Phase           Cycles
-==============  ========================================================
-start           1
-gradient        2 for k = 0, else 8k + 9
-add (row n)     23 for n = 0, else n P(n) + 24
-solve           6 for one column, else (k - 1) S(k) + 6
-interpolate     10 ceil(c / 2) + ceil(k / 2) + 6
-refactor        sum of its rows, each as an add, except that a row
-                n >= 1 followed by a row n + 1 with P(n + 1) = 6 takes
-                6n + 6, and 6n + 12 for n = 1
-output          k + 2 when the fit ends on the change limit, else 0
-==============  ========================================================
+The engine pipeline sets the latencies in the table below. The reference
+model keeps each as a named constant, and every formula of this section is
+written with them.
+
+================  =======  ====================================================
+Constant          Value    Use
+================  =======  ====================================================
+RSQRT_CYCLES      15       Cycles from the start of a reciprocal square root
+                           to its mantissa (the radix-2 unit of section 4.6).
+                           Charged once per add and once per refactor step.
+OPERAND_STAGE     1        Register after the lane operand select. Every product
+                           other than the loop's two multiplies enters the
+                           multiplier this many cycles after its operands.
+DIVIDE_CYCLES     10       Cycles of one interpolation divide.
+DECISION_CYCLES   1        Cycle that ends a phase on a data decision.
+================  =======  ====================================================
+
+The loop's two multiplies, by the newest coefficient and by the reciprocal,
+take their operands from the subtraction and result registers, which serve as
+the multiplier's operand registers. They do not pass the operand stage, so a
+loop row keeps its six cycles.
+
+The phases at two lanes are given in the table below for k active columns, a
+new row n and c negative amplitudes in a drop. The loop period of a new row is
+P(n) = max(6, n - 1), since lane 1 forms the n - 1 terms of the next loop
+row's partial sum within the row, and that of a solve is S(k) = max(6, k - 1),
+which is set by the factor reads of its column buffers.
+
+=====================  ========================================================
+Phase                  Cycles
+=====================  ========================================================
+start                  1
+gradient, k = 0 or 16  2
+gradient after a       the tail of section 4.8, at most 14, 17, 22, 26, 31, 36,
+solve of k             41, 42, 40, 38, 33, 28, 20, 18 and 15 for k = 1 to 15
+add (row n)            p(n) + RSQRT_CYCLES + OPERAND_STAGE + 3, with
+                       p(0) = 3 + OPERAND_STAGE and p(n) = 5 + n P(n)
+solve                  Z(k - 1) + 1, with Z of section 4.8
+interpolate, followed  10 ceil(c / 2) + 2
+by a refactor
+interpolate, other     10 ceil(c / 2) + ceil(k / 2) + 5 + OPERAND_STAGE
+refactor               section 4.9
+output                 k + 2 when the fit ends on the change limit, else 0
+=====================  ========================================================
 
 The control of each cycle is decoded a cycle ahead and registered, so every
 operand select, slot index and write enable of the data path starts at a
@@ -253,86 +282,212 @@ register. A phase that ends on a decision about data therefore waits one
 cycle for the data path, which is the last cycle of the gradient (the choice
 of column) and of the solve (the test for negative amplitudes).
 
-The operand stage of section 4.5 adds one cycle where a phase waits for a
-lane's result: the gradient's last pair, the pivot of row 0, the solve of one
-column, the update of the interpolation step and the z' entry of a row. Rows
-n >= 1 keep their pivot time, because their squares are selected a cycle
-earlier, the first loop row takes its sum from lane 1's initial value
-register one cycle before the accumulator holds it, and from seven columns
-on the dot product with z' starts in the first cycle of the last loop row.
-The solve of two or more columns keeps its length, because the first
-element's result stage is the first cycle of the second row.
+An add runs as before. Its row reads one Gram entry for each loop row, lane 1
+forms the partial sums one loop row ahead, lane 0 squares the new entries for
+the pivot in a free cycle, and the reciprocal square root starts in the cycle
+p(n) in which the pivot is ready. The z' entry is multiplied by the new
+mantissa OPERAND_STAGE cycles after the mantissa, and the solve follows.
 
-The gradient reads two Gram rows a cycle, and its largest value is taken as
-the terms leave the lanes. With no active column the gradient is b itself,
-and the correlator keeps the largest b of each set, the lower column on a
-tie, as it writes the set. That gradient therefore only compares the kept
-value with the threshold. A new row fetches the b of its column once, in a
-cycle with no other factor traffic. The reciprocal square root starts in the
-cycle after the pivot is ready and takes 15 cycles. Lane 1 forms the last sum
-of the new z' entry before it, and the z' multiply takes the reciprocal in
-the cycle in which it is ready.
+Three changes take cycles out of the schedule, and each keeps the arithmetic
+and the bits of sections 4.4 to 4.6:
 
-In a refactor the next row starts in the cycle after the pivot of the row
-before is ready, because its loop rows up to the last need nothing of that
-row, so its products start while the reciprocal of the row before is formed.
-The next row n first uses that reciprocal in the subtraction stage of its
-last loop row, 6n - 2 cycles after the row starts, and the reciprocal starts
-with the row and takes 15 cycles. For n = 2 it would be six cycles late, so
-row 1 waits six cycles after its pivot before it hands over, and later rows
-hand over at once. The reciprocal and the z' entry of the row
-before are finished in free cycles of the next row: its z' difference is held
-in a register, its z' operands are loaded in the third cycle of a loop row,
-in the cycle in which the reciprocal is ready, and its result is formed in
-the sixth. The next row uses that z' entry in its dot product, later. The
-first row of a refactor is not overlapped when it is row 0, and the last row
-is followed by the solve.
-
-The solve's first window, which solves z(k - 1) from z' alone, takes four
-cycles, the shortest that brings the first column buffer entry and the
-newest coefficient from the factor memory in time for the second.
+1. The gradient terms of each z are formed in the lanes' free cycles of the
+   solve as soon as that z is solved, into a bank of 16 column sums, and only
+   for the columns that are not active (section 4.8).
+2. The rows after a drop are rebuilt as a wavefront over the positions, in
+   which one reciprocal square root serves the next entry of every remaining
+   row, and the entries before the dropped position are copied (section 4.9).
+3. The update of x after the interpolation divides runs on lane 0 during the
+   refactor's first cycles, so the interpolation ends with its last divide
+   when rows are rebuilt after it.
 
 The output of the amplitudes, one slot a cycle, runs during every gradient.
 When the gradient ends the fit, its last cycle offers the result. A fit that
 ends on the change limit writes the amplitudes in an output phase of its own.
 
-The case to budget is a fit that ends with three pulses, seven adds and one
-drop ending with six active columns. The longest order of these changes adds
-seven columns and then drops position 0, so six rows are rebuilt. Its phases,
-with one or two negative amplitudes in the drop, are listed below
-(``python3 model/fit.py --worst-case``).
+The case to budget is a fit that ends with three pulses after seven adds and
+one drop. Its longest order adds seven columns and then drops position 0, so
+six rows are rebuilt. Its phases with one or two negative amplitudes in the
+drop are listed below (``python3 model/fit.py --worst-case``).
 
 ==========================  ======
 Phase                       Cycles
 ==========================  ======
 start                       1
-seven passes (gradient,     685
+seven passes (gradient,     609
 add, solve, k = 0 to 6)
-interpolate, one or two     20
-negative amplitudes, k = 7
-refactor from position 0,   167
+interpolate, k = 7          12
+refactor from position 0,   138
 six rows
 solve, six columns          36
-last gradient (k = 6)       57
-total                       966
+last gradient (k = 6)       36
+total                       832
 ==========================  ======
 
-The named case misses the fit time of section 1.2 by 66 cycles. Three or four
-negative amplitudes in the drop give 976 cycles, and five or six give 986.
-The order of the design review, six adds, a drop and a seventh add, takes 903
-cycles with two negative amplitudes, also above the target.
+The bounds that the model holds to 900 cycles are listed in the next table.
+Each takes the gradient tails with all 16 products, which no fit exceeds.
 
-At the reset value of ``CHANGE_LIMIT`` a fit that ends with three pulses can
-make more changes, for example 9 adds and 4 drops in 1,450 cycles, and the
-schedule allows up to 3,270 cycles for a fit that ends with six columns or
-fewer. Such fits are not held to the target. With ``CHANGE_LIMIT`` set to 8 every fit ends within 882 cycles for up
-to four negative amplitudes in a drop, and the same windows end flagged
-within 747 cycles. A fit of eight adds ends with four pulses and takes 945
-cycles. The 16 adds that fill the active set take 4,046 cycles.
+=============================================  ======
+Bound                                          Cycles
+=============================================  ======
+Seven adds and one drop, 1 or 2 negatives      832
+Seven adds and one drop, 3 or 4 negatives      842
+Seven adds and one drop, 5 or 6 negatives      852
+Eight adds without a drop                      813
+=============================================  ======
 
-At one lane the gradient reads at half rate and each substitution row takes
-max(6, j + 2) cycles for row j. At three or four lanes the count stays at its
-two-lane value, because the gradient and the correlation are both limited by
-the single template memory port at two entries a cycle. The targets of 600
-and 450 cycles are then missed until a second Gram read path is added, and
-the RTL is built for two lanes only.
+``CHANGE_LIMIT`` resets to 16, which is the smallest value of at least 8 at
+which every fit of the random three-pulse set below converges. The most
+changes made by a fit of that set are 15, and a fit whose last change falls
+on the limit ends flagged without its last gradient, so 16 is needed. The
+register accepts 1 to 31 (0 acts as 1), and 16 lets the active set fill all
+16 slots.
+
+The random three-pulse set of the model (``three_pulse_set``) holds 4,096
+windows drawn from seed 1 in the way of the engine bench's random window, with
+the pulse count fixed at three. Each pulse starts on a template position (0
+to 7) or, with the same chance, at a uniform offset of -0.5 to 7.5 samples
+rounded to 0.01. Its amplitude is uniform in 20 to 300 or in 300 to 3,500
+counts, each range with the same chance, and its fast fraction is uniform in
+0.05 to 0.95, rounded to 0.01. The pedestal is uniform in 0 to 599 counts and
+the noise is 0, 1, 2 or 4 counts rms. Every window is fitted with the default
+templates, the reset ``MIN_GRADIENT`` and the reset ``CHANGE_LIMIT``, and
+every fit converges. Its cycles and changes are given in the table below.
+
+==================  ======  ======  ======  ======  ======  ======  ========
+Figure              p50     p90     p99     p99.9   max     mean    over 900
+==================  ======  ======  ======  ======  ======  ======  ========
+cycles              363     624     962     1,249   1,749   390     74
+changes             5       7       10      12      15      5.1
+==================  ======  ======  ======  ======  ======  ======  ========
+
+The target is missed by 74 of the 4,096 fits (1.81%), each of which makes 9
+to 15 changes. An add and its solve are chains of six-cycle loop rows with a
+reciprocal square root between them, and the adds and solves of ten passes
+alone take 909 cycles, so a fit that adds ten columns cannot end within 900
+cycles. This remains a listed miss, and
+``python3 model/fit.py --worst-case`` fails on it.
+
+At one lane the gradient reads at half rate after the solve (16k + 8 +
+OPERAND_STAGE cycles), each substitution row takes max(6, j + 2 +
+OPERAND_STAGE) cycles for row j, and a refactor rebuilds its rows one after
+the other. At three or four lanes the count stays at its two-lane value,
+because the gradient and the correlation are both limited by the single
+template memory port at two entries a cycle. The targets of 600 and 450
+cycles are then missed until a second Gram read path is added, and the RTL is
+built for two lanes only.
+
+4.8 Gradient during the solve
+-----------------------------
+
+The gradient w(c) = b(c) 2\ :sup:`12` - sum over P of G(c, i) z(i) is
+formed while z is solved. A bank of 16 column sums of 40 bits is kept beside
+the lanes. A gradient product on either lane is subtracted from the sum of
+its column through that lane's adder, and the lane's own accumulator keeps its
+value. The sums start from the products of z(k - 1), and b(c) 2\ :sup:`12` is
+added in one register stage after the last product. Sums wrap modulo
+2\ :sup:`40`, so the order of the terms does not change w. When the solve finds
+a negative amplitude the bank is discarded.
+
+Solve cycles are counted from 0. The value z(k - 1 - j) is in the result
+register from cycle Z(j), with Z(0) = 4 + OPERAND_STAGE and
+Z(j) = Z(0) + 6 + (j - 1) S(k), since the first loop row follows z(k - 1) by
+six cycles. The solve ends with the decision on the last z in cycle Z(k - 1).
+The solve's own products take the lane cycles listed below, and every other
+lane cycle of the solve and of the gradient tail is free.
+
+==========  ===================================================================
+Lane        Cycles taken by the solve
+==========  ===================================================================
+lane 0      1 + OPERAND_STAGE (z'(k - 1) M), and Z(j) - 6 and Z(j) - 3 for
+            j = 1 to k - 1 (the loop's two multiplies)
+lane 1      1 + OPERAND_STAGE (the initial value z'(k - 2)), and
+            Z(j) - 6 + OPERAND_STAGE to Z(j) - 7 + OPERAND_STAGE + j for
+            j = 1 to k - 2 (the j terms of the next loop row's partial sum)
+==========  ===================================================================
+
+The products of z(i) are taken word by word, in the order in which the z are
+solved and then by Gram word m = 0 to 7 (word 0x80 + 8 P(i) + m, columns 2m
+and 2m + 1). A word holds the products of its columns that are not active, and
+a word with none is skipped. From cycle Z + OPERAND_STAGE of its z, the oldest
+word with products left is served in each cycle:
+
+* When both lanes are free, lane 0 takes the first of its products and lane 1
+  the second.
+* When one lane is free, or one product is left, that lane takes the first
+  product left, lane 0 if both are free.
+
+The word is read from the template memory 2 + OPERAND_STAGE cycles before the
+cycle in which its products enter the lanes, once for each such cycle, so a
+word that is served in two cycles is read twice.
+
+The last product enters a lane in cycle T. Its term is in the bank in cycle
+T + 3, b is added in T + 4, the pair compare takes T + 5 and the column is
+chosen in T + 6. The gradient phase therefore takes T + 6 - Z(k - 1) cycles
+after the solve. The tail with all 16 products is listed in section 4.7, and
+a fit's own tail is never longer, because its active columns only drop
+products (the model checks this for every tail it uses). ``python3 model/fit.py --plan solve K`` prints the solve and its
+gradient products cycle by cycle.
+
+4.9 Refactor after a drop
+-------------------------
+
+A drop of position r leaves k columns, and rows r to k - 1 are rebuilt. The
+values are those of section 4.5, and the order of the work is a wavefront
+over the positions: step s (s = r to k - 1) takes the reciprocal square root
+of the pivot of row s and then forms entry s of every later row and z'(s),
+which depend on row s and on entries before s only. The entries of a rebuilt
+row before position r equal those they replace, so they are read from the
+row's old words and written to its new words two cycles later with a masked
+write. The step's targets are rows s + 1 to k - 1 and then z'. Each target
+keeps its partial sum in a bank entry (section 4.8), two coefficient buffers
+hold the entries of row s + 1 for alternate steps, and the row buffers of
+lanes 0 and 1 hold the words of the targets that each lane serves.
+
+Refactor cycles are counted from 0, and p(s) is the cycle in which the pivot
+of row s is ready. Step s uses the resources listed below, for target
+t = 0 to k - 1 - s and R = RSQRT_CYCLES.
+
+==================  ===========================================================
+Resource            Cycles of step s
+==================  ===========================================================
+reciprocal square   p(s) to p(s) + R - 1
+root
+subtraction stage   p(s) + R + OPERAND_STAGE - 1 + t, the partial sum of target
+                    t from its bank entry
+lane 0              p(s) + R + OPERAND_STAGE + t, the reciprocal multiply of
+                    target t
+result stage        p(s) + R + OPERAND_STAGE + 2 + t
+factor memory       write of entry s of row s + 1 + t in the cycle after its
+                    result
+lane 1              the squares of entries 0 to s - 1 of row s + 1 from
+                    p(s) + 3 + OPERAND_STAGE (its words read from p(s)), then
+                    the square of its entry s in
+                    p(s) + R + 3 + 2 OPERAND_STAGE, so that
+                    p(s + 1) = p(s) + R + 6 + 2 OPERAND_STAGE
+both lanes          the s + 1 terms L(s + 1, i) x(i) of the partial sum of each
+                    later target for step s + 1, the first target on lane 0
+                    and the next ones alternately, terms in order of i with
+                    entry s taken from the result register. The first term
+                    carries the Gram entry (b for z') as its initial value and
+                    starts no earlier than one cycle before the target's own
+                    subtraction, so that it reaches the bank after the
+                    subtraction has read it.
+==================  ===========================================================
+
+Before the first step the pivot of row r is formed from its Gram diagonal
+alone when r = 0, ready in cycle 3 + OPERAND_STAGE, and the Gram entries or b of the first
+step's targets are loaded into their bank entries. When r > 0 the r copied
+entries of row r are squared on lane 1 and the pivot is ready in cycle
+5 + OPERAND_STAGE + r, while the copied entries of the other rows give the
+first step's partial sums, each target on the lane that is free first. The
+update of x after the interpolation issues one column a cycle on lane 0 from
+cycle 1 + OPERAND_STAGE, each stored three cycles later. The refactor ends
+with the result of z'(k - 1), and its length is
+
+  p(r) + (k - 1 - r)(R + 6 + 2 OPERAND_STAGE) + R + OPERAND_STAGE + 3
+
+while the partial sums fit in the lanes' free cycles of each step, which holds
+for k up to 10. With more columns a step waits for its partial sums, and
+``python3 model/fit.py --plan refactor R K`` gives the exact cycles of any
+case. The budget case rebuilds six rows from position 0 in 138 cycles.

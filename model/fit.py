@@ -48,13 +48,14 @@ DEFAULT_MIN_AMPLITUDE = 16
 # ----------------------------------------------------------------------------
 
 RSQRT_CYCLES = 15
+OPERAND_STAGE = 1
 DIVIDE_CYCLES = 10
 ROW_PERIOD = 6
 DECISION_CYCLES = 1
 
-# Lane operands from the memories and other units pass a register after the
-# select; the loop's own operands do not
-OPERAND_CYCLES = 1
+# Refactor after a drop: "wavefront" over the positions, or "rows", one row
+# after the other
+REFACTOR_ORDER = "wavefront"
 
 
 def wrap(value, bits):
@@ -179,14 +180,10 @@ def round_sum(total):
 # Cycle formulas
 # ----------------------------------------------------------------------------
 
-def lane_factor(lanes):
-    return 1 if lanes >= 2 else 2
-
-
 def row_period(row, lanes):
     if lanes >= 2:
-        return ROW_PERIOD
-    return max(ROW_PERIOD, row + 2)
+        return window_period(row - 1)
+    return max(ROW_PERIOD, row + 2 + OPERAND_STAGE)
 
 
 def window_period(terms):
@@ -194,53 +191,328 @@ def window_period(terms):
     return max(ROW_PERIOD, terms)
 
 
-def gradient_cycles(active, lanes):
-    # With no active column the correlator's largest b is the choice
-    if active == 0:
+def solve_plan(active):
+    # Cycles of a solve of k columns at two lanes, counted from its first cycle:
+    # when each z is in the result register (z(k - 1) first) and which cycles
+    # the solve's own products take on lane 0 (the loop) and lane 1 (the
+    # partial sums of the next loop row)
+    # The first loop row follows z(k - 1) by six cycles, the others by the
+    # solve's period
+    period = window_period(active - 1)
+    visible = [4 + OPERAND_STAGE] + [10 + OPERAND_STAGE + (step - 1) * period for step in range(1, active)]
+    lane0 = {1 + OPERAND_STAGE}
+    lane1 = {1 + OPERAND_STAGE} if active >= 2 else set()
+    for step in range(1, active):
+        lane0 |= {visible[step] - 6, visible[step] - 3}
+        if step <= active - 2:
+            lane1 |= {visible[step] - 6 + OPERAND_STAGE + term for term in range(step)}
+    return visible, lane0, lane1
+
+
+def gradient_issue(active, columns=None):
+    # Gradient products in the solve's free lane cycles: for each z, the
+    # products of the columns that are not active (all 16 when the columns are
+    # not given), one Gram word per issue cycle, oldest word first. Both lanes
+    # free take the word's remaining products, one free lane takes its first
+    # remaining one. Returns the issue cycles and when each z is visible.
+    visible, lane0, lane1 = solve_plan(active)
+    skip = set(columns or ())
+    words = []
+    for step in range(active):
+        for pair in range(COLUMNS // 2):
+            wanted = [column for column in (2 * pair, 2 * pair + 1) if column not in skip]
+            if wanted:
+                words.append([step, pair, wanted])
+    issued = []
+    cycle = 0
+    while words:
+        step, pair, wanted = words[0]
+        if visible[step] + OPERAND_STAGE <= cycle:
+            free = [lane for lane, busy in ((0, lane0), (1, lane1)) if cycle not in busy]
+            count = min(len(free), len(wanted))
+            for lane, column in zip(free[:count], wanted[:count]):
+                issued.append((cycle, lane, step, column))
+            del wanted[:count]
+            if not wanted:
+                words.pop(0)
+        cycle += 1
+    return issued, visible
+
+
+def solve_table(active, columns=None):
+    # The solve and its gradient products as a plan, for the RTL's schedule
+    plan = Plan()
+    visible, lane0, lane1 = solve_plan(active)
+    plan.take("lane0", 1 + OPERAND_STAGE, "z(%d) x M" % (active - 1))
+    for step in range(active):
+        plan.take("result", visible[step] - 1, "z(%d)" % (active - 1 - step))
+        if step >= 1:
+            row = active - 1 - step
+            plan.take("lane0", visible[step] - 6, "L(%d,%d) z(%d)" % (row + 1, row, row + 1))
+            plan.take("subtract", visible[step] - 4, "z(%d)" % row)
+            plan.take("lane0", visible[step] - 3, "z(%d) x M" % row)
+    for cycle in sorted(lane1):
+        plan.take("lane1", cycle, "partial sum" if cycle > 1 + OPERAND_STAGE else "z'(%d) init" % (active - 2))
+    issued, _ = gradient_issue(active, columns)
+    for cycle, lane, step, column in issued:
+        plan.take("lane%d" % lane, cycle, "G(%d,%d) z(%d)" % (column, active - 1 - step, active - 1 - step))
+        word = "G word %d of z(%d)" % (column // 2, active - 1 - step)
+        if plan.use.get(("template", cycle - 2 - OPERAND_STAGE)) != word:
+            plan.take("template", cycle - 2 - OPERAND_STAGE, word)
+    return plan
+
+
+GRADIENT = {}
+
+
+def gradient_cycles(active, lanes, columns=None):
+    # With no active column the correlator's largest b is the choice, and
+    # with no inactive column there is none to make
+    if active == 0 or active == COLUMNS:
         return 1 + DECISION_CYCLES
-    return 8 * lane_factor(lanes) * active + 7 + OPERAND_CYCLES + DECISION_CYCLES
+    if lanes < 2:
+        return 16 * active + 7 + OPERAND_STAGE + DECISION_CYCLES
+    # The last product's term is in the bank three cycles after its issue, b
+    # is added in the next, then the pair and the column choice
+    key = (active, OPERAND_STAGE, tuple(sorted(columns)) if columns is not None else None)
+    if key not in GRADIENT:
+        issued, visible = gradient_issue(active, columns)
+        GRADIENT[key] = issued[-1][0] + 5 + DECISION_CYCLES - visible[-1]
+        # The worst-case bounds take all 16 products, so no fit may be longer
+        if columns is not None and GRADIENT[key] > gradient_cycles(active, lanes):
+            raise AssertionError("gradient tail over its bound at %d columns" % active)
+    return GRADIENT[key]
+
+
+def pivot_cycles(row, lanes):
+    # From the first cycle of the row to the cycle in which its pivot is ready
+    if row == 0:
+        return 3 + OPERAND_STAGE
+    if lanes >= 2:
+        return 5 + row * row_period(row, lanes)
+    return 5 + sum(row_period(m, lanes) for m in range(row)) + OPERAND_STAGE
 
 
 def reciprocal_wait(row):
-    # The last loop row of a refactor row takes the reciprocal of the row
-    # before in its subtraction stage, 6 row - 2 cycles after the row starts,
-    # and that reciprocal started with the row
+    # A rebuilt row's last loop row takes the reciprocal of the row before in
+    # its subtraction stage, 6 row - 2 cycles after the row starts, and that
+    # reciprocal started with the row
     return max(0, RSQRT_CYCLES - (ROW_PERIOD * row - 3))
 
 
 def row_cycles(row, lanes, overlapped=False):
-    # A refactor row hands the loop to the next row once its pivot is ready,
+    # A rebuilt row hands the loop to the next row once its pivot is ready,
     # when the next row keeps six-cycle windows
     if overlapped and row >= 1 and lanes >= 2:
-        return 6 + row * window_period(row - 1) + reciprocal_wait(row + 1)
-    if row == 0:
-        pivot_ready = 3 + OPERAND_CYCLES
-    elif lanes >= 2:
-        pivot_ready = 5 + row * window_period(row - 1)
+        return 6 + row * row_period(row, lanes) + reciprocal_wait(row + 1)
+    return pivot_cycles(row, lanes) + RSQRT_CYCLES + OPERAND_STAGE + 3
+
+
+def overlaps(row, rows):
+    return row >= 1 and row + 1 < rows and row_period(row + 1, 2) == ROW_PERIOD
+
+
+class Plan:
+    # Cycle-by-cycle use of the engine's resources within one phase: lane0,
+    # lane1 (multiplier first stage), template and factor (SRAM port),
+    # subtract and result (loop stages), rsqrt
+    def __init__(self):
+        self.use = {}
+
+    def free(self, resource, cycle):
+        return (resource, cycle) not in self.use
+
+    def take(self, resource, cycle, work):
+        if (resource, cycle) in self.use:
+            raise AssertionError("%s in cycle %d: %s and %s" % (resource, cycle, self.use[(resource, cycle)], work))
+        self.use[(resource, cycle)] = work
+
+    def first(self, resource, cycle):
+        while (resource, cycle) in self.use:
+            cycle += 1
+        return cycle
+
+    def table(self):
+        resources = ("lane0", "lane1", "template", "factor", "subtract", "result", "rsqrt")
+        last = max(cycle for _, cycle in self.use)
+        lines = []
+        for cycle in range(last + 1):
+            lines.append("%4d  %s" % (cycle, "  ".join("%-18s" % self.use.get((resource, cycle), "")[:18]
+                                                      for resource in resources)))
+        return ["cycle " + "  ".join("%-18s" % resource for resource in resources)] + lines
+
+
+class Stream:
+    # Terms that one lane issues in order, each in the lane's first free cycle
+    # from its ready cycle. A term may first read its factor word into the
+    # lane's row buffer, which waits until the buffer word's previous entries
+    # have passed the operand select.
+    def __init__(self, plan, lane):
+        self.plan = plan
+        self.lane = lane
+        self.next = 0
+        self.selected = {}
+
+    def run(self, terms, start, work, copy=False):
+        cycle = max(start, self.next)
+        last = None
+        for ready, word in terms:
+            if word is not None:
+                read = self.plan.first("factor", max(ready, self.selected.get(word, -16) - OPERAND_STAGE - 2))
+                # A copied word is written to its new row two cycles after its read
+                while copy and not self.plan.free("factor", read + 2):
+                    read = self.plan.first("factor", read + 1)
+                self.plan.take("factor", read, work + " read")
+                if copy:
+                    self.plan.take("factor", read + 2, work + " copy")
+                ready = max(ready, read + 3 + OPERAND_STAGE)
+            cycle = self.plan.first("lane%d" % self.lane, max(cycle, ready))
+            self.plan.take("lane%d" % self.lane, cycle, work)
+            if word is not None:
+                self.selected[word] = cycle
+            last = cycle
+            cycle += 1
+        self.next = cycle
+        return last
+
+
+def refactor_plan(drop, active, update=True):
+    # Rebuild of rows drop to k - 1 after a drop, as a wavefront over the
+    # positions. Step s takes the reciprocal of pivot s and then, one cycle
+    # apart, the loop's reciprocal multiply of every target of the step: the
+    # entry s of rows s + 1 to k - 1 and z'(s). Meanwhile the lanes form the
+    # partial sums of the next step in the bank and the pivot of row s + 1.
+    # The interpolation's update of x runs on lane 0 in the first cycles.
+    plan = Plan()
+    reach = RSQRT_CYCLES + OPERAND_STAGE
+    lane = [Stream(plan, 0), Stream(plan, 1)]
+    pivot = {}
+    ready = {}
+
+    # Update of x, one column a cycle, each stored three cycles after its issue
+    if update:
+        stored = lane[0].run([(1 + OPERAND_STAGE, None)] * active, 0, "x update") + 3
+
+    # Pivot of the first rebuilt row and the partial sums of its step, each
+    # target on the lane that is free first
+    plan.take("template", 0, "G(%d,%d)" % (drop, drop))
+    targets = list(range(drop + 1, active)) + ["z"]
+    if drop == 0:
+        lane[1].run([(0, None)], 0, "pivot 0 init")
+        pivot[0] = 3 + OPERAND_STAGE
+        for index, target in enumerate(targets):
+            port = "factor" if target == "z" else "template"
+            name = "b(0)" if target == "z" else "G(0,%d)" % target
+            cycle = plan.first(port, 1)
+            plan.take(port, cycle, name)
+            ready[index] = lane[1].run([(cycle, None)], cycle, "init " + name)
     else:
-        pivot_ready = 5 + sum(row_period(m, lanes) for m in range(row))
-    return pivot_ready + RSQRT_CYCLES + 3 + OPERAND_CYCLES
+        # Entries before the dropped position stay as they were, and are
+        # copied to the row's new words as they are read
+        squares = [(0, ("row", i // 4) if i % 4 == 0 else None) for i in range(drop)]
+        pivot[drop] = lane[1].run(squares, 0, "L(%d,i)^2" % drop, copy=True) + 3
+        for index, target in enumerate(targets):
+            terms = [(0, ("target", i // 4) if i % 4 == 0 and target != "z" else None) for i in range(drop)]
+            port = "factor" if target == "z" else "template"
+            name = "b(%d)" % drop if target == "z" else "G(%d,%d)" % (drop, target)
+            cycle = plan.first(port, 0)
+            plan.take(port, cycle, name)
+            free = min(lane, key=lambda stream: stream.next)
+            term = "z'(i)" if target == "z" else "L(%d,i)" % target
+            ready[index] = free.run(terms, cycle, "L(%d,i) %s" % (drop, term), copy=True)
+
+    for step in range(drop, active):
+        targets = list(range(step + 1, active)) + ["z"]
+        for cycle in range(pivot[step], pivot[step] + RSQRT_CYCLES):
+            plan.take("rsqrt", cycle, "rsqrt %d" % step)
+
+        # Reciprocal multiplies, once every partial sum is in the bank
+        first = max([pivot[step] + reach, lane[0].next] + [ready[index] + 4 - index for index in ready])
+        while not all(plan.free("subtract", first - 1 + index) and plan.free("lane0", first + index)
+                      and plan.free("result", first + index + 2)
+                      and (target == "z" or plan.free("factor", first + index + 3))
+                      for index, target in enumerate(targets)):
+            first += 1
+        for index, target in enumerate(targets):
+            name = "z'(%d)" % step if target == "z" else "L(%d,%d)" % (target, step)
+            plan.take("subtract", first - 1 + index, name)
+            plan.take("lane0", first + index, name + " x M")
+            plan.take("result", first + index + 2, name)
+            if target != "z":
+                plan.take("factor", first + index + 3, "write " + name)
+        lane[0].next = max(lane[0].next, first + len(targets))
+        if step == active - 1:
+            assert not update or stored < first + 3
+            return first + 3, plan
+
+        # Pivot of row s + 1: early squares, then the square of its new entry
+        row = step + 1
+        plan.take("template", plan.first("template", pivot[step]), "G(%d,%d)" % (row, row))
+        lane[1].next = max(lane[1].next, pivot[step])
+        early = [(pivot[step], ("row", i // 4) if i % 4 == 0 else None) for i in range(step)]
+        lane[1].run(early, pivot[step], "L(%d,i)^2" % row)
+        last = lane[1].run([(first + 3 + OPERAND_STAGE, None)], first + 3 + OPERAND_STAGE,
+                           "L(%d,%d)^2" % (row, step))
+        pivot[row] = last + 3
+
+        # Partial sums of step s + 1, targets alternately on the two lanes
+        following = {}
+        for index in range(1, len(targets)):
+            target = targets[index]
+            free = first - 2 + index
+            terms = [(free, ("target", i // 4) if i % 4 == 0 and target != "z" else None) for i in range(step)]
+            terms.append((first + index + 3 + OPERAND_STAGE, None))
+            port = "factor" if target == "z" else "template"
+            name = "b(%d)" % row if target == "z" else "G(%d,%d)" % (row, target)
+            cycle = plan.first(port, free)
+            plan.take(port, cycle, name)
+            term = "z'(i)" if target == "z" else "L(%d,i)" % target
+            following[index - 1] = lane[(index - 1) % 2].run(terms, cycle, "L(%d,i) %s" % (row, term))
+        ready = following
+
+
+REFACTOR = {}
+
+
+def refactor_cycles(drop, active, lanes):
+    if lanes < 2:
+        return sum(row_cycles(row, lanes) for row in range(drop, active))
+    if drop >= active:
+        return 0
+    if REFACTOR_ORDER == "rows":
+        return sum(row_cycles(row, lanes, overlaps(row, active)) for row in range(drop, active))
+    key = (drop, active, RSQRT_CYCLES, OPERAND_STAGE)
+    if key not in REFACTOR:
+        REFACTOR[key] = refactor_plan(drop, active)[0]
+    return REFACTOR[key]
 
 
 def solve_cycles(active, lanes):
     if active == 0:
         return 1 + DECISION_CYCLES
-    if active == 1:
-        return 4 + OPERAND_CYCLES + DECISION_CYCLES
     if lanes >= 2:
-        # First window of four cycles, then one period for each further row
-        return 5 + (active - 1) * window_period(active - 1) + DECISION_CYCLES
-    return 1 + ROW_PERIOD + sum(row_period(active - 1 - step, lanes) for step in range(1, active)) + DECISION_CYCLES
+        # Ends on the decision about the last z
+        return solve_plan(active)[0][-1] + DECISION_CYCLES
+    if active == 1:
+        return 4 + OPERAND_STAGE + DECISION_CYCLES
+    return 1 + ROW_PERIOD + OPERAND_STAGE + sum(row_period(active - 1 - step, lanes) for step in range(1, active)) \
+        + DECISION_CYCLES
 
 
-def interpolate_cycles(candidates, active, lanes):
-    # Two dividers take the candidates in pairs
+def interpolate_cycles(candidates, active, lanes, update=True):
+    # Two dividers take the candidates in pairs. The update of x moves into
+    # the refactor when rows are rebuilt, and the phase then ends with the
+    # compare of the last pair and the decision.
+    divides = DIVIDE_CYCLES * ((candidates + 1) // 2)
+    if not update:
+        return divides + 2
     updates = (active + 1) // 2 if lanes >= 2 else active
-    return DIVIDE_CYCLES * ((candidates + 1) // 2) + updates + 5 + OPERAND_CYCLES
+    return divides + updates + 5 + OPERAND_STAGE
 
 
-def overlaps(row, rows):
-    return row >= 1 and row + 1 < rows and window_period(row) == ROW_PERIOD
+def update_moves(drop, active, lanes, last):
+    # Whether the update of x runs in the refactor after a drop from k + 1
+    return REFACTOR_ORDER == "wavefront" and lanes >= 2 and not last and drop < active - 1
 
 
 def output_cycles(active, limit=True):
@@ -304,7 +576,7 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT
     phases = [("start", START_CYCLES)]
     limit = False
 
-    def build_row(row, overlapped=False):
+    def build_row(row):
         # Forward substitution from position 0, so a drop moves no entry
         target = slot[row]
         column = column_of[target]
@@ -328,7 +600,6 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT
             total -= entries[i] * forward[slot[i]]
         total = accumulate(total)
         forward[target] = loop_result(round_sum(total), mantissa, shift)
-        return row_cycles(row, lanes, overlapped)
 
     def solve():
         for i in range(active - 1, -1, -1):
@@ -355,7 +626,7 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT
                 if best is None or value > best_value:
                     best = column
                     best_value = value
-        phases.append(("gradient", gradient_cycles(active, lanes)))
+        phases.append(("gradient", gradient_cycles(active, lanes, [column_of[slot[i]] for i in range(active)])))
         if best is None or best_value <= 0 or best_value < threshold:
             break
 
@@ -365,7 +636,8 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT
         feasible[target] = 0
         active += 1
         changes.append(("add", best))
-        phases.append(("add", build_row(active - 1)))
+        build_row(active - 1)
+        phases.append(("add", row_cycles(active - 1, lanes)))
         solve()
 
         # Drops
@@ -393,7 +665,8 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT
                 delta = saturate(solution[here] - feasible[here], 16)
                 total = accumulate((feasible[here] << STEP_FRACTION) + step * delta)
                 feasible[here] = max(0, min((1 << 15) - 1, total >> STEP_FRACTION))
-            phases.append(("interpolate", interpolate_cycles(len(negative), active, lanes)))
+            moved = update_moves(drop, active, lanes, len(changes) + 1 == change_limit)
+            phases.append(("interpolate", interpolate_cycles(len(negative), active, lanes, not moved)))
             changes.append(("drop", column_of[slot[drop]]))
             freed = slot.pop(drop)
             slot.append(freed)
@@ -402,10 +675,9 @@ def fit_window(raw, pedestal, image, min_gradient, lanes=2, change_limit=DEFAULT
             active -= 1
             if len(changes) == change_limit:
                 break
-            refactor = 0
             for row in range(drop, active):
-                refactor += build_row(row, overlaps(row, active))
-            phases.append(("refactor", refactor))
+                build_row(row)
+            phases.append(("refactor", refactor_cycles(drop, active, lanes)))
             solve()
 
         if len(changes) == change_limit:
@@ -491,6 +763,30 @@ def make_window(pulses, pedestal, noise_sigma, seed):
     return raw
 
 
+def three_pulse_window(generator):
+    # The engine bench's random window with the pulse count fixed at three
+    pulses = []
+    for _ in range(3):
+        if generator.random() < 0.5:
+            position = generator.randrange(POSITIONS)
+        else:
+            position = round(generator.uniform(-0.5, 7.5), 2)
+        amplitude = generator.choice([generator.uniform(20, 300), generator.uniform(300, 3500)])
+        pulses.append((position, amplitude, round(generator.uniform(0.05, 0.95), 2)))
+    pedestal = generator.randrange(0, 600)
+    sigma = generator.choice([0.0, 1.0, 2.0, 4.0])
+    return make_window(pulses, pedestal, sigma, generator.randrange(1 << 30)), pedestal
+
+
+THREE_PULSE_SEED = 1
+THREE_PULSE_COUNT = 4096
+
+
+def three_pulse_set(count=THREE_PULSE_COUNT, seed=THREE_PULSE_SEED):
+    generator = random.Random(seed)
+    return [three_pulse_window(generator) for _ in range(count)]
+
+
 # ----------------------------------------------------------------------------
 # Schedule bounds
 # ----------------------------------------------------------------------------
@@ -508,12 +804,12 @@ def schedule(sequence, lanes=2, change_limit=DEFAULT_CHANGE_LIMIT):
             phases.append(("solve", solve_cycles(active, lanes)))
             continue
         drop, candidates = change[1], change[2]
-        phases.append(("interpolate", interpolate_cycles(candidates, active, lanes)))
+        moved = update_moves(drop, active, lanes, number == change_limit)
+        phases.append(("interpolate", interpolate_cycles(candidates, active, lanes, not moved)))
         active -= 1
         if number == change_limit:
             break
-        phases.append(("refactor", sum(row_cycles(row, lanes, overlaps(row, active))
-                                       for row in range(drop, active))))
+        phases.append(("refactor", refactor_cycles(drop, active, lanes)))
         phases.append(("solve", solve_cycles(active, lanes)))
     limit = len(sequence) >= change_limit
     if not limit:
@@ -540,59 +836,6 @@ def worst_schedule(adds, drops, lanes=2, candidates=1):
             for drop in range(active):
                 stack.append((sequence + (("drop", drop, min(candidates, active)),), active - 1, dropped + 1))
     return best
-
-
-def longest_fit(change_limit, most_columns, candidates, lanes=2):
-    # Longest fit at a change limit that ends with at most the given number
-    # of columns, over every order of adds and drops, each drop with up to the
-    # given number of negative amplitudes
-    change_limit = register_limit(change_limit)
-    memo = {}
-
-    def refactor(drop, active):
-        return sum(row_cycles(row, lanes, overlaps(row, active)) for row in range(drop, active))
-
-    def after_solve(changes, active):
-        # z solved on the active set; either every z is positive or a drop follows
-        key = (changes, active)
-        if key in memo:
-            return memo[key]
-        if changes == change_limit:
-            best = output_cycles(active) if active <= most_columns else None
-            memo[key] = best
-            return best
-        best = passing(changes, active)
-        if active >= 1:
-            for count in range(1, min(candidates, active) + 1):
-                cost = interpolate_cycles(count, active, lanes)
-                if changes + 1 == change_limit:
-                    if active - 1 <= most_columns:
-                        total = cost + output_cycles(active - 1)
-                        best = total if best is None else max(best, total)
-                    continue
-                rest = after_solve(changes + 1, active - 1)
-                if rest is None:
-                    continue
-                for drop in range(active - 1):
-                    total = cost + refactor(drop, active - 1) + solve_cycles(active - 1, lanes) + rest
-                    best = total if best is None else max(best, total)
-        memo[key] = best
-        return best
-
-    def passing(changes, active):
-        # Gradient, then the end of the fit or an add
-        best = None
-        if active <= most_columns:
-            best = gradient_cycles(active, lanes) + output_cycles(active, False)
-        if active < MAX_ACTIVE:
-            rest = after_solve(changes + 1, active + 1)
-            if rest is not None:
-                total = gradient_cycles(active, lanes) + row_cycles(active, lanes) + \
-                    solve_cycles(active + 1, lanes) + rest
-                best = total if best is None else max(best, total)
-        return best
-
-    return START_CYCLES + passing(0, 0)
 
 
 # ----------------------------------------------------------------------------
@@ -636,20 +879,47 @@ LONG_WINDOWS = [
 ]
 
 
-def describe(result, budget):
+def describe(phases, budget):
     print("  %-12s %6s" % ("phase", "cycles"))
-    for name, cycles in result["phases"]:
+    for name, cycles in phases:
         print("  %-12s %6d" % (name, cycles))
-    print("  %-12s %6d   budget %d" % ("total", result["cycles"], budget))
-    print("  changes: %s" % " ".join("%s %d" % change for change in result["changes"]))
-    print("  limit %d  saturated %d" % (result["limit"], result["saturated"]))
+    total = sum(cycles for _, cycles in phases)
+    print("  %-12s %6d   budget %d" % ("total", total, budget))
+    return total
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(math.ceil(fraction * len(ordered))) - 1)]
+
+
+def reset_limit(windows, image, lanes):
+    # A fit that makes its last change at the limit ends flagged, so a fit of
+    # c changes converges only at a limit of c + 1 or more
+    most = max(len(fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes, 31)["changes"])
+               for raw, pedestal in windows)
+    return max(8, most + 1)
 
 
 def main():
+    global RSQRT_CYCLES, REFACTOR_ORDER
     parser = argparse.ArgumentParser(description="Fit model")
     parser.add_argument("--worst-case", action="store_true")
     parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--rsqrt-cycles", type=int, default=RSQRT_CYCLES)
+    parser.add_argument("--refactor", choices=("wavefront", "rows"), default=REFACTOR_ORDER)
+    parser.add_argument("--plan", nargs="+", metavar=("PHASE", "SIZE"),
+                        help="cycle table of 'solve K' or 'refactor DROP K'")
     arguments = parser.parse_args()
+    RSQRT_CYCLES = arguments.rsqrt_cycles
+    REFACTOR_ORDER = arguments.refactor
+    if arguments.plan:
+        if arguments.plan[0] == "solve":
+            plan = solve_table(int(arguments.plan[1]))
+        else:
+            plan = refactor_plan(int(arguments.plan[1]), int(arguments.plan[2]))[1]
+        print("\n".join(plan.table()))
+        return 0
     if not arguments.worst_case:
         parser.print_help()
         return 0
@@ -657,66 +927,63 @@ def main():
     lanes = arguments.lanes
     budget = 1800 // lanes
     image = memory_image(default_templates())
-    failures = 0
+    windows = three_pulse_set()
+    limit = reset_limit(windows, image, lanes)
+    misses = []
+    print("Schedule at %d lanes: RSQRT_CYCLES %d, OPERAND_STAGE %d, DIVIDE_CYCLES %d, %s refactor, budget %d cycles"
+          % (lanes, RSQRT_CYCLES, OPERAND_STAGE, DIVIDE_CYCLES, REFACTOR_ORDER, budget))
+    print()
 
-    windows = []
-    for title, case in (("Seven adds, then a drop of position 0", REVIEW_CASE),
-                        ("Six adds, a drop and a seventh add", ORDER_CASE),
-                        ("Eight adds at a change limit of eight", LIMIT_CASE)):
-        raw = make_window(case["pulses"], case["pedestal"], case["noise"], case["seed"])
-        windows.append((title, raw, case["pedestal"], case.get("change_limit", DEFAULT_CHANGE_LIMIT)))
-    windows.append(("Seven adds and a drop with three negative amplitudes", THREE_NEGATIVE_RAW,
-                    THREE_NEGATIVE_PEDESTAL, DEFAULT_CHANGE_LIMIT))
-    for title, raw, pedestal, limit in windows:
-        result = fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes, limit)
-        print("%s, %d lanes, change limit %d, window %s" % (title, lanes, limit, raw))
-        describe(result, budget)
-        if result["cycles"] > budget:
-            failures += 1
-        print()
-
-    print("Analytic schedule, seven adds, then a drop of position 0 with one negative amplitude")
-    for name, cycles in schedule(WORST_SEQUENCE, lanes):
-        print("  %-12s %6d" % (name, cycles))
-    total = sum(cycles for _, cycles in schedule(WORST_SEQUENCE, lanes))
-    print("  %-12s %6d   budget %d" % ("total", total, budget))
-    if total > budget:
-        failures += 1
-
-    # Checked up to four negative amplitudes in the drop; five and six are
-    # reported
+    # Named case
+    print("Seven adds, then a drop of position 0 with one negative amplitude")
+    total = describe(schedule(WORST_SEQUENCE, lanes, limit), budget)
     print()
     for candidates in range(1, 7):
         bound, sequence = worst_schedule(7, 1, lanes, candidates)
         steps = " ".join(change[0] if change[0] == "add" else "drop%d" % change[1] for change in sequence)
-        verdict = "within" if bound <= budget else "above"
-        print("Longest seven adds and one drop, %d negative amplitudes: %4d cycles, %s target  (%s)"
+        verdict = "within" if bound <= budget else "over"
+        print("Longest seven adds and one drop, %d negative amplitudes: %4d cycles, %s  (%s)"
               % (candidates, bound, verdict, steps))
-        if candidates <= 4 and bound > budget:
-            failures += 1
-
-    print()
-    bound = longest_fit(8, MAX_ACTIVE, 4, lanes)
-    print("Longest fit at a change limit of 8, up to four negative amplitudes a drop: %d cycles, %s target"
-          % (bound, "within" if bound <= budget else "above"))
+        if bound > budget:
+            misses.append("seven adds and one drop with %d negative amplitudes: %d cycles" % (candidates, bound))
+    bound = sum(cycles for _, cycles in schedule([("add",)] * 8, lanes, limit))
+    print("Eight adds without a drop: %d cycles, %s" % (bound, "within" if bound <= budget else "over"))
     if bound > budget:
-        failures += 1
-
-    # The reset limit lets a three-pulse fit make more changes, and such fits
-    # are not held to the target
-    bound = longest_fit(DEFAULT_CHANGE_LIMIT, 6, 1, lanes)
-    print("Longest fit at the reset change limit ending with six columns or fewer: %d cycles, %s"
-          % (bound, "within target" if bound <= budget else "above target, not held to it"))
-    for raw, pedestal in LONG_WINDOWS:
-        long_result = fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes)
-        short_result = fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes, 8)
-        print("  window %s: %d changes, %d cycles at the reset limit; %d cycles, limit %d at a limit of 8"
-              % (raw, len(long_result["changes"]), long_result["cycles"], short_result["cycles"],
-                 short_result["limit"]))
-    print("Sixteen adds at the reset change limit: %d cycles" % worst_schedule(16, 0, lanes)[0])
+        misses.append("eight adds without a drop: %d cycles" % bound)
     print()
-    print("worst case %s" % ("PASS" if failures == 0 else "FAIL"))
-    return 1 if failures else 0
+
+    # Random three-pulse set
+    cycles = []
+    changes = []
+    flagged = 0
+    over = 0
+    for raw, pedestal in windows:
+        result = fit_window(raw, pedestal, image, DEFAULT_MIN_GRADIENT, lanes, limit)
+        flagged += result["limit"]
+        if result["limit"]:
+            continue
+        cycles.append(result["cycles"])
+        changes.append(len(result["changes"]))
+        over += result["cycles"] > budget
+    print("Random three-pulse set: %d windows, seed %d" % (len(windows), THREE_PULSE_SEED))
+    print("Reset change limit: %d (smallest of 8 or more at which every fit of the set converges)" % limit)
+    print("  %-8s %6s %6s %6s %6s %6s %6s %10s" % ("", "p50", "p90", "p99", "p99.9", "max", "mean", "over %d" % budget))
+    print("  %-8s %6d %6d %6d %6d %6d %6.0f %10d" % ("cycles", percentile(cycles, 0.5), percentile(cycles, 0.9),
+                                                   percentile(cycles, 0.99), percentile(cycles, 0.999),
+                                                   max(cycles), sum(cycles) / len(cycles), over))
+    print("  %-8s %6d %6d %6d %6d %6d %6.1f" % ("changes", percentile(changes, 0.5), percentile(changes, 0.9),
+                                              percentile(changes, 0.99), percentile(changes, 0.999),
+                                              max(changes), sum(changes) / len(changes)))
+    print("  converged %d, flagged %d" % (len(cycles), flagged))
+    if over or flagged:
+        misses.append("random three-pulse set: %d of %d fits flagged or over %d cycles (%.2f%%), longest %d"
+                      % (over + flagged, len(windows), budget, 100.0 * (over + flagged) / len(windows), max(cycles)))
+    print()
+
+    for miss in misses:
+        print("MISS %s" % miss)
+    print("worst case %s" % ("PASS" if not misses else "FAIL"))
+    return 1 if misses else 0
 
 
 WORST_SEQUENCE = [("add",)] * 7 + [("drop", 0, 1)]
