@@ -55,7 +55,7 @@ DECISION_CYCLES = 1
 
 # Refactor after a drop: "wavefront" over the positions, or "rows", one row
 # after the other
-REFACTOR_ORDER = "wavefront"
+REFACTOR_ORDER = "rows"
 
 
 def wrap(value, bits):

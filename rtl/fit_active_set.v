@@ -57,6 +57,15 @@ module fit_active_set (
   input  wire signed [15:0] result,
   input  wire signed [15:0] result_next,
 
+  // Gradient bank
+  output reg                bank_write0,
+  output reg          [3:0] bank_column0,
+  output reg                bank_write1,
+  output reg          [3:0] bank_column1,
+  output reg          [2:0] bank_pair,
+  input  wire        [39:0] bank_pair_low,
+  input  wire        [39:0] bank_pair_high,
+
   // Reciprocal square root
   output reg                rsqrt_start,
   input  wire        [15:0] rsqrt_mantissa,
@@ -89,13 +98,14 @@ module fit_active_set (
   localparam MODE_SUB       = 3'd2;
   localparam MODE_INIT_ADD  = 3'd3;
   localparam MODE_INIT_ONLY = 3'd4;
+  localparam MODE_BANK_INIT = 3'd5;
+  localparam MODE_BANK_SUB  = 3'd6;
 
   localparam INIT_NONE      = 3'd0;
   localparam INIT_GRAM      = 3'd1;
   localparam INIT_DIAGONAL  = 3'd2;
   localparam INIT_B_ROUND   = 3'd3;
   localparam INIT_FORWARD   = 3'd4;
-  localparam INIT_B         = 3'd5;
   localparam INIT_FEASIBLE  = 3'd6;
 
   // Factor reads: whole row words, or one entry, into a buffer bank
@@ -108,30 +118,34 @@ module fit_active_set (
   // Operand sources, one-hot. The loop's solved element and difference
   // enter lane 0's operand register straight from the result and
   // subtraction stages.
-  localparam A0_TEMPLATE    = 7'b0000001;
-  localparam A0_RESULT      = 7'b0000010;
-  localparam A0_HOLD        = 7'b0000100;
-  localparam A0_FORWARD     = 7'b0001000;
-  localparam A0_STEP        = 7'b0010000;
-  localparam A0_DIFFERENCE  = 7'b0100000;
-  localparam A0_SOLVED      = 7'b1000000;
+  localparam A0_TEMPLATE    = 8'b00000001;
+  localparam A0_RESULT      = 8'b00000010;
+  localparam A0_HOLD        = 8'b00000100;
+  localparam A0_FORWARD     = 8'b00001000;
+  localparam A0_STEP        = 8'b00010000;
+  localparam A0_TEMPLATE_HI = 8'b00100000;
+  localparam A0_DIFFERENCE  = 8'b01000000;
+  localparam A0_SOLVED      = 8'b10000000;
 
-  localparam B0_SOLUTION    = 6'b000001;
-  localparam B0_COEFFICIENT = 6'b000010;
-  localparam B0_MANTISSA    = 6'b000100;
-  localparam B0_RESULT      = 6'b001000;
-  localparam B0_RSQRT       = 6'b010000;
-  localparam B0_DELTA       = 6'b100000;
+  localparam B0_SOLUTION    = 7'b0000001;
+  localparam B0_COEFFICIENT = 7'b0000010;
+  localparam B0_MANTISSA    = 7'b0000100;
+  localparam B0_RESULT      = 7'b0001000;
+  localparam B0_RSQRT       = 7'b0010000;
+  localparam B0_DELTA       = 7'b0100000;
+  localparam B0_GRADIENT    = 7'b1000000;
 
-  localparam A1_TEMPLATE    = 4'b0001;
-  localparam A1_BUFFER      = 4'b0010;
-  localparam A1_ENTRY       = 4'b0100;
-  localparam A1_STEP        = 4'b1000;
+  localparam A1_TEMPLATE    = 5'b00001;
+  localparam A1_BUFFER      = 5'b00010;
+  localparam A1_ENTRY       = 5'b00100;
+  localparam A1_STEP        = 5'b01000;
+  localparam A1_TEMPLATE_LO = 5'b10000;
 
-  localparam B1_SOLUTION    = 4'b0001;
-  localparam B1_ENTRY       = 4'b0010;
-  localparam B1_FORWARD     = 4'b0100;
-  localparam B1_DELTA       = 4'b1000;
+  localparam B1_SOLUTION    = 5'b00001;
+  localparam B1_ENTRY       = 5'b00010;
+  localparam B1_FORWARD     = 5'b00100;
+  localparam B1_DELTA       = 5'b01000;
+  localparam B1_GRADIENT    = 5'b10000;
 
   localparam ROUND_BIAS     = 40'd2048;
 
@@ -167,11 +181,10 @@ module fit_active_set (
   reg  [15:0] slot_active;
   reg  [15:0] used;
 
-  reg   [2:0] gradient_pair;
-  reg   [3:0] gradient_term;
-  reg   [2:0] pair_delay   [0:5];
-  reg   [3:0] term_delay   [0:1];
-  reg   [5:0] last_delay;
+  reg         issue_run;
+  reg   [3:0] issue_position;
+  reg   [2:0] issue_pair;
+  reg   [1:0] issue_left;
 
   reg  [15:0] candidates;
   reg   [3:0] divide_count;
@@ -343,6 +356,171 @@ module fit_active_set (
   end
 
   // ==========================================================================
+  // Gradient terms in the lanes' free cycles of the solve
+  // ==========================================================================
+
+  // The Gram words are taken in the order in which z is solved and then by
+  // pair of columns, and a pair with no inactive column is passed over. The
+  // lanes for a cycle are chosen four cycles ahead, with the template read,
+  // from the solve's own use of the lanes two decode cycles later.
+  reg   [7:0] open_pair;
+  reg   [2:0] first_open;
+  reg   [2:0] after_open;
+  reg         after_exists;
+
+  always @* begin
+    for (index = 0; index < 8; index = index + 1) begin
+      open_pair[index] = ~(used[2 * index] & used[2 * index + 1]);
+    end
+    first_open   = 3'd0;
+    after_open   = 3'd0;
+    after_exists = 1'b0;
+    for (index = 7; index >= 0; index = index - 1) begin
+      if (open_pair[index]) begin
+        first_open = index[2:0];
+      end
+      if (open_pair[index] && index > issue_pair) begin
+        after_open   = index[2:0];
+        after_exists = 1'b1;
+      end
+    end
+  end
+
+  function [1:0] wanted;
+    input [2:0] pair;
+    begin
+      wanted = {~used[{pair, 1'b1}], ~used[{pair, 1'b0}]};
+    end
+  endfunction
+
+  // The solve's window and step two cycles ahead
+  wire  [4:0] ahead_raw     = {1'b0, step} + 5'd2;
+  wire        ahead_wraps   = (ahead_raw >= {1'b0, period});
+  wire  [4:0] ahead_window  = ahead_wraps ? window + 5'd1 : window;
+  wire  [4:0] ahead_step    = ahead_wraps ? ahead_raw - {1'b0, period} : ahead_raw;
+  wire        ahead_last    = (ahead_step == {1'b0, period} - 5'd1);
+  wire        solving       = (phase == PHASE_SOLVE);
+  wire        lane0_taken   = solving && (((ahead_window >= 5'd1) && (ahead_window <= active - 5'd1) &&
+                                           (ahead_step == 5'd2)) ||
+                                          (ahead_last && (ahead_window + 5'd1 <= active - 5'd1)));
+  wire        lane1_taken   = solving && (ahead_window >= 5'd1) && (ahead_window + 5'd1 <= active - 5'd1) &&
+                              (ahead_step < ahead_window);
+
+  // z(i) is in the solution registers from four cycles after its result
+  // stage is decoded, the cycle in which its first term selects it
+  wire  [4:0] issue_index   = active - 5'd1 - {1'b0, issue_position};
+  wire        issue_ready   = issue_run && ((phase == PHASE_GRADIENT) ||
+                              (solving && ((issue_index == 5'd0) ? (count >= 10'd2) :
+                                           ((window > issue_index) ||
+                                            ((window == issue_index) && (step >= 4'd4))))));
+  wire  [1:0] first_wanted  = issue_left[0] ? 2'b01 : 2'b10;
+  wire        take0         = issue_ready && !lane0_taken;
+  wire        take1         = issue_ready && !lane1_taken && (lane0_taken || (issue_left == 2'b11));
+  wire        half0         = ~issue_left[0];
+  wire        half1         = lane0_taken ? ~issue_left[0] : 1'b1;
+  wire  [1:0] left_after    = (take0 && take1) ? 2'b00 :
+                              (take0 || take1) ? (issue_left & ~first_wanted) :
+                                                 issue_left;
+  wire        word_done     = (take0 || take1) && (left_after == 2'b00);
+  wire        pair_done     = word_done && (issue_position == 4'd0);
+  wire        issue_last    = pair_done && !after_exists;
+  wire        solve_goes_on = (negative == 16'd0) && (changes != limit_value);
+  wire        issue_abort   = solving && (count == solve_end) && !solve_goes_on;
+
+  // Terms on their way to the lanes and the bank, and the column pairs on
+  // their way to the compare, by cycle after the choice
+  reg         term0_valid  [1:4];
+  reg   [3:0] term0_column [1:4];
+  reg         term1_valid  [1:4];
+  reg   [3:0] term1_column [1:4];
+  reg   [3:0] term_slot    [1:2];
+  reg         term_first   [1:2];
+  reg  [10:1] pair_token;
+  reg   [2:0] token_pair   [1:8];
+  reg  [10:1] last_token;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_run  <= 1'b0;
+      pair_token <= 10'd0;
+      last_token <= 10'd0;
+      for (index = 1; index <= 4; index = index + 1) begin
+        term0_valid[index] <= 1'b0;
+        term1_valid[index] <= 1'b0;
+      end
+    end else begin
+      if (solving && count == 10'd0) begin
+        issue_run      <= (active != 5'd0) && (active != 5'd16);
+        issue_position <= active[3:0] - 4'd1;
+        issue_pair     <= first_open;
+        issue_left     <= wanted(first_open);
+      end else if (issue_abort) begin
+        issue_run <= 1'b0;
+      end else if (word_done) begin
+        if (after_exists) begin
+          issue_pair <= after_open;
+          issue_left <= wanted(after_open);
+        end else if (issue_position == 4'd0) begin
+          issue_run <= 1'b0;
+        end else begin
+          issue_position <= issue_position - 4'd1;
+          issue_pair     <= first_open;
+          issue_left     <= wanted(first_open);
+        end
+      end else begin
+        issue_left <= left_after;
+      end
+
+      term0_valid[1] <= take0 && !issue_abort;
+      term1_valid[1] <= take1 && !issue_abort;
+      pair_token     <= {pair_token[9:1], pair_done && !issue_abort};
+      last_token     <= {last_token[9:1], issue_last && !issue_abort};
+      for (index = 2; index <= 4; index = index + 1) begin
+        term0_valid[index] <= term0_valid[index - 1] && !issue_abort;
+        term1_valid[index] <= term1_valid[index - 1] && !issue_abort;
+      end
+      if (issue_abort) begin
+        pair_token <= 10'd0;
+        last_token <= 10'd0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    term0_column[1] <= {issue_pair, half0};
+    term1_column[1] <= {issue_pair, half1};
+    term_slot[1]    <= order[issue_position];
+    term_first[1]   <= (issue_index == 5'd0);
+    token_pair[1]   <= issue_pair;
+    term_slot[2]    <= term_slot[1];
+    term_first[2]   <= term_first[1];
+    for (index = 2; index <= 4; index = index + 1) begin
+      term0_column[index] <= term0_column[index - 1];
+      term1_column[index] <= term1_column[index - 1];
+    end
+    for (index = 2; index <= 8; index = index + 1) begin
+      token_pair[index] <= token_pair[index - 1];
+    end
+  end
+
+  // Column of each term, a cycle before the lane's accumulate stage
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_write0 <= 1'b0;
+      bank_write1 <= 1'b0;
+    end else begin
+      bank_write0 <= term0_valid[4];
+      bank_write1 <= term1_valid[4];
+    end
+  end
+
+  always @(posedge clk) begin
+    bank_column0 <= term0_column[4];
+    bank_column1 <= term1_column[4];
+    bank_pair    <= token_pair[5];
+  end
+
+  // ==========================================================================
   // Decode, one cycle ahead of the data path
   // ==========================================================================
 
@@ -357,10 +535,10 @@ module fit_active_set (
   reg   [5:0] next_factor_addr;
   reg   [1:0] next_factor_lane;
   reg   [3:0] next_factor_position;
-  reg   [6:0] next_a0;
-  reg   [5:0] next_b0;
-  reg   [3:0] next_a1;
-  reg   [3:0] next_b1;
+  reg   [7:0] next_a0;
+  reg   [6:0] next_b0;
+  reg   [4:0] next_a1;
+  reg   [4:0] next_b1;
   reg   [2:0] next_mode0;
   reg   [2:0] next_mode1;
   reg   [3:0] next_entry1_position;
@@ -406,10 +584,10 @@ module fit_active_set (
   reg         next_output_write;
   reg   [3:0] next_feasible_slot;
   reg   [3:0] next_output_column;
-  reg         next_pair_stage;
-  reg   [2:0] next_pair_index;
   reg         next_best_clear;
   reg         next_b_fetch;
+  reg   [3:0] next_gradient_slot;
+  reg   [3:0] next_solved_column;
 
   reg   [3:0] term;
   reg   [3:0] pair_first;
@@ -425,10 +603,10 @@ module fit_active_set (
     next_factor_addr          = 6'd0;
     next_factor_lane          = 2'd0;
     next_factor_position      = 4'd0;
-    next_a0                   = 7'd0;
-    next_b0                   = 6'd0;
-    next_a1                   = 4'd0;
-    next_b1                   = 4'd0;
+    next_a0                   = 8'd0;
+    next_b0                   = 7'd0;
+    next_a1                   = 5'd0;
+    next_b1                   = 5'd0;
     next_mode0                = MODE_NONE;
     next_mode1                = MODE_NONE;
     next_entry1_position      = 4'd0;
@@ -474,10 +652,10 @@ module fit_active_set (
     next_output_write         = 1'b0;
     next_feasible_slot        = 4'd0;
     next_output_column        = 4'd0;
-    next_pair_stage           = 1'b0;
-    next_pair_index           = 3'd0;
     next_best_clear           = 1'b0;
     next_b_fetch              = 1'b0;
+    next_gradient_slot        = 4'd0;
+    next_solved_column        = 4'd0;
     term                      = 4'd0;
     pair_first                = 4'd0;
     pair_second               = 4'd0;
@@ -487,43 +665,10 @@ module fit_active_set (
     case (phase)
 
       // ----------------------------------------------------------------------
-      // Gradient terms, two rows of the Gram memory a read
+      // Gradient: the tail of the terms formed during the solve
       // ----------------------------------------------------------------------
       PHASE_GRADIENT: begin
-        if (count == 10'd0 && active != 5'd0) begin
-          next_best_clear = 1'b1;
-        end
-        if (active != 5'd0 && count < {2'd0, active, 3'd0}) begin
-          next_template_read = 1'b1;
-          next_template_addr = {1'b1, column[order[gradient_term]], gradient_pair};
-        end
-        if (active != 5'd0 && count >= 10'd2 && count < {2'd0, active, 3'd0} + 10'd2) begin
-          next_a0            = A0_TEMPLATE;
-          next_a1            = A1_TEMPLATE;
-          next_b0            = B0_SOLUTION;
-          next_b1            = B1_SOLUTION;
-          next_solution_slot = order[term_delay[1]];
-          next_mode0         = (term_delay[1] == 4'd0) ? MODE_INIT_SUB : MODE_SUB;
-          next_mode1         = (term_delay[1] == 4'd0) ? MODE_INIT_SUB : MODE_SUB;
-          if (term_delay[1] == 4'd0) begin
-            next_init0         = INIT_B;
-            next_init0_at      = {pair_delay[1], 1'b0};
-            next_init1         = INIT_B;
-            next_init1_at      = {pair_delay[1], 1'b1};
-            next_factor_enable = 1'b1;
-            next_factor_addr   = {2'b11, pair_delay[1], b_set};
-          end
-        end
-        if (active != 5'd0) begin
-          next_pair_stage = last_delay[5];
-          next_pair_index = pair_delay[5];
-        end
-
-        // Amplitudes out while the gradient runs
-        next_output_clear  = (count == 10'd0);
-        next_output_write  = (count != 10'd0) && (count <= {5'd0, active});
-        next_feasible_slot = order[output_index];
-        next_output_column = column[order[output_index]];
+        next_output_clear = (count == 10'd0) && (active == 5'd0);
       end
 
       // ----------------------------------------------------------------------
@@ -693,6 +838,12 @@ module fit_active_set (
       // Back substitution
       // ----------------------------------------------------------------------
       PHASE_SOLVE: begin
+        // Amplitudes are written as each z is solved, and the column choice
+        // starts again
+        if (count == 10'd0) begin
+          next_output_clear = 1'b1;
+          next_best_clear   = 1'b1;
+        end
         if (active != 5'd0) begin
           if (count == 10'd0) begin
             next_a0            = A0_FORWARD;
@@ -710,7 +861,10 @@ module fit_active_set (
             next_shift_slot     = top_slot;
             next_solution_store = 1'b1;
             next_store_slot     = top_slot;
-            next_a0             = A0_SOLVED;
+            next_solved_column  = column[top_slot];
+            if (active >= 5'd2) begin
+              next_a0 = A0_SOLVED;
+            end
           end
 
           // Column buffers, one term a read from the word of its row
@@ -739,11 +893,16 @@ module fit_active_set (
             next_dest          = window[0] ? DEST_SINGLE1 : DEST_SINGLE0;
           end
 
-          // Newest coefficient, column i at row i + 1
+          // Newest coefficient, column i at row i + 1. In windows longer
+          // than six cycles z is taken again from the result register,
+          // because lane 0 forms gradient terms in between.
           if (last_step && window + 5'd1 <= active - 5'd1) begin
             next_b0                   = B0_COEFFICIENT;
             next_coefficient_bank     = ~window[0];
             next_coefficient_position = active[3:0] - 4'd1 - window[3:0];
+            if (window != 5'd0 && period != 4'd6) begin
+              next_a0 = A0_RESULT;
+            end
           end
 
           // Loop steps
@@ -760,7 +919,10 @@ module fit_active_set (
               next_shift_slot     = solve_slot;
               next_solution_store = 1'b1;
               next_store_slot     = solve_slot;
-              next_a0             = A0_SOLVED;
+              next_solved_column  = column[solve_slot];
+              if (period == 4'd6 && window + 5'd1 <= active - 5'd1) begin
+                next_a0 = A0_SOLVED;
+              end
             end
           end
 
@@ -840,6 +1002,28 @@ module fit_active_set (
       end
 
     endcase
+
+    // Gradient terms: the Gram word now, the operands two cycles later, and
+    // the b pair of a finished column pair two cycles after that
+    if (take0 || take1) begin
+      next_template_read = 1'b1;
+      next_template_addr = {1'b1, column[order[issue_position]], issue_pair};
+    end
+    if (term0_valid[2]) begin
+      next_a0    = term0_column[2][0] ? A0_TEMPLATE_HI : A0_TEMPLATE;
+      next_b0    = B0_GRADIENT;
+      next_mode0 = term_first[2] ? MODE_BANK_INIT : MODE_BANK_SUB;
+    end
+    if (term1_valid[2]) begin
+      next_a1    = term1_column[2][0] ? A1_TEMPLATE : A1_TEMPLATE_LO;
+      next_b1    = B1_GRADIENT;
+      next_mode1 = term_first[2] ? MODE_BANK_INIT : MODE_BANK_SUB;
+    end
+    next_gradient_slot = term_slot[2];
+    if (pair_token[4]) begin
+      next_factor_enable = 1'b1;
+      next_factor_addr   = {2'b11, token_pair[4], b_set};
+    end
   end
 
   // ==========================================================================
@@ -880,26 +1064,29 @@ module fit_active_set (
   reg         output_clear;
   reg         output_write;
   reg  [15:0] output_target;
-  reg         pair_stage;
-  reg   [2:0] pair_index;
   reg         valid_low;
   reg         valid_high;
   reg         best_clear;
+  reg         solved_write;
+  reg   [3:0] solved_column;
+  reg  [15:0] solved_target;
   reg         hold_load;
 
   // Operand selects, one-hot. Each is held in two copies, one for each byte
   // of the operand, so that every select net drives eight gates. The keep
   // attribute stops synthesis from merging the copies.
-  (* keep *) reg   [4:0] select_a0_low;
-  (* keep *) reg   [4:0] select_a0_high;
-  (* keep *) reg   [5:0] select_b0_low;
-  (* keep *) reg   [5:0] select_b0_high;
-  (* keep *) reg   [3:0] select_a1_low;
-  (* keep *) reg   [3:0] select_a1_high;
-  (* keep *) reg   [3:0] select_b1_low;
-  (* keep *) reg   [3:0] select_b1_high;
+  (* keep *) reg   [5:0] select_a0_low;
+  (* keep *) reg   [5:0] select_a0_high;
+  (* keep *) reg   [6:0] select_b0_low;
+  (* keep *) reg   [6:0] select_b0_high;
+  (* keep *) reg   [4:0] select_a1_low;
+  (* keep *) reg   [4:0] select_a1_high;
+  (* keep *) reg   [4:0] select_b1_low;
+  (* keep *) reg   [4:0] select_b1_high;
   (* keep *) reg  [15:0] solution_pick_low;
   (* keep *) reg  [15:0] solution_pick_high;
+  (* keep *) reg  [15:0] gradient_pick_low;
+  (* keep *) reg  [15:0] gradient_pick_high;
   (* keep *) reg  [15:0] mantissa_pick_low;
   (* keep *) reg  [15:0] mantissa_pick_high;
   (* keep *) reg  [15:0] forward_pick_low;
@@ -921,14 +1108,14 @@ module fit_active_set (
       template_read    <= 1'b0;
       factor_enable    <= 1'b0;
       factor_write     <= 1'b0;
-      select_a0_low    <= 5'd0;
-      select_a0_high   <= 5'd0;
-      select_b0_low    <= 6'd0;
-      select_b0_high   <= 6'd0;
-      select_a1_low    <= 4'd0;
-      select_a1_high   <= 4'd0;
-      select_b1_low    <= 4'd0;
-      select_b1_high   <= 4'd0;
+      select_a0_low    <= 6'd0;
+      select_a0_high   <= 6'd0;
+      select_b0_low    <= 7'd0;
+      select_b0_high   <= 7'd0;
+      select_a1_low    <= 5'd0;
+      select_a1_high   <= 5'd0;
+      select_b1_low    <= 5'd0;
+      select_b1_high   <= 5'd0;
       lane0_load_a     <= 1'b0;
       lane0_take_loop  <= 1'b0;
       lane0_load_b     <= 1'b0;
@@ -955,14 +1142,14 @@ module fit_active_set (
       rsqrt_store      <= 1'b0;
       output_clear     <= 1'b0;
       output_write     <= 1'b0;
-      pair_stage       <= 1'b0;
+      solved_write     <= 1'b0;
       best_clear       <= 1'b0;
     end else begin
       template_read    <= next_template_read;
       factor_enable    <= next_factor_enable;
       factor_write     <= next_factor_write;
-      select_a0_low    <= next_a0[4:0];
-      select_a0_high   <= next_a0[4:0];
+      select_a0_low    <= next_a0[5:0];
+      select_a0_high   <= next_a0[5:0];
       select_b0_low    <= next_b0;
       select_b0_high   <= next_b0;
       select_a1_low    <= next_a1;
@@ -970,7 +1157,7 @@ module fit_active_set (
       select_b1_low    <= next_b1;
       select_b1_high   <= next_b1;
       lane0_load_a     <= |next_a0;
-      lane0_take_loop  <= |next_a0[6:5];
+      lane0_take_loop  <= |next_a0[7:6];
       lane0_load_b     <= |next_b0;
       lane1_load_a     <= |next_a1;
       lane1_load_b     <= |next_b1;
@@ -995,7 +1182,7 @@ module fit_active_set (
       rsqrt_store      <= next_rsqrt_store;
       output_clear     <= next_output_clear;
       output_write     <= next_output_write;
-      pair_stage       <= next_pair_stage;
+      solved_write     <= solution_store;
       best_clear       <= next_best_clear;
     end
   end
@@ -1009,6 +1196,8 @@ module fit_active_set (
     entry1_pick_high      <= 16'd1 << next_entry1_position;
     solution_pick_low     <= 16'd1 << next_solution_slot;
     solution_pick_high    <= 16'd1 << next_solution_slot;
+    gradient_pick_low     <= 16'd1 << next_gradient_slot;
+    gradient_pick_high    <= 16'd1 << next_gradient_slot;
     mantissa_pick_low     <= 16'd1 << next_mantissa_slot;
     mantissa_pick_high    <= 16'd1 << next_mantissa_slot;
     forward_pick_low      <= 16'd1 << next_forward_slot;
@@ -1039,9 +1228,8 @@ module fit_active_set (
     target_select        <= 16'd1 << next_target_slot;
     feasible_pick        <= 16'd1 << next_feasible_slot;
     output_target        <= 16'd1 << next_output_column;
-    pair_index           <= next_pair_index;
-    valid_low            <= ~used[{next_pair_index, 1'b0}];
-    valid_high           <= ~used[{next_pair_index, 1'b1}];
+    solved_column        <= next_solved_column;
+    solved_target        <= 16'd1 << solved_column;
   end
 
   // Accumulator initial values and factor read targets, two cycles behind
@@ -1087,6 +1275,7 @@ module fit_active_set (
 
   reg  [15:0] entry1_value;
   reg  [15:0] solution_value;
+  reg  [15:0] gradient_value;
   reg  [15:0] mantissa_value;
   reg  [15:0] forward_value;
   reg  [15:0] buffer_value;
@@ -1095,6 +1284,7 @@ module fit_active_set (
   always @* begin
     entry1_value      = 16'd0;
     solution_value    = 16'd0;
+    gradient_value    = 16'd0;
     mantissa_value    = 16'd0;
     forward_value     = 16'd0;
     buffer_value      = 16'd0;
@@ -1104,6 +1294,8 @@ module fit_active_set (
       entry1_value[15:8]     = entry1_value[15:8]     | ({8{entry1_pick_high[source]}} & entry[source][15:8]);
       solution_value[7:0]    = solution_value[7:0]    | ({8{solution_pick_low[source]}} & solution[source][7:0]);
       solution_value[15:8]   = solution_value[15:8]   | ({8{solution_pick_high[source]}} & solution[source][15:8]);
+      gradient_value[7:0]    = gradient_value[7:0]    | ({8{gradient_pick_low[source]}} & solution[source][7:0]);
+      gradient_value[15:8]   = gradient_value[15:8]   | ({8{gradient_pick_high[source]}} & solution[source][15:8]);
       mantissa_value[7:0]    = mantissa_value[7:0]    | ({8{mantissa_pick_low[source]}} & mantissa[source][7:0]);
       mantissa_value[15:8]   = mantissa_value[15:8]   | ({8{mantissa_pick_high[source]}} & {2'b01, mantissa[source][13:8]});
       forward_value[7:0]     = forward_value[7:0]     | ({8{forward_pick_low[source]}} & forward[source][7:0]);
@@ -1122,36 +1314,38 @@ module fit_active_set (
   // Operand selects into the lanes' operand registers, a byte at a time.
   // The loop's own sources reach lane 0's operand register past this select.
   function [7:0] pick;
-    input [5:0] select;
+    input [6:0] select;
     input [7:0] first;
     input [7:0] second;
     input [7:0] third;
     input [7:0] fourth;
     input [7:0] fifth;
     input [7:0] sixth;
+    input [7:0] seventh;
     begin
       pick = ({8{select[0]}} & first) | ({8{select[1]}} & second) | ({8{select[2]}} & third) |
-             ({8{select[3]}} & fourth) | ({8{select[4]}} & fifth) | ({8{select[5]}} & sixth);
+             ({8{select[3]}} & fourth) | ({8{select[4]}} & fifth) | ({8{select[5]}} & sixth) |
+             ({8{select[6]}} & seventh);
     end
   endfunction
 
   always @* begin
     lane0_a[7:0]  = pick({1'b0, select_a0_low}, template_rdata[7:0], result[7:0], forward_hold[7:0],
-                         forward_value[7:0], step_size[7:0], 8'd0);
+                         forward_value[7:0], step_size[7:0], template_rdata[23:16], 8'd0);
     lane0_a[15:8] = pick({1'b0, select_a0_high}, template_rdata[15:8], result[15:8], forward_hold[15:8],
-                         forward_value[15:8], {1'b0, step_size[14:8]}, 8'd0);
+                         forward_value[15:8], {1'b0, step_size[14:8]}, template_rdata[31:24], 8'd0);
     lane0_b[7:0]  = pick(select_b0_low, solution_value[7:0], coefficient_value[7:0], mantissa_value[7:0],
-                         result[7:0], rsqrt_mantissa[7:0], delta0[7:0]);
+                         result[7:0], rsqrt_mantissa[7:0], delta0[7:0], gradient_value[7:0]);
     lane0_b[15:8] = pick(select_b0_high, solution_value[15:8], coefficient_value[15:8], mantissa_value[15:8],
-                         result[15:8], rsqrt_mantissa[15:8], delta0[15:8]);
+                         result[15:8], rsqrt_mantissa[15:8], delta0[15:8], gradient_value[15:8]);
     lane1_a[7:0]  = pick({2'd0, select_a1_low}, template_rdata[23:16], buffer_value[7:0], entry1_value[7:0],
-                         step_size[7:0], 8'd0, 8'd0);
+                         step_size[7:0], template_rdata[7:0], 8'd0, 8'd0);
     lane1_a[15:8] = pick({2'd0, select_a1_high}, template_rdata[31:24], buffer_value[15:8], entry1_value[15:8],
-                         {1'b0, step_size[14:8]}, 8'd0, 8'd0);
+                         {1'b0, step_size[14:8]}, template_rdata[15:8], 8'd0, 8'd0);
     lane1_b[7:0]  = pick({2'd0, select_b1_low}, solution_value[7:0], entry1_value[7:0], forward_value[7:0],
-                         delta1[7:0], 8'd0, 8'd0);
+                         delta1[7:0], gradient_value[7:0], 8'd0, 8'd0);
     lane1_b[15:8] = pick({2'd0, select_b1_high}, solution_value[15:8], entry1_value[15:8], forward_value[15:8],
-                         delta1[15:8], 8'd0, 8'd0);
+                         delta1[15:8], gradient_value[15:8], 8'd0, 8'd0);
   end
 
   assign result_shift = shift_value;
@@ -1189,7 +1383,6 @@ module fit_active_set (
   always @* begin
     case (init0_select[2])
       INIT_DIAGONAL: lane0_init = widen16(gram_low);
-      INIT_B:        lane0_init = widen(b_low);
       INIT_FEASIBLE: lane0_init = {10'd0, feasible[init0_index[2]], 15'd0};
       default:       lane0_init = 40'd0;
     endcase
@@ -1197,7 +1390,6 @@ module fit_active_set (
       INIT_GRAM:     lane1_init = widen16(gram_high) | ROUND_BIAS;
       INIT_B_ROUND:  lane1_init = widen(b_single) | ROUND_BIAS;
       INIT_FORWARD:  lane1_init = widen16(forward[init1_index[2]]) | ROUND_BIAS;
-      INIT_B:        lane1_init = widen(b_high);
       INIT_FEASIBLE: lane1_init = {10'd0, feasible[init1_index[2]], 15'd0};
       default:       lane1_init = 40'd0;
     endcase
@@ -1244,21 +1436,49 @@ module fit_active_set (
   // Gradient pipeline and column choice
   // ==========================================================================
 
+  // The last term of a column pair is in the bank seven cycles after its
+  // choice, b is added in that cycle and the pair is compared in the next
+  reg  [39:0] value_low;
+  reg  [39:0] value_high;
+  wire [39:0] with_b_low;
+  wire [39:0] with_b_high;
+  wire  [1:0] with_b_carry;
+  wire        pair_stage = pair_token[8];
+  wire  [2:0] pair_index = token_pair[8];
+
+  fit_engine_add #(
+    .WIDTH (40),
+    .BLOCK (8),
+    .FIRST (4)
+  ) u_with_b_low (
+    .x         (bank_pair_low),
+    .y         (widen(b_low)),
+    .carry_in  (1'b0),
+    .sum       (with_b_low),
+    .carry_out (with_b_carry[0])
+  );
+
+  fit_engine_add #(
+    .WIDTH (40),
+    .BLOCK (8),
+    .FIRST (4)
+  ) u_with_b_high (
+    .x         (bank_pair_high),
+    .y         (widen(b_high)),
+    .carry_in  (1'b0),
+    .sum       (with_b_high),
+    .carry_out (with_b_carry[1])
+  );
+
   always @(posedge clk) begin
-    pair_delay[0] <= gradient_pair;
-    pair_delay[1] <= pair_delay[0];
-    pair_delay[2] <= pair_delay[1];
-    pair_delay[3] <= pair_delay[2];
-    pair_delay[4] <= pair_delay[3];
-    pair_delay[5] <= pair_delay[4];
-    last_delay    <= {last_delay[4:0], phase == PHASE_GRADIENT && active != 5'd0 && count < {2'd0, active, 3'd0} &&
-                                       {1'b0, gradient_term} == active - 5'd1};
-    term_delay[0] <= gradient_term;
-    term_delay[1] <= term_delay[0];
+    if (pair_token[7]) begin
+      value_low  <= with_b_low;
+      value_high <= with_b_high;
+      valid_low  <= ~used[{token_pair[7], 1'b0}];
+      valid_high <= ~used[{token_pair[7], 1'b1}];
+    end
   end
 
-  wire [39:0] value_low       = lane0_accumulator;
-  wire [39:0] value_high      = lane1_accumulator;
   wire        high_wins       = valid_high && (!valid_low || $signed(value_high) > $signed(value_low));
   wire        low_qualifies   = ($signed(value_low) > 0) && ($signed(value_low) >= $signed(threshold));
   wire        high_qualifies  = ($signed(value_high) > 0) && ($signed(value_high) >= $signed(threshold));
@@ -1309,11 +1529,14 @@ module fit_active_set (
   // Phase lengths
   // ==========================================================================
 
-  wire  [9:0] gradient_end = (active == 5'd0) ? 10'd1 : {2'd0, active, 3'd0} + 10'd8;
+  // With no column or with every column active there is no term, else the
+  // choice is made three cycles after the compare of the last pair
+  wire        chosen       = (phase == PHASE_GRADIENT) &&
+                             (((active == 5'd0) || (active == 5'd16)) ? (count == 10'd1) : last_token[10]);
   wire  [9:0] row_end      = pivot_time + RSQRT_CYCLES + 10'd3;
   wire  [4:0] next_active  = active - 5'd1;
   wire  [4:0] next_changes = changes + 5'd1;
-  wire        fit_ends     = (phase == PHASE_GRADIENT) && (count == gradient_end) && !qualifies;
+  wire        fit_ends     = chosen && !qualifies;
 
   assign finishing = ((phase == PHASE_OUTPUT) && (count == {5'd0, active} + 10'd1)) || fit_ends;
 
@@ -1382,7 +1605,7 @@ module fit_active_set (
       step       <= solve_loop - 4'd4;
       solve_end  <= (columns == 5'd0) ? 10'd1 :
                     (columns == 5'd1) ? 10'd5 :
-                                        solve_loop * (columns - 5'd1) + 10'd5;
+                                        solve_loop * (columns - 5'd2) + 10'd11;
     end
   endtask
 
@@ -1423,8 +1646,6 @@ module fit_active_set (
       limit            <= 1'b0;
       done             <= 1'b0;
       fit_cycles       <= 16'd0;
-      gradient_pair    <= 3'd0;
-      gradient_term    <= 4'd0;
       candidates       <= 16'd0;
       candidate        <= 4'd0;
       candidate_second <= 4'd0;
@@ -1474,18 +1695,10 @@ module fit_active_set (
             order[index] <= index[3:0];
           end
           enter(PHASE_GRADIENT);
-          gradient_pair <= 3'd0;
-          gradient_term <= 4'd0;
         end
 
         PHASE_GRADIENT: begin
-          if ({1'b0, gradient_term} == active - 5'd1) begin
-            gradient_term <= 4'd0;
-            gradient_pair <= gradient_pair + 3'd1;
-          end else begin
-            gradient_term <= gradient_term + 4'd1;
-          end
-          if (count == gradient_end) begin
+          if (chosen) begin
             if (qualifies) begin
               used[best_column]               <= 1'b1;
               slot_active[order[active[3:0]]] <= 1'b1;
@@ -1523,8 +1736,6 @@ module fit_active_set (
                 enter(PHASE_OUTPUT);
               end else begin
                 enter(PHASE_GRADIENT);
-                gradient_pair <= 3'd0;
-                gradient_term <= 4'd0;
               end
             end else if (changes == limit_value) begin
               limit <= 1'b1;
@@ -1619,7 +1830,7 @@ module fit_active_set (
         solution[index] <= result_next;
       end
     end
-    if (phase == PHASE_GRADIENT && count == gradient_end && qualifies) begin
+    if (chosen && qualifies) begin
       feasible[order[active[3:0]]] <= 15'd0;
     end
     if (phase == PHASE_SOLVE && count == solve_end && negative == 16'd0) begin
@@ -1744,9 +1955,23 @@ module fit_active_set (
   // Amplitudes in 1/16 count
   // ==========================================================================
 
-  wire [19:0] output_shifted = (scale <= 4'd4) ? ({5'd0, feasible_value} << (3'd4 - scale[2:0])) :
-                                                 ({5'd0, feasible_value} >> (scale - 4'd4));
+  // Written from x after the change limit, and from each z as it is solved,
+  // which is x when the solve finds no negative amplitude
+  function [19:0] to_amplitude;
+    input [14:0] value;
+    begin
+      if (scale <= 4'd4) begin
+        to_amplitude = {5'd0, value} << (3'd4 - scale[2:0]);
+      end else begin
+        to_amplitude = {5'd0, value} >> (scale - 4'd4);
+      end
+    end
+  endfunction
+
+  wire [19:0] output_shifted = to_amplitude(feasible_value);
   wire        output_clip    = |output_shifted[19:16];
+  wire [19:0] solved_shifted = to_amplitude(result[14:0]);
+  wire        solved_clip    = |solved_shifted[19:16];
 
   always @(posedge clk) begin
     for (index = 0; index < 16; index = index + 1) begin
@@ -1754,6 +1979,8 @@ module fit_active_set (
         amplitude[16 * index +: 16] <= 16'd0;
       end else if (output_write && output_target[index]) begin
         amplitude[16 * index +: 16] <= output_clip ? 16'hFFFF : output_shifted[15:0];
+      end else if (solved_write && solved_target[index]) begin
+        amplitude[16 * index +: 16] <= solved_clip ? 16'hFFFF : solved_shifted[15:0];
       end
     end
   end
@@ -1761,7 +1988,7 @@ module fit_active_set (
   always @(posedge clk) begin
     if (output_clear) begin
       saturated <= window_saturated;
-    end else if (output_write && output_clip) begin
+    end else if ((output_write && output_clip) || (solved_write && solved_clip)) begin
       saturated <= 1'b1;
     end
   end

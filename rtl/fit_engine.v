@@ -132,6 +132,13 @@ module fit_engine #(
   wire signed [31:0] lane_product     [0:1];
   wire signed [39:0] lane_accumulator [0:1];
   wire  [39:0] lane_init_held [0:1];
+  wire  [39:0] lane_total     [0:1];
+  wire  [39:0] bank_sum       [0:1];
+  wire         bank_write     [0:1];
+  wire   [3:0] bank_column    [0:1];
+  wire   [2:0] bank_pair;
+  wire  [39:0] bank_pair_low;
+  wire  [39:0] bank_pair_high;
 
   wire         subtract_enable;
   wire         subtract_product;
@@ -192,6 +199,13 @@ module fit_engine #(
     .difference         (difference),
     .result             (result),
     .result_next        (result_next),
+    .bank_write0        (bank_write[0]),
+    .bank_column0       (bank_column[0]),
+    .bank_write1        (bank_write[1]),
+    .bank_column1       (bank_column[1]),
+    .bank_pair          (bank_pair),
+    .bank_pair_low      (bank_pair_low),
+    .bank_pair_high     (bank_pair_high),
     .rsqrt_start        (rsqrt_start),
     .rsqrt_mantissa     (rsqrt_mantissa),
     .rsqrt_shift        (rsqrt_shift),
@@ -223,12 +237,29 @@ module fit_engine #(
         .select_b     (lane_b[lane]),
         .mode         (lane_mode[lane]),
         .init         (lane_init[lane]),
+        .bank_sum     (bank_sum[lane]),
         .product      (lane_product[lane]),
         .accumulator  (lane_accumulator[lane]),
-        .init_held    (lane_init_held[lane])
+        .init_held    (lane_init_held[lane]),
+        .total        (lane_total[lane])
       );
     end
   endgenerate
+
+  fit_engine_bank u_bank (
+    .clk       (clk_fit),
+    .write0    (bank_write[0]),
+    .column0   (bank_column[0]),
+    .write1    (bank_write[1]),
+    .column1   (bank_column[1]),
+    .total0    (lane_total[0]),
+    .total1    (lane_total[1]),
+    .sum0      (bank_sum[0]),
+    .sum1      (bank_sum[1]),
+    .pair      (bank_pair),
+    .pair_low  (bank_pair_low),
+    .pair_high (bank_pair_high)
+  );
 
   fit_solve u_solve (
     .clk               (clk_fit),

@@ -13,9 +13,11 @@ module fit_mac (
   input  wire        [15:0] select_b,
   input  wire         [2:0] mode,
   input  wire        [39:0] init,
+  input  wire        [39:0] bank_sum,
   output reg  signed [31:0] product,
   output reg  signed [39:0] accumulator,
-  output reg         [39:0] init_held
+  output reg         [39:0] init_held,
+  output wire        [39:0] total
 );
 
   // Accumulator modes, taken with the operand selects and applied three
@@ -25,6 +27,8 @@ module fit_mac (
   localparam MODE_SUB       = 3'd2;
   localparam MODE_INIT_ADD  = 3'd3;
   localparam MODE_INIT_ONLY = 3'd4;
+  localparam MODE_BANK_INIT = 3'd5;
+  localparam MODE_BANK_SUB  = 3'd6;
 
   reg        [15:0] operand_a;
   reg        [15:0] operand_b;
@@ -83,11 +87,16 @@ module fit_mac (
     init_held <= init;
   end
 
-  wire        subtract     = (mode_second == MODE_INIT_SUB) || (mode_second == MODE_SUB);
-  wire [39:0] base         = (mode_second == MODE_SUB) ? accumulator : init_held;
+  // A gradient term goes to its column sum in the bank, which starts from
+  // the initial value (zero) with the first term, and the accumulator keeps
+  // its value
+  wire        subtract     = (mode_second == MODE_INIT_SUB) || (mode_second == MODE_SUB) ||
+                             (mode_second == MODE_BANK_INIT) || (mode_second == MODE_BANK_SUB);
+  wire [39:0] base         = (mode_second == MODE_SUB)      ? accumulator :
+                             (mode_second == MODE_BANK_SUB) ? bank_sum :
+                                                              init_held;
   wire [39:0] product_wide = (mode_second == MODE_INIT_ONLY) ? 40'd0 : {{8{product[31]}}, product};
   wire [39:0] addend       = subtract ? ~product_wide : product_wide;
-  wire [39:0] total;
   wire        total_carry;
 
   fit_engine_add #(
@@ -103,7 +112,7 @@ module fit_mac (
   );
 
   always @(posedge clk) begin
-    if (mode_second != MODE_NONE) begin
+    if (mode_second != MODE_NONE && mode_second != MODE_BANK_INIT && mode_second != MODE_BANK_SUB) begin
       accumulator <= total;
     end
   end
