@@ -269,10 +269,11 @@ solve of k             41, 42, 40, 38, 33, 28, 20, 18 and 15 for k = 1 to 15
 add (row n)            p(n) + RSQRT_CYCLES + OPERAND_STAGE + 3, with
                        p(0) = 3 + OPERAND_STAGE and p(n) = 5 + n P(n)
 solve                  Z(k - 1) + 1, with Z of section 4.8
-interpolate, followed  10 ceil(c / 2) + 2
-by a refactor
-interpolate, other     10 ceil(c / 2) + ceil(k / 2) + 5 + OPERAND_STAGE
-refactor               section 4.9
+interpolate            10 ceil(c / 2) + ceil(k / 2) + 5 + OPERAND_STAGE
+refactor               sum of its rows, each as an add, except that a row
+                       n >= 1 followed by a row n + 1 with P(n + 1) = 6 takes
+                       6 + n P(n) + max(0, RSQRT_CYCLES + 3 - 6 (n + 1))
+                       (section 4.9)
 output                 k + 2 when the fit ends on the change limit, else 0
 =====================  ========================================================
 
@@ -282,28 +283,33 @@ register. A phase that ends on a decision about data therefore waits one
 cycle for the data path, which is the last cycle of the gradient (the choice
 of column) and of the solve (the test for negative amplitudes).
 
-An add runs as before. Its row reads one Gram entry for each loop row, lane 1
-forms the partial sums one loop row ahead, lane 0 squares the new entries for
-the pivot in a free cycle, and the reciprocal square root starts in the cycle
-p(n) in which the pivot is ready. The z' entry is multiplied by the new
-mantissa OPERAND_STAGE cycles after the mantissa, and the solve follows.
+An add reads one Gram entry for each loop row. Lane 1 forms the partial sums
+one loop row ahead, lane 0 squares the new entries for the pivot in a free
+cycle, and the reciprocal square root starts in the cycle p(n) in which the
+pivot is ready. Rows n >= 1 keep their pivot time, because their squares are
+selected a cycle earlier and the first loop row takes its sum from lane 1's
+initial value register one cycle before the accumulator holds it. The z'
+entry is multiplied by the new mantissa OPERAND_STAGE cycles after the
+mantissa, and the solve follows.
 
-Three changes take cycles out of the schedule, and each keeps the arithmetic
-and the bits of sections 4.4 to 4.6:
+The gradient terms of each z are formed in the lanes' free cycles of the
+solve as soon as that z is solved, into a bank of 16 column sums, and only
+for the columns that are not active (section 4.8). What is left after the
+solve is the tail of the last z. Each z is also written to the result
+registers as an amplitude when it is solved, so when the gradient ends the
+fit, its last cycle offers the result. A fit that ends on the change limit
+writes the amplitudes of x in an output phase of its own, one slot a cycle.
 
-1. The gradient terms of each z are formed in the lanes' free cycles of the
-   solve as soon as that z is solved, into a bank of 16 column sums, and only
-   for the columns that are not active (section 4.8).
-2. The rows after a drop are rebuilt as a wavefront over the positions, in
+The reference model also holds two further changes that the RTL does not
+have. They are selected with ``--refactor wavefront`` and are described in
+section 4.9:
+
+1. The rows after a drop are rebuilt as a wavefront over the positions, in
    which one reciprocal square root serves the next entry of every remaining
-   row, and the entries before the dropped position are copied (section 4.9).
-3. The update of x after the interpolation divides runs on lane 0 during the
+   row, and the entries before the dropped position are copied.
+2. The update of x after the interpolation divides runs on lane 0 during the
    refactor's first cycles, so the interpolation ends with its last divide
-   when rows are rebuilt after it.
-
-The output of the amplitudes, one slot a cycle, runs during every gradient.
-When the gradient ends the fit, its last cycle offers the result. A fit that
-ends on the change limit writes the amplitudes in an output phase of its own.
+   (10 ceil(c / 2) + 2 cycles) when rows are rebuilt after it.
 
 The case to budget is a fit that ends with three pulses after seven adds and
 one drop. Its longest order adds seven columns and then drops position 0, so
@@ -316,25 +322,26 @@ Phase                       Cycles
 start                       1
 seven passes (gradient,     609
 add, solve, k = 0 to 6)
-interpolate, k = 7          12
-refactor from position 0,   138
+interpolate, k = 7          20
+refactor from position 0,   167
 six rows
 solve, six columns          36
 last gradient (k = 6)       36
-total                       832
+total                       869
 ==========================  ======
 
-The bounds that the model holds to 900 cycles are listed in the next table.
-Each takes the gradient tails with all 16 products, which no fit exceeds.
+The bounds that the model holds to 900 cycles are listed in the next table,
+with the figures of the wavefront refactor for comparison. Each takes the
+gradient tails with all 16 products, which no fit exceeds.
 
-=============================================  ======
-Bound                                          Cycles
-=============================================  ======
-Seven adds and one drop, 1 or 2 negatives      832
-Seven adds and one drop, 3 or 4 negatives      842
-Seven adds and one drop, 5 or 6 negatives      852
-Eight adds without a drop                      813
-=============================================  ======
+=============================================  ======  =========
+Bound                                          RTL     Wavefront
+=============================================  ======  =========
+Seven adds and one drop, 1 or 2 negatives      869     832
+Seven adds and one drop, 3 or 4 negatives      879     842
+Seven adds and one drop, 5 or 6 negatives      889     852
+Eight adds without a drop                      813     813
+=============================================  ======  =========
 
 ``CHANGE_LIMIT`` resets to 16, which is the smallest value of at least 8 at
 which every fit of the random three-pulse set below converges. The most
@@ -352,17 +359,19 @@ counts, each range with the same chance, and its fast fraction is uniform in
 0.05 to 0.95, rounded to 0.01. The pedestal is uniform in 0 to 599 counts and
 the noise is 0, 1, 2 or 4 counts rms. Every window is fitted with the default
 templates, the reset ``MIN_GRADIENT`` and the reset ``CHANGE_LIMIT``, and
-every fit converges. Its cycles and changes are given in the table below.
+every fit converges. Its cycles and changes are given in the table below, for
+the RTL's schedule and for the wavefront refactor.
 
 ==================  ======  ======  ======  ======  ======  ======  ========
 Figure              p50     p90     p99     p99.9   max     mean    over 900
 ==================  ======  ======  ======  ======  ======  ======  ========
-cycles              363     624     962     1,249   1,749   390     74
+cycles, RTL         363     635     1,011   1,350   1,902   395     92
+cycles, wavefront   363     624     962     1,249   1,749   390     74
 changes             5       7       10      12      15      5.1
 ==================  ======  ======  ======  ======  ======  ======  ========
 
-The target is missed by 74 of the 4,096 fits (1.81%), each of which makes 9
-to 15 changes. An add and its solve are chains of six-cycle loop rows with a
+The target is missed by 92 of the 4,096 fits (2.25%), and by 74 (1.81%) with
+the wavefront refactor, each of which makes 9 to 15 changes. An add and its solve are chains of six-cycle loop rows with a
 reciprocal square root between them, and the adds and solves of ten passes
 alone take 909 cycles, so a fit that adds ten columns cannot end within 900
 cycles. This remains a listed miss, and
@@ -432,8 +441,23 @@ gradient products cycle by cycle.
 4.9 Refactor after a drop
 -------------------------
 
-A drop of position r leaves k columns, and rows r to k - 1 are rebuilt. The
-values are those of section 4.5, and the order of the work is a wavefront
+A drop of position r leaves k columns, and rows r to k - 1 are rebuilt with
+the values of section 4.5. The RTL rebuilds them one after the other, each by
+the forward substitution of an add. Each row hands the loop to the next once
+its pivot is ready, so the next row's products start while the reciprocal of
+the row before is still being formed. The next row n first uses that
+reciprocal in the subtraction stage of its last loop row, 6n - 2 cycles after
+the row starts, and the reciprocal starts with the row and takes
+RSQRT_CYCLES. For n = 2 it would be six cycles late, so row 1 waits six cycles
+after its pivot before it hands over, and later rows hand over at once. The
+reciprocal and the z' entry of the row before are finished in free cycles of
+the next row: its z' difference is held in a register, its z' operands are
+loaded in the third cycle of a loop row and its result is formed in the sixth.
+The first row of a refactor is not overlapped when it is row 0, and a row
+whose next row is longer than six cycles is not overlapped.
+
+The model's wavefront refactor (``--refactor wavefront``) is not built. Its
+order of the work is a wavefront
 over the positions: step s (s = r to k - 1) takes the reciprocal square root
 of the pivot of row s and then forms entry s of every later row and z'(s),
 which depend on row s and on entries before s only. The entries of a rebuilt

@@ -275,24 +275,40 @@ the cycle before, as the lanes do (section 2.7).
 ------------------
 
 The active-set controller runs the Lawson-Hanson iteration of section 4.4. It
-forms the gradient w = b - Gx for all 16 columns, takes the largest value as
-the terms leave the lanes, and adds that column when its gradient is at least
-``MIN_GRADIENT``. While the new solution has an amplitude that is not
+forms the gradient w = b - Gz of the columns that are not active while z is
+solved, and adds the column with the largest gradient when that gradient is at
+least ``MIN_GRADIENT``. While the new solution has an amplitude that is not
 positive, it takes the interpolation step and drops one column. It stops when
 no column qualifies, or after ``CHANGE_LIMIT`` column changes (adds and drops
 counted together), in which case the record's iteration-limit bit is set and
 the last feasible amplitudes are returned. ``CHANGE_LIMIT`` resets to 16, so
-the active set can hold all 16 columns. The amplitudes are written to the
-result registers during every gradient, so a fit that ends on its gradient
-offers its result in that gradient's last cycle.
+the active set can hold all 16 columns.
+
+The gradient terms G(c, i) z(i) enter the lanes in the cycles that the solve
+leaves free, from the cycle after z(i) is solved, one Gram word of two columns
+at a time (section 4.8). Either half of the word can go to either lane. Each
+term is subtracted from its column's sum in the gradient bank
+(``fit_engine_bank``), 16 sums of 40 bits in plain registers, and the lane's
+own accumulator keeps its value. When the last term of a column pair is in the
+bank, b of both columns is read from the factor SRAM and added, and the pair
+is compared with the best column so far, the lower column on a tie. The
+column is chosen three cycles after the compare of the last pair. When the
+solve finds an amplitude that is not positive, the terms still to come are
+dropped and the bank is written again by the next solve. Each z is written to
+the result registers as an amplitude when it is solved, so the registers hold
+the fit's result whenever a solve ends without a negative amplitude, and a
+fit that ends on its gradient offers its result in the gradient's last cycle.
 
 The controller decodes the control of each cycle a cycle ahead into
 registers, so every operand select, slot index and write enable of the data
 path starts at a register. The operand selects are one-hot. Each is held in
 two copies, one for each byte of the operand, and a copy drives eight gates.
-The slot selects of the interpolation step serve one register file read each
-and drive 15 or 16 gates. The copies carry a keep attribute, because
-synthesis would otherwise merge registers with the same input. The selected
+The gradient terms read z through a solution register file port of their own,
+so that lane 1's partial sums keep theirs. The bank's column selects are held
+in five copies, one for each byte of a sum. The slot selects of the
+interpolation step serve one register file read each and drive 15 or 16
+gates. The copies carry a keep attribute, because synthesis would otherwise
+merge registers with the same input. The selected
 operand is registered in the lane (section 2.7), so work that reads the
 memories or the controller's registers reaches a lane's multiplier one cycle
 after its select. The loop's own operands skip this select (section 2.6).
@@ -371,9 +387,11 @@ So a solved element is held in ``u_engine/u_solve/result`` and reaches the
 next row's multiplier through ``u_engine/g_lane[0].u_mac/operand_a``, which it
 enters in the same cycle, and the next row's solved element enters the same
 registers six cycles later. In rows longer than six cycles the result stage
-falls in cycle 6 of the row. ``operand_a`` then holds x until the first
-multiply in cycle 1 of the next row, and ``operand_b`` takes the newest
-coefficient in cycle 0.
+falls in cycle 6 of the row. In an add, ``operand_a`` then holds x until the
+first multiply in cycle 1 of the next row, and ``operand_b`` takes the newest
+coefficient in cycle 0. In the back substitution lane 0 forms gradient terms
+in between, so x is taken again from ``u_solve/result`` through the operand
+select, together with the newest coefficient, in the row's last cycle.
 
 2.7 fit_mac
 -----------
@@ -385,7 +403,10 @@ register also takes the loop's value from ``fit_solve`` past that select. A
 lane's accumulator mode and initial value travel with its operands, and the
 initial value is registered one cycle before the accumulator uses it. Work
 selected in one cycle therefore reaches the accumulator at the end of the
-third cycle after it. The accumulator, the loop's subtraction, the steps
+third cycle after it. A gradient term uses the lane's adder with a column sum
+of the gradient bank in place of the accumulator, and the sum is written back
+to the bank at the same time. The bank's column select for each lane is
+registered in the cycle before the adder uses it. The accumulator, the loop's subtraction, the steps
 of the reciprocal square root and the operands of the interpolation step use
 carry-select adders whose blocks are modules of their own
 (``fit_engine_add``), so that area recovery in synthesis keeps their carries
@@ -1347,12 +1368,14 @@ on the routed top, and detailed routing ends at 0 violations.
 A bit-accurate reference model comes before the RTL. The fit model computes
 the same amplitudes, flags and cycle count as the engine, and gives the
 per-phase count of section 4.7. Its schedule constants hold the engine's
-latencies, among them the operand stage of the lanes (``OPERAND_CYCLES``) and
+latencies, among them the operand stage of the lanes (``OPERAND_STAGE``) and
 the reciprocal square root (``RSQRT_CYCLES``), and a change of latency is
-made in the model first. The engine's unit testbench compares ``fit_cycles``
-with the model window by window, and checks that each solved element enters
-lane 0's operand register in its result stage, six cycles after the one
-before in rows of six cycles. A second model covers the trigger, the windows
+made in the model first. ``python3 model/fit.py --plan solve K`` prints the
+use of each engine resource in every cycle of a solve with its gradient
+terms. The engine's unit testbench compares ``fit_cycles`` with the model
+window by window, and checks that each solved element enters lane 0's operand
+register in its result stage, six cycles after the one before in rows of six
+cycles. A second model covers the trigger, the windows
 and the merge. Together they produce the frame vectors and the expected
 records that the testbench reads.
 

@@ -393,18 +393,25 @@ module fit_active_set (
     end
   endfunction
 
-  // The solve's window and step two cycles ahead
-  wire  [4:0] ahead_raw     = {1'b0, step} + 5'd2;
+  // The solve's own use of the lanes, decoded from its window and step three
+  // cycles ahead and registered. The value in the first cycle of a solve is
+  // not used, because no term is chosen before its third cycle.
+  wire  [4:0] ahead_raw     = {1'b0, step} + 5'd3;
   wire        ahead_wraps   = (ahead_raw >= {1'b0, period});
   wire  [4:0] ahead_window  = ahead_wraps ? window + 5'd1 : window;
   wire  [4:0] ahead_step    = ahead_wraps ? ahead_raw - {1'b0, period} : ahead_raw;
   wire        ahead_last    = (ahead_step == {1'b0, period} - 5'd1);
   wire        solving       = (phase == PHASE_SOLVE);
-  wire        lane0_taken   = solving && (((ahead_window >= 5'd1) && (ahead_window <= active - 5'd1) &&
-                                           (ahead_step == 5'd2)) ||
-                                          (ahead_last && (ahead_window + 5'd1 <= active - 5'd1)));
-  wire        lane1_taken   = solving && (ahead_window >= 5'd1) && (ahead_window + 5'd1 <= active - 5'd1) &&
-                              (ahead_step < ahead_window);
+  reg         lane0_taken;
+  reg         lane1_taken;
+
+  always @(posedge clk) begin
+    lane0_taken <= solving && (((ahead_window >= 5'd1) && (ahead_window <= active - 5'd1) &&
+                                (ahead_step == 5'd2)) ||
+                               (ahead_last && (ahead_window + 5'd1 <= active - 5'd1)));
+    lane1_taken <= solving && (ahead_window >= 5'd1) && (ahead_window + 5'd1 <= active - 5'd1) &&
+                   (ahead_step < ahead_window);
+  end
 
   // z(i) is in the solution registers from four cycles after its result
   // stage is decoded, the cycle in which its first term selects it

@@ -36,7 +36,11 @@ module fit_mac (
   reg        [31:0] partial_carry;
   reg         [2:0] mode_operand;
   reg         [2:0] mode_first;
-  reg         [2:0] mode_second;
+  reg               subtract;
+  reg               from_accumulator;
+  reg               from_bank;
+  reg               no_product;
+  reg               keep_accumulator;
 
   wire       [31:0] tree_sum;
   wire       [31:0] tree_carry;
@@ -73,9 +77,16 @@ module fit_mac (
     mode_first    <= mode_operand;
   end
 
+  // The mode is decoded as it enters the accumulate stage
   always @(posedge clk) begin
-    product     <= partial_sum + partial_carry;
-    mode_second <= mode_first;
+    product          <= partial_sum + partial_carry;
+    subtract         <= (mode_first == MODE_INIT_SUB) || (mode_first == MODE_SUB) ||
+                        (mode_first == MODE_BANK_INIT) || (mode_first == MODE_BANK_SUB);
+    from_accumulator <= (mode_first == MODE_SUB);
+    from_bank        <= (mode_first == MODE_BANK_SUB);
+    no_product       <= (mode_first == MODE_INIT_ONLY);
+    keep_accumulator <= (mode_first == MODE_NONE) || (mode_first == MODE_BANK_INIT) ||
+                        (mode_first == MODE_BANK_SUB);
   end
 
   // ==========================================================================
@@ -90,12 +101,10 @@ module fit_mac (
   // A gradient term goes to its column sum in the bank, which starts from
   // the initial value (zero) with the first term, and the accumulator keeps
   // its value
-  wire        subtract     = (mode_second == MODE_INIT_SUB) || (mode_second == MODE_SUB) ||
-                             (mode_second == MODE_BANK_INIT) || (mode_second == MODE_BANK_SUB);
-  wire [39:0] base         = (mode_second == MODE_SUB)      ? accumulator :
-                             (mode_second == MODE_BANK_SUB) ? bank_sum :
-                                                              init_held;
-  wire [39:0] product_wide = (mode_second == MODE_INIT_ONLY) ? 40'd0 : {{8{product[31]}}, product};
+  wire [39:0] base         = from_accumulator ? accumulator :
+                             from_bank        ? bank_sum :
+                                                init_held;
+  wire [39:0] product_wide = no_product ? 40'd0 : {{8{product[31]}}, product};
   wire [39:0] addend       = subtract ? ~product_wide : product_wide;
   wire        total_carry;
 
@@ -112,7 +121,7 @@ module fit_mac (
   );
 
   always @(posedge clk) begin
-    if (mode_second != MODE_NONE && mode_second != MODE_BANK_INIT && mode_second != MODE_BANK_SUB) begin
+    if (!keep_accumulator) begin
       accumulator <= total;
     end
   end
