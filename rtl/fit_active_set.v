@@ -62,9 +62,8 @@ module fit_active_set (
   output reg          [3:0] bank_column0,
   output reg                bank_write1,
   output reg          [3:0] bank_column1,
-  output reg          [2:0] bank_pair,
-  input  wire        [39:0] bank_pair_low,
-  input  wire        [39:0] bank_pair_high,
+  input  wire        [39:0] lane0_total,
+  input  wire        [39:0] lane1_total,
 
   // Reciprocal square root
   output reg                rsqrt_start,
@@ -429,29 +428,29 @@ module fit_active_set (
                               (take0 || take1) ? (issue_left & ~first_wanted) :
                                                  issue_left;
   wire        word_done     = (take0 || take1) && (left_after == 2'b00);
-  wire        pair_done     = word_done && (issue_position == 4'd0);
-  wire        issue_last    = pair_done && !after_exists;
+  wire        issue_final   = (take0 || take1) && (issue_position == 4'd0);
+  wire        issue_last    = word_done && (issue_position == 4'd0) && !after_exists;
   wire        solve_goes_on = (negative == 16'd0) && (changes != limit_value);
   wire        issue_abort   = solving && (count == solve_end) && !solve_goes_on;
 
-  // Terms on their way to the lanes and the bank, and the column pairs on
-  // their way to the compare, by cycle after the choice
-  reg         term0_valid  [1:4];
-  reg   [3:0] term0_column [1:4];
-  reg         term1_valid  [1:4];
-  reg   [3:0] term1_column [1:4];
+  // Terms on their way to the lanes, the bank and the compare, by cycle
+  // after the choice. The terms of z(0) are the last of their columns.
+  reg         term0_valid  [1:7];
+  reg   [3:0] term0_column [1:7];
+  reg         term1_valid  [1:7];
+  reg   [3:0] term1_column [1:7];
   reg   [3:0] term_slot    [1:2];
   reg         term_first   [1:2];
-  reg  [10:1] pair_token;
-  reg   [2:0] token_pair   [1:8];
+  reg  [10:1] final_token;
+  reg   [2:0] token_pair   [1:3];
   reg  [10:1] last_token;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_run  <= 1'b0;
-      pair_token <= 10'd0;
-      last_token <= 10'd0;
-      for (index = 1; index <= 4; index = index + 1) begin
+      issue_run   <= 1'b0;
+      final_token <= 10'd0;
+      last_token  <= 10'd0;
+      for (index = 1; index <= 7; index = index + 1) begin
         term0_valid[index] <= 1'b0;
         term1_valid[index] <= 1'b0;
       end
@@ -461,8 +460,6 @@ module fit_active_set (
         issue_position <= active[3:0] - 4'd1;
         issue_pair     <= first_open;
         issue_left     <= wanted(first_open);
-      end else if (issue_abort) begin
-        issue_run <= 1'b0;
       end else if (word_done) begin
         if (after_exists) begin
           issue_pair <= after_open;
@@ -477,18 +474,21 @@ module fit_active_set (
       end else begin
         issue_left <= left_after;
       end
+      if (issue_abort) begin
+        issue_run <= 1'b0;
+      end
 
       term0_valid[1] <= take0 && !issue_abort;
       term1_valid[1] <= take1 && !issue_abort;
-      pair_token     <= {pair_token[9:1], pair_done && !issue_abort};
+      final_token    <= {final_token[9:1], issue_final && !issue_abort};
       last_token     <= {last_token[9:1], issue_last && !issue_abort};
-      for (index = 2; index <= 4; index = index + 1) begin
+      for (index = 2; index <= 7; index = index + 1) begin
         term0_valid[index] <= term0_valid[index - 1] && !issue_abort;
         term1_valid[index] <= term1_valid[index - 1] && !issue_abort;
       end
       if (issue_abort) begin
-        pair_token <= 10'd0;
-        last_token <= 10'd0;
+        final_token <= 10'd0;
+        last_token  <= 10'd0;
       end
     end
   end
@@ -501,11 +501,11 @@ module fit_active_set (
     token_pair[1]   <= issue_pair;
     term_slot[2]    <= term_slot[1];
     term_first[2]   <= term_first[1];
-    for (index = 2; index <= 4; index = index + 1) begin
+    for (index = 2; index <= 7; index = index + 1) begin
       term0_column[index] <= term0_column[index - 1];
       term1_column[index] <= term1_column[index - 1];
     end
-    for (index = 2; index <= 8; index = index + 1) begin
+    for (index = 2; index <= 3; index = index + 1) begin
       token_pair[index] <= token_pair[index - 1];
     end
   end
@@ -524,7 +524,6 @@ module fit_active_set (
   always @(posedge clk) begin
     bank_column0 <= term0_column[4];
     bank_column1 <= term1_column[4];
-    bank_pair    <= token_pair[5];
   end
 
   // ==========================================================================
@@ -1011,7 +1010,7 @@ module fit_active_set (
     endcase
 
     // Gradient terms: the Gram word now, the operands two cycles later, and
-    // the b pair of a finished column pair two cycles after that
+    // for a last term the b pair one cycle after that
     if (take0 || take1) begin
       next_template_read = 1'b1;
       next_template_addr = {1'b1, column[order[issue_position]], issue_pair};
@@ -1027,9 +1026,9 @@ module fit_active_set (
       next_mode1 = term_first[2] ? MODE_BANK_INIT : MODE_BANK_SUB;
     end
     next_gradient_slot = term_slot[2];
-    if (pair_token[4]) begin
+    if (final_token[3]) begin
       next_factor_enable = 1'b1;
-      next_factor_addr   = {2'b11, token_pair[4], b_set};
+      next_factor_addr   = {2'b11, token_pair[3], b_set};
     end
   end
 
@@ -1071,8 +1070,6 @@ module fit_active_set (
   reg         output_clear;
   reg         output_write;
   reg  [15:0] output_target;
-  reg         valid_low;
-  reg         valid_high;
   reg         best_clear;
   reg         solved_write;
   reg   [3:0] solved_column;
@@ -1443,25 +1440,45 @@ module fit_active_set (
   // Gradient pipeline and column choice
   // ==========================================================================
 
-  // The last term of a column pair is in the bank seven cycles after its
-  // choice, b is added in that cycle and the pair is compared in the next
-  reg  [39:0] value_low;
-  reg  [39:0] value_high;
-  wire [39:0] with_b_low;
-  wire [39:0] with_b_high;
+  // The last term of a column leaves the lane's adder six cycles after its
+  // choice and is kept with its b, which was read three cycles after the
+  // choice. b is added in the next cycle and the columns of the cycle are
+  // compared in the one after. When both lanes end a column in one
+  // cycle, lane 0 holds the lower column.
+  reg  [39:0] last_sum0;
+  reg  [39:0] last_sum1;
+  reg  [39:0] value0;
+  reg  [39:0] value1;
+  reg         valid0;
+  reg         valid1;
+  reg   [3:0] value0_column;
+  reg   [3:0] value1_column;
+  wire [39:0] with_b0;
+  wire [39:0] with_b1;
   wire  [1:0] with_b_carry;
-  wire        pair_stage = pair_token[8];
-  wire  [2:0] pair_index = token_pair[8];
+  wire        pair_stage = final_token[8];
+
+  reg  [17:0] b0;
+  reg  [17:0] b1;
+
+  always @(posedge clk) begin
+    if (final_token[6]) begin
+      last_sum0 <= lane0_total;
+      last_sum1 <= lane1_total;
+      b0        <= term0_column[6][0] ? b_high : b_low;
+      b1        <= term1_column[6][0] ? b_high : b_low;
+    end
+  end
 
   fit_engine_add #(
     .WIDTH (40),
     .BLOCK (8),
     .FIRST (4)
-  ) u_with_b_low (
-    .x         (bank_pair_low),
-    .y         (widen(b_low)),
+  ) u_with_b0 (
+    .x         (last_sum0),
+    .y         (widen(b0)),
     .carry_in  (1'b0),
-    .sum       (with_b_low),
+    .sum       (with_b0),
     .carry_out (with_b_carry[0])
   );
 
@@ -1469,26 +1486,28 @@ module fit_active_set (
     .WIDTH (40),
     .BLOCK (8),
     .FIRST (4)
-  ) u_with_b_high (
-    .x         (bank_pair_high),
-    .y         (widen(b_high)),
+  ) u_with_b1 (
+    .x         (last_sum1),
+    .y         (widen(b1)),
     .carry_in  (1'b0),
-    .sum       (with_b_high),
+    .sum       (with_b1),
     .carry_out (with_b_carry[1])
   );
 
   always @(posedge clk) begin
-    if (pair_token[7]) begin
-      value_low  <= with_b_low;
-      value_high <= with_b_high;
-      valid_low  <= ~used[{token_pair[7], 1'b0}];
-      valid_high <= ~used[{token_pair[7], 1'b1}];
+    if (final_token[7]) begin
+      value0        <= with_b0;
+      value1        <= with_b1;
+      valid0        <= term0_valid[7];
+      valid1        <= term1_valid[7];
+      value0_column <= term0_column[7];
+      value1_column <= term1_column[7];
     end
   end
 
-  wire        high_wins       = valid_high && (!valid_low || $signed(value_high) > $signed(value_low));
-  wire        low_qualifies   = ($signed(value_low) > 0) && ($signed(value_low) >= $signed(threshold));
-  wire        high_qualifies  = ($signed(value_high) > 0) && ($signed(value_high) >= $signed(threshold));
+  wire        second_wins      = valid1 && (!valid0 || $signed(value1) > $signed(value0));
+  wire        first_qualifies  = ($signed(value0) > 0) && ($signed(value0) >= $signed(threshold));
+  wire        second_qualifies = ($signed(value1) > 0) && ($signed(value1) >= $signed(threshold));
   wire        pair_better     = pair_ready && pair_valid && (!best_valid || $signed(pair_value) > $signed(best_value));
 
   // With no active column the choice is the correlator's largest b
@@ -1514,10 +1533,10 @@ module fit_active_set (
 
   always @(posedge clk) begin
     if (pair_stage) begin
-      pair_value     <= high_wins ? value_high : value_low;
-      pair_column    <= {pair_index, high_wins};
-      pair_valid     <= valid_low | valid_high;
-      pair_qualifies <= high_wins ? high_qualifies : low_qualifies;
+      pair_value     <= second_wins ? value1 : value0;
+      pair_column    <= second_wins ? value1_column : value0_column;
+      pair_valid     <= valid0 | valid1;
+      pair_qualifies <= second_wins ? second_qualifies : first_qualifies;
     end
     if (empty_choice) begin
       best_value     <= empty_value;

@@ -136,9 +136,6 @@ module fit_engine #(
   wire  [39:0] bank_sum       [0:1];
   wire         bank_write     [0:1];
   wire   [3:0] bank_column    [0:1];
-  wire   [2:0] bank_pair;
-  wire  [39:0] bank_pair_low;
-  wire  [39:0] bank_pair_high;
 
   wire         subtract_enable;
   wire         subtract_product;
@@ -203,9 +200,8 @@ module fit_engine #(
     .bank_column0       (bank_column[0]),
     .bank_write1        (bank_write[1]),
     .bank_column1       (bank_column[1]),
-    .bank_pair          (bank_pair),
-    .bank_pair_low      (bank_pair_low),
-    .bank_pair_high     (bank_pair_high),
+    .lane0_total        (lane_total[0]),
+    .lane1_total        (lane_total[1]),
     .rsqrt_start        (rsqrt_start),
     .rsqrt_mantissa     (rsqrt_mantissa),
     .rsqrt_shift        (rsqrt_shift),
@@ -255,10 +251,7 @@ module fit_engine #(
     .total0    (lane_total[0]),
     .total1    (lane_total[1]),
     .sum0      (bank_sum[0]),
-    .sum1      (bank_sum[1]),
-    .pair      (bank_pair),
-    .pair_low  (bank_pair_low),
-    .pair_high (bank_pair_high)
+    .sum1      (bank_sum[1])
   );
 
   fit_solve u_solve (

@@ -14,12 +14,7 @@ module fit_engine_bank (
   input  wire [39:0] total0,
   input  wire [39:0] total1,
   output reg  [39:0] sum0,
-  output reg  [39:0] sum1,
-
-  // Column pair for the compare, given a cycle before it is read
-  input  wire  [2:0] pair,
-  output reg  [39:0] pair_low,
-  output reg  [39:0] pair_high
+  output reg  [39:0] sum1
 );
 
   reg  [39:0] column_sum [0:15];
@@ -29,7 +24,6 @@ module fit_engine_bank (
   // stops synthesis from merging the copies.
   (* keep *) reg [15:0] read0_pick [0:4];
   (* keep *) reg [15:0] read1_pick [0:4];
-  (* keep *) reg  [7:0] pair_pick  [0:4];
   reg        [15:0] write0_pick;
   reg        [15:0] write1_pick;
 
@@ -40,7 +34,6 @@ module fit_engine_bank (
     for (copy = 0; copy < 5; copy = copy + 1) begin
       read0_pick[copy] <= 16'd1 << column0;
       read1_pick[copy] <= 16'd1 << column1;
-      pair_pick[copy]  <= 8'd1 << pair;
     end
     write0_pick <= {16{write0}} & (16'd1 << column0);
     write1_pick <= {16{write1}} & (16'd1 << column1);
@@ -51,18 +44,12 @@ module fit_engine_bank (
   // ==========================================================================
 
   always @* begin
-    sum0      = 40'd0;
-    sum1      = 40'd0;
-    pair_low  = 40'd0;
-    pair_high = 40'd0;
+    sum0 = 40'd0;
+    sum1 = 40'd0;
     for (copy = 0; copy < 5; copy = copy + 1) begin
       for (entry = 0; entry < 16; entry = entry + 1) begin
         sum0[8 * copy +: 8] = sum0[8 * copy +: 8] | ({8{read0_pick[copy][entry]}} & column_sum[entry][8 * copy +: 8]);
         sum1[8 * copy +: 8] = sum1[8 * copy +: 8] | ({8{read1_pick[copy][entry]}} & column_sum[entry][8 * copy +: 8]);
-      end
-      for (entry = 0; entry < 8; entry = entry + 1) begin
-        pair_low[8 * copy +: 8]  = pair_low[8 * copy +: 8]  | ({8{pair_pick[copy][entry]}} & column_sum[2 * entry][8 * copy +: 8]);
-        pair_high[8 * copy +: 8] = pair_high[8 * copy +: 8] | ({8{pair_pick[copy][entry]}} & column_sum[2 * entry + 1][8 * copy +: 8]);
       end
     end
   end
