@@ -371,11 +371,11 @@ changes             5       7       10      12      15      5.1
 ==================  ======  ======  ======  ======  ======  ======  ========
 
 The target is missed by 92 of the 4,096 fits (2.25%), and by 74 (1.81%) with
-the wavefront refactor, each of which makes 9 to 15 changes. An add and its solve are chains of six-cycle loop rows with a
-reciprocal square root between them, and the adds and solves of ten passes
-alone take 909 cycles, so a fit that adds ten columns cannot end within 900
-cycles. This remains a listed miss, and
-``python3 model/fit.py --worst-case`` fails on it.
+the wavefront refactor, each of which makes 9 to 15 changes. An add and its
+solve are chains of six-cycle loop rows with a reciprocal square root between
+them, and the adds and solves of ten passes alone take 909 cycles, so a fit
+that adds ten columns cannot end within 900 cycles. This remains a listed
+miss, and ``python3 model/fit.py --worst-case`` fails on it.
 
 At one lane the gradient reads at half rate after the solve (16k + 8 +
 OPERAND_STAGE cycles), each substitution row takes max(6, j + 2 +
@@ -393,10 +393,12 @@ The gradient w(c) = b(c) 2\ :sup:`12` - sum over P of G(c, i) z(i) is
 formed while z is solved. A bank of 16 column sums of 40 bits is kept beside
 the lanes. A gradient product on either lane is subtracted from the sum of
 its column through that lane's adder, and the lane's own accumulator keeps its
-value. The sums start from the products of z(k - 1), and b(c) 2\ :sup:`12` is
-added in one register stage after the last product. Sums wrap modulo
-2\ :sup:`40`, so the order of the terms does not change w. When the solve finds
-a negative amplitude the bank is discarded.
+value. The sums start from zero with the products of z(k - 1). The product of
+z(0) is the last of its column, and its sum is taken from the lane's adder
+into a register of that lane, to which b(c) 2\ :sup:`12` is added in the next
+cycle. Sums wrap modulo 2\ :sup:`40`, so the order of the terms does not
+change w. When the solve finds a negative amplitude the products still to be
+issued are dropped, and the next solve starts the sums again.
 
 Solve cycles are counted from 0. The value z(k - 1 - j) is in the result
 register from cycle Z(j), with Z(0) = 4 + OPERAND_STAGE and
@@ -428,15 +430,23 @@ word with products left is served in each cycle:
 
 The word is read from the template memory 2 + OPERAND_STAGE cycles before the
 cycle in which its products enter the lanes, once for each such cycle, so a
-word that is served in two cycles is read twice.
+word that is served in two cycles is read twice. For the products of z(0)
+the b pair of the word is read from the factor memory in the cycle in which
+the products enter the lanes.
 
-The last product enters a lane in cycle T. Its term is in the bank in cycle
-T + 3, b is added in T + 4, the pair compare takes T + 5 and the column is
-chosen in T + 6. The gradient phase therefore takes T + 6 - Z(k - 1) cycles
-after the solve. The tail with all 16 products is listed in section 4.7, and
-a fit's own tail is never longer, because its active columns only drop
-products (the model checks this for every tail it uses). ``python3 model/fit.py --plan solve K`` prints the solve and its
-gradient products cycle by cycle.
+A product that enters a lane in cycle t leaves the lane's adder in t + 2. For
+a product of z(0) the column's sum and b are held from t + 3 and the sum with
+b from t + 4. The columns that end in one cycle are compared with each other
+in t + 4 and with the best column so far in t + 5. When
+two columns end in one cycle, lane 0 holds the lower one, so the lower column
+wins a tie, as in section 4.4. The last product enters a lane in cycle T, and
+the column is chosen in T + 6. The gradient phase therefore takes
+T + 6 - Z(k - 1) cycles after the solve. The tail with all 16 products is
+listed in section 4.7, and a fit's own tail is never longer, because its
+active columns only drop products (the model checks this for every tail it
+uses). ``python3 model/fit.py --plan solve K`` prints the solve and its
+gradient products cycle by cycle. The RTL chooses the products by the same
+rules, and the engine bench compares each fit's cycle count with the model.
 
 4.9 Refactor after a drop
 -------------------------
@@ -500,11 +510,11 @@ both lanes          the s + 1 terms L(s + 1, i) x(i) of the partial sum of each
 ==================  ===========================================================
 
 Before the first step the pivot of row r is formed from its Gram diagonal
-alone when r = 0, ready in cycle 3 + OPERAND_STAGE, and the Gram entries or b of the first
-step's targets are loaded into their bank entries. When r > 0 the r copied
-entries of row r are squared on lane 1 and the pivot is ready in cycle
-5 + OPERAND_STAGE + r, while the copied entries of the other rows give the
-first step's partial sums, each target on the lane that is free first. The
+alone when r = 0, ready in cycle 3 + OPERAND_STAGE, and the Gram entries or b
+of the first step's targets are loaded into their bank entries. When r > 0 the
+r copied entries of row r are squared on lane 1 and the pivot is ready in
+cycle 5 + OPERAND_STAGE + r, while the copied entries of the other rows give
+the first step's partial sums, each target on the lane that is free first. The
 update of x after the interpolation issues one column a cycle on lane 0 from
 cycle 1 + OPERAND_STAGE, each stored three cycles later. The refactor ends
 with the result of z'(k - 1), and its length is

@@ -288,16 +288,18 @@ The gradient terms G(c, i) z(i) enter the lanes in the cycles that the solve
 leaves free, from the cycle after z(i) is solved, one Gram word of two columns
 at a time (section 4.8). Either half of the word can go to either lane. Each
 term is subtracted from its column's sum in the gradient bank
-(``fit_engine_bank``), 16 sums of 40 bits in plain registers, and the lane's
-own accumulator keeps its value. When the last term of a column pair is in the
-bank, b of both columns is read from the factor SRAM and added, and the pair
-is compared with the best column so far, the lower column on a tie. The
-column is chosen three cycles after the compare of the last pair. When the
-solve finds an amplitude that is not positive, the terms still to come are
-dropped and the bank is written again by the next solve. Each z is written to
-the result registers as an amplitude when it is solved, so the registers hold
-the fit's result whenever a solve ends without a negative amplitude, and a
-fit that ends on its gradient offers its result in the gradient's last cycle.
+(``fit_engine_bank``), 16 sums of 40 bits in registers with a write enable,
+and the lane's own accumulator keeps its value. The term of z(0) is the last
+of its column, so its sum is kept as it leaves the lane's adder, b of the
+column is read from the factor SRAM and added, and the columns that end in one
+cycle are compared with each other and then with the best column so far, the
+lower column on a tie. The column is chosen six cycles after the last term
+enters a lane. When the solve finds an amplitude that is not positive, the
+terms still to come are dropped and the next solve starts the bank's sums
+again. Each z is written to the result registers as an amplitude when it is
+solved, so the registers hold the fit's result whenever a solve ends without a
+negative amplitude, and a fit that ends on its gradient offers its result in
+the gradient's last cycle.
 
 The controller decodes the control of each cycle a cycle ahead into
 registers, so every operand select, slot index and write enable of the data

@@ -412,8 +412,9 @@ module fit_active_set (
                    (ahead_step < ahead_window);
   end
 
-  // z(i) is in the solution registers from four cycles after its result
-  // stage is decoded, the cycle in which its first term selects it
+  // A term of z(i) is chosen from the cycle before the result stage of z(i)
+  // is decoded, so that its operand select falls in the cycle after that
+  // result stage, when the solution registers hold z(i)
   wire  [4:0] issue_index   = active - 5'd1 - {1'b0, issue_position};
   wire        issue_ready   = issue_run && ((phase == PHASE_GRADIENT) ||
                               (solving && ((issue_index == 5'd0) ? (count >= 10'd2) :

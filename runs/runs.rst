@@ -108,4 +108,5 @@ R37    psd_fit    sign-off             -2.178    -636.5     +0.051  0         0 
 R37    psd_top    sign-off             +0.130    0          +0.136  0         0       349,753    r37_eco_routes.rst
 R37    psd_top    routed (routed fit)  --        --         +0.051  0         0       --         r37_eco_routes.rst
 R38    psd_fit    synthesis (no wire)  --        --         --      --        --      --         r38_engine_pipeline.rst
+R41    psd_fit    synthesis (no wire)  --        --         --      --        --      --         r41_fit_schedule_rtl.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
