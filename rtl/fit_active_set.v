@@ -58,12 +58,14 @@ module fit_active_set (
   input  wire signed [15:0] result_next,
 
   // Gradient bank
-  output reg                bank_write0,
-  output reg          [3:0] bank_column0,
-  output reg                bank_write1,
-  output reg          [3:0] bank_column1,
-  input  wire        [39:0] lane0_total,
-  input  wire        [39:0] lane1_total,
+  output reg                bank_low_write,
+  output reg                bank_low_lane1,
+  output reg                bank_high_write,
+  output reg                bank_high_lane1,
+  output reg          [2:0] bank_pair,
+  output reg                bank_first,
+  input  wire        [34:0] bank_low_total,
+  input  wire        [34:0] bank_high_total,
 
   // Reciprocal square root
   output reg                rsqrt_start,
@@ -97,8 +99,6 @@ module fit_active_set (
   localparam MODE_SUB       = 3'd2;
   localparam MODE_INIT_ADD  = 3'd3;
   localparam MODE_INIT_ONLY = 3'd4;
-  localparam MODE_BANK_INIT = 3'd5;
-  localparam MODE_BANK_SUB  = 3'd6;
 
   localparam INIT_NONE      = 3'd0;
   localparam INIT_GRAM      = 3'd1;
@@ -182,6 +182,7 @@ module fit_active_set (
 
   reg         issue_run;
   reg   [3:0] issue_position;
+  reg   [4:0] issue_index;
   reg   [2:0] issue_pair;
   reg   [1:0] issue_left;
 
@@ -415,7 +416,6 @@ module fit_active_set (
   // A term of z(i) is chosen from the cycle before the result stage of z(i)
   // is decoded, so that its operand select falls in the cycle after that
   // result stage, when the solution registers hold z(i)
-  wire  [4:0] issue_index   = active - 5'd1 - {1'b0, issue_position};
   wire        issue_ready   = issue_run && ((phase == PHASE_GRADIENT) ||
                               (solving && ((issue_index == 5'd0) ? (count >= 10'd2) :
                                            ((window > issue_index) ||
@@ -436,14 +436,16 @@ module fit_active_set (
 
   // Terms on their way to the lanes, the bank and the compare, by cycle
   // after the choice. The terms of z(0) are the last of their columns.
-  reg         term0_valid  [1:7];
-  reg   [3:0] term0_column [1:7];
-  reg         term1_valid  [1:7];
-  reg   [3:0] term1_column [1:7];
+  reg         term0_valid  [1:4];
+  reg         term0_high   [1:4];
+  reg         term1_valid  [1:4];
+  reg         term1_high   [1:4];
   reg   [3:0] term_slot    [1:2];
-  reg         term_first   [1:2];
+  reg         term_first   [1:4];
+  reg   [2:0] term_pair    [1:8];
+  reg   [7:5] low_final;
+  reg   [7:5] high_final;
   reg  [10:1] final_token;
-  reg   [2:0] token_pair   [1:3];
   reg  [10:1] last_token;
 
   always @(posedge clk or negedge rst_n) begin
@@ -451,7 +453,7 @@ module fit_active_set (
       issue_run   <= 1'b0;
       final_token <= 10'd0;
       last_token  <= 10'd0;
-      for (index = 1; index <= 7; index = index + 1) begin
+      for (index = 1; index <= 4; index = index + 1) begin
         term0_valid[index] <= 1'b0;
         term1_valid[index] <= 1'b0;
       end
@@ -459,6 +461,7 @@ module fit_active_set (
       if (solving && count == 10'd0) begin
         issue_run      <= (active != 5'd0) && (active != 5'd16);
         issue_position <= active[3:0] - 4'd1;
+        issue_index    <= 5'd0;
         issue_pair     <= first_open;
         issue_left     <= wanted(first_open);
       end else if (word_done) begin
@@ -469,6 +472,7 @@ module fit_active_set (
           issue_run <= 1'b0;
         end else begin
           issue_position <= issue_position - 4'd1;
+          issue_index    <= issue_index + 5'd1;
           issue_pair     <= first_open;
           issue_left     <= wanted(first_open);
         end
@@ -483,7 +487,7 @@ module fit_active_set (
       term1_valid[1] <= take1 && !issue_abort;
       final_token    <= {final_token[9:1], issue_final && !issue_abort};
       last_token     <= {last_token[9:1], issue_last && !issue_abort};
-      for (index = 2; index <= 7; index = index + 1) begin
+      for (index = 2; index <= 4; index = index + 1) begin
         term0_valid[index] <= term0_valid[index - 1] && !issue_abort;
         term1_valid[index] <= term1_valid[index - 1] && !issue_abort;
       end
@@ -495,36 +499,44 @@ module fit_active_set (
   end
 
   always @(posedge clk) begin
-    term0_column[1] <= {issue_pair, half0};
-    term1_column[1] <= {issue_pair, half1};
-    term_slot[1]    <= order[issue_position];
-    term_first[1]   <= (issue_index == 5'd0);
-    token_pair[1]   <= issue_pair;
-    term_slot[2]    <= term_slot[1];
-    term_first[2]   <= term_first[1];
-    for (index = 2; index <= 7; index = index + 1) begin
-      term0_column[index] <= term0_column[index - 1];
-      term1_column[index] <= term1_column[index - 1];
+    term0_high[1] <= half0;
+    term1_high[1] <= half1;
+    term_slot[1]  <= order[issue_position];
+    term_first[1] <= (issue_index == 5'd0);
+    term_pair[1]  <= issue_pair;
+    term_slot[2]  <= term_slot[1];
+    for (index = 2; index <= 4; index = index + 1) begin
+      term0_high[index] <= term0_high[index - 1];
+      term1_high[index] <= term1_high[index - 1];
+      term_first[index] <= term_first[index - 1];
     end
-    for (index = 2; index <= 3; index = index + 1) begin
-      token_pair[index] <= token_pair[index - 1];
+    for (index = 2; index <= 8; index = index + 1) begin
+      term_pair[index] <= term_pair[index - 1];
     end
+    low_final[5]  <= (term0_valid[4] && !term0_high[4]) || (term1_valid[4] && !term1_high[4]);
+    high_final[5] <= (term0_valid[4] && term0_high[4]) || (term1_valid[4] && term1_high[4]);
+    low_final[6]  <= low_final[5];
+    high_final[6] <= high_final[5];
+    low_final[7]  <= low_final[6];
+    high_final[7] <= high_final[6];
   end
 
-  // Column of each term, a cycle before the lane's accumulate stage
+  // Half, lane and pair of each term, a cycle before the products
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_write0 <= 1'b0;
-      bank_write1 <= 1'b0;
+      bank_low_write  <= 1'b0;
+      bank_high_write <= 1'b0;
     end else begin
-      bank_write0 <= term0_valid[4];
-      bank_write1 <= term1_valid[4];
+      bank_low_write  <= (term0_valid[4] && !term0_high[4]) || (term1_valid[4] && !term1_high[4]);
+      bank_high_write <= (term0_valid[4] && term0_high[4]) || (term1_valid[4] && term1_high[4]);
     end
   end
 
   always @(posedge clk) begin
-    bank_column0 <= term0_column[4];
-    bank_column1 <= term1_column[4];
+    bank_low_lane1  <= term1_valid[4] && !term1_high[4];
+    bank_high_lane1 <= term1_valid[4] && term1_high[4];
+    bank_pair       <= term_pair[4];
+    bank_first      <= term_first[4];
   end
 
   // ==========================================================================
@@ -1011,25 +1023,28 @@ module fit_active_set (
     endcase
 
     // Gradient terms: the Gram word now, the operands two cycles later, and
-    // for a last term the b pair one cycle after that
+    // for a last term the b pair two cycles after that
     if (take0 || take1) begin
       next_template_read = 1'b1;
       next_template_addr = {1'b1, column[order[issue_position]], issue_pair};
     end
     if (term0_valid[2]) begin
-      next_a0    = term0_column[2][0] ? A0_TEMPLATE_HI : A0_TEMPLATE;
-      next_b0    = B0_GRADIENT;
-      next_mode0 = term_first[2] ? MODE_BANK_INIT : MODE_BANK_SUB;
+      next_a0 = term0_high[2] ? A0_TEMPLATE_HI : A0_TEMPLATE;
+      next_b0 = B0_GRADIENT;
     end
     if (term1_valid[2]) begin
-      next_a1    = term1_column[2][0] ? A1_TEMPLATE : A1_TEMPLATE_LO;
-      next_b1    = B1_GRADIENT;
-      next_mode1 = term_first[2] ? MODE_BANK_INIT : MODE_BANK_SUB;
+      next_a1 = term1_high[2] ? A1_TEMPLATE : A1_TEMPLATE_LO;
+      next_b1 = B1_GRADIENT;
     end
     next_gradient_slot = term_slot[2];
-    if (final_token[3]) begin
+    if (final_token[4]) begin
       next_factor_enable = 1'b1;
-      next_factor_addr   = {2'b11, token_pair[3], b_set};
+      next_factor_addr   = {2'b11, term_pair[4], b_set};
+    end
+
+    // Amplitude of each z as it is solved, a cycle after its store
+    if (solution_store) begin
+      next_output_column = solved_column;
     end
   end
 
@@ -1074,7 +1089,6 @@ module fit_active_set (
   reg         best_clear;
   reg         solved_write;
   reg   [3:0] solved_column;
-  reg  [15:0] solved_target;
   reg         hold_load;
 
   // Operand selects, one-hot. Each is held in two copies, one for each byte
@@ -1234,7 +1248,6 @@ module fit_active_set (
     feasible_pick        <= 16'd1 << next_feasible_slot;
     output_target        <= 16'd1 << next_output_column;
     solved_column        <= next_solved_column;
-    solved_target        <= 16'd1 << solved_column;
   end
 
   // Accumulator initial values and factor read targets, two cycles behind
@@ -1441,33 +1454,26 @@ module fit_active_set (
   // Gradient pipeline and column choice
   // ==========================================================================
 
-  // The last term of a column leaves the lane's adder six cycles after its
-  // choice and is kept with its b, which was read three cycles after the
-  // choice. b is added in the next cycle and the columns of the cycle are
-  // compared in the one after. When both lanes end a column in one
-  // cycle, lane 0 holds the lower column.
-  reg  [39:0] last_sum0;
-  reg  [39:0] last_sum1;
-  reg  [39:0] value0;
-  reg  [39:0] value1;
-  reg         valid0;
-  reg         valid1;
-  reg   [3:0] value0_column;
-  reg   [3:0] value1_column;
-  wire [39:0] with_b0;
-  wire [39:0] with_b1;
+  // The last term of a column leaves the bank's adder six cycles after its
+  // choice and is kept. b is added in the next cycle, from the pair read
+  // four cycles after the choice, and the pair is compared in the cycle
+  // after, with a half that did not end there left out.
+  reg  [34:0] last_low;
+  reg  [34:0] last_high;
+  reg  [39:0] value_low;
+  reg  [39:0] value_high;
+  reg         valid_low;
+  reg         valid_high;
+  wire [39:0] with_b_low;
+  wire [39:0] with_b_high;
   wire  [1:0] with_b_carry;
   wire        pair_stage = final_token[8];
-
-  reg  [17:0] b0;
-  reg  [17:0] b1;
+  wire  [2:0] pair_index = term_pair[8];
 
   always @(posedge clk) begin
     if (final_token[6]) begin
-      last_sum0 <= lane0_total;
-      last_sum1 <= lane1_total;
-      b0        <= term0_column[6][0] ? b_high : b_low;
-      b1        <= term1_column[6][0] ? b_high : b_low;
+      last_low  <= bank_low_total;
+      last_high <= bank_high_total;
     end
   end
 
@@ -1475,11 +1481,11 @@ module fit_active_set (
     .WIDTH (40),
     .BLOCK (8),
     .FIRST (4)
-  ) u_with_b0 (
-    .x         (last_sum0),
-    .y         (widen(b0)),
+  ) u_with_b_low (
+    .x         ({{5{last_low[34]}}, last_low}),
+    .y         (widen(b_low)),
     .carry_in  (1'b0),
-    .sum       (with_b0),
+    .sum       (with_b_low),
     .carry_out (with_b_carry[0])
   );
 
@@ -1487,28 +1493,26 @@ module fit_active_set (
     .WIDTH (40),
     .BLOCK (8),
     .FIRST (4)
-  ) u_with_b1 (
-    .x         (last_sum1),
-    .y         (widen(b1)),
+  ) u_with_b_high (
+    .x         ({{5{last_high[34]}}, last_high}),
+    .y         (widen(b_high)),
     .carry_in  (1'b0),
-    .sum       (with_b1),
+    .sum       (with_b_high),
     .carry_out (with_b_carry[1])
   );
 
   always @(posedge clk) begin
     if (final_token[7]) begin
-      value0        <= with_b0;
-      value1        <= with_b1;
-      valid0        <= term0_valid[7];
-      valid1        <= term1_valid[7];
-      value0_column <= term0_column[7];
-      value1_column <= term1_column[7];
+      value_low  <= with_b_low;
+      value_high <= with_b_high;
+      valid_low  <= low_final[7];
+      valid_high <= high_final[7];
     end
   end
 
-  wire        second_wins      = valid1 && (!valid0 || $signed(value1) > $signed(value0));
-  wire        first_qualifies  = ($signed(value0) > 0) && ($signed(value0) >= $signed(threshold));
-  wire        second_qualifies = ($signed(value1) > 0) && ($signed(value1) >= $signed(threshold));
+  wire        high_wins       = valid_high && (!valid_low || $signed(value_high) > $signed(value_low));
+  wire        low_qualifies   = ($signed(value_low) > 0) && ($signed(value_low) >= $signed(threshold));
+  wire        high_qualifies  = ($signed(value_high) > 0) && ($signed(value_high) >= $signed(threshold));
   wire        pair_better     = pair_ready && pair_valid && (!best_valid || $signed(pair_value) > $signed(best_value));
 
   // With no active column the choice is the correlator's largest b
@@ -1534,10 +1538,10 @@ module fit_active_set (
 
   always @(posedge clk) begin
     if (pair_stage) begin
-      pair_value     <= second_wins ? value1 : value0;
-      pair_column    <= second_wins ? value1_column : value0_column;
-      pair_valid     <= valid0 | valid1;
-      pair_qualifies <= second_wins ? second_qualifies : first_qualifies;
+      pair_value     <= high_wins ? value_high : value_low;
+      pair_column    <= {pair_index, high_wins};
+      pair_valid     <= valid_low | valid_high;
+      pair_qualifies <= high_wins ? high_qualifies : low_qualifies;
     end
     if (empty_choice) begin
       best_value     <= empty_value;
@@ -1995,19 +1999,16 @@ module fit_active_set (
     end
   endfunction
 
-  wire [19:0] output_shifted = to_amplitude(feasible_value);
+  wire        output_any     = output_write | solved_write;
+  wire [19:0] output_shifted = to_amplitude(solved_write ? result[14:0] : feasible_value);
   wire        output_clip    = |output_shifted[19:16];
-  wire [19:0] solved_shifted = to_amplitude(result[14:0]);
-  wire        solved_clip    = |solved_shifted[19:16];
 
   always @(posedge clk) begin
     for (index = 0; index < 16; index = index + 1) begin
       if (output_clear) begin
         amplitude[16 * index +: 16] <= 16'd0;
-      end else if (output_write && output_target[index]) begin
+      end else if (output_any && output_target[index]) begin
         amplitude[16 * index +: 16] <= output_clip ? 16'hFFFF : output_shifted[15:0];
-      end else if (solved_write && solved_target[index]) begin
-        amplitude[16 * index +: 16] <= solved_clip ? 16'hFFFF : solved_shifted[15:0];
       end
     end
   end
@@ -2015,7 +2016,7 @@ module fit_active_set (
   always @(posedge clk) begin
     if (output_clear) begin
       saturated <= window_saturated;
-    end else if ((output_write && output_clip) || (solved_write && solved_clip)) begin
+    end else if (output_any && output_clip) begin
       saturated <= 1'b1;
     end
   end

@@ -132,10 +132,14 @@ module fit_engine #(
   wire signed [31:0] lane_product     [0:1];
   wire signed [39:0] lane_accumulator [0:1];
   wire  [39:0] lane_init_held [0:1];
-  wire  [39:0] lane_total     [0:1];
-  wire  [39:0] bank_sum       [0:1];
-  wire         bank_write     [0:1];
-  wire   [3:0] bank_column    [0:1];
+  wire         bank_low_write;
+  wire         bank_low_lane1;
+  wire         bank_high_write;
+  wire         bank_high_lane1;
+  wire   [2:0] bank_pair;
+  wire         bank_first;
+  wire  [34:0] bank_low_total;
+  wire  [34:0] bank_high_total;
 
   wire         subtract_enable;
   wire         subtract_product;
@@ -196,12 +200,14 @@ module fit_engine #(
     .difference         (difference),
     .result             (result),
     .result_next        (result_next),
-    .bank_write0        (bank_write[0]),
-    .bank_column0       (bank_column[0]),
-    .bank_write1        (bank_write[1]),
-    .bank_column1       (bank_column[1]),
-    .lane0_total        (lane_total[0]),
-    .lane1_total        (lane_total[1]),
+    .bank_low_write     (bank_low_write),
+    .bank_low_lane1     (bank_low_lane1),
+    .bank_high_write    (bank_high_write),
+    .bank_high_lane1    (bank_high_lane1),
+    .bank_pair          (bank_pair),
+    .bank_first         (bank_first),
+    .bank_low_total     (bank_low_total),
+    .bank_high_total    (bank_high_total),
     .rsqrt_start        (rsqrt_start),
     .rsqrt_mantissa     (rsqrt_mantissa),
     .rsqrt_shift        (rsqrt_shift),
@@ -233,25 +239,25 @@ module fit_engine #(
         .select_b     (lane_b[lane]),
         .mode         (lane_mode[lane]),
         .init         (lane_init[lane]),
-        .bank_sum     (bank_sum[lane]),
         .product      (lane_product[lane]),
         .accumulator  (lane_accumulator[lane]),
-        .init_held    (lane_init_held[lane]),
-        .total        (lane_total[lane])
+        .init_held    (lane_init_held[lane])
       );
     end
   endgenerate
 
   fit_engine_bank u_bank (
-    .clk       (clk_fit),
-    .write0    (bank_write[0]),
-    .column0   (bank_column[0]),
-    .write1    (bank_write[1]),
-    .column1   (bank_column[1]),
-    .total0    (lane_total[0]),
-    .total1    (lane_total[1]),
-    .sum0      (bank_sum[0]),
-    .sum1      (bank_sum[1])
+    .clk             (clk_fit),
+    .low_write       (bank_low_write),
+    .low_from_lane1  (bank_low_lane1),
+    .high_write      (bank_high_write),
+    .high_from_lane1 (bank_high_lane1),
+    .pair            (bank_pair),
+    .first           (bank_first),
+    .product0        (lane_product[0]),
+    .product1        (lane_product[1]),
+    .low_total       (bank_low_total),
+    .high_total      (bank_high_total)
   );
 
   fit_solve u_solve (

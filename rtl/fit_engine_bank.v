@@ -1,70 +1,106 @@
 // ============================================================================
 // fit_engine_bank.v
-// Gradient column sums for both lanes
+// Gradient column sums with an adder per column half
 // ============================================================================
 
 module fit_engine_bank (
-  input  wire        clk,
+  input  wire               clk,
 
-  // Lane terms, column given a cycle before the lane's accumulate stage
-  input  wire        write0,
-  input  wire  [3:0] column0,
-  input  wire        write1,
-  input  wire  [3:0] column1,
-  input  wire [39:0] total0,
-  input  wire [39:0] total1,
-  output reg  [39:0] sum0,
-  output reg  [39:0] sum1
+  // Terms of one Gram word, given a cycle before the lanes' products
+  input  wire               low_write,
+  input  wire               low_from_lane1,
+  input  wire               high_write,
+  input  wire               high_from_lane1,
+  input  wire         [2:0] pair,
+  input  wire               first,
+
+  // Lane products and the new sums
+  input  wire signed [31:0] product0,
+  input  wire signed [31:0] product1,
+  output wire        [34:0] low_total,
+  output wire        [34:0] high_total
 );
 
-  reg  [39:0] column_sum [0:15];
+  // The even column of a Gram word goes to the low half and the odd one to
+  // the high half, so each half takes at most one term a cycle. A sum holds
+  // at most 15 products of 2^30 or less in magnitude, so 35 bits hold it
+  // exactly.
+  reg  [34:0] low_sum  [0:7];
+  reg  [34:0] high_sum [0:7];
+  reg   [7:0] low_pick;
+  reg   [7:0] high_pick;
+  reg   [7:0] low_enable;
+  reg   [7:0] high_enable;
+  reg         low_lane1;
+  reg         high_lane1;
+  reg         restart;
 
-  // Column selects, one-hot, one copy for each byte of the sums that they
-  // read, so that every select net drives eight gates. The keep attribute
-  // stops synthesis from merging the copies.
-  (* keep *) reg [15:0] read0_pick [0:4];
-  (* keep *) reg [15:0] read1_pick [0:4];
-  reg        [15:0] write0_pick;
-  reg        [15:0] write1_pick;
-
-  integer copy;
   integer entry;
 
   always @(posedge clk) begin
-    for (copy = 0; copy < 5; copy = copy + 1) begin
-      read0_pick[copy] <= 16'd1 << column0;
-      read1_pick[copy] <= 16'd1 << column1;
-    end
-    write0_pick <= {16{write0}} & (16'd1 << column0);
-    write1_pick <= {16{write1}} & (16'd1 << column1);
+    low_pick    <= 8'd1 << pair;
+    high_pick   <= 8'd1 << pair;
+    low_enable  <= {8{low_write}} & (8'd1 << pair);
+    high_enable <= {8{high_write}} & (8'd1 << pair);
+    low_lane1   <= low_from_lane1;
+    high_lane1  <= high_from_lane1;
+    restart     <= first;
   end
 
   // ==========================================================================
-  // Reads
+  // Sums
   // ==========================================================================
+
+  reg  [34:0] low_read;
+  reg  [34:0] high_read;
 
   always @* begin
-    sum0 = 40'd0;
-    sum1 = 40'd0;
-    for (copy = 0; copy < 5; copy = copy + 1) begin
-      for (entry = 0; entry < 16; entry = entry + 1) begin
-        sum0[8 * copy +: 8] = sum0[8 * copy +: 8] | ({8{read0_pick[copy][entry]}} & column_sum[entry][8 * copy +: 8]);
-        sum1[8 * copy +: 8] = sum1[8 * copy +: 8] | ({8{read1_pick[copy][entry]}} & column_sum[entry][8 * copy +: 8]);
-      end
+    low_read  = 35'd0;
+    high_read = 35'd0;
+    for (entry = 0; entry < 8; entry = entry + 1) begin
+      low_read  = low_read  | ({35{low_pick[entry]}} & low_sum[entry]);
+      high_read = high_read | ({35{high_pick[entry]}} & high_sum[entry]);
     end
   end
 
-  // ==========================================================================
-  // Writes
-  // ==========================================================================
+  // The first term of a solve starts the sum from zero
+  wire [34:0] low_base  = restart ? 35'd0 : low_read;
+  wire [34:0] high_base = restart ? 35'd0 : high_read;
+  wire [31:0] low_term  = low_lane1 ? product1 : product0;
+  wire [31:0] high_term = high_lane1 ? product1 : product0;
+  wire  [1:0] unused_carry;
 
-  // The two lanes never write one column in the same cycle
+  fit_engine_add #(
+    .WIDTH (35),
+    .BLOCK (8),
+    .FIRST (3)
+  ) u_low (
+    .x         (low_base),
+    .y         (~{{3{low_term[31]}}, low_term}),
+    .carry_in  (1'b1),
+    .sum       (low_total),
+    .carry_out (unused_carry[0])
+  );
+
+  fit_engine_add #(
+    .WIDTH (35),
+    .BLOCK (8),
+    .FIRST (3)
+  ) u_high (
+    .x         (high_base),
+    .y         (~{{3{high_term[31]}}, high_term}),
+    .carry_in  (1'b1),
+    .sum       (high_total),
+    .carry_out (unused_carry[1])
+  );
+
   always @(posedge clk) begin
-    for (entry = 0; entry < 16; entry = entry + 1) begin
-      if (write0_pick[entry]) begin
-        column_sum[entry] <= total0;
-      end else if (write1_pick[entry]) begin
-        column_sum[entry] <= total1;
+    for (entry = 0; entry < 8; entry = entry + 1) begin
+      if (low_enable[entry]) begin
+        low_sum[entry] <= low_total;
+      end
+      if (high_enable[entry]) begin
+        high_sum[entry] <= high_total;
       end
     end
   end

@@ -13,11 +13,9 @@ module fit_mac (
   input  wire        [15:0] select_b,
   input  wire         [2:0] mode,
   input  wire        [39:0] init,
-  input  wire        [39:0] bank_sum,
   output reg  signed [31:0] product,
   output reg  signed [39:0] accumulator,
-  output reg         [39:0] init_held,
-  output wire        [39:0] total
+  output reg         [39:0] init_held
 );
 
   // Accumulator modes, taken with the operand selects and applied three
@@ -27,8 +25,6 @@ module fit_mac (
   localparam MODE_SUB       = 3'd2;
   localparam MODE_INIT_ADD  = 3'd3;
   localparam MODE_INIT_ONLY = 3'd4;
-  localparam MODE_BANK_INIT = 3'd5;
-  localparam MODE_BANK_SUB  = 3'd6;
 
   reg        [15:0] operand_a;
   reg        [15:0] operand_b;
@@ -36,11 +32,7 @@ module fit_mac (
   reg        [31:0] partial_carry;
   reg         [2:0] mode_operand;
   reg         [2:0] mode_first;
-  reg               subtract;
-  reg               from_accumulator;
-  reg               from_bank;
-  reg               no_product;
-  reg               keep_accumulator;
+  reg         [2:0] mode_second;
 
   wire       [31:0] tree_sum;
   wire       [31:0] tree_carry;
@@ -77,16 +69,9 @@ module fit_mac (
     mode_first    <= mode_operand;
   end
 
-  // The mode is decoded as it enters the accumulate stage
   always @(posedge clk) begin
-    product          <= partial_sum + partial_carry;
-    subtract         <= (mode_first == MODE_INIT_SUB) || (mode_first == MODE_SUB) ||
-                        (mode_first == MODE_BANK_INIT) || (mode_first == MODE_BANK_SUB);
-    from_accumulator <= (mode_first == MODE_SUB);
-    from_bank        <= (mode_first == MODE_BANK_SUB);
-    no_product       <= (mode_first == MODE_INIT_ONLY);
-    keep_accumulator <= (mode_first == MODE_NONE) || (mode_first == MODE_BANK_INIT) ||
-                        (mode_first == MODE_BANK_SUB);
+    product     <= partial_sum + partial_carry;
+    mode_second <= mode_first;
   end
 
   // ==========================================================================
@@ -98,14 +83,11 @@ module fit_mac (
     init_held <= init;
   end
 
-  // A gradient term goes to its column sum in the bank, which starts from
-  // the initial value (zero) with the first term, and the accumulator keeps
-  // its value
-  wire [39:0] base         = from_accumulator ? accumulator :
-                             from_bank        ? bank_sum :
-                                                init_held;
-  wire [39:0] product_wide = no_product ? 40'd0 : {{8{product[31]}}, product};
+  wire        subtract     = (mode_second == MODE_INIT_SUB) || (mode_second == MODE_SUB);
+  wire [39:0] base         = (mode_second == MODE_SUB) ? accumulator : init_held;
+  wire [39:0] product_wide = (mode_second == MODE_INIT_ONLY) ? 40'd0 : {{8{product[31]}}, product};
   wire [39:0] addend       = subtract ? ~product_wide : product_wide;
+  wire [39:0] total;
   wire        total_carry;
 
   fit_engine_add #(
@@ -121,7 +103,7 @@ module fit_mac (
   );
 
   always @(posedge clk) begin
-    if (!keep_accumulator) begin
+    if (mode_second != MODE_NONE) begin
       accumulator <= total;
     end
   end
