@@ -1041,11 +1041,6 @@ module fit_active_set (
       next_factor_enable = 1'b1;
       next_factor_addr   = {2'b11, term_pair[4], b_set};
     end
-
-    // Amplitude of each z as it is solved, a cycle after its store
-    if (solution_store) begin
-      next_output_column = solved_column;
-    end
   end
 
   // ==========================================================================
@@ -1246,7 +1241,7 @@ module fit_active_set (
     position_select      <= 16'd1 << next_store_position;
     target_select        <= 16'd1 << next_target_slot;
     feasible_pick        <= 16'd1 << next_feasible_slot;
-    output_target        <= 16'd1 << next_output_column;
+    output_target        <= 16'd1 << (solution_store ? solved_column : next_output_column);
     solved_column        <= next_solved_column;
   end
 
