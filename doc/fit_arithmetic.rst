@@ -390,15 +390,17 @@ built for two lanes only.
 -----------------------------
 
 The gradient w(c) = b(c) 2\ :sup:`12` - sum over P of G(c, i) z(i) is
-formed while z is solved. A bank of 16 column sums of 40 bits is kept beside
-the lanes. A gradient product on either lane is subtracted from the sum of
-its column through that lane's adder, and the lane's own accumulator keeps its
-value. The sums start from zero with the products of z(k - 1). The product of
-z(0) is the last of its column, and its sum is taken from the lane's adder
-into a register of that lane, to which b(c) 2\ :sup:`12` is added in the next
-cycle. Sums wrap modulo 2\ :sup:`40`, so the order of the terms does not
-change w. When the solve finds a negative amplitude the products still to be
-issued are dropped, and the next solve starts the sums again.
+formed while z is solved. A bank of 16 column sums is kept beside the lanes,
+in two halves of eight for the even and the odd columns, each half with an
+adder of its own. A gradient product on either lane is subtracted from the sum
+of its column by the adder of its half, and the lane's own accumulator keeps
+its value. The sums start from zero with the products of z(k - 1). A sum holds
+at most 15 products, each of at most 2\ :sup:`30` in magnitude, so 35 bits
+hold it exactly. The product of z(0) is the last of its column, and its sum is
+kept as it leaves the adder, to which b(c) 2\ :sup:`12` is added in the next
+cycle. Sums wrap modulo 2\ :sup:`40` in the model, so the order of the terms
+does not change w. When the solve finds a negative amplitude the products
+still to be issued are dropped, and the next solve starts the sums again.
 
 Solve cycles are counted from 0. The value z(k - 1 - j) is in the result
 register from cycle Z(j), with Z(0) = 4 + OPERAND_STAGE and
@@ -431,16 +433,16 @@ word with products left is served in each cycle:
 The word is read from the template memory 2 + OPERAND_STAGE cycles before the
 cycle in which its products enter the lanes, once for each such cycle, so a
 word that is served in two cycles is read twice. For the products of z(0)
-the b pair of the word is read from the factor memory in the cycle in which
-the products enter the lanes.
+the b pair of the word is read from the factor memory in the cycle after the
+products enter the lanes.
 
-A product that enters a lane in cycle t leaves the lane's adder in t + 2. For
-a product of z(0) the column's sum and b are held from t + 3 and the sum with
-b from t + 4. The columns that end in one cycle are compared with each other
-in t + 4 and with the best column so far in t + 5. When
-two columns end in one cycle, lane 0 holds the lower one, so the lower column
-wins a tie, as in section 4.4. The last product enters a lane in cycle T, and
-the column is chosen in T + 6. The gradient phase therefore takes
+A product that enters a lane in cycle t leaves the bank's adder in t + 2. For
+a product of z(0) the column's sum is held from t + 3 and the sum with b from
+t + 4. The pair is compared in t + 4, with a column that did not end in that
+cycle left out, and with the best column so far in t + 5. The columns end in
+the order of the words and, within a word, the even column first, so the lower
+column wins a tie, as in section 4.4. The last product enters a lane in cycle
+T, and the column is chosen in T + 6. The gradient phase therefore takes
 T + 6 - Z(k - 1) cycles after the solve. The tail with all 16 products is
 listed in section 4.7, and a fit's own tail is never longer, because its
 active columns only drop products (the model checks this for every tail it

@@ -284,30 +284,30 @@ counted together), in which case the record's iteration-limit bit is set and
 the last feasible amplitudes are returned. ``CHANGE_LIMIT`` resets to 16, so
 the active set can hold all 16 columns.
 
-The gradient terms G(c, i) z(i) enter the lanes in the cycles that the solve
-leaves free, from the cycle after z(i) is solved, one Gram word of two columns
-at a time (section 4.8). Either half of the word can go to either lane. Each
-term is subtracted from its column's sum in the gradient bank
-(``fit_engine_bank``), 16 sums of 40 bits in registers with a write enable,
-and the lane's own accumulator keeps its value. The term of z(0) is the last
-of its column, so its sum is kept as it leaves the lane's adder, b of the
-column is read from the factor SRAM and added, and the columns that end in one
-cycle are compared with each other and then with the best column so far, the
-lower column on a tie. The column is chosen six cycles after the last term
-enters a lane. When the solve finds an amplitude that is not positive, the
-terms still to come are dropped and the next solve starts the bank's sums
-again. Each z is written to the result registers as an amplitude when it is
-solved, so the registers hold the fit's result whenever a solve ends without a
-negative amplitude, and a fit that ends on its gradient offers its result in
-the gradient's last cycle.
+The gradient terms G(c, i) z(i) are multiplied on the lanes in the cycles that
+the solve leaves free, from the cycle after z(i) is solved, one Gram word of
+two columns at a time (section 4.8). Either half of the word can go to either
+lane. The gradient bank (``fit_engine_bank``) holds the 16 column sums, 35
+bits each, in registers with a write enable, as two halves of eight: the even
+columns and the odd ones. Each half has an adder of its own, which takes the
+half's term from the product register of the lane that formed it and subtracts
+it from the column's sum, so the lanes' accumulators are not used. The term of
+z(0) is the last of its column, so its sum is kept as it leaves the bank's
+adder, b of the column pair is read from the factor SRAM and added, and the
+pair is compared with the best column so far, the lower column on a tie. The
+column is chosen six cycles after the last term enters a lane. When the solve
+finds an amplitude that is not positive, the terms still to come are dropped
+and the next solve starts the bank's sums again. Each z is written to the
+result registers as an amplitude when it is solved, so the registers hold the
+fit's result whenever a solve ends without a negative amplitude, and a fit
+that ends on its gradient offers its result in the gradient's last cycle.
 
 The controller decodes the control of each cycle a cycle ahead into
 registers, so every operand select, slot index and write enable of the data
 path starts at a register. The operand selects are one-hot. Each is held in
 two copies, one for each byte of the operand, and a copy drives eight gates.
 The gradient terms read z through a solution register file port of their own,
-so that lane 1's partial sums keep theirs. The bank's column selects are held
-in five copies, one for each byte of a sum. The slot selects of the
+so that lane 1's partial sums keep theirs. The slot selects of the
 interpolation step serve one register file read each and drive 15 or 16
 gates. The copies carry a keep attribute, because synthesis would otherwise
 merge registers with the same input. The selected
@@ -405,10 +405,8 @@ register also takes the loop's value from ``fit_solve`` past that select. A
 lane's accumulator mode and initial value travel with its operands, and the
 initial value is registered one cycle before the accumulator uses it. Work
 selected in one cycle therefore reaches the accumulator at the end of the
-third cycle after it. A gradient term uses the lane's adder with a column sum
-of the gradient bank in place of the accumulator, and the sum is written back
-to the bank at the same time. The bank's column select for each lane is
-registered in the cycle before the adder uses it. The accumulator, the loop's subtraction, the steps
+third cycle after it. For a gradient term the lane only multiplies, and its
+product register feeds the gradient bank's adder in that third cycle. The accumulator, the loop's subtraction, the steps
 of the reciprocal square root and the operands of the interpolation step use
 carry-select adders whose blocks are modules of their own
 (``fit_engine_add``), so that area recovery in synthesis keeps their carries

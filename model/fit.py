@@ -195,9 +195,8 @@ def solve_plan(active):
     # Cycles of a solve of k columns at two lanes, counted from its first cycle:
     # when each z is in the result register (z(k - 1) first) and which cycles
     # the solve's own products take on lane 0 (the loop) and lane 1 (the
-    # partial sums of the next loop row)
-    # The first loop row follows z(k - 1) by six cycles, the others by the
-    # solve's period
+    # partial sums of the next loop row). The first loop row follows z(k - 1)
+    # by six cycles, the others by the solve's period.
     period = window_period(active - 1)
     visible = [4 + OPERAND_STAGE] + [10 + OPERAND_STAGE + (step - 1) * period for step in range(1, active)]
     lane0 = {1 + OPERAND_STAGE}

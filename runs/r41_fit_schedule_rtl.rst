@@ -19,7 +19,7 @@ to 889 cycles and is within the fit time. The other two changes are not
 built, and the model keeps them as ``--refactor wavefront``.
 
 The figures before are those of R38 (commit ``de73277``, whose RTL is that of
-R38's netlist after). The figures after come from commit ``f4f5a4a`` with the
+R38's netlist after). The figures after come from commit ``c014c4d`` with the
 test cases of commit ``49b4a77``. Both netlists were made by ``make
 fit-synth NUM_CORES=4`` and timed by ``make fit-zero-wire``.
 
@@ -33,31 +33,31 @@ z, so a solve of k >= 8 columns is S(k) - 6 cycles shorter than before.
 
 The RTL change has four parts:
 
-1. A gradient bank (``fit_engine_bank``) holds 16 column sums of 40 bits. A
-   gradient term on either lane is subtracted from its column's sum through
-   the lane's adder, and the lane's accumulator keeps its value.
+1. A gradient bank (``fit_engine_bank``) holds the 16 column sums in two
+   halves of eight, the even and the odd columns, each with a 35-bit adder
+   that takes its term from the product register of either lane. The lanes
+   only multiply for the gradient and keep their accumulators.
 2. The active-set controller chooses the terms four cycles ahead, with the
    template read, in the order of the model's ``gradient_issue``. The solve's
    own use of the lanes is decoded from its window and step three cycles ahead
    and registered. Either template half goes to either lane, and the terms
    read z through a solution register file port of their own.
 3. The term of z(0) is the last of its column. Its sum is kept as it leaves
-   the lane's adder, b of the column is read three cycles after the term's
-   choice, and the columns that end in one cycle are compared two cycles
-   after they leave the adder. The column is chosen six cycles after the last
-   term enters a lane.
+   the bank's adder, b of the pair is read from the factor SRAM and added in
+   the next cycle, and the pair is compared in the cycle after. The column is
+   chosen six cycles after the last term enters a lane.
 4. Each z is written to the amplitude registers as it is solved, because the
    gradient after the solve can be shorter than the one slot a cycle that the
    old output took. In back-substitution rows longer than six cycles, z is
    taken again from ``u_solve/result`` with the newest coefficient, so that
    lane 0 is free for gradient terms in between.
 
-A first netlist had 41 engine paths over 4.5 ns, up to 4.511 ns, from the
-lane's mode register through the adder into the bank and from the solve's
-step into the choice of terms. The lane's accumulate controls are now
-decoded as they enter the stage and the solve's lane use is registered. The
-bank's pair read port of the first version was replaced by the kept sums,
-which saved 1,013 cells.
+The first version summed the terms through the lanes' own adders into a bank
+with a read port for each lane. It met the 4.5 ns rule only after the lane's
+accumulate controls were decoded a stage earlier, and at 61,444 cells it
+failed the sign-off size check (56,849 cells without buffers against at most
+54,000). The bank with an adder for each half needs no 16-way read or write
+selects, and the partition came down to 57,760 cells.
 
 Results
 -------
@@ -93,32 +93,33 @@ SRAM reads end at their wrapper registers with 2.145 ns (factor) and
 ========================  ===============  ===============  =================================
 Unit                      Before           After            Worst path after
 ========================  ===============  ===============  =================================
-u_active_set              4.174 ns (0)     4.203 ns (0)     ``candidates`` to
-                                                            ``delta1_pick_feasible``
-lanes                     4.225 ns (0)     4.196 ns (0)     lane 0 ``product`` to
+u_active_set              4.174 ns (0)     4.340 ns (0)     ``active`` to ``result_shift``
+lanes                     4.225 ns (0)     4.271 ns (0)     lane 0 ``product`` to
                                                             ``operand_a``
-u_bank                    --               4.128 ns (0)     lane 1 ``subtract`` to
-                                                            ``column_sum``
+u_bank                    --               3.275 ns (0)     ``low_pick`` to ``low_sum``
 u_cholesky                4.197 ns (0)     4.197 ns (0)     ``normal`` to ``minus_trial``
-u_solve                   3.908 ns (0)     3.879 ns (0)     lane 0 ``product`` to
+u_solve                   3.908 ns (0)     3.954 ns (0)     lane 0 ``product`` to
                                                             ``difference``
-u_correlator              3.582 ns (0)     3.531 ns (0)     ``sample_index`` to
-                                                            ``operand_y``
+u_correlator              3.582 ns (0)     3.458 ns (0)     ``multiply_first`` to
+                                                            ``accumulator``
 ========================  ===============  ===============  =================================
 
-The netlists compare as below. The bank's 16 entries are gated by
-synthesis's clock gating, as other enabled registers are, so it adds 16
+The lane and ``active`` paths are those of R38 in logic, and their delays
+move by a few tens of picoseconds from one synthesis to the next. The
+netlists compare as below. The bank's 16 entries are gated by synthesis's
+clock gating, as other enabled registers are, so it adds 16
 ``sg13g2_slgcp_1`` cells and no latch of its own.
 
 ===========================================  ==========  ==========
 Figure                                       Before      After
 ===========================================  ==========  ==========
-Cells, partition                             52,274      61,444
-Cells, ``fit_active_set``                    21,231      23,177
-Cells, ``fit_engine_bank``                   --          5,616
-Flops, partition                             8,517       9,699
+Cells, partition                             52,274      57,760
+Cells without buffers (sign-off size check)  --          53,612
+Cells, ``fit_active_set``                    21,231      22,303
+Cells, ``fit_engine_bank``                   --          1,938
+Flops, partition                             8,517       9,360
 Engine register paths over 4.5 ns            0           0
-Worst engine register path                   4.225 ns    4.203 ns
+Worst engine register path                   4.225 ns    4.340 ns
 ===========================================  ==========  ==========
 
 A reciprocal square root of fewer cycles was looked at and is not within
@@ -154,23 +155,31 @@ last lines. All 15 runs end with ``ENGINE PASS``::
 
 ``make fit-zero-wire``, the new unit's line and the verdict::
 
-    register     u_engine/u_bank                  848        0    4.128    3.372     30  u_engine/g_lane[1].u_mac/subtract$_DFF_P_/Q -> u_engine/u_bank/column_sum[0][36]$_DFFE_PP_/D
+    register     u_engine/u_bank                  611        0    3.275    4.225     27  u_engine/u_bank/low_pick[7]$_DFF_P_/Q -> u_engine/u_bank/low_sum[0][27]$_DFFE_PP_/D
     engine register paths over 4.5 ns: 0
     SRAM reads short of the wrapper register or the period: 0
     ZERO WIRE PASS
 
+``signoff run signoff/psd_fit.toml --only size``::
+
+    PASS  size         2 of 2 items passed, 11 s
+    figures: synth_cells=57756
+
 ``signoff run signoff/psd_fit.toml --only design,bench`` and the same for
 ``psd_top.toml``, with the cases made again by ``tests/gen_cases.py``::
 
-    PASS  bench        16 of 16 items passed, 73 s
+    PASS  bench        16 of 16 items passed, 72 s
     figures: bench_mac_lanes=2 bench_workload_start_ns=5.7085e+05 bench_workload_end_ns=7.2506e+05 bench_fit_cycles=846 bench_idle_start_ns=59329 bench_idle_end_ns=1.3122e+05
-    PASS  bench        17 of 17 items passed, 86 s
+    PASS  bench        17 of 17 items passed, 83 s
 
-The engine bench was seen to fail on two faults put into the new logic for
+The engine bench was seen to fail on three faults put into the new logic for
 one run each (400 windows of seed 1 cut to 100) and then taken out. With the
 column chosen one cycle early it reports 95 cycle errors and 48 amplitude
-errors, and with lane 1 never taking the second half of a word while lane 0
-is free it reports 95 cycle errors.
+errors, with lane 1 never taking the second half of a word while lane 0 is
+free 95 cycle errors, and with the even columns' sums not started again by a
+solve 89 cycle errors and 90 amplitude errors. On the same RTL the sign-off's
+``mutants`` and ``coverage`` checks pass for ``psd_fit``, and none of the
+surviving mutants lies in the new logic.
 
 Open items
 ----------
@@ -181,8 +190,10 @@ Open items
   They would take the named case to 832 to 852 cycles and the random set's
   misses to 74. Their cycle plan (``--plan refactor``) is the model's own and
   has not been checked against an RTL.
-- The partition grows by 9,170 cells, which the outline computed at the RTL
-  freeze must take. The bank's fanout and the placed slack of its paths are
-  counted when the partition is next placed.
+- The partition grows by 5,486 cells, which the outline computed at the RTL
+  freeze must take. In the outline of the last freeze the starting
+  utilization is 71.2% (65.6% for R38), and ``make ci-flow`` stops in the
+  first global placement at 114.5% in the engine's fence, where the netlist
+  of R38 stops in the second one at 100.4%.
 - The correlation of the next window now shares the template port with the
   gradient terms during every solve. Its length under load was not measured.
