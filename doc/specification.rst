@@ -263,7 +263,9 @@ pedestal, finds the window's scale and forms b = A'y for the 16 columns, the
 fast and slow templates at eight positions. Column c = 2p + s is position p (0
 to 7) with s = 0 for fast and s = 1 for slow. It has a 13 x 16 multiplier of
 its own and reads the template SRAM only in cycles that the fit leaves free,
-so the next window is correlated while the current fit holds both lanes. It
+so the next window is correlated while the current fit holds both lanes.
+During a solve the fit's gradient terms read a Gram word in most cycles
+(section 4.8), and the correlator takes the cycles left between them. It
 writes the two sets of b, one for the window being fitted and one for the
 next, into free words of the factor SRAM in cycles that the fit leaves free,
 and keeps the largest b of each set with its column. Correlation is not part

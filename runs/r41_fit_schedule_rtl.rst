@@ -177,9 +177,9 @@ one run each (400 windows of seed 1 cut to 100) and then taken out. With the
 column chosen one cycle early it reports 95 cycle errors and 48 amplitude
 errors, with lane 1 never taking the second half of a word while lane 0 is
 free 95 cycle errors, and with the even columns' sums not started again by a
-solve 89 cycle errors and 90 amplitude errors. On the same RTL the sign-off's
-``mutants`` and ``coverage`` checks pass for ``psd_fit``, and none of the
-surviving mutants lies in the new logic.
+solve 89 cycle errors and 90 amplitude errors. On the RTL of ``cd749f7`` the
+sign-off's ``mutants`` and ``coverage`` checks pass for ``psd_fit``, and none
+of the surviving mutants lies in the new logic.
 
 Open items
 ----------
