@@ -132,6 +132,14 @@ module fit_engine #(
   wire signed [31:0] lane_product     [0:1];
   wire signed [39:0] lane_accumulator [0:1];
   wire  [39:0] lane_init_held [0:1];
+  wire         bank_low_write;
+  wire         bank_low_lane1;
+  wire         bank_high_write;
+  wire         bank_high_lane1;
+  wire   [2:0] bank_pair;
+  wire         bank_first;
+  wire  [34:0] bank_low_total;
+  wire  [34:0] bank_high_total;
 
   wire         subtract_enable;
   wire         subtract_product;
@@ -192,6 +200,14 @@ module fit_engine #(
     .difference         (difference),
     .result             (result),
     .result_next        (result_next),
+    .bank_low_write     (bank_low_write),
+    .bank_low_lane1     (bank_low_lane1),
+    .bank_high_write    (bank_high_write),
+    .bank_high_lane1    (bank_high_lane1),
+    .bank_pair          (bank_pair),
+    .bank_first         (bank_first),
+    .bank_low_total     (bank_low_total),
+    .bank_high_total    (bank_high_total),
     .rsqrt_start        (rsqrt_start),
     .rsqrt_mantissa     (rsqrt_mantissa),
     .rsqrt_shift        (rsqrt_shift),
@@ -229,6 +245,20 @@ module fit_engine #(
       );
     end
   endgenerate
+
+  fit_engine_bank u_bank (
+    .clk             (clk_fit),
+    .low_write       (bank_low_write),
+    .low_from_lane1  (bank_low_lane1),
+    .high_write      (bank_high_write),
+    .high_from_lane1 (bank_high_lane1),
+    .pair            (bank_pair),
+    .first           (bank_first),
+    .product0        (lane_product[0]),
+    .product1        (lane_product[1]),
+    .low_total       (bank_low_total),
+    .high_total      (bank_high_total)
+  );
 
   fit_solve u_solve (
     .clk               (clk_fit),

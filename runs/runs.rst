@@ -114,4 +114,5 @@ R40    psd_top    RTL bench            --        --         --      --        --
 R40b   psd_fit    synthesis (no wire)  --        --         --      --        --      --         r40_port_registers.rst
 R40b   psd_fit    RTL bench            --        --         --      --        --      --         r40_port_registers.rst
 R40b   psd_top    RTL bench            --        --         --      --        --      --         r40_port_registers.rst
+R41    psd_fit    synthesis (no wire)  --        --         --      --        --      --         r41_fit_schedule_rtl.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
