@@ -66,7 +66,7 @@ puts "check_floorplan: $level, die [um [$die dx]] x [um [$die dy]] um, core [um 
 # ============================================================================
 
 # Partition outline and macros (specification, sections 5 and 8)
-set frozen_die          {1188.00 1965.60}
+set frozen_die          {1188.00 2177.28}
 set halo                [expr {round(20.0 * $dbu)}]
 set max_channel         [expr {round(40.0 * $dbu)}]
 set adc_spread          0.8

@@ -58,7 +58,7 @@ set unit_area  [dict get $areas units]
 # meet. A netlist that outgrows it shows as a higher starting utilization,
 # not a larger die.
 set die_width    1188.00
-set die_height   1965.60
+set die_height   2177.28
 set row_height   3.78
 set channel      36.0
 set core_margin  [expr {2 * $row_height}]

@@ -57,17 +57,35 @@ set width        1044.0
 set grid_step   15.12
 set core_margin 7.56
 
-# Top: partitions on the reserved-track pitch above four rows of ADC port
-# buffers, and a north strip of the readout SRAMs, their halo and a band of
-# 120 um for the top's logic
+# Top, as its floorplan makes it: four partitions and three channels in a
+# row, a margin of at least one channel on the site grid at each side, 2:1
+# in whole steps; the partitions on the reserved-track pitch above four
+# rows of ADC port buffers, and a north strip of the readout SRAMs, their
+# halo and a band of 120 um for the top's logic. The partition fits when
+# its height leaves that strip in the smallest such top.
 set fit_y        20.16
+set site_width   0.48
 set readout_sram [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set strip        [expr {[$readout_sram getHeight] / double([$block getDbUnitsPerMicron]) + 20.0 + 120.0}]
 
+proc top_height {width} {
+  set row   [expr {4 * $width + 3 * $::channel}]
+  set steps [expr {int(ceil(($row + 2 * $::channel) / (2 * $::grid_step)))}]
+  while {1} {
+    set margin [expr {($steps * 2 * $::grid_step - $row) / 2}]
+    if {abs($margin / $::site_width - round($margin / $::site_width)) < 1e-6} {
+      return [expr {$steps * $::grid_step}]
+    }
+    incr steps
+  }
+}
+
 while {1} {
-  set height  [expr {ceil(($core_area / $width + 2 * $core_margin) / $grid_step - 1e-9) * $grid_step}]
-  set room    [expr {(4 * $width + 5 * $channel) / 2 - $fit_y - $strip}]
-  puts [format "width %7.2f um: height %7.2f um, top room %7.2f um" $width $height $room]
+  set height [expr {ceil(($core_area / $width + 2 * $core_margin) / $grid_step - 1e-9) * $grid_step}]
+  set top    [top_height $width]
+  set room   [expr {$top - $fit_y - $strip}]
+  puts [format "width %7.2f um: height %7.2f um, top %7.2f x %7.2f um, room %7.2f um" \
+    $width $height [expr {2 * $top}] $top $room]
   if {$height <= $room} {
     break
   }
