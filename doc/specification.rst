@@ -1239,65 +1239,55 @@ simulation flushes every chain.
 ------------------
 
 The partition is tall and narrow, because four partitions in a row and a
-strip above them must fill a 2:1 outline. Its area follows from the planned
-cells and the SRAMs at the starting utilization of 52%, counted as cell and
-SRAM area over the core area.
+strip above them must fill a 2:1 outline. Its outline is fixed at RTL freeze
+from a starting utilization of 52%, counted as cell and SRAM area over the
+core area. The cells are counted as the floorplan counts them: without the
+buffers that ABC leaves, with the tie cells, and with every flip-flop at the
+size of its scan cell (63.5 um2), which the scan stage puts in its place.
+``flow/psd_fit/outline_rule.tcl`` applies the rule below to the synthesized
+netlist. It is run only at RTL freeze, and the floorplan scripts of both
+levels then hold the result as fixed figures.
 
-===============================  ============
-Item                             Area (um2)
-===============================  ============
-18,000 cells at about 20 um2     360,000
-Two window SRAMs                 141,700
-Template SRAM                    49,488
-Factor SRAM                      50,489
-Sum                              601,677
-At 52% utilization               1,157,072
-===============================  ============
+1. The core area is the cell and SRAM area over 52%.
+2. The width starts at 1,044 um and grows in steps of 72 um, the TopMetal1
+   strap period. It is always one channel (36 um) short of a whole number
+   of strap periods, so that the partitions stand a whole number of periods
+   apart in the top (section 8.4).
+3. The height is the core area over the width plus two rows (7.56 um) of
+   core margin at the north and south edges, taken up to a whole number of
+   15.12 um steps, where the rows (3.78 um) and the reserved Metal5 tracks
+   (1.68 um) meet, so that both grids continue across the partition's edge.
+4. The width grows until the partition fits the smallest top that its width
+   allows (section 8.4): that top's height less the partition's offset of
+   20.16 um and a north strip of 276.97 um, which holds the readout SRAMs
+   (136.97 um), their 20 um halo and a 120 um band for the top's logic.
 
-The cell average of 20 um2 holds if about a fifth of the cells are scan
-flip-flops (63.5 um2, plus 3.6 um2 of padding) and the rest average 8 um2.
+The table below applies the rule to the netlist frozen at the partition
+closure batch (section 12), with 1,085,550 um2 of cells and 241,677 um2 of
+SRAMs, so a core of 2,552,361 um2.
 
-The outline is not typed in but computed by the flow from the synthesized
-netlist, so that it follows the RTL until it is fixed at RTL freeze. The rule
-is as follows:
+==========  ===========  ===================  ===========  ========
+Width (um)  Height (um)  Smallest top (um)    Room (um)    Result
+==========  ===========  ===================  ===========  ========
+1,044       2,464.56     4,384.80 x 2,192.40  1,895.27     too tall
+1,116       2,313.36     4,687.20 x 2,343.60  2,046.47     too tall
+1,188       2,177.28     4,989.60 x 2,494.80  2,197.67     fits
+==========  ===========  ===================  ===========  ========
 
-1. The core area is the cell area, with every flip-flop counted at the size of
-   its scan cell, plus the SRAM area, over 52%.
-2. The width starts at 900 um, set by the 784.48 um factor SRAM, its 20 um halo
-   and a pin gap of 95.5 um beside it. It is one channel (36 um) short of a
-   whole number of TopMetal1 strap periods (72 um), so that the partitions
-   stand a whole number of periods apart in the top (section 8.4).
-3. The height is the core area over the width plus two rows (7.56 um) of core
-   margin at the north and south edges, taken up to a whole number of 15.12 um
-   steps, where the rows (3.78 um) and the reserved Metal5 tracks (1.68 um)
-   meet, so that both grids continue across the partition's edge.
-4. The width grows by 72 um until the partition fits the 2:1 top, that is,
-   until its height is at most (4W + 5 x 36) / 2 less the south band of four
-   rows (15.12 um) and the north strip of 280 um.
-
-For the planned 18,000 cells this gives 900 um by 1,315.44 um (87 steps). The
-first synthesis of the partition (run R01, two lanes) gave 37,850 logic cells
-with 6,717 flip-flops, about 742,000 um2 of cells with scan flip-flops, twice
-the estimate and mostly in ``fit_active_set``. For that area the rule gives
-1,044 um by 1,829.52 um. The reduced engine (run R02) brought the RTL to
-703,688 um2 of cells with scan flip-flops and 241,677 um2 of SRAMs, for which
-the rule gives 1,044 um by 1,769.04 um (117 steps of 15.12 um). The RTL is
-frozen at that synthesis, so this is the partition's outline from RTL freeze
-on. The floorplan takes it as fixed figures and no longer applies the rule,
-and ``make fit-floorplan`` writes the starting utilization that results to
-``outline.tcl``. The changes after the first full pass (the design review,
-section 5) brought the partition to 897,932 um2 of cells with scan
-flip-flops, so the starting utilization in this outline is 62.2% (run R11).
+The partition is therefore 1,188 um by 2,177.28 um (144 steps of 15.12 um),
+2,586,609 um2, and its starting utilization is 51.7%. The earlier outlines
+were 1,044 um by 1,769.04 um, fixed at the first RTL freeze (run R02), in
+which the batch of the first full pass reached 62.2% (run R11).
 
 8.2 Partition placement
 -----------------------
 
 The SRAMs are stacked flush with the west edge. The east column beside them
-runs the full height for north-south routing, 283.5 um wide beside the window
-SRAMs and 95.5 um beside the factor SRAM in a partition 900 um wide. Over an SRAM only Metal5, which runs
-east-west, is free for signals, so nothing crosses an SRAM from south to
-north. Every macro has a halo of 20 um. The bands from south to north are
-given below.
+runs the full height for north-south routing, 571.5 um wide beside the window
+SRAMs, 751.4 um beside the template SRAM and 383.5 um beside the factor SRAM.
+Over an SRAM only Metal5, which runs east-west, is free for signals, so
+nothing crosses an SRAM from south to north. Every macro has a halo of
+20 um. The bands from south to north are given below.
 
 ====  ==============================  ===========  =======================================
 Band  Contents                        Orientation  Reason
@@ -1305,36 +1295,54 @@ Band  Contents                        Orientation  Reason
 1     Ingest logic, ADC pins          --           Pins spread over the whole south edge,
                                                    so the frame bus crosses no SRAM
 2     Window SRAM, lower              MX           Pins face north into the queue logic
-3     Queue logic                     --
+3     Queue logic; the control port   --           The queue between the window SRAMs'
+      and the correlator in the east               pins; the correlator reads windows
+      column beside the window SRAMs
 4     Window SRAM, upper              R0           Pins face south into the queue logic
 5     Template SRAM                   MX           Pins face north into the engine
 6     Engine: lanes, loop, active     --
-      set, output stage
+      set, Cholesky, solve, output
+      stage
 7     Factor SRAM, pin gap            R0           Pins face south into the engine. The
-                                                   north ports and clock pins are in the
-                                                   gap beside it
+                                                   north ports, their registers and the
+                                                   clock pins are in the gap beside it
 ====  ==============================  ===========  =======================================
 
-The queue band is sized for the queue's cell area at a placement density of
-60% over the full width. The ingest band also holds the control port's
-pedestal and threshold registers, which feed nothing but the ingest, and is
-sized for both at 50%, because global placement gives it no other room. The
-engine band takes the rest of the height, the largest area free of SRAMs,
-where the lanes and the substitution loop sit between the template and factor
-pins.
+Each band is sized from the synthesized area of the units that global
+placement puts in it, at a stated density. The table below gives the bands
+of the frozen netlist, as ``make fit-floorplan`` prints them.
 
-Global placement keeps each unit in its bands with two fences. The engine,
-the output stage and the control port (less its pedestal and threshold
-registers) are fenced into the core above the upper window SRAM's halo. The
-queue is fenced into the part between the lower window SRAM's southern halo
-and the upper one's northern halo, which holds the queue band and the east
-column beside both window SRAMs. The ingest and the partition's own glue take
-the rest, which is the ingest band. Without the fences the placer spread the
-queue, the ingest and the correlator across the window SRAMs, and the global
-route overflowed 1,442 GCells over them (run R04). With them, the only nets
-that cross the SRAM rows are the 90-bit slot interface from the ingest to the
-queue, the window transfer to the engine and the control port's few wires,
-and all of them run in the east column.
+=====================  ===================================  ========  ==========  =======
+Band                   Units                                Density   Height      Start
+=====================  ===================================  ========  ==========  =======
+Ingest                 ``u_ingest``                         50%       263.5 um    --
+Queue fence            ``u_queue``, ``u_ctrl``,             60%       105.8 um    60.6%
+                       ``u_correlator``                     (band)    band
+Engine fence           the rest of ``u_engine``,            --        the rest    44.8%
+                       ``u_output``
+=====================  ===================================  ========  ==========  =======
+
+The ingest band is sized at 50%, because the partition's own cells, the
+crossing hold cells and the port buffers of the ADC bus join it. The queue
+band is sized for the queue alone at 60% over the full width, because the
+pins of both window SRAMs face into it. The control port and the correlator
+share the queue's fence and take the column east of the window SRAMs, so
+the control port's bus to the ingest runs down beside the stack, through
+its register stage (``ingest_bus_*``), and the engine band keeps room. The
+engine and the output stage take the rest, from the upper window SRAM's halo
+to the factor SRAM's halo, with the column east of the template.
+
+Global placement keeps the units in their bands with two fences, the engine
+and the queue's. The ingest and the partition's own glue take the rest,
+which is the ingest band. The placer honours a fence only as a power
+domain's group of a single box. It keeps a fence's cells off an SRAM inside
+the fence only where a placement blockage covers the SRAM, and it counts the
+area of every blockage of the die against each fence. The window SRAMs,
+which lie in the queue's fence, are therefore covered whole, and the
+template and factor SRAMs by their halo rings alone. The north ports'
+registers stand in the pin gap beside their pins, fixed through the last
+global placement (section 6.6). Run R42 records the trials that led to this
+arrangement and run R43 its result on the frozen netlist.
 
 8.3 Partition pins
 ------------------
@@ -1355,9 +1363,10 @@ Scan                            10
 Total                           257
 ==============================  ====
 
-In a partition 900 um wide the gap is 95.5 um wide and holds 199 tracks on
-each of the two layers, so the 257 pins take about two thirds of the 398
-slots. A wider partition widens the gap by the same amount.
+In the frozen partition the gap is 383.5 um wide and holds 799 tracks on
+each of the two layers, so the 257 pins, 1.488 um apart on Metal2 and Metal4
+in turn, take about a sixth of the 1,598 slots. The 246 port registers stand
+in twelve columns of the gap's 22 rows beside them.
 
 8.4 Top outline
 ---------------
@@ -1377,19 +1386,24 @@ multiple of 0.48 um in x and of 1.68 um in y, so the tracks of both levels
 coincide.
 
 The table below gives the outcome of the rule for the planned cells, worked
-by hand, and for the frozen RTL, as the floorplan scripts of both levels
-compute it. The channel is 36 um, within the 40 um that the floorplan allows.
+by hand, for the first RTL freeze, and for the RTL frozen at the partition
+closure batch, as the floorplan scripts of both levels compute it. The
+channel is 36 um, within the 40 um that the floorplan allows.
 
-===================================  ==================  ====================
-Item                                 18,000 cells        RTL freeze
-===================================  ==================  ====================
-Partition                            900 x 1,315.44 um   1,044 x 1,769.04 um
-Partition pitch                      936 um              1,080 um
-Channel                              36 um               36 um
-Top outline                          3,780 x 1,890 um    4,384.80 x 2,192.40 um
-East and west margin                 36 um               50.40 um
-Strip above the partitions           about 554 um        403.20 um
-===================================  ==================  ====================
+========================  ==================  ======================  ======================
+Item                      18,000 cells        First freeze            Closure batch freeze
+========================  ==================  ======================  ======================
+Partition                 900 x 1,315.44 um   1,044 x 1,769.04 um     1,188 x 2,177.28 um
+Partition pitch           936 um              1,080 um                1,224 um
+Channel                   36 um               36 um                   36 um
+Top outline               3,780 x 1,890 um    4,384.80 x 2,192.40 um  4,989.60 x 2,494.80 um
+Top area                  7.14 mm2            9.61 mm2                12.45 mm2
+East and west margin      36 um               50.40 um                64.80 um
+Strip above partitions    about 554 um        403.20 um               297.36 um
+========================  ==================  ======================  ======================
+
+The top of the closure batch is 12,447,854 um2 and the partition
+2,586,609 um2.
 
 The strip above the partitions holds the two readout SRAMs side by side with
 pins facing south, the link pins and the ``clk_core`` port in a 60 um gap
@@ -1408,7 +1422,8 @@ x - W/2 east of the die centre. The root is as far east of the die centre as
 the clock pins are east of their own partition's centre. In the first
 floorplan of the top (``make top-floorplan``, partitions 900 um wide) the
 clock pins lie 895 um from the partition's west edge, and the root 445 um east
-of the die centre. The readout SRAM pair is centred on the root, with
+of the die centre. In the outline of the closure batch the root lies
+401.04 um east of the die centre, at x = 2,895.84 um. The readout SRAM pair is centred on the root, with
 ``clk_core`` between the two macros, so that no SRAM lies under the root.
 
 9 Power grid

@@ -173,7 +173,7 @@ foreach inst [concat $window $template $factor] {
 # whole, and the template and factor SRAMs get their halo ring alone: with
 # rings only, 17,000 um2 of the queue and the correlator lay over each
 # window SRAM after global placement and were legalized to both sides of
-# it (run R42b), and with every SRAM covered whole the queue's fence had
+# it (run R42c), and with every SRAM covered whole the queue's fence had
 # no room.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 foreach inst [concat $window $template $factor] {
