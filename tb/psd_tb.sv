@@ -2596,48 +2596,48 @@ module psd_tb;
   // Substitution loop
   // --------------------------------------------------------------------------
 
-  // A solved element is written into u_solve's result register, and lane 0
-  // takes it from there (select A0_RESULT against the newest coefficient,
-  // B0_COEFFICIENT) into its first multiply stage for the next row, so the
-  // lane's operand must then be the element solved last. The loop
-  // is six registers: two multiply stages, the subtraction, two multiply
-  // stages by the reciprocal and the result register. Every row of a new
-  // factor row and of a solve must therefore write its solved element five
-  // edges after lane 0 took the one before, and lane 0 must take it one row
-  // period after that take: LOOP_ROW_CYCLES while the row's period is six,
-  // max(6, n - 1) for new row n and max(6, k - 1) for a solve of k columns.
+  // The result stage loads a solved element x into u_solve's result register
+  // and lane 0's operand_a together. Its product with the newest coefficient
+  // reaches the next row's subtraction, whose difference enters operand_a in
+  // the same cycle, and the product by the reciprocal gives the next solved
+  // element three cycles later. A row of period P therefore puts its
+  // subtraction P - 3 cycles after the result stage of the row before, and
+  // the multiply that feeds it must read x from operand_a. P is
+  // max(6, n - 1) for new row n and max(6, k - 1) for a solve of k columns,
+  // whose first loop row still takes six.
   // The first element of each substitution comes from outside the loop, so
-  // only its value and the period from its own take on are held.
+  // only its value and the rows after it are held to the loop.
   localparam int LOOP_ROW_CYCLES = 6;
-  localparam int LOOP_STAGES     = 5;
+  localparam int LOOP_HALF       = 3;
 
-  // Encodings of u_active_set
+  // Phase encodings of u_active_set
   localparam logic [2:0] LOOP_PHASE_ROW   = 3'd3;
   localparam logic [2:0] LOOP_PHASE_SOLVE = 3'd4;
-  localparam logic [5:0] LOOP_A_RESULT    = 6'b000010;
-  localparam logic [5:0] LOOP_B_NEWEST    = 6'b000010;
 
   longint      loop_cycle       [0:3];
-  int          loop_pass        [0:3];
   logic [7:0]  loop_context     [0:3];
-  longint      loop_written     [0:3];
-  int          loop_written_in  [0:3];
-  bit          loop_from_loop   [0:3];
+  int          loop_expected    [0:3];
+  int          loop_solved      [0:3];
+  int          loop_handed      [0:3];
+  longint      loop_solved_at   [0:3];
   logic [15:0] loop_value       [0:3];
-  longint      loop_taken       [0:3];
-  int          loop_taken_in    [0:3];
   bit          loop_waiting     [0:3];
+  longint      loop_subtract_at [0:3];
+  bit          loop_subtracted  [0:3];
+  bit          loop_check_a     [0:3];
+  logic [15:0] loop_operand     [0:3][0:2];
   int          loop_rows_six    = 0;
   int          loop_rows_longer = 0;
+  int          loop_passes      = 0;
 
   initial begin
     for (int p = 0; p < 4; p++) begin
       loop_cycle[p] = 0;
-      loop_pass[p] = 0;
       loop_context[p] = '0;
-      loop_written_in[p] = -1;
-      loop_taken_in[p] = -1;
+      loop_expected[p] = -1;
       loop_waiting[p] = 1'b0;
+      loop_subtracted[p] = 1'b0;
+      loop_check_a[p] = 1'b0;
     end
   end
 
@@ -2649,70 +2649,126 @@ module psd_tb;
     return period;
   endfunction
 
+  // Row counts of a finished substitution
+  function automatic void loop_close(int p);
+    if (loop_expected[p] < 0) return;
+    loop_passes++;
+    if (loop_solved[p] != loop_expected[p])
+      fail($sformatf("partition %0d: %0d elements solved in a substitution of %0d rows (context %h)",
+                     p, loop_solved[p], loop_expected[p], loop_context[p]));
+    if (loop_expected[p] > 0 && loop_handed[p] != loop_expected[p] - 1)
+      fail($sformatf("partition %0d: %0d of %0d rows took the element before through the loop (context %h)",
+                     p, loop_handed[p], loop_expected[p] - 1, loop_context[p]));
+  endfunction
+
   // One edge of partition p's engine clock, with the values before it
-  function automatic void loop_edge(int p, logic [2:0] phase, logic [3:0] row, logic [4:0] active,
-                                    logic [5:0] select_a, logic [5:0] select_b, logic [15:0] operand,
-                                    logic written, logic [15:0] result_next);
-    int period;
+  function automatic void loop_edge(int p, logic reset_n, logic [2:0] phase, logic [3:0] row,
+                                    logic [4:0] active, logic subtract, logic with_term,
+                                    logic from_init, logic solved, logic [15:0] solved_value,
+                                    logic [15:0] difference, logic [15:0] operand);
+    int  period;
+    bit  looping;
+    logic [7:0] current;
     loop_cycle[p]++;
+    loop_operand[p][2] = loop_operand[p][1];
+    loop_operand[p][1] = loop_operand[p][0];
+    loop_operand[p][0] = operand;
+
+    if (!reset_n) begin
+      loop_expected[p] = -1;
+      loop_context[p] = '0;
+      loop_waiting[p] = 1'b0;
+      loop_subtracted[p] = 1'b0;
+      loop_check_a[p] = 1'b0;
+      return;
+    end
+
+    // The difference enters operand_a with the subtraction
+    if (loop_check_a[p] && operand !== difference)
+      fail($sformatf("partition %0d: operand_a %h after the subtraction, difference %h", p, operand,
+                     difference));
+    loop_check_a[p] = 1'b0;
 
     // A new row or phase starts a new substitution
-    if ({phase, 1'b0, row} != loop_context[p]) begin
-      loop_pass[p]++;
-      loop_context[p] = {phase, 1'b0, row};
+    looping = (phase == LOOP_PHASE_ROW || phase == LOOP_PHASE_SOLVE);
+    current = looping ? {1'b1, phase, (phase == LOOP_PHASE_ROW) ? row : 4'd0} : 8'd0;
+    if (current != loop_context[p]) begin
+      loop_close(p);
+      loop_context[p] = current;
+      loop_expected[p] = !looping ? -1 : (phase == LOOP_PHASE_ROW) ? int'(row) : int'(active);
+      loop_solved[p] = 0;
+      loop_handed[p] = 0;
+      loop_waiting[p] = 1'b0;
+      loop_subtracted[p] = 1'b0;
+    end
+    if (!looping) return;
+
+    // A solve's first loop row follows its first element by six cycles
+    period = loop_period(phase, row, active);
+    if (phase == LOOP_PHASE_SOLVE && loop_solved[p] == 1) period = LOOP_ROW_CYCLES;
+
+    // Next row's subtraction of the newest term
+    if (subtract && with_term) begin
+      if (!loop_waiting[p]) begin
+        fail($sformatf("partition %0d: newest term subtracted with no element of this substitution solved", p));
+      end else if (loop_cycle[p] - loop_solved_at[p] != period - LOOP_HALF) begin
+        fail($sformatf("partition %0d: subtraction %0d cycles after the element before, row period %0d (phase %0d, row %0d, %0d columns)",
+                       p, loop_cycle[p] - loop_solved_at[p], period, phase, row, active));
+      end else if (loop_operand[p][2] !== loop_value[p]) begin
+        fail($sformatf("partition %0d: the newest term's multiply read %h from operand_a, the element solved last was %h",
+                       p, loop_operand[p][2], loop_value[p]));
+      end else begin
+        loop_handed[p]++;
+        if (period == LOOP_ROW_CYCLES) loop_rows_six++;
+        else loop_rows_longer++;
+      end
       loop_waiting[p] = 1'b0;
     end
-    if (phase != LOOP_PHASE_ROW && phase != LOOP_PHASE_SOLVE) return;
-    period = loop_period(phase, row, active);
 
-    // Lane 0 takes the solved element for the next row
-    if (select_a == LOOP_A_RESULT && select_b == LOOP_B_NEWEST) begin
-      if (loop_written_in[p] != loop_pass[p])
-        fail($sformatf("partition %0d: lane 0 took the result register with no element of this row solved", p));
-      else if (operand !== loop_value[p])
-        fail($sformatf("partition %0d: lane 0 took %h, the element solved last was %h", p, operand, loop_value[p]));
-      else if (loop_from_loop[p] && loop_cycle[p] - loop_written[p] != period - LOOP_STAGES)
-        fail($sformatf("partition %0d: solved element taken %0d cycles after it was written, row period %0d (phase %0d, row %0d, %0d columns)",
-                       p, loop_cycle[p] - loop_written[p], period, phase, row, active));
-      if (loop_taken_in[p] == loop_pass[p] && loop_cycle[p] - loop_taken[p] != period)
-        fail($sformatf("partition %0d: rows %0d cycles apart, period %0d (phase %0d, row %0d, %0d columns)",
-                       p, loop_cycle[p] - loop_taken[p], period, phase, row, active));
-      if (period == LOOP_ROW_CYCLES) loop_rows_six++;
-      else loop_rows_longer++;
-      loop_taken[p] = loop_cycle[p];
-      loop_taken_in[p] = loop_pass[p];
-      loop_waiting[p] = 1'b1;
+    // A first row subtracts nothing from lane 1's initial value
+    if (subtract && (with_term || from_init)) begin
+      loop_subtracted[p] = 1'b1;
+      loop_subtract_at[p] = loop_cycle[p];
+      loop_check_a[p] = 1'b1;
     end
 
     // The row's solved element
-    if (written) begin
-      if (loop_waiting[p] && loop_cycle[p] - loop_taken[p] != LOOP_STAGES)
-        fail($sformatf("partition %0d: element solved %0d cycles after lane 0 took the one before",
-                       p, loop_cycle[p] - loop_taken[p]));
-      else if (!loop_waiting[p] && loop_written_in[p] == loop_pass[p])
-        fail($sformatf("partition %0d: element solved with no take of the one before", p));
-      loop_from_loop[p] = loop_waiting[p];
-      loop_written[p] = loop_cycle[p];
-      loop_written_in[p] = loop_pass[p];
-      loop_value[p] = result_next;
-      loop_waiting[p] = 1'b0;
+    if (solved) begin
+      if (loop_subtracted[p] && loop_cycle[p] - loop_subtract_at[p] != LOOP_HALF)
+        fail($sformatf("partition %0d: element solved %0d cycles after its subtraction", p,
+                       loop_cycle[p] - loop_subtract_at[p]));
+      else if (!loop_subtracted[p] && loop_solved[p] > 0)
+        fail($sformatf("partition %0d: element solved with no subtraction of the one before", p));
+      else if (loop_solved[p] > 0 && loop_cycle[p] - loop_solved_at[p] != period)
+        fail($sformatf("partition %0d: elements %0d cycles apart, row period %0d (phase %0d, row %0d, %0d columns)",
+                       p, loop_cycle[p] - loop_solved_at[p], period, phase, row, active));
+      loop_solved[p]++;
+      loop_solved_at[p] = loop_cycle[p];
+      loop_value[p] = solved_value;
+      loop_waiting[p] = 1'b1;
+      loop_subtracted[p] = 1'b0;
     end
   endfunction
 
-  `define LOOP_MONITOR(p, set) \
-    always @(posedge set.clk) \
-      loop_edge(p, set.phase, set.row, set.active, set.select_a0, set.select_b0, set.lane0_a, \
-                set.result_enable & (set.entry_store | set.solution_store), set.result_next);
+  `define LOOP_MONITOR(p, engine) \
+    always @(posedge engine.clk_fit) \
+      loop_edge(p, engine.u_active_set.rst_n, engine.u_active_set.phase, engine.u_active_set.row, \
+                engine.u_active_set.active, engine.u_solve.subtract_enable, \
+                engine.u_solve.subtract_product, engine.u_solve.partial_from_init, \
+                engine.u_solve.result_enable & \
+                  (engine.u_active_set.entry_store | engine.u_active_set.solution_store), \
+                engine.u_solve.result_next, engine.u_solve.difference, \
+                engine.g_lane[0].u_mac.operand_a);
 
-  `LOOP_MONITOR(0, dut.u_fit0.u_engine.u_active_set)
-  `LOOP_MONITOR(1, dut.u_fit1.u_engine.u_active_set)
-  `LOOP_MONITOR(2, dut.u_fit2.u_engine.u_active_set)
-  `LOOP_MONITOR(3, dut.u_fit3.u_engine.u_active_set)
+  `LOOP_MONITOR(0, dut.u_fit0.u_engine)
+  `LOOP_MONITOR(1, dut.u_fit1.u_engine)
+  `LOOP_MONITOR(2, dut.u_fit2.u_engine)
+  `LOOP_MONITOR(3, dut.u_fit3.u_engine)
 
   // Every probe run fits windows, so it must have seen loop rows
   task automatic loop_summary();
-    note($sformatf("substitution loop: %0d rows at %0d cycles, %0d rows longer", loop_rows_six,
-                   LOOP_ROW_CYCLES, loop_rows_longer));
+    note($sformatf("substitution loop: %0d substitutions, %0d rows at %0d cycles, %0d rows longer",
+                   loop_passes, loop_rows_six, LOOP_ROW_CYCLES, loop_rows_longer));
     if (loop_rows_six == 0) fail("no substitution row was seen");
   endtask
 `endif
