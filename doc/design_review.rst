@@ -502,8 +502,8 @@ below gives the changes.
        in 4.5 ns at the slow corner at zero wire. The substitution loop stays
        at six registers (finding 14).
      - Zero-wire timing report of the partition by path class, planned
-       (open). The loop monitor of ``make ci-probes`` for the six-cycle rows,
-       the engine's unit regression against the model
+       (open). The loop monitor in the four runs of ``make ci-probes`` for
+       the six-cycle rows, the engine's unit regression against the model
        (``tests/engine/regress.sh``) and every testbench run for the
        results
    * - 2
@@ -592,10 +592,12 @@ table below gives them.
        stages, whose registers feed the multiplier. Only the SRAMs' and
        other units' operands take the new stage.
      - The loop monitor of ``make ci-probes``: in every row of every
-       substitution the solved element is written five edges after lane 0
-       takes the one before, and taken again one period later, six cycles
-       while the period is six (seen to fail with an expected interval of
-       five). The engine's unit regression counts cycles against the model
+       substitution the next row's multiply reads the element solved last
+       from lane 0's operand register, its subtraction follows the result
+       stage by the row period less three cycles, and the next element is
+       solved three cycles after it, six cycles a row while the period is six
+       (seen to fail with an expected period of five and of seven). The
+       engine's unit regression counts cycles against the model
    * - 15
      - A multi-cycle square root lies on the serial chain. Back substitution
        after an add waits for the new pivot's reciprocal, and each row

@@ -1668,22 +1668,26 @@ the idle link starts one ``clk_link`` cycle later than one that finds the
 link's branch running.
 
 The loop monitor follows the substitution loop of section 2.6 in every
-partition, in each row of a new factor row and of a solve. A solved element
-is written into the result register of ``fit_solve``, and lane 0 takes it
-from there against the newest coefficient into its first multiply stage for
-the next row. The solved element of that row must be written exactly five
-edges after the take, and lane 0 must take it one row period after the take
-before, which is six cycles while the period of section 4.5 is six. The taken
-value must equal the element written last. The first element of each
-substitution comes from outside the loop, so only its value and the periods
-after it are checked. Every run of this build must see such rows, and
-``idle`` sees rows at a longer period as well.
+partition, in each row of a new factor row and of a solve. The result stage
+loads a solved element into the result register of ``fit_solve`` and into
+lane 0's ``operand_a``. The next row's subtraction must come three cycles
+less than the row period of section 4.5 after that result stage, and the
+multiply whose product it subtracts must have read the element solved last
+from ``operand_a``. The difference must enter ``operand_a`` with the
+subtraction, and the next element must be solved exactly three cycles later,
+so solved elements follow each other at the row period, which is six cycles
+for short rows. The first loop row of a solve follows the solve's first
+element by six cycles at any period (section 4.8). The first element of each
+substitution comes from outside the loop, so only its value and the rows
+after it are checked. A new row n must solve n elements and a solve of k
+columns k elements, and each element after the first must pass through the
+loop. Every run of this build must see such rows, and ``idle`` and the
+``pileup`` run with late horizons see rows at a longer period as well.
 
 The fit engine also has a unit testbench that compares its amplitudes, flags
 and ``fit_cycles`` with the model window by window. On the present RTL every
-run passes except ``wide``, in which the four writes of ``CHANGE_LIMIT`` above
-16 read back their five bits instead of 16. ``workload`` reports ``FIGURE
-fit_cycles`` 897 and ``FIGURE mac_lanes`` 2.
+run passes, and ``workload`` reports ``FIGURE fit_cycles`` 846 and ``FIGURE
+mac_lanes`` 2.
 
 11.3 Sign-off and scripts
 -------------------------

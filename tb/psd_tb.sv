@@ -2604,9 +2604,9 @@ module psd_tb;
   // subtraction P - 3 cycles after the result stage of the row before, and
   // the multiply that feeds it must read x from operand_a. P is
   // max(6, n - 1) for new row n and max(6, k - 1) for a solve of k columns,
-  // whose first loop row still takes six.
-  // The first element of each substitution comes from outside the loop, so
-  // only its value and the rows after it are held to the loop.
+  // whose first loop row still takes six. The first element of each
+  // substitution comes from outside the loop, so only its value and the rows
+  // after it are held to the loop.
   localparam int LOOP_ROW_CYCLES = 6;
   localparam int LOOP_HALF       = 3;
 
@@ -2666,8 +2666,8 @@ module psd_tb;
                                     logic [4:0] active, logic subtract, logic with_term,
                                     logic from_init, logic solved, logic [15:0] solved_value,
                                     logic [15:0] difference, logic [15:0] operand);
-    int  period;
-    bit  looping;
+    int         period;
+    bit         looping;
     logic [7:0] current;
     loop_cycle[p]++;
     loop_operand[p][2] = loop_operand[p][1];
