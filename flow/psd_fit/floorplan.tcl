@@ -116,22 +116,23 @@ proc rows_up {y} {
 # 20 um halo, and its pins face the band that reads it. The ingest band is
 # sized for the ingest at 50%, because the partition's own cells, the
 # crossing hold cells and the port buffers of the ADC bus join it. The queue
-# band is sized for the queue at the placement density over the full
-# width: the pins of both window SRAMs face into it, and a band of 41.6 um
-# sized with the column east of the SRAMs overflowed the global route over
-# both SRAMs by 14,689 (run R42a). The control port and the correlator,
-# which reads the windows, share the queue's fence and take the column east
-# of the window SRAMs, so the control port's bus to the ingest runs down
-# beside the stack and the engine band keeps room. The engine and the
-# output stage take the rest, from the upper window SRAM to the factor
-# SRAM, with the column east of the template.
+# band is sized for the queue alone at 50% over the full width: the pins of
+# both window SRAMs face into it, and its wires to the column east of the
+# SRAMs leave by its east end. A band of 41.6 um sized with that column
+# overflowed the global route over both SRAMs by 14,689 (run R42a), and one
+# sized at 60% (105.8 um) by 747, at the band's east end and over the SRAMs
+# (run R43). The control port and the correlator, which reads the windows,
+# share the queue's fence and take the column east of the window SRAMs, so
+# the control port's bus to the ingest runs down beside the stack and the
+# engine band keeps room. The engine and the output stage take the rest,
+# from the upper window SRAM to the factor SRAM, with the column east of
+# the template.
 set halo           20.0
-set density        0.60
-set ingest_density 0.50
+set band_density   0.50
 set sram_height    [expr {[[[lindex $window 0] getMaster] getHeight] / double($dbu)}]
 set factor_height  [expr {[[$factor getMaster] getHeight] / double($dbu)}]
-set ingest_height  [expr {[dict get $unit_area u_ingest] / $ingest_density / $die_width}]
-set queue_height   [expr {[dict get $unit_area u_queue] / $density / $die_width}]
+set ingest_height  [expr {[dict get $unit_area u_ingest] / $band_density / $die_width}]
+set queue_height   [expr {[dict get $unit_area u_queue] / $band_density / $die_width}]
 
 set window_low_y  [rows_up [expr {$core_margin + $ingest_height + $halo}]]
 set window_high_y [rows_up [expr {$window_low_y + $sram_height + 2 * $halo + $queue_height}]]

@@ -179,7 +179,11 @@ foreach {name units box} $fences {
 # First placement
 # ----------------------------------------------------------------------------
 
-set density 0.60
+# The engine's fence holds 55.5% of its area by the placer's count. At a
+# target of 0.60 the timing-driven placement piled one 60 um bin of the
+# active-set control to 79.0% (run R43); the target sits at the engine's
+# own utilization instead, and the placer raises it for the queue's fence.
+set density 0.55
 global_placement -skip_io -density $density
 
 # ----------------------------------------------------------------------------
