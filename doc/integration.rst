@@ -21,21 +21,20 @@ resets seen from outside are given in the interface, and the design in the
 specification. This document gives what the chip needs to place, supply,
 clock, time and check the block.
 
-The RTL is frozen with the batch of changes that followed the first full pass
-(the design review, section 5). Release 1.0 is the RTL, constraints and
-flow of commit ``10c1e6e``, built from a clean checkout by run R32. The
-flow of run R37 adds a balance of both clock trees on the extracted wires
-to both ECO stages and runs the top's ECO stage once. Its partition is
-routed and repaired by an ECO stage on its routed database, which leaves
-setup and the record outputs open. Its top is placed, given its tree and
-routed on the routed partition's views and repaired by its own ECO stage,
-which meets setup, hold, clock slew and every electrical limit; its levels
-check waits for the partition. R37 ran on the build folders of R32 and
-R36, not from a clean checkout, and its hand-off set was made from its
-databases.
-The runs R05 and R10 are of the RTL before the batch. The block is not
-signed off. Every figure measured on a layout is given once, in section 11,
-with the run that gave it and the RTL that it measures.
+The RTL was frozen again with the batch of changes for partition closure
+(the design review, section 6), on the RTL of commit ``ebe498c``: an engine
+pipeline, a fit schedule that forms the gradient during the solve, registers
+beside the partition's north pins, and a new outline computed from that
+netlist. The frozen RTL has been taken through global routing at both levels
+(runs R43c and R44), and not yet routed in detail, signed off or handed off.
+Release 1.0 is the RTL, constraints and flow of commit ``10c1e6e``, built
+from a clean checkout by run R32. Runs R32 to R37 are of the RTL before the
+closure batch, in the earlier outline (4,384.80 x 2,192.40 um): R37's
+partition was routed and repaired by an ECO stage and left setup and the
+record outputs open, and its top met setup, hold, clock slew and every
+electrical limit. The block is not signed off. Every figure measured on a
+layout is given once, in section 11, with the run that gave it and the RTL
+that it measures.
 
 2 Outline and placement
 =======================
@@ -48,21 +47,25 @@ inside it, in um from the block's origin at its south-west corner.
 =============================  ==============================================
 Item                           Value
 =============================  ==============================================
-Outline                        4,384.80 x 2,192.40 um
-Partitions                     Four of 1,044 x 1,769.04 um, all R0, in a row
+Outline                        4,989.60 x 2,494.80 um
+Partitions                     Four of 1,188 x 2,177.28 um, all R0, in a row
                                with ``u_fit0`` at the west
-Partition origins              x = 50.40 + 1,080p um, y = 20.16 um for
+Partition origins              x = 64.80 + 1,224p um, y = 20.16 um for
                                ``u_fitp``
 Channels between partitions    36 um, free of cells
-East and west margins          50.40 um
+East and west margins          64.80 um
 South band                     20.16 um, the ADC port buffers
-North strip                    403.20 um, the two readout SRAMs, the merge
+North strip                    297.36 um, the two readout SRAMs, the merge
                                and FIFO logic, and the APB block at the west
                                end
 Trunk root                     Midway between the outermost partition clock
-                               pins, east of the die centre, between the two
-                               readout SRAMs
+                               pins, 401.04 um east of the die centre,
+                               between the two readout SRAMs
 =============================  ==============================================
+
+The outline is that of the closure batch's freeze. Runs R32 to R37 used the
+first freeze's outline of 4,384.80 x 2,192.40 um with partitions of
+1,044 x 1,769.04 um.
 
 The block's routing tracks start at its origin, 0.48 um apart in x on Metal2
 and Metal4 and 0.42 um apart in y on Metal1, Metal3 and Metal5, as in the

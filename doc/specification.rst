@@ -1275,7 +1275,10 @@ Width (um)  Height (um)  Smallest top (um)    Room (um)    Result
 ==========  ===========  ===================  ===========  ========
 
 The partition is therefore 1,188 um by 2,177.28 um (144 steps of 15.12 um),
-2,586,609 um2, and its starting utilization is 51.7%. The earlier outlines
+2,586,609 um2, and its starting utilization is 51.7%. The closure batch
+plans about 50,000 cells for each partition (58,523 in its synthesis) and
+10,000 for the top's own logic, against the 18,000 and 10,000 of the first
+plan. The earlier outlines
 were 1,044 um by 1,769.04 um, fixed at the first RTL freeze (run R02), in
 which the batch of the first full pass reached 62.2% (run R11).
 

@@ -76,15 +76,73 @@ R42d missed the placed gate on two endpoints only. Its worst path ran from
 was -0.011 ns. After the tree setup was -0.396 ns and at the global route
 -0.339 ns, with hold at +0.080 ns.
 
-Frozen netlist (R43)
---------------------
+Frozen netlist (R43, R43c)
+--------------------------
 
 R43 ran the floorplan of R42d on the netlist of the RTL freeze, which adds
-the gradient bank of the new schedule (1,085,550 um2 of cells), in the
-outline that the rule gives for it, 1,188 x 2,177.28 um (specification,
-section 8.1). The floorplan's bands were 263.5 um for the ingest and
-105.8 um for the queue, and it put the queue's fence at 60.6% and the engine
-band at 44.8% at the start.
+the gradient bank of the new schedule (1,085,550 um2 of cells, commit
+``ebe498c``), in the outline that the rule gives for it, 1,188 x
+2,177.28 um (specification, section 8.1). Its queue band was sized at 60%,
+105.8 um. One 60 um bin of the active-set control reached 79.0% after
+global placement, and the first global route stopped on 747 overflowed
+GCells, at the queue band's east end, where its wires leave for the column
+beside the window SRAMs (183 horizontal on the band's row at x = 360 to
+600 um), and over the SRAMs, on nets of the queue, the slot interface
+(``slot_samples``) and the window data to the correlator
+(``win_beat_data``)::
+
+  Metal2          261926        168608           64.37%             0 /  1 / 182
+  Metal3          498310        262605           52.70%             2 /  1 / 109
+  Metal4          558739        217935           39.00%             0 /  1 / 334
+  Metal5          506409         68450           13.52%             2 /  0 / 122
+  Total          1825384        717598           39.31%             4 /  3 / 747
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+R43c sizes the queue band at 50% (128.5 um), which takes 22.7 um from the
+engine band, and sets the global placement's target density to 0.55, the
+engine fence's own 55.5% by the placer's count, so that the timing-driven
+placement cannot pile one bin far above the rest. It meets the three
+gates. The table below gives R43 and R43c, 8 threads each.
+
+============================================  ================  ================
+Figure                                        R43               R43c
+============================================  ================  ================
+Queue band; placement target density          105.8 um; 0.60    128.5 um; 0.55
+Densest engine bin after global placement     79.0% (1 of 446)  73.2% (0 of 446)
+Densest engine bin after legalization         --                71.0%
+Setup after placement, slow                   -0.053 ns         -0.060 ns (12)
+Setup after the tree                          -0.731 ns         -0.722 ns
+Hold after the tree, fast                     +0.064 ns         +0.059 ns
+Global-route overflow                         747 (stopped)     0
+Setup at the global route                     --                -0.398 ns
+TNS at the global route                       --                -6.469 ns
+Hold at the global route                      --                +0.076 ns
+Cell area at the global route                 --                1,600,229 um2
+============================================  ================  ================
+
+The paths below zero after R43c's tree are of two kinds. The engine's own
+local clock gates take their enables from registers of the active-set
+control (``u_active_set/solution[2][0]`` into a gate, -0.722 ns), and the
+queue's root gate beside the ``clk_core`` pin takes its enable from the
+channel flags in the queue band, about 1.7 mm away, against the earliest
+clock of the partition (``u_queue/g_channel[14].open`` into
+``u_gate_queue/u_gate``, -0.643 ns). At the global route the worst is the
+factor address from the row count (-0.398 ns), then the ingest's slot count
+into its trigger flags (-0.338 ns) and the queue gate's enable (-0.330 ns).
+``runs/r43c_psd_fit_units.png`` shows R43c after placement, cells coloured
+by unit: ingest blue, queue green, control port purple, correlator orange,
+active-set control yellow, Cholesky teal, solve pink, output red, and the
+engine's other cells (the lanes, the gradient bank and the SRAM wrappers)
+and the partition's own cells grey; the SRAMs are outlined.
+``runs/r43c_psd_fit_density.png`` is its density map after global
+placement, in 60 um bins, the engine band's marked with an asterisk.
+
+The partition's early views, written from R43c's global route
+(``make fit-early-views``, which ``FIT_VIEWS=early`` gives the top), give a register clock
+latency of 1.633 to 3.085 ns on ``clk_core`` and 2.328 to 2.700 ns on
+``clk_fit`` at the slow corner. The port registers in the pin gap sit next
+to the ``clk_core`` pin and take the earliest clock; the tree is balanced
+only in the ECO stage, which follows detailed routing.
 
 Not checked
 -----------

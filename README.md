@@ -10,107 +10,100 @@ channels, four SRAMs) hardened once and placed four times, and a top
 (`psd_top`) with the merge, the dual-clock readout FIFO (two SRAMs), the
 link and an APB3 register block.
 
-![psd_top of run R37 after its ECO stage, with the partitions drawn with their cells and wires](runs/r37_psd_top_route.png)
+![psd_fit of run R43c after placement, cells coloured by unit, SRAMs outlined](runs/r43c_psd_fit_units.png)
 
 ## Status
 
-**Not signed off.** Every figure below comes from run R37 on the flow of
-commit `4e65e48` (record `runs/r37_eco_routes.rst`) unless another run is
-named. R37 built on the build folders of release 1.0 (run R32) and of
-run R36 at 8 threads, and make redid only the stages whose inputs had
-changed. The partition's ECO stage wrote a database identical byte for
-byte to R36's, and the top, placed, given its tree and routed on those
-views by R36 with the same flow, was repaired by R37's ECO stage. R37 was
-not repeated from a clean checkout. Release 1.0 remains commit `10c1e6e`,
-whose clean-checkout run R32 is recorded in `runs/r32_release.rst`.
+**Not signed off.** The RTL was frozen again at the partition closure batch,
+on the RTL of commit `ebe498c`, and the outline computed from that netlist.
+The frozen design has been taken through global routing at both levels:
+the partition by run R43c and the top by run R44, on the flow of the
+commit that holds this README (records `runs/r42_partition_floorplan.rst`,
+`runs/r38_engine_pipeline.rst`, `runs/r41_fit_schedule_rtl.rst` and
+`runs/r40_port_registers.rst`). Detailed routing, the ECO stages, sign-off
+and the hand-off of the frozen RTL follow. The routed and signed-off figures
+of the previous RTL (`1e8e6c3`, run R37, record `runs/r37_eco_routes.rst`)
+are kept in the integration notes, section 11; release 1.0 remains commit
+`10c1e6e` (run R32).
 
-- `psd_fit`: SIGNOFF OPEN, 27 checks passed. Open is slack alone: setup
-  -2.178 ns at the slow corner in the engine, the record outputs
-  0.383 ns short of their port budget, and one input path at the typical
-  corner (-0.111 ns). Hold passes by +0.051 ns at the fast corner, and no
-  antenna net is left.
-- `psd_top`: SIGNOFF OPEN, 28 checks passed, setup (+0.130 ns), hold
-  (+0.136 ns), clock slew, every electrical limit, antenna, DRC, LVS and
-  its mutants (26 of 30) among them. Open is its levels check alone, which
-  waits for the partition.
-- Own scripts: 11 of 12 pass: track reports, GDS checks, scan shift
-  at both levels, flat timing in the shift mode, the four-state reset
-  check and idle power (10.1%). Flat timing in the functional mode fails
-  on the partition's setup alone; its skew, insertion delay, pin
-  difference and hold are met at every corner.
+The closure batch, each change with the run that gave its reason:
 
-Since release 1.0 the flow has changed as follows:
+- Engine pipeline (R37 sign-off setup -2.178 ns in the engine, +1.20 ns at
+  zero wire): lane operands from the SRAMs and other units are registered
+  after their select, the select registers are copied in kept one-hot
+  copies of eight loads, the substitution loop stays at six cycles a row,
+  the reciprocal square root takes 15 cycles, and wide adders are
+  carry-select. Every register-to-register path of the partition is within
+  4.5 ns at the slow corner with no wire (worst 4.295 ns, R43,
+  `runs/r43_zero_wire.txt`).
+- Fit schedule (the named worst case at 906 cycles and 37 random
+  three-pulse fits over 900): the gradient terms of each amplitude are
+  formed in the lanes' free cycles during the solve, into a bank of 16
+  column sums. The named case takes 869 to 889 cycles with one to six
+  negative amplitudes in its drop, and eight adds 813 (model, as the RTL
+  does cycle for cycle).
+- Port registers (R37 record outputs -0.383 ns, `ts_frame` into
+  `time_changed` -0.111 ns at typ): every north port has its register
+  beside its pin in the pin gap, and meets the rest of the partition
+  through a plain register at the far end; the control port's bus to the
+  ingest passes one register stage.
+- `CHANGE_LIMIT` keeps its reset value of 16, the smallest with which every
+  fit of the model's random three-pulse set converges; a write above 16
+  stores 16.
+- Outline (starting utilization 62.2% in the first freeze's outline): the
+  partition is 1,188 x 2,177.28 um (2,586,609 um2) at 51.7% starting
+  utilization, and the top 4,989.60 x 2,494.80 um (12,447,854 um2), with
+  36 um channels. Bands are sized from each unit's synthesized area, the
+  correlator and the control port sit in the column beside the window
+  SRAMs, and the north ports' registers in the pin gap.
+- The partition's ECO stage times the nets that its repairs make on their
+  placement estimates, as the top's does. It has not run since.
 
-- Both ECO stages balance their clock trees on the extracted wires. The
-  flat skew came to 0.619, 0.499 and 0.481 ns at slow, typ and fast
-  (R32: 1.203, 0.794 and 0.577 ns), and the partition's antenna net went.
-- The ECO stages give a global route to every net that they made before
-  their incremental global route. Run R36 had left two such clock nets
-  open.
-- The top's ECO stage runs once, times the nets that its repairs make on
-  their placement estimates, and lets the placer move a resized cell that
-  finds no room in place.
-- Run `idle` of the top's testbench checks two timings at the ports that
-  the clock gates decide, and the testbench catches 26 of the 30 mutants.
+The floorplan gates of the partition, all met by R43c (8 threads):
 
-RTL freeze was first declared at commit `5f27ec4`, and one change came after
-it at `923f3eb` (the root clock gates stand open during reset, with the
-partition's gate-level report as its reason). After the first full pass
-(R05 and R10) the following changes were made in one batch, each with a
-report as its reason, and freeze was declared again on the RTL of commit
-`1e8e6c3`, which has not changed since:
+| Gate | Limit | R43c |
+|---|---|---|
+| Densest 60 um bin of the engine band after global placement | 75% | 73.2%, 0 of 446 bins over |
+| Global-route overflow | 0 | 0 |
+| Setup at the slow corner after placement, before the tree | -0.375 ns | -0.060 ns (12 endpoints below zero) |
 
-- Partition crossings (partition sign-off slack -1.208 ns through hold
-  delay cells on a shared path): every signal between `clk_fit` and
-  `clk_core` goes from a register into a plain register of the other clock,
-  and the record and its parity are formed on `clk_fit`.
-- Merge room flag (top sign-off slack -0.568 ns through the FIFO level
-  compare): the room is a register with one entry of headroom.
-- Factor capacity (the requirements' 16 active columns, review finding 5):
-  one packed row-ordered triangle in the factor SRAM and `CHANGE_LIMIT`
-  resetting to 16.
-- Idle power (26.4% of the workload against 15%): root clock gates at each
-  partition's `clk_core` pin and in the top, opened only for work.
-- Netlist against RTL (sign-off `rtl`, 136 registers differed): synthesis
-  keeps registers as written, without FSM recoding or register merging.
-
-The figures of R05 and R10 come from the flows of commits `f788ad6` and
-`f31f795` and the RTL before the batch.
+RTL freeze was first declared at commit `5f27ec4`, with one change after it
+at `923f3eb`, and again on the batch after the first full pass at
+`1e8e6c3` (records `runs/r11_closure_batch.rst` and
+`runs/r17_batch_closure.rst`). It is now declared a third time, on the
+closure batch above, at `ebe498c`.
 
 ## Targets and results
 
-The table gives each target against the figure of run R37, with the check
-or script that measured it. Figures that R37 did not measure again are
-release 1.0's (R32) and say so.
+The table gives each target against its latest figure and the run that
+made it. Runs R38 to R44 are of the frozen RTL; figures of routed layouts
+come from run R37 and measure the previous RTL (`1e8e6c3`) in the earlier
+outline, until the frozen RTL is routed.
 
-| Target | Specification | Measured in R37 | Check |
-|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit` -2.178 ns, 993 of 16,956 endpoints (the engine's operand select into a lane's carry-save pair, the square-root step), -2.746 ns before its ECO stage (a miss). `psd_top` +0.130 ns (R32 +0.231 ns) | sign-off `slack` |
-| Core clock, typical corner | WNS >= 0 | `psd_fit` -0.111 ns on `ts_frame[9]` into `time_changed` (a miss); `psd_top` +2.406 ns | sign-off `slack` |
-| Partition output ports | 30% of the period | `rec_horizon` outputs -0.383 ns, 27 of 167 endpoints (a miss); their registers stand about 1 mm from the pins | sign-off `slack` |
-| Hold, every corner | >= 0 | `psd_fit` +0.051 ns at the fast corner; `psd_top` +0.136 ns; flat across both levels +0.233, +0.131 and +0.051 ns at slow, typ and fast | sign-off `slack`; `scripts/clock_flat.tcl` |
-| Fit time, two lanes | <= 900 cycles | 897 cycles per fit at saturation (bench); the named worst case 896 with up to four negative amplitudes in its drop, 906 with five or six; fits of more than eight changes up to 1,316 (a miss, listed) | sign-off `goals` (bench `test=workload`); `python3 model/fit.py --worst-case` |
-| Active columns in the factor | 16 | 16 (engine regression, windows to 16 columns; bench `wide` fills 16) | `tests/engine/regress.sh`, bench `test=wide` |
-| Cells per partition | 18,000 planned, 54,000 sign-off bar | 50,060 cells in synthesis, SRAMs included; 46,011 without buffers and ties | synthesis; sign-off `size` |
-| Top's own cells | 10,000 planned | 9,661 cells in synthesis (R32) | synthesis |
-| Partition outline | 1,044 x 1,769.04 um, frozen | 1,044 x 1,769.04 um; starting utilization 62.2% (R11), 73.8% routed | sign-off `goals` |
-| Top outline, channels | 4,384.80 x 2,192.40 um, 2:1; channels <= 40 um | as specified; 36 um channels | sign-off `goals`; `make top-floorplan` |
-| Insertion delay to any flop, both levels flat | <= 5.1 ns | 3.938, 2.535 and 1.796 ns at slow, typ and fast | `scripts/clock_flat.tcl` |
-| Skew, both levels flat | <= 0.7 ns | 0.619, 0.499 and 0.481 ns at slow, typ and fast. At slow the top's own registers span 3.319 to 3.890 ns and the partitions' 3.406 to 3.938 ns | `scripts/clock_flat.tcl` |
-| clk_fit to clk_core pin arrival, per partition | <= 0.10 ns | at most 0.047, 0.034 and 0.065 ns at slow, typ and fast | `scripts/clock_flat.tcl` |
-| Clock pin slew | <= 150 ps | `psd_fit` 97.0 ps; `psd_top` 115.0 ps | sign-off `clocks` |
-| Electrical limits | Liberty limits | every limit met at both levels | sign-off `electrical` |
-| Antenna | kit's rule | none at either level | sign-off `antenna` |
-| DRC, LVS | no error | none at either level | sign-off `drc`, `lvs` |
-| Trunk rule and reserved tracks | 0 shapes, 0 faults | 0 and 0 at both levels | `scripts/track_report.tcl` |
-| Reserved tracks in the hand-off abstracts | every track open | `psd_fit` 0 of 1,054 tracks covered; `psd_top` 0 of 1,306 | `make handoff` (`flow/abstract_check.tcl`), `runs/handoff_listing.txt` |
-| TopMetal2 in the GDS | none | none at either level | `scripts/gds_check.py` |
-| Scan chains flushed | every chain | partition: 4 chains, 8,150 flops, 0 wrong bits; top: 19 chains, 35,097 scan flops across both levels, 0 wrong bits | `scripts/scan_shift.tcl` |
-| Idle power | <= 15% of workload | 10.1%: 15.35 mW idle against 152.35 mW of workload in the standard cells (26.4% before the batch) | `scripts/idle_power.tcl` |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.052%; top 0.120% | sign-off `ir` |
-| Testbench | every run passes | 12 runs at each level pass on RTL and, from three random starts and all ones, on both netlists of each level | sign-off `bench`, `gatesim` |
-| Coverage | 90% of lines and branches | `psd_fit` 98.6% of lines and 97.0% of branches; `psd_top` 98.8% and 97.5% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 | `psd_fit` 26 of 30 and 15 of 20; `psd_top` 26 of 30 and 16 of 20 | sign-off `mutants` |
+| Target | Specification | Measured | Run | Check |
+|---|---|---|---|---|
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | Frozen RTL, estimated: `psd_fit` -0.060 ns placed, -0.722 ns after the tree, -0.398 ns at the global route; `psd_top` R44_SETUP. Previous RTL routed: `psd_fit` -2.178 ns (a miss), `psd_top` +0.130 ns | R43c, R44; R37 | flow reports; sign-off `slack` |
+| Register paths without wires, slow corner | 4.5 ns (60% of the period) | worst 4.295 ns (`u_output`), engine 4.271 ns; SRAM reads end at their wrapper registers with 2.040 ns or more | R43 | `make fit-zero-wire` |
+| Core clock, typical corner | WNS >= 0 | not measured on the frozen RTL; previous RTL `psd_fit` -0.111 ns (a miss) | R37 | sign-off `slack` |
+| Partition output ports | 30% of the period | every north port register beside its pin (246 in the pin gap); not timed at sign-off yet; previous RTL `rec_horizon` -0.383 ns (a miss) | R43c; R37 | sign-off `slack` |
+| Hold, every corner | >= 0 | Frozen RTL, estimated: `psd_fit` +0.076 ns at the global route; `psd_top` R44_HOLD. Previous RTL routed: +0.051 ns and +0.136 ns | R43c, R44; R37 | flow reports; sign-off `slack` |
+| Fit time, two lanes | <= 900 cycles | 846 cycles per fit at saturation (bench); the named worst case 869 to 889 cycles; eight adds 813; 92 of 4,096 random three-pulse fits over 900, up to 1,902 (a miss, listed) | R41, bench | sign-off `goals` (bench `test=workload`); `python3 model/fit.py --worst-case` |
+| Active columns in the factor | 16 | 16 (engine regression; bench `wide` writes 16 to `CHANGE_LIMIT` and fills 16) | R41 | `tests/engine/regress.sh`, bench `test=wide` |
+| Cells per partition | 54,000 sign-off bar (1.5 times the limits' 36,000); about 50,000 planned since the closure batch | 58,523 in synthesis, 54,239 without buffers and ties (a miss, listed) | R43 | sign-off `size` |
+| Top's own cells | 10,000 planned | 9,701 cells in synthesis | R44 | synthesis |
+| Partition outline | 52% starting utilization | 1,188 x 2,177.28 um (2,586,609 um2), 51.7% | R43c | `make fit-floorplan`; `make ci-floorplan` |
+| Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,447,854 um2); 36 um channels | R44 | `make top-floorplan` |
+| Insertion delay to any flop, both levels flat | <= 5.1 ns | estimated R44_INS ns at slow from the top's tree on the partition's early views; previous RTL routed 3.938 ns | R44; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
+| Skew, both levels flat | <= 0.7 ns | estimated R44_SKEW ns at slow, before the ECO stages balance the trees; previous RTL routed 0.619, 0.499 and 0.481 ns at slow, typ and fast | R44; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
+| Clock pin slew, electrical limits, antenna, DRC, LVS, IR drop | as specified | met at both levels on the previous RTL; not run on the frozen RTL | R37 | sign-off |
+| Trunk rule and reserved tracks, TopMetal2, abstracts | 0 shapes, 0 faults; none; every track open | met on the previous RTL; not run on the frozen RTL | R37 | own scripts |
+| Scan chains flushed | every chain | flushed on the previous RTL; not run on the frozen RTL | R37 | `scripts/scan_shift.tcl` |
+| Idle power | <= 15% of workload | 10.1% on the previous RTL; not run on the frozen RTL | R37 | `scripts/idle_power.tcl` |
+| Testbench | every run passes | 12 runs at each level pass on the frozen RTL; its netlists not simulated yet | bench | sign-off `bench` |
+| Coverage | 90% of lines and branches | `psd_fit` 98.8% of lines and 97.5% of branches; `psd_top` TOP_COV | bench | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | `psd_fit` 28 of 30 and 16 of 20; `psd_top` TOP_MUT | bench | sign-off `mutants` |
+
+"bench" is the testbench on the RTL of this README's commit.
 
 ## Building and testing
 
