@@ -10,7 +10,7 @@ SHELL       := bash
 .PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_top/eco.odb
 .PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
-        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views fit-early-views fit-zero-wire \
+        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views fit-early-views fit-zero-wire fit-unit-map \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
         clean-flow FORCE
 
@@ -135,6 +135,14 @@ $(FIT)/psd_fit_%.lib $(FIT)/final_%.spef &: $(FIT)/views.inputs
 	CORNER=$* $(FIT_STAGE) flow/psd_fit/views.tcl |& tee $(FIT)/views_$*.log
 
 $(FIT)/psd_fit.lef $(FIT)/final.v $(FIT)/final_pg.v: $(FIT)/psd_fit_slow.lib
+
+# Placed partition by unit and the density map of its global placement
+fit-unit-map: $(FIT)/place.odb $(FIT)/place_global.odb flow/psd_fit/unit_map.tcl flow/unit_map.py
+	BUILD_DIR=$(FIT) MAP_STAGE=place_global $(OPENROAD) flow/psd_fit/unit_map.tcl |& tee $(FIT)/unit_map_place_global.log
+	BUILD_DIR=$(FIT) MAP_STAGE=place $(OPENROAD) flow/psd_fit/unit_map.tcl |& tee $(FIT)/unit_map_place.log
+	klayout -zz -r flow/unit_map.py -rd cells=$(FIT)/place_cells.csv -rd bins=$(FIT)/place_bins.csv -rd png=$(FIT)/place
+	klayout -zz -r flow/unit_map.py -rd cells=$(FIT)/place_global_cells.csv -rd bins=$(FIT)/place_global_bins.csv \
+	  -rd png=$(FIT)/place_global
 
 # Early views from the global route, one session a corner
 $(FIT)/early.inputs: $(FIT)/global_route.odb flow/psd_fit/views.tcl $(FIT_SDC) FORCE

@@ -501,8 +501,9 @@ below gives the changes.
        multi-cycle unit. Every register-to-register path of the engine fits
        in 4.5 ns at the slow corner at zero wire. The substitution loop stays
        at six registers (finding 14).
-     - Zero-wire timing report of the partition by path class, planned
-       (open). The loop monitor in the four runs of ``make ci-probes`` for
+     - Zero-wire timing report of the partition by path class
+       (``make fit-zero-wire``, run R43: worst register path 4.295 ns, the
+       engine's 4.271 ns, none over 4.5 ns). The loop monitor in the four runs of ``make ci-probes`` for
        the six-cycle rows, the engine's unit regression against the model
        (``tests/engine/regress.sh``) and every testbench run for the
        results
@@ -516,12 +517,14 @@ below gives the changes.
        with which every fit of the model's random three-pulse set converges.
        A write above 16 stores 16, 0 acts as 1, and a fit keeps the limit
        that stood in its first cycle.
-     - Model figures over the random three-pulse set, the named case with
-       one to six negative amplitudes and eight adds, planned (open).
-       Testbench run ``workload`` (``FIGURE fit_cycles``). Testbench run
-       ``wide``: writes during fits pass, the read-back of writes above 16
-       is open (the present RTL stores five bits). Run ``apb`` reads the reset
-       value against the bench's one constant, ``default_changes``
+     - Model figures (``python3 model/fit.py --worst-case``, run R41): the
+       named case 869 to 889 cycles with one to six negative amplitudes,
+       eight adds 813, and 92 of the 4,096 random three-pulse fits over 900
+       at the reset limit of 16 (open, ``factor_cycles``). Testbench run
+       ``workload`` (``FIGURE fit_cycles`` 846). Testbench run ``wide``:
+       writes during fits and the read-back of writes above 16. Run ``apb``
+       reads the reset value against the bench's one constant,
+       ``default_changes``
    * - 3
      - The ``rec_horizon`` registers stand about 1 mm from their pins
        (-0.383 ns on the output budget, run R37), and the ``ts_frame``
@@ -538,7 +541,8 @@ below gives the changes.
        late (a lag of 2,000 edges is seen to fail the segment's latency
        bound). The frame field of every record in every run, and run
        ``reset_core``'s frames on and right after the reset's release.
-       Placement report of the north-gap registers, planned (open)
+       The 246 north-port registers placed in the pin gap beside their pins
+       (run R43c)
    * - 4
      - The outline fixed at the first freeze gives the grown partition a
        starting utilization of 62.2% against the specification's 52%.
@@ -546,8 +550,9 @@ below gives the changes.
      - At the new freeze the partition outline is computed again from the
        frozen netlist at 52%, and the 2:1 top follows with channels of at
        most 40 um. The outline then joins the limits.
-     - Floorplan check in CI (``make ci-floorplan``) on the refrozen netlist,
-       planned (open)
+     - Floorplan check in CI (``make ci-floorplan``) on the outline of
+       1,188 x 2,177.28 um, 51.7% at the start (run R43c). The outline is not
+       yet in the limits
    * - 5
      - The engine band holds 70% to 93% of its area in nearly every 60 um
        bin, the band beside the window SRAMs 3% to 8%, and the control port's
@@ -558,9 +563,10 @@ below gives the changes.
        with the engine between the template and factor SRAMs, and the
        control port's bus runs clear of the engine band with a register
        stage where it is long.
-     - Placement report of the partition: no engine bin above 75%, no
-       global-route overflow and placed setup within 5% of the period,
-       planned (open)
+     - Placement report of the partition (run R43c,
+       ``runs/r42_partition_floorplan.rst``): densest engine bin 73.2% after
+       global placement, no global-route overflow, setup -0.060 ns after
+       placement
    * - 6
      - The partition's ECO stage read the extraction without timing the nets
        that its repairs make, so those nets were timed without wires.
@@ -608,8 +614,8 @@ table below gives them.
        once per rebuilt row. A rebuilt row's products start before the
        previous row's reciprocal is ready, so that only its last element
        waits.
-     - Model worst case with the chosen latency, planned (open). The
-       engine's unit regression (``tests/engine/regress.sh``) against the
+     - Model worst case with the square root's 15 cycles: the named case
+       869 to 889 cycles (run R41). The engine's unit regression (``tests/engine/regress.sh``) against the
        model's cycle counts
    * - 16
      - A reset change limit of 8 would meet 900 cycles by cutting the long
@@ -621,16 +627,18 @@ table below gives them.
        the model's random three-pulse set converges, at least 8. A shortfall
        stays a listed miss with the share of fits that it leaves.
      - Model figures over the random three-pulse set, the named case with
-       one to six negative amplitudes and eight adds, planned (open).
-       Testbench run ``workload`` (``FIGURE fit_cycles``)
+       one to six negative amplitudes and eight adds (run R41): 92 of 4,096
+       fits over 900, a listed miss (``factor_cycles``); the named case and
+       eight adds within 900. Testbench run ``workload`` (``FIGURE
+       fit_cycles`` 846)
    * - 17
      - Copied select registers have identical inputs, and synthesis merges
        such registers, so the netlist would keep one register per select bit
        and placement would build the buffer tree again.
      - medium
      - The copies carry a keep attribute and are kept by the flow.
-     - Count of select registers and of buffer levels on each select net
-       after placement, in the run record, planned (open)
+     - Count of select registers in synthesis: 340 in kept copies (run R38).
+       Buffer levels on each select net after placement, planned (open)
    * - 18
      - A 4.5 ns zero-wire rule for every engine path fails on every SRAM
        read, whose clock to output is 5.3 ns at the slow corner.
@@ -638,5 +646,6 @@ table below gives them.
      - The rule covers register-to-register paths. A path launched by an
        SRAM ends at a wrapper register beside the macro's pins, with
        positive slack at placement.
-     - Zero-wire and placed timing reports by path class, in the run
-       record, planned (open)
+     - Zero-wire timing by path class: every SRAM read ends at its wrapper
+       register with 2.040 ns or more to spare (run R43). Placed timing by
+       path class, planned (open)

@@ -432,10 +432,12 @@ Its counts so far are M26 to M31 of section 11.
 
 The table below gives every figure measured on a layout or by the testbench,
 with its limit and the run that gave it. Rows marked "before" come from runs
-that predate the batch and measure the RTL before it, and none of them has
-been repeated on the frozen RTL. Rows marked
-"batch" measure the frozen RTL, at layout stages short of routing where they
-are marked as estimates. Timing is at the slow corner for setup and the fast
+that predate the batch of the first full pass and measure the RTL before it.
+Rows marked "batch" measure the RTL of that batch (``1e8e6c3``), at layout
+stages short of routing where they are marked as estimates. Rows marked
+"closure" measure the RTL frozen at the partition closure batch
+(``ebe498c``), which has been taken through global routing only, so their
+layout figures are estimates. Timing is at the slow corner for setup and the fast
 corner for hold unless stated.
 
 ====  ========================================  =================  ==========================================  ==========  ======
@@ -599,6 +601,29 @@ M85   ``psd_top`` sign-off after its one ECO    Every check        28 passed, se
                                                                    open: levels
 M86   Mutants caught, ``psd_top``               26 of 30; 14 of    26 of 30; 16 of 20                          R37         batch
                                                 20
+M87   Register paths without wires, slow        4.5 ns             worst 4.295 ns (``u_output``), engine       R43         closure
+      corner                                                       4.271 ns; SRAM reads 2.040 ns or more
+                                                                   short of the period at the wrapper
+M88   Partition cells in synthesis; without     54,000 at          58,523; 54,239 (over)                       R43         closure
+      buffers and ties                          sign-off
+M89   Partition outline and starting            52%                1,188 x 2,177.28 um, 51.7%                  R43c        closure
+      utilization
+M90   Densest engine bin after global           75%                73.2%, 0 of 446 bins over                   R43c        closure
+      placement
+M91   ``psd_fit`` setup after placement, after  >= 0 at sign-off   -0.060 ns; -0.722 ns; -0.398 ns, hold       R43c        closure
+      the tree, at the global route (estimate)                     +0.076 ns; overflow 0
+M92   Top outline                               2:1, channels      4,989.60 x 2,494.80 um, 36 um channels      R44         closure
+                                                <= 40 um
+M93   ``psd_top`` setup and hold at the global  >= 0 at sign-off   R44_GRT                                     R44         closure
+      route on early views (estimate)
+M94   ``clk_core`` insertion delay and skew     5.1 ns; 0.7 ns     R44_CLK                                     R44         closure
+      across both levels at the top's tree,
+      slow (estimate)
+M95   Fit cycles: workload at saturation,       900                846; 869 to 889; 813; 92 of 4,096 over      bench,      closure
+      named case, eight adds, random                               900, up to 1,902                            model
+      three-pulse set
+M96   Mutants caught, ``psd_fit``; ``psd_top``  26 of 30; 14 of    28 of 30, 16 of 20; TOP_MUT                 bench       closure
+                                                20
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b
@@ -618,7 +643,10 @@ run, which rebuilt both levels from a clean checkout and repeated R24 and
 R30 exactly, so M69 to M78 hold for release 1.0. R37 is the flow after
 release 1.0, its partition's ECO stage identical in result to R36's and its
 top R36's routed top repaired by R37's ECO stage; where a figure of R37 is
-given, it supersedes the earlier one.
+given, it supersedes the earlier one. R42 to R44 are of the closure batch:
+R43c is the partition of the frozen netlist through global routing, and R44
+the top through global routing on early views written from R43c's global
+route.
 "bench" is the testbench and "model" the reference model's worst-case search.
 
 12 Open items
@@ -630,27 +658,24 @@ bears on integration, with the figures of section 11 that state it.
 ===  ==============================================================================  ============
 No.  Open item                                                                         Figures
 ===  ==============================================================================  ============
-1    The partition misses setup by 2.178 ns at its sign-off after the ECO stage      M55, M56,
-     (2.746 ns before it), in deep engine logic in rows filled to the limit and      M84
-     in routes that detour at the engine's east corner, its record outputs miss
-     their share of the period by 0.383 ns, and one input path into
-     ``time_changed`` misses by 0.111 ns at the typical corner (R37).
-2    The top meets setup, hold, clock slew and every electrical limit after its      M85
-     ECO stage (R37), but cannot pass its levels check while the partition is
-     open.
-3    The flat skew, insertion delay, pin difference and hold are met at every        M82, M83
-     corner (R37). The insertion delays of ``clk_link`` and ``clk_apb`` are not
-     measured flat.
-4    The hand-off set of R37 was made from routed databases that are not signed      M79, M84,
-     off. Its abstracts leave every reserved track open.                             M85
-5    Idle power meets its limit on the batch (10.1%, R18, R30 and R37); before the   M53, M77
-     batch it was over it.
-6    A three-pulse fit that makes more than eight changes at the reset               M39
-     ``CHANGE_LIMIT`` of 16 can take more than 900 cycles, as can the named worst
-     case with five or six negative amplitudes in its drop.
+1    The RTL frozen at the closure batch has been taken through global routing        M87 to M94
+     only. Its detailed routing, ECO stages, sign-off, hand-off and the own
+     scripts (flat timing, scan, tracks, GDS, idle power) have not run.
+2    The partition's setup after the tree and at the global route is below zero       M91
+     (-0.722 and -0.398 ns, estimates). The local and root clock gates'
+     enables, the factor address and the ingest's trigger flags lead.
+3    The partition's netlist exceeds the sign-off's size bar by 239 cells (54,239     M88
+     against 54,000); the closure batch plans about 50,000 cells a partition.
+4    92 of the model's 4,096 random three-pulse fits converge in more than 900        M95
+     cycles at the reset ``CHANGE_LIMIT`` of 16. The model's wavefront refactor
+     is not built.
+5    The flat clock skew across both levels, estimated at the top's tree on the       M94
+     partition's early views, is over 0.7 ns until the ECO stages balance the
+     trees on extracted wires; the partition's ``clk_core`` registers span
+     1.633 to 3.085 ns at the slow corner.
+6    On the previous RTL (R37) the partition missed setup by 2.178 ns at its          M84
+     sign-off, its record outputs by 0.383 ns and one typical-corner path by
+     0.111 ns; the top met everything but its levels check.
 7    A pulse that starts between two template positions is shared between them and   --
      can give two records.
-8    The partition holds about three times its planned cells, so its starting        M2, M3
-     utilization in the fixed outline is well over the planned 52%. The outline
-     does not change.
 ===  ==============================================================================  ============

@@ -23,6 +23,11 @@ after its run: ``r20b_psd_fit_route.png``, ``r32_psd_top_route.png`` and
 streamed GDS of R20b (whose layout R24 and R32 repeat), of the release
 run R32, of R36 and of R37, partitions included, and
 ``r11_psd_fit_place.png`` by ``make pictures``;
+``r43c_psd_fit_units.png`` and ``r43c_psd_fit_density.png`` were drawn by
+``make fit-unit-map`` (``flow/psd_fit/unit_map.tcl`` and ``flow/unit_map.py``)
+from R43c's placed and globally placed databases, and
+``r43_zero_wire.txt`` is an excerpt of ``make fit-zero-wire`` on R43's
+netlist;
 ``r18_idle_power.txt`` is an excerpt of ``scripts/idle_power.tcl`` on R18;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
 set that the commands of ``make handoff``'s recipes built from R37's
@@ -115,4 +120,11 @@ R40b   psd_fit    synthesis (no wire)  --        --         --      --        --
 R40b   psd_fit    RTL bench            --        --         --      --        --      --         r40_port_registers.rst
 R40b   psd_top    RTL bench            --        --         --      --        --      --         r40_port_registers.rst
 R41    psd_fit    synthesis (no wire)  --        --         --      --        --      --         r41_fit_schedule_rtl.rst
+R42a   psd_fit    tree, route stopped  -1.112    --         --      14,689    --      --         r42_partition_floorplan.rst
+R42b   psd_fit    tree, route stopped  -0.616    --         --      855       --      --         r42_partition_floorplan.rst
+R42c   psd_fit    tree, route stopped  -0.627    --         --      3,506     --      --         r42_partition_floorplan.rst
+R42d   psd_fit    global route         -0.339    -4.49      +0.080  0         --      --         r42_partition_floorplan.rst
+R43    psd_fit    synthesis (no wire)  --        --         --      --        --      --         r43_zero_wire.txt
+R43    psd_fit    tree, route stopped  -0.731    --         +0.064  747       --      --         r42_partition_floorplan.rst
+R43c   psd_fit    global route         -0.398    -6.469     +0.076  0         --      1,600,229  r42_partition_floorplan.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================

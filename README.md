@@ -134,36 +134,25 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 Open items with their figures are listed in `signoff/pending`. The main
 ones are:
 
-- Partition setup, -2.178 ns at sign-off after the ECO stage (R37, as
-  R36; release 1.0 -2.204 ns; -2.746 ns before the stage). The engine band
-  holds 65% to 93% of cell area in nearly every 60 um bin after placement,
-  the worst paths are 40 to 46 gates deep inside the engine (the lane
-  operand select into the multiplier, the square-root step of the factor
-  update), routes detour at the engine's east corner, and the ECO stage
-  keeps only the sizes that fit in place (297 of 994 in its first round).
-  Three probes of R24's flow (mapping for speed, port registers beside
-  their pins, setup repair without buffers) gave no better result; a
-  pipeline stage in the engine, beyond the RTL freeze, is what remains
-  (records `runs/r17_batch_closure.rst`, `runs/r20_eco_both_levels.rst`
-  and `runs/r24_rebuild_and_probes.rst`). Flat timing across both levels
-  fails on this alone; its skew, insertion delay and hold are met.
-- The partition's record outputs miss their 30% share of the period by
-  0.383 ns (their registers stand near the queue, about 1 mm from the
-  pins). At the typical corner `ts_frame[9]` misses its path into
-  `time_changed` by 0.111 ns, since the clock balance took away the later
-  clock that the register had behind a sink buffer.
-- The top's levels check cannot pass while the partition is open.
-- R37 was built on earlier build folders and not from a clean checkout.
-  Its hand-off set was made by the commands of `make handoff`'s recipes
-  on that build folder (listing `runs/handoff_listing.txt`). R37's
-  partition ECO timed the nets that its repairs make without wires. The
-  stage now times them on their placement estimates, as the top's does,
-  and has not been run since that change.
-- Fit time: a three-pulse fit that makes more than eight changes can take
-  up to 1,316 cycles at the reset `CHANGE_LIMIT` of 16, and the named worst
-  case takes 906 cycles with five or six negative amplitudes in its drop.
-- The partition is about three times the planned 18,000 cells, and its
-  starting utilization is 62.2% against the planned 52% in the frozen
-  outline.
+- The frozen RTL has been taken through global routing only (R43c, R44).
+  Detailed routing, the ECO stages, sign-off, the hand-off set and the own
+  scripts (flat timing, scan shift, track reports, GDS checks, idle power)
+  have not run on it, and the partition's ECO stage has not run since it
+  began to time its new nets on placement estimates.
+- Partition setup on estimated wires: -0.722 ns after the tree and
+  -0.398 ns at the global route (R43c). The local clock gates of the
+  active-set control and the queue's root gate beside the `clk_core` pin,
+  whose enable comes from the queue band 1.7 mm away, lead after the tree.
+- The partition's netlist has 54,239 cells without buffers and ties,
+  239 over the sign-off's bar of 54,000 (1.5 times the limits' planned
+  36,000); the closure batch plans about 50,000 cells a partition.
+- Fit time: 92 of the model's 4,096 random three-pulse fits converge in
+  more than 900 cycles (up to 1,902) at the reset `CHANGE_LIMIT` of 16,
+  the smallest with which every fit of the set converges. The model's
+  wavefront refactor, which would leave 74 over, is not built.
+- The flat skew estimate at the top's tree on early partition views is
+  R44_SKEW ns at slow, over the 0.7 ns limit until the ECO stages balance
+  the trees; the partition's `clk_core` registers span 1.633 to 3.085 ns.
+- Mutants: `psd_top` catches TOP_MUT of its draw of 30.
 - A pulse that starts between two template positions is shared between
   them and can give two records.
