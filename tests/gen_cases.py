@@ -433,6 +433,11 @@ ROUNDING = [
     [(0.0, 540.0, 0.68), (1.5, 996.0, 0.85), (2.5, 995.0, 0.59)],
 ]
 
+# A window of the workload whose substitution gives a loop sum with its low
+# twelve bits all zero, so that an error of one in the lowest bit of the
+# subtraction moves the rounded sum. Samples with their pedestal.
+BORROW = (101, [103, 103, 104, 105, 813, 693, 1174, 921, 1242, 896, 648, 495, 395, 326, 279, 241])
+
 # Pulses above half of full scale whose fit ends on a drop at a change limit
 # of eight. The drop interpolates an amplitude above 2048 at an even position,
 # in the first MAC lane, and the records carry it.
@@ -491,6 +496,14 @@ def segment_pileup(rng):
     for partition in range(PARTITIONS):
         for channel, trigger, setting in zip((14, 15, 5, 10), (140, 160, 170, 180), EXTREME_WINDOWS):
             extreme_window(segment, builder, CHANNELS * partition + channel, trigger + partition, setting)
+
+    # Low word of a subtraction at zero, at each lane's own pedestal
+    pedestal, samples = BORROW
+    for partition in range(1, PARTITIONS):
+        lane = CHANNELS * partition + 3
+        setting = (segment.pedestal[lane], THRESHOLD,
+                   [value - pedestal + segment.pedestal[lane] for value in samples])
+        extreme_window(segment, builder, lane, 120 + partition, setting)
 
     # A clipped sample, and a long tail that triggers again right after the window
     builder.event(11, 30, [(0.0, 4200.0, 0.5)])
