@@ -1604,7 +1604,7 @@ pileup          Sixteen triggers in one frame, pile-up with drops, multi-record
                 product's sign bit rests on the last carry of the multiplier.
                 Three pile-ups in every partition hold sums that round
                 differently when a product in the second MAC lane is off by
-                two. In partitions 1 to 3 one window gives a loop sum whose
+                two. In every partition one window gives a loop sum whose
                 low twelve bits are zero, so that an error of one in the
                 lowest bit of the subtraction changes its records.
 wide            ``CHANGE_LIMIT`` is written 16 before the first segment, so

@@ -499,7 +499,7 @@ def segment_pileup(rng):
 
     # Low word of a subtraction at zero, at each lane's own pedestal
     pedestal, samples = BORROW
-    for partition in range(1, PARTITIONS):
+    for partition in range(PARTITIONS):
         lane = CHANNELS * partition + 3
         setting = (segment.pedestal[lane], THRESHOLD,
                    [value - pedestal + segment.pedestal[lane] for value in samples])
