@@ -1704,6 +1704,32 @@ columns k elements, and each element after the first must pass through the
 loop. Every run of this build must see such rows, and ``idle`` and the
 ``pileup`` run with late horizons see rows at a longer period as well.
 
+Five changes of the top's mutant draw leave every port as it is in the runs
+above, and stay as survivors. The table below gives each of them and the
+reason that no run at the ports can see it.
+
+==================================  ==============================================================
+Change                              Reason
+==================================  ==============================================================
+``returned_fit`` of ``fit_output``  The register is loaded from the credit count on every
+not reset                           ``clk_fit`` edge. The root gate stands open in reset, and a
+                                    core reset holds the count at 0 for many edges, so the copy
+                                    is 0 before the send stage can leave its idle state.
+Bit 31 of ``LIMITED`` stuck at 0    Needs 2^31 fits on the iteration limit.
+Merge gate enable stuck at 1        The gate closes only with the merge empty and every
+                                    ``fit_clk_en`` low, and it opens on ``fit_clk_en`` long before
+                                    the next record. The horizons and the room flag, loaded on
+                                    every edge, are current again after one edge, so an open gate
+                                    changes only power, which the edge monitor above sees.
+Read strobe of the readout FIFO's   The macro's read port changes its output only on a read, and
+SRAM wrapper stuck at 1             the wrapper copies that output in the cycle after every
+                                    read, so a copy in any other cycle loads the value already
+                                    held.
+Loop operand of lane 0 selected in  With one active column, lane 0 then loads ``operand_a`` from
+the first result cycle of every     the loop with no accumulate mode set, and every later product
+solve                               of the lane comes from an operand loaded again.
+==================================  ==============================================================
+
 The fit engine also has a unit testbench that compares its amplitudes, flags
 and ``fit_cycles`` with the model window by window. On the present RTL every
 run passes, and ``workload`` reports ``FIGURE fit_cycles`` 846 and ``FIGURE
