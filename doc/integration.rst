@@ -622,8 +622,8 @@ M94   ``clk_core`` insertion delay and skew     5.1 ns; 0.7 ns     R44_CLK      
 M95   Fit cycles: workload at saturation,       900                846; 869 to 889; 813; 92 of 4,096 over      bench,      closure
       named case, eight adds, random                               900, up to 1,902                            model
       three-pulse set
-M96   Mutants caught, ``psd_fit``; ``psd_top``  26 of 30; 14 of    28 of 30, 16 of 20; TOP_MUT                 bench       closure
-                                                20
+M96   Mutants caught, ``psd_fit``; ``psd_top``  26 of 30; 14 of    28 of 30, 16 of 20; 25 of 30 (under),       bench       closure
+                                                20                 16 of 20
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b

@@ -100,8 +100,8 @@ outline, until the frozen RTL is routed.
 | Scan chains flushed | every chain | flushed on the previous RTL; not run on the frozen RTL | R37 | `scripts/scan_shift.tcl` |
 | Idle power | <= 15% of workload | 10.1% on the previous RTL; not run on the frozen RTL | R37 | `scripts/idle_power.tcl` |
 | Testbench | every run passes | 12 runs at each level pass on the frozen RTL; its netlists not simulated yet | bench | sign-off `bench` |
-| Coverage | 90% of lines and branches | `psd_fit` 98.8% of lines and 97.5% of branches; `psd_top` TOP_COV | bench | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 | `psd_fit` 28 of 30 and 16 of 20; `psd_top` TOP_MUT | bench | sign-off `mutants` |
+| Coverage | 90% of lines and branches | `psd_fit` 98.8% of lines and 97.5% of branches; `psd_top` 99.0% and 97.8% | bench | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 | `psd_fit` 28 of 30 and 16 of 20; `psd_top` 25 of 30 (a miss, listed) and 16 of 20 | bench | sign-off `mutants` |
 
 "bench" is the testbench on the RTL of this README's commit.
 
@@ -153,6 +153,8 @@ ones are:
 - The flat skew estimate at the top's tree on early partition views is
   R44_SKEW ns at slow, over the 0.7 ns limit until the ECO stages balance
   the trees; the partition's `clk_core` registers span 1.633 to 3.085 ns.
-- Mutants: `psd_top` catches TOP_MUT of its draw of 30.
+- Mutants: `psd_top` catches 25 of its draw of 30 against 26 needed; the
+  five survivors change nothing that the ports show (specification,
+  section 11.2).
 - A pulse that starts between two template positions is shared between
   them and can give two records.
