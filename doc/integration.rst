@@ -586,7 +586,7 @@ M79   Release run from a clean checkout: both   SIGNOFF PASS       ``psd_fit`` O
 M80   Release run: own scripts                  Every script       11 of 12 pass; flat timing in the           R32         batch
                                                 passes             functional mode fails (skew, partition
                                                                    setup)
-M81   Withdrawn (a probe with a modified      --                 --                                          R32         batch
+M81   Withdrawn (a probe with a modified        --                 --                                          R32         batch
       copy of the kit's antenna deck)
 M82   ``clk_core`` insertion delay and skew,    5.1 ns; 0.7 ns     3.938, 2.535, 1.796 ns; 0.619, 0.499,       R37         batch
       flat, slow, typ and fast                                     0.481 ns
@@ -614,9 +614,9 @@ M91   ``psd_fit`` setup after placement, after  >= 0 at sign-off   -0.060 ns; -0
       the tree, at the global route (estimate)                     +0.076 ns; overflow 0
 M92   Top outline                               2:1, channels      4,989.60 x 2,494.80 um, 36 um channels      R44         closure
                                                 <= 40 um
-M93   ``psd_top`` setup and hold at the global  >= 0 at sign-off   R44_GRT                                     R44         closure
-      route on early views (estimate)
-M94   ``clk_core`` insertion delay and skew     5.1 ns; 0.7 ns     R44_CLK                                     R44         closure
+M93   ``psd_top`` setup and hold after the      >= 0 at sign-off   -0.479 ns, +0.042 ns; the global route did  R44         closure
+      tree on early views (estimate)                               not end (open)
+M94   ``clk_core`` insertion delay and skew     5.1 ns; 0.7 ns     latest 3.865 ns; skew 1.456 ns (over)       R44         closure
       across both levels at the top's tree,
       slow (estimate)
 M95   Fit cycles: workload at saturation,       900                846; 869 to 889; 813; 92 of 4,096 over      bench,      closure

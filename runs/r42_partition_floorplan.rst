@@ -3,8 +3,8 @@
 .. Partition floorplan trials and the frozen outline
 .. ===========================================================================
 
-Partition floorplan at the new freeze (R42, R43)
-================================================
+Floorplans at the new freeze (R42 to R44)
+=========================================
 
 The first freeze's outline (1,044 x 1,769.04 um) held the batch netlist at
 62.2% starting utilization, and the engine band at 70% to 93% of its area
@@ -144,9 +144,51 @@ latency of 1.633 to 3.085 ns on ``clk_core`` and 2.328 to 2.700 ns on
 to the ``clk_core`` pin and take the earliest clock; the tree is balanced
 only in the ECO stage, which follows detailed routing.
 
+Top on the new outline (R44)
+----------------------------
+
+R44 took the top through floorplan, placement, trunks and tree on the
+early views of R43c, and started its route stage (7 threads). The top's
+floorplan follows the partition with no change of script: 4,989.60 x
+2,494.80 um, partitions 1,224 um apart with 36 um channels, margins of
+64.80 um, and a north strip of 297.36 um, against 403.20 um in the first
+freeze's outline. The trunk root lies at x = 2,895.84 um, 401.04 um east of
+the die centre, and the trunks reach the eight partition clock pins with
+``clk_fit`` at most 0.073 ns ahead of ``clk_core`` at each partition.
+
+==========================================================  ==================
+Figure                                                      R44
+==========================================================  ==================
+Setup after placement, slow                                 -0.146 ns
+Setup after the tree, slow                                  -0.479 ns
+Hold after the tree, fast                                   +0.042 ns
+Latest register clock arrival across both levels, slow      3.865 ns
+Skew across both levels, slow and fast (estimate)           1.456, 0.643 ns
+Partition registers' clock arrival, slow                    2.409 to 3.865 ns
+Top's own registers' clock arrival, slow                    2.809 to 3.590 ns
+==========================================================  ==================
+
+The skew estimate is the tree stage's own, from the partition's register
+latency in its early views: its ``clk_core`` registers span 1.633 to
+3.085 ns behind the pin, because the port registers beside the pin take the
+earliest clock, and the partition's tree is balanced only in its ECO stage.
+
+The global route did not end. The routability-driven placement had already
+stopped short of its target at an estimated overflow of about 300, and the
+router then spent 50 minutes in its congestion iterations, taking the
+double-spacing rule off the trunk nets one by one (GRT-0273 on
+``trunk_fit1_root_out`` and ``trunk_core_west_out``), where the release's
+top took three minutes. The run was stopped, and a diagnostic global route
+of the same database with ten iterations behaved the same way. The north
+strip, 106 um lower than before, holds the trunk root, its arms to the
+eight pin gaps, the root gates, both readout SRAMs and the top's logic.
+Section 5 of the work is therefore open at the top's global route.
+
 Not checked
 -----------
 
 The trials were not routed in detail. Hold at the global route is on
 estimated parasitics, and the partition's clocks are balanced only in the
-ECO stage, which no run here reached.
+ECO stage, which no run here reached. The top's global route of R44 did not
+end, so the top has no setup, hold or overflow at the global route. Buffer
+levels on the engine's select nets after placement were not counted.

@@ -16,9 +16,10 @@ link and an APB3 register block.
 
 **Not signed off.** The RTL was frozen again at the partition closure batch,
 on the RTL of commit `ebe498c`, and the outline computed from that netlist.
-The frozen design has been taken through global routing at both levels:
-the partition by run R43c and the top by run R44, on the flow of the
-commit that holds this README (records `runs/r42_partition_floorplan.rst`,
+The frozen design has been taken through global routing in the partition
+and through the clock tree in the top, whose global route did not end:
+the partition by run R43c and the top, through its tree, by run R44, on
+the flow of the commit that holds this README (records `runs/r42_partition_floorplan.rst`,
 `runs/r38_engine_pipeline.rst`, `runs/r41_fit_schedule_rtl.rst` and
 `runs/r40_port_registers.rst`). Detailed routing, the ECO stages, sign-off
 and the hand-off of the frozen RTL follow. The routed and signed-off figures
@@ -82,19 +83,19 @@ outline, until the frozen RTL is routed.
 
 | Target | Specification | Measured | Run | Check |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | Frozen RTL, estimated: `psd_fit` -0.060 ns placed, -0.722 ns after the tree, -0.398 ns at the global route; `psd_top` R44_SETUP. Previous RTL routed: `psd_fit` -2.178 ns (a miss), `psd_top` +0.130 ns | R43c, R44; R37 | flow reports; sign-off `slack` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | Frozen RTL, estimated: `psd_fit` -0.060 ns placed, -0.722 ns after the tree, -0.398 ns at the global route; `psd_top` -0.146 ns placed and -0.479 ns after the tree, its global route not ended (open). Previous RTL routed: `psd_fit` -2.178 ns (a miss), `psd_top` +0.130 ns | R43c, R44; R37 | flow reports; sign-off `slack` |
 | Register paths without wires, slow corner | 4.5 ns (60% of the period) | worst 4.295 ns (`u_output`), engine 4.271 ns; SRAM reads end at their wrapper registers with 2.040 ns or more | R43 | `make fit-zero-wire` |
 | Core clock, typical corner | WNS >= 0 | not measured on the frozen RTL; previous RTL `psd_fit` -0.111 ns (a miss) | R37 | sign-off `slack` |
 | Partition output ports | 30% of the period | every north port register beside its pin (246 in the pin gap); not timed at sign-off yet; previous RTL `rec_horizon` -0.383 ns (a miss) | R43c; R37 | sign-off `slack` |
-| Hold, every corner | >= 0 | Frozen RTL, estimated: `psd_fit` +0.076 ns at the global route; `psd_top` R44_HOLD. Previous RTL routed: +0.051 ns and +0.136 ns | R43c, R44; R37 | flow reports; sign-off `slack` |
+| Hold, every corner | >= 0 | Frozen RTL, estimated: `psd_fit` +0.076 ns at the global route; `psd_top` +0.042 ns after the tree. Previous RTL routed: +0.051 ns and +0.136 ns | R43c, R44; R37 | flow reports; sign-off `slack` |
 | Fit time, two lanes | <= 900 cycles | 846 cycles per fit at saturation (bench); the named worst case 869 to 889 cycles; eight adds 813; 92 of 4,096 random three-pulse fits over 900, up to 1,902 (a miss, listed) | R41, bench | sign-off `goals` (bench `test=workload`); `python3 model/fit.py --worst-case` |
 | Active columns in the factor | 16 | 16 (engine regression; bench `wide` writes 16 to `CHANGE_LIMIT` and fills 16) | R41 | `tests/engine/regress.sh`, bench `test=wide` |
 | Cells per partition | 54,000 sign-off bar (1.5 times the limits' 36,000); about 50,000 planned since the closure batch | 58,523 in synthesis, 54,239 without buffers and ties (a miss, listed) | R43 | sign-off `size` |
 | Top's own cells | 10,000 planned | 9,701 cells in synthesis | R44 | synthesis |
 | Partition outline | 52% starting utilization | 1,188 x 2,177.28 um (2,586,609 um2), 51.7% | R43c | `make fit-floorplan`; `make ci-floorplan` |
 | Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,447,854 um2); 36 um channels | R44 | `make top-floorplan` |
-| Insertion delay to any flop, both levels flat | <= 5.1 ns | estimated R44_INS ns at slow from the top's tree on the partition's early views; previous RTL routed 3.938 ns | R44; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
-| Skew, both levels flat | <= 0.7 ns | estimated R44_SKEW ns at slow, before the ECO stages balance the trees; previous RTL routed 0.619, 0.499 and 0.481 ns at slow, typ and fast | R44; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
+| Insertion delay to any flop, both levels flat | <= 5.1 ns | estimated 3.865 ns at slow from the top's tree on the partition's early views; previous RTL routed 3.938 ns | R44; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
+| Skew, both levels flat | <= 0.7 ns | estimated 1.456 ns at slow and 0.643 ns at fast, before the ECO stages balance the trees; previous RTL routed 0.619, 0.499 and 0.481 ns at slow, typ and fast | R44; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
 | Clock pin slew, electrical limits, antenna, DRC, LVS, IR drop | as specified | met at both levels on the previous RTL; not run on the frozen RTL | R37 | sign-off |
 | Trunk rule and reserved tracks, TopMetal2, abstracts | 0 shapes, 0 faults; none; every track open | met on the previous RTL; not run on the frozen RTL | R37 | own scripts |
 | Scan chains flushed | every chain | flushed on the previous RTL; not run on the frozen RTL | R37 | `scripts/scan_shift.tcl` |
@@ -134,6 +135,10 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 Open items with their figures are listed in `signoff/pending`. The main
 ones are:
 
+- The top's global route on the new outline did not end (R44): the router
+  spent 50 minutes taking the double-spacing rule off the clock trunks one
+  by one, in a north strip 106 um lower than before, after a placement
+  that stopped at an estimated overflow of about 300.
 - The frozen RTL has been taken through global routing only (R43c, R44).
   Detailed routing, the ECO stages, sign-off, the hand-off set and the own
   scripts (flat timing, scan shift, track reports, GDS checks, idle power)
@@ -151,7 +156,7 @@ ones are:
   the smallest with which every fit of the set converges. The model's
   wavefront refactor, which would leave 74 over, is not built.
 - The flat skew estimate at the top's tree on early partition views is
-  R44_SKEW ns at slow, over the 0.7 ns limit until the ECO stages balance
+  1.456 ns at slow, over the 0.7 ns limit until the ECO stages balance
   the trees; the partition's `clk_core` registers span 1.633 to 3.085 ns.
 - Mutants: `psd_top` catches 25 of its draw of 30 against 26 needed; the
   five survivors change nothing that the ports show (specification,
