@@ -17,11 +17,10 @@ link and an APB3 register block.
 **Not signed off.** The RTL was frozen again at the partition closure batch,
 on the RTL of commit `ebe498c`, and the outline computed from that netlist.
 The frozen design has been taken through global routing in the partition
-and through the clock tree in the top, whose global route did not end:
-the partition by run R43c and the top, through its tree, by run R44, on
-the flow of the commit that holds this README (records `runs/r42_partition_floorplan.rst`,
-`runs/r38_engine_pipeline.rst`, `runs/r41_fit_schedule_rtl.rst` and
-`runs/r40_port_registers.rst`). Detailed routing, the ECO stages, sign-off
+(run R43c) and through the clock tree in the top (run R44), whose global
+route did not end, on the flow of the commit that holds this README
+(records `runs/r42_partition_floorplan.rst`, `runs/r38_engine_pipeline.rst`,
+`runs/r41_fit_schedule_rtl.rst` and `runs/r40_port_registers.rst`). Detailed routing, the ECO stages, sign-off
 and the hand-off of the frozen RTL follow. The routed and signed-off figures
 of the previous RTL (`1e8e6c3`, run R37, record `runs/r37_eco_routes.rst`)
 are kept in the integration notes, section 11; release 1.0 remains commit
@@ -77,7 +76,8 @@ closure batch above, at `ebe498c`.
 ## Targets and results
 
 The table gives each target against its latest figure and the run that
-made it. Runs R38 to R44 are of the frozen RTL; figures of routed layouts
+made it. Runs R38 to R44 belong to the closure batch, R43 to R44 to its
+frozen RTL; figures of routed layouts
 come from run R37 and measure the previous RTL (`1e8e6c3`) in the earlier
 outline, until the frozen RTL is routed.
 
@@ -100,7 +100,7 @@ outline, until the frozen RTL is routed.
 | Trunk rule and reserved tracks, TopMetal2, abstracts | 0 shapes, 0 faults; none; every track open | met on the previous RTL; not run on the frozen RTL | R37 | own scripts |
 | Scan chains flushed | every chain | flushed on the previous RTL; not run on the frozen RTL | R37 | `scripts/scan_shift.tcl` |
 | Idle power | <= 15% of workload | 10.1% on the previous RTL; not run on the frozen RTL | R37 | `scripts/idle_power.tcl` |
-| Testbench | every run passes | 12 runs at each level pass on the frozen RTL; its netlists not simulated yet | bench | sign-off `bench` |
+| Testbench | every run passes | 12 runs at each level pass on the frozen RTL, and on the synthesized partition netlist from three random starts and all ones; no routed netlist exists yet, and the top's netlists were not simulated | bench, R43 | sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | `psd_fit` 98.8% of lines and 97.5% of branches; `psd_top` 99.0% and 97.8% | bench | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 | `psd_fit` 28 of 30 and 16 of 20; `psd_top` 25 of 30 (a miss, listed) and 16 of 20 | bench | sign-off `mutants` |
 
