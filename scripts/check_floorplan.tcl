@@ -769,7 +769,7 @@ if {$level eq "psd_top"} {
     set previous $partition
   }
 
-  # Readout SRAMs side by side above the partitions, centred on the trunk
+  # Readout SRAMs in a row above the partitions, either side of the trunk
   # root, which is equidistant from the partitions' clock pins
   set readouts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
     [macros_of $readout_sram]]
@@ -787,11 +787,10 @@ if {$level eq "psd_top"} {
   if {[llength $readouts] == 2 && [llength $pin_x] > 0} {
     lassign $readouts left right
     set root [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
-    set middle [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}]
     foreach readout $readouts {
       check [expr {[$readout getOrient] eq "R0"}] "readout SRAM [$readout getName] placed [$readout getOrient], wanted R0 (pins south)"
     }
-    check [expr {[[$left getBBox] yMin] == [[$right getBBox] yMin]}] "readout SRAMs side by side"
+    check [expr {[[$left getBBox] yMin] == [[$right getBBox] yMin]}] "readout SRAMs in a row"
     set above 1
     foreach partition $partitions {
       if {[[$left getBBox] yMin] < [[$partition getBBox] yMax]} {
@@ -799,8 +798,33 @@ if {$level eq "psd_top"} {
       }
     }
     check $above "readout SRAMs in the strip above the partitions"
-    check [expr {abs($middle - $root) <= $halo}] \
-      "readout SRAMs centred on the trunk root ([um $middle] um against [um $root] um)"
+
+    # No readout SRAM, with its halo, stands over a partition's north pins:
+    # the merge needs the strip's whole height there
+    foreach readout $readouts {
+      set keep [keep_out_of $readout]
+      foreach partition $partitions {
+        set xs {}
+        set top [[$partition getBBox] yMax]
+        foreach iterm [$partition getITerms] {
+          if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+          set box [$iterm getBBox]
+          if {[$box yMax] == $top} {
+            lappend xs [$box xMin] [$box xMax]
+          }
+        }
+        if {[llength $xs] == 0} {
+          check 0 "[$partition getName] has no north pins"
+          continue
+        }
+        set west [tcl::mathfunc::min {*}$xs]
+        set east [tcl::mathfunc::max {*}$xs]
+        check [expr {[lindex $keep 2] <= $west || [lindex $keep 0] >= $east}] \
+          "readout SRAM [$readout getName] with its halo clear of the north pins of [$partition getName] ([um $west] to [um $east] um)"
+      }
+    }
+    check [expr {[[$left getBBox] xMax] + $halo <= $root && $root <= [[$right getBBox] xMin] - $halo}] \
+      "trunk root at [um $root] um clear of the readout SRAMs and their halos ([um [[$left getBBox] xMax]] to [um [[$right getBBox] xMin]] um free)"
 
     check_interface "core clock and reset" [ports_matching {clk_core rst_core_n}] north {Metal2 Metal4} \
       [list [[$left getBBox] xMax] [[$right getBBox] xMin]]

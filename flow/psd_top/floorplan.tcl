@@ -139,9 +139,26 @@ foreach name $fits {
 # ----------------------------------------------------------------------------
 
 # The trunk root lies midway between the outermost partition clock pins
-# that the trunks reach, so that both H-trees have equal arms. The readout
-# SRAMs stand side by side at the north edge, centred on it, pins facing
-# south, with the link pins and the core clock between them.
+# that the trunks reach, so that both H-trees have equal arms. The link
+# pins and the core clock stand on the root.
+#
+# The readout SRAMs stand at the north edge, pins facing south, clear of
+# every partition's north pins and as far out as the strip lets them: the
+# low word at the strip's western end, west of u_fit0's pin gap, and the
+# high word between the pin gaps of u_fit2 and u_fit3 (east of u_fit3's gap
+# there is no room). The strip's middle, over the inner pin gaps and the
+# root, is then free over its whole height for the merge, the FIFO's
+# pointers and the link, and so is the span west of the middle, through
+# which the APB bridge, the time base and u_fit0's records reach it.
+# - Side by side on the root (run R44), the two SRAMs covered 1.5 mm of the
+#   strip's middle, over both inner pin gaps, and left the merge a band of
+#   134 um beneath them. The merge split into two lobes either side, and
+#   three passes of the global router left 16,113 GCell overflows, nearly
+#   all horizontal on Metal3 and Metal5, between the lobes and over the
+#   SRAMs.
+# - With each SRAM between the pin gaps of an outer and an inner partition
+#   (run R45a), 4,040 were left, all around the western SRAM, where the
+#   APB bridge's buses, the time base and u_fit0's records pass beneath it.
 source $flow_dir/rules/clock_trunk.tcl
 lassign [clock_trunk {psd_fit}] trunk_nets trunk_pins
 if {[llength $trunk_pins] != 8} {
@@ -157,13 +174,53 @@ puts [format "trunk root at x = %.2f um, %.2f um east of the die centre" $root_x
 
 set sram_master [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set sram_width  [expr {[$sram_master getWidth] / double($dbu)}]
-set pin_gap     60.0
+set link_width  60.0
 set core        [$block getCoreArea]
 set core_south  [expr {[$core yMin] / double($dbu)}]
 set core_north  [expr {[$core yMax] / double($dbu)}]
 set sram_y      [expr {$core_south + floor(($core_north - $core_south - $sram_height) / $row_height) * $row_height}]
-set west_x      [expr {round(($root_x - $pin_gap / 2 - $halo - $sram_width) / $site_width) * $site_width}]
-set east_x      [expr {round(($root_x + $pin_gap / 2 + $halo) / $site_width) * $site_width}]
+
+# Span of a partition's north pins, in um
+proc north_pin_span {inst} {
+  set top [[$inst getBBox] yMax]
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {[$box yMax] < $top} continue
+    lappend xs [$box xMin] [$box xMax]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}]]
+}
+
+# The strip's free spans run between the pin gaps, and from the core's
+# edges to the outer gaps, each kept 10 um clear of a gap as the route
+# stage keeps it. The western SRAM takes the westernmost span that holds
+# it with its halo, the eastern SRAM the easternmost, each centred in it.
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set edges [list $core_west]
+foreach name $fits {
+  lassign [north_pin_span [$block findInst $name]] gap_west gap_east
+  lappend edges [expr {$gap_west - 10.0}] [expr {$gap_east + 10.0}]
+}
+lappend edges $core_east
+set spans {}
+foreach {west east} $edges {
+  if {$east - $west >= $sram_width + 2 * $halo} {
+    lappend spans [list $west $east]
+  }
+}
+if {[llength $spans] < 2} {
+  error "the strip has [llength $spans] span between pin gaps that holds a readout SRAM, two needed"
+}
+set sram_x [lmap span [list [lindex $spans 0] [lindex $spans end]] {
+  lassign $span west east
+  expr {round((($west + $east) / 2 - $sram_width / 2) / $site_width) * $site_width}
+}]
+lassign $sram_x west_x east_x
+puts [format "readout SRAMs at x = %.2f and %.2f um" $west_x $east_x]
 
 # The low word goes west
 foreach name $readout {
@@ -193,8 +250,8 @@ cut_rows -halo_width_x $halo -halo_width_y $rail_gap
 # Root clock gates
 # ----------------------------------------------------------------------------
 
-# The seven root gates stand in one row on the trunk root, just south of the
-# SRAM halo, a few sites apart so that their enable registers fit beside.
+# The seven root gates stand in one row on the trunk root, at the height
+# of the readout SRAMs' southern halo edge, a few sites apart so that their enable registers fit beside.
 set gates [lsort -dictionary [lmap inst [$block getInsts] {
   if {![string match u_clocks/u_gate_*/u_gate [$inst getName]]} continue
   $inst getName
@@ -236,8 +293,8 @@ foreach name $fits {
 }
 
 # Core clock on the root, the link, its clock and both resets beside it
-# between the readout SRAMs. APB and scan on the west edge beside the
-# north strip.
+# in 60 um around the root. APB and scan on the west edge beside the
+# north strip, below the western readout SRAM's halo.
 place_pin -pin_name clk_core -layer Metal4 \
   -location [list [expr {round($root_x / $site_width) * $site_width}] $die_height] \
   -pin_size {0.20 0.80} -force_to_die_boundary
@@ -245,8 +302,8 @@ set link_pins [lmap port [get_ports {link_* clk_link rst_link_n rst_core_n}] {ge
 set west_pins [lmap port [get_ports {apb_* clk_apb rst_apb_n scan_*}] {get_name $port}]
 set strip_y   [expr {$fit_y + $fit_height + $halo}]
 set_io_pin_constraint -pin_names $link_pins \
-  -region top:[expr {$root_x - $pin_gap / 2}]-[expr {$root_x + $pin_gap / 2}]
-set_io_pin_constraint -pin_names $west_pins -region left:$strip_y-[expr {$die_height - 1.0}]
+  -region top:[expr {$root_x - $link_width / 2}]-[expr {$root_x + $link_width / 2}]
+set_io_pin_constraint -pin_names $west_pins -region left:$strip_y-[expr {$sram_y - $halo}]
 place_pins -hor_layers {Metal3} -ver_layers {Metal2 Metal4} -corner_avoidance 1.0 -min_distance 1 \
   -min_distance_in_tracks
 

@@ -164,6 +164,26 @@ if {$level eq "psd_fit"} {
   }]
   expect_failure readout_flipped $path {^check_floorplan: MISS +readout SRAM .* placed MX, wanted R0.*$}
 
+  # Western readout SRAM moved east over the second partition's north pins,
+  # as the readout SRAMs stood in run R44
+  set path [broken_copy readout_over_pins {
+    set readouts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+      [macros_of $copy RM_IHPSG13_2P_256x32_c2_bm_bist]]
+    set readout [lindex $readouts 0]
+    set partitions {}
+    foreach inst [$copy getInsts] {
+      if {[[$inst getMaster] getName] eq "psd_fit"} {
+        lappend partitions $inst
+      }
+    }
+    set partition [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions] 1]
+    set place [$readout getLocation]
+    $readout setPlacementStatus PLACED
+    $readout setLocation [expr {[[$partition getBBox] xMax] - [[$readout getMaster] getWidth]}] [lindex $place 1]
+    $readout setPlacementStatus FIRM
+  }]
+  expect_failure readout_over_pins $path {^check_floorplan: MISS +readout SRAM .* with its halo clear of the north pins of .*$}
+
   # Second partition moved off the track grid by half a Metal5 track
   set path [broken_copy partition_off_grid {
     set partitions {}
