@@ -10,7 +10,7 @@ SHELL       := bash
 .PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_top/eco.odb
 .PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
-        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views fit-early-views fit-zero-wire fit-unit-map \
+        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views fit-early-views fit-zero-wire fit-unit-map fit-select-levels fit-placed-classes \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
         clean-flow FORCE
 
@@ -144,6 +144,16 @@ fit-unit-map: $(FIT)/place.odb $(FIT)/place_global.odb flow/psd_fit/unit_map.tcl
 	klayout -zz -r flow/unit_map.py -rd cells=$(FIT)/place_global_cells.csv -rd bins=$(FIT)/place_global_bins.csv \
 	  -rd png=$(FIT)/place_global
 
+# Buffer levels and loads behind the engine's kept select registers, after
+# placement and at the global route
+fit-select-levels: $(FIT)/place.odb $(FIT)/global_route.odb flow/psd_fit/select_levels.tcl
+	DB=$(FIT)/place.odb REPORT=$(FIT)/select_levels_place.txt $(OPENROAD) flow/psd_fit/select_levels.tcl
+	DB=$(FIT)/global_route.odb REPORT=$(FIT)/select_levels_global_route.txt $(OPENROAD) flow/psd_fit/select_levels.tcl
+
+# Placed setup by path class and unit at the slow corner, margins in
+fit-placed-classes: $(FIT)/place.odb flow/psd_fit/placed_classes.tcl flow/path_classes.tcl flow/libraries.tcl $(FIT_SDC)
+	BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) $(OPENROAD) flow/psd_fit/placed_classes.tcl |& tee $(FIT)/place_classes.log
+
 # Early views from the global route, one session a corner
 $(FIT)/early.inputs: $(FIT)/global_route.odb flow/psd_fit/views.tcl $(FIT_SDC) FORCE
 	$(stamp)
@@ -177,7 +187,7 @@ fit-early-views:  $(FIT)/early/psd_fit_slow.lib $(FIT)/early/psd_fit_fast.lib
 
 # Synthesized netlist at the slow corner without wires, worst paths by unit
 # and class; it fails while an engine register path is over 4.5 ns
-fit-zero-wire: $(FIT)/synth.v flow/zero_wire.tcl flow/libraries.tcl $(FIT_SDC)
+fit-zero-wire: $(FIT)/synth.v flow/zero_wire.tcl flow/path_classes.tcl flow/libraries.tcl $(FIT_SDC)
 	BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) sta -no_init -exit -threads $(NUM_CORES) flow/zero_wire.tcl \
 	  |& tee $(FIT)/zero_wire.log
 
@@ -209,7 +219,7 @@ FIT_VIEW_FILES := $(FIT_VIEW_DIR)/psd_fit.lef $(FIT_VIEW_DIR)/psd_fit_slow.lib $
 else
 FIT_VIEW_FILES := $(FIT)/psd_fit_placed.lef $(FIT)/psd_fit_placed_slow.lib
 endif
-TOP_COMMON := flow/libraries.tcl flow/psd_top/partition_views.tcl $(TOP_SDC) $(RULES) $(FIT_VIEW_FILES)
+TOP_COMMON := flow/libraries.tcl flow/psd_top/partition_views.tcl flow/psd_top/mode_slack.tcl $(TOP_SDC) $(RULES) $(FIT_VIEW_FILES)
 
 $(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) flow/psd_top/config.mk flow/synth.tcl FORCE
 	$(stamp)
@@ -236,7 +246,10 @@ $(TOP)/trunk.inputs:        $(TOP)/place.odb        flow/psd_top/trunk.tcl flow/
 
 $(TOP)/cts.inputs:          $(TOP)/trunk.odb        flow/psd_top/cts.tcl          $(TOP_COMMON) FORCE
 	$(stamp)
-$(TOP)/route.inputs:        $(TOP)/cts.odb          flow/psd_top/route.tcl flow/psd_top/route_detail.tcl \
+$(TOP)/global_route.inputs: $(TOP)/cts.odb         flow/psd_top/global_route.tcl flow/psd_top/route_settings.tcl \
+                            flow/psd_top/trunk_pins.tcl flow/wire_shapes.tcl $(TOP_COMMON) FORCE
+	$(stamp)
+$(TOP)/route.inputs:        $(TOP)/global_route.odb flow/psd_top/route.tcl flow/psd_top/route_detail.tcl \
                             flow/psd_top/route_settings.tcl flow/psd_top/trunk_pins.tcl flow/wire_shapes.tcl \
                             $(TOP_COMMON) FORCE
 	$(stamp)
@@ -254,8 +267,9 @@ $(TOP)/%.odb: $(TOP)/%.inputs
 $(TOP)/eco.odb: $(TOP)/eco.inputs
 	$(TOP_STAGE) flow/psd_top/eco.tcl |& tee $(TOP)/eco.log
 
-# Routing stops with an error after writing route.odb when overflow or
-# violations remain, and the ECO likewise after writing eco.odb
+# Global routing stops with an error after writing global_route_overflow.odb
+# when overflow remains. Routing stops with an error after writing route.odb
+# when violations remain, and the ECO likewise after writing eco.odb
 .PRECIOUS: $(TOP)/route.odb
 
 $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.def &: $(TOP)/final.inputs
@@ -279,6 +293,7 @@ top-place-global: $(TOP)/place_global.odb
 top-place:        $(TOP)/place.odb
 top-trunk:        $(TOP)/trunk.odb
 top-cts:          $(TOP)/cts.odb
+top-global-route: $(TOP)/global_route.odb
 top-route:        $(TOP)/route.odb
 top-eco:          $(TOP)/eco.odb
 top-finish:       $(TOP)/final.odb
@@ -286,7 +301,12 @@ top-views:        $(TOP)/final_slow.spef $(TOP)/final_typ.spef $(TOP)/final_fast
                   $(TOP)/psd_top_slow.lib $(TOP)/psd_top_typ.lib $(TOP)/psd_top_fast.lib
 top-picture:      $(TOP)/final.png
 
-.PHONY: top-cts top-route top-eco top-finish top-views top-picture
+# Placed top by unit, the partitions and SRAMs outlined
+top-unit-map: $(TOP)/place.odb flow/psd_top/unit_map.tcl flow/unit_map.py
+	BUILD_DIR=$(TOP) MAP_STAGE=place $(OPENROAD) flow/psd_top/unit_map.tcl |& tee $(TOP)/unit_map_place.log
+	klayout -zz -r flow/unit_map.py -rd cells=$(TOP)/place_cells.csv -rd png=$(TOP)/place -rd width=1800
+
+.PHONY: top-cts top-global-route top-route top-eco top-finish top-views top-picture top-unit-map top-check-floorplan
 
 # ----------------------------------------------------------------------------
 # Both levels
@@ -441,6 +461,10 @@ ci-early: $(FIT)/place.odb $(TOP)/synth.v
 
 ci-floorplan: $(FIT)/place.odb $(FIT)/power.odb $(RULES)
 	START_DB=$(FIT)/power.odb $(CHECK_FLOORPLAN) -db $(FIT)/place.odb scripts/check_floorplan.tcl
+
+# The same check on the placed top (not part of CI, which builds no top)
+top-check-floorplan: $(TOP)/place.odb $(RULES)
+	$(CHECK_FLOORPLAN) -db $(TOP)/place.odb scripts/check_floorplan.tcl
 
 ci-xcheck:
 	tclsh scripts/reset_xcheck.tcl

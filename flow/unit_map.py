@@ -7,7 +7,9 @@ import csv
 
 import pya
 
-# Run as: klayout -zz -r flow/unit_map.py -rd cells=CSV -rd bins=CSV -rd png=PREFIX
+# Run as: klayout -zz -r flow/unit_map.py -rd cells=CSV [-rd bins=CSV] -rd png=PREFIX [-rd width=PIXELS]
+# Without bins only the unit picture is drawn. The partition's pictures are
+# 900 pixels high, the top's WIDTH wide.
 
 COLOURS = {
     "u_ingest": 0x4e79a7,
@@ -21,6 +23,15 @@ COLOURS = {
     "u_solve": 0xff9da7,
     "g_lane_0__u_mac": 0x3b3b98,
     "g_lane_1__u_mac": 0x6a3d9a,
+    "u_merge": 0xedc948,
+    "u_fifo": 0x59a14f,
+    "u_link": 0xe15759,
+    "u_bridge": 0xb07aa1,
+    "u_apb": 0xff9da7,
+    "u_timebase": 0x4e79a7,
+    "u_clocks": 0xf28e2b,
+    "clock": 0x000000,
+    "diodes": 0xd0d0d0,
 }
 OTHER = 0xbab0ac
 SCALE = 1000
@@ -79,8 +90,11 @@ def draw_cells(path, name):
                 layers[unit] = add_layer(view, layout, len(layers) + 1, COLOURS.get(unit, OTHER))
             top.shapes(layers[unit]).insert(box(row["x0"], row["y0"], row["x1"], row["y1"]))
     bounds = top.dbbox()
-    height = 900
-    save(view, layout, top, name, int(height * bounds.width() / bounds.height()) + 40, height)
+    if width_px:
+        save(view, layout, top, name, width_px, int(width_px * bounds.height() / bounds.width()) + 40)
+    else:
+        height = 900
+        save(view, layout, top, name, int(height * bounds.width() / bounds.height()) + 40, height)
 
 
 def draw_bins(path, name):
@@ -106,5 +120,7 @@ def draw_bins(path, name):
     save(view, layout, top, name, int(height * bounds.width() / bounds.height()) + 40, height)
 
 
+width_px = int(globals().get("width", "0"))
 draw_cells(cells, png + "_units.png")
-draw_bins(bins, png + "_density.png")
+if globals().get("bins"):
+    draw_bins(bins, png + "_density.png")

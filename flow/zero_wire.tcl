@@ -40,57 +40,7 @@ set_false_path -through [get_pins u_reset/rst_n]
 set period 7.5
 set budget 4.5
 
-# ----------------------------------------------------------------------------
-# Path classes and units
-# ----------------------------------------------------------------------------
-
-proc is_macro_pin {pin} {
-  set cell [get_cells -of_objects $pin]
-  return [string match "RM_IHPSG13_*" [get_property $cell ref_name]]
-}
-
-proc path_class {start end} {
-  if {[get_property $start is_port]} {
-    return "input port"
-  }
-  if {[get_property $end is_port]} {
-    return "output port"
-  }
-  if {[is_macro_pin $start]} {
-    return "SRAM read"
-  }
-  if {[is_macro_pin $end]} {
-    return "SRAM input"
-  }
-  return "register"
-}
-
-# Engine paths by the unit of their endpoint, the rest by partition unit.
-# The name is a pin, so its last two parts are the cell and the pin.
-proc path_unit {name} {
-  set parts [lrange [split $name /] 0 end-2]
-  if {[llength $parts] == 0} {
-    return "psd_fit"
-  }
-  if {[lindex $parts 0] ne "u_engine"} {
-    return [lindex $parts 0]
-  }
-  if {[llength $parts] == 1} {
-    return "u_engine"
-  }
-  return "u_engine/[lindex $parts 1]"
-}
-
-proc path_cells {path_end} {
-  set cells 0
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-      incr cells
-    }
-  }
-  return [expr {$cells - 1}]
-}
+source $flow_dir/path_classes.tcl
 
 # ----------------------------------------------------------------------------
 # Worst path of every endpoint
@@ -102,71 +52,7 @@ if {[llength $path_ends] == 0} {
   puts "ZERO WIRE FAIL: no timing paths"
   exit 1
 }
-
-array set worst {}
-array set over {}
-array set count {}
-set astray {}
-foreach path_end $path_ends {
-  set start [get_property [get_property $path_end startpoint] full_name]
-  set end   [get_property [get_property $path_end endpoint] full_name]
-  set start_pin [get_property $path_end startpoint]
-  set end_pin   [get_property $path_end endpoint]
-  set class [path_class $start_pin $end_pin]
-  set unit  [path_unit [expr {$class eq "SRAM read" || $class eq "output port" ? $start : $end}]]
-  set slack [get_property $path_end slack]
-  set delay [expr {$period - $slack}]
-  set key "$class|$unit"
-  if {![info exists count($key)]} {
-    set count($key) 0
-    set over($key) 0
-  }
-  incr count($key)
-  if {$class eq "register" || $class eq "SRAM input"} {
-    if {$delay > $budget} {
-      incr over($key)
-    }
-  } elseif {$slack < 0.0} {
-    incr over($key)
-  }
-
-  # A read must end at the wrapper's data register beside the macro
-  if {$class eq "SRAM read" && ![regexp {/rdata\[[0-9]+\]} $end]} {
-    lappend astray $end
-  }
-  if {![info exists worst($key)]} {
-    set worst($key) [list $slack $delay $start $end [path_cells $path_end] $path_end]
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Report
-# ----------------------------------------------------------------------------
-
-# Register and SRAM input paths are held to the budget, with setup. SRAM
-# reads and ports are held to their period and budgets, so their slack is
-# the figure.
-set engine_over 0
-set sram_short 0
-set lines {}
-lappend lines [format "%-12s %-26s %9s %8s %8s %6s %6s  %s" \
-  class unit endpoints over delay slack cells "worst path"]
-foreach key [lsort [array names worst]] {
-  lassign [split $key |] class unit
-  lassign $worst($key) slack delay start end cells
-  lappend lines [format "%-12s %-26s %9d %8d %8.3f %8.3f %6d  %s -> %s" \
-    $class $unit $count($key) $over($key) $delay $slack $cells $start $end]
-  if {[string match "u_engine*" $unit] && ($class eq "register" || $class eq "SRAM input")} {
-    incr engine_over $over($key)
-  }
-  if {$class eq "SRAM read" && $over($key) > 0} {
-    incr sram_short $over($key)
-  }
-}
-foreach end $astray {
-  lappend lines "SRAM read ending away from the wrapper register: $end"
-  incr sram_short
-}
+lassign [class_table $path_ends $period $budget] lines engine_over sram_short
 
 set handle [open $report w]
 puts $handle "Zero-wire timing of [file tail $netlist] at the slow corner, budget $budget ns"

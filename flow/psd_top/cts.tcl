@@ -349,8 +349,13 @@ report_tns -min -digits 3         >> $report
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Setup is repaired as the functional mode times it, as on the global
+# route (global_route.tcl gives the reason), and hold with the test ports free
 repair_design -slew_margin 20 -cap_margin 20
+set test_ports [get_ports {scan_en scan_mode}]
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -verbose
+unset_case_analysis $test_ports
 
 # Hold is met even where setup still fails, because a setup miss is mended
 # later and a hold miss is not. The margin is small, since the partition
@@ -391,10 +396,8 @@ foreach scene {slow fast} {
   report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
+source $flow_dir/psd_top/mode_slack.tcl
+report_mode_slack $report
 report_design_area
 
 write_db $build_dir/cts.odb

@@ -39,8 +39,8 @@ report_tns -max -digits 3        >> $report
 report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
+source $flow_dir/psd_top/mode_slack.tcl
+report_mode_slack $report
 report_design_area
 
 write_db $build_dir/place.odb
