@@ -638,7 +638,11 @@ table below gives them.
      - medium
      - The copies carry a keep attribute and are kept by the flow.
      - Count of select registers in synthesis: 340 in kept copies (run R38).
-       Buffer levels on each select net after placement, planned (open)
+       Buffer levels on each select net after placement, ``make
+       fit-select-levels`` on R43c (record of R45): 378 kept registers; every
+       operand and register-file select copy reaches at most 9 gates
+       through at most 3 buffers or inverters, the interpolation step's
+       slot selects 16 or 17 gates through up to 5
    * - 18
      - A 4.5 ns zero-wire rule for every engine path fails on every SRAM
        read, whose clock to output is 5.3 ns at the slow corner.
@@ -648,4 +652,5 @@ table below gives them.
        positive slack at placement.
      - Zero-wire timing by path class: every SRAM read ends at its wrapper
        register with 2.040 ns or more to spare (run R43). Placed timing by
-       path class, planned (open)
+       path class, ``make fit-placed-classes`` on R43c (record of R45):
+       every SRAM read ends at its wrapper register with 1.117 ns or more

@@ -26,7 +26,7 @@ The RTL was frozen again with the batch of changes for partition closure
 pipeline, a fit schedule that forms the gradient during the solve, registers
 beside the partition's north pins, and a new outline computed from that
 netlist. The frozen RTL has been taken through global routing at both levels
-(runs R43c and R44), and not yet routed in detail, signed off or handed off.
+(runs R43c and R45c), and not yet routed in detail, signed off or handed off.
 Release 1.0 is the RTL, constraints and flow of commit ``10c1e6e``, built
 from a clean checkout by run R32. Runs R32 to R37 are of the RTL before the
 closure batch, in the earlier outline (4,384.80 x 2,192.40 um): R37's
@@ -55,12 +55,16 @@ Partition origins              x = 64.80 + 1,224p um, y = 20.16 um for
 Channels between partitions    36 um, free of cells
 East and west margins          64.80 um
 South band                     20.16 um, the ADC port buffers
-North strip                    297.36 um, the two readout SRAMs, the merge
-                               and FIFO logic, and the APB block at the west
-                               end
+North strip                    297.36 um, the two readout SRAMs, the merge,
+                               FIFO and link logic in its middle, and the APB
+                               block at the west end
+Readout SRAMs                  At the north edge, R0, west edges at
+                               x = 78.24 um (low word) and 3,768.48 um (high
+                               word), y = 2,351.16 um, clear of every
+                               partition's north pins
 Trunk root                     Midway between the outermost partition clock
-                               pins, 401.04 um east of the die centre,
-                               between the two readout SRAMs
+                               pins, 401.04 um east of the die centre, in the
+                               strip's middle
 =============================  ==============================================
 
 The outline is that of the closure batch's freeze. Runs R32 to R37 used the
@@ -614,9 +618,9 @@ M91   ``psd_fit`` setup after placement, after  >= 0 at sign-off   -0.060 ns; -0
       the tree, at the global route (estimate)                     +0.076 ns; overflow 0
 M92   Top outline                               2:1, channels      4,989.60 x 2,494.80 um, 36 um channels      R44         closure
                                                 <= 40 um
-M93   ``psd_top`` setup and hold after the      >= 0 at sign-off   -0.479 ns, +0.042 ns; the global route did  R44         closure
-      tree on early views (estimate)                               not end (open)
-M94   ``clk_core`` insertion delay and skew     5.1 ns; 0.7 ns     latest 3.865 ns; skew 1.456 ns (over)       R44         closure
+M93   ``psd_top`` setup and hold after the      >= 0 at sign-off   +0.190 ns (functional), +0.042 ns           R45c        closure
+      tree on early views (estimate)
+M94   ``clk_core`` insertion delay and skew     5.1 ns; 0.7 ns     latest 4.327 ns; skew 1.923 ns (over)       R45c        closure
       across both levels at the top's tree,
       slow (estimate)
 M95   Fit cycles: workload at saturation,       900                846; 869 to 889; 813; 92 of 4,096 over      bench,      closure
@@ -624,6 +628,8 @@ M95   Fit cycles: workload at saturation,       900                846; 869 to 8
       three-pulse set
 M96   Mutants caught, ``psd_fit``; ``psd_top``  26 of 30; 14 of    28 of 30, 16 of 20; 25 of 30 (under),       bench       closure
                                                 20                 16 of 20
+M97   ``psd_top`` at the global route on early  >= 0 at sign-off;  setup -0.383 ns (functional, TNS -1.803),   R45c        closure
+      views (estimate): setup, hold, overflow   overflow 0         hold -0.034 ns at slow; overflow 0
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b
@@ -643,10 +649,11 @@ run, which rebuilt both levels from a clean checkout and repeated R24 and
 R30 exactly, so M69 to M78 hold for release 1.0. R37 is the flow after
 release 1.0, its partition's ECO stage identical in result to R36's and its
 top R36's routed top repaired by R37's ECO stage; where a figure of R37 is
-given, it supersedes the earlier one. R42 to R44 are of the closure batch:
-R43c is the partition of the frozen netlist through global routing, and R44
-the top through global routing on early views written from R43c's global
-route.
+given, it supersedes the earlier one. R42 to R45 are of the closure batch:
+R43c is the partition of the frozen netlist through global routing, R44
+the top through its tree, whose global route did not end, and R45c the top
+through global routing with the readout SRAMs out of the strip's middle,
+both on early views written from R43c's global route.
 "bench" is the testbench and "model" the reference model's worst-case search.
 
 12 Open items
@@ -658,7 +665,7 @@ bears on integration, with the figures of section 11 that state it.
 ===  ==============================================================================  ============
 No.  Open item                                                                         Figures
 ===  ==============================================================================  ============
-1    The RTL frozen at the closure batch has been taken through global routing        M87 to M94
+1    The RTL frozen at the closure batch has been taken through global routing        M87 to M97
      only. Its detailed routing, ECO stages, sign-off, hand-off and the own
      scripts (flat timing, scan, tracks, GDS, idle power) have not run.
 2    The partition's setup after the tree and at the global route is below zero       M91
@@ -670,12 +677,17 @@ No.  Open item                                                                  
      cycles at the reset ``CHANGE_LIMIT`` of 16. The model's wavefront refactor
      is not built.
 5    The flat clock skew across both levels, estimated at the top's tree on the       M94
-     partition's early views, is over 0.7 ns until the ECO stages balance the
-     trees on extracted wires; the partition's ``clk_core`` registers span
-     1.633 to 3.085 ns at the slow corner.
-6    On the previous RTL (R37) the partition missed setup by 2.178 ns at its          M84
+     partition's early views, is 1.923 ns, over 0.7 ns until the ECO stages
+     balance the trees on extracted wires; the partition's ``clk_core``
+     registers span 1.633 to 3.085 ns at the slow corner, and the merge's
+     registers, over 3.5 mm of the strip, 3.050 to 4.327 ns.
+6    The top's setup at the global route is -0.383 ns in the merge, from a            M97
+     receive slot's read pointer into the order registers, and one partition
+     record path into the merge misses hold at the slow corner by 0.034 ns
+     (estimates).
+7    On the previous RTL (R37) the partition missed setup by 2.178 ns at its          M84
      sign-off, its record outputs by 0.383 ns and one typical-corner path by
      0.111 ns; the top met everything but its levels check.
-7    A pulse that starts between two template positions is shared between them and   --
+8    A pulse that starts between two template positions is shared between them and   --
      can give two records.
 ===  ==============================================================================  ============

@@ -1408,10 +1408,20 @@ Strip above partitions    about 554 um        403.20 um               297.36 um
 The top of the closure batch is 12,447,854 um2 and the partition
 2,586,609 um2.
 
-The strip above the partitions holds the two readout SRAMs side by side with
-pins facing south, the link pins and the ``clk_core`` port in a 60 um gap
-between them, the merge and FIFO logic below them, and the APB block at the
-west end.
+The strip above the partitions holds the two readout SRAMs at its north
+edge, pins facing south, each clear of every partition's north pins by its
+halo and 10 um, in the outermost span between pin gaps that holds it: the
+low word at the strip's western end, west of ``u_fit0``'s pin gap, and the
+high word between the pin gaps of ``u_fit2`` and ``u_fit3``, since east of
+``u_fit3``'s gap there is no room. The strip's middle, over the inner pin
+gaps and the trunk root, is free over its whole height for the merge, the
+FIFO's pointers and the link, whose pins and the ``clk_core`` port stand in
+60 um around the root. The APB block sits at the west end, its pins and
+the scan pins on the west edge below the western SRAM's halo. The outline
+rule's 120 um band is what the strip leaves under each SRAM for the wires
+that pass it. With the pair side by side on the root, over both inner pin
+gaps, the merge split either side of it and the top's global route did not
+end (runs R44 and R45, ``runs/r45_top_strip.rst``).
 
 8.5 Trunk root
 --------------
@@ -1426,8 +1436,9 @@ the clock pins are east of their own partition's centre. In the first
 floorplan of the top (``make top-floorplan``, partitions 900 um wide) the
 clock pins lie 895 um from the partition's west edge, and the root 445 um east
 of the die centre. In the outline of the closure batch the root lies
-401.04 um east of the die centre, at x = 2,895.84 um. The readout SRAM pair is centred on the root, with
-``clk_core`` between the two macros, so that no SRAM lies under the root.
+401.04 um east of the die centre, at x = 2,895.84 um. No readout SRAM lies
+near the root (section 8.4): the nearest, the high word's, begins 873 um
+east of it.
 
 9 Power grid
 ============

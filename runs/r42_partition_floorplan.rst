@@ -191,4 +191,5 @@ The trials were not routed in detail. Hold at the global route is on
 estimated parasitics, and the partition's clocks are balanced only in the
 ECO stage, which no run here reached. The top's global route of R44 did not
 end, so the top has no setup, hold or overflow at the global route. Buffer
-levels on the engine's select nets after placement were not counted.
+levels on the engine's select nets after placement were not counted. Both
+were done afterwards, in the runs R45 (``r45_top_strip.rst``).

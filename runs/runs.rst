@@ -15,7 +15,11 @@ slow corner); the top's hold is its worst over every corner and mode, and
 ``routed (routed fit)`` rows give the flat hold of ``scripts/clock_flat.tcl``
 across both levels, worst over the corners, and the ECO row its own view's
 setup with the overflow and violations where its route stopped, and
-``RTL bench`` rows ran only the bench on the RTL. DRC is
+``RTL bench`` rows ran only the bench on the RTL. The top's rows from R45b
+give functional setup, with ``scan_en`` and ``scan_mode`` held at 0, and
+hold as the worst over both corners (R45c's at the slow corner); R44's
+setup has the test ports free; R45a's overflow is that of a diagnostic
+global route of three iterations. DRC is
 the detailed router's count of violations. Each layout picture is named
 after its run: ``r20b_psd_fit_route.png``, ``r32_psd_top_route.png`` and
 ``r36_psd_top_route.png`` and ``r37_psd_top_route.png`` were drawn by
@@ -27,7 +31,11 @@ run R32, of R36 and of R37, partitions included, and
 ``make fit-unit-map`` (``flow/psd_fit/unit_map.tcl`` and ``flow/unit_map.py``)
 from R43c's placed and globally placed databases, and
 ``r43_zero_wire.txt`` is an excerpt of ``make fit-zero-wire`` on R43's
-netlist;
+netlist; ``r43c_select_levels.txt`` and ``r43c_place_classes.txt`` are
+excerpts of ``make fit-select-levels`` and ``make fit-placed-classes`` on
+R43c's placed database; ``r45_psd_top_units.png`` was drawn by ``make
+top-unit-map`` (``flow/psd_top/unit_map.tcl`` and ``flow/unit_map.py``)
+from R45c's placed top;
 ``r18_idle_power.txt`` is an excerpt of ``scripts/idle_power.tcl`` on R18;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
 set that the commands of ``make handoff``'s recipes built from R37's
@@ -127,4 +135,8 @@ R42d   psd_fit    global route         -0.339    -4.49      +0.080  0         --
 R43    psd_fit    synthesis (no wire)  --        --         --      --        --      --         r43_zero_wire.txt
 R43    psd_fit    tree, route stopped  -0.731    --         +0.064  747       --      --         r42_partition_floorplan.rst
 R43c   psd_fit    global route         -0.398    -6.469     +0.076  0         --      1,600,229  r42_partition_floorplan.rst
+R44    psd_top    tree, route stopped  -0.479    --         +0.042  --        --      --         r42_partition_floorplan.rst
+R45a   psd_top    tree, route trial    --        --         --      4,040     --      --         r45_top_strip.rst
+R45b   psd_top    global route         -0.271    --         +0.105  0         --      --         r45_top_strip.rst
+R45c   psd_top    global route         -0.383    -1.803     -0.034  0         --      350,110    r45_top_strip.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================

@@ -12,14 +12,16 @@ link and an APB3 register block.
 
 ![psd_fit of run R43c after placement, cells coloured by unit, SRAMs outlined](runs/r43c_psd_fit_units.png)
 
+![psd_top of run R45c after placement, cells coloured by unit (merge yellow, FIFO green, link red, APB pink, time base blue), partitions and SRAMs outlined](runs/r45_psd_top_units.png)
+
 ## Status
 
 **Not signed off.** The RTL was frozen again at the partition closure batch,
 on the RTL of commit `ebe498c`, and the outline computed from that netlist.
-The frozen design has been taken through global routing in the partition
-(run R43c) and through the clock tree in the top (run R44), whose global
-route did not end, on the flow of the commit that holds this README
-(records `runs/r42_partition_floorplan.rst`, `runs/r38_engine_pipeline.rst`,
+The frozen design has been taken through global routing at both levels,
+the partition in run R43c and the top in run R45c, on the flow of the
+commit that holds this README (records `runs/r42_partition_floorplan.rst`,
+`runs/r45_top_strip.rst`, `runs/r38_engine_pipeline.rst`,
 `runs/r41_fit_schedule_rtl.rst` and `runs/r40_port_registers.rst`). Detailed routing, the ECO stages, sign-off
 and the hand-off of the frozen RTL follow. The routed and signed-off figures
 of the previous RTL (`1e8e6c3`, run R37, record `runs/r37_eco_routes.rst`)
@@ -56,6 +58,11 @@ The closure batch, each change with the run that gave its reason:
   36 um channels. Bands are sized from each unit's synthesized area, the
   correlator and the control port sit in the column beside the window
   SRAMs, and the north ports' registers in the pin gap.
+- Top strip (R44's global route did not end): the readout SRAMs moved
+  from the strip's middle, where they covered both inner pin gaps and left
+  the merge a 134 um band, to the strip's west end and between the pin
+  gaps of `u_fit2` and `u_fit3`. The top then routes globally without
+  overflow (R45c).
 - The partition's ECO stage times the nets that its repairs make on their
   placement estimates, as the top's does. It has not run since.
 
@@ -76,26 +83,28 @@ closure batch above, at `ebe498c`.
 ## Targets and results
 
 The table gives each target against its latest figure and the run that
-made it. Runs R38 to R44 belong to the closure batch, R43 to R44 to its
+made it. Runs R38 to R45 belong to the closure batch, R43 to R45 to its
 frozen RTL; figures of routed layouts
 come from run R37 and measure the previous RTL (`1e8e6c3`) in the earlier
 outline, until the frozen RTL is routed.
 
 | Target | Specification | Measured | Run | Check |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | Frozen RTL, estimated: `psd_fit` -0.060 ns placed, -0.722 ns after the tree, -0.398 ns at the global route; `psd_top` -0.146 ns placed and -0.479 ns after the tree, its global route not ended (open). Previous RTL routed: `psd_fit` -2.178 ns (a miss), `psd_top` +0.130 ns | R43c, R44; R37 | flow reports; sign-off `slack` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | Frozen RTL, estimated: `psd_fit` -0.060 ns placed, -0.722 ns after the tree, -0.398 ns at the global route; `psd_top` in the functional mode +0.150 ns placed, +0.190 ns after the tree, -0.383 ns at the global route (TNS -1.803 ns). Previous RTL routed: `psd_fit` -2.178 ns (a miss), `psd_top` +0.130 ns | R43c, R45c; R37 | flow reports; sign-off `slack` |
 | Register paths without wires, slow corner | 4.5 ns (60% of the period) | worst 4.295 ns (`u_output`), engine 4.271 ns; SRAM reads end at their wrapper registers with 2.040 ns or more | R43 | `make fit-zero-wire` |
+| SRAM reads at their wrapper registers, placed, slow corner | slack >= 0 | 1.117 ns or more (queue, template, factor) | R43c | `make fit-placed-classes` |
 | Core clock, typical corner | WNS >= 0 | not measured on the frozen RTL; previous RTL `psd_fit` -0.111 ns (a miss) | R37 | sign-off `slack` |
 | Partition output ports | 30% of the period | every north port register beside its pin (246 in the pin gap); not timed at sign-off yet; previous RTL `rec_horizon` -0.383 ns (a miss) | R43c; R37 | sign-off `slack` |
-| Hold, every corner | >= 0 | Frozen RTL, estimated: `psd_fit` +0.076 ns at the global route; `psd_top` +0.042 ns after the tree. Previous RTL routed: +0.051 ns and +0.136 ns | R43c, R44; R37 | flow reports; sign-off `slack` |
+| Hold, every corner | >= 0 | Frozen RTL, estimated: `psd_fit` +0.076 ns at the global route; `psd_top` +0.042 ns after the tree and -0.034 ns at the global route (one path at slow). Previous RTL routed: +0.051 ns and +0.136 ns | R43c, R45c; R37 | flow reports; sign-off `slack` |
 | Fit time, two lanes | <= 900 cycles | 846 cycles per fit at saturation (bench); the named worst case 869 to 889 cycles; eight adds 813; 92 of 4,096 random three-pulse fits over 900, up to 1,902 (a miss, listed) | R41, bench | sign-off `goals` (bench `test=workload`); `python3 model/fit.py --worst-case` |
 | Active columns in the factor | 16 | 16 (engine regression; bench `wide` writes 16 to `CHANGE_LIMIT` and fills 16) | R41 | `tests/engine/regress.sh`, bench `test=wide` |
 | Cells per partition | 54,000 sign-off bar (1.5 times the limits' 36,000); about 50,000 planned since the closure batch | 58,523 in synthesis, 54,239 without buffers and ties (a miss, listed) | R43 | sign-off `size` |
 | Top's own cells | 10,000 planned | 9,701 cells in synthesis | R44 | synthesis |
 | Partition outline | 52% starting utilization | 1,188 x 2,177.28 um (2,586,609 um2), 51.7% | R43c | `make fit-floorplan`; `make ci-floorplan` |
-| Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,447,854 um2); 36 um channels | R44 | `make top-floorplan` |
-| Insertion delay to any flop, both levels flat | <= 5.1 ns | estimated 3.865 ns at slow from the top's tree on the partition's early views; previous RTL routed 3.938 ns | R44; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
-| Skew, both levels flat | <= 0.7 ns | estimated 1.456 ns at slow and 0.643 ns at fast, before the ECO stages balance the trees; previous RTL routed 0.619, 0.499 and 0.481 ns at slow, typ and fast | R44; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
+| Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,447,854 um2); 36 um channels | R45c | `make top-floorplan`; `make top-check-floorplan` |
+| Global-route overflow | 0 | `psd_fit` 0; `psd_top` 0 | R43c, R45c | flow reports |
+| Insertion delay to any flop, both levels flat | <= 5.1 ns | estimated 4.327 ns at slow from the top's tree on the partition's early views; previous RTL routed 3.938 ns | R45c; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
+| Skew, both levels flat | <= 0.7 ns | estimated 1.923 ns at slow and 0.887 ns at fast, before the ECO stages balance the trees (a miss until then); previous RTL routed 0.619, 0.499 and 0.481 ns at slow, typ and fast | R45c; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
 | Clock pin slew, electrical limits, antenna, DRC, LVS, IR drop | as specified | met at both levels on the previous RTL; not run on the frozen RTL | R37 | sign-off |
 | Trunk rule and reserved tracks, TopMetal2, abstracts | 0 shapes, 0 faults; none; every track open | met on the previous RTL; not run on the frozen RTL | R37 | own scripts |
 | Scan chains flushed | every chain | flushed on the previous RTL; not run on the frozen RTL | R37 | `scripts/scan_shift.tcl` |
@@ -124,6 +133,7 @@ constraints, and the floorplan check on the placed partition.
 | `make top-views` | `psd_top` to GDS through the ECO stage on the routed database, its abstract, netlists, SPEF and a timing view per corner, with `psd_fit` as a hardened block |
 | `make handoff` | Both levels' hand-off views in `build/handoff`: GDS with the partitions merged, LVS and timing netlists, SPEF and Liberty at three corners, SDC by mode, abstracts with every reserved Metal5 track open, the rule script's outputs, the track reports and `listing.txt` |
 | `make signoff` | Both levels' sign-off and every own script, each run even when another fails, ending with one summary line per check |
+| `make fit-zero-wire`, `make fit-placed-classes`, `make fit-select-levels`, `make fit-unit-map`, `make top-unit-map`, `make top-check-floorplan` | Reports on the partition's netlist and placed databases, the unit pictures of both levels, and the floorplan check on the placed top |
 | `make probe-abstract`, `make probe-rules`, `make probe-tracks` | The project's own checks, each seen to fail on a database or abstract that breaks its rule |
 
 The documents are in `doc/`: the specification (`specification.rst`), the
@@ -135,11 +145,7 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 Open items with their figures are listed in `signoff/pending`. The main
 ones are:
 
-- The top's global route on the new outline did not end (R44): the router
-  spent 50 minutes taking the double-spacing rule off the clock trunks one
-  by one, in a north strip 106 um lower than before, after a placement
-  that stopped at an estimated overflow of about 300.
-- The frozen RTL has been taken through global routing only (R43c, R44).
+- The frozen RTL has been taken through global routing only (R43c, R45c).
   Detailed routing, the ECO stages, sign-off, the hand-off set and the own
   scripts (flat timing, scan shift, track reports, GDS checks, idle power)
   have not run on it, and the partition's ECO stage has not run since it
@@ -155,9 +161,15 @@ ones are:
   more than 900 cycles (up to 1,902) at the reset `CHANGE_LIMIT` of 16,
   the smallest with which every fit of the set converges. The model's
   wavefront refactor, which would leave 74 over, is not built.
+- Top timing at the global route on the partition's early views (R45c):
+  setup -0.383 ns in the merge, from a receive slot's read pointer into the
+  order registers, and hold -0.034 ns at the slow corner on one partition
+  record path into the merge.
 - The flat skew estimate at the top's tree on early partition views is
-  1.456 ns at slow, over the 0.7 ns limit until the ECO stages balance
-  the trees; the partition's `clk_core` registers span 1.633 to 3.085 ns.
+  1.923 ns at slow, over the 0.7 ns limit until the ECO stages balance
+  the trees; the partition's `clk_core` registers span 1.633 to 3.085 ns,
+  and the merge's registers, spread over 3.5 mm of the strip, 3.050 to
+  4.327 ns.
 - Mutants: `psd_top` catches 25 of its draw of 30 against 26 needed; the
   five survivors change nothing that the ports show (specification,
   section 11.2).
