@@ -17,3 +17,34 @@ proc route_in_detail {name} {
   check_antennas -report_file $::build_dir/${name}_antennas.rpt
   return [detailed_route_num_drvs]
 }
+
+# A net made anew under its own name, on the same pins: inside an
+# incremental global route, which routes only the nets made after its
+# start, it gets a new global route. Returns the new net.
+proc remake_net {net} {
+  set block  [ord::get_db_block]
+  set name   [$net getName]
+  set type   [$net getSigType]
+  set rule   [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  return $net
+}

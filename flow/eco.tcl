@@ -116,29 +116,7 @@ proc route_unguided_nets {} {
   }
   global_route -start_incremental
   foreach net $nets {
-    set name   [$net getName]
-    set type   [$net getSigType]
-    set rule   [$net getNonDefaultRule]
-    set iterms [$net getITerms]
-    set bterms [$net getBTerms]
-    foreach iterm $iterms {
-      $iterm disconnect
-    }
-    foreach bterm $bterms {
-      $bterm disconnect
-    }
-    odb::dbNet_destroy $net
-    set net [odb::dbNet_create $block $name]
-    $net setSigType $type
-    if {$rule ne "NULL"} {
-      $net setNonDefaultRule $rule
-    }
-    foreach iterm $iterms {
-      $iterm connect $net
-    }
-    foreach bterm $bterms {
-      $bterm connect $net
-    }
+    remake_net $net
   }
   global_route -end_incremental
 }
@@ -617,12 +595,14 @@ write_db $build_dir/${eco_name}_place.odb
 # ----------------------------------------------------------------------------
 
 # Each level routes the touched nets its own way, then writes the result
-# here. The stage stops with an error after writing eco.odb when violations
-# remain.
-proc write_eco {violations} {
+# here, unless a session of its own has written it already (written). The
+# stage stops with an error after writing eco.odb when violations remain.
+proc write_eco {violations {written 0}} {
   puts "eco detailed route: $violations violations"
   report_design_area
-  write_db $::build_dir/$::eco_output
+  if {!$written} {
+    write_db $::build_dir/$::eco_output
+  }
   read_extraction $::build_dir/$::eco_output ${::eco_name}_after
   report_eco "after"
   if {$violations > 0} {

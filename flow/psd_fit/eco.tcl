@@ -28,15 +28,19 @@ source $flow_dir/psd_fit/route_settings.tcl
 # fast corner (run R13f), which a wider margin covers in part. A tenth of
 # each electrical limit in hand meets them at sign-off (runs R20b, R24).
 # The partition's ECO of record (R24) ran before hold cells on failing
-# setup paths were taken out, and the step has not been tried here. The
-# nets that the repairs make are timed on their placement estimates, as
-# in the top's ECO.
+# setup paths were taken out, and the step has not been tried here.
+# Timing the nets that the repairs make on their placement estimates, as
+# the top's ECO does, stopped the partition's first ECO pass on the frozen
+# RTL twice in its setup repair, in the incremental global route
+# (GRT-0703, "no segment ... connects to the pin position", run R46, with
+# and without pin swaps), so the partition times them without wires, as
+# R37's ECO did.
 set hold_margin       0.06
 set setup_margin      0.02
 set electrical_margin 10
 set free_setup_paths  0
 set move_resized_cells 0
-set estimate_new_nets 1
+set estimate_new_nets 0
 set setup_case   {}
 set lift_clock_buffers 1
 
@@ -112,4 +116,21 @@ source $flow_dir/eco.tcl
 # ----------------------------------------------------------------------------
 
 set violations [route_in_detail $eco_name]
-write_eco $violations
+
+# Nets left with violations are routed anew, in a session of their own on
+# the written database (flow/psd_fit/eco_reroute.tcl): rerouted in this
+# session after its earlier detailed routes, the router crashed (signal 11,
+# run R46).
+if {$violations > 0} {
+  write_db $build_dir/$eco_output
+  set ::env(REROUTE_NAME) $eco_name
+  set ::env(REROUTE_DB)   $build_dir/$eco_output
+  exec openroad -no_init -exit -threads $::env(NUM_CORES) $flow_dir/psd_fit/eco_reroute.tcl >@ stdout 2>@ stderr
+  set file [open $build_dir/${eco_name}_reroute.txt]
+  set violations [string trim [read $file]]
+  close $file
+  write_eco $violations 1
+} else {
+  write_eco $violations
+}
+
