@@ -573,7 +573,12 @@ below gives the changes.
      - medium
      - The partition's ECO stage times those nets on placement estimates
        before it reads the extraction, as the top's does.
-     - Partition ECO run with its record in ``runs/``, planned (open)
+     - Partition ECO run R46 (``runs/r46_partition_route.rst``): with the
+       estimates the stage stopped twice in its setup repair (GRT-0703 in
+       the incremental global route, cause not traced), so the partition
+       times those nets without wires again; the change is not in place
+       (open). The repair's own estimate read -0.224 ns, and the extraction
+       after routing -0.525 ns
 
 The review gave five findings, numbered after the thirteen of section 2. The
 table below gives them.

@@ -26,7 +26,10 @@ The RTL was frozen again with the batch of changes for partition closure
 pipeline, a fit schedule that forms the gradient during the solve, registers
 beside the partition's north pins, and a new outline computed from that
 netlist. The frozen RTL has been taken through global routing at both levels
-(runs R43c and R45c), and not yet routed in detail, signed off or handed off.
+(runs R43c and R45c). Its partition was then routed, repaired by its ECO
+stage and timed by sign-off (run R46), which it fails on setup by
+0.526 ns and on hold by 0.003 ns; its top is not yet routed in detail, and
+neither level is signed off or handed off.
 Release 1.0 is the RTL, constraints and flow of commit ``10c1e6e``, built
 from a clean checkout by run R32. Runs R32 to R37 are of the RTL before the
 closure batch, in the earlier outline (4,384.80 x 2,192.40 um): R37's
@@ -630,6 +633,14 @@ M96   Mutants caught, ``psd_fit``; ``psd_top``  26 of 30; 14 of    28 of 30, 16 
                                                 20                 16 of 20
 M97   ``psd_top`` at the global route on early  >= 0 at sign-off;  setup -0.383 ns (functional, TNS -1.803),   R45c        closure
       views (estimate): setup, hold, overflow   overflow 0         hold -0.034 ns at slow; overflow 0
+M98   ``psd_fit`` routed, sign-off's timing     >= 0; every check  setup -0.526 ns at slow (141 endpoints),     R46         closure
+      and layout checks                                            hold -0.003 ns at fast (open); typ met;
+                                                                   clock skew 0.599 ns, slew 114.7 ps; IR
+                                                                   drop 0.082%; 12.69 mW; the other checks
+                                                                   of both groups pass
+M99   ``psd_top`` at the global route on the    >= 0 at sign-off;  setup -0.062 ns (functional), hold +0.155    R46t        closure
+      routed partition's views (estimate);      5.1 ns; 0.7 ns     ns; overflow 0; latest clock 5.031 ns,
+      clock estimate at its tree                                   skew 1.140 ns at slow (over)
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b
@@ -649,11 +660,13 @@ run, which rebuilt both levels from a clean checkout and repeated R24 and
 R30 exactly, so M69 to M78 hold for release 1.0. R37 is the flow after
 release 1.0, its partition's ECO stage identical in result to R36's and its
 top R36's routed top repaired by R37's ECO stage; where a figure of R37 is
-given, it supersedes the earlier one. R42 to R45 are of the closure batch:
+given, it supersedes the earlier one. R42 to R46 are of the closure batch:
 R43c is the partition of the frozen netlist through global routing, R44
 the top through its tree, whose global route did not end, and R45c the top
 through global routing with the readout SRAMs out of the strip's middle,
-both on early views written from R43c's global route.
+both on early views written from R43c's global route. R46 is R43c's
+partition routed, repaired and timed by sign-off, and R46t the top of R45c
+through global routing again on R46's views.
 "bench" is the testbench and "model" the reference model's worst-case search.
 
 12 Open items
@@ -665,12 +678,15 @@ bears on integration, with the figures of section 11 that state it.
 ===  ==============================================================================  ============
 No.  Open item                                                                         Figures
 ===  ==============================================================================  ============
-1    The RTL frozen at the closure batch has been taken through global routing        M87 to M97
-     only. Its detailed routing, ECO stages, sign-off, hand-off and the own
+1    The RTL frozen at the closure batch: the partition is routed and timed by         M87 to M99
+     sign-off (R46), the top only globally routed. The top's detailed routing
+     and ECO, its decks, both levels' logic checks, the hand-off and the own
      scripts (flat timing, scan, tracks, GDS, idle power) have not run.
-2    The partition's setup after the tree and at the global route is below zero       M91
-     (-0.722 and -0.398 ns, estimates). The local and root clock gates'
-     enables, the factor address and the ingest's trigger flags lead.
+2    The routed partition misses setup at slow by 0.526 ns on 141 endpoints and      M98
+     hold at fast by 0.003 ns. The ingest's slot counter into its trigger
+     flags leads, then the queue's root-gate enable and the active set's
+     local clock-gate enables. Its gated clock branches are not balanced
+     against each other (3.373 to 3.850 ns at slow).
 3    The partition's netlist exceeds the sign-off's size bar by 239 cells (54,239     M88
      against 54,000); the closure batch plans about 50,000 cells a partition.
 4    92 of the model's 4,096 random three-pulse fits converge in more than 900        M95

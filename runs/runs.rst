@@ -11,12 +11,12 @@ at the slow corner (hold at the fast corner) in ns; area is the standard-cell
 area in um2 (R01 with plain flops, later runs with every flop at scan-flop size); a dash means that the stage did not produce the figure.
 Sign-off rows take every figure from extracted parasitics (hold of R06 at the
 slow corner); the top's hold is its worst over every corner and mode, and
-``sign-off (timing)`` rows ran only slack, electrical and clocks; the top's
+``sign-off (timing)`` rows ran only slack, electrical and clocks (R46's the timing and layout groups); the top's
 ``routed (routed fit)`` rows give the flat hold of ``scripts/clock_flat.tcl``
 across both levels, worst over the corners, and the ECO row its own view's
 setup with the overflow and violations where its route stopped, and
 ``RTL bench`` rows ran only the bench on the RTL. The top's rows from R45b
-give functional setup, with ``scan_en`` and ``scan_mode`` held at 0, and
+(R46t too) give functional setup, with ``scan_en`` and ``scan_mode`` held at 0, and
 hold as the worst over both corners (R45c's at the slow corner); R44's
 setup has the test ports free; R45a's overflow is that of a diagnostic
 global route of three iterations. DRC is
@@ -35,7 +35,8 @@ netlist; ``r43c_select_levels.txt`` and ``r43c_place_classes.txt`` are
 excerpts of ``make fit-select-levels`` and ``make fit-placed-classes`` on
 R43c's placed database; ``r45_psd_top_units.png`` was drawn by ``make
 top-unit-map`` (``flow/psd_top/unit_map.tcl`` and ``flow/unit_map.py``)
-from R45c's placed top;
+from R45c's placed top; ``r46_psd_fit_route.png`` is the finish stage's
+picture of R46's routed partition;
 ``r18_idle_power.txt`` is an excerpt of ``scripts/idle_power.tcl`` on R18;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
 set that the commands of ``make handoff``'s recipes built from R37's
@@ -139,4 +140,6 @@ R44    psd_top    tree, route stopped  -0.479    --         +0.042  --        --
 R45a   psd_top    tree, route trial    --        --         --      4,040     --      --         r45_top_strip.rst
 R45b   psd_top    global route         -0.271    --         +0.105  0         --      --         r45_top_strip.rst
 R45c   psd_top    global route         -0.383    -1.803     -0.034  0         --      350,110    r45_top_strip.rst
+R46    psd_fit    sign-off (timing)    -0.526    -16.88     -0.003  0         0       1,360,936  r46_partition_route.rst
+R46t   psd_top    global route         -0.062    -0.210     +0.155  0         --      --         r46_partition_route.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================

@@ -22,8 +22,15 @@ The frozen design has been taken through global routing at both levels,
 the partition in run R43c and the top in run R45c, on the flow of the
 commit that holds this README (records `runs/r42_partition_floorplan.rst`,
 `runs/r45_top_strip.rst`, `runs/r38_engine_pipeline.rst`,
-`runs/r41_fit_schedule_rtl.rst` and `runs/r40_port_registers.rst`). Detailed routing, the ECO stages, sign-off
-and the hand-off of the frozen RTL follow. The routed and signed-off figures
+`runs/r41_fit_schedule_rtl.rst` and `runs/r40_port_registers.rst`). The
+partition was then routed in detail, repaired by its ECO stage and timed
+by sign-off's timing and layout checks (run R46, record
+`runs/r46_partition_route.rst`): every check that ran passed but slack
+(setup -0.526 ns at slow, hold -0.003 ns at fast). The top was taken
+through global routing again on the routed partition's views (R46t). The
+top's detailed routing and ECO, the top's decks, the logic and function
+checks on the routed netlists, and the hand-off follow. The partition's DRC
+and LVS pass. The routed and signed-off figures
 of the previous RTL (`1e8e6c3`, run R37, record `runs/r37_eco_routes.rst`)
 are kept in the integration notes, section 11; release 1.0 remains commit
 `10c1e6e` (run R32).
@@ -63,8 +70,9 @@ The closure batch, each change with the run that gave its reason:
   the merge a 134 um band, to the strip's west end and between the pin
   gaps of `u_fit2` and `u_fit3`. The top then routes globally without
   overflow (R45c).
-- The partition's ECO stage times the nets that its repairs make on their
-  placement estimates, as the top's does. It has not run since.
+- The partition's ECO stage was to time the nets that its repairs make on
+  their placement estimates, as the top's does. With them it stopped twice
+  in its setup repair (R46), so it times them without wires again.
 
 The floorplan gates of the partition, all met by R43c (8 threads):
 
@@ -83,19 +91,19 @@ closure batch above, at `ebe498c`.
 ## Targets and results
 
 The table gives each target against its latest figure and the run that
-made it. Runs R38 to R45 belong to the closure batch, R43 to R45 to its
-frozen RTL; figures of routed layouts
-come from run R37 and measure the previous RTL (`1e8e6c3`) in the earlier
-outline, until the frozen RTL is routed.
+made it. Runs R38 to R46 belong to the closure batch, R43 to R46 to its
+frozen RTL. The partition's routed figures come from R46; the top's
+routed figures still come from run R37, which measures the previous RTL
+(`1e8e6c3`) in the earlier outline.
 
 | Target | Specification | Measured | Run | Check |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | Frozen RTL, estimated: `psd_fit` -0.060 ns placed, -0.722 ns after the tree, -0.398 ns at the global route; `psd_top` in the functional mode +0.150 ns placed, +0.190 ns after the tree, -0.383 ns at the global route (TNS -1.803 ns). Previous RTL routed: `psd_fit` -2.178 ns (a miss), `psd_top` +0.130 ns | R43c, R45c; R37 | flow reports; sign-off `slack` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | Frozen RTL: `psd_fit` routed, at sign-off -0.526 ns (141 of 20,009 endpoints, a miss; estimates -0.060 ns placed, -0.722 ns after the tree, -0.398 ns at the global route); `psd_top` estimated in the functional mode: on the partition's early views -0.383 ns at the global route (R45c), on its routed views +0.084 ns placed, -0.482 ns after the tree, -0.062 ns at the global route (R46t). Previous RTL routed: `psd_fit` -2.178 ns, `psd_top` +0.130 ns | R46, R43c, R45c, R46t; R37 | flow reports; sign-off `slack` |
 | Register paths without wires, slow corner | 4.5 ns (60% of the period) | worst 4.295 ns (`u_output`), engine 4.271 ns; SRAM reads end at their wrapper registers with 2.040 ns or more | R43 | `make fit-zero-wire` |
 | SRAM reads at their wrapper registers, placed, slow corner | slack >= 0 | 1.117 ns or more (queue, template, factor) | R43c | `make fit-placed-classes` |
-| Core clock, typical corner | WNS >= 0 | not measured on the frozen RTL; previous RTL `psd_fit` -0.111 ns (a miss) | R37 | sign-off `slack` |
+| Core clock, typical corner | WNS >= 0 | `psd_fit` routed: met at sign-off; its typical view +0.834 ns. Previous RTL `psd_fit` -0.111 ns (a miss) | R46; R37 | sign-off `slack` |
 | Partition output ports | 30% of the period | every north port register beside its pin (246 in the pin gap); not timed at sign-off yet; previous RTL `rec_horizon` -0.383 ns (a miss) | R43c; R37 | sign-off `slack` |
-| Hold, every corner | >= 0 | Frozen RTL, estimated: `psd_fit` +0.076 ns at the global route; `psd_top` +0.042 ns after the tree and -0.034 ns at the global route (one path at slow). Previous RTL routed: +0.051 ns and +0.136 ns | R43c, R45c; R37 | flow reports; sign-off `slack` |
+| Hold, every corner | >= 0 | Frozen RTL: `psd_fit` routed, at sign-off -0.003 ns at fast (two endpoints, a miss); `psd_top` estimated: -0.034 ns at the global route on early views (R45c), +0.155 ns on routed views (R46t). Previous RTL routed: +0.051 ns and +0.136 ns | R46, R45c, R46t; R37 | flow reports; sign-off `slack` |
 | Fit time, two lanes | <= 900 cycles | 846 cycles per fit at saturation (bench); the named worst case 869 to 889 cycles; eight adds 813; 92 of 4,096 random three-pulse fits over 900, up to 1,902 (a miss, listed) | R41, bench | sign-off `goals` (bench `test=workload`); `python3 model/fit.py --worst-case` |
 | Active columns in the factor | 16 | 16 (engine regression; bench `wide` writes 16 to `CHANGE_LIMIT` and fills 16) | R41 | `tests/engine/regress.sh`, bench `test=wide` |
 | Cells per partition | 54,000 sign-off bar (1.5 times the limits' 36,000); about 50,000 planned since the closure batch | 58,523 in synthesis, 54,239 without buffers and ties (a miss, listed) | R43 | sign-off `size` |
@@ -103,9 +111,9 @@ outline, until the frozen RTL is routed.
 | Partition outline | 52% starting utilization | 1,188 x 2,177.28 um (2,586,609 um2), 51.7% | R43c | `make fit-floorplan`; `make ci-floorplan` |
 | Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,447,854 um2); 36 um channels | R45c | `make top-floorplan`; `make top-check-floorplan` |
 | Global-route overflow | 0 | `psd_fit` 0; `psd_top` 0 | R43c, R45c | flow reports |
-| Insertion delay to any flop, both levels flat | <= 5.1 ns | estimated 4.327 ns at slow from the top's tree on the partition's early views; previous RTL routed 3.938 ns | R45c; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
-| Skew, both levels flat | <= 0.7 ns | estimated 1.923 ns at slow and 0.887 ns at fast, before the ECO stages balance the trees (a miss until then); previous RTL routed 0.619, 0.499 and 0.481 ns at slow, typ and fast | R45c; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
-| Clock pin slew, electrical limits, antenna, DRC, LVS, IR drop | as specified | met at both levels on the previous RTL; not run on the frozen RTL | R37 | sign-off |
+| Insertion delay to any flop, both levels flat | <= 5.1 ns | estimated at slow from the top's tree: 4.327 ns on the partition's early views, 5.031 ns on its routed views; previous RTL routed 3.938 ns | R45c, R46t; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
+| Skew, both levels flat | <= 0.7 ns | estimated at the top's tree, before its ECO stage balances it (a miss until then): 1.923 and 0.887 ns at slow and fast on early views, 1.140 and 0.575 ns on the routed partition's views; previous RTL routed 0.619, 0.499 and 0.481 ns at slow, typ and fast | R45c, R46t; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
+| Clock pin slew, electrical limits, antenna, DRC, LVS, IR drop | as specified | `psd_fit` routed: clocks, electrical, antenna, routing, grid, power and IR drop pass at sign-off, and so do DRC (density not checked by it) and LVS (SRAMs as black boxes). Met at both levels on the previous RTL | R46; R37 | sign-off |
 | Trunk rule and reserved tracks, TopMetal2, abstracts | 0 shapes, 0 faults; none; every track open | met on the previous RTL; not run on the frozen RTL | R37 | own scripts |
 | Scan chains flushed | every chain | flushed on the previous RTL; not run on the frozen RTL | R37 | `scripts/scan_shift.tcl` |
 | Idle power | <= 15% of workload | 10.1% on the previous RTL; not run on the frozen RTL | R37 | `scripts/idle_power.tcl` |
@@ -145,15 +153,23 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 Open items with their figures are listed in `signoff/pending`. The main
 ones are:
 
-- The frozen RTL has been taken through global routing only (R43c, R45c).
-  Detailed routing, the ECO stages, sign-off, the hand-off set and the own
-  scripts (flat timing, scan shift, track reports, GDS checks, idle power)
-  have not run on it, and the partition's ECO stage has not run since it
-  began to time its new nets on placement estimates.
-- Partition setup on estimated wires: -0.722 ns after the tree and
-  -0.398 ns at the global route (R43c). The local clock gates of the
-  active-set control and the queue's root gate beside the `clk_core` pin,
-  whose enable comes from the queue band 1.7 mm away, lead after the tree.
+- The top of the frozen RTL has been taken through global routing only
+  (R45c, R46t). The partition is routed (R46). The top's routing and ECO,
+  the logic and function checks on routed netlists, the hand-off set and
+  the own scripts (flat timing, scan shift, track reports, GDS checks,
+  idle power) have not run on the frozen RTL.
+- Partition timing at sign-off (R46): setup -0.526 ns at slow on 141
+  endpoints. The ingest's slot counter into its trigger flags leads
+  (-0.526 ns, about 30 gates, 0.43 ns lost to the clock). Next come the
+  queue's root-gate enable (-0.383 ns), the active set's local clock-gate
+  enables (-0.325 ns) and its order and count registers. Hold misses by
+  0.003 ns at fast on two ingest paths. The partition's gated clock
+  branches are not balanced against each other: on the routed wires its
+  register clocks arrive from 3.373 to 3.850 ns at slow.
+- The partition's ECO stage times its repairs' new nets without wires,
+  because with placement estimates it stopped in the incremental global
+  route (GRT-0703, R46; cause not traced). Its repair estimated -0.224 ns,
+  and the extraction read -0.525 ns.
 - The partition's netlist has 54,239 cells without buffers and ties,
   239 over the sign-off's bar of 54,000 (1.5 times the limits' planned
   36,000); the closure batch plans about 50,000 cells a partition.
@@ -161,15 +177,17 @@ ones are:
   more than 900 cycles (up to 1,902) at the reset `CHANGE_LIMIT` of 16,
   the smallest with which every fit of the set converges. The model's
   wavefront refactor, which would leave 74 over, is not built.
-- Top timing at the global route on the partition's early views (R45c):
+- Top timing at the global route: on the partition's early views (R45c)
   setup -0.383 ns in the merge, from a receive slot's read pointer into the
   order registers, and hold -0.034 ns at the slow corner on one partition
-  record path into the merge.
-- The flat skew estimate at the top's tree on early partition views is
-  1.923 ns at slow, over the 0.7 ns limit until the ECO stages balance
-  the trees; the partition's `clk_core` registers span 1.633 to 3.085 ns,
-  and the merge's registers, spread over 3.5 mm of the strip, 3.050 to
-  4.327 ns.
+  record path into the merge; on the routed partition's views (R46t) setup
+  -0.062 ns and hold +0.155 ns.
+- The flat skew estimate at the top's tree is 1.923 ns at slow on early
+  partition views and 1.140 ns on the routed partition's views (latest
+  register 5.031 ns, against the 5.1 ns limit), over the 0.7 ns limit
+  until the top's ECO stage balances the trees. On the early views the
+  partition's `clk_core` registers span 1.633 to 3.085 ns, and the merge's
+  registers, spread over 3.5 mm of the strip, 3.050 to 4.327 ns.
 - Mutants: `psd_top` catches 25 of its draw of 30 against 26 needed; the
   five survivors change nothing that the ports show (specification,
   section 11.2).
