@@ -679,9 +679,10 @@ bears on integration, with the figures of section 11 that state it.
 No.  Open item                                                                         Figures
 ===  ==============================================================================  ============
 1    The RTL frozen at the closure batch: the partition is routed and timed by         M87 to M99
-     sign-off (R46), the top only globally routed. The top's detailed routing
-     and ECO, its decks, both levels' logic checks, the hand-off and the own
-     scripts (flat timing, scan, tracks, GDS, idle power) have not run.
+     sign-off (R46), the top routed without violations (R46t). The top's
+     ECO, extraction and sign-off, both levels' logic checks, the hand-off
+     and the own scripts (flat timing, scan, tracks, GDS, idle power) have
+     not run.
 2    The routed partition misses setup at slow by 0.526 ns on 141 endpoints and      M98
      hold at fast by 0.003 ns. The ingest's slot counter into its trigger
      flags leads, then the queue's root-gate enable and the active set's

@@ -150,10 +150,16 @@ The routed views put the partition's registers from 3.964 to 4.567 ns at
 slow. The tree stage delayed the top's groups to meet them with 35 clock
 cells. The merge's registers still span 3.891 to 5.031 ns.
 
+R46t's route stage (``make top-route``'s stage, 6 threads) then routed the
+top in detail from that global route in 53 minutes: the trunks first, with
+no violation, then the rest, from 10,026 violations in the first pass to
+none, with no antenna net. The top's ECO stage did not run on it.
+
 Not checked
 -----------
 
 The logic and function checks (gatesim, equiv, rtl, structure,
-crossings, frozen) and the project's own scripts did not run on R46. The top was not routed in detail. The partition misses
-setup at slow by 0.526 ns and hold at fast by 0.003 ns, and both are open
-on the pending row ``psd_fit:slack``.
+crossings, frozen) and the project's own scripts did not run on R46. The
+top's routed database was not extracted, repaired by its ECO stage or
+signed off. The partition misses setup at slow by 0.526 ns and hold at
+fast by 0.003 ns, and both are open on the pending row ``psd_fit:slack``.

@@ -142,4 +142,5 @@ R45b   psd_top    global route         -0.271    --         +0.105  0         --
 R45c   psd_top    global route         -0.383    -1.803     -0.034  0         --      350,110    r45_top_strip.rst
 R46    psd_fit    sign-off (timing)    -0.526    -16.88     -0.003  0         0       1,360,936  r46_partition_route.rst
 R46t   psd_top    global route         -0.062    -0.210     +0.155  0         --      --         r46_partition_route.rst
+R46t   psd_top    routed               --        --         --      0         0       --         r46_partition_route.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================

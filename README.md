@@ -27,8 +27,9 @@ partition was then routed in detail, repaired by its ECO stage and timed
 by sign-off's timing and layout checks (run R46, record
 `runs/r46_partition_route.rst`): every check that ran passed but slack
 (setup -0.526 ns at slow, hold -0.003 ns at fast). The top was taken
-through global routing again on the routed partition's views (R46t). The
-top's detailed routing and ECO, the top's decks, the logic and function
+through global routing again on the routed partition's views, and routed
+in detail without violations (R46t). The top's ECO, extraction and
+sign-off, the top's decks, the logic and function
 checks on the routed netlists, and the hand-off follow. The partition's DRC
 and LVS pass. The routed and signed-off figures
 of the previous RTL (`1e8e6c3`, run R37, record `runs/r37_eco_routes.rst`)
@@ -153,8 +154,9 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 Open items with their figures are listed in `signoff/pending`. The main
 ones are:
 
-- The top of the frozen RTL has been taken through global routing only
-  (R45c, R46t). The partition is routed (R46). The top's routing and ECO,
+- The top of the frozen RTL has been routed (R46t, no violations) but not
+  extracted, repaired or signed off. The partition is routed (R46). The
+  top's ECO,
   the logic and function checks on routed netlists, the hand-off set and
   the own scripts (flat timing, scan shift, track reports, GDS checks,
   idle power) have not run on the frozen RTL.
