@@ -1405,7 +1405,7 @@ East and west margin      36 um               50.40 um                64.80 um
 Strip above partitions    about 554 um        403.20 um               297.36 um
 ========================  ==================  ======================  ======================
 
-The top of the closure batch is 12,447,854 um2 and the partition
+The top of the closure batch is 12,448,054 um2 and the partition
 2,586,609 um2.
 
 The strip above the partitions holds the two readout SRAMs at its north

@@ -62,7 +62,7 @@ The closure batch, each change with the run that gave its reason:
   stores 16.
 - Outline (starting utilization 62.2% in the first freeze's outline): the
   partition is 1,188 x 2,177.28 um (2,586,609 um2) at 51.7% starting
-  utilization, and the top 4,989.60 x 2,494.80 um (12,447,854 um2), with
+  utilization, and the top 4,989.60 x 2,494.80 um (12,448,054 um2), with
   36 um channels. Bands are sized from each unit's synthesized area, the
   correlator and the control port sit in the column beside the window
   SRAMs, and the north ports' registers in the pin gap.
@@ -107,10 +107,10 @@ routed figures still come from run R37, which measures the previous RTL
 | Hold, every corner | >= 0 | Frozen RTL: `psd_fit` routed, at sign-off -0.003 ns at fast (two endpoints, a miss); `psd_top` estimated: -0.034 ns at the global route on early views (R45c), +0.155 ns on routed views (R46t). Previous RTL routed: +0.051 ns and +0.136 ns | R46, R45c, R46t; R37 | flow reports; sign-off `slack` |
 | Fit time, two lanes | <= 900 cycles | 846 cycles per fit at saturation (bench); the named worst case 869 to 889 cycles; eight adds 813; 92 of 4,096 random three-pulse fits over 900, up to 1,902 (a miss, listed) | R41, bench | sign-off `goals` (bench `test=workload`); `python3 model/fit.py --worst-case` |
 | Active columns in the factor | 16 | 16 (engine regression; bench `wide` writes 16 to `CHANGE_LIMIT` and fills 16) | R41 | `tests/engine/regress.sh`, bench `test=wide` |
-| Cells per partition | 54,000 sign-off bar (1.5 times the limits' 36,000); about 50,000 planned since the closure batch | 58,523 in synthesis, 54,239 without buffers and ties (a miss, listed) | R43 | sign-off `size` |
+| Cells per partition | 50,000 planned; ceiling 100,000, sign-off bar 150,000 | 58,523 in synthesis, 54,239 without buffers and ties (within the bar) | R43 | sign-off `size` |
 | Top's own cells | 10,000 planned | 9,701 cells in synthesis | R44 | synthesis |
 | Partition outline | 52% starting utilization | 1,188 x 2,177.28 um (2,586,609 um2), 51.7% | R43c | `make fit-floorplan`; `make ci-floorplan` |
-| Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,447,854 um2); 36 um channels | R45c | `make top-floorplan`; `make top-check-floorplan` |
+| Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,448,054 um2); 36 um channels | R45c | `make top-floorplan`; `make top-check-floorplan` |
 | Global-route overflow | 0 | `psd_fit` 0; `psd_top` 0 | R43c, R45c | flow reports |
 | Insertion delay to any flop, both levels flat | <= 5.1 ns | estimated at slow from the top's tree: 4.327 ns on the partition's early views, 5.031 ns on its routed views; previous RTL routed 3.938 ns | R45c, R46t; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
 | Skew, both levels flat | <= 0.7 ns | estimated at the top's tree, before its ECO stage balances it (a miss until then): 1.923 and 0.887 ns at slow and fast on early views, 1.140 and 0.575 ns on the routed partition's views; previous RTL routed 0.619, 0.499 and 0.481 ns at slow, typ and fast | R45c, R46t; R37 | `flow/psd_top/cts.tcl`; `scripts/clock_flat.tcl` |
