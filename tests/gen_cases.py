@@ -883,6 +883,81 @@ def segment_limit_change(rng):
 
 
 # ============================================================================
+# First windows, flushed records and idle credits
+# ============================================================================
+
+# Frames 0 to 3 give the pre-trigger samples, so frame 4 is the first in which
+# a channel can trigger after a reset. The trigger lanes carry small steps of
+# their own in those frames, so that every pre-trigger sample differs from its
+# neighbours and a frame that a partition missed moves the whole window.
+FIRST_TRIGGER = stream.PRE_TRIGGER
+FIRST_STEPS = [(23, -11, 37, 6), (-9, 28, 4, -19), (15, 33, -7, 21), (-25, 9, 30, -4)]
+
+
+def segment_first(rng):
+    """Windows in frame 4 in the first and the last slot of every partition,
+    channels 0 and 15."""
+    kinds = [three_records if (number + number // 2) % 2 == 0 else single
+             for number in range(2 * PARTITIONS)]
+    events = [(CHANNELS * (number // 2) + 15 * (number % 2), FIRST_TRIGGER, kinds[number](rng))
+              for number in range(2 * PARTITIONS)]
+    segment = clean(40, events, lambda number: kinds[number](rng))
+    for number, (lane, _, _) in enumerate(events):
+        for frame, step in enumerate(FIRST_STEPS[number % len(FIRST_STEPS)]):
+            segment.add(frame, lane, step)
+    segment.windows = None
+    found = {(CHANNELS * w.partition + w.channel, w.trigger) for w in segment.form_windows()}
+    if found != {(lane, trigger) for lane, trigger, _ in events}:
+        raise RuntimeError("pre-trigger steps changed the windows of the first frames")
+    return segment
+
+
+def segment_flush(rng):
+    # Records that a stalled link leaves in the readout FIFO for rst_link_n to flush
+    events = [(CHANNELS * partition + 6 + partition, 8, three_records(rng)) for partition in range(PARTITIONS)]
+    return clean(40, events, lambda number: three_records(rng))
+
+
+# Partition 0's records wait in the merge behind two long fits of partition 1
+# whose windows are one frame older, twice. The first time partition 0 has
+# exactly four records, one for each credit, and goes idle while they wait,
+# so that all four credits come back with its clocks stopped. The second time
+# it has six, and must hold exactly four in the top with the fifth waiting.
+CREDIT_HELD = 8
+CREDIT_NEEDED = 400
+
+
+def long_fit(rng, gradient, low=2000, high=2600):
+    for _ in range(400):
+        pulses = wide_burst(rng, gradient, columns=10, longest=high)
+        result, _ = fit_of(pulses, min_gradient=gradient, change_limit=WIDE_LIMIT)
+        if low <= result["cycles"] <= high:
+            return pulses
+    raise RuntimeError("no fit of %d to %d cycles" % (low, high))
+
+
+def segment_idle_credits(rng):
+    gradient = [fit.DEFAULT_MIN_GRADIENT, 60, fit.DEFAULT_MIN_GRADIENT, fit.DEFAULT_MIN_GRADIENT]
+    slow = [long_fit(rng, gradient[1]) for _ in range(4)]
+    first = [three_records(rng), single(rng)]
+    second = [three_records(rng), three_records(rng)]
+    events = []
+    for phase, (trigger, held) in enumerate(((CREDIT_HELD, first), (CREDIT_NEEDED, second))):
+        for number in range(2):
+            events.append((CHANNELS + 1 + 4 * phase + number, trigger, slow[2 * phase + number]))
+            events.append((3 + 4 * phase + number, trigger + 1 + number, held[number]))
+    segment = clean(800, events, lambda number: events[number][2], min_gradient=gradient)
+    fit_segment(segment)
+    for trigger, wanted in ((CREDIT_HELD, 4), (CREDIT_NEEDED, 6)):
+        count = sum(len(w.records) for w in segment.windows
+                    if w.partition == 0 and trigger < w.trigger <= trigger + 2)
+        if count != wanted:
+            raise RuntimeError("partition 0 has %d records after frame %d, %d wanted" % (count, trigger, wanted))
+    segment.marks = [CREDIT_HELD, CREDIT_NEEDED]
+    return segment
+
+
+# ============================================================================
 # Files
 # ============================================================================
 
@@ -994,16 +1069,17 @@ def main():
     rng = random.Random(2024)
     runs = {
         "workload":     [segment_workload(rng)],
-        "idle":         [segment_idle(), segment_wake(random.Random(29))],
+        "idle":         [segment_idle(), segment_wake(random.Random(29)), segment_first(random.Random(61))],
         "pileup":       [segment_sixteen(rng), segment_pileup(rng), segment_noise(rng),
                          segment_limits(rng)],
         "queue":        [segment_queue()],
-        "backpressure": [segment_stall(rng), segment_credits(rng), segment_quiet(random.Random(53))],
+        "backpressure": [segment_stall(rng), segment_credits(rng), segment_quiet(random.Random(53)),
+                         segment_idle_credits(random.Random(79))],
         "apb":          [segment_small(rng), segment_overflow(0)],
-        "reset_core":   [segment_short(rng), segment_burst(rng)],
-        "reset_link":   [segment_stream(rng)],
+        "reset_core":   [segment_short(rng), segment_burst(rng), segment_first(random.Random(67))],
+        "reset_link":   [segment_stream(rng), segment_flush(random.Random(73))],
         "reset_apb":    [segment_busy(rng), segment_lone(rng), segment_wait(random.Random(7))],
-        "reset_all":    [segment_short(rng), segment_burst(rng)],
+        "reset_all":    [segment_short(rng), segment_burst(rng), segment_first(random.Random(71))],
         "timebase":     [segment_across(rng, 30), segment_across(rng, 30), segment_preset(rng)],
         "wide":         [segment_wide(random.Random(31),
                                       extreme=[(CHANNELS * partition + channel, trigger + partition,
