@@ -1283,6 +1283,216 @@ module psd_tb;
   endfunction
 
   // ==========================================================================
+  // First records and first accesses
+  // ==========================================================================
+
+  // Each partition's records as the link delivers them, numbered from the
+  // start of a segment. Records watch_first[p] to watch_last[p] of partition
+  // p are held to that partition's own records of the segment, in order.
+  // Record watch_timed[p] must reach the link within its fit's cycles and
+  // the allowance of its last sample, and record watch_follow[p] must start
+  // at once behind the record before it.
+  localparam int  FIRST_FRAMES = 4;
+  localparam real REFUSAL_NS   = 4 * APB_PERIOD;
+
+  logic [31:0] tap_low        = '0;
+  bit          tap_high       = 1'b0;
+  longint      tap_start      = 0;
+  int          tap_records    = 0;
+  string       watch_name     = "";
+  int          watch_seen     [0:3];
+  int          watch_first    [0:3];
+  int          watch_last     [0:3];
+  int          watch_timed    [0:3];
+  int          watch_follow   [0:3];
+  longint      watch_previous [0:3];
+
+  initial watch_clear();
+
+  function automatic void watch_clear();
+    for (int p = 0; p < 4; p++) begin
+      watch_first[p]  = -1;
+      watch_last[p]   = -1;
+      watch_timed[p]  = -1;
+      watch_follow[p] = -1;
+    end
+  endfunction
+
+  // Called after sb_begin, before the segment's first record
+  function automatic void watch_begin(string name);
+    watch_name = name;
+    watch_clear();
+    for (int p = 0; p < 4; p++) watch_seen[p] = 0;
+    for (int j = sb_first; j < sb_end; j++)
+      if (expected[j][108]) begin
+        fail($sformatf("%s: segment %0d has windows that may be dropped", name, sb_segment));
+        break;
+      end
+  endfunction
+
+  // Record number of partition p within the segment, else -1
+  function automatic int partition_entry(int p, int number);
+    int count;
+    count = 0;
+    for (int j = sb_first; j < sb_end; j++) begin
+      if (int'(expected[j][99:96]) != p) continue;
+      if (count == number) return j;
+      count++;
+    end
+    return -1;
+  endfunction
+
+  // Every record of each partition's first window. The merge holds a record
+  // behind every lower partition's window of an earlier or equal stamp, so
+  // the first record is timed only where no such window exists.
+  function automatic void watch_first_windows();
+    int j;
+    int count;
+    bit held;
+    for (int p = 0; p < 4; p++) begin
+      j = partition_entry(p, 0);
+      if (j < 0) continue;
+      count = 0;
+      held = 1'b0;
+      for (int k = sb_first; k < sb_end; k++) begin
+        if (int'(expected[k][99:96]) == p && expected[k][79:64] == expected[j][79:64]) count++;
+        if (int'(expected[k][99:96]) < p && expected[k][19:0] <= expected[j][19:0]) held = 1'b1;
+      end
+      watch_first[p] = 0;
+      watch_last[p]  = count - 1;
+      watch_timed[p] = held ? -1 : 0;
+    end
+  endfunction
+
+  function automatic void watch_record(logic [63:0] record, longint start);
+    int          p;
+    int          number;
+    int          j;
+    int          latency;
+    logic [63:0] wanted;
+    p = int'(record[25:24]);
+    number = watch_seen[p];
+    watch_seen[p]++;
+    if (number >= watch_first[p] && number <= watch_last[p]) begin
+      j = partition_entry(p, number);
+      wanted = j < 0 ? '0 : expected_record(expected[j], offset_now);
+      if (j < 0) begin
+        fail($sformatf("%s: partition %0d sent record %0d, the segment gives it fewer", watch_name, p, number));
+      end else if (record !== wanted) begin
+        fail($sformatf("%s: record %0d of partition %0d is %h, expected %h", watch_name, number, p,
+                       record, wanted));
+      end else if (number == watch_timed[p]) begin
+        latency = int'(core_cycle - frame_cycle[int'(expected[j][19:0]) + 15]);
+        note($sformatf("%s: partition %0d's first record on the link %0d cycles after its last sample, fit %0d cycles",
+                       watch_name, p, latency, int'(expected[j][143:128])));
+        if (latency > int'(expected[j][143:128]) + LATENCY_ALLOWANCE)
+          fail($sformatf("%s: partition %0d's first record on the link %0d cycles after its last sample, fit %0d cycles",
+                         watch_name, p, latency, int'(expected[j][143:128])));
+      end
+      if (number == watch_follow[p]) begin
+        note($sformatf("%s: record %0d of partition %0d started %0d clk_link cycles after the record before",
+                       watch_name, number, p, start - watch_previous[p]));
+        if (start - watch_previous[p] != 2)
+          fail($sformatf("%s: record %0d of partition %0d started %0d clk_link cycles after the record before, not at once",
+                         watch_name, number, p, start - watch_previous[p]));
+      end
+    end
+    watch_previous[p] = start;
+  endfunction
+
+  // After the segment's drain: every watched record has come
+  function automatic void watch_end();
+    for (int p = 0; p < 4; p++)
+      if (watch_last[p] >= 0 && watch_seen[p] <= watch_last[p])
+        fail($sformatf("%s: partition %0d's records %0d to %0d expected, %0d of them reached the link", watch_name,
+                       p, watch_first[p], watch_last[p],
+                       watch_seen[p] > watch_first[p] ? watch_seen[p] - watch_first[p] : 0));
+    watch_clear();
+  endfunction
+
+  always @(posedge clk_link) begin
+    if (!rst_link_n) begin
+      tap_high = 1'b0;
+    end else if (link_valid && link_ready) begin
+      if (!tap_high) begin
+        tap_low   = link_data;
+        tap_start = link_cycle;
+        tap_high  = 1'b1;
+      end else begin
+        tap_high = 1'b0;
+        tap_records++;
+        watch_record({link_data, tap_low}, tap_start);
+      end
+    end
+  end
+
+  // The first access after a reset, started in the first APB cycle after the
+  // reset rises. The APB side sees the raw rst_core_n through a synchroniser
+  // of up to three clk_apb cycles, and may refuse an access to the core side
+  // with PSLVERR until then. After a reset that includes rst_core_n an access
+  // that starts later than REFUSAL_NS after the rise must be performed, and
+  // after any other every access must be. A template write is read back and
+  // the word restored; a read must return the given value.
+  localparam int FIRST_TEMPLATE_WRITE = 0;
+  localparam int FIRST_TEMPLATE_READ  = 1;
+  localparam int FIRST_THRESHOLD_READ = 2;
+  localparam int FIRST_STATUS_READ    = 3;
+
+  task automatic first_access(string after, real rise, bit core, int kind, int p, int word,
+                              logic [31:0] value);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] written;
+    bit          write;
+    bit          error;
+    bit          aborted;
+    int          refused;
+    string       name;
+    write = kind == FIRST_TEMPLATE_WRITE;
+    written = $urandom();
+    case (kind)
+      FIRST_TEMPLATE_WRITE: begin address = cfg(p, CFG_TEMPLATE + word);  name = "template write"; end
+      FIRST_TEMPLATE_READ:  begin address = cfg(p, CFG_TEMPLATE + word);  name = "template read";  end
+      FIRST_THRESHOLD_READ: begin address = cfg(p, CFG_THRESHOLD + word); name = "threshold read"; end
+      default:              begin address = REG_STATUS;                   name = "STATUS read";    end
+    endcase
+    refused = 0;
+    forever begin
+      apb_access(write, address, written, data, error, aborted);
+      if (aborted) begin
+        fail($sformatf("first %s after %s aborted", name, after));
+        return;
+      end
+      if (!error) break;
+      if (!core || apb_start_time > rise + REFUSAL_NS || refused >= 8) begin
+        fail($sformatf("first %s after %s (%h) refused, started %0.1f ns after the reset rose",
+                       name, after, address, apb_start_time - rise));
+        return;
+      end
+      refused++;
+    end
+    note($sformatf("first %s after %s performed from %0.1f to %0.1f ns after the reset rose, %0d refused before",
+                   name, after, apb_start_time - rise, apb_end_time - rise, refused));
+    if (write) begin
+      apb_read(address, data);
+      if (data !== written)
+        fail($sformatf("first template write after %s: TEMPLATE[%0d] of partition %0d reads %h, written %h",
+                       after, word, p, data, written));
+      apb_write(address, image_word(word));
+    end else if (data !== value) begin
+      fail($sformatf("first %s after %s (%h) returned %h, expected %h", name, after, address, data, value));
+    end
+  endtask
+
+  task automatic read_credits(int p, output int sent, output int merged);
+    logic [31:0] data;
+    apb_read(cfg(p, CFG_RECORDS), data);
+    sent = int'(data);
+    apb_read(REG_MERGED + 16'(4 * p), data);
+    merged = int'(data);
+  endtask
+
+  // ==========================================================================
   // Run: workload
   // ==========================================================================
 
@@ -1365,6 +1575,30 @@ module psd_tb;
     check_counters(1, 4'hF);
     quiet_stretch();
     apb_check(REG_INTERNAL, frame_count, "TIMEBASE_INTERNAL after the records");
+    first_windows_after_idle(2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First windows after a long idle
+  // --------------------------------------------------------------------------
+
+  // Every clk_fit stopped for a long stretch with no frame, then windows in
+  // the fifth frame, in the first and the last slot of every partition. Each
+  // partition's first window must give every record right, the first within
+  // its fit's cycles and the allowance of its last sample.
+  task automatic first_windows_after_idle(int s);
+    configure(s);
+    expect_idle_status();
+    quiet_stretch();
+    sb_begin(s);
+    watch_begin("first window after a long idle");
+    watch_first_windows();
+    start_frames(s);
+    wait_segment_frames();
+    drain(100000);
+    stop_frames();
+    watch_end();
+    check_counters(s, 4'hF);
   endtask
 
   // Every partition is the same block behind the same bridge, so an access
@@ -1679,6 +1913,7 @@ module psd_tb;
     if (status[19:16] != 4'hF)
       fail($sformatf("fit_clk_en reads %h with every partition blocked", status[19:16]));
     if (sb_received != 0) fail("records left on a stalled link");
+    credit_at_full_stall();
 
     // Random ready, with stalls long enough to fill the FIFO again
     ready_mode = 2;
@@ -1693,6 +1928,7 @@ module psd_tb;
     end
     ready_mode = 0;
     drain(300000);
+    watch_end();
     check_counters(0, 4'hF);
 
     // Credits come back while clk_fit of the sending partition is stopped
@@ -1745,6 +1981,155 @@ module psd_tb;
 `ifdef RTL_PROBES
     expect_full_readout();
 `endif
+
+    credits_while_idle(3);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First records after a credit
+  // --------------------------------------------------------------------------
+
+  // Core cycles for the FIFO to hold every partition's records after the
+  // level reaches 255, and for one returned credit to release a record
+  localparam int CREDIT_SETTLE = 2000;
+  localparam int CREDIT_TURN   = 16;
+
+  // One record off a full readout FIFO, then the link stalled again
+  task automatic take_one_record();
+    int first;
+    first = beats_taken;
+    ready_mode = 0;
+    wait (beats_taken >= first + 2);
+    ready_mode = 1;
+  endtask
+
+  // With the readout FIFO full and every partition holding records, each
+  // partition has sent exactly four records that the merge has not taken,
+  // one for each credit. One record taken from the link frees one FIFO
+  // entry, which the merge fills with the next record in stamp order. Its
+  // credit must release exactly one record of that partition, sent within
+  // CREDIT_TURN cycles and one control access, which must later reach the
+  // link in its place with the right fields.
+  task automatic credit_at_full_stall();
+    int          sent         [0:3];
+    int          merged       [0:3];
+    int          sent_after   [0:3];
+    int          merged_after [0:3];
+    int          total;
+    int          next;
+    logic [31:0] status;
+    watch_begin("record released by a credit at a full stall");
+    repeat (CREDIT_SETTLE) @(posedge clk_core);
+    total = 0;
+    for (int p = 0; p < 4; p++) begin
+      read_credits(p, sent[p], merged[p]);
+      total += merged[p];
+      if (sent[p] - merged[p] != 4)
+        fail($sformatf("partition %0d has %0d records in the top at a full stall (%0d sent, %0d merged), one for each of four credits expected",
+                       p, sent[p] - merged[p], sent[p], merged[p]));
+    end
+    if (total >= sb_end - sb_first) begin
+      fail($sformatf("%0d records merged at a full stall, the segment has %0d", total, sb_end - sb_first));
+      return;
+    end
+    next = int'(expected[sb_first + total][99:96]);
+
+    take_one_record();
+    repeat (CREDIT_TURN) @(posedge clk_core);
+    read_credits(next, sent_after[next], merged_after[next]);
+    for (int p = 0; p < 4; p++)
+      if (p != next) read_credits(p, sent_after[p], merged_after[p]);
+    poll_status(status);
+    if (status[8:0] != 9'd255)
+      fail($sformatf("FIFO level %0d after one record left the full FIFO", status[8:0]));
+    for (int p = 0; p < 4; p++) begin
+      if (merged_after[p] - merged[p] != int'(p == next))
+        fail($sformatf("one record off the full FIFO: MERGED%0d moved from %0d to %0d, the next record in order is partition %0d's",
+                       p, merged[p], merged_after[p], next));
+      if (sent_after[p] - sent[p] != int'(p == next))
+        fail($sformatf("one record off the full FIFO: partition %0d sent %0d more records, %0d expected from the credit returned to partition %0d",
+                       p, sent_after[p] - sent[p], int'(p == next), next));
+    end
+    note($sformatf("credit returned to partition %0d released its record %0d", next, sent[next]));
+    watch_first[next] = sent[next];
+    watch_last[next]  = sent[next];
+  endtask
+
+  // Partition 0's records wait in the merge behind two long fits of
+  // partition 1, twice. The first time it has four records, one for each
+  // credit, and stops its clocks while they wait, so that every credit comes
+  // back while it is idle. The second time it has six: it must hold exactly
+  // four in the top, keep fit_clk_en high with the fifth waiting, and send
+  // the fifth at the first returned credit, on the link at once behind the
+  // fourth, as the link is always ready.
+  task automatic credits_while_idle(int s);
+    logic [31:0] status;
+    longint      start;
+    int          sent;
+    int          merged;
+    ready_mode = 0;
+    configure(s);
+    sb_begin(s);
+    watch_begin("first records after the credits of an idle partition");
+    start_frames(s);
+
+    // Four records held, partition 0 idle
+    wait_frame_index(seg_mark(s, 0) + 16);
+    start = core_cycle;
+    forever begin
+      read_credits(0, sent, merged);
+      poll_status(status);
+      if (sent == 4 && !status[16]) break;
+      if (!status[17] || core_cycle - start > 20000) begin
+        fail($sformatf("partition 0 not idle with four records held (%0d sent, STATUS %h)", sent, status));
+        break;
+      end
+      repeat (100) @(posedge clk_core);
+    end
+    if (merged != 0) fail($sformatf("%0d records of partition 0 merged ahead of partition 1's older windows", merged));
+
+    // Their credits come back while it stays idle
+    start = core_cycle;
+    forever begin
+      read_credits(0, sent, merged);
+      poll_status(status);
+      if (status[16]) fail($sformatf("partition 0 not idle while its credits came back (%0d merged)", merged));
+      if (merged == 4 || status[16]) break;
+      if (core_cycle - start > 40000) begin
+        fail("the records of partition 0 were never merged");
+        break;
+      end
+      repeat (100) @(posedge clk_core);
+    end
+    if (sent != 4) fail($sformatf("partition 0 sent %0d records, four expected", sent));
+    note($sformatf("partition 0 idle while %0d credits came back", merged));
+
+    // Six more records behind partition 1 again
+    wait_frame_index(seg_mark(s, 1) + 16);
+    start = core_cycle;
+    do begin
+      read_credits(0, sent, merged);
+      if (core_cycle - start > 20000) break;
+      repeat (100) @(posedge clk_core);
+    end while (sent < 8);
+    repeat (CREDIT_SETTLE) @(posedge clk_core);
+    read_credits(0, sent, merged);
+    poll_status(status);
+    if (!status[17]) fail("partition 1 no longer holds partition 0's records back");
+    if (sent != 8 || merged != 4)
+      fail($sformatf("partition 0 has %0d records in the top (%0d sent, %0d merged) after four credits came back while it was idle, four expected",
+                     sent - merged, sent, merged));
+    if (!status[16]) fail("fit_clk_en of partition 0 low with a record waiting for a credit");
+    note($sformatf("partition 0: %0d records sent, %0d merged, fifth waiting", sent, merged));
+    watch_first[0]  = 4;
+    watch_last[0]   = 9;
+    watch_follow[0] = 8;
+
+    wait_segment_frames();
+    drain(100000);
+    stop_frames();
+    watch_end();
+    check_counters(s, 4'hF);
   endtask
 
   // ==========================================================================
@@ -2071,6 +2456,78 @@ module psd_tb;
     after_core_reset();
     ready_mode = 0;
     run_segment(0, 4'hF, 100000);
+
+    first_accesses_after_core_reset();
+    first_frames_after_reset(2, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First accesses and first frames after a core reset
+  // --------------------------------------------------------------------------
+
+  // The first access after rst_core_n alone, with no frame and every clk_fit
+  // stopped, at twelve phases of the rise against clk_apb and clk_core. Each
+  // partition first takes a template write, then a template read of a word
+  // kept through the reset, then a threshold read of its reset value.
+  task automatic first_accesses_after_core_reset();
+    int kind;
+    int p;
+    stop_frames();
+    for (int k = 0; k < 12; k++) begin
+      kind = k / 4;
+      p = k % 4;
+      align_clocks();
+      #(k * 4.3);
+      core_reset(CORE_RESET_CYCLES);
+      first_access("a core reset", $realtime, 1'b1, kind, p, kind == FIRST_THRESHOLD_READ ? k : 100 + k,
+                   kind == FIRST_THRESHOLD_READ ? 32'hFFF : image_word(100 + k));
+    end
+  endtask
+
+  // Frames 0 to 3 from the first cycle that takes frames after the reset,
+  // the second rising edge after rst_core_n rises, with the first access of
+  // the control port, a template write, beside them. Then the settings of
+  // the segment, and its windows in frame 4, the first that can trigger.
+  // Each partition's first window must give every record right, with frame
+  // 0 as the oldest sample, and the first within its fit's cycles and the
+  // allowance of its last sample.
+  task automatic first_frames_after_reset(int s, bit every_reset);
+    string after;
+    real   rise;
+    after = every_reset ? "every reset" : "a core reset";
+    stop_frames();
+    ready_mode = 0;
+    align_clocks();
+    fork
+      begin
+        core_reset_assert();
+        #(CORE_RESET_CYCLES * core_period);
+        core_reset_release();
+        rise = $realtime;
+      end
+      if (every_reset) link_reset(LINK_RESET_NS);
+      if (every_reset) apb_reset(APB_RESET_NS);
+    join
+    sb_begin(s);
+    watch_begin({"first frames after ", after});
+    watch_first_windows();
+    fork
+      begin
+        repeat (2) @(posedge clk_core);
+        #0.2;
+        start_frames(s);
+        wait_frame_index(FIRST_FRAMES);
+        frame_mode = 0;
+      end
+      first_access(after, rise, 1'b1, FIRST_TEMPLATE_WRITE, 1, 110, 0);
+    join
+    configure(s);
+    frame_mode = 1;
+    wait_segment_frames();
+    drain(100000);
+    stop_frames();
+    watch_end();
+    check_counters(s, 4'hF);
   endtask
 
   // ==========================================================================
@@ -2130,6 +2587,56 @@ module psd_tb;
     drain(300000);
     note($sformatf("link resets lost %0d records", sb_lost));
     check_counters(0, 4'hF);
+
+    first_accesses_after_link_reset(1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First accesses after a link reset
+  // --------------------------------------------------------------------------
+
+  // Every record of a segment merged on a stalled link, every partition
+  // idle, then rst_link_n. The first access after it must find the
+  // FIFO flushed, and the next, a template write, must be performed. None of
+  // the flushed records may reach the link afterwards.
+  task automatic first_accesses_after_link_reset(int s);
+    logic [31:0] status;
+    longint      start;
+    int          delivered;
+    int          sent;
+    int          count;
+    int          merged;
+    real         rise;
+    ready_mode = 1;
+    configure(s);
+    play(s);
+    stop_frames();
+    start = core_cycle;
+    forever begin
+      merged = 0;
+      for (int p = 0; p < 4; p++) begin
+        read_credits(p, sent, count);
+        merged += count;
+      end
+      poll_status(status);
+      if (status[19:16] == 4'h0 && merged == seg_records(s)) break;
+      if (core_cycle - start > 100000) begin
+        fail($sformatf("%0d of %0d records merged on a stalled link, STATUS %h", merged, seg_records(s), status));
+        break;
+      end
+      repeat (200) @(posedge clk_core);
+    end
+    delivered = tap_records;
+    @(posedge clk_link);
+    #(9.0);
+    link_reset(LINK_RESET_NS);
+    rise = $realtime;
+    first_access("a link reset", rise, 1'b0, FIRST_STATUS_READ, 0, 0, 32'h0);
+    first_access("a link reset", rise, 1'b0, FIRST_TEMPLATE_WRITE, 2, 105, 0);
+    ready_mode = 0;
+    repeat (400) @(posedge clk_core);
+    if (tap_records != delivered)
+      fail($sformatf("%0d records that rst_link_n flushed reached the link", tap_records - delivered));
   endtask
 
   // ==========================================================================
@@ -2288,6 +2795,32 @@ module psd_tb;
     wait_segment_frames();
     drain(100000);
     check_counters(2, 4'hF);
+
+    first_accesses_after_apb_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First accesses after an APB reset
+  // --------------------------------------------------------------------------
+
+  // rst_apb_n alone with no traffic, at eight phases, each followed in its
+  // first APB cycle by one kind of first access, which must be performed:
+  // a template write to a partition with clk_fit stopped, a template read, a
+  // threshold read and STATUS.
+  task automatic first_accesses_after_apb_reset();
+    int kind;
+    int p;
+    stop_frames();
+    for (int k = 0; k < 8; k++) begin
+      kind = k % 4;
+      p = (k + k / 4) % 4;
+      align_clocks();
+      #(k * 6.1);
+      apb_reset(APB_RESET_NS);
+      first_access("an APB reset", $realtime, 1'b0, kind, p, kind == FIRST_THRESHOLD_READ ? k : 110 + k,
+                   kind == FIRST_THRESHOLD_READ ? {20'h0, shadow_threshold[16 * p + k]} :
+                   kind == FIRST_STATUS_READ ? 32'h0 : image_word(110 + k));
+    end
   endtask
 
   // ==========================================================================
@@ -2342,6 +2875,37 @@ module psd_tb;
       stop_frames();
       core_reset(CORE_RESET_CYCLES);
       after_core_reset();
+    end
+
+    first_accesses_after_every_reset();
+    first_frames_after_reset(2, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // First accesses and first frames after every reset
+  // --------------------------------------------------------------------------
+
+  // All three resets together with no traffic, at four phases, each followed
+  // by one kind of first access: a template write, a template read of a kept
+  // word, a threshold read of its reset value, and STATUS.
+  task automatic first_accesses_after_every_reset();
+    real rise;
+    stop_frames();
+    for (int k = 0; k < 4; k++) begin
+      align_clocks();
+      #(k * 11.9);
+      fork
+        begin
+          core_reset_assert();
+          #(CORE_RESET_CYCLES * core_period);
+          core_reset_release();
+          rise = $realtime;
+        end
+        link_reset(LINK_RESET_NS);
+        apb_reset(APB_RESET_NS);
+      join
+      first_access("every reset", rise, 1'b1, k, (k + 2) % 4, k == FIRST_THRESHOLD_READ ? 9 : 120 + k,
+                   k == FIRST_THRESHOLD_READ ? 32'hFFF : k == FIRST_STATUS_READ ? 32'h0 : image_word(120 + k));
     end
   endtask
 
