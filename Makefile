@@ -91,7 +91,7 @@ $(FIT)/place_global.inputs: $(FIT)/power.odb          flow/psd_fit/place_global.
 	$(stamp)
 $(FIT)/place.inputs:        $(FIT)/place_global.odb   flow/psd_fit/place.tcl        $(STAGE_COMMON) FORCE
 	$(stamp)
-$(FIT)/cts.inputs:          $(FIT)/place.odb          flow/psd_fit/cts.tcl          $(STAGE_COMMON) FORCE
+$(FIT)/cts.inputs:          $(FIT)/place.odb          flow/psd_fit/cts.tcl flow/clock_groups.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/global_route.inputs: $(FIT)/cts.odb           flow/psd_fit/global_route.tcl flow/psd_fit/route_settings.tcl \
                             $(STAGE_COMMON) FORCE
@@ -99,7 +99,7 @@ $(FIT)/global_route.inputs: $(FIT)/cts.odb           flow/psd_fit/global_route.t
 $(FIT)/route.inputs:        $(FIT)/global_route.odb   flow/psd_fit/route.tcl flow/psd_fit/route_settings.tcl \
                             flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
-$(FIT)/eco.inputs:          $(FIT)/route.odb          flow/psd_fit/eco.tcl flow/psd_fit/eco_reroute.tcl flow/eco.tcl flow/extract.tcl \
+$(FIT)/eco.inputs:          $(FIT)/route.odb          flow/psd_fit/eco.tcl flow/psd_fit/eco_reroute.tcl flow/eco.tcl flow/extract.tcl flow/clock_groups.tcl \
                             flow/psd_fit/route_settings.tcl flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/final.inputs:        $(FIT)/eco.odb            flow/psd_fit/finish.tcl flow/stream.py \

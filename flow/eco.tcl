@@ -523,6 +523,9 @@ buffer_far_clock_sinks $clock_slew 150
 if {$lift_clock_buffers} {
   lift_clock_buffers 8
 }
+if {[llength [info commands balance_clock_groups]] > 0} {
+  balance_clock_groups
+}
 unroute_changed_nets
 global_route -start_incremental
 buffer_macro_pins RM_IHPSG13_* output 0.058e-12

@@ -43,7 +43,7 @@ proc need_file {path} {
 set latency_limit       5.1
 set skew_limit          0.7
 set pin_limit           0.10
-set partition_latency   2.6
+set partition_latency   3.9
 
 # ============================================================================
 # Libraries

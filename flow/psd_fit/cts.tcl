@@ -72,9 +72,9 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 
 # Each SRAM is clocked from the branch of the register that takes its read
-# data, half a nanosecond (slow corner) ahead of that register. The read
-# path (5.3 ns from clock to data) gains the lead, and the SRAM's input hold
-# times (about 0.33 ns at the fast corner) are met without delay cells.
+# data, a tenth of a nanosecond (slow corner) ahead of that register, which
+# keeps it inside the partition's 0.30 ns window of register clocks. The
+# read path (5.3 ns from clock to data) gains the lead.
 proc latest_rise {pin} {
   # Clock pins get their arrivals only from a full search
   worst_slack -max
@@ -90,7 +90,8 @@ proc latest_rise {pin} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set lead 0.5e-9
+source $flow_dir/clock_groups.tcl
+set lead [expr {$::clock_sram_lead * 1e-9}]
 foreach iterm $sram_clocks {
   set sram [sta::find_instance [[$iterm getInst] getName]]
 
@@ -205,6 +206,25 @@ while {$chain < 40} {
 }
 puts [format "clock balance: %d buffers ahead of the %s tree, %.3f ns added" $chain $early [expr {$added * 1e9}]]
 report_median_latency "after"
+
+# ----------------------------------------------------------------------------
+# Leaf balance
+# ----------------------------------------------------------------------------
+
+# The builder balances neither the gated branches against each other nor
+# the registers that it hangs on inner branch nets: at the slow corner
+# the register clocks of run R46 spread from 3.373 ns (the active set's
+# local gates) to 3.850 ns (the lower window SRAM's wrapper) on the routed
+# wires. Each leaf, each register on an inner net and each SRAM is brought
+# to the window of the latest leaves here, and again in the ECO stage on
+# the extracted wires.
+estimate_parasitics -placement
+set report_groups [open $build_dir/cts_groups.rpt w]
+puts $report_groups [report_clock_groups [clock_group_arrivals] "Register clocks by group before the leaf balance (placement estimates)"]
+balance_clock_leaves $::clock_balance_tolerance $::clock_sram_lead $::clock_balance_buffer -placement
+estimate_parasitics -placement
+puts $report_groups [report_clock_groups [clock_group_arrivals] "Register clocks by group after the leaf balance (placement estimates)"]
+close $report_groups
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree

@@ -91,24 +91,37 @@ proc balance_clock {} {
   if {[llength $chain] == 0} {
     puts [format "clock balance: medians behind the pins clk_core %.3f ns, clk_fit %.3f ns; no chain ahead of %s" \
       $core $fit $late]
-    read_sdc $::env(SDC_FILE)
-    set_max_transition $::clock_slew -clock_path [all_clocks]
-    return
+  } else {
+    set last  [$block findInst [lindex $chain end]]
+    set stage [expr {[get_property [sta_pin [$last getFirstOutput]] arrival_max_rise] - \
+      [get_property [sta_pin [$last findITerm A]] arrival_max_rise]}]
+    set count [expr {min([llength $chain], int(round(abs($core - $fit) / $stage)))}]
+    puts [format "clock balance: medians behind the pins clk_core %.3f ns, clk_fit %.3f ns; %d of %d %s chain stages of %.3f ns removed" \
+      $core $fit $count [llength $chain] $late $stage]
+    if {$count > 0} {
+      remove_buffers {*}[lmap name [lrange $chain end-[expr {$count - 1}] end] {get_cells $name}]
+    }
   }
-  set last  [$block findInst [lindex $chain end]]
-  set stage [expr {[get_property [sta_pin [$last getFirstOutput]] arrival_max_rise] - \
-    [get_property [sta_pin [$last findITerm A]] arrival_max_rise]}]
-  set count [expr {min([llength $chain], int(round(abs($core - $fit) / $stage)))}]
-  puts [format "clock balance: medians behind the pins clk_core %.3f ns, clk_fit %.3f ns; %d of %d %s chain stages of %.3f ns removed" \
-    $core $fit $count [llength $chain] $late $stage]
-  if {$count > 0} {
-    remove_buffers {*}[lmap name [lrange $chain end-[expr {$count - 1}] end] {get_cells $name}]
-  }
+
   # The constraints' derates again
   read_sdc $::env(SDC_FILE)
   set_max_transition $::clock_slew -clock_path [all_clocks]
 }
 
+# Every leaf again on the extracted wires, once the far sinks and the sink
+# buffers have moved, its new nets timed without wires until they are
+# routed
+proc balance_clock_groups {} {
+  set report [open $::build_dir/${::eco_name}_groups.rpt w]
+  puts $report [report_clock_groups [clock_group_arrivals] "Register clocks by group before the ECO's leaf balance (extracted)"]
+  balance_clock_leaves $::clock_balance_tolerance $::clock_sram_lead $::clock_balance_buffer ""
+  puts $report [report_clock_groups [clock_group_arrivals] "Register clocks by group after the ECO's leaf balance (new nets without wires)"]
+  close $report
+  read_sdc $::env(SDC_FILE)
+  set_max_transition $::clock_slew -clock_path [all_clocks]
+}
+
+source $flow_dir/clock_groups.tcl
 source $flow_dir/eco.tcl
 
 # ----------------------------------------------------------------------------

@@ -70,10 +70,11 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_repa
 
 # Setup repair is bounded as after the tree. Hold repair keeps setup
 # margin, as after the tree, and leaves the rest to delay cells at the
-# capturing pins.
+# capturing pins. Rebuffer chains stay: removing 40 of them here crashed
+# the session in the global router's net merge (signal 11, after the tree
+# of the clock-group balance), and the tree stage has removed its own.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 500 -verbose
-remove_rebuffer_chains
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.05 -verbose
 repair_hold_at_capture 0.08 0.05 -global_routing
