@@ -1087,41 +1087,52 @@ middle of the partition registers' range, trunks included. On the routed
 top with the routed partition's views, the flat clock script gives a skew of
 0.629 ns at the slow corner (0.469 ns typical, 0.419 ns fast) and an insertion
 delay of 2.893 ns. The difference between the two clock pins of ``u_fit2`` is
-0.102 ns there, 2 ps over its allowance. The insertion delay budget at the
-slow corner is given below.
+0.102 ns there, 2 ps over its allowance. Insertion and skew are read as the
+flat clock script reads them, at each corner without derate, and the 5%
+OCV is carried by setup and hold. The insertion delay budget across both
+levels at the slow corner is given below.
 
-=========================================  ======
+=========================================  =======
 Segment                                    Budget
-=========================================  ======
-Port to the root gates                     0.5 ns
-Trunk, root gate to partition clock pin    1.5 ns
-Inside the partition, pin to register      2.6 ns
-Margin                                     0.5 ns
+=========================================  =======
+Port to the latest partition clock pin     0.72 ns
+Partition, clock pin to any register       3.9 ns
+Margin for the ECO stages' balance         0.48 ns
 Total                                      5.1 ns
-=========================================  ======
+=========================================  =======
 
 The skew between any two registers of the block, across both levels, must be
-within 0.7 ns.
+within 0.7 ns. It is split three ways. Every register clock inside a
+partition, gated or not and the SRAMs included, arrives within 0.30 ns of
+every other at each corner on routed wires. The eight partition clock pins
+are held within 0.10 ns of each other. The top's own registers arrive
+inside the partitions' window, within the remaining 0.30 ns.
 
 Inside the partition the ``clk_core`` pin drives the two gates beside it, the
 free-running registers of section 6.2 and the branch to the frame gate in the
-ingest band. The clk_ingest and clk_queue trees start at the gates, so the
-gate's delay falls inside the partition's 2.6 ns. The ``clk_fit`` tree is built
-to the same insertion delay from its pin, so the top keeps matching the
-arrivals at the two pins as before. The top's own registers sit behind
-``u_clocks/u_gate_core`` beside the root and are balanced to the partitions'
-latency through it.
+ingest band. The clk_ingest and clk_queue trees start at the gates, and the
+``clk_fit`` tree is delayed at its pin to the same median latency. The tree
+is built on Metal4 and Metal5 with buffers of drive 4 to 16 at up to 200 um
+apart. The builder balances neither the gated branches against each other
+nor the registers that it hangs on inner branch nets, so the tree stage
+balances every leaf after it, and the ECO stage does so again on the
+extracted wires:
 
-Inside the partition the clock tree is built on Metal4 and Metal5 with
-buffers of drive 4 to 16 at up to 200 um apart, because the lower layers' RC
-and the 209 local clock gates otherwise drew long balancing chains. Each
-SRAM's clock pin is taken off the branch of its own read register, at the last
-net at least 0.5 ns (slow corner) ahead of that register. The SRAM then keeps
-its 0.33 ns input hold at the fast corner, and its read path gains that much
-time. On the first clock tree of the partition (``make fit-cts``) the flat clock
-script gives a latest register arrival of 2.216 ns and a spread of 0.483 ns at
-the slow corner, within the partition's 2.6 ns and the 0.7 ns. The figures
-rest on estimated parasitics before routing.
+* each leaf driver (the buffer or gate that clocks only registers) earlier
+  than the latest leaves gets a chain of ``sg13g2_buf_2`` at its clock
+  input, and so does each register that hangs on an inner net;
+* a register after the window that sits behind a fanout split or a wire
+  repeater moves up to the net ahead of it, never onto a gate's output;
+* a free-running register after the window and far from its driver (the
+  ingest's ``adc_valid`` register, 1.5 mm south of the rest) gets a branch
+  of its own from the clock pin;
+* each SRAM's clock pin is taken off the branch of its own read register
+  and brought to 0.10 ns ahead of the window, which keeps it inside the
+  window while its read path gains that much time.
+
+The table of register clock arrival by gate group, at the slow and fast
+corners, is written by the tree stage (``cts_groups.rpt``) and by the ECO
+stage (``eco_groups.rpt``).
 
 Paths between ``clk_core`` and ``clk_fit`` registers inside a partition see
 the difference between the arrivals at its two clock pins, which the
