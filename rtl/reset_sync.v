@@ -1,6 +1,6 @@
 // ============================================================================
 // reset_sync.v
-// Reset synchroniser with scan bypass
+// Reset synchroniser, held inactive in scan
 // ============================================================================
 
 module reset_sync #(
@@ -38,7 +38,9 @@ module reset_sync #(
     end
   endgenerate
 
-  // Scan takes every register's reset straight from its port
-  assign rst_n = scan_mode ? raw_rst_n : stage2;
+  // The raw reset reaches the two stages alone, in every mode. Scan holds
+  // the domain's reset tree inactive, so that no register is cleared in
+  // shift or capture and none is reset from a chain.
+  assign rst_n = stage2 | scan_mode;
 
 endmodule

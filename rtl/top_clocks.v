@@ -96,7 +96,7 @@ module top_clocks (
     pointer_live <= flush_core_n | read_side_live;
   end
 
-  assign flush_pointer_n = scan_mode ? flush_raw_n : pointer_live;
+  assign flush_pointer_n = pointer_live | scan_mode;
 
   // ==========================================================================
   // Partition gates
