@@ -154,11 +154,13 @@ module fit_ingest (
   // Channel slots
   // ==========================================================================
 
-  reg  [3:0] slot;
-  reg        armed;
-  reg        slots_triggered;
-  wire       slot_hit;
-  wire       run;
+  reg  [3:0]  slot;
+  reg  [15:0] slot_select;
+  reg         armed;
+  reg         slots_triggered;
+  wire [15:0] select_next;
+  wire        slot_hit;
+  wire        run;
 
   // A trigger in slot 14 or 15 opens its window only after the next check,
   // which may not have seen the channel above threshold if a setting changed
@@ -174,50 +176,97 @@ module fit_ingest (
     end
   end
 
-  // Channel c is taken in cycle c after the frame is registered
+  // Channel c is taken in cycle c after the frame is registered. The slot
+  // is also kept one-hot, so that no compare of the count lies in a slot's
+  // cycle.
+  assign select_next = port_valid ? 16'd1 :
+                       running    ? {slot_select[14:0], slot_select[15]} :
+                                    slot_select;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot    <= 4'd0;
-      running <= 1'b0;
-      armed   <= 1'b0;
-    end else if (port_valid) begin
-      slot    <= 4'd0;
-      running <= run;
-      armed   <= history_full;
-    end else if (running) begin
-      slot    <= slot + 4'd1;
-      running <= slot != 4'd15;
-    end
-  end
-
-  // Channel select
-  reg [11:0] raw;
-  reg [59:0] ages;
-  reg [11:0] offset;
-  reg [11:0] level;
-
-  integer index;
-  always @(*) begin
-    raw    = 12'd0;
-    ages   = 60'd0;
-    offset = 12'd0;
-    level  = 12'd0;
-    for (index = 0; index < 16; index = index + 1) begin
-      if (slot == index) begin
-        raw    = sample[12*index +: 12];
-        ages   = history[60*index +: 60];
-        offset = pedestal[12*index +: 12];
-        level  = threshold[12*index +: 12];
+      slot        <= 4'd0;
+      slot_select <= 16'd1;
+      running     <= 1'b0;
+      armed       <= 1'b0;
+    end else begin
+      slot_select <= select_next;
+      if (port_valid) begin
+        slot    <= 4'd0;
+        running <= run;
+        armed   <= history_full;
+      end else if (running) begin
+        slot    <= slot + 4'd1;
+        running <= ~slot_select[15];
       end
     end
   end
 
-  // Pedestal and threshold
-  wire signed [12:0] difference;
-  wire               above;
+  // ==========================================================================
+  // Next slot's operands
+  // ==========================================================================
 
-  assign difference = $signed({1'b0, raw}) - $signed({1'b0, offset});
-  assign above      = difference > $signed({1'b0, level});
+  // Sample, pedestal and threshold of the next cycle's slot are selected
+  // here and registered, with the difference already formed. A setting
+  // written on the same edge is taken from the ingest bus, so the compare
+  // still sees the registers as they stand in its own cycle.
+  reg  [11:0] sample_next;
+  reg  [11:0] pedestal_next;
+  reg  [11:0] threshold_next;
+  reg  [11:0] slot_raw;
+  reg  [11:0] slot_offset;
+  reg  [11:0] slot_level;
+  reg  [12:0] slot_difference;
+  wire [15:0] write_select;
+  wire        pedestal_written;
+  wire        threshold_written;
+
+  integer index;
+  always @(*) begin
+    sample_next    = 12'd0;
+    pedestal_next  = 12'd0;
+    threshold_next = 12'd0;
+    for (index = 0; index < 16; index = index + 1) begin
+      sample_next    = sample_next    | ({12{select_next[index]}} & sample[12*index +: 12]);
+      pedestal_next  = pedestal_next  | ({12{select_next[index]}} & pedestal[12*index +: 12]);
+      threshold_next = threshold_next | ({12{select_next[index]}} & threshold[12*index +: 12]);
+    end
+  end
+
+  assign write_select      = 16'd1 << setting_address[3:0];
+  assign pedestal_written  = setting_write & ~setting_address[4] & (|(write_select & select_next));
+  assign threshold_written = setting_write &  setting_address[4] & (|(write_select & select_next));
+
+  wire [11:0] raw_ahead;
+  wire [11:0] offset_ahead;
+  wire [11:0] level_ahead;
+
+  assign raw_ahead    = port_valid        ? port_data[11:0] : sample_next;
+  assign offset_ahead = pedestal_written  ? setting_data    : pedestal_next;
+  assign level_ahead  = threshold_written ? setting_data    : threshold_next;
+
+  always @(posedge clk) begin
+    slot_raw        <= raw_ahead;
+    slot_offset     <= offset_ahead;
+    slot_level      <= level_ahead;
+    slot_difference <= {1'b0, raw_ahead} - {1'b0, offset_ahead};
+  end
+
+  // ==========================================================================
+  // Slot compare
+  // ==========================================================================
+
+  reg  [59:0] ages;
+  wire        above;
+
+  always @(*) begin
+    ages = 60'd0;
+    for (index = 0; index < 16; index = index + 1) begin
+      ages = ages | ({60{slot_select[index]}} & history[60*index +: 60]);
+    end
+  end
+
+  assign above = $signed(slot_difference) > $signed({1'b0, slot_level});
 
   assign slot_hit = running & armed & above;
   assign run      = (history_full & (|channel_above)) | windows_open | slots_triggered | slot_hit;
@@ -234,8 +283,8 @@ module fit_ingest (
       if (running) begin
         slot_channel  <= slot;
         slot_trigger  <= above & armed;
-        slot_samples  <= {ages, raw};
-        slot_pedestal <= offset;
+        slot_samples  <= {ages, slot_raw};
+        slot_pedestal <= slot_offset;
       end
     end
   end
