@@ -35,7 +35,9 @@ module fit_ctrl (
   output wire [31:0]  tpl_wdata,
   input  wire         tpl_ack,
   input  wire [31:0]  tpl_rdata,
-  output reg          fit_clk_en
+  output reg          fit_clk_en,
+  output reg          acknowledge,
+  output reg          clock_request
 );
 
   // Least gradient of 20 counts, in 1/16 count
@@ -93,7 +95,6 @@ module fit_ctrl (
   // ==========================================================================
 
   reg  [1:0] template_state;
-  reg        acknowledge;
   reg        ingest_first;
   reg        ingest_second;
   wire       start;
@@ -283,7 +284,6 @@ module fit_ctrl (
   // request has been high for four cycles, that is fit_clk_en for three, so
   // the root gate is open when it arrives.
   reg  [2:0] clock_age;
-  reg        clock_request;
   wire       template_start;
   wire       clock_open;
 

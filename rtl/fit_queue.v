@@ -24,7 +24,7 @@ module fit_queue (
   output wire [7:0]   queue_level,
   output wire         need_clock,
   output wire         windows_open,
-  output wire         busy
+  output wire         busy_next
 );
 
   // Window layout: three words from a base address of 3w
@@ -60,6 +60,7 @@ module fit_queue (
   reg  [1:0]   taken_write;
   reg  [1:0]   taken_read;
   reg  [2:0]   taken_count;
+  wire [2:0]   taken_next;
 
   reg          memory_enable;
   reg          memory_write;
@@ -448,14 +449,19 @@ module fit_queue (
   // Clock requests
   // ==========================================================================
 
-  // Every register here that can change without a new slot, ts_frame,
-  // win_take or win_retire is covered by busy. The gate's hold, and
+  // The branch must stay open while any register here can change without a
+  // new slot, ts_frame, win_take or win_retire: a slot in the stage, an open
+  // window, a queued or taken window, a read, a memory access, or a trigger
+  // count. The gate's enable register takes that as it will stand after the
+  // next edge. A term left out is always covered by another: a closing
+  // window writes the memory, a trigger is accepted, dropped or finds its
+  // window open, and every read sets memory_enable. The gate's hold, and
   // fit_clk_en after a take or retire, carry the change on to rec_horizon.
   assign windows_open = |channel_open;
-  assign busy         = stage_valid | windows_open | ~queue_empty | (taken_count != 3'd0) |
-                        (read_state != READ_IDLE) | pipe1_valid | pipe1_refill | pipe2_valid |
-                        pipe2_refill | pipe3_refill | win_beat_valid | memory_enable |
-                        trigger_accepted | trigger_dropped;
+  assign busy_next    = slot_valid | windows_open | stage_trigger |
+                        (~queue_empty & ~(queue_single & win_take)) | (taken_next != 3'd0) |
+                        win_take | (read_state != READ_IDLE) | pipe1_valid | pipe1_refill |
+                        pipe2_valid | pipe2_refill;
 
   // ==========================================================================
   // Horizon
@@ -480,6 +486,8 @@ module fit_queue (
 
   // Taken windows, oldest first, until their last record is on the port.
   // The engine holds two and the output stage one, so four entries suffice.
+  assign taken_next = taken_count + {2'd0, win_take} - {2'd0, win_retire};
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taken_write <= 2'd0;
@@ -492,7 +500,7 @@ module fit_queue (
       if (win_retire) begin
         taken_read <= taken_read + 2'd1;
       end
-      taken_count <= taken_count + {2'd0, win_take} - {2'd0, win_retire};
+      taken_count <= taken_next;
     end
   end
 

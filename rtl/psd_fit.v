@@ -108,31 +108,38 @@ module psd_fit #(
   // ==========================================================================
 
   // Between frames only the frame strobe, the time base register, these
-  // gates and their few free registers see clk_core. Each enable is an OR of
-  // registers that change only on an edge of a running clock. Ports go
-  // through a free register first, because the gates stand at the clk_core
-  // pin, where the clock is too early for a port's budget.
+  // gates and their few free registers see clk_core. The gates stand at the
+  // clk_core pin, where the clock arrives a whole subtree ahead of the
+  // registers. The queue's gate therefore takes its enable from a free
+  // register beside it, loaded with the enable of the next cycle, so that
+  // the branch sees the same edges as with the enable formed in its own
+  // cycle.
   wire        clk_ingest;
   wire        clk_queue;
   wire        frame_strobe;
   wire        slots_running;
   wire        ingest_enable;
-  wire        queue_need;
   wire        queue_enable;
-  wire        queue_busy;
+  wire        queue_busy_next;
   wire        windows_open;
+  wire        ctrl_acknowledge;
+  wire        ctrl_clock_request;
+  wire        time_stale;
+  wire        need_next;
+  wire        need_now;
   reg  [31:0] ts_frame_port;
   (* keep *) reg [31:0] ts_frame_seen;
   reg         time_changed;
-  reg         request_seen;
   reg         credit_seen;
   reg  [1:0]  queue_hold;
+  reg         queue_need;
+  reg         queue_open;
 
+  // The ingest's enable stays the OR of its frame strobe and slot
+  // registers. Formed a cycle ahead it would carry the frame check of the
+  // port cycle across the partition to this corner, a longer path than the
+  // one it replaces.
   assign ingest_enable = ~rst_n | frame_strobe | slots_running | slot_valid;
-
-  assign queue_need   = time_changed | request_seen | credit_seen | slot_valid | queue_busy |
-                        cfg_ack | fit_clk_en | rec_valid;
-  assign queue_enable = ~rst_n | queue_need | (queue_hold != 2'd0);
 
   // Time base port register, free running so that it is always current
   always @(posedge clk_core or negedge rst_n) begin
@@ -154,6 +161,19 @@ module psd_fit #(
     end
   end
 
+  // The queue needs its clock for a stale time base, a control access, a
+  // credit, a slot, its own work, the acknowledge, the clock request and a
+  // record. Each term enters need_next as it will stand in the next cycle,
+  // from the port or from the data input of its register. The record strobe
+  // is the exception: it comes from clk_fit, whose registers reach clk_core
+  // logic only through a plain register, so rec_valid itself joins the
+  // enable at the gate. It is the port register beside its pin, next to the
+  // gate.
+  assign time_stale = (ts_frame_port != ts_frame_seen) & ~need_now;
+  assign need_now   = queue_need | rec_valid;
+  assign need_next  = time_stale | cfg_req | rec_credit | slots_running |
+                      (queue_enable & (queue_busy_next | ctrl_acknowledge | ctrl_clock_request));
+
   // The flag asks for an edge whenever the queue's copy of the time base is
   // stale and no need already holds the gate open for two more edges. The
   // copy follows on that edge, the horizon on the next and rec_horizon on
@@ -162,20 +182,24 @@ module psd_fit #(
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       time_changed <= 1'b0;
-      request_seen <= 1'b0;
       credit_seen  <= 1'b0;
       queue_hold   <= 2'd2;
+      queue_need   <= 1'b0;
+      queue_open   <= 1'b1;
     end else begin
-      time_changed <= (ts_frame_port != ts_frame_seen) & ~queue_need;
-      request_seen <= cfg_req;
+      time_changed <= time_stale;
       credit_seen  <= rec_credit;
-      if (queue_need) begin
+      queue_need   <= need_next;
+      queue_open   <= need_next | need_now | queue_hold[1];
+      if (need_now) begin
         queue_hold <= 2'd2;
       end else if (queue_hold != 2'd0) begin
         queue_hold <= queue_hold - 2'd1;
       end
     end
   end
+
+  assign queue_enable = queue_open | rec_valid;
 
   clock_gate u_gate_ingest (
     .clk         (clk_core),
@@ -344,7 +368,7 @@ module psd_fit #(
     .queue_level      (queue_level),
     .need_clock       (need_clock),
     .windows_open     (windows_open),
-    .busy             (queue_busy)
+    .busy_next        (queue_busy_next)
   );
 
   fit_ctrl u_ctrl (
@@ -379,7 +403,9 @@ module psd_fit #(
     .tpl_wdata        (tpl_wdata),
     .tpl_ack          (tpl_ack_core),
     .tpl_rdata        (tpl_rdata_core),
-    .fit_clk_en       (fit_clk_en)
+    .fit_clk_en       (fit_clk_en),
+    .acknowledge      (ctrl_acknowledge),
+    .clock_request    (ctrl_clock_request)
   );
 
   // ==========================================================================
