@@ -137,16 +137,28 @@ module fit_ingest (
   // Frame check
   // ==========================================================================
 
+  // A sample is above when its difference to the pedestal is greater than
+  // the threshold, that is when s - p - t - 1 >= 0. The sum s + ~p + ~t + 1
+  // then carries into bit 13, so the rule takes one carry chain instead of
+  // a subtractor and a compare.
+  function above_threshold;
+    input [11:0] sample_value;
+    input [11:0] pedestal_value;
+    input [11:0] threshold_value;
+    reg   [13:0] excess;
+    begin
+      excess          = {2'b00, sample_value} + {2'b00, ~pedestal_value} + {2'b00, ~threshold_value} + 14'd1;
+      above_threshold = excess[13];
+    end
+  endfunction
+
   // All sixteen channels against their thresholds, in the port cycle
   wire [15:0] channel_above;
 
   generate
     for (channel = 0; channel < 16; channel = channel + 1) begin : g_check
-      wire signed [12:0] check_difference;
-
-      assign check_difference       = $signed({1'b0, port_data[12*channel +: 12]}) -
-                                      $signed({1'b0, pedestal[12*channel +: 12]});
-      assign channel_above[channel] = check_difference > $signed({1'b0, threshold[12*channel +: 12]});
+      assign channel_above[channel] = above_threshold(port_data[12*channel +: 12], pedestal[12*channel +: 12],
+                                                      threshold[12*channel +: 12]);
     end
   endgenerate
 
@@ -158,7 +170,7 @@ module fit_ingest (
   reg  [15:0] slot_select;
   reg         armed;
   reg         slots_triggered;
-  wire [15:0] select_next;
+  reg         slot_above;
   wire        slot_hit;
   wire        run;
 
@@ -179,85 +191,85 @@ module fit_ingest (
   // Channel c is taken in cycle c after the frame is registered. The slot
   // is also kept one-hot, so that no compare of the count lies in a slot's
   // cycle.
-  assign select_next = port_valid ? 16'd1 :
-                       running    ? {slot_select[14:0], slot_select[15]} :
-                                    slot_select;
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot        <= 4'd0;
       slot_select <= 16'd1;
       running     <= 1'b0;
       armed       <= 1'b0;
-    end else begin
-      slot_select <= select_next;
-      if (port_valid) begin
-        slot    <= 4'd0;
-        running <= run;
-        armed   <= history_full;
-      end else if (running) begin
-        slot    <= slot + 4'd1;
-        running <= ~slot_select[15];
-      end
+    end else if (port_valid) begin
+      slot        <= 4'd0;
+      slot_select <= 16'd1;
+      running     <= run;
+      armed       <= history_full;
+    end else if (running) begin
+      slot        <= slot + 4'd1;
+      slot_select <= {slot_select[14:0], slot_select[15]};
+      running     <= ~slot_select[15];
     end
   end
 
   // ==========================================================================
-  // Next slot's operands
+  // Next slot's compare
   // ==========================================================================
 
-  // Sample, pedestal and threshold of the next cycle's slot are selected
-  // here and registered, with the difference already formed. A setting
-  // written on the same edge is taken from the ingest bus, so the compare
-  // still sees the registers as they stand in its own cycle.
-  reg  [11:0] sample_next;
-  reg  [11:0] pedestal_next;
-  reg  [11:0] threshold_next;
+  // The next cycle's slot is channel 0 after a frame strobe and the next
+  // channel while the slots run. Its sample, pedestal and threshold are
+  // selected here and compared, and the result is registered with the
+  // sample and the pedestal. A setting written on the same edge is taken
+  // from the ingest bus, so the compare still reads the registers as they
+  // stand in the slot's own cycle. Outside the slots the registers are not
+  // read, so their value there does not matter.
+  wire [15:0] select_ahead;
+  reg  [11:0] sample_ahead;
+  reg  [11:0] pedestal_ahead;
+  reg  [11:0] threshold_ahead;
   reg  [11:0] slot_raw;
   reg  [11:0] slot_offset;
-  reg  [11:0] slot_level;
-  reg  [12:0] slot_difference;
   wire [15:0] write_select;
+  wire        write_hit;
   wire        pedestal_written;
   wire        threshold_written;
+  wire [11:0] raw_next;
+  wire [11:0] offset_next;
+  wire [11:0] level_next;
+
+  assign select_ahead = {slot_select[14:0], slot_select[15]};
 
   integer index;
   always @(*) begin
-    sample_next    = 12'd0;
-    pedestal_next  = 12'd0;
-    threshold_next = 12'd0;
+    sample_ahead    = 12'd0;
+    pedestal_ahead  = 12'd0;
+    threshold_ahead = 12'd0;
     for (index = 0; index < 16; index = index + 1) begin
-      sample_next    = sample_next    | ({12{select_next[index]}} & sample[12*index +: 12]);
-      pedestal_next  = pedestal_next  | ({12{select_next[index]}} & pedestal[12*index +: 12]);
-      threshold_next = threshold_next | ({12{select_next[index]}} & threshold[12*index +: 12]);
+      sample_ahead    = sample_ahead    | ({12{select_ahead[index]}} & sample[12*index +: 12]);
+      pedestal_ahead  = pedestal_ahead  | ({12{select_ahead[index]}} & pedestal[12*index +: 12]);
+      threshold_ahead = threshold_ahead | ({12{select_ahead[index]}} & threshold[12*index +: 12]);
     end
   end
 
   assign write_select      = 16'd1 << setting_address[3:0];
-  assign pedestal_written  = setting_write & ~setting_address[4] & (|(write_select & select_next));
-  assign threshold_written = setting_write &  setting_address[4] & (|(write_select & select_next));
+  assign write_hit         = port_valid ? write_select[0] : |(write_select & select_ahead);
+  assign pedestal_written  = setting_write & ~setting_address[4] & write_hit;
+  assign threshold_written = setting_write &  setting_address[4] & write_hit;
 
-  wire [11:0] raw_ahead;
-  wire [11:0] offset_ahead;
-  wire [11:0] level_ahead;
-
-  assign raw_ahead    = port_valid        ? port_data[11:0] : sample_next;
-  assign offset_ahead = pedestal_written  ? setting_data    : pedestal_next;
-  assign level_ahead  = threshold_written ? setting_data    : threshold_next;
+  assign raw_next    = port_valid        ? port_data[11:0] : sample_ahead;
+  assign offset_next = pedestal_written  ? setting_data    :
+                       port_valid        ? pedestal[11:0]  : pedestal_ahead;
+  assign level_next  = threshold_written ? setting_data    :
+                       port_valid        ? threshold[11:0] : threshold_ahead;
 
   always @(posedge clk) begin
-    slot_raw        <= raw_ahead;
-    slot_offset     <= offset_ahead;
-    slot_level      <= level_ahead;
-    slot_difference <= {1'b0, raw_ahead} - {1'b0, offset_ahead};
+    slot_raw    <= raw_next;
+    slot_offset <= offset_next;
+    slot_above  <= above_threshold(raw_next, offset_next, level_next);
   end
 
   // ==========================================================================
-  // Slot compare
+  // Slot
   // ==========================================================================
 
   reg  [59:0] ages;
-  wire        above;
 
   always @(*) begin
     ages = 60'd0;
@@ -266,9 +278,7 @@ module fit_ingest (
     end
   end
 
-  assign above = $signed(slot_difference) > $signed({1'b0, slot_level});
-
-  assign slot_hit = running & armed & above;
+  assign slot_hit = running & armed & slot_above;
   assign run      = (history_full & (|channel_above)) | windows_open | slots_triggered | slot_hit;
 
   always @(posedge clk or negedge rst_n) begin
@@ -282,7 +292,7 @@ module fit_ingest (
       slot_valid <= running;
       if (running) begin
         slot_channel  <= slot;
-        slot_trigger  <= above & armed;
+        slot_trigger  <= slot_above & armed;
         slot_samples  <= {ages, slot_raw};
         slot_pedestal <= slot_offset;
       end
