@@ -194,6 +194,26 @@ module fit_active_set (
   reg         divide_first;
   reg         updating;
 
+  // Sequencer events and the enables of the registers that they load, each
+  // registered from the cycle before
+  reg         add_event;
+  reg         handover_event;
+  reg         row_end_event;
+  reg         solve_end_event;
+  reg         solve_clean;
+  reg         update_event;
+  reg         period_write;
+  reg         row_write;
+  reg         solve_end_write;
+  reg         active_write;
+  reg         candidates_write;
+  reg         divide_write;
+  reg  [15:0] order_write;
+  reg  [15:0] column_write;
+  reg  [15:0] feasible_write;
+  reg         solve_start;
+  reg         issue_ready;
+
   // ==========================================================================
   // Fit data, rows by position and the rest by slot
   // ==========================================================================
@@ -413,13 +433,6 @@ module fit_active_set (
                    (ahead_step < ahead_window);
   end
 
-  // A term of z(i) is chosen from the cycle before the result stage of z(i)
-  // is decoded, so that its operand select falls in the cycle after that
-  // result stage, when the solution registers hold z(i)
-  wire        issue_ready   = issue_run && ((phase == PHASE_GRADIENT) ||
-                              (solving && ((issue_index == 5'd0) ? (count >= 10'd2) :
-                                           ((window > issue_index) ||
-                                            ((window == issue_index) && (step >= 4'd4))))));
   wire  [1:0] first_wanted  = issue_left[0] ? 2'b01 : 2'b10;
   wire        take0         = issue_ready && !lane0_taken;
   wire        take1         = issue_ready && !lane1_taken && (lane0_taken || (issue_left == 2'b11));
@@ -431,8 +444,8 @@ module fit_active_set (
   wire        word_done     = (take0 || take1) && (left_after == 2'b00);
   wire        issue_final   = (take0 || take1) && (issue_position == 4'd0);
   wire        issue_last    = word_done && (issue_position == 4'd0) && !after_exists;
-  wire        solve_goes_on = (negative == 16'd0) && (changes != limit_value);
-  wire        issue_abort   = solving && (count == solve_end) && !solve_goes_on;
+  wire        solve_goes_on = solve_clean && (changes != limit_value);
+  wire        issue_abort   = solve_end_event && !solve_goes_on;
 
   // Terms on their way to the lanes, the bank and the compare, by cycle
   // after the choice. The terms of z(0) are the last of their columns.
@@ -458,7 +471,7 @@ module fit_active_set (
         term1_valid[index] <= 1'b0;
       end
     end else begin
-      if (solving && count == 10'd0) begin
+      if (solve_start) begin
         issue_run      <= (active != 5'd0) && (active != 5'd16);
         issue_position <= active[3:0] - 4'd1;
         issue_index    <= 5'd0;
@@ -1557,8 +1570,8 @@ module fit_active_set (
 
   // With no column or with every column active there is no term, else the
   // choice is made three cycles after the compare of the last pair
-  wire        chosen       = (phase == PHASE_GRADIENT) &&
-                             (((active == 5'd0) || (active == 5'd16)) ? (count == 10'd1) : last_token[10]);
+  wire        zero_or_full = (active == 5'd0) || (active == 5'd16);
+  wire        chosen       = (phase == PHASE_GRADIENT) && (zero_or_full ? (count == 10'd1) : last_token[10]);
   wire  [9:0] row_end      = pivot_time + RSQRT_CYCLES + 10'd3;
   wire  [4:0] next_active  = active - 5'd1;
   wire  [4:0] next_changes = changes + 5'd1;
@@ -1570,6 +1583,13 @@ module fit_active_set (
     input [3:0] row_index;
     begin
       row_period = (row_index > 4'd7) ? row_index - 4'd1 : 4'd6;
+    end
+  endfunction
+
+  function [3:0] solve_period;
+    input [4:0] columns;
+    begin
+      solve_period = (columns > 5'd7) ? columns[3:0] - 4'd1 : 4'd6;
     end
   endfunction
 
@@ -1586,52 +1606,126 @@ module fit_active_set (
   endfunction
 
   // ==========================================================================
+  // Sequencer events
+  // ==========================================================================
+
+  // Every event that moves the sequencer to another phase is decoded in the
+  // cycle before it and registered. The registers that an event loads are
+  // split by their enable, and each enable is registered as well, so that
+  // every local clock gate of the sequencer takes its enable from a register.
+  wire        refactor_more = refactor && ({1'b0, row} + 5'd1 < active);
+  wire        limit_now     = (changes == limit_value);
+  wire        update_limit  = (next_changes == limit_value);
+  wire        drop_row      = ({1'b0, drop} < next_active);
+  wire        row_leaving   = handover_event || row_end_event;
+  wire        handover_due  = overlap && (count + 10'd1 == handover_time);
+
+  // A choice follows in the next cycle from the count, or from the last
+  // token one stage short of its end, also when the solve ends now and the
+  // fit goes on to the gradient
+  wire        chosen_ahead  = ((phase == PHASE_GRADIENT) && !chosen &&
+                               (zero_or_full ? (count == 10'd0) : last_token[9])) ||
+                              (solve_end_event && solve_goes_on && !zero_or_full && last_token[9]);
+
+  // The choice qualifies on the best pair as the compare leaves it
+  wire        valid_ahead   = empty_choice || (!best_clear && (pair_better || best_valid));
+  wire        passes_ahead  = empty_choice ? empty_qualifies :
+                              pair_better  ? pair_qualifies  :
+                                             best_qualifies;
+
+  // Events of the next cycle
+  wire        start_ahead     = (phase == PHASE_IDLE) && start;
+  wire        add_ahead       = chosen_ahead && valid_ahead && passes_ahead;
+  wire        handover_ahead  = (phase == PHASE_ROW) && !row_leaving && handover_due;
+  wire        row_end_ahead   = (phase == PHASE_ROW) && !row_leaving && !handover_due &&
+                                (count + 10'd1 == row_end);
+  wire        solve_end_ahead = (phase == PHASE_SOLVE) && !solve_end_event && (count + 10'd1 == solve_end);
+  wire        update_ahead    = (phase == PHASE_INTERP) && updating && !update_event &&
+                                (count == {5'd0, half_active} + 10'd4);
+
+  // The solve ends clean when no active slot holds a negative or zero
+  // amplitude. The last element is solved on the edge into the solve's end,
+  // so the slot that it is stored into is judged from result_next.
+  wire [15:0] stored          = solution_store ? store_select : 16'd0;
+  wire        result_negative = result_next[15] || (result_next == 16'sd0);
+  wire        clean_ahead     = ((negative_slot & ~stored) == 16'd0) &&
+                                !((|(stored & slot_active)) && result_negative);
+
+  // Interpolation entry, next cycle and this one
+  wire        interp_idle     = (phase == PHASE_INTERP) && !updating;
+  wire        interp_enters   = (solve_end_ahead && !clean_ahead && !limit_now) ||
+                                (solve_end_event && !solve_clean && !limit_now);
+  wire  [3:0] top_position    = order[active[3:0]];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_event        <= 1'b0;
+      handover_event   <= 1'b0;
+      row_end_event    <= 1'b0;
+      solve_end_event  <= 1'b0;
+      solve_clean      <= 1'b0;
+      update_event     <= 1'b0;
+      period_write     <= 1'b0;
+      row_write        <= 1'b0;
+      solve_end_write  <= 1'b0;
+      active_write     <= 1'b0;
+      candidates_write <= 1'b0;
+      divide_write     <= 1'b0;
+      order_write      <= 16'd0;
+      column_write     <= 16'd0;
+      feasible_write   <= 16'd0;
+    end else begin
+      add_event        <= add_ahead;
+      handover_event   <= handover_ahead;
+      row_end_event    <= row_end_ahead;
+      solve_end_event  <= solve_end_ahead;
+      solve_clean      <= clean_ahead;
+      update_event     <= update_ahead;
+      period_write     <= start_ahead || add_ahead || handover_ahead || row_end_ahead ||
+                          solve_end_ahead || update_ahead;
+      row_write        <= add_ahead || handover_ahead || (row_end_ahead && refactor_more) ||
+                          (update_ahead && !update_limit && drop_row);
+      solve_end_write  <= (row_end_ahead && !refactor_more) ||
+                          (update_ahead && !update_limit && !drop_row);
+      active_write     <= start_ahead || add_ahead || update_ahead;
+      candidates_write <= interp_enters || (interp_idle && (divide_count == 4'd9) && (candidates != 16'd0));
+      divide_write     <= interp_enters || (interp_idle && !((divide_count == 4'd9) && (candidates == 16'd0)));
+      for (index = 0; index < 16; index = index + 1) begin
+        order_write[index]    <= start_ahead || (update_ahead && ((index >= drop) || (index == 15)));
+        column_write[index]   <= add_ahead && (top_position == index);
+        feasible_write[index] <= (next_feasible_store0 && (next_feasible_slot0 == index)) ||
+                                 (next_feasible_store1 && (next_feasible_slot1 == index)) ||
+                                 (solve_end_ahead && clean_ahead && slot_active[index]) ||
+                                 (add_ahead && (top_position == index));
+      end
+    end
+  end
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
 
-  // From seven columns on, the dot product starts a cycle earlier, in the
-  // first cycle of the last loop row, so that its last term leaves lane 1
-  // by the pivot
   task enter_row;
     input [3:0] row_index;
     input       refactoring;
-    input [4:0] columns;
     reg   [3:0] row_loop;
-    reg   [9:0] pivot_at;
-    reg   [9:0] dot_start;
     begin
-      row_loop      = row_period(row_index);
-      pivot_at      = (row_index == 4'd0) ? 10'd4 : row_loop * row_index + 10'd5;
-      dot_start     = row_loop * (row_index - 4'd1) + ((row_index >= 4'd7) ? 10'd0 : 10'd1);
-      phase         <= PHASE_ROW;
-      count         <= 10'd0;
-      row           <= row_index;
-      refactor      <= refactoring;
-      overlap       <= refactoring && (row_index != 4'd0) && ({1'b0, row_index} + 5'd1 < columns) &&
-                       (row_index < 4'd7);
-      period        <= row_loop;
-      pivot_time    <= pivot_at;
-      handover_time <= pivot_at + reciprocal_wait(row_index + 4'd1);
-      dot_time      <= dot_start;
-      dot_last      <= dot_start + ((row_index > row_loop) ? row_index : row_loop);
-      window        <= 5'd1;
-      step          <= row_loop - 4'd1;
+      row_loop  = row_period(row_index);
+      phase    <= PHASE_ROW;
+      count    <= 10'd0;
+      refactor <= refactoring;
+      window   <= 5'd1;
+      step     <= row_loop - 4'd1;
     end
   endtask
 
   task enter_solve;
     input [4:0] columns;
-    reg   [3:0] solve_loop;
     begin
-      solve_loop = (columns > 5'd7) ? columns[3:0] - 4'd1 : 4'd6;
-      phase      <= PHASE_SOLVE;
-      count      <= 10'd0;
-      window     <= 5'd0;
-      period     <= solve_loop;
-      step       <= solve_loop - 4'd4;
-      solve_end  <= (columns == 5'd0) ? 10'd1 :
-                    (columns == 5'd1) ? 10'd5 :
-                                        solve_loop * (columns - 5'd2) + 10'd11;
+      phase  <= PHASE_SOLVE;
+      count  <= 10'd0;
+      window <= 5'd0;
+      step   <= solve_period(columns) - 4'd4;
     end
   endtask
 
@@ -1642,7 +1736,6 @@ module fit_active_set (
       count  <= 10'd0;
       window <= 5'd0;
       step   <= 4'd0;
-      period <= 4'd6;
     end
   endtask
 
@@ -1652,36 +1745,19 @@ module fit_active_set (
       count            <= 10'd0;
       window           <= 5'd0;
       step             <= 4'd0;
-      period           <= 4'd6;
-      active           <= 5'd0;
-      changes          <= 5'd0;
       limit_value      <= 5'd16;
-      row              <= 4'd0;
       refactor         <= 1'b0;
-      overlap          <= 1'b0;
-      pivot_time       <= 10'd0;
-      dot_time         <= 10'd0;
-      dot_last         <= 10'd0;
-      solve_end        <= 10'd0;
-      handover_time    <= 10'd0;
       tail_pending     <= 1'b0;
       tail_slot        <= 4'd0;
       tail_time        <= 10'd0;
-      used             <= 16'd0;
-      slot_active      <= 16'd0;
       limit            <= 1'b0;
       done             <= 1'b0;
       fit_cycles       <= 16'd0;
-      candidates       <= 16'd0;
       candidate        <= 4'd0;
       candidate_second <= 4'd0;
       candidate_pair   <= 1'b0;
-      divide_count     <= 4'd0;
       divide_first     <= 1'b0;
       updating         <= 1'b0;
-      for (index = 0; index < 16; index = index + 1) begin
-        order[index] <= index[3:0];
-      end
     end else begin
       done  <= 1'b0;
       count <= count + 10'd1;
@@ -1709,45 +1785,31 @@ module fit_active_set (
         end
 
         PHASE_START: begin
-          active       <= 5'd0;
-          changes      <= 5'd0;
           limit_value  <= (change_limit == 5'd0) ? 5'd1 : change_limit;
-          used         <= 16'd0;
-          slot_active  <= 16'd0;
           limit        <= 1'b0;
           refactor     <= 1'b0;
           tail_pending <= 1'b0;
-          for (index = 0; index < 16; index = index + 1) begin
-            order[index] <= index[3:0];
-          end
           enter(PHASE_GRADIENT);
         end
 
         PHASE_GRADIENT: begin
-          if (chosen) begin
-            if (qualifies) begin
-              used[best_column]               <= 1'b1;
-              slot_active[order[active[3:0]]] <= 1'b1;
-              column[order[active[3:0]]]      <= best_column;
-              active                          <= active + 5'd1;
-              changes                         <= next_changes;
-              enter_row(active[3:0], 1'b0, active + 5'd1);
-            end else begin
-              phase <= PHASE_IDLE;
-              done  <= 1'b1;
-            end
+          if (add_event) begin
+            enter_row(active[3:0], 1'b0);
+          end else if (chosen) begin
+            phase <= PHASE_IDLE;
+            done  <= 1'b1;
           end
         end
 
         PHASE_ROW: begin
-          if (overlap && count == handover_time) begin
+          if (handover_event) begin
             tail_pending <= 1'b1;
             tail_slot    <= target;
             tail_time    <= RSQRT_CYCLES - 10'd1 - (handover_time - pivot_time);
-            enter_row(row + 4'd1, 1'b1, active);
-          end else if (count == row_end) begin
-            if (refactor && {1'b0, row} + 5'd1 < active) begin
-              enter_row(row + 4'd1, 1'b1, active);
+            enter_row(row + 4'd1, 1'b1);
+          end else if (row_end_event) begin
+            if (refactor_more) begin
+              enter_row(row + 4'd1, 1'b1);
             end else begin
               enter_solve(active);
             end
@@ -1755,21 +1817,19 @@ module fit_active_set (
         end
 
         PHASE_SOLVE: begin
-          if (count == solve_end) begin
-            if (negative == 16'd0) begin
-              if (changes == limit_value) begin
+          if (solve_end_event) begin
+            if (solve_clean) begin
+              if (limit_now) begin
                 limit <= 1'b1;
                 enter(PHASE_OUTPUT);
               end else begin
                 enter(PHASE_GRADIENT);
               end
-            end else if (changes == limit_value) begin
+            end else if (limit_now) begin
               limit <= 1'b1;
               enter(PHASE_OUTPUT);
             end else begin
               enter(PHASE_INTERP);
-              candidates   <= negative;
-              divide_count <= 4'd0;
               divide_first <= 1'b1;
               updating     <= 1'b0;
             end
@@ -1783,33 +1843,19 @@ module fit_active_set (
               candidate        <= lowest;
               candidate_second <= second;
               candidate_pair   <= second_valid;
-              candidates       <= remaining & ~(16'd1 << second);
             end
             if (divide_count == 4'd9) begin
-              divide_count <= 4'd0;
               divide_first <= 1'b0;
               if (candidates == 16'd0) begin
                 updating <= 1'b1;
               end
-            end else begin
-              divide_count <= divide_count + 4'd1;
             end
-          end else if (count == {5'd0, half_active} + 10'd5) begin
-            used[column[order[drop]]] <= 1'b0;
-            slot_active[order[drop]]  <= 1'b0;
-            active                    <= next_active;
-            changes                   <= next_changes;
-            for (index = 0; index < 15; index = index + 1) begin
-              if (index >= drop) begin
-                order[index] <= order[index + 1];
-              end
-            end
-            order[15] <= order[drop];
-            if (next_changes == limit_value) begin
+          end else if (update_event) begin
+            if (update_limit) begin
               limit <= 1'b1;
               enter(PHASE_OUTPUT);
-            end else if ({1'b0, drop} < next_active) begin
-              enter_row(drop, 1'b1, next_active);
+            end else if (drop_row) begin
+              enter_row(drop, 1'b1);
             end else begin
               enter_solve(next_active);
             end
@@ -1828,6 +1874,178 @@ module fit_active_set (
         end
 
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Registers loaded on sequencer events
+  // ==========================================================================
+
+  // The row, solve and period registers take the entry values of the phase
+  // that the event enters
+  wire        to_row      = add_event || handover_event || (row_end_event && refactor_more) ||
+                            (update_event && !update_limit && drop_row);
+  wire        to_solve    = (row_end_event && !refactor_more) || (update_event && !update_limit && !drop_row);
+  wire  [3:0] entry_row   = add_event    ? active[3:0] :
+                            update_event ? drop        :
+                                           row + 4'd1;
+  wire  [4:0] entry_width = add_event    ? active + 5'd1 :
+                            update_event ? next_active   :
+                                           active;
+  wire  [3:0] entry_loop  = row_period(entry_row);
+  wire  [9:0] entry_pivot = (entry_row == 4'd0) ? 10'd4 : entry_loop * entry_row + 10'd5;
+
+  // From seven columns on, the dot product starts a cycle earlier, in the
+  // first cycle of the last loop row, so that its last term leaves lane 1
+  // by the pivot
+  wire  [9:0] entry_dot   = entry_loop * (entry_row - 4'd1) + ((entry_row >= 4'd7) ? 10'd0 : 10'd1);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period <= 4'd6;
+    end else if (period_write) begin
+      period <= to_row   ? entry_loop :
+                to_solve ? solve_period(entry_width) :
+                           4'd6;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row           <= 4'd0;
+      overlap       <= 1'b0;
+      pivot_time    <= 10'd0;
+      handover_time <= 10'd0;
+      dot_time      <= 10'd0;
+      dot_last      <= 10'd0;
+    end else if (row_write) begin
+      row           <= entry_row;
+      overlap       <= !add_event && (entry_row != 4'd0) && ({1'b0, entry_row} + 5'd1 < entry_width) &&
+                       (entry_row < 4'd7);
+      pivot_time    <= entry_pivot;
+      handover_time <= entry_pivot + reciprocal_wait(entry_row + 4'd1);
+      dot_time      <= entry_dot;
+      dot_last      <= entry_dot + ((entry_row > entry_loop) ? entry_row : entry_loop);
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solve_end <= 10'd0;
+    end else if (solve_end_write) begin
+      solve_end <= (entry_width == 5'd0) ? 10'd1 :
+                   (entry_width == 5'd1) ? 10'd5 :
+                                           solve_period(entry_width) * (entry_width - 5'd2) + 10'd11;
+    end
+  end
+
+  // Active set, loaded at the start, at an add and at a drop
+  wire [15:0] add_bit   = 16'd1 << best_column;
+  wire [15:0] drop_bit  = 16'd1 << column[order[drop]];
+  wire [15:0] add_slot  = 16'd1 << top_position;
+  wire [15:0] drop_slot = 16'd1 << order[drop];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active      <= 5'd0;
+      changes     <= 5'd0;
+      used        <= 16'd0;
+      slot_active <= 16'd0;
+    end else if (active_write) begin
+      if (phase == PHASE_START) begin
+        active      <= 5'd0;
+        changes     <= 5'd0;
+        used        <= 16'd0;
+        slot_active <= 16'd0;
+      end else if (add_event) begin
+        active      <= active + 5'd1;
+        changes     <= next_changes;
+        used        <= used | add_bit;
+        slot_active <= slot_active | add_slot;
+      end else begin
+        active      <= next_active;
+        changes     <= next_changes;
+        used        <= used & ~drop_bit;
+        slot_active <= slot_active & ~drop_slot;
+      end
+    end
+  end
+
+  // A drop closes the gap in the order and puts the dropped slot last
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (index = 0; index < 16; index = index + 1) begin
+        order[index] <= index[3:0];
+      end
+    end else begin
+      for (index = 0; index < 15; index = index + 1) begin
+        if (order_write[index]) begin
+          order[index] <= (phase == PHASE_START) ? index[3:0] : order[index + 1];
+        end
+      end
+      if (order_write[15]) begin
+        order[15] <= (phase == PHASE_START) ? 4'd15 : order[drop];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (index = 0; index < 16; index = index + 1) begin
+      if (column_write[index]) begin
+        column[index] <= best_column;
+      end
+    end
+  end
+
+  // Candidates of the step, taken two at a time
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidates <= 16'd0;
+    end else if (candidates_write) begin
+      candidates <= solve_end_event ? negative : (remaining & ~(16'd1 << second));
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_count <= 4'd0;
+    end else if (divide_write) begin
+      divide_count <= (solve_end_event || (divide_count == 4'd9)) ? 4'd0 : divide_count + 4'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Term issue, one cycle ahead
+  // ==========================================================================
+
+  // A term of z(i) is chosen from the cycle before the result stage of z(i)
+  // is decoded, so that its operand select falls in the cycle after that
+  // result stage, when the solution registers hold z(i). The condition is
+  // formed from the next cycle's issue state, phase, count, window and step
+  // and registered, so that the gate of the issue position takes its enable
+  // from registers a few gates away. It is never met in the first cycle of
+  // a solve, where the window is 0.
+  wire        issue_moves   = word_done && !after_exists;
+  wire        run_ahead     = !issue_abort && (solve_start ? !zero_or_full :
+                                               (issue_moves && (issue_position == 4'd0)) ? 1'b0 : issue_run);
+  wire  [4:0] index_ahead   = solve_start ? 5'd0 :
+                              (issue_moves && (issue_position != 4'd0)) ? issue_index + 5'd1 : issue_index;
+  wire  [4:0] window_ahead  = last_step ? window + 5'd1 : window;
+  wire  [3:0] step_ahead    = last_step ? 4'd0 : step + 4'd1;
+  wire        solve_stays   = solving && !solve_end_event;
+  wire        gradient_next = ((phase == PHASE_GRADIENT) && !chosen) || (phase == PHASE_START) ||
+                              (solve_end_event && solve_goes_on);
+  wire        term_due      = (index_ahead == 5'd0) ? (count >= 10'd1) :
+                              ((window_ahead > index_ahead) ||
+                               ((window_ahead == index_ahead) && (step_ahead >= 4'd4)));
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solve_start <= 1'b0;
+      issue_ready <= 1'b0;
+    end else begin
+      solve_start <= to_solve;
+      issue_ready <= run_ahead && (gradient_next || (solve_stays && term_due));
     end
   end
 
@@ -1856,22 +2074,22 @@ module fit_active_set (
         solution[index] <= result_next;
       end
     end
-    if (chosen && qualifies) begin
-      feasible[order[active[3:0]]] <= 15'd0;
-    end
-    if (phase == PHASE_SOLVE && count == solve_end && negative == 16'd0) begin
-      for (index = 0; index < 16; index = index + 1) begin
-        if (slot_active[index]) begin
-          feasible[index] <= solution[index][14:0];
-        end
-      end
-    end
+  end
+
+  // Feasible amplitudes: cleared for a new column, x of a clean solve, and
+  // the step's update
+  always @(posedge clk) begin
     for (index = 0; index < 16; index = index + 1) begin
-      if (feasible_store0 && feasible_select0[index]) begin
-        feasible[index] <= feasible_zero0 ? 15'd0 : clamp_step(lane0_accumulator);
-      end
-      if (feasible_store1 && feasible_select1[index]) begin
-        feasible[index] <= feasible_zero1 ? 15'd0 : clamp_step(lane1_accumulator);
+      if (feasible_write[index]) begin
+        if (feasible_store1 && feasible_select1[index]) begin
+          feasible[index] <= feasible_zero1 ? 15'd0 : clamp_step(lane1_accumulator);
+        end else if (feasible_store0 && feasible_select0[index]) begin
+          feasible[index] <= feasible_zero0 ? 15'd0 : clamp_step(lane0_accumulator);
+        end else if (solve_end_event) begin
+          feasible[index] <= solution[index][14:0];
+        end else begin
+          feasible[index] <= 15'd0;
+        end
       end
     end
   end
@@ -1930,14 +2148,27 @@ module fit_active_set (
   wire [14:0] first_step  = take_first ? divide_quotient[14:0] : step_size;
   wire        take_second = compare_pair && (second_quotient[14:0] < first_step);
 
+  // The column to drop is written in the cycle after the compare, from
+  // registers, so that its gate takes a registered enable. Nothing reads it
+  // before the fifth cycle of the update.
+  reg       drop_write;
+  reg [3:0] drop_choice;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_write <= 1'b0;
+    end else begin
+      drop_write <= divide_compare && (take_first || take_second);
+    end
+  end
+
   always @(posedge clk) begin
     if (divide_compare) begin
-      step_size <= take_second ? second_quotient[14:0] : first_step;
-      if (take_second) begin
-        drop <= compare_second;
-      end else if (take_first) begin
-        drop <= compare_candidate;
-      end
+      step_size   <= take_second ? second_quotient[14:0] : first_step;
+      drop_choice <= take_second ? compare_second : compare_candidate;
+    end
+    if (drop_write) begin
+      drop <= drop_choice;
     end
   end
 
