@@ -49,7 +49,7 @@ apb_prdata         out    32         west    APB3 read data
 apb_pready         out    1          west    APB3 ready
 apb_pslverr        out    1          west    APB3 error
 scan_en            in     1          west    Scan shift enable
-scan_mode          in     1          west    Scan mode (test clocks and reset bypass)
+scan_mode          in     1          west    Scan mode (test clocks, resets held inactive)
 scan_in            in     19         west    Chain inputs
 scan_out           out    19         west    Chain outputs
 =================  =====  =========  ======  =====================================================
@@ -378,6 +378,10 @@ rst_apb_n      4 ``clk_apb`` cycles        Clears the APB side. An access alread
 ``clk_link`` must run while ``rst_core_n`` is low, because the readout FIFO
 is flushed through a handshake between its two sides. Every APB access has at
 least one wait state.
+
+With ``scan_mode`` high every reset is held inactive behind its
+synchronisers, and a raw reset then clears only the synchronisers' own
+stages. In functional use ``scan_mode`` is low.
 
 Each port refuses transfers while the logic behind it is in reset:
 ``apb_pready`` is low while the APB side is in reset, ``link_valid`` is low

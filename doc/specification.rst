@@ -189,6 +189,15 @@ control port, so a write needs no clk_ingest edge. A write lands on the edge
 after the ingest bus carries it (section 2.9). The check and the slot compare
 read the registers as they stand in their own cycle.
 
+Both compares test whether s - p - t - 1 is not negative, for sample s,
+pedestal p and threshold t, as the carry into bit 13 of s + ~p + ~t + 1, so
+each takes a single carry chain. The slot compare is made in the cycle before
+its slot. The slot is kept as a count and as a one-hot flag, whose rotation
+selects the next channel's sample, pedestal and threshold, and the result is
+registered together with the sample and the pedestal that the slot passes
+on. A setting written on the edge that starts the slot is taken from the
+ingest bus for that compare, so the rule above holds unchanged.
+
 2.2 fit_queue
 -------------
 
@@ -368,6 +377,21 @@ merge registers with the same input. The selected
 operand is registered in the lane (section 2.7), so work that reads the
 memories or the controller's registers reaches a lane's multiplier one cycle
 after its select. The loop's own operands skip this select (section 2.6).
+
+The sequencer's events are decoded a cycle ahead in the same way. The start
+of a fit, an add, the hand-over and the end of a factor row, the end of a
+solve with its sign test, and the end of an update are each formed in the
+cycle before they take effect and registered, and so are the load enables of
+the registers that they change: the order, the columns, the feasible
+amplitudes, the row and solve timing, the active set, the candidates and the
+divider count. Every local clock gate of these registers therefore takes its
+enable straight from a register. The sign test judges the element solved on
+the edge into the solve's last cycle from the result stage's output. The
+term issue registers its ready condition a cycle ahead as well. The column
+to drop is written in the cycle after the compare that chooses it, at least
+four cycles before the update reads it. It is the one register of the
+partition whose write moves by a cycle, and the fit's cycles are still those
+of the model (section 11.1).
 
 With the reset values of ``MIN_GRADIENT`` and ``MIN_AMPLITUDE`` a single pulse
 that starts on a template position gives one record, also in noise, for fast
@@ -896,8 +920,10 @@ Gate                   Placed                       Output        Enable
 u_ingest/u_gate_frame  Ingest band                  clk_frame     ``adc_valid`` at the port
 u_gate_ingest          Beside the partition's       clk_ingest    OR of registers, no hold
                        ``clk_core`` pin
-u_gate_queue           Beside the partition's       clk_queue     OR of registers, two cycles
-                       ``clk_core`` pin                           of hold
+u_gate_queue           Beside the partition's       clk_queue     Register beside the gate,
+                       ``clk_core`` pin                           loaded a cycle ahead, OR
+                                                                  ``rec_valid``, two cycles of
+                                                                  hold
 u_clocks/u_gate_fitN   Top, trunk root              clk_fit       ``fit_clk_en``, registered
 u_clocks/u_gate_core   Top, trunk root              clk_top       Registered, four cycles of hold
                                                                   after a bridge or merge need
@@ -927,11 +953,13 @@ Channel slots               ``running``, ``slot_valid``      clk_ingest for the 
                                                              and memory port are idle
 Window or record in hand    Queue busy, ``fit_clk_en``,      clk_queue while any is high
                             ``rec_valid`` (clk_queue)
-Control access              Request flag (clk_core, from     clk_queue until the acknowledge has
-                            ``cfg_req``), ``cfg_ack``        fallen, with ``fit_clk_en`` for a
-                            (clk_queue)                      template access
-Credit                      Credit register (clk_core, from  clk_queue for the edge on which
-                            ``rec_credit``)                  ``fit_output`` takes it
+Control access              ``cfg_req`` at the port into     clk_queue until the acknowledge has
+                            the enable register              fallen, with ``fit_clk_en`` for a
+                            (clk_core), ``cfg_ack``          template access
+                            (clk_queue)
+Credit                      ``rec_credit`` at the port into  clk_queue for the edge on which
+                            the enable register and the      ``fit_output`` takes it
+                            credit register (clk_core)
 APB access                  Bridge request synchroniser      clk_top while the bridge is busy
                             (clk_core), bridge state
 Records in the merge        Merge gate enable                clk_merge and clk_top
@@ -942,10 +970,11 @@ window is open or queued, a window is taken and not retired, a read of the
 queue is in flight or a trigger pulse is on its way to ``fit_ctrl``. The
 time-base flag clears on an edge that clk_queue passes, because the twin is
 then up to date. The credit register
-delays ``rec_credit`` by one cycle and drives ``fit_output``'s credit input,
-so the partition takes each credit exactly once on the edge that the register
-itself opens. ``cfg_req`` is a level held until the acknowledge, so it is used
-directly by ``fit_ctrl``, and the request flag only opens the gate. The queue
+delays ``rec_credit`` by one cycle and drives ``fit_output``'s credit input.
+The enable register takes ``rec_credit`` from the port in the same cycle, so
+the partition takes each credit exactly once, on the edge that the gate opens
+for it. ``cfg_req`` is a level held until the acknowledge, so it is used
+directly by ``fit_ctrl`` and reaches the enable register from the port. The queue
 loads its copy of the time base on the edge that takes the first slot of a
 frame into its slot stage, so the copy holds the new frame number when that
 slot writes a header, as with a free clock.
@@ -958,13 +987,25 @@ The following rules hold for every gate.
    An event that arrives while the gate is closed is held in such a register
    (a level, or a pulse that itself opens the gate) until the gate has passed
    the edge that takes it.
-2. The partition's enables are an OR of such registers, without a port on the
-   path, and are timed as a clock-gating setup at the gate. A port would have
-   to arrive within its 30% budget (section 6.6) against the gate's early
-   clock, so ``cfg_req`` and ``rec_credit`` are registered first. The one
-   exception is ``adc_valid``, which enables the frame gate in the ingest band,
-   where the clock arrives as late as at a local gate. The top's enables are
-   registered beside their gates.
+2. A root gate stands at the partition's ``clk_core`` pin, where the clock
+   arrives a whole subtree ahead of the registers that it feeds, so an enable
+   formed away from the gate loses that subtree at the gate's setup. The
+   queue gate therefore takes its enable from a free register beside it,
+   loaded with the enable of the next cycle. It takes ``cfg_req`` and
+   ``rec_credit`` from the ports, with the partition's port budget (section
+   6.6), the time-base flag's next value and ``running`` for the next slot,
+   and, while the gate is open, the queue's busy terms, the acknowledge and
+   the clock request as they will stand after the edge. ``rec_valid`` joins
+   the register at the gate. Its strobe comes from the send stage on
+   ``clk_fit``, and a ``clk_fit`` register reaches ``clk_core`` logic only
+   through a plain register, which keeps the hold delay between the two clock
+   pins off setup paths. ``rec_valid`` is itself that register, beside its
+   pin. The ingest gate's enable stays an OR of the frame strobe, ``running``
+   and ``slot_valid``, because a cycle ahead it would need the frame check of
+   the port cycle, carried across the partition. The one port in an enable is
+   ``adc_valid``, which enables the frame gate in the ingest band, where the
+   clock arrives as late as at a local gate. The top's enables are registered
+   beside their gates.
 3. The gate's latch holds the enable while the clock is high, so a change of
    the enable after the rising edge never reaches the gated clock.
 4. Every gate stands open while its domain's reset is asserted, so every
@@ -978,6 +1019,22 @@ The following rules hold for every gate.
    run alone, while the engine is in its reset state and sends no pulse.
 6. clk_top passes every edge that clk_merge passes, so that the merged-record
    counters see each one-cycle ``rec_credit`` pulse once.
+
+The queue gate's enable register holds in every cycle the enable formed
+from the registers of that cycle, so clk_queue passes the same edges as with
+an enable formed at the gate. The table below gives the first clk_queue edge
+after an event that reaches an idle partition in cycle n.
+
+==========================================  ==============================  ========================
+Event in cycle n                            First clk_queue edge            It takes
+==========================================  ==============================  ========================
+``cfg_req`` rises                           The edge that starts cycle n+2  ``cfg_req`` into
+                                                                            ``fit_ctrl``
+``rec_credit`` high                         The edge that starts cycle n+2  The credit into
+                                                                            ``fit_output``
+``adc_valid`` high, the frame's slots run   The edge that starts cycle n+4  Slot 0 into the queue's
+                                                                            slot stage
+==========================================  ==============================  ========================
 
 The FIFO's write-side pointer synchroniser and level registers stay on the
 free ``clk_core``, about 40 registers, so that ``STATUS`` shows the current
@@ -1009,7 +1066,9 @@ link gates follow the same rule of four cycles of hold.
 
 Registers with a load enable get local clock gates in synthesis
 (``sg13g2_slgcp_1``, test enable on ``scan_en``) below these gates, so every
-register shifts in scan mode.
+register shifts in scan mode. A local gate still stands ahead of its
+registers in the tree, so the sequencer of ``fit_active_set`` loads the
+enables of its gated registers into registers a cycle ahead (section 2.4).
 
 6.3 Resets
 ----------
@@ -1021,7 +1080,7 @@ assertion would let, for example, a FIFO pointer that the other domain samples
 jump in mid-cycle, or an SRAM's address change while its clock is high. The
 one exception is the link side's own reset, whose every observer (the
 serializer) is reset with it, so it asserts at once and drops ``link_valid``.
-In ``scan_mode`` every synchroniser passes its raw reset straight through.
+A raw reset reaches only the stages of its synchronisers, in every mode.
 
 The table below lists the reset synchronisers. Each has two stages.
 
@@ -1044,6 +1103,20 @@ waiting access straight from the synchroniser. The core side synchronises the
 bridge request with a reset value of 1, so only a request seen low after its
 reset counts. The FIFO's write side synchronises the read side's flush, and
 clears the write pointer only once both sides are in reset.
+
+The table below gives the reset tree, that is the asynchronous reset of every
+register behind a synchroniser, in each mode.
+
+=============================  ==========================================================
+Mode                           Reset tree
+=============================  ==========================================================
+``func``                       The synchroniser's second stage, which asserts and
+                               releases on the domain's clock (the link side asserts at
+                               once). The FIFO's write pointer takes it one register
+                               later.
+``shift``, and capture with    Held inactive by ``scan_mode``. No register is cleared
+``scan_mode`` high             in shift or capture, and none is reset from a chain.
+=============================  ==========================================================
 
 What a reset of one domain alone does is given in the interface, section 9.
 The minimum lengths given there follow from the synchronisers. A raw reset is
@@ -1223,9 +1296,13 @@ Chains         Clock       Registers
 =============  ==========  ===================================
 
 A chain never crosses a clock domain and never ends on the first stage of a
-synchroniser, which must drive only its second stage. ``scan_mode`` routes
-every reset synchroniser's output to its raw reset port, so every register's
-reset comes from a port during test. The RTL leaves ``scan_in`` unused and
+synchroniser, which must drive only its second stage. ``scan_mode`` holds
+every reset synchroniser's output inactive (section 6.3), so every
+register's asynchronous reset is constant through shift and capture, and
+ATPG takes the reset pins as tied off. The reset trees are covered by the
+reset runs of the testbench instead. The synchronisers' stages stay in the
+chains. The link's synchroniser asserts at once from ``rst_link_n``, so the
+tester holds every raw reset high through shift. The RTL leaves ``scan_in`` unused and
 ties ``scan_out`` low. The flow's scan stage replaces every flip-flop by its
 scan cell and connects the test enable of every clock gate to ``scan_en``.
 After global placement it stitches the chains by placement and drives each
