@@ -288,10 +288,9 @@ the time-base register, before any logic uses it. The time-base register
 stands 1.4 mm from the queue, so it feeds only plain clk_queue copies, loaded
 on every edge that the gate passes. The queue's copy ``time_base`` is the one
 source of window stamps and of the horizon, and its twin ``ts_frame_seen``
-beside the time-base register holds the same value. The partition's
-time-base flag, a free ``clk_core`` register, is set when the time-base
-register differs from the twin while no need holds the queue gate open, and
-asks for one edge. That edge loads both copies, and the gate's two cycles of
+beside the time-base register holds the same value. When the time-base
+register differs from the twin while no need holds the queue gate open, the
+gate's enable register asks for one edge. That edge loads both copies, and the gate's two cycles of
 hold load the horizon and then ``rec_horizon``. While a need holds the gate,
 its own edges and hold do the same. A frame's count therefore reaches
 ``rec_horizon`` five edges after it reaches ``ts_frame``. With frames below
@@ -944,9 +943,10 @@ Frame at the port           ``adc_valid`` (port)             clk_frame on the st
 Frame registered            Frame strobe (clk_core)          clk_ingest for one edge (check, history)
 Frame counted in the top    ``adc0_valid`` into the enable   clk_top for one edge
                             register
-New ``ts_frame``            Time-base flag (clk_core), set   clk_queue for one edge and the hold, so
-                            while ``ts_frame`` differs from  the copies, the horizon and
-                            the twin of the queue's copy     ``rec_horizon`` follow
+New ``ts_frame``            Enable register (clk_core),      clk_queue for one edge and the hold, so
+                            loaded while ``ts_frame``        the copies, the horizon and
+                            differs from the twin of the     ``rec_horizon`` follow
+                            queue's copy
 Channel slots               ``running``, ``slot_valid``      clk_ingest for the slots and one edge more,
                             (clk_ingest), queue busy         clk_queue from the edge that takes the
                                                              first slot until the queue's slot stage
@@ -968,7 +968,7 @@ Records in the merge        Merge gate enable                clk_merge and clk_t
 The queue busy flag is high while a slot is in the queue's slot stage, a
 window is open or queued, a window is taken and not retired, a read of the
 queue is in flight or a trigger pulse is on its way to ``fit_ctrl``. The
-time-base flag clears on an edge that clk_queue passes, because the twin is
+time-base request ends on an edge that clk_queue passes, because the twin is
 then up to date. The credit register
 delays ``rec_credit`` by one cycle and drives ``fit_output``'s credit input.
 The enable register takes ``rec_credit`` from the port in the same cycle, so
@@ -993,9 +993,9 @@ The following rules hold for every gate.
    queue gate therefore takes its enable from a free register beside it,
    loaded with the enable of the next cycle. It takes ``cfg_req`` and
    ``rec_credit`` from the ports, with the partition's port budget (section
-   6.6), the time-base flag's next value and ``running`` for the next slot,
-   and, while the gate is open, the queue's busy terms, the acknowledge and
-   the clock request as they will stand after the edge. ``rec_valid`` joins
+   6.6), the compare of the time base with its twin and ``running`` for the
+   next slot, and, while the gate is open, the queue's busy terms, the
+   acknowledge and the clock request as they will stand after the edge. ``rec_valid`` joins
    the register at the gate. Its strobe comes from the send stage on
    ``clk_fit``, and a ``clk_fit`` register reaches ``clk_core`` logic only
    through a plain register, which keeps the hold delay between the two clock
@@ -1049,7 +1049,7 @@ Branch        Edges per frame  Edges (strobe at the port before edge t)
 ============  ===============  ========================================
 clk_frame     1                t
 clk_ingest    1                t+1
-clk_queue     3                t+3 to t+5
+clk_queue     3                t+4 to t+6
 clk_top       1                t+1
 clk_fit       0
 clk_merge     0

@@ -129,7 +129,6 @@ module psd_fit #(
   wire        need_now;
   reg  [31:0] ts_frame_port;
   (* keep *) reg [31:0] ts_frame_seen;
-  reg         time_changed;
   reg         credit_seen;
   reg  [1:0]  queue_hold;
   reg         queue_need;
@@ -174,20 +173,18 @@ module psd_fit #(
   assign need_next  = time_stale | cfg_req | rec_credit | slots_running |
                       (queue_enable & (queue_busy_next | ctrl_acknowledge | ctrl_clock_request));
 
-  // The flag asks for an edge whenever the queue's copy of the time base is
-  // stale and no need already holds the gate open for two more edges. The
-  // copy follows on that edge, the horizon on the next and rec_horizon on
-  // the last, which the hold provides. The hold also covers the pulses left
-  // by the last need, and two clk_fit edges after fit_clk_en falls.
+  // A stale time base asks for an edge whenever no need already holds the
+  // gate open for two more edges. The copy follows on that edge, the
+  // horizon on the next and rec_horizon on the last, which the hold
+  // provides. The hold also covers the pulses left by the last need, and two
+  // clk_fit edges after fit_clk_en falls.
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      time_changed <= 1'b0;
       credit_seen  <= 1'b0;
       queue_hold   <= 2'd2;
       queue_need   <= 1'b0;
       queue_open   <= 1'b1;
     end else begin
-      time_changed <= time_stale;
       credit_seen  <= rec_credit;
       queue_need   <= need_next;
       queue_open   <= need_next | need_now | queue_hold[1];
