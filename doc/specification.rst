@@ -386,11 +386,11 @@ amplitudes, the row and solve timing, the active set, the candidates and the
 divider count. Every local clock gate of these registers therefore takes its
 enable straight from a register. The sign test judges the element solved on
 the edge into the solve's last cycle from the result stage's output. The
-term issue registers its ready condition a cycle ahead as well. The column
-to drop is written in the cycle after the compare that chooses it, at least
-four cycles before the update reads it. It is the one register of the
-partition whose write moves by a cycle, and the fit's cycles are still those
-of the model (section 11.1).
+choice of gradient terms registers its ready condition a cycle ahead as well.
+The column to drop is written in the cycle after the compare that chooses it,
+at least four cycles before the update reads it. It is the one register of
+the partition whose write moves by a cycle, and the fit's cycles are still
+those of the model (section 11.1).
 
 With the reset values of ``MIN_GRADIENT`` and ``MIN_AMPLITUDE`` a single pulse
 that starts on a template position gives one record, also in noise, for fast

@@ -2015,21 +2015,21 @@ module fit_active_set (
   end
 
   // ==========================================================================
-  // Term issue, one cycle ahead
+  // Gradient term choice, one cycle ahead
   // ==========================================================================
 
   // A term of z(i) is chosen from the cycle before the result stage of z(i)
   // is decoded, so that its operand select falls in the cycle after that
   // result stage, when the solution registers hold z(i). The condition is
-  // formed from the next cycle's issue state, phase, count, window and step
-  // and registered, so that the gate of the issue position takes its enable
-  // from registers a few gates away. It is never met in the first cycle of
-  // a solve, where the window is 0.
-  wire        issue_moves   = word_done && !after_exists;
+  // formed from the next cycle's run flag, term index, phase, count, window
+  // and step and registered, so that the gate of the term position takes its
+  // enable from registers a few gates away. It is never met in the first
+  // cycle of a solve, where the window is 0.
+  wire        position_done = word_done && !after_exists;
   wire        run_ahead     = !issue_abort && (solve_start ? !zero_or_full :
-                                               (issue_moves && (issue_position == 4'd0)) ? 1'b0 : issue_run);
+                                               (position_done && (issue_position == 4'd0)) ? 1'b0 : issue_run);
   wire  [4:0] index_ahead   = solve_start ? 5'd0 :
-                              (issue_moves && (issue_position != 4'd0)) ? issue_index + 5'd1 : issue_index;
+                              (position_done && (issue_position != 4'd0)) ? issue_index + 5'd1 : issue_index;
   wire  [4:0] window_ahead  = last_step ? window + 5'd1 : window;
   wire  [3:0] step_ahead    = last_step ? 4'd0 : step + 4'd1;
   wire        solve_stays   = solving && !solve_end_event;
