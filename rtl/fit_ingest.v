@@ -137,16 +137,28 @@ module fit_ingest (
   // Frame check
   // ==========================================================================
 
+  // A sample is above when its difference to the pedestal is greater than
+  // the threshold, that is when s - p - t - 1 >= 0. The sum s + ~p + ~t + 1
+  // then carries into bit 13, so the rule takes one carry chain instead of
+  // a subtractor and a compare.
+  function above_threshold;
+    input [11:0] sample_value;
+    input [11:0] pedestal_value;
+    input [11:0] threshold_value;
+    reg   [13:0] excess;
+    begin
+      excess          = {2'b00, sample_value} + {2'b00, ~pedestal_value} + {2'b00, ~threshold_value} + 14'd1;
+      above_threshold = excess[13];
+    end
+  endfunction
+
   // All sixteen channels against their thresholds, in the port cycle
   wire [15:0] channel_above;
 
   generate
     for (channel = 0; channel < 16; channel = channel + 1) begin : g_check
-      wire signed [12:0] check_difference;
-
-      assign check_difference       = $signed({1'b0, port_data[12*channel +: 12]}) -
-                                      $signed({1'b0, pedestal[12*channel +: 12]});
-      assign channel_above[channel] = check_difference > $signed({1'b0, threshold[12*channel +: 12]});
+      assign channel_above[channel] = above_threshold(port_data[12*channel +: 12], pedestal[12*channel +: 12],
+                                                      threshold[12*channel +: 12]);
     end
   endgenerate
 
@@ -154,11 +166,13 @@ module fit_ingest (
   // Channel slots
   // ==========================================================================
 
-  reg  [3:0] slot;
-  reg        armed;
-  reg        slots_triggered;
-  wire       slot_hit;
-  wire       run;
+  reg  [3:0]  slot;
+  reg  [15:0] slot_select;
+  reg         armed;
+  reg         slots_triggered;
+  reg         slot_above;
+  wire        slot_hit;
+  wire        run;
 
   // A trigger in slot 14 or 15 opens its window only after the next check,
   // which may not have seen the channel above threshold if a setting changed
@@ -174,52 +188,97 @@ module fit_ingest (
     end
   end
 
-  // Channel c is taken in cycle c after the frame is registered
+  // Channel c is taken in cycle c after the frame is registered. The slot
+  // is also kept one-hot, so that no compare of the count lies in a slot's
+  // cycle.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot    <= 4'd0;
-      running <= 1'b0;
-      armed   <= 1'b0;
+      slot        <= 4'd0;
+      slot_select <= 16'd1;
+      running     <= 1'b0;
+      armed       <= 1'b0;
     end else if (port_valid) begin
-      slot    <= 4'd0;
-      running <= run;
-      armed   <= history_full;
+      slot        <= 4'd0;
+      slot_select <= 16'd1;
+      running     <= run;
+      armed       <= history_full;
     end else if (running) begin
-      slot    <= slot + 4'd1;
-      running <= slot != 4'd15;
+      slot        <= slot + 4'd1;
+      slot_select <= {slot_select[14:0], slot_select[15]};
+      running     <= ~slot_select[15];
     end
   end
 
-  // Channel select
-  reg [11:0] raw;
-  reg [59:0] ages;
-  reg [11:0] offset;
-  reg [11:0] level;
+  // ==========================================================================
+  // Next slot's compare
+  // ==========================================================================
+
+  // The next cycle's slot is channel 0 after a frame strobe and the next
+  // channel while the slots run. Its sample, pedestal and threshold are
+  // selected here and compared, and the result is registered with the
+  // sample and the pedestal. A setting written on the same edge is taken
+  // from the ingest bus, so the compare still reads the registers as they
+  // stand in the slot's own cycle. Outside the slots the registers are not
+  // read, so their value there does not matter.
+  wire [15:0] select_ahead;
+  reg  [11:0] sample_ahead;
+  reg  [11:0] pedestal_ahead;
+  reg  [11:0] threshold_ahead;
+  reg  [11:0] slot_raw;
+  reg  [11:0] slot_offset;
+  wire [15:0] write_select;
+  wire        write_hit;
+  wire        pedestal_written;
+  wire        threshold_written;
+  wire [11:0] raw_next;
+  wire [11:0] offset_next;
+  wire [11:0] level_next;
+
+  assign select_ahead = {slot_select[14:0], slot_select[15]};
 
   integer index;
   always @(*) begin
-    raw    = 12'd0;
-    ages   = 60'd0;
-    offset = 12'd0;
-    level  = 12'd0;
+    sample_ahead    = 12'd0;
+    pedestal_ahead  = 12'd0;
+    threshold_ahead = 12'd0;
     for (index = 0; index < 16; index = index + 1) begin
-      if (slot == index) begin
-        raw    = sample[12*index +: 12];
-        ages   = history[60*index +: 60];
-        offset = pedestal[12*index +: 12];
-        level  = threshold[12*index +: 12];
-      end
+      sample_ahead    = sample_ahead    | ({12{select_ahead[index]}} & sample[12*index +: 12]);
+      pedestal_ahead  = pedestal_ahead  | ({12{select_ahead[index]}} & pedestal[12*index +: 12]);
+      threshold_ahead = threshold_ahead | ({12{select_ahead[index]}} & threshold[12*index +: 12]);
     end
   end
 
-  // Pedestal and threshold
-  wire signed [12:0] difference;
-  wire               above;
+  assign write_select      = 16'd1 << setting_address[3:0];
+  assign write_hit         = port_valid ? write_select[0] : |(write_select & select_ahead);
+  assign pedestal_written  = setting_write & ~setting_address[4] & write_hit;
+  assign threshold_written = setting_write &  setting_address[4] & write_hit;
 
-  assign difference = $signed({1'b0, raw}) - $signed({1'b0, offset});
-  assign above      = difference > $signed({1'b0, level});
+  assign raw_next    = port_valid        ? port_data[11:0] : sample_ahead;
+  assign offset_next = pedestal_written  ? setting_data    :
+                       port_valid        ? pedestal[11:0]  : pedestal_ahead;
+  assign level_next  = threshold_written ? setting_data    :
+                       port_valid        ? threshold[11:0] : threshold_ahead;
 
-  assign slot_hit = running & armed & above;
+  always @(posedge clk) begin
+    slot_raw    <= raw_next;
+    slot_offset <= offset_next;
+    slot_above  <= above_threshold(raw_next, offset_next, level_next);
+  end
+
+  // ==========================================================================
+  // Slot
+  // ==========================================================================
+
+  reg  [59:0] ages;
+
+  always @(*) begin
+    ages = 60'd0;
+    for (index = 0; index < 16; index = index + 1) begin
+      ages = ages | ({60{slot_select[index]}} & history[60*index +: 60]);
+    end
+  end
+
+  assign slot_hit = running & armed & slot_above;
   assign run      = (history_full & (|channel_above)) | windows_open | slots_triggered | slot_hit;
 
   always @(posedge clk or negedge rst_n) begin
@@ -233,9 +292,9 @@ module fit_ingest (
       slot_valid <= running;
       if (running) begin
         slot_channel  <= slot;
-        slot_trigger  <= above & armed;
-        slot_samples  <= {ages, raw};
-        slot_pedestal <= offset;
+        slot_trigger  <= slot_above & armed;
+        slot_samples  <= {ages, slot_raw};
+        slot_pedestal <= slot_offset;
       end
     end
   end
