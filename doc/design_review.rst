@@ -659,3 +659,47 @@ table below gives them.
        register with 2.040 ns or more to spare (run R43). Placed timing by
        path class, ``make fit-placed-classes`` on R43c (record of R45):
        every SRAM read ends at its wrapper register with 1.117 ns or more
+   * - 19
+     - A reset register stage in each unit would sit behind that unit's
+       clock gate. After ``rst_core_n`` rises with ``clk_fit`` stopped, a
+       template write raises ``fit_clk_en``, and the first ``clk_fit`` edge
+       would only release the stage, so the engine would still be in reset
+       on the edge that takes the write. The queue would lose the first
+       trigger after reset the same way.
+     - high
+     - No reset stage in the units. The raw reset drives only the
+       synchroniser's stages beside its pin, and the synchronised reset
+       reaches the units through a buffered tree timed for recovery and
+       removal in one core period. Scan holds the synchronised reset
+       inactive.
+     - Testbench runs ``reset_core`` and ``reset_all``: the first template
+       write after the reset at 12 and 4 phases, read back, with no trigger,
+       and triggers in the first frame that can trigger, every record
+       checked. A scratch RTL copy with a reset stage behind ``clk_fit``
+       still passes these runs, because ``clk_fit`` passes a few edges after
+       the reset releases, so the finding is guarded by the RTL's structure
+       and not by a failing run. Recovery and removal are timed at sign-off
+   * - 20
+     - A reset stage is a scan flop in a chain. Shifting a 0 into it clears
+       its unit, and every chain through that unit unloads zeros.
+     - high
+     - No reset stage outside the synchronisers. A stage that cannot be
+       avoided sits in the synchroniser wrapper on the ungated branch,
+       bypassed by ``scan_mode`` as the synchroniser is.
+     - Scan shift through every chain of both levels on the final netlists
+       (``scripts/scan_shift.tcl``); not yet run on the RTL of this batch
+   * - 21
+     - The skew split (0.30 ns inside a partition, 0.10 ns between partition
+       pins, 0.30 ns for the top) and a top share of 0.6 ns did not match
+       run R46t, where the partition pins lay at least 0.126 ns apart and
+       the latest pin 0.717 ns from the port. With 5% OCV on about 4.2 ns
+       of unshared clock path the split also exceeded 0.7 ns.
+     - high
+     - Skew and insertion are read at each corner without derate, as the
+       flat clock script reads them, with OCV carried by setup and hold.
+       The top's share is 0.72 ns, the partition's at most 3.9 ns, and the
+       partition pins are balanced within 0.10 ns (specification, section
+       6.4). The partition's tree is balanced at every leaf, at the tree and
+       again in the ECO.
+     - Flat clock script on the routed design at slow, typical and fast, and
+       the partition's table of arrival by gate group in the run record
