@@ -10,12 +10,13 @@
 set shift_period 40.0
 
 # Shift holds scan enable and scan mode high: every register loads its scan
-# input, every clock gate is open and the reset synchroniser is bypassed
+# input, every clock gate is open and scan mode holds the synchronised reset
+# inactive
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
-# The tester holds the reset inactive through the shift, so the bypassed
-# reset tree carries no event to time in this mode
+# The tester holds the reset inactive through the shift, so the
+# synchroniser's stages carry no event to time in this mode
 set_case_analysis 1 [get_ports rst_core_n]
 
 source [file join [file dirname [info script]] psd_fit.sdc]

@@ -10,12 +10,13 @@
 set shift_period 40.0
 
 # Shift holds scan enable and scan mode high: every register loads its scan
-# input, every clock gate is open and the reset synchronisers are bypassed
+# input, every clock gate is open and scan mode holds the synchronised
+# resets inactive
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
-# The tester holds every reset inactive through the shift, so the bypassed
-# reset trees carry no event to time in this mode
+# The tester holds every reset inactive through the shift, so the
+# synchronisers' stages carry no event to time in this mode
 set_case_analysis 1 [get_ports {rst_core_n rst_link_n rst_apb_n}]
 
 source [file join [file dirname [info script]] psd_top.sdc]

@@ -340,8 +340,10 @@ specification, section 7). Chains 4p to 4p+3 are those of partition p on
 holds ``scan_en``, ``scan_mode`` and the three resets at 1 and runs every
 clock at 25 MHz. In functional use it holds ``scan_en`` and ``scan_mode`` at
 0, and the block's timing views are written with ``scan_mode`` at 0. They keep
-``scan_en`` free, so they hold the arcs of the scan ports, but they do not
-model the reset bypass of ``scan_mode``. The chain lengths of the frozen RTL
+``scan_en`` free, so they hold the arcs of the scan ports. Since the batch
+after the closure freeze, ``scan_mode`` holds every synchronised reset
+inactive, and the raw resets reach only the synchronisers' stages in every
+mode. The chain lengths of the frozen RTL
 are not yet recorded. The scan flush of the routed netlists before the batch
 is given as M34.
 

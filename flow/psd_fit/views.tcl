@@ -66,14 +66,12 @@ set timing_views 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# The views are written in the functional mode's state of scan_mode. With
-# scan_mode free, the raw reset's arc from rst_core_n took in the bypass
-# mux of the reset synchroniser and the whole reset tree behind it, and the
-# view asked the top for 4.0 ns of setup at that pin, where the functional
-# path ends at the synchroniser's first stage (slack 3.96 ns inside). In
-# shift, scan_mode is 1 and the tester holds the raw reset static, so the
-# top does not time it through the bypass. scan_en stays free, so that the
-# views keep the scan inputs' arcs for the top's shift mode.
+# The views are written in the functional mode's state of scan_mode, which
+# holds the synchronised reset inactive in scan. Before the reset change
+# after the closure freeze, scan_mode selected the raw reset onto the tree,
+# and with scan_mode free the view asked the top for 4.0 ns of setup at
+# rst_core_n. scan_en stays free, so that the views keep the scan inputs'
+# arcs for the top's shift mode.
 set_case_analysis 0 [get_ports scan_mode]
 
 set report $views_dir/views_$corner.rpt
