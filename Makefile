@@ -10,7 +10,7 @@ SHELL       := bash
 .PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_top/eco.odb
 .PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
-        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views fit-early-views fit-zero-wire fit-unit-map fit-select-levels fit-placed-classes \
+        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views fit-early-views fit-zero-wire fit-unit-map fit-select-levels fit-placed-classes wire-rc \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
         clean-flow FORCE
 
@@ -190,6 +190,15 @@ fit-early-views:  $(FIT)/early/psd_fit_slow.lib $(FIT)/early/psd_fit_fast.lib
 fit-zero-wire: $(FIT)/synth.v flow/zero_wire.tcl flow/path_classes.tcl flow/libraries.tcl $(FIT_SDC)
 	BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) sta -no_init -exit -threads $(NUM_CORES) flow/zero_wire.tcl \
 	  |& tee $(FIT)/zero_wire.log
+
+# Wire RC per layer for every stage, fitted to the extraction of a routed
+# partition (RC_DB, from run RC_RUN)
+RC_DB  ?= $(FIT)/route.odb
+RC_RUN ?= R46
+wire-rc: $(RC_DB) flow/wire_rc_fit.tcl
+	@mkdir -p build/wire_rc
+	RC_DB=$(RC_DB) RC_RUN=$(RC_RUN) RC_OUT=flow/wire_rc.tcl RC_DATA=build/wire_rc/nets.csv \
+	  $(OPENROAD) flow/wire_rc_fit.tcl |& tee build/wire_rc/fit.log
 
 # ----------------------------------------------------------------------------
 # Top level
