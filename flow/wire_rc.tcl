@@ -39,12 +39,20 @@ namespace eval wire_rc {
     clock      2.31792E-03 1.66719E-04
   }
 
-  # Loop variables stay local, clear of the stages' own
+  # Loop variables stay local, clear of the stages' own. The database's
+  # layers take the nominal values, which set_wire_rc -layer reads, and each
+  # corner then takes its own.
   proc set_values {} {
     variable factors
     variable layers
     variable vias
     variable wires
+    foreach {layer resistance capacitance source} $layers {
+      set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach {layer resistance source} $vias {
+      set_layer_rc -via $layer -resistance $resistance
+    }
     foreach scene [::sta::scenes] {
       set factor [expr {[dict exists $factors $scene] ? [dict get $factors $scene] : 1.0}]
       foreach {layer resistance capacitance source} $layers {
