@@ -67,7 +67,7 @@ FIT_RTL  := rtl/psd_fit.v $(wildcard rtl/fit_*.v) rtl/sram_1p.v rtl/reset_sync.v
 FIT_ORFS  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psd_fit/config.mk SDC_FILE=$(CURDIR)/$(FIT_SDC)
 FIT_YOSYS = build/flow/orfs/results/ihp-sg13g2/psd_fit/base/1_2_yosys.v
 FIT_STAGE = BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) $(OPENROAD)
-STAGE_COMMON := flow/libraries.tcl flow/repair.tcl $(FIT_SDC) $(RULES)
+STAGE_COMMON := flow/libraries.tcl flow/repair.tcl flow/wire_rc.tcl $(FIT_SDC) $(RULES)
 
 # Synthesis
 $(FIT)/synth.inputs: $(FIT_RTL) $(FIT_SDC) flow/psd_fit/config.mk flow/synth.tcl FORCE
@@ -151,11 +151,11 @@ fit-select-levels: $(FIT)/place.odb $(FIT)/global_route.odb flow/psd_fit/select_
 	DB=$(FIT)/global_route.odb REPORT=$(FIT)/select_levels_global_route.txt $(OPENROAD) flow/psd_fit/select_levels.tcl
 
 # Placed setup by path class and unit at the slow corner, margins in
-fit-placed-classes: $(FIT)/place.odb flow/psd_fit/placed_classes.tcl flow/path_classes.tcl flow/libraries.tcl $(FIT_SDC)
+fit-placed-classes: $(FIT)/place.odb flow/psd_fit/placed_classes.tcl flow/path_classes.tcl flow/libraries.tcl flow/wire_rc.tcl $(FIT_SDC)
 	BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) $(OPENROAD) flow/psd_fit/placed_classes.tcl |& tee $(FIT)/place_classes.log
 
 # Early views from the global route, one session a corner
-$(FIT)/early.inputs: $(FIT)/global_route.odb flow/psd_fit/views.tcl $(FIT_SDC) FORCE
+$(FIT)/early.inputs: $(FIT)/global_route.odb flow/psd_fit/views.tcl flow/wire_rc.tcl $(FIT_SDC) FORCE
 	$(stamp)
 
 $(FIT)/early/psd_fit_%.lib: $(FIT)/early.inputs
@@ -164,7 +164,7 @@ $(FIT)/early/psd_fit_%.lib: $(FIT)/early.inputs
 $(FIT)/early/psd_fit.lef: $(FIT)/early/psd_fit_slow.lib
 
 # Placed abstract and slow timing view for the top's floorplan
-$(FIT)/abstract.inputs: $(FIT)/place.odb flow/psd_fit/abstract.tcl flow/libraries.tcl $(FIT_SDC) FORCE
+$(FIT)/abstract.inputs: $(FIT)/place.odb flow/psd_fit/abstract.tcl flow/libraries.tcl flow/wire_rc.tcl $(FIT_SDC) FORCE
 	$(stamp)
 
 $(FIT)/psd_fit_placed.lef $(FIT)/psd_fit_placed_slow.lib &: $(FIT)/abstract.inputs
@@ -228,7 +228,7 @@ FIT_VIEW_FILES := $(FIT_VIEW_DIR)/psd_fit.lef $(FIT_VIEW_DIR)/psd_fit_slow.lib $
 else
 FIT_VIEW_FILES := $(FIT)/psd_fit_placed.lef $(FIT)/psd_fit_placed_slow.lib
 endif
-TOP_COMMON := flow/libraries.tcl flow/psd_top/partition_views.tcl flow/psd_top/mode_slack.tcl $(TOP_SDC) $(RULES) $(FIT_VIEW_FILES)
+TOP_COMMON := flow/libraries.tcl flow/wire_rc.tcl flow/psd_top/partition_views.tcl flow/psd_top/mode_slack.tcl $(TOP_SDC) $(RULES) $(FIT_VIEW_FILES)
 
 $(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) flow/psd_top/config.mk flow/synth.tcl FORCE
 	$(stamp)

@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set clock_slew 0.150
 set_max_transition $clock_slew -clock_path [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/wire_rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 source $::env(RULES_DIR)/padding.tcl

@@ -216,7 +216,7 @@ if {!$estimated} {
   }
 }
 if {$estimated} {
-  source $platform_dir/setRC.tcl
+  source [file join [file dirname [info script]] .. flow wire_rc.tcl]
 
   # The flow routes clock nets on Metal4 and Metal5
   set_wire_rc -clock -layer Metal4

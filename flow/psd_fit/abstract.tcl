@@ -51,6 +51,6 @@ foreach sram [lsort -unique $srams] {
 }
 set timing_views 1
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] .. wire_rc.tcl]
 estimate_parasitics -placement
 write_timing_model -library_name psd_fit_placed_slow -cell_name psd_fit $build_dir/psd_fit_placed_slow.lib

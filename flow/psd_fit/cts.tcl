@@ -16,7 +16,7 @@ set srams [lsort -unique [lmap inst [$block getInsts] {
 source $flow_dir/libraries.tcl
 source $flow_dir/repair.tcl
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/wire_rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # ----------------------------------------------------------------------------

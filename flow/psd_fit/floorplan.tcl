@@ -27,7 +27,7 @@ source $flow_dir/libraries.tcl
 read_verilog $build_dir/synth.v
 link_design psd_fit
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+source $flow_dir/wire_rc.tcl
 
 # ABC leaves a buffer on about every other net. Placement and repair
 # buffer what needs it, so all of them go before the floorplan.

@@ -22,7 +22,7 @@ set srams {
 }
 source $flow_dir/libraries.tcl
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/wire_rc.tcl
 set_routing_layers -signal Metal2-Metal5
 
 estimate_parasitics -placement

@@ -51,7 +51,7 @@ if {$stage eq "final"} {
   write_spef $build_dir/final_$corner.spef
   read_spef $build_dir/final_$corner.spef
 } else {
-  source $platform_dir/setRC.tcl
+  source [file join [file dirname [info script]] .. wire_rc.tcl]
   read_guides $build_dir/route.guide
   estimate_parasitics -global_routing
 }

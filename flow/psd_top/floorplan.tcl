@@ -23,7 +23,7 @@ source $flow_dir/psd_top/partition_views.tcl
 read_verilog $build_dir/synth.v
 link_design psd_top
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+source $flow_dir/wire_rc.tcl
 
 remove_buffers
 

@@ -13,30 +13,7 @@ source $flow_dir/libraries.tcl
 source $flow_dir/psd_top/partition_views.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-
-# Wire capacitance for the estimates on the global route, calibrated against
-# this design's extraction. With the platform's values, nets over 20 fF came
-# out 1.43 times heavier once routed and extracted at the slow corner (one net
-# in seven of the routed top, run R07), the worst 2.7 times, almost all of it
-# on Metal5, whose 0.086 fF/um suits sparse blocks and not a strip of long
-# parallel wires. Metal5 takes 0.170 fF/um, which leaves a ratio of 1.14, and
-# every layer then takes the slow corner's capacitance factor of 1.12, so that
-# repair on the global route sees the loads that sign-off times. The fast
-# corner takes its factor of 0.88 likewise: with the slow corner's loads at
-# every corner (run R08), hold repair saw 0.15 ns too much delay and left
-# three scan paths 0.045 ns short at the fast corner.
-foreach {corner factor} {slow 1.12 fast 0.88} {
-  foreach {layer resistance capacitance} {
-    Metal2 2.53519E-03 1.69121E-04
-    Metal3 1.54329E-03 1.82832E-04
-    Metal4 6.31424E-04 1.66454E-04
-    Metal5 6.84051E-04 1.70000E-04
-  } {
-    set_layer_rc -corner $corner -layer $layer -resistance $resistance \
-      -capacitance [expr {$factor * $capacitance}]
-  }
-}
+source $flow_dir/wire_rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 source $::env(RULES_DIR)/padding.tcl

@@ -13,7 +13,7 @@ source $flow_dir/libraries.tcl
 source $flow_dir/psd_top/partition_views.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/wire_rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set block [ord::get_db_block]
 source $::env(RULES_DIR)/trunk.tcl

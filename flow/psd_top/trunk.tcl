@@ -12,7 +12,7 @@ set srams {RM_IHPSG13_2P_256x32_c2_bm_bist}
 source $flow_dir/libraries.tcl
 source $flow_dir/psd_top/partition_views.tcl
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/wire_rc.tcl
 set_routing_layers -signal Metal2-Metal5
 
 # ----------------------------------------------------------------------------
