@@ -509,6 +509,10 @@ proc remove_hold_cells_on_setup_paths {case} {
 # the repairs buffer its net or size its neighbours instead. Hold is
 # mended after the sizes have been kept or turned back, since turning a
 # size back can undo a hold fix (run R13f, -0.056 ns at scan_in[3]).
+# Setup repair removes no buffer. Removing one merges its two nets, and the
+# incremental global route, which holds no route of the routed database,
+# then finds no segment at the buffer's pins and stops (GRT-0703, run R46,
+# at the first buffer that the repair took out, u_ingest/fanout39316).
 if {$free_setup_paths} {
   remove_hold_cells_on_setup_paths $setup_case
 }
@@ -544,7 +548,7 @@ for {set round 1} {$round <= 2} {incr round} {
   if {[llength $setup_case] > 0} {
     set_case_analysis 0 $setup_case
   }
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 1000 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 1000 -skip_buffer_removal -verbose
   if {[llength $setup_case] > 0} {
     unset_case_analysis $setup_case
   }

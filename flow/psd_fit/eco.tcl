@@ -28,19 +28,16 @@ source $flow_dir/psd_fit/route_settings.tcl
 # fast corner (run R13f), which a wider margin covers in part. A tenth of
 # each electrical limit in hand meets them at sign-off (runs R20b, R24).
 # The partition's ECO of record (R24) ran before hold cells on failing
-# setup paths were taken out, and the step has not been tried here.
-# Timing the nets that the repairs make on their placement estimates, as
-# the top's ECO does, stopped the partition's first ECO pass on the frozen
-# RTL twice in its setup repair, in the incremental global route
-# (GRT-0703, "no segment ... connects to the pin position", run R46, with
-# and without pin swaps), so the partition times them without wires, as
-# R37's ECO did.
+# setup paths were taken out, and the step has not been tried here. The
+# nets that the repairs make are timed on their placement estimates, as in
+# the top's ECO. Timed without wires, the repair of run R46 read -0.224 ns
+# where the extraction after routing read -0.525 ns.
 set hold_margin       0.06
 set setup_margin      0.02
 set electrical_margin 10
 set free_setup_paths  0
 set move_resized_cells 0
-set estimate_new_nets 0
+set estimate_new_nets 1
 set setup_case   {}
 set lift_clock_buffers 1
 
