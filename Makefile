@@ -10,7 +10,7 @@ SHELL       := bash
 .PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_top/eco.odb
 .PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
-        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views fit-early-views fit-zero-wire fit-unit-map fit-select-levels fit-placed-classes wire-rc \
+        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views fit-early-views fit-zero-wire fit-unit-map fit-select-levels fit-placed-classes wire-rc wire-rc-compare \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
         clean-flow FORCE
 
@@ -199,6 +199,21 @@ wire-rc: $(RC_DB) flow/wire_rc_fit.tcl
 	@mkdir -p build/wire_rc
 	RC_DB=$(RC_DB) RC_RUN=$(RC_RUN) RC_OUT=flow/wire_rc.tcl RC_DATA=build/wire_rc/nets.csv \
 	  $(OPENROAD) flow/wire_rc_fit.tcl |& tee build/wire_rc/fit.log
+
+# Global-route estimates of RC_GR_DB with the platform's table and with
+# flow/wire_rc.tcl against the slow extraction of RC_DB, net by net
+RC_GR_DB ?= $(FIT)/global_route.odb
+RC_DIR   := build/wire_rc
+RC_STEP   = RC_DB=$(RC_DB) RC_GR_DB=$(RC_GR_DB) RC_RUN=$(RC_RUN) RC_DIR=$(RC_DIR) SDC_FILE=$(FIT_SDC)
+wire-rc-compare: $(RC_DB) $(RC_GR_DB) flow/wire_rc_compare.tcl flow/wire_rc.tcl $(FIT_SDC)
+	@mkdir -p $(RC_DIR)
+	$(RC_STEP) RC_STEP=extracted $(OPENROAD) flow/wire_rc_compare.tcl |& tee $(RC_DIR)/extracted.log
+	$(RC_STEP) RC_STEP=estimated RC_NAME=before RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  $(OPENROAD) flow/wire_rc_compare.tcl |& tee $(RC_DIR)/before.log
+	$(RC_STEP) RC_STEP=estimated RC_NAME=after RC_FILE=flow/wire_rc.tcl \
+	  $(OPENROAD) flow/wire_rc_compare.tcl |& tee $(RC_DIR)/after.log
+	$(RC_STEP) RC_STEP=report RC_NAMES="before after" RC_REPORT=$(RC_DIR)/compare.txt \
+	  $(OPENROAD) flow/wire_rc_compare.tcl
 
 # ----------------------------------------------------------------------------
 # Top level
