@@ -33,10 +33,10 @@ namespace eval wire_rc {
     TopVia2    2.20000E-03 LEF
   }
 
-  # Placement estimates by net class, cuts spread over the length
+  # Placement estimates by net class
   variable wires {
-    signal     2.62788E-03 1.75076E-04
-    clock      2.31792E-03 1.66719E-04
+    signal     1.09352E-03 1.75076E-04
+    clock      1.02553E-03 1.66719E-04
   }
 
   # Loop variables stay local, clear of the stages' own. The database's

@@ -228,6 +228,9 @@ foreach class {signal clock} {
       [dict get $fitted $class $target]] median p90 count
     puts [format "wire rc: %-6s %-11s over %5d nets, error median %.1f%%, p90 %.1f%%" \
       $class $target $count [expr {100 * $median}] [expr {100 * $p90}]]
+    dict for {column value} [dict get $fitted $class $target] {
+      puts [format "wire rc: %-6s %-11s %-10s %.4f" $class $target $column $value]
+    }
   }
 }
 
@@ -291,24 +294,33 @@ foreach layer $cut_layers {
     [expr {[dict exists $fit $layer] ? "fit" : "LEF"}]]
 }
 
-# Placement estimates have no vias, so each class's cut resistance is
-# spread over its wire length
+# Placement estimates of each class. Capacitance comes from the class's
+# own layer fit over its wire. The estimates have no cuts, and their share
+# of the resistance falls from 9 ohm/um on nets under 20 um to 0.8 ohm/um
+# on nets over 1 mm. A net's wire delay grows with its resistance times its
+# capacitance, so the resistance per micron is fitted with each net weighted
+# by the square of its capacitance, and the long nets set it. Cuts spread
+# evenly over the wire (2.6 ohm/um) put about 4.5 kOhm on a 1.8 mm net
+# (net38877, 0.92 kOhm extracted) once the ECO's repair had touched it, and
+# the queue's root-gate enable then read -1.06 ns against -0.33 ns before.
 set wire_values [list]
 foreach class {signal clock} {
   set length 0.0
-  set resistance 0.0
   set capacitance 0.0
+  set moment 0.0
+  set square 0.0
   dict for {name row} $rows {
     if {[dict get $row class] ne $class} continue
-    set length [expr {$length + [dict get $row length]}]
-    dict for {column value} [dict get $fitted $class resistance] {
-      set resistance [expr {$resistance + $value * [dict get $row $column]}]
-    }
+    set net_length [dict get $row length]
+    set length [expr {$length + $net_length}]
     dict for {column value} [dict get $fitted $class capacitance] {
       set capacitance [expr {$capacitance + $value * [dict get $row $column]}]
     }
+    set weight [expr {[dict get $row capacitance_ff] ** 2}]
+    set moment [expr {$moment + $weight * $net_length * [dict get $row resistance_ohm]}]
+    set square [expr {$square + $weight * $net_length ** 2}]
   }
-  lappend wire_values [list $class [expr {1e-3 * $resistance / $length}] [expr {1e-3 * $capacitance / $length}]]
+  lappend wire_values [list $class [expr {1e-3 * $moment / $square}] [expr {1e-3 * $capacitance / $length}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -344,7 +356,7 @@ namespace eval wire_rc {
 @VIAS@
   }
 
-  # Placement estimates by net class, cuts spread over the length
+  # Placement estimates by net class
   variable wires {
 @WIRES@
   }
