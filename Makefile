@@ -10,7 +10,7 @@ SHELL       := bash
 .PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_top/eco.odb
 .PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
-        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views fit-early-views fit-zero-wire fit-unit-map fit-select-levels fit-placed-classes \
+        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views fit-early-views fit-zero-wire fit-unit-map fit-select-levels fit-placed-classes wire-rc wire-rc-compare \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
         clean-flow FORCE
 
@@ -67,7 +67,7 @@ FIT_RTL  := rtl/psd_fit.v $(wildcard rtl/fit_*.v) rtl/sram_1p.v rtl/reset_sync.v
 FIT_ORFS  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psd_fit/config.mk SDC_FILE=$(CURDIR)/$(FIT_SDC)
 FIT_YOSYS = build/flow/orfs/results/ihp-sg13g2/psd_fit/base/1_2_yosys.v
 FIT_STAGE = BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) $(OPENROAD)
-STAGE_COMMON := flow/libraries.tcl flow/repair.tcl $(FIT_SDC) $(RULES)
+STAGE_COMMON := flow/libraries.tcl flow/repair.tcl flow/wire_rc.tcl $(FIT_SDC) $(RULES)
 
 # Synthesis
 $(FIT)/synth.inputs: $(FIT_RTL) $(FIT_SDC) flow/psd_fit/config.mk flow/synth.tcl FORCE
@@ -151,11 +151,11 @@ fit-select-levels: $(FIT)/place.odb $(FIT)/global_route.odb flow/psd_fit/select_
 	DB=$(FIT)/global_route.odb REPORT=$(FIT)/select_levels_global_route.txt $(OPENROAD) flow/psd_fit/select_levels.tcl
 
 # Placed setup by path class and unit at the slow corner, margins in
-fit-placed-classes: $(FIT)/place.odb flow/psd_fit/placed_classes.tcl flow/path_classes.tcl flow/libraries.tcl $(FIT_SDC)
+fit-placed-classes: $(FIT)/place.odb flow/psd_fit/placed_classes.tcl flow/path_classes.tcl flow/libraries.tcl flow/wire_rc.tcl $(FIT_SDC)
 	BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) $(OPENROAD) flow/psd_fit/placed_classes.tcl |& tee $(FIT)/place_classes.log
 
 # Early views from the global route, one session a corner
-$(FIT)/early.inputs: $(FIT)/global_route.odb flow/psd_fit/views.tcl $(FIT_SDC) FORCE
+$(FIT)/early.inputs: $(FIT)/global_route.odb flow/psd_fit/views.tcl flow/wire_rc.tcl $(FIT_SDC) FORCE
 	$(stamp)
 
 $(FIT)/early/psd_fit_%.lib: $(FIT)/early.inputs
@@ -164,7 +164,7 @@ $(FIT)/early/psd_fit_%.lib: $(FIT)/early.inputs
 $(FIT)/early/psd_fit.lef: $(FIT)/early/psd_fit_slow.lib
 
 # Placed abstract and slow timing view for the top's floorplan
-$(FIT)/abstract.inputs: $(FIT)/place.odb flow/psd_fit/abstract.tcl flow/libraries.tcl $(FIT_SDC) FORCE
+$(FIT)/abstract.inputs: $(FIT)/place.odb flow/psd_fit/abstract.tcl flow/libraries.tcl flow/wire_rc.tcl $(FIT_SDC) FORCE
 	$(stamp)
 
 $(FIT)/psd_fit_placed.lef $(FIT)/psd_fit_placed_slow.lib &: $(FIT)/abstract.inputs
@@ -190,6 +190,30 @@ fit-early-views:  $(FIT)/early/psd_fit_slow.lib $(FIT)/early/psd_fit_fast.lib
 fit-zero-wire: $(FIT)/synth.v flow/zero_wire.tcl flow/path_classes.tcl flow/libraries.tcl $(FIT_SDC)
 	BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) sta -no_init -exit -threads $(NUM_CORES) flow/zero_wire.tcl \
 	  |& tee $(FIT)/zero_wire.log
+
+# Wire RC per layer for every stage, fitted to the extraction of a routed
+# partition (RC_DB, from run RC_RUN)
+RC_DB  ?= $(FIT)/route.odb
+RC_RUN ?= R46
+wire-rc: $(RC_DB) flow/wire_rc_fit.tcl
+	@mkdir -p build/wire_rc
+	RC_DB=$(RC_DB) RC_RUN=$(RC_RUN) RC_OUT=flow/wire_rc.tcl RC_DATA=build/wire_rc/nets.csv \
+	  $(OPENROAD) flow/wire_rc_fit.tcl |& tee build/wire_rc/fit.log
+
+# Global-route estimates of RC_GR_DB with the platform's table and with
+# flow/wire_rc.tcl against the slow extraction of RC_DB, net by net
+RC_GR_DB ?= $(FIT)/global_route.odb
+RC_DIR   := build/wire_rc
+RC_STEP   = RC_DB=$(RC_DB) RC_GR_DB=$(RC_GR_DB) RC_RUN=$(RC_RUN) RC_DIR=$(RC_DIR) SDC_FILE=$(FIT_SDC)
+wire-rc-compare: $(RC_DB) $(RC_GR_DB) flow/wire_rc_compare.tcl flow/wire_rc.tcl $(FIT_SDC)
+	@mkdir -p $(RC_DIR)
+	$(RC_STEP) RC_STEP=extracted $(OPENROAD) flow/wire_rc_compare.tcl |& tee $(RC_DIR)/extracted.log
+	$(RC_STEP) RC_STEP=estimated RC_NAME=before RC_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	  $(OPENROAD) flow/wire_rc_compare.tcl |& tee $(RC_DIR)/before.log
+	$(RC_STEP) RC_STEP=estimated RC_NAME=after RC_FILE=flow/wire_rc.tcl \
+	  $(OPENROAD) flow/wire_rc_compare.tcl |& tee $(RC_DIR)/after.log
+	$(RC_STEP) RC_STEP=report RC_NAMES="before after" RC_REPORT=$(RC_DIR)/compare.txt \
+	  $(OPENROAD) flow/wire_rc_compare.tcl
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -219,7 +243,7 @@ FIT_VIEW_FILES := $(FIT_VIEW_DIR)/psd_fit.lef $(FIT_VIEW_DIR)/psd_fit_slow.lib $
 else
 FIT_VIEW_FILES := $(FIT)/psd_fit_placed.lef $(FIT)/psd_fit_placed_slow.lib
 endif
-TOP_COMMON := flow/libraries.tcl flow/psd_top/partition_views.tcl flow/psd_top/mode_slack.tcl $(TOP_SDC) $(RULES) $(FIT_VIEW_FILES)
+TOP_COMMON := flow/libraries.tcl flow/wire_rc.tcl flow/psd_top/partition_views.tcl flow/psd_top/mode_slack.tcl $(TOP_SDC) $(RULES) $(FIT_VIEW_FILES)
 
 $(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) flow/psd_top/config.mk flow/synth.tcl FORCE
 	$(stamp)
