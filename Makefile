@@ -517,19 +517,38 @@ ci-probes:
 	  echo "ci-probes: $$run passed"; \
 	done
 
-CI_STEPS := ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan
+# The layout steps run beside the simulation steps, since the two share no
+# files and each leaves cores idle; the placed partition's steps follow.
+CI_SIM_STEPS    := ci-bench ci-probes ci-xcheck
+CI_LAYOUT_STEPS := ci-early ci-floorplan
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p build; passed=0; failed=0; \
+	$(MAKE) --no-print-directory ci-flow > build/ci-flow.log 2>&1 & flow=$$!; \
+	for step in $(CI_SIM_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \
 	    echo "ci: $$step failed"; \
-	    break; \
 	  fi; \
 	done; \
+	if wait $$flow; then \
+	  passed=$$((passed + 1)); \
+	  tail -n 5 build/ci-flow.log; \
+	  for step in $(CI_LAYOUT_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      failed=$$((failed + 1)); \
+	      echo "ci: $$step failed"; \
+	    fi; \
+	  done; \
+	else \
+	  failed=$$((failed + 1)); \
+	  tail -n 40 build/ci-flow.log; \
+	  echo "ci: ci-flow failed, so $(CI_LAYOUT_STEPS) did not run"; \
+	fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

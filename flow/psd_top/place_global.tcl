@@ -27,6 +27,71 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 source $::env(RULES_DIR)/padding.tcl
 
 # ----------------------------------------------------------------------------
+# Merge region
+# ----------------------------------------------------------------------------
+
+# Placed freely, the merge's registers spread over 3.5 mm of the strip after
+# the partitions' record pins, and arrived from 3.891 to 5.031 ns behind the
+# clock port at the slow corner (run R46t). They are fenced about the
+# clock root, between the readout SRAMs' halos and over the strip's full
+# height, at half density, so that one branch of the tree serves them. The
+# root gates' cells share the fence: left out, the gates' enable registers
+# and the reset synchronisers were pushed out of it, and the timing-driven
+# placement stopped on the synchroniser's output (RSZ-2008).
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set root_gates [lmap inst [$block getInsts] {
+  if {![string match u_clocks/u_gate_*/u_gate [$inst getName]]} continue
+  set inst
+}]
+set root_x [expr {[tcl::mathop::+ {*}[lmap inst $root_gates {lindex [$inst getLocation] 0}]] / [llength $root_gates]}]
+set strip_south 0
+set sram_boxes [list]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "psd_fit"} {
+    set strip_south [expr {max($strip_south, [[$inst getBBox] yMax])}]
+  } elseif {[$master isBlock]} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+set halo [expr {round(20.0 * $dbu)}]
+set strip_south [expr {$strip_south + $halo}]
+set west [$core xMin]
+set east [$core xMax]
+foreach box $sram_boxes {
+  if {[$box xMax] < $root_x} {
+    set west [expr {max($west, [$box xMax] + $halo)}]
+  } else {
+    set east [expr {min($east, [$box xMin] - $halo)}]
+  }
+}
+set merge_cells [lmap inst [$block getInsts] {
+  if {![string match u_merge/* [$inst getName]] && ![string match u_clocks/* [$inst getName]]} continue
+  set inst
+}]
+set merge_area 0.0
+foreach inst $merge_cells {
+  set merge_area [expr {$merge_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+}
+set strip_height [expr {[$core yMax] - $strip_south}]
+set half_width [expr {round($merge_area / 0.5 / $strip_height / 2)}]
+set merge_box [list [expr {max($west, $root_x - $half_width)}] $strip_south \
+  [expr {min($east, $root_x + $half_width)}] [$core yMax]]
+set region [odb::dbRegion_create $block merge]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}$merge_box
+set fence [odb::dbGroup_create $region merge]
+foreach inst $merge_cells {
+  $fence addInst $inst
+}
+[odb::dbPowerDomain_create $block merge] setGroup $fence
+lassign [lmap value $merge_box {expr {$value / double($dbu)}}] x0 y0 x1 y1
+puts [format "merge fence: %d cells of the merge and the root clocks, %.0f um2, x %.1f to %.1f um, y %.1f to %.1f um" [llength $merge_cells] \
+  [expr {$merge_area / $dbu / $dbu}] $x0 $x1 $y0 $y1]
+
+# ----------------------------------------------------------------------------
 # First placement
 # ----------------------------------------------------------------------------
 
@@ -40,7 +105,6 @@ global_placement -skip_io -density $density
 # Chains 0 to 15 run through the partitions. The top's own flops form one
 # chain for each clock domain (16 core, 17 link, 18 APB), found by walking
 # each flop's clock back through the gates to its port.
-set block [ord::get_db_block]
 
 proc clock_port {iterm} {
   set net [$iterm getNet]
@@ -129,7 +193,29 @@ global_connect
 # ----------------------------------------------------------------------------
 
 buffer_ports -inputs -outputs
+
+# With the merge fence, the timing-driven placement's buffering stopped on
+# the top's synchronised reset (RSZ-2008, no wire step on a net of every
+# top register), so nets of 200 loads or more are held until the fence is
+# off and repair_design buffers them.
+set held_nets [lmap net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] < 200} continue
+  $net setDoNotTouch 1
+  set net
+}]
+puts "merge fence: [llength $held_nets] nets of 200 loads or more held through the placement"
 global_placement -density $density -routability_driven -timing_driven
+
+# Fence off, the merge's cells staying where the placer put them
+odb::dbPowerDomain_destroy [$block findPowerDomain merge]
+foreach inst [$fence getInsts] {
+  $fence removeInst $inst
+}
+odb::dbGroup_destroy $fence
+odb::dbRegion_destroy $region
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 estimate_parasitics -placement
 repair_design
