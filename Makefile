@@ -268,7 +268,7 @@ $(TOP)/trunk.inputs:        $(TOP)/place.odb        flow/psd_top/trunk.tcl flow/
                             $(TOP_COMMON) FORCE
 	$(stamp)
 
-$(TOP)/cts.inputs:          $(TOP)/trunk.odb        flow/psd_top/cts.tcl          $(TOP_COMMON) FORCE
+$(TOP)/cts.inputs:          $(TOP)/trunk.odb        flow/psd_top/cts.tcl flow/clock_groups.tcl flow/repair.tcl $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/global_route.inputs: $(TOP)/cts.odb         flow/psd_top/global_route.tcl flow/psd_top/route_settings.tcl \
                             flow/psd_top/trunk_pins.tcl flow/wire_shapes.tcl $(TOP_COMMON) FORCE

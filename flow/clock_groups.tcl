@@ -32,14 +32,16 @@ proc clock_group {iterm} {
 }
 
 # Register and SRAM clock pins with their group, late and early arrival (ns)
-proc clock_group_arrivals {} {
+proc clock_group_arrivals {{clocks ""} {macros 1}} {
   unset_timing_derate
   sta::find_timing -full_update
   set rows [list]
-  foreach pin [all_registers -clock_pins] {
+  set pins [expr {$clocks eq "" ? [all_registers -clock_pins] : [all_registers -clock [get_clocks $clocks] -clock_pins]}]
+  foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
+      if {!$macros} continue
       set group "SRAM [$inst getName]"
     } else {
       set group [clock_group $iterm]
@@ -113,7 +115,9 @@ proc clock_leaf_input {inst} {
   error "no clock input on [$inst getName]"
 }
 
-proc balance_clock_leaves {tolerance sram_lead buffer parasitics} {
+# At the top, the own registers of the given clocks are brought to a fixed
+# target (the partitions' window) and macros are left out.
+proc balance_clock_leaves {tolerance sram_lead buffer parasitics {clocks ""} {fixed_target ""}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set stage 0.14
@@ -121,7 +125,7 @@ proc balance_clock_leaves {tolerance sram_lead buffer parasitics} {
     if {$parasitics ne ""} {
       estimate_parasitics $parasitics
     }
-    set rows [clock_group_arrivals]
+    set rows [clock_group_arrivals $clocks [expr {$fixed_target eq ""}]]
     set leaves [dict create]
     set srams  [dict create]
     set sinks  [dict create]
@@ -159,15 +163,21 @@ proc balance_clock_leaves {tolerance sram_lead buffer parasitics} {
     # The latest few leaves set no target: they sit behind long branches
     # and are reported, so that a chain does not follow one stray register
     set sorted [lsort -real [dict values $medians]]
-    set latest [clock_percentile $sorted $::clock_balance_quantile]
+    if {$fixed_target eq ""} {
+      set latest [clock_percentile $sorted $::clock_balance_quantile]
+    } else {
+      set latest [expr {$fixed_target + $tolerance}]
+    }
     set target [expr {$latest - $tolerance}]
     set late [dict filter $medians script {inst median} {expr {$median > $latest + $tolerance}}]
     dict for {inst median} $late {
       puts [format "clock leaves, round %d: %s late at %.3f ns" $round [$inst getName] $median]
     }
-    lift_late_clock_pins $rows [expr {$latest + $tolerance}]
     if {$round == 1} {
-      branch_far_clock_pins $rows [expr {$latest + $tolerance}] $::clock_branch_reach $buffer
+      lift_late_clock_pins $rows [expr {$latest + $tolerance}]
+      if {$fixed_target eq ""} {
+        branch_far_clock_pins $rows [expr {$latest + $tolerance}] $::clock_branch_reach $buffer
+      }
     }
     if {$parasitics ne ""} {
       estimate_parasitics $parasitics
@@ -175,14 +185,15 @@ proc balance_clock_leaves {tolerance sram_lead buffer parasitics} {
     set moves [list]
     dict for {inst median} $medians {
       set stages [expr {int(round(($target - $median) / $stage))}]
-      if {$stages > 0} {
-        lappend moves [list [clock_leaf_input $inst] $stages]
+      set input [clock_leaf_input $inst]
+      if {$stages > 0 && ![[$input getNet] isDoNotTouch]} {
+        lappend moves [list $input $stages]
       }
     }
     foreach row $rows {
       lassign $row group pin late
       set iterm [sta::sta_to_db_pin $pin]
-      if {![dict exists $pins $iterm]} continue
+      if {![dict exists $pins $iterm] || [[$iterm getNet] isDoNotTouch]} continue
       set stages [expr {int(round(($target - $late) / $stage))}]
       if {$stages > 0} {
         lappend moves [list $iterm $stages]
@@ -234,43 +245,55 @@ proc balance_clock_leaves {tolerance sram_lead buffer parasitics} {
 }
 
 # A register that arrives after the window sits behind a buffer that the
-# tree's repairs added (a fanout split or a wire repeater). Its clock pin
-# moves up to the net ahead of that buffer, where a buffer drives that net
-# and it has room under the fanout limit, and a buffer left without loads
-# goes. A clock gate's output is never such a net: loads moved onto a
-# window SRAM wrapper's gate (sg13g2_slgcp_1) held back its whole branch
-# by 0.28 ns.
+# tree's repairs added (a fanout split or a wire repeater). Where every load
+# of that buffer is late, the buffer goes and its loads join the net ahead;
+# otherwise each late clock pin moves up to that net alone. The net ahead
+# must be driven by a buffer and have room under the fanout limit. A clock
+# gate's output is never such a net: loads moved onto a window SRAM
+# wrapper's gate (sg13g2_slgcp_1) held back its whole branch by 0.28 ns.
+# Pins move only in the first round, before any chain is built: moved
+# after the chains of the first round, the estimator stopped on an
+# assertion, and the resizer's remove_buffers left it inconsistent
+# (EST-0104).
 proc lift_late_clock_pins {rows limit} {
-  set lifted 0
+  set late [dict create]
   foreach row $rows {
-    lassign $row group pin late
-    if {$late <= $limit || [string match "SRAM *" $group]} continue
-    set iterm  [sta::sta_to_db_pin $pin]
-    set net    [$iterm getNet]
-    set driver [[$net getFirstOutput] getInst]
+    lassign $row group pin arrival
+    if {$arrival <= $limit || [string match "SRAM *" $group]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend late [[[$iterm getNet] getFirstOutput] getInst] $iterm
+  }
+  set lifted 0
+  set removed [list]
+  dict for {driver iterms} $late {
     if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set net   [[$driver getFirstOutput] getNet]
     set above [[$driver findITerm A] getNet]
-    if {[$above getSigType] ne "CLOCK" || [$above getFirstOutput] eq "NULL"} continue
+    if {[$above getSigType] ne "CLOCK" || [$above getFirstOutput] eq "NULL" || [$above isDoNotTouch]} continue
     if {![string match sg13g2_buf_* [[[[$above getFirstOutput] getInst] getMaster] getName]]} continue
-    set loads [llength [lmap load [$above getITerms] {
+    set room [expr {8 - [llength [lmap load [$above getITerms] {
       if {![$load isInputSignal]} continue
       set load
-    }]]
-    if {$loads >= 8} continue
-    $iterm disconnect
-    $iterm connect $above
-    incr lifted
-    set left [lmap load [$net getITerms] {
+    }]]}]
+    set loads [lmap load [$net getITerms] {
       if {![$load isInputSignal]} continue
       set load
     }]
-    if {[llength $left] == 0} {
+    set emptied [expr {[llength $loads] == [llength $iterms]}]
+    if {$emptied && [llength $loads] > $room + 1} continue
+    foreach iterm [lrange $iterms 0 [expr {$emptied ? [llength $iterms] - 1 : $room - 1}]] {
+      $iterm disconnect
+      $iterm connect $above
+      incr lifted
+    }
+    if {$emptied} {
       set name [$net getName]
       delete_instance [sta::find_instance [$driver getName]]
       delete_net [sta::find_net $name]
+      lappend removed $driver
     }
   }
-  puts "clock pins after the window: $lifted moved up one net"
+  puts "clock pins after the window: $lifted moved up one net, [llength $removed] buffers removed with all their loads"
 }
 
 # ----------------------------------------------------------------------------

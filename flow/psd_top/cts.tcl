@@ -198,16 +198,17 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Each group of core registers is delayed at its entry until the middle of
-# its arrivals meets the middle of the partition registers' range, at the
-# slow and the fast corner, which leaves the least skew across both levels.
+# Each group of core registers is delayed at its entry until its latest
+# register meets the partition registers' latest, at the slow and the fast
+# corner, and the leaf balance below then brings every earlier leaf into
+# the partitions' window.
 # A delay cell slows down more from fast to slow than the trunks and the
 # partitions' trees do, and a buffer somewhat less, so the mix that misses
 # least at either corner is taken. Buffers go next to the entry and delay cells ahead of them. The
 # steps are measured on trial cells, since the cell next to the entry sees
 # a larger load than the others.
 proc group_latency {sinks} {
-  return [lmap scene {slow fast} {middle [lmap sink $sinks {pin_arrival $sink $scene}]}]
+  return [lmap scene {slow fast} {tcl::mathfunc::max {*}[lmap sink $sinks {pin_arrival $sink $scene}]}]
 }
 
 proc group_miss {sinks} {
@@ -250,12 +251,13 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
-set targets [lmap scene {slow fast} {middle $ranges($scene)}]
+set targets [lmap scene {slow fast} {tcl::mathfunc::max {*}$ranges($scene)}]
+set partition_latest [lindex $targets 0]
 set delays 0
 foreach group {gated merge rest} \
     entry [list [$core_gate findITerm CLK] [$merge_gate findITerm CLK] [$core_rest findITerm A]] {
   # The free registers trade data mostly with those behind the core gate,
-  # so they are delayed to that group's middle, not to the partitions'
+  # so they are delayed to that group's latest, not to the partitions'
   if {$group eq "rest"} {
     set targets [group_latency [dict get $core_sinks gated]]
   }
@@ -325,6 +327,29 @@ foreach group {gated merge rest} \
     $group [lmap value $start {format %.3f $value}] [lmap value $targets {format %.3f $value}] \
     $cells $buffers [lmap value [group_latency $sinks] {format %.3f $value}]]
 }
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Leaf balance
+# ----------------------------------------------------------------------------
+
+# The builder balances no local gate's branch against another below the
+# root gates, and behind the merge gate the registers spread from 3.730 to
+# 5.336 ns at the slow corner on a first tree of the fenced merge. Every
+# leaf of the top's own core registers that is earlier than the partitions'
+# latest less a tenth of a nanosecond gets a chain at its clock input, as
+# the partition's leaves do (flow/clock_groups.tcl). The balance reads
+# nominal delays, and the top's registers are judged on the derated
+# estimate (above), so the target is taken back by the derate: a first
+# run at the nominal target put every group of top registers 0.05 to
+# 0.50 ns after the partitions' latest on the derated estimate.
+source $flow_dir/repair.tcl
+source $flow_dir/clock_groups.tcl
+balance_clock_leaves $::clock_balance_tolerance "" $::clock_balance_buffer -placement clk_core \
+  [expr {($partition_latest - 0.10) / 1.05}]
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 detailed_placement
 
 # ----------------------------------------------------------------------------
