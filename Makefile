@@ -10,7 +10,7 @@ SHELL       := bash
 .PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_top/eco.odb
 .PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
-        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views fit-early-views fit-zero-wire fit-unit-map fit-select-levels fit-placed-classes wire-rc wire-rc-compare \
+        fit-cts fit-global-route fit-route fit-eco fit-finish fit-views fit-early-views fit-zero-wire fit-clock-groups fit-unit-map fit-select-levels fit-placed-classes wire-rc wire-rc-compare \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
         clean-flow FORCE
 
@@ -135,6 +135,13 @@ $(FIT)/psd_fit_%.lib $(FIT)/final_%.spef &: $(FIT)/views.inputs
 	CORNER=$* $(FIT_STAGE) flow/psd_fit/views.tcl |& tee $(FIT)/views_$*.log
 
 $(FIT)/psd_fit.lef $(FIT)/final.v $(FIT)/final_pg.v: $(FIT)/psd_fit_slow.lib
+
+# Routed partition's register clocks by gate group at each corner, one
+# session a corner; each fails outside the 0.30 ns window
+$(FIT)/clock_groups_%.rpt: $(FIT)/final_%.spef flow/psd_fit/clock_groups_report.tcl flow/clock_groups.tcl
+	CORNER=$* $(FIT_STAGE) flow/psd_fit/clock_groups_report.tcl |& tee $(FIT)/clock_groups_$*.log
+
+fit-clock-groups: $(FIT)/clock_groups_slow.rpt $(FIT)/clock_groups_typ.rpt $(FIT)/clock_groups_fast.rpt
 
 # Placed partition by unit and the density map of its global placement
 fit-unit-map: $(FIT)/place.odb $(FIT)/place_global.odb flow/psd_fit/unit_map.tcl flow/unit_map.py

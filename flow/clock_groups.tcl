@@ -62,7 +62,7 @@ proc clock_percentile {values fraction} {
 }
 
 # Table by group and the spread of every clock pin at both corners
-proc report_clock_groups {rows title} {
+proc report_clock_groups {rows title {labels {slow fast}}} {
   foreach row $rows {
     lassign $row group pin late early
     lappend late_of($group) $late
@@ -71,7 +71,7 @@ proc report_clock_groups {rows title} {
     lappend every_early $early
   }
   set lines [list $title]
-  lappend lines [format "%-44s %6s   %-23s   %-23s" group sinks "slow min/median/max" "fast min/median/max"]
+  lappend lines [format "%-44s %6s   %-23s   %-23s" group sinks "[lindex $labels 0] min/median/max" "[lindex $labels 1] min/median/max"]
   foreach group [lsort [array names late_of]] {
     lappend lines [format "%-44s %6d   %7.3f %7.3f %7.3f   %7.3f %7.3f %7.3f" $group [llength $late_of($group)] \
       [clock_percentile $late_of($group) 0] [clock_percentile $late_of($group) 0.5] [clock_percentile $late_of($group) 1] \
@@ -81,9 +81,9 @@ proc report_clock_groups {rows title} {
   set slow_max [clock_percentile $every_late 1]
   set fast_min [clock_percentile $every_early 0]
   set fast_max [clock_percentile $every_early 1]
-  lappend lines [format "every clock pin: %d; slow %.3f to %.3f ns (spread %.3f); fast %.3f to %.3f ns (spread %.3f)" \
-    [llength $every_late] $slow_min $slow_max [expr {$slow_max - $slow_min}] \
-    $fast_min $fast_max [expr {$fast_max - $fast_min}]]
+  lappend lines [format "every clock pin: %d; %s %.3f to %.3f ns (spread %.3f); %s %.3f to %.3f ns (spread %.3f)" \
+    [llength $every_late] [lindex $labels 0] $slow_min $slow_max [expr {$slow_max - $slow_min}] \
+    [lindex $labels 1] $fast_min $fast_max [expr {$fast_max - $fast_min}]]
   return [join $lines "\n"]
 }
 
