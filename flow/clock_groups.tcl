@@ -173,11 +173,9 @@ proc balance_clock_leaves {tolerance sram_lead buffer parasitics {clocks ""} {fi
     dict for {inst median} $late {
       puts [format "clock leaves, round %d: %s late at %.3f ns" $round [$inst getName] $median]
     }
-    if {$round == 1} {
+    if {$round == 1 && $fixed_target eq ""} {
       lift_late_clock_pins $rows [expr {$latest + $tolerance}]
-      if {$fixed_target eq ""} {
-        branch_far_clock_pins $rows [expr {$latest + $tolerance}] $::clock_branch_reach $buffer
-      }
+      branch_far_clock_pins $rows [expr {$latest + $tolerance}] $::clock_branch_reach $buffer
     }
     if {$parasitics ne ""} {
       estimate_parasitics $parasitics
@@ -245,15 +243,15 @@ proc balance_clock_leaves {tolerance sram_lead buffer parasitics {clocks ""} {fi
 }
 
 # A register that arrives after the window sits behind a buffer that the
-# tree's repairs added (a fanout split or a wire repeater). Where every load
-# of that buffer is late, the buffer goes and its loads join the net ahead;
-# otherwise each late clock pin moves up to that net alone. The net ahead
-# must be driven by a buffer and have room under the fanout limit. A clock
-# gate's output is never such a net: loads moved onto a window SRAM
-# wrapper's gate (sg13g2_slgcp_1) held back its whole branch by 0.28 ns.
-# Pins move only in the first round, before any chain is built: moved
-# after the chains of the first round, the estimator stopped on an
-# assertion, and the resizer's remove_buffers left it inconsistent
+# tree's repairs added (a fanout split or a wire repeater). Its clock pin
+# moves up to the net ahead of that buffer, where a buffer drives that net
+# and it has room under the fanout limit. A clock gate's output is never
+# such a net: loads moved onto a window SRAM wrapper's gate
+# (sg13g2_slgcp_1) held back its whole branch by 0.28 ns. Each buffer
+# keeps at least one load, and pins move only in the first round, before
+# any chain is built: buffers emptied and deleted, or pins moved after the
+# first chains, stopped the parasitics estimator on an assertion (top and
+# partition), and the resizer's remove_buffers left it inconsistent
 # (EST-0104).
 proc lift_late_clock_pins {rows limit} {
   set late [dict create]
@@ -264,7 +262,6 @@ proc lift_late_clock_pins {rows limit} {
     dict lappend late [[[$iterm getNet] getFirstOutput] getInst] $iterm
   }
   set lifted 0
-  set removed [list]
   dict for {driver iterms} $late {
     if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
     set net   [[$driver getFirstOutput] getNet]
@@ -279,21 +276,14 @@ proc lift_late_clock_pins {rows limit} {
       if {![$load isInputSignal]} continue
       set load
     }]
-    set emptied [expr {[llength $loads] == [llength $iterms]}]
-    if {$emptied && [llength $loads] > $room + 1} continue
-    foreach iterm [lrange $iterms 0 [expr {$emptied ? [llength $iterms] - 1 : $room - 1}]] {
+    set last [expr {min($room, [llength $loads] - 1) - 1}]
+    foreach iterm [lrange $iterms 0 $last] {
       $iterm disconnect
       $iterm connect $above
       incr lifted
     }
-    if {$emptied} {
-      set name [$net getName]
-      delete_instance [sta::find_instance [$driver getName]]
-      delete_net [sta::find_net $name]
-      lappend removed $driver
-    }
   }
-  puts "clock pins after the window: $lifted moved up one net, [llength $removed] buffers removed with all their loads"
+  puts "clock pins after the window: $lifted moved up one net"
 }
 
 # ----------------------------------------------------------------------------
