@@ -235,6 +235,39 @@ proc balance_clock {} {
   set_max_transition $::clock_slew -clock_path [all_clocks]
 }
 
+# ----------------------------------------------------------------------------
+# Nets that the route stage left with violations
+# ----------------------------------------------------------------------------
+
+# The route stage writes its database and stops with an error when
+# violations remain. In run R47t twelve Metal4 spacing violations stayed
+# between a trunk branch and one signal net at u_fit3's pin gap. The signal
+# nets that its report names lose their wires here and are routed again
+# with the ECO's nets, around the held trunks.
+set route_report $build_dir/route_drc.rpt
+if {![file exists $route_report]} {
+  error "no violations report of the route stage: $route_report"
+}
+set handle [open $route_report]
+set route_text [read $handle]
+close $handle
+set rerouted [dict create]
+foreach {match net_name} [regexp -all -inline {net:(\S+)} $route_text] {
+  set net [$block findNet [string map [list "\\" ""] $net_name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $net_name]
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net $net_name of the route stage's violations report"
+  }
+  if {[$net isSpecial] || $net in $trunk_nets || [dict exists $rerouted $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set rerouted $net 1
+}
+puts "eco: [dict size $rerouted] nets of the route stage's violations routed again"
+
 source $flow_dir/eco.tcl
 
 # ----------------------------------------------------------------------------
