@@ -370,3 +370,74 @@ proc branch_far_clock_pins {rows limit reach buffer} {
   }
   puts "clock branches: $branches from the ports to registers after the window, $::clock_branch_buffers buffers in all"
 }
+
+# ----------------------------------------------------------------------------
+# SRAM clocks on their own clock
+# ----------------------------------------------------------------------------
+
+# An SRAM's clock pin takes the wrapper's clock ungated. Tapped from the
+# branch of its read register, the pin landed behind the wrapper's own
+# clock gate, which synthesis infers for the read registers alone, and
+# sign-off's equivalence check found all four SRAM clocks changed (run
+# R47). The pin moves up past that gate, and past buffers while a net has
+# no room under the fanout limit; the leaf balance then delays it.
+# The pin that moves is the head of the SRAM's own chain, where the leaf
+# balance built one, so that no buffer is left without a load; the walk
+# goes up through buffers only, and returns nothing where no wrapper gate
+# lies above.
+proc sram_clock_move {iterm} {
+  set sram   [[$iterm getInst] getName]
+  set prefix [string range $sram 0 [string last / $sram]]
+  set pin    $iterm
+  set net    [$iterm getNet]
+  set own    1
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      if {[string first $prefix [$inst getName]] != 0} {
+        return {}
+      }
+      return [list $pin [[$inst findITerm CLK] getNet]]
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return {}
+    }
+    set loads [lmap load [$net getITerms] {if {[$load isInputSignal]} {set load} else continue}]
+    set own [expr {$own && [llength $loads] == 1}]
+    if {$own} {
+      set pin [$inst findITerm A]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc move_sram_clocks {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ne "CLOCK"} continue
+      set move [sram_clock_move $iterm]
+      if {[llength $move] == 0} continue
+      lassign $move pin home
+      while {[llength [lmap load [$home getITerms] {if {[$load isInputSignal]} {set load} else continue}]] >= 8} {
+        set driver [$home getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+          error "SRAM clock [$inst getName]/[[$iterm getMTerm] getName]: no net with room on its own clock"
+        }
+        set home [[[$driver getInst] findITerm A] getNet]
+      }
+      $pin disconnect
+      $pin connect $home
+      puts "SRAM [$inst getName]/[[$iterm getMTerm] getName]: [[$pin getInst] getName] clocked from [$home getName]"
+      incr moved
+    }
+  }
+  puts "SRAM clocks: $moved moved onto their own clock"
+}

@@ -221,6 +221,7 @@ report_median_latency "after"
 estimate_parasitics -placement
 set report_groups [open $build_dir/cts_groups.rpt w]
 puts $report_groups [report_clock_groups [clock_group_arrivals] "Register clocks by group before the leaf balance (placement estimates)"]
+move_sram_clocks
 balance_clock_leaves $::clock_balance_tolerance $::clock_sram_lead $::clock_balance_buffer -placement
 estimate_parasitics -placement
 puts $report_groups [report_clock_groups [clock_group_arrivals] "Register clocks by group after the leaf balance (placement estimates)"]

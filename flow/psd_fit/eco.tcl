@@ -7,9 +7,14 @@ set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
 
-set eco_input  route.odb
-set eco_output eco.odb
-set eco_name   eco
+# A second pass (ECO_PASS=2) starts from the first one's database. In run
+# R47 the first pass left setup at -0.136 ns on a control port input whose
+# path held a 0.72 ns hold cell from the tree stage, and register clocks
+# 0.48 ns apart at slow behind chains that it had timed without wires.
+set eco_pass   [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set eco_input  [expr {$eco_pass == 1 ? "route.odb" : "eco.odb"}]
+set eco_output [expr {$eco_pass == 1 ? "eco.odb" : "eco$eco_pass.odb"}]
+set eco_name   [expr {$eco_pass == 1 ? "eco" : "eco$eco_pass"}]
 read_db $build_dir/$eco_input
 set block [ord::get_db_block]
 set srams [lsort -unique [lmap inst [$block getInsts] {
@@ -27,15 +32,15 @@ source $flow_dir/psd_fit/route_settings.tcl
 # Routing the touched nets took 0.09 ns of hold from a scan input at the
 # fast corner (run R13f), which a wider margin covers in part. A tenth of
 # each electrical limit in hand meets them at sign-off (runs R20b, R24).
-# The partition's ECO of record (R24) ran before hold cells on failing
-# setup paths were taken out, and the step has not been tried here. The
+# The second pass takes out the hold cells on failing setup paths, and
+# hold repair then gives their endpoints what they need. The
 # nets that the repairs make are timed on their placement estimates, as in
 # the top's ECO. Timed without wires, the repair of run R46 read -0.224 ns
 # where the extraction after routing read -0.525 ns.
 set hold_margin       0.06
 set setup_margin      0.02
 set electrical_margin 10
-set free_setup_paths  0
+set free_setup_paths  [expr {$eco_pass > 1}]
 set move_resized_cells 0
 set estimate_new_nets 1
 set setup_case   {}
@@ -109,6 +114,7 @@ proc balance_clock {} {
 # buffers have moved, its new nets timed without wires until they are
 # routed
 proc balance_clock_groups {} {
+  move_sram_clocks
   set report [open $::build_dir/${::eco_name}_groups.rpt w]
   puts $report [report_clock_groups [clock_group_arrivals] "Register clocks by group before the ECO's leaf balance (extracted)"]
   balance_clock_leaves $::clock_balance_tolerance $::clock_sram_lead $::clock_balance_buffer ""
