@@ -6,9 +6,12 @@
 # Run from the repository root:
 #   SCAN_TOP=psd_fit SCAN_NETLISTS="a.v b.v" openroad -no_init -exit scripts/scan_shift.tcl
 #   SCAN_TOP=psd_fit SCAN_DB=build/flow/psd_fit/place.odb openroad -no_init -exit scripts/scan_shift.tcl
+# Beside SCAN_DB, SCAN_NETLISTS gives the netlists of the blocks that the
+# database holds (the partition's under a top).
 # SCAN_WORK (default build/scripts/scan_shift/TOP) takes the netlist copies,
 # the generated testbench and the log. SCAN_BITS pattern bits leave each
-# chain after its length (default 256).
+# chain after its length (default 256). Every raw reset but those named in
+# SCAN_HOLD_RESETS (default rst_link_n) falls halfway through the shift.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -66,7 +69,7 @@ if {$database ne ""} {
   if {[catch {exec openroad -no_init -exit -db $database $work_dir/write_netlist.tcl >& $work_dir/write_netlist.log}]} {
     fail "could not write a netlist from $database ($work_dir/write_netlist.log)"
   }
-  set netlists [list $netlist]
+  set netlists [concat [list $netlist] [setting SCAN_NETLISTS ""]]
 } else {
   set netlists [setting SCAN_NETLISTS ""]
 }
@@ -366,6 +369,13 @@ foreach index $chain_list {
 }
 set cycles [expr {$longest + $bits}]
 
+# scan_mode holds every synchronised reset inactive, so a raw reset that
+# reaches only the D input of its synchroniser may fall in mid-shift and no
+# register may clear. A reset whose synchroniser asserts at once clears the
+# synchroniser's own stages, so the tester holds it high through shift.
+set hold_resets [setting SCAN_HOLD_RESETS rst_link_n]
+set dropped {}
+
 set declarations ""
 set connections {}
 dict for {name item} $ports {
@@ -380,7 +390,11 @@ dict for {name item} $ports {
       scan_in   { set value scan_in }
       default   { set value "{[expr {max($width, 1)}]{1'b0}}" }
     }
-    if {$name ne "scan_in"} {
+    if {[string match rst* $name] && $name ni $hold_resets} {
+      append declarations "  reg  ${range}port_$name = $value;\n"
+      lappend connections "    .$name\(port_$name\)"
+      lappend dropped $name
+    } elseif {$name ne "scan_in"} {
       append declarations "  wire ${range}port_$name = $value;\n"
       lappend connections "    .$name\(port_$name\)"
     } else {
@@ -396,6 +410,24 @@ if {![dict exists $ports scan_out]} {
   fail "$top has no scan_out port"
 }
 
+set drop_cycle [expr {$cycles / 2}]
+set drops ""
+foreach name $dropped {
+  append drops "        port_$name = 0;\n"
+}
+if {[llength $dropped] > 0} {
+  puts "scan_shift: [join $dropped {, }] low from shift cycle $drop_cycle of $cycles, scan_mode holding the reset trees inactive"
+}
+set held {}
+foreach name $hold_resets {
+  if {[dict exists $ports $name]} {
+    lappend held $name
+  }
+}
+if {[llength $held] > 0} {
+  puts "scan_shift: [join $held {, }] held high, since its synchroniser asserts at once"
+}
+
 set table ""
 set slot 0
 foreach index $chain_list {
@@ -407,7 +439,7 @@ foreach index $chain_list {
 
 set bench [string map [list \
   @TOP@ $top @DECLARATIONS@ $declarations @CONNECTIONS@ [join $connections ",\n"] \
-  @CHAINS@ $chain_count @CYCLES@ $cycles @TABLE@ $table @BITS@ $bits] {
+  @CHAINS@ $chain_count @CYCLES@ $cycles @TABLE@ $table @BITS@ $bits @DROP@ $drop_cycle @DROPS@ $drops] {
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -415,6 +447,7 @@ module scan_shift_tb;
   localparam CHAINS = @CHAINS@;
   localparam CYCLES = @CYCLES@;
   localparam BITS   = @BITS@;
+  localparam DROP   = @DROP@;
 
   // Every clock at 40 ns, rising at 20 ns and then every 40 ns
   reg clock = 1'b0;
@@ -451,6 +484,8 @@ module scan_shift_tb;
     // edges, chain k shows the bit that went in before edge n - length + 1.
     for (cycle = 0; cycle < CYCLES + 1; cycle = cycle + 1) begin
       #10;
+      if (cycle == DROP) begin
+@DROPS@      end
       for (slot = 0; slot < CHAINS; slot = slot + 1) begin
         position = cycle - chain_length[slot];
         if (position >= 0 && position < CYCLES) begin
