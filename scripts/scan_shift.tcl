@@ -425,7 +425,7 @@ foreach name $hold_resets {
   }
 }
 if {[llength $held] > 0} {
-  puts "scan_shift: [join $held {, }] held high, since its synchroniser asserts at once"
+  puts "scan_shift: [join $held {, }] held high through the shift (SCAN_HOLD_RESETS)"
 }
 
 set table ""
