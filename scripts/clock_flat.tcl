@@ -8,9 +8,9 @@
 #       reads build/flow/psd_top/final.v and build/flow/psd_fit/final.v, linked
 #       as psd_top, with final_CORNER.spef of each level (CLOCK_TOP_DIR and
 #       CLOCK_FIT_DIR move them)
-#   CLOCK_DB=build/flow/psd_fit/cts.odb openroad -no_init -exit scripts/clock_flat.tcl
-#       one level from its database, with parasitics from CLOCK_SPEF_CORNER
-#       files or else estimated from the placement
+#   CLOCK_DB=build/flow/psd_fit/final.odb openroad -no_init -exit scripts/clock_flat.tcl
+#       one level from its database, with parasitics from CLOCK_SPEF_SLOW,
+#       CLOCK_SPEF_TYP and CLOCK_SPEF_FAST or else estimated from the placement
 # CLOCK_REPORT names a file for the worst setup and hold paths.
 
 proc setting {name default} {
@@ -36,12 +36,14 @@ proc need_file {path} {
 # Limits
 # ============================================================================
 
-# The specification's insertion and skew limits for clk_core, and the
-# imbalance between a partition's two clock pins that the partition's SDC
-# allows for. A partition alone is held to its share of the insertion delay
-# (specification, section 6.4) instead.
+# The specification's insertion and skew limits for clk_core and their split
+# across the levels (specification, section 6.4). The window holds every
+# register and SRAM clock of one partition, and the pin limit holds the eight
+# partition clock pins, and so also the two pins of each partition. A
+# partition alone is held to its share of the insertion delay instead.
 set latency_limit       5.1
 set skew_limit          0.7
+set window_limit        0.30
 set pin_limit           0.10
 set partition_latency   3.9
 
@@ -70,6 +72,7 @@ set srams {
 set all_corners {slow typ fast}
 set only_corner [setting CLOCK_CORNER ""]
 if {$only_corner eq ""} {
+  set mode [setting CLOCK_MODE func]
   set failed {}
   foreach corner $all_corners {
     set ::env(CLOCK_CORNER) $corner
@@ -79,9 +82,9 @@ if {$only_corner eq ""} {
   }
   unset ::env(CLOCK_CORNER)
   if {[llength $failed] > 0} {
-    fail "corners [join $failed {, }] failed"
+    fail "mode $mode, corners [join $failed {, }] failed"
   }
-  puts "clock_flat: PASS at every corner"
+  puts "clock_flat: PASS, mode $mode, at every corner"
   exit 0
 }
 if {$only_corner ni $all_corners} {
@@ -202,17 +205,42 @@ foreach corner $corners {
     }
   }
 }
-# Every driver but a few unconnected macro outputs must have its wires
+# Every driver with a load must have its wires. Outputs that drive nothing
+# (unused carries, 31 in each partition of R46) have none in the SPEF, and
+# four partitions take them past any fixed count.
 if {!$estimated} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found } $text -> unannotated listed]} {
     fail "no parasitic annotation report"
   }
-  puts "clock_flat: $only_corner $unannotated drivers without parasitics"
-  if {$unannotated > 100} {
-    fail "$unannotated drivers have no parasitics from the SPEF files"
+  set loaded {}
+  foreach line [split $listed \n] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] > 0} {
+      set net [get_nets -quiet -of_objects $driver]
+      set own {1 0}
+    } elseif {[llength [get_ports -quiet $name]] > 0} {
+      set net [get_nets -quiet $name]
+      set own {0 1}
+    } else {
+      fail "no driver $name, which the annotation report lists"
+    }
+    if {[llength $net] == 0} {
+      lappend loaded $name
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $net]] > [lindex $own 0]
+        || [llength [get_ports -quiet -of_objects $net]] > [lindex $own 1]} {
+      lappend loaded $name
+    }
+  }
+  puts "clock_flat: $only_corner $unannotated drivers without parasitics, [llength $loaded] of them with loads"
+  if {[llength $loaded] > 0} {
+    fail "[llength $loaded] drivers with loads have no parasitics from the SPEF files, [join [lrange $loaded 0 4] {, }]"
   }
 }
 if {$estimated} {
@@ -278,15 +306,31 @@ proc arrivals {pin} {
 }
 
 set core_clocks [expr {$top eq "psd_top" ? {clk_core} : {clk_core clk_fit}}]
-set registers 0
 set spread [dict create]
 foreach pin [sta::all_registers -clock_pins] {
-  if {[string match RM_IHPSG13_* [[[$pin instance] cell] name]]} continue
+  set sram [string match RM_IHPSG13_* [[[$pin instance] cell] name]]
   set name [sta::get_full_name $pin]
+  set level [expr {[regexp {^(u_fit\d+)/} $name -> part] ? $part : $top}]
   dict for {corner clocks} [arrivals $pin] {
     foreach clock $core_clocks {
       if {![dict exists $clocks $clock]} continue
       set time [dict get $clocks $clock]
+
+      # Window of each level, SRAMs included
+      if {![dict exists $spread $corner $level]} {
+        dict set spread $corner $level [list $time $name $time $name]
+      }
+      lassign [dict get $spread $corner $level] low low_pin high high_pin
+      if {$time < $low} {
+        lassign [list $time $name] low low_pin
+      }
+      if {$time > $high} {
+        lassign [list $time $name] high high_pin
+      }
+      dict set spread $corner $level [list $low $low_pin $high $high_pin]
+
+      # Insertion and skew, registers only
+      if {$sram} continue
       if {![info exists latest($corner)] || $time > [lindex $latest($corner) 0]} {
         set latest($corner) [list $time $name]
       }
@@ -294,16 +338,8 @@ foreach pin [sta::all_registers -clock_pins] {
         set earliest($corner) [list $time $name]
       }
       incr counted($corner)
-      # The spread of each level, for the tree's balance between them
-      set level [expr {[regexp {^(u_fit\d+)/} $name -> part] ? $part : "top"}]
-      if {![dict exists $spread $corner $level]} {
-        dict set spread $corner $level [list $time $time]
-      }
-      lassign [dict get $spread $corner $level] low high
-      dict set spread $corner $level [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
     }
   }
-  incr registers
 }
 
 set limit [expr {$top eq "psd_top" ? $latency_limit : $partition_latency}]
@@ -317,21 +353,42 @@ foreach corner $corners {
   lassign $latest($corner) late late_pin
   lassign $earliest($corner) early early_pin
   set latency [expr {$late * 1e9}]
-  set skew [expr {($late - $early) * 1e9}]
   set latency_ok [expr {$latency <= $limit}]
-  set skew_ok [expr {$skew <= $skew_limit}]
   puts [format "clock_flat: %-4s %d registers on %s" $corner $counted($corner) [join $core_clocks /]]
   puts [format "clock_flat: %-4s insertion %6.3f ns (limit %.2f, %s) %s  at %s" $corner $latency $limit \
     $limit_name [expr {$latency_ok ? "ok" : "OVER"}] $late_pin]
-  puts [format "clock_flat: %-4s skew      %6.3f ns (limit %.2f) %s  earliest %.3f ns at %s" $corner $skew \
-    $skew_limit [expr {$skew_ok ? "ok" : "OVER"}] [expr {$early * 1e9}] $early_pin]
-  if {$mode eq "func"} {
-    incr failures [expr {!$latency_ok + !$skew_ok}]
+  if {$mode eq "func" && !$latency_ok} {
+    incr failures
   }
+
+  # The flat skew needs both levels
+  if {$top eq "psd_top"} {
+    set skew [expr {($late - $early) * 1e9}]
+    set skew_ok [expr {$skew <= $skew_limit}]
+    puts [format "clock_flat: %-4s skew      %6.3f ns (limit %.2f) %s  earliest %.3f ns at %s" $corner $skew \
+      $skew_limit [expr {$skew_ok ? "ok" : "OVER"}] [expr {$early * 1e9}] $early_pin]
+    if {$mode eq "func" && !$skew_ok} {
+      incr failures
+    }
+  }
+
   foreach level [lsort [dict keys [dict get $spread $corner]]] {
-    lassign [dict get $spread $corner $level] low high
-    puts [format "clock_flat: %-4s level %-6s registers from %6.3f to %6.3f ns" $corner $level \
-      [expr {$low * 1e9}] [expr {$high * 1e9}]]
+    lassign [dict get $spread $corner $level] low low_pin high high_pin
+    set width [expr {($high - $low) * 1e9}]
+    if {$level eq "psd_top"} {
+      puts [format "clock_flat: %-4s level %-7s registers and SRAMs from %6.3f to %6.3f ns" $corner $level \
+        [expr {$low * 1e9}] [expr {$high * 1e9}]]
+      continue
+    }
+    set window_ok [expr {$width <= $window_limit}]
+    puts [format "clock_flat: %-4s level %-7s registers and SRAMs from %6.3f to %6.3f ns, window %.3f ns (limit %.2f) %s" \
+      $corner $level [expr {$low * 1e9}] [expr {$high * 1e9}] $width $window_limit [expr {$window_ok ? "ok" : "OVER"}]]
+    if {!$window_ok} {
+      puts [format "clock_flat: %-4s level %-7s earliest at %s, latest at %s" $corner $level $low_pin $high_pin]
+    }
+    if {$mode eq "func" && !$window_ok} {
+      incr failures
+    }
   }
 }
 
@@ -380,6 +437,7 @@ if {$top eq "psd_top"} {
           fail "clk_core does not reach $partition/$port at $corner"
         }
         set pin_time($port) [tcl::mathfunc::max {*}$times]
+        lappend pin_times($corner) [list $pin_time($port) $partition/$port]
       }
       set difference [expr {abs($pin_time(clk_fit) - $pin_time(clk_core)) * 1e9}]
       set ok [expr {$difference <= $pin_limit}]
@@ -391,8 +449,23 @@ if {$top eq "psd_top"} {
       }
     }
   }
+
+  # All eight pins together
+  foreach corner $corners {
+    set sorted [lsort -real -index 0 $pin_times($corner)]
+    lassign [lindex $sorted 0] low low_pin
+    lassign [lindex $sorted end] high high_pin
+    set spread_ns [expr {($high - $low) * 1e9}]
+    set ok [expr {$spread_ns <= $pin_limit}]
+    puts [format "clock_flat: %-4s %d partition clock pins from %.3f ns (%s) to %.3f ns (%s), spread %.3f ns (limit %.2f) %s" \
+      $corner [llength $sorted] [expr {$low * 1e9}] $low_pin [expr {$high * 1e9}] $high_pin $spread_ns $pin_limit \
+      [expr {$ok ? "ok" : "OVER"}]]
+    if {$mode eq "func" && !$ok} {
+      incr failures
+    }
+  }
 } else {
-  puts "clock_flat: clk_core and clk_fit pin difference needs the top, not measured at $top alone"
+  puts "clock_flat: partition clock pins need the top, not measured at $top alone"
 }
 
 # ============================================================================
