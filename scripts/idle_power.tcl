@@ -8,6 +8,7 @@
 # (IDLE_TOP_DIR and IDLE_FIT_DIR move them). Work files go to
 # build/scripts/idle_power (IDLE_WORK). IDLE_BREAKDOWN=1 adds a table of both
 # runs' power by level, unit and cell class (breakdown.txt in the work folder).
+# Verilator builds with NUM_CORES jobs (default 4).
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -78,8 +79,9 @@ foreach file $srams {
 }
 
 set harness_dir tests/cases/scripts
-set verilator_flags {--binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL
-                     -j 4 --build-jobs 4}
+set jobs [setting NUM_CORES 4]
+set verilator_flags [list --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+                     -j $jobs --build-jobs $jobs]
 set runs {idle workload}
 
 # Runs one simulation and reads its FIGURE lines and error lines
