@@ -84,7 +84,7 @@ if {$corner eq ""} {
     }
   }
   if {$worst eq ""} {
-    fail "no run gave a figure"
+    fail "none of the [expr {[llength $all_corners] * [llength $all_modes]}] runs gave a figure"
   }
   lassign $worst slew pin corner mode
   set text [format "worst %.1f ps at %s (%s, %s), limit %.0f ps" $slew $pin $corner $mode [expr {$slew_limit * 1000}]]
