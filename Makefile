@@ -396,8 +396,17 @@ signoff: fit-views top-views
 	                      openroad -no_init -exit scripts/scan_shift.tcl; \
 	check scan_top        env SCAN_TOP=psd_top SCAN_NETLISTS="$(TOP)/final.v $(FIT)/final.v" \
 	                      openroad -no_init -exit scripts/scan_shift.tcl; \
+	check clock_fit       env CLOCK_DB=$(FIT)/final.odb CLOCK_SPEF_SLOW=$(FIT)/final_slow.spef \
+	                      CLOCK_SPEF_TYP=$(FIT)/final_typ.spef CLOCK_SPEF_FAST=$(FIT)/final_fast.spef \
+	                      openroad -no_init -exit scripts/clock_flat.tcl; \
 	check clock_func      env CLOCK_MODE=func sta -no_init -exit scripts/clock_flat.tcl; \
 	check clock_shift     env CLOCK_MODE=shift sta -no_init -exit scripts/clock_flat.tcl; \
+	check slew_fit        env SLEW_DB=$(FIT)/final.odb openroad -no_init -exit scripts/clock_slew.tcl; \
+	check slew_top        env SLEW_DB=$(TOP)/final.odb openroad -no_init -exit scripts/clock_slew.tcl; \
+	check utilization_fit env UTIL_START_DB=$(FIT)/floorplan.odb \
+	                      openroad -no_init -exit -db $(FIT)/final.odb scripts/utilization.tcl; \
+	check utilization_top env UTIL_START_DB=$(TOP)/floorplan.odb \
+	                      openroad -no_init -exit -db $(TOP)/final.odb scripts/utilization.tcl; \
 	check gds_fit         klayout -b -r scripts/gds_check.py -rd gds=$(FIT)/final.gds; \
 	check gds_top         klayout -b -r scripts/gds_check.py -rd gds=$(TOP)/final.gds; \
 	check reset_xcheck    tclsh scripts/reset_xcheck.tcl; \
