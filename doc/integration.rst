@@ -242,22 +242,44 @@ register of either level, to 5.1 ns at the slow corner, and the skew between
 any two registers of the block to 0.7 ns. The table below gives the budget of
 the insertion delay (the specification, section 6.4).
 
-=========================================  ======
+=========================================  =======
 Segment                                    Budget
-=========================================  ======
-Pin to the root gates                      0.5 ns
-Trunk, root gate to partition clock pin    1.5 ns
-Partition, clock pin to register           2.6 ns
-Margin                                     0.5 ns
+=========================================  =======
+Pin to the latest partition clock pin      0.72 ns
+Partition, clock pin to any register       3.9 ns
+Margin for the ECO stages' balance         0.48 ns
 Total                                      5.1 ns
-=========================================  ======
+=========================================  =======
 
-The top's own registers are balanced to the partitions' register latency,
-which each partition's timing view carries for each clock pin. The arrivals at
-each partition's ``clk_fit`` and ``clk_core`` pins are held within 0.10 ns of
-each other at the slow corner. Insertion delay and skew are measured flat
-across both levels with extracted wires and without the 5% derates, one corner
-at a time, and are M4 to M11 and M41 to M43 of section 11. On the batch
+The skew is split between the levels. Every register and SRAM clock inside a
+partition arrives within 0.30 ns of every other, the eight partition clock
+pins within 0.10 ns of each other, and the top's own registers inside the
+partitions' window. The top's registers are balanced to the partitions'
+register latency, which each partition's timing view carries for each clock
+pin.
+
+The flat clock script (``scripts/clock_flat.tcl``) measures these figures
+without the 5% derates, one corner at a time at slow, typical and fast, and
+fails in ``func`` on any figure over its limit. The table below gives what it
+reports.
+
+================================  ==========================================  =======
+Figure                            Measured on                                 Limit
+================================  ==========================================  =======
+Insertion delay, latest register  Both levels flat                            5.1 ns
+Skew, any two registers           Both levels flat                            0.7 ns
+Window of each partition          Registers and SRAMs, both levels flat and   0.30 ns
+                                  the partition alone
+Spread of partition clock pins    The eight pins, and each partition's two,   0.10 ns
+                                  both levels flat
+Insertion delay from the pins     The partition alone                         3.9 ns
+Setup and hold                    Both levels flat                            >= 0
+================================  ==========================================  =======
+
+Flat, it reads both levels' netlists and SPEF at every corner, and a driver
+that has loads but no parasitics stops it. The partition alone is read from
+its routed database with its own SPEF. Earlier flat figures are M4 to M11
+and M41 to M43 of section 11. On the batch
 (runs R18 and R19) the insertion delay is met, the pin difference is met at
 every corner once the trunk stage delays each ``clk_fit`` pin (R19), and the
 skew is over its limit at the slow corner: with both clocks together at its
@@ -343,7 +365,11 @@ clock at 25 MHz. In functional use it holds ``scan_en`` and ``scan_mode`` at
 ``scan_en`` free, so they hold the arcs of the scan ports. Since the batch
 after the closure freeze, ``scan_mode`` holds every synchronised reset
 inactive, and the raw resets reach only the synchronisers' stages in every
-mode. The chain lengths of the frozen RTL
+mode. The scan shift simulation (``scripts/scan_shift.tcl``) therefore
+drops ``rst_core_n`` and ``rst_apb_n`` halfway through its shift and still
+expects every bit back, while ``rst_link_n``, whose synchroniser asserts at
+once, stays high. A netlist of the earlier RTL, in which ``scan_mode`` passed
+the raw reset to the registers, fails it. The chain lengths of the frozen RTL
 are not yet recorded. The scan flush of the routed netlists before the batch
 is given as M34.
 
@@ -435,6 +461,46 @@ both::
    openroad -no_init -exit -db build/flow/psd_top/final.odb scripts/track_report.tcl
 
 Its counts so far are M26 to M31 of section 11.
+
+10.3 Own checks
+---------------
+
+``make signoff`` runs the project's own checks after both levels' sign-off,
+each even when another fails, and ends with one line for each. Each check
+fails when an input is missing or cannot be read. The table below lists
+them.
+
+===============================  ================================================  =============================
+Script                           Reports                                           Limit
+===============================  ================================================  =============================
+``track_report.tcl``             Block shapes near a reserved track, trunk         0 and 0
+                                 segments off Metal4 and Metal5 or below
+                                 double spacing, at each level
+``scan_shift.tcl``               Every chain of each level's routed netlist        Every bit back
+                                 shifted, with the resets dropped as in
+                                 section 9
+``clock_flat.tcl``               The clock figures of section 6.2                  Section 6.2
+``clock_slew.tcl``               Slew at every pin of the clock tree (buffers,     150 ps
+                                 gates, register and SRAM clock pins, partition
+                                 clock pins) at each level, at slow, typical and
+                                 fast in ``func`` and ``shift``
+``utilization.tcl``              Cell and SRAM area over the core at the           Partition 52% at the start;
+                                 floorplan and on the routed database, at each     none for the top
+                                 level. The top counts its own cells and SRAMs
+                                 over its core outside the partitions
+``gds_check.py``                 TopMetal2 and TopVia2 shapes in each level's      No shape
+                                 GDS
+``reset_xcheck.tcl``             Control outputs unknown after each reset ends,    No unknown
+                                 in a four-state simulation of the RTL
+``idle_power.tcl``               Standard-cell power of the idle run against       15%
+                                 the workload run on the routed netlists
+===============================  ================================================  =============================
+
+The clock tree is built and repaired to a 150 ps slew at the slow corner,
+and the slew script holds every corner and mode to it. Sign-off reads the
+slew only at register clock pins and at the typical corner. The starting
+utilization is counted as the outline was sized (the specification, section
+8.1), from the floorplan's database.
 
 11 Measured figures
 ===================
