@@ -75,10 +75,10 @@ if {$corner eq ""} {
       }
       if {$status != 0} {
         lappend failed "$corner $mode"
-      }
-      if {$figure eq ""} {
+      } elseif {$figure eq ""} {
         lappend failed "$corner $mode (no figure)"
-      } elseif {$worst eq "" || [lindex $figure 0] > [lindex $worst 0]} {
+      }
+      if {$figure ne "" && ($worst eq "" || [lindex $figure 0] > [lindex $worst 0])} {
         set worst $figure
       }
     }
@@ -211,7 +211,7 @@ foreach pin [get_pins -hierarchical *] {
     puts "clock_slew: $corner $mode no parasitics on the net of $name"
   }
   set slew [get_property $pin slew_max]
-  if {$slew eq "" } {
+  if {$slew eq ""} {
     fail "no slew at $name"
   }
   incr pins
@@ -229,6 +229,13 @@ foreach pin [get_pins -hierarchical *] {
 }
 if {$pins == 0} {
   fail "$corner $mode: no clock tree pin"
+}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[sta::is_clock_src [sta::get_port_pin $port]] && [dict exists $bare $name]} {
+    incr unannotated
+    puts "clock_slew: $corner $mode no parasitics on the net of port $name"
+  }
 }
 
 puts [format "clock_slew: %-4s %-5s worst %.1f ps at %s, %d of %d clock tree pins over %.0f ps" \
