@@ -66,7 +66,7 @@ odb::write_db $database $probe_dir/skew.odb
 odb::dbDatabase_destroy $database
 puts "clock_flat_probe: skew case moves $moved onto the clk_core port"
 expect_failure skew [list env CLOCK_DB=$probe_dir/skew.odb openroad -no_init -exit $check] \
-  {^clock_flat: slow skew .* OVER}
+  {^clock_flat: slow level psd_fit .* window .* OVER}
 
 # A database that cannot be read
 expect_failure unreadable [list env CLOCK_DB=$probe_dir/missing.odb openroad -no_init -exit $check] \
