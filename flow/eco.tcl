@@ -480,7 +480,9 @@ proc remove_hold_cells_on_setup_paths {case} {
   set cells [dict create]
   foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
     foreach point [get_property $end points] {
-      set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
       if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch]} {
         dict set cells [$inst getName] [get_cells [$inst getName]]
       }
