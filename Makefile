@@ -7,10 +7,11 @@ SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_fit/eco2.odb build/flow/psd_top/eco.odb
+.PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_fit/eco2.odb build/flow/psd_fit/eco3.odb build/flow/psd_top/eco.odb \
+          build/flow/psd_fit/clock_groups_%.rpt
 .PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
-        fit-cts fit-global-route fit-route fit-eco fit-eco2 fit-finish fit-views fit-early-views fit-zero-wire fit-clock-groups fit-unit-map fit-select-levels fit-placed-classes wire-rc wire-rc-compare \
+        fit-cts fit-global-route fit-route fit-eco fit-eco2 fit-eco3 fit-finish fit-views fit-early-views fit-zero-wire fit-clock-groups fit-unit-map fit-select-levels fit-placed-classes wire-rc wire-rc-compare \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
         clean-flow FORCE
 
@@ -105,7 +106,10 @@ $(FIT)/eco.inputs:          $(FIT)/route.odb          flow/psd_fit/eco.tcl flow/
 $(FIT)/eco2.inputs:         $(FIT)/eco.odb            flow/psd_fit/eco.tcl flow/psd_fit/eco_reroute.tcl flow/eco.tcl flow/extract.tcl flow/clock_groups.tcl \
                             flow/psd_fit/route_settings.tcl flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
-$(FIT)/final.inputs:        $(FIT)/eco2.odb           flow/psd_fit/finish.tcl flow/stream.py \
+$(FIT)/eco3.inputs:         $(FIT)/eco2.odb           flow/psd_fit/eco.tcl flow/psd_fit/eco_reroute.tcl flow/eco.tcl flow/extract.tcl flow/clock_groups.tcl \
+                            flow/psd_fit/route_settings.tcl flow/detailed_route.tcl $(STAGE_COMMON) FORCE
+	$(stamp)
+$(FIT)/final.inputs:        $(FIT)/eco3.odb           flow/psd_fit/finish.tcl flow/stream.py \
                             $(STAGE_COMMON) FORCE
 	$(stamp)
 
@@ -126,9 +130,12 @@ $(FIT)/route.odb: $(FIT)/route.inputs
 $(FIT)/eco.odb: $(FIT)/eco.inputs
 	$(FIT_STAGE) flow/psd_fit/eco.tcl |& tee $(FIT)/eco.log
 
-# The second ECO pass starts from the first one's database
+# The second and third ECO passes start from the pass before
 $(FIT)/eco2.odb: $(FIT)/eco2.inputs
 	ECO_PASS=2 $(FIT_STAGE) flow/psd_fit/eco.tcl |& tee $(FIT)/eco2.log
+
+$(FIT)/eco3.odb: $(FIT)/eco3.inputs
+	ECO_PASS=3 $(FIT_STAGE) flow/psd_fit/eco.tcl |& tee $(FIT)/eco3.log
 
 $(FIT)/final.odb $(FIT)/final.gds $(FIT)/final.png &: $(FIT)/final.inputs
 	$(FIT_STAGE) flow/psd_fit/finish.tcl |& tee $(FIT)/final.log
@@ -196,6 +203,7 @@ fit-global-route: $(FIT)/global_route.odb
 fit-route:        $(FIT)/route.odb
 fit-eco:          $(FIT)/eco.odb
 fit-eco2:         $(FIT)/eco2.odb
+fit-eco3:         $(FIT)/eco3.odb
 fit-finish:       $(FIT)/final.odb
 fit-views:        $(FIT)/psd_fit_slow.lib $(FIT)/psd_fit_typ.lib $(FIT)/psd_fit_fast.lib
 fit-early-views:  $(FIT)/early/psd_fit_slow.lib $(FIT)/early/psd_fit_fast.lib

@@ -11,10 +11,14 @@ set_thread_count $::env(NUM_CORES)
 # R47 the first pass left setup at -0.136 ns on a control port input whose
 # path held a 0.72 ns hold cell from the tree stage, and register clocks
 # 0.48 ns apart at slow behind chains that it had timed without wires.
+# A third pass repairs timing alone, with the clock tree as the second one
+# left it: each leaf balance had added about 1,800 chain buffers, timed
+# without wires, and the second pass ended at -0.097 ns of setup and
+# -0.045 ns of hold on the extracted wires.
 set eco_pass   [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
-set eco_input  [expr {$eco_pass == 1 ? "route.odb" : "eco.odb"}]
-set eco_output [expr {$eco_pass == 1 ? "eco.odb" : "eco$eco_pass.odb"}]
-set eco_name   [expr {$eco_pass == 1 ? "eco" : "eco$eco_pass"}]
+set eco_input  [dict get {1 route.odb 2 eco.odb 3 eco2.odb} $eco_pass]
+set eco_output [dict get {1 eco.odb 2 eco2.odb 3 eco3.odb} $eco_pass]
+set eco_name   [file rootname $eco_output]
 read_db $build_dir/$eco_input
 set block [ord::get_db_block]
 set srams [lsort -unique [lmap inst [$block getInsts] {
@@ -115,6 +119,9 @@ proc balance_clock {} {
 # routed
 proc balance_clock_groups {} {
   move_sram_clocks
+  if {$::eco_pass > 2} {
+    return
+  }
   set report [open $::build_dir/${::eco_name}_groups.rpt w]
   puts $report [report_clock_groups [clock_group_arrivals] "Register clocks by group before the ECO's leaf balance (extracted)"]
   balance_clock_leaves $::clock_balance_tolerance $::clock_sram_lead $::clock_balance_buffer ""

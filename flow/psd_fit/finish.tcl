@@ -7,7 +7,7 @@ set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
 
-read_db $build_dir/eco2.odb
+read_db $build_dir/eco3.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
