@@ -746,33 +746,27 @@ bears on integration, with the figures of section 11 that state it.
 ===  ==============================================================================  ============
 No.  Open item                                                                         Figures
 ===  ==============================================================================  ============
-1    The RTL frozen at the closure batch: the partition is routed and timed by         M87 to M99
-     sign-off (R46), the top routed without violations (R46t). The top's
-     ECO, extraction and sign-off, both levels' logic checks, the hand-off
-     and the own scripts (flat timing, scan, tracks, GDS, idle power) have
-     not run.
-2    The routed partition misses setup at slow by 0.526 ns on 141 endpoints and      M98
-     hold at fast by 0.003 ns. The ingest's slot counter into its trigger
-     flags leads, then the queue's root-gate enable and the active set's
-     local clock-gate enables. Its gated clock branches are not balanced
-     against each other (3.373 to 3.850 ns at slow).
-3    Closed: the limits now plan 50,000 cells a partition (size bar 150,000),          M88
-     so the frozen netlist's 54,239 cells are within the bar.
-4    92 of the model's 4,096 random three-pulse fits converge in more than 900        M95
+1    The RTL after the closure freeze (``cad3480``) is routed at both levels in       R47, R47t
+     run R47. The top's decks, both levels' logic and function checks on the
+     routed top, the hand-off and the flat clock have not run on it.
+2    The partition misses setup at slow by 0.084 ns after three ECO passes           R47
+     (``select_ahead`` into ``slot_above`` in the ingest, ``cfg_req`` into the
+     queue gate's enable register); typ and fast meet setup, hold is met.
+3    The partition's register and SRAM clocks spread 0.534 ns at slow and            R47
+     0.333 ns at typ, against 0.30 ns; fast meets it at 0.283 ns. The latest
+     is 3.742 ns, within 3.9 ns.
+4    The top routes with 12 spacing violations of one net beside a trunk branch       R47t
+     at ``u_fit3``'s pin gap, and its own registers arrive up to 5.75 ns at
+     slow; its sign-off misses setup by 1.664 ns, hold by 0.946 ns, port skew
+     and four electrical pins.
+5    The clock gates of drive 1 drive 16-drive buffers over long wires, and the       R46, R46t
+     tree stages do not repair a gate's output (1.285 ns of slew at slow in
+     the partition, 1.722 ns in the top).
+6    92 of the model's 4,096 random three-pulse fits converge in more than 900        M95
      cycles at the reset ``CHANGE_LIMIT`` of 16. The model's wavefront refactor
      is not built.
-5    The flat clock skew across both levels, estimated at the top's tree on the       M94
-     partition's early views, is 1.923 ns, over 0.7 ns until the ECO stages
-     balance the trees on extracted wires; the partition's ``clk_core``
-     registers span 1.633 to 3.085 ns at the slow corner, and the merge's
-     registers, over 3.5 mm of the strip, 3.050 to 4.327 ns.
-6    The top's setup at the global route is -0.383 ns in the merge, from a            M97
-     receive slot's read pointer into the order registers, and one partition
-     record path into the merge misses hold at the slow corner by 0.034 ns
-     (estimates).
-7    On the previous RTL (R37) the partition missed setup by 2.178 ns at its          M84
-     sign-off, its record outputs by 0.383 ns and one typical-corner path by
-     0.111 ns; the top met everything but its levels check.
+7    The partition's starting utilization is 52.1% on the RTL of ``cad3480``,         R47
+     in the outline of the closure freeze.
 8    A pulse that starts between two template positions is shared between them and   --
      can give two records.
 ===  ==============================================================================  ============

@@ -36,7 +36,11 @@ excerpts of ``make fit-select-levels`` and ``make fit-placed-classes`` on
 R43c's placed database; ``r45_psd_top_units.png`` was drawn by ``make
 top-unit-map`` (``flow/psd_top/unit_map.tcl`` and ``flow/unit_map.py``)
 from R45c's placed top; ``r46_psd_fit_route.png`` is the finish stage's
-picture of R46's routed partition;
+picture of R46's routed partition; ``r47_psd_top_route.png`` was drawn by
+``flow/picture_gds.py`` from R47t's GDS after its ECO stage, partitions
+included; ``r47_clock_groups_slow.txt``, ``_typ`` and ``_fast`` are written
+by ``make fit-clock-groups`` on R47's routed partition, and
+``r47t_signoff.txt`` is an excerpt of R47t's sign-off log;
 ``r18_idle_power.txt`` is an excerpt of ``scripts/idle_power.tcl`` on R18;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
 set that the commands of ``make handoff``'s recipes built from R37's
@@ -143,4 +147,13 @@ R45c   psd_top    global route         -0.383    -1.803     -0.034  0         --
 R46    psd_fit    sign-off (timing)    -0.526    -16.88     -0.003  0         0       1,360,936  r46_partition_route.rst
 R46t   psd_top    global route         -0.062    -0.210     +0.155  0         --      --         r46_partition_route.rst
 R46t   psd_top    routed               --        --         --      0         0       --         r46_partition_route.rst
+R47    psd_fit    synthesis (no wire)  --        --         --      --        --      --         r47_closure.rst
+R47    psd_fit    placed               -0.155    -0.856     --      --        --      --         r47_closure.rst
+R47    psd_fit    tree                 -0.365    --         -0.035  --        --      --         r47_closure.rst
+R47    psd_fit    global route         -0.292    -5.780     +0.080  0         --      1,623,915  r47_closure.rst
+R47    psd_fit    routed (extracted)   -0.250    -0.538     +0.018  0         0       --         r47_closure.rst
+R47    psd_fit    ECO, three passes    -0.084    -0.095     +0.023  0         0       1,659,301  r47_closure.rst
+R47t   psd_top    global route         -0.048    --         +0.147  0         --      --         r47_closure.rst
+R47t   psd_top    routed               --        --         --      0         12      --         r47_closure.rst
+R47t   psd_top    sign-off (timing)    -1.664    -20.06     -0.946  0         12      371,640    r47_closure.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
