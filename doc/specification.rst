@@ -1715,30 +1715,45 @@ columns k elements, and each element after the first must pass through the
 loop. Every run of this build must see such rows, and ``idle`` and the
 ``pileup`` run with late horizons see rows at a longer period as well.
 
-Five changes of the top's mutant draw leave every port as it is in the runs
-above, and stay as survivors. The table below gives each of them and the
-reason that no run at the ports can see it.
+Five changes of the top's mutant draw stay as survivors, because no input
+that the interface allows makes them show at a port. The sign-off's proof
+ends undecided on each of them, so the draw catches 25 of its 30 changes,
+one short of the specification's 26. The table below gives each change and
+the reason that the ports cannot show it.
 
 ==================================  ==============================================================
 Change                              Reason
 ==================================  ==============================================================
-``returned_fit`` of ``fit_output``  The register is loaded from the credit count on every
-not reset                           ``clk_fit`` edge. The root gate stands open in reset, and a
-                                    core reset holds the count at 0 for many edges, so the copy
-                                    is 0 before the send stage can leave its idle state.
-Bit 31 of ``LIMITED`` stuck at 0    Needs 2^31 fits on the iteration limit.
+``returned_fit`` not reset          The send stage of ``fit_output`` in partition 3 reads this
+                                    copy only in its ready state, which it reaches no earlier than
+                                    18 ``clk_fit`` edges after a reset. Every ``clk_fit`` edge
+                                    loads the copy from the credit count, which the reset clears,
+                                    so the copy is right before its first use however the reset
+                                    was applied.
+Bit 31 of ``LIMITED`` stuck at 0    A write clears the counter of partition 3 and nothing presets
+                                    it (interface, section 7.2), so bit 31 is reached only after
+                                    2^31 fits on the iteration limit.
 Merge gate enable stuck at 1        The gate closes only with the merge empty and every
-                                    ``fit_clk_en`` low, and it opens on ``fit_clk_en`` long before
-                                    the next record. The horizons and the room flag, loaded on
-                                    every edge, are current again after one edge, so an open gate
-                                    changes only power, which the edge monitor above sees.
-Read strobe of the readout FIFO's   The macro's read port changes its output only on a read, and
-SRAM wrapper stuck at 1             the wrapper copies that output in the cycle after every
-                                    read, so a copy in any other cycle loads the value already
-                                    held.
-Loop operand of lane 0 selected in  With one active column, lane 0 then loads ``operand_a`` from
-the first result cycle of every     the loop with no accumulate mode set, and every later product
-solve                               of the lane comes from an operand loaded again.
+                                    ``fit_clk_en`` low, and it opens on a ``fit_clk_en`` that
+                                    rises long before that partition's first record. The horizons
+                                    and the room flag, loaded on every edge, are current again
+                                    after one edge, and the merged-record counters run on
+                                    ``clk_top``, whose enable does not use this one. An open gate
+                                    therefore changes only power. The edge monitor above sees it,
+                                    and run ``idle`` of the ``RTL_PROBES`` build fails on the
+                                    edges of ``clk_merge`` when the enable is held at 1.
+SRAM wrapper read strobe at 1       In the wrapper of the readout FIFO's upper word, the macro's
+                                    read port changes its output only on a read. The link gate
+                                    passes the edge after every read, because a pending read holds
+                                    ``read_need`` high, and on that edge the wrapper copies the
+                                    output. A copy on any other edge loads the word already held.
+Loop operand of lane 0 selected     In partition 1 the change makes lane 0 load ``operand_a`` from
+                                    the loop in the result cycle of a one-column solve, with no
+                                    accumulate mode set. The first gradient term, which lane 0
+                                    takes in the third cycle of every such solve, loads
+                                    ``operand_a`` again in the next cycle, so the one product of
+                                    the loop operand reaches no accumulator, gradient bank or
+                                    result stage.
 ==================================  ==============================================================
 
 The fit engine also has a unit testbench that compares its amplitudes, flags
