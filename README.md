@@ -68,6 +68,9 @@ testbench on the RTL of this README's commit.
 | Cells per partition | 50,000 planned; ceiling 100,000, bar 150,000 | 58,921 in synthesis | R47 | sign-off `size` |
 | Partition outline | 52% starting utilization | 1,188 x 2,177.28 um (2,586,608.64 um2); 52.1% on the RTL of `cad3480` (a miss by 0.1 point, outline held at the closure freeze) | R47 | `scripts/utilization.tcl` |
 | Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,448,054 um2); 36 um channels | R47t | sign-off `goals` |
+| Own checks on the routed partition | every check passes | reserved tracks, TopMetal2 and scan shift (4 chains, 0 wrong bits) pass; clock window (slow, typ), clock slew (1,166.5 ps at slow at the input of the buffer behind the queue's root gate) and starting utilization (52.1%) fail | R47 | `scripts/track_report.tcl`, `gds_check.py`, `scan_shift.tcl`, `clock_flat.tcl`, `clock_slew.tcl`, `utilization.tcl` |
+| Own checks on the routed top | every check passes | TopMetal2 passes; the track report finds 2 trunk segments below double spacing at `u_fit3`'s pin gap (a miss); scan shift, flat clock, clock slew and idle power not run on R47t | R47t | own scripts |
+| Four-state reset check | every signal known | 16 signals known | bench RTL | `scripts/reset_xcheck.tcl` |
 | Testbench | every run passes | 12 runs at each level pass | bench | sign-off `bench` |
 | Coverage | 90% of lines and branches | `psd_fit` 98.86% and 97.83%; `psd_top` 99.03% and 98.18% | bench | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | `psd_fit` passes; `psd_top` 25 of 30 (a miss, listed) and 16 of 20 | bench | sign-off `mutants` |
