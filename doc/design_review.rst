@@ -574,11 +574,15 @@ below gives the changes.
      - The partition's ECO stage times those nets on placement estimates
        before it reads the extraction, as the top's does.
      - Partition ECO run R46 (``runs/r46_partition_route.rst``): with the
-       estimates the stage stopped twice in its setup repair (GRT-0703 in
-       the incremental global route, cause not traced), so the partition
-       times those nets without wires again; the change is not in place
-       (open). The repair's own estimate read -0.224 ns, and the extraction
-       after routing -0.525 ns
+       estimates the stage stopped twice in its setup repair (GRT-0703).
+       Traced on R46's database (``runs/r46_wire_rc.rst``): the repair
+       removed a buffer (``u_ingest/fanout39316``) inside the incremental
+       global route, which holds no route of the routed database. The
+       setup repair now removes no buffer, and the nets are timed on their
+       estimates. Run R47's three passes ran through (record
+       ``runs/r47_closure.rst``); their repairs read within 0.09 ns of the
+       extraction after routing (third pass -0.003 ns repaired, -0.084 ns
+       extracted)
 
 The review gave five findings, numbered after the thirteen of section 2. The
 table below gives them.
