@@ -69,6 +69,26 @@ that to -0.084 ns on ``u_ingest/select_ahead[3]`` into ``slot_above`` and
 ``cfg_req`` into ``queue_need``. The typical and fast corners meet setup
 (+0.792 and +1.261 ns).
 
+Partition sign-off
+------------------
+
+``signoff run signoff/psd_fit.toml`` ran whole on the third pass's
+database and ended in SIGNOFF FAIL with 27 checks passed: lock, design,
+size, structure, placement, equiv, antenna, grid, parasitics, electrical,
+corners, crossings, exceptions, clocks, sdc, constrained, routing, macros,
+coverage, power, LVS, IR drop, gatesim, bench, mutants, DRC (the tool notes
+that it did not check density) and goals. Three did not pass:
+
+- slack (open): setup -0.084 ns at slow, ``u_ingest/select_ahead[3]`` into
+  ``slot_above``, 4 of 20,252 endpoints, 0.130 ns in all;
+- rtl: ``161 of 9761 registers' next states differ from the RTL``, with
+  ``u_engine.u_active_set.final_token[0]`` of the netlist without a
+  partner. The RTL declares ``final_token`` as ``[10:1]``, synthesis names
+  its bits from 0, and the registers that read it then differ;
+- record: the figures of R37 in ``signoff.csv``, now recorded anew from
+  R47 by ``signoff run --record`` on the bench, size, timing and layout
+  checks.
+
 Clock balance
 -------------
 
@@ -184,7 +204,9 @@ flat clock script and the hand-off did not run on R47t.
 Not run or unmet
 ----------------
 
-- The partition's sign-off ran whole on the third pass's database (below).
+- The top's decks, its logic and function checks on the routed netlist,
+  the flat clock script, the top's scan shift, clock slew and idle power,
+  ``make signoff`` from a clean checkout and ``make handoff`` did not run.
 - The partition was not rebuilt from its tree with the SRAM clock fix at
   the tree stage; the fix was applied by the second ECO pass.
 - The top was not routed again after the partition's second and third

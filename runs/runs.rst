@@ -45,7 +45,9 @@ by ``make fit-clock-groups`` on R47's routed partition, and
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
 set that the commands of ``make handoff``'s recipes built from R37's
 databases; ``signoff.csv`` is
-written by ``signoff run --record`` on the databases of R37.
+written by ``signoff run --record``, its ``psd_fit`` rows on R47's routed
+partition (bench, size, timing and layout checks) and its ``psd_top`` rows
+on the databases of R37.
 
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
 Run    Level      Stage reached        WNS       TNS        Hold    Overflow  DRC     Area       Record

@@ -29,9 +29,16 @@ The outline is unchanged.
 Run R47 (record `runs/r47_closure.rst`) took that RTL through both levels on
 the flow of this README's commit, except where the record says otherwise:
 
-- The partition routed without violations and took three ECO passes. After
-  the third, sign-off reads setup -0.084 ns at slow (`psd_fit:slack`,
-  listed), and the typical and fast corners meet setup. Its register and
+- The partition routed without violations and took three ECO passes. Its
+  whole sign-off (`signoff run signoff/psd_fit.toml`) ends in SIGNOFF FAIL
+  with 27 checks passed, DRC, LVS, equivalence with synthesis, gate-level
+  simulation of the final netlist, mutants, electrical, clocks and IR drop
+  among them. Slack is open at -0.084 ns of setup at slow on 4 of 20,252
+  endpoints (`psd_fit:slack`); hold is met at every corner and the typical
+  and fast corners meet setup. The RTL check fails because the RTL's
+  `final_token[10:1]` and the netlist's bits from 0 do not pair by name
+  (`psd_fit:rtl`), and the record check failed on the figures of R37, which
+  are now recorded anew from R47 (`runs/signoff.csv`). Its register and
   SRAM clocks, balanced at every leaf, lie within 0.283 ns at fast but
   0.333 ns at typ and 0.534 ns at slow, against the 0.30 ns window of
   specification 6.4; the latest arrives at 3.742 ns, within 3.9 ns.
@@ -55,7 +62,7 @@ testbench on the RTL of this README's commit.
 
 | Target | Specification | Measured | Run | Check |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit`: -0.084 ns after its third ECO pass (a miss, listed); estimates -0.155 ns placed, -0.365 ns after the tree, -0.292 ns at the end of the global route, -0.250 ns routed and extracted. `psd_top`: -1.664 ns at sign-off (a miss); functional estimates +0.077 ns after the tree and -0.048 ns at the global route on the partition's early views | R47, R47t | flow reports; sign-off `slack` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit`: -0.084 ns at sign-off after its third ECO pass, 4 of 20,252 endpoints (a miss, listed); estimates -0.155 ns placed, -0.365 ns after the tree, -0.292 ns at the end of the global route, -0.250 ns routed and extracted. `psd_top`: -1.664 ns at sign-off (a miss); functional estimates +0.077 ns after the tree and -0.048 ns at the global route on the partition's early views | R47, R47t | flow reports; sign-off `slack` |
 | Core clock, typical corner | WNS >= 0 | `psd_fit` +0.792 ns (view) | R47 | sign-off `slack` |
 | Hold, every corner | >= 0 | `psd_fit` +0.023 ns at fast (view); `psd_top` -0.946 ns at slow at sign-off, FIFO pointer synchroniser into its read count (a miss) | R47, R47t | sign-off `slack` |
 | Register paths without wires, slow corner | 4.5 ns | worst 4.383 ns (`u_output`), engine 4.271 ns | bench RTL | `make fit-zero-wire` |
@@ -71,7 +78,8 @@ testbench on the RTL of this README's commit.
 | Own checks on the routed partition | every check passes | reserved tracks, TopMetal2 and scan shift (4 chains, 0 wrong bits) pass; clock window (slow, typ), clock slew (1,166.5 ps at slow at the input of the buffer behind the queue's root gate) and starting utilization (52.1%) fail | R47 | `scripts/track_report.tcl`, `gds_check.py`, `scan_shift.tcl`, `clock_flat.tcl`, `clock_slew.tcl`, `utilization.tcl` |
 | Own checks on the routed top | every check passes | TopMetal2 passes; the track report finds 2 trunk segments below double spacing at `u_fit3`'s pin gap (a miss); scan shift, flat clock, clock slew and idle power not run on R47t | R47t | own scripts |
 | Four-state reset check | every signal known | 16 signals known | bench RTL | `scripts/reset_xcheck.tcl` |
-| Testbench | every run passes | 12 runs at each level pass | bench | sign-off `bench` |
+| Sign-off checks of the routed partition | SIGNOFF PASS | 27 pass (DRC with density left out by the tool, LVS, equiv, gatesim, mutants, coverage, electrical, clocks, IR drop, power, crossings, structure, goals and the rest); slack open; rtl and record fail | R47 | `signoff run signoff/psd_fit.toml` |
+| Testbench | every run passes | 12 runs at each level pass, and at the partition's level on its final netlist from three random starts and all ones | bench, R47 | sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | `psd_fit` 98.86% and 97.83%; `psd_top` 99.03% and 98.18% | bench | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | `psd_fit` passes; `psd_top` 25 of 30 (a miss, listed) and 16 of 20 | bench | sign-off `mutants` |
 
@@ -106,6 +114,8 @@ integration notes (`integration.rst`). Run records are in `runs/`.
 Open items with their figures are listed in `signoff/pending`. The main
 ones are:
 
+- The partition's RTL check fails on register names: the RTL declares
+  `final_token` as `[10:1]` and synthesis names its bits from 0.
 - The partition misses setup at slow by 0.084 ns after three ECO passes:
   the ingest's compare a cycle ahead into `slot_above` and the control
   port's `cfg_req` into the queue gate's enable register. Each pass's
