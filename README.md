@@ -77,6 +77,7 @@ testbench on the RTL of this README's commit.
 | Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,448,054 um2); 36 um channels | R47t | sign-off `goals` |
 | Own checks on the routed partition | every check passes | reserved tracks, TopMetal2 and scan shift (4 chains, 0 wrong bits) pass; clock window (slow, typ), clock slew (1,166.5 ps at slow at the input of the buffer behind the queue's root gate) and starting utilization (52.1%) fail | R47 | `scripts/track_report.tcl`, `gds_check.py`, `scan_shift.tcl`, `clock_flat.tcl`, `clock_slew.tcl`, `utilization.tcl` |
 | Own checks on the routed top | every check passes | TopMetal2 passes; the track report finds 2 trunk segments below double spacing at `u_fit3`'s pin gap (a miss); scan shift, flat clock, clock slew and idle power not run on R47t | R47t | own scripts |
+| Idle standard-cell power, frames below threshold | at most 15% of the sustained workload's | not measured on the RTL of `cad3480` (listed); 10.1% on the RTL of the first full pass | R30 | `scripts/idle_power.tcl` |
 | Four-state reset check | every signal known | 16 signals known | bench RTL | `scripts/reset_xcheck.tcl` |
 | Sign-off checks of the routed partition | SIGNOFF PASS | 27 pass (DRC with density left out by the tool, LVS, equiv, gatesim, mutants, coverage, electrical, clocks, IR drop, power, crossings, structure, goals and the rest); slack open; rtl and record fail | R47 | `signoff run signoff/psd_fit.toml` |
 | Testbench | every run passes | 12 runs at each level pass, and at the partition's level on its final netlist from three random starts and all ones | bench, R47 | sign-off `bench`, `gatesim` |
@@ -132,6 +133,10 @@ ones are:
   drive 1 into a 16-drive buffer reads over a nanosecond at slow), the
   partition's starting utilization of 52.1% and the flat clock across both
   levels are misses or not run on R47; each is listed in pending.
+- Idle power has no figure on the RTL of `cad3480`. Its clock gates now
+  take their enables a cycle ahead, and the queue gate passes the time
+  base's edges in every idle frame. The last figure, 10.1% against 15%,
+  measures the RTL of the first full pass.
 - Mutants: `psd_top` catches 25 of 30; the five survivors change nothing
   that the ports show (specification, section 11.2).
 - Fit time: 92 of 4,096 random three-pulse fits take more than 900 cycles.
