@@ -218,7 +218,8 @@ Each record goes out as two beats on ``clk_link``, the low word
 stays high, with ``link_data`` and ``link_last`` unchanged, until the beat is
 taken, except that ``rst_link_n`` drops it at once. Records leave in internal
 stamp order, and records with equal stamps leave in order of partition number
-and, within a partition, of position.
+and, within a partition, in the order of its windows (channel order for the
+windows of one frame) and by position within a window.
 
 The link's clock branch is gated and stops while the link is idle. Its gate
 opens on a registered enable, so a record that meets the idle link is
@@ -251,7 +252,9 @@ Address  Name                 Type  Reset         Function
 0x0004   BUILD                RO    see function  [3:0] MAC_LANES, [7:4] partitions (4),
                                                   [15:8] channels per partition (16)
 0x0008   CONTROL              RW    0             [0] reserved, reads as written
-0x000C   STATUS               RO    0             [8:0] readout FIFO level in records,
+0x000C   STATUS               RO    0             [8:0] readout FIFO level in records, not
+                                                  counting the up to two records that the
+                                                  link has already read from the FIFO.
                                                   [19:16] ``fit_clk_en`` of each partition
 0x0010   TIMEBASE_PRESET      RW    0             Write: the next frame reports the value
                                                   written, by a change of the offset only.
@@ -262,9 +265,10 @@ Address  Name                 Type  Reset         Function
 0x0020   MERGED0 .. MERGED3   RC    0             Records merged from partition p, at 0x20 + 4p
 =======  ===================  ====  ============  =================================================
 
-``TIMEBASE_LOAD`` is meant for start-up and test, with no window queued or in
-flight. Records whose windows are in flight when it is written may leave out of
-order with respect to later records.
+``TIMEBASE_LOAD`` is meant for start-up and test. It must not be written while
+a window is queued or in flight, because the records of such a window wait
+until the internal count passes their stamp again, and their partition stalls
+behind them.
 
 7.2 Partition window
 --------------------
@@ -324,7 +328,8 @@ or within its synchroniser                cycles. An access that was already pas
                                           twice and is never ended with OKAY unperformed. New
                                           accesses to a partition or to a core-side register are
                                           refused the same way until the core side is out of
-                                          reset.
+                                          reset. Accesses to ID, BUILD, CONTROL and unmapped top
+                                          addresses complete as usual.
 APB access in the first cycle after       ``apb_pready`` stays low until the APB side's reset
 ``rst_apb_n`` rises                       synchroniser releases, then the access proceeds.
 Two APB accesses                          APB3 gives one at a time; each is performed once, in
@@ -336,7 +341,10 @@ All 16 channels trigger in one frame      Sixteen windows are allocated in chann
 Trigger on a full queue                   The trigger is dropped, DROPPED counts it, and the
                                           channel may trigger again on the next frame.
 Trigger on a channel whose window is      Ignored and not counted: a channel does not
-open                                      retrigger while its window is open.
+open                                      retrigger while its window is open. A window is open
+                                          from its trigger frame (k = 0) to the eleventh frame
+                                          after it (k = 11), so the channel can trigger again
+                                          from k = 12.
 Write to a counter in the cycle it        The counter is cleared, and the event is lost.
 counts
 Write to ``MIN_GRADIENT`` or              A fit that starts after the write's ``cfg_ack`` uses
@@ -344,6 +352,10 @@ Write to ``MIN_GRADIENT`` or              A fit that starts after the write's ``
 queued or in the fit                      when it started. For windows already queued or taken
                                           when the write is made the order is free, and either
                                           value may apply.
+Write to ``MIN_AMPLITUDE`` while          A window whose fit starts after the write's
+windows are queued, in the fit or in      ``cfg_ack`` uses the new value. For a window already
+``fit_output``                            queued or taken when the write is made, each position
+                                          may be judged against either value.
 TIMEBASE_PRESET written while records     The offset changes for every record that leaves the
 are in flight                             merge after the write; order is unchanged.
 ========================================  ======================================================
@@ -364,9 +376,9 @@ rst_core_n     30 ``clk_core`` cycles      Clears the partitions (queues, fits, 
                (225 ns)                    pedestals and thresholds to their reset values; templates
                                            are kept), the merge, the time base and the readout FIFO.
                                            ``top_link`` completes the record that it presents and
-                                           starts no record later than four ``clk_link`` cycles
-                                           after ``rst_core_n`` falls. The APB side ends a waiting
-                                           access with ``apb_pslverr``.
+                                           starts no record on a ``clk_link`` edge later than the
+                                           fourth after ``rst_core_n`` falls. The APB side ends a
+                                           waiting access with ``apb_pslverr``.
 rst_link_n     4 ``clk_link`` cycles       Drops ``link_valid`` at once and flushes the readout FIFO.
                (100 ns)                    The merge stalls until the FIFO is out of reset; no
                                            record is lost beyond those in the FIFO.
@@ -375,9 +387,12 @@ rst_apb_n      4 ``clk_apb`` cycles        Clears the APB side. An access alread
                                            request until the core side reports that it is idle.
 =============  ==========================  ================================================================
 
-``clk_link`` must run while ``rst_core_n`` is low, because the readout FIFO
-is flushed through a handshake between its two sides. Every APB access has at
-least one wait state.
+``clk_link`` and ``clk_apb`` must run, at their rated periods, while
+``rst_core_n`` is low, because the readout FIFO is flushed through a handshake
+between its two sides and the APB side sees the core reset only through a
+``clk_apb`` synchroniser. Outside the resets that need them, ``clk_apb`` and
+``clk_link`` may stop at any time, and a transfer on their ports then waits
+for its clock. Every APB access has at least one wait state.
 
 With ``scan_mode`` high every reset is held inactive behind its
 synchronisers, and a raw reset then clears only the synchronisers' own
