@@ -307,7 +307,7 @@ frequencies of section 6.1, and the clocks that must run while it is low.
 Reset           Minimum length          Clears                               Clocks running while low
 ==============  ======================  ===================================  ==========================
 ``rst_core_n``  30 ``clk_core`` cycles  The partitions, time base, merge,    ``clk_core``, ``clk_link``
-                (225 ns)                bridge core side and readout FIFO
+                (225 ns)                bridge core side and readout FIFO    and ``clk_apb``
 ``rst_link_n``  4 ``clk_link`` cycles   The link and the readout FIFO        ``clk_link``, ``clk_core``
                 (100 ns)
 ``rst_apb_n``   4 ``clk_apb`` cycles    The APB side of the register block   ``clk_apb``
@@ -315,11 +315,13 @@ Reset           Minimum length          Clears                               Clo
 ==============  ======================  ===================================  ==========================
 
 The readout FIFO is flushed through a handshake between its two sides, so
-each of the first two resets needs both ``clk_core`` and ``clk_link``. In
-``shift`` the chip holds all three resets high. ``scan_mode`` then passes each
-raw reset straight to its registers past the synchronisers, so that the reset
-ports reset the block directly in test. The testbench applies every reset at
-its minimum length, alone and together with the others (M40).
+each of the first two resets needs both ``clk_core`` and ``clk_link``.
+``rst_core_n`` also needs ``clk_apb`` at its rated period, because the APB
+side sees the core reset only through a ``clk_apb`` synchroniser. In ``shift``
+the chip holds all three resets high. ``scan_mode`` holds every synchronised
+reset inactive, so the raw resets reach only the synchronisers' stages
+(section 9). The testbench applies every reset at its minimum length, alone
+and together with the others (M40).
 
 8 Port timing
 =============
@@ -362,16 +364,14 @@ specification, section 7). Chains 4p to 4p+3 are those of partition p on
 holds ``scan_en``, ``scan_mode`` and the three resets at 1 and runs every
 clock at 25 MHz. In functional use it holds ``scan_en`` and ``scan_mode`` at
 0, and the block's timing views are written with ``scan_mode`` at 0. They keep
-``scan_en`` free, so they hold the arcs of the scan ports. Since the batch
-after the closure freeze, ``scan_mode`` holds every synchronised reset
-inactive, and the raw resets reach only the synchronisers' stages in every
-mode. The scan shift simulation (``scripts/scan_shift.tcl``) therefore
-drops ``rst_core_n`` and ``rst_apb_n`` halfway through its shift and still
-expects every bit back, while ``rst_link_n``, whose synchroniser asserts at
-once, stays high. A netlist of the earlier RTL, in which ``scan_mode`` passed
-the raw reset to the registers, fails it. The chain lengths of the frozen RTL
-are not yet recorded. The scan flush of the routed netlists before the batch
-is given as M34.
+``scan_en`` free, so they hold the arcs of the scan ports. ``scan_mode``
+holds every synchronised reset inactive, and the raw resets reach only the
+synchronisers' stages in every mode. The scan shift simulation
+(``scripts/scan_shift.tcl``) therefore drops ``rst_core_n`` and ``rst_apb_n``
+halfway through its shift and still expects every bit back, while
+``rst_link_n``, whose synchroniser asserts at once, stays high. The chain
+lengths of the frozen RTL are not yet recorded. The scan flush measured on
+earlier routed netlists is given as M34.
 
 10 Hand-off views
 =================
