@@ -1134,11 +1134,12 @@ edge later, so a synchroniser takes up to three periods of its clock.
 * ``rst_core_n``, 30 ``clk_core`` cycles (225 ns). The APB side sees the core
   reset through its synchroniser within three ``clk_apb`` cycles, ends the
   waiting access in that cycle and drops its request at the next edge, 200 ns
-  in all. The reset is held until the dropped request could also have crossed
-  the core side's two-stage request synchroniser, with one cycle for the phase
-  of the edge (22.5 ns), so the core side comes out of reset with the request
-  already low. The sum of 222.5 ns rounds up to 30 cycles. The FIFO flush needs
-  90 ns as for ``rst_link_n``, and ``top_link`` starts no record later than four
+  in all with ``clk_apb`` at its 50 ns period. The reset is held until the
+  dropped request could also have crossed the core side's two-stage request
+  synchroniser, with one cycle for the phase of the edge (22.5 ns), so the
+  core side comes out of reset with the request already low. The sum of
+  222.5 ns rounds up to 30 cycles. The FIFO flush needs 90 ns as for
+  ``rst_link_n``, and ``top_link`` starts no record later than four
   ``clk_link`` cycles after the assertion.
 * ``rst_apb_n``, 4 ``clk_apb`` cycles (200 ns). The APB side's synchroniser
   takes up to three cycles, and the fourth is margin. Nothing else depends on
@@ -1867,7 +1868,7 @@ Reset                           ``scripts/reset_xcheck.tcl``     No control outp
                                                                  each reset, from an all-X start
 Insertion delay and skew        ``scripts/clock_flat.tcl``       5.1 ns, 0.7 ns and the 0.10 ns pin
                                                                  difference, flat across both levels
-Idle power                      planned                          Idle against workload power, 15%
+Idle power                      ``scripts/idle_power.tcl``       Idle against workload power, 15%
 ==============================  ===============================  =====================================
 
 Each script has a probe in the test cases that breaks a copy of its input and
