@@ -88,10 +88,14 @@ saturated to 18 bits, for the 16 columns. It has a 13 x 16 multiplier of its
 own, so the next window is correlated while the fit keeps both lanes. It reads
 the template memory only in cycles that the fit leaves free, one word every two
 cycles, and takes 283 cycles from the window's third beat when neither port is
-contended. The engine holds two b sets in the factor memory (section 4.5), one
-for the window being fitted and one for the next window. The correlator writes
-each b value into its set in a cycle in which the fit does not use the factor
-memory, which is always within a few cycles.
+contended. Each cycle in which the fit holds the template port while the
+correlator asks for it delays the correlation by one cycle, so with fits of F
+cycles, shorter than the correlation, a saturated partition starts a fit at
+most every F + 283 cycles plus the window's load. The engine holds two b sets
+in the factor memory (section 4.5), one for the window being fitted and one
+for the next window. The correlator writes each b value into its set in a
+cycle in which the fit does not use the factor memory, which is always within
+a few cycles.
 
 4.4 Active set
 --------------
@@ -217,10 +221,10 @@ trials of the next step are formed while the bit is decided, so the bit only
 selects results.
 
 The divider forms alpha = floor(x 2\ :sup:`15` / (x - z)) for x of 0 to 32767
-and z of -32768 to 0. It returns 0 when x is 0 and 32767 when z is 0. A
-radix-4 recurrence gives alpha in ten cycles. Two dividers take the candidate
-columns in pairs, the lower positions first, and the smaller alpha wins, the
-lower position on a tie.
+and z of -32768 to 0. It returns 0 when x is 0, whatever z, and 32767 when z
+is 0 and x is not. A radix-4 recurrence gives alpha in ten cycles. Two
+dividers take the candidate columns in pairs, the lower positions first, and
+the smaller alpha wins, the lower position on a tie.
 
 4.7 Schedule and cycle count
 ----------------------------
@@ -274,8 +278,13 @@ refactor               sum of its rows, each as an add, except that a row
                        n >= 1 followed by a row n + 1 with P(n + 1) = 6 takes
                        6 + n P(n) + max(0, RSQRT_CYCLES + 3 - 6 (n + 1))
                        (section 4.9)
-output                 k + 2 when the fit ends on the change limit, else 0
+output                 k + 2, with k the active columns after the last change
+                       (a last add's column counted), when the fit ends on the
+                       change limit, else 0
 =====================  ========================================================
+
+A drop that empties the active set is followed by a refactor of no rows
+(0 cycles) and a solve of no columns (2 cycles).
 
 The control of each cycle is decoded a cycle ahead and registered, so every
 operand select, slot index and write enable of the data path starts at a
