@@ -1139,8 +1139,8 @@ edge later, so a synchroniser takes up to three periods of its clock.
   synchroniser, with one cycle for the phase of the edge (22.5 ns), so the
   core side comes out of reset with the request already low. The sum of
   222.5 ns rounds up to 30 cycles. The FIFO flush needs 90 ns as for
-  ``rst_link_n``, and ``top_link`` starts no record later than four
-  ``clk_link`` cycles after the assertion.
+  ``rst_link_n``, and ``top_link`` starts no record on a ``clk_link`` edge
+  later than the fourth after the assertion.
 * ``rst_apb_n``, 4 ``clk_apb`` cycles (200 ns). The APB side's synchroniser
   takes up to three cycles, and the fourth is margin. Nothing else depends on
   its length, because the core side completes an access that it has taken
