@@ -23,36 +23,35 @@ write of any value clears it; a read leaves it unchanged).
 The table below lists every port of ``psd_top``. The edge is the side of the
 outline on which the pin is placed.
 
-=================  =====  =========  ======  =====================================================
-Port               Dir    Width      Edge    Function
-=================  =====  =========  ======  =====================================================
-clk_core           in     1          north   Core clock, 133 MHz, at the trunk root
-rst_core_n         in     1          north   Core reset, asynchronous input
-adc0_data ..       in     192 each   south   ADC frame of partition p, channel c in bits
-adc3_data                                    [12c+11:12c], unsigned 12 bit
-adc0_valid ..      in     1 each     south   Frame strobe, one cycle, all four in the same cycle
-adc3_valid
-clk_link           in     1          north   Readout clock, 40 MHz
-rst_link_n         in     1          north   Readout reset, asynchronous input
-link_data          out    32         north   Record beat
-link_valid         out    1          north   Beat valid
-link_last          out    1          north   Second beat of a record
-link_ready         in     1          north   Serializer takes the beat
-clk_apb            in     1          west    APB clock, 20 MHz
-rst_apb_n          in     1          west    APB reset, asynchronous input
-apb_psel           in     1          west    APB3 select
-apb_penable        in     1          west    APB3 enable
-apb_pwrite         in     1          west    APB3 write
-apb_paddr          in     16         west    APB3 byte address
-apb_pwdata         in     32         west    APB3 write data
-apb_prdata         out    32         west    APB3 read data
-apb_pready         out    1          west    APB3 ready
-apb_pslverr        out    1          west    APB3 error
-scan_en            in     1          west    Scan shift enable
-scan_mode          in     1          west    Scan mode (test clocks, resets held inactive)
-scan_in            in     19         west    Chain inputs
-scan_out           out    19         west    Chain outputs
-=================  =====  =========  ======  =====================================================
+========================  =====  =========  ======  =====================================================
+Port                      Dir    Width      Edge    Function
+========================  =====  =========  ======  =====================================================
+clk_core                  in     1          north   Core clock, 133 MHz, at the trunk root
+rst_core_n                in     1          north   Core reset, asynchronous input
+adc0_data .. adc3_data    in     192 each   south   ADC frame of partition p, channel c in bits
+                                                    [12c+11:12c], unsigned 12 bit
+adc0_valid .. adc3_valid  in     1 each     south   Frame strobe, one cycle, all four in the same cycle
+clk_link                  in     1          north   Readout clock, 40 MHz
+rst_link_n                in     1          north   Readout reset, asynchronous input
+link_data                 out    32         north   Record beat
+link_valid                out    1          north   Beat valid
+link_last                 out    1          north   Second beat of a record
+link_ready                in     1          north   Serializer takes the beat
+clk_apb                   in     1          west    APB clock, 20 MHz
+rst_apb_n                 in     1          west    APB reset, asynchronous input
+apb_psel                  in     1          west    APB3 select
+apb_penable               in     1          west    APB3 enable
+apb_pwrite                in     1          west    APB3 write
+apb_paddr                 in     16         west    APB3 byte address
+apb_pwdata                in     32         west    APB3 write data
+apb_prdata                out    32         west    APB3 read data
+apb_pready                out    1          west    APB3 ready
+apb_pslverr               out    1          west    APB3 error
+scan_en                   in     1          west    Scan shift enable
+scan_mode                 in     1          west    Scan mode (test clocks, resets held inactive)
+scan_in                   in     19         west    Chain inputs
+scan_out                  out    19         west    Chain outputs
+========================  =====  =========  ======  =====================================================
 
 Scan chains 4p to 4p+3 are those of partition p. Chain 16 is on ``clk_core`` in
 the top, chain 17 on ``clk_link`` and chain 18 on ``clk_apb``.
@@ -312,53 +311,64 @@ the formats of the specification, section Fit arithmetic.
 
 The outcome of each case in which two requests meet is given below.
 
-========================================  ======================================================
-Case                                      Outcome
-========================================  ======================================================
-APB access to TEMPLATE while a fit reads  The fit's reads have priority. The access is performed
-the template memory                       in the next cycle in which the memory port is free,
-                                          which is within the fit's substitution phase. A fit
-                                          that reads the memory while it is being loaded uses
-                                          old and new words as they stand at each read, so
-                                          templates are loaded while every threshold is at
-                                          0xFFF.
-APB access while ``rst_core_n`` is low    Ended with ``apb_pslverr`` within three ``clk_apb``
-or within its synchroniser                cycles. An access that was already passed to the core
-                                          side may have been performed, but is never performed
-                                          twice and is never ended with OKAY unperformed. New
-                                          accesses to a partition or to a core-side register are
-                                          refused the same way until the core side is out of
-                                          reset. Accesses to ID, BUILD, CONTROL and unmapped top
-                                          addresses complete as usual.
-APB access in the first cycle after       ``apb_pready`` stays low until the APB side's reset
-``rst_apb_n`` rises                       synchroniser releases, then the access proceeds.
-Two APB accesses                          APB3 gives one at a time; each is performed once, in
-                                          order.
-Records of equal stamp from two           The lower partition number leaves first.
-partitions
-All 16 channels trigger in one frame      Sixteen windows are allocated in channel order and
-                                          fitted in that order.
-Trigger on a full queue                   The trigger is dropped, DROPPED counts it, and the
-                                          channel may trigger again on the next frame.
-Trigger on a channel whose window is      Ignored and not counted: a channel does not
-open                                      retrigger while its window is open. A window is open
-                                          from its trigger frame (k = 0) to the eleventh frame
-                                          after it (k = 11), so the channel can trigger again
-                                          from k = 12.
-Write to a counter in the cycle it        The counter is cleared, and the event is lost.
-counts
-Write to ``MIN_GRADIENT`` or              A fit that starts after the write's ``cfg_ack`` uses
-``CHANGE_LIMIT`` while windows are        the new value, and a fit keeps the values that stood
-queued or in the fit                      when it started. For windows already queued or taken
-                                          when the write is made the order is free, and either
-                                          value may apply.
-Write to ``MIN_AMPLITUDE`` while          A window whose fit starts after the write's
-windows are queued, in the fit or in      ``cfg_ack`` uses the new value. For a window already
-``fit_output``                            queued or taken when the write is made, each position
-                                          may be judged against either value.
-TIMEBASE_PRESET written while records     The offset changes for every record that leaves the
-are in flight                             merge after the write; order is unchanged.
-========================================  ======================================================
++------------------------------------------+--------------------------------------------------------+
+| Case                                     | Outcome                                                |
++==========================================+========================================================+
+| APB access to TEMPLATE while a fit reads | The fit's reads have priority. The access is performed |
+| the template memory                      | in the next cycle in which the memory port is free,    |
+|                                          | which is within the fit's substitution phase. A fit    |
+|                                          | that reads the memory while it is being loaded uses    |
+|                                          | old and new words as they stand at each read, so       |
+|                                          | templates are loaded while every threshold is at       |
+|                                          | 0xFFF.                                                 |
++------------------------------------------+--------------------------------------------------------+
+| APB access while ``rst_core_n`` is low   | Ended with ``apb_pslverr`` within three ``clk_apb``    |
+| or within its synchroniser               | cycles. An access that was already passed to the core  |
+|                                          | side may have been performed, but is never performed   |
+|                                          | twice and is never ended with OKAY unperformed. New    |
+|                                          | accesses to a partition or to a core-side register are |
+|                                          | refused the same way until the core side is out of     |
+|                                          | reset. Accesses to ID, BUILD, CONTROL and unmapped top |
+|                                          | addresses complete as usual.                           |
++------------------------------------------+--------------------------------------------------------+
+| APB access in the first cycle after      | ``apb_pready`` stays low until the APB side's reset    |
+| ``rst_apb_n`` rises                      | synchroniser releases, then the access proceeds.       |
++------------------------------------------+--------------------------------------------------------+
+| Two APB accesses                         | APB3 gives one at a time; each is performed once, in   |
+|                                          | order.                                                 |
++------------------------------------------+--------------------------------------------------------+
+| Records of equal stamp from two          | The lower partition number leaves first.               |
+| partitions                               |                                                        |
++------------------------------------------+--------------------------------------------------------+
+| All 16 channels trigger in one frame     | Sixteen windows are allocated in channel order and     |
+|                                          | fitted in that order.                                  |
++------------------------------------------+--------------------------------------------------------+
+| Trigger on a full queue                  | The trigger is dropped, DROPPED counts it, and the     |
+|                                          | channel may trigger again on the next frame.           |
++------------------------------------------+--------------------------------------------------------+
+| Trigger on a channel whose window is     | Ignored and not counted: a channel does not            |
+| open                                     | retrigger while its window is open. A window is open   |
+|                                          | from its trigger frame (k = 0) to the eleventh frame   |
+|                                          | after it (k = 11), so the channel can trigger again    |
+|                                          | from k = 12.                                           |
++------------------------------------------+--------------------------------------------------------+
+| Write to a counter in the cycle it       | The counter is cleared, and the event is lost.         |
+| counts                                   |                                                        |
++------------------------------------------+--------------------------------------------------------+
+| Write to ``MIN_GRADIENT`` or             | A fit that starts after the write's ``cfg_ack`` uses   |
+| ``CHANGE_LIMIT`` while windows are       | the new value, and a fit keeps the values that stood   |
+| queued or in the fit                     | when it started. For windows already queued or taken   |
+|                                          | when the write is made the order is free, and either   |
+|                                          | value may apply.                                       |
++------------------------------------------+--------------------------------------------------------+
+| Write to ``MIN_AMPLITUDE`` while         | A window whose fit starts after the write's            |
+| windows are queued, in the fit or in     | ``cfg_ack`` uses the new value. For a window already   |
+| ``fit_output``                           | queued or taken when the write is made, each position  |
+|                                          | may be judged against either value.                    |
++------------------------------------------+--------------------------------------------------------+
+| TIMEBASE_PRESET written while records    | The offset changes for every record that leaves the    |
+| are in flight                            | merge after the write; order is unchanged.             |
++------------------------------------------+--------------------------------------------------------+
 
 9 Resets
 ========
