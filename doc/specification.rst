@@ -1107,16 +1107,17 @@ clears the write pointer only once both sides are in reset.
 The table below gives the reset tree, that is the asynchronous reset of every
 register behind a synchroniser, in each mode.
 
-=============================  ==========================================================
-Mode                           Reset tree
-=============================  ==========================================================
-``func``                       The synchroniser's second stage, which asserts and
-                               releases on the domain's clock (the link side asserts at
-                               once). The FIFO's write pointer takes it one register
-                               later.
-``shift``, and capture with    Held inactive by ``scan_mode``. No register is cleared
-``scan_mode`` high             in shift or capture, and none is reset from a chain.
-=============================  ==========================================================
++-----------------------------+----------------------------------------------------------+
+| Mode                        | Reset tree                                               |
++=============================+==========================================================+
+| ``func``                    | The synchroniser's second stage, which asserts and       |
+|                             | releases on the domain's clock (the link side asserts at |
+|                             | once). The FIFO's write pointer takes it one register    |
+|                             | later.                                                   |
++-----------------------------+----------------------------------------------------------+
+| ``shift``, and capture with | Held inactive by ``scan_mode``. No register is cleared   |
+| ``scan_mode`` high          | in shift or capture, and none is reset from a chain.     |
++-----------------------------+----------------------------------------------------------+
 
 What a reset of one domain alone does is given in the interface, section 9.
 The minimum lengths given there follow from the synchronisers. A raw reset is
@@ -1264,26 +1265,25 @@ the gap. An output port register loads a plain copy of a register in its
 unit. No input port reaches an output port without a register. The table
 below gives the port registers and the registers that they meet.
 
-==================  ==============================  ================================================
-Port                Register beside the pin         Far register
-==================  ==============================  ================================================
-ts_frame            ``ts_frame_port`` (clk_core)    ``u_queue/time_base`` (clk_queue), and
-                                                    ``ts_frame_seen`` beside it for the flag
-fit_index           ``u_output/index_port``         ``u_output/index_fit`` (clk_fit)
-cfg_req             ``u_ctrl/req_port``,            ``u_ctrl/access_request``, and the queue
-                    ``request_seen``                gate's enable beside it
-cfg_we, cfg_addr,   ``u_ctrl/we_port``,             ``u_ctrl/access_write``,
-cfg_wdata           ``addr_port``, ``wdata_port``   ``access_address``, ``access_data``
-rec_credit          ``credit_seen``                 ``u_output/credit_port``, and the queue gate's
-                                                    enable beside it
-cfg_ack, cfg_rdata  ``u_ctrl/cfg_ack``,             ``u_ctrl/acknowledge``, ``read_data``
-                    ``cfg_rdata``
-fit_clk_en          ``u_ctrl/fit_clk_en``           ``u_ctrl/clock_request``
-rec_valid,          ``u_output/rec_valid``,         Send stage of ``u_output`` (clk_fit)
-rec_data,           ``rec_data``, ``rec_stamp``
-rec_stamp
-rec_horizon         ``u_output/rec_horizon``        ``u_queue/horizon``
-==================  ==============================  ================================================
+==============================  ==============================  ================================================
+Port                            Register beside the pin         Far register
+==============================  ==============================  ================================================
+ts_frame                        ``ts_frame_port`` (clk_core)    ``u_queue/time_base`` (clk_queue), and
+                                                                ``ts_frame_seen`` beside it for the flag
+fit_index                       ``u_output/index_port``         ``u_output/index_fit`` (clk_fit)
+cfg_req                         ``u_ctrl/req_port``,            ``u_ctrl/access_request``, and the queue
+                                ``request_seen``                gate's enable beside it
+cfg_we, cfg_addr, cfg_wdata     ``u_ctrl/we_port``,             ``u_ctrl/access_write``,
+                                ``addr_port``, ``wdata_port``   ``access_address``, ``access_data``
+rec_credit                      ``credit_seen``                 ``u_output/credit_port``, and the queue gate's
+                                                                enable beside it
+cfg_ack, cfg_rdata              ``u_ctrl/cfg_ack``,             ``u_ctrl/acknowledge``, ``read_data``
+                                ``cfg_rdata``
+fit_clk_en                      ``u_ctrl/fit_clk_en``           ``u_ctrl/clock_request``
+rec_valid, rec_data, rec_stamp  ``u_output/rec_valid``,         Send stage of ``u_output`` (clk_fit)
+                                ``rec_data``, ``rec_stamp``
+rec_horizon                     ``u_output/rec_horizon``        ``u_queue/horizon``
+==============================  ==============================  ================================================
 
 Where a far register lengthens a port's path, sections 2.2, 2.8 and 2.9 and
 the interface give the cycles. ``rec_valid``, ``cfg_ack`` and ``fit_clk_en``
