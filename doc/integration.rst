@@ -334,19 +334,18 @@ clocks and resets included, is driven by ``sg13g2_buf_4`` and every output
 drives 20 fF. Every minimum input and output delay is 0 ns. The table below
 gives the maximum delays in each mode.
 
-======================  ==============  ===================================  ===================
-Ports                   Clock           ``func``                             ``shift``
-======================  ==============  ===================================  ===================
-``adc*`` (inputs)       ``clk_core``    2.7 ns of 7.5 ns                     2.7 ns of 40 ns
-``link_*``              ``clk_link``    11 ns of 25 ns                       11 ns of 40 ns
-``apb_*``               ``clk_apb``     20 ns of 50 ns                       20 ns of 40 ns
-``scan_in``,            The chain's     10% of the period, 0.75 ns           20 ns of 40 ns
-``scan_out``            clock           (chains 0 to 16), 2.5 ns (17) and
-                                        5.0 ns (18)
-``scan_en``,            ``clk_core``    Held at 0                            20 ns of 40 ns
-``scan_mode``
-``rst_*``               None            Asynchronous, no budget              Held at 1
-======================  ==============  ===================================  ===================
+==========================  ==============  ===================================  ===================
+Ports                       Clock           ``func``                             ``shift``
+==========================  ==============  ===================================  ===================
+``adc*`` (inputs)           ``clk_core``    2.7 ns of 7.5 ns                     2.7 ns of 40 ns
+``link_*``                  ``clk_link``    11 ns of 25 ns                       11 ns of 40 ns
+``apb_*``                   ``clk_apb``     20 ns of 50 ns                       20 ns of 40 ns
+``scan_in``, ``scan_out``   The chain's     10% of the period, 0.75 ns           20 ns of 40 ns
+                            clock           (chains 0 to 16), 2.5 ns (17) and
+                                            5.0 ns (18)
+``scan_en``, ``scan_mode``  ``clk_core``    Held at 0                            20 ns of 40 ns
+``rst_*``                   None            Asynchronous, no budget              Held at 1
+==========================  ==============  ===================================  ===================
 
 The ADC budget is small because the converters abut the block. In ``func``
 the scan ports keep a tenth of the period outside, because the core chains
