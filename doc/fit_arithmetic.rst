@@ -263,25 +263,26 @@ P(n) = max(6, n - 1), since lane 1 forms the n - 1 terms of the next loop
 row's partial sum within the row, and that of a solve is S(k) = max(6, k - 1),
 which is set by the factor reads of its column buffers.
 
-=====================  ========================================================
-Phase                  Cycles
-=====================  ========================================================
-start                  1
-gradient, k = 0 or 16  2
-gradient after a       the tail of section 4.8, at most 14, 17, 22, 26, 31, 36,
-solve of k             41, 42, 40, 38, 33, 28, 20, 18 and 15 for k = 1 to 15
-add (row n)            p(n) + RSQRT_CYCLES + OPERAND_STAGE + 3, with
-                       p(0) = 3 + OPERAND_STAGE and p(n) = 5 + n P(n)
-solve                  Z(k - 1) + 1, with Z of section 4.8
-interpolate            10 ceil(c / 2) + ceil(k / 2) + 5 + OPERAND_STAGE
-refactor               sum of its rows, each as an add, except that a row
-                       n >= 1 followed by a row n + 1 with P(n + 1) = 6 takes
-                       6 + n P(n) + max(0, RSQRT_CYCLES + 3 - 6 (n + 1))
-                       (section 4.9)
-output                 k + 2, with k the active columns after the last change
-                       (a last add's column counted), when the fit ends on the
-                       change limit, else 0
-=====================  ========================================================
+===========================  ===================================================
+Phase                        Cycles
+===========================  ===================================================
+start                        1
+gradient, k = 0 or 16        2
+gradient after a solve of k  the tail of section 4.8, at most 14, 17, 22, 26,
+                             31, 36, 41, 42, 40, 38, 33, 28, 20, 18 and 15 for
+                             k = 1 to 15
+add (row n)                  p(n) + RSQRT_CYCLES + OPERAND_STAGE + 3, with
+                             p(0) = 3 + OPERAND_STAGE and p(n) = 5 + n P(n)
+solve                        Z(k - 1) + 1, with Z of section 4.8
+interpolate                  10 ceil(c / 2) + ceil(k / 2) + 5 + OPERAND_STAGE
+refactor                     sum of its rows, each as an add, except that a row
+                             n >= 1 followed by a row n + 1 with P(n + 1) = 6
+                             takes 6 + n P(n) +
+                             max(0, RSQRT_CYCLES + 3 - 6 (n + 1)) (section 4.9)
+output                       k + 2, with k the active columns after the last
+                             change (a last add's column counted), when the fit
+                             ends on the change limit, else 0
+===========================  ===================================================
 
 A drop that empties the active set is followed by a refactor of no rows
 (0 cycles) and a solve of no columns (2 cycles).
@@ -325,19 +326,17 @@ one drop. Its longest order adds seven columns and then drops position 0, so
 six rows are rebuilt. Its phases with one or two negative amplitudes in the
 drop are listed below (``python3 model/fit.py --worst-case``).
 
-==========================  ======
-Phase                       Cycles
-==========================  ======
-start                       1
-seven passes (gradient,     609
-add, solve, k = 0 to 6)
-interpolate, k = 7          20
-refactor from position 0,   167
-six rows
-solve, six columns          36
-last gradient (k = 6)       36
-total                       869
-==========================  ======
+===============================================  ======
+Phase                                            Cycles
+===============================================  ======
+start                                            1
+seven passes (gradient, add, solve, k = 0 to 6)  609
+interpolate, k = 7                               20
+refactor from position 0, six rows               167
+solve, six columns                               36
+last gradient (k = 6)                            36
+total                                            869
+===============================================  ======
 
 The bounds that the model holds to 900 cycles are listed in the next table,
 with the figures of the wavefront refactor for comparison. Each takes the
@@ -493,32 +492,31 @@ Refactor cycles are counted from 0, and p(s) is the cycle in which the pivot
 of row s is ready. Step s uses the resources listed below, for target
 t = 0 to k - 1 - s and R = RSQRT_CYCLES.
 
-==================  ===========================================================
-Resource            Cycles of step s
-==================  ===========================================================
-reciprocal square   p(s) to p(s) + R - 1
-root
-subtraction stage   p(s) + R + OPERAND_STAGE - 1 + t, the partial sum of target
-                    t from its bank entry
-lane 0              p(s) + R + OPERAND_STAGE + t, the reciprocal multiply of
-                    target t
-result stage        p(s) + R + OPERAND_STAGE + 2 + t
-factor memory       write of entry s of row s + 1 + t in the cycle after its
-                    result
-lane 1              the squares of entries 0 to s - 1 of row s + 1 from
-                    p(s) + 3 + OPERAND_STAGE (its words read from p(s)), then
-                    the square of its entry s in
-                    p(s) + R + 3 + 2 OPERAND_STAGE, so that
-                    p(s + 1) = p(s) + R + 6 + 2 OPERAND_STAGE
-both lanes          the s + 1 terms L(s + 1, i) x(i) of the partial sum of each
-                    later target for step s + 1, the first target on lane 0
-                    and the next ones alternately, terms in order of i with
-                    entry s taken from the result register. The first term
-                    carries the Gram entry (b for z') as its initial value and
-                    starts no earlier than one cycle before the target's own
-                    subtraction, so that it reaches the bank after the
-                    subtraction has read it.
-==================  ===========================================================
+======================  ========================================================
+Resource                Cycles of step s
+======================  ========================================================
+reciprocal square root  p(s) to p(s) + R - 1
+subtraction stage       p(s) + R + OPERAND_STAGE - 1 + t, the partial sum of
+                        target t from its bank entry
+lane 0                  p(s) + R + OPERAND_STAGE + t, the reciprocal multiply
+                        of target t
+result stage            p(s) + R + OPERAND_STAGE + 2 + t
+factor memory           write of entry s of row s + 1 + t in the cycle after
+                        its result
+lane 1                  the squares of entries 0 to s - 1 of row s + 1 from
+                        p(s) + 3 + OPERAND_STAGE (its words read from p(s)),
+                        then the square of its entry s in
+                        p(s) + R + 3 + 2 OPERAND_STAGE, so that
+                        p(s + 1) = p(s) + R + 6 + 2 OPERAND_STAGE
+both lanes              the s + 1 terms L(s + 1, i) x(i) of the partial sum of
+                        each later target for step s + 1, the first target on
+                        lane 0 and the next ones alternately, terms in order
+                        of i with entry s taken from the result register. The
+                        first term carries the Gram entry (b for z') as its
+                        initial value and starts no earlier than one cycle
+                        before the target's own subtraction, so that it
+                        reaches the bank after the subtraction has read it.
+======================  ========================================================
 
 Before the first step the pivot of row r is formed from its Gram diagonal
 alone when r = 0, ready in cycle 3 + OPERAND_STAGE, and the Gram entries or b
