@@ -24,17 +24,22 @@ The table below lists the global-route trials on the earlier placement and on
 this one. Adjustments are the fraction of each layer's tracks withheld
 (Metal2/Metal3/Metal4/Metal5).
 
-===================================  ==========================  ==========
-Trial                                Settings                    Overflow
-===================================  ==========================  ==========
-Stock adjustments, tree rule on      0.65/0.50/0.15/0.15         stopped (GRT-0273 loop)
-Tree rule removed                    0.65/0.50/0.15/0.15         1,302
-Lower adjustments                    0.30/0.30/0.10/0.10         349
-Clocks on Metal4-Metal5, no macro    0.30/0.15/0.10/0.00         45
-extension (earlier placement)
-Same settings, placement of R02      0.30/0.15/0.10/0.00         1,442
-East-column buffers on 391 nets      same                        1,561
-===================================  ==========================  ==========
++-----------------------------------+---------------------+-------------------------+
+| Trial                             | Settings            | Overflow                |
++===================================+=====================+=========================+
+| Stock adjustments, tree rule on   | 0.65/0.50/0.15/0.15 | stopped (GRT-0273 loop) |
++-----------------------------------+---------------------+-------------------------+
+| Tree rule removed                 | 0.65/0.50/0.15/0.15 | 1,302                   |
++-----------------------------------+---------------------+-------------------------+
+| Lower adjustments                 | 0.30/0.30/0.10/0.10 | 349                     |
++-----------------------------------+---------------------+-------------------------+
+| Clocks on Metal4-Metal5, no macro | 0.30/0.15/0.10/0.00 | 45                      |
+| extension (earlier placement)     |                     |                         |
++-----------------------------------+---------------------+-------------------------+
+| Same settings, placement of R02   | 0.30/0.15/0.10/0.00 | 1,442                   |
++-----------------------------------+---------------------+-------------------------+
+| East-column buffers on 391 nets   | same                | 1,561                   |
++-----------------------------------+---------------------+-------------------------+
 
 The buffer trial failed because the router also treats the horizontal edges
 over the SRAMs as zero capacity, so a detour buffer in the east column was

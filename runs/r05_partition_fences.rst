@@ -99,16 +99,15 @@ Metal2, Metal3 and Metal4 (no overflow, five extra iterations, WNS -1.064 ns
 and TNS -74.6 ns, hold +0.076 ns), which moved the long runs to Metal4
 (usage 68% on Metal2, 51% on Metal3, 37% on Metal4 and 9% on Metal5).
 
-======================  ==============  ==============
-Detailed route          Metal2 at 0.30  Metal2 at 0.60
-======================  ==============  ==============
-Violations after pass   28,228          13,128
-0 (8 threads)
-Violations after pass   about 21,000    2,968
-1                       (stopped)
-Passes to zero          --              5, and 4 after the antenna repair
-Wall time               --              35 min
-======================  ==============  ==============
+===================================  ==============  ==============
+Detailed route                       Metal2 at 0.30  Metal2 at 0.60
+===================================  ==============  ==============
+Violations after pass 0 (8 threads)  28,228          13,128
+Violations after pass 1              about 21,000    2,968
+                                     (stopped)
+Passes to zero                       --              5, and 4 after the antenna repair
+Wall time                            --              35 min
+===================================  ==============  ==============
 
 The routed partition has 0 violations and 0 antenna nets, 3.17 m of wire and
 364,908 vias. ``finish.tcl`` placed 72,954 fill cells. With parasitics

@@ -52,17 +52,21 @@ R10 run it reproduces the script's totals exactly: idle 35.556 mW, workload
 134.796 mW, 26.4%. The table below gives the branches of the idle figure
 (four partitions together, typical corner, extracted wires).
 
-=====================================================  =========  =========
-Branch                                                 Idle mW    Workload
-=====================================================  =========  =========
-Partition ``clk_core``, free: root tree 11.56,         31.86      32.25
-ingest 13.72, queue 4.73, control port 1.80
-Partition ``u_output`` port stage                      0.87       2.00
-Top ``clk_core``, free: trunk 1.50, time base,         2.16       2.24
-bridge, FIFO write side, clock control
-Top flow cells (ADC port buffers)                      0.40       0.78
-``clk_fit``, merge, link and APB branches              0.13       97.2
-=====================================================  =========  =========
++------------------------------------------------+---------+----------+
+| Branch                                         | Idle mW | Workload |
++================================================+=========+==========+
+| Partition ``clk_core``, free: root tree 11.56, | 31.86   | 32.25    |
+| ingest 13.72, queue 4.73, control port 1.80    |         |          |
++------------------------------------------------+---------+----------+
+| Partition ``u_output`` port stage              | 0.87    | 2.00     |
++------------------------------------------------+---------+----------+
+| Top ``clk_core``, free: trunk 1.50, time base, | 2.16    | 2.24     |
+| bridge, FIFO write side, clock control         |         |          |
++------------------------------------------------+---------+----------+
+| Top flow cells (ADC port buffers)              | 0.40    | 0.78     |
++------------------------------------------------+---------+----------+
+| ``clk_fit``, merge, link and APB branches      | 0.13    | 97.2     |
++------------------------------------------------+---------+----------+
 
 Nine tenths of the idle figure came from the partitions' free ``clk_core``
 branch, so the gates went to its root (the specification, section 6). In
@@ -89,15 +93,14 @@ crossing copy registers and their ties were in no fence and went to the
 ingest band too. The table below counts the driver-to-load pairs whose
 straight line crosses an SRAM.
 
-===============================  ==========================  =====================
-Placement                        Pairs across an SRAM        Trial global route
-===============================  ==========================  =====================
-R05, before the batch            181                         0 overflow
-batch, first placement           1,107 (windows), 62         4,167 GCells, 8,006
-                                 (template)                  overflow
-control port beside the          75                          0 overflow
-windows, copies fenced
-===============================  ==========================  =====================
+==============================================  ==========================  =====================
+Placement                                       Pairs across an SRAM        Trial global route
+==============================================  ==========================  =====================
+R05, before the batch                           181                         0 overflow
+batch, first placement                          1,107 (windows), 62         4,167 GCells, 8,006
+                                                (template)                  overflow
+control port beside the windows, copies fenced  75                          0 overflow
+==============================================  ==========================  =====================
 
 The tree stage of a run on the first placement (8 threads) ended at setup
 -7.751 ns, on ``u_cholesky`` paths of weak gates strung across the spread

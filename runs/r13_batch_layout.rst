@@ -20,17 +20,15 @@ between the clock pins). A timing query on the placed database of R11, with
 ideal clocks at the fast corner, gave the endpoints between the two clocks
 within the 0.10 ns repair margin, as listed below.
 
-==========================================  =========
-Endpoint                                    Count
-==========================================  =========
-Copy register data pin, ``clk_core`` to     180
-``clk_fit``
-Copy register data pin, ``clk_fit`` to      149
-``clk_core``
-Scan data pin, ``clk_core`` to ``clk_fit``  98
-Scan data pin, ``clk_fit`` to ``clk_core``  95
-Scan output port                            3
-==========================================  =========
+===================================================  =========
+Endpoint                                             Count
+===================================================  =========
+Copy register data pin, ``clk_core`` to ``clk_fit``  180
+Copy register data pin, ``clk_fit`` to ``clk_core``  149
+Scan data pin, ``clk_core`` to ``clk_fit``           98
+Scan data pin, ``clk_fit`` to ``clk_core``           95
+Scan output port                                     3
+===================================================  =========
 
 Two changes in ``flow/psd_fit/place_global.tcl`` follow from it.
 
@@ -47,18 +45,18 @@ Two changes in ``flow/psd_fit/place_global.tcl`` follow from it.
 
 Run R13 (flow of commit ``ab0d5a4``, 8 threads) gave the stages below.
 
-====================  ===========  ===========  =========  ==========================
-Stage                 WNS (ns)     TNS (ns)     Hold (ns)  Note
-====================  ===========  ===========  =========  ==========================
-Detailed placement    -1.098       -285.2       --         67% utilization
-Tree, before          -1.188       -142.1       --         557 hold buffers, 177 of
-legalization                                               them at input ports
-Tree, legalized       -2.059       -277.6       +0.072     73%, largest move 178 um
-Global route          -1.472       -260.6       +0.080     0 overflow, 74%
-Detailed route        -2.746       -912.1       -0.015     0 violations, extracted
-                                                           wires (ECO's own
-                                                           extraction)
-====================  ===========  ===========  =========  ==========================
+=========================  ===========  ===========  =========  ==========================
+Stage                      WNS (ns)     TNS (ns)     Hold (ns)  Note
+=========================  ===========  ===========  =========  ==========================
+Detailed placement         -1.098       -285.2       --         67% utilization
+Tree, before legalization  -1.188       -142.1       --         557 hold buffers, 177 of
+                                                                them at input ports
+Tree, legalized            -2.059       -277.6       +0.072     73%, largest move 178 um
+Global route               -1.472       -260.6       +0.080     0 overflow, 74%
+Detailed route             -2.746       -912.1       -0.015     0 violations, extracted
+                                                                wires (ECO's own
+                                                                extraction)
+=========================  ===========  ===========  =========  ==========================
 
 Detailed route took 88 minutes. Its passes counted 26,212, 10,314, 9,517,
 1,065, 194, 65, 11, 11 and 0 violations, against 13,128 in the first pass

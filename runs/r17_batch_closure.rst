@@ -140,15 +140,15 @@ Scan shift                               19 chains, 35,097 flops (PASS)
 Flat timing across both levels (``scripts/clock_flat.tcl``, functional
 mode) failed on the pin difference and the skew:
 
-=============================  =========  =========  =========
-Item                           slow       typ        fast
-=============================  =========  =========  =========
-Insertion (limit 5.10 ns)      4.071      2.617      1.793
-Skew (limit 0.70 ns)           0.854      0.623      0.491
-clk_fit ahead of clk_core at   0.210 to   0.180 to   0.158 to
-the pins (limit 0.10 ns)       0.271      0.220      0.188
-Hold WNS                       +0.073     -0.011     +0.019
-=============================  =========  =========  =========
+=====================================================  =========  =========  =========
+Item                                                   slow       typ        fast
+=====================================================  =========  =========  =========
+Insertion (limit 5.10 ns)                              4.071      2.617      1.793
+Skew (limit 0.70 ns)                                   0.854      0.623      0.491
+clk_fit ahead of clk_core at the pins (limit 0.10 ns)  0.210 to   0.180 to   0.158 to
+                                                       0.271      0.220      0.188
+Hold WNS                                               +0.073     -0.011     +0.019
+=====================================================  =========  =========  =========
 
 Each partition's ``clk_fit`` comes from its root gate through one arm
 buffer and a ``buf_8`` branch buffer, while ``clk_core`` passes a

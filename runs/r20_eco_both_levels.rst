@@ -17,29 +17,35 @@ Changes to the stage
 
 Each change answers a figure of R13f or R18.
 
-=======================================  ==================================================
-Change                                   Reason
-=======================================  ==================================================
-A buffer beside each SRAM read pin       The resizer leaves a macro's pins alone, so
-whose wire exceeds 58 fF                 ``A_DOUT[23]`` stayed at 67.46 fF through R13f.
-A buffer beside each register that       R13f's ``credit_seen``: four copy registers on one
-lies over 150 um from its clock          ``buf_8``, 1.3 mm apart, 308.6 ps of slew at the
-driver, on leaf nets over 150 ps         farthest. R18's five ``u_merge`` pins: one
-                                         ``buf_16`` drove six registers up to 1 mm away.
-Clock cells take their room first        A clock driver sized for slew was turned back as
-in the in-place sizing                   often as a data gate.
-A size that finds no room is held at     In R13f 727 of 1,031 sizes went back, and their
-its old size for a second round of       paths kept their slack.
-repair, which then buffers or sizes
-neighbours
-Hold repaired after the sizes settle     R13f's hold miss (-0.056 ns at ``scan_in[3]``)
-                                         came from sizes turned back after hold repair.
-Cells that fail the placement check      The routed top R18 held eleven cells inside their
-before the edits are legalized with      neighbours' padding, which stopped the stage's
-the new ones                             own placement check.
-Setup margin by level, 0.15 ns at the    R21 left one ``u_bridge`` read path at +0.015 ns
-top                                      in the stage's view and -0.062 ns at sign-off.
-=======================================  ==================================================
++---------------------------------------+----------------------------------------------------+
+| Change                                | Reason                                             |
++=======================================+====================================================+
+| A buffer beside each SRAM read pin    | The resizer leaves a macro's pins alone, so        |
+| whose wire exceeds 58 fF              | ``A_DOUT[23]`` stayed at 67.46 fF through R13f.    |
++---------------------------------------+----------------------------------------------------+
+| A buffer beside each register that    | R13f's ``credit_seen``: four copy registers on one |
+| lies over 150 um from its clock       | ``buf_8``, 1.3 mm apart, 308.6 ps of slew at the   |
+| driver, on leaf nets over 150 ps      | farthest. R18's five ``u_merge`` pins: one         |
+|                                       | ``buf_16`` drove six registers up to 1 mm away.    |
++---------------------------------------+----------------------------------------------------+
+| Clock cells take their room first     | A clock driver sized for slew was turned back as   |
+| in the in-place sizing                | often as a data gate.                              |
++---------------------------------------+----------------------------------------------------+
+| A size that finds no room is held at  | In R13f 727 of 1,031 sizes went back, and their    |
+| its old size for a second round of    | paths kept their slack.                            |
+| repair, which then buffers or sizes   |                                                    |
+| neighbours                            |                                                    |
++---------------------------------------+----------------------------------------------------+
+| Hold repaired after the sizes settle  | R13f's hold miss (-0.056 ns at ``scan_in[3]``)     |
+|                                       | came from sizes turned back after hold repair.     |
++---------------------------------------+----------------------------------------------------+
+| Cells that fail the placement check   | The routed top R18 held eleven cells inside their  |
+| before the edits are legalized with   | neighbours' padding, which stopped the stage's     |
+| the new ones                          | own placement check.                               |
++---------------------------------------+----------------------------------------------------+
+| Setup margin by level, 0.15 ns at the | R21 left one ``u_bridge`` read path at +0.015 ns   |
+| top                                   | in the stage's view and -0.062 ns at sign-off.     |
++---------------------------------------+----------------------------------------------------+
 
 Top on R18 (R21, R21b)
 ----------------------
@@ -142,17 +148,17 @@ met.
 Flat timing across both levels (``scripts/clock_flat.tcl``, functional
 mode, R22 with R20) is set against R18 below.
 
-=============================  ======================  ======================
-Item                           R18 with R13            R22 with R20
-=============================  ======================  ======================
-Insertion, slow (limit 5.10)   4.402 ns                4.674 ns
-Skew, slow / typ / fast        1.010 / 0.712 /         1.282 / 0.860 /
-(limit 0.70)                   0.547 ns                0.629 ns
-Pin difference, slow           0.091, 0.060, 0.144,    0.096, 0.064, 0.149,
-(limit 0.10)                   0.137 ns                0.142 ns
-Hold WNS, slow / typ / fast    +0.023 / +0.030 /       +0.051 / +0.051 /
-                               +0.005 ns               +0.016 ns
-=============================  ======================  ======================
+====================================  ======================  ======================
+Item                                  R18 with R13            R22 with R20
+====================================  ======================  ======================
+Insertion, slow (limit 5.10)          4.402 ns                4.674 ns
+Skew, slow / typ / fast (limit 0.70)  1.010 / 0.712 /         1.282 / 0.860 /
+                                      0.547 ns                0.629 ns
+Pin difference, slow (limit 0.10)     0.091, 0.060, 0.144,    0.096, 0.064, 0.149,
+                                      0.137 ns                0.142 ns
+Hold WNS, slow / typ / fast           +0.023 / +0.030 /       +0.051 / +0.051 /
+                                      +0.005 ns               +0.016 ns
+====================================  ======================  ======================
 
 The skew grew by the two registers that the partition's ECO buffered in
 ``u_output``: ``fields[53]`` and ``fields[57]`` now arrive 3.643 ns behind

@@ -126,18 +126,20 @@ Trials of the ECO on R25's route (R26a to R26c)
 Each trial ran the ECO stage on R25's routed database, in a folder of its
 own, and is judged by the stage's own view after its route.
 
-=====================================  ============================================
-Trial                                  Electrical limits after the ECO's route
-=====================================  ============================================
-R26a: a fifth of each limit in hand    fanout buffers at 0.40 and 0.33 pF (new
-(one pass)                             buffers of the repair, lengthened by the
-                                       route), one buffer input at its 2.51 ns
-                                       slew limit, the SRAM pin at its limit
-R26b: a second pass on R26a; and on    capacitance met; the SRAM pin at its
-R25's own ECO result, a tenth in hand  limit in both
-R26c: a fifth in hand, SRAM input      met after the second pass; the first left
-buffers, two passes                    two fanout buffers at 0.38 and 0.33 pF
-=====================================  ============================================
++---------------------------------------+-------------------------------------------+
+| Trial                                 | Electrical limits after the ECO's route   |
++=======================================+===========================================+
+| R26a: a fifth of each limit in hand   | fanout buffers at 0.40 and 0.33 pF (new   |
+| (one pass)                            | buffers of the repair, lengthened by the  |
+|                                       | route), one buffer input at its 2.51 ns   |
+|                                       | slew limit, the SRAM pin at its limit     |
++---------------------------------------+-------------------------------------------+
+| R26b: a second pass on R26a; and on   | capacitance met; the SRAM pin at its      |
+| R25's own ECO result, a tenth in hand | limit in both                             |
++---------------------------------------+-------------------------------------------+
+| R26c: a fifth in hand, SRAM input     | met after the second pass; the first left |
+| buffers, two passes                   | two fanout buffers at 0.38 and 0.33 pF    |
++---------------------------------------+-------------------------------------------+
 
 The ECO stage now has an ``electrical_margin`` per level (a fifth at the
 top, a tenth in the partition, whose electrical limits pass at sign-off
@@ -208,16 +210,16 @@ shift mode (PASS at every corner), and idle power 15.428 mW against
 Flat timing across both levels (``scripts/clock_flat.tcl``, functional
 mode, R30 with R24):
 
-=============================  =========  =========  =========
-Item                           slow       typ        fast
-=============================  =========  =========  =========
-Insertion (limit 5.10 ns)      4.598      2.904      1.958
-Skew (limit 0.70 ns)           1.203      0.794      0.577
-clk_fit to clk_core at the     0.017 to   0.002 to   0.041 to
-pins (limit 0.10 ns)           0.079      0.043      0.074
-Hold WNS                       +0.078     +0.047     +0.013
-Setup WNS                      -2.204     +1.660     +3.292
-=============================  =========  =========  =========
+===============================================  =========  =========  =========
+Item                                             slow       typ        fast
+===============================================  =========  =========  =========
+Insertion (limit 5.10 ns)                        4.598      2.904      1.958
+Skew (limit 0.70 ns)                             1.203      0.794      0.577
+clk_fit to clk_core at the pins (limit 0.10 ns)  0.017 to   0.002 to   0.041 to
+                                                 0.079      0.043      0.074
+Hold WNS                                         +0.078     +0.047     +0.013
+Setup WNS                                        -2.204     +1.660     +3.292
+===============================================  =========  =========  =========
 
 The top's own registers span 3.395 to 4.169 ns at slow and the
 partitions' 3.439 to 4.598 ns; the latest are ``u_output/fields[53]``

@@ -19,23 +19,23 @@ Build
 
 The stages ran at 8 threads, one after the other, as the table shows.
 
-==============================  ==========  ==================================
-Step                            Time        Result
-==============================  ==========  ==================================
-``psd_fit`` synthesis to tree   12 min      50,060 cells in synthesis
-``psd_fit`` global and          62 min      setup -2.746 ns, hold -0.015 ns,
-detailed route                              0 violations
-``psd_fit`` ECO stage           71 min      81 new cells, 2,505 nets routed,
-                                            0 violations, 1 antenna net; setup
-                                            -2.204 ns in its view
-``psd_fit`` finish and views    5 min       views at three corners
-``psd_top`` synthesis to views  37 min      two ECO passes
-``psd_fit`` sign-off            33 min      SIGNOFF OPEN, 27 passed
-``psd_top`` sign-off            35 min      SIGNOFF OPEN, 28 passed
-Own scripts                     49 min      11 passed, 1 failed
-Hand-off                        9 min       38 files, every check PASS
-In all                          5 h 14 min
-==============================  ==========  ==================================
+=====================================  ==========  ==================================
+Step                                   Time        Result
+=====================================  ==========  ==================================
+``psd_fit`` synthesis to tree          12 min      50,060 cells in synthesis
+``psd_fit`` global and detailed route  62 min      setup -2.746 ns, hold -0.015 ns,
+                                                   0 violations
+``psd_fit`` ECO stage                  71 min      81 new cells, 2,505 nets routed,
+                                                   0 violations, 1 antenna net; setup
+                                                   -2.204 ns in its view
+``psd_fit`` finish and views           5 min       views at three corners
+``psd_top`` synthesis to views         37 min      two ECO passes
+``psd_fit`` sign-off                   33 min      SIGNOFF OPEN, 27 passed
+``psd_top`` sign-off                   35 min      SIGNOFF OPEN, 28 passed
+Own scripts                            49 min      11 passed, 1 failed
+Hand-off                               9 min       38 files, every check PASS
+In all                                 5 h 14 min
+=====================================  ==========  ==================================
 
 The partition repeats R24 byte for byte: its netlist and its three
 timing views are identical to R24's files. The top repeats R30: its
@@ -120,14 +120,14 @@ power came to 15.428 mW against 152.494 mW of workload in the standard
 cells, 10.1% against 15%. The flat timing in the functional mode fails
 as on R30:
 
-=============================  =========  =========  =========
-Item                           slow       typ        fast
-=============================  =========  =========  =========
-Insertion (limit 5.10 ns)      4.598      2.904      1.958
-Skew (limit 0.70 ns)           1.203      0.794      0.577
-clk_fit to clk_core at the     0.017 to   0.002 to   0.041 to
-pins (limit 0.10 ns)           0.079      0.043      0.074
-=============================  =========  =========  =========
+===============================================  =========  =========  =========
+Item                                             slow       typ        fast
+===============================================  =========  =========  =========
+Insertion (limit 5.10 ns)                        4.598      2.904      1.958
+Skew (limit 0.70 ns)                             1.203      0.794      0.577
+clk_fit to clk_core at the pins (limit 0.10 ns)  0.017 to   0.002 to   0.041 to
+                                                 0.079      0.043      0.074
+===============================================  =========  =========  =========
 
 Setup at slow fails there too, on the partition's -2.204 ns path.
 

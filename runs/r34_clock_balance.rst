@@ -177,20 +177,20 @@ Flat timing across both levels
 
 ``scripts/clock_flat.tcl`` in the functional mode (9 min):
 
-=============================  =========  =========  =========  =========
-Item                           slow       typ        fast       R32, slow
-=============================  =========  =========  =========  =========
-Insertion (limit 5.10 ns)      3.937      2.535      1.795      4.598
-Skew (limit 0.70 ns)           0.619      0.499      0.481      1.203
-Top's registers                3.318 to   2.036 to   1.315 to   3.395 to
-                               3.889      2.422      1.606      4.169
-Partitions' registers          3.406 to   2.187 to   1.473 to   3.439 to
-                               3.937      2.535      1.795      4.598
-clk_fit to clk_core at the     0.034 to   0.025 to   0.062 to   0.017 to
-pins (limit 0.10 ns)           0.047      0.034      0.065      0.079
-Setup                          -2.178     +1.670     +3.240     -2.204
-Hold                           +0.233     +0.131     +0.051     +0.078
-=============================  =========  =========  =========  =========
+===============================================  =========  =========  =========  =========
+Item                                             slow       typ        fast       R32, slow
+===============================================  =========  =========  =========  =========
+Insertion (limit 5.10 ns)                        3.937      2.535      1.795      4.598
+Skew (limit 0.70 ns)                             0.619      0.499      0.481      1.203
+Top's registers                                  3.318 to   2.036 to   1.315 to   3.395 to
+                                                 3.889      2.422      1.606      4.169
+Partitions' registers                            3.406 to   2.187 to   1.473 to   3.439 to
+                                                 3.937      2.535      1.795      4.598
+clk_fit to clk_core at the pins (limit 0.10 ns)  0.034 to   0.025 to   0.062 to   0.017 to
+                                                 0.047      0.034      0.065      0.079
+Setup                                            -2.178     +1.670     +3.240     -2.204
+Hold                                             +0.233     +0.131     +0.051     +0.078
+===============================================  =========  =========  =========  =========
 
 Insertion delay and skew are met at every corner. The script still fails
 at the slow corner on the partition's setup::
@@ -209,29 +209,29 @@ the open-items file still held an antenna row under which nothing failed
 
     SIGNOFF OPEN psd_fit (not signed off): 28 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults
 
-=====================  ================================  ================================
-Check                  ``psd_fit`` R36                   ``psd_top`` R36
-=====================  ================================  ================================
-Setup, slow            -2.178 ns, 993 of 16,956          -0.577 ns, 3 of 6,249 endpoints
-                       endpoints, 636.5 ns in all        (``u_bridge`` command address
-                       (R32: -2.204 ns, 1,052)           into ``bridge_rdata[30]``; R32
-                                                         +0.231 ns)
-Output ports, slow     -0.383 ns, ``rec_horizon``, 27    pass
-                       of 167 (R32: -0.437 ns, 35)
-Setup, typical         -0.111 ns, ``ts_frame[9]`` into   pass
-                       ``time_changed`` (R32 +0.005 ns)
-Hold                   +0.051 ns at the fast corner      pass
-                       (R32 +0.0002 ns)
-Clock slew, typical    97.0 ps (R32 103.4 ps)            pass
-Antenna                pass (R32: one net)               pass
-Parasitics, routing,   pass                              FAIL: two nets open,
-LVS                                                      ``u_merge/clock_sink_net_1`` and
-                                                         ``_2`` (3 and 2 pieces)
-IR drop, power         0.052%, 10.01 mW                  pass
-Mutants, coverage      26 of 30, 15 of 20; 98.6% and     24 of 30 (open, as R32);
-                       97.0%                             control passes with four
-                                                         survivors; coverage passes
-=====================  ================================  ================================
+========================  ================================  ================================
+Check                     ``psd_fit`` R36                   ``psd_top`` R36
+========================  ================================  ================================
+Setup, slow               -2.178 ns, 993 of 16,956          -0.577 ns, 3 of 6,249 endpoints
+                          endpoints, 636.5 ns in all        (``u_bridge`` command address
+                          (R32: -2.204 ns, 1,052)           into ``bridge_rdata[30]``; R32
+                                                            +0.231 ns)
+Output ports, slow        -0.383 ns, ``rec_horizon``, 27    pass
+                          of 167 (R32: -0.437 ns, 35)
+Setup, typical            -0.111 ns, ``ts_frame[9]`` into   pass
+                          ``time_changed`` (R32 +0.005 ns)
+Hold                      +0.051 ns at the fast corner      pass
+                          (R32 +0.0002 ns)
+Clock slew, typical       97.0 ps (R32 103.4 ps)            pass
+Antenna                   pass (R32: one net)               pass
+Parasitics, routing, LVS  pass                              FAIL: two nets open,
+                                                            ``u_merge/clock_sink_net_1`` and
+                                                            ``_2`` (3 and 2 pieces)
+IR drop, power            0.052%, 10.01 mW                  pass
+Mutants, coverage         26 of 30, 15 of 20; 98.6% and     24 of 30 (open, as R32);
+                          97.0%                             control passes with four
+                                                            survivors; coverage passes
+========================  ================================  ================================
 
 Of the twelve checks of ``make signoff``, ten passed and two failed:
 the top's sign-off and the clock script in the functional mode. The top's

@@ -166,16 +166,16 @@ Flat timing across both levels
 
 ``scripts/clock_flat.tcl`` in the functional mode:
 
-=============================  =========  =========  =========  =========
-Item                           slow       typ        fast       R32, slow
-=============================  =========  =========  =========  =========
-Insertion (limit 5.10 ns)      3.938      2.535      1.796      4.598
-Skew (limit 0.70 ns)           0.619      0.499      0.481      1.203
-clk_fit to clk_core at the     0.034 to   0.026 to   0.062 to   0.017 to
-pins (limit 0.10 ns)           0.047      0.034      0.065      0.079
-Setup                          -2.178     +1.670     +3.234     -2.204
-Hold                           +0.233     +0.131     +0.051     +0.078
-=============================  =========  =========  =========  =========
+===============================================  =========  =========  =========  =========
+Item                                             slow       typ        fast       R32, slow
+===============================================  =========  =========  =========  =========
+Insertion (limit 5.10 ns)                        3.938      2.535      1.796      4.598
+Skew (limit 0.70 ns)                             0.619      0.499      0.481      1.203
+clk_fit to clk_core at the pins (limit 0.10 ns)  0.034 to   0.026 to   0.062 to   0.017 to
+                                                 0.047      0.034      0.065      0.079
+Setup                                            -2.178     +1.670     +3.234     -2.204
+Hold                                             +0.233     +0.131     +0.051     +0.078
+===============================================  =========  =========  =========  =========
 
 The script fails at the slow corner on the partition's setup alone::
 

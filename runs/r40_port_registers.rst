@@ -170,19 +170,19 @@ The integrated partition, placed in its new outline of 1,188 um by
 had -0.310 ns of setup after placement and -1.112 ns after the clock tree.
 The table below gives the worst ``clk_core`` paths of those reports.
 
-==============================================  ===========  ==========================================
-Path                                            Slack        Cause
-==============================================  ===========  ==========================================
-``u_ingest/slot_channel`` to                    -1.112 ns    300 um from the ingest band, then fanout
-``u_queue/memory_wdata``                        (tree)       strings of the channel select; the two
-                                                             gated branches 0.43 ns apart
-``u_queue/queue_level`` to                      -0.993 ns    Count compare fanned out to the 32 bits
-``u_queue/head_stamp``                          (tree)
-``ts_frame_port`` to ``u_queue/horizon``        -0.637 ns    1.4 mm from the pin gap, then the stamp
-                                                (tree)       subtraction and the horizon select
-``u_ctrl/addr_port`` to ``u_ctrl/cfg_rdata``    -0.003 ns    Read mux 1.4 mm from both registers,
-                                                (placed)     which stand in the pin gap
-==============================================  ===========  ==========================================
+=====================================================  ===========  ==========================================
+Path                                                   Slack        Cause
+=====================================================  ===========  ==========================================
+``u_ingest/slot_channel`` to ``u_queue/memory_wdata``  -1.112 ns    300 um from the ingest band, then fanout
+                                                       (tree)       strings of the channel select; the two
+                                                                    gated branches 0.43 ns apart
+``u_queue/queue_level`` to ``u_queue/head_stamp``      -0.993 ns    Count compare fanned out to the 32 bits
+                                                       (tree)
+``ts_frame_port`` to ``u_queue/horizon``               -0.637 ns    1.4 mm from the pin gap, then the stamp
+                                                       (tree)       subtraction and the horizon select
+``u_ctrl/addr_port`` to ``u_ctrl/cfg_rdata``           -0.003 ns    Read mux 1.4 mm from both registers,
+                                                       (placed)     which stand in the pin gap
+=====================================================  ===========  ==========================================
 
 Changes
 ~~~~~~~
