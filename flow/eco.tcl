@@ -97,28 +97,55 @@ proc unroute_changed_nets {} {
   return $changed
 }
 
-# The incremental global route takes in only the nets made after its
-# start. A net that the clock edits made ahead of it has no guide, and the
-# detailed route left two such nets open in the top (run R36), so each net
-# without a guide is made anew inside a second incremental route.
-proc route_unguided_nets {} {
+# The incremental global route leaves some nets that the clock edits made
+# ahead of it without a guide, mostly leaf delay nets whose pins share a
+# routing cell, and the detailed route leaves such nets open (run R36).
+# Each gets guides on Metal1 to Metal3 over the routing cells of its pins.
+# Making them anew inside a second incremental route crashed the top's ECO
+# in the global router (run R48t), and joining a pin again there gave them
+# no guide either.
+proc guide_unguided_nets {} {
   set block [ord::get_db_block]
-  set nets [list]
+  set tech  [[ord::get_db] getTech]
+  set grid  [$block getGCellGrid]
+  set xs    [$grid getGridX]
+  set ys    [$grid getGridY]
+  set layers [lmap name {Metal1 Metal2 Metal3} {$tech findLayer $name}]
+  set vias   [lmap name {Metal2 Metal3 Metal2} {$tech findLayer $name}]
+  set guided [list]
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[llength [$net getGuides]] > 0} continue
-    lappend nets $net
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getWire] ne "NULL"} continue
+    set terms [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $terms] < 2 || [llength [$net getGuides]] > 0} continue
+    set boxes [lmap term $terms {$term getBBox}]
+    set xlo [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set ylo [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set xhi [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set yhi [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set rect [odb::Rect]
+    $rect init [cell_edge $xs $xlo 0] [cell_edge $ys $ylo 0] [cell_edge $xs $xhi 1] [cell_edge $ys $yhi 1]
+    foreach layer $layers via $vias {
+      odb::dbGuide_create $net $layer $via $rect 0
+    }
+    lappend guided [$net getName]
   }
-  puts "eco: [llength $nets] nets without a global route"
-  if {[llength $nets] == 0} {
-    return
+  puts "eco: [llength $guided] nets without a global route given guides over their pins: $guided"
+}
+
+# The routing cell edge at or below (0) or above (1) a coordinate
+proc cell_edge {lines value above} {
+  set edge [lindex $lines 0]
+  foreach line $lines {
+    if {$line <= $value} {
+      set edge $line
+    } elseif {$above} {
+      return $line
+    }
   }
-  global_route -start_incremental
-  foreach net $nets {
-    remake_net $net
+  if {$above} {
+    return [expr {2 * [lindex $lines end] - [lindex $lines end-1]}]
   }
-  global_route -end_incremental
+  return $edge
 }
 
 read_extraction $build_dir/$eco_input ${eco_name}_before
@@ -596,7 +623,7 @@ global_connect
 set touched [unroute_changed_nets]
 puts "eco: [expr {[llength [$block getInsts]] - $locked}] new cells, $touched nets to route"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_${eco_name}.rpt
-route_unguided_nets
+guide_unguided_nets
 write_db $build_dir/${eco_name}_place.odb
 
 # ----------------------------------------------------------------------------

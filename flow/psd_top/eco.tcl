@@ -274,7 +274,11 @@ source $flow_dir/eco.tcl
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------------
 
-set held [hold_trunks $trunk_nets]
+# A trunk net whose pins the clock edits changed has lost its wire and is
+# routed with the ECO's nets, under its own rule (run R48t: four nets).
+set trunks_routed [lmap net $trunk_nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+puts "eco: [llength $trunks_routed] trunk nets routed again: $trunks_routed"
+set held [hold_trunks [lmap net $trunk_nets {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
 set violations [route_in_detail $eco_name]
 release_trunks $held
 write_eco $violations
