@@ -510,8 +510,9 @@ that predate the batch of the first full pass and measure the RTL before it.
 Rows marked "batch" measure the RTL of that batch (``1e8e6c3``), at layout
 stages short of routing where they are marked as estimates. Rows marked
 "closure" measure the RTL frozen at the partition closure batch
-(``ebe498c``), which has been taken through global routing only, so their
-layout figures are estimates. Timing is at the slow corner for setup and the fast
+(``ebe498c``), and rows marked "frozen" the RTL of ``cad3480`` that
+followed it. Figures from layout stages short of routing are marked as
+estimates. Timing is at the slow corner for setup and the fast
 corner for hold unless stated.
 
 ====  ========================================  =================  ==========================================  ==========  ======
@@ -708,6 +709,7 @@ M98   ``psd_fit`` routed, sign-off's timing     >= 0; every check  setup -0.526 
 M99   ``psd_top`` at the global route on the    >= 0 at sign-off;  setup -0.062 ns (functional), hold +0.155    R46t        closure
       routed partition's views (estimate);      5.1 ns; 0.7 ns     ns; overflow 0; latest clock 5.031 ns,
       clock estimate at its tree                                   skew 1.140 ns at slow (over)
+M100  Idle power against workload power         15%                10.8% (24.55 of 226.67 mW)                  R48, R48t   frozen
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b

@@ -100,10 +100,9 @@ proc unroute_changed_nets {} {
 # The incremental global route leaves some nets that the clock edits made
 # ahead of it without a guide, mostly leaf delay nets whose pins share a
 # routing cell, and the detailed route leaves such nets open (run R36).
-# Each gets guides on Metal1 to Metal3 over the routing cells of its pins.
-# Making them anew inside a second incremental route crashed the top's ECO
-# in the global router (run R48t), and joining a pin again there gave them
-# no guide either.
+# Each gets guides on Metal1 to Metal3 over the routing cells of its pins,
+# since joining a pin again inside a second incremental route gave them no
+# guide (run R48t).
 proc guide_unguided_nets {} {
   set block [ord::get_db_block]
   set tech  [[ord::get_db] getTech]

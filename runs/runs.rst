@@ -38,10 +38,13 @@ top-unit-map`` (``flow/psd_top/unit_map.tcl`` and ``flow/unit_map.py``)
 from R45c's placed top; ``r46_psd_fit_route.png`` is the finish stage's
 picture of R46's routed partition; ``r47_psd_top_route.png`` was drawn by
 ``flow/picture_gds.py`` from R47t's GDS after its ECO stage, partitions
-included; ``r47_clock_groups_slow.txt``, ``_typ`` and ``_fast`` are written
+included; ``r48_psd_top_route.png`` likewise from R48t's GDS after its route
+stage; ``r47_clock_groups_slow.txt``, ``_typ`` and ``_fast`` are written
 by ``make fit-clock-groups`` on R47's routed partition, and
 ``r47t_signoff.txt`` is an excerpt of R47t's sign-off log;
-``r18_idle_power.txt`` is an excerpt of ``scripts/idle_power.tcl`` on R18;
+``r18_idle_power.txt`` and ``r48_idle_power.txt`` are excerpts of ``scripts/idle_power.tcl`` on R18 and on R48 with R48t;
+``r48_clock_groups_slow.txt``, ``_typ`` and ``_fast`` are written by ``make fit-clock-groups`` on R48's routed partition, and
+``r48_psd_fit_signoff.txt`` is an excerpt of R48's partition sign-off log;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
 set that the commands of ``make handoff``'s recipes built from R37's
 databases; ``signoff.csv`` is
@@ -158,4 +161,12 @@ R47    psd_fit    ECO, three passes    -0.084    -0.095     +0.023  0         0 
 R47t   psd_top    global route         -0.048    --         +0.147  0         --      --         r47_closure.rst
 R47t   psd_top    routed               --        --         --      0         12      --         r47_closure.rst
 R47t   psd_top    sign-off (timing)    -1.664    -20.06     -0.946  0         12      371,640    r47_closure.rst
+R48    psd_fit    placed               -0.155    -0.856     --      --        --      --         r48_rebuild_idle_power.rst
+R48    psd_fit    tree                 -0.365    -6.156     -0.146  --        --      --         r48_rebuild_idle_power.rst
+R48    psd_fit    global route         -0.256    -4.881     +0.025  0         --      1,626,299  r48_rebuild_idle_power.rst
+R48    psd_fit    routed (extracted)   -0.138    -0.352     +0.014  0         0       --         r48_rebuild_idle_power.rst
+R48    psd_fit    ECO, three passes    -0.038    -0.047     +0.026  0         0       1,669,117  r48_rebuild_idle_power.rst
+R48    psd_fit    sign-off             -0.038    -0.047     +0.057  0         0       1,427,439  r48_rebuild_idle_power.rst
+R48t   psd_top    global route         -0.170    -0.552     +0.085  0         --      --         r48_rebuild_idle_power.rst
+R48t   psd_top    routed               --        --         --      0         0       --         r48_rebuild_idle_power.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================

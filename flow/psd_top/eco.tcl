@@ -274,8 +274,9 @@ source $flow_dir/eco.tcl
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------------
 
-# A trunk net whose pins the clock edits changed has lost its wire and is
-# routed with the ECO's nets, under its own rule (run R48t: four nets).
+# A trunk net that the incremental global route took in has lost its wire,
+# and is routed with the ECO's nets under its own rule. Holding it crashed
+# the stage (run R48t, five nets).
 set trunks_routed [lmap net $trunk_nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
 puts "eco: [llength $trunks_routed] trunk nets routed again: $trunks_routed"
 set held [hold_trunks [lmap net $trunk_nets {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]

@@ -10,7 +10,7 @@ channels, four SRAMs) hardened once and placed four times, and a top
 (`psd_top`) with the merge, the dual-clock readout FIFO (two SRAMs), the
 link and an APB3 register block.
 
-![psd_top of run R47t after its ECO stage, drawn from its GDS with the four routed partitions](runs/r47_psd_top_route.png)
+![psd_top of run R48t after its route stage, drawn from its GDS with the four routed partitions](runs/r48_psd_top_route.png)
 
 ## Status
 
@@ -26,61 +26,70 @@ testbench checks the first window after idle, the first access after each
 reset, the first frames after a reset and the first record after a credit.
 The outline is unchanged.
 
-Run R47 (record `runs/r47_closure.rst`) took that RTL through both levels on
-the flow of this README's commit, except where the record says otherwise:
+Run R48 (record `runs/r48_rebuild_idle_power.rst`) rebuilt both levels
+from an empty build folder, the partition on the flow of commit `e1d18cd`
+and the top on that of `d59ddfe`, whose flow differs from this README's
+commit only in comments. The two differ in the ECO stage alone: the
+partition's passes made the nets that the incremental global route left
+without a guide anew, and a rebuild from this commit gives them guides
+over their pins instead.
 
 - The partition routed without violations and took three ECO passes. Its
-  whole sign-off (`signoff run signoff/psd_fit.toml`) ends in SIGNOFF FAIL
-  with 27 checks passed, DRC, LVS, equivalence with synthesis, gate-level
-  simulation of the final netlist, mutants, electrical, clocks and IR drop
-  among them. Slack is open at -0.084 ns of setup at slow on 4 of 20,252
-  endpoints (`psd_fit:slack`); hold is met at every corner and the typical
-  and fast corners meet setup. The RTL check fails because the RTL's
-  `final_token[10:1]` and the netlist's bits from 0 do not pair by name
-  (`psd_fit:rtl`), and the record check failed on the figures of R37, which
-  are now recorded anew from R47 (`runs/signoff.csv`). Its register and
-  SRAM clocks, balanced at every leaf, lie within 0.283 ns at fast but
-  0.333 ns at typ and 0.534 ns at slow, against the 0.30 ns window of
-  specification 6.4; the latest arrives at 3.742 ns, within 3.9 ns.
-- The top routed with 12 spacing violations of one net beside a trunk
-  branch at `u_fit3`'s pin gap, and its ECO stage left them. Its own
-  registers arrive up to 5.75 ns at slow, over the 5.1 ns limit, and its
-  sign-off timing and layout fail on setup (-1.664 ns), hold (-0.946 ns),
-  port skew and four electrical pins (`runs/r47t_signoff.txt`).
+  whole sign-off (`signoff run signoff/psd_fit.toml`) ends in SIGNOFF OPEN
+  with 28 checks passed, DRC, LVS, equivalence with synthesis, gate-level
+  simulation of the final netlist, mutants, electrical, clocks, IR drop and
+  record among them (`runs/r48_psd_fit_signoff.txt`). The two open checks
+  are listed: setup at slow misses by 0.038 ns on 2 of 20,252 endpoints
+  (`psd_fit:slack`), and the RTL's `final_token[10:1]` and the netlist's
+  bits from 0 do not pair by name (`psd_fit:rtl`). Hold is met at every
+  corner, and the typical and fast corners meet setup. Its register and
+  SRAM clocks lie within 0.285 ns at fast but 0.310 ns at typ and 0.491 ns
+  at slow, against the 0.30 ns window of specification 6.4. The latest
+  arrives at 3.762 ns, within 3.9 ns.
+- The top routed without violations (one antenna net left), and its track
+  report passes, with no trunk segment off Metal4 and Metal5 or below
+  double spacing. Its ECO stage did not finish in the run: its detailed
+  route was stopped at 2,105 violations after seven passes (23,308 after the first). The
+  top's sign-off did not run on R48t, so the latest top sign-off figures
+  remain those of R47t (`runs/r47t_signoff.txt`): setup -1.664 ns, hold
+  -0.946 ns, port skew and four electrical pins.
+- Idle standard-cell power is 10.8% of the workload's (24.55 of 226.67 mW
+  at typ), within 15% (`runs/r48_idle_power.txt`). It was measured on
+  R48's partition and R48t's top after its route stage.
 - The wire RC of every stage's estimates now comes from the extraction of
   a routed partition (record `runs/r46_wire_rc.rst`). Net by net on the
   worst 1,000 nets, the capacitance's median error fell from 17.7% to 8.1%
-  and its bias from -16.2% to +0.2%. The routed partition met its global
-  route estimate within 0.05 ns (R46: 0.48 ns apart), with the global route
-  now on the pessimistic side.
+  and its bias from -16.2% to +0.2%. The routed partition of R48 met its
+  global route estimate within 0.12 ns (R46: 0.48 ns apart), with the
+  global route on the pessimistic side.
 
 ## Targets and results
 
 The table gives each target against its latest figure and the run that
-made it. R47 measures the RTL of `cad3480` at both levels; "bench" is the
+made it. R47 and R48 measure the RTL of `cad3480` at both levels; "bench" is the
 testbench on the RTL of this README's commit.
 
 | Target | Specification | Measured | Run | Check |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit`: -0.084 ns at sign-off after its third ECO pass, 4 of 20,252 endpoints (a miss, listed); estimates -0.155 ns placed, -0.365 ns after the tree, -0.292 ns at the end of the global route, -0.250 ns routed and extracted. `psd_top`: -1.664 ns at sign-off (a miss); functional estimates +0.077 ns after the tree and -0.048 ns at the global route on the partition's early views | R47, R47t | flow reports; sign-off `slack` |
-| Core clock, typical corner | WNS >= 0 | `psd_fit` +0.792 ns (view) | R47 | sign-off `slack` |
-| Hold, every corner | >= 0 | `psd_fit` +0.023 ns at fast (view); `psd_top` -0.946 ns at slow at sign-off, FIFO pointer synchroniser into its read count (a miss) | R47, R47t | sign-off `slack` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit`: -0.038 ns at sign-off after its third ECO pass, 2 of 20,252 endpoints (a miss, listed); estimates -0.155 ns placed, -0.365 ns after the tree, -0.256 ns at the end of the global route, -0.138 ns routed and extracted. `psd_top`: -1.664 ns at sign-off (R47t, a miss); functional estimates -0.055 ns after the tree and -0.170 ns at the global route on the partition's early views (R48t) | R48, R47t, R48t | flow reports; sign-off `slack` |
+| Core clock, typical corner | WNS >= 0 | `psd_fit` +0.834 ns | R48 | sign-off `slack` |
+| Hold, every corner | >= 0 | `psd_fit` +0.057 ns at fast; `psd_top` -0.946 ns at slow at sign-off, FIFO pointer synchroniser into its read count (a miss) | R48, R47t | sign-off `slack` |
 | Register paths without wires, slow corner | 4.5 ns | worst 4.383 ns (`u_output`), engine 4.271 ns | bench RTL | `make fit-zero-wire` |
-| Partition clock window, every register and SRAM | within 0.30 ns at each corner, latest <= 3.9 ns at slow | 0.534, 0.333 and 0.283 ns at slow, typ and fast (two misses); latest 3.742 ns | R47 | `make fit-clock-groups` |
+| Partition clock window, every register and SRAM | within 0.30 ns at each corner, latest <= 3.9 ns at slow | 0.491, 0.310 and 0.285 ns at slow, typ and fast (two misses); latest 3.762 ns | R48 | `make fit-clock-groups` |
 | Insertion delay, both levels flat | <= 5.1 ns | top registers up to 5.75 ns at slow (a miss) | R47t | sign-off `clocks`; `scripts/clock_flat.tcl` |
 | Skew, both levels flat | <= 0.7 ns | not measured flat on R47t; the top's port registers spread 1.570 ns at slow (sign-off `port_skew`) | R47t | `scripts/clock_flat.tcl` |
-| Global-route overflow | 0 | `psd_fit` 0; `psd_top` 0 | R47, R47t | flow reports |
-| Detailed route | 0 violations | `psd_fit` 0 after each ECO pass; `psd_top` 12 (one net beside a trunk branch, a miss) | R47, R47t | flow reports |
+| Global-route overflow | 0 | `psd_fit` 0; `psd_top` 0 | R48, R48t | flow reports |
+| Detailed route | 0 violations | `psd_fit` 0 after the route and each ECO pass; `psd_top` 0 after its route stage; its ECO stage was stopped at 2,105 (a miss) | R48, R48t | flow reports |
 | Fit time, two lanes | <= 900 cycles | 846 cycles per fit at saturation (bench); named worst case 869 to 889 cycles; 92 of 4,096 random three-pulse fits over 900, up to 1,902 (a miss, listed) | R41, bench | sign-off `goals`; `python3 model/fit.py --worst-case` |
-| Cells per partition | 50,000 planned; ceiling 100,000, bar 150,000 | 58,921 in synthesis | R47 | sign-off `size` |
-| Partition outline | 52% starting utilization | 1,188 x 2,177.28 um (2,586,608.64 um2); 52.1% on the RTL of `cad3480` (a miss by 0.1 point, outline held at the closure freeze) | R47 | `scripts/utilization.tcl` |
+| Cells per partition | 50,000 planned; ceiling 100,000, bar 150,000 | 58,921 in synthesis | R48 | sign-off `size` |
+| Partition outline | 52% starting utilization | 1,188 x 2,177.28 um (2,586,608.64 um2); 52.1% on the RTL of `cad3480` (a miss by 0.1 point, outline held at the closure freeze) | R48 | `scripts/utilization.tcl` |
 | Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,448,054 um2); 36 um channels | R47t | sign-off `goals` |
-| Own checks on the routed partition | every check passes | reserved tracks, TopMetal2 and scan shift (4 chains, 0 wrong bits) pass; clock window (slow, typ), clock slew (1,166.5 ps at slow at the input of the buffer behind the queue's root gate) and starting utilization (52.1%) fail | R47 | `scripts/track_report.tcl`, `gds_check.py`, `scan_shift.tcl`, `clock_flat.tcl`, `clock_slew.tcl`, `utilization.tcl` |
-| Own checks on the routed top | every check passes | TopMetal2 passes; the track report finds 2 trunk segments below double spacing at `u_fit3`'s pin gap (a miss); scan shift, flat clock, clock slew and idle power not run on R47t | R47t | own scripts |
-| Idle standard-cell power, frames below threshold | at most 15% of the sustained workload's | not measured on the RTL of `cad3480` (listed); 10.1% on the RTL of the first full pass | R30 | `scripts/idle_power.tcl` |
+| Own checks on the routed partition | every check passes | reserved tracks, TopMetal2 and scan shift (4 chains, 0 wrong bits) pass; clock window (slow, typ), clock slew (1,264.3 ps at slow at the input of the buffer behind the queue's root gate, and one split buffer without a load) and starting utilization (52.1%) fail | R48 | `scripts/track_report.tcl`, `gds_check.py`, `scan_shift.tcl`, `clock_flat.tcl`, `clock_slew.tcl`, `utilization.tcl` |
+| Own checks on the routed top | every check passes | the track report (0 shapes near a reserved track, 0 trunk segments off Metal4 and Metal5 or below double spacing) and TopMetal2 pass on the routed top of R48t; idle power passes (10.8%); scan shift, flat clock and clock slew not run on R48t | R48t | own scripts |
+| Idle standard-cell power, frames below threshold | at most 15% of the sustained workload's | 10.8% (24.55 of 226.67 mW, typical corner), on the partition after its third ECO pass and the top after its route stage | R48, R48t | `scripts/idle_power.tcl` |
 | Four-state reset check | every signal known | 16 signals known | bench RTL | `scripts/reset_xcheck.tcl` |
-| Sign-off checks of the routed partition | SIGNOFF PASS | 27 pass (DRC with density left out by the tool, LVS, equiv, gatesim, mutants, coverage, electrical, clocks, IR drop, power, crossings, structure, goals and the rest); slack open; rtl and record fail | R47 | `signoff run signoff/psd_fit.toml` |
-| Testbench | every run passes | 12 runs at each level pass, and at the partition's level on its final netlist from three random starts and all ones | bench, R47 | sign-off `bench`, `gatesim` |
+| Sign-off checks of the routed partition | SIGNOFF PASS | SIGNOFF OPEN: 28 pass (DRC with density left out by the tool, LVS, equiv, gatesim, mutants, coverage, electrical, clocks, IR drop, power, crossings, structure, goals, record and the rest); slack and rtl open, both listed | R48 | `signoff run signoff/psd_fit.toml` |
+| Testbench | every run passes | 12 runs at each level pass, and at the partition's level on its final netlist from three random starts and all ones | bench, R48 | sign-off `bench`, `gatesim` |
 | Coverage | 90% of lines and branches | `psd_fit` 98.86% and 97.83%; `psd_top` 99.03% and 98.18% | bench | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | `psd_fit` passes; `psd_top` 25 of 30 (a miss, listed) and 16 of 20 | bench | sign-off `mutants` |
 
@@ -117,26 +126,23 @@ ones are:
 
 - The partition's RTL check fails on register names: the RTL declares
   `final_token` as `[10:1]` and synthesis names its bits from 0.
-- The partition misses setup at slow by 0.084 ns after three ECO passes:
-  the ingest's compare a cycle ahead into `slot_above` and the control
-  port's `cfg_req` into the queue gate's enable register. Each pass's
-  route of the nets it touched lost up to 0.08 ns against its own repair.
-- The partition's register clocks spread 0.534 ns at slow. Each ECO pass's
-  leaf balance added about 1,800 chain buffers timed without wires, and
-  their routed wires put the latest leaves behind them.
-- The top: one net routes against a trunk branch at `u_fit3`'s pin gap,
-  and the top's own registers run late (up to 5.75 ns at slow) after the
-  tree's and the ECO's balance both chained them, so its setup, hold, port
-  skew and four electrical pins fail at sign-off. Its decks, logic and
-  function checks on the routed netlist, and the hand-off, did not run.
+- The partition misses setup at slow by 0.038 ns on 2 endpoints after
+  three ECO passes (R48), on the ingest's compare a cycle ahead into
+  `slot_above`.
+- The partition's register clocks spread 0.491 ns at slow and 0.310 ns at
+  typ. Each ECO pass's leaf balance builds its chains timed without wires,
+  and their routed wires put the latest leaves behind them.
+- The top: its own registers ran late in R47t (up to 5.75 ns at slow)
+  after the tree's and the ECO's balance both chained them, so its setup,
+  hold, port skew and four electrical pins failed at sign-off. R48t's ECO
+  stage took in five trunks in its incremental global route and was
+  stopped in its detailed route at 2,105 violations, so its sign-off did
+  not run. Its decks, logic and function checks on the routed netlist,
+  and the hand-off, have not run.
 - Own scripts: the clock slew at the tree's inner pins (a root gate of
   drive 1 into a 16-drive buffer reads over a nanosecond at slow), the
   partition's starting utilization of 52.1% and the flat clock across both
-  levels are misses or not run on R47; each is listed in pending.
-- Idle power has no figure on the RTL of `cad3480`. Its clock gates now
-  take their enables a cycle ahead, and the queue gate passes the time
-  base's edges in every idle frame. The last figure, 10.1% against 15%,
-  measures the RTL of the first full pass.
+  levels are misses or not run on R48; each is listed in pending.
 - Mutants: `psd_top` catches 25 of 30; the five survivors change nothing
   that the ports show (specification, section 11.2).
 - Fit time: 92 of 4,096 random three-pulse fits take more than 900 cycles.
