@@ -9,6 +9,8 @@ Runs
 The table below lists the runs that decided something. WNS, TNS and hold are
 at the slow corner (hold at the fast corner) in ns; area is the standard-cell
 area in um2 (R01 with plain flops, later runs with every flop at scan-flop size); a dash means that the stage did not produce the figure.
+The ``idle power`` row gives ``scripts/idle_power.tcl``'s idle standard-cell power as a share of the workload's,
+on R48's partition with R48t's top after its route stage.
 Sign-off rows take every figure from extracted parasitics (hold of R06 at the
 slow corner); the top's hold is its worst over every corner and mode, and
 ``sign-off (timing)`` rows ran only slack, electrical and clocks (R46's the timing and layout groups); the top's
@@ -169,4 +171,6 @@ R48    psd_fit    ECO, three passes    -0.038    -0.047     +0.026  0         0 
 R48    psd_fit    sign-off             -0.038    -0.047     +0.057  0         0       1,427,439  r48_rebuild_idle_power.rst
 R48t   psd_top    global route         -0.170    -0.552     +0.085  0         --      --         r48_rebuild_idle_power.rst
 R48t   psd_top    routed               --        --         --      0         0       --         r48_rebuild_idle_power.rst
+R48t   psd_top    ECO (stopped)        --        --         --      --        2,105   --         r48_rebuild_idle_power.rst
+R48t   psd_top    idle power 10.8%     --        --         --      --        --      --         r48_rebuild_idle_power.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
