@@ -9,7 +9,7 @@ SHELL       := bash
 .SECONDARY:
 .PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_fit/eco2.odb build/flow/psd_fit/eco3.odb build/flow/psd_top/eco.odb \
           build/flow/psd_fit/clock_groups_%.rpt
-.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks \
+.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks probe-antenna \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
         fit-cts fit-global-route fit-route fit-eco fit-eco2 fit-eco3 fit-finish fit-views fit-early-views fit-zero-wire fit-clock-groups fit-unit-map fit-select-levels fit-placed-classes wire-rc wire-rc-compare \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
@@ -109,7 +109,8 @@ $(FIT)/eco2.inputs:         $(FIT)/eco.odb            flow/psd_fit/eco.tcl flow/
 $(FIT)/eco3.inputs:         $(FIT)/eco2.odb           flow/psd_fit/eco.tcl flow/psd_fit/eco_reroute.tcl flow/eco.tcl flow/extract.tcl flow/clock_groups.tcl \
                             flow/psd_fit/route_settings.tcl flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
-$(FIT)/final.inputs:        $(FIT)/eco3.odb           flow/psd_fit/finish.tcl flow/stream.py \
+$(FIT)/final.inputs:        $(FIT)/eco3.odb           flow/psd_fit/finish.tcl flow/stream.py flow/antenna_fix.tcl \
+                            flow/psd_fit/route_settings.tcl flow/detailed_route.tcl \
                             $(STAGE_COMMON) FORCE
 	$(stamp)
 
@@ -293,14 +294,14 @@ $(TOP)/trunk.inputs:        $(TOP)/place.odb        flow/psd_top/trunk.tcl flow/
 
 $(TOP)/cts.inputs:          $(TOP)/trunk.odb        flow/psd_top/cts.tcl flow/clock_groups.tcl flow/repair.tcl $(TOP_COMMON) FORCE
 	$(stamp)
-$(TOP)/global_route.inputs: $(TOP)/cts.odb         flow/psd_top/global_route.tcl flow/psd_top/route_settings.tcl \
+$(TOP)/global_route.inputs: $(TOP)/cts.odb         flow/psd_top/global_route.tcl flow/psd_top/route_settings.tcl flow/diodes.tcl \
                             flow/psd_top/trunk_pins.tcl flow/wire_shapes.tcl $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/route.inputs:        $(TOP)/global_route.odb flow/psd_top/route.tcl flow/psd_top/route_detail.tcl \
                             flow/psd_top/route_settings.tcl flow/psd_top/trunk_pins.tcl flow/wire_shapes.tcl \
                             $(TOP_COMMON) FORCE
 	$(stamp)
-$(TOP)/eco.inputs:          $(TOP)/route.odb        flow/psd_top/eco.tcl flow/eco.tcl flow/extract.tcl \
+$(TOP)/eco.inputs:          $(TOP)/route.odb        flow/psd_top/eco.tcl flow/eco.tcl flow/diodes.tcl flow/extract.tcl \
                             flow/psd_top/route_settings.tcl flow/detailed_route.tcl flow/repair.tcl \
                             flow/wire_shapes.tcl $(TOP_COMMON) FORCE
 	$(stamp)
@@ -432,6 +433,8 @@ signoff: fit-views top-views
 	                      openroad -no_init -exit -db $(TOP)/final.odb scripts/utilization.tcl; \
 	check gds_fit         klayout -b -r scripts/gds_check.py -rd gds=$(FIT)/final.gds; \
 	check gds_top         klayout -b -r scripts/gds_check.py -rd gds=$(TOP)/final.gds; \
+	check antenna_fit     python3 scripts/antenna_strict.py $(FIT)/final.gds psd_fit $(FIT)/antenna_strict.lyrdb; \
+	check antenna_top     python3 scripts/antenna_strict.py $(TOP)/final.gds psd_top $(TOP)/antenna_strict.lyrdb; \
 	check reset_xcheck    tclsh scripts/reset_xcheck.tcl; \
 	check idle_power      tclsh scripts/idle_power.tcl; \
 	echo "signoff summary:"; \
@@ -551,7 +554,7 @@ ci-probes:
 
 # The layout steps run beside the simulation steps, since the two share no
 # files and each leaves cores idle; the placed partition's steps follow.
-CI_SIM_STEPS    := ci-bench ci-probes ci-xcheck
+CI_SIM_STEPS    := ci-bench ci-probes ci-xcheck probe-antenna
 CI_LAYOUT_STEPS := ci-early ci-floorplan
 
 ci:
@@ -590,6 +593,19 @@ probe-rules: $(FIT)/place.odb $(RULES)
 
 probe-tracks: $(FIT)/final.odb $(RULES)
 	$(OPENROAD) -db $(FIT)/final.odb tests/cases/rules/track_report_probe.tcl
+
+# The strict antenna check on a cell with a long input wire and no diode:
+# it must fail with a Metal1 ratio item
+probe-antenna: tests/cases/rules/antenna_probe.py scripts/antenna_strict.py
+	@mkdir -p build/probe
+	klayout -b -r tests/cases/rules/antenna_probe.py -rd gds=build/probe/antenna_probe.gds
+	@if python3 scripts/antenna_strict.py build/probe/antenna_probe.gds antenna_probe build/probe/antenna_probe.lyrdb \
+	    | tee build/probe/antenna_probe.log; then \
+	  echo "probe-antenna: FAIL the check passed a layout that breaks the rule"; exit 1; \
+	fi; \
+	grep -q "^antenna_strict: Ant.b_Metal1: " build/probe/antenna_probe.log || \
+	  { echo "probe-antenna: FAIL the check failed without the Metal1 item"; exit 1; }; \
+	echo "probe-antenna: the check fails the probe on its Metal1 ratio"
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -601,6 +601,11 @@ report_eco "in place"
 # Placement of the new cells
 # ----------------------------------------------------------------------------
 
+# A level's own cells ahead of the placement (the top's antenna diodes)
+if {[llength [info commands eco_level_cells]] > 0} {
+  eco_level_cells
+}
+
 set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

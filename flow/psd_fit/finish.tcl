@@ -11,6 +11,21 @@ read_db $build_dir/eco3.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Antenna nets left by the ECO
+# ----------------------------------------------------------------------------
+
+# A diode beside each gate pin that the last pass's antenna rounds left
+# above the rule, with its net routed again (flow/antenna_fix.tcl)
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+source $::env(RULES_DIR)/padding.tcl
+source $flow_dir/psd_fit/route_settings.tcl
+source $flow_dir/antenna_fix.tcl
+set antenna_left [fix_left_antennas finish]
+if {$antenna_left > 0} {
+  error "finish: $antenna_left antenna nets left, see $build_dir/finish_antennas_left.rpt"
+}
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 

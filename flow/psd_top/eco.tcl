@@ -268,6 +268,13 @@ foreach {match net_name} [regexp -all -inline {net:(\S+)} $route_text] {
 }
 puts "eco: [dict size $rerouted] nets of the route stage's violations routed again"
 
+# Diodes for the partition and SRAM pins that the edits put on new nets,
+# placed with the ECO's cells (flow/diodes.tcl)
+source $flow_dir/diodes.tcl
+proc eco_level_cells {} {
+  place_edge_diodes antenna_edge_eco $::trunk_nets
+}
+
 source $flow_dir/eco.tcl
 
 # ----------------------------------------------------------------------------

@@ -173,7 +173,13 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_repa
 # Antennas
 # ----------------------------------------------------------------------------
 
+# The repairs put buffers in front of partition pins, away from the diodes
+# placed above. The pass of flow/diodes.tcl puts one beside each partition
+# and SRAM input and each cell that a partition output drives, where the
+# net has none near.
+source $flow_dir/diodes.tcl
 global_route -start_incremental
+place_edge_diodes antenna_edge_repair $trunk_nets
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_antennas.rpt

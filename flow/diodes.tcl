@@ -1,0 +1,137 @@
+# ============================================================================
+# diodes.tcl
+# Antenna diodes at the pins of hardened blocks and SRAMs
+# ============================================================================
+
+# A hardened block's abstract carries no antenna figures, and an SRAM's
+# figures leave out part of its own wire, so the router's antenna check
+# can pass a net that the layout breaks: the gates behind a block input,
+# the gates that a block output drives across the level, and an SRAM input
+# with the SRAM's own metal. Such nets get a diode beside the pin: beside
+# each input pin of a block or SRAM, just outside its edge, and beside each
+# cell input that a block output drives (an SRAM's outputs take none). The resizer and the ECO put new
+# nets between a pin and its old diode, so the pass runs again after each
+# of them and adds a diode only where the net has none near the pin. Clock
+# nets, do-not-touch nets (the top's trunks), the nets of tie cells and the
+# nets given in skip take none. Each new diode is placed where it is meant
+# to stand; the caller legalizes it.
+
+# The instance names of new diodes carry the prefix and a count
+set ::edge_diode_count 0
+
+proc edge_diode_add {net x y prefix} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  while {[$block findInst ${prefix}_$::edge_diode_count] ne "NULL"} {
+    incr ::edge_diode_count
+  }
+  set inst [odb::dbInst_create $block $diode ${prefix}_$::edge_diode_count]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr ::edge_diode_count
+  return $inst
+}
+
+# True when the net has a diode within reach (in database units,
+# Manhattan) of the point
+proc edge_diode_near {net x y reach} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    lassign [$inst getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc edge_diode_skipped {net skip} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    return 1
+  }
+  if {[lsearch -exact $skip $net] >= 0} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[sta::find_instance [[$iterm getInst] getName]] find_pin [[$iterm getMTerm] getName]]
+    if {$pin ne "" && [llength [get_property $pin clocks]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A spot inside a placement blockage beside the block (the top's keep-out
+# above the partitions' north pins) moves to the blockage's far side
+proc edge_diode_clear {x y outline width height} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+    if {$y >= [$outline yMax]} {
+      set y [$box yMax]
+    } elseif {$y + $height <= [$outline yMin]} {
+      set y [expr {[$box yMin] - $height}]
+    } elseif {$x >= [$outline xMax]} {
+      set x [$box xMax]
+    } else {
+      set x [expr {[$box xMin] - $width}]
+    }
+  }
+  return [list $x $y]
+}
+
+# Adds the missing diodes and returns how many it added. reach is in um.
+proc place_edge_diodes {prefix {skip {}} {reach 40}} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+  set height [$diode getHeight]
+  set width  [$diode getWidth]
+  set near   [expr {round($reach * $dbu)}]
+  set added  0
+  set inputs 0
+  set loads  0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] ne "SIGNAL" || [edge_diode_skipped $net $skip]} continue
+      if {[$iterm isInputSignal]} {
+        # Just outside the edge that the pin lies on
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set edges [list \
+          [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $height}]] \
+          [list [expr {[$outline yMax] - $y}] $x [$outline yMax]] \
+          [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $width}] $y] \
+          [list [expr {[$outline xMax] - $x}] [$outline xMax] $y]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] -> dx dy
+        lassign [edge_diode_clear $dx $dy $outline $width $height] dx dy
+        if {[edge_diode_near $net $dx $dy $near]} continue
+        edge_diode_add $net $dx $dy $prefix
+        incr inputs
+      } elseif {[$iterm isOutputSignal] && ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set cell [$load getInst]
+          if {[[$cell getMaster] isBlock] || [[$cell getMaster] getName] eq "sg13g2_antennanp"} continue
+          lassign [$cell getLocation] lx ly
+          if {[edge_diode_near $net $lx $ly $near]} continue
+          edge_diode_add $net $lx $ly $prefix
+          incr loads
+        }
+      }
+    }
+  }
+  puts "edge diodes: [expr {$inputs + $loads}] added, $inputs beside block inputs and $loads beside cells that block outputs drive"
+  return [expr {$inputs + $loads}]
+}
