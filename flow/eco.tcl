@@ -575,7 +575,21 @@ foreach inst [$block getInsts] {
   }
 }
 for {set round 1} {$round <= 2} {incr round} {
+  # repair_design stops (RSZ-3006) where it would buffer ahead of a held
+  # load, so a level that sets release_held_for_design lets the held cells
+  # go while it runs
+  set release [expr {[info exists release_held_for_design] && $release_held_for_design}]
+  if {$release} {
+    foreach inst $held_sizes {
+      $inst setDoNotTouch 0
+    }
+  }
   repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+  if {$release} {
+    foreach inst $held_sizes {
+      $inst setDoNotTouch 1
+    }
+  }
   if {[llength $setup_case] > 0} {
     set_case_analysis 0 $setup_case
   }

@@ -49,6 +49,9 @@ set move_resized_cells 1
 set estimate_new_nets  1
 set setup_case   [get_ports {scan_en scan_mode}]
 set lift_clock_buffers 1
+# A delay cell held at its size was a load of a net that repair_design
+# buffers (u_timebase/hold12137 on ts_frame[19])
+set release_held_for_design 1
 
 # ----------------------------------------------------------------------------
 # Top registers against the partitions' on the extracted wires

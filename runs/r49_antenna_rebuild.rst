@@ -1,0 +1,78 @@
+.. ===========================================================================
+.. r49_antenna_rebuild.rst
+.. Record of run R49: partition rebuilt, antenna diodes and the strict check
+.. ===========================================================================
+
+Partition rebuilt, antenna diodes and the strict antenna check (R49)
+====================================================================
+
+R49 rebuilt the partition from an empty build folder on 8 threads
+(``make fit-views``, the default ``NUM_CORES``), on the RTL of ``cad3480``
+and the flow of commit ``c864d91`` through its third ECO pass; the finish
+stage and the views came from commit ``3e261a3``, whose finish stage adds
+the antenna diode step of ``flow/antenna_fix.tcl``. The partition stages up
+to the third ECO pass have the same inputs in ``3e261a3`` and in this
+record's commit. The top, R49t, ran from its synthesis on the routed
+partition's views (``FIT_VIEWS=final``) on 8 threads.
+
+Partition
+---------
+
+Synthesis gave 58,921 cells, as in R47 and R48. The partition's figures at
+the slow corner, in ns (flow reports; placed and tree figures on estimates,
+the ECO passes on extracted wires):
+
+=================================  ========  ==========  ========
+Stage                              Setup     TNS         Hold
+=================================  ========  ==========  ========
+Placed (estimates)                 -0.162    -5.049      --
+Tree, leaf-balanced                -0.377    -9.192      +0.002
+Global route, stage's end          -0.509    -16.661     +0.064
+Routed, extracted (ECO's start)    -0.315    -2.582      -0.023
+First ECO pass, extracted          -0.165    -0.916      +0.027
+Second ECO pass, extracted         -0.159    -1.151      +0.007
+Third ECO pass, extracted          -0.096    -0.675      +0.025
+=================================  ========  ==========  ========
+
+The detailed route and each ECO pass ended without route violations. The
+third pass's antenna rounds left one net above the rule,
+``u_engine/factor_wdata[5]`` at ``u_engine/hold56831/A``, 259.27 on Metal2
+against 200. The finish stage put one diode beside that pin, routed the net
+again with every other cell held, and ended with 0 route violations and 0
+antenna nets. The views, one corner a session, read setup -0.096, +0.828
+and +1.314 ns and hold +0.133, +0.066 and +0.016 ns at slow, typical and
+fast.
+
+R48 and R49 ran the same inputs through the route stage on 8 threads, yet
+their placed figures already differ (R48: -0.155 and -0.856 ns placed,
+-0.256 ns at the end of the global route; R49: -0.162, -0.509). The flow
+does not repeat from one session to the next at a fixed thread count; the
+first stage that differs was not found in this run, and whether the tools'
+builds differed between the two sessions was not recorded.
+
+Sign-off of the partition
+-------------------------
+
+``signoff run signoff/psd_fit.toml --record`` ran whole on R49's final
+database (``r49_psd_fit_signoff.txt``) and ended in SIGNOFF OPEN with 27
+checks passed, antenna, DRC, LVS, equivalence with synthesis (9,817 of
+9,817 registers), gate-level simulation and mutants among them. The open
+checks are those of the pending list: slack (-0.096 ns at slow,
+``u_engine/u_active_set/order[5][1]`` into ``result_shift[3]``, 13 of
+20,252 endpoints, -0.675 ns in all) and rtl (161 of 9,761 registers,
+``final_token``'s one-based range). The record check wrote the partition's
+rows of ``signoff.csv`` and compared none; against R47's rows, R49 has
+1.4295e6 um2 of cells (R47 1.4176e6, +0.8%) and 14.388 mW (R47 13.997,
++2.8%).
+
+The strict antenna check (``scripts/antenna_strict.py``, the kit's deck
+with a diode counted only from the layer that joins it) on R49's final
+partition stream passes: 2 gates above 200, both at 202 on Metal3 next
+to each other near the south edge, within the 220 that may stand. Run on the stream before the finish
+stage's diode step, it listed the same two gates and the two gates of
+``factor_wdata[5]`` at 263.
+
+Top
+---
+
+See the section below, written once the top's stages had run.
