@@ -75,4 +75,33 @@ stage's diode step, it listed the same two gates and the two gates of
 Top
 ---
 
-See the section below, written once the top's stages had run.
+R49t synthesized to 9,695 cells. Functional setup and hold at the slow
+corner, in ns, from the stage reports:
+
+=================================  ========  ==========  ========
+Stage                              Setup     TNS         Hold
+=================================  ========  ==========  ========
+Placed (estimates)                 -0.008    -0.008      --
+Tree                               +0.047    0.000       +0.026
+Global route, stage's end          -0.207    -1.096      +0.012
+=================================  ========  ==========  ========
+
+The global route put 2,363 diodes at the partition edges before routing
+and, after its repairs, 202 more where a pin's net had none near (130
+beside partition and SRAM inputs, 72 beside cells that partition outputs
+drive); overflow 0. The route stage ended with 0 violations and 0 antenna
+nets. The ECO stage added 81 diodes (28 and 53), routed its 361 touched
+nets with 0 violations and took in no trunk. Its first try stopped in
+repair_design (RSZ-3006) at a delay cell held at its size on ts_frame[19]
+(u_timebase/hold12137); the second, with the held cells released while
+repair_design runs, is the one recorded here.
+
+``signoff run signoff/psd_top.toml --only slack,electrical,clocks`` on
+R49t's final database: setup -0.084 ns at slow on 4 of 6,243 endpoints
+(u_merge's ``g_receive[3].read_pointer[0]`` into ``pick_data[14]``),
+hold +0.049 ns, every electrical item met, and clk_link's port registers
+1.113 ns apart at slow against 0.75 ns (clk_core 0.423 ns against 0.5).
+The top's whole sign-off did not run on R49t. Its track report passes (0
+trunk segments below double spacing) and so does the TopMetal2 check.
+``r49_psd_top_route.png`` was drawn by ``make top-picture`` from R49t's
+GDS.

@@ -47,11 +47,14 @@ by ``make fit-clock-groups`` on R47's routed partition, and
 ``r18_idle_power.txt`` and ``r48_idle_power.txt`` are excerpts of ``scripts/idle_power.tcl`` on R18 and on R48 with R48t;
 ``r48_clock_groups_slow.txt``, ``_typ`` and ``_fast`` are written by ``make fit-clock-groups`` on R48's routed partition, and
 ``r48_psd_fit_signoff.txt`` is an excerpt of R48's partition sign-off log;
+``r49_psd_fit_signoff.txt`` is an excerpt of R49's partition sign-off log,
+and ``r49_psd_top_route.png`` was drawn by ``make top-picture`` from R49t's
+GDS after its ECO stage, partitions included;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
 set that the commands of ``make handoff``'s recipes built from R37's
 databases; ``signoff.csv`` is
-written by ``signoff run --record``, its ``psd_fit`` rows on R47's routed
-partition (bench, size, timing and layout checks) and its ``psd_top`` rows
+written by ``signoff run --record``, its ``psd_fit`` rows on R49's routed
+partition (a whole run) and its ``psd_top`` rows
 on the databases of R37.
 
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
@@ -173,4 +176,14 @@ R48t   psd_top    global route         -0.170    -0.552     +0.085  0         --
 R48t   psd_top    routed               --        --         --      0         0       --         r48_rebuild_idle_power.rst
 R48t   psd_top    ECO (stopped)        --        --         --      --        2,105   --         r48_rebuild_idle_power.rst
 R48t   psd_top    idle power 10.8%     --        --         --      --        --      --         r48_rebuild_idle_power.rst
+R49    psd_fit    placed               -0.162    -5.049     --      --        --      --         r49_antenna_rebuild.rst
+R49    psd_fit    tree                 -0.377    -9.192     +0.002  --        --      --         r49_antenna_rebuild.rst
+R49    psd_fit    global route         -0.509    -16.66     +0.064  0         --      1,634,538  r49_antenna_rebuild.rst
+R49    psd_fit    routed (extracted)   -0.315    -2.582     -0.023  0         0       --         r49_antenna_rebuild.rst
+R49    psd_fit    ECO, three passes    -0.096    -0.675     +0.025  0         0       1,671,180  r49_antenna_rebuild.rst
+R49    psd_fit    sign-off             -0.096    -0.675     +0.016  0         0       1,429,510  r49_antenna_rebuild.rst
+R49t   psd_top    global route         -0.207    -1.096     +0.012  0         --      --         r49_antenna_rebuild.rst
+R49t   psd_top    routed               --        --         --      0         0       --         r49_antenna_rebuild.rst
+R49t   psd_top    ECO                  --        --         --      --        0       --         r49_antenna_rebuild.rst
+R49t   psd_top    sign-off (timing)    -0.084    -0.180     +0.049  0         0       --         r49_antenna_rebuild.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================

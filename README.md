@@ -10,7 +10,7 @@ channels, four SRAMs) hardened once and placed four times, and a top
 (`psd_top`) with the merge, the dual-clock readout FIFO (two SRAMs), the
 link and an APB3 register block.
 
-![psd_top of run R48t after its route stage, drawn from its GDS with the four routed partitions](runs/r48_psd_top_route.png)
+![psd_top of run R49t after its ECO stage, drawn from its GDS with the four routed partitions](runs/r49_psd_top_route.png)
 
 ## Status
 
@@ -61,6 +61,18 @@ figures for the partition are the latest below.
   ports and cells in every stage's database from placement to the third
   ECO pass, so the cause could not be looked at here. Both are listed
   under open items: the record's 2% can fail on a rebuild elsewhere.
+- The top, R49t, ran from its synthesis on R49's routed partition views,
+  on 8 threads. It routed without violations, and its ECO stage, which
+  no longer stops in repair_design at a held delay cell, routed its nets
+  with 0 violations and took in no trunk. Its global route added 202
+  diodes after the repairs (130 beside partition and SRAM inputs, 72 beside
+  cells that partition outputs drive) and its ECO 81 more. Its timing
+  checks alone (`signoff run signoff/psd_top.toml --only
+  slack,electrical,clocks`) read setup -0.084 ns on 4 of 6,243 endpoints
+  and hold +0.049 ns at sign-off, electrical met on every item, and
+  clk_link's port registers 1.113 ns apart against 0.75 ns; the whole
+  sign-off of the top, its decks, logic and function checks, did not run
+  on R49t. Its track report and TopMetal2 check pass.
 
 Run R48 (record `runs/r48_rebuild_idle_power.rst`) rebuilt both levels
 from an empty build folder, the partition on the flow of commit `e1d18cd`
@@ -86,9 +98,8 @@ over their pins instead.
   report passes, with no trunk segment off Metal4 and Metal5 or below
   double spacing. Its ECO stage did not finish in the run: its detailed
   route was stopped at 2,105 violations after seven passes (23,308 after the first). The
-  top's sign-off did not run on R48t, so the latest top sign-off figures
-  remain those of R47t (`runs/r47t_signoff.txt`): setup -1.664 ns, hold
-  -0.946 ns, port skew and four electrical pins.
+  top's sign-off did not run on R48t; R47t's (`runs/r47t_signoff.txt`)
+  read setup -1.664 ns and hold -0.946 ns.
 - Idle standard-cell power is 10.8% of the workload's (24.55 of 226.67 mW
   at typ), within 15% (`runs/r48_idle_power.txt`). It was measured on
   R48's partition and R48t's top after its route stage.
@@ -102,27 +113,27 @@ over their pins instead.
 ## Targets and results
 
 The table gives each target against its latest figure and the run that
-made it. R47, R48 and R49 measure the RTL of `cad3480` at both levels; "bench" is the
+made it. R47, R48 and R49 (with R49t) measure the RTL of `cad3480` at both levels; "bench" is the
 testbench on the RTL of this README's commit.
 
 | Target | Specification | Measured | Run | Check |
 |---|---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit`: -0.096 ns at sign-off after its third ECO pass, 13 of 20,252 endpoints (a miss, listed); estimates -0.162 ns placed, -0.377 ns after the tree, -0.509 ns at the end of the global route, -0.315 ns routed and extracted (R48, the same inputs: -0.038 ns at sign-off). `psd_top`: -1.664 ns at sign-off (R47t, a miss); functional estimates -0.055 ns after the tree and -0.170 ns at the global route on the partition's early views (R48t) | R49, R48, R47t, R48t | flow reports; sign-off `slack` |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.22 ns | 7.5 ns, WNS >= 0 at sign-off | `psd_fit`: -0.096 ns at sign-off after its third ECO pass, 13 of 20,252 endpoints (a miss, listed); estimates -0.162 ns placed, -0.377 ns after the tree, -0.509 ns at the end of the global route, -0.315 ns routed and extracted (R48, the same inputs: -0.038 ns at sign-off). `psd_top`: -0.084 ns at sign-off's timing checks, 4 of 6,243 endpoints (R49t, a miss); functional estimates +0.047 ns after the tree and -0.207 ns at the global route on the routed partition's views | R49, R48, R49t | flow reports; sign-off `slack` |
 | Core clock, typical corner | WNS >= 0 | `psd_fit` +0.815 ns | R49 | sign-off `slack` |
-| Hold, every corner | >= 0 | `psd_fit` +0.016 ns at fast (R49); `psd_top` -0.946 ns at slow at sign-off, FIFO pointer synchroniser into its read count (a miss) | R49, R47t | sign-off `slack` |
+| Hold, every corner | >= 0 | `psd_fit` +0.016 ns at fast (R49); `psd_top` +0.049 ns at sign-off's timing checks | R49, R49t | sign-off `slack` |
 | Register paths without wires, slow corner | 4.5 ns | worst 4.383 ns (`u_output`), engine 4.271 ns | bench RTL | `make fit-zero-wire` |
 | Partition clock window, every register and SRAM | within 0.30 ns at each corner, latest <= 3.9 ns at slow | 0.491, 0.310 and 0.285 ns at slow, typ and fast (two misses); latest 3.762 ns | R48 | `make fit-clock-groups` |
 | Insertion delay, both levels flat | <= 5.1 ns | top registers up to 5.75 ns at slow (a miss) | R47t | sign-off `clocks`; `scripts/clock_flat.tcl` |
-| Skew, both levels flat | <= 0.7 ns | not measured flat on R47t; the top's port registers spread 1.570 ns at slow (sign-off `port_skew`) | R47t | `scripts/clock_flat.tcl` |
-| Global-route overflow | 0 | `psd_fit` 0; `psd_top` 0 | R48, R48t | flow reports |
-| Detailed route | 0 violations | `psd_fit` 0 after the route, each ECO pass and the finish stage's antenna diode (R49); `psd_top` 0 after its route stage; its ECO stage was stopped at 2,105 (a miss) | R48, R48t | flow reports |
+| Skew, both levels flat | <= 0.7 ns | not measured flat on R49t; the top's clk_link port registers spread 1.113 ns at slow (sign-off `port_skew`, a miss), clk_core's 0.423 ns | R49t | `scripts/clock_flat.tcl` |
+| Global-route overflow | 0 | `psd_fit` 0; `psd_top` 0 | R49, R49t | flow reports |
+| Detailed route | 0 violations | `psd_fit` 0 after the route, each ECO pass and the finish stage's antenna diode (R49); `psd_top` 0 after its route stage and its ECO stage | R49, R49t | flow reports |
 | Fit time, two lanes | <= 900 cycles | 846 cycles per fit at saturation (bench); named worst case 869 to 889 cycles; 92 of 4,096 random three-pulse fits over 900, up to 1,902 (a miss, listed) | R41, bench | sign-off `goals`; `python3 model/fit.py --worst-case` |
 | Cells per partition | 50,000 planned; ceiling 100,000, bar 150,000 | 58,921 in synthesis | R48 | sign-off `size` |
 | Partition outline | 52% starting utilization | 1,188 x 2,177.28 um (2,586,608.64 um2); 52.1% on the RTL of `cad3480` (a miss by 0.1 point, outline held at the closure freeze) | R48 | `scripts/utilization.tcl` |
 | Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,448,054 um2); 36 um channels | R47t | sign-off `goals` |
-| Strict antenna ratio, layout stream | at most 200 (220 may stand) | `psd_fit` passes: 2 gates at 202 (R49) | R49 | `scripts/antenna_strict.py` |
+| Strict antenna ratio, layout stream | at most 200 (220 may stand) | `psd_fit` passes: 2 gates at 202 (R49); `psd_top`: see the status above | R49, R49t | `scripts/antenna_strict.py` |
 | Own checks on the routed partition | every check passes | reserved tracks, TopMetal2 and scan shift (4 chains, 0 wrong bits) pass; clock window (slow, typ), clock slew (1,264.3 ps at slow at the input of the buffer behind the queue's root gate, and one split buffer without a load) and starting utilization (52.1%) fail | R48 | `scripts/track_report.tcl`, `gds_check.py`, `scan_shift.tcl`, `clock_flat.tcl`, `clock_slew.tcl`, `utilization.tcl` |
-| Own checks on the routed top | every check passes | the track report (0 shapes near a reserved track, 0 trunk segments off Metal4 and Metal5 or below double spacing) and TopMetal2 pass on the routed top of R48t; idle power passes (10.8%); scan shift, flat clock and clock slew not run on R48t | R48t | own scripts |
+| Own checks on the routed top | every check passes | the track report (0 shapes near a reserved track, 0 trunk segments off Metal4 and Metal5 or below double spacing) and TopMetal2 pass on the routed top of R49t; idle power passes (10.8%, R48 with R48t); scan shift, flat clock and clock slew not run on R49t | R48t | own scripts |
 | Idle standard-cell power, frames below threshold | at most 15% of the sustained workload's | 10.8% (24.55 of 226.67 mW, typical corner), on the partition after its third ECO pass and the top after its route stage | R48, R48t | `scripts/idle_power.tcl` |
 | Four-state reset check | every signal known | 16 signals known | bench RTL | `scripts/reset_xcheck.tcl` |
 | Sign-off checks of the routed partition | SIGNOFF PASS | SIGNOFF OPEN: 27 pass (antenna, DRC with density left out by the tool, LVS, equiv, gatesim, mutants, coverage, electrical, clocks, IR drop, power, crossings, structure, goals and the rest); slack and rtl open, both listed; record written by this run, so not compared (R48: 28 pass, record among them) | R49 | `signoff run signoff/psd_fit.toml` |
@@ -174,13 +185,10 @@ ones are:
 - The partition's register clocks spread 0.491 ns at slow and 0.310 ns at
   typ. Each ECO pass's leaf balance builds its chains timed without wires,
   and their routed wires put the latest leaves behind them.
-- The top: its own registers ran late in R47t (up to 5.75 ns at slow)
-  after the tree's and the ECO's balance both chained them, so its setup,
-  hold, port skew and four electrical pins failed at sign-off. R48t's ECO
-  stage took in five trunks in its incremental global route and was
-  stopped in its detailed route at 2,105 violations, so its sign-off did
-  not run. Its decks, logic and function checks on the routed netlist,
-  and the hand-off, have not run.
+- The top (R49t): setup misses by 0.084 ns on 4 endpoints and clk_link's
+  port registers spread 1.113 ns at slow, in its timing checks alone. Its
+  whole sign-off, decks, logic and function checks on the routed netlist
+  included, and the hand-off have not run on it.
 - Own scripts: the clock slew at the tree's inner pins (a root gate of
   drive 1 into a 16-drive buffer reads over a nanosecond at slow), the
   partition's starting utilization of 52.1% and the flat clock across both
