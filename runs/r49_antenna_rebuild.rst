@@ -105,3 +105,12 @@ The top's whole sign-off did not run on R49t. Its track report passes (0
 trunk segments below double spacing) and so does the TopMetal2 check.
 ``r49_psd_top_route.png`` was drawn by ``make top-picture`` from R49t's
 GDS.
+
+The strict antenna check on R49t's final stream, the four partitions in
+it (``python3 scripts/antenna_strict.py build/flow/psd_top/final.gds
+psd_top``, 7 threads, 24 minutes), passes: it lists the partition's same
+two gates at 202 on Metal3, in the partition cell's coordinates, and no
+gate on a net of the top. The four nets that the strict deck had shown on
+a rebuild of the flow before this change (u_fit2 ``ts_frame[5]`` at 741
+and ``cfg_wdata[30]`` at 493 on Metal3, the FIFO SRAM's ``A_ADDR[7]`` at
+283, u_fit1 ``ts_frame[29]`` at 232) are not among them.

@@ -47,8 +47,11 @@ figures for the partition are the latest below.
   a partition output drives, after its global route's repairs and again
   in its ECO (`flow/diodes.tcl`), and the partition's finish stage gives a
   diode to each gate that its last ECO pass left above the rule
-  (`flow/antenna_fix.tcl`; one net in R49, 259.27 on Metal2, cleared). On
-  R49's partition stream the strict check passes, with two gates at 202.
+  (`flow/antenna_fix.tcl`; one net in R49, 259.27 on Metal2, cleared). The
+  strict check passes on R49's partition stream and on R49t's top stream
+  with the four partitions in it: two gates above 200, both at 202 on
+  Metal3 inside the partition, within the 220 that may stand, and none of
+  the top's nets.
 - The flow does not repeat from one session to the next at a fixed
   thread count: R48 and R49 ran the same inputs on 8 threads and differ
   from placement on (setup -0.155 against -0.162 ns placed, -0.038
@@ -131,7 +134,7 @@ testbench on the RTL of this README's commit.
 | Cells per partition | 50,000 planned; ceiling 100,000, bar 150,000 | 58,921 in synthesis | R48 | sign-off `size` |
 | Partition outline | 52% starting utilization | 1,188 x 2,177.28 um (2,586,608.64 um2); 52.1% on the RTL of `cad3480` (a miss by 0.1 point, outline held at the closure freeze) | R48 | `scripts/utilization.tcl` |
 | Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,448,054 um2); 36 um channels | R47t | sign-off `goals` |
-| Strict antenna ratio, layout stream | at most 200 (220 may stand) | `psd_fit` passes: 2 gates at 202 (R49); `psd_top`: see the status above | R49, R49t | `scripts/antenna_strict.py` |
+| Strict antenna ratio, layout stream | at most 200 (220 may stand) | `psd_fit` passes: 2 gates at 202 (R49); `psd_top` passes with its partitions: the same 2 gates, no top net (R49t) | R49, R49t | `scripts/antenna_strict.py` |
 | Own checks on the routed partition | every check passes | reserved tracks, TopMetal2 and scan shift (4 chains, 0 wrong bits) pass; clock window (slow, typ), clock slew (1,264.3 ps at slow at the input of the buffer behind the queue's root gate, and one split buffer without a load) and starting utilization (52.1%) fail | R48 | `scripts/track_report.tcl`, `gds_check.py`, `scan_shift.tcl`, `clock_flat.tcl`, `clock_slew.tcl`, `utilization.tcl` |
 | Own checks on the routed top | every check passes | the track report (0 shapes near a reserved track, 0 trunk segments off Metal4 and Metal5 or below double spacing) and TopMetal2 pass on the routed top of R49t; idle power passes (10.8%, R48 with R48t); scan shift, flat clock and clock slew not run on R49t | R48t | own scripts |
 | Idle standard-cell power, frames below threshold | at most 15% of the sustained workload's | 10.8% (24.55 of 226.67 mW, typical corner), on the partition after its third ECO pass and the top after its route stage | R48, R48t | `scripts/idle_power.tcl` |
