@@ -9,7 +9,7 @@ SHELL       := bash
 .SECONDARY:
 .PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_fit/eco2.odb build/flow/psd_fit/eco3.odb build/flow/psd_top/eco.odb \
           build/flow/psd_fit/clock_groups_%.rpt
-.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks probe-antenna \
+.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks probe-antenna probe-clock-pins probe-diode-join \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
         fit-cts fit-global-route fit-route fit-eco fit-eco2 fit-eco3 fit-finish fit-views fit-early-views fit-zero-wire fit-clock-groups fit-unit-map fit-select-levels fit-placed-classes wire-rc wire-rc-compare \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
@@ -101,15 +101,19 @@ $(FIT)/route.inputs:        $(FIT)/global_route.odb   flow/psd_fit/route.tcl flo
                             flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/eco.inputs:          $(FIT)/route.odb          flow/psd_fit/eco.tcl flow/psd_fit/eco_reroute.tcl flow/eco.tcl flow/extract.tcl flow/clock_groups.tcl \
+                            flow/clock_pin_limits.tcl \
                             flow/psd_fit/route_settings.tcl flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/eco2.inputs:         $(FIT)/eco.odb            flow/psd_fit/eco.tcl flow/psd_fit/eco_reroute.tcl flow/eco.tcl flow/extract.tcl flow/clock_groups.tcl \
+                            flow/clock_pin_limits.tcl \
                             flow/psd_fit/route_settings.tcl flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/eco3.inputs:         $(FIT)/eco2.odb           flow/psd_fit/eco.tcl flow/psd_fit/eco_reroute.tcl flow/eco.tcl flow/extract.tcl flow/clock_groups.tcl \
+                            flow/clock_pin_limits.tcl \
                             flow/psd_fit/route_settings.tcl flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/final.inputs:        $(FIT)/eco3.odb           flow/psd_fit/finish.tcl flow/stream.py flow/antenna_fix.tcl \
+                            flow/diode_join.tcl flow/wire_shapes.tcl \
                             flow/psd_fit/route_settings.tcl flow/detailed_route.tcl \
                             $(STAGE_COMMON) FORCE
 	$(stamp)
@@ -302,6 +306,7 @@ $(TOP)/route.inputs:        $(TOP)/global_route.odb flow/psd_top/route.tcl flow/
                             $(TOP_COMMON) FORCE
 	$(stamp)
 $(TOP)/eco.inputs:          $(TOP)/route.odb        flow/psd_top/eco.tcl flow/eco.tcl flow/diodes.tcl flow/extract.tcl \
+                            flow/diode_join.tcl flow/clock_pin_limits.tcl \
                             flow/psd_top/route_settings.tcl flow/detailed_route.tcl flow/repair.tcl \
                             flow/wire_shapes.tcl $(TOP_COMMON) FORCE
 	$(stamp)
@@ -554,7 +559,7 @@ ci-probes:
 
 # The layout steps run beside the simulation steps, since the two share no
 # files and each leaves cores idle; the placed partition's steps follow.
-CI_SIM_STEPS    := ci-bench ci-probes ci-xcheck probe-antenna
+CI_SIM_STEPS    := ci-bench ci-probes ci-xcheck probe-antenna probe-clock-pins probe-diode-join
 CI_LAYOUT_STEPS := ci-early ci-floorplan
 
 ci:
@@ -606,6 +611,19 @@ probe-antenna: tests/cases/rules/antenna_probe.py scripts/antenna_strict.py
 	grep -q "^antenna_strict: Ant.b_Metal1: " build/probe/antenna_probe.log || \
 	  { echo "probe-antenna: FAIL the check failed without the Metal1 item"; exit 1; }; \
 	echo "probe-antenna: the check fails the probe on its Metal1 ratio"
+
+# The clock pin limit check must fail on SRAM clock pins at the far end of a
+# long clock net, and the clock load split must give them a buffer of
+# their own, within their limit
+probe-clock-pins: tests/cases/rules/clock_pin_probe.tcl flow/clock_pin_limits.tcl flow/repair.tcl
+	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/clock_pin_probe.tcl |& tee build/probe-clock-pins.log; \
+	  grep -qx "clock_pin_probe: PASS" build/probe-clock-pins.log
+
+# The diode join check must refuse a diode that joins the wire only through
+# a higher metal, and take one joined on Metal2
+probe-diode-join: tests/cases/rules/diode_join_probe.tcl flow/diode_join.tcl flow/wire_shapes.tcl
+	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/diode_join_probe.tcl |& tee build/probe-diode-join.log; \
+	  grep -qx "diode_join_probe: PASS" build/probe-diode-join.log
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -9,7 +9,11 @@
 # the gates that a block output drives across the level, and an SRAM input
 # with the SRAM's own metal. Such nets get a diode beside the pin: beside
 # each input pin of a block or SRAM, just outside its edge, and beside each
-# cell input that a block output drives (an SRAM's outputs take none). The resizer and the ECO put new
+# cell input that a block output drives (an SRAM's outputs take none). A
+# diode protects a gate only on the layers that the route joins it by, so
+# the ECO stage checks each SRAM input and each cell input that a block
+# output drives once routed, and mends it (flow/diode_join.tcl); a block's
+# inputs are protected inside the block. The resizer and the ECO put new
 # nets between a pin and its old diode, so the pass runs again after each
 # of them and adds a diode only where the net has none near the pin. Clock
 # nets, do-not-touch nets (the top's trunks), the nets of tie cells and the

@@ -14,6 +14,7 @@
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
+source $flow_dir/clock_pin_limits.tcl
 read_sdc $::env(SDC_FILE)
 set clock_slew 0.150
 set_max_transition $clock_slew -clock_path [all_clocks]
@@ -650,8 +651,11 @@ write_db $build_dir/${eco_name}_place.odb
 
 # Each level routes the touched nets its own way, then writes the result
 # here, unless a session of its own has written it already (written). The
-# stage stops with an error after writing eco.odb when violations remain.
-proc write_eco {violations {written 0}} {
+# stage stops with an error after writing eco.odb when violations remain,
+# when a clock pin is over its Liberty limit (flow/clock_pin_limits.tcl) or
+# when the level left pins without a diode joined below them (unjoined,
+# flow/diode_join.tcl).
+proc write_eco {violations {written 0} {unjoined 0}} {
   puts "eco detailed route: $violations violations"
   report_design_area
   if {!$written} {
@@ -659,7 +663,18 @@ proc write_eco {violations {written 0}} {
   }
   read_extraction $::build_dir/$::eco_output ${::eco_name}_after
   report_eco "after"
+  set clock_over [clock_pins_over_limit $::clock_slew]
+  set faults [list]
   if {$violations > 0} {
-    error "eco route ended with $violations violations, see $::build_dir/${::eco_name}_drc.rpt"
+    lappend faults "the route ended with $violations violations, see $::build_dir/${::eco_name}_drc.rpt"
+  }
+  if {[llength $clock_over] > 0} {
+    lappend faults "[llength $clock_over] clock pins are over their Liberty maximum transition"
+  }
+  if {$unjoined > 0} {
+    lappend faults "$unjoined pins have no diode joined below their limit"
+  }
+  if {[llength $faults] > 0} {
+    error "eco: [join $faults {; }]"
   }
 }

@@ -40,11 +40,17 @@ proc sta_pin {iterm} {
   return [[sta::find_instance [[$iterm getInst] getName]] find_pin [[$iterm getMTerm] getName]]
 }
 
-# Loads of a clock driver, in order of x, go in groups behind new buffers
-# placed at each group's centre
+# Loads of a clock driver go in groups behind new buffers placed at each
+# group's centre. In order of x, a group takes loads up to the count of an
+# even split into groups, and only while its box stays within span (um,
+# width plus height), so that a load far from the others, such as an SRAM
+# clock pin at one end of a long net, gets a buffer of its own. Where that
+# would put more than most buffers on the driver, the groups take even
+# counts only.
 set ::clock_splits 0
-proc split_clock_loads {output groups buffer} {
+proc split_clock_loads {output groups buffer {span 300} {most 8}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$span * $dbu}]
   set loads [list]
   foreach iterm [[$output getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -53,8 +59,29 @@ proc split_clock_loads {output groups buffer} {
   }
   set loads [lsort -integer -index 0 $loads]
   set size  [expr {int(ceil([llength $loads] / double($groups)))}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
+  set cut   [list]
+  set group [list]
+  foreach load $loads {
+    if {[llength $group] > 0} {
+      set xs [concat [lmap item $group {lindex $item 0}] [lindex $load 0]]
+      set ys [concat [lmap item $group {lindex $item 1}] [lindex $load 1]]
+      set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {[llength $group] >= $size || $extent > $reach} {
+        lappend cut $group
+        set group [list]
+      }
+    }
+    lappend group $load
+  }
+  lappend cut $group
+  if {[llength $cut] > max($most, $groups)} {
+    set cut [list]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      lappend cut [lrange $loads $first [expr {$first + $size - 1}]]
+    }
+  }
+  foreach group $cut {
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group] * $dbu)}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
     insert_buffer -buffer_cell $buffer -load_pins [lmap load $group {sta_pin [lindex $load 2]}] \

@@ -25,6 +25,17 @@ if {$antenna_left > 0} {
   error "finish: $antenna_left antenna nets left, see $build_dir/finish_antennas_left.rpt"
 }
 
+# Each input port must share its wire on the layers up to its pin layer with
+# a diode, whatever wire the top draws to it (flow/diode_join.tcl)
+source $flow_dir/diode_join.tcl
+lassign [mend_diode_joins finish 1 {} 2 0] unjoined violations
+if {$violations > 0} {
+  error "finish: the diode joins' route ended with $violations violations"
+}
+if {$unjoined > 0} {
+  error "finish: $unjoined input ports have no diode joined below their pin layer"
+}
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------

@@ -28,7 +28,9 @@ source $::env(RULES_DIR)/padding.tcl
 
 # The partition's abstract carries no antenna figures, so the top's router
 # cannot see the gates behind an input pin. A diode beside every input pin
-# protects them, whatever wire the top draws to the pin.
+# protects them, whatever wire the top draws to the pin, where the route
+# joins it to the pin on the pin's layer or below; the finish stage checks
+# that and mends it (flow/diode_join.tcl).
 set diode    [[ord::get_db] findMaster sg13g2_antennanp]
 set core     [$block getCoreArea]
 set diodes   0

@@ -274,6 +274,7 @@ puts "eco: [dict size $rerouted] nets of the route stage's violations routed aga
 # Diodes for the partition and SRAM pins that the edits put on new nets,
 # placed with the ECO's cells (flow/diodes.tcl)
 source $flow_dir/diodes.tcl
+source $flow_dir/diode_join.tcl
 proc eco_level_cells {} {
   place_edge_diodes antenna_edge_eco $::trunk_nets
 }
@@ -291,5 +292,9 @@ set trunks_routed [lmap net $trunk_nets {expr {[$net getWire] eq "NULL" ? [$net 
 puts "eco: [llength $trunks_routed] trunk nets routed again: $trunks_routed"
 set held [hold_trunks [lmap net $trunk_nets {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]]
 set violations [route_in_detail $eco_name]
+# Each SRAM input and each cell input that a partition output drives must
+# share its wire with a diode or a driver below the metal that would
+# charge it (flow/diode_join.tcl); the partitions' own inputs are theirs
+lassign [mend_diode_joins $eco_name 0 $trunk_nets 2 $violations] unjoined violations
 release_trunks $held
-write_eco $violations
+write_eco $violations 0 $unjoined
