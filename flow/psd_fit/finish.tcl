@@ -26,7 +26,14 @@ if {$antenna_left > 0} {
 }
 
 # Each input port must share its wire on the layers up to its pin layer with
-# a diode, whatever wire the top draws to it (flow/diode_join.tcl)
+# a diode, whatever wire the top draws to it (flow/diode_join.tcl). The
+# clocks of the constraints tell the clock ports, which take none.
+set srams [lsort -unique [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getMaster] getName
+}]]
+source $flow_dir/libraries.tcl
+read_sdc $::env(SDC_FILE)
 source $flow_dir/diode_join.tcl
 lassign [mend_diode_joins finish 1 {} 2 0] unjoined violations
 if {$violations > 0} {
