@@ -21,7 +21,7 @@ export NUM_CORES
 # The SDCs take at_mean_arrival from the sign-off installation
 export SIGNOFF_SDC_TCL := $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
 
-OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
+OPENROAD = flow/fixed_env.sh openroad -no_init -exit -threads $(NUM_CORES)
 ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            WORK_HOME=$(CURDIR)/build/flow/orfs NUM_CORES=$(NUM_CORES)
 
@@ -68,7 +68,7 @@ FIT_RTL  := rtl/psd_fit.v $(wildcard rtl/fit_*.v) rtl/sram_1p.v rtl/reset_sync.v
 FIT_ORFS  = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/psd_fit/config.mk SDC_FILE=$(CURDIR)/$(FIT_SDC)
 FIT_YOSYS = build/flow/orfs/results/ihp-sg13g2/psd_fit/base/1_2_yosys.v
 FIT_STAGE = BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) $(OPENROAD)
-STAGE_COMMON := flow/libraries.tcl flow/repair.tcl flow/wire_rc.tcl $(FIT_SDC) $(RULES)
+STAGE_COMMON := flow/fixed_env.sh flow/libraries.tcl flow/repair.tcl flow/wire_rc.tcl $(FIT_SDC) $(RULES)
 
 # Synthesis
 $(FIT)/synth.inputs: $(FIT_RTL) $(FIT_SDC) flow/psd_fit/config.mk flow/synth.tcl FORCE
@@ -271,7 +271,7 @@ FIT_VIEW_FILES := $(FIT_VIEW_DIR)/psd_fit.lef $(FIT_VIEW_DIR)/psd_fit_slow.lib $
 else
 FIT_VIEW_FILES := $(FIT)/psd_fit_placed.lef $(FIT)/psd_fit_placed_slow.lib
 endif
-TOP_COMMON := flow/libraries.tcl flow/wire_rc.tcl flow/psd_top/partition_views.tcl flow/psd_top/mode_slack.tcl $(TOP_SDC) $(RULES) $(FIT_VIEW_FILES)
+TOP_COMMON := flow/fixed_env.sh flow/libraries.tcl flow/wire_rc.tcl flow/psd_top/partition_views.tcl flow/psd_top/mode_slack.tcl $(TOP_SDC) $(RULES) $(FIT_VIEW_FILES)
 
 $(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) flow/psd_top/config.mk flow/synth.tcl FORCE
 	$(stamp)

@@ -3,7 +3,7 @@
 # Fit partition netlist timing at the slow corner without wires
 # ============================================================================
 
-set flow_dir  [file normalize [file join [file dirname [info script]]]]
+set flow_dir  [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
 set netlist   [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth.v"}]
 set report    [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build_dir/zero_wire.rpt"}]

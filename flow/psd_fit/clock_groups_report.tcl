@@ -7,7 +7,7 @@
 # late and early columns then differ only by the rising edge's spread at
 # the same corner. The report fails while any two clock pins lie more than
 # the window apart or the latest is after the partition's insertion budget.
-set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir  [file join [file dirname [info script]] ..]
 set build_dir $::env(BUILD_DIR)
 set corner    $::env(CORNER)
 set window    0.30

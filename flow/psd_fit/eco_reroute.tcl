@@ -14,7 +14,7 @@
 # 201 shorts against VSS and the reserved tracks; routed anew so, they
 # routed clean.
 
-set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir  [file join [file dirname [info script]] ..]
 set build_dir $::env(BUILD_DIR)
 set name      $::env(REROUTE_NAME)
 set_thread_count $::env(NUM_CORES)

@@ -6,7 +6,7 @@
 # Run at RTL freeze only. Its result is typed into the floorplan and the
 # specification, which then hold the outline fixed.
 
-set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir  [file join [file dirname [info script]] ..]
 set build_dir $::env(BUILD_DIR)
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2

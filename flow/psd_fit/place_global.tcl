@@ -3,7 +3,7 @@
 # Fit partition global placement and scan stitching
 # ============================================================================
 
-set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir  [file join [file dirname [info script]] ..]
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
 
@@ -184,13 +184,7 @@ foreach {name units box} $fences {
 # active-set control to 79.0% (run R43); the target sits at the engine's
 # own utilization instead, and the placer raises it for the queue's fence.
 set density 0.55
-# The placer runs on one thread. On 8 threads, two runs of the partition's
-# stage from one database placed its cells apart from the first iteration
-# of the second placement on, so a rebuild could not repeat a run; on one
-# thread they repeat exactly, at some minutes more.
-set_thread_count 1
 global_placement -skip_io -density $density
-set_thread_count $::env(NUM_CORES)
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -433,9 +427,7 @@ puts "port registers: [llength $port_cells] in $column_count columns of the pin 
 # Buffers that timing-driven placement keeps belong to no fence, and the
 # placer pushed them out of the engine's, so its repair stays virtual here.
 buffer_ports -inputs -outputs
-set_thread_count 1
 global_placement -density $density -routability_driven -timing_driven -keep_resize_below_overflow 0
-set_thread_count $::env(NUM_CORES)
 foreach inst $port_cells {
   $inst setPlacementStatus PLACED
 }

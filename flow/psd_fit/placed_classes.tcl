@@ -8,7 +8,7 @@
 # class and unit, with the flow's uncertainty and derates in. Every class is
 # held to its slack here. The report goes to REPORT.
 
-set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir  [file join [file dirname [info script]] ..]
 set build_dir $::env(BUILD_DIR)
 set db_file   [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/place.odb"}]
 set report    [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$build_dir/place_classes.rpt"}]

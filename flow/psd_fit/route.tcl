@@ -3,7 +3,7 @@
 # Fit partition detailed routing
 # ============================================================================
 
-set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir  [file join [file dirname [info script]] ..]
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
 

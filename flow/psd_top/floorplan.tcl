@@ -3,7 +3,7 @@
 # Top outline, partitions, readout SRAMs, root gates and pins
 # ============================================================================
 
-set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir  [file join [file dirname [info script]] ..]
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
 

@@ -3,7 +3,7 @@
 # Top global placement and scan stitching
 # ============================================================================
 
-set flow_dir  [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir  [file join [file dirname [info script]] ..]
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
 
@@ -96,11 +96,7 @@ puts [format "merge fence: %d cells of the merge and the root clocks, %.0f um2, 
 # ----------------------------------------------------------------------------
 
 set density 0.60
-# The placer runs on one thread, as in the partition's global placement
-# stage (flow/psd_fit/place_global.tcl), so that a rebuild repeats a run.
-set_thread_count 1
 global_placement -skip_io -density $density
-set_thread_count $::env(NUM_CORES)
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -208,9 +204,7 @@ set held_nets [lmap net [$block getNets] {
   set net
 }]
 puts "merge fence: [llength $held_nets] nets of 200 loads or more held through the placement"
-set_thread_count 1
 global_placement -density $density -routability_driven -timing_driven
-set_thread_count $::env(NUM_CORES)
 
 # Fence off, the merge's cells staying where the placer put them
 odb::dbPowerDomain_destroy [$block findPowerDomain merge]
