@@ -113,7 +113,7 @@ $(FIT)/eco3.inputs:         $(FIT)/eco2.odb           flow/psd_fit/eco.tcl flow/
                             flow/psd_fit/route_settings.tcl flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/final.inputs:        $(FIT)/eco3.odb           flow/psd_fit/finish.tcl flow/stream.py flow/antenna_fix.tcl \
-                            flow/diode_join.tcl flow/wire_shapes.tcl \
+                            flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl \
                             flow/psd_fit/route_settings.tcl flow/detailed_route.tcl \
                             $(STAGE_COMMON) FORCE
 	$(stamp)
@@ -621,7 +621,7 @@ probe-clock-pins: tests/cases/rules/clock_pin_probe.tcl flow/clock_pin_limits.tc
 
 # The diode join check must refuse a diode that joins the wire only through
 # a higher metal, and take one joined on Metal2
-probe-diode-join: tests/cases/rules/diode_join_probe.tcl flow/diode_join.tcl flow/wire_shapes.tcl
+probe-diode-join: tests/cases/rules/diode_join_probe.tcl flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/diode_join_probe.tcl |& tee build/probe-diode-join.log; \
 	  grep -qx "diode_join_probe: PASS" build/probe-diode-join.log
 

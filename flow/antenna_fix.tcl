@@ -10,6 +10,8 @@
 # the net loses its wires, and the touched nets are routed again. Needs
 # the level's route settings. Returns the antenna nets that remain.
 
+source [file join [file dirname [info script]] diodes.tcl]
+
 # Pins that the report names under a violated ratio, as {net pin} pairs
 proc antenna_violated_pins {report} {
   set handle [open $report]
@@ -46,17 +48,9 @@ proc fix_left_antennas {name} {
   if {[llength $pins] == 0} {
     error "antenna fix: check_antennas found $count nets, but $report names no violated pin"
   }
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set held [list]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
+  set held [lock_placed_cells]
   global_route -start_incremental
   set nets [dict create]
-  set added 0
   foreach entry $pins {
     lassign $entry net_name pin_name
     set net [$block findNet $net_name]
@@ -64,33 +58,16 @@ proc fix_left_antennas {name} {
     if {$net eq "NULL" || $inst eq "NULL"} {
       error "antenna fix: no net $net_name or no cell of pin $pin_name"
     }
-    while {[$block findInst antenna_left_$added] ne "NULL"} {
-      incr added
-    }
-    set new [odb::dbInst_create $block $diode antenna_left_$added]
-    $new setLocation {*}[$inst getLocation]
-    $new setPlacementStatus PLACED
-    [$new findITerm A] connect $net
+    set new [edge_diode_add $net {*}[$inst getLocation] antenna_left]
     dict set nets $net 1
     puts "antenna fix: [$new getName] beside $pin_name on $net_name"
-    incr added
   }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-  foreach net [dict keys $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  legalize_diodes_and_unroute $held [dict keys $nets]
   global_route -end_incremental
   detailed_route -output_drc $::build_dir/${name}_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [detailed_route_num_drvs]
   set left [check_antennas -report_file $report]
-  puts "antenna fix: $added diodes on [dict size $nets] nets; $violations route violations and $left antenna nets left"
+  puts "antenna fix: [llength $pins] diodes on [dict size $nets] nets; $violations route violations and $left antenna nets left"
   if {$violations > 0} {
     error "antenna fix: the route ended with $violations violations, see $::build_dir/${name}_drc.rpt"
   }

@@ -12,6 +12,7 @@
 # up to its own pin layer is protected from every wire that reaches it.
 
 source [file join [file dirname [info script]] wire_shapes.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 
 # Routing level of a tech layer, or of the lower and upper layers of a via
 proc join_level {layer} {
@@ -241,7 +242,7 @@ proc join_targets {ports {skip {}} {reach 20}} {
     foreach bterm [$block getBTerms] {
       set net [$bterm getNet]
       if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
-      if {[join_skipped $net $skip]} continue
+      if {[edge_diode_skipped $net $skip]} continue
       set pins  [join_bterm_pins $bterm]
       set limit [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 0 0}]]
       lappend targets [list $net [$bterm getName] $pins $limit ""]
@@ -254,7 +255,7 @@ proc join_targets {ports {skip {}} {reach 20}} {
     set sram [string match RM_IHPSG13_* [[$inst getMaster] getName]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL" || [join_skipped $net $skip]} continue
+      if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL" || [edge_diode_skipped $net $skip]} continue
       if {$sram && [$iterm isInputSignal]} {
         set pin [join_iterm_pin $iterm]
         lappend targets [list $net "[$inst getName]/[[$iterm getMTerm] getName]" [list $pin] \
@@ -271,24 +272,6 @@ proc join_targets {ports {skip {}} {reach 20}} {
     }
   }
   return $targets
-}
-
-proc join_skipped {net skip} {
-  if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || $net in $skip} {
-    return 1
-  }
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [[sta::find_instance [[$iterm getInst] getName]] find_pin [[$iterm getMTerm] getName]]
-    if {$pin ne "" && [llength [get_property $pin clocks]] > 0} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # The targets whose pins no diode or cell output joins below their limit
@@ -311,7 +294,6 @@ proc join_unprotected {targets} {
 # in rounds while pins stay unprotected. Returns the count of pins left
 # unprotected and the last route's violations (violations when no round
 # routed).
-set ::join_diode_count 0
 proc mend_diode_joins {name ports skip rounds violations} {
   set block  [ord::get_db_block]
   set diode  [[ord::get_db] findMaster sg13g2_antennanp]
@@ -329,13 +311,7 @@ proc mend_diode_joins {name ports skip rounds violations} {
     if {[llength $left] == 0 || $round == $rounds} {
       return [list [llength $left] $violations]
     }
-    set held [list]
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-      }
-    }
+    set held [lock_placed_cells]
     global_route -start_incremental
     set nets [dict create]
     foreach target $left {
@@ -343,27 +319,10 @@ proc mend_diode_joins {name ports skip rounds violations} {
       lassign [lindex $pins 0 1] xlo ylo xhi yhi
       set x [expr {min(max(($xlo + $xhi) / 2, [$core xMin]), $xmax)}]
       set y [expr {min(max(($ylo + $yhi) / 2, [$core yMin]), $ymax)}]
-      while {[$block findInst antenna_join_$::join_diode_count] ne "NULL"} {
-        incr ::join_diode_count
-      }
-      set inst [odb::dbInst_create $block $diode antenna_join_$::join_diode_count]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $net
-      incr ::join_diode_count
+      edge_diode_add $net $x $y antenna_join
       dict set nets $net 1
     }
-    detailed_placement
-    foreach inst $held {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
-    foreach net [dict keys $nets] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+    legalize_diodes_and_unroute $held [dict keys $nets]
     global_route -end_incremental
     set violations [route_in_detail ${name}_join$round]
   }

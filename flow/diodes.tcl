@@ -37,6 +37,35 @@ proc edge_diode_add {net x y prefix} {
   return $inst
 }
 
+# Every placed cell is locked, so that the legalizer moves new diodes
+# alone; returns the locked cells
+proc lock_placed_cells {} {
+  set held [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+# New diodes legalized among the locked cells (held), which are released
+# again, and the wires of the nets removed for an incremental global route
+proc legalize_diodes_and_unroute {held nets} {
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # True when the net has a diode within reach (in database units,
 # Manhattan) of the point
 proc edge_diode_near {net x y reach} {
