@@ -70,13 +70,14 @@ FIT_YOSYS = build/flow/orfs/results/ihp-sg13g2/psd_fit/base/1_2_yosys.v
 FIT_STAGE = BUILD_DIR=$(FIT) SDC_FILE=$(FIT_SDC) $(OPENROAD)
 STAGE_COMMON := flow/fixed_env.sh flow/libraries.tcl flow/repair.tcl flow/wire_rc.tcl $(FIT_SDC) $(RULES)
 
-# Synthesis
+# Synthesis. The netlist's source attributes name the RTL relative to the
+# checkout, so that its folder does not enter the layout (flow/fixed_env.sh).
 $(FIT)/synth.inputs: $(FIT_RTL) $(FIT_SDC) flow/psd_fit/config.mk flow/synth.tcl FORCE
 	$(stamp)
 
 $(FIT)/synth.v: $(FIT)/synth.inputs
 	$(FIT_ORFS) clean_synth $(CURDIR)/$(FIT_YOSYS)
-	cp $(FIT_YOSYS) $@
+	sed 's|"$(CURDIR)/|"|g' $(FIT_YOSYS) > $@
 	cp build/flow/orfs/reports/ihp-sg13g2/psd_fit/base/synth_stat.txt $(FIT)/synth_stat.txt
 
 # Layout stages, each from the database before it
@@ -95,6 +96,7 @@ $(FIT)/place.inputs:        $(FIT)/place_global.odb   flow/psd_fit/place.tcl    
 $(FIT)/cts.inputs:          $(FIT)/place.odb          flow/psd_fit/cts.tcl flow/clock_groups.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/global_route.inputs: $(FIT)/cts.odb           flow/psd_fit/global_route.tcl flow/psd_fit/route_settings.tcl \
+                            flow/diodes.tcl \
                             $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/route.inputs:        $(FIT)/global_route.odb   flow/psd_fit/route.tcl flow/psd_fit/route_settings.tcl \
@@ -278,7 +280,7 @@ $(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) flow/psd_top/config.mk flow/synth.tcl
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(TOP_ORFS) clean_synth $(CURDIR)/$(TOP_YOSYS)
-	cp $(TOP_YOSYS) $@
+	sed 's|"$(CURDIR)/|"|g' $(TOP_YOSYS) > $@
 	cp build/flow/orfs/reports/ihp-sg13g2/psd_top/base/synth_stat.txt $(TOP)/synth_stat.txt
 
 $(TOP)/floorplan.inputs:    $(TOP)/synth.v          flow/psd_top/floorplan.tcl    $(TOP_COMMON) FORCE

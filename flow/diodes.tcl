@@ -168,3 +168,143 @@ proc place_edge_diodes {prefix {skip {}} {reach 40}} {
   puts "edge diodes: [expr {$inputs + $loads}] added, $inputs beside block inputs and $loads beside cells that block outputs drive"
   return [expr {$inputs + $loads}]
 }
+
+# ----------------------------------------------------------------------------
+# Diodes in line with a port's pin
+# ----------------------------------------------------------------------------
+
+# A port's pins stand on the north or south edge on Metal2 or Metal4, whose
+# tracks run north to south. A diode whose pin lies under the port's track
+# is joined to the port by a straight wire on the pin's layer and the vias
+# below it, where a diode beside the track needs a jog on Metal3 or Metal5,
+# which the strict antenna count does not credit below that layer (flow
+# /diode_join.tcl). The diode goes to the first free site in the rows next
+# to the pin's edge whose diode pin takes the track, and stays there
+# (FIRM), so that later legalization does not move it off the track.
+
+# Boxes of placed instances and placement blockages in the rows within
+# depth of the north and south edges of the core: a list of {xlo ylo xhi
+# yhi}
+proc port_diode_band {depth} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set south [expr {[$core yMin] + $depth}]
+  set north [expr {[$core yMax] - $depth}]
+  set boxes [list]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    if {[$box yMin] >= $south && [$box yMax] <= $north} continue
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# The diode's Metal1 pin: x offsets from its left edge at which a track
+# lands on it, in database units, best first
+proc port_diode_offsets {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set lo ""
+  set hi ""
+  foreach mpin [[$diode findMTerm A] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "Metal1"} continue
+      # The narrowest x range that every shape of the pin's tall parts keeps
+      if {[$box yMax] - [$box yMin] < [$box xMax] - [$box xMin]} continue
+      set lo [expr {$lo eq "" ? [$box xMin] : max($lo, [$box xMin])}]
+      set hi [expr {$hi eq "" ? [$box xMax] : min($hi, [$box xMax])}]
+    }
+  }
+  if {$lo eq ""} {
+    error "port diodes: the diode's pin has no upright Metal1 shape"
+  }
+  set pitch  [expr {round(0.48 * $dbu)}]
+  set offsets [list]
+  for {set x 0} {$x <= [$diode getWidth]} {incr x $pitch} {
+    if {$x >= $lo && $x <= $hi} {
+      lappend offsets $x
+    }
+  }
+  if {[llength $offsets] == 0} {
+    lappend offsets [expr {($lo + $hi) / 2}]
+  }
+  return $offsets
+}
+
+# Places a new diode on net in line with the pin at x on the edge (south or
+# north), in the first free row within rows of that edge; boxes is the
+# band's list (port_diode_band), to which the diode's box is added. Returns
+# the instance, or NULL when no row has a free site on the track.
+proc port_diode_place {net x edge rows prefix boxes_name} {
+  upvar $boxes_name boxes
+  set block  [ord::get_db_block]
+  set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+  set width  [$diode getWidth]
+  set height [$diode getHeight]
+  set core   [$block getCoreArea]
+  set candidates [list]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y   [$box yMin]
+    if {$edge eq "south"} {
+      set depth [expr {$y - [$core yMin]}]
+    } else {
+      set depth [expr {[$core yMax] - [$box yMax]}]
+    }
+    if {$depth < 0 || $depth >= $rows * $height} continue
+    lappend candidates [list $depth $row]
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set row  [lindex $candidate 1]
+    set box  [$row getBBox]
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] row_x row_y
+    foreach offset [port_diode_offsets] {
+      set left [expr {$x - $offset}]
+      if {($left - $row_x) % $site != 0} continue
+      if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+      set free 1
+      foreach other $boxes {
+        lassign $other oxlo oylo oxhi oyhi
+        if {$left < $oxhi && $oxlo < $left + $width && [$box yMin] < $oyhi && $oylo < [$box yMin] + $height} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      while {[$block findInst ${prefix}_$::edge_diode_count] ne "NULL"} {
+        incr ::edge_diode_count
+      }
+      set inst [odb::dbInst_create $block $diode ${prefix}_$::edge_diode_count]
+      incr ::edge_diode_count
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left [$box yMin]
+      $inst setPlacementStatus FIRM
+      [$inst findITerm A] connect $net
+      lappend boxes [list $left [$box yMin] [expr {$left + $width}] [expr {[$box yMin] + $height}]]
+      return $inst
+    }
+  }
+  return NULL
+}
+
+# The x of a port's pin and its edge (south or north)
+proc port_pin_edge {bterm} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x     [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMin] <= [$die yMin]} {
+    return [list $x south]
+  }
+  if {[$box yMax] >= [$die yMax]} {
+    return [list $x north]
+  }
+  error "port diodes: the pin of [$bterm getName] is on neither the north nor the south edge"
+}

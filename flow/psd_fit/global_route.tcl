@@ -27,24 +27,24 @@ source $::env(RULES_DIR)/padding.tcl
 # ----------------------------------------------------------------------------
 
 # The partition's abstract carries no antenna figures, so the top's router
-# cannot see the gates behind an input pin. A diode beside every input pin
-# protects them, whatever wire the top draws to the pin, where the route
-# joins it to the pin on the pin's layer or below; the finish stage checks
-# that and mends it (flow/diode_join.tcl).
-set diode    [[ord::get_db] findMaster sg13g2_antennanp]
-set core     [$block getCoreArea]
-set diodes   0
+# cannot see the gates behind an input pin. A diode in line with every
+# input pin protects them, whatever wire the top draws to the pin, where the
+# route joins it to the pin on the pin's layer or below (flow/diodes.tcl);
+# the finish stage checks that and mends it (flow/diode_join.tcl).
+source $flow_dir/diodes.tcl
+set diode_rows 4
+set band   [port_diode_band [expr {$diode_rows * [[[ord::get_db] findMaster sg13g2_antennanp] getHeight]}]]
+set diodes 0
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
-  lassign [$port getFirstPinLocation] found x y
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
-  set inst [odb::dbInst_create $block $diode antenna_[regsub -all {[\[\]]} [$port getName] _]]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect [$port getNet]
+  lassign [port_pin_edge $port] x edge
+  set inst [port_diode_place [$port getNet] $x $edge $diode_rows antenna_port band]
+  if {$inst eq "NULL"} {
+    error "input pin diodes: no free site in line with [$port getName] within $diode_rows rows"
+  }
   incr diodes
 }
-puts "input pin diodes: $diodes"
+puts "input pin diodes: $diodes, each in line with its pin"
 
 global_connect
 detailed_placement
