@@ -9,7 +9,7 @@ SHELL       := bash
 .SECONDARY:
 .PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_fit/eco2.odb build/flow/psd_fit/eco3.odb build/flow/psd_top/eco.odb \
           build/flow/psd_fit/clock_groups_%.rpt
-.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks probe-antenna probe-clock-pins probe-diode-join \
+.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks probe-antenna probe-clock-pins probe-diode-join probe-diode-mend \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
         fit-cts fit-global-route fit-route fit-eco fit-eco2 fit-eco3 fit-finish fit-views fit-early-views fit-zero-wire fit-clock-groups fit-unit-map fit-select-levels fit-placed-classes wire-rc wire-rc-compare \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
@@ -561,7 +561,7 @@ ci-probes:
 
 # The layout steps run beside the simulation steps, since the two share no
 # files and each leaves cores idle; the placed partition's steps follow.
-CI_SIM_STEPS    := ci-bench ci-probes ci-xcheck probe-antenna probe-clock-pins probe-diode-join
+CI_SIM_STEPS    := ci-bench ci-probes ci-xcheck probe-antenna probe-clock-pins probe-diode-join probe-diode-mend
 CI_LAYOUT_STEPS := ci-early ci-floorplan
 
 ci:
@@ -626,6 +626,13 @@ probe-clock-pins: tests/cases/rules/clock_pin_probe.tcl flow/clock_pin_limits.tc
 probe-diode-join: tests/cases/rules/diode_join_probe.tcl flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/diode_join_probe.tcl |& tee build/probe-diode-join.log; \
 	  grep -qx "diode_join_probe: PASS" build/probe-diode-join.log
+
+# The join mend must give routed ports, whose diode stands off the pin's
+# track or is missing, a diode joined on the pin's layer
+probe-diode-mend: tests/cases/rules/diode_mend_probe.tcl flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl \
+                  flow/detailed_route.tcl flow/libraries.tcl
+	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/diode_mend_probe.tcl |& tee build/probe-diode-mend.log; \
+	  grep -qx "diode_mend_probe: PASS" build/probe-diode-mend.log
 
 # ----------------------------------------------------------------------------
 # Housekeeping

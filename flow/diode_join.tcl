@@ -286,10 +286,10 @@ proc join_unprotected {targets} {
   return $left
 }
 
-# Each unprotected pin gets a new diode at the pin: a port's just inside
-# the core, a cell input's on its cell and an SRAM input's on the SRAM's
-# edge, from where the legalizer moves it, the new diodes alone, to the
-# nearest free site. Their nets lose their wires and are routed again
+# Each unprotected pin gets a new diode: a port's on the first free site in
+# line with its pin (port_diode_place, flow/diodes.tcl), a cell input's on
+# its cell and an SRAM input's on the SRAM's edge, from where the legalizer
+# moves it, the new diodes alone, to the nearest free site. Their nets lose their wires and are routed again
 # with the level's detailed route (route_in_detail, flow/detailed_route.tcl),
 # in rounds while pins stay unprotected. Returns the count of pins left
 # unprotected and the last route's violations (violations when no round
@@ -300,6 +300,7 @@ proc mend_diode_joins {name ports skip rounds violations} {
   set core   [$block getCoreArea]
   set xmax   [expr {[$core xMax] - [$diode getWidth]}]
   set ymax   [expr {[$core yMax] - [$diode getHeight]}]
+  set port_rows 8
   for {set round 0} {1} {incr round} {
     join_forget
     set left [join_unprotected [join_targets $ports $skip]]
@@ -314,12 +315,22 @@ proc mend_diode_joins {name ports skip rounds violations} {
     set held [lock_placed_cells]
     global_route -start_incremental
     set nets [dict create]
+    if {$ports} {
+      set band [port_diode_band [expr {$port_rows * [$diode getHeight]}]]
+    }
     foreach target $left {
       lassign $target net pin_name pins
-      lassign [lindex $pins 0 1] xlo ylo xhi yhi
-      set x [expr {min(max(($xlo + $xhi) / 2, [$core xMin]), $xmax)}]
-      set y [expr {min(max(($ylo + $yhi) / 2, [$core yMin]), $ymax)}]
-      edge_diode_add $net $x $y antenna_join
+      if {$ports} {
+        lassign [port_pin_edge [$block findBTerm $pin_name]] x edge
+        if {[port_diode_place $net $x $edge $port_rows antenna_join band] eq "NULL"} {
+          error "diode joins: no free site in line with $pin_name within $port_rows rows"
+        }
+      } else {
+        lassign [lindex $pins 0 1] xlo ylo xhi yhi
+        set x [expr {min(max(($xlo + $xhi) / 2, [$core xMin]), $xmax)}]
+        set y [expr {min(max(($ylo + $yhi) / 2, [$core yMin]), $ymax)}]
+        edge_diode_add $net $x $y antenna_join
+      }
       dict set nets $net 1
     }
     legalize_diodes_and_unroute $held [dict keys $nets]
