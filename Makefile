@@ -9,7 +9,8 @@ SHELL       := bash
 .SECONDARY:
 .PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_fit/eco2.odb build/flow/psd_fit/eco3.odb build/flow/psd_top/eco.odb \
           build/flow/psd_fit/clock_groups_%.rpt
-.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks probe-antenna probe-clock-pins probe-diode-join probe-diode-mend \
+.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks probe-antenna probe-clock-pins probe-diode-join probe-diode-mend probe-netlist-support \
+        fit-netlist-support \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
         fit-cts fit-global-route fit-route fit-eco fit-eco2 fit-eco3 fit-finish fit-views fit-early-views fit-zero-wire fit-clock-groups fit-unit-map fit-select-levels fit-placed-classes wire-rc wire-rc-compare \
         top-synth top-floorplan top-scan top-power top-place-global top-place top-trunk signoff \
@@ -212,6 +213,23 @@ fit-eco:          $(FIT)/eco.odb
 fit-eco2:         $(FIT)/eco2.odb
 fit-eco3:         $(FIT)/eco3.odb
 fit-finish:       $(FIT)/final.odb
+# Support of every register input and output port in each stage's netlist,
+# which must equal the floorplan's (flow/netlist_support.tcl): a stage that
+# joins a pin to another signal fails here, with its own database named.
+# A screen, not a proof: the sign-off's equivalence check is the proof.
+FIT_SUPPORT_STAGES := scan power place_global place cts global_route route eco eco2 eco3 final
+SUPPORT_SCRIPTS    := flow/netlist_support.tcl scripts/netlist_support.tcl flow/libraries.tcl
+
+$(FIT)/support/floorplan.txt: $(FIT)/floorplan.odb $(SUPPORT_SCRIPTS)
+	@mkdir -p $(@D)
+	DB=$< SUPPORT=$@ openroad -no_init -exit scripts/netlist_support.tcl |& tee $(@D)/floorplan.log
+
+$(FIT)/support/%.txt: $(FIT)/%.odb $(FIT)/support/floorplan.txt $(SUPPORT_SCRIPTS)
+	DB=$< SUPPORT=$@ REFERENCE=$(FIT)/support/floorplan.txt openroad -no_init -exit scripts/netlist_support.tcl \
+	  |& tee $(@D)/$*.log
+
+fit-netlist-support: $(foreach stage,$(FIT_SUPPORT_STAGES),$(FIT)/support/$(stage).txt)
+
 fit-views:        $(FIT)/psd_fit_slow.lib $(FIT)/psd_fit_typ.lib $(FIT)/psd_fit_fast.lib
 fit-early-views:  $(FIT)/early/psd_fit_slow.lib $(FIT)/early/psd_fit_fast.lib
 
@@ -561,7 +579,7 @@ ci-probes:
 
 # The layout steps run beside the simulation steps, since the two share no
 # files and each leaves cores idle; the placed partition's steps follow.
-CI_SIM_STEPS    := ci-bench ci-probes ci-xcheck probe-antenna probe-clock-pins probe-diode-join probe-diode-mend
+CI_SIM_STEPS    := ci-bench ci-probes ci-xcheck probe-antenna probe-clock-pins probe-diode-join probe-diode-mend probe-netlist-support
 CI_LAYOUT_STEPS := ci-early ci-floorplan
 
 ci:
@@ -626,6 +644,12 @@ probe-clock-pins: tests/cases/rules/clock_pin_probe.tcl flow/clock_pin_limits.tc
 probe-diode-join: tests/cases/rules/diode_join_probe.tcl flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/diode_join_probe.tcl |& tee build/probe-diode-join.log; \
 	  grep -qx "diode_join_probe: PASS" build/probe-diode-join.log
+
+# The netlist support screen must keep a buffered and resized netlist and
+# name a register whose input was joined to another signal
+probe-netlist-support: tests/cases/rules/netlist_support_probe.tcl flow/netlist_support.tcl flow/libraries.tcl
+	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/netlist_support_probe.tcl |& tee build/probe-netlist-support.log; \
+	  grep -qx "netlist_support_probe: PASS" build/probe-netlist-support.log
 
 # The join mend must give routed ports, whose diode stands off the pin's
 # track or is missing, a diode joined on the pin's layer
