@@ -184,7 +184,7 @@ proc place_edge_diodes {prefix {skip {}} {reach 40}} {
 
 # Boxes of placed instances and placement blockages in the rows within
 # depth of the north and south edges of the core: a list of {xlo ylo xhi
-# yhi}
+# yhi movable}, movable 1 for a cell that the legalizer may move
 proc port_diode_band {depth} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -195,11 +195,12 @@ proc port_diode_band {depth} {
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
     set box [$inst getBBox]
     if {[$box yMin] >= $south && [$box yMax] <= $north} continue
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [expr {[$inst getPlacementStatus] eq "PLACED"}]]
   }
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
   }
   return $boxes
 }
@@ -239,9 +240,13 @@ proc port_diode_offsets {} {
 
 # Places a new diode on net in line with the pin at x on the edge (south or
 # north), in the first free row within rows of that edge; boxes is the
-# band's list (port_diode_band), to which the diode's box is added. Returns
-# the instance, or NULL when no row has a free site on the track.
-proc port_diode_place {net x edge rows prefix boxes_name} {
+# band's list (port_diode_band), to which the diode's box is added. With
+# force, where no such site is free, the diode goes to the row nearest the
+# edge whose site on the track only movable cells take, for the legalizer
+# to move them aside. A track that no row's site reaches in line (a pin at
+# a row's end) takes the nearest site, one or two sites off, likewise.
+# Returns the instance, or NULL when no row has a site.
+proc port_diode_place {net x edge rows prefix boxes_name {force 0}} {
   upvar $boxes_name boxes
   set block  [ord::get_db_block]
   set diode  [[ord::get_db] findMaster sg13g2_antennanp]
@@ -260,18 +265,25 @@ proc port_diode_place {net x edge rows prefix boxes_name} {
     if {$depth < 0 || $depth >= $rows * $height} continue
     lappend candidates [list $depth $row]
   }
-  foreach candidate [lsort -integer -index 0 $candidates] {
+  set candidates [lsort -integer -index 0 $candidates]
+  set passes [expr {$force ? {{free 0} {movable 0} {free 1} {movable 1} {free 2} {movable 2}}
+                           : {{free 0} {free 1} {free 2}}}]
+  foreach step $passes {
+  lassign $step pass shift
+  foreach candidate $candidates {
     set row  [lindex $candidate 1]
     set box  [$row getBBox]
     set site [[$row getSite] getWidth]
     lassign [$row getOrigin] row_x row_y
     foreach offset [port_diode_offsets] {
-      set left [expr {$x - $offset}]
+     foreach sign {1 -1} {
+      set left [expr {$x - $offset + $sign * $shift * $site}]
       if {($left - $row_x) % $site != 0} continue
       if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
       set free 1
       foreach other $boxes {
-        lassign $other oxlo oylo oxhi oyhi
+        lassign $other oxlo oylo oxhi oyhi movable
+        if {$pass eq "movable" && $movable} continue
         if {$left < $oxhi && $oxlo < $left + $width && [$box yMin] < $oyhi && $oylo < [$box yMin] + $height} {
           set free 0
           break
@@ -287,9 +299,11 @@ proc port_diode_place {net x edge rows prefix boxes_name} {
       $inst setLocation $left [$box yMin]
       $inst setPlacementStatus FIRM
       [$inst findITerm A] connect $net
-      lappend boxes [list $left [$box yMin] [expr {$left + $width}] [expr {[$box yMin] + $height}]]
+      lappend boxes [list $left [$box yMin] [expr {$left + $width}] [expr {[$box yMin] + $height}] 0]
       return $inst
+     }
     }
+  }
   }
   return NULL
 }

@@ -32,15 +32,19 @@ source $::env(RULES_DIR)/padding.tcl
 # route joins it to the pin on the pin's layer or below (flow/diodes.tcl);
 # the finish stage checks that and mends it (flow/diode_join.tcl).
 source $flow_dir/diodes.tcl
-set diode_rows 4
+# A diode takes a free site in line with its pin in the two rows next to
+# the edge, or else the site in line with it in the row nearest the edge,
+# from which the legalizer moves the cells aside, since the rows along the
+# ADC edge are full.
+set diode_rows 2
 set band   [port_diode_band [expr {$diode_rows * [[[ord::get_db] findMaster sg13g2_antennanp] getHeight]}]]
 set diodes 0
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
   lassign [port_pin_edge $port] x edge
-  set inst [port_diode_place [$port getNet] $x $edge $diode_rows antenna_port band]
+  set inst [port_diode_place [$port getNet] $x $edge $diode_rows antenna_port band 1]
   if {$inst eq "NULL"} {
-    error "input pin diodes: no free site in line with [$port getName] within $diode_rows rows"
+    error "input pin diodes: no site in line with [$port getName] within $diode_rows rows"
   }
   incr diodes
 }
