@@ -439,6 +439,7 @@ signoff: fit-views top-views
 	}; \
 	check psd_fit         signoff run signoff/psd_fit.toml; \
 	check psd_top         signoff run signoff/psd_top.toml; \
+	check support_fit     $(MAKE) --no-print-directory fit-netlist-support; \
 	check tracks_fit      openroad -no_init -exit -db $(FIT)/final.odb scripts/track_report.tcl; \
 	check tracks_top      openroad -no_init -exit -db $(TOP)/final.odb scripts/track_report.tcl; \
 	check scan_fit        env SCAN_TOP=psd_fit SCAN_DB=$(FIT)/final.odb \

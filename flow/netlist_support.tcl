@@ -15,7 +15,9 @@
 # the support.
 
 # Lines "name: startpoint ..." in order of name, one for each register D
-# input (name: the register's instance) and each output port (port:name)
+# input (name: the register's instance) and each output port (port:name).
+# The scan outputs are left out: the RTL ties them low, and the scan stitch
+# of global placement drives them from the chains' last registers.
 proc netlist_support_lines {} {
   set lines [list]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -27,7 +29,7 @@ proc netlist_support_lines {} {
     lappend lines "[$inst getName]: [netlist_support_of $pin]"
   }
   foreach port [get_ports -quiet *] {
-    if {[get_property $port direction] ne "output"} continue
+    if {[get_property $port direction] ne "output" || [string match scan_out* [get_full_name $port]]} continue
     lappend lines "port:[get_full_name $port]: [netlist_support_of $port]"
   }
   return [lsort $lines]
