@@ -642,19 +642,19 @@ probe-clock-pins: tests/cases/rules/clock_pin_probe.tcl flow/clock_pin_limits.tc
 
 # The diode join check must refuse a diode that joins the wire only through
 # a higher metal, and take one joined on Metal2
-probe-diode-join: tests/cases/rules/diode_join_probe.tcl flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl
+probe-diode-join: tests/cases/rules/diode_join_probe.tcl tests/cases/rules/probe_def.tcl flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/diode_join_probe.tcl |& tee build/probe-diode-join.log; \
 	  grep -qx "diode_join_probe: PASS" build/probe-diode-join.log
 
 # The netlist support screen must keep a buffered and resized netlist and
 # name a register whose input was joined to another signal
-probe-netlist-support: tests/cases/rules/netlist_support_probe.tcl flow/netlist_support.tcl flow/libraries.tcl
+probe-netlist-support: tests/cases/rules/netlist_support_probe.tcl tests/cases/rules/probe_def.tcl flow/netlist_support.tcl flow/libraries.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/netlist_support_probe.tcl |& tee build/probe-netlist-support.log; \
 	  grep -qx "netlist_support_probe: PASS" build/probe-netlist-support.log
 
 # The join mend must give routed ports, whose diode stands off the pin's
 # track or is missing, a diode joined on the pin's layer
-probe-diode-mend: tests/cases/rules/diode_mend_probe.tcl flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl \
+probe-diode-mend: tests/cases/rules/diode_mend_probe.tcl tests/cases/rules/probe_def.tcl flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl \
                   flow/detailed_route.tcl flow/libraries.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/diode_mend_probe.tcl |& tee build/probe-diode-mend.log; \
 	  grep -qx "diode_mend_probe: PASS" build/probe-diode-mend.log

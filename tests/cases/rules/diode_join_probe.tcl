@@ -20,6 +20,7 @@ set flow_dir [file normalize flow]
 set srams    {}
 source $flow_dir/libraries.tcl
 source $flow_dir/diode_join.tcl
+source [file join [file dirname [info script]] probe_def.tcl]
 
 set probe_dir $::env(PROBE_DIR)
 file mkdir $probe_dir
@@ -37,9 +38,7 @@ set sides {
 }
 
 proc probe_layout {def side} {
-  set handle [open $def w]
-  puts $handle "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN diode_join_probe ;"
-  puts $handle "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 400000 100000 ) ;"
+  set handle [probe_def_begin $def diode_join_probe 400000 100000]
   puts $handle "COMPONENTS 2 ;"
   puts $handle "- u_gate sg13g2_buf_1 + PLACED ( 10000 10000 ) N ;"
   puts $handle "- u_diode sg13g2_antennanp + PLACED ( 20000 10000 ) N ;"
@@ -50,22 +49,14 @@ proc probe_layout {def side} {
   puts $handle "  + ROUTED Metal2 ( 100 12100 ) ( 10480 * ) Via1_XX"
   puts $handle "  NEW Metal2 ( 10480 12100 ) ( * 30000 ) Via2_XX"
   puts $handle "  NEW Metal3 ( 10480 30000 ) ( 310480 * )$side ;"
-  puts $handle "END NETS\nEND DESIGN"
-  close $handle
+  return [probe_def_read $handle $def]
 }
 
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
 set failed 0
 foreach {name side} $sides {
   set def $probe_dir/diode_join_$name.def
-  probe_layout $def $side
-  if {[ord::get_db_block] ne "NULL"} {
-    odb::dbBlock_destroy [ord::get_db_block]
-  }
-  read_def $def
+  set block [probe_layout $def $side]
   join_forget
-  set block [ord::get_db_block]
   set net   [$block findNet n1]
   set port  [join_bterm_pins [$block findBTerm in]]
   set gate  [list [join_iterm_pin [[$block findInst u_gate] findITerm A]]]

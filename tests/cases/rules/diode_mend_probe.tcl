@@ -22,6 +22,7 @@ set srams     {}
 source $flow_dir/libraries.tcl
 source $flow_dir/detailed_route.tcl
 source $flow_dir/diode_join.tcl
+source [file join [file dirname [info script]] probe_def.tcl]
 
 set probe_dir $::env(PROBE_DIR)
 set build_dir $probe_dir
@@ -29,9 +30,7 @@ file mkdir $probe_dir
 
 # Die 60 x 40 um, six rows from 7.56 um up, as the partition's core margin
 set def $probe_dir/diode_mend.def
-set handle [open $def w]
-puts $handle "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN diode_mend_probe ;"
-puts $handle "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 60000 40000 ) ;"
+set handle [probe_def_begin $def diode_mend_probe 60000 40000]
 for {set row 0} {$row < 6} {incr row} {
   set orient [expr {$row % 2 ? "FS" : "N"}]
   puts $handle "ROW row$row CoreSite 0 [expr {7560 + $row * 3780}] $orient DO 125 BY 1 STEP 480 0 ;"
@@ -55,13 +54,7 @@ puts $handle "  + LAYER Metal2 ( -100 -400 ) ( 100 400 ) + PLACED ( 40320 39600 
 puts $handle "END PINS"
 puts $handle "NETS 4 ;\n- n_in ( PIN in ) ( u_gate A ) ( u_diode A ) ;\n- n_out ( u_gate X ) ( PIN out ) ;"
 puts $handle "- n_west ( PIN in_west ) ( u_west A ) ;\n- n_east ( PIN in_east ) ( u_east A ) ;"
-puts $handle "END NETS\nEND DESIGN"
-close $handle
-
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_def $def
-set block [ord::get_db_block]
+set block [probe_def_read $handle $def]
 make_tracks
 set_routing_layers -signal Metal2-Metal5
 global_route

@@ -17,13 +17,12 @@ set flow_dir  [file normalize flow]
 set srams     {}
 source $flow_dir/libraries.tcl
 source $flow_dir/netlist_support.tcl
+source [file join [file dirname [info script]] probe_def.tcl]
 
 set probe_dir $::env(PROBE_DIR)
 file mkdir $probe_dir
 set def $probe_dir/netlist_support.def
-set handle [open $def w]
-puts $handle "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN netlist_support_probe ;"
-puts $handle "UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 60000 40000 ) ;"
+set handle [probe_def_begin $def netlist_support_probe 60000 40000]
 puts $handle "COMPONENTS 4 ;"
 puts $handle "- u_buf0 sg13g2_buf_1 ;\n- u_buf1 sg13g2_buf_1 ;"
 puts $handle "- u_reg0 sg13g2_dfrbp_1 ;\n- u_reg1 sg13g2_dfrbp_1 ;"
@@ -39,13 +38,7 @@ puts $handle "- rst_n ( PIN rst_n ) ( u_reg0 RESET_B ) ( u_reg1 RESET_B ) ;"
 puts $handle "- in0 ( PIN in0 ) ( u_buf0 A ) ;\n- in1 ( PIN in1 ) ( u_buf1 A ) ;"
 puts $handle "- d0 ( u_buf0 X ) ( u_reg0 D ) ;\n- d1 ( u_buf1 X ) ( u_reg1 D ) ;"
 puts $handle "- out0 ( u_reg0 Q ) ( PIN out0 ) ;\n- out1 ( u_reg1 Q ) ( PIN out1 ) ;"
-puts $handle "END NETS\nEND DESIGN"
-close $handle
-
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_def $def
-set block     [ord::get_db_block]
+set block     [probe_def_read $handle $def]
 set reference [netlist_support_lines]
 puts "netlist_support_probe: reference: [join $reference {; }]"
 
