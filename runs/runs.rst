@@ -186,4 +186,13 @@ R49t   psd_top    global route         -0.207    -1.096     +0.012  0         --
 R49t   psd_top    routed               --        --         --      0         0       --         r49_antenna_rebuild.rst
 R49t   psd_top    ECO                  --        --         --      --        0       --         r49_antenna_rebuild.rst
 R49t   psd_top    sign-off (timing)    -0.084    -0.180     +0.049  0         0       --         r49_antenna_rebuild.rst
+R50    psd_fit    placed               -0.162    -5.049     --      --        --      --         r50_clean_rebuild.rst
+R50    psd_fit    tree                 -0.377    -9.098     +0.075  --        --      --         r50_clean_rebuild.rst
+R50    psd_fit    global route         -0.529    -15.44     +0.073  0         --      --         r50_clean_rebuild.rst
+R50    psd_fit    routed (extracted)   -0.324    -3.468     +0.002  0         0       --         r50_clean_rebuild.rst
+R50    psd_fit    ECO, three passes    -0.013    -0.018     -0.050  0         0       1,671,392  r50_clean_rebuild.rst
+R50    psd_fit    sign-off             -0.013    -0.018     -0.026  0         0       1,429,710  r50_clean_rebuild.rst
+R50t   psd_top    global route         -0.083    -0.180     +0.139  0         --      --         r50_clean_rebuild.rst
+R50t   psd_top    routed               --        --         --      0         0       --         r50_clean_rebuild.rst
+R50t   psd_top    ECO (stopped)        --        --         --      --        --      --         r50_clean_rebuild.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================
