@@ -710,6 +710,13 @@ M99   ``psd_top`` at the global route on the    >= 0 at sign-off;  setup -0.062 
       routed partition's views (estimate);      5.1 ns; 0.7 ns     ns; overflow 0; latest clock 5.031 ns,
       clock estimate at its tree                                   skew 1.140 ns at slow (over)
 M100  Idle power against workload power         15%                10.8% (24.55 of 226.67 mW)                  R48, R48t   frozen
+M101  ``psd_fit`` sign-off from a clean         Every check        26 passed, lock passed; open: setup         R50         frozen
+      checkout                                                     -0.013 ns (2 endpoints), hold -0.026 ns
+                                                                   at fast (3 endpoints), rtl names
+M102  ``psd_fit`` input ports with a diode      281 of 281         281 of 281 after the route and at the       R50         frozen
+      joined on the pin's layer or below                           finish stage
+M103  Strict antenna ratio, ``psd_fit``         200 (220 may       2 gates at 204 on Metal3                    R50         frozen
+      stream                                    stand)
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b
@@ -735,7 +742,10 @@ the top through its tree, whose global route did not end, and R45c the top
 through global routing with the readout SRAMs out of the strip's middle,
 both on early views written from R43c's global route. R46 is R43c's
 partition routed, repaired and timed by sign-off, and R46t the top of R45c
-through global routing again on R46's views.
+through global routing again on R46's views. R50 is the partition built
+from a clean checkout with the layout stages at one fixed path and the
+input pin diodes in line with their pins; its top, R50t, stopped in its ECO
+stage (record ``r50_clean_rebuild.rst``).
 "bench" is the testbench and "model" the reference model's worst-case search.
 
 12 Open items
