@@ -9,7 +9,7 @@ SHELL       := bash
 .SECONDARY:
 .PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_fit/eco2.odb build/flow/psd_fit/eco3.odb build/flow/psd_top/eco.odb \
           build/flow/psd_fit/clock_groups_%.rpt
-.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks probe-antenna probe-clock-pins probe-diode-join probe-diode-mend probe-netlist-support \
+.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks probe-antenna probe-clock-pins probe-diode-join probe-diode-mend probe-netlist-support probe-clock-branch \
         fit-netlist-support \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
         fit-cts fit-global-route fit-route fit-eco fit-eco2 fit-eco3 fit-finish fit-views fit-early-views fit-zero-wire fit-clock-groups fit-unit-map fit-select-levels fit-placed-classes wire-rc wire-rc-compare \
@@ -580,7 +580,8 @@ ci-probes:
 
 # The layout steps run beside the simulation steps, since the two share no
 # files and each leaves cores idle; the placed partition's steps follow.
-CI_SIM_STEPS    := ci-bench ci-probes ci-xcheck probe-antenna probe-clock-pins probe-diode-join probe-diode-mend probe-netlist-support
+CI_SIM_STEPS    := ci-bench ci-probes ci-xcheck probe-antenna probe-clock-pins probe-diode-join probe-diode-mend probe-netlist-support \
+                   probe-clock-branch
 CI_LAYOUT_STEPS := ci-early ci-floorplan
 
 ci:
@@ -651,6 +652,14 @@ probe-diode-join: tests/cases/rules/diode_join_probe.tcl tests/cases/rules/probe
 probe-netlist-support: tests/cases/rules/netlist_support_probe.tcl tests/cases/rules/probe_def.tcl flow/netlist_support.tcl flow/libraries.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/netlist_support_probe.tcl |& tee build/probe-netlist-support.log; \
 	  grep -qx "netlist_support_probe: PASS" build/probe-netlist-support.log
+
+# A branch from the clock port to far late registers must leave a gated
+# register behind its clock gate, and the netlist screen must name a clock
+# pin joined past its gate
+probe-clock-branch: tests/cases/rules/clock_branch_probe.tcl tests/cases/rules/probe_def.tcl flow/clock_groups.tcl flow/netlist_support.tcl \
+                    flow/libraries.tcl
+	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/clock_branch_probe.tcl |& tee build/probe-clock-branch.log; \
+	  grep -qx "clock_branch_probe: PASS" build/probe-clock-branch.log
 
 # The join mend must give routed ports, whose diode stands off the pin's
 # track or is missing, a diode joined on the pin's layer

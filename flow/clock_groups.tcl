@@ -297,13 +297,35 @@ proc lift_late_clock_pins {rows limit} {
 # stand farther than the reach from their driver get a branch of their
 # own from the clock port, buffers at the reach's spacing along the way
 # and one beside each group of up to eight, and the leaf balance then
-# brings the group into the window.
+# brings the group into the window. Only a register whose clock comes from
+# its port through buffers alone takes such a branch, and a group holds
+# registers of one port only: a register behind a clock gate keeps its
+# tree, since a branch from the port would drop the gate's enable from its
+# next state.
 set ::clock_branch_buffers 0
+
+# The clock port's net above a clock pin, up through buffers only, or
+# NULL where a gate or any other cell lies between them
+proc clock_port_net {iterm} {
+  set net [$iterm getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return NULL
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return NULL
+    }
+  }
+  return $net
+}
 proc branch_far_clock_pins {rows limit reach buffer} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer]
   set far [list]
+  set gated 0
   foreach row $rows {
     lassign $row group pin late
     if {$late <= $limit || [string match "SRAM *" $group]} continue
@@ -311,37 +333,31 @@ proc branch_far_clock_pins {rows limit reach buffer} {
     lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] dx dy
     lassign [[$iterm getInst] getLocation] x y
     if {abs($x - $dx) + abs($y - $dy) > $reach * $dbu} {
-      lappend far [list $x $y $iterm]
+      set port [clock_port_net $iterm]
+      if {$port eq "NULL"} {
+        incr gated
+        continue
+      }
+      lappend far [list $x $y $iterm $port]
     }
+  }
+  if {$gated > 0} {
+    puts "clock branches: $gated gated registers after the window left on their tree"
   }
   set branches 0
   while {[llength $far] > 0} {
-    lassign [lindex $far 0] gx gy
+    lassign [lindex $far 0] gx gy first net
     set members [list]
     set rest [list]
     foreach entry $far {
-      lassign $entry x y
-      if {[llength $members] < 8 && abs($x - $gx) + abs($y - $gy) <= $reach * $dbu / 3} {
+      lassign $entry x y iterm port
+      if {[llength $members] < 8 && $port eq $net && abs($x - $gx) + abs($y - $gy) <= $reach * $dbu / 3} {
         lappend members $entry
       } else {
         lappend rest $entry
       }
     }
     set far $rest
-
-    # Walk up from the first member to its clock port. A gate's output is
-    # no start: one more load there holds back the gate's whole branch.
-    set net [[lindex $members 0 2] getNet]
-    while {[llength [$net getBTerms]] == 0} {
-      set driver [[$net getFirstOutput] getInst]
-      if {[string match *lgcp* [[$driver getMaster] getName]]} break
-      set net [[$driver findITerm A] getNet]
-    }
-    if {[llength [$net getBTerms]] == 0} {
-      puts "clock branches: [llength $members] gated registers after the window left on their tree,\
-        first [[[lindex $members 0 2] getInst] getName]"
-      continue
-    }
     lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found px py
     set x [expr {round([tcl::mathop::+ {*}[lmap entry $members {lindex $entry 0}]] / double([llength $members]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap entry $members {lindex $entry 1}]] / double([llength $members]))}]

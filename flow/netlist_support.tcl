@@ -17,9 +17,14 @@
 # Lines "name: startpoint ..." in order of name, one for each register D
 # input (name: the register's instance) and each output port (port:name).
 # The scan outputs are left out: the RTL ties them low, and the scan stitch
-# of global placement drives them from the chains' last registers.
+# of global placement drives them from the chains' last registers. Each
+# clock pin of a register, clock gate or SRAM adds a line
+# "clock:instance/pin: source polarity" (netlist_clock_source): its clock
+# is no startpoint of the D input's cone, and a clock pin moved from behind
+# a clock gate onto the free-running clock keeps the D input's support
+# while the register's next state loses the gate's enable.
 proc netlist_support_lines {} {
-  set lines [list]
+  set lines [netlist_clock_lines]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst findITerm D] eq "NULL" || ([$inst findITerm CLK] eq "NULL" && [$inst findITerm GATE] eq "NULL")} continue
     set pin [get_pins -quiet [$inst getName]/D]
@@ -45,6 +50,60 @@ proc netlist_support_of {pin} {
     }
   }
   return [join [lsort -unique $points]]
+}
+
+# The cell or port that drives a clock pin through buffers, delay cells and
+# inverters only, and the number of inversions on the way (even or odd)
+proc netlist_clock_source {iterm} {
+  set net [$iterm getNet]
+  set inversions 0
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return "port:[[lindex [$net getBTerms] 0] getName] [expr {$inversions % 2 ? "odd" : "even"}]"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate|dlyb)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+      incr inversions
+    } else {
+      return "[$inst getName]/[[$driver getMTerm] getName] [expr {$inversions % 2 ? "odd" : "even"}]"
+    }
+  }
+  return "undriven"
+}
+
+proc netlist_clock_lines {} {
+  set lines [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set pins [list]
+    if {[$master isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [string match *CLK [[$iterm getMTerm] getName]]} {
+          lappend pins $iterm
+        }
+      }
+    } elseif {[string match *lgcp* [$master getName]]} {
+      lappend pins [$inst findITerm CLK]
+    } elseif {[$inst findITerm D] ne "NULL"} {
+      foreach name {CLK GATE} {
+        if {[$inst findITerm $name] ne "NULL"} {
+          lappend pins [$inst findITerm $name]
+        }
+      }
+    }
+    foreach iterm $pins {
+      lappend lines "clock:[$inst getName]/[[$iterm getMTerm] getName]: [netlist_clock_source $iterm]"
+    }
+  }
+  return $lines
 }
 
 # Names whose lines differ between two lists of lines (or that one lacks)
