@@ -9,7 +9,7 @@ SHELL       := bash
 .SECONDARY:
 .PRECIOUS: build/flow/psd_fit/route.odb build/flow/psd_fit/eco.odb build/flow/psd_fit/eco2.odb build/flow/psd_fit/eco3.odb build/flow/psd_top/eco.odb \
           build/flow/psd_fit/clock_groups_%.rpt
-.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks probe-antenna probe-clock-pins probe-diode-join probe-diode-mend probe-netlist-support probe-clock-branch \
+.PHONY: all rules synth floorplan place pictures ci ci-bench ci-probes ci-xcheck ci-flow ci-early ci-floorplan probe-rules probe-tracks probe-antenna probe-clock-pins probe-diode-join probe-diode-mend probe-netlist-support probe-clock-branch probe-diode-mend-cell \
         fit-netlist-support \
         fit-synth fit-floorplan fit-scan fit-power fit-place-global fit-place fit-abstract \
         fit-cts fit-global-route fit-route fit-eco fit-eco2 fit-eco3 fit-finish fit-views fit-early-views fit-zero-wire fit-clock-groups fit-unit-map fit-select-levels fit-placed-classes wire-rc wire-rc-compare \
@@ -104,14 +104,17 @@ $(FIT)/route.inputs:        $(FIT)/global_route.odb   flow/psd_fit/route.tcl flo
                             flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/eco.inputs:          $(FIT)/route.odb          flow/psd_fit/eco.tcl flow/psd_fit/eco_reroute.tcl flow/eco.tcl flow/extract.tcl flow/clock_groups.tcl \
+                            flow/diodes.tcl \
                             flow/clock_pin_limits.tcl \
                             flow/psd_fit/route_settings.tcl flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/eco2.inputs:         $(FIT)/eco.odb            flow/psd_fit/eco.tcl flow/psd_fit/eco_reroute.tcl flow/eco.tcl flow/extract.tcl flow/clock_groups.tcl \
+                            flow/diodes.tcl \
                             flow/clock_pin_limits.tcl \
                             flow/psd_fit/route_settings.tcl flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FIT)/eco3.inputs:         $(FIT)/eco2.odb           flow/psd_fit/eco.tcl flow/psd_fit/eco_reroute.tcl flow/eco.tcl flow/extract.tcl flow/clock_groups.tcl \
+                            flow/diodes.tcl \
                             flow/clock_pin_limits.tcl \
                             flow/psd_fit/route_settings.tcl flow/detailed_route.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
@@ -581,7 +584,7 @@ ci-probes:
 # The layout steps run beside the simulation steps, since the two share no
 # files and each leaves cores idle; the placed partition's steps follow.
 CI_SIM_STEPS    := ci-bench ci-probes ci-xcheck probe-antenna probe-clock-pins probe-diode-join probe-diode-mend probe-netlist-support \
-                   probe-clock-branch
+                   probe-clock-branch probe-diode-mend-cell
 CI_LAYOUT_STEPS := ci-early ci-floorplan
 
 ci:
@@ -652,6 +655,14 @@ probe-diode-join: tests/cases/rules/diode_join_probe.tcl tests/cases/rules/probe
 probe-netlist-support: tests/cases/rules/netlist_support_probe.tcl tests/cases/rules/probe_def.tcl flow/netlist_support.tcl flow/libraries.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/netlist_support_probe.tcl |& tee build/probe-netlist-support.log; \
 	  grep -qx "netlist_support_probe: PASS" build/probe-netlist-support.log
+
+# The top's join mend must give a routed cell input that a block output
+# drives a diode joined on Metal2 or below, among cells that fail the
+# placement check before it, and add no placement fault
+probe-diode-mend-cell: tests/cases/rules/diode_mend_cell_probe.tcl tests/cases/rules/probe_def.tcl flow/diode_join.tcl flow/diodes.tcl \
+                       flow/wire_shapes.tcl flow/detailed_route.tcl flow/libraries.tcl
+	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/diode_mend_cell_probe.tcl |& tee build/probe-diode-mend-cell.log; \
+	  grep -qx "diode_mend_cell_probe: PASS" build/probe-diode-mend-cell.log
 
 # A branch from the clock port to far late registers must leave a gated
 # register behind its clock gate, and the netlist screen must name a clock

@@ -48,6 +48,7 @@ proc fix_left_antennas {name} {
   if {[llength $pins] == 0} {
     error "antenna fix: check_antennas found $count nets, but $report names no violated pin"
   }
+  set tolerated [lindex [placement_faults] 1]
   set held [lock_placed_cells]
   global_route -start_incremental
   set nets [dict create]
@@ -62,7 +63,7 @@ proc fix_left_antennas {name} {
     dict set nets $net 1
     puts "antenna fix: [$new getName] beside $pin_name on $net_name"
   }
-  legalize_diodes_and_unroute $held [dict keys $nets]
+  legalize_diodes_and_unroute $held [dict keys $nets] $tolerated
   global_route -end_incremental
   detailed_route -output_drc $::build_dir/${name}_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [detailed_route_num_drvs]

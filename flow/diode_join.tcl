@@ -286,14 +286,17 @@ proc join_unprotected {targets} {
   return $left
 }
 
-# Each unprotected pin gets a new diode: a port's on the first free site in
-# line with its pin (port_diode_place, flow/diodes.tcl), a cell input's on
-# its cell and an SRAM input's on the SRAM's edge, from where the legalizer
-# moves it, the new diodes alone, to the nearest free site. Their nets lose their wires and are routed again
-# with the level's detailed route (route_in_detail, flow/detailed_route.tcl),
-# in rounds while pins stay unprotected. Returns the count of pins left
-# unprotected and the last route's violations (violations when no round
-# routed).
+# Each unprotected pin gets a new diode on the first free site in line with
+# its pin: a port's within eight rows of its edge (port_diode_place,
+# flow/diodes.tcl), a cell's or an SRAM's input's within three rows of the
+# pin (pin_diode_place). An input with no such site gets its diode on the
+# pin, from where the legalizer moves it, the new diodes alone, to the
+# nearest free site. Cells that failed the placement check before the
+# diodes may fail it after them (legalize_diodes_and_unroute). The diodes'
+# nets lose their wires and are routed again with the level's detailed
+# route (route_in_detail, flow/detailed_route.tcl), in rounds while pins
+# stay unprotected. Returns the count of pins left unprotected and the last
+# route's violations (violations when no round routed).
 proc mend_diode_joins {name ports skip rounds violations} {
   set block  [ord::get_db_block]
   set diode  [[ord::get_db] findMaster sg13g2_antennanp]
@@ -312,7 +315,9 @@ proc mend_diode_joins {name ports skip rounds violations} {
     if {[llength $left] == 0 || $round == $rounds} {
       return [list [llength $left] $violations]
     }
+    set tolerated [lindex [placement_faults] 1]
     set held [lock_placed_cells]
+    unset -nocomplain row_boxes
     global_route -start_incremental
     set nets [dict create]
     if {$ports} {
@@ -326,14 +331,22 @@ proc mend_diode_joins {name ports skip rounds violations} {
           error "diode joins: no free site in line with $pin_name within $port_rows rows"
         }
       } else {
-        lassign [lindex $pins 0 1] xlo ylo xhi yhi
-        set x [expr {min(max(($xlo + $xhi) / 2, [$core xMin]), $xmax)}]
-        set y [expr {min(max(($ylo + $yhi) / 2, [$core yMin]), $ymax)}]
-        edge_diode_add $net $x $y antenna_join
+        set slash [string last / $pin_name]
+        set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {![info exists row_boxes]} {
+          set row_boxes [diode_row_boxes]
+        }
+        if {[pin_diode_place $net $iterm 3 antenna_join row_boxes] eq "NULL"} {
+          lassign [lindex $pins 0 1] xlo ylo xhi yhi
+          set x [expr {min(max(($xlo + $xhi) / 2, [$core xMin]), $xmax)}]
+          set y [expr {min(max(($ylo + $yhi) / 2, [$core yMin]), $ymax)}]
+          edge_diode_add $net $x $y antenna_join
+          puts "  $pin_name: no free site in line within 3 rows, diode legalized beside the pin"
+        }
       }
       dict set nets $net 1
     }
-    legalize_diodes_and_unroute $held [dict keys $nets]
+    legalize_diodes_and_unroute $held [dict keys $nets] $tolerated
     global_route -end_incremental
     set violations [route_in_detail ${name}_join$round]
   }

@@ -50,14 +50,46 @@ proc lock_placed_cells {} {
   return $held
 }
 
+# The placement check's verdict and the cells that it names: a list of 1
+# when it fails (else 0) and a dict of the failing cells' names. A failing
+# check whose report names no cell of the block stops the stage.
+proc placement_faults {} {
+  set block [ord::get_db_block]
+  utl::redirectStringBegin
+  set failed [catch {check_placement -verbose}]
+  set report [utl::redirectStringEnd]
+  set names [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^ (\S+)$} $line -> name] && [$block findInst $name] ne "NULL"} {
+      dict set names $name 1
+    }
+  }
+  if {$failed && [dict size $names] == 0} {
+    error "placement check failed and its report names no cell:\n$report"
+  }
+  return [list $failed $names]
+}
+
 # New diodes legalized among the locked cells (held), which are released
-# again, and the wires of the nets removed for an incremental global route
-proc legalize_diodes_and_unroute {held nets} {
+# again, and the wires of the nets removed for an incremental global route.
+# The placement check must then name no cell but those in tolerated (a dict
+# of names from placement_faults before the diodes were added): the routed
+# top holds trunk and clock gate cells on blocked layers and registers in
+# their neighbours' padding from before its ECO, which the diodes leave
+# as they are.
+proc legalize_diodes_and_unroute {held nets {tolerated {}}} {
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  check_placement -verbose
+  lassign [placement_faults] failed names
+  set new [lmap name [dict keys $names] {expr {[dict exists $tolerated $name] ? [continue] : $name}}]
+  if {[llength $new] > 0} {
+    error "placement check: [llength $new] cells fail it that did not before the diodes: [lrange $new 0 19]"
+  }
+  if {$failed} {
+    puts "placement check: [dict size $names] cells fail it as before the diodes"
+  }
   global_connect
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -159,7 +191,13 @@ proc place_edge_diodes {prefix {skip {}} {reach 40}} {
           if {[[$cell getMaster] isBlock] || [[$cell getMaster] getName] eq "sg13g2_antennanp"} continue
           lassign [$cell getLocation] lx ly
           if {[edge_diode_near $net $lx $ly $near]} continue
-          edge_diode_add $net $lx $ly $prefix
+          if {![info exists row_boxes]} {
+            set row_boxes [diode_row_boxes]
+          }
+          # In line with the pin, with cells moved aside where no site is free
+          if {[pin_diode_place $net $load 3 $prefix row_boxes 1] eq "NULL"} {
+            edge_diode_add $net $lx $ly $prefix
+          }
           incr loads
         }
       }
@@ -249,9 +287,7 @@ proc port_diode_offsets {} {
 proc port_diode_place {net x edge rows prefix boxes_name {force 0}} {
   upvar $boxes_name boxes
   set block  [ord::get_db_block]
-  set diode  [[ord::get_db] findMaster sg13g2_antennanp]
-  set width  [$diode getWidth]
-  set height [$diode getHeight]
+  set height [[[ord::get_db] findMaster sg13g2_antennanp] getHeight]
   set core   [$block getCoreArea]
   set candidates [list]
   foreach row [$block getRows] {
@@ -266,12 +302,25 @@ proc port_diode_place {net x edge rows prefix boxes_name {force 0}} {
     lappend candidates [list $depth $row]
   }
   set candidates [lsort -integer -index 0 $candidates]
+  return [diode_site_place $net $x [lmap candidate $candidates {lindex $candidate 1}] $prefix boxes $force]
+}
+
+# Places a new diode on net on the first site, in the rows in the order
+# given, on which a track at x lands on the diode's pin and that no box of
+# boxes takes (with force, in a second pass, no box of a fixed cell), then
+# one and two sites off likewise; the diode's box is added to boxes and the
+# diode is FIRM. Returns the instance, or NULL.
+proc diode_site_place {net x rows prefix boxes_name {force 0}} {
+  upvar $boxes_name boxes
+  set block  [ord::get_db_block]
+  set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+  set width  [$diode getWidth]
+  set height [$diode getHeight]
   set passes [expr {$force ? {{free 0} {movable 0} {free 1} {movable 1} {free 2} {movable 2}}
                            : {{free 0} {free 1} {free 2}}}]
   foreach step $passes {
   lassign $step pass shift
-  foreach candidate $candidates {
-    set row  [lindex $candidate 1]
+  foreach row $rows {
     set box  [$row getBBox]
     set site [[$row getSite] getWidth]
     lassign [$row getOrigin] row_x row_y
@@ -306,6 +355,107 @@ proc port_diode_place {net x edge rows prefix boxes_name {force 0}} {
   }
   }
   return NULL
+}
+
+# ----------------------------------------------------------------------------
+# Diodes in line with a cell's or an SRAM's input pin
+# ----------------------------------------------------------------------------
+
+# A cell input's pin stands on Metal1, an SRAM's on its south edge, and a
+# Metal2 track runs north to south over each. A diode whose pin takes the
+# same track in a row next to it is joined to the pin by a straight Metal2
+# wire; a diode legalized beside the cell is reached by a jog that the
+# router may draw on Metal3, above the layer that the strict antenna count
+# credits (flow/diode_join.tcl).
+
+# Boxes of placed instances and placement blockages by row: a dict from a
+# row's lower edge to a list of {xlo ylo xhi yhi movable}, as
+# port_diode_band gives them
+proc diode_row_boxes {} {
+  set block [ord::get_db_block]
+  set rows  [lsort -integer -unique [lmap row [$block getRows] {[$row getBBox] yMin}]]
+  set height [[[ord::get_db] findMaster sg13g2_antennanp] getHeight]
+  set boxes [dict create]
+  set shapes [list]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [expr {[$inst getPlacementStatus] eq "PLACED"}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
+  }
+  foreach shape $shapes {
+    lassign $shape xlo ylo xhi yhi
+    foreach y $rows {
+      if {$y < $yhi && $ylo < $y + $height} {
+        dict lappend boxes $y $shape
+      }
+    }
+  }
+  return $boxes
+}
+
+# The x of the Metal2 track nearest the middle of an instance pin's box,
+# or the middle where no track crosses the box
+proc pin_track_x {iterm} {
+  if {![info exists ::pin_track_xs]} {
+    set block [ord::get_db_block]
+    set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]]
+    set ::pin_track_xs [expr {$grid eq "NULL" ? {} : [lsort -integer [$grid getGridX]]}]
+  }
+  set box    [$iterm getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set best   ""
+  foreach x $::pin_track_xs {
+    if {$x < [$box xMin]} continue
+    if {$x > [$box xMax]} break
+    if {$best eq "" || abs($x - $middle) < abs($best - $middle)} {
+      set best $x
+    }
+  }
+  return [expr {$best eq "" ? $middle : $best}]
+}
+
+# Places a new diode on net in line with the input pin (iterm) of a cell or
+# an SRAM, in the free rows within rows of the pin, nearest first
+# (diode_site_place, with force as there); row_boxes is a dict of
+# diode_row_boxes, to which the diode's box is added. Returns the instance,
+# or NULL.
+proc pin_diode_place {net iterm rows prefix row_boxes_name {force 0}} {
+  upvar $row_boxes_name row_boxes
+  set block  [ord::get_db_block]
+  set height [[[ord::get_db] findMaster sg13g2_antennanp] getHeight]
+  set box    [$iterm getBBox]
+  set y      [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x      [pin_track_x $iterm]
+  set near   [list]
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set distance [expr {abs(([$rbox yMin] + [$rbox yMax]) / 2 - $y)}]
+    if {$distance > $rows * $height || ($x < [$rbox xMin] || $x > [$rbox xMax])} continue
+    lappend near [list $distance $row]
+  }
+  set near [lmap entry [lsort -integer -index 0 $near] {lindex $entry 1}]
+  set span [expr {20 * $height}]
+  set boxes [list]
+  foreach row $near {
+    set key [[$row getBBox] yMin]
+    if {![dict exists $row_boxes $key]} continue
+    foreach other [dict get $row_boxes $key] {
+      if {[lindex $other 2] >= $x - $span && [lindex $other 0] <= $x + $span} {
+        lappend boxes $other
+      }
+    }
+  }
+  set inst [diode_site_place $net $x $near $prefix boxes $force]
+  if {$inst ne "NULL"} {
+    set dbox [$inst getBBox]
+    dict lappend row_boxes [$dbox yMin] [list [$dbox xMin] [$dbox yMin] [$dbox xMax] [$dbox yMax] 0]
+  }
+  return $inst
 }
 
 # The x of a port's pin and its edge (south or north)

@@ -164,15 +164,8 @@ foreach inst [$block getInsts] {
 # Cells that already fail the placement check are legalized with the new
 # ones. The routed top held eleven cells inside their neighbours' padding
 # (run R18).
-utl::redirectStringBegin
-catch {check_placement -verbose}
-set placement_report [utl::redirectStringEnd]
-set misplaced [dict create]
-foreach line [split $placement_report \n] {
-  if {[regexp {^ (\S+)$} $line -> name] && [$block findInst $name] ne "NULL"} {
-    dict set misplaced $name 1
-  }
-}
+source [file join [file dirname [info script]] diodes.tcl]
+set misplaced [lindex [placement_faults] 1]
 puts "eco: [dict size $misplaced] cells fail the placement check before the edits"
 
 # ----------------------------------------------------------------------------

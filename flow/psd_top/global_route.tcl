@@ -59,8 +59,12 @@ foreach partition $partitions {
 # The partition's abstract carries no antenna figures, so the router sees
 # neither the gates behind a partition input nor the driver behind a
 # partition output. A diode goes beside every partition input pin, just
-# outside the partition or its pin gap keep-out, and beside every top gate
-# that a partition output drives.
+# outside the partition or its pin gap keep-out, and in line with the pin
+# of every top gate that a partition output drives, on the first site in
+# the three rows either side whose diode pin takes the gate pin's Metal2
+# track, with the cells there moved aside by the legalizer
+# (pin_diode_place, flow/diodes.tcl).
+source $flow_dir/diodes.tcl
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
 set height [$diode getHeight]
 set diodes 0
@@ -79,6 +83,7 @@ proc add_diode {net x y} {
 source $::env(RULES_DIR)/trunk.tcl
 source $flow_dir/psd_top/trunk_pins.tcl
 
+set in_line 0
 foreach partition $partitions {
   set outline [$partition getBBox]
   foreach iterm [$partition getITerms] {
@@ -95,13 +100,20 @@ foreach partition $partitions {
     } elseif {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$partition getMaster]} {
-          add_diode $net {*}[[$load getInst] getLocation]
+          if {![info exists row_boxes]} {
+            set row_boxes [diode_row_boxes]
+          }
+          if {[pin_diode_place $net $load 3 antenna_edge_load row_boxes 1] ne "NULL"} {
+            incr in_line
+          } else {
+            add_diode $net {*}[[$load getInst] getLocation]
+          }
         }
       }
     }
   }
 }
-puts "partition edge diodes: $diodes"
+puts "partition edge diodes: $diodes beside pins, $in_line in line with gate pins"
 
 global_connect
 detailed_placement
@@ -177,7 +189,6 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_repa
 # placed above. The pass of flow/diodes.tcl puts one beside each partition
 # and SRAM input and each cell that a partition output drives, where the
 # net has none near.
-source $flow_dir/diodes.tcl
 global_route -start_incremental
 place_edge_diodes antenna_edge_repair $trunk_nets
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
