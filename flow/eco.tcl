@@ -522,6 +522,57 @@ proc remove_hold_cells_on_setup_paths {case} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold with little setup to spare
+# ----------------------------------------------------------------------------
+
+# An endpoint that still misses hold after both repairs has less setup to
+# spare than the smallest delay cell takes: in the partition of run R50 the
+# input cfg_req, whose budget leaves 30% of the period inside, missed hold
+# into queue_open by 0.026 ns at the fast corner after three passes. Each
+# such register input gets up to three sg13g2_buf_1 in front of its pin,
+# beside the register, one at a time while it misses hold; a buffer that
+# takes the endpoint's setup slack below setup_margin goes again, and the
+# endpoint is left as it was.
+proc repair_hold_by_buffers {setup_margin} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set pins [lmap end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    get_property $end endpoint
+  }]
+  set added 0
+  set undone 0
+  set left 0
+  foreach pin $pins {
+    if {[get_property $pin is_port] || [get_property $pin slack_max] < $setup_margin} {
+      incr left
+      continue
+    }
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set before [get_property $pin slack_min]
+    for {set count 0} {$count < 3 && [get_property $pin slack_min] < 0} {incr count} {
+      # The resizer appends a count to the names given
+      set inserted [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name hold_buffer_ -net_name hold_buffer_net_]
+      if {[get_property $pin slack_max] < $setup_margin} {
+        remove_buffers $inserted
+        incr undone
+        break
+      }
+      incr added
+    }
+    if {[get_property $pin slack_min] < 0} {
+      incr left
+    }
+    puts [format "hold buffers: %s from %.3f to %.3f ns of hold, %.3f ns of setup" \
+      $name $before [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  puts "hold buffers: $added added, $undone taken out again for setup, [llength $pins] endpoints, $left still missing hold"
+}
+
+# ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
@@ -602,6 +653,7 @@ foreach inst $held_sizes {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.02 -verbose
 repair_hold_at_capture $hold_margin 0.02 none
+repair_hold_by_buffers 0.02
 size_in_place "hold"
 report_eco "in place"
 
