@@ -646,20 +646,20 @@ probe-clock-pins: tests/cases/rules/clock_pin_probe.tcl flow/clock_pin_limits.tc
 
 # The diode join check must refuse a diode that joins the wire only through
 # a higher metal, and take one joined on Metal2
-probe-diode-join: tests/cases/rules/diode_join_probe.tcl tests/cases/rules/probe_def.tcl flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl
+probe-diode-join: tests/cases/rules/diode_join_probe.tcl tests/cases/rules/probe_def.tcl tests/cases/rules/probe_setup.tcl flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/diode_join_probe.tcl |& tee build/probe-diode-join.log; \
 	  grep -qx "diode_join_probe: PASS" build/probe-diode-join.log
 
 # The netlist support screen must keep a buffered and resized netlist and
 # name a register whose input was joined to another signal
-probe-netlist-support: tests/cases/rules/netlist_support_probe.tcl tests/cases/rules/probe_def.tcl flow/netlist_support.tcl flow/libraries.tcl
+probe-netlist-support: tests/cases/rules/netlist_support_probe.tcl tests/cases/rules/probe_def.tcl tests/cases/rules/probe_setup.tcl flow/netlist_support.tcl flow/libraries.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/netlist_support_probe.tcl |& tee build/probe-netlist-support.log; \
 	  grep -qx "netlist_support_probe: PASS" build/probe-netlist-support.log
 
 # The top's join mend must give a routed cell input that a block output
 # drives a diode joined on Metal2 or below, among cells that fail the
 # placement check before it, and add no placement fault
-probe-diode-mend-cell: tests/cases/rules/diode_mend_cell_probe.tcl tests/cases/rules/probe_def.tcl flow/diode_join.tcl flow/diodes.tcl \
+probe-diode-mend-cell: tests/cases/rules/diode_mend_cell_probe.tcl tests/cases/rules/probe_def.tcl tests/cases/rules/probe_setup.tcl flow/diode_join.tcl flow/diodes.tcl \
                        flow/wire_shapes.tcl flow/detailed_route.tcl flow/libraries.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/diode_mend_cell_probe.tcl |& tee build/probe-diode-mend-cell.log; \
 	  grep -qx "diode_mend_cell_probe: PASS" build/probe-diode-mend-cell.log
@@ -667,14 +667,14 @@ probe-diode-mend-cell: tests/cases/rules/diode_mend_cell_probe.tcl tests/cases/r
 # A branch from the clock port to far late registers must leave a gated
 # register behind its clock gate, and the netlist screen must name a clock
 # pin joined past its gate
-probe-clock-branch: tests/cases/rules/clock_branch_probe.tcl tests/cases/rules/probe_def.tcl flow/clock_groups.tcl flow/netlist_support.tcl \
+probe-clock-branch: tests/cases/rules/clock_branch_probe.tcl tests/cases/rules/probe_def.tcl tests/cases/rules/probe_setup.tcl flow/clock_groups.tcl flow/netlist_support.tcl \
                     flow/libraries.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/clock_branch_probe.tcl |& tee build/probe-clock-branch.log; \
 	  grep -qx "clock_branch_probe: PASS" build/probe-clock-branch.log
 
 # The join mend must give routed ports, whose diode stands off the pin's
 # track or is missing, a diode joined on the pin's layer
-probe-diode-mend: tests/cases/rules/diode_mend_probe.tcl tests/cases/rules/probe_def.tcl flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl \
+probe-diode-mend: tests/cases/rules/diode_mend_probe.tcl tests/cases/rules/probe_def.tcl tests/cases/rules/probe_setup.tcl flow/diode_join.tcl flow/diodes.tcl flow/wire_shapes.tcl \
                   flow/detailed_route.tcl flow/libraries.tcl
 	PROBE_DIR=build/probe $(OPENROAD) tests/cases/rules/diode_mend_probe.tcl |& tee build/probe-diode-mend.log; \
 	  grep -qx "diode_mend_probe: PASS" build/probe-diode-mend.log

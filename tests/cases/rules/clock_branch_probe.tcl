@@ -18,15 +18,10 @@
 # joined to the port's net. Prints "clock_branch_probe: PASS" and exits 0
 # only when all three verdicts are right.
 
-set flow_dir  [file normalize flow]
 set srams     {}
-source $flow_dir/libraries.tcl
+source [file join [file dirname [info script]] probe_setup.tcl]
 source $flow_dir/netlist_support.tcl
 source $flow_dir/clock_groups.tcl
-source [file join [file dirname [info script]] probe_def.tcl]
-
-set probe_dir $::env(PROBE_DIR)
-file mkdir $probe_dir
 set def $probe_dir/clock_branch.def
 set handle [probe_def_begin $def clock_branch_probe 1000000 100000]
 puts $handle "COMPONENTS 6 ;"

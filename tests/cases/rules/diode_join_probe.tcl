@@ -16,14 +16,9 @@
 # wire on Metal2, and both must pass. Prints "diode_join_probe: PASS" and
 # exits 0 only when all six verdicts are right.
 
-set flow_dir [file normalize flow]
 set srams    {}
-source $flow_dir/libraries.tcl
+source [file join [file dirname [info script]] probe_setup.tcl]
 source $flow_dir/diode_join.tcl
-source [file join [file dirname [info script]] probe_def.tcl]
-
-set probe_dir $::env(PROBE_DIR)
-file mkdir $probe_dir
 
 # The diode's side of the wire: through Metal4 (jumper) or on Metal2 (low)
 set sides {

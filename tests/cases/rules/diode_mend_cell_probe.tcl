@@ -20,16 +20,10 @@
 # the same padded buffers as before. Prints "diode_mend_cell_probe: PASS" and
 # exits 0 only then.
 
-set flow_dir  [file normalize flow]
 set srams     {}
-source $flow_dir/libraries.tcl
+source [file join [file dirname [info script]] probe_setup.tcl]
 source $flow_dir/detailed_route.tcl
 source $flow_dir/diode_join.tcl
-source [file join [file dirname [info script]] probe_def.tcl]
-
-set probe_dir $::env(PROBE_DIR)
-set build_dir $probe_dir
-file mkdir $probe_dir
 
 # The block: 10.08 x 7.56 um, its output on Metal2 at the south edge
 set lef $probe_dir/diode_mend_block.lef
@@ -70,10 +64,7 @@ puts $handle "NETS 4 ;\n- n_block ( u_block out ) ( u_load A ) ;\n- n_out ( u_lo
 puts $handle "- n_in ( PIN in ) ( u_pad0 A ) ;\n- n_mid ( u_pad0 X ) ( u_pad1 A ) ;\n- n_pad ( u_pad1 X ) ( PIN pad_out ) ;"
 set block [probe_def_read $handle $def]
 set_placement_padding -masters sg13g2_buf_1 -left 1 -right 1
-make_tracks
-set_routing_layers -signal Metal2-Metal5
-global_route
-detailed_route -output_drc $probe_dir/diode_mend_cell_drc.rpt -verbose 0
+probe_route $probe_dir diode_mend_cell
 
 set failed 0
 lassign [placement_faults] misplaced names

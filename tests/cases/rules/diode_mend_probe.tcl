@@ -17,16 +17,10 @@
 # them protected and no route violation. Prints "diode_mend_probe: PASS"
 # and exits 0 only then.
 
-set flow_dir  [file normalize flow]
 set srams     {}
-source $flow_dir/libraries.tcl
+source [file join [file dirname [info script]] probe_setup.tcl]
 source $flow_dir/detailed_route.tcl
 source $flow_dir/diode_join.tcl
-source [file join [file dirname [info script]] probe_def.tcl]
-
-set probe_dir $::env(PROBE_DIR)
-set build_dir $probe_dir
-file mkdir $probe_dir
 
 # Die 60 x 40 um, six rows from 7.56 um up, as the partition's core margin
 set def $probe_dir/diode_mend.def
@@ -55,10 +49,7 @@ puts $handle "END PINS"
 puts $handle "NETS 4 ;\n- n_in ( PIN in ) ( u_gate A ) ( u_diode A ) ;\n- n_out ( u_gate X ) ( PIN out ) ;"
 puts $handle "- n_west ( PIN in_west ) ( u_west A ) ;\n- n_east ( PIN in_east ) ( u_east A ) ;"
 set block [probe_def_read $handle $def]
-make_tracks
-set_routing_layers -signal Metal2-Metal5
-global_route
-detailed_route -output_drc $probe_dir/diode_mend_drc.rpt -verbose 0
+probe_route $probe_dir diode_mend
 
 set failed 0
 join_forget

@@ -13,14 +13,9 @@
 # that register alone. Prints "netlist_support_probe: PASS" and exits 0
 # only when both verdicts are right.
 
-set flow_dir  [file normalize flow]
 set srams     {}
-source $flow_dir/libraries.tcl
+source [file join [file dirname [info script]] probe_setup.tcl]
 source $flow_dir/netlist_support.tcl
-source [file join [file dirname [info script]] probe_def.tcl]
-
-set probe_dir $::env(PROBE_DIR)
-file mkdir $probe_dir
 set def $probe_dir/netlist_support.def
 set handle [probe_def_begin $def netlist_support_probe 60000 40000]
 puts $handle "COMPONENTS 4 ;"

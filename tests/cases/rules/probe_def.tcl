@@ -28,3 +28,12 @@ proc probe_def_read {handle path} {
   read_def $path
   return [ord::get_db_block]
 }
+
+# Routes the block read with the flow's global and detailed router on
+# Metal2 to Metal5, the violations reported to DIR/name_drc.rpt
+proc probe_route {dir name} {
+  make_tracks
+  set_routing_layers -signal Metal2-Metal5
+  global_route
+  detailed_route -output_drc $dir/${name}_drc.rpt -verbose 0
+}
