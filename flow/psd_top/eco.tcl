@@ -272,11 +272,20 @@ foreach {match net_name} [regexp -all -inline {net:(\S+)} $route_text] {
 puts "eco: [dict size $rerouted] nets of the route stage's violations routed again"
 
 # Diodes for the partition and SRAM pins that the edits put on new nets,
-# placed with the ECO's cells (flow/diodes.tcl)
+# placed with the ECO's cells (flow/diodes.tcl). The ECO's legalization
+# holds every cell that was placed before its edits, so a diode in line
+# with a gate pin may take a free site only: the placed cells are held
+# while the diodes are placed, since the diode step would otherwise count
+# on moving them aside (run R51e: six diodes on held cells failed the
+# placement check).
 source $flow_dir/diodes.tcl
 source $flow_dir/diode_join.tcl
 proc eco_level_cells {} {
+  set held [lock_placed_cells]
   place_edge_diodes antenna_edge_eco $::trunk_nets
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 source $flow_dir/eco.tcl
