@@ -286,12 +286,73 @@ proc join_unprotected {targets} {
   return $left
 }
 
+# Padding of the padded masters in sites, {left right} by master, read
+# once a session from the level's padding rules (RULES_DIR/padding.tcl)
+proc diode_padding {} {
+  if {![info exists ::diode_padding]} {
+    set ::diode_padding [dict create]
+    set handle [open $::env(RULES_DIR)/padding.tcl]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^set_placement_padding -masters (\S+)\s+-left (\d+) -right (\d+)} $line -> master left right]} {
+        dict set ::diode_padding $master [list $left $right]
+      }
+    }
+    close $handle
+  }
+  return $::diode_padding
+}
+
+# A diode in line with a pin stays where it is put (FIRM), and the
+# legalizer cannot give a padded cell that it holds its padding: a diode
+# one site beside a padded u_merge register failed the placement check in
+# the top's ECO (run R51e). Each of the new diodes that stands inside the
+# padding of a cell in its row which the legalizer will not move (any
+# status but PLACED) goes back to PLACED, for the legalizer to move it
+# clear. Returns how many.
+proc release_padded_diodes {diodes} {
+  set block   [ord::get_db_block]
+  set padding [diode_padding]
+  set site    [[[lindex [$block getRows] 0] getSite] getWidth]
+  set by_row  [dict create]
+  foreach diode $diodes {
+    if {[$diode getPlacementStatus] eq "FIRM"} {
+      dict lappend by_row [[$diode getBBox] yMin] $diode
+    }
+  }
+  set released 0
+  if {[dict size $by_row] == 0} {
+    return 0
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED PLACED}} continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $padding $master]} continue
+    set box [$inst getBBox]
+    if {![dict exists $by_row [$box yMin]]} continue
+    lassign [dict get $padding $master] left right
+    set xlo [expr {[$box xMin] - $left * $site}]
+    set xhi [expr {[$box xMax] + $right * $site}]
+    foreach diode [dict get $by_row [$box yMin]] {
+      set dbox [$diode getBBox]
+      if {[$diode getPlacementStatus] eq "FIRM" && [$dbox xMin] < $xhi && $xlo < [$dbox xMax]} {
+        $diode setPlacementStatus PLACED
+        incr released
+      }
+    }
+  }
+  if {$released > 0} {
+    puts "diodes in line: $released inside a held cell's padding, left to the legalizer"
+  }
+  return $released
+}
+
 # Each unprotected pin gets a new diode on the first free site in line with
 # its pin: a port's within eight rows of its edge (port_diode_place,
 # flow/diodes.tcl), a cell's or an SRAM's input's within three rows of the
 # pin (pin_diode_place). An input with no such site gets its diode on the
 # pin, from where the legalizer moves it, the new diodes alone, to the
-# nearest free site. Cells that failed the placement check before the
+# nearest free site, and so does a diode inside a held cell's padding
+# (release_padded_diodes). Cells that failed the placement check before the
 # diodes may fail it after them (legalize_diodes_and_unroute). The diodes'
 # nets lose their wires and are routed again with the level's detailed
 # route (route_in_detail, flow/detailed_route.tcl), in rounds while pins
@@ -323,20 +384,25 @@ proc mend_diode_joins {name ports skip rounds violations} {
     if {$ports} {
       set band [port_diode_band [expr {$port_rows * [$diode getHeight]}]]
     }
+    set diodes [list]
     foreach target $left {
       lassign $target net pin_name pins
       if {$ports} {
         lassign [port_pin_edge [$block findBTerm $pin_name]] x edge
-        if {[port_diode_place $net $x $edge $port_rows antenna_join band] eq "NULL"} {
+        set diode [port_diode_place $net $x $edge $port_rows antenna_join band]
+        if {$diode eq "NULL"} {
           error "diode joins: no free site in line with $pin_name within $port_rows rows"
         }
+        lappend diodes $diode
       } else {
         set slash [string last / $pin_name]
         set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
         if {![info exists row_boxes]} {
           set row_boxes [diode_row_boxes]
         }
-        if {[pin_diode_place $net $iterm 3 antenna_join row_boxes] eq "NULL"} {
+        set diode [pin_diode_place $net $iterm 3 antenna_join row_boxes]
+        lappend diodes $diode
+        if {$diode eq "NULL"} {
           lassign [lindex $pins 0 1] xlo ylo xhi yhi
           set x [expr {min(max(($xlo + $xhi) / 2, [$core xMin]), $xmax)}]
           set y [expr {min(max(($ylo + $yhi) / 2, [$core yMin]), $ymax)}]
@@ -346,6 +412,7 @@ proc mend_diode_joins {name ports skip rounds violations} {
       }
       dict set nets $net 1
     }
+    release_padded_diodes [lmap diode $diodes {expr {$diode eq "NULL" ? [continue] : $diode}}]
     legalize_diodes_and_unroute $held [dict keys $nets] $tolerated
     global_route -end_incremental
     set violations [route_in_detail ${name}_join$round]

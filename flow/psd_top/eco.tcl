@@ -277,12 +277,18 @@ puts "eco: [dict size $rerouted] nets of the route stage's violations routed aga
 # with a gate pin may take a free site only: the placed cells are held
 # while the diodes are placed, since the diode step would otherwise count
 # on moving them aside (run R51e: six diodes on held cells failed the
-# placement check).
+# placement check), and a diode inside a held cell's padding is left to
+# the legalizer (release_padded_diodes, flow/diode_join.tcl).
 source $flow_dir/diodes.tcl
 source $flow_dir/diode_join.tcl
 proc eco_level_cells {} {
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before $inst 1
+  }
   set held [lock_placed_cells]
   place_edge_diodes antenna_edge_eco $::trunk_nets
+  release_padded_diodes [lmap inst [[ord::get_db_block] getInsts] {expr {[dict exists $before $inst] ? [continue] : $inst}}]
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }

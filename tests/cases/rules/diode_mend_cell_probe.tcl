@@ -12,7 +12,9 @@
 # cell. Two buffers abut in the buffer's row under a padding of one site
 # each side, so that the placement check fails on them before any edit,
 # as it does on the routed top's trunk and clock gate cells and padded
-# registers. The level is routed by the flow's global and detailed router.
+# registers. In each row next to the buffer's, a padded register abuts
+# the site in line with the buffer's input, so that a diode held there
+# would stand inside the register's padding. The level is routed by the flow's global and detailed router.
 # The join check (flow/diode_join.tcl) must find the buffer's input
 # unprotected; the mend of the top's ECO stage (mend_diode_joins without
 # ports, two rounds) must then end with the input joined to a diode on
@@ -60,10 +62,34 @@ puts $handle "  + LAYER Metal2 ( -100 -400 ) ( 100 400 ) + PLACED ( 20160 400 ) 
 puts $handle "- pad_out + NET n_pad + DIRECTION OUTPUT + USE SIGNAL"
 puts $handle "  + LAYER Metal2 ( -100 -400 ) ( 100 400 ) + PLACED ( 31200 400 ) N ;"
 puts $handle "END PINS"
-puts $handle "NETS 4 ;\n- n_block ( u_block out ) ( u_load A ) ;\n- n_out ( u_load X ) ( PIN out ) ;"
+puts $handle "NETS 5 ;\n- n_block ( u_block out ) ( u_load A ) ;\n- n_out ( u_load X ) ( PIN out ) ;"
 puts $handle "- n_in ( PIN in ) ( u_pad0 A ) ;\n- n_mid ( u_pad0 X ) ( u_pad1 A ) ;\n- n_pad ( u_pad1 X ) ( PIN pad_out ) ;"
 set block [probe_def_read $handle $def]
-set_placement_padding -masters sg13g2_buf_1 -left 1 -right 1
+
+# The level's padding rules, as the flow's rule script writes them
+set handle [open $probe_dir/padding.tcl w]
+puts $handle "set_placement_padding -masters sg13g2_buf_1 -left 1 -right 1"
+puts $handle "set_placement_padding -masters sg13g2_dfrbp_1 -left 1 -right 1"
+close $handle
+set ::env(RULES_DIR) $probe_dir
+source $probe_dir/padding.tcl
+
+# A padded register abuts, on its right, the site in line with the
+# buffer's input in each row next to the buffer's
+make_tracks
+set x    [pin_track_x [[$block findInst u_load] findITerm A]]
+set site 480
+foreach offset [port_diode_offsets] {
+  if {($x - $offset) % $site == 0} break
+}
+set right [expr {$x - $offset + [[[ord::get_db] findMaster sg13g2_antennanp] getWidth]}]
+foreach {name y} {u_near0 7560 u_near2 15120} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbp_1] $name]
+  $inst setOrient R0
+  $inst setLocation $right $y
+  $inst setPlacementStatus PLACED
+}
+global_connect
 probe_route $probe_dir diode_mend_cell
 
 set failed 0

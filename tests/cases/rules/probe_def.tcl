@@ -30,9 +30,12 @@ proc probe_def_read {handle path} {
 }
 
 # Routes the block read with the flow's global and detailed router on
-# Metal2 to Metal5, the violations reported to DIR/name_drc.rpt
+# Metal2 to Metal5, the violations reported to DIR/name_drc.rpt; makes the
+# routing tracks unless the probe has made them
 proc probe_route {dir name} {
-  make_tracks
+  if {[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer Metal2]] eq "NULL"} {
+    make_tracks
+  }
   set_routing_layers -signal Metal2-Metal5
   global_route
   detailed_route -output_drc $dir/${name}_drc.rpt -verbose 0
