@@ -717,6 +717,19 @@ M102  ``psd_fit`` input ports with a diode      281 of 281         281 of 281 af
       joined on the pin's layer or below                           finish stage
 M103  Strict antenna ratio, ``psd_fit``         200 (220 may       2 gates at 204 on Metal3                    R50         frozen
       stream                                    stand)
+M104  ``psd_fit`` sign-off from a clean         Every check        27 passed (lock and equiv among them);      R51         frozen
+      checkout with the clock branch, diode                        open: setup -0.011 ns (2 endpoints), hold
+      and hold mends                                               -0.009 ns at fast (1 endpoint), rtl names
+M105  ``psd_fit`` netlist screen: register      Every stage as     20,111 of 20,111 at every stage, scan to    R51         frozen
+      input and output port support, clock      the floorplan      final
+      pin sources
+M106  Strict antenna ratio, ``psd_fit``         200 (220 may       2 gates above 200, both within 220          R51         frozen
+      stream                                    stand)
+M107  ``psd_top`` ECO stage: gate inputs that   0                  4 of 29 left after two mend rounds; the     R51t        frozen
+      partition outputs drive and SRAM inputs                      stage stopped
+      without a diode joined on Metal2
+M108  ``psd_top`` clock pins over their         0                  0 of 2,505 at the ECO stage                 R51t        frozen
+      Liberty maximum transition
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b
@@ -745,7 +758,10 @@ partition routed, repaired and timed by sign-off, and R46t the top of R45c
 through global routing again on R46's views. R50 is the partition built
 from a clean checkout with the layout stages at one fixed path and the
 input pin diodes in line with their pins; its top, R50t, stopped in its ECO
-stage (record ``r50_clean_rebuild.rst``).
+stage (record ``r50_clean_rebuild.rst``). R51 is the partition built again from a
+clean checkout with the clock branch, diode and hold mends, and R51t its
+top, whose ECO stage stopped on four gate inputs without a joined diode
+(record ``r51_clean_rebuild.rst``).
 "bench" is the testbench and "model" the reference model's worst-case search.
 
 12 Open items

@@ -12,7 +12,8 @@ area in um2 (R01 with plain flops, later runs with every flop at scan-flop size)
 The ``idle power`` row gives ``scripts/idle_power.tcl``'s idle standard-cell power as a share of the workload's,
 on R48's partition with R48t's top after its route stage.
 Sign-off rows take every figure from extracted parasitics (hold of R06 at the
-slow corner); the top's hold is its worst over every corner and mode, and
+slow corner); the top's hold is its worst over every corner and mode (R51t's
+``sign-off (stopped)`` row on the database of its stopped ECO stage), and
 ``sign-off (timing)`` rows ran only slack, electrical and clocks (R46's the timing and layout groups); the top's
 ``routed (routed fit)`` rows give the flat hold of ``scripts/clock_flat.tcl``
 across both levels, worst over the corners, and the ECO row its own view's
@@ -47,13 +48,20 @@ by ``make fit-clock-groups`` on R47's routed partition, and
 ``r18_idle_power.txt`` and ``r48_idle_power.txt`` are excerpts of ``scripts/idle_power.tcl`` on R18 and on R48 with R48t;
 ``r48_clock_groups_slow.txt``, ``_typ`` and ``_fast`` are written by ``make fit-clock-groups`` on R48's routed partition, and
 ``r48_psd_fit_signoff.txt`` is an excerpt of R48's partition sign-off log;
+``r51_psd_fit_signoff.txt`` is an excerpt of R51's partition sign-off log,
+``r51_psd_top_signoff.txt`` one of R51t's top sign-off log on the database
+of its stopped ECO stage,
+``r51_psd_fit_final.png`` is the finish stage's picture of R51's partition,
+and ``r51_psd_top_eco.png`` was drawn by ``make top-picture`` from the GDS
+that the top's finish stage wrote from R51t's stopped ECO stage's
+database, partitions included;
 ``r49_psd_fit_signoff.txt`` is an excerpt of R49's partition sign-off log,
 and ``r49_psd_top_route.png`` was drawn by ``make top-picture`` from R49t's
 GDS after its ECO stage, partitions included;
 ``handoff_listing.txt`` is written by ``flow/handoff.tcl`` and lists the
 set that the commands of ``make handoff``'s recipes built from R37's
 databases; ``signoff.csv`` is
-written by ``signoff run --record``, its ``psd_fit`` rows on R49's routed
+written by ``signoff run --record``, its ``psd_fit`` rows on R51's routed
 partition (a whole run) and its ``psd_top`` rows
 on the databases of R37.
 
@@ -195,4 +203,15 @@ R50    psd_fit    sign-off             -0.013    -0.018     -0.026  0         0 
 R50t   psd_top    global route         -0.083    -0.180     +0.139  0         --      --         r50_clean_rebuild.rst
 R50t   psd_top    routed               --        --         --      0         0       --         r50_clean_rebuild.rst
 R50t   psd_top    ECO (stopped)        --        --         --      --        --      --         r50_clean_rebuild.rst
+R51    psd_fit    placed               -0.162    -5.049     --      --        --      --         r51_clean_rebuild.rst
+R51    psd_fit    tree                 -0.377    -9.098     +0.075  --        --      --         r51_clean_rebuild.rst
+R51    psd_fit    global route         -0.529    -15.44     +0.073  0         --      --         r51_clean_rebuild.rst
+R51    psd_fit    routed (extracted)   -0.324    -3.468     +0.002  0         0       --         r51_clean_rebuild.rst
+R51    psd_fit    ECO, three passes    -0.011    -0.014     +0.020  0         0       1,671,401  r51_clean_rebuild.rst
+R51    psd_fit    sign-off             -0.011    -0.014     -0.009  0         0       1,429,720  r51_clean_rebuild.rst
+R51t   psd_top    tree                 +0.054    0.000      +0.033  --        --      --         r51_clean_rebuild.rst
+R51t   psd_top    global route         -0.431    -3.956     -0.184  0         --      --         r51_clean_rebuild.rst
+R51t   psd_top    routed               --        --         --      0         0       --         r51_clean_rebuild.rst
+R51t   psd_top    ECO (stopped)        --        --         --      --        0       --         r51_clean_rebuild.rst
+R51t   psd_top    sign-off (stopped)   -0.286    -1.432     -0.238  0         0       --         r51_clean_rebuild.rst
 =====  =========  ===================  ========  =========  ======  ========  ======  =========  ==============================

@@ -5,19 +5,19 @@ psd_fit,bench_idle_start_ns,59329
 psd_fit,bench_mac_lanes,2
 psd_fit,bench_workload_end_ns,776307
 psd_fit,bench_workload_start_ns,622103
-psd_fit,cell_area_um2,1.42971e+06
+psd_fit,cell_area_um2,1.42972e+06
 psd_fit,core_area_um2,2.56865e+06
 psd_fit,die_area_um2,2.58661e+06
 psd_fit,excepted_endpoints,4
 psd_fit,exceptions,7
-psd_fit,hold_slack_ns,-0.025623
+psd_fit,hold_slack_ns,-0.008768
 psd_fit,max_delays_ns,7.5
 psd_fit,period_ns,7.5
-psd_fit,power_mw,14.446
-psd_fit,setup_slack_ns,-0.012824
+psd_fit,power_mw,14.4467
+psd_fit,setup_slack_ns,-0.010717
 psd_fit,synth_cells,58917
 psd_fit,timed_endpoints,44710
-psd_fit,wire_length_um,5.25324e+06
+psd_fit,wire_length_um,5.25321e+06
 psd_top,bench_fit_cycles,897
 psd_top,bench_idle_end_ns,131217
 psd_top,bench_idle_start_ns,59329
