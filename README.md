@@ -79,7 +79,7 @@ flow ran through is R49t, on R49's partition and the flow of commit
   checkout sits at one fixed path (`flow/fixed_env.sh`, which needs
   `unshare` and root or user namespaces), and the synthesised netlists
   name their RTL relative to the checkout. R51's partition repeats R50's
-  figures at every stage through the global route. The thread count
+  figures at every stage through the route. The thread count
   changes the layout: the record is made with the default `NUM_CORES` of 8.
 - Clock pins: each ECO pass at both levels stops when a register, clock
   gate or SRAM clock pin is over its Liberty maximum transition
@@ -186,8 +186,8 @@ ones are:
   fails on its own checks (the ECO stages' violations, clock pins and
   diode joins), and make then takes that database as built when run
   again; the stop shows in the stage's log and make's status only.
-- Whole rebuilds are shown to repeat through the global route (R50 and
-  R51); the stages after it changed between the two.
+- Whole rebuilds are shown to repeat through the route (R50 and R51);
+  the ECO stages changed between the two.
 - The partition's register clocks spread 0.491 ns at slow and 0.310 ns at
   typ. Each ECO pass's leaf balance builds its chains timed without wires,
   and their routed wires put the latest leaves behind them.
