@@ -723,13 +723,15 @@ M104  ``psd_fit`` sign-off from a clean         Every check        27 passed (lo
 M105  ``psd_fit`` netlist screen: register      Every stage as     20,111 of 20,111 at every stage, scan to    R51         frozen
       input and output port support, clock      the floorplan      final
       pin sources
-M106  Strict antenna ratio, ``psd_fit``         200 (220 may       2 gates above 200, both within 220          R51         frozen
+M106  Strict antenna ratio, ``psd_fit``         200 (220 may       2 gates at 204 on Metal3                    R51         frozen
       stream                                    stand)
 M107  ``psd_top`` ECO stage: gate inputs that   0                  4 of 29 left after two mend rounds; the     R51t        frozen
       partition outputs drive and SRAM inputs                      stage stopped
       without a diode joined on Metal2
 M108  ``psd_top`` clock pins over their         0                  0 of 2,505 at the ECO stage                 R51t        frozen
       Liberty maximum transition
+M109  Strict antenna ratio, ``psd_top``         200 (220 may       2 gates at 204 on Metal3 (the partition's   R51t        frozen
+      stream with its partitions                stand)             two), on the stopped ECO stage's database
 ====  ========================================  =================  ==========================================  ==========  ======
 
 Runs R05 and R10 are the routed sign-off databases before the batch. R11b

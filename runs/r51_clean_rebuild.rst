@@ -105,8 +105,8 @@ register input and output port and the source of all 10,132 clock pins
 are kept.
 
 The strict antenna check on the partition's stream
-(``scripts/antenna_strict.py``) passes: two gates above 200, both within
-220.
+(``scripts/antenna_strict.py``) passes: two gates at 204 on Metal3, both
+within 220.
 
 Sign-off of the partition
 -------------------------
@@ -180,5 +180,8 @@ at slow by 0.286 ns on 7 of 6,246 endpoints (``u_timebase/frame_seen``
 into ``offset[31]``) and hold at every corner, -0.136, -0.238 and -0.190 ns
 at slow, typical and fast (``u_clocks/link_hold[2]`` into
 ``u_link/link_data[10]``'s scan input); clocks misses port skew
-(``clk_link`` 1.303 ns at slow, ``clk_core`` 0.609 ns). The strict antenna
-check on the top's stream had not ended.
+(``clk_link`` 1.303 ns at slow, ``clk_core`` 0.609 ns). The strict antenna check
+(``scripts/antenna_strict.py``) on the top's stream, partitions merged,
+passes: two gates at 204 on Metal3, at the place and with the ratio of the
+partition stream's two, and none over 220, so the four gate inputs that
+the join check counts unjoined stay within the rule on this route.

@@ -71,7 +71,10 @@ flow ran through is R49t, on R49's partition and the flow of commit
   pin's Metal2 track (`pin_diode_place` in `flow/diodes.tcl`), and the
   mend's and antenna fix's placement checks fail only on cells that did not
   fail before their diodes. The strict check (`scripts/antenna_strict.py`)
-  passes on R51's partition stream: two gates above 200, both within 220.
+  passes on R51's partition stream and on R51t's top stream with its
+  partitions: two gates at 204 on Metal3, within the 220 that may stand,
+  and none over it; the 4 top gate inputs that the join check counts
+  unjoined (below) stay within the rule.
   `make probe-antenna`, `probe-diode-join`, `probe-diode-mend` and
   `probe-diode-mend-cell` (in `make ci`) see the check, the join check and
   the mends fail on layouts that break them.
@@ -123,7 +126,7 @@ testbench on the RTL of this README's commit.
 | Cells per partition | 50,000 planned; ceiling 100,000, bar 150,000 | 58,921 in synthesis | R48 | sign-off `size` |
 | Partition outline | 52% starting utilization | 1,188 x 2,177.28 um (2,586,608.64 um2); 52.1% on the RTL of `cad3480` (a miss by 0.1 point, outline held at the closure freeze) | R48 | `scripts/utilization.tcl` |
 | Top outline, channels | 2:1; channels <= 40 um | 4,989.60 x 2,494.80 um (12,448,054 um2); 36 um channels | R47t | sign-off `goals` |
-| Strict antenna ratio, layout stream | at most 200 (220 may stand) | `psd_fit` passes: 2 gates above 200, both within 220 (R51); `psd_top`: not measured on R51t (the check had not ended when this README was written); with R49's partitions, R49t passed with 2 gates at 202 and no top net | R51, R51t | `scripts/antenna_strict.py` |
+| Strict antenna ratio, layout stream | at most 200 (220 may stand) | `psd_fit` passes: 2 gates above 200, both within 220 (R51); `psd_top` passes on R51t's stream (the database of its stopped ECO stage, partitions merged): 2 gates at 204 on Metal3, at the place and ratio of the partition stream's two, and none over 220 | R51, R51t | `scripts/antenna_strict.py` |
 | Own checks on the routed partition | every check passes | reserved tracks, TopMetal2 and scan shift (4 chains, 0 wrong bits) pass; clock window (slow, typ), clock slew (1,264.3 ps at slow at the input of the buffer behind the queue's root gate, and one split buffer without a load) and starting utilization (52.1%) fail | R48 | `scripts/track_report.tcl`, `gds_check.py`, `scan_shift.tcl`, `clock_flat.tcl`, `clock_slew.tcl`, `utilization.tcl` |
 | Own checks on the routed top | every check passes | the track report (0 shapes near a reserved track, 0 trunk segments off Metal4 and Metal5 or below double spacing) and TopMetal2 pass on the routed top of R49t; idle power passes (10.8%, R48 with R48t); scan shift, flat clock and clock slew not run on R49t | R48t | own scripts |
 | Idle standard-cell power, frames below threshold | at most 15% of the sustained workload's | 10.8% (24.55 of 226.67 mW, typical corner), on the partition after its third ECO pass and the top after its route stage | R48, R48t | `scripts/idle_power.tcl` |
