@@ -168,12 +168,16 @@ the flow; its figures are given as the top's latest and are listed in
 read setup -3.879, +0.582 and +3.010 ns with the test ports free and hold
 -0.124, -0.231 and -0.186 ns at slow, typical and fast.
 
-``signoff run signoff/psd_top.toml`` (not recorded) ran on that database
-(``r51_psd_top_signoff.txt``, the checks that had ended when this record
-was written). Equivalence with synthesis (6 of 6 items), the RTL check,
-crossings, structure, gate-level simulation, coverage, bench, power,
-macros, grid, placement, antenna, parasitics, corners, sdc, constrained
-and exceptions pass. Electrical passes every slew item, the readout FIFO
+``signoff run signoff/psd_top.toml`` (not recorded) ran whole on that
+database (``r51_psd_top_signoff.txt``) and ended in SIGNOFF FAIL with 25
+checks passed: DRC (2,676 s), LVS, equivalence with synthesis (6 of 6
+items), the RTL check, crossings, structure, gate-level simulation,
+coverage, bench, power, IR drop, macros, grid, placement, antenna,
+parasitics, corners, sdc, constrained and exceptions among them. Mutants
+catch 25 of 30 (open, as before), levels follows the partition's OPEN,
+and record fails: the top's rows of ``runs/signoff.csv`` are R37's, which
+this run did not replace, since its database is that of a stopped stage;
+``signoff/pending`` now lists it (``psd_top:record``). Electrical passes every slew item, the readout FIFO
 SRAM's ``A_CLK`` and ``B_CLK`` among them, and misses one capacitance
 (``output3288/X``, 305.4 fF against 300 fF, at slow). Slack misses setup
 at slow by 0.286 ns on 7 of 6,246 endpoints (``u_timebase/frame_seen``

@@ -99,11 +99,14 @@ flow ran through is R49t, on R49's partition and the flow of commit
   its database, and make run again took it as built, so the finish stage
   wrote the top's GDS and views from the database of a stopped stage; the
   top's figures below come from it (`signoff/pending`, `top_rebuild`).
-  Its sign-off (`signoff run signoff/psd_top.toml`, not recorded) passes
-  equivalence with synthesis, the RTL check, crossings, structure, gate-level
-  simulation, coverage, power, macros, grid and every slew limit, the
-  readout FIFO SRAM's clock pins among them; slack, clocks (port skew) and
-  electrical (one capacitance) are open (`runs/r51_psd_top_signoff.txt`).
+  Its whole sign-off (`signoff run signoff/psd_top.toml`, not recorded)
+  ends in SIGNOFF FAIL with 25 checks passed, DRC, LVS, equivalence with
+  synthesis, the RTL check, crossings, gate-level simulation, IR drop and
+  every slew limit among them, the readout FIFO SRAM's clock pins too.
+  Open: slack, clocks (port skew), electrical (one capacitance), mutants
+  (25 of 30) and levels; failed: record, whose top rows are R37's and
+  are now listed as open (`psd_top:record`)
+  (`runs/r51_psd_top_signoff.txt`).
 
 ## Targets and results
 
